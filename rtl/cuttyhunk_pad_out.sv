@@ -1,0 +1,13 @@
+// Output pad wrapper
+
+module cuttyhunk_pad_out (
+  input  logic core,
+  inout  wire pad
+);
+
+  sg13g2_IOPadOut16mA u_cell (
+    .c2p (core),
+    .pad (pad)
+  );
+
+endmodule
