@@ -1,0 +1,75 @@
+// Pairing queue reader
+
+module cuttyhunk_pairing_reader
+  import cuttyhunk_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [6:0] write_ptr,
+  input  logic grant,
+  input  logic [1:0][STAMP_BITS-1:0] pair_stamp,
+  input  logic pop,
+  output logic request,
+  output logic [4:0] pair_index,
+  output logic head_valid,
+  output logic [STAMP_BITS-1:0] head_stamp,
+  output logic next_valid,
+  output logic [STAMP_BITS-1:0] next_stamp,
+  output logic [6:0] head_ptr,
+  output logic drained
+);
+
+  logic [6:0] fetch_ptr;
+  logic [3:0][STAMP_BITS-1:0] slot;
+  logic [2:0] count;
+  logic [2:0] remain;
+  logic second_ready;
+  logic [2:0] taken;
+  logic [STAMP_BITS-1:0] first_stamp;
+
+  assign pair_index = fetch_ptr[5:1];
+  assign drained = fetch_ptr == write_ptr;
+  assign head_valid = count != 3'd0;
+  assign next_valid = count > 3'd1;
+  assign head_stamp = slot[0];
+  assign next_stamp = slot[1];
+  assign head_ptr = fetch_ptr - {4'd0, count};
+
+  // ask for a pair while two slots are surely free
+  assign request = !drained && (count <= 3'd2);
+
+  // a pair read from an even entry may bring its odd partner along
+  assign second_ready = !fetch_ptr[0] && (fetch_ptr + 7'd1 != write_ptr);
+  assign taken = grant ? (second_ready ? 3'd2 : 3'd1) : 3'd0;
+  assign first_stamp = fetch_ptr[0] ? pair_stamp[1] : pair_stamp[0];
+  assign remain = count - {2'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ptr <= '0;
+      count <= '0;
+      slot <= '0;
+    end else begin
+      fetch_ptr <= fetch_ptr + {4'd0, taken};
+      count <= remain + taken;
+      for (int index = 0; index < 4; index++) begin
+        if (3'(index) < remain) begin
+          if (pop) begin
+            slot[index] <= slot[(index + 1) % 4];
+          end
+        end else if (grant && 3'(index) == remain) begin
+          slot[index] <= first_stamp;
+        end else if (grant && second_ready && 3'(index) == remain + 3'd1) begin
+          slot[index] <= pair_stamp[1];
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)
+    else $error("pop from an empty reader");
+
+  assert property (@(posedge clk) disable iff (!rst_n) grant |-> request)
+    else $error("grant without a request");
+
+endmodule
