@@ -5,7 +5,8 @@ module cuttyhunk_tx_clock (
   input  logic rst_n,
   input  logic test_mode,
   output logic tx_clk_div,
-  output logic tx_clk
+  output logic tx_clk,
+  output logic phase
 );
 
   // divide core_clk by two
@@ -18,6 +19,8 @@ module cuttyhunk_tx_clock (
       divider_q <= ~divider_q;
     end
   end
+
+  assign phase = divider_q;
 
   cuttyhunk_clock_mux u_div_mux (
     .functional_clk (divider_q),
