@@ -150,6 +150,7 @@ module cuttyhunk_core
     );
 
     cuttyhunk_lane_fifo #(.WIDTH(FIFO_BITS)) u_fifo (
+      .scan_en (scan_en),
       .wr_clk (rx_clock[lane]),
       .wr_rst_n (rx_rst_n[lane]),
       .wr_valid (wr_valid),

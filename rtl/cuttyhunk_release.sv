@@ -1,0 +1,285 @@
+// Release time, stop and flush
+
+module cuttyhunk_release
+  import cuttyhunk_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic stop,
+  input  logic [3:0] lane_enable,
+  input  logic [3:0] joined,
+  input  logic [3:0] recent,
+  input  logic [3:0] seen,
+  input  logic [3:0][WIDE_BITS-1:0] seen_time,
+  input  logic [3:0][WIDE_BITS-1:0] watermark,
+  input  logic [9:0] cluster_window,
+  input  logic [8:0] lag_limit,
+  input  logic [1:0] engine_idle,
+  input  logic pairing_idle,
+  input  logic [7:0] store_empty,
+  output logic [WIDE_BITS-1:0] release_time,
+  output logic release_valid,
+  output logic [WIDE_BITS-1:0] reference_time,
+  output logic reference_valid,
+  output logic [3:0] live,
+  output logic [3:0] lag_stale,
+  output logic accept,
+  output logic flush,
+  output logic flush_done
+);
+
+  localparam logic [2:0] DRAIN_CYCLES = 3'd7;
+  localparam logic [7:0] FIRST_WORD_WAIT = 8'd255;
+
+  // tell whether a is before b, modulo 2^24
+  function automatic logic earlier(input logic [WIDE_BITS-1:0] a, input logic [WIDE_BITS-1:0] b);
+    logic [WIDE_BITS-1:0] difference;
+    difference = a - b;
+    return difference[WIDE_BITS-1];
+  endfunction
+
+  // sequence stop and flush
+  typedef enum logic [1:0] {
+    STATE_RUN = 2'd0,
+    STATE_DRAIN = 2'd1,
+    STATE_FLUSH = 2'd2,
+    STATE_DONE = 2'd3
+  } state_e;
+
+  state_e state;
+  state_e state_next;
+  logic [2:0] drain_count;
+  logic all_idle;
+  logic restart;
+
+  assign all_idle = &store_empty && &engine_idle && pairing_idle;
+  assign restart = state == STATE_DONE && !stop;
+
+  // Hold the flush back until the hits already past the ingress state have reached their stores, because an engine that sees an empty plate during a flush sends its end-of-stream mark.
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_RUN: begin
+        if (stop) begin
+          state_next = STATE_DRAIN;
+        end
+      end
+      STATE_DRAIN: begin
+        if (drain_count == 3'd0) begin
+          state_next = STATE_FLUSH;
+        end
+      end
+      STATE_FLUSH: begin
+        if (all_idle) begin
+          state_next = STATE_DONE;
+        end
+      end
+      default: begin
+        if (!stop) begin
+          state_next = STATE_RUN;
+        end
+      end
+    endcase
+  end
+
+  // Accept is a register that is low in reset, so STATUS reads its reset value of 0 while rst_n is low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_RUN;
+      accept <= 1'b0;
+      drain_count <= 3'd0;
+    end else begin
+      state <= state_next;
+      accept <= state_next == STATE_RUN;
+      if (state == STATE_RUN) begin
+        drain_count <= DRAIN_CYCLES;
+      end else if (drain_count != 3'd0) begin
+        drain_count <= drain_count - 3'd1;
+      end
+    end
+  end
+
+  assign flush = state == STATE_FLUSH || state == STATE_DONE;
+  assign flush_done = state == STATE_DONE;
+
+  // keep R and the epoch
+  logic [WIDE_BITS-1:0] release_register;
+  logic release_register_valid;
+  logic epoch_valid;
+
+  // find the live lanes
+  logic [3:0] reporting;
+  logic [3:0] stale;
+
+  assign reporting = joined & recent;
+  assign live = reporting & ~stale;
+  assign lag_stale = stale;
+
+  // order each pair of watermarks
+  logic low_pair_order;
+  logic high_pair_order;
+
+  assign low_pair_order = earlier(watermark[0], watermark[1]);
+  assign high_pair_order = earlier(watermark[2], watermark[3]);
+
+  // subtract the cluster window from each watermark
+  logic [WIDE_BITS-1:0] window_ticks;
+  logic [3:0][WIDE_BITS-1:0] windowed;
+
+  assign window_ticks = {14'd0, cluster_window};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_window
+    assign windowed[lane] = watermark[lane] - window_ticks;
+  end
+
+  // take the latest and earliest of each pair
+  logic [1:0][WIDE_BITS-1:0] pair_latest;
+  logic [1:0] pair_latest_valid;
+  logic [1:0][WIDE_BITS-1:0] pair_candidate;
+  logic [1:0] pair_candidate_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_latest <= '0;
+      pair_latest_valid <= '0;
+      pair_candidate <= '0;
+      pair_candidate_valid <= '0;
+    end else begin
+      pair_latest_valid <= {|reporting[3:2], |reporting[1:0]};
+      pair_candidate_valid <= {|live[3:2], |live[1:0]};
+      pair_latest[0] <= (reporting[0] && !(reporting[1] && low_pair_order)) ? watermark[0] : watermark[1];
+      pair_latest[1] <= (reporting[2] && !(reporting[3] && high_pair_order)) ? watermark[2] : watermark[3];
+      pair_candidate[0] <= (live[0] && !(live[1] && !low_pair_order)) ? windowed[0] : windowed[1];
+      pair_candidate[1] <= (live[2] && !(live[3] && !high_pair_order)) ? windowed[2] : windowed[3];
+    end
+  end
+
+  // subtract the lag limit from the lead time
+  logic [WIDE_BITS-1:0] lag_ticks;
+  logic latest_order;
+  logic [1:0][WIDE_BITS-1:0] pair_lag_floor;
+  logic [WIDE_BITS-1:0] lag_floor;
+  logic lag_floor_valid;
+
+  assign lag_ticks = {9'd0, lag_limit, 6'd0};
+  assign latest_order = earlier(pair_latest[0], pair_latest[1]);
+  assign pair_lag_floor[0] = pair_latest[0] - lag_ticks;
+  assign pair_lag_floor[1] = pair_latest[1] - lag_ticks;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_floor <= '0;
+      lag_floor_valid <= 1'b0;
+    end else begin
+      lag_floor_valid <= |pair_latest_valid;
+      lag_floor <= (pair_latest_valid[0] && !(pair_latest_valid[1] && latest_order)) ? pair_lag_floor[0] : pair_lag_floor[1];
+    end
+  end
+
+  // mark lanes stale by lag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        stale[lane] <= reporting[lane] && lag_floor_valid && earlier(watermark[lane], lag_floor);
+      end
+    end
+  end
+
+  // pick the earlier pair candidate and compare it with R
+  logic candidate_order;
+  logic first_after_release;
+  logic second_after_release;
+  logic take_first;
+  logic [WIDE_BITS-1:0] candidate;
+  logic candidate_valid;
+  logic candidate_after_release;
+
+  assign candidate_order = earlier(pair_candidate[0], pair_candidate[1]);
+  assign first_after_release = earlier(release_register, pair_candidate[0]);
+  assign second_after_release = earlier(release_register, pair_candidate[1]);
+  assign take_first = pair_candidate_valid[0] && !(pair_candidate_valid[1] && !candidate_order);
+  assign candidate = take_first ? pair_candidate[0] : pair_candidate[1];
+  assign candidate_valid = |pair_candidate_valid;
+  assign candidate_after_release = take_first ? first_after_release : second_after_release;
+
+  // The candidate is a cycle old. That keeps R a safe lower bound, because a live lane's watermark only rises, but a lane that became live since is missing from it, so R holds in that cycle.
+  logic [3:0] live_before;
+  logic hold;
+
+  assign hold = |(live & ~live_before);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_before <= '0;
+    end else begin
+      live_before <= live;
+    end
+  end
+
+  // wait for every enabled lane or 256 cycles after the first word
+  logic [7:0] wait_count;
+  logic waited;
+  logic all_joined;
+
+  assign all_joined = &(joined | ~lane_enable);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= 8'd0;
+      waited <= 1'b0;
+    end else if (restart) begin
+      wait_count <= 8'd0;
+      waited <= 1'b0;
+    end else if (epoch_valid && !waited) begin
+      wait_count <= wait_count + 8'd1;
+      waited <= wait_count == FIRST_WORD_WAIT;
+    end
+  end
+
+  // pick the first seen word, lowest lane first
+  logic [WIDE_BITS-1:0] first_seen_time;
+
+  always_comb begin
+    first_seen_time = seen_time[3];
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (seen[lane]) begin
+        first_seen_time = seen_time[lane];
+      end
+    end
+  end
+
+  // The release register holds the epoch until R starts, so one register drives both the release and the reference time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_register <= '0;
+      release_register_valid <= 1'b0;
+      epoch_valid <= 1'b0;
+    end else if (restart) begin
+      release_register_valid <= 1'b0;
+      epoch_valid <= 1'b0;
+    end else if (!epoch_valid) begin
+      if (|seen) begin
+        release_register <= first_seen_time;
+        epoch_valid <= 1'b1;
+      end
+    end else if (!release_register_valid) begin
+      if ((all_joined || waited) && candidate_valid && !hold) begin
+        release_register <= candidate;
+        release_register_valid <= 1'b1;
+      end
+    end else if (candidate_valid && !hold && candidate_after_release) begin
+      release_register <= candidate;
+    end
+  end
+
+  assign release_time = release_register;
+  assign release_valid = release_register_valid;
+  assign reference_time = release_register;
+  assign reference_valid = epoch_valid;
+
+  // check that R never moves backward
+  assert property (@(posedge clk) disable iff (!rst_n) release_valid && $past(release_valid) |-> !earlier(release_time, $past(release_time)));
+
+endmodule
