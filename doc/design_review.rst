@@ -1,0 +1,175 @@
+Cuttyhunk-CP design review
+==========================
+
+The plan of Cuttyhunk-CP, the coincidence processor of a dual-plate breast PET scanner, was reviewed before design work against the requirements and the sign-off limits.
+The review worked concrete cases through the data flow, the clocking, the floorplan and the budgets, and kept only the faults that a case could show (R1 to R26).
+A second review worked cases through the corrected specification (S1 to S5).
+Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
+Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
+
+Every fix stands in the specification or the interface document, and the section is named where it helps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A lagging lane's word lifts R by 120 cycles and leaves an 18-hit backlog on plate 0 and a 9-hit one on plate 1. The plate 1 single of a true pair leaves its engine 9 cycles before its partner, and a fixed release lag lets it go unpaired. A delayed pair can never form.
+     - serious
+     - Each engine sends a progress time with its singles. A window is judged against the other plate's progress, plate 0 singles wait for the delayed search, and each singles queue holds 64 (Pairing unit).
+     - bench ``workload`` and ``pairing`` (a pair at the end of the longer backlog, DELAY at 8 and 64)
+   * - R2
+     - R advances in steps of about 13 cycles, so both hits of a two-hit photon become eligible together. The timeout closed the first hit alone in the cycle the second was offered, giving two singles below the energy window.
+     - serious
+     - A slot closes on timeout only in a cycle in which no eligible hit is offered (Cluster engine).
+     - bench ``pairing`` (20 two-hit photons with each hit below the energy window) and ``workload``
+   * - R3
+     - With one open cluster, an unrelated hit sorting between the two hits of a photon (a1, b, a2) closes the photon's cluster early, for about 3% of multi-hit photons at 20 Mhit/s a plate.
+     - serious
+     - Two open-cluster slots, the older closing first and at most one a cycle (Cluster engine).
+     - bench ``pairing`` (that order, and three interleaved photons)
+   * - R4
+     - A 3-entry prefetch with a 4-cycle refill gives 20 hits in 27 cycles, while a stall counter still reads 20 of 20, and an idle engine reads 0 of 0.
+     - serious
+     - A throughput probe counts the cycles from the first to the N-th take and the run fails if it never completes. The prefetch covers the refill latency (Sizes and margins).
+     - bench ``workload`` and the sign-off goal ``bench_catchup_hits_per_cycle`` of at least 1.0
+   * - R5
+     - An event takes 20 core cycles. A catch-up burst of 38 cycles can make 38 to 76 events while 2 are sent, and back-pressure would stall the engines and overflow the lane FIFOs without a count.
+     - serious
+     - Nothing downstream of the stores stalls an engine. The framer drops a whole new event when its queue is full and counts it, and the link ceiling is stated (Output framer).
+     - bench ``overflow`` (sent events and EVENT_DROP against the pair counters)
+   * - R6
+     - A stale lane readmitted 256 cycles behind pulls R back, so its older words are stored behind later hits. A lane reset for 50 cycles on a board 100 cycles behind is lost for good or reorders.
+     - serious
+     - R never moves backward. A returning lane joins on its first word at or after R and its older words are dropped and counted, and R waits for every enabled lane after ``rst_n`` or stop (Release time).
+     - bench ``resets`` (lane reset on a lagging lane) and ``stale`` (a returning lane, staggered starts)
+   * - R7
+     - A lane whose cable is pulled keeps a 16-bit watermark that reads as leading once the others have moved 512 cycles on, so the healthy lanes go stale. A stop of 700 cycles makes every new word look late, and a board 600 cycles behind reads as 424 ahead.
+     - serious
+     - Lane times are unwrapped to 24 bits, a lane without a word for 192 cycles is not recent, and such a lane takes part in no compare (Lane ingress, Release time). A lane that returns from a reset or a silence more than 512 cycles behind R still reads as ahead, because a 16-bit stamp cannot tell, and it leads the release time until the other lanes catch up with it.
+     - bench ``stale`` (3000 silent cycles, a stop of 700 cycles, a lane back 600 cycles behind) and ``wrap``
+   * - R8
+     - The SPI domain's reset was released by the first two ``spi_sck`` edges of the first transfer after ``rst_n``, which then took its header from edges 3 to 10.
+     - serious
+     - The bit counter and header register are reset by ``rst_n`` or ``spi_cs_n`` high, asserted and released asynchronously (SPI register port).
+     - bench ``registers`` (a write in the first ``spi_sck`` cycle after ``rst_n``) and ``resets``
+   * - R9
+     - Shifting a pattern through the core reset synchronizer pulses the core reset, and a 1 passing a LANE_RESET bit clears that lane, in the middle of scan shift.
+     - serious
+     - In test mode every asynchronous reset comes from the ``rst_n`` pin through a reset mux, and the register-driven and ``spi_cs_n`` resets are off (Crossings and resets).
+     - the project's scan shift simulation through both chains, with patterns through the reset registers
+   * - R10
+     - Data and the forwarded clock launched on one edge left about 0.5 ns of setup at the board with the pad at 4.3 ns, and the extra late latency of a divided clock behind a mux could make it negative.
+     - serious
+     - The forwarded clock comes from a register on the falling edge of core_clk, inverted, so it rises 11.25 ns after launch. The budget gives about 4.6 ns of setup and 1.3 ns of hold margin (Clocks).
+     - sign-off slack (setup and output_hold, func, slow and fast), and the data-sheet table in the integration notes
+   * - R11
+     - A core sized at 52% from the synthesized area ends at 57 to 61% once scan (11 to 13%) and the tree and repair (15 to 20%) are in, and a core below 1.70 mm no longer holds two SRAM columns.
+     - serious
+     - The core is sized for the placed area (about 1.9 mm a side), resized once after the first placement, and never narrower than two SRAMs with halos and the centre channel (Sizes and margins).
+     - ``tests/check_floorplan.py`` (``make check-floorplan``) on the placed and the routed design
+   * - R12
+     - The locked ceiling of 64,000 cells lets the synthesized netlist reach 96,000 cells against an estimate of 32,000.
+     - serious
+     - Not adopted. The count is an estimate that synthesis settings alone move by half, so the ceiling stays at twice it. The specification's target, placed cells nearest 32,000 with CANDIDATES set once, is measured by the project's own script and shown in the README.
+     - the project's placed cell count, at the first synthesis and every layout
+   * - R13
+     - An output reset at beat 4 leaves the board four beats and misframes every later event, and resetting the divider stops ``tx_clk``.
+     - minor
+     - The output reset acts at the next event boundary and leaves the divider alone (Output framer).
+     - bench ``resets`` (output reset in mid-event)
+   * - R14
+     - With the lanes stopped, R freezes, and the last entries and open clusters never leave.
+     - minor
+     - Stop starts a flush that makes every entry eligible and closes the slots, and the counters hold only after it (Stop and flush).
+     - bench ``stop``
+   * - R15
+     - Moving an offset from +32 to -32 cycles in traffic puts a word at 973 behind a stored 1032.
+     - minor
+     - Offsets can be written only while their lane is disabled or in reset, and a refused write sets OFFSET_REFUSED.
+     - bench ``errors`` and ``registers`` (refused write in traffic)
+   * - R16
+     - The rx and SPI clocks come from pads and get no clock during shift.
+     - minor
+     - Every clock other than core_clk has a test mux by its source (Clocks).
+     - the project's scan shift simulation, and sign-off slack in mode shift
+   * - R17
+     - The counters' width, wrap and clearing were unstated.
+     - minor
+     - Counters are 32 bits, wrap, and are cleared together by COUNTER_CLEAR (interface document, Registers).
+     - bench ``errors`` (clear against increments) and ``registers``
+   * - R18
+     - A hit waiting in a write buffer while its store's head is empty lets a later hit of another store go first.
+     - minor
+     - A store that holds entries but has no valid head blocks the merge, and the write buffer bypasses into the prefetch (Pending store).
+     - bench ``workload`` (the catch-up burst)
+   * - R19
+     - Error counters in an rx domain can be torn when read from core_clk.
+     - minor
+     - Drops cross the FIFO as flagged entries, so every counter is in core_clk.
+     - bench ``errors`` (parity and range errors in traffic)
+   * - R20
+     - The 9-cycle bound was counted from the SRAM read, which the prefetch makes long before the hit is eligible.
+     - minor
+     - The bound counts from the engine's take of the closing hit, or its timeout close (Kinematic selector).
+     - the RTL's latency assertion, active in every bench run
+   * - R21
+     - The plan's backlog of 20 hits a store was short, since the lag limit, offset span and window give about 25.
+     - minor
+     - The figures are corrected and size the queues (Sizes and margins).
+     - bench ``workload``, which prints the OCCUPANCY maxima
+   * - R22
+     - With the capture registers by their pads, hold at the pins allows about 2.9 ns of rx clock insertion, not 3.5 ns.
+     - minor
+     - The capture registers have their own short clock branch of about 1.5 ns (Clocks).
+     - the project's lane report and rx insertion script
+   * - R23
+     - The farthest core_clk sinks, the northeast stores and lane 3's FIFO read side, are about 3.2 mm from the pad, and a clock gate needs a buffer after it to keep the 150 ps slew.
+     - minor
+     - The tree is budgeted to those sinks (Clocks).
+     - the project's core_clk insertion and skew script
+   * - R24
+     - The Liberty capacitance limit of the 16 mA output pad is 2.1 pF and that of the 4 mA pad 0.66 pF, against a board load of 10 pF.
+     - minor
+     - Every output uses the 16 mA pad, and its outside pin is listed under ``[[timing.macro_pin]]``.
+     - sign-off electrical
+   * - R25
+     - The locked limits name no crossing for ``stop`` and set no clock insertion, skew or utilization goals.
+     - minor
+     - Not adopted in the locked file. Crossings follow the implementation's register names, so the sign-off configuration names ``stop``, ``rst_n``, ``spi_cs_n`` and the handshakes. The command counts latency, skew and utilization over other sets, so the project's own scripts measure the specification's figures.
+     - sign-off crossings, and the project's clock scripts and ``tests/check_floorplan.py``
+   * - R26
+     - Hold into the SRAMs at the fast corner would need about 1,100 delay cells on A_DIN, A_BM and A_ADDR.
+     - minor
+     - A_BM is tied high in the SRAM wrapper, which takes its 64 inputs out of the hold repair.
+     - sign-off slack (hold, func, fast)
+   * - S1
+     - A lane silent for more than 1024 cycles came back with a wrongly unwrapped time and never rejoined, and lanes starting after reset shared no epoch.
+     - serious
+     - A lane that has not joined and is not recent extends its stamps to the wide time nearest R, or nearest the first word's time while R is invalid, and a lane that is still recent goes on from its last time (Lane ingress).
+     - bench ``stale`` (a 3000-cycle cable drop, staggered first words around a stamp wrap)
+   * - S2
+     - The 24-bit time wraps after 1.97 ms, and a plain maximum then froze R.
+     - serious
+     - Every compare, maximum, minimum and difference of wide times uses the signed modular difference (Time).
+     - bench ``wrap`` (the wide time crossing its wrap in traffic)
+   * - S3
+     - The stop flush could not finish pairing, and singles from before a stop could pair with new ones after the restart.
+     - serious
+     - Each engine sends an end-of-stream mark, the flush ends only when the pairing queues are empty, and a restart waits for the flush (Stop and flush).
+     - bench ``stop`` (pairs at the end of the stream, a restart with old stamps, a stop shorter than its flush)
+   * - S4
+     - A rejoining lane with unequal module offsets stored hits older than R.
+     - serious
+     - Every hit before R is dropped and counted in LATE, whether its lane has joined or not (Lane ingress).
+     - bench ``stale`` (a lane rejoining with offsets of -32 and +32 cycles)
+   * - S5
+     - Scan capture paths between clock trees were never timed for hold, because the shift mode held ``scan_en`` high.
+     - serious
+     - The shift-mode constraints leave ``scan_en`` free, so shift and capture are both timed at 25 MHz (Modes and test).
+     - sign-off slack (setup and hold, shift, slow and fast)

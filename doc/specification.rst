@@ -1,0 +1,644 @@
+Cuttyhunk-CP specification
+==========================
+
+Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner.
+It receives hits from eight 23x23 LYSO modules over four source-synchronous lanes, merges inter-crystal scatter into single photons, pairs the singles of the two plates in a prompt and a delayed window, and sends the coincidences to the acquisition board.
+The chip is built in IHP SG13G2 as one flat level named ``cuttyhunk``, with its pad ring, about 32,000 placed cells and eight RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, and runs its core at 133.3 MHz (7.5 ns).
+The pins, the event format and the registers are given in the interface document.
+
+Data flow
+---------
+
+Plate 0 holds modules 0 to 3 and is served by lanes 0 and 1, and plate 1 holds modules 4 to 7 and is served by lanes 2 and 3.
+Lane K carries modules 2K and 2K+1.
+The four modules of a plate form a 2x2 array in which bit 0 of the module number selects the column half and bit 1 the row half, so a plate is a grid of 46x46 crystals with plate row = 23 x module bit 1 + row and plate column = 23 x module bit 0 + column.
+Crystals are adjacent across module edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Copies
+     - Job
+   * - lane receiver
+     - ``rxK_clk``
+     - 4
+     - capture, deframe, check parity and range, write an 8-entry asynchronous FIFO
+   * - lane ingress
+     - core_clk
+     - 4
+     - unwrap the time, add the module offset, keep the lane watermark, route hits to their store
+   * - release unit
+     - core_clk
+     - 1
+     - keep the release time R, the lanes' liveness, stop and flush
+   * - pending store
+     - core_clk
+     - 8
+     - one SRAM per module as a circular queue, with a write buffer and a read prefetch
+   * - cluster engine
+     - core_clk
+     - 2
+     - merge its plate's four stores in time order and take one hit per cycle into two open-cluster slots
+   * - kinematic selector
+     - core_clk
+     - 2
+     - pick the first-interaction crystal of each closed cluster and emit the recovered single
+   * - pairing unit
+     - core_clk
+     - 1
+     - pair plate 0 and plate 1 singles in the prompt and delayed windows
+   * - output framer
+     - core_clk, ``tx_clk_div``
+     - 1
+     - queue events and send each as ten 8-bit beats
+   * - SPI register port
+     - ``spi_sck``, core_clk
+     - 1
+     - configuration, counters and status
+
+Nothing downstream of the stores ever stalls a cluster engine.
+
+Time
+----
+
+Time is counted in ticks of 1/64 core cycle.
+Hit stamps are 16 bits wide and wrap every 1024 core cycles.
+The lane ingress extends each lane's stamps to a 24-bit wide time, which wraps every 262,144 core cycles (1.97 ms).
+Every comparison of two times, and every maximum, minimum and difference, uses the signed modular difference of their width: a is later than b when a - b, taken modulo 2^24 (or 2^16 for stamps) as a signed number, is positive.
+This is exact because every live time lies within 512 cycles of R, so acquisition runs indefinitely across both wraps.
+
+Lane ingress
+------------
+
+The ingress of lane K reads one word a cycle from its FIFO.
+While the lanes do not accept words (during stop), while the lane is disabled, and while it is in reset, words are read and discarded without a count.
+Words flagged by the receiver are counted in PARITY or FORMAT and dropped.
+
+The ingress keeps the lane's last wide time L and a joined flag.
+A lane that has joined extends a stamp s by the signed 16-bit step from L, u = L + (s - L[15:0]).
+A negative step means that the word is older than the lane's last word: it is dropped and counted in LATE.
+A lane that has not joined and is not recent extends s to the wide value nearest a reference time, u = ref + (s - ref[15:0]) as a signed 16-bit step, where the reference is R while R is valid, and otherwise the wide time of the first word received from any lane since reset or the end of stop.
+A lane that has left the joined state but is still recent goes on extending from L, because a lane far behind R would otherwise read as ahead of it; a word for which the two extensions differ is dropped and counted in LATE, and does not join.
+The first word of all, with no reference yet, takes u = s with the upper 8 bits zero.
+A long silence therefore never leaves a lane with a wrong epoch.
+
+The offset-corrected time of a hit is c = u + offset of its module, and its store entry keeps c[15:0].
+While R is valid, a hit with c below R is dropped and counted in LATE, whether the lane has joined or not.
+A lane that has not joined joins on its first word (hit or marker) at or after R, or on its first word while R is invalid.
+A marker's time is u plus the smaller of the lane's two offsets; a marker is never counted.
+Every word that passes the receiver's checks and is not older than L moves L, including hits dropped as late or for a full store.
+A hit whose store is full is dropped and counted in STORE_DROP, and still moves L.
+
+The lane's watermark is L plus the smaller of its two module offsets.
+The lane is recent while a word that passed the receiver's checks arrived within the last 192 cycles.
+A lane leaves the joined state when it is disabled or reset, during stop, when it stops being recent, and when the release unit finds it too far behind.
+Offsets are limited to 32 core cycles either way and can be written only while their lane is disabled or in reset.
+
+Release time
+------------
+
+The lead time is the latest watermark of the lanes that are joined and recent.
+Such a lane is stale by lag when its watermark is more than LAG_LIMIT cycles behind the lead time, and it then leaves the joined state.
+A lane is live when it is joined, recent and not stale by lag, and only live lanes take part in the release time.
+
+The release time R never moves backward.
+Each cycle it becomes the later of itself and the earliest live watermark less the cluster window.
+After ``rst_n`` or the end of stop, R stays invalid until every enabled lane has joined or 256 cycles have passed since the first word, and then starts at the earliest live watermark less the cluster window.
+A store entry is eligible once R is valid and its time is before R[15:0].
+
+Stop and flush
+--------------
+
+When ``stop`` rises (after its synchronizer), the lanes stop accepting words and a flush begins.
+During the flush every stored entry is eligible, so the engines take the rest of the hits and close their clusters.
+Once an engine holds nothing and its stores are empty, it sends an end-of-stream mark down its selector pipeline, which counts as progress past every time.
+The flush ends when all stores are empty, both engines have sent their marks and the pairing unit has judged every single and emptied its queues.
+The counters count until the flush ends and then hold until ``stop`` falls.
+When ``stop`` falls after the end of the flush, the lanes restart as after ``rst_n``, and R and the reference become invalid.
+A restart never meets a single from before the stop.
+
+Pending store
+-------------
+
+Each store is a first-in first-out queue of up to 256 hits for one module, kept in its SRAM with a four-entry write buffer and a read prefetch.
+The SRAM has one port and a 5.3 ns read at the slow corner, so its read data are registered at the macro with no logic in between.
+Reads have priority over writes, except that a full write buffer forces a write.
+The write buffer bypasses into the prefetch while the SRAM holds no entry, and the prefetch is deep enough to cover the whole refill latency, so a store supplies one hit per cycle for its whole backlog.
+A store that holds entries but has no valid head is blocking.
+A hit for a store that holds 256 entries is dropped.
+The SRAM's bit mask and delay pins are tied high and its BIST port is tied off.
+
+Cluster engine
+--------------
+
+Each engine merges the heads of its plate's four stores.
+In a cycle in which no store of the plate is blocking, the engine offers the earliest valid head (lower module first on equal times), and takes it if it is eligible.
+A store that holds entries but has no valid head is never taken as empty.
+
+The engine keeps two open-cluster slots.
+A slot holds its first-hit time, the saturating 12-bit sum of its hits' energies and its kept candidates, which are the CANDIDATES highest-energy hits (module, row, column, energy), in falling energy order, a later hit going after an equal one.
+A taken hit matches a slot when its time is within the cluster window of the slot's first hit and its plate row and column each differ by at most 1 from those of one of the slot's kept candidates.
+If both slots match, the older slot takes the hit.
+A matching hit adds its energy to the sum and is inserted among the candidates, the lowest dropping out when the list is full.
+A hit that matches neither opens a cluster in a free slot, and if both slots are open the older closes in that cycle and the hit opens in its place.
+
+In a cycle in which no store of the plate is blocking and no eligible hit is offered, the older open slot whose window has passed closes; a window has passed when R[15:0] less the first-hit time exceeds the cluster window, or during a flush.
+At most one slot closes a cycle, oldest first, so singles leave in first-hit order.
+The join decision, energy add and candidate insertion take one cycle, so the engine takes one hit per cycle; the merge's select and head update are a second one-cycle loop.
+
+CANDIDATES is 3, within the accepted range of 3 to 6. It was set once, after the first full synthesis, as the value that brings the placed cell count nearest the planned 32,000.
+
+Each cycle the engine sends a progress time down its selector pipeline, in step with its closed clusters.
+It is the earliest of the first-hit times of its open slots, the time of an offered eligible hit that was not taken, and R[15:0] less the cluster window, and it never moves backward; while a store of the plate is blocking or R is invalid it holds.
+During a flush R takes no part, and the end-of-stream mark replaces the progress time once the engine and its stores are empty.
+No later single of that plate is older than its progress time.
+
+Throughput probe
+----------------
+
+Each engine has a probe that PROBE_ARM arms with the count N of PROBE_COUNT.
+It counts the core cycles from its first take after arming to its N-th take, both included, and then sets PROBE_DONE.
+The workload test arms both probes with the backlog that the reference model predicts for a catch-up burst and reports N over the larger count as the catch-up rate in hits per cycle.
+
+Kinematic selector
+------------------
+
+A cluster with one hit gives its own crystal.
+Otherwise candidates above COMPTON_EDGE are taken for photoabsorptions, which cannot be the first interaction.
+Among the rest the selector takes the candidate with the highest weight in the scatter-angle table, indexed by the candidate's energy divided by 16 (bins above 31 use entry 31), with ties going to the higher energy and then to the earlier candidate.
+If every candidate is above the edge, the highest-energy candidate is taken.
+The single carries the chosen module, row and column, the cluster's energy sum and the time of its first hit, and it is kept only when the sum lies within the energy window.
+From the engine's take of the hit that closes a cluster, or its timeout close, to the single takes a fixed number of cycles, at most 9, which an assertion in the RTL checks.
+
+Pairing unit
+------------
+
+Each plate's singles arrive in time order, with the plate's progress time.
+The prompt and the delayed search each run over a merged, time-ordered stream of both plates' singles, in which the delayed search takes plate 1 times less DELAY cycles.
+The earliest single that is not yet in a window opens a window that reaches PROMPT_WINDOW ticks past its time, and every later single of either plate at or before that end belongs to it.
+A window is judged once both plates' progress (in the delayed search, plate 1 progress less DELAY) has passed its end, or the plate has sent its end-of-stream mark.
+
+A window holding exactly one single of each plate is a coincidence: a prompt one in the prompt search and a delayed one in the delayed search.
+It is sent as an event when its module pair is enabled in PAIR_MASK and counted as masked otherwise.
+A window with more than two singles and at least one on each plate is a multiple, which is counted and not sent.
+A window with singles of one plate only is not counted.
+PROMPT and DELAYED count every judged window with singles of both plates, so the events sent equal PROMPT + DELAYED - MULTIPLE - MASKED - EVENT_DROP.
+
+Plate 0 singles stay in the queue until the delayed search has judged them, which is when plate 1 progress has passed their time plus DELAY plus the window.
+Each plate's queue holds 64 singles, which covers a catch-up backlog of about 50 singles a plate.
+At most one event leaves the pairing unit a cycle.
+
+Output framer
+-------------
+
+The framer keeps a queue of eight events and sends each as ten beats of eight bits on ``tx_clk_div``, adding the sequence number.
+A new event for a full queue is dropped whole and counted.
+An output reset waits for the event on the wire to end, then empties the queue into EVENT_DROP and restarts the sequence number.
+
+SPI register port
+-----------------
+
+The SPI shift logic runs on ``spi_sck``.
+After the header, a request toggle with the held address crosses into core_clk, where the register or counter is copied into a held response register in one cycle, and a response toggle crosses back before the turnaround byte ends.
+A write crosses the same way with its held data after the 32nd data bit.
+The bit counter and the header register are reset by ``rst_n`` or by ``spi_cs_n`` high, asserted and released asynchronously, because ``spi_sck`` runs only while ``spi_cs_n`` is low.
+The toggles are reset by ``rst_n`` alone.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Clocks
+   * - core_clk
+     - pad ``core_clk``, southwest corner
+     - 7.5 ns
+     - 0.225 ns
+     - everything not listed below
+   * - ``rx0_clk`` to ``rx3_clk``
+     - one pad a lane
+     - 10 ns
+     - 0.3 ns
+     - lane capture, deframe and FIFO write, asynchronous to core_clk and to each other
+   * - ``tx_clk_div``
+     - core_clk divided by 2 in a register
+     - 15 ns
+     - 0.45 ns
+     - output registers
+   * - ``tx_clk``
+     - generated on the ``tx_clk`` output port
+     - 15 ns
+     - 0.45 ns
+     - forwarded to the acquisition board
+   * - ``spi_sck``
+     - pad
+     - 50 ns (20 MHz at most)
+     - 1.5 ns
+     - SPI shift logic, asynchronous
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 50 ps on every clock.
+Setup and hold are signed off at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with 5% on-chip variation early and late on every cell and net.
+
+Every clock other than core_clk, the pad clocks included, passes a test clock mux by its source, which selects core_clk while ``test_mode`` is high.
+The divider is bypassed in the same way.
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on their test enable.
+
+Output clock
+~~~~~~~~~~~~
+
+The divider register toggles on every rising edge of core_clk, and its output clocks the output registers as ``tx_clk_div`` after its test mux.
+``tx_data`` and ``tx_valid`` come straight from registers on ``tx_clk_div``, so they launch on its rising edge.
+The forwarded clock comes from a register beside the ``tx_clk`` pad, which samples the divider output on the falling edge of core_clk and is inverted on the way to its pad.
+The rising edge of ``tx_clk`` therefore comes 11.25 ns (one and a half core cycles) after the data launch, and the next launch follows it by 3.75 ns.
+The constraints define ``tx_clk`` as a generated clock on its output port, and the output delays of 5.0 ns (setup) and -1.5 ns (hold) count from that pin.
+
+The ``tx_clk_div`` registers sit behind the divider register, its mux and a buffer, which the forwarding register does not see.
+Their clock therefore trails the core_clk registers by about 0.8 ns at the slow corner, and paths from core_clk registers into them need hold repair.
+The budget below counts this lag for setup and leaves it out for hold, since each is the worse case for that check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Slow
+     - Fast
+   * - ``sg13g2_IOPadOut16mA``, c2p to pad at 10 pF, rising
+     - 4.27 ns
+     - 1.84 ns
+   * - the same, falling
+     - 4.05 ns
+     - 1.50 ns
+   * - output register ``sg13g2_sdfrbp_1``, clock to Q, rising and falling
+     - 0.54 and 0.49 ns
+     - 0.25 and 0.23 ns
+   * - inverter ``sg13g2_inv_2`` before the ``tx_clk`` pad, rising
+     - 0.17 ns
+     - 0.10 ns
+   * - lag of ``tx_clk_div`` (``sg13g2_dfrbp_1``, ``sg13g2_mux2_2``, ``sg13g2_buf_8``)
+     - 0.80 ns
+     - 0.38 ns
+   * - setup margin at the board, against 5.0 ns
+     - 4.60 ns
+     - 5.26 ns
+   * - hold margin at the board, against 1.5 ns
+     - 1.33 ns
+     - 1.56 ns
+
+The pad figures were computed from the Liberty tables of ``sg13g2_IOPadOut16mA`` (arc c2p to pad, cell_rise and cell_fall) at 10 pF and an input transition of 0.1 ns, at the slow I/O corner (1.08 V core, 3.0 V I/O, 125 C) and the fast one (1.32 V, 3.6 V, -40 C).
+The other cells come from the standard-cell Liberty at the matching corners.
+For setup, the data path is derated 5% late, the forwarded clock path 5% early, and the uncertainty is 0.45 ns.
+For hold the derates are the other way round and the uncertainty is 50 ps.
+The setup margin is 11.25 ns less the data path, the 5.0 ns setup and the uncertainty, plus the forwarded clock path.
+The hold margin is 3.75 ns less the forwarded clock path, the 1.5 ns hold and the uncertainty, plus the data path.
+Note that hold is tighter at the slow corner, because the 5% derate acts on more than 4 ns of pad delay in each path there.
+Wires and the part of the core_clk tree that the two registers do not share are left out, so these are estimates.
+The figures of the data sheet come from the sign-off timing of the output ports at both corners.
+
+The board's 10 pF is above the pad's Liberty capacitance limit of 2.1 pF but inside its tables, which reach 15 pF.
+The outside pin of every output pad is therefore listed under ``[[timing.macro_pin]]`` in the sign-off configuration.
+
+Lane inputs
+~~~~~~~~~~~
+
+A front-end board changes lane data within 2.0 ns of the falling edge of ``rxK_clk``, and the chip captures them on the next rising edge.
+At the pins the data are therefore stable from 3.0 ns before that edge to 3.0 ns after it.
+The capture registers stand by their pads on a short clock branch of their own (pad, test mux and one buffer) with an insertion of about 1.5 ns at the slow corner.
+The data reach the capture registers through their pads and short wires only.
+Clock insertion that the data path does not match moves the needed window toward hold, and hold at the pins allows at most about 3.0 ns of it at the slow corner, which is below the insertion target of 3.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Slow
+     - Fast
+   * - board edge at the pad, rising and falling transition
+     - 0.36 and 0.29 ns
+     - 0.15 and 0.12 ns
+   * - ``sg13g2_IOPadIn``, pad to p2c, rising
+     - 0.13 ns
+     - 0.05 ns
+   * - the same, falling
+     - 0.73 ns
+     - 0.30 ns
+   * - capture register ``sg13g2_sdfrbp_1``, setup and hold
+     - 0.39 and -0.26 ns
+     - 0.13 and -0.09 ns
+   * - clock branch insertion
+     - 1.5 ns
+     - 0.65 ns
+   * - data needed before the rising edge
+     - 0.55 ns
+     - 0.65 ns
+   * - data needed after the rising edge
+     - 1.39 ns
+     - 0.75 ns
+   * - needed window, against 6.0 ns
+     - 1.95 ns
+     - 1.40 ns
+
+The board's edge is that of ``sg13g2_buf_4``, the driver that the constraints set on input ports, into the 0.22 pF of the pad pin.
+The pad delays were computed from the Liberty tables of ``sg13g2_IOPadIn`` (arc pad to p2c) at that transition and at the table's smallest load of 0.024 pF, at the slow and fast I/O corners.
+Note that the pad's falling delay is several times its rising delay, which widens the window by itself.
+The capture register's setup and hold come from the standard-cell Liberty.
+The fast insertion is the slow one scaled by the cell delays of the branch, and is an estimate.
+The needed window takes the slowest data bit 0.5 ns later than the fastest (the most that the targets below allow), the 150 ps skew among the capture registers, 5% derate on both paths and the clock's uncertainty.
+The lane report derives each lane's needed window from the sign-off constraints at both corners, and every lane must fit the 6.0 ns window.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion from the pad
+     - Skew
+     - Over
+   * - core_clk
+     - at most 3.5 ns
+     - at most 0.6 ns
+     - every core_clk register and macro clock pin
+   * - each ``rxK_clk``
+     - at most 3.5 ns
+     - at most 150 ps
+     - the lane's capture registers
+   * - each lane's data
+     - no target
+     - within 0.5 ns of one another
+     - the five pad-to-register delays of ``rxK_frame`` and ``rxK_data[3:0]``
+
+core_clk enters at the southwest corner pad, where the board's clock fan-out sits.
+A trunk carries it along the south band and up the vertical centre channel to the middle band, where the tree starts, so that its branches to the four quarters of the core are of about equal length.
+The farthest sinks are the northeast store registers and the read side of lane 3's FIFO, about 3.2 mm of route from the pad, and they set the insertion budget.
+A clock gate is followed by a buffer, so that the clock pins below it keep to the clock-pin slew limit of 150 ps at the typical corner.
+Each rx clock has its own small tree beside its pads.
+These figures are measured by the project's own clock scripts, since the sign-off command counts latency and skew over other sets of registers.
+
+Crossings and resets
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What crosses
+     - How
+   * - ``rxK_clk``
+     - core_clk
+     - lane words and drop flags
+     - 8-entry asynchronous FIFO with Gray pointers and two-register synchronizers
+   * - ``spi_sck``
+     - core_clk
+     - request with its held address or write data
+     - toggle through a two-register synchronizer
+   * - core_clk
+     - ``spi_sck``
+     - read response
+     - held response register, with a toggle through a two-register synchronizer
+   * - pin ``stop``
+     - core_clk
+     - stop
+     - two-register synchronizer
+   * - pin ``rst_n``
+     - each domain
+     - reset
+     - asserted asynchronously, released by the domain's reset synchronizer
+   * - core_clk
+     - ``rxK_clk``
+     - LANE_RESET
+     - through the lane's reset synchronizer in ``rxK_clk``
+   * - core_clk
+     - ``tx_clk_div``
+     - events
+     - none, since ``tx_clk_div`` is generated from core_clk and timed with it
+
+Held data are written before their toggle changes and stay unchanged until the other side has taken them, so only the toggle is synchronized.
+A read has the turnaround byte, eight ``spi_sck`` periods (400 ns at 20 MHz), for its crossing.
+The request toggle passes its synchronizer in at most three core cycles (22.5 ns), the register is copied in the next cycle (7.5 ns), and the response toggle passes back in at most three ``spi_sck`` periods (150 ns).
+That is 180 ns at 20 MHz, which leaves 220 ns, and the margin grows at lower SPI rates.
+A write crosses after its 32nd data bit, and its held data can be replaced only by the 32nd data bit of the next write, at least 49 ``spi_sck`` periods later.
+
+``rst_n`` asserts asynchronously in every domain and is released by a two-register reset synchronizer in core_clk, in each ``rxK_clk`` and on the read side of each lane FIFO.
+A domain whose clock is stopped stays in reset until two edges of its clock have passed.
+The SPI logic is reset as described in SPI register port.
+What a reset of one domain alone does (a lane reset, the output reset, ``spi_cs_n`` high) is given in the interface document, section Resets.
+No port accepts a transfer while the logic behind it is in reset: a lane's words are lost without a count, an SPI transfer that begins while ``rst_n`` is low is ignored, and the output path finishes the event on the wire before its queue is emptied.
+
+In test mode every asynchronous reset comes straight from the ``rst_n`` pin through a test reset mux behind a wrapper.
+LANE_RESET and ``spi_cs_n`` then reset nothing, so no register is reset while the reset synchronizers and the reset registers shift through the scan chains.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - every clock of the clock table
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` free
+     - core_clk at 40 ns (25 MHz) on the ``core_clk`` pad, which every clock follows through its test mux
+
+In shift mode ``scan_en`` has no case value, so the timer covers both the shift paths (``scan_en`` high) and the capture paths (``scan_en`` low) at 25 MHz.
+When every tree carries core_clk, paths between trees that are separate in functional mode become synchronous paths, for example from a lane's capture registers into its FIFO and on to the FIFO's read side.
+Their capture hold is checked in this mode.
+
+The design has full scan with two chains, from ``scan_in[1:0]`` to ``scan_out[1:0]``.
+The chains are stitched in placement order after the first global placement.
+Where a chain crosses from one clock tree to another it has a lockup latch.
+No chain ends on the first stage of a synchronizer, because that register can capture a metastable value from its functional input.
+Each ``scan_out`` is the last register of its chain ANDed with ``test_mode``, so it is held low in functional operation.
+The clock gates' test enable on ``scan_en`` keeps every gated clock running during shift.
+
+Floorplan
+---------
+
+The die is square, with the pad ring and corner pads around the core and the kit's seal ring at its edge.
+The pad order is inherited from the previous board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads, in order
+   * - west, south to north
+     - lane 0 (``rx0_clk``, ``rx0_frame``, ``rx0_data[3:0]``), lane 1 (``rx1_*``)
+   * - east, south to north
+     - lane 2 (``rx2_*``), lane 3 (``rx3_*``)
+   * - north, west to east
+     - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
+   * - south, west to east
+     - ``core_clk`` first, then ``rst_n``, ``stop``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+
+Each side also has two pairs of core supply pads and two pairs of I/O supply pads.
+Signal and supply pads are 80 um wide and 180 um deep, and the corner pads are 180 um square.
+
+The eight SRAMs, each 784.48 um wide and 118.78 um tall, stand in two columns of four.
+Plate 0 (modules 0 to 3) is the west column and plate 1 (modules 4 to 7) the east column.
+The SRAMs face each other in row pairs across a shared channel, which holds the store logic of both.
+The macro's pins are on its bottom edge, so the lower SRAM of a pair is flipped about the horizontal axis and both pin edges face the channel.
+From south to north the core has these bands:
+
+1. the SPI port and register file, by the south pads
+2. SRAM row pair 1 (modules 0 and 1 in the west, 4 and 5 in the east) with its channel
+3. the middle band, with the cluster engines, the kinematic selectors and the pairing unit
+4. SRAM row pair 2 (modules 2 and 3 in the west, 6 and 7 in the east) with its channel
+5. the north band, with the output framer by the ``tx`` pads
+
+A vertical channel between the two columns carries the singles north and the core_clk trunk.
+Lane 0's pads face the channel of row pair 1 and lane 1's the channel of row pair 2, and lanes 2 and 3 do the same on the east.
+Each lane's capture registers, receiver and FIFO therefore sit between its pads and its stores.
+
+Core utilization (standard cells and macros over the core area) is 52% after placement.
+The core is resized once after the first placement and is never narrower than two SRAMs (1569 um) plus their halos and the centre channel.
+Routing uses Metal1 to TopMetal2.
+
+Power
+-----
+
+The standard-cell rows have Metal1 rails, which are joined to straps on TopMetal1 and TopMetal2 over the whole core.
+The SRAMs' supply pins (VDD, VSS and VDDARRAY, which is joined to VDD) are vertical Metal4 stripes across the full height of the macro.
+They are crossed by horizontal Metal5 straps, which are joined to the TopMetal1 straps above them.
+The grid is fed only from the core supply pads (``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``), and the I/O supply pads feed the pad ring alone.
+Static IR drop is at most 3% of the supply on each rail, at the power of the workload run.
+The die takes the kit's seal ring and metal fill on every layer before sign-off.
+
+Sizes and margins
+-----------------
+
+Every size below follows from the lane rate, the lag limit and the SRAM's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Size
+     - Set by
+   * - lane rate
+     - one word every 13.3 core cycles
+     - ten beats of 10 ns
+   * - not yet eligible entries a store can hold
+     - about 25
+     - lag limit, offset span and cluster window at the lane rate
+   * - the same for a plate
+     - about 50
+     - two lanes
+   * - write buffer
+     - 4 entries
+     - lane words that arrive during a read run
+   * - read prefetch
+     - 4 entries
+     - refill latency of 4 cycles
+   * - singles queue
+     - 64 singles a plate
+     - plate backlog and the delayed window
+   * - framer queue
+     - 8 events
+     - bursts above the link ceiling
+   * - lane FIFO
+     - 8 entries
+     - round trip of the pointer synchronizers
+   * - selector latency
+     - at most 9 core cycles
+     - progress pipeline depth
+
+Lane rate and backlog
+~~~~~~~~~~~~~~~~~~~~~
+
+A word takes ten beats of ``rxK_clk``, or 100 ns, which is 13.3 core cycles.
+A lane therefore delivers at most one word every 13.3 core cycles, and its stamps advance with real time.
+Entries that are stored but not yet eligible lie between R and the latest entry of the lead lane.
+R trails the earliest live watermark by at most the cluster window (16 cycles at the largest value of 1023 ticks), the earliest live watermark trails the lead by at most LAG_LIMIT (256 cycles), and an entry can be up to the offset span (64 cycles) past its own lane's watermark.
+The backlog thus spans at most 336 cycles, in which a lane delivers about 25 words.
+All of them can be for one module, so a store holds at most about 25 entries that become eligible at once when R jumps forward, and a plate about 50.
+This catch-up burst is what the engines must take at one hit per cycle.
+
+Write buffer and prefetch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During a catch-up burst a store is read on up to 25 consecutive cycles, and reads have priority.
+Its lane adds at most two words in that time (25 cycles over 13.3), so a write buffer of four entries is never full within the lane rate and a forced write never interrupts a read run.
+
+The SRAM's read takes 5.2 to 5.3 ns at the slow corner (A_CLK to A_DOUT, from the SRAM's Liberty at a clock transition of 0.1 to 0.2 ns and loads of 0.01 to 0.034 pF).
+With the 0.225 ns uncertainty and the 0.39 ns setup of the read register, that leaves about 1.6 ns of the 7.5 ns cycle for wire and clock skew, so the read data are registered at the macro with no logic in between.
+The refill latency, from the cycle in which the engine pops a head to the first cycle in which the entry read to replace it can be offered, is four cycles.
+The freed place is seen at the next edge, the read is issued in the following cycle and sampled by the macro at its end, its data are captured in the read register one edge later and move into the prefetch at the next.
+A store that is popped on every cycle therefore needs four entries in its prefetch, counting the reads in flight.
+With three, it gives three hits and a bubble, and the burst rate falls to 0.75 hits per cycle.
+
+Singles queue
+~~~~~~~~~~~~~
+
+A plate's catch-up backlog gives at most about 50 singles (one-hit clusters inside the energy window), which may all wait for the other plate's progress.
+Plate 0 singles also stay until the delayed search has judged them, which is DELAY plus the window after their time.
+At the largest DELAY of 64 cycles, two lanes add about 10 singles in that time (64 cycles at two words every 13.3 cycles).
+That makes about 60, inside the 64 places of each queue.
+A single for a full queue is dropped and counted in SINGLE_DROP.
+
+Framer queue
+~~~~~~~~~~~~
+
+An event takes ten beats of 15 ns, so the link carries at most one event every 20 core cycles, or 6.67 M events/s.
+The eight-event queue absorbs a burst of N events in T cycles as long as N less T/20 stays at eight or below, for example ten events within 40 cycles.
+A catch-up burst with a high pairing fraction can produce about 50 prompt events in 50 cycles while fewer than three are sent, and a steady four-lane rate with every single paired gives 20 M events/s.
+Both overflow the queue, and the new events are dropped whole and counted in EVENT_DROP.
+Nothing downstream of the stores ever stalls an engine, so a deeper queue would only delay the drops, and holding a whole catch-up burst would take about 48 events (3,800 registers).
+
+Lane FIFO
+~~~~~~~~~
+
+The receiver writes at most one entry every ten ``rxK_clk`` cycles, and the ingress reads one whenever the FIFO holds one.
+The write pointer reaches core_clk within three core cycles (22.5 ns), the entry is read in the next cycle, and the read pointer returns within three ``rxK_clk`` cycles (30 ns).
+An entry is thus free again about 60 ns after it was written, before the next word ends at 100 ns, so the FIFO never holds more than two entries.
+Eight entries, the Gray-coded size that gives a factor of four over that, keep the full condition out of normal operation.
+
+Selector latency and watermark margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The selector's latency from the take of the closing hit, or the timeout close, to the single is fixed and at most 9 core cycles.
+The progress time passes through as many stages, so progress and singles reach the pairing unit in step and no window is judged before its last single has arrived.
+The bound sets the depth of that progress pipeline, and it costs no margin in the release time.
+
+R trails the earliest live watermark by the cluster window.
+When a cluster times out, its first-hit time plus the window is before R, so every hit that could still join it has already been stored and is eligible.
+An idle board sends a marker at least every 128 core cycles and a lane stops being recent after 192 cycles without a word.
+The 64 cycles between them cover a word in progress (13.3 cycles) and the FIFO crossing (about 5 cycles) more than three times over, so an idle but healthy lane never leaves the release computation.
+
+Die size
+~~~~~~~~
+
+The core is sized for the placed design, because scan, the clock tree and repair add about 25% to the synthesized cell area.
+The figures below are estimates until a placement gives the real ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - synthesized standard cells
+     - about 0.90 mm2
+   * - placed standard cells, with scan, clock tree and repair
+     - about 1.13 mm2
+   * - eight SRAMs (784.48 um by 118.78 um each)
+     - 0.75 mm2
+   * - core area at 52% utilization
+     - about 3.61 mm2
+   * - core side
+     - about 1.9 mm
+   * - die side, with the 180 um pads and about 195 um for the supply ring and pad wiring on each side
+     - about 2.65 mm
+
+At 2.65 mm a side has about 28 pad sites of 80 um between the corners, against at most 21 pads a side.
