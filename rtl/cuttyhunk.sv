@@ -1,7 +1,7 @@
 // Cuttyhunk-CP chip top with pad ring
 
 module cuttyhunk #(
-  parameter int CANDIDATES = 4
+  parameter int CANDIDATES = 3
 ) (
   input  logic rx0_clk,
   input  logic rx0_frame,

@@ -3,7 +3,7 @@
 module cuttyhunk_core
   import cuttyhunk_pkg::*;
 #(
-  parameter int CANDIDATES = 4
+  parameter int CANDIDATES = 3
 ) (
   input  logic core_clk,
   input  logic rst_n,
