@@ -18,12 +18,13 @@ module cuttyhunk_resets (
   cuttyhunk_reset_sync u_core_sync (.clk (core_clk), .rst_in_n (rst_n), .rst_out_n (core_sync_n));
   cuttyhunk_reset_mux u_core_mux (.functional_rst_n (core_sync_n), .pin_rst_n (rst_n), .test_mode (test_mode), .rst_n (core_rst_n));
 
-  // lane resets, both sides of each FIFO; the register bit only acts outside test mode
+  // lane resets, both sides of each FIFO
   logic [3:0] lane_source_n;
   logic [3:0] rx_sync_n;
   logic [3:0] fifo_sync_n;
 
-  assign lane_source_n = {4{rst_n}} & ~lane_reset;
+  // Gate the register bits off in test mode, since shifting through them would otherwise reset the synchronizers in the chain.
+  assign lane_source_n = {4{rst_n}} & ~(lane_reset & {4{~test_mode}});
 
   cuttyhunk_reset_sync u_rx0_sync (.clk (rx_clk[0]), .rst_in_n (lane_source_n[0]), .rst_out_n (rx_sync_n[0]));
   cuttyhunk_reset_sync u_rx1_sync (.clk (rx_clk[1]), .rst_in_n (lane_source_n[1]), .rst_out_n (rx_sync_n[1]));
