@@ -1,0 +1,187 @@
+# Scan chain stitching by location
+
+source flow/settings.tcl
+read_db $::env(FLOW_DIR)/7_global.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_masters [dict values $scan_flop_map]
+
+# Name the net on an instance's pin
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $pin"
+    }
+    return [$iterm getNet]
+}
+
+# Find the instance that drives a net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    return {}
+}
+
+# Trace a clock pin back to the root of its tree: a test clock mux or a pad
+# Buffers, inverters and clock gates belong to the tree they sit in. The count of inverters gives the edge.
+proc clock_root {inst} {
+    set net [net_of $inst CLK]
+    set inverted 0
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [list [$net getName] $inverted]
+        }
+        lassign $driver source pin
+        set master [[$source getMaster] getName]
+        switch -glob $master {
+            sg13g2_slgcp_* { set net [net_of $source CLK] }
+            sg13g2_buf_* { set net [net_of $source A] }
+            sg13g2_inv_* { set net [net_of $source A]; set inverted [expr {!$inverted}] }
+            default { return [list [$source getName] $inverted] }
+        }
+    }
+}
+
+# Collect the scan flops with their tree and place
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    lassign [clock_root $inst] root inverted
+    lassign [$inst getLocation] x y
+    lappend flops [list [$inst getName] $root $inverted $x $y]
+}
+puts "[llength $flops] scan flops"
+
+# Group by tree, falling-edge flops first
+# A falling-edge register shifts half a cycle ahead of the rising-edge ones, so it must come before them.
+set domains [dict create]
+foreach flop $flops {
+    lassign $flop name root inverted
+    dict lappend domains [list $inverted $root] $flop
+}
+set order [lsort -index 0 -integer -decreasing [lsort -index 1 [dict keys $domains]]]
+
+# Order each tree's flops in rows of a serpentine, and keep each synchronizer's two stages together
+# The chain must never end on a synchronizer's first stage, and a stage that follows its first stage directly
+# keeps the synchronizer whole.
+set band [ord::microns_to_dbu 40.0]
+set chain_order {}
+foreach domain $order {
+    set rows [dict create]
+    foreach flop [dict get $domains $domain] {
+        dict lappend rows [expr {[lindex $flop 4] / $band}] $flop
+    }
+    set forward 1
+    set seen [dict create]
+    foreach row [lsort -integer [dict keys $rows]] {
+        set sorted [lsort -integer -index 3 [dict get $rows $row]]
+        if {!$forward} {
+            set sorted [lreverse $sorted]
+        }
+        set forward [expr {!$forward}]
+        foreach flop $sorted {
+            set name [lindex $flop 0]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            lappend chain_order $name
+            if {[string match *stage1* $name]} {
+                set second [string map {stage1 stage2} $name]
+                if {[$block findInst $second] ne "NULL" && ![dict exists $seen $second]} {
+                    dict set seen $second 1
+                    lappend chain_order $second
+                }
+            }
+        }
+    }
+}
+
+# Split into chains of even length, never after a first stage
+set per_chain [expr {([llength $chain_order] + $scan_chains - 1) / $scan_chains}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set end [expr {$chain == $scan_chains - 1 ? [llength $chain_order] - 1 : $start + $per_chain - 1}]
+    while {[string match *stage1* [lindex $chain_order $end]]} {
+        incr end
+    }
+    lappend chains [lrange $chain_order $start $end]
+    set start [expr {$end + 1}]
+}
+
+# Give a flop's output a net, for a register that nothing reads
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_q_[$inst getId]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Stitch each chain from its scan_in pad to the gate that drives its scan_out pad
+# The RTL ties scan_out to scan_in through an AND with test_mode, so the chain goes in between.
+set lockup [$db findMaster $lockup_master]
+set tie [$db findMaster sg13g2_tiehi]
+set latches 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [net_of [$block findInst u_pad_scan_in_${chain}.u_cell] p2c]
+    set scan_out [net_of [$block findInst u_pad_scan_out_${chain}.u_cell] c2p]
+    lassign [driver_of $scan_out] gate
+    set gate_input ""
+    foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] eq $scan_in && [$iterm isInputSignal]} {
+            set gate_input $iterm
+        }
+    }
+    if {$gate_input eq ""} {
+        error "the gate [$gate getName] before scan_out\[$chain\] does not read scan_in\[$chain\]"
+    }
+
+    set previous ""
+    set previous_root ""
+    set link $scan_in
+    foreach name [lindex $chains $chain] {
+        set flop [$block findInst $name]
+        set root [lindex [clock_root $flop] 0]
+        # Put a lockup latch where the chain crosses into another clock tree
+        # It opens while the launching flop's clock is low, so the next tree captures half a cycle later.
+        if {$previous ne "" && $root ne $previous_root} {
+            set latch_name "scan_lockup_${chain}_$latches"
+            set latch [odb::dbInst_create $block $lockup $latch_name]
+            set high [odb::dbInst_create $block $tie "${latch_name}_tie"]
+            set high_net [odb::dbNet_create $block "${latch_name}_high"]
+            [$high findITerm L_HI] connect $high_net
+            [$latch findITerm RESET_B] connect $high_net
+            [$latch findITerm D] connect $link
+            [$latch findITerm GATE_N] connect [net_of $previous CLK]
+            set link [odb::dbNet_create $block "${latch_name}_q"]
+            [$latch findITerm Q] connect $link
+            lassign [$previous getLocation] x y
+            foreach cell [list $latch $high] {
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            incr latches
+        }
+        [$flop findITerm SCD] connect $link
+        set link [output_net $flop]
+        set previous $flop
+        set previous_root $root
+    }
+    $gate_input disconnect
+    $gate_input connect $link
+    puts "chain $chain: [llength [lindex $chains $chain]] flops from scan_in\[$chain\] to [$gate getName]"
+}
+puts "$latches lockup latches"
+
+write_db $::env(FLOW_DIR)/8_stitched.odb

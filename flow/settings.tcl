@@ -1,0 +1,46 @@
+# Layout settings
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Die, pad ring and core, in um
+set die_size 2755.0
+set ring_offset 140.0
+set pad_length 180.0
+set core_margin 375.0
+
+# Floorplan bands, in rows of 3.78 um from the core's south edge
+# Rows face each other in pairs across a channel that holds the store logic of both.
+set south_rows 87
+set pair_rows 71
+set second_pair_rows 320
+set sram_edge_gap 40.0
+set sram_halo 20.0
+
+# Lower edges of the four SRAM rows, south to north, in um
+proc sram_rows {core_bottom} {
+    set row_height 3.78
+    set first [expr {$core_bottom + $::south_rows * $row_height}]
+    set second [expr {$core_bottom + $::second_pair_rows * $row_height}]
+    set pair [expr {$::pair_rows * $row_height}]
+    return [list $first [expr {$first + $pair}] $second [expr {$second + $pair}]]
+}
+
+# Routing layers
+# Metal1 carries the cells' pins and rails, so signal routing starts on Metal2.
+set signal_layers Metal2-TopMetal2
+
+# Placement
+set place_density 0.60
+set utilization_target 52.0
+
+# Scan
+set scan_chains 2
+set scan_flop_map {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set lockup_master sg13g2_dllrq_1

@@ -1,0 +1,12 @@
+# Checks of every landing
+
+SIGNOFF_FUNCTION_OUT ?= build/signoff/cuttyhunk-function
+
+.PHONY: ci signoff-function
+
+ci:
+	tests/ci.sh
+
+# The bench and mutants need only the sources
+signoff-function:
+	signoff run signoff/cuttyhunk.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_FUNCTION_OUT)

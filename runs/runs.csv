@@ -1,0 +1,6 @@
+run,commit,stage,WNS,TNS,hold,overflow,DRC count,area,cells,note
+flow_first_placement,cde453a+,placed,0.222,0.000,-0.498,0.0994,not run,1346296,60015,"first full RTL; 1.9 mm core at 58.2% utilization; working-tree RTL on cde453a"
+flow_core_resize,cde453a+,placed,-4.052,-20.324,-0.511,not recorded,not run,1359167,61405,"core 2.0 mm, die 2.755 mm, 52.5%; spi_cs_n into core_clk had no bound of its own"
+flow_synthesis_effort_medium,cde453a+,placed,-0.019,-0.019,-0.506,not recorded,not run,1346201,59805,"synthesis at medium effort, same RTL as the high-effort row"
+flow_synthesis_effort_high,cde453a+,placed,0.546,0.000,-0.526,not recorded,not run,1344503,59365,"synthesis at high effort, kept"
+flow_ci_7402003,7402003,placed,0.071,0.000,-0.501,0.0990,not run,1325225,58462,"make ci-flow passed in 3 min 51 s; equivalence and early sign-off passed"
