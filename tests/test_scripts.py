@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+# Good and bad inputs of the sign-off scripts
+
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPTS = os.path.join(ROOT, "scripts")
+
+INPUTS = ["core_clk", "rst_n", "stop", "test_mode", "scan_en", "spi_sck", "spi_cs_n", "spi_mosi"] + \
+    [f"rx{lane}_{name}" for lane in range(4) for name in ("clk", "frame")]
+OUTPUTS = ["tx_clk", "tx_valid", "spi_miso"]
+BUSES = [("input", f"rx{lane}_data", 4) for lane in range(4)] + \
+    [("input", "scan_in", 2), ("output", "scan_out", 2), ("output", "tx_data", 8)]
+
+
+def header():
+    """Return the chip top's port list, as the real netlist declares it."""
+    names = INPUTS + OUTPUTS + [name for direction, name, width in BUSES]
+    lines = ["module cuttyhunk (" + ", ".join(names) + ");"]
+    lines += [f" input {name};" for name in INPUTS]
+    lines += [f" output {name};" for name in OUTPUTS]
+    lines += [f" {direction} [{width - 1}:0] {name};" for direction, name, width in BUSES]
+    return lines
+
+
+def pad_in(port, net):
+    name = port.replace("[", "_").replace("]", "")
+    return f" sg13g2_IOPadIn \\u_pad_{name}.u_cell  (.p2c({net}), .pad({port}));"
+
+
+def pad_out(port, net):
+    name = port.replace("[", "_").replace("]", "")
+    return f" sg13g2_IOPadOut16mA \\u_pad_{name}.u_cell  (.c2p({net}), .pad({port}));"
+
+
+def scan_netlist(length=6, break_at=None, reset_from=None, lockup=None):
+    """Two chains of scan registers between the scan pads.
+
+    break_at ties one register's scan input low, and reset_from resets the third register of chain 0 from the
+    output of another one in the same chain. lockup puts a lockup latch after the first register of chain 0, which
+    runs on a buffered clock ("rising") or on an inverted one ("falling").
+    """
+    lines = header()
+    lines += [pad_in("core_clk", "clock"), pad_in("rst_n", "reset"), pad_in("test_mode", "test"),
+              pad_in("scan_en", "shift")]
+    lines.append(" sg13g2_tiehi high_tie (.L_HI(high));")
+    lines.append(" sg13g2_buf_1 clock_buffer (.A(clock), .X(clock_buffered));")
+    lines.append(" sg13g2_inv_1 clock_inverter (.A(clock), .Y(clock_inverted));")
+    for chain in range(2):
+        lines.append(pad_in(f"scan_in[{chain}]", f"chain{chain}_in"))
+        previous = f"chain{chain}_in"
+        for index in range(length):
+            scan_input = "1'b0" if break_at == (chain, index) else previous
+            reset = f"chain{chain}_q{reset_from}" if reset_from is not None and chain == 0 and index == 2 else "reset"
+            clock = "clock"
+            if lockup and chain == 0 and index == 0:
+                clock = "clock_buffered" if lockup == "rising" else "clock_inverted"
+            lines.append(f" sg13g2_sdfrbpq_1 \\chain{chain}.bit{index}  (.Q(chain{chain}_q{index}), .CLK({clock}), "
+                         f".RESET_B({reset}), .SCD({scan_input}), .D(1'b0), .SCE(shift));")
+            previous = f"chain{chain}_q{index}"
+            if lockup and chain == 0 and index == 0:
+                lines.append(f" sg13g2_dllrq_1 lockup (.D({previous}), .GATE_N({clock}), .RESET_B(high), "
+                             f".Q(lockup_q));")
+                previous = "lockup_q"
+        lines.append(f" sg13g2_and2_1 chain{chain}_gate (.A({previous}), .B(test), .X(chain{chain}_out));")
+        lines.append(pad_out(f"scan_out[{chain}]", f"chain{chain}_out"))
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def lane_netlist(core_chain=1, skewed_capture=False):
+    """Pads, five capture registers a lane on its own clock, and a few core_clk registers.
+
+    core_chain sets the buffers ahead of the last core_clk register, and skewed_capture puts three extra buffers
+    before lane 0's frame register.
+    """
+    lines = header()
+    lines.append(pad_in("core_clk", "core"))
+    lines.append(pad_in("rst_n", "reset"))
+    for index in range(4):
+        lines.append(f" sg13g2_dfrbpq_1 core{index} (.Q(core_q{index}), .CLK(core), .RESET_B(reset), .D(core_q{index}));")
+    previous = "core"
+    for index in range(core_chain):
+        lines.append(f" sg13g2_buf_1 core_delay{index} (.A({previous}), .X(core_delay{index}_x));")
+        previous = f"core_delay{index}_x"
+    lines.append(f" sg13g2_dfrbpq_1 core_far (.Q(core_far_q), .CLK({previous}), .RESET_B(reset), .D(core_q0));")
+    lines.append(" sg13g2_inv_2 core_inverter (.A(core), .Y(core_inverted));")
+    lines.append(" sg13g2_dfrbpq_1 core_falling (.Q(core_falling_q), .CLK(core_inverted), .RESET_B(reset), .D(core_q1));")
+    for lane in range(4):
+        lines.append(pad_in(f"rx{lane}_clk", f"lane{lane}_pad"))
+        lines.append(f" sg13g2_buf_8 lane{lane}_root (.A(lane{lane}_pad), .X(lane{lane}_clock));")
+        ports = [f"rx{lane}_frame"] + [f"rx{lane}_data[{bit}]" for bit in range(4)]
+        for index, port in enumerate(ports):
+            clock = f"lane{lane}_clock"
+            if skewed_capture and lane == 0 and index == 0:
+                for stage in range(3):
+                    lines.append(f" sg13g2_buf_1 skew{stage} (.A({clock}), .X(skew{stage}_x));")
+                    clock = f"skew{stage}_x"
+            lines.append(pad_in(port, f"lane{lane}_d{index}"))
+            lines.append(f" sg13g2_dfrbpq_1 \\lane{lane}.capture{index}  (.Q(lane{lane}_q{index}), .CLK({clock}), "
+                         f".RESET_B(reset), .D(lane{lane}_d{index}));")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+LANE_SDC = """create_clock -name core_clk -period 7.5 [get_ports core_clk]
+set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+foreach lane {0 1 2 3} {
+    create_clock -name rx${lane}_clk -period 10.0 [get_ports rx${lane}_clk]
+    set lane_inputs [get_ports [list rx${lane}_frame rx${lane}_data[*]]]
+    set_input_delay -clock rx${lane}_clk -clock_fall -max 2.0 $lane_inputs
+    set_input_delay -clock rx${lane}_clk -clock_fall -min -2.0 $lane_inputs
+}
+set_clock_uncertainty -setup SETUP [get_clocks {rx0_clk rx1_clk rx2_clk rx3_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {rx0_clk rx1_clk rx2_clk rx3_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+"""
+
+
+def reset_top(reset_valid=True):
+    """A chip top whose control outputs come from registers, with or without a reset on tx_valid."""
+    ports = ", ".join(INPUTS + OUTPUTS + [name for direction, name, width in BUSES])
+    lines = [f"module cuttyhunk ({ports});"]
+    lines += [f"  input logic {name};" for name in INPUTS]
+    lines += [f"  output logic {name};" for name in OUTPUTS]
+    lines += [f"  {direction} logic [{width - 1}:0] {name};" for direction, name, width in BUSES]
+    lines += [
+        "  logic divider;",
+        "  always_ff @(posedge core_clk or negedge rst_n) begin",
+        "    if (!rst_n) begin",
+        "      divider <= 1'b0;",
+        "      spi_miso <= 1'b0;",
+        "    end else begin",
+        "      divider <= ~divider;",
+        "      spi_miso <= spi_mosi;",
+        "    end",
+        "  end",
+    ]
+    if reset_valid:
+        lines += ["  always_ff @(posedge core_clk or negedge rst_n) tx_valid <= !rst_n ? 1'b0 : stop;"]
+    else:
+        lines += ["  always_ff @(posedge core_clk) if (!spi_cs_n) tx_valid <= stop;"]
+    lines += [
+        "  assign tx_clk = divider;",
+        "  assign tx_data = '0;",
+        "  assign scan_out = scan_in & {2{test_mode}};",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def small_def(folder, rows=200, logic=10, buffers=5, fills=3, decaps=2):
+    """A DEF with a known core and a known mix of placed cells."""
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN cuttyhunk ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 200000 800000 ) ;"]
+    for row in range(rows):
+        orientation = "N" if row % 2 == 0 else "FS"
+        lines.append(f"ROW ROW_{row} CoreSite 10080 {10080 + row * 3780} {orientation} DO 300 BY 1 STEP 480 0 ;")
+    cells = [("sg13g2_nand2_1", logic), ("sg13g2_buf_1", buffers), ("sg13g2_fill_1", fills),
+             ("sg13g2_decap_4", decaps)]
+    components = []
+    for master, count in cells:
+        for index in range(count):
+            components.append(f"- {master}_{index} {master} + PLACED ( {10080 + len(components) * 4800} 10080 ) N ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += components
+    lines += ["END COMPONENTS", "PINS 1 ;", "- core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL ;", "END PINS",
+              "NETS 1 ;", "- core_clk ( PIN core_clk ) ;", "END NETS", "END DESIGN"]
+    path = os.path.join(folder, "small.def")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
+class Runner:
+    def __init__(self, out):
+        self.out = out
+        self.passed = 0
+        self.failed = 0
+
+    def expect(self, name, command, passes, messages=()):
+        """Run one script and compare its exit and output with what the case expects."""
+        print(f"test: {name}", flush=True)
+        result = subprocess.run([sys.executable] + command, capture_output=True, text=True, cwd=ROOT)
+        output = result.stdout + result.stderr
+        verdict = output.strip().splitlines()[-1] if output.strip() else ""
+        missing = [message for message in messages if message not in output]
+        if passes:
+            good = result.returncode == 0 and verdict.endswith(" PASS") and not missing
+        else:
+            good = result.returncode != 0 and verdict.endswith(" FAIL") and not missing
+        if good:
+            self.passed += 1
+            print(f"ok: {name}", flush=True)
+        else:
+            self.failed += 1
+            print(f"not ok: {name} (exit {result.returncode}, missing {missing})\n{output[-3000:]}", flush=True)
+
+    def write(self, name, text):
+        path = os.path.join(self.out, name)
+        with open(path, "w") as handle:
+            handle.write(text)
+        return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "test"))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    simulator = os.environ.get("CHECK_SIMULATOR", "")
+    layout = os.environ.get("CHECK_LAYOUT", "")
+    if not simulator or not layout:
+        print("test: CHECK_SIMULATOR and CHECK_LAYOUT must hold the tool command lines (make checks-test sets them)")
+        print("0 passed, 1 failed")
+        sys.exit(1)
+    runner = Runner(args.out)
+    out = args.out
+
+    # Scan shift
+    scan = os.path.join(SCRIPTS, "scan_shift.py")
+    tool = ["--simulator", simulator]
+    runner.expect("scan shift passes two good chains, one with a lockup latch between clock trees",
+                  [scan, "--netlist", runner.write("scan_good.v", scan_netlist(lockup="rising")),
+                   "--out", f"{out}/scan_good"] + tool, True, ["chain 0 traced through 7 elements"])
+    runner.expect("scan shift fails a lockup latch that holds a bit for a whole cycle",
+                  [scan, "--netlist", runner.write("scan_lockup.v", scan_netlist(lockup="falling")),
+                   "--out", f"{out}/scan_lockup"] + tool, False, ["differs from the 6 registers on it"])
+    runner.expect("scan shift fails a chain whose scan input is tied low",
+                  [scan, "--netlist", runner.write("scan_broken.v", scan_netlist(break_at=(1, 3))),
+                   "--out", f"{out}/scan_broken"] + tool, False, ["chain 1: "])
+    runner.expect("scan shift fails a reset pin driven by a register in the chain",
+                  [scan, "--netlist", runner.write("scan_reset.v", scan_netlist(reset_from=0)),
+                   "--out", f"{out}/scan_reset"] + tool, False, ["a reset pin was low or unknown while shifting"])
+    runner.expect("scan shift fails without its netlist",
+                  [scan, "--netlist", f"{out}/absent.v", "--out", f"{out}/scan_absent"] + tool, False,
+                  ["missing input file"])
+
+    # Unknown outputs after reset
+    reset = os.path.join(SCRIPTS, "x_after_reset.py")
+    runner.expect("x_after_reset passes a top whose outputs are all reset",
+                  [reset, runner.write("reset_good.sv", reset_top()), "--out", f"{out}/reset_good"] + tool, True)
+    runner.expect("x_after_reset fails a tx_valid register without reset",
+                  [reset, runner.write("reset_bad.sv", reset_top(reset_valid=False)), "--out", f"{out}/reset_bad"] +
+                  tool, False, ["tx_valid was unknown"])
+
+    # Lane windows
+    lane = os.path.join(SCRIPTS, "lane_report.py")
+    layout_tool = ["--layout-tool", layout]
+    netlist = runner.write("lanes.v", lane_netlist())
+    good_sdc = runner.write("lanes.sdc", LANE_SDC.replace("SETUP", "0.3"))
+    runner.expect("lane_report passes lanes inside the window",
+                  [lane, netlist, "--sdc", good_sdc, "--out", f"{out}/lane_good"] + layout_tool, True)
+    runner.expect("lane_report fails lanes that need more than the window",
+                  [lane, netlist, "--sdc", runner.write("lanes_wide.sdc", LANE_SDC.replace("SETUP", "3.5")),
+                   "--out", f"{out}/lane_wide"] + layout_tool, False, ["outside the 3.0 ns either side"])
+    runner.expect("lane_report fails without its database",
+                  [lane, f"{out}/absent.odb", "--sdc", good_sdc, "--out", f"{out}/lane_absent"] + layout_tool, False,
+                  ["missing input file"])
+
+    # Clock trees and lane data delays
+    clock = os.path.join(SCRIPTS, "clock_report.py")
+    runner.expect("clock_report passes short, balanced trees",
+                  [clock, netlist, "--sdc", good_sdc, "--out", f"{out}/clock_good"] + layout_tool, True)
+    runner.expect("clock_report fails a long core_clk branch",
+                  [clock, runner.write("lanes_long.v", lane_netlist(core_chain=40)), "--sdc", good_sdc,
+                   "--out", f"{out}/clock_long"] + layout_tool, False,
+                  ["core_clk over every register and macro clock pin, rise edge: insertion"])
+    runner.expect("clock_report fails a skewed capture register",
+                  [clock, runner.write("lanes_skewed.v", lane_netlist(skewed_capture=True)), "--sdc", good_sdc,
+                   "--out", f"{out}/clock_skewed"] + layout_tool, False,
+                  ["rx0_clk over the five capture registers, rise edge: skew"])
+
+    # Size
+    size = os.path.join(SCRIPTS, "size_report.py")
+    clock_sdc = runner.write("small.sdc", "create_clock -name core_clk -period 7.5 [get_ports core_clk]\n")
+    runner.expect("size_report fails a small design in a large core, counting only logic and buffers",
+                  [size, small_def(out), "--sdc", clock_sdc, "--out", f"{out}/size_small"] + layout_tool, False,
+                  ["15 placed cells, outside", "core utilization is 0.", "3 fill, 2 decap and 0 tap cells left out"])
+    runner.expect("size_report fails without its database",
+                  [size, f"{out}/absent.odb", "--out", f"{out}/size_absent"] + layout_tool, False,
+                  ["missing input file"])
+
+    print(f"{runner.passed} passed, {runner.failed} failed")
+    sys.exit(1 if runner.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
