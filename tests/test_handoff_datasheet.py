@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+# Data-sheet table on made-up path reports and on bad ones
+
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "datasheet.py")
+RULE = "-" * 59
+
+
+def row(delay, time, text, edge=""):
+    return f"{delay:8.3f} {time:8.3f} {edge or ' '} {text}"
+
+
+def total(time, text):
+    return f"{'':8} {time:8.3f}   {text}"
+
+
+def closing(required, arrival, slack):
+    state = "MET" if slack >= 0 else "VIOLATED"
+    return [total(required, "data required time"), RULE, total(required, "data required time"),
+            total(-arrival, "data arrival time"), RULE, total(slack, f"slack ({state})"), "", ""]
+
+
+def input_path(port, clock, check, launch, capture, delay, slack, launch_edge="fall", kind=None, capture_clock=None):
+    """A port-to-register path in the form of full_clock_expanded."""
+    kind = kind or check
+    capture_clock = capture_clock or clock
+    arrival = launch + delay + 1.1
+    required = arrival + slack
+    path_type = "max" if check == "setup" else "min"
+    return [f"Startpoint: {port} (input port clocked by {clock})", "Endpoint: u_core.capture/D",
+            f"          (rising edge-triggered flip-flop clocked by {clock})", f"Path Group: {clock}",
+            f"Path Type: {path_type}", "", "   Delay     Time   Description", RULE,
+            row(launch, launch, f"clock {clock} ({launch_edge} edge)"),
+            row(0, launch, "clock network delay (propagated)"),
+            row(delay, launch + delay, "input external delay", "v"),
+            row(0.3, launch + delay + 0.3, f"{port} (in)", "v"),
+            row(0.8, arrival, "u_pad.u_cell/p2c (sg13g2_IOPadIn)", "v"),
+            total(arrival, "data arrival time"), "",
+            row(capture, capture, f"clock {capture_clock} (rise edge)"),
+            row(0, capture, "clock source latency"),
+            row(0.25, capture + 0.25, f"{clock} (in)", "^"),
+            row(0.6, capture + 0.85, "u_core.capture/CLK (sg13g2_sdfrbpq_1)", "^"),
+            row(-0.3, capture + 0.55, "clock uncertainty"),
+            row(0, capture + 0.55, "clock reconvergence pessimism"),
+            row(required - capture - 0.55, required, f"library {kind} time")] + closing(required, arrival, slack)
+
+
+def output_path(port, clock, check, launch, capture, delay, slack, source="tx_clk_div", clock_port="core_clk"):
+    """A register-to-port path in the form of full_clock_expanded."""
+    arrival = launch + 9.0
+    required = arrival + slack
+    path_type = "max" if check == "setup" else "min"
+    return [f"Startpoint: u_core.launch", f"            (rising edge-triggered flip-flop clocked by {source})",
+            f"Endpoint: {port} (output port clocked by {clock})", f"Path Group: {clock}", f"Path Type: {path_type}", "",
+            "   Delay     Time   Description", RULE,
+            row(launch, launch, f"clock {source} (rise edge)"),
+            row(0, launch, "clock source latency"),
+            row(0.3, launch + 0.3, f"{clock_port} (in)", "^"),
+            row(2.0, launch + 2.3, "u_core.launch/CLK (sg13g2_sdfrbpq_1)", "^"),
+            row(6.7, arrival, f"{port} (out)", "^"),
+            total(arrival, "data arrival time"), "",
+            row(capture, capture, f"clock {clock} (rise edge)"),
+            row(5.0, capture + 5.0, "clock network delay (propagated)"),
+            row(0.45, capture + 5.45, "clock uncertainty"),
+            row(0, capture + 5.45, "clock reconvergence pessimism"),
+            row(delay, required, "output external delay")] + closing(required, arrival, slack)
+
+
+def report(corner, slack=1.0, routed=60000, skip=(), changes=None):
+    """A whole corner's report, with every slack set to slack unless changes gives another."""
+    changes = changes or {}
+    lines = [f"corner {corner}", "database build/route/final.odb", f"parasitics build/handoff/cuttyhunk_{corner}.spef",
+             f"routed_nets {routed}"]
+
+    def add(group, port, check, path):
+        if (group, port, check) in skip:
+            return
+        lines.append(f"== {group} {port} {check}")
+        lines.extend(changes.get((group, port, check), path))
+
+    for lane in range(4):
+        for port in [f"rx{lane}_data[{bit}]" for bit in range(4)] + [f"rx{lane}_frame"]:
+            add(f"lane{lane}", port, "setup", input_path(port, f"rx{lane}_clk", "setup", 5.0, 10.0, 2.0, slack))
+            add(f"lane{lane}", port, "hold", input_path(port, f"rx{lane}_clk", "hold", 5.0, 0.0, -2.0, slack))
+    for port in ["tx_valid"] + [f"tx_data[{bit}]" for bit in range(8)]:
+        add("link", port, "setup", output_path(port, "tx_clk", "setup", 0.0, 11.25, -5.0, slack))
+        add("link", port, "hold", output_path(port, "tx_clk", "hold", 15.0, 11.25, 1.5, slack))
+    for port in ("spi_mosi", "spi_cs_n"):
+        kinds = {"setup": "recovery", "hold": "removal"} if port == "spi_cs_n" else {}
+        add("spi_rise", port, "setup",
+            input_path(port, "spi_sck", "setup", 0.0, 50.0, 10.0, slack, "rise", kinds.get("setup")))
+        add("spi_rise", port, "hold", input_path(port, "spi_sck", "hold", 0.0, 0.0, 0.0, slack, "rise", kinds.get("hold")))
+    # spi_cs_n also resets a register on the falling edge, which leaves 15 ns where the rising edge leaves 40
+    add("spi_fall", "spi_cs_n", "setup",
+        input_path("spi_cs_n", "spi_sck", "setup", 0.0, 25.0, 10.0, slack, "rise", "recovery", "spi_sck'"))
+    add("spi_fall", "spi_cs_n", "hold",
+        input_path("spi_cs_n", "spi_sck", "hold", 0.0, -25.0, 0.0, slack, "rise", "removal", "spi_sck'"))
+    add("spi", "spi_miso", "setup", output_path("spi_miso", "spi_sck", "setup", 25.0, 50.0, -10.0, slack, "spi_sck'", "spi_sck"))
+    add("spi", "spi_miso", "hold", output_path("spi_miso", "spi_sck", "hold", 25.0, 0.0, 0.0, slack, "spi_sck'", "spi_sck"))
+    return "\n".join(lines) + "\n"
+
+
+def run(folder, slow, fast):
+    paths = []
+    for corner, text in (("slow", slow), ("fast", fast)):
+        path = os.path.join(folder, f"datasheet_{corner}.txt")
+        if text is None:
+            if os.path.exists(path):
+                os.remove(path)
+        else:
+            open(path, "w").write(text)
+        paths.append(path)
+    out = os.path.join(folder, "datasheet.rst")
+    if os.path.exists(out):
+        os.remove(out)
+    result = subprocess.run([sys.executable, SCRIPT, "--slow", paths[0], "--fast", paths[1], "--out", out],
+                            capture_output=True, text=True)
+    table = open(out).read() if os.path.exists(out) else ""
+    return result.returncode, result.stdout + result.stderr, table
+
+
+def main():
+    passed = failed = 0
+
+    def note(ok, text):
+        nonlocal passed, failed
+        passed += ok
+        failed += not ok
+        print(f"{'ok' if ok else 'not ok'}: {text}", flush=True)
+
+    with tempfile.TemporaryDirectory() as folder:
+        # Made-up reports with 1 ns of slack everywhere
+        code, output, table = run(folder, report("slow"), report("fast"))
+        note(code == 0 and output.strip().endswith("PASS"), "good reports pass" if code == 0 else f"good reports fail\n{output}")
+        # At the pins a lane pin needs 1.95 ns before and 2.05 after the rising edge, of the 3.0 each side that the
+        # constraints give, the link is valid 6.0 before and 2.5 after tx_clk, and spi_miso leaves 8.7 ns after the
+        # falling spi_sck edge at its pin.
+        for figure in ("1.95 ns", "2.05 ns", "4.00 ns of 6.00 ns", "3.05 ns", "2.95 ns", "6.00 ns", "2.50 ns", "8.70 ns",
+                       "recovery slack at the falling edge", "needed before the falling edge"):
+            note(figure in table, f"the table holds {figure}")
+        note("estimates" not in table, "routed figures are not marked as estimates")
+
+        code, output, table = run(folder, report("slow", routed=0), report("fast", routed=0))
+        note(code == 0 and "estimates" in table, "figures without routed wires are marked as estimates")
+
+        # Each bad report must fail with its own message
+        no_path = {("lane1", "rx1_frame", "hold"): ["No paths found.", ""]}
+        stray = {("link", "tx_valid", "setup"): output_path("tx_valid", "tx_clk", "setup", 0.0, 11.25, -5.0, 1.0)[:10]
+                 + ["   0.100    1.100   something the table cannot place"]}
+        no_slack = {("spi_rise", "spi_mosi", "setup"): [line for line in input_path("spi_mosi", "spi_sck", "setup", 0.0, 50.0,
+                                                                                10.0, 1.0, "rise") if "slack" not in line]}
+        no_data_pin = {("lane3", "rx3_frame", "setup"): [line for line in input_path(
+            "rx3_frame", "rx3_clk", "setup", 5.0, 10.0, 2.0, 1.0) if "rx3_frame (in)" not in line]}
+        wrong_type = {("spi", "spi_miso", "hold"): output_path("spi_miso", "spi_sck", "setup", 25.0, 50.0, -10.0, 1.0,
+                                                               "spi_sck'", "spi_sck")}
+        no_clock_pin = {("spi", "spi_miso", "setup"): [line for line in output_path(
+            "spi_miso", "spi_sck", "setup", 25.0, 50.0, -10.0, 1.0, "spi_sck'", "spi_sck") if "spi_sck (in)" not in line]}
+        cases = [
+            ("missing report", None, report("fast"), "no report"),
+            ("reports of one corner", report("fast"), report("fast"), "expected slow"),
+            ("no header", re.sub(r"routed_nets \d+\n", "", report("slow")), report("fast"), "no routed_nets"),
+            ("no path", report("slow", changes=no_path), report("fast"), "no path found"),
+            ("unread line", report("slow", changes=stray), report("fast"), "unread line"),
+            ("no slack", report("slow", changes=no_slack), report("fast"), "no slack"),
+            ("wrong path type", report("slow"), report("fast", changes=wrong_type), "path type max"),
+            ("missing lane pin", report("slow", skip=[("lane2", "rx2_data[3]", "setup"), ("lane2", "rx2_data[3]", "hold")]),
+             report("fast"), "lane 2 has 4 pins"),
+            ("missing link pin", report("slow"), report("fast", skip=[("link", "tx_data[5]", "setup"),
+                                                                      ("link", "tx_data[5]", "hold")]), "expected 9"),
+            ("missing SPI path", report("slow", skip=[("spi_rise", "spi_mosi", "hold")]), report("fast"),
+             "no spi_mosi hold path"),
+            ("SPI edge in one corner only", report("slow"), report("fast", skip=[("spi_fall", "spi_cs_n", "setup")]),
+             "at the falling edge, which slow has"),
+            ("no data pin arrival", report("slow", changes=no_data_pin), report("fast"), "no arrival at the data pin"),
+            ("no launching clock pin", report("slow", changes=no_clock_pin), report("fast"), "no spi_sck (in) line"),
+            ("negative slack", report("slow", slack=-0.2), report("fast"), "negative slack"),
+        ]
+        for name, slow, fast, message in cases:
+            code, output, table = run(folder, slow, fast)
+            ok = code != 0 and message in output and output.strip().endswith("FAIL")
+            note(ok, f"{name} fails" if ok else f"{name} was not caught (exit {code})\n{output}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+# Pad list on a small ring and on bad inputs
+
+import csv
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "pad_list.py")
+
+LEF = """VERSION 5.8 ;
+MACRO pad_in
+  CLASS PAD INPUT ;
+  SIZE 80.000 BY 180.000 ;
+END pad_in
+MACRO pad_out
+  CLASS PAD OUTPUT ;
+  SIZE 80.000 BY 180.000 ;
+END pad_out
+MACRO pad_vdd
+  CLASS PAD POWER ;
+  SIZE 80.000 BY 180.000 ;
+END pad_vdd
+MACRO pad_corner
+  CLASS PAD SPACER ;
+  SIZE 180.000 BY 180.000 ;
+END pad_corner
+END LIBRARY
+"""
+
+# One pad a side and a supply pad on the south side, in a die of 1 mm
+COMPONENTS = [
+    ("u_a", "pad_in", 300000, 140000, "N"),
+    ("u_vdd", "pad_vdd", 500000, 140000, "N"),
+    ("u_b", "pad_in", 680000, 400000, "W"),
+    ("u_c", "pad_out", 400000, 680000, "FS"),
+    ("u_d", "pad_in", 140000, 400000, "FW"),
+    ("u_corner", "pad_corner", 0, 0, "N"),
+]
+PINS = [("a_in", 340000, 105000), ("VDD", 540000, 105000), ("b_in", 895000, 440000),
+        ("c_out", 440000, 895000), ("d_in", 105000, 440000)]
+NETS = [("a_in", "u_a"), ("b_in", "u_b"), ("c_out", "u_c"), ("d_in", "u_d")]
+EXPECTED = [("1", "south", "a_in"), ("2", "south", "VDD"), ("3", "east", "b_in"), ("4", "north", "c_out"),
+            ("5", "west", "d_in")]
+
+
+def make_def(components=COMPONENTS, pins=PINS, nets=NETS, die=True):
+    lines = ["VERSION 5.8 ;", "DESIGN ring ;", "UNITS DISTANCE MICRONS 1000 ;"]
+    if die:
+        lines.append("DIEAREA ( 0 0 ) ( 1000000 1000000 ) ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += [f"    - {name} {master} + FIXED ( {x} {y} ) {orientation} ;" for name, master, x, y, orientation in components]
+    lines += ["END COMPONENTS", f"PINS {len(pins)} ;"]
+    for name, x, y in pins:
+        lines += [f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL", "      + PORT",
+                  "        + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 )", f"        + FIXED ( {x} {y} ) N ;"]
+    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    lines += [f"    - {net} ( PIN {net} ) ( {instance} pad ) + USE SIGNAL ;" for net, instance in nets]
+    lines += ["END NETS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def run(def_file, lef_files, out):
+    command = [sys.executable, SCRIPT, "--def", def_file, "--out", out]
+    for lef in lef_files:
+        command += ["--lef", lef]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    passed = failed = 0
+
+    def report(ok, text):
+        nonlocal passed, failed
+        passed += ok
+        failed += not ok
+        print(f"{'ok' if ok else 'not ok'}: {text}", flush=True)
+
+    with tempfile.TemporaryDirectory() as folder:
+        lef = os.path.join(folder, "pads.lef")
+        open(lef, "w").write(LEF)
+        out = os.path.join(folder, "pads.csv")
+
+        # The small ring must give its pads in ring order
+        good = os.path.join(folder, "good.def")
+        open(good, "w").write(make_def())
+        code, output = run(good, [lef], out)
+        rows = list(csv.DictReader(open(out))) if code == 0 and os.path.isfile(out) else []
+        found = [(row["order"], row["side"], row["pin"]) for row in rows]
+        report(code == 0 and found == EXPECTED and output.strip().endswith("PASS"),
+               f"the small ring is listed in order{'' if found == EXPECTED else f': {found} {output}'}")
+        if rows:
+            report(rows[0]["bond_x_um"] == "340.000" and rows[0]["cell_y_um"] == "230.000",
+                   "coordinates are in um")
+
+        # Each bad input must fail with its own message
+        swapped = [("a_in", "u_b"), ("b_in", "u_a"), ("c_out", "u_c"), ("d_in", "u_d")]
+        cases = [
+            ("missing DEF", os.path.join(folder, "none.def"), None, [lef], "no DEF file"),
+            ("missing LEF", good, None, [os.path.join(folder, "none.lef")], "no LEF file"),
+            ("no die area", "bad.def", make_def(die=False), [lef], "no UNITS or DIEAREA"),
+            ("pads on swapped nets", "bad.def", make_def(nets=swapped), [lef], "on its pad pin but faces"),
+            ("pin without a pad", "bad.def", make_def(pins=PINS + [("e_in", 700000, 105000)]), [lef], "pins without a pad"),
+            ("supply pin without a pad", "bad.def", make_def(pins=PINS + [("VDD", 700000, 105000)]), [lef],
+             "pins without a pad: VDD"),
+            ("signal pad without a net", "bad.def", make_def(nets=NETS[1:]), [lef], "has no net"),
+            ("no pad cells", "bad.def", make_def(components=COMPONENTS[-1:]), [lef], "no pad cells"),
+        ]
+        for name, path, text, lefs, message in cases:
+            if text is not None:
+                path = os.path.join(folder, path)
+                open(path, "w").write(text)
+            if os.path.exists(out):
+                os.remove(out)
+            code, output = run(path, lefs, out)
+            ok = code != 0 and message in output and output.strip().endswith("FAIL") and not os.path.exists(out)
+            report(ok, f"{name} fails" if ok else f"{name} was not caught (exit {code})\n{output}")
+
+    # The real ring, when a DEF is given
+    if len(sys.argv) > 2:
+        with tempfile.TemporaryDirectory() as folder:
+            code, output = run(sys.argv[1], sys.argv[2:], os.path.join(folder, "pads.csv"))
+            report(code == 0, f"{sys.argv[1]} gives a pad list" if code == 0 else f"{sys.argv[1]} fails\n{output}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
