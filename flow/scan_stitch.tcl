@@ -149,13 +149,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     set previous ""
     set previous_root ""
+    set previous_inverted 0
     set link $scan_in
     foreach name [lindex $chains $chain] {
         set flop [$block findInst $name]
-        set root [lindex [clock_root $flop] 0]
+        lassign [clock_root $flop] root inverted
         # Put a lockup latch where the chain crosses into another clock tree
-        # It opens while the launching flop's clock is low, so the next tree captures half a cycle later.
-        if {$previous ne "" && $root ne $previous_root} {
+        # It opens while the launching flop's clock is low, so the next tree captures half a cycle later. A
+        # falling-edge flop already launches half a cycle ahead of a rising-edge one, and a latch there would add a
+        # whole shift cycle.
+        if {$previous ne "" && $root ne $previous_root && !($previous_inverted && !$inverted)} {
             set latch_name "scan_lockup_${chain}_$latches"
             set latch [odb::dbInst_create $block $lockup $latch_name]
             set high [odb::dbInst_create $block $tie "${latch_name}_tie"]
@@ -177,6 +180,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set link [output_net $flop]
         set previous $flop
         set previous_root $root
+        set previous_inverted $inverted
     }
     $gate_input disconnect
     $gate_input connect $link
