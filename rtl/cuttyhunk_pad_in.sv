@@ -1,8 +1,8 @@
 // Input pad wrapper
 
 module cuttyhunk_pad_in (
-  inout  wire pad,
-  output logic core
+  input  wire pad,
+  output wire core
 );
 
   sg13g2_IOPadIn u_cell (

@@ -1,8 +1,8 @@
 // Output pad wrapper
 
 module cuttyhunk_pad_out (
-  input  logic core,
-  inout  wire pad
+  input  wire core,
+  output wire pad
 );
 
   sg13g2_IOPadOut16mA u_cell (
