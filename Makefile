@@ -122,13 +122,14 @@ bench: $(BENCH_DIR)/bench.f
 # Every run in Verilator, built and run as sign-off does
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_ALL) | $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(SIM_THREADS) \
+	    --x-initial unique --x-assign unique \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator $(BENCH_ALL) > $(BENCH_DIR)/verilator.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
 
 bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	@status=0; for run in $(BENCH_RUNS); do \
 	    start=$$(date +%s.%N); \
-	    $< +test=$$run +period_ns=$(CORE_PERIOD_NS) > $(BENCH_DIR)/$$run.verilator.log 2>&1; \
+	    $< +verilator+seed+1 +test=$$run +period_ns=$(CORE_PERIOD_NS) > $(BENCH_DIR)/$$run.verilator.log 2>&1; \
 	    code=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    $(call bench_verdict,$(BENCH_DIR)/$$run.verilator.log,$$run in $$seconds s,$$code) || status=1; \

@@ -1,0 +1,199 @@
+Cuttyhunk-CP test plan
+======================
+
+The top-level testbench drives the pins of ``cuttyhunk`` and nothing else: four front-end boards on their own
+rx clocks, an SPI master, the ``rst_n`` and ``stop`` pins and a receiver on the output link.
+It checks every event and every counter against the reference model, which is written from the
+specification and the interface document and not from the RTL.
+
+How the testbench works
+-----------------------
+
+The reference model (``model/cuttyhunk_model.py``) runs the lane ingress and the release unit cycle by
+cycle, and the clustering, the kinematic selection and the pairing on the hits that the ingress kept.
+The case generator (``model/make_cases.py``) writes four kinds of files for each run into ``tests/cases``:
+the words of each lane with the cycle at which its board sends them, a script of SPI transfers, pin changes
+and checks, and the expected events.
+The testbench reads them with ``$readmemh`` and interprets the script, so a run's behaviour is set by its
+files alone.
+
+Where the specification leaves a latency open (the lane path, the SPI crossing, the stop synchronizer, the
+release unit's pipeline, and how the lanes' arrivals interleave), the generator runs the model with seven
+sets of latencies.
+A case is written only when every set gives the same stored hits and the same counts, and a read of STATUS
+or of a counter is checked exactly only where it does not depend on them.
+Near a counter clear the read is checked against a range.
+The order of events is checked within each type (prompt and delayed), and the sequence numbers run on
+without a gap.
+Where the framer may drop events (overflow, output reset), a received event must match a later expected one
+of its type, the events skipped are counted, and EVENT_DROP must equal that count.
+
+Each run ends with a stop, waits for FLUSH_DONE and for the output link to fall idle, and then compares the
+counters and checks that the events sent plus EVENT_DROP equal PROMPT + DELAYED - MULTIPLE - MASKED.
+A watchdog ends a run that does not finish, and a run also fails when its script falls more than 200
+cycles behind the timeline that the generator planned for it.
+Every run checks throughout that ``scan_out`` stays low while ``scan_in`` toggles, that the outputs are
+low (``tx_clk`` high) during ``rst_n``, that ``tx_clk`` rises every second core cycle, that ``spi_miso``
+is low outside read data, and that ``tx_valid`` stays high for whole events.
+
+The testbench asserts ``rst_n`` at time 0, releases it for a few cycles and asserts it again before the
+run begins.
+The second falling edge reaches every reset net, also in a two-state simulator or from a random start,
+where the reset synchronizers may not have left their reset state after the first one.
+
+You regenerate the cases with ``make cases``, which fails when they differ from the committed ones.
+``make bench`` runs every case in the four-state simulator and ``make bench-verilator`` in Verilator, as
+sign-off does.
+A run passes when its last line is ``BENCH PASS``.
+With the plusarg ``+keep_going`` a run reports every mismatch instead of stopping at the first one, and
+still ends in ``BENCH FAIL``.
+
+Runs
+----
+
+The findings R1 to R26 and the second review's cases S1 to S5 are those of the Cuttyhunk-CP design review:
+a lane silent for over 1024 cycles (S1), the wrap of the 24-bit time (S2), the stop flush (S3), a rejoin
+with unequal offsets (S4) and capture hold between clock trees in scan (S5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 14 8 18
+
+   * - Run
+     - What it covers
+     - Findings
+     - Second review
+     - What it measures
+   * - ``workload``
+     - Sustained traffic on all four lanes, about one word every 15 core cycles a lane: single-hit photons,
+       inter-crystal scatter of two to four adjacent hits, photons below the energy window, true
+       coincidences (15% of decays) and randoms. Three modules have time offsets (-4, +2 and +1 cycles)
+       that their boards' stamps need. Lane 3 falls silent for 120 cycles, so both engines
+       build a backlog, and its next word releases it; a true pair sits at the end of the longer backlog.
+       Both probes are armed while the release time waits, with the backlog that the model predicts.
+       Before the burst both probes count 200 takes of steady traffic, checked within 40 cycles of the
+       model's count. STATUS in steady state, reads of counters while they count.
+     - R1, R2, R4, R18, R21
+     - 
+     - ``FIGURE catchup_hits_per_cycle`` (N over the longer probe count), OCCUPANCY maxima (checked
+       against the model's store backlog), ``FIGURE cycles``; activity for power
+   * - ``registers``
+     - Reset value of every register (the scatter table's in the idle stretches of other runs), write and
+       read back, DELAY and LAG_LIMIT clamps, read-only and unused addresses, CONTROL actions reading 0,
+       LANE_IN_RESET, offset writes accepted while the lane is disabled or in reset and refused otherwise,
+       OFFSET_REFUSED and STATUS_CLEAR. SPI: transfers cut by ``spi_cs_n``, clock edges after the 48th bit,
+       a transfer cut by ``rst_n``, a transfer begun in reset with a whole write header after the release,
+       and a write in the first ``spi_sck`` cycle after ``rst_n`` rises.
+     - R8, R15, R17
+     - 
+     - 
+   * - ``errors``
+     - On every lane in traffic: parity errors on hits and markers, a parity error with a row out of range
+       (one count), words cut after 1, 5 and 9 beats followed at once by a good word, a module of another
+       lane, rows and columns above 22, 31 in one field only, hits older than the lane's last word. Two hits
+       with one stamp. Reads of counting counters, a refused offset write in traffic, a counter clear in
+       traffic and one in a quiet spell (with OCCUPANCY cleared), all lanes reset together and each back
+       with a hit older than the release time, error words on a disabled lane (not counted). Module 7's
+       store filled past 256 entries, with a few entries in module 6's, while lane 0 holds the release
+       time with a repeated stamp.
+     - R15, R17, R19
+     - 
+     - STORE_DROP, OCCUPANCY of a full store (256)
+   * - ``resets``
+     - OUTPUT_RESET while a burst of nine events is on the wire and queued, with the sequence restart and
+       the drops counted. Lane 2 falls 100 cycles behind and is reset in traffic; words from the release on
+       are late until its board catches up, and it then rejoins. Lane 1 reset with back-to-back words from
+       its release. A write to CONTROL cut by ``spi_cs_n`` in traffic. ``rst_n`` in mid-traffic with both
+       probes armed, an SPI write in the first ``spi_sck`` cycle and lane words from the first rx cycle
+       after it; the probes must be idle afterwards.
+     - R6, R8, R13
+     - 
+     - EVENT_DROP of an output reset
+   * - ``wrap``
+     - The 24-bit wide time crosses its wrap with traffic on all lanes, and acquisition goes on past it.
+       Lane 0 alone takes the wide time to just below 2^24 ticks with markers whose stamps advance 500
+       cycles every 14 cycles, then every board shares that time base. The 16-bit stamps wrap every 1024
+       cycles in every run.
+     - R7
+     - S2
+     - 
+   * - ``stale``
+     - First words of the four lanes staggered across a stamp wrap, the last after the 256-cycle start
+       limit. Lane 1 silent for 3000 cycles, then back with its own time: it must rejoin at once. A stop of
+       700 cycles, after which lane 3 comes back 200 cycles after the others (hits while the release time
+       is invalid). Lane 2 back 180 cycles behind, made stale by a LAG_LIMIT of 90 written in traffic, and
+       rejoining once caught up. Lanes 0, 2 and 3 sending all along while their clocks fall to 600 cycles
+       behind and catch up again: they go stale, their words are dropped as late (those past 512 cycles
+       because the two extensions differ), and lane 1 goes on. Lane 3 back from a lane reset with offsets
+       of -32 and +32 cycles, while the other lanes keep the release time current.
+     - R6, R7
+     - S1, S4
+     - LATE by lane
+   * - ``stop``
+     - A true pair and a lone single at the end of the stream, judged and sent by the flush. STATUS during
+       and after the flush, counters that hold after it while words keep arriving, the restart, and
+       plate 1 singles after the restart with the stamps of the last singles before it (no pair). A stop
+       shorter than its flush, whose restart waits for the flush.
+     - R14
+     - S3
+     - 
+   * - ``overflow``
+     - Mostly true pairs of single-hit photons near the lanes' word rate, so that the framer drops events.
+     - R5
+     - 
+     - EVENT_DROP, framer OCCUPANCY (8)
+   * - ``pairing``
+     - The order a1 (module 0, plate (22,10), 1000.00), b (module 1, plate (5,28), 1000.10), a2 (module 2,
+       plate (23,10), 1000.30), which must give {a1, a2} and {b}; the same with three interleaved photons;
+       20 two-hit photons whose hits are each below the energy window. Prompt window edges at 40 and 41
+       ticks either way, chained windows, windows of one plate, multiples, energy window and cluster
+       window edges, a delayed pair at DELAY 32. Then DELAY 8, PAIR_MASK with masked pairs, a prompt window
+       of 100, a cluster window of 10 and an energy window of 400 to 600 keV. Then DELAY 64 and a catch-up
+       burst with a true pair at the end of the longer backlog.
+     - R1, R2, R3
+     - 
+     - MULTIPLE, MASKED
+   * - ``selection``
+     - Kinematic selection: candidates below the Compton edge, one above it, ties in weight and in energy,
+       four hits, a fifth hit that drops out of the candidates (so that a sixth next to it opens its own
+       cluster), a sum that saturates at 4095, a single hit above the edge, clusters across module edges.
+       Then COMPTON_EDGE 200 with a changed scatter table and an energy equal to the edge. Then
+       COMPTON_EDGE 1023 with energies past bin 31 and a changed weight of bin 30.
+     - 
+     - 
+     - 
+
+Not covered by the testbench
+----------------------------
+
+S5, capture hold between clock trees in scan, is a timing matter: it is covered by the sign-off timing of
+the shift mode, and nothing is simulated for it.
+R9 and R16 are covered by the scan shift simulation, R20 by the RTL's own assertion of the 9-cycle bound,
+which is active in every run, and R10 to R12 and R22 to R26 by sign-off and the project's layout scripts.
+
+A store of 256 entries can be filled only with a lane that repeats one stamp, which no board does, so the
+``errors`` run uses such a lane on purpose.
+SINGLE_DROP is never reached, since a singles queue holds a whole catch-up backlog, and neither are a
+full lane FIFO (the ingress reads a word every cycle), the wrap of a 32-bit counter or the saturation of a
+probe count at 65,535 cycles.
+In the ``wrap`` run the wide time is taken to its wrap by marker stamps that advance faster than the core
+clock; a fault that counted real core cycles to 2^18 instead would not be found there.
+
+Cases left out
+--------------
+
+A lane that comes back from a lane reset or a silence more than 512 cycles behind the release time reads
+as ahead of it, as the specification says, and leads the release time until the other lanes reach it.
+A lane that has fallen more than 512 cycles behind and catches up in one step reads as older than its L
+while it keeps sending.
+The runs test neither: the ``stale`` run lets its lanes fall behind and catch up gradually.
+
+Timing of the runs
+------------------
+
+The ten runs take about 190,000 core cycles together, and sign-off's RTL simulation of all of them took
+about 18 s.
+Verilator simulates only about 6,500 to 12,000 core cycles a second of this RTL, because every gated
+register, FIFO entry and queue entry has its own clock gate and so its own clock.
+That is why the ``wrap`` run compresses time and why the reset values of the scatter table are read in
+the idle stretches of other runs.
