@@ -12,8 +12,8 @@ How the testbench works
 The reference model (``model/cuttyhunk_model.py``) runs the lane ingress and the release unit cycle by
 cycle, and the clustering, the kinematic selection and the pairing on the hits that the ingress kept.
 The case generator (``model/make_cases.py``) writes four kinds of files for each run into ``tests/cases``:
-the words of each lane with the cycle at which its board sends them, a script of SPI transfers, pin changes
-and checks, and the expected events.
+the words of each lane with the cycle at which its board sends them (and any stretch in which the board
+stops its clock), a script of SPI transfers, pin changes and checks, and the expected events.
 The testbench reads them with ``$readmemh`` and interprets the script, so a run's behaviour is set by its
 files alone.
 
@@ -40,6 +40,8 @@ The testbench asserts ``rst_n`` at time 0, releases it for a few cycles and asse
 run begins.
 The second falling edge reaches every reset net, also in a two-state simulator or from a random start,
 where the reset synchronizers may not have left their reset state after the first one.
+``spi_cs_n`` is low across that edge, because the SPI framing reset is otherwise low from time 0 and a
+two-state simulator would never clear a random start of the bit counter.
 
 You regenerate the cases with ``make cases``, which fails when they differ from the committed ones.
 ``make bench`` runs every case in the four-state simulator and ``make bench-verilator`` in Verilator, as
@@ -83,7 +85,12 @@ with unequal offsets (S4) and capture hold between clock trees in scan (S5).
        LANE_IN_RESET, offset writes accepted while the lane is disabled or in reset and refused otherwise,
        OFFSET_REFUSED and STATUS_CLEAR. SPI: transfers cut by ``spi_cs_n``, clock edges after the 48th bit,
        a transfer cut by ``rst_n``, a transfer begun in reset with a whole write header after the release,
-       and a write in the first ``spi_sck`` cycle after ``rst_n`` rises.
+       and a write in the first ``spi_sck`` cycle after ``rst_n`` rises. Then, from an idle start, a pair
+       whose hits are 40 cycles older than the first word of all and arrive while R is invalid (both are
+       stored), and a pair followed by markers that take both plates' progress 16 ticks past the end of its
+       prompt window and then by silence, so that it must be sent without later traffic. Lane 0 reset
+       twice while its board's clock is stopped, the reset released and the clock restarted: a word whose
+       first beat is on the second rising edge is lost, one on the third edge is received.
      - R8, R15, R17
      - 
      - 
@@ -179,6 +186,32 @@ probe count at 65,535 cycles.
 In the ``wrap`` run the wide time is taken to its wrap by marker stamps that advance faster than the core
 clock; a fault that counted real core cycles to 2^18 instead would not be found there.
 
+Faults that no run can show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation check of sign-off leaves a few faults that no short test can see at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault
+     - Why the pins do not show it
+     - What would show it
+   * - bit 22 of the PARITY0 counter stuck at 0
+     - the counter must reach 2^22 (4.2 million parity errors, about 56 million core cycles at the lane
+       rate) before the bit is set
+     - a run of that length, or a counter that can be preset
+   * - the read-side reset of lane 2's FIFO stuck released
+     - after a lane reset or ``rst_n`` the write pointer restarts at 0, the read side sees it within two
+       core cycles and reads the cleared entries until the pointers meet again, and the ingress
+       discards them because the lane is still held in reset (or disabled after ``rst_n``)
+     - a four-state simulation, where the read pointer stays unknown from the start
+   * - the full guard of lane 1's FIFO lost, so that a write into a full FIFO goes ahead
+     - the FIFO never holds more than two entries at the specified clock rates, since the ingress reads
+       one every core cycle, and the specification gives no outcome for a full one
+     - a core clock much slower than the rx clock, which is outside the specification
+
 Cases left out
 --------------
 
@@ -191,8 +224,8 @@ The runs test neither: the ``stale`` run lets its lanes fall behind and catch up
 Timing of the runs
 ------------------
 
-The ten runs take about 190,000 core cycles together, and sign-off's RTL simulation of all of them took
-about 18 s.
+The ten runs take about 200,000 core cycles together, and sign-off's RTL simulation of all of them took
+about 18 s, run one after another.
 Verilator simulates only about 6,500 to 12,000 core cycles a second of this RTL, because every gated
 register, FIFO entry and queue entry has its own clock gate and so its own clock.
 That is why the ``wrap`` run compresses time and why the reset values of the scatter table are read in

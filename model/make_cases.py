@@ -182,6 +182,17 @@ class Board:
         return schedule
 
 
+class RxPause:
+    """A board's clock held low from start to restart, then a word on a chosen edge."""
+
+    def __init__(self, start, restart, edge, word):
+        self.start = start
+        self.restart = restart
+        self.edge = edge
+        self.word = word
+        self.model_word = None
+
+
 # one test case
 
 class Case:
@@ -202,6 +213,7 @@ class Case:
         self.events_override = None
         self.droppable_windows = []
         self.watchdog = watchdog
+        self.pauses = [[], [], [], []]
         self.op("WATCHDOG", a=watchdog)
 
     # script building
@@ -275,6 +287,16 @@ class Case:
 
     def markers(self, lane, start, end, period, first, step):
         self.marker_runs[lane].append(M.MarkerRun(start, end, period, first, step))
+
+    def pause(self, lane, start, restart, edge, word, received):
+        """Stop a lane's clock, restart it and send a word from its rising edge number edge.
+
+        A word lost in the domain's reset is left out of the model."""
+        record = RxPause(start, restart, edge, word)
+        if received:
+            self.boards[lane].word(restart, word, note="first word after a pause")
+            record.model_word = self.boards[lane].exact[-1]
+        self.pauses[lane].append(record)
 
     def counter_clear(self, control):
         self.write(M.CONTROL, control | M.COUNTER_CLEAR)
@@ -395,7 +417,9 @@ def script_line(record):
 
 
 def lane_line(item):
-    if isinstance(item, M.MarkerRun):
+    if isinstance(item, RxPause):
+        value = (item.start << 96) | (0x02 << 88) | (item.edge << 80) | (item.restart << 48) | item.word
+    elif isinstance(item, M.MarkerRun):
         value = (item.start << 96) | (0x01 << 88) | (item.period << 80) | (item.end << 48)
         value |= ((item.first & 0xFFFF) << 32) | ((item.step & 0xFFFF) << 16)
     else:
@@ -443,7 +467,9 @@ def finalize(case, folder):
     write_lines(os.path.join(folder, "%s_script.hex" % case.name), lines,
                 "script: op address spare a b c")
     for lane in range(4):
-        items = list(case.scene.lanes[lane]) + list(case.scene.markers[lane])
+        paused = {id(p.model_word) for p in case.pauses[lane] if p.model_word is not None}
+        items = [w for w in case.scene.lanes[lane] if id(w) not in paused]
+        items += list(case.scene.markers[lane]) + list(case.pauses[lane])
         items.sort(key=lambda w: w.send if isinstance(w, M.LaneWord) else w.start)
         lines = [lane_line(item) for item in items] + ["%032x" % (0xFF << 88)]
         write_lines(os.path.join(folder, "%s_lane%d.hex" % (case.name, lane)), lines,
@@ -865,9 +891,62 @@ def case_registers():
     case.write(M.CLUSTER_WINDOW, 0x1E7)
     case.read(M.CLUSTER_WINDOW, 0x1E7)
     case.read(M.ID, M.ID_VALUE)
+
+    case.note("lane edges")
+    case.write(M.CLUSTER_WINDOW, 32)
+    case.write(M.CONTROL, ALL_LANES)
+    first = case.now + 40
+    lane_edges(case, first)
+    case.wait(first + 760)
+
+    # lane 0 reset released while its board's clock is stopped
+    case.write(M.CONTROL, ALL_LANES | 0x10)
+    held = case.now - SPI_CYCLES + SPI_WRITE_EFFECT
+    case.write(M.CONTROL, ALL_LANES)
+    restart = case.now - SPI_CYCLES + SPI_WRITE_EFFECT + 40
+    case.pause(0, held + 20, restart, 2, M.encode_word(0, 2, 3, 0x0100, 400, parity_error=True), False)
+    case.boards[0].word(restart + 25, M.encode_word(1, 2, 3, 0x0200, 400, parity_error=True),
+                        note="after the lost word")
+    case.wait(restart + 80)
+    case.write(M.CONTROL, ALL_LANES | 0x10)
+    held = case.now - SPI_CYCLES + SPI_WRITE_EFFECT
+    case.write(M.CONTROL, ALL_LANES)
+    restart = case.now - SPI_CYCLES + SPI_WRITE_EFFECT + 40
+    case.pause(0, held + 20, restart, 3, marker_word(0, 0x0300, parity_error=True), True)
+    case.wait(restart + 80)
+    for name in ("PARITY0", "LATE0", "SINGLES0", "SINGLES1", "PROMPT"):
+        case.read(M.COUNTER_BASE + M.COUNTER[name], model=counter_check(M.COUNTER[name]))
     case.op("END")
     case.run_models()
     return case
+
+
+def lane_edges(case, first):
+    """Two pairs after an idle start: one before the first word's time, one judged by a close margin.
+
+    Lane 1's marker sets the reference, and the pair that lanes 0 and 2 send next is 40 cycles
+    older while R is still invalid, so both hits are stored.
+    The second pair is followed by markers that take plate progress (their time less twice the
+    cluster window of 32 ticks) 16 ticks past the end of its prompt window, and then by silence, so
+    that the pair must be sent without any later traffic."""
+    def stamp(cycle):
+        return ((cycle - 24) * M.TICKS) & 0xFFFF
+
+    boards = case.boards
+    epoch = stamp(first)
+    boards[1].word(first, marker_word(1, epoch), note="first word")
+    boards[0].word(first + 25, M.encode_word(0, 5, 5, (epoch - 2560) & 0xFFFF, 511), note="before epoch")
+    boards[2].word(first + 25, M.encode_word(4, 5, 5, (epoch - 2555) & 0xFFFF, 505), note="before epoch")
+    boards[3].word(first + 30, marker_word(3, epoch), note="join")
+    for send in range(first + 60, first + 400, 40):
+        for lane in range(4):
+            boards[lane].word(send, marker_word(lane, stamp(send)), note="marker")
+    close = first + 420
+    time = (stamp(close) + 56) & 0xFFFF
+    boards[0].word(close, M.encode_word(1, 7, 9, time, 480), note="close pair")
+    boards[2].word(close, M.encode_word(5, 7, 9, (time + 5) & 0xFFFF, 520), note="close pair")
+    for lane in range(4):
+        boards[lane].word(close + 20, marker_word(lane, (time + 120) & 0xFFFF), note="last marker")
 
 
 

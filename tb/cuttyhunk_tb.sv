@@ -654,12 +654,18 @@ module cuttyhunk_tb;
   // Assert rst_n at once, release it for a few cycles so that the synchronizers let go, and assert it again.
   // The second falling edge reaches every reset net, also where a two-state simulator or a random start left
   // the synchronizers low.
+  // Lower spi_cs_n across that edge as well, because the SPI framing reset is low from time 0 while spi_cs_n
+  // is high, and a two-state simulator sees no falling edge on it that would clear a random start.
   initial begin
     rst_n = 1'b0;
     #10.0;
     rst_n = 1'b1;
-    #50.0;
+    #30.0;
+    spi_cs_n = 1'b0;
+    #20.0;
     rst_n = 1'b0;
+    #10.0;
+    spi_cs_n = 1'b1;
   end
 
   initial begin

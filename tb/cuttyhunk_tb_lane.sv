@@ -15,22 +15,28 @@ module cuttyhunk_tb_lane (
 
   localparam int RECORDS = 8192;
   localparam logic [7:0] KIND_MARKERS = 8'h01;
+  localparam logic [7:0] KIND_PAUSE = 8'h02;
   localparam logic [7:0] KIND_END = 8'hFF;
 
   logic [127:0] records [RECORDS];
   int index;
   logic [31:0] noise;
+  bit clock_on;
 
   // start the clock once the ports have settled
+  // A pause lets the clock finish its high phase and holds it low until the board restarts it.
   initial begin
     rx_clk = 1'b0;
     rx_frame = 1'b0;
     rx_data = 4'h0;
+    clock_on = 1'b1;
     #0.01;
     #(phase_ps / 1000.0);
     forever begin
       #(period_ps / 2000.0);
-      rx_clk = ~rx_clk;
+      if (clock_on || rx_clk) begin
+        rx_clk = ~rx_clk;
+      end
     end
   end
 
@@ -89,7 +95,14 @@ module cuttyhunk_tb_lane (
       while (cycle < due) begin
         idle_beat();
       end
-      if (record[95:88] == KIND_MARKERS) begin
+      if (record[95:88] == KIND_PAUSE) begin
+        // stop the clock, restart it and put beat 0 of the word on its rising edge number [87:80]
+        clock_on = 1'b0;
+        wait (cycle >= int'(record[79:48]));
+        clock_on = 1'b1;
+        repeat (int'(record[87:80]) - 2) idle_beat();
+        send_word(record[39:0], 10);
+      end else if (record[95:88] == KIND_MARKERS) begin
         period = int'(record[87:80]);
         run_end = int'(record[79:48]);
         stamp = record[47:32];
