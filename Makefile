@@ -143,6 +143,7 @@ cases:
 	    echo "tests/cases differ from the committed files"; exit 1; fi
 
 # Later stages, own checks, hand-off views and the landing checks
+include mk/layout.mk
 
 include mk/checks.mk
 include mk/handoff.mk

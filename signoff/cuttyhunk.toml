@@ -114,3 +114,11 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset muxes pass the pin straight to every register, and the tester holds it still while it shifts"
+
+# Cells and pads of the kit, as the layout holds them
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# The kit's extra rules are left out, as at a release of a block over 10,000 cells, since they take over an hour on this die.
+[decks]
+extra_rules = false

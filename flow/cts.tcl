@@ -1,0 +1,358 @@
+# Clock trees
+
+source flow/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(FLOW_DIR)/9_placed.odb
+
+# Time both modes at the slow and fast corners
+# Setup is repaired at the slow corner and hold at both, since sign-off times hold at the fast one.
+set scene_libraries {}
+foreach {corner cells pads sram} {
+    slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C
+    fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
+} {
+    set libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib $platform/lib/${sram_master}_$sram.lib]
+    foreach library $libraries {
+        read_liberty $library
+    }
+    dict set scene_libraries $corner $libraries
+}
+source $platform/setRC.tcl
+foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    dict for {corner libraries} $scene_libraries {
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+    }
+}
+set_mode func
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set core_middle_x [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set core_middle_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+
+# Find an instance by name or stop
+proc instance {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+# Give the centre of an instance's pin, in um
+proc pin_center {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Move a cell to a spot for the legalizer to settle
+proc move_to {inst x y} {
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+# Move a pin onto another net, past a dont_touch mark on its instance
+proc reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
+
+# Add a clock buffer between a net and some of its pins, named NAME_buffer and driving the net NAME
+proc clock_buffer {name master input loads x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    foreach iterm $loads {
+        reconnect $iterm $output
+    }
+    move_to $buffer $x $y
+    return $buffer
+}
+
+# Gather each lane's capture registers by its pads, on a branch of their own
+# The five capture registers stand together at the mean height of the lane's five data pads, just inside the core
+# edge, so that the five wires from the pads are about equally long, and their data nets are held as they are,
+# so that no repair puts a cell on one of them alone. The test clock mux stands beside them and drives them
+# through one buffer, which the tree builder leaves alone.
+set capture_nets {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set heights {}
+    foreach pad [list frame data_3 data_2 data_1 data_0] {
+        lappend heights [lindex [pin_center [instance u_pad_rx${lane}_${pad}.u_cell] p2c] 1]
+    }
+    set y [expr {[tcl::mathop::+ {*}$heights] / 5.0}]
+    set mux [instance u_core.u_clocks.u_rx${lane}_mux.u_cell]
+    set west [expr {[lindex [pin_center $mux X] 0] < $core_middle_x}]
+    set x [expr {$west ? $core_left + 4.0 : $core_right - 12.0}]
+    set clock_pins {}
+    set row -2
+    foreach register [list capture_frame capture_data\[0\] capture_data\[1\] capture_data\[2\] capture_data\[3\]] {
+        set flop [instance u_core.g_lane\[$lane\].u_rx.${register}\$_DFF_PN0_]
+        move_to $flop $x [expr {$y + $row * 3.78}]
+        set_dont_touch [[[$flop findITerm D] getNet] getName]
+        lappend clock_pins [$flop findITerm CLK]
+        incr row
+    }
+    move_to $mux $x [expr {$y + 3 * 3.78}]
+    set buffer [clock_buffer rx${lane}_capture_clock sg13g2_buf_4 [[$mux findITerm X] getNet] $clock_pins $x [expr {$y + 4 * 3.78}]]
+    set_dont_touch [$buffer getName]
+    lappend capture_nets rx${lane}_capture_clock
+}
+set_cts_config -skip_nets $capture_nets
+
+# Put the forwarding register, its clock inverter and the pad's driver beside the tx_clk pad
+lassign [pin_center [instance u_pad_tx_clk.u_cell] c2p] tx_x tx_y
+set forward [instance u_core.u_framer.u_tx_clock.forward_q\$_DFF_NN0_]
+move_to $forward $tx_x [expr {$core_top - 8.0}]
+set forward_inverter [[[[$forward findITerm CLK] getNet] getFirstOutput] getInst]
+move_to $forward_inverter $tx_x [expr {$core_top - 12.0}]
+move_to [[[[[instance u_pad_tx_clk.u_cell] findITerm c2p] getNet] getFirstOutput] getInst] [expr {$tx_x + 8.0}] [expr {$core_top - 8.0}]
+
+# Take the SRAMs' clock pins and the test clock muxes' core_clk inputs off core_clk until the tree stands
+# The tree builder would give the macros a tree of their own, and the test muxes' inputs count only in shift
+# mode, so all of them are hung on the built register tree at an arrival chosen below.
+set core_clk_net [[[instance u_pad_core_clk.u_cell] findITerm p2c] getNet]
+set srams {}
+set test_clock_inputs {}
+foreach iterm [$core_clk_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams $inst
+    } elseif {[string match *_mux.u_cell [$inst getName]]} {
+        lappend test_clock_inputs $iterm
+    } else {
+        continue
+    }
+    $iterm disconnect
+}
+if {[llength $srams] != 8 || [llength $test_clock_inputs] != 6} {
+    error "expected 8 SRAMs and 6 test clock muxes on core_clk, found [llength $srams] and [llength $test_clock_inputs]"
+}
+
+global_connect
+detailed_placement
+
+# Build the trees from the pads
+# The builder lays the core_clk trunk itself, as a chain of large inverters from the southwest pad to the middle
+# of the core, and balances every branch to the farthest registers in the northeast. Leaves drive 8 pins at most,
+# the kit's fanout limit.
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none
+
+# Show where the core_clk trunk ends
+set net $core_clk_net
+set stages 0
+while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        break
+    }
+    set stage [[lindex $loads 0] getInst]
+    set net [[$stage getFirstOutput] getNet]
+    incr stages
+}
+set branch [[$net getFirstOutput] getInst]
+lassign [$branch getLocation] branch_x branch_y
+puts "core_clk trunk: $stages stages from the pad to [$branch getName] at\
+    [format {%.0f %.0f} [ord::dbu_to_microns $branch_x] [ord::dbu_to_microns $branch_y]] um,\
+    the core's middle is at [format {%.0f %.0f} $core_middle_x $core_middle_y] um"
+
+# Time the built trees
+# The constraints are read again with the tree marked as built, as port delays follow the tree.
+set ::clock_tree_built 1
+foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+
+# Find the timer's pin for a pin of the database
+proc timer_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Give a pin's late arrival after a rising edge of a clock in functional mode at the slow corner, in ns
+proc arrival {pin {clock core_clk}} {
+    sta::with_output_to_variable text [list report_arrival -scene func_slow -digits 4 $pin]
+    if {![regexp "\\($clock \\^\\) r \[^:\]+:(\[-0-9.\]+)" $text -> late]} {
+        error "no arrival from $clock at [get_full_name $pin]: $text"
+    }
+    return $late
+}
+
+# Collect the nets of the core_clk tree above its clock gates, each with its polarity
+set tree_nets {}
+set level [list $core_clk_net 0]
+while {[llength $level]} {
+    set next {}
+    foreach {net inverted} $level {
+        dict set tree_nets $net $inverted
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            } elseif {[string match sg13g2_buf_* $master]} {
+                lappend next [[[$iterm getInst] getFirstOutput] getNet] $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend next [[[$iterm getInst] getFirstOutput] getNet] [expr {!$inverted}]
+            }
+        }
+    }
+    set level $next
+}
+puts "core_clk tree: [dict size $tree_nets] nets above the clock gates"
+
+# Hang a pin on the core_clk tree where its rising arrival comes nearest a target
+# Only nets in phase with the pad, within reach of the pin and with room under the fanout limit of 8 serve.
+# A net whose driver stands over 60 um away feeds the pin through a buffer of its own, placed by that driver so
+# that the tree net takes no long wire and its other registers keep their arrival.
+proc hang_on_tree {iterm target name {reach 400.0}} {
+    upvar #0 tree_nets tree_nets
+    lassign [pin_center [$iterm getInst] [[$iterm getMTerm] getName]] x y
+    set best ""
+    dict for {net inverted} $tree_nets {
+        set driver [$net getFirstOutput]
+        if {$inverted || $driver eq "NULL" || [llength [$net getITerms]] > 8} {
+            continue
+        }
+        lassign [pin_center [$driver getInst] [[$driver getMTerm] getName]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance > $reach} {
+            continue
+        }
+        set buffered [expr {$distance > 60.0}]
+        set estimate [expr {[arrival [timer_pin $driver]] + ($buffered ? 0.12 + $distance * 0.0003 : 0.0)}]
+        if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $net $estimate $buffered $driver_x $driver_y]
+        }
+    }
+    if {$best eq ""} {
+        error "no net of the core_clk tree can take $name"
+    }
+    lassign $best net estimate buffered driver_x driver_y
+    if {$buffered} {
+        clock_buffer $name sg13g2_buf_8 $net [list $iterm] $driver_x [expr {$driver_y + 3.78}]
+    } else {
+        $iterm connect $net
+    }
+    puts "$name: hung on [$net getName], about [format %.2f $estimate] ns for a target of [format %.2f $target] ns"
+}
+
+# Take the median arrival over some pins
+proc median_arrival {pins {clock core_clk}} {
+    set arrivals [lsort -real [lmap pin $pins {arrival $pin $clock}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Find the registers behind a pin, through buffers
+proc readers {iterm} {
+    set found {}
+    set nets [list [$iterm getNet]]
+    while {![llength $found] && [llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal]} {
+                    continue
+                } elseif {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+                    lappend found [$inst findITerm CLK]
+                } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst getFirstOutput] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Clock each SRAM 0.1 ns ahead of the median of the registers that take its read data
+# The small lead gives the 5.3 ns read a little more of the cycle and some of the macro's input hold time, while
+# the macro's clock pin stays within the skew that core_clk allows over all its sinks.
+foreach sram $srams {
+    set registers [readers [$sram findITerm A_DOUT\[0\]]]
+    if {![llength $registers]} {
+        error "no register takes the read data of [$sram getName]"
+    }
+    hang_on_tree [$sram findITerm A_CLK] [expr {[median_arrival [lmap register $registers {timer_pin $register}]] - 0.1}] [$sram getName]_clock
+}
+
+# Feed each test clock mux from the core_clk tree so that its registers meet the core registers in shift mode
+# In shift mode core_clk reaches these registers through the mux, so the mux input is hung where its arrival,
+# plus the branch behind the mux as timed in functional mode, matches the median of the core registers.
+set core_median [median_arrival [all_registers -rise_clock core_clk -edge_triggered -clock_pins]]
+foreach iterm $test_clock_inputs {
+    set mux [$iterm getInst]
+    regexp {u_(rx\d|spi|div)_mux} [$mux getName] -> kind
+    set clock [dict get {rx0 rx0_clk rx1 rx1_clk rx2 rx2_clk rx3 rx3_clk spi spi_sck div tx_clk_div} $kind]
+    set source [expr {$kind eq "div" ? "core_clk" : $clock}]
+    set branch [expr {[median_arrival [all_registers -rise_clock $clock -edge_triggered -clock_pins] $clock] - [arrival [timer_pin [$mux findITerm A0]] $source]}]
+    hang_on_tree $iterm [expr {$core_median - $branch}] [$mux getName]_test_clock
+}
+
+# Feed the forwarding register's inverter from a level of the tree 0.9 ns ahead of the median register
+# Its falling-edge insertion passes the pad's slower falling edge and the branch behind the inverter, and the
+# early feed, found up to 1500 um away, keeps it within the budget. The forwarded clock has several ns of margin
+# against the data.
+set forward_input [$forward_inverter findITerm A]
+set forward_net [$forward_input getNet]
+$forward_input disconnect
+hang_on_tree $forward_input [expr {$core_median - 0.9}] tx_clk_forward_clock 1500.0
+
+# Remove a tree buffer that drove the inverter alone
+if {[llength [$forward_net getITerms]] == 1} {
+    set driver [[$forward_net getFirstOutput] getInst]
+    puts "removing [$driver getName], which drove nothing but the forwarding register's inverter"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $forward_net
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slews and loads, setup, then hold
+# The SRAMs' clock pins get 0.1 ns more hold uncertainty for the repair, because their input hold times vary most
+# across the corners.
+repair_design
+repair_timing -setup
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold 0.15 [lmap sram $srams {timer_pin [$sram findITerm A_CLK]}]
+}
+set_mode func
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    report_checks -scenes $scene -path_delay min_max -format end -group_path_count 3
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(FLOW_DIR)/10_cts.odb

@@ -1,0 +1,74 @@
+# Final checks and hand-off views
+
+source flow/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(FLOW_DIR)/11_route.odb
+source flow/liberty.tcl
+
+set block [ord::get_db_block]
+set failures {}
+
+# Fill what the routing stage left open in the rows
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Check placement, wiring, antennas and supplies
+if {[catch {check_placement -verbose} message]} {
+    lappend failures "placement: $message"
+}
+set drc_report [open $::env(FLOW_DIR)/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
+close $drc_report
+if {$markers != 0} {
+    lappend failures "$markers router markers, see route_drc.rpt"
+}
+set antennas [check_antennas -report_file $::env(FLOW_DIR)/final_antenna.rpt]
+if {$antennas != 0} {
+    lappend failures "$antennas antenna violations"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend failures "supply $net: $message"
+    }
+}
+
+# Write the database, the DEF and the netlist before extraction, which drops the router's patches
+write_db $::env(FLOW_DIR)/12_final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_DIR)/final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_DIR)/final_power.v
+
+# Time the extracted layout at the slow corner
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/final_slow.spef
+read_spef $::env(FLOW_DIR)/final_slow.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+set report [open $::env(FLOW_DIR)/final_figures.txt w]
+
+# Report a figure to the log and the figures file
+proc figure {name value} {
+    puts $::report "$name $value"
+    puts "figure $name $value"
+}
+
+figure setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+figure setup_tns_ns [format %.3f [total_negative_slack -max]]
+figure hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+figure router_markers $markers
+close $report
+
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "FAIL: $failure"
+    }
+    exit 1
+}
+puts "routed design passes its final checks"
