@@ -7,6 +7,6 @@ SIGNOFF_FUNCTION_OUT ?= build/signoff/cuttyhunk-function
 ci:
 	tests/ci.sh
 
-# The bench and mutants need only the sources
+# The bench, coverage and mutants need only the sources
 signoff-function:
-	signoff run signoff/cuttyhunk.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_FUNCTION_OUT)
+	signoff run signoff/cuttyhunk.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_FUNCTION_OUT)

@@ -22,8 +22,8 @@ step() {
     fi
 }
 
-# Function: lock, design, bench and mutants by the sign-off command
-step "sign-off lock, design, bench, mutants" make signoff-function
+# Function: lock, design, bench, coverage and mutants by the sign-off command
+step "sign-off lock, design, bench, coverage, mutants" make signoff-function
 
 # Flow through placement: constraints, supplies, macros, equivalence and the early sign-off
 step "flow through placement" make ci-flow
