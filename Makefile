@@ -2,6 +2,9 @@
 
 include tools/tools.mk
 
+# A stage that fails leaves no checkpoint behind
+.DELETE_ON_ERROR:
+
 FLOW_DIR ?= build/flow
 SIGNOFF_CONFIG ?= signoff/cuttyhunk.toml
 SIGNOFF_OUT ?= build/signoff/cuttyhunk-early

@@ -149,8 +149,9 @@ detailed_placement
 # Build the trees from the pads
 # The builder lays the core_clk trunk itself, as a chain of large inverters from the southwest pad to the middle
 # of the core, and balances every branch to the farthest registers in the northeast. Leaves drive 8 pins at most,
-# the kit's fanout limit.
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none
+# the kit's fanout limit. It copies no gate: a copy of a test clock mux, made while the mux's core_clk input is off
+# the net, would leave its registers without a clock in shift mode.
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -no_gate_clones
 
 # Show where the core_clk trunk ends
 set net $core_clk_net

@@ -26,6 +26,21 @@ set antennas [check_antennas -report_file $::env(FLOW_DIR)/final_antenna.rpt]
 if {$antennas != 0} {
     lappend failures "$antennas antenna violations"
 }
+# Check that every input of a standard cell is connected
+set open_inputs {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_* [[$inst getMaster] getName]] || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            lappend open_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_inputs] != 0} {
+    lappend failures "[llength $open_inputs] unconnected cell inputs: [lrange $open_inputs 0 9]"
+}
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
         lappend failures "supply $net: $message"

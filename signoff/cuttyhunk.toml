@@ -104,6 +104,25 @@ from = ["stop"]
 reason = "an outside pin, through a two-register synchronizer in core_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.u_select.blocked", "u_core.u_spi.u_shift.bit_count", "u_core.u_spi.u_shift.header", "u_core.u_spi.u_shift.request_address", "u_core.u_spi.u_shift.request_toggle", "u_core.u_spi.u_shift.request_write", "u_core.u_spi.u_shift.spi_miso", "u_core.u_spi.u_shift.u_write_data.q"]
+modes = ["func"]
+reason = "spi_sck runs only inside a transfer, so the SPI shift registers take rst_n asserted and released without a clock, and the flag that ignores a transfer begun in reset is set by it; no transfer may start until rst_n is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_spi.u_registers.u_control.q"]
+modes = ["func"]
+reason = "the LANE_RESET bits assert a lane's reset at once, and each side's reset synchronizer releases it on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.u_select.blocked"]
+to = ["u_core.u_spi.u_shift.bit_count", "u_core.u_spi.u_shift.header", "u_core.u_spi.u_shift.spi_miso"]
+reason = "the flag holds the SPI framing in reset from rst_n until spi_cs_n has been seen high, and changes only while spi_cs_n is high, when spi_sck is still"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -122,3 +141,9 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 # The kit's extra rules are left out, as at a release of a block over 10,000 cells, since they take over an hour on this die.
 [decks]
 extra_rules = false
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands where a scan chain passes from a rising-edge flop to another clock tree, so the next tree captures half a cycle later"
