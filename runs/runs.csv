@@ -4,3 +4,6 @@ flow_core_resize,cde453a+,placed,-4.052,-20.324,-0.511,not recorded,not run,1359
 flow_synthesis_effort_medium,cde453a+,placed,-0.019,-0.019,-0.506,not recorded,not run,1346201,59805,"synthesis at medium effort, same RTL as the high-effort row"
 flow_synthesis_effort_high,cde453a+,placed,0.546,0.000,-0.526,not recorded,not run,1344503,59365,"synthesis at high effort, kept"
 flow_ci_7402003,7402003,placed,0.071,0.000,-0.501,0.0990,not run,1325225,58462,"make ci-flow passed in 3 min 51 s; equivalence and early sign-off passed"
+first_full_pass_3ae7e4c,3ae7e4c,signoff (stopped before drc and lvs),-0.040,-0.040,0.323 (func); -3.073 shift at slow,0,not reached,,,"clean clone; 13 copies of lane test clock muxes without their test input"
+route_first_pass,7402003+,routed (quick sign-off),1.250,0.000,-2.071 shift at slow,not recorded,0 router markers,,59365,"own core_clk trunk; shift hold missed at 965 endpoints; see 01_route_first_pass.rst"
+route_clock_tree,7402003+,routed (quick sign-off),0.142,0.000,-2.760 shift at slow,not recorded,0 router markers,,,"trees from the pads, both modes repaired; see 02_route_clock_tree.rst"
