@@ -7,3 +7,4 @@ flow_ci_7402003,7402003,placed,0.071,0.000,-0.501,0.0990,not run,1325225,58462,"
 first_full_pass_3ae7e4c,3ae7e4c,signoff (stopped before drc and lvs),-0.040,-0.040,0.323 (func); -3.073 shift at slow,0,not reached,,,"clean clone; 13 copies of lane test clock muxes without their test input"
 route_first_pass,7402003+,routed (quick sign-off),1.250,0.000,-2.071 shift at slow,not recorded,0 router markers,,59365,"own core_clk trunk; shift hold missed at 965 endpoints; see 01_route_first_pass.rst"
 route_clock_tree,7402003+,routed (quick sign-off),0.142,0.000,-2.760 shift at slow,not recorded,0 router markers,,,"trees from the pads, both modes repaired; see 02_route_clock_tree.rst"
+signoff_6130ff0,6130ff0,signoff (whole run),0.129,0.000,-2.942 shift at slow (func met),not recorded,drc: 7 density rules; lvs pass,1391400,62567,"SIGNOFF FAIL: slack (shift hold at 20 lane capture registers), electrical (5 slews), drc (density), record"
