@@ -99,8 +99,8 @@ Offsets are limited to 32 core cycles either way and can be written only while t
 Release time
 ------------
 
-The lead time is the latest watermark of the lanes that are joined and recent.
-Such a lane is stale by lag when its watermark is more than LAG_LIMIT cycles behind the lead time, and it then leaves the joined state.
+The leading time is the latest watermark of the lanes that are joined and recent.
+Such a lane is stale by lag when its watermark is more than LAG_LIMIT cycles behind the leading time, and it then leaves the joined state.
 A lane is live when it is joined, recent and not stale by lag, and only live lanes take part in the release time.
 
 The release time R never moves backward.
@@ -560,8 +560,8 @@ Lane rate and backlog
 
 A word takes ten beats of ``rxK_clk``, or 100 ns, which is 13.3 core cycles.
 A lane therefore delivers at most one word every 13.3 core cycles, and its stamps advance with real time.
-Entries that are stored but not yet eligible lie between R and the latest entry of the lead lane.
-R trails the earliest live watermark by at most the cluster window (16 cycles at the largest value of 1023 ticks), the earliest live watermark trails the lead by at most LAG_LIMIT (256 cycles), and an entry can be up to the offset span (64 cycles) past its own lane's watermark.
+Entries that are stored but not yet eligible lie between R and the latest entry of the leading lane.
+R trails the earliest live watermark by at most the cluster window (16 cycles at the largest value of 1023 ticks), the earliest live watermark trails the leading lane by at most LAG_LIMIT (256 cycles), and an entry can be up to the offset span (64 cycles) past its own lane's watermark.
 The backlog thus spans at most 336 cycles, in which a lane delivers about 25 words.
 All of them can be for one module, so a store holds at most about 25 entries that become eligible at once when R jumps forward, and a plate about 50.
 This catch-up burst is what the engines must take at one hit per cycle.
