@@ -32,6 +32,11 @@ step "flow through placement" make ci-flow
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check catches faults" python3 tests/test_check_floorplan.py
 
+# The own sign-off and hand-off scripts fail on planted bad inputs
+step "own scripts catch faults" make checks-test
+step "pad list catches faults" python3 tests/test_handoff_pad_list.py
+step "data sheet catches faults" python3 tests/test_handoff_datasheet.py
+
 # Reference cases are those the model writes
 step "reference cases match the model" make cases
 
