@@ -171,5 +171,5 @@ Every fix stands in the specification or the interface document, and the section
    * - S5
      - Scan capture paths between clock trees were never timed for hold, because the shift mode held ``scan_en`` high.
      - serious
-     - The shift-mode constraints leave ``scan_en`` free, so shift and capture are both timed at 25 MHz (Modes and test).
+     - The shift-mode constraints leave ``scan_en`` free, so shift and capture are both timed at 25 MHz (Modes and test). The run of commit 6130ff0 met hold on every capture path between clock trees, and still misses it at the 20 lane capture registers fed from the pins, which is open in the pending list.
      - sign-off slack (setup and hold, shift, slow and fast)
