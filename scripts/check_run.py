@@ -153,3 +153,28 @@ def number(check, fields, key, where):
     except (KeyError, ValueError):
         check.fail(f"{where}: no readable {key} in {fields}")
         return None
+
+
+def timing_setup(name, description, root):
+    """Read a layout timing script's arguments and check its inputs; return the check, arguments and paths"""
+    import argparse
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("design", help="layout database (.odb), DEF, or netlist (.v)")
+    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--spef-slow", default="")
+    parser.add_argument("--spef-fast", default="")
+    parser.add_argument("--top", default="cuttyhunk")
+    parser.add_argument("--out", default=os.path.join(root, "build", "checks", name))
+    parser.add_argument("--layout-tool", default=os.environ.get("CHECK_LAYOUT", ""),
+                        help="command line with the field {script}")
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+    args.out = os.path.abspath(args.out)
+
+    check = Check(name, args.out)
+    design = os.path.abspath(args.design)
+    sdc = os.path.join(root, args.sdc) if not os.path.isabs(args.sdc) else args.sdc
+    spefs = {"slow": args.spef_slow, "fast": args.spef_fast}
+    if not require_files(check, [design, sdc] + [os.path.abspath(path) for path in spefs.values() if path]):
+        check.finish()
+    return check, args, design, sdc, spefs

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 # Lane data-valid windows at the pins
 
-import argparse
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_run import Check, number, require_files, run_layout_script  # noqa: E402
+from check_run import number, run_layout_script, timing_setup  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = "scripts/lane_report.tcl"
@@ -20,25 +19,7 @@ HALF_WINDOW_NS = WINDOW_NS / 2
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="layout database (.odb), DEF, or netlist (.v)")
-    parser.add_argument("--sdc", default="constraints/func.sdc")
-    parser.add_argument("--spef-slow", default="")
-    parser.add_argument("--spef-fast", default="")
-    parser.add_argument("--top", default="cuttyhunk")
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "lane_report"))
-    parser.add_argument("--layout-tool", default=os.environ.get("CHECK_LAYOUT", ""),
-                        help="command line with the field {script}")
-    parser.add_argument("--timeout", type=int, default=1800)
-    args = parser.parse_args()
-    args.out = os.path.abspath(args.out)
-
-    check = Check("lane_report", args.out)
-    design = os.path.abspath(args.design)
-    sdc = os.path.join(ROOT, args.sdc) if not os.path.isabs(args.sdc) else args.sdc
-    spefs = {"slow": args.spef_slow, "fast": args.spef_fast}
-    if not require_files(check, [design, sdc] + [os.path.abspath(path) for path in spefs.values() if path]):
-        check.finish()
+    check, args, design, sdc, spefs = timing_setup("lane_report", __doc__, ROOT)
 
     rows = []
     pin_rows = []
