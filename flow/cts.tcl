@@ -6,17 +6,8 @@ read_db $::env(FLOW_DIR)/9_placed.odb
 
 # Time both modes at the slow and fast corners
 # Setup is repaired at the slow corner and hold at both, since sign-off times hold at the fast one.
-set scene_libraries {}
-foreach {corner cells pads sram} {
-    slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C
-    fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
-} {
-    set libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib $platform/lib/${sram_master}_$sram.lib]
-    foreach library $libraries {
-        read_liberty $library
-    }
-    dict set scene_libraries $corner $libraries
-}
+source flow/scenes.tcl
+set scene_libraries [read_corner_libraries]
 source $platform/setRC.tcl
 foreach mode {func shift} {
     read_sdc -mode $mode constraints/$mode.sdc
