@@ -154,7 +154,7 @@ module cuttyhunk_release
     end
   end
 
-  // subtract the lag limit from the lead time
+  // subtract the lag limit from the leading time
   logic [WIDE_BITS-1:0] lag_ticks;
   logic latest_order;
   logic [1:0][WIDE_BITS-1:0] pair_lag_floor;
