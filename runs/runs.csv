@@ -8,3 +8,5 @@ first_full_pass_3ae7e4c,3ae7e4c,signoff (stopped before drc and lvs),-0.040,-0.0
 route_first_pass,7402003+,routed (quick sign-off),1.250,0.000,-2.071 shift at slow,not recorded,0 router markers,,59365,"own core_clk trunk; shift hold missed at 965 endpoints; see 01_route_first_pass.rst"
 route_clock_tree,7402003+,routed (quick sign-off),0.142,0.000,-2.760 shift at slow,not recorded,0 router markers,,,"trees from the pads, both modes repaired; see 02_route_clock_tree.rst"
 signoff_6130ff0,6130ff0,signoff (whole run),0.129,0.000,-2.942 shift at slow (func met),not recorded,drc: 7 density rules; lvs pass,1391400,62567,"SIGNOFF FAIL: slack (shift hold at 20 lane capture registers), electrical (5 slews), drc (density), record"
+route_clock_skew,9179950+,routed (quick sign-off; layout and decks),0.206,0.000,-1.467 shift at slow; +0.086 func at fast,0,60 (density rules only),1400300,62918,"SRAM lead 0.1 ns, tree buffers by their driver; clock and lane reports pass; LVS passes; see 03_route_clock_skew.rst"
+route_fill,6130ff0+,routed (quick sign-off; layout and decks),0.610,0.000,-2.940 shift at slow; +0.124 func at fast,0,0 (DRC clean on this trial layout),1392000,62514,"own Activ, GatPoly and metal fill; setup margin 0.1 ns on global routes; IR drop 0.21%; see 04_route_fill.rst; its fill and margin were not committed"
