@@ -92,3 +92,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_catchup_hits_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: the 2,755 um square die whose 2.0 mm core holds the placed design at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7.6e6
