@@ -37,6 +37,7 @@
     "rtl/cuttyhunk_sram.sv",
     "rtl/cuttyhunk_store.sv",
     "rtl/cuttyhunk_sync.sv",
+    "rtl/cuttyhunk_test_delay.sv",
     "rtl/cuttyhunk_tx_clock.sv"
   ],
   "inc": [],

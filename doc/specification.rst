@@ -310,7 +310,8 @@ Lane inputs
 A front-end board changes lane data within 2.0 ns of the falling edge of ``rxK_clk``, and the chip captures them on the next rising edge.
 At the pins the data are therefore stable from 3.0 ns before that edge to 3.0 ns after it.
 The capture registers stand by their pads on a short clock branch of their own (pad, test mux and one buffer) with an insertion of about 1.5 ns at the slow corner.
-The data reach the capture registers through their pads and short wires only.
+The data reach the capture registers through their pads, short wires and a test-mode delay mux (``sg13g2_mux2_1`` behind a wrapper) each.
+Functional mode selects the mux's direct input, so the five paths of a lane stay alike.
 Clock insertion that the data path does not match moves the needed window toward hold, and hold at the pins allows at most about 3.0 ns of it at the slow corner, which is below the insertion target of 3.5 ns.
 
 .. list-table::
@@ -455,6 +456,10 @@ Modes and test
 In shift mode ``scan_en`` has no case value, so the timer covers both the shift paths (``scan_en`` high) and the capture paths (``scan_en`` low) at 25 MHz.
 When every tree carries core_clk, paths between trees that are separate in functional mode become synchronous paths, for example from a lane's capture registers into its FIFO and on to the FIFO's read side.
 Their capture hold is checked in this mode.
+
+In test mode the lane capture registers take core_clk through their lane's test mux, about 3 ns after the ``core_clk`` pad at the slow corner for the east lanes, while the tester may change the lane inputs at the clock edge at the pins.
+Each capture register therefore takes its data through the test input of its delay mux, which has a delay cell of its own and the delay that the layout's shift-mode hold repair adds.
+That branch is never selected in functional mode, so the lane's window and its pad-to-register spread are those of the direct input.
 
 The design has full scan with two chains, from ``scan_in[1:0]`` to ``scan_out[1:0]``.
 The chains are stitched in placement order after the first global placement.

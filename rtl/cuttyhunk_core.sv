@@ -143,6 +143,7 @@ module cuttyhunk_core
     cuttyhunk_lane_rx #(.LANE(lane)) u_rx (
       .rx_clk (rx_clock[lane]),
       .rx_rst_n (rx_rst_n[lane]),
+      .test_mode (test_mode),
       .frame (rx_frame[lane]),
       .data (rx_data[4*lane +: 4]),
       .wr_valid (wr_valid),

@@ -7,6 +7,7 @@ module cuttyhunk_lane_rx
 ) (
   input  logic rx_clk,
   input  logic rx_rst_n,
+  input  logic test_mode,
   input  logic frame,
   input  logic [3:0] data,
   output logic wr_valid,
@@ -15,6 +16,24 @@ module cuttyhunk_lane_rx
 
   localparam logic [1:0] LANE_MODULES = LANE[1:0];
   localparam logic [3:0] LAST_BEAT = 4'd9;
+
+  // test-mode delay ahead of the capture registers
+  logic frame_in;
+  logic [3:0] data_in;
+
+  cuttyhunk_test_delay u_frame_delay (
+    .data (frame),
+    .test_mode (test_mode),
+    .delayed (frame_in)
+  );
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_data_delay
+    cuttyhunk_test_delay u_delay (
+      .data (data[bit_index]),
+      .test_mode (test_mode),
+      .delayed (data_in[bit_index])
+    );
+  end
 
   // capture at the pads
   logic capture_frame;
@@ -25,8 +44,8 @@ module cuttyhunk_lane_rx
       capture_frame <= 1'b0;
       capture_data <= 4'd0;
     end else begin
-      capture_frame <= frame;
-      capture_data <= data;
+      capture_frame <= frame_in;
+      capture_data <= data_in;
     end
   end
 
