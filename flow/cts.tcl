@@ -76,9 +76,11 @@ proc clock_buffer {name master input loads x y} {
 
 # Gather each lane's capture registers by its pads, on a branch of their own
 # The five capture registers stand together at the mean height of the lane's five data pads, just inside the core
-# edge, so that the five wires from the pads are about equally long, and their data nets are held as they are,
-# so that no repair puts a cell on one of them alone. The test clock mux stands beside them and drives them
-# through one buffer, which the tree builder leaves alone.
+# edge, so that the five wires from the pads are about equally long. Each register's test-mode delay mux stands
+# on its pad side, and the nets from the pads and into the registers are held as they are, so that no repair puts
+# a cell on one of them alone. The mux's test input gets a delay cell and a net of its own, which the shift-mode hold
+# repair then lengthens, since it can't add a cell to a held net or part a pin from the functional one. The test clock
+# mux stands beside them and drives them through one buffer, which the tree builder leaves alone.
 set capture_nets {}
 for {set lane 0} {$lane < 4} {incr lane} {
     set heights {}
@@ -91,10 +93,33 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set x [expr {$west ? $core_left + 4.0 : $core_right - 12.0}]
     set clock_pins {}
     set row -2
-    foreach register [list capture_frame capture_data\[0\] capture_data\[1\] capture_data\[2\] capture_data\[3\]] {
+    set delays [list u_frame_delay]
+    for {set bit 0} {$bit < 4} {incr bit} {
+        lappend delays g_data_delay\[$bit\].u_delay
+    }
+    foreach register [list capture_frame capture_data\[0\] capture_data\[1\] capture_data\[2\] capture_data\[3\]] delay $delays {
         set flop [instance u_core.g_lane\[$lane\].u_rx.${register}\$_DFF_PN0_]
-        move_to $flop $x [expr {$y + $row * 3.78}]
+        set delay_mux [instance u_core.g_lane\[$lane\].u_rx.$delay.u_cell]
+        set delay_width [ord::dbu_to_microns [[$delay_mux getMaster] getWidth]]
+        set flop_width [ord::dbu_to_microns [[$flop getMaster] getWidth]]
+        set row_y [expr {$y + $row * 3.78}]
+        if {$west} {
+            move_to $delay_mux $x $row_y
+            move_to $flop [expr {$x + $delay_width + 0.48}] $row_y
+        } else {
+            move_to $delay_mux [expr {$x + $flop_width + 0.48}] $row_y
+            move_to $flop $x $row_y
+        }
         set_dont_touch [[[$flop findITerm D] getNet] getName]
+        set pad_net [[$delay_mux findITerm A0] getNet]
+        set test_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] \
+            rx${lane}_[string map {\[ _ \] _ . _} $delay]_test]
+        set test_net [odb::dbNet_create $block rx${lane}_[string map {\[ _ \] _ . _} $delay]_test]
+        [$test_cell findITerm A] connect $pad_net
+        [$test_cell findITerm X] connect $test_net
+        reconnect [$delay_mux findITerm A1] $test_net
+        set_dont_touch [$pad_net getName]
+        move_to $test_cell [lindex [pin_center $delay_mux A1] 0] [expr {$row_y + 3.78 * ($row < 0 ? -0.5 : 0.5)}]
         lappend clock_pins [$flop findITerm CLK]
         incr row
     }
