@@ -41,8 +41,10 @@ report_worst_slack -min
 report_tns
 
 # Repair slews, timing and antennas on the global routes
+# Detailed routing makes some nets longer than their global routes, so a tenth of each slew and load limit is kept
+# in hand here.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.03
 repair_antennas sg13g2_antennanp -ratio_margin 20
@@ -71,6 +73,15 @@ if {[info exists ::env(FLOW_POST_ROUTE)] && $::env(FLOW_POST_ROUTE) ne ""} {
     source $::env(FLOW_POST_ROUTE)
 } else {
     puts "no repair of the routed design: FLOW_POST_ROUTE is not set"
+}
+# Give the nets that still break an antenna rule a diode, and route them again
+if {[check_antennas] != 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt
 }
 check_antennas -report_file $::env(FLOW_DIR)/antenna.rpt
 
