@@ -3,7 +3,7 @@ Cuttyhunk-CP specification
 
 Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner.
 It receives hits from eight 23x23 LYSO modules over four source-synchronous lanes, merges inter-crystal scatter into single photons, pairs the singles of the two plates in a prompt and a delayed window, and sends the coincidences to the acquisition board.
-The chip is built in IHP SG13G2 as one flat level named ``cuttyhunk``, with its pad ring, about 32,000 placed cells and eight RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, and runs its core at 133.3 MHz (7.5 ns).
+The chip is built in IHP SG13G2 as one flat level named ``cuttyhunk``, with its pad ring, about 62,500 placed cells and eight RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, and runs its core at 133.3 MHz (7.5 ns).
 The pins, the event format and the registers are given in the interface document.
 
 Data flow
@@ -148,7 +148,8 @@ In a cycle in which no store of the plate is blocking and no eligible hit is off
 At most one slot closes a cycle, oldest first, so singles leave in first-hit order.
 The join decision, energy add and candidate insertion take one cycle, so the engine takes one hit per cycle; the merge's select and head update are a second one-cycle loop.
 
-CANDIDATES is 3, within the accepted range of 3 to 6. It was set once, after the first full synthesis, as the value that brings the placed cell count nearest the planned 32,000.
+CANDIDATES is 3, the smallest value of the accepted range of 3 to 6.
+It was set once, after the first full synthesis, because every accepted value gives far more cells than the requirements' estimate of about 32,000 placed cells and 3 gives the fewest (see Planned size).
 
 Each cycle the engine sends a progress time down its selector pipeline, in step with its closed clusters.
 It is the earliest of the first-hit times of its open slots, the time of an offered eligible hit that was not taken, and R[15:0] less the cluster window, and it never moves backward; while a store of the plate is blocking or R is invalid it holds.
@@ -524,7 +525,7 @@ The die takes the kit's seal ring and metal fill on every layer before sign-off.
 Sizes and margins
 -----------------
 
-Every size below follows from the lane rate, the lag limit and the SRAM's timing.
+Every queue and buffer size below follows from the lane rate, the lag limit and the SRAM's timing.
 
 .. list-table::
    :header-rows: 1
@@ -622,28 +623,119 @@ When a cluster times out, its first-hit time plus the window is before R, so eve
 An idle board sends a marker at least every 128 core cycles and a lane stops being recent after 192 cycles without a word.
 The 64 cycles between them cover a word in progress (13.3 cycles) and the FIFO crossing (about 5 cycles) more than three times over, so an idle but healthy lane never leaves the release computation.
 
+Planned size
+~~~~~~~~~~~~
+
+The chip is planned at about 47,000 synthesized and 62,500 placed cells, with CANDIDATES at 3.
+The requirements estimated about 32,000 placed cells, but the registers of the queues and buffers above and the cells that layout adds take the count far beyond that.
+No logic is added or removed to move the count, and the placed count is held within 10% of 62,500.
+
+The run of commit 6130ff0 synthesized 47,442 cells (47,355 standard cells, 79 pads and 8 SRAMs), of which 14,625 are registers.
+The table counts them by the RTL hierarchy in the register names of that netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Of which
+   * - two singles queues of 64 entries
+     - 4,894
+     - 4,864 in the entries, 30 in pointers
+   * - eight stores
+     - 2,944
+     - 1,152 in write buffers, 1,152 in prefetches with their heads, 288 in read registers, 352 in SRAM addresses, pointers and counts
+   * - four lane FIFOs of 8 entries
+     - 1,376
+     - 1,248 in the entries, 128 in pointers and synchronizers
+   * - SPI register port
+     - 1,258
+     - 672 in the 21 counters, 532 in the configuration and response registers, 54 in the shift logic and synchronizers
+   * - framer queue of 8 events
+     - 584
+     -
+   * - lane receivers and ingress
+     - 1,292
+     -
+   * - cluster engines and kinematic selectors
+     - 1,296
+     -
+   * - pairing searches and event register
+     - 638
+     -
+   * - release, occupancy, framer output, reset and stop synchronizers
+     - 343
+     -
+   * - all registers
+     - 14,625
+     -
+
+The queues, buffers, counters and configuration of the first five rows hold 11,056 of the registers.
+As scan flops the 14,625 registers cover 0.93 mm2, two thirds of the 1.39 mm2 of placed cells.
+
+Layout adds about 15,000 cells to the synthesized standard cells, most of them buffers that the kit's fanout limit of 8 needs on the resets, ``scan_en`` and wide nets.
+The clock trees, hold repair and the tie cells of the SRAMs' constant inputs add the rest.
+The table gives the routed design of the run of commit 6130ff0 by class, as the project's size report sorts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Added for
+   * - registers
+     - 14,632
+     - the RTL's 14,625 registers as scan flops, and 7 lockup latches between clock trees
+   * - logic
+     - 29,663
+     - the RTL, as synthesized and resized by setup repair
+   * - fanout and repair buffers
+     - 12,207
+     - the fanout limit of 8, the slew and capacitance limits and setup repair, on ``scan_en`` (2,910), the resets (2,708), the SRAMs' read data (344), ``test_mode`` (60) and register and logic outputs (6,185)
+   * - clock tree cells
+     - 3,190
+     - 2,867 buffers of the clock trees, and the RTL's 315 clock gates, 6 test clock muxes and 2 inverters
+   * - hold and delay buffers
+     - 995
+     - hold in both modes
+   * - tie cells
+     - 1,880
+     - constant inputs, one cell a pin, 1,872 of them at the SRAMs
+   * - placed cells
+     - 62,567
+     -
+
+Repair also removes most of the 2,477 buffers that synthesis made, so the placed count exceeds the 47,355 synthesized standard cells by 15,212.
+
 Die size
 ~~~~~~~~
 
-The core is sized for the placed design, because scan, the clock tree and repair add about 25% to the synthesized cell area.
-The figures below are estimates until a placement gives the real ones.
+The core is sized for the placed design, because scan, the clock trees and repair add about a third to the synthesized cell area.
+The estimates were made before the first placement, and the run of commit 6130ff0 gives the real figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Estimate
+     - Run of commit 6130ff0
    * - synthesized standard cells
      - about 0.90 mm2
+     - 1.04 mm2
    * - placed standard cells, with scan, clock tree and repair
      - about 1.13 mm2
+     - 1.39 mm2
    * - eight SRAMs (784.48 um by 118.78 um each)
+     - 0.75 mm2
      - 0.75 mm2
    * - core area at 52% utilization
      - about 3.61 mm2
+     - 4.01 mm2 at 53.3%
    * - core side
      - about 1.9 mm
+     - 2.0 mm
    * - die side, with the 180 um pads and about 195 um for the supply ring and pad wiring on each side
      - about 2.65 mm
+     - 2.755 mm
 
 At 2.65 mm a side has about 28 pad sites of 80 um between the corners, against at most 21 pads a side.

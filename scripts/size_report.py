@@ -14,8 +14,99 @@ SCRIPT = "scripts/size_report.tcl"
 # Targets of the specification, with the bands that this script allows around them
 UTILIZATION_PCT = 52.0
 UTILIZATION_BAND_PCT = 3.0
-PLACED_CELLS = 32000
+PLACED_CELLS = 62500
 PLACED_CELLS_BAND = 0.10
+
+# Classes of the placed design, and whether they count as placed cells
+CLASSES = [
+    ("registers", "registers", True),
+    ("logic", "logic", True),
+    ("repair", "fanout and repair buffers", True),
+    ("clock", "clock tree cells", True),
+    ("hold", "hold and delay buffers", True),
+    ("ties", "tie cells", True),
+    ("antennas", "antenna diodes", True),
+    ("pads", "pads and pad ring", False),
+    ("srams", "SRAMs", False),
+    ("fills", "fill cells", False),
+    ("decaps", "decap cells", False),
+    ("taps", "tap cells", False),
+]
+
+# Parts of each class, with the limit or source that adds them
+PARTS = [
+    ("registers", "flops", "scan flops", "the RTL, each register as its scan version"),
+    ("registers", "lockup_latches", "lockup latches", "scan chains that cross between clock trees"),
+    ("logic", "gates", "gates, inverters and reset muxes", "the RTL, as synthesized and resized by setup repair"),
+    ("repair", "fanout", "fanout buffers (fanout*)", "fanout limit of 8"),
+    ("repair", "rebuffer", "placement buffer trees (rebuffer*)", "fanout limit of 8, then setup repair"),
+    ("repair", "load_slew", "slew buffers (load_slew*)", "slew limit of 2.5 ns"),
+    ("repair", "max_cap", "load buffers (max_cap*)", "capacitance limit of 0.3 pF"),
+    ("repair", "other", "other buffers", "synthesis"),
+    ("clock", "tree_buffers", "tree buffers (clkbuf*, clkload*)", "leaves of at most 8 pins, skew and insertion"),
+    ("clock", "own_buffers", "other clock buffers", "the flow's own branches (SRAMs, capture, test clocks)"),
+    ("clock", "inverters", "clock inverters", "the RTL"),
+    ("clock", "gates", "clock gates", "the RTL"),
+    ("clock", "muxes", "test clock muxes", "the RTL"),
+    ("hold", "delay_cells", "delay cells (sg13g2_dlygate*)", "hold in both modes"),
+    ("hold", "buffers", "hold buffers (hold*)", "hold in both modes"),
+    ("ties", "ties", "tie cells", "constant inputs, one cell a pin"),
+    ("antennas", "antennas", "antenna diodes", "antenna ratios"),
+    ("pads", "pads", "I/O and supply pads", "pad list"),
+    ("pads", "bondpads", "bond pads", "pad list"),
+    ("pads", "ring", "corners and pad fillers", "pad ring"),
+    ("srams", "srams", "SRAMs", "stores"),
+    ("fills", "fills", "fill cells", "rows"),
+    ("decaps", "decaps", "decap cells", "rows"),
+    ("taps", "taps", "tap cells", "rows"),
+]
+
+# Nets whose buffer trees the repair buffers are traced to
+BUFFERED = [
+    ("reset", "resets (rst_n and the reset synchronizers)"),
+    ("scan_enable", "scan_en"),
+    ("test_mode", "test_mode"),
+    ("sram_outputs", "SRAM read data"),
+    ("other", "register and logic outputs"),
+]
+
+
+def read_classes(check, records):
+    """Return cell counts and areas by class and part, and repair buffers by net, or None for a missing record."""
+    counts = {}
+    for fields in [fields for kind, fields in records if kind == "class"]:
+        key = (fields.get("name"), fields.get("part"))
+        if key not in [(cls, part) for cls, part, _, _ in PARTS]:
+            check.fail(f"unknown class record {fields}")
+            return None
+        if key in counts:
+            check.fail(f"class record {key[0]}/{key[1]} given twice")
+            return None
+        cells = number(check, fields, "cells", "class record")
+        area = number(check, fields, "area_um2", "class record")
+        if cells is None or area is None:
+            return None
+        counts[key] = (int(cells), area)
+    missing = [f"{cls}/{part}" for cls, part, _, _ in PARTS if (cls, part) not in counts]
+    if missing:
+        check.fail(f"the layout tool printed no class record for {', '.join(missing)}")
+        return None
+
+    buffered = {}
+    for fields in [fields for kind, fields in records if kind == "buffered"]:
+        group = fields.get("net")
+        if group not in [name for name, _ in BUFFERED] or group in buffered:
+            check.fail(f"unknown or repeated buffered record {fields}")
+            return None
+        cells = number(check, fields, "cells", "buffered record")
+        if cells is None:
+            return None
+        buffered[group] = int(cells)
+    missing = [name for name, _ in BUFFERED if name not in buffered]
+    if missing:
+        check.fail(f"the layout tool printed no buffered record for {', '.join(missing)}")
+        return None
+    return counts, buffered
 
 
 def main():
@@ -52,15 +143,19 @@ def main():
         check.finish()
     fields = sizes[0]
     values = {}
-    for key in ("core_area_um2", "cell_area_um2", "macro_area_um2", "cells", "macros", "buffers", "buffer_area_um2",
-                "clock_buffers", "clock_inverters", "fills", "fill_area_um2", "decaps", "decap_area_um2", "taps",
-                "tap_area_um2", "antennas", "antenna_area_um2", "pads"):
+    for key in ("core_area_um2", "instances", "cell_area_um2", "macro_area_um2", "cells", "macros", "pads",
+                "fills", "fill_area_um2", "decaps", "decap_area_um2", "taps", "tap_area_um2", "antennas",
+                "antenna_area_um2"):
         values[key] = number(check, fields, key, "size record")
     if None in values.values():
         check.finish()
     if values["core_area_um2"] <= 0:
         check.fail("the core area is zero")
         check.finish()
+    classes = read_classes(check, records)
+    if classes is None:
+        check.finish()
+    counts, buffered = classes
 
     check.progress(f"{int(values['cells'])} standard cells, {int(values['macros'])} macros; "
                    f"{int(values['fills'])} fill, {int(values['decaps'])} decap and {int(values['taps'])} tap cells "
@@ -77,11 +172,27 @@ def main():
 
     # Judge the placed cell count
     cells = int(values["cells"] + values["antennas"])
-    clock_tree = int(values["clock_buffers"] + values["clock_inverters"])
-    without = cells - int(values["buffers"]) - int(values["clock_inverters"])
     cells_ok = abs(cells - PLACED_CELLS) <= PLACED_CELLS_BAND * PLACED_CELLS
     if not cells_ok:
         check.fail(f"{cells} placed cells, outside {PLACED_CELLS} +- {PLACED_CELLS_BAND:.0%}")
+
+    # Add up the classes, which must account for every instance
+    placed = {name for name, _, counted in CLASSES if counted}
+    class_cells = {name: sum(counts[(name, part)][0] for cls, part, _, _ in PARTS if cls == name)
+                   for name, _, _ in CLASSES}
+    class_area = {name: sum(counts[(name, part)][1] for cls, part, _, _ in PARTS if cls == name)
+                  for name, _, _ in CLASSES}
+    counted = sum(class_cells[name] for name in placed)
+    if counted != cells:
+        check.fail(f"the classes of placed cells add up to {counted}, not to the {cells} placed cells")
+    if sum(class_cells.values()) != int(values["instances"]):
+        check.fail(f"the classes add up to {sum(class_cells.values())} instances, not to the "
+                   f"{int(values['instances'])} in the design")
+    check.progress("placed cells by class: " +
+                   ", ".join(f"{label} {class_cells[name]}" for name, label, is_placed in CLASSES if is_placed))
+    if sum(buffered.values()) != class_cells["repair"]:
+        check.fail(f"{sum(buffered.values())} repair buffers were traced to a net, not all "
+                   f"{class_cells['repair']}")
 
     check.table("Core utilization", ["figure", "value", "target", "result"], [
         ["core area (mm2)", f"{values['core_area_um2'] / 1e6:.3f}", "-", "-"],
@@ -94,16 +205,40 @@ def main():
     check.table("Placed cells", ["count", "value", "target", "result"], [
         ["placed cells, buffers included", cells, f"{PLACED_CELLS} +- {PLACED_CELLS_BAND:.0%}",
          "pass" if cells_ok else "FAIL"],
-        ["buffers and delay cells", int(values["buffers"]), "-", "info"],
-        ["clock tree buffers and inverters", clock_tree, "-", "info"],
-        ["without buffers and clock tree cells", without, "-", "info"],
         ["antenna cells, counted above", int(values["antennas"]), "-", "info"],
         ["fill cells, not counted", int(values["fills"]), "-", "info"],
         ["decap cells, not counted", int(values["decaps"]), "-", "info"],
         ["tap cells, not counted", int(values["taps"]), "-", "info"],
     ])
-    check.note("standard cells exclude fill, decap and tap cells, pads and the pad ring's own cells; clock tree cells "
-               "are the buffers and inverters whose output carries a clock in functional mode")
+
+    # Show each class with its parts and what adds them
+    rows = []
+    lines = ["class,part,cells,area_um2,placed_cell,added_for"]
+    for name, label, is_placed in CLASSES:
+        share = f"{100.0 * class_cells[name] / cells:.1f}" if is_placed and cells else "-"
+        rows.append([label, "", class_cells[name], f"{class_area[name]:.0f}", share, ""])
+        for cls, part, part_label, source in PARTS:
+            if cls != name:
+                continue
+            part_cells, part_area = counts[(cls, part)]
+            rows.append(["", part_label, part_cells, f"{part_area:.0f}", "", source])
+            lines.append(f"{cls},{part},{part_cells},{part_area:.1f},{'yes' if is_placed else 'no'},\"{source}\"")
+    rows.append(["placed cells", "", counted, f"{sum(class_area[name] for name in placed):.0f}", "100.0", ""])
+    check.table("Placed design by class", ["class", "part", "cells", "area (um2)", "% of placed", "added for"],
+                rows)
+    check.table("Repair buffers by the net they buffer", ["net", "cells"],
+                [[label, buffered[name]] for name, label in BUFFERED] +
+                [["all fanout and repair buffers", class_cells["repair"]]])
+    with open(os.path.join(args.out, "classes.csv"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    check.note("placed cells are the cells of the core rows, antenna diodes included, without fill, decap and "
+               "tap cells; pads, bond pads, the pad ring's corners and fillers and the SRAMs are not counted")
+    check.note("clock tree cells are every clock gate and the buffers, inverters and muxes whose output net is a "
+               "clock net in the database or carries a clock in functional mode; delay cells count as hold cells "
+               "wherever they stand")
+    check.note("repair buffers are traced back through buffers, inverters and delay cells to the first other "
+               "driver; the classes and their parts are written to classes.csv")
     check.finish()
 
 

@@ -6,18 +6,70 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
+# Return an instance's connected output pin, or NULL
+proc output_term {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Tell whether an output carries a clock, by the net's use or by the timer in functional mode
+# The placed database marks no net as a clock before the trees are built, so the timer decides there.
+proc drives_clock {iterm} {
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        return 1
+    }
+    return [expr {[llength [get_property [sta::db_to_sta_pin $iterm] clocks]] > 0}]
+}
+
 # Sort the instances by kind and add up their areas
-foreach kind {macro pad fill decap tap antenna cell} {
+set kinds {macro pad fill decap tap antenna cell}
+foreach kind $kinds {
     set count($kind) 0
     set area($kind) 0.0
 }
-set buffers 0
-set buffer_area 0.0
-set inverters {}
+
+# Name every class and part that the report shows, so that each gets a record, empty or not
+set parts {
+    registers flops registers lockup_latches
+    logic gates
+    repair fanout repair rebuffer repair load_slew repair max_cap repair other
+    clock tree_buffers clock own_buffers clock inverters clock gates clock muxes
+    hold delay_cells hold buffers
+    ties ties
+    antennas antennas
+    pads pads pads bondpads pads ring
+    srams srams
+    fills fills
+    decaps decaps
+    taps taps
+}
+foreach {class part} $parts {
+    set class_count($class,$part) 0
+    set class_area($class,$part) 0.0
+}
+set buffered_groups {reset scan_enable test_mode sram_outputs other}
+foreach group $buffered_groups {
+    set buffered($group) 0
+}
+
+set instances 0
+set repair_buffers {}
 foreach inst [$block getInsts] {
+    incr instances
     set master [$inst getMaster]
     set name [$master getName]
     set type [$master getType]
+    set inst_name [$inst getName]
+    set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+
+    # Sort by master type for the placed cell count
     if {[string match BLOCK* $type]} {
         set kind macro
     } elseif {[string match PAD* $type] || [string match sg13g2_IOPad* $name] || $name eq "bondpad_70x70"} {
@@ -35,40 +87,130 @@ foreach inst [$block getInsts] {
     } else {
         set kind pad
     }
-    set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     incr count($kind)
     set area($kind) [expr {$area($kind) + $cell_area}]
-    if {$kind eq "cell" && [regexp {^sg13g2_(buf_|dlygate)} $name]} {
-        incr buffers
-        set buffer_area [expr {$buffer_area + $cell_area}]
-    } elseif {$kind eq "cell" && [string match sg13g2_inv_* $name]} {
-        lappend inverters [$inst getName]
-    }
-}
 
-# Count buffers and inverters that drive a clock
-set clock_buffers 0
-set clock_inverters 0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(buf_|dlygate|inv_)} $name]} {
-        continue
-    }
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-        if {[llength [get_property $pin clocks]]} {
-            if {[string match sg13g2_inv_* $name]} {
-                incr clock_inverters
+    # Sort by the master's name and by the net that the cell drives
+    switch $kind {
+        macro {
+            set class srams
+            set part srams
+        }
+        pad {
+            set class pads
+            if {$name eq "bondpad_70x70"} {
+                set part bondpads
+            } elseif {[string match sg13g2_IOPad* $name]} {
+                set part pads
             } else {
-                incr clock_buffers
+                set part ring
+            }
+        }
+        fill - decap - tap - antenna {
+            set class ${kind}s
+            set part ${kind}s
+        }
+        default {
+            set output [output_term $inst]
+            if {[regexp {^sg13g2_s?df} $name]} {
+                set class registers
+                set part flops
+            } elseif {[regexp {^sg13g2_dl[hl]} $name]} {
+                set class registers
+                set part lockup_latches
+            } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
+                set class clock
+                set part gates
+            } elseif {[string match sg13g2_tie* $name]} {
+                set class ties
+                set part ties
+            } elseif {[string match sg13g2_dlygate* $name]} {
+                set class hold
+                set part delay_cells
+            } elseif {[regexp {^sg13g2_(buf|inv|mux2)_} $name] && [drives_clock $output]} {
+                set class clock
+                if {[string match sg13g2_inv_* $name]} {
+                    set part inverters
+                } elseif {[string match sg13g2_mux2_* $name]} {
+                    set part muxes
+                } elseif {[regexp {^clk(buf|load)_} $inst_name]} {
+                    set part tree_buffers
+                } else {
+                    set part own_buffers
+                }
+            } elseif {[string match sg13g2_buf_* $name] && [string match hold* $inst_name]} {
+                set class hold
+                set part buffers
+            } elseif {[regexp {^(fanout|rebuffer|load_slew|max_cap)[0-9]} $inst_name -> step] &&
+                      [regexp {^sg13g2_(buf|inv)_} $name]} {
+                set class repair
+                set part $step
+                lappend repair_buffers $inst
+            } elseif {[string match sg13g2_buf_* $name]} {
+                set class repair
+                set part other
+                lappend repair_buffers $inst
+            } else {
+                set class logic
+                set part gates
             }
         }
     }
+    incr class_count($class,$part)
+    set class_area($class,$part) [expr {$class_area($class,$part) + $cell_area}]
 }
 
-set figures [list core_area_um2=[format %.1f $core_area] buffers=$buffers buffer_area_um2=[format %.1f $buffer_area] \
-    clock_buffers=$clock_buffers clock_inverters=$clock_inverters]
-foreach kind {macro pad fill decap tap antenna cell} {
+# Trace each repair buffer back through buffers and inverters to the net that it helps to drive
+# A loop of buffers would never end the walk, so it stops after 1000 steps.
+foreach inst $repair_buffers {
+    set current $inst
+    set group other
+    for {set step 0} {$step < 1000} {incr step} {
+        set input NULL
+        foreach iterm [$current getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+                break
+            }
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set source [$driver getInst]
+        set source_master [$source getMaster]
+        if {[regexp {^sg13g2_(buf_|inv_|dlygate)} [$source_master getName]]} {
+            set current $source
+            continue
+        }
+        set source_name [$source getName]
+        if {[string match BLOCK* [$source_master getType]]} {
+            set group sram_outputs
+        } elseif {[string match u_pad_rst_n.* $source_name] || [string match u_core.u_resets.* $source_name]} {
+            set group reset
+        } elseif {[string match u_pad_scan_en.* $source_name]} {
+            set group scan_enable
+        } elseif {[string match u_pad_test_mode.* $source_name]} {
+            set group test_mode
+        }
+        break
+    }
+    incr buffered($group)
+}
+
+set figures [list core_area_um2=[format %.1f $core_area] instances=$instances]
+foreach kind $kinds {
     lappend figures ${kind}s=$count($kind) ${kind}_area_um2=[format %.1f $area($kind)]
 }
 puts "CHECK size [join $figures]"
+foreach {class part} $parts {
+    puts "CHECK class name=$class part=$part cells=$class_count($class,$part) \
+        area_um2=[format %.1f $class_area($class,$part)]"
+}
+foreach group $buffered_groups {
+    puts "CHECK buffered net=$group cells=$buffered($group)"
+}
 puts "CHECK done"
