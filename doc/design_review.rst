@@ -76,7 +76,7 @@ Every fix stands in the specification or the interface document, and the section
    * - R12
      - The locked ceiling of 64,000 cells lets the synthesized netlist reach 96,000 cells against an estimate of 32,000.
      - serious
-     - Not adopted. The count is an estimate that synthesis settings alone move by half, so the ceiling stays at twice it. The specification's target, placed cells nearest 32,000 with CANDIDATES set once, is measured by the project's own script and shown in the README.
+     - Not adopted. The count is an estimate that synthesis settings alone move by half, so the ceiling stays at twice it. After the first full layout the planned size was corrected to about 62,500 placed cells, which the plan's own queues, buffers, FIFOs and counters need (specification, Planned size), and the project's size report holds the placed count within 10% of it.
      - the project's placed cell count, at the first synthesis and every layout
    * - R13
      - An output reset at beat 4 leaves the board four beats and misframes every later event, and resetting the divider stops ``tx_clk``.
