@@ -112,9 +112,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
         }
         set_dont_touch [[[$flop findITerm D] getNet] getName]
         set pad_net [[$delay_mux findITerm A0] getNet]
-        set test_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] \
-            rx${lane}_[string map {\[ _ \] _ . _} $delay]_test]
-        set test_net [odb::dbNet_create $block rx${lane}_[string map {\[ _ \] _ . _} $delay]_test]
+        set test_name rx${lane}_[string map {\[ _ \] _ . _} $delay]
+        set test_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] ${test_name}_test_cell]
+        set test_net [odb::dbNet_create $block ${test_name}_test]
         [$test_cell findITerm A] connect $pad_net
         [$test_cell findITerm X] connect $test_net
         reconnect [$delay_mux findITerm A1] $test_net
