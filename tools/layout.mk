@@ -5,3 +5,10 @@
 # stays empty, so the design goes on as the detailed router leaves it; name a script here to bring the step back.
 FLOW_POST_ROUTE ?=
 export FLOW_POST_ROUTE
+
+# laypnr's default extraction engine gave 3.6% more wire capacitance than sign-off's extraction on the routed
+# layout of 6130ff0 (6% on the median net), and its engine of commit e6c046fa came within 1%, which took the flow's
+# final functional setup slack at the slow corner from -0.132 ns to +0.098 ns against sign-off's +0.129 ns. The
+# final stage and the hand-off views source this script before they extract.
+FLOW_EXTRACTION ?= tools/extraction.tcl
+export FLOW_EXTRACTION
