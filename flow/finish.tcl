@@ -3,7 +3,9 @@
 source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(FLOW_DIR)/11_route.odb
-source flow/liberty.tcl
+source flow/scenes.tcl
+set scene_libraries [read_corner_libraries]
+source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 set failures {}
@@ -53,18 +55,46 @@ write_def $::env(FLOW_DIR)/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_DIR)/final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_DIR)/final_power.v
 
-# Time the extracted layout at the slow corner
+# Extract the routed nets
+source flow/extraction.tcl
+extract_routed $::env(FLOW_DIR)/final_typical.spef
+
+# Scale the capacitance to each corner
+# Sign-off times the slow corner with 1.12 and the fast corner with 0.88 times the rules' capacitance and the same
+# resistance. The factor goes into the capacitance unit of a copy of the SPEF.
+set channel [open $::env(FLOW_DIR)/final_typical.spef]
+set typical [read $channel]
+close $channel
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $typical "*C_UNIT $factor PF" scaled]} {
+        error "final_typical.spef has no capacitance unit of 1 PF"
+    }
+    set channel [open $::env(FLOW_DIR)/final_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -name $corner $::env(FLOW_DIR)/final_$corner.spef
+}
+unset typical scaled
+
+# Time both modes at the slow and fast corners
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/final_slow.spef
-read_spef $::env(FLOW_DIR)/final_slow.spef
+foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    dict for {corner libraries} $scene_libraries {
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner
+    }
+    # Propagate the clocks under their own mode, or those of shift mode stay ideal
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set scenes {func_slow func_fast shift_slow shift_fast}
+foreach scene $scenes {
+    report_checks -scenes $scene -path_delay min_max -group_path_count 5 -format end
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
 
 set report [open $::env(FLOW_DIR)/final_figures.txt w]
 
@@ -74,9 +104,13 @@ proc figure {name value} {
     puts "figure $name $value"
 }
 
-figure setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+figure setup_wns_ns [format %.3f [worst_slack -max]]
 figure setup_tns_ns [format %.3f [total_negative_slack -max]]
-figure hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+figure hold_wns_ns [format %.3f [worst_slack -min]]
+foreach scene $scenes {
+    figure setup_wns_ns_$scene [format %.3f [worst_slack -max -scene $scene]]
+    figure hold_wns_ns_$scene [format %.3f [worst_slack -min -scene $scene]]
+}
 figure router_markers $markers
 close $report
 

@@ -14,6 +14,8 @@ foreach mode {func shift} {
     dict for {corner libraries} $scene_libraries {
         define_scene ${mode}_$corner -mode $mode -liberty $libraries
     }
+    # Propagate the clocks under their own mode, or those of shift mode stay ideal
+    set_mode $mode
     set_propagated_clock [all_clocks]
 }
 set_mode func

@@ -12,7 +12,7 @@ PYTHON_EXE ?= python3
 # Clock trees, routing and the final checks
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(FLOW_DIR)/9_placed.odb,$(FLOW_DIR)/10_cts.odb))
 $(eval $(call layout_stage,route,flow/route.tcl,$(FLOW_DIR)/10_cts.odb $(FLOW_POST_ROUTE),$(FLOW_DIR)/11_route.odb))
-$(eval $(call layout_stage,finish,flow/finish.tcl,$(FLOW_DIR)/11_route.odb,$(FLOW_DIR)/12_final.odb))
+$(eval $(call layout_stage,finish,flow/finish.tcl,$(FLOW_DIR)/11_route.odb flow/extraction.tcl $(FLOW_EXTRACTION),$(FLOW_DIR)/12_final.odb))
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_final.odb
 	@test -f $@
