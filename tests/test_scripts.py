@@ -71,15 +71,18 @@ def scan_netlist(length=6, break_at=None, reset_from=None, lockup=None):
     return "\n".join(lines) + "\n"
 
 
-def lane_netlist(core_chain=1, skewed_capture=False):
+def lane_netlist(core_chain=1, skewed_capture=False, delay_mux=False, falling_capture=False):
     """Pads, five capture registers a lane on its own clock, and a few core_clk registers.
 
     core_chain sets the buffers ahead of the last core_clk register, and skewed_capture puts three extra buffers
-    before lane 0's frame register.
+    before lane 0's frame register. delay_mux puts a test-mode mux ahead of every capture register, whose test
+    input on lane 0's frame alone passes eight delay cells. falling_capture clocks lane 0's frame register through
+    an inverter.
     """
     lines = header()
     lines.append(pad_in("core_clk", "core"))
     lines.append(pad_in("rst_n", "reset"))
+    lines.append(pad_in("test_mode", "test"))
     for index in range(4):
         lines.append(f" sg13g2_dfrbpq_1 core{index} (.Q(core_q{index}), .CLK(core), .RESET_B(reset), .D(core_q{index}));")
     previous = "core"
@@ -99,9 +102,22 @@ def lane_netlist(core_chain=1, skewed_capture=False):
                 for stage in range(3):
                     lines.append(f" sg13g2_buf_1 skew{stage} (.A({clock}), .X(skew{stage}_x));")
                     clock = f"skew{stage}_x"
+            if falling_capture and lane == 0 and index == 0:
+                lines.append(f" sg13g2_inv_1 capture_inverter (.A({clock}), .Y(capture_inverted));")
+                clock = "capture_inverted"
             lines.append(pad_in(port, f"lane{lane}_d{index}"))
+            data = f"lane{lane}_d{index}"
+            if delay_mux:
+                test_input = data
+                for stage in range(8 if lane == 0 and index == 0 else 0):
+                    lines.append(f" sg13g2_dlygate4sd3_1 \\lane{lane}.delay{index}_{stage}  (.A({test_input}), "
+                                 f".X(lane{lane}_delay{index}_{stage}));")
+                    test_input = f"lane{lane}_delay{index}_{stage}"
+                lines.append(f" sg13g2_mux2_1 \\lane{lane}.mux{index}  (.A0({data}), .A1({test_input}), .S(test), "
+                             f".X(lane{lane}_m{index}));")
+                data = f"lane{lane}_m{index}"
             lines.append(f" sg13g2_dfrbpq_1 \\lane{lane}.capture{index}  (.Q(lane{lane}_q{index}), .CLK({clock}), "
-                         f".RESET_B(reset), .D(lane{lane}_d{index}));")
+                         f".RESET_B(reset), .D({data}));")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -121,6 +137,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 """
+FUNC_CASE = "set_case_analysis 0 [get_ports test_mode]\n"
+TEST_CASE = "set_case_analysis 1 [get_ports test_mode]\n"
 
 
 def reset_top(reset_valid=True):
@@ -155,27 +173,66 @@ def reset_top(reset_valid=True):
     return "\n".join(lines) + "\n"
 
 
-def small_def(folder, rows=200, logic=10, buffers=5, fills=3, decaps=2):
-    """A DEF with a known core and a known mix of placed cells."""
+def layout_def(path, rows, sites, components, nets=()):
+    """Write a DEF with rows of the given sites and components given as (name, master, x, y) in um."""
+    width = 10080 + sites * 480 + 10000
+    height = 10080 + rows * 3780 + 10000
     lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN cuttyhunk ;",
-             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 200000 800000 ) ;"]
+             "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {width} {height} ) ;"]
     for row in range(rows):
         orientation = "N" if row % 2 == 0 else "FS"
-        lines.append(f"ROW ROW_{row} CoreSite 10080 {10080 + row * 3780} {orientation} DO 300 BY 1 STEP 480 0 ;")
+        lines.append(f"ROW ROW_{row} CoreSite 10080 {10080 + row * 3780} {orientation} DO {sites} BY 1 STEP 480 0 ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += [f"- {name} {master} + PLACED ( {round(x * 1000)} {round(y * 1000)} ) N ;"
+              for name, master, x, y in components]
+    lines += ["END COMPONENTS", "PINS 1 ;", "- core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL ;", "END PINS",
+              f"NETS {len(nets)} ;"]
+    lines += [f"- {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + (" + USE CLOCK" if clock else "") +
+              " ;" for name, pins, clock in nets]
+    lines += ["END NETS", "END DESIGN"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
+def small_def(folder, rows=200, logic=10, buffers=5, fills=3, decaps=2):
+    """A DEF with a known core and a known mix of placed cells."""
     cells = [("sg13g2_nand2_1", logic), ("sg13g2_buf_1", buffers), ("sg13g2_fill_1", fills),
              ("sg13g2_decap_4", decaps)]
     components = []
     for master, count in cells:
         for index in range(count):
-            components.append(f"- {master}_{index} {master} + PLACED ( {10080 + len(components) * 4800} 10080 ) N ;")
-    lines.append(f"COMPONENTS {len(components)} ;")
-    lines += components
-    lines += ["END COMPONENTS", "PINS 1 ;", "- core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL ;", "END PINS",
-              "NETS 1 ;", "- core_clk ( PIN core_clk ) ;", "END NETS", "END DESIGN"]
-    path = os.path.join(folder, "small.def")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    return path
+            components.append((f"{master}_{index}", master, 10.08 + len(components) * 4.8, 10.08))
+    nets = [("core_clk", [("PIN", "core_clk")], False)]
+    return layout_def(os.path.join(folder, "small.def"), rows, 300, components, nets)
+
+
+def planned_def(folder, logic=62482):
+    """A DEF of the planned size at 52% of its core, with a few cells of every class.
+
+    The clock reaches one register through a tree buffer on a clock net, and the other through a buffer whose net
+    only the timer knows as a clock.
+    """
+    classes = [
+        ("flop0", "sg13g2_sdfrbpq_1"), ("flop1", "sg13g2_sdfrbpq_1"), ("lockup0", "sg13g2_dllrq_1"),
+        ("fanout1", "sg13g2_buf_1"), ("fanout2", "sg13g2_buf_1"), ("fanout3", "sg13g2_buf_1"),
+        ("rebuffer1", "sg13g2_buf_1"), ("rebuffer2", "sg13g2_inv_1"), ("load_slew1", "sg13g2_buf_1"),
+        ("max_cap1", "sg13g2_buf_1"), ("spare_buffer", "sg13g2_buf_1"),
+        ("clkbuf_0_core_clk", "sg13g2_buf_4"), ("branch_buffer", "sg13g2_buf_1"), ("gate0", "sg13g2_slgcp_1"),
+        ("hold1", "sg13g2_dlygate4sd3_1"), ("hold2", "sg13g2_buf_1"), ("tie0", "sg13g2_tielo"),
+        ("antenna0", "sg13g2_antennanp"), ("fill0", "sg13g2_fill_1"), ("fill1", "sg13g2_fill_1"),
+        ("decap0", "sg13g2_decap_4"),
+    ]
+    # Place the logic in rows of 300 cells, and the other cells above it
+    components = [(f"nand{index}", "sg13g2_nand2_1", 10.08 + (index % 300) * 1.92, 10.08 + (index // 300) * 3.78)
+                  for index in range(logic)]
+    components += [(name, master, 10.08 + index * 20.0, 10.08 + 300 * 3.78) for index, (name, master) in
+                   enumerate(classes)]
+    nets = [("core_clk", [("PIN", "core_clk"), ("clkbuf_0_core_clk", "A")], True),
+            ("clock_leaf", [("clkbuf_0_core_clk", "X"), ("flop0", "CLK"), ("branch_buffer", "A"), ("gate0", "CLK")],
+             True),
+            ("clock_branch", [("branch_buffer", "X"), ("flop1", "CLK")], False)]
+    return layout_def(os.path.join(folder, "planned.def"), 400, 1200, components, nets)
 
 
 class Runner:
@@ -254,12 +311,30 @@ def main():
     lane = os.path.join(SCRIPTS, "lane_report.py")
     layout_tool = ["--layout-tool", layout]
     netlist = runner.write("lanes.v", lane_netlist())
-    good_sdc = runner.write("lanes.sdc", LANE_SDC.replace("SETUP", "0.3"))
+    good_sdc_text = LANE_SDC.replace("SETUP", "0.3")
+    good_sdc = runner.write("lanes.sdc", good_sdc_text)
     runner.expect("lane_report passes lanes inside the window",
                   [lane, netlist, "--sdc", good_sdc, "--out", f"{out}/lane_good"] + layout_tool, True)
     runner.expect("lane_report fails lanes that need more than the window",
                   [lane, netlist, "--sdc", runner.write("lanes_wide.sdc", LANE_SDC.replace("SETUP", "3.5")),
-                   "--out", f"{out}/lane_wide"] + layout_tool, False, ["outside the 3.0 ns either side"])
+                   "--out", f"{out}/lane_wide"] + layout_tool, False,
+                  ["outside the 2.0 to 8.0 ns that the board gives"])
+    muxed = runner.write("lanes_muxed.v", lane_netlist(delay_mux=True))
+    runner.expect("lane_report passes lanes behind test-mode delay muxes held in functional mode",
+                  [lane, muxed, "--sdc", runner.write("lanes_func.sdc", good_sdc_text + FUNC_CASE),
+                   "--out", f"{out}/lane_muxed"] + layout_tool, True)
+    runner.expect("lane_report fails a lane whose pad-to-register delays spread too far",
+                  [lane, muxed, "--sdc", runner.write("lanes_test.sdc", good_sdc_text + TEST_CASE),
+                   "--out", f"{out}/lane_spread"] + layout_tool, False,
+                  ["lane 0 pad-to-register delays spread by"])
+    runner.expect("lane_report fails a lane clock of the wrong period",
+                  [lane, netlist, "--sdc", runner.write("lanes_period.sdc", good_sdc_text.replace(
+                      "-period 10.0", "-period 12.0")), "--out", f"{out}/lane_period"] + layout_tool, False,
+                  ["rx0_clk has a period of 12.000 ns"])
+    runner.expect("lane_report fails a capture register on the falling edge",
+                  [lane, runner.write("lanes_falling.v", lane_netlist(falling_capture=True)), "--sdc", good_sdc,
+                   "--out", f"{out}/lane_falling"] + layout_tool, False,
+                  ["rx0_frame is captured on the fall edge for setup"])
     runner.expect("lane_report fails without its database",
                   [lane, f"{out}/absent.odb", "--sdc", good_sdc, "--out", f"{out}/lane_absent"] + layout_tool, False,
                   ["missing input file"])
@@ -280,9 +355,22 @@ def main():
     # Size
     size = os.path.join(SCRIPTS, "size_report.py")
     clock_sdc = runner.write("small.sdc", "create_clock -name core_clk -period 7.5 [get_ports core_clk]\n")
+    planned = planned_def(out)
+    runner.expect("size_report passes a design of the planned size at 52%, and sorts every class",
+                  [size, planned, "--sdc", clock_sdc, "--out", f"{out}/size_planned"] + layout_tool, True,
+                  ["placed cells by class: registers 3, logic 62482, fanout and repair buffers 8, clock tree cells 3, "
+                   "hold and delay buffers 2, tie cells 1, antenna diodes 1"])
     runner.expect("size_report fails a small design in a large core, counting only logic and buffers",
                   [size, small_def(out), "--sdc", clock_sdc, "--out", f"{out}/size_small"] + layout_tool, False,
                   ["15 placed cells, outside", "core utilization is 0.", "3 fill, 2 decap and 0 tap cells left out"])
+    runner.expect("size_report fails when a class record is missing",
+                  [size, planned, "--sdc", clock_sdc, "--out", f"{out}/size_no_class",
+                   "--layout-tool", f"{layout} | grep -v '^CHECK class name=ties '"], False,
+                  ["printed no class record for ties/ties"])
+    runner.expect("size_report fails classes that do not add up to the placed cells",
+                  [size, planned, "--sdc", clock_sdc, "--out", f"{out}/size_lost_cell",
+                   "--layout-tool", f"{layout} | sed 's/part=gates cells=62482 /part=gates cells=62481 /'"], False,
+                  ["the classes of placed cells add up to 62499, not to the 62500 placed cells"])
     runner.expect("size_report fails without its database",
                   [size, f"{out}/absent.odb", "--out", f"{out}/size_absent"] + layout_tool, False,
                   ["missing input file"])
