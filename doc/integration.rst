@@ -5,10 +5,15 @@ Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner, bu
 It takes hits from four front-end boards over source-synchronous lanes and sends coincidence events to the acquisition board, and an SPI port configures it and reads its counters.
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
+Every figure below names the run that gave it.
+Run 6130ff0 is the clean sign-off run of commit 6130ff0 (run record "Clean sign-off run of 6130ff0"), and its hand-off views were written from that run's final database with ``make handoff``.
+That layout predates the test-mode delay muxes ahead of the lane capture registers, so its test-mode lane figures show the hold need that the muxes remove.
+
 Deliverables
 ------------
 
-The Makefile's hand-off target (``make handoff``) writes every view from the signed-off database into ``build/handoff/``.
+The Makefile's hand-off target (``make handoff``) writes every view into ``build/handoff/``, from the flow's final database, DEF and GDS and from committed files only.
+It reads those three files as they stand and never starts the flow, so run ``make gds`` and the sign-off first.
 
 .. list-table::
    :header-rows: 1
@@ -18,28 +23,101 @@ The Makefile's hand-off target (``make handoff``) writes every view from the sig
      - Contents
    * - GDS
      - ``cuttyhunk.gds``
-     - the whole die with the pad ring, corner pads, the kit's seal ring and metal fill, merged with the kit's cell, pad and SRAM layouts
+     - the whole die with the pad ring, corner pads, the kit's seal ring and metal fill, merged with the kit's cell, pad and SRAM layouts; copied only if its sha256 is the one that the sign-off report lists for the GDS it checked
    * - LEF
      - ``cuttyhunk.lef``
      - the die outline with the bond pads as pins and everything else as obstruction
    * - Liberty
-     - ``cuttyhunk_slow.lib``, ``cuttyhunk_fast.lib``
-     - timing of the chip at its pads in functional mode, one file for each sign-off corner
+     - ``cuttyhunk_slow.lib``, ``cuttyhunk_typ.lib``, ``cuttyhunk_fast.lib``
+     - timing of the chip at its pads in functional mode at each sign-off corner, each written in a timing session of its own from the functional constraints without their ``set_driving_cell`` lines, with the I/O supply at the pad library's voltage
    * - netlist
      - ``cuttyhunk.v``
-     - the final netlist, with pads, scan chains and clock trees
+     - the final netlist, with pads, scan chains and clock trees, without fill, spacers and bond pads
    * - SPEF
-     - ``cuttyhunk_slow.spef``, ``cuttyhunk_fast.spef``
-     - parasitics of the final layout, with maximum RC for the slow corner and minimum RC for the fast one
+     - ``cuttyhunk_slow.spef``, ``cuttyhunk_typ.spef``, ``cuttyhunk_fast.spef``
+     - parasitics of the final layout from the kit's nominal extraction rules, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, and nominal for the typical one
    * - SDC
      - ``cuttyhunk_func.sdc``, ``cuttyhunk_shift.sdc``
      - the constraints of both modes as used in sign-off, each in one file
    * - pad list
      - ``cuttyhunk_pads.csv``
-     - every pad in ring order with its side, cell, signal and centre coordinates
+     - every pad in ring order with its side, signal, direction, supply, instance, cell and the centres of its bond pad and its cell
+   * - data sheet
+     - ``cuttyhunk_datasheet.rst``
+     - the interface timing at the pins at the slow and fast corners, in both modes; written only when every interface meets its constraints, and left in ``build/handoff/work/`` otherwise
 
-The data-sheet timing tables below belong to the hand-off as well.
-The two corners are the kit's slow corner (1.08 V core, 3.0 V I/O, 125 C) and fast corner (1.32 V core, 3.6 V I/O, -40 C).
+The three corners are the kit's slow corner (1.08 V core, 3.0 V I/O, 125 C), typical corner (1.2 V core, 3.3 V I/O, 25 C) and fast corner (1.32 V core, 3.6 V I/O, -40 C).
+``make handoff-tests`` runs the hand-off scripts on made-up and bad inputs, and the pad list on the layout's DEF.
+
+Supplies
+--------
+
+Each side has two pairs of core supply pads and two pairs of I/O supply pads, 32 supply pads in all.
+Pad numbers count counterclockwise from the southwest corner, as in the pad list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Cell
+     - Feeds
+     - Range over the corners
+     - Pads
+   * - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - core grid, the SRAMs' VDD and VDDARRAY, the pads' core side
+     - 1.08 to 1.32 V
+     - 4, 14, 22, 32, 45, 59, 69, 79
+   * - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - core ground
+     - 0 V
+     - 5, 15, 23, 33, 44, 58, 68, 78
+   * - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - pad ring I/O supply, the level of every signal pin
+     - 3.0 to 3.6 V
+     - 10, 20, 24, 40, 43, 57, 61, 77
+   * - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - pad ring I/O ground
+     - 0 V
+     - 11, 21, 31, 41, 42, 56, 60, 70
+
+The core grid is fed only from the core supply pads, so bond every one of them.
+The specification holds the static IR drop to 3% of the supply on each rail at the workload's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power at the workload, all supplies
+     - 48.57 mW
+     - 6130ff0 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+   * - of which the pads
+     - 11.05 mW
+     - 6130ff0 sign-off, as above
+   * - of which the clock network
+     - 12.08 mW
+     - 6130ff0 sign-off, as above
+   * - of which the eight SRAMs (estimate)
+     - 0.54 mW
+     - 6130ff0 sign-off, as above, from the SRAM's typical Liberty power tables
+   * - leakage
+     - 0.019 mW
+     - 6130ff0 sign-off, as above
+   * - worst static IR drop on ``VDD``
+     - 0.21% (2.48 mV), at a core_clk leaf buffer at (1230, 1062) um
+     - 6130ff0 sign-off, 37.5 mW on the core rail, ideal sources at the 8 ``VDD`` pads
+   * - worst static IR drop on ``VSS``
+     - 0.20% (2.39 mV), at the ``tx_clk`` forwarding buffer at (1284, 1422) um
+     - 6130ff0 sign-off, ideal sources at the 8 ``VSS`` pads
+
+The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
+The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
+The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Board requirements
 ------------------
@@ -52,24 +130,77 @@ Clocks
 
    * - Pin
      - Frequency
-     - What the board must provide
+     - Source
    * - ``core_clk``
      - 133.3 MHz, 25 MHz during scan shift
-     - the scanner's time-stamp reference, from the board's clock fan-out next to the southwest corner pad
+     - the scanner's time-stamp reference, from the board's clock fan-out next to the southwest corner pad (pad 1)
    * - ``rx0_clk`` to ``rx3_clk``
      - 100 MHz
      - the clock forwarded by each front-end board with its lane, at any phase to the others
    * - ``spi_sck``
      - up to 20 MHz
-     - SPI mode 0, running only while ``spi_cs_n`` is low
+     - the board's SPI controller, mode 0, running only while ``spi_cs_n`` is low
    * - ``tx_clk`` (output)
      - 66.7 MHz
-     - none, since the chip forwards it with the output data and the acquisition board samples on its rising edge
+     - the chip, which forwards it with the output data; the acquisition board samples on its rising edge
 
-Jitter of ``core_clk`` must fit inside the setup uncertainty of 0.225 ns that the constraints hold back.
+Jitter of ``core_clk`` must fit inside the setup uncertainty of 0.225 ns that the constraints hold back, and jitter of each ``rxK_clk`` inside its 0.3 ns.
 The rising edge of ``tx_clk`` follows the falling edge of ``core_clk``, so the output budget assumes a 50% duty cycle.
 A duty-cycle error of e percent moves ``tx_clk`` by 0.075 e ns, and a longer high phase comes out of the hold margin of the output.
+The lane window also assumes a 50% duty cycle of ``rxK_clk``, since the data launch on its falling edge and are captured on its rising edge.
 ``tx_clk`` runs whenever ``core_clk`` runs, through the output reset and the lane resets, and stays high while ``rst_n`` is low.
+
+The data sheet gives the shortest high and low time that each clock's pins allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Shortest high time
+     - Shortest low time
+     - Run
+   * - ``core_clk``
+     - slow
+     - 0.91 ns
+     - 1.08 ns
+     - 6130ff0 hand-off data sheet
+   * - ``core_clk``
+     - fast
+     - 0.37 ns
+     - 0.45 ns
+     - 6130ff0 hand-off data sheet
+   * - ``rx0_clk`` to ``rx3_clk``
+     - slow
+     - no bound
+     - 1.02 to 1.11 ns
+     - 6130ff0 hand-off data sheet
+   * - ``rx0_clk`` to ``rx3_clk``
+     - fast
+     - no bound
+     - 0.42 to 0.46 ns
+     - 6130ff0 hand-off data sheet
+
+Reset and stop
+~~~~~~~~~~~~~~
+
+``rst_n`` is active low and asynchronous.
+It resets every register of every domain, and each domain releases it through a two-register synchronizer, so keep every clock running when ``rst_n`` rises: a domain whose clock is stopped stays in reset until two of its edges have passed.
+While ``rst_n`` is low the outputs are low except ``tx_clk``, which is high, and SPI transfers are ignored.
+
+``stop`` is asynchronous and enters through a core_clk synchronizer.
+While it is high the lanes accept no words and the chip flushes every hit that it holds.
+STATUS reports the flush and its end, and the counters then hold.
+Releasing ``stop`` restarts the lanes as after ``rst_n``, without changing the registers or counters.
+The interface document (Resets) lists the register resets that SPI can apply.
+
+SPI register port
+~~~~~~~~~~~~~~~~~
+
+The chip is an SPI target in mode 0 with 48-bit transfers: an 8-bit header (bit 7 high for a write, bits 6:0 the word address), a turnaround byte, and 32 data bits, MSB first.
+Keep ``spi_cs_n`` high for at least one ``spi_sck`` period between transfers.
+A read returns the register's value in the core cycle in which the header reached the core, so a counting counter is never torn.
+The register map (ID, CONTROL, STATUS, the windows, offsets, scatter weights and the 21 counters) is in the interface document (Registers).
 
 Loads and drivers
 ~~~~~~~~~~~~~~~~~
@@ -87,51 +218,42 @@ Interfaces
 
 Each front-end board launches its lane's data and frame bit on the falling edge of its ``rxK_clk``, and they must change only within 2.0 ns either side of that edge.
 The acquisition board needs 5.0 ns setup and 1.5 ns hold at its pins, to the rising edge of ``tx_clk``.
-SPI has 10 ns input and output delay at the pins, and ``spi_cs_n`` must be high for at least one ``spi_sck`` period between transfers.
+SPI has 10 ns input and output delay at the pins.
 ``rst_n`` and ``stop`` are asynchronous.
-Every clock should run when ``rst_n`` rises, because a domain whose clock is stopped stays in reset until two of its edges have passed.
 
-Power pads
-----------
+Pad list
+--------
 
-Each side has two pairs of core supply pads and two pairs of I/O supply pads, 32 supply pads in all.
+The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of run 6130ff0 (``make handoff``).
+Coordinates are the bond pad centres in um, from the die's southwest corner.
 
-.. list-table::
-   :header-rows: 1
+.. csv-table::
+   :header: Pad, Side, Signal, Direction, Supply, Cell, X, Y
 
-   * - Cell
-     - Supply
-     - Pads
-     - Range over the corners
-   * - ``sg13g2_IOPadVdd``
-     - core VDD, also the SRAMs' VDD and VDDARRAY
-     - 8, two a side
-     - 1.08 to 1.32 V
-   * - ``sg13g2_IOPadVss``
-     - core VSS
-     - 8, two a side
-     - 0 V
-   * - ``sg13g2_IOPadIOVdd``
-     - pad ring I/O supply
-     - 8, two a side
-     - 3.0 to 3.6 V
-   * - ``sg13g2_IOPadIOVss``
-     - pad ring I/O ground
-     - 8, two a side
-     - 0 V
+   1, south, ``core_clk``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 370.0, 105.0
+   2, south, ``rst_n``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 464.0, 105.0
+   3, south, ``stop``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 558.0, 105.0
+   4, south, ``VDD``, power, VDD, ``sg13g2_IOPadVdd``, 652.0, 105.0
+   5, south, ``VSS``, ground, VSS, ``sg13g2_IOPadVss``, 746.0, 105.0
+   6, south, ``spi_sck``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 840.0, 105.0
+   7, south, ``spi_cs_n``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 934.0, 105.0
+   8, south, ``spi_mosi``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 1028.0, 105.0
+   9, south, ``spi_miso``, output, IOVDD/IOVSS, ``sg13g2_IOPadOut16mA``, 1122.0, 105.0
+   10, south, ``IOVDD``, power, IOVDD, ``sg13g2_IOPadIOVdd``, 1216.0, 105.0
+   11, south, ``IOVSS``, ground, IOVSS, ``sg13g2_IOPadIOVss``, 1310.0, 105.0
+   12, south, ``test_mode``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 1404.0, 105.0
+   13, south, ``scan_en``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 1498.0, 105.0
+   14, south, ``VDD``, power, VDD, ``sg13g2_IOPadVdd``, 1592.0, 105.0
+   15, south, ``VSS``, ground, VSS, ``sg13g2_IOPadVss``, 1686.0, 105.0
+   16, south, ``scan_in[1]``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 1780.0, 105.0
+   17, south, ``scan_in[0]``, input, IOVDD/IOVSS, ``sg13g2_IOPadIn``, 1874.0, 105.0
+   18, south, ``scan_out[1]``, output, IOVDD/IOVSS, ``sg13g2_IOPadOut16mA``, 1968.0, 105.0
+   19, south, ``scan_out[0]``, output, IOVDD/IOVSS, ``sg13g2_IOPadOut16mA``, 2062.0, 105.0
+   20, south, ``IOVDD``, power, IOVDD, ``sg13g2_IOPadIOVdd``, 2156.0, 105.0
+   21, south, ``IOVSS``, ground, IOVSS, ``sg13g2_IOPadIOVss``, 2250.0, 105.0
 
-The core grid is fed only from the core supply pads, so every one of them must be bonded.
-The static IR drop is held to 3% of the supply on each rail at the workload's power.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - power at the workload, core supply
-     - to be filled from the sign-off run
-   * - worst static IR drop, VDD and VSS
-     - to be filled from the sign-off run
+The lane clocks sit at pads 25 (``rx2_clk``), 34 (``rx3_clk``), 67 (``rx1_clk``) and 76 (``rx0_clk``), and ``tx_clk`` at pad 55.
 
 Test mode
 ---------
@@ -140,11 +262,17 @@ In functional operation ``test_mode`` and ``scan_en`` must be low, and ``scan_ou
 ``test_mode`` high selects ``core_clk`` for every clock of the chip and the ``rst_n`` pin for every reset, and turns off the register-driven lane resets and the reset by ``spi_cs_n``.
 Change ``test_mode`` only while ``rst_n`` is low, because the test clock muxes can pass a short pulse while they switch.
 
-To run scan, set ``test_mode`` high, hold ``rst_n`` high and apply 25 MHz on ``core_clk``.
-With ``scan_en`` high the two chains shift from ``scan_in[1:0]`` to ``scan_out[1:0]``, one register a cycle.
-With ``scan_en`` low for a cycle the registers capture their functional inputs, and the clock gates pass every edge while ``scan_en`` is high.
+To run scan, set ``test_mode`` high, hold ``rst_n`` high and apply 25 MHz (40 ns) on the ``core_clk`` pad.
+With ``scan_en`` high the two chains shift from ``scan_in[1:0]`` to ``scan_out[1:0]``, one register a cycle, and the clock gates pass every edge.
+For capture, hold ``scan_en`` low for one ``core_clk`` cycle at the same 25 MHz: every register, the lane and SPI registers included, then takes its functional input on that ``core_clk`` edge.
 Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
+
+In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` pad at the slow corner.
+Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
+Functional mode never selects that branch.
+No layout with these muxes has been timed yet, so this rests on the design and not on a run.
+Run 6130ff0 has no such branch, and there the lane inputs had to be held up to 2.91 ns after the ``core_clk`` edge at the slow corner (see below).
 
 .. list-table::
    :header-rows: 1
@@ -152,101 +280,310 @@ The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
    * - Chain
      - Input
      - Output
-     - Length
+     - Length in shift cycles
+     - Run
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - to be filled from the scan stitching of the signed-off database
+     - 7,313
+     - 6130ff0, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - to be filled from the scan stitching of the signed-off database
+     - 7,312
+     - 6130ff0, scan shift simulation of the final netlist
 
-Data-sheet timing
------------------
+Lane report
+-----------
 
-The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
-The signed-off figures are taken from the sign-off timing on the extracted layout, and from the lane report for the lanes.
-
-Lanes
-~~~~~
-
-The window is the time around the rising edge of ``rxK_clk`` at the pins in which ``rxK_frame`` and ``rxK_data[3:0]`` must be stable.
-The board provides 3.0 ns on each side of that edge.
+The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
+Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
+Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
+The figures below come from run 6130ff0's final database with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
 
    * - Lane
      - Corner
-     - Needed before the edge
-     - Needed after the edge
-     - Window, against 6.0 ns
+     - Setup
+     - Hold
+     - Start
+     - End
+     - Width of 6.0 ns
+     - Margin at start and end
    * - budget estimate
      - slow
      - 0.55 ns
      - 1.39 ns
+     -
+     -
      - 1.95 ns
+     -
    * - budget estimate
      - fast
      - 0.65 ns
      - 0.75 ns
+     -
+     -
      - 1.40 ns
-   * - 0 to 3
+     -
+   * - 0
      - slow
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
-   * - 0 to 3
+     - 0.300 ns
+     - 1.082 ns
+     - 4.700 ns
+     - 6.082 ns
+     - 1.382 ns
+     - 2.700 and 1.918 ns
+   * - 1
+     - slow
+     - 0.409 ns
+     - 0.956 ns
+     - 4.591 ns
+     - 5.956 ns
+     - 1.365 ns
+     - 2.591 and 2.044 ns
+   * - 2
+     - slow
+     - 0.318 ns
+     - 1.055 ns
+     - 4.682 ns
+     - 6.055 ns
+     - 1.373 ns
+     - 2.682 and 1.945 ns
+   * - 3
+     - slow
+     - 0.318 ns
+     - 1.087 ns
+     - 4.682 ns
+     - 6.087 ns
+     - 1.405 ns
+     - 2.682 and 1.913 ns
+   * - 0
      - fast
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
+     - 0.285 ns
+     - 0.477 ns
+     - 4.715 ns
+     - 5.477 ns
+     - 0.762 ns
+     - 2.715 and 2.523 ns
+   * - 1
+     - fast
+     - 0.326 ns
+     - 0.430 ns
+     - 4.674 ns
+     - 5.430 ns
+     - 0.756 ns
+     - 2.674 and 2.570 ns
+   * - 2
+     - fast
+     - 0.284 ns
+     - 0.478 ns
+     - 4.716 ns
+     - 5.478 ns
+     - 0.762 ns
+     - 2.716 and 2.522 ns
+   * - 3
+     - fast
+     - 0.281 ns
+     - 0.491 ns
+     - 4.719 ns
+     - 5.491 ns
+     - 0.772 ns
+     - 2.719 and 2.509 ns
 
-Output link
-~~~~~~~~~~~
-
-Margins are at the acquisition board's pins with 10 pF, against its 5.0 ns setup and 1.5 ns hold to the rising edge of ``tx_clk``.
+The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
+Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Setup margin, estimate
-     - Hold margin, estimate
-     - Setup margin, signed off
-     - Hold margin, signed off
+     - Late delays
+     - Late spread
+     - Early delays
+     - Early spread
+     - Run
    * - slow
-     - 4.60 ns
-     - 1.33 ns
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
+     - 0.790 to 0.866 ns
+     - 0.046 to 0.070 ns
+     - 0.105 to 0.154 ns
+     - 0.029 to 0.045 ns
+     - 6130ff0 lane report, all four lanes
    * - fast
-     - 5.26 ns
-     - 1.56 ns
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
+     - 0.327 to 0.354 ns
+     - 0.016 to 0.025 ns
+     - 0.042 to 0.059 ns
+     - 0.010 to 0.016 ns
+     - 6130ff0 lane report, all four lanes
 
-SPI
-~~~
+Data-sheet timing
+-----------------
 
-The constraints give 10 ns of input delay on ``spi_mosi`` and ``spi_cs_n`` and 10 ns of output delay on ``spi_miso``, against ``spi_sck`` at 50 ns.
+The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on run 6130ff0, with the hand-off's own parasitics.
+That data sheet stayed in the work folder, because two constraints failed there (see What was run).
+
+Output link
+~~~~~~~~~~~
+
+Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_clk``, against its 5.0 ns setup and 1.5 ns hold to the rising edge of ``tx_clk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
+   * - Corner
+     - Valid before ``tx_clk`` rises
+     - Held after ``tx_clk`` rises
+     - Setup margin
+     - Hold margin
+     - Run
+   * - slow, estimate
+     -
+     -
+     - 4.60 ns
+     - 1.33 ns
+     - specification (Clocks)
+   * - fast, estimate
+     -
+     -
+     - 5.26 ns
+     - 1.56 ns
+     - specification (Clocks)
+   * - slow
+     - 8.05 ns
+     - 4.34 ns
+     - 3.05 ns (``tx_data[5]``)
+     - 2.84 ns (``tx_data[0]``)
+     - 6130ff0 hand-off data sheet
+   * - fast
+     - 9.73 ns
+     - 3.69 ns
+     - 4.73 ns (``tx_data[7]``)
+     - 2.19 ns (``tx_data[0]``)
+     - 6130ff0 hand-off data sheet
+
+SPI
+~~~
+
+The board's budgets are 10 ns of input delay on ``spi_mosi`` and ``spi_cs_n`` and 10 ns of output delay on ``spi_miso``, against ``spi_sck`` at 50 ns.
+A negative time after an edge means that the pin may change that long before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Figure
      - Slow
      - Fast
-   * - ``spi_mosi`` and ``spi_cs_n`` setup slack to ``spi_sck``
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
-   * - ``spi_mosi`` and ``spi_cs_n`` hold slack
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
-   * - ``spi_miso`` setup slack at the pin
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
-   * - ``spi_miso`` hold slack at the pin
-     - to be filled from the sign-off run
-     - to be filled from the sign-off run
+     - Run
+   * - ``spi_mosi``
+     - needed before and after the rising edge
+     - 4.83 and -1.72 ns
+     - 2.86 and -0.69 ns
+     - 6130ff0 hand-off data sheet
+   * - ``spi_mosi``
+     - setup and hold slack
+     - 35.15 and 1.64 ns
+     - 37.13 and 0.65 ns
+     - 6130ff0 hand-off data sheet
+   * - ``spi_cs_n``
+     - needed before and after the rising edge
+     - 3.83 and -1.02 ns
+     - 2.40 and -0.36 ns
+     - 6130ff0 hand-off data sheet
+   * - ``spi_cs_n``
+     - needed before and after the falling edge
+     - 2.01 and -0.02 ns
+     - 1.68 and 0.05 ns
+     - 6130ff0 hand-off data sheet
+   * - ``spi_cs_n``
+     - worst recovery and removal slack
+     - 12.93 and 0.91 ns
+     - 13.30 and 0.31 ns
+     - 6130ff0 hand-off data sheet
+   * - ``spi_miso``
+     - longest and shortest delay from the falling edge
+     - 6.83 and 5.95 ns
+     - 2.88 and 2.28 ns
+     - 6130ff0 hand-off data sheet
+   * - ``spi_miso``
+     - setup and hold slack at the pin
+     - 6.40 and 31.11 ns
+     - 10.51 and 27.32 ns
+     - 6130ff0 hand-off data sheet
+
+Test mode
+~~~~~~~~~
+
+The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
+"Valid by" is how long after that edge the inputs must be valid, and "held for" how long after it they must keep their old value, the worst of each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Valid by, slow and fast
+     - Held for, slow and fast
+     - Worst slack, slow and fast
+     - Run
+   * - ``scan_in[1:0]``
+     - 19.86 and 19.29 ns
+     - -0.82 and -0.26 ns
+     - 0.74 and 0.23 ns
+     - 6130ff0 hand-off data sheet
+   * - ``scan_en``
+     - 13.92 and 16.97 ns
+     - -2.16 and -0.80 ns
+     - 2.08 and 0.77 ns
+     - 6130ff0 hand-off data sheet
+   * - lane inputs, worst lane (``rx1``)
+     - 40.46 and 39.53 ns
+     - 2.91 and 1.25 ns
+     - -2.99 and -1.28 ns
+     - 6130ff0 hand-off data sheet, before the test-mode delay muxes
+   * - ``spi_mosi``, ``spi_cs_n``
+     - 36.30 and 37.81 ns
+     - -0.80 and -0.27 ns
+     - 0.72 and 0.24 ns
+     - 6130ff0 hand-off data sheet
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Launching ``core_clk`` edge
+     - Longest delay, slow and fast
+     - Shortest delay, slow and fast
+     - Run
+   * - ``scan_out[1:0]``
+     - rising
+     - 8.88 and 3.71 ns
+     - 7.21 and 2.84 ns
+     - 6130ff0 hand-off data sheet
+   * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
+     - rising and falling
+     - 7.49 and 3.16 ns
+     - 6.14 and 2.40 ns
+     - 6130ff0 hand-off data sheet
+   * - ``spi_miso``
+     - falling
+     - 7.73 and 3.30 ns
+     - 6.77 and 2.66 ns
+     - 6130ff0 hand-off data sheet
+
+What was run
+------------
+
+On run 6130ff0 the lane report passed, and ``make handoff`` wrote the GDS, LEF, netlist, the three SPEF and Liberty files, both SDC files and the pad list.
+Its data sheet failed on two counts, so ``cuttyhunk_datasheet.rst`` stayed in the work folder:
+
+- Shift-mode hold at the lane capture registers, -2.99 ns at slow and -1.28 ns at fast, which the test-mode delay muxes of the next layout address.
+- core_clk setup in functional mode at slow, -0.13 ns at ``u_core.g_store[3].u_store.head[31]``. The hand-off's own extraction gives 632 pF of wire capacitance at the typical corner where the sign-off's gave 609 pF, and with the sign-off's parasitics the same path meets setup by 0.13 ns.
+
+The hand-off's parasitics therefore read about 4% more wire capacitance than the sign-off's, and its Liberty views carry that difference.
+The hand-off scripts' own tests and the sign-off scripts' fault tests passed.
+
+Not run: a hand-off of a layout with the test-mode delay muxes, so no data sheet yet shows lane inputs that change at the ``core_clk`` edge; a check of the Liberty and LEF views in a board-level or top-level timing run; and any measurement on silicon.
+The sign-off of run 6130ff0 itself failed on metal density, on five slews of up to 16 ps over the limit, on the shift-mode lane hold and on its missing run-table row (run record "Clean sign-off run of 6130ff0").

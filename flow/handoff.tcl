@@ -31,6 +31,7 @@ if {![file isfile $database]} {
 # Corner views
 set corner_files {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 if {$step eq "liberty"} {
@@ -108,33 +109,10 @@ if {$step eq "views"} {
     puts "handoff: wrote the SDC of both modes and of the timing views"
 
     if {$routed} {
-        # Take cut resistance from the technology LEF
-        # The flow's wire estimates overwrite it in the database, and the extraction rules hold none.
-        set tech [ord::get_db_tech]
-        set channel [open $platform/lef/sg13g2_tech.lef]
-        set layer ""
-        set type ""
-        while {[gets $channel line] >= 0} {
-            if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-                set type ""
-                continue
-            }
-            if {[regexp {^END\s} $line]} {
-                set layer ""
-                continue
-            }
-            regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
-            if {$layer ne "" && $type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-                [$tech findLayer $layer] setResistance $ohms
-                puts "handoff: $layer at $ohms ohm a cut"
-            }
-        }
-        close $channel
-
-        # Extract the routed wires
-        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-        write_spef $work/nominal.spef
-        puts "handoff: extracted $routed routed nets"
+        # Extract the routed wires as the flow's final stage does
+        source flow/extraction.tcl
+        set extracted [extract_routed $work/nominal.spef]
+        puts "handoff: extracted $extracted routed nets"
     } else {
         puts "handoff: $database has no routed wires, so the parasitics are estimated from placement"
         read_corner slow
@@ -144,8 +122,8 @@ if {$step eq "views"} {
 
     # Write the corners' parasitics
     # The kit's extraction rules are nominal, so the slow file scales every capacitance by 1.12 and the fast one by
-    # 0.88, as sign-off does with these rules.
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    # 0.88, as sign-off does with these rules. The typical file keeps the nominal values.
+    foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
         set source [open $work/nominal.spef]
         set target [open $work/cuttyhunk_$corner.spef w]
         set found 0
@@ -164,7 +142,7 @@ if {$step eq "views"} {
             fail "no *C_UNIT 1 PF line in $work/nominal.spef"
         }
     }
-    puts "handoff: wrote the slow and fast parasitics"
+    puts "handoff: wrote the slow, typical and fast parasitics"
 
     # Write the netlist without fill, pad spacers and bond pads
     set physical {}
@@ -179,7 +157,8 @@ if {$step eq "views"} {
     # Write the abstract with every used layer blocked
     write_abstract_lef -bloat_occupied_layers $work/cuttyhunk.lef
 
-    set written {cuttyhunk_func.sdc cuttyhunk_shift.sdc cuttyhunk_slow.spef cuttyhunk_fast.spef cuttyhunk.v cuttyhunk.lef}
+    set written {cuttyhunk_func.sdc cuttyhunk_shift.sdc cuttyhunk_slow.spef cuttyhunk_typ.spef cuttyhunk_fast.spef
+        cuttyhunk.v cuttyhunk.lef}
 } else {
     # Time the layout at this corner alone
     # With a second corner loaded, the fast view would get the slow corner's clock-to-output.

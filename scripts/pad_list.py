@@ -41,6 +41,45 @@ def read_lef(paths):
     return macros
 
 
+def read_liberty(path, cells):
+    """Supply pins of each pad cell: those that its pad pin refers to, and the one that faces a bond pad."""
+    if not os.path.isfile(path):
+        raise PadError(f"no Liberty file {path}")
+    supplies = {}
+    cell = group = None
+    depth = 0
+    for line in open(path):
+        opening = re.match(r"^\s*(cell|pin|pg_pin)\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{", line)
+        if opening and opening[1] == "cell":
+            cell = opening[2] if opening[2] in cells else None
+            group = None
+            depth = 0
+            if cell:
+                supplies[cell] = {"related": {}, "bond": None}
+        elif cell and opening:
+            group = (opening[1], opening[2], depth)
+        if cell:
+            depth += line.count("{") - line.count("}")
+            if group and depth <= group[2]:
+                group = None
+            elif group:
+                related = re.match(r"^\s*related_(power|ground)_pin\s*:\s*\"?(\w+)\"?\s*;", line)
+                if related and group[:2] == ("pin", "pad"):
+                    supplies[cell]["related"][related[1]] = related[2]
+                if group[0] == "pg_pin" and re.match(r"^\s*is_pad\s*:\s*true\s*;", line):
+                    supplies[cell]["bond"] = group[1]
+            if depth <= 0:
+                cell = None
+    missing = sorted(set(cells) - set(supplies))
+    if missing:
+        raise PadError(f"no cell {', '.join(missing)} in {path}")
+    for name, supply in supplies.items():
+        if supply["bond"] is None and len(supply["related"]) != 2:
+            raise PadError(f"{name} in {path} has neither a supply pin that faces its bond pad nor a pad pin with "
+                           f"related power and ground pins")
+    return supplies
+
+
 def turn(x, y, orientation):
     """Place a point of a pin shape by its DEF orientation."""
     return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
@@ -52,7 +91,7 @@ def read_def(path, pad_names):
     if not os.path.isfile(path):
         raise PadError(f"no DEF file {path}")
     units = die = None
-    components, pins, pad_nets = {}, {}, {}
+    components, pins, pad_nets, directions, connections = {}, {}, {}, {}, {}
     section, pin, net = None, None, None
     shape = None
     for line in open(path):
@@ -77,6 +116,12 @@ def read_def(path, pad_names):
             if words[0] == "-":
                 pin = words[1]
                 pins.setdefault(pin, [])
+            direction = re.search(r"\+ DIRECTION (\w+)", line)
+            use = re.search(r"\+ USE (\w+)", line)
+            if direction:
+                directions.setdefault(pin, {})["direction"] = direction[1].lower()
+            if use:
+                directions.setdefault(pin, {})["use"] = use[1].lower()
             layer = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if layer:
                 shape = [float(value) for value in layer.groups()]
@@ -91,20 +136,23 @@ def read_def(path, pad_names):
             for instance, terminal in re.findall(r"\( (\S+) (\S+) \)", line):
                 if terminal == "pad" and instance in components:
                     pad_nets[instance] = net
+                if instance == "*" or instance in components:
+                    connections[(instance, terminal)] = net
     if units is None or die is None:
         raise PadError(f"{path} has no UNITS or DIEAREA")
     if not components:
         raise PadError(f"{path} has no pad cells")
-    return units, die, components, pins, pad_nets
+    return units, die, components, pins, pad_nets, directions, connections
 
 
-def pad_list(def_path, lef_paths):
+def pad_list(def_path, lef_paths, lib_path):
     macros = read_lef(lef_paths)
     pad_names = {name for name, macro in macros.items()
                  if macro["class"].startswith("PAD") and macro["class"] != "PAD SPACER" and macro["size"]}
     if not pad_names:
         raise PadError("no pad cells in the LEF files")
-    units, die, components, pins, pad_nets = read_def(def_path, pad_names)
+    units, die, components, pins, pad_nets, directions, connections = read_def(def_path, pad_names)
+    supplies = read_liberty(lib_path, sorted({component["master"] for component in components.values()}))
     log(f"{len(components)} pads, {len(pad_nets)} of them on signal nets, and "
         f"{sum(len(points) for points in pins.values())} pin shapes in {def_path}")
     die = [value / units for value in die]
@@ -144,7 +192,31 @@ def pad_list(def_path, lef_paths):
                 raise PadError(f"signal pad {instance} has no net on its pad pin")
             if net != name:
                 raise PadError(f"pad {instance} has net {net} on its pad pin but faces the pin {name}")
-        pads.append({"side": side, "pin": name, "instance": instance, "cell": component["master"],
+
+        # Find the pad's direction and the supply that its bond pad is referred to
+        kind = directions.get(name, {})
+        if "direction" not in kind:
+            raise PadError(f"pin {name} has no DIRECTION")
+        use = kind.get("use", "signal")
+        direction = use if use in ("power", "ground") else kind["direction"]
+        supply = supplies[component["master"]]
+        if supply["bond"]:
+            if use not in ("power", "ground"):
+                raise PadError(f"supply pad {instance} faces the pin {name}, which is of use {use}")
+            supply_pins = [supply["bond"]]
+        else:
+            supply_pins = [supply["related"]["power"], supply["related"]["ground"]]
+        supply_nets = []
+        for supply_pin in supply_pins:
+            supply_net = connections.get((instance, supply_pin), connections.get(("*", supply_pin)))
+            if supply_net is None:
+                raise PadError(f"pad {instance} has no net on its supply pin {supply_pin}")
+            supply_nets.append(supply_net)
+        if supply["bond"] and supply_nets != [name]:
+            raise PadError(f"supply pad {instance} has net {supply_nets[0]} on {supply['bond']} but faces the pin "
+                           f"{name}")
+        pads.append({"side": side, "signal": name, "instance": instance, "cell": component["master"],
+                     "direction": direction, "supply": "/".join(supply_nets),
                      "bond_x_um": x, "bond_y_um": y,
                      "cell_x_um": (left + right) / 2, "cell_y_um": (bottom + top) / 2})
 
@@ -166,17 +238,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the pad cells")
+    parser.add_argument("--lib", required=True, help="Liberty of the pad cells, for their supply pins")
     parser.add_argument("--out", required=True, help="CSV file to write")
     args = parser.parse_args()
 
     try:
-        pads = pad_list(args.def_file, args.lef)
+        pads = pad_list(args.def_file, args.lef, args.lib)
     except (PadError, ValueError, KeyError, IndexError) as error:
         log(f"{error}")
         log("FAIL")
         return 1
 
-    columns = ["order", "side", "pin", "instance", "cell", "bond_x_um", "bond_y_um", "cell_x_um", "cell_y_um"]
+    columns = ["order", "side", "signal", "direction", "supply", "instance", "cell", "bond_x_um", "bond_y_um",
+               "cell_x_um", "cell_y_um"]
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w", newline="") as output:
         writer = csv.DictWriter(output, fieldnames=columns)

@@ -34,8 +34,7 @@ step "floorplan check catches faults" python3 tests/test_check_floorplan.py
 
 # The own sign-off and hand-off scripts fail on planted bad inputs
 step "own scripts catch faults" make checks-test
-step "pad list catches faults" python3 tests/test_handoff_pad_list.py
-step "data sheet catches faults" python3 tests/test_handoff_datasheet.py
+step "hand-off scripts catch faults" make handoff-tests
 
 # Reference cases are those the model writes
 step "reference cases match the model" make cases

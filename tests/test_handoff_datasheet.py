@@ -72,11 +72,22 @@ def output_path(port, clock, check, launch, capture, delay, slack, source="tx_cl
             row(delay, required, "output external delay")] + closing(required, arrival, slack)
 
 
-def report(corner, slack=1.0, routed=60000, skip=(), changes=None):
-    """A whole corner's report, with every slack set to slack unless changes gives another."""
+def clock_lines(clocks, period, slack=1.0, load=10.0, outputs=()):
+    """Loads, pulse widths and clock slacks, as the path script writes them after its sections."""
+    lines = [f"load {port} {load:.3f}" for port in outputs]
+    for clock in clocks:
+        for sense, least in (("high", 0.9), ("low", -0.1)):
+            lines.append(f"pulse {clock} {sense} period={period:.3f} nominal={period / 2:.3f} "
+                         f"least={least:.3f} slack={period / 2 - least:.3f} pin=u_core.capture/CLK")
+        lines += [f"slack {clock} setup {slack:.3f} u_core.capture/D", f"slack {clock} hold {slack:.3f} u_core.capture/D"]
+    return lines
+
+
+def report(corner, slack=1.0, routed=60000, skip=(), changes=None, load=10.0, tail=None, spi_delay=10.0):
+    """A whole corner's functional-mode report, with every slack set to slack unless changes gives another."""
     changes = changes or {}
-    lines = [f"corner {corner}", "database build/route/final.odb", f"parasitics build/handoff/cuttyhunk_{corner}.spef",
-             f"routed_nets {routed}"]
+    lines = [f"corner {corner}", "mode func", "database build/route/final.odb",
+             f"parasitics build/handoff/cuttyhunk_{corner}.spef", f"routed_nets {routed}"]
 
     def add(group, port, check, path):
         if (group, port, check) in skip:
@@ -94,7 +105,7 @@ def report(corner, slack=1.0, routed=60000, skip=(), changes=None):
     for port in ("spi_mosi", "spi_cs_n"):
         kinds = {"setup": "recovery", "hold": "removal"} if port == "spi_cs_n" else {}
         add("spi_rise", port, "setup",
-            input_path(port, "spi_sck", "setup", 0.0, 50.0, 10.0, slack, "rise", kinds.get("setup")))
+            input_path(port, "spi_sck", "setup", 0.0, 50.0, spi_delay, slack, "rise", kinds.get("setup")))
         add("spi_rise", port, "hold", input_path(port, "spi_sck", "hold", 0.0, 0.0, 0.0, slack, "rise", kinds.get("hold")))
     # spi_cs_n also resets a register on the falling edge, which leaves 15 ns where the rising edge leaves 40
     add("spi_fall", "spi_cs_n", "setup",
@@ -103,12 +114,48 @@ def report(corner, slack=1.0, routed=60000, skip=(), changes=None):
         input_path("spi_cs_n", "spi_sck", "hold", 0.0, -25.0, 0.0, slack, "rise", "removal", "spi_sck'"))
     add("spi", "spi_miso", "setup", output_path("spi_miso", "spi_sck", "setup", 25.0, 50.0, -10.0, slack, "spi_sck'", "spi_sck"))
     add("spi", "spi_miso", "hold", output_path("spi_miso", "spi_sck", "hold", 25.0, 0.0, 0.0, slack, "spi_sck'", "spi_sck"))
+    outputs = ["tx_valid", "tx_clk", "spi_miso"] + [f"tx_data[{bit}]" for bit in range(8)]
+    lines += clock_lines(["core_clk"] + [f"rx{lane}_clk" for lane in range(4)], 7.5, slack, load, outputs)
+    if tail is not None:
+        lines = tail(lines)
     return "\n".join(lines) + "\n"
 
 
-def run(folder, slow, fast):
+def shift_report(corner, slack=1.0, lane_slack=None, skip=(), changes=None):
+    """A whole corner's shift-mode report against core_clk at 40 ns."""
+    lane_slack = slack if lane_slack is None else lane_slack
+    changes = changes or {}
+    lines = [f"corner {corner}", "mode shift", "database build/route/final.odb",
+             f"parasitics build/handoff/cuttyhunk_{corner}.spef", "routed_nets 60000"]
+
+    def add(group, port, check, path):
+        if (group, port, check) not in skip:
+            lines.append(f"== {group} {port} {check}")
+            lines.extend(changes.get((group, port, check), path))
+
+    for port in ("scan_in[0]", "scan_in[1]", "scan_en", "spi_mosi"):
+        add("shift_in", port, "setup", input_path(port, "core_clk", "setup", 0.0, 40.0, 10.0, slack, "rise"))
+        add("shift_in", port, "hold", input_path(port, "core_clk", "hold", 0.0, 0.0, 0.0, slack, "rise"))
+    for lane in range(4):
+        for port in [f"rx{lane}_frame"] + [f"rx{lane}_data[{bit}]" for bit in range(4)]:
+            add(f"shift_lane{lane}", port, "setup",
+                input_path(port, "core_clk", "setup", 0.0, 40.0, 10.0, slack, "rise"))
+            add(f"shift_lane{lane}", port, "hold",
+                input_path(port, "core_clk", "hold", 0.0, 0.0, 0.0, lane_slack, "rise"))
+    for port in ("scan_out[0]", "scan_out[1]", "spi_miso"):
+        add("shift_out", port, "setup",
+            output_path(port, "core_clk", "setup", 0.0, 40.0, -10.0, slack, "core_clk", "core_clk"))
+        add("shift_out", port, "hold", output_path(port, "core_clk", "hold", 0.0, 0.0, 0.0, slack, "core_clk", "core_clk"))
+    lines.append("untimed spi_cs_n setup")
+    lines += clock_lines(["core_clk"], 40.0, slack, outputs=["scan_out[0]", "scan_out[1]", "spi_miso"])
+    return "\n".join(lines) + "\n"
+
+
+def run(folder, slow, fast, shift_slow=None, shift_fast=None):
     paths = []
-    for corner, text in (("slow", slow), ("fast", fast)):
+    shift_slow = shift_report("slow") if shift_slow is None else shift_slow
+    shift_fast = shift_report("fast") if shift_fast is None else shift_fast
+    for corner, text in (("slow", slow), ("fast", fast), ("shift_slow", shift_slow), ("shift_fast", shift_fast)):
         path = os.path.join(folder, f"datasheet_{corner}.txt")
         if text is None:
             if os.path.exists(path):
@@ -119,8 +166,8 @@ def run(folder, slow, fast):
     out = os.path.join(folder, "datasheet.rst")
     if os.path.exists(out):
         os.remove(out)
-    result = subprocess.run([sys.executable, SCRIPT, "--slow", paths[0], "--fast", paths[1], "--out", out],
-                            capture_output=True, text=True)
+    result = subprocess.run([sys.executable, SCRIPT, "--slow", paths[0], "--fast", paths[1], "--shift-slow", paths[2],
+                             "--shift-fast", paths[3], "--out", out], capture_output=True, text=True)
     table = open(out).read() if os.path.exists(out) else ""
     return result.returncode, result.stdout + result.stderr, table
 
@@ -142,12 +189,20 @@ def main():
         # constraints give, the link is valid 6.0 before and 2.5 after tx_clk, and spi_miso leaves 8.7 ns after the
         # falling spi_sck edge at its pin.
         for figure in ("1.95 ns", "2.05 ns", "4.00 ns of 6.00 ns", "3.05 ns", "2.95 ns", "6.00 ns", "2.50 ns", "8.70 ns",
-                       "recovery slack at the falling edge", "needed before the falling edge"):
+                       "recovery slack at the falling edge", "needed before the falling edge", "10 pF",
+                       "10 ns of input delay", "10 ns of output delay", "Test mode", "``scan_in[1:0]``",
+                       "``rx3_frame``, ``rx3_data[3:0]``", "``scan_out[1:0]``", "period of 40 ns", "no bound",
+                       "0.90 ns", "No path in test mode starts or ends at ``spi_cs_n``"):
             note(figure in table, f"the table holds {figure}")
         note("estimates" not in table, "routed figures are not marked as estimates")
 
         code, output, table = run(folder, report("slow", routed=0), report("fast", routed=0))
         note(code == 0 and "estimates" in table, "figures without routed wires are marked as estimates")
+
+        # A lane input whose hold slack is 1.5 ns may change 1.45 ns before the core_clk edge at the pins
+        code, output, table = run(folder, report("slow"), report("fast"), shift_report("slow", lane_slack=1.5))
+        note(code == 0 and "-1.45 ns" in table, "a lane's shift-mode hold need is given at the pins"
+             if code == 0 else f"a lane's shift-mode hold fails\n{output}")
 
         # Each bad report must fail with its own message
         no_path = {("lane1", "rx1_frame", "hold"): ["No paths found.", ""]}
@@ -180,9 +235,33 @@ def main():
             ("no data pin arrival", report("slow", changes=no_data_pin), report("fast"), "no arrival at the data pin"),
             ("no launching clock pin", report("slow", changes=no_clock_pin), report("fast"), "no spi_sck (in) line"),
             ("negative slack", report("slow", slack=-0.2), report("fast"), "negative slack"),
+            ("another board load", report("slow"), report("fast", load=5.0), "where the specification's board load"),
+            ("a missing load", report("slow", tail=lambda lines: [line for line in lines
+                                                                     if not line.startswith("load tx_clk")]),
+             report("fast"), "no load of tx_clk"),
+            ("another SPI budget", report("slow", spi_delay=8.0), report("fast"), "the specification's budget is 10"),
+            ("a missing pulse width", report("slow", tail=lambda lines: [line for line in lines
+                                                                         if not line.startswith("pulse rx2_clk low")]),
+             report("fast"), "no low pulse width of rx2_clk"),
+            ("a missing clock slack", report("slow"), report("fast", tail=lambda lines: [
+                line for line in lines if not line.startswith("slack core_clk hold")]), "no hold slack of core_clk"),
+            ("an unread header line", report("slow", tail=lambda lines: lines + ["stray figure 3"]), report("fast"),
+             "unread line: stray figure 3"),
+            ("a functional report in place of the shift one", report("slow"), report("fast"), "expected shift",
+             report("slow")),
+            ("a missing shift-mode scan input", report("slow"), report("fast"), "no scan_in[1] hold path",
+             shift_report("slow", skip=[("shift_in", "scan_in[1]", "hold")])),
+            ("a missing shift-mode lane pin", report("slow"), report("fast"), "no rx2_data[0] setup path",
+             shift_report("slow"), shift_report("fast", skip=[("shift_lane2", "rx2_data[0]", "setup")])),
+            ("a shift-mode input launched on the falling edge", report("slow"), report("fast"),
+             "scan_en setup is launched on a falling edge", shift_report("slow", changes={
+                 ("shift_in", "scan_en", "setup"): input_path("scan_en", "core_clk", "setup", 20.0, 40.0, 10.0, 1.0,
+                                                              "fall")})),
+            ("shift-mode lane hold missed", report("slow"), report("fast"),
+             "negative slack: test mode ``rx0_frame``, ``rx0_data[3:0]`` at slow", shift_report("slow", lane_slack=-2.9)),
         ]
-        for name, slow, fast, message in cases:
-            code, output, table = run(folder, slow, fast)
+        for name, slow, fast, message, *shift in cases:
+            code, output, table = run(folder, slow, fast, *shift)
             ok = code != 0 and message in output and output.strip().endswith("FAIL")
             note(ok, f"{name} fails" if ok else f"{name} was not caught (exit {code})\n{output}")
 

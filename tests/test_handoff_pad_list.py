@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Pad list on a small ring and on bad inputs
 
+import argparse
 import csv
 import os
 import subprocess
@@ -30,6 +31,35 @@ END pad_corner
 END LIBRARY
 """
 
+LIBERTY = """library (pads) {
+  cell (pad_in) {
+    pg_pin (io_power) { pg_type : primary_power; }
+    pg_pin (io_ground) { pg_type : primary_ground; }
+    pin (pad) {
+      direction : input;
+      related_ground_pin : io_ground;
+      related_power_pin : io_power;
+    }
+  }
+  cell (pad_out) {
+    pg_pin (io_power) { pg_type : primary_power; }
+    pg_pin (io_ground) { pg_type : primary_ground; }
+    pin (pad) {
+      direction : output;
+      related_power_pin : io_power;
+      related_ground_pin : io_ground;
+    }
+  }
+  cell (pad_vdd) {
+    pg_pin (core_power) {
+      pg_type : primary_power;
+      is_pad : true;
+    }
+    pg_pin (io_ground) { pg_type : primary_ground; }
+  }
+}
+"""
+
 # One pad a side and a supply pad on the south side, in a die of 1 mm
 COMPONENTS = [
     ("u_a", "pad_in", 300000, 140000, "N"),
@@ -42,11 +72,13 @@ COMPONENTS = [
 PINS = [("a_in", 340000, 105000), ("VDD", 540000, 105000), ("b_in", 895000, 440000),
         ("c_out", 440000, 895000), ("d_in", 105000, 440000)]
 NETS = [("a_in", "u_a"), ("b_in", "u_b"), ("c_out", "u_c"), ("d_in", "u_d")]
-EXPECTED = [("1", "south", "a_in"), ("2", "south", "VDD"), ("3", "east", "b_in"), ("4", "north", "c_out"),
-            ("5", "west", "d_in")]
+EXPECTED = [("1", "south", "a_in", "input", "IOVDD/IOVSS"), ("2", "south", "VDD", "power", "VDD"),
+            ("3", "east", "b_in", "input", "IOVDD/IOVSS"), ("4", "north", "c_out", "output", "IOVDD/IOVSS"),
+            ("5", "west", "d_in", "input", "IOVDD/IOVSS")]
+SUPPLIES = [("VDD", "( * core_power )"), ("IOVDD", "( * io_power )"), ("IOVSS", "( * io_ground )")]
 
 
-def make_def(components=COMPONENTS, pins=PINS, nets=NETS, die=True):
+def make_def(components=COMPONENTS, pins=PINS, nets=NETS, die=True, supplies=SUPPLIES):
     lines = ["VERSION 5.8 ;", "DESIGN ring ;", "UNITS DISTANCE MICRONS 1000 ;"]
     if die:
         lines.append("DIEAREA ( 0 0 ) ( 1000000 1000000 ) ;")
@@ -54,16 +86,20 @@ def make_def(components=COMPONENTS, pins=PINS, nets=NETS, die=True):
     lines += [f"    - {name} {master} + FIXED ( {x} {y} ) {orientation} ;" for name, master, x, y, orientation in components]
     lines += ["END COMPONENTS", f"PINS {len(pins)} ;"]
     for name, x, y in pins:
-        lines += [f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL", "      + PORT",
+        direction = "OUTPUT" if name.endswith("_out") else "INPUT"
+        use = "POWER" if name.isupper() else "SIGNAL"
+        lines += [f"    - {name} + NET {name} + DIRECTION {direction} + USE {use}", "      + PORT",
                   "        + LAYER TopMetal2 ( -35000 -35000 ) ( 35000 35000 )", f"        + FIXED ( {x} {y} ) N ;"]
-    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    lines += ["END PINS", f"SPECIALNETS {len(supplies)} ;"]
+    lines += [f"    - {net} ( PIN {net} ) {connection} + USE POWER ;" for net, connection in supplies]
+    lines += ["END SPECIALNETS", f"NETS {len(nets)} ;"]
     lines += [f"    - {net} ( PIN {net} ) ( {instance} pad ) + USE SIGNAL ;" for net, instance in nets]
     lines += ["END NETS", "END DESIGN", ""]
     return "\n".join(lines)
 
 
-def run(def_file, lef_files, out):
-    command = [sys.executable, SCRIPT, "--def", def_file, "--out", out]
+def run(def_file, lef_files, out, lib_file):
+    command = [sys.executable, SCRIPT, "--def", def_file, "--lib", lib_file, "--out", out]
     for lef in lef_files:
         command += ["--lef", lef]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -71,6 +107,15 @@ def run(def_file, lef_files, out):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", help="the layout's DEF, to list its ring as well")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the layout's pad cells")
+    parser.add_argument("--lib", help="Liberty of the layout's pad cells")
+    args = parser.parse_args()
+    if args.def_file and (not args.lef or not args.lib):
+        print("not ok: a DEF needs the pad cells' LEF and Liberty")
+        print("0 passed, 1 failed")
+        return 1
     passed = failed = 0
 
     def report(ok, text):
@@ -82,14 +127,16 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         lef = os.path.join(folder, "pads.lef")
         open(lef, "w").write(LEF)
+        lib = os.path.join(folder, "pads.lib")
+        open(lib, "w").write(LIBERTY)
         out = os.path.join(folder, "pads.csv")
 
-        # The small ring must give its pads in ring order
+        # The small ring must give its pads in ring order, with their directions and supplies
         good = os.path.join(folder, "good.def")
         open(good, "w").write(make_def())
-        code, output = run(good, [lef], out)
+        code, output = run(good, [lef], out, lib)
         rows = list(csv.DictReader(open(out))) if code == 0 and os.path.isfile(out) else []
-        found = [(row["order"], row["side"], row["pin"]) for row in rows]
+        found = [(row["order"], row["side"], row["signal"], row["direction"], row["supply"]) for row in rows]
         report(code == 0 and found == EXPECTED and output.strip().endswith("PASS"),
                f"the small ring is listed in order{'' if found == EXPECTED else f': {found} {output}'}")
         if rows:
@@ -108,6 +155,12 @@ def main():
              "pins without a pad: VDD"),
             ("signal pad without a net", "bad.def", make_def(nets=NETS[1:]), [lef], "has no net"),
             ("no pad cells", "bad.def", make_def(components=COMPONENTS[-1:]), [lef], "no pad cells"),
+            ("missing Liberty", good, None, [lef], "no Liberty file"),
+            ("signal pad without its I/O supply net", "bad.def", make_def(supplies=SUPPLIES[:2]), [lef],
+             "has no net on its supply pin io_ground"),
+            ("supply pad on another supply's net", "bad.def",
+             make_def(supplies=[("VDD", "( * io_power )"), ("IOVDD", "( * core_power )"), SUPPLIES[2]]), [lef],
+             "has net IOVDD on core_power but faces the pin VDD"),
         ]
         for name, path, text, lefs, message in cases:
             if text is not None:
@@ -115,15 +168,16 @@ def main():
                 open(path, "w").write(text)
             if os.path.exists(out):
                 os.remove(out)
-            code, output = run(path, lefs, out)
+            liberty = os.path.join(folder, "none.lib") if name == "missing Liberty" else lib
+            code, output = run(path, lefs, out, liberty)
             ok = code != 0 and message in output and output.strip().endswith("FAIL") and not os.path.exists(out)
             report(ok, f"{name} fails" if ok else f"{name} was not caught (exit {code})\n{output}")
 
     # The real ring, when a DEF is given
-    if len(sys.argv) > 2:
+    if args.def_file:
         with tempfile.TemporaryDirectory() as folder:
-            code, output = run(sys.argv[1], sys.argv[2:], os.path.join(folder, "pads.csv"))
-            report(code == 0, f"{sys.argv[1]} gives a pad list" if code == 0 else f"{sys.argv[1]} fails\n{output}")
+            code, output = run(args.def_file, args.lef, os.path.join(folder, "pads.csv"), args.lib)
+            report(code == 0, f"{args.def_file} gives a pad list" if code == 0 else f"{args.def_file} fails\n{output}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
