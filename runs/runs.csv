@@ -10,3 +10,5 @@ route_clock_tree,7402003+,routed (quick sign-off),0.142,0.000,-2.760 shift at sl
 signoff_6130ff0,6130ff0,signoff (whole run),0.129,0.000,-2.942 shift at slow (func met),not recorded,drc: 7 density rules; lvs pass,1391400,62567,"SIGNOFF FAIL: slack (shift hold at 20 lane capture registers), electrical (5 slews), drc (density), record"
 route_clock_skew,9179950+,routed (quick sign-off; layout and decks),0.206,0.000,-1.467 shift at slow; +0.086 func at fast,0,60 (density rules only),1400300,62918,"SRAM lead 0.1 ns, tree buffers by their driver; clock and lane reports pass; LVS passes; see 03_route_clock_skew.rst"
 route_fill,6130ff0+,routed (quick sign-off; layout and decks),0.610,0.000,-2.940 shift at slow; +0.124 func at fast,0,0 (DRC clean on this trial layout),1392000,62514,"own Activ, GatPoly and metal fill; setup margin 0.1 ns on global routes; IR drop 0.21%; see 04_route_fill.rst; its fill and margin were not committed"
+shift_hold_delay_branch,881f5a2,routed (quick sign-off),0.387,0.000,+0.057 shift at fast; lane capture +0.594 slow,not recorded,not run,,,"test-mode delay branch at the lane capture registers; electrical passes; delay cells named like their nets (STA-1652); see 05_shift_hold_delay_branch.rst"
+timing_correlation,02b0edb,routed (quick sign-off),0.216,0.000,+0.075 shift at fast; lane capture +0.601 slow,26 tracks on 25 gcell edges,not run,1410496,63663,"flow final timing within 4 ps of sign-off on hold; slew margin 10% and post-route antenna diodes; see 05, 06 and 07"
