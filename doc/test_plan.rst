@@ -27,9 +27,13 @@ The order of events is checked within each type (prompt and delayed), and the se
 without a gap.
 Where the framer may drop events (overflow, output reset), a received event must match a later expected one
 of its type, the events skipped are counted, and EVENT_DROP must equal that count.
+An output reset after the end of a flush drops events while the counters hold, so the events that it may
+drop are marked apart and their count is kept outside EVENT_DROP.
 
 Each run ends with a stop, waits for FLUSH_DONE and for the output link to fall idle, and then compares the
-counters and checks that the events sent plus EVENT_DROP equal PROMPT + DELAYED - MULTIPLE - MASKED.
+counters and checks that the events sent plus EVENT_DROP, plus any events dropped after the end of a flush,
+equal PROMPT + DELAYED - MULTIPLE - MASKED.
+A script can also change ``stop`` at a planned cycle while an SPI transfer is under way.
 A watchdog ends a run that does not finish, and a run also fails when its script falls more than 200
 cycles behind the timeline that the generator planned for it.
 Every run checks throughout that ``scan_out`` stays low while ``scan_in`` toggles, that the outputs are
@@ -130,17 +134,23 @@ with unequal offsets (S4) and capture hold between clock trees in scan (S5).
        700 cycles, after which lane 3 comes back 200 cycles after the others (hits while the release time
        is invalid). Lane 2 back 180 cycles behind, made stale by a LAG_LIMIT of 90 written in traffic, and
        rejoining once caught up. Lanes 0, 2 and 3 sending all along while their clocks fall to 600 cycles
-       behind and catch up again: they go stale, their words are dropped as late (those past 512 cycles
-       because the two extensions differ), and lane 1 goes on. Lane 3 back from a lane reset with offsets
-       of -32 and +32 cycles, while the other lanes keep the release time current.
+       behind. They go stale, their words are dropped as late (those past 512 cycles because the two
+       extensions differ), and lane 1 goes on. Lanes 0 and 2 then catch up gradually, while lane 3 stays
+       600 cycles behind and catches up in one step, 800 cycles into a stamp period, so that its last time
+       and its new words have the same upper bits. The step reads as a step back, so lane 3's words are
+       late while it keeps sending, and it rejoins after a silence of 260 cycles. Lane 3 back from a lane
+       reset with offsets of -32 and +32 cycles, while the other lanes keep the release time current.
      - R6, R7
      - S1, S4
      - LATE by lane
    * - ``stop``
-     - A true pair and a lone single at the end of the stream, judged and sent by the flush. STATUS during
-       and after the flush, counters that hold after it while words keep arriving, the restart, and
-       plate 1 singles after the restart with the stamps of the last singles before it (no pair). A stop
-       shorter than its flush, whose restart waits for the flush.
+     - A true pair, six more pairs and a lone single at the end of the stream, which lane 3 holds back by
+       falling silent 120 cycles before the stop, judged and sent by the flush. An output reset takes
+       effect after the flush has ended, while the framer still sends those events, and EVENT_DROP must
+       not count the events it drops (at least one). STATUS during and after the flush,
+       counters that hold after it while words keep arriving, the restart, and plate 1 singles after the
+       restart with the stamps of the last singles before it (no pair). A stop shorter than its flush,
+       whose restart waits for the flush.
      - R14
      - S3
      - 
@@ -200,26 +210,34 @@ The mutation check of sign-off leaves a few faults that no short test can see at
      - What would show it
    * - bit 22 of the PARITY0 counter stuck at 0
      - the counter must reach 2^22 (4.2 million parity errors, about 56 million core cycles at the lane
-       rate) before the bit is set
+       rate) before the bit is set, since no register presets a counter and COUNTER_CLEAR only clears them
      - a run of that length, or a counter that can be preset
    * - the read-side reset of lane 2's FIFO stuck released
      - after a lane reset or ``rst_n`` the write pointer restarts at 0, the read side sees it within two
-       core cycles and reads the cleared entries until the pointers meet again, and the ingress
-       discards them because the lane is still held in reset (or disabled after ``rst_n``)
+       core cycles and reads the cleared entries until the pointers meet again, at most 15 core cycles
+       later, and the ingress discards them because the lane is still held in reset (or disabled after
+       ``rst_n``). A lane reset lasts at least from one CONTROL write to the next, about 330 core cycles
      - a four-state simulation, where the read pointer stays unknown from the start
    * - the full guard of lane 1's FIFO lost, so that a write into a full FIFO goes ahead
      - the FIFO never holds more than two entries at the specified clock rates, since the ingress reads
-       one every core cycle, and the specification gives no outcome for a full one
+       one every core cycle, even in reset, in stop and while the lane is disabled. The specification
+       gives no outcome for a full FIFO, and a write into one trips the RTL's own assertion, so no
+       passing run can hold one
      - a core clock much slower than the rx clock, which is outside the specification
+   * - the column compare of lane 3's marker decode lost, so that a word with row 31 counts as a marker
+     - the receiver flags every word with row 31 and another column as out of range (or as a parity
+       error), and the ingress uses the marker flag only for words that pass the receiver. The
+       ``errors`` run sends such words on every lane
+     - nothing at the pins, since the fault changes no output
 
 Cases left out
 --------------
 
 A lane that comes back from a lane reset or a silence more than 512 cycles behind the release time reads
 as ahead of it, as the specification says, and leads the release time until the other lanes reach it.
+No run tests this.
 A lane that has fallen more than 512 cycles behind and catches up in one step reads as older than its L
-while it keeps sending.
-The runs test neither: the ``stale`` run lets its lanes fall behind and catch up gradually.
+while it keeps sending, which the ``stale`` run tests on lane 3 only, with the step inside one stamp period.
 
 Timing of the runs
 ------------------

@@ -27,12 +27,13 @@ OPS = {
     "BALANCE": 0x0A, "TALLY": 0x0B, "SEQUENCE_RESTART": 0x0C, "WRITE_CUT": 0x0D,
     "WRITE_EXTRA": 0x0E, "RAW_RESET": 0x0F, "NOTE": 0x10, "READ_RISING": 0x11,
     "WATCHDOG": 0x13, "WAIT_IDLE": 0x14, "READ_SAVE": 0x15, "READ_SAME": 0x16,
-    "SENT": 0x17,
+    "SENT": 0x17, "PIN_AT": 0x18, "HELD": 0x19,
 }
 PINS = {"rst_n": 0, "stop": 1}
 
 FLAG_DROPPABLE = 1
 FLAG_LOSABLE = 2
+FLAG_HELD = 4
 
 ALL_LANES = 0x0F
 
@@ -212,6 +213,7 @@ class Case:
         self.checks = []
         self.events_override = None
         self.droppable_windows = []
+        self.held_windows = []
         self.watchdog = watchdog
         self.pauses = [[], [], [], []]
         self.op("WATCHDOG", a=watchdog)
@@ -271,6 +273,13 @@ class Case:
         else:
             self.stops.append((self.now, bool(value)))
         self.op("PIN", address=PINS[name], a=value)
+
+    def pin_at(self, name, value, cycle):
+        """A pin change at a planned cycle, while the script goes on."""
+        if name != "stop" or cycle < self.now:
+            raise CaseError("%s: %s cannot change at %d" % (self.name, name, cycle))
+        self.stops.append((cycle, bool(value)))
+        self.op("PIN_AT", address=PINS[name], a=value, b=cycle)
 
     def poll(self, address, mask, value, timeout, duration):
         self.op("POLL", address=address, a=mask, b=value, c=timeout, duration=duration)
@@ -493,6 +502,9 @@ def expected_events(case, models):
         for low, high in case.droppable_windows:
             if low <= done and earliest <= high:
                 flags |= FLAG_DROPPABLE
+        for low, high in case.held_windows:
+            if low <= earliest <= high:
+                flags |= FLAG_HELD
         for low, _high in case.resets:
             if low > 0 and event.segment == segment_before(reference, low) and done > low - 400:
                 flags |= FLAG_LOSABLE
@@ -1271,6 +1283,9 @@ def case_wrap():
     return case
 
 
+JUMP_PHASE = 800
+
+
 def case_stale():
     case = Case("stale", seed=17, watchdog=40000)
     rng = case.random
@@ -1287,7 +1302,9 @@ def case_stale():
     drift = caught_up + 900
     drifted = drift + 1200
     recovered = drifted + 600
-    offsets = recovered + 1200
+    jump = drifted + (JUMP_PHASE + case.boards[3].latency - drifted) % 1024
+    returned = jump + 330
+    offsets = max(recovered + 1200, returned + 4 * SPI_CYCLES)
     released = offsets + 3 * SPI_CYCLES
     end = released + 1600
     # after the stop, lane 3 comes back 200 cycles after the others, so that hits arrive
@@ -1331,8 +1348,8 @@ def case_stale():
             board.word(send, M.encode_word(module, 9, 9 + delay % 5, stamp, 480), note="offset rejoin")
 
     # lanes 0, 2 and 3 keep sending while their clocks fall to 600 cycles behind at half
-    # speed, then catch up at double speed; lane 1 holds the release time
-    for lane in (0, 2, 3):
+    # speed; lanes 0 and 2 then catch up at double speed, and lane 1 holds the release time
+    for lane in (0, 2):
         behind = case.boards[lane].behind[:1] if lane != 2 else [(0, 0)]
         for cycle in range(drift, drifted, 14):
             behind.append((cycle, (cycle - drift) // 2))
@@ -1349,6 +1366,25 @@ def case_stale():
                 continue
             case.boards[lane].hit(ticks(cycle), 2 * lane + index % 2, 4 + index % 15, 6, 480,
                                   note="drifting hit")
+
+    # Lane 3 stays 600 cycles behind and then catches up in one step, at 800 cycles into
+    # a stamp period, so that its last time and its new words share their upper bits.
+    # The step reads as a step back: its words are late while it keeps sending, and it
+    # rejoins after a silence.
+    board = case.boards[3]
+    behind = board.behind[:1]
+    for cycle in range(drift, drifted, 14):
+        behind.append((cycle, (cycle - drift) // 2))
+    behind += [(drifted, 600), (jump, 0)]
+    board.behind = behind
+    board.silent(jump + 70, returned)
+    traffic.exclude(3, drift - 100, returned + 100)
+    for index, cycle in enumerate(range(drift + 34, jump + 41, 28)):
+        # no hit where the lag passes LAG_LIMIT, and none stamped before the step but sent after it
+        if drift + 450 <= cycle <= drift + 650 or jump - 40 <= cycle < jump:
+            continue
+        board.hit(ticks(cycle), 6 + index % 2, 4 + index % 15, 6, 480,
+                  note="caught-up hit" if cycle >= jump else "drifting hit")
     traffic.place()
 
     scatter = scatter_resets(range(0, 15))
@@ -1385,6 +1421,11 @@ def case_stale():
     case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
     case.wait(recovered + 300)
     case.read(M.STATUS, model=status_check(0x40FF))
+    case.wait(max(case.now, jump + 150))
+    case.note("lane 3 jump")
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE3"], model=counter_check(M.COUNTER["LATE3"]))
+    case.wait(max(case.now, returned + 150))
+    case.read(M.STATUS, model=status_check(0x40FF))
 
     case.wait(offsets - SPI_WRITE_EFFECT)
     case.note("offsets")
@@ -1397,7 +1438,19 @@ def case_stale():
     case.read(M.COUNTER_BASE + M.COUNTER["LATE3"], model=counter_check(M.COUNTER["LATE3"]))
     case.wait(end + 150)
     case.finish()
+
+    # check that the first word after the step reads as older than the lane's last time
+    for model in case.run_models():
+        taken = sorted((item.send, what) for item, what in model.ingress.decisions
+                       if item in case.scene.lanes[3] and item.send >= jump)
+        if not taken or taken[0][1] not in ("late step", "old marker"):
+            raise CaseError("stale: lane 3's step at %d is taken as %s" % (jump, taken[:1]))
     return case
+
+
+# In RTL simulation the first flush of the stop run ends 34 cycles after the stop pin rises,
+# and the last of its seven events leaves the framer queue 146 cycles after it.
+FLUSH_RESET_DELAY = 85
 
 
 def case_stop():
@@ -1426,6 +1479,13 @@ def case_stop():
     traffic.photon(0, ticks(lone), "single", position=(30, 30), note="lone single")
     traffic.exclude(0, lone - 3, lone + 3)
     traffic.exclude(1, lone - 3, lone + 3)
+    # lane 3 falls silent, still recent at the stop, so that six more pairs wait for the flush
+    case.boards[3].silent(first_stop - 120, first_stop, catch_up=False)
+    traffic.exclude(3, first_stop - 400, first_stop)
+    for index in range(6):
+        time = ticks(first_stop - 140 + 12 * index)
+        traffic.photon(0, time, "single", position=(4 + 3 * index, 8), note="flush pair")
+        traffic.photon(1, time + 7, "single", position=(4 + 3 * index, 12), note="flush pair")
     # after the restart, plate 1 singles with the old singles' stamps
     same = lone + 1024 * 5
     traffic.photon(1, ticks(same), "single", position=(20, 20), note="old stamp")
@@ -1446,14 +1506,21 @@ def case_stop():
         board.word(stopped_words + 800 + 7 * lane, M.encode_word(2 * lane, 3, 4, 0x1234, 480),
                    note="while stopped")
 
-    case.wait(first_stop)
+    # Land an output reset after the flush has ended, while the framer still sends the flush's
+    # events. The counters hold by then, so EVENT_DROP must not count the events it drops.
+    flush_reset = first_stop + FLUSH_RESET_DELAY
+    case.wait(flush_reset - SPI_WRITE_EFFECT)
     case.note("stop")
-    case.pin("stop", 1)
+    case.pin_at("stop", 1, first_stop)
+    case.write(M.CONTROL, ALL_LANES | M.OUTPUT_RESET)
+    case.op("SEQUENCE_RESTART")
+    case.held_windows.append((first_stop, restart))
     case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, 400)
     case.read(M.STATUS, M.STATUS_FLUSH_DONE | M.STATUS_FLUSH,
               M.STATUS_FLUSH_DONE | M.STATUS_FLUSH | M.STATUS_ACCEPT | 0xFF)
     case.op("WAIT_IDLE", a=200, duration=200)
     case.sync()
+    case.op("HELD", a=1, b=6)
     held = ("PROMPT", "DELAYED", "MULTIPLE", "MASKED", "EVENT_DROP", "SINGLES0")
     for slot, name in enumerate(held):
         case.op("READ_SAVE", address=M.COUNTER_BASE + M.COUNTER[name], b=slot, duration=SPI_CYCLES)

@@ -34,10 +34,13 @@ module cuttyhunk_tb;
   localparam logic [7:0] OP_READ_SAVE = 8'h15;
   localparam logic [7:0] OP_READ_SAME = 8'h16;
   localparam logic [7:0] OP_SENT = 8'h17;
+  localparam logic [7:0] OP_PIN_AT = 8'h18;
+  localparam logic [7:0] OP_HELD = 8'h19;
 
   // event flags
   localparam int FLAG_DROPPABLE = 0;
   localparam int FLAG_LOSABLE = 1;
+  localparam int FLAG_HELD = 2;
 
   // register addresses the bench itself uses
   localparam logic [6:0] STATUS = 7'h02;
@@ -260,6 +263,7 @@ module cuttyhunk_tb;
   int cursor [2];
   int sent_tally;
   int drop_tally;
+  int held_tally;
   int sent_total;
   int dropped_total;
   int beat;
@@ -296,6 +300,22 @@ module cuttyhunk_tb;
                      value[44:35], $signed(value[18:7]), value[6:0]);
   endfunction
 
+  // Tally an expected event that did not come, if it was allowed to go. An output reset after the end of
+  // a flush drops held events without a count, since the counters hold by then.
+  function automatic bit pass_over(input logic [95:0] record);
+    if (record[80 + FLAG_DROPPABLE]) begin
+      drop_tally++;
+      dropped_total++;
+      return 1'b1;
+    end
+    if (record[80 + FLAG_HELD]) begin
+      held_tally++;
+      dropped_total++;
+      return 1'b1;
+    end
+    return record[80 + FLAG_LOSABLE];
+  endfunction
+
   task automatic take_event(input logic [79:0] value);
     int kind;
     int found;
@@ -320,10 +340,7 @@ module cuttyhunk_tb;
       return;
     end
     while (cursor[kind] < found) begin
-      if (expected[kind][cursor[kind]][80 + FLAG_DROPPABLE]) begin
-        drop_tally++;
-        dropped_total++;
-      end else if (!expected[kind][cursor[kind]][80 + FLAG_LOSABLE]) begin
+      if (!pass_over(expected[kind][cursor[kind]])) begin
         fail($sformatf("event %s where %s was due", event_text(value),
                        event_text(expected[kind][cursor[kind]][79:0])));
       end
@@ -340,10 +357,7 @@ module cuttyhunk_tb;
     for (int kind = 0; kind < 2; kind++) begin
       while (cursor[kind] < expected_count[kind]
              && int'(expected[kind][cursor[kind]][95:88]) < group) begin
-        if (expected[kind][cursor[kind]][80 + FLAG_DROPPABLE]) begin
-          drop_tally++;
-          dropped_total++;
-        end else if (!expected[kind][cursor[kind]][80 + FLAG_LOSABLE]) begin
+        if (!pass_over(expected[kind][cursor[kind]])) begin
           fail($sformatf("missing event %s", event_text(expected[kind][cursor[kind]][79:0])));
         end
         cursor[kind]++;
@@ -503,15 +517,23 @@ module cuttyhunk_tb;
       masked = last_read[MASKED];
       dropped = last_read[EVENT_DROP];
     end
-    $display("cuttyhunk_tb: PROMPT %0d DELAYED %0d MULTIPLE %0d MASKED %0d EVENT_DROP %0d, %0d events received",
-             prompt, delayed, multiple, masked, dropped, sent_tally);
-    if (32'(sent_tally) + dropped != prompt + delayed - multiple - masked) begin
-      fail($sformatf("events sent %0d + EVENT_DROP %0d differ from PROMPT + DELAYED - MULTIPLE - MASKED = %0d",
-                     sent_tally, dropped, prompt + delayed - multiple - masked));
+    $display("cuttyhunk_tb: PROMPT %0d DELAYED %0d MULTIPLE %0d MASKED %0d EVENT_DROP %0d, %0d events received, %0d dropped after a flush",
+             prompt, delayed, multiple, masked, dropped, sent_tally, held_tally);
+    if (32'(sent_tally + held_tally) + dropped != prompt + delayed - multiple - masked) begin
+      fail($sformatf("events sent %0d + dropped after a flush %0d + EVENT_DROP %0d differ from PROMPT + DELAYED - MULTIPLE - MASKED = %0d",
+                     sent_tally, held_tally, dropped, prompt + delayed - multiple - masked));
     end
     if (exact_drops && dropped != 32'(drop_tally)) begin
       fail($sformatf("EVENT_DROP %0d but %0d expected events did not come", dropped, drop_tally));
     end
+  endtask
+
+  task automatic set_pin(input logic [6:0] pin, input logic level);
+    case (pin)
+      7'd0: rst_n = level;
+      7'd1: stop = level;
+      default: fail("unknown pin");
+    endcase
   endtask
 
   task automatic run_script();
@@ -580,12 +602,22 @@ module cuttyhunk_tb;
             fail($sformatf("register %02h reads %0d, expected %0d to %0d", address, value & c, a, b));
           end
         end
-        OP_PIN: begin
-          case (address)
-            7'd0: rst_n = a[0];
-            7'd1: stop = a[0];
-            default: fail("unknown pin");
-          endcase
+        OP_PIN: set_pin(address, a[0]);
+        OP_PIN_AT: begin
+          if (cycle > int'(b)) begin
+            fail($sformatf("script late: pin change due at cycle %0d", b));
+          end
+          fork
+            automatic logic [6:0] pin = address;
+            automatic logic level = a[0];
+            automatic int due = int'(b);
+            begin
+              while (cycle < due) begin
+                @(posedge core_clk);
+              end
+              set_pin(pin, level);
+            end
+          join_none
         end
         OP_POLL: begin
           start = cycle;
@@ -605,6 +637,7 @@ module cuttyhunk_tb;
         OP_TALLY: begin
           sent_tally = 0;
           drop_tally = 0;
+          held_tally = 0;
         end
         OP_SEQUENCE_RESTART: sequence_restart = 1'b1;
         OP_WRITE_CUT: spi_raw({1'b1, address, 8'h00, a, 48'h0}, 48, int'(b), -1, 1'b0, value);
@@ -645,6 +678,12 @@ module cuttyhunk_tb;
             fail($sformatf("%0d events received, expected %0d to %0d", sent_tally, a, b));
           end
         end
+        OP_HELD: begin
+          $display("cuttyhunk_tb: %0d events dropped after the flush", held_tally);
+          if (held_tally < int'(a) || held_tally > int'(b)) begin
+            fail($sformatf("%0d events dropped after the flush, expected %0d to %0d", held_tally, a, b));
+          end
+        end
         default: fail($sformatf("unknown script operation %02h", op));
       endcase
     end
@@ -678,6 +717,7 @@ module cuttyhunk_tb;
     scan_in = 2'b00;
     sent_tally = 0;
     drop_tally = 0;
+    held_tally = 0;
     sent_total = 0;
     dropped_total = 0;
     beat = 0;
