@@ -239,6 +239,12 @@ No run tests this.
 A lane that has fallen more than 512 cycles behind and catches up in one step reads as older than its L
 while it keeps sending, which the ``stale`` run tests on lane 3 only, with the step inside one stamp period.
 
+A lane that has left the joined state but is still recent, and is then sent a word older than its L, is not settled.
+The specification gives the negative-step rule only for a joined lane, and the reference model drops such a word as
+late and leaves L alone. Reading the RTL shows that it keeps the word when both extensions agree and the word is at
+or after R, and that it then moves L backward, against the specification's rule that only a word not older than L
+moves L. No run sends such a word, and the case stays open until the specification settles it.
+
 Timing of the runs
 ------------------
 
