@@ -78,14 +78,102 @@ if empty:
 if len(design.top_cells()) != 1:
     sys.exit(f"gds: expected one top cell, found {[cell.name for cell in design.top_cells()]}")
 
+# Bound the fill inside the seal ring
+# The kit's seal ring takes 36.4 um along every die edge and steps further in at the corners, so the fill keeps
+# 40 um from the edges and its corners are cut at 45 degrees, 100 um from each die corner.
+die = top.dbbox()
+dbu = design.dbu
+left, bottom, right, upper = die.left + 40, die.bottom + 40, die.right - 40, die.top - 40
+cut = 20
+fill_area = kdb.Region(kdb.DPolygon([kdb.DPoint(x, y) for x, y in (
+    (left + cut, bottom), (right - cut, bottom), (right, bottom + cut), (right, upper - cut),
+    (right - cut, upper), (left + cut, upper), (left, upper - cut), (left, bottom + cut))]).to_itype(dbu))
+
+FILLER = 22
+NOFILL = 23
+SLIT = 24
+
+
+def shapes_of(number, datatype):
+    index = design.find_layer(number, datatype)
+    if index is None:
+        return kdb.Region()
+    return kdb.Region(top.begin_shapes_rec(index))
+
+
+def metal_area(number):
+    """Return the fill area left 0.45 um clear of a metal's wires and clear of its fill blocks."""
+    blocked = shapes_of(number, 0).sized(round(0.45 / dbu))
+    blocked += shapes_of(number, NOFILL) + shapes_of(number, SLIT) + shapes_of(160, 0)
+    blocked += shapes_of(26, 0).sized(round(1 / dbu))
+    return fill_area - blocked
+
+
+def place(area, name, shapes, pitch, offset=0.0, margin=0.0):
+    """Fill the area on a square grid with a cell of the shapes, and return the area left around the cells."""
+    cell = design.create_cell(name)
+    for (number, datatype), box in shapes:
+        cell.shapes(design.layer(number, datatype)).insert(box)
+    step = round(pitch / dbu)
+    origin = kdb.DPoint(die.left + offset, die.bottom + offset).to_itype(dbu)
+    room = round(margin / dbu)
+    remaining = kdb.Region()
+    top.fill_region(area, cell.cell_index(), cell.bbox(), kdb.Vector(step, 0), kdb.Vector(0, step), origin,
+                    remaining, kdb.Vector(room, room), None)
+    count = sum(parent.child_inst().size() for parent in cell.each_parent_inst())
+    log(f"placed {count} of {name}")
+    return remaining
+
+
+if not args.no_fill:
+    start = time.time()
+
+    # Keep the Activ fill 2 um clear of the placed cells
+    # Every cell's front-end shapes lie inside its outline, so the margin covers the kit's Activ and GatPoly filler
+    # spacings (1.5 um at most). Via cells hold routing alone, and the die outline (189/4) is no keep-out.
+    ROUTING = {8, 10, 30, 50, 67, 126, 134, 19, 29, 49, 66, 125, 133}
+    placed = {cell.cell_index() for cell in design.each_cell()
+              if any(not cell.bbox(index).empty() for index in design.layer_indexes()
+                     if design.get_info(index).layer not in ROUTING)}
+    keepout = kdb.Region()
+    for instance in top.each_inst():
+        if instance.cell_index in placed:
+            keepout.insert(instance.bbox())
+    for index in design.layer_indexes():
+        info = design.get_info(index)
+        if info.layer not in ROUTING and (info.layer, info.datatype) != (189, 4):
+            keepout.insert(top.shapes(index))
+    log(f"Activ keep-out from {keepout.count()} outlines and shapes")
+
+    # Fill Activ with GatPoly bars
+    # Each 3.4 um square on the kit's 5 um pitch carries a 3.8 by 2.4 um GatPoly bar that overhangs it by 0.2 um at
+    # both ends, so the GatPoly density rises with the Activ density.
+    place(fill_area - keepout.sized(round(2 / dbu)), "FILL_ACTIV", [
+        ((1, FILLER), kdb.DBox(0, 0, 3.4, 3.4)),
+        ((5, FILLER), kdb.DBox(-0.2, 0.5, 3.6, 2.9))], 5.0)
+
+    # Fill Metal2 in three passes
+    # The 2 um squares go first and two grids of 1 um squares, half a pitch apart, take the room left, because
+    # 1 um squares alone left the core's most crowded 800 um windows under the kit's 25%.
+    square = kdb.DBox(0, 0, 1, 1)
+    area = place(metal_area(10), "FILL_METAL2_LARGE", [((10, FILLER), kdb.DBox(0, 0, 2, 2))], 2.45, margin=0.45)
+    area = place(area, "FILL_METAL2_A", [((10, FILLER), square)], 1.5, margin=0.45)
+    place(area, "FILL_METAL2_B", [((10, FILLER), square)], 1.5, offset=0.75)
+
+    # Fill Metal3 to Metal5 with 1 um squares
+    for name, number in (("METAL3", 30), ("METAL4", 50), ("METAL5", 67)):
+        place(metal_area(number), f"FILL_{name}", [((number, FILLER), square)], 1.45)
+    log(f"own fill done in {time.time() - start:.0f} s")
+
 merged = os.path.join(args.work, "merged.gds")
 design.write(merged)
 log(f"wrote {merged}")
-die = top.dbbox()
 top_name = top.name
 del design, cell_layouts
 
-# Add the seal ring and the fill with the kit's own scripts
+# Add the seal ring and the rest of the fill with the kit's scripts
+# The kit's metal fill adds Metal1, the top metals and what room the own fill left; its Activ fill stays off, as the
+# own Activ fill replaces it.
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout")
 environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=kit)
 current = merged
