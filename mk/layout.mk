@@ -4,6 +4,7 @@ include tools/layout.mk
 
 SIGNOFF_DIR ?= build/signoff/cuttyhunk
 SIGNOFF_QUICK_DIR ?= build/signoff/cuttyhunk-quick
+SIGNOFF_FLAGS ?=
 KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 
@@ -42,7 +43,7 @@ gds: $(FLOW_DIR)/final.gds
 # The project's own scripts then run on the routed design, whatever the verdict, and either failing fails the target.
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
-	signoff run signoff/cuttyhunk.toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/cuttyhunk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) checks CHECK_DATABASE=$(FLOW_DIR)/12_final.odb CHECK_NETLIST=$(FLOW_DIR)/final.v \
 	    CHECK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
