@@ -123,8 +123,9 @@ bench: $(BENCH_DIR)/bench.f
 	done; exit $$status
 
 # Every run in Verilator, built and run as sign-off does
+# The kit's pad model declares its pad pin inout, which the wrappers' input ports drive, so ASSIGNIN is left off.
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_ALL) | $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(SIM_THREADS) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps -j $(SIM_THREADS) \
 	    --x-initial unique --x-assign unique \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator $(BENCH_ALL) > $(BENCH_DIR)/verilator.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
