@@ -171,5 +171,5 @@ Every fix stands in the specification or the interface document, and the section
    * - S5
      - Scan capture paths between clock trees were never timed for hold, because the shift mode held ``scan_en`` high.
      - serious
-     - The shift-mode constraints leave ``scan_en`` free, so shift and capture are both timed at 25 MHz (Modes and test). The run of commit 6130ff0 met hold on every capture path between clock trees, and still misses it at the 20 lane capture registers fed from the pins, which is open in the pending list.
+     - The shift-mode constraints leave ``scan_en`` free, so shift and capture are both timed at 25 MHz (Modes and test). The run of commit 6130ff0 met hold on every capture path between clock trees and missed it at the 20 lane capture registers fed from the pins (-2.94 ns slow). Each of them now takes its data through a test-mode delay mux whose test branch the shift-mode hold repair fills (Lane inputs), and the whole sign-off of commit 551e2cc's layout meets shift hold at every corner (lane capture registers +0.601 ns slow, +0.231 ns fast). Closed.
      - sign-off slack (setup and hold, shift, slow and fast)
