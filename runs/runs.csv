@@ -12,3 +12,4 @@ route_clock_skew,9179950+,routed (quick sign-off; layout and decks),0.206,0.000,
 route_fill,6130ff0+,routed (quick sign-off; layout and decks),0.610,0.000,-2.940 shift at slow; +0.124 func at fast,0,0 (DRC clean on this trial layout),1392000,62514,"own Activ, GatPoly and metal fill; setup margin 0.1 ns on global routes; IR drop 0.21%; see 04_route_fill.rst; its fill and margin were not committed"
 shift_hold_delay_branch,881f5a2,routed (quick sign-off),0.387,0.000,+0.057 shift at fast; lane capture +0.594 slow,not recorded,not run,,,"test-mode delay branch at the lane capture registers; electrical passes; delay cells named like their nets (STA-1652); see 05_shift_hold_delay_branch.rst"
 timing_correlation,02b0edb,routed (quick sign-off),0.216,0.000,+0.075 shift at fast; lane capture +0.601 slow,26 tracks on 25 gcell edges,not run,1410496,63663,"flow final timing within 4 ps of sign-off on hold; slew margin 10% and post-route antenna diodes; see 05, 06 and 07"
+signoff_551e2cc,551e2cc,signoff (whole run with --record),0.216,0.000,+0.075 shift at fast,26 tracks on 25 gcell edges,0,1410496,63663,"work tree of cadacd8 with the make flag, the layout of 551e2cc; every check passed but drc and record, which failed only on pending rows with nothing under them; own scripts pass; runs/signoff.csv written"
