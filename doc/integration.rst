@@ -6,8 +6,8 @@ It takes hits from four front-end boards over source-synchronous lanes and sends
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
 Every figure below names the run that gave it.
-Run 6130ff0 is the clean sign-off run of commit 6130ff0 (run record "Clean sign-off run of 6130ff0"), and its hand-off views were written from that run's final database with ``make handoff``.
-That layout predates the test-mode delay muxes ahead of the lane capture registers, so its test-mode lane figures show the hold need that the muxes remove.
+Run 551e2cc is the whole sign-off of the layout of commit 551e2cc (row signoff_551e2cc of the run table), in which no check failed on the design.
+Its hand-off views were written from that run's final database with ``make handoff``.
 
 Deliverables
 ------------
@@ -94,26 +94,26 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 48.57 mW
-     - 6130ff0 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 49.86 mW
+     - 551e2cc sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
      - 11.05 mW
-     - 6130ff0 sign-off, as above
+     - 551e2cc sign-off, as above
    * - of which the clock network
-     - 12.08 mW
-     - 6130ff0 sign-off, as above
+     - 13.18 mW
+     - 551e2cc sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - 6130ff0 sign-off, as above, from the SRAM's typical Liberty power tables
+     - 551e2cc sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
      - 0.019 mW
-     - 6130ff0 sign-off, as above
+     - 551e2cc sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.21% (2.48 mV), at a core_clk leaf buffer at (1230, 1062) um
-     - 6130ff0 sign-off, 37.5 mW on the core rail, ideal sources at the 8 ``VDD`` pads
+     - 0.22% (2.64 mV), at the core_clk buffer ahead of the ``rx2_clk`` test mux at (1532, 707) um
+     - 551e2cc sign-off, 38.8 mW on the core rail, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.20% (2.39 mV), at the ``tx_clk`` forwarding buffer at (1284, 1422) um
-     - 6130ff0 sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.21% (2.48 mV), at a core_clk tree buffer at (1449, 1081) um
+     - 551e2cc sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -162,24 +162,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.91 ns
-     - 1.08 ns
-     - 6130ff0 hand-off data sheet
+     - 0.88 ns
+     - 1.06 ns
+     - 551e2cc hand-off data sheet
    * - ``core_clk``
      - fast
-     - 0.37 ns
-     - 0.45 ns
-     - 6130ff0 hand-off data sheet
+     - 0.36 ns
+     - 0.43 ns
+     - 551e2cc hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 1.02 to 1.11 ns
-     - 6130ff0 hand-off data sheet
+     - 0.96 to 1.01 ns
+     - 551e2cc hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
-     - 0.42 to 0.46 ns
-     - 6130ff0 hand-off data sheet
+     - 0.39 to 0.41 ns
+     - 551e2cc hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -225,7 +225,7 @@ Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of run 6130ff0 (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of run 551e2cc (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -268,11 +268,10 @@ For capture, hold ``scan_en`` low for one ``core_clk`` cycle at the same 25 MHz:
 Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
-In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` pad at the slow corner.
+In test mode the lane capture registers take ``core_clk`` through their lane's test mux, at the slow corner 1.9 to 3.5 ns after the ``core_clk`` edge at its pin (run 551e2cc, sign-off timing in shift mode).
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-No layout with these muxes has been timed yet, so this rests on the design and not on a run.
-Run 6130ff0 has no such branch, and there the lane inputs had to be held up to 2.91 ns after the ``core_clk`` edge at the slow corner (see below).
+Through it the lane capture registers meet hold in shift mode by +0.601 ns at the slow corner and +0.231 ns at the fast corner (run 551e2cc sign-off), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 .. list-table::
    :header-rows: 1
@@ -286,12 +285,12 @@ Run 6130ff0 has no such branch, and there the lane inputs had to be held up to 2
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 7,313
-     - 6130ff0, scan shift simulation of the final netlist
+     - 551e2cc, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 7,312
-     - 6130ff0, scan shift simulation of the final netlist
+     - 551e2cc, scan shift simulation of the final netlist
 
 Lane report
 -----------
@@ -299,7 +298,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from run 6130ff0's final database with the sign-off parasitics of that run.
+The figures below come from run 551e2cc's final database with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -330,68 +329,68 @@ The figures below come from run 6130ff0's final database with the sign-off paras
      -
    * - 0
      - slow
-     - 0.300 ns
-     - 1.082 ns
-     - 4.700 ns
-     - 6.082 ns
-     - 1.382 ns
-     - 2.700 and 1.918 ns
+     - 0.487 ns
+     - 0.993 ns
+     - 4.513 ns
+     - 5.993 ns
+     - 1.480 ns
+     - 2.513 and 2.007 ns
    * - 1
      - slow
-     - 0.409 ns
-     - 0.956 ns
-     - 4.591 ns
-     - 5.956 ns
-     - 1.365 ns
-     - 2.591 and 2.044 ns
+     - 0.520 ns
+     - 0.937 ns
+     - 4.480 ns
+     - 5.937 ns
+     - 1.457 ns
+     - 2.480 and 2.063 ns
    * - 2
      - slow
-     - 0.318 ns
-     - 1.055 ns
-     - 4.682 ns
-     - 6.055 ns
-     - 1.373 ns
-     - 2.682 and 1.945 ns
+     - 0.455 ns
+     - 1.021 ns
+     - 4.545 ns
+     - 6.021 ns
+     - 1.476 ns
+     - 2.545 and 1.979 ns
    * - 3
      - slow
-     - 0.318 ns
-     - 1.087 ns
-     - 4.682 ns
-     - 6.087 ns
-     - 1.405 ns
-     - 2.682 and 1.913 ns
+     - 0.435 ns
+     - 1.083 ns
+     - 4.565 ns
+     - 6.083 ns
+     - 1.518 ns
+     - 2.565 and 1.917 ns
    * - 0
      - fast
-     - 0.285 ns
-     - 0.477 ns
-     - 4.715 ns
-     - 5.477 ns
-     - 0.762 ns
-     - 2.715 and 2.523 ns
+     - 0.350 ns
+     - 0.459 ns
+     - 4.650 ns
+     - 5.459 ns
+     - 0.809 ns
+     - 2.650 and 2.541 ns
    * - 1
      - fast
-     - 0.326 ns
-     - 0.430 ns
-     - 4.674 ns
-     - 5.430 ns
-     - 0.756 ns
-     - 2.674 and 2.570 ns
+     - 0.377 ns
+     - 0.422 ns
+     - 4.623 ns
+     - 5.422 ns
+     - 0.799 ns
+     - 2.623 and 2.578 ns
    * - 2
      - fast
-     - 0.284 ns
-     - 0.478 ns
-     - 4.716 ns
-     - 5.478 ns
-     - 0.762 ns
-     - 2.716 and 2.522 ns
+     - 0.340 ns
+     - 0.470 ns
+     - 4.660 ns
+     - 5.470 ns
+     - 0.810 ns
+     - 2.660 and 2.530 ns
    * - 3
      - fast
-     - 0.281 ns
-     - 0.491 ns
-     - 4.719 ns
-     - 5.491 ns
-     - 0.772 ns
-     - 2.719 and 2.509 ns
+     - 0.325 ns
+     - 0.501 ns
+     - 4.675 ns
+     - 5.501 ns
+     - 0.826 ns
+     - 2.675 and 2.499 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -406,24 +405,24 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 0.790 to 0.866 ns
-     - 0.046 to 0.070 ns
-     - 0.105 to 0.154 ns
-     - 0.029 to 0.045 ns
-     - 6130ff0 lane report, all four lanes
+     - 1.041 to 1.132 ns
+     - 0.050 to 0.076 ns
+     - 0.241 to 0.315 ns
+     - 0.042 to 0.061 ns
+     - 551e2cc lane report, all four lanes
    * - fast
-     - 0.327 to 0.354 ns
-     - 0.016 to 0.025 ns
-     - 0.042 to 0.059 ns
-     - 0.010 to 0.016 ns
-     - 6130ff0 lane report, all four lanes
+     - 0.425 to 0.456 ns
+     - 0.017 to 0.026 ns
+     - 0.093 to 0.116 ns
+     - 0.013 to 0.019 ns
+     - 551e2cc lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on run 6130ff0, with the hand-off's own parasitics.
-That data sheet stayed in the work folder, because two constraints failed there (see What was run).
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on run 551e2cc, with the hand-off's own parasitics.
+Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
 ~~~~~~~~~~~
@@ -452,17 +451,17 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 8.05 ns
-     - 4.34 ns
-     - 3.05 ns (``tx_data[5]``)
-     - 2.84 ns (``tx_data[0]``)
-     - 6130ff0 hand-off data sheet
+     - 8.21 ns
+     - 4.27 ns
+     - 3.21 ns (``tx_data[6]``)
+     - 2.77 ns (``tx_data[0]``)
+     - 551e2cc hand-off data sheet
    * - fast
-     - 9.73 ns
+     - 9.76 ns
      - 3.69 ns
-     - 4.73 ns (``tx_data[7]``)
+     - 4.76 ns (``tx_data[6]``)
      - 2.19 ns (``tx_data[0]``)
-     - 6130ff0 hand-off data sheet
+     - 551e2cc hand-off data sheet
 
 SPI
 ~~~
@@ -480,39 +479,39 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 4.83 and -1.72 ns
-     - 2.86 and -0.69 ns
-     - 6130ff0 hand-off data sheet
+     - 5.37 and -2.28 ns
+     - 3.04 and -0.86 ns
+     - 551e2cc hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack
-     - 35.15 and 1.64 ns
-     - 37.13 and 0.65 ns
-     - 6130ff0 hand-off data sheet
+     - 34.60 and 2.20 ns
+     - 36.95 and 0.83 ns
+     - 551e2cc hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 3.83 and -1.02 ns
-     - 2.40 and -0.36 ns
-     - 6130ff0 hand-off data sheet
+     - 3.42 and -1.05 ns
+     - 2.26 and -0.39 ns
+     - 551e2cc hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 2.01 and -0.02 ns
-     - 1.68 and 0.05 ns
-     - 6130ff0 hand-off data sheet
+     - 2.86 and -0.77 ns
+     - 2.03 and -0.26 ns
+     - 551e2cc hand-off data sheet
    * - ``spi_cs_n``
      - worst recovery and removal slack
-     - 12.93 and 0.91 ns
-     - 13.30 and 0.31 ns
-     - 6130ff0 hand-off data sheet
+     - 12.09 and 0.94 ns
+     - 12.95 and 0.34 ns
+     - 551e2cc hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 6.83 and 5.95 ns
-     - 2.88 and 2.28 ns
-     - 6130ff0 hand-off data sheet
+     - 6.91 and 6.02 ns
+     - 2.91 and 2.31 ns
+     - 551e2cc hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 6.40 and 31.11 ns
-     - 10.51 and 27.32 ns
-     - 6130ff0 hand-off data sheet
+     - 6.35 and 31.16 ns
+     - 10.49 and 27.34 ns
+     - 551e2cc hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -529,25 +528,25 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 19.86 and 19.29 ns
-     - -0.82 and -0.26 ns
-     - 0.74 and 0.23 ns
-     - 6130ff0 hand-off data sheet
+     - 20.28 and 19.46 ns
+     - -1.23 and -0.41 ns
+     - 1.15 and 0.38 ns
+     - 551e2cc hand-off data sheet
    * - ``scan_en``
-     - 13.92 and 16.97 ns
-     - -2.16 and -0.80 ns
-     - 2.08 and 0.77 ns
-     - 6130ff0 hand-off data sheet
-   * - lane inputs, worst lane (``rx1``)
-     - 40.46 and 39.53 ns
-     - 2.91 and 1.25 ns
-     - -2.99 and -1.28 ns
-     - 6130ff0 hand-off data sheet, before the test-mode delay muxes
+     - 10.54 and 15.74 ns
+     - -1.39 and -0.47 ns
+     - 0.49 and 0.44 ns
+     - 551e2cc hand-off data sheet
+   * - ``rxK_frame``, ``rxK_data[3:0]``, all four lanes
+     - 34.90 and 37.27 ns
+     - -0.67 and -0.26 ns
+     - 0.59 and 0.23 ns
+     - 551e2cc hand-off data sheet
    * - ``spi_mosi``, ``spi_cs_n``
-     - 36.30 and 37.81 ns
-     - -0.80 and -0.27 ns
-     - 0.72 and 0.24 ns
-     - 6130ff0 hand-off data sheet
+     - 35.95 and 37.65 ns
+     - -1.02 and -0.32 ns
+     - 0.94 and 0.29 ns
+     - 551e2cc hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -559,31 +558,64 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 8.88 and 3.71 ns
-     - 7.21 and 2.84 ns
-     - 6130ff0 hand-off data sheet
+     - 10.90 and 4.31 ns
+     - 7.70 and 2.98 ns
+     - 551e2cc hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 7.49 and 3.16 ns
-     - 6.14 and 2.40 ns
-     - 6130ff0 hand-off data sheet
+     - 7.25 and 3.07 ns
+     - 6.08 and 2.36 ns
+     - 551e2cc hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 7.73 and 3.30 ns
-     - 6.77 and 2.66 ns
-     - 6130ff0 hand-off data sheet
+     - 8.16 and 3.46 ns
+     - 7.16 and 2.81 ns
+     - 551e2cc hand-off data sheet
 
 What was run
 ------------
 
-On run 6130ff0 the lane report passed, and ``make handoff`` wrote the GDS, LEF, netlist, the three SPEF and Liberty files, both SDC files and the pad list.
-Its data sheet failed on two counts, so ``cuttyhunk_datasheet.rst`` stayed in the work folder:
+Run 551e2cc is the whole sign-off (``make signoff`` with ``--record``) of the layout of commit 551e2cc, in both modes at the slow, typical and fast corners.
+No check failed on the design, and timing, slew, IR drop, DRC and LVS all passed.
+The sign-off command's verdict was still FAIL, because its drc and record checks failed on rows of the pending list that had nothing left under them.
+These rows named the seven density and fill rules that an earlier layout missed, which the denser fill now meets, and the sign-off figures that this run wrote with ``--record``.
+They were removed from the pending list afterwards, in commit 551e2cc.
 
-- Shift-mode hold at the lane capture registers, -2.99 ns at slow and -1.28 ns at fast, which the test-mode delay muxes of the next layout address.
-- core_clk setup in functional mode at slow, -0.13 ns at ``u_core.g_store[3].u_store.head[31]``. The hand-off's own extraction gives 632 pF of wire capacitance at the typical corner where the sign-off's gave 609 pF, and with the sign-off's parasitics the same path meets setup by 0.13 ns.
+DRC found no marker, with these densities over the die:
 
-The hand-off's parasitics therefore read about 4% more wire capacitance than the sign-off's, and its Liberty views carry that difference.
-The hand-off scripts' own tests and the sign-off scripts' fault tests passed.
+.. list-table::
+   :header-rows: 1
 
-Not run: a hand-off of a layout with the test-mode delay muxes, so no data sheet yet shows lane inputs that change at the ``core_clk`` edge; a check of the Liberty and LEF views in a board-level or top-level timing run; and any measurement on silicon.
-The sign-off of run 6130ff0 itself failed on metal density, on five slews of up to 16 ps over the limit, on the shift-mode lane hold and on its missing run-table row (run record "Clean sign-off run of 6130ff0").
+   * - Activ
+     - GatPoly
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - TopMetal2
+     - Run
+   * - 38.22%
+     - 17.97%
+     - 40.37%
+     - 46.95%
+     - 47.74%
+     - 51.14%
+     - 50.55%
+     - 42.64%
+     - 35.20%
+     - 551e2cc sign-off
+
+The project's own scripts passed: the scan shift simulation of the final netlist, the lane, clock and size reports on the routed layout, and the four-state simulation of the control outputs after reset on the RTL.
+``make handoff`` then passed on it and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
+
+In run 551e2cc the hand-off's own extraction gives 607.1 pF of wire capacitance at the typical corner where the sign-off's gave 601.6 pF, about 0.9% more, and the hand-off's Liberty views and data sheet carry that difference.
+The data sheet's worst ``core_clk`` setup slack in functional mode at the slow corner is 0.15 ns, where the sign-off found 0.216 ns on the same layout.
+
+These were not run:
+
+- the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
+- DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes
+- a check of the Liberty and LEF views in a board-level or top-level timing run
+- any measurement on silicon
