@@ -23,7 +23,7 @@ It reads those three files as they stand and never starts the flow, so run ``mak
      - Contents
    * - GDS
      - ``cuttyhunk.gds``
-     - the whole die with the pad ring, corner pads, the kit's seal ring and metal fill, merged with the kit's cell, pad and SRAM layouts; copied only if its sha256 is the one that the sign-off report lists for the GDS it checked
+     - the whole die with the pad ring, corner pads, the kit's seal ring, the flow's own Activ, GatPoly and Metal2 to Metal5 fill and the kit's fill, merged with the kit's cell, pad and SRAM layouts; copied only if its sha256 is the one that the sign-off report lists for the GDS it checked
    * - LEF
      - ``cuttyhunk.lef``
      - the die outline with the bond pads as pins and everything else as obstruction

@@ -520,7 +520,7 @@ The SRAMs' supply pins (VDD, VSS and VDDARRAY, which is joined to VDD) are verti
 They are crossed by horizontal Metal5 straps, which are joined to the TopMetal1 straps above them.
 The grid is fed only from the core supply pads (``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``), and the I/O supply pads feed the pad ring alone.
 Static IR drop is at most 3% of the supply on each rail, at the power of the workload run.
-The die takes the kit's seal ring and metal fill on every layer before sign-off.
+The die takes the kit's seal ring and fill on every layer before sign-off: an own fill of Activ with GatPoly bars and of Metal2 to Metal5, 0.45 um from the wires, and the kit's fill for Metal1, the top metals and the room left.
 
 Sizes and margins
 -----------------

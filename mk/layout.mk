@@ -23,8 +23,8 @@ route: $(FLOW_DIR)/11_route.odb
 finish: $(FLOW_DIR)/final.def
 
 # GDS
-# The routed DEF is merged with the layouts of the cells, pads and SRAM, and the kit's scripts add the seal ring
-# and the metal fill.
+# The routed DEF is merged with the layouts of the cells, pads and SRAM, the merge adds its own Activ and metal
+# fill, and the kit's scripts add the seal ring and the rest of the fill.
 GDS_LEFS := sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_256x64_c2_bm_bist
 GDS_CELLS := sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_256x64_c2_bm_bist
 GDS_EMPTY := ^RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
