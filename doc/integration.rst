@@ -7,6 +7,7 @@ The pins, events and registers are given in the interface document, and the beha
 
 Every figure below names the run that gave it.
 Run 551e2cc is the whole sign-off of the layout of commit 551e2cc (row signoff_551e2cc of the run table), in which no check failed on the design.
+The release run of commit 20e0cd8 rebuilt that layout from a clean clone, with an identical final DEF and the same sign-off figures, and gave SIGNOFF PASS with the release bars (run record "Release 1.0"), so every figure below holds for release 1.0.
 Its hand-off views were written from that run's final database with ``make handoff``.
 
 Deliverables

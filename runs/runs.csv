@@ -14,3 +14,4 @@ shift_hold_delay_branch,881f5a2,routed (quick sign-off),0.387,0.000,+0.057 shift
 timing_correlation,02b0edb,routed (quick sign-off),0.216,0.000,+0.075 shift at fast; lane capture +0.601 slow,26 tracks on 25 gcell edges,not run,1410496,63663,"flow final timing within 4 ps of sign-off on hold; slew margin 10% and post-route antenna diodes; see 05, 06 and 07"
 signoff_551e2cc,551e2cc,signoff (whole run with --record),0.216,0.000,+0.075 shift at fast,26 tracks on 25 gcell edges,0,1410496,63663,"work tree of cadacd8 with the make flag, the layout of 551e2cc; every check passed but drc and record, which failed only on pending rows with nothing under them; own scripts pass; runs/signoff.csv written"
 fill_clearance_1um,551e2cc+,GDS merge (trial),,,,,"M2Fil.h and M3Fil.h would fail: 9 windows each under 25% (lowest 20.29%, 22.19%)",,,"metal fill 1.0 um from the wires instead of 0.45 um; not adopted; see 08_fill_density.rst"
+release_1_0,20e0cd8,signoff (clean clone; make signoff; make handoff; signoff --release),0.216,0.000,+0.075 shift at fast,26 tracks on 25 gcell edges,0,1410496,63663,"SIGNOFF PASS (30 passed, 4 not applicable), CHECKS PASS, handoff PASS, release bars PASS; 37 min + 20 s + 25 min; see release_1_0.rst"
