@@ -26,7 +26,7 @@ check_clock_report = $(PYTHON) scripts/clock_report.py $(CHECK_DATABASE) $(CHECK
 check_size_report = $(PYTHON) scripts/size_report.py $(CHECK_DATABASE) --out $(CHECKS_DIR)/size_report \
     --layout-tool '$(CHECK_LAYOUT)'
 
-.PHONY: checks scan-shift x-after-reset lane-report clock-report size-report checks-test
+.PHONY: checks scan-shift x-after-reset lane-report clock-report size-report checks-test margins
 
 # Run every script, and fail when any of them fails
 checks:
@@ -57,3 +57,39 @@ size-report:
 checks-test:
 	CHECK_SIMULATOR='$(CHECK_SIMULATOR)' CHECK_LAYOUT='$(CHECK_LAYOUT)' $(PYTHON) tests/test_scripts.py \
 	    --out $(CHECKS_DIR)/test
+
+# Slew and load margins at each corner, and slow-corner slack with the wire capacitance a tenth higher
+# Both read sign-off's database and parasitics of the routed layout, after make signoff; they judge nothing.
+MARGIN_SIGNOFF ?= build/signoff/cuttyhunk
+MARGIN_OUT := $(CHECKS_DIR)/margins
+MARGIN_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+margin_libraries = $(MARGIN_LIB_DIR)/sg13g2_stdcell_$(1).lib $(MARGIN_LIB_DIR)/sg13g2_io_$(2).lib \
+    $(MARGIN_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(3).lib
+MARGIN_slow_1p08V_125C = $(call margin_libraries,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+MARGIN_typ_1p20V_25C = $(call margin_libraries,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
+MARGIN_fast_1p32V_m40C = $(call margin_libraries,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+
+margins:
+	@mkdir -p $(MARGIN_OUT)
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    echo "margins: slew and load at $$corner"; \
+	    libraries="$(MARGIN_slow_1p08V_125C)"; \
+	    [ $$corner = typ_1p20V_25C ] && libraries="$(MARGIN_typ_1p20V_25C)"; \
+	    [ $$corner = fast_1p32V_m40C ] && libraries="$(MARGIN_fast_1p32V_m40C)"; \
+	    MARGIN_LIBERTY="$$libraries" MARGIN_DATABASE=$(MARGIN_SIGNOFF)/layout/final.odb \
+	        MARGIN_SPEF=$(MARGIN_SIGNOFF)/parasitics/$$corner.spef MARGIN_SDC=constraints/func.sdc \
+	        MARGIN_SLEW_FLOOR=0.3 MARGIN_LOAD_FLOOR=0.05 \
+	        openroad -no_splash -exit scripts/electrical_margins.tcl > $(MARGIN_OUT)/electrical_$$corner.txt 2>&1 \
+	        || { tail -n 20 $(MARGIN_OUT)/electrical_$$corner.txt; exit 1; }; \
+	done
+	@for factor in 1.0 1.1; do \
+	    echo "margins: slow-corner slack with the wire capacitance times $$factor"; \
+	    MARGIN_LIBERTY="$(MARGIN_slow_1p08V_125C)" MARGIN_DATABASE=$(MARGIN_SIGNOFF)/layout/final.odb \
+	        MARGIN_SPEF=$(MARGIN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	        MARGIN_SCALED_SPEF=$(MARGIN_OUT)/slow_times_$$factor.spef MARGIN_CAP_FACTOR=$$factor \
+	        MARGIN_SDC=constraints/func.sdc \
+	        openroad -no_splash -exit scripts/capacitance_margin.tcl > $(MARGIN_OUT)/capacitance_$$factor.txt 2>&1 \
+	        || { tail -n 20 $(MARGIN_OUT)/capacitance_$$factor.txt; exit 1; }; \
+	    grep "worst slack" $(MARGIN_OUT)/capacitance_$$factor.txt; \
+	done
+	@rm -f $(MARGIN_OUT)/slow_times_*.spef

@@ -27,7 +27,7 @@ Results
 
 ``signoff run --only slack,electrical`` on the layout of commit 02b0edb passes the electrical check at every corner
 (19 of 20 items, the 20th being the pending row that this change emptied). The worst slew and load of the functional
-mode, listed by ``scripts/electrical_margins.tcl`` on that run's layout and SPEF files, without the pins that face
+mode, listed by ``make margins`` (``scripts/electrical_margins.tcl``) on that run's layout and SPEF files, without the pins that face
 the board:
 
 .. list-table::

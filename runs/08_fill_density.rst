@@ -50,20 +50,21 @@ no marker. Its density report::
     TopMetal1  Density % = 42.64%  [Min = 25.00%,  Max = 70.00%]
     TopMetal2  Density % = 35.20%  [Min = 25.00%,  Max = 70.00%]
 
-The lowest 800 um windows of a trial merge of the 6130ff0 layout with the same fill, measured with KLayout on the
-deck's window grid, were Metal2 26.97% and Metal3 26.83%, both at (1200, 800) um in the crowded middle of the core,
+The lowest 800 um windows of a trial merge of the 6130ff0 layout with the same fill, measured by a one-off KLayout
+script on the deck's window grid that the project does not keep (it repeats a part of sign-off's drc), were Metal2 26.97% and Metal3 26.83%, both at (1200, 800) um in the crowded middle of the core,
 against the kit's 25%. The kit's main deck run on that trial GDS broke no fill rule; it flagged only Pad.fR at the
 bond pads, which sign-off notes as the kit's own, and metal1_pin_Offgrid, which sign-off's drc does not report.
 
-A wider clearance was tried on the layout of 551e2cc: with the metal fill 1.0 um from the wires, nine 800 um windows
-on Metal2 (lowest 20.29%) and nine on Metal3 (lowest 22.19%) fell under 25%, so the 0.45 um clearance stays.
+A wider clearance was tried on the layout of 551e2cc: with the metal fill 1.0 um from the wires, the same one-off
+measurement found nine 800 um windows on Metal2 (lowest 20.29%) and nine on Metal3 (lowest 22.19%) under 25%, so the
+0.45 um clearance stays. Neither the trial merge nor the measurement can be rebuilt from the project.
 
 Effect on parasitics and setup
 ------------------------------
 
 The fill lives in the GDS alone: neither the flow's extraction nor sign-off's reads it, so every timing figure of the
-project leaves it out. Its effect was estimated, not extracted. The timer was run on sign-off's slow SPEF of the
-551e2cc layout as it stands and with every capacitance scaled by a further 10%:
+project leaves it out. Its effect was estimated, not extracted. ``make margins`` (``scripts/capacitance_margin.tcl``) ran the timer on
+sign-off's slow SPEF of the 551e2cc layout as it stands and with every capacitance scaled by a further 10%:
 
 .. list-table::
    :header-rows: 1

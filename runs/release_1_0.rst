@@ -107,6 +107,13 @@ Slack by mode and corner (ns):
      - +5.236
      - +0.075
 
+Continuous integration
+----------------------
+
+``.ci/run`` (``make ci``) ran from fresh clones with an empty ``HOME``: commit b95edd7 (7 passed, 0 failed, 343 s),
+commit 48886bd with 4 threads (7 passed, 0 failed, 415 s) and commit a1ff071 (7 passed, 0 failed, 332 s).
+Outside the shared folder the lock check reads N/A there; the release clone stood beside it, and lock passed.
+
 Not run, and known weaknesses
 -----------------------------
 

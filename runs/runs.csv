@@ -15,3 +15,10 @@ timing_correlation,02b0edb,routed (quick sign-off),0.216,0.000,+0.075 shift at f
 signoff_551e2cc,551e2cc,signoff (whole run with --record),0.216,0.000,+0.075 shift at fast,26 tracks on 25 gcell edges,0,1410496,63663,"work tree of cadacd8 with the make flag, the layout of 551e2cc; every check passed but drc and record, which failed only on pending rows with nothing under them; own scripts pass; runs/signoff.csv written"
 fill_clearance_1um,551e2cc+,GDS merge (trial),,,,,"M2Fil.h and M3Fil.h would fail: 9 windows each under 25% (lowest 20.29%, 22.19%)",,,"metal fill 1.0 um from the wires instead of 0.45 um; not adopted; see 08_fill_density.rst"
 release_1_0,20e0cd8,signoff (clean clone; make signoff; make handoff; signoff --release),0.216,0.000,+0.075 shift at fast,26 tracks on 25 gcell edges,0,1410496,63663,"SIGNOFF PASS (30 passed, 4 not applicable), CHECKS PASS, handoff PASS, release bars PASS; 37 min + 20 s + 25 min; see release_1_0.rst"
+route_antenna_stop,0508d56+,routed (final stage stopped),-0.702,-0.702,+0.367,not recorded,1 antenna violation,,,"first layout with the delay branch; the final check stopped on one Metal5 antenna net from the spi_mosi pad; the flow's -0.702 ns was the bond-pad net extraction; see 06_slew_and_antenna.rst and 07_timing_correlation.rst"
+correlation_trial_6130ff0,6130ff0+,final stage only (trial on a copy of the 6130ff0 routed database),0.098,0.000,-2.937 shift at slow,,,,,"final-stage extraction and timing variants against the 6130ff0 sign-off reports; engine of e6c046fa within 31 ps; see 07_timing_correlation.rst"
+fill_trial_6130ff0,6130ff0+,GDS merge and the kit's density and main decks (trial),,,,,"density passes; main deck: Pad.fR at the bond pads and metal1_pin_Offgrid only","",,"own Activ, GatPoly and Metal2 to Metal5 fill on the 6130ff0 layout; lowest windows Metal2 26.97%, Metal3 26.83%; see 08_fill_density.rst"
+mutant_tests,92f970a,sign-off lock design bench coverage mutants,,,,,,,,"sharper stop and stale runs kill control survivors 92 and 101: mutants 27 of 30 and 19 of 20; see 09_mutant_survivors.rst"
+ci_b95edd7,b95edd7,make ci (fresh clone; empty HOME),,,,,,,,"7 passed, 0 failed, 343 s"
+ci_48886bd,48886bd,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 415 s"
+ci_a1ff071,a1ff071,make ci (fresh clone; empty HOME),,,,,,,,"7 passed, 0 failed, 332 s"
