@@ -23,8 +23,8 @@ The cases come from the model (``make cases``), which needed no change.
      - 27 of 30
      - 27 of 30
    * - mutants caught, control logic
-     - 18 of 20 (survivors 92, 99, 101 with one proved equivalent)
-     - 19 of 20 (survivor 99)
+     - 17 of 20, 85% (survivors 92, 99 and 101)
+     - 19 of 20, 95% (survivor 99; one other proved equivalent)
    * - lines and branches covered
      - 100% and 99.5%
      - 100% and 99.5%
