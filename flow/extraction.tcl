@@ -52,3 +52,23 @@ proc extract_routed {spef} {
     write_spef -nets $routed_nets $spef
     return [llength $routed_nets]
 }
+
+# Copy a SPEF with its capacitance unit multiplied by a corner's factor
+proc scale_spef {source target factor} {
+    set input [open $source]
+    set output [open $target w]
+    set unit ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+PF\s*$} $line -> unit]} {
+            puts $output "*C_UNIT [expr {$unit * $factor}] PF"
+            break
+        }
+        puts $output $line
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    if {$unit eq ""} {
+        error "no *C_UNIT line in PF in $source"
+    }
+}

@@ -62,19 +62,10 @@ extract_routed $::env(FLOW_DIR)/final_typical.spef
 # Scale the capacitance to each corner
 # Sign-off times the slow corner with 1.12 and the fast corner with 0.88 times the rules' capacitance and the same
 # resistance. The factor goes into the capacitance unit of a copy of the SPEF.
-set channel [open $::env(FLOW_DIR)/final_typical.spef]
-set typical [read $channel]
-close $channel
 foreach {corner factor} {slow 1.12 fast 0.88} {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $typical "*C_UNIT $factor PF" scaled]} {
-        error "final_typical.spef has no capacitance unit of 1 PF"
-    }
-    set channel [open $::env(FLOW_DIR)/final_$corner.spef w]
-    puts -nonewline $channel $scaled
-    close $channel
+    scale_spef $::env(FLOW_DIR)/final_typical.spef $::env(FLOW_DIR)/final_$corner.spef $factor
     read_spef -name $corner $::env(FLOW_DIR)/final_$corner.spef
 }
-unset typical scaled
 
 # Time both modes at the slow and fast corners
 set ::clock_tree_built 1

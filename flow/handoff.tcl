@@ -1,6 +1,7 @@
 # Hand-off views
 
 source flow/settings.tcl
+source flow/extraction.tcl
 
 # Stop with a message
 proc fail {message} {
@@ -110,7 +111,6 @@ if {$step eq "views"} {
 
     if {$routed} {
         # Extract the routed wires as the flow's final stage does
-        source flow/extraction.tcl
         set extracted [extract_routed $work/nominal.spef]
         puts "handoff: extracted $extracted routed nets"
     } else {
@@ -124,22 +124,8 @@ if {$step eq "views"} {
     # The kit's extraction rules are nominal, so the slow file scales every capacitance by 1.12 and the fast one by
     # 0.88, as sign-off does with these rules. The typical file keeps the nominal values.
     foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
-        set source [open $work/nominal.spef]
-        set target [open $work/cuttyhunk_$corner.spef w]
-        set found 0
-        while {[gets $source line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-                puts $target "*C_UNIT $scale PF"
-                set found 1
-                break
-            }
-            puts $target $line
-        }
-        fcopy $source $target
-        close $source
-        close $target
-        if {!$found} {
-            fail "no *C_UNIT 1 PF line in $work/nominal.spef"
+        if {[catch {scale_spef $work/nominal.spef $work/cuttyhunk_$corner.spef $scale} message]} {
+            fail $message
         }
     }
     puts "handoff: wrote the slow, typical and fast parasitics"

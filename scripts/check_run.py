@@ -155,6 +155,19 @@ def number(check, fields, key, where):
         return None
 
 
+def lane_spread_row(check, corner, lane, late, early, limit):
+    """Judge the spread of a lane's pad-to-register delays and return its table row."""
+    late_spread = max(late) - min(late)
+    early_spread = max(early) - min(early)
+    result = "pass"
+    if late_spread > limit or early_spread > limit:
+        check.fail(f"{corner}: lane {lane} pad-to-register delays spread by {late_spread:.3f} ns late and "
+                   f"{early_spread:.3f} ns early, over {limit:.1f} ns")
+        result = "FAIL"
+    return [f"rx{lane}", corner, f"{min(late):.3f} to {max(late):.3f}", f"{late_spread:.3f}",
+            f"{min(early):.3f} to {max(early):.3f}", f"{early_spread:.3f}", f"{limit:.1f}", result]
+
+
 def timing_setup(name, description, root):
     """Read a layout timing script's arguments and check its inputs; return the check, arguments and paths"""
     import argparse

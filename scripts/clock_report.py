@@ -5,7 +5,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_run import number, run_layout_script, timing_setup  # noqa: E402
+from check_run import lane_spread_row, number, run_layout_script, timing_setup  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = "scripts/clock_report.tcl"
@@ -103,16 +103,7 @@ def main():
             if len(late) != len(PORTS):
                 data_rows.append([f"rx{lane}", corner, "-", "-", "-", "-", LANE_DATA_SPREAD, "FAIL"])
                 continue
-            late_spread = max(late) - min(late)
-            early_spread = max(early) - min(early)
-            result = "pass"
-            if late_spread > LANE_DATA_SPREAD or early_spread > LANE_DATA_SPREAD:
-                check.fail(f"{corner}: lane {lane} pad-to-register delays spread by {late_spread:.3f} ns late and "
-                           f"{early_spread:.3f} ns early, over {LANE_DATA_SPREAD} ns")
-                result = "FAIL"
-            data_rows.append([f"rx{lane}", corner, f"{min(late):.3f} to {max(late):.3f}", f"{late_spread:.3f}",
-                              f"{min(early):.3f} to {max(early):.3f}", f"{early_spread:.3f}", LANE_DATA_SPREAD,
-                              result])
+            data_rows.append(lane_spread_row(check, corner, lane, late, early, LANE_DATA_SPREAD))
 
         for kind, fields in records:
             if kind == "sink":

@@ -5,7 +5,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_run import number, run_layout_script, timing_setup  # noqa: E402
+from check_run import lane_spread_row, number, run_layout_script, timing_setup  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = "scripts/lane_report.tcl"
@@ -121,16 +121,7 @@ def main():
                            f"the board gives")
 
             # Judge the spread of the five pad-to-register delays
-            late_spread = max(late) - min(late)
-            early_spread = max(early) - min(early)
-            result = "pass"
-            if late_spread > SPREAD_NS or early_spread > SPREAD_NS:
-                check.fail(f"{corner}: lane {lane} pad-to-register delays spread by {late_spread:.3f} ns late and "
-                           f"{early_spread:.3f} ns early, over {SPREAD_NS:.1f} ns")
-                result = "FAIL"
-            spread_rows.append([f"rx{lane}", corner, f"{min(late):.3f} to {max(late):.3f}", f"{late_spread:.3f}",
-                                f"{min(early):.3f} to {max(early):.3f}", f"{early_spread:.3f}", f"{SPREAD_NS:.1f}",
-                                result])
+            spread_rows.append(lane_spread_row(check, corner, lane, late, early, SPREAD_NS))
 
     check.table("Needed data-valid window at the pins (ns): setup before and hold after the capturing rising edge, "
                 "and the window's start and end after the launching falling edge",

@@ -7,6 +7,9 @@ import subprocess
 import sys
 import tempfile
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from tally import Tally  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "datasheet.py")
 RULE = "-" * 59
@@ -173,13 +176,8 @@ def run(folder, slow, fast, shift_slow=None, shift_fast=None):
 
 
 def main():
-    passed = failed = 0
-
-    def note(ok, text):
-        nonlocal passed, failed
-        passed += ok
-        failed += not ok
-        print(f"{'ok' if ok else 'not ok'}: {text}", flush=True)
+    tally = Tally()
+    note = tally.note
 
     with tempfile.TemporaryDirectory() as folder:
         # Made-up reports with 1 ns of slack everywhere
@@ -265,8 +263,7 @@ def main():
             ok = code != 0 and message in output and output.strip().endswith("FAIL")
             note(ok, f"{name} fails" if ok else f"{name} was not caught (exit {code})\n{output}")
 
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return tally.finish()
 
 
 if __name__ == "__main__":

@@ -8,6 +8,9 @@ import subprocess
 import sys
 import tempfile
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from tally import Tally  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -23,13 +26,8 @@ def run(folder, gds, report):
 
 
 def main():
-    passed = failed = 0
-
-    def note(ok, text):
-        nonlocal passed, failed
-        passed += ok
-        failed += not ok
-        print(f"{'ok' if ok else 'not ok'}: {text}", flush=True)
+    tally = Tally()
+    note = tally.note
 
     with tempfile.TemporaryDirectory() as folder:
         gds = os.path.join(folder, "final.gds")
@@ -55,8 +53,7 @@ def main():
             ok = code != 0 and message in output and not copied
             note(ok, f"{name} fails" if ok else f"{name} was not caught (exit {code})\n{output}")
 
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return tally.finish()
 
 
 if __name__ == "__main__":

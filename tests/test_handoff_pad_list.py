@@ -8,6 +8,9 @@ import subprocess
 import sys
 import tempfile
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from tally import Tally  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "pad_list.py")
 
@@ -116,13 +119,8 @@ def main():
         print("not ok: a DEF needs the pad cells' LEF and Liberty")
         print("0 passed, 1 failed")
         return 1
-    passed = failed = 0
-
-    def report(ok, text):
-        nonlocal passed, failed
-        passed += ok
-        failed += not ok
-        print(f"{'ok' if ok else 'not ok'}: {text}", flush=True)
+    tally = Tally()
+    report = tally.note
 
     with tempfile.TemporaryDirectory() as folder:
         lef = os.path.join(folder, "pads.lef")
@@ -179,8 +177,7 @@ def main():
             code, output = run(args.def_file, args.lef, os.path.join(folder, "pads.csv"), args.lib)
             report(code == 0, f"{args.def_file} gives a pad list" if code == 0 else f"{args.def_file} fails\n{output}")
 
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return tally.finish()
 
 
 if __name__ == "__main__":
