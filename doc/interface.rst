@@ -407,6 +407,8 @@ Requests that meet
      - the event on the wire completes; at its end every queued event is dropped and counted in EVENT_DROP, and the sequence number restarts at 0; ``tx_clk`` keeps running
    * - stop during traffic
      - words read from the lane FIFOs after stop reached the core are discarded without a count; every hit already accepted is processed by the flush
+   * - a word older than L on a lane that has left the joined state but is still recent, at or after the release time
+     - a hit is dropped and counted in LATEK, a marker is dropped without a count; L, the lane's watermark and JOINED keep their values, and the lane joins on a later word that is not older than L, whose two extensions agree and that is at or after the release time
    * - two open clusters that both match one hit
      - the hit joins the older cluster
    * - an event for a full framer queue

@@ -80,7 +80,10 @@ The ingress keeps the lane's last wide time L and a joined flag.
 A lane that has joined extends a stamp s by the signed 16-bit step from L, u = L + (s - L[15:0]).
 A negative step means that the word is older than the lane's last word: it is dropped and counted in LATE.
 A lane that has not joined and is not recent extends s to the wide value nearest a reference time, u = ref + (s - ref[15:0]) as a signed 16-bit step, where the reference is R while R is valid, and otherwise the wide time of the first word received from any lane since reset or the end of stop.
-A lane that has left the joined state but is still recent goes on extending from L, because a lane far behind R would otherwise read as ahead of it; a word for which the two extensions differ is dropped and counted in LATE, and does not join.
+A lane that has left the joined state but is still recent goes on extending from L, because a lane far behind R would otherwise read as ahead of it.
+On such a lane a word older than L is dropped as on a joined lane: a hit is counted in LATE, and the word neither moves L nor joins, even when it is at or after R.
+L therefore never moves backward while a lane is recent.
+A word on such a lane for which the two extensions differ is dropped and counted in LATE, and does not join.
 The first word of all, with no reference yet, takes u = s with the upper 8 bits zero.
 A long silence therefore never leaves a lane with a wrong epoch.
 

@@ -179,6 +179,18 @@ with unequal offsets (S4) and capture hold between clock trees in scan (S5).
      - 
      - 
      - 
+   * - ``old_word``
+     - Old words on lanes that have left the joined state but are still recent. Lanes 1 and 3 have offsets
+       of -32 and +32 cycles and stamp 2 cycles behind lanes 0 and 2, so their watermarks stand 34 cycles
+       behind the leading lane while their hits on the +32 module stand 30 cycles ahead of it. All lanes
+       join, and a LAG_LIMIT of 22 written in traffic makes lanes 1 and 3 stale by lag while they keep
+       sending. Each of them is then sent a hit one cycle older than its last word, at or after the release
+       time and with two extensions that agree, with a partner on the other plate that it would pair with
+       if it were kept. Pairs of the two stale lanes before and after the old words, and the return of
+       LAG_LIMIT to 256, on which both lanes join on their next hit. STATUS in each phase.
+     - 
+     - 
+     - LATE1 and LATE3 after the old words
 
 Not covered by the testbench
 ----------------------------
@@ -239,11 +251,14 @@ No run tests this.
 A lane that has fallen more than 512 cycles behind and catches up in one step reads as older than its L
 while it keeps sending, which the ``stale`` run tests on lane 3 only, with the step inside one stamp period.
 
-A lane that has left the joined state but is still recent, and is then sent a word older than its L, is not settled.
-The specification gives the negative-step rule only for a joined lane, and the reference model drops such a word as
-late and leaves L alone. Reading the RTL shows that it keeps the word when both extensions agree and the word is at
-or after R, and that it then moves L backward, against the specification's rule that only a word not older than L
-moves L. No run sends such a word, and the case stays open until the specification settles it.
+A hit that joins a lane that is stale by lag, and the lag check that takes the lane out again, fall in one cycle
+in the reference model. Reading the release unit shows that it marks the lane stale a cycle after the join, so
+JOINED would read high for about two cycles on each such hit. The ``old_word`` run therefore reads STATUS only
+away from hits on its stale lanes, and no run checks JOINED in those cycles.
+
+On a recent lane that has not joined, the RTL compares the two extensions of a word only while R is valid, and the
+reference model also compares them against the first word's reference before R is valid. This was found by reading,
+and no run reaches it.
 
 Timing of the runs
 ------------------

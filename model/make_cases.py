@@ -1794,8 +1794,139 @@ def case_selection():
     case.finish()
     return case
 
+
+# Lanes 1 and 3 stamp 2 cycles behind lanes 0 and 2, so with offsets of -32 and +32 cycles their
+# watermarks stand 34 cycles behind the lead while their odd modules' hits stand 30 cycles ahead of it.
+SLOT_CYCLES = 14
+OLD_LAG_LIMIT = 22
+OLD_BEHIND = 2
+
+
+def case_old_word():
+    case = Case("old_word", seed=37, watchdog=16000)
+    rng = case.random
+    case.note("old word")
+    case.standard_start(settings=[(M.OFFSET_BASE + 2, 0x800), (M.OFFSET_BASE + 3, 0x7FF),
+                                  (M.OFFSET_BASE + 6, 0x800), (M.OFFSET_BASE + 7, 0x7FF)])
+    start = case.now + 30
+    samples = []
+
+    def status(note=None):
+        if note:
+            case.note(note)
+        case.read(M.STATUS, model=status_check(0x40FF))
+        samples.append(case.now - SPI_CYCLES + SPI_READ_SAMPLE)
+
+    # read STATUS and the late counts through the phases: joined, stale by lag, old words, lag limit restored
+    case.wait(start + 200)
+    status("joined")
+    case.note("lag limit")
+    narrow = case.now + SPI_WRITE_EFFECT
+    case.write(M.LAG_LIMIT, OLD_LAG_LIMIT)
+    status()
+    old_slots = {}
+    slot = -(-(narrow + 150 - start) // SLOT_CYCLES)
+    for lane in (1, 3):
+        old_slots[lane] = slot
+        slot += 4
+    case.wait(max(case.now, start + SLOT_CYCLES * slot + 60))
+    case.note("late counts")
+    for name in ("LATE1", "LATE3"):
+        case.read(M.COUNTER_BASE + M.COUNTER[name], model=counter_check(M.COUNTER[name]))
+    status()
+    restored = case.now + SPI_WRITE_EFFECT
+    case.note("lag restored")
+    case.write(M.LAG_LIMIT, 256)
+    case.wait(restored + 250)
+    status()
+    end = case.now + 150
+    case.wait(end + 150)
+    case.finish()
+
+    # reserve the slots around the old words and their partners
+    partners = {old_slots[1] + 1: (2, 1), old_slots[3] + 1: (0, 3)}
+    quiet = set()
+    for slot in old_slots.values():
+        quiet.update(range(slot - 3, slot + 4))
+
+    def outer_stamp(n):
+        return (start + SLOT_CYCLES * n - 24) * M.TICKS
+
+    def inner_stamp(n):
+        return outer_stamp(n) - OLD_BEHIND * M.TICKS
+
+    def inner_hits_allowed(send):
+        near_sample = any(sample - 60 <= send <= sample + 20 for sample in samples)
+        return not near_sample and not restored - 60 <= send <= restored + 40
+
+    # send each slot's words, on lanes 0 and 2 at its start and on lanes 1 and 3 half a slot later
+    pairs = 0
+    old_times = {}
+    n = 0
+    while start + SLOT_CYCLES * n < end:
+        send = start + SLOT_CYCLES * n
+        stamp = outer_stamp(n)
+        if n in partners:
+            lane, old_lane = partners[n]
+            module = 2 * lane + rng.randrange(2)
+            case.boards[lane].word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23),
+                                                       old_times[old_lane], rng.randint(490, 530)),
+                                   note="partner of an old word")
+            case.boards[2 - lane].word(send, marker_word(2 - lane, stamp), note="marker")
+        elif n % 3 == 0 and n not in quiet:
+            for lane in (0, 2):
+                module = 2 * lane + rng.randrange(2)
+                case.boards[lane].word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23),
+                                                           stamp, rng.randint(480, 540)), note="pair")
+            pairs += 1
+        else:
+            for lane in (0, 2):
+                case.boards[lane].word(send, marker_word(lane, stamp), note="marker")
+
+        send += SLOT_CYCLES // 2
+        stamp = inner_stamp(n)
+        inner_pair = n % 4 == 1 and n not in quiet and inner_hits_allowed(send)
+        pairs += inner_pair
+        for lane in (1, 3):
+            if old_slots[lane] == n:
+                # stamp it one cycle before the lane's last word, on the module with the +32 offset
+                old = inner_stamp(n - 1) - M.TICKS
+                old_times[lane] = old + M.sext(0x7FF, 12)
+                case.boards[lane].word(send, M.encode_word(2 * lane + 1, 20, 20, old, 505), note="old word")
+            elif inner_pair:
+                case.boards[lane].word(send, M.encode_word(2 * lane + 1, rng.randrange(23), rng.randrange(23),
+                                                           stamp, rng.randint(480, 540)), note="stale pair")
+            else:
+                case.boards[lane].word(send, marker_word(lane, stamp), note="marker")
+        n += 1
+
+    # check that each old word is older than its L, at or after R, on a recent lane out of the joined state
+    for model in case.run_models():
+        for lane in old_slots:
+            item = [w for w in case.scene.lanes[lane] if w.note == "old word"][0]
+            what = [w for i, w in model.ingress.decisions if i is item]
+            if what != ["late step"]:
+                raise CaseError("old_word: lane %d old word taken as %s" % (lane, what))
+            for cycle in range(item.send, item.send + 60):
+                if status_at(model, cycle) >> lane & 1:
+                    raise CaseError("old_word: lane %d joined at cycle %d" % (lane, cycle))
+            # The outer lanes' next words may overtake the old word by a few cycles in the RTL and raise R,
+            # so R is taken 6 cycles after the old word arrives and must stay a cycle below it.
+            arrival = [c for c, i in M.lane_arrivals(case.scene, lane, model.timing) if i is item][0]
+            release = max(v for c, v in model.ingress.release_log[0] if c <= arrival + 6)
+            margin = M.sext(old_times[lane] - release, 16)
+            if margin < M.TICKS:
+                raise CaseError("old_word: lane %d old word only %d ticks past R" % (lane, margin))
+        prompt = sum(1 for _c, number, _n in model.counter_log if number == M.COUNTER["PROMPT"])
+        others = [number for _c, number, _n in model.counter_log
+                  if number in (M.COUNTER["DELAYED"], M.COUNTER["MULTIPLE"], M.COUNTER["MASKED"])]
+        if prompt != pairs or others:
+            raise CaseError("old_word: %d prompt pairs where %d were sent" % (prompt, pairs))
+    return case
+
+
 CASES = [case_workload, case_registers, case_errors, case_resets, case_wrap, case_stale,
-         case_stop, case_overflow, case_pairing, case_selection]
+         case_stop, case_overflow, case_pairing, case_selection, case_old_word]
 
 
 def main():

@@ -22,3 +22,4 @@ mutant_tests,92f970a,sign-off lock design bench coverage mutants,,,,,,,,"sharper
 ci_b95edd7,b95edd7,make ci (fresh clone; empty HOME),,,,,,,,"7 passed, 0 failed, 343 s"
 ci_48886bd,48886bd,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 415 s"
 ci_a1ff071,a1ff071,make ci (fresh clone; empty HOME),,,,,,,,"7 passed, 0 failed, 332 s"
+old_word_on_1_0,d2de67b+,bench on 1.0 RTL,,,,,,,,"new old_word run fails on the 1.0 RTL (two old hits stored and paired, LATE1 and LATE3 read 0 where 1 is due) and passes with the lane ingress fix on a copy; the ten 1.0 runs still pass; see the run record Old words on a stale lane"
