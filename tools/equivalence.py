@@ -127,7 +127,7 @@ def main():
     code = run(["eqcheck", "--config", "job.yaml"], cwd=work)
     if code != 0:
         sys.exit(f"equivalence: eqcheck ended with {code}, see {work}/eqcheck.log")
-    print("equivalence: the placed netlist equals the RTL in functional mode")
+    print("equivalence: the netlist equals the RTL in functional mode")
 
 
 if __name__ == "__main__":
