@@ -148,6 +148,7 @@ cases:
 
 # Later stages, own checks, hand-off views and the landing checks
 include mk/layout.mk
+include mk/eco.mk
 
 include mk/checks.mk
 include mk/handoff.mk

@@ -4,6 +4,7 @@ Cuttyhunk-CP design review
 The plan of Cuttyhunk-CP, the coincidence processor of a dual-plate breast PET scanner, was reviewed before design work against the requirements and the sign-off limits.
 The review worked concrete cases through the data flow, the clocking, the floorplan and the budgets, and kept only the faults that a case could show (R1 to R26).
 A second review worked cases through the corrected specification (S1 to S5).
+Row S6 is a defect of the lane ingress found after release 1.0 by reading the RTL against the specification, and release 1.1 fixes it.
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
 
@@ -173,3 +174,8 @@ Every fix stands in the specification or the interface document, and the section
      - serious
      - The shift-mode constraints leave ``scan_en`` free, so shift and capture are both timed at 25 MHz (Modes and test). The run of commit 6130ff0 met hold on every capture path between clock trees and missed it at the 20 lane capture registers fed from the pins (-2.94 ns slow). Each of them now takes its data through a test-mode delay mux whose test branch the shift-mode hold repair fills (Lane inputs), and the whole sign-off of commit 551e2cc's layout meets shift hold at every corner (lane capture registers +0.601 ns slow, +0.231 ns fast). Closed.
      - sign-off slack (setup and hold, shift, slow and fast)
+   * - S6
+     - A lane that had left the joined state but was still recent kept a word older than its L when the two extensions agreed and the word was at or after R, so L moved backward, the lane joined, and the old hit was stored and paired.
+     - serious
+     - A word older than L on a recent lane is dropped as late, whether the lane has joined or not, and neither moves L nor joins (Lane ingress). Release 1.1 carries the fix into the released layout by an ECO.
+     - bench ``old_word`` (old hits on two lanes that are stale by lag, with partners on the other plate), which fails on the 1.0 RTL (run record "Old words on a stale lane") and passes on the RTL of release 1.1

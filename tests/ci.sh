@@ -22,14 +22,15 @@ step() {
     fi
 }
 
-# Function: lock, design, bench, coverage and mutants by the sign-off command
+# Function of release 1.1: lock, design, bench, coverage and mutants by the sign-off command
 step "sign-off lock, design, bench, coverage, mutants" make signoff-function
 
-# Flow through placement: constraints, supplies, macros, equivalence and the early sign-off
-step "flow through placement" make ci-flow
+# Plain flow from the patched RTL through placement: constraints, supplies, macros, equivalence and the early
+# sign-off
+step "flow through placement" make ci-flow-eco
 
 # Floorplan and scan targets of the placed design, and the check's own fault test
-step "floorplan and scan targets" make check-floorplan
+step "floorplan and scan targets" make check-floorplan FLOW_DIR=build/flow-eco
 step "floorplan check catches faults" python3 tests/test_check_floorplan.py
 
 # The own sign-off and hand-off scripts fail on planted bad inputs

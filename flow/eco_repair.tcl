@@ -1,0 +1,197 @@
+# ECO: timing repair on extracted parasitics
+
+source flow/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(FLOW_DIR)/15_eco_route.odb
+
+set block [ord::get_db_block]
+
+# Read what the edit and the routing stage changed
+set patch_cells {}
+set patch_nets {}
+foreach file {eco_edit.txt eco_route.txt} {
+    set record [open $::env(FLOW_DIR)/$file]
+    foreach line [split [read $record] \n] {
+        switch -- [lindex $line 0] {
+            added { dict set patch_cells [lindex $line 1] 1 }
+            net { dict set patch_nets [lindex $line 1] 1 }
+        }
+    }
+    close $record
+}
+foreach name [dict keys $patch_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            dict set patch_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+
+# Record each cell's master and place before repair
+source flow/eco_common.tcl
+set masters [record_cells $block]
+
+# Extract the routed nets and time both modes at the slow and fast corners
+source flow/scenes.tcl
+set scene_libraries [read_corner_libraries]
+source $platform/setRC.tcl
+source flow/extraction.tcl
+extract_routed $::env(FLOW_DIR)/eco_repair_typical.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    scale_spef $::env(FLOW_DIR)/eco_repair_typical.spef $::env(FLOW_DIR)/eco_repair_$corner.spef $factor
+    read_spef -name $corner $::env(FLOW_DIR)/eco_repair_$corner.spef
+}
+set ::clock_tree_built 1
+foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    dict for {corner libraries} $scene_libraries {
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
+}
+set_mode func
+set scenes {func_slow func_fast shift_slow shift_fast}
+foreach scene $scenes {
+    report_checks -scenes $scene -path_delay min_max -format end -group_path_count 5
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Free the released cells and nets on the setup paths within the repair's margin
+# Repair may then give such a cell a stronger master or buffer such a net; clock nets and the released design's own
+# holds stay as they are. The margin covers the change in the parasitics of the nets that are routed again, and of
+# their neighbours.
+set setup_margin 0.1
+set sized {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [dict exists $patch_cells [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdfrbp* $master] || [string match sg13g2_*lgcp* $master] || \
+                [string match sg13g2_IOPad* $master] || [string match RM_* $master]} {
+            continue
+        }
+        dict set sized [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+                dict set patch_nets [$net getName] 1
+            }
+        }
+    }
+}
+puts "released cells on setup paths within the margin: [dict size $sized]"
+
+# Hold every other cell and net
+set held_cells {}
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {![dict exists $patch_cells [$inst getName]] && ![dict exists $sized [$inst getName]] && \
+            ![$inst isDoNotTouch] && ![string match FILLER_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "holding [llength $held_cells] cells and [llength $held_nets] nets"
+
+# Repair, then legalize
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 0.03
+legalize_changed $block $masters
+
+# Route again the patch's nets and every net of a cell that repair added, sized or moved
+# Repair may also take out a buffer of the patch and join its nets, so the patch's nets are routed again whole.
+set record [open $::env(FLOW_DIR)/eco_repair.txt w]
+set touched $patch_nets
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER_* $name]} {
+        continue
+    }
+    if {![dict exists $masters $name]} {
+        puts $record "added $name"
+    } elseif {[lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
+        puts $record "resized $name [lindex [dict get $masters $name] 0] [[$inst getMaster] getName]"
+    } elseif {[lrange [dict get $masters $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+        puts $record "moved $name"
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+foreach name [dict keys $masters] {
+    if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} {
+        puts $record "removed $name"
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    puts $record "net $name"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+close $record
+global_route -end_incremental
+check_placement -verbose
+
+# Release the holds before routing, so that the router may move neighbouring wires to make way
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# Fill the rows and route in detail
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+route_in_detail
+
+# Give the nets that still break an antenna rule a diode, and route them again
+if {[check_antennas] != 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    legalize_changed $block $masters
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    route_in_detail
+}
+check_antennas -report_file $::env(FLOW_DIR)/antenna.rpt
+
+write_db $::env(FLOW_DIR)/11_route.odb

@@ -1,0 +1,64 @@
+# ECO: timing of both modes at the three corners
+
+source flow/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(FLOW_DIR)/12_final.odb
+
+# Read the views of each corner
+set scene_libraries {}
+foreach {corner cells pads sram} {
+    slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C
+    typical sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C
+    fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
+} {
+    set libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib $platform/lib/${sram_master}_$sram.lib]
+    foreach library $libraries {
+        read_liberty $library
+    }
+    dict set scene_libraries $corner $libraries
+}
+
+# Read the parasitics that the final stage extracted and scaled for each corner
+foreach corner {slow typical fast} {
+    read_spef -name $corner $::env(FLOW_DIR)/final_$corner.spef
+}
+set ::clock_tree_built 1
+foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    dict for {corner libraries} $scene_libraries {
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+
+# Report each scene's worst paths and slack
+# Slew and load limits are listed below for reading; sign-off's electrical check judges them, with the board-facing
+# pad pins that its configuration names.
+set report [open $::env(FLOW_DIR)/timing.txt w]
+set misses {}
+foreach mode {func shift} {
+    foreach corner {slow typical fast} {
+        set scene ${mode}_$corner
+        report_checks -scenes $scene -path_delay min_max -format end -group_path_count 5
+        set setup [worst_slack -max -scene $scene]
+        set hold [worst_slack -min -scene $scene]
+        puts $report [format "%-14s setup %7.3f  hold %7.3f" $scene $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+            lappend misses "$scene slack"
+        }
+    }
+}
+report_check_types -max_slew -max_capacitance -violators
+close $report
+
+# Fail on any miss
+set file [open $::env(FLOW_DIR)/timing.txt]
+puts [read $file]
+close $file
+if {[llength $misses]} {
+    puts "FAIL: [join $misses {, }]"
+    exit 1
+}
+puts "both modes meet setup and hold at the three corners"
