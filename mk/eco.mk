@@ -18,7 +18,7 @@ ECO_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_DIR)/lib/
     $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: eco eco-source eco-start eco-synth eco-gds eco-timing eco-equivalence eco-frozen signoff signoff-quick eco-picture \
-    signoff-release-1.0 ci-flow-eco
+    signoff-release-1.0 ci-flow-eco check-floorplan-eco
 
 $(ECO_DIR):
 	mkdir -p $@
@@ -152,9 +152,14 @@ signoff-release-1.0: $(FLOW_DIR)/final.gds
 	exit $$status
 
 # The plain flow from the patched RTL through placement, so that the next full layout starts from it
+ECO_PLAIN_FLOW = FLOW_DIR=build/flow-eco RTL_FILES="$(ECO_RTL_FILES)"
+
 ci-flow-eco: $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory ci-flow FLOW_DIR=build/flow-eco RTL_FILES="$(ECO_RTL_FILES)" \
-	    SIGNOFF_CONFIG=signoff/cuttyhunk_eco.toml SIGNOFF_OUT=build/signoff/cuttyhunk-eco-early
+	$(MAKE) --no-print-directory ci-flow $(ECO_PLAIN_FLOW) SIGNOFF_CONFIG=signoff/cuttyhunk_eco.toml \
+	    SIGNOFF_OUT=build/signoff/cuttyhunk-eco-early
+
+check-floorplan-eco: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory check-floorplan $(ECO_PLAIN_FLOW)
 
 # Picture of the ECO layout
 eco-picture: $(ECO_DIR)/final.def

@@ -201,7 +201,7 @@ def check_floorplan(design, sizes, settings, checker):
     checker.check(design["tracks"] == set(layers), f"tracks lie on {sorted(design['tracks'])}, not {layers}")
 
     # Supply feeds of the sign-off configuration on the supply pads' terminals
-    config = tomllib.load(open(os.path.join(ROOT, "signoff", "cuttyhunk.toml"), "rb"))
+    config = tomllib.load(open(os.path.join(ROOT, "signoff", "cuttyhunk_common.toml"), "rb"))
     for net in ("VDD", "VSS"):
         sources = sorted((x, y) for _, x, y in config["power"]["sources"][net])
         terminals = sorted(design["pins"].get(net, []))

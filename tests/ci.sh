@@ -30,8 +30,8 @@ step "sign-off lock, design, bench, coverage, mutants" make signoff-function
 step "flow through placement" make ci-flow-eco
 
 # Floorplan and scan targets of the placed design, and the check's own fault test
-step "floorplan and scan targets" make check-floorplan FLOW_DIR=build/flow-eco
-step "floorplan check catches faults" python3 tests/test_check_floorplan.py
+step "floorplan and scan targets" make check-floorplan-eco
+step "floorplan check catches faults" python3 tests/test_check_floorplan.py build/flow-eco/placed.def
 
 # The own sign-off and hand-off scripts fail on planted bad inputs
 step "own scripts catch faults" make checks-test

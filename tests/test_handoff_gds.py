@@ -46,7 +46,7 @@ def main():
         cases = [
             ("a GDS that sign-off did not check", gds, other, "is not the GDS that"),
             ("no sign-off report", gds, os.path.join(folder, "none.json"), "is not the GDS that"),
-            ("no GDS", os.path.join(folder, "none.gds"), checked, "which the flow's final stages write"),
+            ("no GDS", os.path.join(folder, "none.gds"), checked, "which the final stages write"),
         ]
         for name, layout, report, message in cases:
             code, output, copied = run(folder, layout, report)
