@@ -263,8 +263,8 @@ and no run reaches it.
 Timing of the runs
 ------------------
 
-The ten runs take about 200,000 core cycles together, and sign-off's RTL simulation of all of them took
-about 18 s, run one after another.
+The eleven runs take about 210,000 core cycles together, and sign-off's RTL simulation of all of them took
+23 s in the recording sign-off of release 1.1 (about 18 s for the ten runs of release 1.0).
 Verilator simulates only about 6,500 to 12,000 core cycles a second of this RTL, because every gated
 register, FIFO entry and queue entry has its own clock gate and so its own clock.
 That is why the ``wrap`` run compresses time and why the reset values of the scatter table are read in

@@ -18,7 +18,7 @@ ECO_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_DIR)/lib/
     $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: eco eco-source eco-start eco-synth eco-gds eco-timing eco-equivalence eco-frozen signoff signoff-quick eco-picture \
-    signoff-release-1.0 ci-flow-eco check-floorplan-eco
+    signoff-release-1.0 ci-flow-eco check-floorplan-eco bench-eco
 
 $(ECO_DIR):
 	mkdir -p $@
@@ -164,3 +164,8 @@ check-floorplan-eco: $(ECO_SOURCE)/patched
 # Picture of the ECO layout
 eco-picture: $(ECO_DIR)/final.def
 	$(call picture,$(ECO_DIR)/final.def,doc/images/routed.png,800)
+
+# Every bench run on the patched RTL in the four-state simulator, old_word among them
+bench-eco: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory bench RTL_FILES="$(ECO_RTL_FILES)" BENCH_RUNS="$(BENCH_RUNS) old_word" \
+	    BENCH_DIR=build/bench-eco

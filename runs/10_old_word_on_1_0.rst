@@ -46,8 +46,9 @@ Fix
 ---
 
 The fix drops a word older than L as late on every recent lane, joined or not, and then leaves L, the watermark and the
-joined flag alone. It touches only the lane ingress and follows for the ECO as a patch. It was applied to a copy of the
-RTL for these runs and is not yet committed, so no commit is named here.
+joined flag alone. It touches only the lane ingress and stands as ``eco/lane_time.patch`` (commit c4cf896), which the
+ECO of release 1.1 applies to a copy of the RTL. The runs above applied the same change to a copy before it was
+committed.
 
 .. list-table::
    :header-rows: 1

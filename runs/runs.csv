@@ -23,3 +23,10 @@ ci_b95edd7,b95edd7,make ci (fresh clone; empty HOME),,,,,,,,"7 passed, 0 failed,
 ci_48886bd,48886bd,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 415 s"
 ci_a1ff071,a1ff071,make ci (fresh clone; empty HOME),,,,,,,,"7 passed, 0 failed, 332 s"
 old_word_on_1_0,d2de67b+,bench on 1.0 RTL,,,,,,,,"new old_word run fails on the 1.0 RTL (two old hits stored and paired, LATE1 and LATE3 read 0 where 1 is due) and passes with the lane ingress fix on a copy; the ten 1.0 runs still pass; see the run record Old words on a stale lane"
+eco_value_matches,9ec4f61+,ECO to final stage (trial),+0.093,0.000,+0.073,,0,,,"patch with nets matched by random patterns alone, 572 gates; sign-off equiv found lane 1 watermark_time[23] different; see 11_eco_release_1_1.rst"
+eco_structure_matches,c1a3b24+,ECO to detailed route (trial),,,,,328,,,"patch with gates matched by structure alone, 1,382 gates; the router left 328 violations over the SRAM rows; not adopted"
+eco_held_routing,c1a3b24+,ECO to detailed route (trial),,,,,436,,,"released nets held through detailed routing; the router stopped at 436 violations; holds now cover repair alone"
+eco_narrow_repair,c1a3b24+,ECO to final stage (trial),+0.008,0.000,+0.075,,0,,,"repair freed only failing paths, margin 0.02 ns; flow setup slack +0.008 ns; margin and freed paths widened to 0.1 ns"
+eco_741316b,741316b,ECO through sign-off (recording run),+0.263,0.000,+0.075,,0,1413804,64060,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS, 30 passed, 4 N/A, frozen passed (added 1034, removed 637, resized 22, moved 6, rerouted 2790); CHECKS PASS; see 11_eco_release_1_1.rst"
+ci_741316b,741316b,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 451 s"
+ci_5ff7c4d,5ff7c4d,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"3 passed, 4 failed: floorplan check read the moved power sources, CI's floorplan steps rebuilt with the 1.0 RTL, hand-off GDS test expected the old message; fixed in 741316b"
