@@ -6,15 +6,16 @@ It takes hits from four front-end boards over source-synchronous lanes and sends
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
 Every figure below names the run that gave it.
-Run 551e2cc is the whole sign-off of the layout of commit 551e2cc (row signoff_551e2cc of the run table), in which no check failed on the design.
-The release run of commit 20e0cd8 rebuilt that layout from a clean clone, with an identical final DEF and the same sign-off figures, and gave SIGNOFF PASS with the release bars (run record "Release 1.0"), so every figure below holds for release 1.0.
-Its hand-off views were written from that run's final database with ``make handoff``.
+Release 1.1 is release 1.0 with one fix of the lane ingress, carried into the released layout by an ECO (run record "ECO of release 1.1").
+Run 741316b is the recording sign-off of that ECO layout (``make signoff`` with ``--record`` on commit 741316b, row eco_741316b of the run table), which gave SIGNOFF PASS with every one of the project's own scripts passing.
+Its hand-off views were written from the ECO's final database with ``make handoff``.
+Figures of release 1.0 are named as such where the ECO left them as they were.
 
 Deliverables
 ------------
 
-The Makefile's hand-off target (``make handoff``) writes every view into ``build/handoff/``, from the flow's final database, DEF and GDS and from committed files only.
-It reads those three files as they stand and never starts the flow, so run ``make gds`` and the sign-off first.
+The Makefile's hand-off target (``make handoff``) writes every view into ``build/handoff/``, from the ECO's final database, DEF and GDS and from committed files only.
+It reads those three files as they stand and never starts the flow, so run ``make signoff`` first.
 
 .. list-table::
    :header-rows: 1
@@ -95,26 +96,26 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 49.86 mW
-     - 551e2cc sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 49.93 mW
+     - 741316b sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
      - 11.05 mW
-     - 551e2cc sign-off, as above
+     - 741316b sign-off, as above
    * - of which the clock network
-     - 13.18 mW
-     - 551e2cc sign-off, as above
+     - 13.22 mW
+     - 741316b sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - 551e2cc sign-off, as above, from the SRAM's typical Liberty power tables
+     - 741316b sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
-     - 0.019 mW
-     - 551e2cc sign-off, as above
+     - 0.020 mW
+     - 741316b sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.22% (2.64 mV), at the core_clk buffer ahead of the ``rx2_clk`` test mux at (1532, 707) um
-     - 551e2cc sign-off, 38.8 mW on the core rail, ideal sources at the 8 ``VDD`` pads
+     - 0.21% (2.57 mV), at the core_clk buffer ahead of the ``rx2_clk`` test mux at (1532, 707) um
+     - 741316b sign-off, 38.9 mW on the core rail, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.21% (2.48 mV), at a core_clk tree buffer at (1449, 1081) um
-     - 551e2cc sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.21% (2.49 mV), at a core_clk tree buffer at (1449, 1081) um
+     - 741316b sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -165,22 +166,22 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - slow
      - 0.88 ns
      - 1.06 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``core_clk``
      - fast
      - 0.36 ns
      - 0.43 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
      - 0.96 to 1.01 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
      - 0.39 to 0.41 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -226,7 +227,7 @@ Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of run 551e2cc (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of run 741316b (``make handoff``), which equals that of release 1.0.
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -269,10 +270,10 @@ For capture, hold ``scan_en`` low for one ``core_clk`` cycle at the same 25 MHz:
 Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
-In test mode the lane capture registers take ``core_clk`` through their lane's test mux, at the slow corner 1.9 to 3.5 ns after the ``core_clk`` edge at its pin (run 551e2cc, sign-off timing in shift mode).
+In test mode the lane capture registers take ``core_clk`` through their lane's test mux, at the slow corner 1.9 to 3.5 ns after the ``core_clk`` edge at its pin (run 551e2cc of release 1.0, sign-off timing in shift mode; the ECO left these paths as they were).
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode by +0.601 ns at the slow corner and +0.231 ns at the fast corner (run 551e2cc sign-off), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode by +0.601 ns at the slow corner and +0.231 ns at the fast corner (run 551e2cc sign-off of release 1.0, whose lane paths the ECO kept), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 .. list-table::
    :header-rows: 1
@@ -286,12 +287,12 @@ Through it the lane capture registers meet hold in shift mode by +0.601 ns at th
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 7,313
-     - 551e2cc, scan shift simulation of the final netlist
+     - 741316b, scan shift simulation of the ECO's final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 7,312
-     - 551e2cc, scan shift simulation of the final netlist
+     - 741316b, scan shift simulation of the ECO's final netlist
 
 Lane report
 -----------
@@ -299,7 +300,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from run 551e2cc's final database with the sign-off parasitics of that run.
+The figures below come from run 741316b's final database with the sign-off parasitics of that run, and equal those of release 1.0 to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -410,19 +411,19 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - 0.050 to 0.076 ns
      - 0.241 to 0.315 ns
      - 0.042 to 0.061 ns
-     - 551e2cc lane report, all four lanes
+     - 741316b lane report, all four lanes
    * - fast
      - 0.425 to 0.456 ns
      - 0.017 to 0.026 ns
      - 0.093 to 0.116 ns
      - 0.013 to 0.019 ns
-     - 551e2cc lane report, all four lanes
+     - 741316b lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on run 551e2cc, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on run 741316b, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -456,13 +457,13 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 4.27 ns
      - 3.21 ns (``tx_data[6]``)
      - 2.77 ns (``tx_data[0]``)
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - fast
      - 9.76 ns
      - 3.69 ns
      - 4.76 ns (``tx_data[6]``)
      - 2.19 ns (``tx_data[0]``)
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
 
 SPI
 ~~~
@@ -480,39 +481,39 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 5.37 and -2.28 ns
-     - 3.04 and -0.86 ns
-     - 551e2cc hand-off data sheet
+     - 5.60 and -2.53 ns
+     - 3.10 and -0.97 ns
+     - 741316b hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack
-     - 34.60 and 2.20 ns
-     - 36.95 and 0.83 ns
-     - 551e2cc hand-off data sheet
+     - 34.37 and 2.45 ns
+     - 36.89 and 0.94 ns
+     - 741316b hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
      - 3.42 and -1.05 ns
      - 2.26 and -0.39 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
      - 2.86 and -0.77 ns
      - 2.03 and -0.26 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``spi_cs_n``
      - worst recovery and removal slack
      - 12.09 and 0.94 ns
      - 12.95 and 0.34 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
      - 6.91 and 6.02 ns
      - 2.91 and 2.31 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
      - 6.35 and 31.16 ns
      - 10.49 and 27.34 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -529,25 +530,25 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 20.28 and 19.46 ns
+     - 20.29 and 19.46 ns
      - -1.23 and -0.41 ns
      - 1.15 and 0.38 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``scan_en``
      - 10.54 and 15.74 ns
      - -1.39 and -0.47 ns
      - 0.49 and 0.44 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``rxK_frame``, ``rxK_data[3:0]``, all four lanes
      - 34.90 and 37.27 ns
      - -0.67 and -0.26 ns
      - 0.59 and 0.23 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``spi_mosi``, ``spi_cs_n``
      - 35.95 and 37.65 ns
      - -1.02 and -0.32 ns
      - 0.94 and 0.29 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -561,26 +562,23 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - rising
      - 10.90 and 4.31 ns
      - 7.70 and 2.98 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
      - 7.25 and 3.07 ns
      - 6.08 and 2.36 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
    * - ``spi_miso``
      - falling
      - 8.16 and 3.46 ns
      - 7.16 and 2.81 ns
-     - 551e2cc hand-off data sheet
+     - 741316b hand-off data sheet
 
 What was run
 ------------
 
-Run 551e2cc is the whole sign-off (``make signoff`` with ``--record``) of the layout of commit 551e2cc, in both modes at the slow, typical and fast corners.
-No check failed on the design, and timing, slew, IR drop, DRC and LVS all passed.
-The sign-off command's verdict was still FAIL, because its drc and record checks failed on rows of the pending list that had nothing left under them.
-These rows named the seven density and fill rules that an earlier layout missed, which the denser fill now meets, and the sign-off figures that this run wrote with ``--record``.
-They were removed from the pending list afterwards, in commit 551e2cc.
+Run 741316b is the whole sign-off (``make signoff`` with ``--record``) of the ECO layout of release 1.1, in both modes at the slow, typical and fast corners.
+Every check passed, the ECO's ``frozen`` check among them, which compares the layout with the database of release 1.0, and the verdict was SIGNOFF PASS.
 
 DRC found no marker, with these densities over the die:
 
@@ -597,22 +595,22 @@ DRC found no marker, with these densities over the die:
      - TopMetal1
      - TopMetal2
      - Run
-   * - 38.22%
-     - 17.97%
-     - 40.37%
-     - 46.95%
-     - 47.74%
-     - 51.14%
-     - 50.55%
-     - 42.64%
-     - 35.20%
-     - 551e2cc sign-off
+   * - 38.23%
+     - 17.96%
+     - 40.38%
+     - 46.94%
+     - 47.75%
+     - 51.15%
+     - 50.48%
+     - 42.66%
+     - 35.23%
+     - 741316b sign-off
 
 The project's own scripts passed: the scan shift simulation of the final netlist, the lane, clock and size reports on the routed layout, and the four-state simulation of the control outputs after reset on the RTL.
 ``make handoff`` then passed on it and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
 
-In run 551e2cc the hand-off's own extraction gives 607.1 pF of wire capacitance at the typical corner where the sign-off's gave 601.6 pF, about 0.9% more, and the hand-off's Liberty views and data sheet carry that difference.
-The data sheet's worst ``core_clk`` setup slack in functional mode at the slow corner is 0.15 ns, where the sign-off found 0.216 ns on the same layout.
+In run 551e2cc of release 1.0 the hand-off's own extraction gave 607.1 pF of wire capacitance at the typical corner where the sign-off's gave 601.6 pF, about 0.9% more, and the hand-off's Liberty views and data sheet carry that difference; it was not measured again for release 1.1.
+The data sheet's worst ``core_clk`` setup slack in functional mode at the slow corner is 0.20 ns, where the sign-off found 0.315 ns on the same layout.
 
 These were not run:
 
