@@ -30,3 +30,5 @@ eco_narrow_repair,c1a3b24+,ECO to final stage (trial),+0.008,0.000,+0.075,,0,,,"
 eco_741316b,741316b,ECO through sign-off (recording run),+0.263,0.000,+0.075,,0,1413804,64060,"make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS, 30 passed, 4 N/A, frozen passed (added 1034, removed 637, resized 22, moved 6, rerouted 2790); CHECKS PASS; see 11_eco_release_1_1.rst"
 ci_741316b,741316b,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 451 s"
 ci_5ff7c4d,5ff7c4d,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"3 passed, 4 failed: floorplan check read the moved power sources, CI's floorplan steps rebuilt with the 1.0 RTL, hand-off GDS test expected the old message; fixed in 741316b"
+ci_ba4e23a,ba4e23a,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 440 s"
+release_1_1,b6c74de,make signoff + make handoff + signoff run --release (fresh clone; empty HOME),+0.263,0.000,+0.075,,0,1413804,64060,"SIGNOFF PASS 31 passed 3 N/A, record 18 of 18, CHECKS PASS, 35.7 min; handoff PASS 20 s; --release SIGNOFF PASS 22.1 min; ECO final DEF identical to the recording run's; see release_1_1.rst"
