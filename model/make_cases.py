@@ -1796,7 +1796,7 @@ def case_selection():
 
 
 # Lanes 1 and 3 stamp 2 cycles behind lanes 0 and 2, so with offsets of -32 and +32 cycles their
-# watermarks stand 34 cycles behind the lead while their odd modules' hits stand 30 cycles ahead of it.
+# watermarks stand 34 cycles behind the leading lane while their odd modules' hits stand 30 cycles ahead of it.
 SLOT_CYCLES = 14
 OLD_LAG_LIMIT = 22
 OLD_BEHIND = 2
