@@ -53,3 +53,69 @@ proc route_in_detail {} {
         set before $markers
     }
 }
+
+# Define the scenes of both modes at the given corners, with each corner's parasitics where spef is set
+proc define_mode_scenes {scene_libraries {spef 0}} {
+    set ::clock_tree_built 1
+    foreach mode {func shift} {
+        read_sdc -mode $mode constraints/$mode.sdc
+        dict for {corner libraries} $scene_libraries {
+            if {$spef} {
+                define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner
+            } else {
+                define_scene ${mode}_$corner -mode $mode -liberty $libraries
+            }
+        }
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
+# Set the repair's cells, the SRAMs' hold room and the routing layers' shares as the release's routing stage does
+proc set_repair_and_routing {} {
+    set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
+    }
+    set_mode func
+    set_routing_layers -signal $::signal_layers
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+}
+
+# Hold every cell and net outside the given sets, and return what was held
+# Repair may then size and buffer only what is free, so the released cells keep their masters and places. Filler
+# cells and the released design's own holds are left as they are.
+proc hold_others {block free_cells free_nets} {
+    set held_cells {}
+    set held_nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $free_cells $name] && ![$inst isDoNotTouch] && ![string match FILLER_* $name]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    puts "holding [llength $held_cells] cells and [llength $held_nets] nets"
+    return [list $held_cells $held_nets]
+}
+
+# Release what hold_others held
+proc release_holds {held} {
+    lassign $held held_cells held_nets
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+}

@@ -179,8 +179,11 @@ def family(master):
 
 # Liberty functions
 
-def compile_function(text):
-    """A Liberty function as a Python expression over pin values held as integers of many patterns."""
+def translate_function(text, form):
+    """A Liberty function written out in another form.
+
+    form maps 'not', 'and', 'or' and 'xor' to templates, '0' and '1' to constants, and 'pin' to a function of a pin
+    name. Precedence runs from ! and ' through ^ and & (or *, or a blank) to | (or +)."""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()]", text)
     position = [0]
 
@@ -194,24 +197,24 @@ def compile_function(text):
     def primary():
         token = take()
         if token == '!':
-            value = '(~%s & MASK)' % primary()
+            value = form['not'] % primary()
         elif token == '(':
             value = either()
             take()
         elif token in ('0', '1'):
-            value = '0' if token == '0' else 'MASK'
+            value = form[token]
         else:
-            value = 'pins[%r]' % token
+            value = form['pin'](token)
         while peek() == "'":
             take()
-            value = '(~%s & MASK)' % value
+            value = form['not'] % value
         return value
 
     def exclusive():
         value = primary()
         while peek() == '^':
             take()
-            value = '(%s ^ %s)' % (value, primary())
+            value = form['xor'] % (value, primary())
         return value
 
     def both():
@@ -219,20 +222,27 @@ def compile_function(text):
         while peek() in ('&', '*') or (peek() is not None and peek() not in ('|', '+', ')')):
             if peek() in ('&', '*'):
                 take()
-            value = '(%s & %s)' % (value, exclusive())
+            value = form['and'] % (value, exclusive())
         return value
 
     def either():
         value = both()
         while peek() in ('|', '+'):
             take()
-            value = '(%s | %s)' % (value, both())
+            value = form['or'] % (value, both())
         return value
 
-    expression = either()
+    result = either()
     if position[0] != len(tokens):
         raise SystemExit('eco_patch: cannot read Liberty function %r' % text)
-    return expression
+    return result
+
+
+# Python over pin values held as integers of many patterns, and SMT-LIB over Boolean terms
+PYTHON_FORM = {'not': '(~%s & MASK)', 'and': '(%s & %s)', 'or': '(%s | %s)', 'xor': '(%s ^ %s)', '0': '0',
+               '1': 'MASK', 'pin': lambda pin: 'pins[%r]' % pin}
+SMT_FORM = {'not': '(not %s)', 'and': '(and %s %s)', 'or': '(or %s %s)', 'xor': '(xor %s %s)', '0': 'false',
+            '1': 'true'}
 
 
 # Random simulation of the combinational logic
@@ -254,7 +264,7 @@ class Simulation:
     def function(self, master, pin):
         key = (master, pin)
         if key not in self.functions:
-            expression = compile_function(self.netlist.library[master]['functions'][pin])
+            expression = translate_function(self.netlist.library[master]['functions'][pin], PYTHON_FORM)
             self.functions[key] = eval('lambda pins, MASK: ' + expression)
         return self.functions[key]
 
@@ -287,59 +297,6 @@ class Simulation:
 # Proofs of candidate matches
 # A net of the new netlist may reuse a database net only when the solver proves both equal as functions of the
 # leaves. Random patterns pick the candidates, and a rare difference that they miss is then refused.
-
-def smt_function(text, pins):
-    """A Liberty function as an SMT-LIB term over the given pin terms."""
-    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()]", text)
-    position = [0]
-
-    def peek():
-        return tokens[position[0]] if position[0] < len(tokens) else None
-
-    def take():
-        position[0] += 1
-        return tokens[position[0] - 1]
-
-    def primary():
-        token = take()
-        if token == '!':
-            value = '(not %s)' % primary()
-        elif token == '(':
-            value = either()
-            take()
-        elif token in ('0', '1'):
-            value = 'false' if token == '0' else 'true'
-        else:
-            value = pins[token]
-        while peek() == "'":
-            take()
-            value = '(not %s)' % value
-        return value
-
-    def exclusive():
-        value = primary()
-        while peek() == '^':
-            take()
-            value = '(xor %s %s)' % (value, primary())
-        return value
-
-    def both():
-        value = exclusive()
-        while peek() in ('&', '*') or (peek() is not None and peek() not in ('|', '+', ')')):
-            if peek() in ('&', '*'):
-                take()
-            value = '(and %s %s)' % (value, exclusive())
-        return value
-
-    def either():
-        value = both()
-        while peek() in ('|', '+'):
-            take()
-            value = '(or %s %s)' % (value, both())
-        return value
-
-    return either()
-
 
 class Prover:
     def __init__(self, command, timeout_ms):
@@ -403,7 +360,7 @@ class Prover:
                         stack.extend(missing)
                         continue
                     pins = {input_pin: self.symbol((tag, source)) for input_pin, source in inputs}
-                    body = smt_function(netlist.library[master]['functions'][pin], pins)
+                    body = translate_function(netlist.library[master]['functions'][pin], dict(SMT_FORM, pin=pins.__getitem__))
                     self.send('(define-fun %s () Bool %s)' % (current_symbol, body))
             elif current in netlist.inputs:
                 self.send('(define-fun %s () Bool %s)' % (current_symbol, self.leaf('port ' + current)))

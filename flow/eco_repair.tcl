@@ -45,22 +45,8 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
     scale_spef $::env(FLOW_DIR)/eco_repair_typical.spef $::env(FLOW_DIR)/eco_repair_$corner.spef $factor
     read_spef -name $corner $::env(FLOW_DIR)/eco_repair_$corner.spef
 }
-set ::clock_tree_built 1
-foreach mode {func shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
-    dict for {corner libraries} $scene_libraries {
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner
-    }
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
-set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
-foreach mode {func shift} {
-    set_mode $mode
-    set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
-}
-set_mode func
+define_mode_scenes $scene_libraries 1
+set_repair_and_routing
 set scenes {func_slow func_fast shift_slow shift_fast}
 foreach scene $scenes {
     report_checks -scenes $scene -path_delay min_max -format end -group_path_count 5
@@ -98,28 +84,9 @@ foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_
 puts "released cells on setup paths within the margin: [dict size $sized]"
 
 # Hold every other cell and net
-set held_cells {}
-set held_nets {}
-foreach inst [$block getInsts] {
-    if {![dict exists $patch_cells [$inst getName]] && ![dict exists $sized [$inst getName]] && \
-            ![$inst isDoNotTouch] && ![string match FILLER_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
-puts "holding [llength $held_cells] cells and [llength $held_nets] nets"
+set held [hold_others $block [dict merge $patch_cells $sized] $patch_nets]
 
 # Repair, then legalize
-set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -171,12 +138,7 @@ global_route -end_incremental
 check_placement -verbose
 
 # Release the holds before routing, so that the router may move neighbouring wires to make way
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
+release_holds $held
 
 # Fill the rows and route in detail
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

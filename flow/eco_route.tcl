@@ -22,46 +22,19 @@ close $record
 source flow/scenes.tcl
 set scene_libraries [read_corner_libraries]
 source $platform/setRC.tcl
-set ::clock_tree_built 1
-foreach mode {func shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
-    dict for {corner libraries} $scene_libraries {
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries
-    }
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
-set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
-foreach mode {func shift} {
-    set_mode $mode
-    set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
-}
-set_mode func
+define_mode_scenes $scene_libraries
+set_repair_and_routing
 
 # Hold every cell and net that the patch did not touch
-# Repair may then size and buffer only the patch, so the released cells keep their masters and places.
-set held_cells {}
-set held_nets {}
+set patch_cells {}
 foreach inst [$block getInsts] {
-    if {![string match eco_* [$inst getName]] && ![$inst isDoNotTouch] && ![string match FILLER_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
+    if {[string match eco_* [$inst getName]]} {
+        dict set patch_cells [$inst getName] 1
     }
 }
-foreach net [$block getNets] {
-    if {![dict exists $changed [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
-puts "holding [llength $held_cells] cells and [llength $held_nets] nets"
+set held [hold_others $block $patch_cells $changed]
 
 # Route the changed nets globally, beside the released routes
-set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 remove_fillers
 global_route -start_incremental
 foreach name [dict keys $changed] {
@@ -93,12 +66,7 @@ report_worst_slack -min
 
 # Release the holds before routing, so that the router may move neighbouring wires to make way, and later stages
 # see the released design's own marks alone
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
+release_holds $held
 
 # Fill the rows and route in detail
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -22,16 +22,8 @@ foreach {corner cells pads sram} {
 foreach corner {slow typical fast} {
     read_spef -name $corner $::env(FLOW_DIR)/final_$corner.spef
 }
-set ::clock_tree_built 1
-foreach mode {func shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
-    dict for {corner libraries} $scene_libraries {
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner
-    }
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
+source flow/eco_common.tcl
+define_mode_scenes $scene_libraries 1
 
 # Report each scene's worst paths and slack
 # Slew and load limits are listed below for reading; sign-off's electrical check judges them, with the board-facing
