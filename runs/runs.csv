@@ -32,3 +32,4 @@ ci_741316b,741316b,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed
 ci_5ff7c4d,5ff7c4d,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"3 passed, 4 failed: floorplan check read the moved power sources, CI's floorplan steps rebuilt with the 1.0 RTL, hand-off GDS test expected the old message; fixed in 741316b"
 ci_ba4e23a,ba4e23a,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 440 s"
 release_1_1,b6c74de,make signoff + make handoff + signoff run --release (fresh clone; empty HOME),+0.263,0.000,+0.075,,0,1413804,64060,"SIGNOFF PASS 31 passed 3 N/A, record 18 of 18, CHECKS PASS, 35.7 min; handoff PASS 20 s; --release SIGNOFF PASS 22.1 min; ECO final DEF identical to the recording run's; see release_1_1.rst"
+eco_refactor_83fe040,83fe040,make eco (patch to final stage again),+0.200,0.000,+0.075,,0,,,"shared ECO procedures and one Liberty parser: same patch, final DEF byte-identical to release 1.1 (sha256 ab6c970b...)"
