@@ -33,3 +33,4 @@ ci_5ff7c4d,5ff7c4d,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"3 passed
 ci_ba4e23a,ba4e23a,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 440 s"
 release_1_1,b6c74de,make signoff + make handoff + signoff run --release (fresh clone; empty HOME),+0.263,0.000,+0.075,,0,1413804,64060,"SIGNOFF PASS 31 passed 3 N/A, record 18 of 18, CHECKS PASS, 35.7 min; handoff PASS 20 s; --release SIGNOFF PASS 22.1 min; ECO final DEF identical to the recording run's; see release_1_1.rst"
 eco_refactor_83fe040,83fe040,make eco (patch to final stage again),+0.200,0.000,+0.075,,0,,,"shared ECO procedures and one Liberty parser: same patch, final DEF byte-identical to release 1.1 (sha256 ab6c970b...)"
+ci_579781b,579781b,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 437 s"
