@@ -99,7 +99,8 @@
       "+test=stop",
       "+test=overflow",
       "+test=pairing",
-      "+test=selection"
+      "+test=selection",
+      "+test=old_word"
     ],
     "timescale": "1ns/1ps"
   },

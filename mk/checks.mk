@@ -60,7 +60,7 @@ checks-test:
 
 # Slew and load margins at each corner, and slow-corner slack with the wire capacitance a tenth higher
 # Both read sign-off's database and parasitics of the routed layout, after make signoff; they judge nothing.
-MARGIN_SIGNOFF ?= build/signoff/cuttyhunk-eco
+MARGIN_SIGNOFF ?= build/signoff/cuttyhunk
 MARGIN_OUT := $(CHECKS_DIR)/margins
 MARGIN_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 margin_libraries = $(MARGIN_LIB_DIR)/sg13g2_stdcell_$(1).lib $(MARGIN_LIB_DIR)/sg13g2_io_$(2).lib \

@@ -1,9 +1,9 @@
-# ECO of release 1.1 on the released database
+# ECO on the released database
 #
-# rtl/ and the flow stay as released, so that the stages above rebuild the release 1.0 database in $(FLOW_DIR).
-# The ECO applies the patches in eco/ to a copy of the RTL, synthesizes the copy, and carries the change into the
-# released database in its own folder. Its routed database is written under the name that the final stage reads,
-# so that the release's own final stage and GDS merge finish it.
+# rtl/ and the flow stay as released, so that the stages above rebuild the released database in $(FLOW_DIR).
+# A fix is a patch in eco/, which make applies to a copy of the RTL. The ECO synthesizes the copy and carries the
+# change into the released database in its own folder. Its routed database is written under the name that the final
+# stage reads, so that the release's own final stage and GDS merge finish it. Release 2.0 carries no fix.
 
 include tools/eco.mk
 
@@ -11,14 +11,12 @@ ECO_DIR ?= build/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_RELEASED := eco/release_1_0.sha256
-ECO_FROZEN := signoff/cuttyhunk_eco_frozen.toml
-ECO_SIGNOFF_DIR ?= build/signoff/cuttyhunk-eco
+ECO_RELEASED := eco/release.sha256
+ECO_FROZEN ?= signoff/cuttyhunk_eco_frozen.toml
 ECO_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco eco-source eco-start eco-synth eco-gds eco-timing eco-equivalence eco-frozen signoff signoff-quick eco-picture \
-    signoff-release-1.0 ci-flow-eco check-floorplan-eco bench-eco
+.PHONY: eco eco-source eco-start eco-synth eco-gds eco-timing eco-equivalence eco-frozen
 
 $(ECO_DIR):
 	mkdir -p $@
@@ -33,6 +31,7 @@ endef
 # Patched copy of the RTL
 $(eval $(call eco_stamp,source,$(RTL_FILES) $(ECO_PATCHES)))
 $(ECO_SOURCE)/patched: $(ECO_DIR)/source.sha
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/, so there is no fix to carry"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl $(ECO_SOURCE)/rtl
@@ -45,7 +44,8 @@ $(ECO_RTL_FILES): $(ECO_SOURCE)/patched
 eco-source: $(ECO_SOURCE)/patched
 
 # Start: the released database, rebuilt by the unchanged flow and compared with the release's final DEF
-$(ECO_DIR)/start.checked: $(FLOW_DIR)/final.def $(ECO_RELEASED) | $(ECO_DIR)
+$(ECO_DIR)/start.checked: $(FLOW_DIR)/final.def | $(ECO_DIR)
+	@test -s $(ECO_RELEASED) || { echo "eco start: no $(ECO_RELEASED) with the released final DEF's sha256"; exit 1; }
 	@sum=$$(sha256sum < $(FLOW_DIR)/final.def | cut -d' ' -f1); \
 	if [ "$$sum" = "$$(cut -d' ' -f1 $(ECO_RELEASED))" ]; then \
 	    echo "eco start: $(FLOW_DIR)/final.def equals the released layout's final DEF ($$sum)"; \
@@ -125,47 +125,8 @@ $(ECO_DIR)/frozen.toml: $(ECO_DIR)/final.def $(FLOW_DIR)/final.def flow/eco_froz
 	$(PYTHON) flow/eco_frozen.py --start $(FLOW_DIR)/final.def --final $(ECO_DIR)/final.def --out $@
 
 eco-frozen: $(ECO_DIR)/frozen.toml
+	@test -s $(ECO_FROZEN) || { echo "eco: no $(ECO_FROZEN), the fix's own [frozen] table"; exit 1; }
 	@if cmp -s $< $(ECO_FROZEN); then echo "eco: $(ECO_FROZEN) is the ECO's own"; else \
 	    diff $(ECO_FROZEN) $< | head -n 20; echo "eco: $(ECO_FROZEN) differs from $<"; exit 1; fi
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/timing.txt $(ECO_DIR)/equivalence.done eco-frozen
-
-# Sign-off of release 1.1
-# The project's own scripts then run on the ECO layout, whatever the verdict, and either failing fails the target.
-signoff: eco
-	@status=0; \
-	signoff run signoff/cuttyhunk_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	$(MAKE) checks RTL_FILES="$(ECO_RTL_FILES)" CHECK_DATABASE=$(ECO_DIR)/12_final.odb CHECK_NETLIST=$(ECO_DIR)/final.v \
-	    CHECK_SPEF_SLOW=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
-	    CHECK_SPEF_FAST=$(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef || status=1; \
-	exit $$status
-
-signoff-quick: eco
-	signoff run signoff/cuttyhunk_eco.toml -j $(THREADS) --only slack,electrical,frozen --out $(SIGNOFF_QUICK_DIR)
-
-# Sign-off of release 1.0 as it was released, from the rebuilt database
-signoff-release-1.0: $(FLOW_DIR)/final.gds
-	@status=0; \
-	signoff run signoff/cuttyhunk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) checks CHECK_DATABASE=$(FLOW_DIR)/12_final.odb CHECK_NETLIST=$(FLOW_DIR)/final.v \
-	    CHECK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef || status=1; \
-	exit $$status
-
-# The plain flow from the patched RTL through placement, so that the next full layout starts from it
-ECO_PLAIN_FLOW = FLOW_DIR=build/flow-eco RTL_FILES="$(ECO_RTL_FILES)"
-
-ci-flow-eco: $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory ci-flow $(ECO_PLAIN_FLOW) SIGNOFF_CONFIG=signoff/cuttyhunk_eco.toml \
-	    SIGNOFF_OUT=build/signoff/cuttyhunk-eco-early
-
-check-floorplan-eco: $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory check-floorplan $(ECO_PLAIN_FLOW)
-
-# Picture of the ECO layout
-eco-picture: $(ECO_DIR)/final.def
-	$(call picture,$(ECO_DIR)/final.def,doc/images/routed.png,800)
-
-# Every bench run on the patched RTL in the four-state simulator, old_word among them
-bench-eco: $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory bench RTL_FILES="$(ECO_RTL_FILES)" BENCH_RUNS="$(BENCH_RUNS) old_word" \
-	    BENCH_DIR=build/bench-eco

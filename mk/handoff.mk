@@ -2,13 +2,11 @@
 
 include tools/handoff.mk
 
-# The views of release 1.1 come from the ECO's layout and its sign-off.
-ECO_DIR ?= build/eco
 HANDOFF_DIR ?= build/handoff
-HANDOFF_DB ?= $(ECO_DIR)/12_final.odb
-HANDOFF_DEF ?= $(ECO_DIR)/final.def
-HANDOFF_GDS ?= $(ECO_DIR)/final.gds
-HANDOFF_SIGNOFF ?= build/signoff/cuttyhunk-eco/report.json
+HANDOFF_DB ?= $(FLOW_DIR)/12_final.odb
+HANDOFF_DEF ?= $(FLOW_DIR)/final.def
+HANDOFF_GDS ?= $(FLOW_DIR)/final.gds
+HANDOFF_SIGNOFF ?= build/signoff/cuttyhunk/report.json
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON ?= python3
 
@@ -33,7 +31,7 @@ $(HANDOFF_WORK):
 # the flow. Each view is rewritten when the content of its input changes.
 define handoff_input
 $(HANDOFF_WORK)/$(1).sha: FORCE | $(HANDOFF_WORK)
-	@test -s $(2) || { echo "handoff: no $(2), which the final stages write (make eco)"; exit 1; }
+	@test -s $(2) || { echo "handoff: no $(2), which the final stages write (make signoff)"; exit 1; }
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "handoff: $(2) changed"; fi
 endef

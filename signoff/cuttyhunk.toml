@@ -1,4 +1,4 @@
-# Cuttyhunk-CP sign-off configuration, release 1.0
+# Cuttyhunk-CP sign-off configuration
 
 include = ["signoff/cuttyhunk.limits.toml", "signoff/cuttyhunk_common.toml"]
 design = "design.json"

@@ -1,4 +1,4 @@
-# Cuttyhunk-CP sign-off settings shared by release 1.0 and its ECO
+# Cuttyhunk-CP sign-off settings shared by the layout and its ECOs
 
 # Corners, with the pad ring's views beside the cells
 [[corner]]

@@ -22,16 +22,15 @@ step() {
     fi
 }
 
-# Function of release 1.1: lock, design, bench, coverage and mutants by the sign-off command
+# Function: lock, design, bench, coverage and mutants by the sign-off command
 step "sign-off lock, design, bench, coverage, mutants" make signoff-function
 
-# Plain flow from the patched RTL through placement: constraints, supplies, macros, equivalence and the early
-# sign-off
-step "flow through placement" make ci-flow-eco
+# Flow through placement: constraints, supplies, macros, equivalence and the early sign-off
+step "flow through placement" make ci-flow
 
 # Floorplan and scan targets of the placed design, and the check's own fault test
-step "floorplan and scan targets" make check-floorplan-eco
-step "floorplan check catches faults" python3 tests/test_check_floorplan.py build/flow-eco/placed.def
+step "floorplan and scan targets" make check-floorplan
+step "floorplan check catches faults" python3 tests/test_check_floorplan.py build/flow/placed.def
 
 # The own sign-off and hand-off scripts fail on planted bad inputs
 step "own scripts catch faults" make checks-test
