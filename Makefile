@@ -54,9 +54,12 @@ $(eval $(call layout_stage,macros,flow/macros.tcl,$(FLOW_DIR)/2_floorplan.odb,$(
 $(eval $(call layout_stage,scan_replace,flow/scan_replace.tcl,$(FLOW_DIR)/3_macros.odb,$(FLOW_DIR)/4_scan.odb))
 $(eval $(call layout_stage,clock_gates,flow/clock_gates.tcl,$(FLOW_DIR)/4_scan.odb,$(FLOW_DIR)/5_clock_gates.odb))
 $(eval $(call layout_stage,power,flow/power.tcl,$(FLOW_DIR)/5_clock_gates.odb,$(FLOW_DIR)/6_power.odb))
-$(eval $(call layout_stage,place,flow/place.tcl,$(FLOW_DIR)/6_power.odb,$(FLOW_DIR)/7_global.odb))
+$(eval $(call layout_stage,ties,flow/ties.tcl,$(FLOW_DIR)/6_power.odb,$(FLOW_DIR)/6_ties.odb))
+$(eval $(call layout_stage,spares,flow/spares.tcl,$(FLOW_DIR)/6_ties.odb,$(FLOW_DIR)/6_spares.odb))
+$(eval $(call layout_stage,place,flow/place.tcl,$(FLOW_DIR)/6_spares.odb,$(FLOW_DIR)/7_global.odb))
 $(eval $(call layout_stage,scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/7_global.odb,$(FLOW_DIR)/8_stitched.odb))
-$(eval $(call layout_stage,detail_place,flow/detail_place.tcl,$(FLOW_DIR)/8_stitched.odb,$(FLOW_DIR)/9_placed.odb))
+$(eval $(call layout_stage,fanout_trees,flow/fanout_trees.tcl,$(FLOW_DIR)/8_stitched.odb flow/trees.tcl,$(FLOW_DIR)/8_trees.odb))
+$(eval $(call layout_stage,detail_place,flow/detail_place.tcl,$(FLOW_DIR)/8_trees.odb flow/trees.tcl,$(FLOW_DIR)/9_placed.odb))
 
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/9_placed.odb
 	@test -f $@

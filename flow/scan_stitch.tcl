@@ -47,17 +47,37 @@ proc clock_root {inst} {
     }
 }
 
-# Collect the scan flops with their tree and place
+# Tell a spare flop: its data input comes from a tie cell and its outputs drive nothing
+proc is_spare {inst} {
+    set driver [driver_of [net_of $inst D]]
+    if {$driver eq "" || ![string match sg13g2_tie* [[[lindex $driver 0] getMaster] getName]]} {
+        return 0
+    }
+    foreach pin {Q Q_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Collect the scan flops with their tree and place, leaving the spares off the chains
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    if {[is_spare $inst]} {
+        incr spares
         continue
     }
     lassign [clock_root $inst] root inverted
     lassign [$inst getLocation] x y
     lappend flops [list [$inst getName] $root $inverted $x $y]
 }
-puts "[llength $flops] scan flops"
+puts "[llength $flops] scan flops, and $spares spare flops left off the chains"
 
 # Group by tree, falling-edge flops first
 # A falling-edge register shifts half a cycle ahead of the rising-edge ones, so it must come before them.
