@@ -16,7 +16,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/cuttyhunk_pkg.sv $(filter-out rtl/cuttyhunk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl flow/scenes.tcl tools/tools.mk
+LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl flow/common.tcl tools/tools.mk
 
 .PHONY: all synth floorplan place ci-flow check-floorplan picture clean-flow FORCE
 all: place

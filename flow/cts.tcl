@@ -6,7 +6,7 @@ read_db $::env(FLOW_DIR)/9_placed.odb
 
 # Time both modes at the slow and fast corners
 # Setup is repaired at the slow corner and hold at both, since sign-off times hold at the fast one.
-source flow/scenes.tcl
+source flow/common.tcl
 set scene_libraries [read_corner_libraries]
 source $platform/setRC.tcl
 foreach mode {func shift} {
@@ -17,7 +17,7 @@ foreach mode {func shift} {
 }
 set_mode func
 set_routing_layers -signal $signal_layers
-set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -36,23 +36,13 @@ source flow/eco_common.tcl
 set masters [record_cells $block]
 
 # Extract the routed nets and time both modes at the slow and fast corners
-source flow/scenes.tcl
 set scene_libraries [read_corner_libraries]
 source $platform/setRC.tcl
 source flow/extraction.tcl
-extract_routed $::env(FLOW_DIR)/eco_repair_typical.spef
-foreach {corner factor} {slow 1.12 fast 0.88} {
-    scale_spef $::env(FLOW_DIR)/eco_repair_typical.spef $::env(FLOW_DIR)/eco_repair_$corner.spef $factor
-    read_spef -name $corner $::env(FLOW_DIR)/eco_repair_$corner.spef
-}
+extract_corners $::env(FLOW_DIR)/eco_repair
 define_mode_scenes $scene_libraries 1
 set_repair_and_routing
-set scenes {func_slow func_fast shift_slow shift_fast}
-foreach scene $scenes {
-    report_checks -scenes $scene -path_delay min_max -format end -group_path_count 5
-}
-report_worst_slack -max
-report_worst_slack -min
+report_scenes {func_slow func_fast shift_slow shift_fast} 5
 
 # Free the released cells and nets on the setup paths within the repair's margin
 # Repair may then give such a cell a stronger master or buffer such a net; clock nets and the released design's own
@@ -97,42 +87,7 @@ legalize_changed $block $masters
 # Route again the patch's nets and every net of a cell that repair added, sized or moved
 # Repair may also take out a buffer of the patch and join its nets, so the patch's nets are routed again whole.
 set record [open $::env(FLOW_DIR)/eco_repair.txt w]
-set touched $patch_nets
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match FILLER_* $name]} {
-        continue
-    }
-    if {![dict exists $masters $name]} {
-        puts $record "added $name"
-    } elseif {[lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
-        puts $record "resized $name [lindex [dict get $masters $name] 0] [[$inst getMaster] getName]"
-    } elseif {[lrange [dict get $masters $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
-        puts $record "moved $name"
-    } else {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            dict set touched [[$iterm getNet] getName] 1
-        }
-    }
-}
-foreach name [dict keys $masters] {
-    if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} {
-        puts $record "removed $name"
-    }
-}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    puts $record "net $name"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+puts $record [join [unroute_changed $block $masters $patch_nets] \n]
 close $record
 global_route -end_incremental
 check_placement -verbose
@@ -141,19 +96,8 @@ check_placement -verbose
 release_holds $held
 
 # Fill the rows and route in detail
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+fill_rows
 route_in_detail
+fix_antennas $block $masters
 
-# Give the nets that still break an antenna rule a diode, and route them again
-if {[check_antennas] != 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    legalize_changed $block $masters
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    route_in_detail
-}
-check_antennas -report_file $::env(FLOW_DIR)/antenna.rpt
-
-write_db $::env(FLOW_DIR)/11_route.odb
+write_db $::env(FLOW_DIR)/11_repaired.odb

@@ -19,7 +19,6 @@ foreach line [split [read $record] \n] {
 close $record
 
 # Time both modes at the slow and fast corners
-source flow/scenes.tcl
 set scene_libraries [read_corner_libraries]
 source $platform/setRC.tcl
 define_mode_scenes $scene_libraries
@@ -45,11 +44,7 @@ foreach name [dict keys $changed] {
 }
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion.rpt
 estimate_parasitics -global_routing
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-    report_checks -scenes $scene -path_delay min_max -format end -group_path_count 3
-}
-report_worst_slack -max
-report_worst_slack -min
+report_scenes {func_slow func_fast shift_slow shift_fast}
 
 # Repair slews, timing and antennas on the patch
 global_route -start_incremental
@@ -69,20 +64,9 @@ report_worst_slack -min
 release_holds $held
 
 # Fill the rows and route in detail
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+fill_rows
 route_in_detail
-
-# Give the nets that still break an antenna rule a diode, and route them again
-if {[check_antennas] != 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    legalize_changed $block $start_cells
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    route_in_detail
-}
-check_antennas -report_file $::env(FLOW_DIR)/antenna.rpt
+fix_antennas $block $start_cells
 
 # Record the cells that repair and antenna fixing added
 set record [open $::env(FLOW_DIR)/eco_route.txt w]

@@ -5,24 +5,13 @@ set_thread_count $::env(FLOW_THREADS)
 read_db $::env(FLOW_DIR)/12_final.odb
 
 # Read the views of each corner
-set scene_libraries {}
-foreach {corner cells pads sram} {
-    slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C
-    typical sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C
-    fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
-} {
-    set libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib $platform/lib/${sram_master}_$sram.lib]
-    foreach library $libraries {
-        read_liberty $library
-    }
-    dict set scene_libraries $corner $libraries
-}
+source flow/eco_common.tcl
+set scene_libraries [read_corner_libraries {slow typical fast}]
 
 # Read the parasitics that the final stage extracted and scaled for each corner
 foreach corner {slow typical fast} {
     read_spef -name $corner $::env(FLOW_DIR)/final_$corner.spef
 }
-source flow/eco_common.tcl
 define_mode_scenes $scene_libraries 1
 
 # Report each scene's worst paths and slack

@@ -2,8 +2,8 @@
 
 source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
-read_db $::env(FLOW_DIR)/11_route.odb
-source flow/scenes.tcl
+read_db $::env(FLOW_DIR)/11_repaired.odb
+source flow/common.tcl
 set scene_libraries [read_corner_libraries]
 source $platform/setRC.tcl
 
@@ -11,8 +11,7 @@ set block [ord::get_db_block]
 set failures {}
 
 # Fill what the routing stage left open in the rows
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+fill_rows
 
 # Check placement, wiring, antennas and supplies
 if {[catch {check_placement -verbose} message]} {
@@ -55,37 +54,12 @@ write_def $::env(FLOW_DIR)/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_DIR)/final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLOW_DIR)/final_power.v
 
-# Extract the routed nets
+# Extract the routed nets, and time both modes at the slow and fast corners
 source flow/extraction.tcl
-extract_routed $::env(FLOW_DIR)/final_typical.spef
-
-# Scale the capacitance to each corner
-# Sign-off times the slow corner with 1.12 and the fast corner with 0.88 times the rules' capacitance and the same
-# resistance. The factor goes into the capacitance unit of a copy of the SPEF.
-foreach {corner factor} {slow 1.12 fast 0.88} {
-    scale_spef $::env(FLOW_DIR)/final_typical.spef $::env(FLOW_DIR)/final_$corner.spef $factor
-    read_spef -name $corner $::env(FLOW_DIR)/final_$corner.spef
-}
-
-# Time both modes at the slow and fast corners
-set ::clock_tree_built 1
-foreach mode {func shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
-    dict for {corner libraries} $scene_libraries {
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner
-    }
-    # Propagate the clocks under their own mode, or those of shift mode stay ideal
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
+extract_corners $::env(FLOW_DIR)/final
+define_mode_scenes $scene_libraries 1
 set scenes {func_slow func_fast shift_slow shift_fast}
-foreach scene $scenes {
-    report_checks -scenes $scene -path_delay min_max -group_path_count 5 -format end
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_scenes $scenes 5
 
 set report [open $::env(FLOW_DIR)/final_figures.txt w]
 

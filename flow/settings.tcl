@@ -50,6 +50,13 @@ set utilization_target 52.0
 # Cells that placement and repair must not use
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
+# Setup slack that repair keeps in hand at the slow corner
+# The repair on extracted parasitics times the slow corner with a tenth more wire capacitance, for the coupling of
+# the metal fill that extraction leaves out, and keeps 0.15 ns in hand there.
+set route_setup_margin 0.3
+set routed_setup_margin 0.15
+set fill_capacitance_margin 1.1
+
 # Scan
 set scan_chains 2
 set scan_flop_map {

@@ -86,8 +86,8 @@ $(eval $(call eco_stage,place,flow/eco_place.tcl,$(ECO_DIR)/13_eco_edit.odb,$(EC
 $(eval $(call eco_stage,route,flow/eco_route.tcl,$(ECO_DIR)/14_eco_place.odb flow/eco_common.tcl,\
     $(ECO_DIR)/15_eco_route.odb))
 $(eval $(call eco_stage,repair,flow/eco_repair.tcl,$(ECO_DIR)/15_eco_route.odb flow/eco_common.tcl flow/extraction.tcl \
-    $(FLOW_EXTRACTION),$(ECO_DIR)/11_route.odb))
-$(eval $(call eco_stage,finish,flow/finish.tcl,$(ECO_DIR)/11_route.odb flow/extraction.tcl $(FLOW_EXTRACTION),\
+    $(FLOW_EXTRACTION),$(ECO_DIR)/11_repaired.odb))
+$(eval $(call eco_stage,finish,flow/finish.tcl,$(ECO_DIR)/11_repaired.odb flow/extraction.tcl $(FLOW_EXTRACTION),\
     $(ECO_DIR)/12_final.odb))
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/12_final.odb

@@ -8,18 +8,20 @@ SIGNOFF_FLAGS ?=
 KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds routed-picture signoff signoff-quick
+.PHONY: cts route repair finish gds routed-picture signoff signoff-quick
 
-# Clock trees, routing and the final checks
+# Clock trees, routing, repair on extracted parasitics and the final checks
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(FLOW_DIR)/9_placed.odb,$(FLOW_DIR)/10_cts.odb))
-$(eval $(call layout_stage,route,flow/route.tcl,$(FLOW_DIR)/10_cts.odb $(FLOW_POST_ROUTE),$(FLOW_DIR)/11_route.odb))
-$(eval $(call layout_stage,finish,flow/finish.tcl,$(FLOW_DIR)/11_route.odb flow/extraction.tcl $(FLOW_EXTRACTION),$(FLOW_DIR)/12_final.odb))
+$(eval $(call layout_stage,route,flow/route.tcl,$(FLOW_DIR)/10_cts.odb,$(FLOW_DIR)/11_route.odb))
+$(eval $(call layout_stage,repair,flow/repair.tcl,$(FLOW_DIR)/11_route.odb flow/extraction.tcl $(FLOW_EXTRACTION),$(FLOW_DIR)/11_repaired.odb))
+$(eval $(call layout_stage,finish,flow/finish.tcl,$(FLOW_DIR)/11_repaired.odb flow/extraction.tcl $(FLOW_EXTRACTION),$(FLOW_DIR)/12_final.odb))
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_final.odb
 	@test -f $@
 
 cts: $(FLOW_DIR)/10_cts.odb
 route: $(FLOW_DIR)/11_route.odb
+repair: $(FLOW_DIR)/11_repaired.odb
 finish: $(FLOW_DIR)/final.def
 
 # GDS
