@@ -1,10 +1,9 @@
 # Tool hooks of the layout stages after placement
 
-# laypnr's repair_routed_timing (repair on extracted parasitics) ended the routing run with LPN-0009, a panic
-# on an index in its buffer sites, on the netlist of commit 1382dfd, and a Tcl catch does not hold it. The hook
-# stays empty, so the design goes on as the detailed router leaves it; name a script here to bring the step back.
-FLOW_POST_ROUTE ?=
-export FLOW_POST_ROUTE
+# laypnr's own repair_routed_timing ended the routing run with LPN-0009, a panic on an index in its buffer sites, on
+# the netlist of commit 1382dfd, and a Tcl catch does not hold it. The repair on extracted parasitics (flow/repair.tcl)
+# is therefore built from OpenROAD's commands: extraction, incremental global routing, repair_design, repair_timing
+# and detailed_route.
 
 # laypnr's default extraction engine gave 3.6% more wire capacitance than sign-off's extraction on the routed
 # layout of 6130ff0 (6% on the median net), and its engine of commit e6c046fa came within 1%, which took the flow's
