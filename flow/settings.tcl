@@ -39,6 +39,8 @@ set fanout_tree_least 100
 # Clusters of one mix stand on a square grid over the standard-cell area and in one row along each store channel, and
 # none in an SRAM halo or in a lane's capture region beside its pads.
 set spare_pitch 200.0
+set spare_clusters 86
+set spare_reach 300.0
 set spare_mix {nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 a22oi sg13g2_a22oi_1 inverter_0 sg13g2_inv_1 inverter_1 sg13g2_inv_1 buffer sg13g2_buf_1 buffer_strong sg13g2_buf_4 mux2 sg13g2_mux2_1 flop sg13g2_sdfrbp_1}
 set capture_region_depth 60.0
 set capture_region_height 60.0
@@ -46,6 +48,8 @@ set capture_region_height 60.0
 # Placement
 set place_density 0.60
 set utilization_target 52.0
+set placed_utilization 51.6
+set placed_utilization_tolerance 0.5
 
 # Cells that placement and repair must not use
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}

@@ -78,13 +78,20 @@ for {set index 0} {$index < [llength $heights] - 1} {incr index} {
 }
 
 # Place the clusters' centres on a square grid, with the grid points inside a channel moved onto its middle line
+# The core's sides are divided into as many equal steps as the pitch gives, so the grid stands centred in the core.
 # A channel row serves the band between the two SRAMs, so a grid point there gives way to it.
-set grid_x {}
-for {set x [expr {$core_left + $spare_pitch / 2}]} {$x <= $core_right - $spare_pitch / 2 + 0.001} {set x [expr {$x + $spare_pitch}]} {
-    lappend grid_x $x
+proc grid_points {low high pitch} {
+    set count [expr {round(($high - $low) / $pitch)}]
+    set step [expr {($high - $low) / $count}]
+    set points {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend points [expr {$low + ($index + 0.5) * $step}]
+    }
+    return $points
 }
+set grid_x [grid_points $core_left $core_right $spare_pitch]
 set centres {}
-for {set y [expr {$core_bottom + $spare_pitch / 2}]} {$y <= $core_top - $spare_pitch / 2 + 0.001} {set y [expr {$y + $spare_pitch}]} {
+foreach y [grid_points $core_bottom $core_top $spare_pitch] {
     set in_channel 0
     foreach channel $channels {
         if {$y >= [lindex $channel 0] && $y <= [lindex $channel 1]} {
