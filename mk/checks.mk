@@ -59,9 +59,12 @@ checks-test:
 	    --out $(CHECKS_DIR)/test
 
 # Slew and load margins at each corner, and slow-corner slack with the wire capacitance a tenth higher
-# Both read sign-off's database and parasitics of the routed layout, after make signoff; they judge nothing.
+# Both read sign-off's database and parasitics of the routed layout, after make signoff. The metal fill is not
+# extracted, so the setup slack with a tenth more wire capacitance must stay positive, a gate of the release; the
+# slews and loads are listed for reading.
 MARGIN_SIGNOFF ?= build/signoff/cuttyhunk
 MARGIN_OUT := $(CHECKS_DIR)/margins
+MARGIN_CAP_FACTOR ?= 1.1
 MARGIN_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 margin_libraries = $(MARGIN_LIB_DIR)/sg13g2_stdcell_$(1).lib $(MARGIN_LIB_DIR)/sg13g2_io_$(2).lib \
     $(MARGIN_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(3).lib
@@ -82,12 +85,13 @@ margins:
 	        openroad -no_splash -exit scripts/electrical_margins.tcl > $(MARGIN_OUT)/electrical_$$corner.txt 2>&1 \
 	        || { tail -n 20 $(MARGIN_OUT)/electrical_$$corner.txt; exit 1; }; \
 	done
-	@for factor in 1.0 1.1; do \
+	@for factor in 1.0 $(MARGIN_CAP_FACTOR); do \
 	    echo "margins: slow-corner slack with the wire capacitance times $$factor"; \
+	    least=""; [ $$factor = $(MARGIN_CAP_FACTOR) ] && least=0; \
 	    MARGIN_LIBERTY="$(MARGIN_slow_1p08V_125C)" MARGIN_DATABASE=$(MARGIN_SIGNOFF)/layout/final.odb \
 	        MARGIN_SPEF=$(MARGIN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	        MARGIN_SCALED_SPEF=$(MARGIN_OUT)/slow_times_$$factor.spef MARGIN_CAP_FACTOR=$$factor \
-	        MARGIN_SDC=constraints/func.sdc \
+	        MARGIN_SDC=constraints/func.sdc MARGIN_LEAST_SLACK=$$least \
 	        openroad -no_splash -exit scripts/capacitance_margin.tcl > $(MARGIN_OUT)/capacitance_$$factor.txt 2>&1 \
 	        || { tail -n 20 $(MARGIN_OUT)/capacitance_$$factor.txt; exit 1; }; \
 	    grep "worst slack" $(MARGIN_OUT)/capacitance_$$factor.txt; \

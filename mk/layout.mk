@@ -42,12 +42,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 gds: $(FLOW_DIR)/final.gds
 
 # Sign-off of the layout
-# The project's own scripts then run on the routed layout, whatever the verdict, and either failing fails the target.
+# The project's own scripts and the capacitance margin then run on the routed layout, whatever the verdict, and any of
+# them failing fails the target.
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/cuttyhunk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) checks CHECK_DATABASE=$(FLOW_DIR)/12_final.odb CHECK_NETLIST=$(FLOW_DIR)/final.v \
 	    CHECK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) margins MARGIN_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
 	exit $$status
 
 # Timing and electrical checks and the table of the sign-off command alone, between layouts

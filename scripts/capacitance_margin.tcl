@@ -16,3 +16,13 @@ read_sdc $::env(MARGIN_SDC)
 puts "wire capacitance times $factor"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Judge the setup slack where a least value is given
+if {[info exists ::env(MARGIN_LEAST_SLACK)] && $::env(MARGIN_LEAST_SLACK) ne ""} {
+    set worst [worst_slack -max]
+    if {$worst < $::env(MARGIN_LEAST_SLACK)} {
+        puts "FAIL: setup slack [format %.3f $worst] ns with the wire capacitance times $factor, under $::env(MARGIN_LEAST_SLACK) ns"
+        exit 1
+    }
+    puts "setup slack [format %.3f $worst] ns with the wire capacitance times $factor, at least $::env(MARGIN_LEAST_SLACK) ns"
+}
