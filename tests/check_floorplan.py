@@ -12,7 +12,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
-UTILIZATION_TOLERANCE = 3.0
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
+FILLER = re.compile(r"sg13g2_(fill|decap)_")
+SPARE = re.compile(r"spare_(\d+)_(\w+)")
+LANE_PADS = ("frame", "data_3", "data_2", "data_1", "data_0")
+SETTINGS = ["utilization_target", "placed_utilization", "placed_utilization_tolerance", "sram_halo", "signal_layers",
+            "scan_chains", "tie_fanout", "spare_pitch", "spare_clusters", "spare_reach", "spare_mix",
+            "capture_region_depth", "capture_region_height"]
 EPSILON = 0.001
 
 
@@ -33,20 +39,24 @@ SUPPLIES = ["vdd", "vss", "iovdd", "iovss"]
 
 def read_settings(path):
     settings = {}
-    for name, value in re.findall(r"^set (\w+) (\S+)\s*$", open(path).read(), re.M):
-        settings[name] = value
+    for name, value in re.findall(r"^set (\w+) (\{[^{}\n]*\}|[^\s{]\S*)\s*$", open(path).read(), re.M):
+        settings[name] = value[1:-1].split() if value.startswith("{") else value
     return settings
 
 
-def read_lef_sizes(paths):
-    sizes = {}
+def read_lef(paths):
+    sizes, directions = {}, {}
     for path in paths:
         text = open(path).read()
         for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
             sizes[name] = (float(size[1]), float(size[2]), kind[1] if kind else "CORE")
-    return sizes
+            directions[name] = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s", body, re.M | re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                directions[name][pin] = direction[1] if direction else None
+    return sizes, directions
 
 
 def section(text, name):
@@ -59,10 +69,11 @@ def read_def(path):
     text = open(path).read()
     unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
     die = [float(value) / unit for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    components = {}
-    for name, master, x, y, orientation in re.findall(
-            r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", section(text, "COMPONENTS")):
+    components, status = {}, {}
+    for name, master, placement, x, y, orientation in re.findall(
+            r"- (\S+) (\S+)[^;]*?\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", section(text, "COMPONENTS")):
         components[name.replace("\\", "")] = (master, float(x) / unit, float(y) / unit, orientation)
+        status[name.replace("\\", "")] = placement
     rows = [(float(x) / unit, float(y) / unit, int(count), float(step) / unit)
             for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
     nets = {}
@@ -78,7 +89,8 @@ def read_def(path):
         if match:
             pins.setdefault(match[2], []).extend(
                 (float(x) / unit, float(y) / unit) for x, y in re.findall(r"FIXED \( (-?\d+) (-?\d+) \)", statement))
-    return {"die": die, "components": components, "rows": rows, "nets": nets, "tracks": tracks, "pins": pins}
+    return {"die": die, "components": components, "status": status, "rows": rows, "nets": nets, "tracks": tracks,
+            "pins": pins}
 
 
 class Checker:
@@ -90,6 +102,54 @@ class Checker:
             self.failures.append(message)
             print("FAIL", message, flush=True)
         return condition
+
+
+class Netlist:
+    def __init__(self, design, directions):
+        self.components = design["components"]
+        self.nets = design["nets"]
+        self.directions = directions
+        self.net_of = {pin: net for net, pins in self.nets.items() for pin in pins}
+
+    def master(self, inst):
+        return self.components.get(inst, ("",))[0]
+
+    def driver(self, net):
+        return next(((inst, pin) for inst, pin in self.nets.get(net, [])
+                     if self.directions.get(self.master(inst), {}).get(pin) == "OUTPUT"), None)
+
+    def loads(self, inst, pin):
+        net = self.net_of.get((inst, pin))
+        return [other for other in self.nets.get(net, []) if other != (inst, pin)]
+
+    def tie_net(self, net, masters=TIE_CELLS):
+        driver = self.driver(net)
+        return driver is not None and self.master(driver[0]) in masters
+
+    def drives_nothing(self, inst):
+        outputs = [pin for pin, direction in self.directions[self.master(inst)].items() if direction == "OUTPUT"]
+        return all(not self.loads(inst, pin) for pin in outputs)
+
+    def source(self, net, passes):
+        """First driver back from a net whose master does not match passes, as (instance, pin)."""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            driver = self.driver(net)
+            master = self.master(driver[0]) if driver else ""
+            if not passes.match(master):
+                return driver
+            net = self.net_of.get((driver[0], "CLK" if "gcp" in master else "A"))
+        return None
+
+    def spare_flop(self, inst):
+        return (SCAN_FLOP.match(self.master(inst)) is not None and self.drives_nothing(inst)
+                and self.tie_net(self.net_of.get((inst, "D"))))
+
+    def spare_gate(self, inst):
+        inputs = [pin for pin, direction in self.directions.get(self.master(inst), {}).items() if direction == "INPUT"]
+        return (bool(inputs) and self.drives_nothing(inst)
+                and all(self.tie_net(self.net_of.get((inst, pin))) for pin in inputs))
 
 
 def box(design, sizes, name):
@@ -112,25 +172,39 @@ def side_of(bbox, die):
     return min(distances, key=distances.get)
 
 
-def check_floorplan(design, sizes, settings, checker):
-    components = design["components"]
+def core_of(design):
     x1 = min(row[0] for row in design["rows"])
     y1 = min(row[1] for row in design["rows"])
     x2 = max(row[0] + row[2] * row[3] for row in design["rows"])
     y2 = max(row[1] for row in design["rows"]) + 3.78
+    return x1, y1, x2, y2
+
+
+def overlaps(a, b, margin=0.0):
+    return (a[0] < b[2] + margin - EPSILON and a[2] > b[0] - margin + EPSILON
+            and a[1] < b[3] + margin - EPSILON and a[3] > b[1] - margin + EPSILON)
+
+
+def check_floorplan(design, sizes, settings, checker):
+    components = design["components"]
+    x1, y1, x2, y2 = core_of(design)
     core_area = (x2 - x1) * (y2 - y1)
 
-    # Utilization of cells and SRAMs over the core
+    # Placed utilization of cells and SRAMs over the core
+    # Placement aims below the routed target by the growth that the later stages add, so the placed design is held to
+    # that lower figure.
     area = 0.0
     for name, (master, *_) in components.items():
         width, height, kind = sizes[master]
         if kind in ("CORE", "BLOCK"):
             area += width * height
     utilization = 100.0 * area / core_area
-    target = float(settings["utilization_target"])
-    print(f"core {x2 - x1:.1f} x {y2 - y1:.1f} um, utilization {utilization:.1f}% against {target:.0f}%", flush=True)
-    checker.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} points of {target}%")
+    placed = float(settings["placed_utilization"])
+    tolerance = float(settings["placed_utilization_tolerance"])
+    print(f"core {x2 - x1:.1f} x {y2 - y1:.1f} um, placed utilization {utilization:.2f}%"
+          f" against {placed}% +/- {tolerance} (routed target {settings['utilization_target']}%)", flush=True)
+    checker.check(abs(utilization - placed) <= tolerance,
+                  f"placed utilization {utilization:.2f}% is not within {tolerance} points of {placed}%")
 
     # SRAMs: two columns of four, the lower of each pair flipped, and a clear halo
     halo = float(settings["sram_halo"])
@@ -150,14 +224,11 @@ def check_floorplan(design, sizes, settings, checker):
         heights = [boxes[plate + slot][1] for slot in range(4) if plate + slot in boxes]
         checker.check(heights == sorted(heights), f"SRAMs of modules {plate} to {plate + 3} are not stacked south to north")
     intruders = []
-    for name, (master, x, y, orientation) in components.items():
+    for name, (master, *_) in components.items():
         if sizes[master][2] != "CORE":
             continue
-        cx1, cy1, cx2, cy2 = box(design, sizes, name)
-        for bx1, by1, bx2, by2 in boxes.values():
-            if (cx1 < bx2 + halo - EPSILON and cx2 > bx1 - halo + EPSILON
-                    and cy1 < by2 + halo - EPSILON and cy2 > by1 - halo + EPSILON):
-                intruders.append(name)
+        cell = box(design, sizes, name)
+        intruders += [name for sram_box in boxes.values() if overlaps(cell, sram_box, halo)]
     checker.check(not intruders, f"{len(intruders)} cells lie within {halo} um of an SRAM, such as {intruders[:3]}")
 
     # Pads: each side in the plan's order, with two core and two I/O supply pairs
@@ -208,7 +279,139 @@ def check_floorplan(design, sizes, settings, checker):
         checker.check(sources == terminals, f"the {net} sources of the sign-off configuration are not the {net} pad terminals {terminals}")
 
 
-def check_scan(design, settings, checker):
+def capture_regions(design, sizes, settings, checker):
+    x1, _, x2, _ = core_of(design)
+    depth = float(settings["capture_region_depth"])
+    height = float(settings["capture_region_height"])
+    regions = {}
+    for lane in range(4):
+        names = [f"u_pad_rx{lane}_{pad}.u_cell" for pad in LANE_PADS]
+        absent = [name for name in names if name not in design["components"]]
+        if not checker.check(not absent, f"lane {lane} capture region cannot be placed without pads {absent}"):
+            continue
+        pads = [box(design, sizes, name) for name in names]
+        middle = sum((pad[1] + pad[3]) / 2 for pad in pads) / len(pads)
+        if (pads[0][0] + pads[0][2]) / 2 < (x1 + x2) / 2:
+            regions[lane] = (x1, middle - height / 2, x1 + depth, middle + height / 2)
+        else:
+            regions[lane] = (x2 - depth, middle - height / 2, x2, middle + height / 2)
+        print("lane {} capture region {:.1f} {:.1f} to {:.1f} {:.1f} um".format(lane, *regions[lane]), flush=True)
+    return regions
+
+
+def check_spares(design, sizes, settings, netlist, checker):
+    components, status = design["components"], design["status"]
+    mix = settings["spare_mix"]
+    expected = dict(zip(mix[0::2], mix[1::2]))
+    expected.update({f"tie_{index}": "sg13g2_tielo" for index in range(4)})
+
+    # Clusters by name, each of the spare mix and four tie cells
+    clusters = {}
+    for name, (master, *_) in components.items():
+        match = SPARE.fullmatch(name)
+        if match:
+            clusters.setdefault(int(match[1]), {})[match[2]] = master
+    print(f"{len(clusters)} spare clusters of {len(expected)} cells", flush=True)
+    checker.check(len(clusters) == int(settings["spare_clusters"]),
+                  f"{len(clusters)} spare clusters, not the {settings['spare_clusters']} of the settings")
+    for cluster, cells in sorted(clusters.items()):
+        lacking = sorted(set(expected) - set(cells))
+        extra = sorted(set(cells) - set(expected))
+        wrong = sorted(name for name in set(cells) & set(expected) if cells[name] != expected[name])
+        checker.check(not (lacking or extra or wrong),
+                      f"spare cluster {cluster} lacks {lacking}, has extra {extra} and wrong masters on {wrong}")
+    spares = [f"spare_{cluster}_{name}" for cluster, cells in clusters.items() for name in cells]
+
+    # Fixed in place
+    loose = sorted(name for name in spares if status[name] != "FIXED")
+    checker.check(not loose, f"{len(loose)} spare cells are not FIXED, such as {loose[:3]}")
+
+    # Clear of the lanes' capture regions
+    regions = capture_regions(design, sizes, settings, checker)
+    captured = sorted(f"{name} in lane {lane}'s" for name in spares for lane, region in regions.items()
+                      if overlaps(box(design, sizes, name), region))
+    checker.check(not captured, f"{len(captured)} spare cells lie in a capture region, such as {captured[:3]}")
+
+    # Reach of every logic cell to a cluster, from cell origin to cluster centre, Manhattan
+    centres = {}
+    for cluster, cells in clusters.items():
+        cell_boxes = [box(design, sizes, f"spare_{cluster}_{name}") for name in cells]
+        centres[cluster] = ((min(cell[0] for cell in cell_boxes) + max(cell[2] for cell in cell_boxes)) / 2,
+                            (min(cell[1] for cell in cell_boxes) + max(cell[3] for cell in cell_boxes)) / 2)
+    reach = float(settings["spare_reach"])
+    worst, worst_cell, beyond = 0.0, None, []
+    for name, (master, x, y, _) in components.items():
+        if sizes[master][2] != "CORE" or FILLER.match(master) or netlist.spare_flop(name) or netlist.spare_gate(name):
+            continue
+        distance = min((abs(x - centre[0]) + abs(y - centre[1]) for centre in centres.values()), default=math.inf)
+        if distance > worst:
+            worst, worst_cell = distance, name
+        if distance > reach + EPSILON:
+            beyond.append(name)
+    print(f"worst reach {worst:.1f} um, from {worst_cell} to the nearest spare cluster centre", flush=True)
+    checker.check(not beyond, f"{len(beyond)} cells are more than {reach} um from a spare cluster, such as {beyond[:3]}")
+
+    # Pitch of the clusters, centre to centre
+    pitch = float(settings["spare_pitch"])
+    widest, apart = 0.0, []
+    for cluster, (x, y) in centres.items():
+        nearest = min((math.dist((x, y), other) for key, other in centres.items() if key != cluster), default=math.inf)
+        widest = max(widest, nearest)
+        if nearest > 1.1 * pitch + EPSILON:
+            apart.append(cluster)
+    print(f"farthest nearest neighbour of a spare cluster {widest:.1f} um", flush=True)
+    checker.check(not apart, f"{len(apart)} spare clusters lie more than 1.1 x {pitch} um from any other cluster,"
+                             f" such as {sorted(apart)[:5]}")
+
+    # Tie nets within the fanout limit
+    fanout = int(settings["tie_fanout"])
+    tie_loads = {}
+    for net, pins in design["nets"].items():
+        if netlist.tie_net(net):
+            tie_loads[net] = sum(1 for inst, _ in pins if netlist.master(inst) not in TIE_CELLS)
+    crowded = sorted(f"{net} with {count}" for net, count in tie_loads.items() if count > fanout)
+    print(f"{len(tie_loads)} tie nets, at most {max(tie_loads.values(), default=0)} loads on one", flush=True)
+    checker.check(not crowded, f"{len(crowded)} tie nets drive more than {fanout} pins, such as {crowded[:3]}")
+
+    # Spare inputs tied low, flip-flop controls on their trees and outputs left open
+    # A clock reaches the spare flip-flops through the clock gates, and the scan enable through the inverters of its
+    # fanout tree, so a trace back passes through both.
+    sources = {"CLK": (("u_pad_core_clk.u_cell", "p2c"), re.compile(r"sg13g2_(buf|inv|dlygate\w*|s?lgcp)_")),
+               "SCE": (("u_pad_scan_en.u_cell", "p2c"), re.compile(r"sg13g2_(buf|inv|dlygate\w*)_"))}
+    untied, tied_controls, unsourced, busy = [], [], [], []
+    for cluster, cells in sorted(clusters.items()):
+        for name, master in cells.items():
+            inst = f"spare_{cluster}_{name}"
+            if master in TIE_CELLS:
+                continue
+            for pin, direction in netlist.directions[master].items():
+                net = netlist.net_of.get((inst, pin))
+                if direction == "OUTPUT":
+                    if netlist.loads(inst, pin):
+                        busy.append(f"{inst} {pin}")
+                elif direction != "INPUT":
+                    continue
+                elif not SCAN_FLOP.match(master) or pin in ("D", "SCD"):
+                    if not netlist.tie_net(net, ("sg13g2_tielo",)):
+                        untied.append(f"{inst} {pin} on {net}")
+                elif netlist.tie_net(net):
+                    tied_controls.append(f"{inst} {pin} on {net}")
+                elif pin in sources:
+                    origin, passes = sources[pin]
+                    found = netlist.source(net, passes)
+                    if found != origin:
+                        unsourced.append(f"{inst} {pin} from {' '.join(found) if found else 'no driver'}")
+                elif netlist.driver(net) is None:
+                    unsourced.append(f"{inst} {pin} undriven")
+    checker.check(not untied, f"{len(untied)} spare inputs are not on a tielo net, such as {untied[:3]}")
+    checker.check(not tied_controls, f"{len(tied_controls)} spare flip-flop clock, scan enable or reset pins are tied off,"
+                                     f" such as {tied_controls[:3]}")
+    checker.check(not unsourced, f"{len(unsourced)} spare flip-flop pins do not reach their source"
+                                 f" (the core_clk or scan_en pad, or a reset driver), such as {unsourced[:3]}")
+    checker.check(not busy, f"{len(busy)} spare outputs drive logic, such as {busy[:3]}")
+
+
+def check_scan(design, settings, netlist, checker):
     components, nets = design["components"], design["nets"]
     loads, drivers = {}, {}
     for net, pins in nets.items():
@@ -216,7 +419,8 @@ def check_scan(design, settings, checker):
             loads.setdefault(net, []).append((inst, pin))
             drivers[(inst, pin)] = net
     scan_flops = {name for name, (master, *_) in components.items() if SCAN_FLOP.match(master)}
-    print(f"{len(scan_flops)} scan flops", flush=True)
+    spares = {name for name in scan_flops if netlist.spare_flop(name)}
+    print(f"{len(scan_flops)} scan flops, of which {len(spares)} spare flip-flops are left out of the chains", flush=True)
 
     def scan_loads(net, seen):
         """Scan pins reached from a net, through repair buffers."""
@@ -259,8 +463,18 @@ def check_scan(design, settings, checker):
         print(f"chain {chain}: {flops} flops and {latches} lockup latches, ending at {last}", flush=True)
         checker.check(flops > 0, f"chain {chain} holds no flop")
         checker.check(last is None or "stage1" not in last, f"chain {chain} ends on a synchronizer's first stage, {last}")
-    missing = scan_flops - stitched
-    checker.check(not missing, f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[:3]}")
+    # Flops on no chain, named by the first flop of each run that the chains miss
+    missing = scan_flops - spares - stitched
+    fed = set()
+    for flop in missing:
+        following = scan_loads(drivers.get((flop, "Q")), set())
+        while following:
+            inst = following.pop()
+            if inst not in fed and inst not in scan_flops:
+                following += scan_loads(drivers.get((inst, "Q")), set())
+            fed.add(inst)
+    starts = sorted(missing - fed)
+    checker.check(not missing, f"{len(missing)} scan flops are on no chain, in runs that start at {starts[:3]}")
 
 
 def main():
@@ -270,17 +484,22 @@ def main():
     options = parser.parse_args()
 
     settings = read_settings(options.settings)
-    sizes = read_lef_sizes([f"{PLATFORM}/lef/sg13g2_stdcell.lef", f"{PLATFORM}/lef/sg13g2_io.lef",
-                            f"{PLATFORM}/lef/bondpad_70x70.lef", f"{PLATFORM}/lef/{SRAM}.lef"])
+    absent = [name for name in SETTINGS if name not in settings]
+    if absent:
+        sys.exit(f"floorplan check: {options.settings} does not set {absent}")
+    sizes, directions = read_lef([f"{PLATFORM}/lef/sg13g2_stdcell.lef", f"{PLATFORM}/lef/sg13g2_io.lef",
+                                  f"{PLATFORM}/lef/bondpad_70x70.lef", f"{PLATFORM}/lef/{SRAM}.lef"])
     print(f"reading {options.def_file}", flush=True)
     design = read_def(options.def_file)
+    netlist = Netlist(design, directions)
     checker = Checker()
     check_floorplan(design, sizes, settings, checker)
-    check_scan(design, settings, checker)
+    check_spares(design, sizes, settings, netlist, checker)
+    check_scan(design, settings, netlist, checker)
     if checker.failures:
         print(f"floorplan check: {len(checker.failures)} failures")
         sys.exit(1)
-    print("floorplan check: the placed design meets the floorplan and scan targets")
+    print("floorplan check: the placed design meets the floorplan, spare cell and scan targets")
 
 
 if __name__ == "__main__":

@@ -9,11 +9,18 @@ import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "tests", "check_floorplan.py")
+SETTINGS = os.path.join(ROOT, "flow", "settings.tcl")
 
 
-def run_check(def_file):
-    result = subprocess.run([sys.executable, CHECK, def_file], capture_output=True, text=True)
+def run_check(def_file, settings=SETTINGS):
+    result = subprocess.run([sys.executable, CHECK, def_file, "--settings", settings], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
+
+
+def move_pin(text, pin, net):
+    """Take a pin off its net and put it first on another."""
+    text = text.replace(f" ( {pin} )", "", 1)
+    return re.sub(rf"^(\s*- {re.escape(net)} )", rf"\1( {pin} ) ", text, count=1, flags=re.M)
 
 
 def move_pad_east(text):
@@ -38,10 +45,88 @@ def break_chain(text):
     return "\n".join(lines)
 
 
+def remove_cluster(text):
+    """Take spare cluster 5 out, cells and pins."""
+    text = re.sub(r"^\s*- spare_5_\w+ \w+ \+ FIXED [^;]*;\n", "", text, flags=re.M)
+    return re.sub(r" \( spare_5_\w+ \w+ \)", "", text)
+
+
+def spare_in_capture_region(text):
+    """Move a spare gate beside lane 0's pads, 20 um in from the core's west edge."""
+    west = min(int(x) for x in re.findall(r"^ROW \S+ \S+ (\d+) \d+ ", text, re.M))
+    pads = [int(y) for y in re.findall(r"- u_pad_rx0_(?:frame|data_\d)\.u_cell \S+ \+ FIXED \( \d+ (\d+) \)", text)]
+    # Pad origins are lower left corners, and a pad is 80 um wide along the edge
+    middle = sum(pads) // len(pads) + 40000
+    return re.sub(r"(- spare_0_nand2_0 \S+ \+ FIXED )\( \d+ \d+ \)", rf"\1( {west + 20000} {middle} )", text)
+
+
+def unfix_spare(text):
+    """Leave a spare gate PLACED, so that a later placement may move it."""
+    return re.sub(r"(- spare_3_nand2_0 \S+ \+ )FIXED", r"\1PLACED", text)
+
+
+def untie_spare_input(text):
+    """Move a spare gate's input off its tie net onto a signal net."""
+    return move_pin(text, "spare_0_nand2_0 A", "_000001_")
+
+
+def overload_tie(text):
+    """Give spare cluster 0's first tie net a ninth load, the mux select from another tie net."""
+    return move_pin(text, "spare_0_mux2 S", "spare_0_low_0")
+
+
+def tie_scan_enable(text):
+    """Tie a spare flip-flop's scan enable low on its cluster's tie net."""
+    return move_pin(text, "spare_0_flop SCE", "spare_0_low_3")
+
+
+def stray_scan_enable(text):
+    """Move a spare flip-flop's scan enable onto a net that the scan_en pad does not drive."""
+    return move_pin(text, "spare_0_flop SCE", "_000001_")
+
+
+def use_spare_flop(text):
+    """Let a spare flip-flop drive the scan input of the first chain flop in the net list."""
+    flop = re.search(r"\( (u_core\S+) SCD \)", text[text.index("\nNETS "):])[1]
+    text = text.replace(f" ( {flop} SCD )", "", 1)
+    net = f"    - spare_0_used ( spare_0_flop Q ) ( {flop} SCD ) + USE SIGNAL ;\n"
+    return text.replace("\nEND NETS", f"\n{net}END NETS", 1)
+
+
+def shift_utilization(text):
+    """Ask for a placed utilization two points below the measured one."""
+    return re.sub(r"^set placed_utilization [\d.]+", "set placed_utilization 49.7", text, flags=re.M)
+
+
+def shorten_reach(text):
+    """Ask for a reach shorter than the grid gives."""
+    return re.sub(r"^set spare_reach [\d.]+", "set spare_reach 250.0", text, flags=re.M)
+
+
+def narrow_pitch(text):
+    """Ask for a pitch finer than the grid's."""
+    return re.sub(r"^set spare_pitch [\d.]+", "set spare_pitch 150.0", text, flags=re.M)
+
+
 CASES = [
     ("pad on the wrong side", move_pad_east, "west pads run"),
     ("SRAM not flipped", unflip_sram, "SRAM of module 0 is N"),
     ("broken scan chain", break_chain, "chain 0"),
+    ("spare cluster removed", remove_cluster, "85 spare clusters, not the 86"),
+    ("spare cell in a capture region", spare_in_capture_region, "spare cells lie in a capture region"),
+    ("spare cell not fixed", unfix_spare, "spare cells are not FIXED, such as ['spare_3_nand2_0']"),
+    ("spare input on a signal net", untie_spare_input, "spare inputs are not on a tielo net"),
+    ("tie net with a ninth load", overload_tie, "tie nets drive more than 8 pins, such as ['spare_0_low_0 with 9']"),
+    ("spare scan enable tied low", tie_scan_enable, "reset pins are tied off, such as ['spare_0_flop SCE"),
+    ("spare scan enable off its tree", stray_scan_enable, "do not reach their source"),
+    ("used spare flip-flop on no chain", use_spare_flop, "in runs that start at ['spare_0_flop']"),
+]
+
+# Faults planted in a copy of the settings, checked on the unchanged design
+SETTINGS_CASES = [
+    ("placed utilization out of its window", shift_utilization, "is not within 0.5 points of 49.7%"),
+    ("spare reach beyond the setting", shorten_reach, "cells are more than 250.0 um from a spare cluster"),
+    ("spare pitch beyond the setting", narrow_pitch, "lie more than 1.1 x 150.0 um from any other cluster"),
 ]
 
 
@@ -70,6 +155,23 @@ def main():
             bad = os.path.join(folder, "bad.def")
             open(bad, "w").write(changed)
             code, output = run_check(bad)
+            if code != 0 and message in output:
+                passed += 1
+                print(f"ok: {name} is caught", flush=True)
+            else:
+                failed += 1
+                print(f"not ok: {name} passed the check (exit {code})\n{output}", flush=True)
+
+        settings_text = open(SETTINGS).read()
+        for name, plant, message in SETTINGS_CASES:
+            changed = plant(settings_text)
+            if changed == settings_text:
+                failed += 1
+                print(f"not ok: {name}: the fault could not be planted", flush=True)
+                continue
+            bad = os.path.join(folder, "settings.tcl")
+            open(bad, "w").write(changed)
+            code, output = run_check(def_file, bad)
             if code != 0 and message in output:
                 passed += 1
                 print(f"ok: {name} is caught", flush=True)
