@@ -5,10 +5,11 @@ The plan of Cuttyhunk-CP, the coincidence processor of a dual-plate breast PET s
 The review worked concrete cases through the data flow, the clocking, the floorplan and the budgets, and kept only the faults that a case could show (R1 to R26).
 A second review worked cases through the corrected specification (S1 to S5).
 Row S6 is a defect of the lane ingress found after release 1.0 by reading the RTL against the specification, and release 1.1 fixes it.
+The plan of release 2.0 was reviewed in the same way (R27 to R33).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
 
-Every fix stands in the specification or the interface document, and the section is named where it helps.
+Every fix stands in the specification, the interface document or the integration notes, and the section is named where it helps.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +150,41 @@ Every fix stands in the specification or the interface document, and the section
      - minor
      - A_BM is tied high in the SRAM wrapper, which takes its 64 inputs out of the hold repair.
      - sign-off slack (hold, func, fast)
+   * - R27
+     - The utilization band named no stage of the layout, while in release 1.0 the cell area grew by about 2 points of utilization from the first placement to the routed layout.
+     - serious
+     - The band is judged on the routed layout by the size report. The CI check of the placed design holds a placement figure of its own, derived from the measured growth.
+     - run record "Area recovery and spare cells", and the CI floorplan check with its fault test
+   * - R28
+     - Area recovery would spend the setup margin that the unextracted metal fill needs. On the worst path of release 1.1, a tenth more wire capacitance cost 0.124 ns.
+     - serious
+     - Area recovery and the repair on extracted parasitics leave at least 0.15 ns of setup slack at the slow corner, timed with a tenth more wire capacitance.
+     - run record "Repair on extracted parasitics", and ``make margins``
+   * - R29
+     - ``make signoff`` would still have signed off the ECO of release 1.1.
+     - serious
+     - The ECO's configuration, patch, ``[frozen]`` table and make targets retire with the RTL change that takes its fix in, and ``make signoff`` signs off the flow's own layout.
+     - run record "Release 2.0"
+   * - R30
+     - A spare cell that a later fix puts to use would be left out of the scan, equivalence and size checks with the unused spares.
+     - serious
+     - The checks leave out only spares whose outputs drive nothing, found by query and not by name (integration notes, Spare cells).
+     - the fault tests of the project's own scripts, and the floorplan check's fault test for a used spare. The first metal-only ECO has not run yet.
+   * - R31
+     - Raising the die area goal to make room would relax a target of the locked limits.
+     - serious
+     - Not adopted. The outline stays, and the best utilization is stated with the limit that sets it.
+     - run record "Area recovery and spare cells"
+   * - R32
+     - The spare cells' count, pitch and reach disagreed with one another.
+     - minor
+     - All three are derived from a grid of 200 um centred in the core and a row along each store channel (Spare cells).
+     - run record "Area recovery and spare cells", and the CI floorplan check with its fault test
+   * - R33
+     - Spare flip-flops joined to the clock, scan enable and reset trees by a fix would overload nets already at the fanout limit.
+     - minor
+     - The spare flip-flops are on the trees when the layout is built, and in this design they are clocked from the start (Spare cells).
+     - sign-off electrical and crossings, in run record "Release 2.0"
    * - S1
      - A lane silent for more than 1024 cycles came back with a wrongly unwrapped time and never rejoined, and lanes starting after reset shared no epoch.
      - serious

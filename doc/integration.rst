@@ -574,6 +574,52 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - 7.16 and 2.81 ns
      - 741316b hand-off data sheet
 
+Spare cells
+-----------
+
+The layout of release 2.0 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
+The flow's spare stage places and fixes them before global placement, and every spare cell is FIXED in the DEF.
+The clusters stand on a grid of about 200 um centred in the core, with one row along the middle line of each store channel in place of the grid points inside it, and none in an SRAM halo or a lane's capture region.
+The specification (Spare cells) derives the grid, the count and the mix.
+
+Cluster k holds the cells below, where the gates are ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``a21oi``, ``o21ai``, ``a22oi``, ``inverter_0``, ``inverter_1``, ``buffer``, ``buffer_strong`` and ``mux2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Inputs
+     - Outputs
+   * - ``spare_<k>_<gate>``
+     - every input on one of the cluster's tie nets
+     - open
+   * - ``spare_<k>_flop``
+     - D and SCD on a tie net, CLK on the ``core_clk`` tree, SCE on the ``scan_en`` tree, RESET_B on the core reset tree
+     - Q and Q_N open
+   * - ``spare_<k>_tie_0`` to ``spare_<k>_tie_3``
+     -
+     - the tie-low nets ``spare_<k>_low_0`` to ``spare_<k>_low_3``, at most eight pins each
+
+To use a spare gate, cut each input that the fix needs from its spare tie net and wire it to its new driver in metal, and wire the open output to its loads.
+Inputs that the fix does not need stay on the tie net.
+The flip-flop already has its clock, scan enable and reset, so a fix wires only D and Q and links the flip-flop into a scan chain in metal, with SCD taken off its tie net.
+
+The project's scan shift simulation, equivalence check and size report leave out only the spares whose outputs drive nothing.
+They find them by query and not by name.
+A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
+A spare that a fix puts to use is therefore checked like any other cell.
+
+A fix on this layout gets a sign-off configuration of its own, whose ``[frozen]`` table starts from the released database and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
+Note that ``flow/eco_frozen.py`` writes its table for a fix in the base layers, with ``placement`` kept, so a metal-only fix keeps ``base_layers`` in its place.
+
+The ECO stages in ``mk/eco.mk`` start from the released database.
+Put the fix in ``eco/`` as a patch of the RTL, with the sha256 of the released final DEF in ``eco/release.sha256``, and run ``make eco``.
+It applies the patch to a copy of the RTL, synthesizes the copy, checks that the final DEF that the flow rebuilds equals the released one, and matches the changed cones against the released netlist.
+It then carries the change through the edit, placement, routing, repair on extracted parasitics and the final stage in ``build/eco/``, merges the GDS, times both modes at the three corners, checks the routed netlist against the patched RTL with the equivalence checker and compares its ``[frozen]`` table with the committed one.
+``make eco`` refuses to run without a patch in ``eco/``.
+The ECO stages place the patch's new cells in the rows, as the ECO of release 1.1 did, and do not connect a fix to the spare cells.
+No metal-only ECO has been run on this layout yet.
+
 What was run
 ------------
 

@@ -511,9 +511,133 @@ A vertical channel between the two columns carries the singles north and the cor
 Lane 0's pads face the channel of row pair 1 and lane 1's the channel of row pair 2, and lanes 2 and 3 do the same on the east.
 Each lane's capture registers, receiver and FIFO therefore sit between its pads and its stores.
 
-Core utilization (standard cells and macros over the core area) is 52% after placement.
+Core utilization (standard cells and macros over the core area) is at most 52%, judged on the routed layout with the spare cells by the size report.
+The placed design is held to a placement figure of its own, lower by the growth measured from placement to the routed layout (section Area).
 The core is resized once after the first placement and is never narrower than two SRAMs (1569 um) plus their halos and the centre channel.
 Routing uses Metal1 to TopMetal2.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a logic fix be made in the metal layers alone, without moving a placed cell.
+They stand in clusters of one mix, which the flow places and fixes before global placement.
+
+The core is 2,004.5 um wide and 1,999.6 um tall.
+Each side is divided into round(side / 200 um) = 10 equal steps, and a grid point stands at the middle of each step.
+The grid is therefore centred in the core, with a pitch of 200.4 um across and 200.0 um up, and has 100 points.
+The two store channels lie between the SRAM rows whose pin edges face each other, from 825.6 to 975.2 um and from 1,706.4 to 1,856.0 um above the die's origin.
+Each channel gets a row of ten points along its middle line, at the grid's x positions, at 900.4 and 1,781.2 um.
+The grid row at 877.9 um falls inside the lower channel and gives way to that channel's row, and no grid row falls inside the upper channel.
+That leaves 90 grid points and 20 channel points.
+
+A point is dropped where its cluster would overlap an SRAM halo.
+The grid rows at 1,077.9, 1,677.8 and 1,877.7 um cross the halos of both SRAM columns, and of each such row only the two points in the centre column between the SRAM columns remain, so 24 points are dropped.
+A lane's capture region reaches 60 um into the core from the edge on the pads' side and is 60 um tall, centred on the mean height of the lane's frame and data pads.
+No point falls in one, because the outer grid columns stand about 100 um from the core edge and a cluster is 30.7 um wide.
+The core thus holds 110 less 24, or 86 clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell of a cluster
+     - Master
+     - Count
+     - Inputs tied low
+     - Area
+   * - two-input NAND
+     - ``sg13g2_nand2_1``
+     - 2
+     - 4
+     - 14.5 um2
+   * - two-input NOR
+     - ``sg13g2_nor2_1``
+     - 2
+     - 4
+     - 14.5 um2
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 3
+     - 9.1 um2
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+     - 9.1 um2
+   * - AND-OR-invert, two pairs
+     - ``sg13g2_a22oi_1``
+     - 1
+     - 4
+     - 10.9 um2
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 2
+     - 10.9 um2
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 1
+     - 1
+     - 7.3 um2
+   * - strong buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - 1
+     - 14.5 um2
+   * - two-input mux
+     - ``sg13g2_mux2_1``
+     - 1
+     - 3
+     - 18.1 um2
+   * - scan flip-flop
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - 2 (D and SCD)
+     - 68.9 um2
+   * - tie-low cell
+     - ``sg13g2_tielo``
+     - 4
+     -
+     - 29.0 um2
+   * - cluster
+     -
+     - 17
+     - 27
+     - 206.8 um2
+
+Every cell is at the kit's smallest drive except the strong buffer, which is there to drive a long wire.
+The 27 tied inputs of a cluster share its four tie-low cells, with at most eight pins on each, the kit's fanout limit.
+The outputs of every spare cell are left open.
+A cluster stands in two rows, 30.7 um wide and 7.56 um tall, and its area comes from the cells' sizes in the kit's LEF.
+The 86 clusters hold 1,462 cells and 17,790 um2 (0.0178 mm2), about 0.44 point of utilization of the 4.008 mm2 core.
+
+In the placed design that the flow builds, every placed cell lies within 286 um of a cluster's centre, measured from the cell's origin as a Manhattan distance.
+The farthest cell is in the strip between the core's west edge and an SRAM.
+The placed-design check holds this reach to 300 um, the count to 86 clusters, and every cluster to within 1.1 pitches of its nearest neighbour.
+
+The spare flip-flop is connected from the start to ``core_clk``, to ``scan_en`` and to the core reset (the reset net with the most registers), and only its D and SCD are tied low.
+Tying its clock low as well was the first choice, and it was given up.
+With its clock tied low, the flip-flop's scan enable was an endpoint without a constraint in shift mode, which both sign-off's ``constrained`` check and the CI check of the placed design refuse.
+Being on the trees from the start also keeps them within the fanout limit when a fix puts the flip-flop to use, since it is buffered with the other sinks, and the fix then wires only D, Q and the scan chain.
+Until then the flip-flop stays off the scan chains, since it is recognised by its data coming from a tie cell and its outputs driving nothing.
+
+Area
+~~~~
+
+The size report of the release run gives the utilization and the area of each class of cells.
+
+The SRAMs have 1,872 constant input pins.
+Synthesis gives each constant one tie cell with a tree of buffers across the die, and the repair would split that into one tie cell a pin.
+The flow instead takes each SRAM's constant pins in order along its pin edge, and every run of eight neighbouring pins gets a tie cell of its own at their middle, just outside the halo.
+That gives 248 tie cells at the SRAMs instead of 1,872, and they and their nets are held under dont_touch, so the repair leaves them as they are.
+
+After the first global placement ``scan_en`` is rebuilt as an inverter tree in groups of eight pins.
+Each set of pins is halved across its wider side until the groups are full, and each group gets an inverter at the middle of its pins, with buffers on the top level where the count of levels would otherwise invert the sinks.
+The tree has 2,148 repeaters in four levels for the 15,026 scan enable pins of the 14,625 registers, the 86 spare flip-flops and the 315 clock gates.
+Once repaired it is held under dont_touch, because the later repairs otherwise replaced a third of it.
+
+The reset trees stay as placement and repair build them.
+A planned reset tree, built like the scan enable tree, came out larger than the placer's own, because the repair keeps reset nets to sharp edges and split the planned tree's longer nets.
 
 Power
 -----

@@ -44,7 +44,7 @@ violation left.
 
 Final stage, GDS and checks. The release's own final stage and GDS merge finished the layout. The ECO's timing
 (``make eco-timing``, own extraction) and the equivalence check of the routed netlist with the patched RTL
-(eqcheck, EQUIVALENT) both passed::
+(by the equivalence checker) both passed::
 
     func_slow      setup   0.200  hold   0.375
     func_typical   setup   1.503  hold   0.221
@@ -143,8 +143,8 @@ Attempts that failed
      - Result
      - Change that followed
    * - Nets matched by random patterns alone (572 gates added)
-     - Sign-off's ``equiv`` found lane 1's ``watermark_time[23]`` different from the synthesis, and eqcheck could
-       not decide it: one match was false in patterns that 2,048 random ones never drew
+     - Sign-off's ``equiv`` found lane 1's ``watermark_time[23]`` different from the synthesis, and the equivalence
+       checker could not decide it: one match was false in patterns that 2,048 random ones never drew
      - every functional match is proved by the solver, which refused exactly that one
    * - Gates matched by structure alone (1,382 gates added)
      - the router left 328 violations after its antenna round, in the lane ingress channels and over the SRAMs
