@@ -98,12 +98,20 @@ def pad_on_port(netlist, port):
     return None
 
 
-def is_buffer(master):
-    return re.match(r"sg13g2_buf_\d+$", master) is not None
+def repeater_output(master):
+    """Return the output pin of a buffer, inverter or delay cell, or None for any other cell."""
+    if re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", master):
+        return "X"
+    if re.match(r"sg13g2_inv_\d+$", master):
+        return "Y"
+    return None
 
 
 def chain_step(netlist, models, net):
-    """Find the scan elements that a chain net feeds, through buffers."""
+    """Find the scan elements that a chain net feeds, through buffers, inverters and delay cells.
+
+    Hold and setup repair put delay cells and inverter pairs on the chain nets of the routed layout.
+    """
     found = []
     seen = set()
     pending = [net]
@@ -118,8 +126,8 @@ def chain_step(netlist, models, net):
                 found.append(name)
             elif pin == "D" and "GATE_N" in pins:
                 found.append(name)
-            elif pin == "A" and is_buffer(master):
-                pending.append(pins["X"])
+            elif pin == "A" and repeater_output(master) and pins.get(repeater_output(master)):
+                pending.append(pins[repeater_output(master)])
     return found, seen
 
 
@@ -131,7 +139,7 @@ def trace_chain(check, netlist, models, chain):
         check.note(f"chain {chain}: no pad on scan_in[{chain}] or scan_out[{chain}], so its structure is not traced")
         return None
     gate_net = netlist.instances[out_pad][1]["c2p"]
-    while gate_net in netlist.drivers and is_buffer(netlist.instances[netlist.drivers[gate_net][0]][0]):
+    while gate_net in netlist.drivers and repeater_output(netlist.instances[netlist.drivers[gate_net][0]][0]):
         gate_net = netlist.instances[netlist.drivers[gate_net][0]][1]["A"]
     gate = netlist.drivers.get(gate_net, (None,))[0]
     gate_inputs = set()
@@ -155,6 +163,19 @@ def trace_chain(check, netlist, models, chain):
             return None
         elements.append(found[0])
         net = netlist.instances[found[0]][1]["Q"]
+
+
+def is_read(netlist, net):
+    return bool(net) and (net in netlist.loads or net in netlist.ports or net.split("[")[0] in netlist.ports)
+
+
+def is_spare_flop(netlist, name):
+    """Tell a spare flip-flop by its pins: D from a tie cell, and Q and Q_N on no net or on nets that nothing reads."""
+    master, pins = netlist.instances[name]
+    driver = netlist.drivers.get(pins.get("D", ""))
+    if driver is None or not netlist.instances[driver[0]][0].startswith("sg13g2_tie"):
+        return False
+    return not any(is_read(netlist, pins.get(pin, "")) for pin in ("Q", "Q_N"))
 
 
 def reset_registers(netlist, models):
@@ -282,6 +303,19 @@ def main():
         if elements is not None:
             traced[chain] = elements
             check.progress(f"chain {chain} traced through {len(elements)} elements")
+
+    # Account for the scan flops on no traced chain, leaving out the spare flip-flops
+    on_chain = {name for elements in traced.values() for name in elements}
+    off_chain = [name for name in scan_flops if name not in on_chain]
+    spares = {name for name in off_chain if is_spare_flop(netlist, name)}
+    strays = sorted(name for name in off_chain if name not in spares)
+    check.progress(f"{len(off_chain)} scan flops on no traced chain, {len(spares)} of them spare flip-flops "
+                   f"left out")
+    check.table("Scan flops on no traced chain, spare flip-flops left out", ["register", "master"],
+                [[name.lstrip("\\"), netlist.instances[name][0]] for name in strays] or [["none", "-"]])
+    if strays:
+        check.fail(f"{len(strays)} scan flops that are no spares are on no traced chain, first "
+                   f"{strays[0].lstrip(chr(92))}")
     sources = reset_registers(netlist, models)
     check.progress(f"{len(sources)} registers drive asynchronous reset pins through logic")
 
@@ -362,6 +396,8 @@ def main():
     else:
         check.progress(f"all {len(reset_nets)} reset pins stayed high while shifting")
 
+    check.note("a spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N are read by "
+               "nothing; it is on no chain and is left out of the count of scan flops on no chain")
     check.note("registers and latches have 0.1 ns clock-to-output and every other cell none, so the shift is judged "
                "with an ideal clock; hold across the clock trees is left to timing in shift mode")
     check.finish()

@@ -11,9 +11,13 @@ from check_run import Check, number, require_files, run_layout_script  # noqa: E
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = "scripts/size_report.tcl"
 
-# Targets of the specification, with the bands that this script allows around them
+# Utilization of the specification, cells and SRAMs over the core, on the routed layout with the spares included
+# The window is the half point that placement is held to, so a routed figure outside it means that repair or the
+# spares have grown the design beyond its floorplan.
 UTILIZATION_PCT = 52.0
-UTILIZATION_BAND_PCT = 3.0
+UTILIZATION_WINDOW_PCT = 0.5
+
+# Placed cell count of the specification, with the band that this script allows around it
 PLACED_CELLS = 62500
 PLACED_CELLS_BAND = 0.10
 
@@ -25,6 +29,7 @@ CLASSES = [
     ("clock", "clock tree cells", True),
     ("hold", "hold and delay buffers", True),
     ("ties", "tie cells", True),
+    ("spares", "spare cells", True),
     ("antennas", "antenna diodes", True),
     ("pads", "pads and pad ring", False),
     ("srams", "SRAMs", False),
@@ -38,7 +43,7 @@ PARTS = [
     ("registers", "flops", "scan flops", "the RTL, each register as its scan version"),
     ("registers", "lockup_latches", "lockup latches", "scan chains that cross between clock trees"),
     ("logic", "gates", "gates, inverters and reset muxes", "the RTL, as synthesized and resized by setup repair"),
-    ("repair", "fanout", "fanout buffers (fanout*)", "fanout limit of 8"),
+    ("repair", "fanout", "fanout buffers and trees (fanout*)", "fanout limit of 8, the scan enable tree"),
     ("repair", "rebuffer", "placement buffer trees (rebuffer*)", "fanout limit of 8, then setup repair"),
     ("repair", "load_slew", "slew buffers (load_slew*)", "slew limit of 2.5 ns"),
     ("repair", "max_cap", "load buffers (max_cap*)", "capacitance limit of 0.3 pF"),
@@ -50,7 +55,10 @@ PARTS = [
     ("clock", "muxes", "test clock muxes", "the RTL"),
     ("hold", "delay_cells", "delay cells (sg13g2_dlygate*)", "hold in both modes"),
     ("hold", "buffers", "hold buffers (hold*)", "hold in both modes"),
-    ("ties", "ties", "tie cells", "constant inputs, one cell a pin"),
+    ("ties", "ties", "tie cells", "constant inputs, shared, at most 8 pins a cell"),
+    ("spares", "gates", "spare gates", "later fixes, in clusters over the core"),
+    ("spares", "flops", "spare flip-flops", "later fixes, in clusters over the core"),
+    ("spares", "ties", "tie cells of the spares", "the spares' inputs, at most 8 pins a cell"),
     ("antennas", "antennas", "antenna diodes", "antenna ratios"),
     ("pads", "pads", "I/O and supply pads", "pad list"),
     ("pads", "bondpads", "bond pads", "pad list"),
@@ -165,10 +173,15 @@ def main():
     utilization = 100.0 * (values["cell_area_um2"] + values["macro_area_um2"]) / values["core_area_um2"]
     with_physical = 100.0 * (values["cell_area_um2"] + values["macro_area_um2"] + values["tap_area_um2"] +
                              values["decap_area_um2"] + values["antenna_area_um2"]) / values["core_area_um2"]
-    utilization_ok = abs(utilization - UTILIZATION_PCT) <= UTILIZATION_BAND_PCT
+    utilization_ok = abs(utilization - UTILIZATION_PCT) <= UTILIZATION_WINDOW_PCT
+    check.progress(f"core utilization {utilization:.2f}% of cells, spares included, and SRAMs")
     if not utilization_ok:
-        check.fail(f"core utilization is {utilization:.1f}%, outside {UTILIZATION_PCT:.0f}% +- "
-                   f"{UTILIZATION_BAND_PCT:.0f} points")
+        check.fail(f"core utilization is {utilization:.1f}%, outside {UTILIZATION_PCT:.1f}% +- "
+                   f"{UTILIZATION_WINDOW_PCT:.1f} points")
+    parasitics = [fields.get("parasitics", "") for kind, fields in records if kind == "" and "parasitics" in fields]
+    if not any(text.startswith("extracted") for text in parasitics):
+        check.note("the database has no routed wires, while the specification judges utilization on the routed "
+                   "layout, so the figure above is that of an earlier stage")
 
     # Judge the placed cell count
     cells = int(values["cells"] + values["antennas"])
@@ -190,6 +203,9 @@ def main():
                    f"{int(values['instances'])} in the design")
     check.progress("placed cells by class: " +
                    ", ".join(f"{label} {class_cells[name]}" for name, label, is_placed in CLASSES if is_placed))
+    check.progress(f"spare cells by query: {counts[('spares', 'gates')][0]} gates, "
+                   f"{counts[('spares', 'flops')][0]} flip-flops, {counts[('spares', 'ties')][0]} tie cells")
+    check.progress("repair buffers by net: " + ", ".join(f"{label} {buffered[name]}" for name, label in BUFFERED))
     if sum(buffered.values()) != class_cells["repair"]:
         check.fail(f"{sum(buffered.values())} repair buffers were traced to a net, not all "
                    f"{class_cells['repair']}")
@@ -198,8 +214,8 @@ def main():
         ["core area (mm2)", f"{values['core_area_um2'] / 1e6:.3f}", "-", "-"],
         ["standard cells (mm2)", f"{values['cell_area_um2'] / 1e6:.3f}", "-", "-"],
         [f"macros, {int(values['macros'])} (mm2)", f"{values['macro_area_um2'] / 1e6:.3f}", "-", "-"],
-        ["utilization, cells and macros (%)", f"{utilization:.1f}",
-         f"{UTILIZATION_PCT:.0f} +- {UTILIZATION_BAND_PCT:.0f}", "pass" if utilization_ok else "FAIL"],
+        ["utilization, cells with spares and macros (%)", f"{utilization:.1f}",
+         f"{UTILIZATION_PCT:.1f} +- {UTILIZATION_WINDOW_PCT:.1f}", "pass" if utilization_ok else "FAIL"],
         ["with tap, decap and antenna cells (%)", f"{with_physical:.1f}", "-", "info"],
     ])
     check.table("Placed cells", ["count", "value", "target", "result"], [
@@ -237,6 +253,9 @@ def main():
     check.note("clock tree cells are every clock gate and the buffers, inverters and muxes whose output net is a "
                "clock net in the database or carries a clock in functional mode; delay cells count as hold cells "
                "wherever they stand")
+    check.note("spare cells are found by their connections: a spare gate drives nothing and has every input on a "
+               "tie net, a spare flip-flop drives nothing and has D on a tie net, and a spare tie cell drives only "
+               "spares; a spare whose output drives logic counts in its functional class")
     check.note("repair buffers are traced back through buffers, inverters and delay cells to the first other "
                "driver; the classes and their parts are written to classes.csv")
     check.finish()

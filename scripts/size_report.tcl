@@ -28,6 +28,110 @@ proc drives_clock {iterm} {
     return [expr {[llength [get_property [sta::db_to_sta_pin $iterm] clocks]] > 0}]
 }
 
+# Tell whether an output pin reaches a load or a port
+proc drives_load {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach other [$net getITerms] {
+        if {$other ne $iterm && [$other getIoType] in {INPUT INOUT}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Tell whether a cell has signal outputs and none of them drives anything
+proc drives_nothing {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr outputs
+            if {[drives_load $iterm]} {
+                return 0
+            }
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+# Tell whether a pin's net is driven by a tie cell
+proc on_tie_net {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    return [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+}
+
+# Find the spare cells by their connections, whatever their names
+# A spare gate drives nothing and has every input on a tie net. A spare flip-flop drives nothing and has D on a tie
+# net, its clock, scan enable and reset being on the trees. A spare that a fix has put to use drives logic, so it
+# falls back into its functional class below.
+set spares [dict create]
+set tie_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![string match CORE* [$master getType]]} {
+        continue
+    }
+    if {[string match sg13g2_tie* $name]} {
+        lappend tie_cells $inst
+        continue
+    }
+    if {![drives_nothing $inst]} {
+        continue
+    }
+    if {[string match sg13g2_sdfrbp* $name]} {
+        if {[on_tie_net [$inst findITerm D]]} {
+            dict set spares [$inst getName] flops
+        }
+        continue
+    }
+    set inputs 0
+    set tied 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+            incr tied [on_tie_net $iterm]
+        }
+    }
+    if {$inputs > 0 && $tied == $inputs} {
+        dict set spares [$inst getName] gates
+    }
+}
+
+# Count a tie cell as the spares' own when it has loads and every one of them is a spare
+foreach inst $tie_cells {
+    set loads 0
+    set spare_loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        incr loads [llength [[$iterm getNet] getBTerms]]
+        foreach other [[$iterm getNet] getITerms] {
+            if {$other ne $iterm && [$other getIoType] in {INPUT INOUT}} {
+                incr loads
+                if {[dict exists $spares [[$other getInst] getName]]} {
+                    incr spare_loads
+                }
+            }
+        }
+    }
+    if {$loads > 0 && $spare_loads == $loads} {
+        dict set spares [$inst getName] ties
+    }
+}
+
 # Sort the instances by kind and add up their areas
 set kinds {macro pad fill decap tap antenna cell}
 foreach kind $kinds {
@@ -43,6 +147,7 @@ set parts {
     clock tree_buffers clock own_buffers clock inverters clock gates clock muxes
     hold delay_cells hold buffers
     ties ties
+    spares gates spares flops spares ties
     antennas antennas
     pads pads pads bondpads pads ring
     srams srams
@@ -112,7 +217,10 @@ foreach inst [$block getInsts] {
         }
         default {
             set output [output_term $inst]
-            if {[regexp {^sg13g2_s?df} $name]} {
+            if {[dict exists $spares $inst_name]} {
+                set class spares
+                set part [dict get $spares $inst_name]
+            } elseif {[regexp {^sg13g2_s?df} $name]} {
                 set class registers
                 set part flops
             } elseif {[regexp {^sg13g2_dl[hl]} $name]} {
@@ -141,6 +249,10 @@ foreach inst [$block getInsts] {
             } elseif {[string match sg13g2_buf_* $name] && [string match hold* $inst_name]} {
                 set class hold
                 set part buffers
+            } elseif {[regexp {^fanout_.+_tree_[0-9]+_[0-9]+$} $inst_name] && [regexp {^sg13g2_(buf|inv)_} $name]} {
+                set class repair
+                set part fanout
+                lappend repair_buffers $inst
             } elseif {[regexp {^(fanout|rebuffer|load_slew|max_cap)[0-9]} $inst_name -> step] &&
                       [regexp {^sg13g2_(buf|inv)_} $name]} {
                 set class repair

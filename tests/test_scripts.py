@@ -36,12 +36,14 @@ def pad_out(port, net):
     return f" sg13g2_IOPadOut16mA \\u_pad_{name}.u_cell  (.c2p({net}), .pad({port}));"
 
 
-def scan_netlist(length=6, break_at=None, reset_from=None, lockup=None):
+def scan_netlist(length=6, break_at=None, reset_from=None, lockup=None, spare=None, stray=False):
     """Two chains of scan registers between the scan pads.
 
     break_at ties one register's scan input low, and reset_from resets the third register of chain 0 from the
     output of another one in the same chain. lockup puts a lockup latch after the first register of chain 0, which
-    runs on a buffered clock ("rising") or on an inverted one ("falling").
+    runs on a buffered clock ("rising") or on an inverted one ("falling"). spare adds a spare flip-flop on a tie
+    cell, whose Q drives nothing ("unused") or the tx_valid pad ("used"). stray adds a functional scan register
+    that is on no chain.
     """
     lines = header()
     lines += [pad_in("core_clk", "clock"), pad_in("rst_n", "reset"), pad_in("test_mode", "test"),
@@ -67,6 +69,17 @@ def scan_netlist(length=6, break_at=None, reset_from=None, lockup=None):
                 previous = "lockup_q"
         lines.append(f" sg13g2_and2_1 chain{chain}_gate (.A({previous}), .B(test), .X(chain{chain}_out));")
         lines.append(pad_out(f"scan_out[{chain}]", f"chain{chain}_out"))
+    if spare:
+        lines.append(" sg13g2_tielo spare_0_tie_0 (.L_LO(spare_low));")
+        output = ".Q(spare_q), " if spare == "used" else ""
+        lines.append(f" sg13g2_sdfrbp_1 spare_0_flop ({output}.CLK(clock), .RESET_B(reset), .SCD(spare_low), "
+                     f".D(spare_low), .SCE(shift));")
+        if spare == "used":
+            lines.append(pad_out("tx_valid", "spare_q"))
+    if stray:
+        lines.append(" sg13g2_sdfrbpq_1 stray (.Q(stray_q), .CLK(clock), .RESET_B(reset), .SCD(1'b0), "
+                     ".D(chain1_q0), .SCE(shift));")
+        lines.append(pad_out("tx_valid", "stray_q"))
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -207,11 +220,13 @@ def small_def(folder, rows=200, logic=10, buffers=5, fills=3, decaps=2):
     return layout_def(os.path.join(folder, "small.def"), rows, 300, components, nets)
 
 
-def planned_def(folder, logic=62482):
+def planned_def(folder, logic=62476, name="planned.def"):
     """A DEF of the planned size at 52% of its core, with a few cells of every class.
 
     The clock reaches one register through a tree buffer on a clock net, and the other through a buffer whose net
-    only the timer knows as a clock.
+    only the timer knows as a clock. A spare cluster has a gate and a flip-flop on one tie cell, and a spare_
+    inverter on another tie cell whose output drives logic, so it counts as logic and its tie cell as a tie. One
+    inverter of a scan enable tree hangs off the scan_en pad.
     """
     classes = [
         ("flop0", "sg13g2_sdfrbpq_1"), ("flop1", "sg13g2_sdfrbpq_1"), ("lockup0", "sg13g2_dllrq_1"),
@@ -222,6 +237,9 @@ def planned_def(folder, logic=62482):
         ("hold1", "sg13g2_dlygate4sd3_1"), ("hold2", "sg13g2_buf_1"), ("tie0", "sg13g2_tielo"),
         ("antenna0", "sg13g2_antennanp"), ("fill0", "sg13g2_fill_1"), ("fill1", "sg13g2_fill_1"),
         ("decap0", "sg13g2_decap_4"),
+        ("spare_0_tie_0", "sg13g2_tielo"), ("spare_0_tie_1", "sg13g2_tielo"), ("spare_0_nand2_0", "sg13g2_nand2_1"),
+        ("spare_0_flop", "sg13g2_sdfrbp_1"), ("spare_0_inverter_0", "sg13g2_inv_1"),
+        ("fanout_shift_tree_1_0", "sg13g2_inv_1"), ("u_pad_scan_en.u_cell", "sg13g2_IOPadIn"),
     ]
     # Place the logic in rows of 300 cells, and the other cells above it
     components = [(f"nand{index}", "sg13g2_nand2_1", 10.08 + (index % 300) * 1.92, 10.08 + (index // 300) * 3.78)
@@ -231,8 +249,14 @@ def planned_def(folder, logic=62482):
     nets = [("core_clk", [("PIN", "core_clk"), ("clkbuf_0_core_clk", "A")], True),
             ("clock_leaf", [("clkbuf_0_core_clk", "X"), ("flop0", "CLK"), ("branch_buffer", "A"), ("gate0", "CLK")],
              True),
-            ("clock_branch", [("branch_buffer", "X"), ("flop1", "CLK")], False)]
-    return layout_def(os.path.join(folder, "planned.def"), 400, 1200, components, nets)
+            ("clock_branch", [("branch_buffer", "X"), ("flop1", "CLK")], False),
+            ("spare_0_low_0", [("spare_0_tie_0", "L_LO"), ("spare_0_nand2_0", "A"), ("spare_0_nand2_0", "B"),
+                               ("spare_0_flop", "D"), ("spare_0_flop", "SCD")], False),
+            ("spare_0_low_1", [("spare_0_tie_1", "L_LO"), ("spare_0_inverter_0", "A")], False),
+            ("spare_used", [("spare_0_inverter_0", "Y"), ("nand0", "A")], False),
+            ("shift", [("u_pad_scan_en.u_cell", "p2c"), ("fanout_shift_tree_1_0", "A")], False),
+            ("shift_tree", [("fanout_shift_tree_1_0", "Y"), ("spare_0_flop", "SCE")], False)]
+    return layout_def(os.path.join(folder, name), 400, 1200, components, nets)
 
 
 class Runner:
@@ -283,9 +307,20 @@ def main():
     # Scan shift
     scan = os.path.join(SCRIPTS, "scan_shift.py")
     tool = ["--simulator", simulator]
-    runner.expect("scan shift passes two good chains, one with a lockup latch between clock trees",
-                  [scan, "--netlist", runner.write("scan_good.v", scan_netlist(lockup="rising")),
-                   "--out", f"{out}/scan_good"] + tool, True, ["chain 0 traced through 7 elements"])
+    runner.expect("scan shift passes two good chains, one with a lockup latch between clock trees, and leaves out "
+                  "an unused spare flip-flop",
+                  [scan, "--netlist", runner.write("scan_good.v", scan_netlist(lockup="rising", spare="unused")),
+                   "--out", f"{out}/scan_good"] + tool, True,
+                  ["chain 0 traced through 7 elements", "1 scan flops on no traced chain, 1 of them spare"])
+    runner.expect("scan shift fails a functional scan register on no chain",
+                  [scan, "--netlist", runner.write("scan_stray.v", scan_netlist(stray=True)),
+                   "--out", f"{out}/scan_stray"] + tool, False,
+                  ["1 scan flops that are no spares are on no traced chain, first stray"])
+    runner.expect("scan shift fails a spare flip-flop whose Q drives a pad, which is no longer a spare",
+                  [scan, "--netlist", runner.write("scan_used_spare.v", scan_netlist(spare="used")),
+                   "--out", f"{out}/scan_used_spare"] + tool, False,
+                  ["1 scan flops on no traced chain, 0 of them spare",
+                   "1 scan flops that are no spares are on no traced chain, first spare_0_flop"])
     runner.expect("scan shift fails a lockup latch that holds a bit for a whole cycle",
                   [scan, "--netlist", runner.write("scan_lockup.v", scan_netlist(lockup="falling")),
                    "--out", f"{out}/scan_lockup"] + tool, False, ["differs from the 6 registers on it"])
@@ -358,8 +393,12 @@ def main():
     planned = planned_def(out)
     runner.expect("size_report passes a design of the planned size at 52%, and sorts every class",
                   [size, planned, "--sdc", clock_sdc, "--out", f"{out}/size_planned"] + layout_tool, True,
-                  ["placed cells by class: registers 3, logic 62482, fanout and repair buffers 8, clock tree cells 3, "
-                   "hold and delay buffers 2, tie cells 1, antenna diodes 1"])
+                  ["placed cells by class: registers 3, logic 62477, fanout and repair buffers 9, clock tree cells 3, "
+                   "hold and delay buffers 2, tie cells 2, spare cells 3, antenna diodes 1",
+                   "spare cells by query: 1 gates, 1 flip-flops, 1 tie cells", "scan_en 1,"])
+    runner.expect("size_report fails a design a point above 52%",
+                  [size, planned_def(out, logic=63676, name="planned_full.def"), "--sdc", clock_sdc,
+                   "--out", f"{out}/size_full"] + layout_tool, False, ["outside 52.0% +- 0.5 points"])
     runner.expect("size_report fails a small design in a large core, counting only logic and buffers",
                   [size, small_def(out), "--sdc", clock_sdc, "--out", f"{out}/size_small"] + layout_tool, False,
                   ["15 placed cells, outside", "core utilization is 0.", "3 fill, 2 decap and 0 tap cells left out"])
@@ -369,7 +408,7 @@ def main():
                   ["printed no class record for ties/ties"])
     runner.expect("size_report fails classes that do not add up to the placed cells",
                   [size, planned, "--sdc", clock_sdc, "--out", f"{out}/size_lost_cell",
-                   "--layout-tool", f"{layout} | sed 's/part=gates cells=62482 /part=gates cells=62481 /'"], False,
+                   "--layout-tool", f"{layout} | sed 's/part=gates cells=62477 /part=gates cells=62476 /'"], False,
                   ["the classes of placed cells add up to 62499, not to the 62500 placed cells"])
     runner.expect("size_report fails without its database",
                   [size, f"{out}/absent.odb", "--out", f"{out}/size_absent"] + layout_tool, False,
