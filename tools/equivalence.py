@@ -61,6 +61,102 @@ def strip_netlist(source, target):
     print(f"netlist copy without {dropped} physical cells", flush=True)
 
 
+def pin_directions(paths):
+    """Return the direction of every pin of every cell in the Liberty files."""
+    directions = {}
+    cell = pin = None
+    for path in paths:
+        for line in open(path, errors="replace"):
+            match = re.match(r'\s*(cell|pin|direction)\s*[(:]\s*"?([\w\[\]]+)"?', line)
+            if not match:
+                continue
+            if match[1] == "cell":
+                cell, pin = match[2], None
+                directions[cell] = {}
+            elif match[1] == "pin":
+                pin = match[2]
+            elif cell and pin:
+                directions[cell][pin] = match[2]
+    return directions
+
+
+def remove_spares(path, directions):
+    """Remove the unused spare cells from a netlist, in place, and then the tie cells that fed only them.
+
+    A spare gate drives nothing and has every input on a tie cell's net, and a spare flip-flop drives nothing and
+    has D on a tie cell's net. A spare whose output a fix has put to use drives logic, so it stays and is compared
+    like any other cell.
+    """
+    text = open(path).read()
+    header_end = text.index(");") + 2
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+\s|[^\s(]+)\s*\((.*?)\);[ \t]*\n?", re.M | re.S)
+    cells = {}
+    readers = {}
+    drivers = {}
+    for match in statement.finditer(text, header_end):
+        master, name = match[1], match[2].strip()
+        if master in ("module", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in
+                re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)?[^()]*?)\s*\)", match[3])}
+        cells[name] = (master, pins, match.span())
+        for pin, net in pins.items():
+            if not net:
+                continue
+            if directions.get(master, {}).get(pin) == "output":
+                drivers[net] = name
+            else:
+                readers.setdefault(net, set()).add(name)
+
+    # Ports and continuous assignments read their nets too
+    ports = set(re.findall(r"^\s*(?:output|inout)\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?(\S+)\s*;", text, re.M))
+    assigned = set()
+    for right in re.findall(r"^\s*assign\s+[^=]+=([^;]+);", text, re.M):
+        assigned.update(re.findall(r"\\\S+|[\w\[\]]+", right))
+
+    def read(net):
+        return net in readers or net in assigned or net.split("[")[0] in ports
+
+    def on_tie(net):
+        return net in drivers and cells[drivers[net]][0].startswith("sg13g2_tie")
+
+    spares = {}
+    for name, (master, pins, span) in cells.items():
+        pin_kinds = directions.get(master)
+        if not pin_kinds or master.startswith("sg13g2_tie"):
+            continue
+        outputs = [pin for pin, kind in pin_kinds.items() if kind == "output"]
+        inputs = [pin for pin, kind in pin_kinds.items() if kind == "input"]
+        if not outputs or any(read(pins.get(pin, "")) for pin in outputs if pins.get(pin)):
+            continue
+        if master.startswith("sg13g2_sdfrbp"):
+            if on_tie(pins.get("D", "")):
+                spares[name] = "flip-flop"
+        elif inputs and all(on_tie(pins.get(pin, "")) for pin in inputs):
+            spares[name] = "gate"
+
+    # Take the tie cells whose every reader was a removed spare
+    ties = []
+    for name, (master, pins, span) in cells.items():
+        if not master.startswith("sg13g2_tie"):
+            continue
+        nets = [net for pin, net in pins.items() if net and directions.get(master, {}).get(pin) == "output"]
+        loads = set().union(*(readers.get(net, set()) for net in nets)) if nets else set()
+        if loads and loads <= set(spares) and not any(net in assigned or net in ports for net in nets):
+            ties.append(name)
+
+    removed = sorted(cells[name][2] for name in list(spares) + ties)
+    pieces, start = [], 0
+    for low, high in removed:
+        pieces.append(text[start:low])
+        start = high
+    pieces.append(text[start:])
+    open(path, "w").write("".join(pieces))
+    flops = sum(1 for kind in spares.values() if kind == "flip-flop")
+    print(f"netlist copy without {len(spares)} unused spare cells ({len(spares) - flops} gates, {flops} "
+          f"flip-flops) and {len(ties)} tie cells that fed only them", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
@@ -96,6 +192,7 @@ def main():
 
     shutil.copytree(os.path.realpath(options.stages), os.path.join(inputs, "stages"))
     strip_netlist(options.netlist, os.path.join(inputs, "net.v"))
+    remove_spares(os.path.join(inputs, "net.v"), pin_directions(LIBRARIES))
     for path in [os.path.join(inputs, "ref.v"), os.path.join(inputs, "net.v")] + sorted(glob.glob(os.path.join(inputs, "stages", "*.v"))):
         pads_to_wires(path)
 
