@@ -28,15 +28,16 @@ check_size_report = $(PYTHON) scripts/size_report.py $(CHECK_DATABASE) --out $(C
 
 .PHONY: checks scan-shift x-after-reset lane-report clock-report size-report checks-test margins
 
-# Run every script, and fail when any of them fails
+# Run every script. A failure is open when signoff/pending holds a row keyed by the script's name, and fails
+# otherwise; a row under a script that passes fails too.
 checks:
-	@failed=""; \
-	$(check_scan_shift) || failed="$$failed scan_shift"; \
-	$(check_x_after_reset) || failed="$$failed x_after_reset"; \
-	$(check_lane_report) || failed="$$failed lane_report"; \
-	$(check_clock_report) || failed="$$failed clock_report"; \
-	$(check_size_report) || failed="$$failed size_report"; \
-	if [ -z "$$failed" ]; then echo "CHECKS PASS"; else echo "CHECKS FAIL:$$failed"; exit 1; fi
+	@failed=""; passed=""; \
+	if $(check_scan_shift); then passed="$$passed scan_shift"; else failed="$$failed scan_shift"; fi; \
+	if $(check_x_after_reset); then passed="$$passed x_after_reset"; else failed="$$failed x_after_reset"; fi; \
+	if $(check_lane_report); then passed="$$passed lane_report"; else failed="$$failed lane_report"; fi; \
+	if $(check_clock_report); then passed="$$passed clock_report"; else failed="$$failed clock_report"; fi; \
+	if $(check_size_report); then passed="$$passed size_report"; else failed="$$failed size_report"; fi; \
+	$(PYTHON) scripts/checks_verdict.py --pending signoff/pending --passed $$passed --failed $$failed
 
 scan-shift:
 	$(check_scan_shift)

@@ -265,7 +265,7 @@ class Runner:
         self.passed = 0
         self.failed = 0
 
-    def expect(self, name, command, passes, messages=()):
+    def expect(self, name, command, passes, messages=(), ending=" PASS"):
         """Run one script and compare its exit and output with what the case expects."""
         print(f"test: {name}", flush=True)
         result = subprocess.run([sys.executable] + command, capture_output=True, text=True, cwd=ROOT)
@@ -273,7 +273,7 @@ class Runner:
         verdict = output.strip().splitlines()[-1] if output.strip() else ""
         missing = [message for message in messages if message not in output]
         if passes:
-            good = result.returncode == 0 and verdict.endswith(" PASS") and not missing
+            good = result.returncode == 0 and verdict.endswith(ending) and not missing
         else:
             good = result.returncode != 0 and verdict.endswith(" FAIL") and not missing
         if good:
@@ -413,6 +413,24 @@ def main():
     runner.expect("size_report fails without its database",
                   [size, f"{out}/absent.odb", "--out", f"{out}/size_absent"] + layout_tool, False,
                   ["missing input file"])
+
+    # Verdict of the scripts with the pending list
+    verdict = os.path.join(SCRIPTS, "checks_verdict.py")
+    pending = runner.write("pending", "cuttyhunk:drc:rule/X  a sign-off row, not the scripts'\n"
+                           "size_report  a listed miss\n")
+    runner.expect("checks_verdict passes scripts that all pass with no row of theirs",
+                  [verdict, "--pending", runner.write("pending_empty", ""), "--passed", "scan_shift", "size_report",
+                   "--failed"], True)
+    runner.expect("checks_verdict keeps a listed failure open and passes",
+                  [verdict, "--pending", pending, "--passed", "scan_shift", "--failed", "size_report"], True,
+                  ["open: size_report, listed in the pending list: a listed miss", "CHECKS OPEN: size_report"],
+                  ending=" OPEN: size_report")
+    runner.expect("checks_verdict fails a failure without a row",
+                  [verdict, "--pending", pending, "--passed", "size_report", "--failed", "scan_shift"], False,
+                  ["failed: scan_shift", "failed: size_report passed, but the pending list still holds its row"])
+    runner.expect("checks_verdict fails a row that is no key and reason",
+                  [verdict, "--pending", runner.write("pending_bad", "size_report\n"), "--failed", "size_report"],
+                  False, ["a row needs a key and a reason"])
 
     print(f"{runner.passed} passed, {runner.failed} failed")
     sys.exit(1 if runner.failed else 0)
