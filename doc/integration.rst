@@ -6,15 +6,17 @@ It takes hits from four front-end boards over source-synchronous lanes and sends
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
 Every figure below names the run that gave it.
-Release 1.1 is release 1.0 with one fix of the lane ingress, carried into the released layout by an ECO (run record "ECO of release 1.1").
-Run 741316b is the recording sign-off of that ECO layout (``make signoff`` with ``--record`` on commit 741316b, row eco_741316b of the run table), which gave SIGNOFF PASS with every one of the project's own scripts passing.
-Its hand-off views were written from the ECO's final database with ``make handoff``.
-Figures of release 1.0 are named as such where the ECO left them as they were.
+Release 2.0 is a new base layout.
+Its RTL holds the fix of the lane ingress that release 1.1 brought into the layout of release 1.0 by an ECO (run record "ECO of release 1.1"), so its function is that of release 1.1.
+Its flow places 86 clusters of spare cells before global placement and repairs the routed layout on extracted parasitics (run records "Area recovery and spare cells" and "Repair on extracted parasitics").
+The release run of commit c27d828 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 2.0").
+It gave SIGNOFF PASS, and the project's own scripts ended CHECKS OPEN on the core utilization only (see What was run).
+Its hand-off views were written from the flow's final database with ``make handoff``.
 
 Deliverables
 ------------
 
-The Makefile's hand-off target (``make handoff``) writes every view into ``build/handoff/``, from the ECO's final database, DEF and GDS and from committed files only.
+The Makefile's hand-off target (``make handoff``) writes every view into ``build/handoff/``, from the flow's final database, DEF and GDS and from committed files only.
 It reads those three files as they stand and never starts the flow, so run ``make signoff`` first.
 
 .. list-table::
@@ -96,26 +98,26 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 49.93 mW
-     - 741316b sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 50.49 mW
+     - c27d828 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
      - 11.05 mW
-     - 741316b sign-off, as above
+     - c27d828 sign-off, as above
    * - of which the clock network
-     - 13.22 mW
-     - 741316b sign-off, as above
+     - 13.39 mW
+     - c27d828 sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - 741316b sign-off, as above, from the SRAM's typical Liberty power tables
+     - c27d828 sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
-     - 0.020 mW
-     - 741316b sign-off, as above
+     - 0.019 mW
+     - c27d828 sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.21% (2.57 mV), at the core_clk buffer ahead of the ``rx2_clk`` test mux at (1532, 707) um
-     - 741316b sign-off, 38.9 mW on the core rail, ideal sources at the 8 ``VDD`` pads
+     - 0.209% (2.51 mV), at a logic gate (``sg13g2_a22oi_1``) ahead of a register of the plate 0 selector, at (1271, 1258) um
+     - c27d828 sign-off, 39.4 mW on the core rail, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.21% (2.49 mV), at a core_clk tree buffer at (1449, 1081) um
-     - 741316b sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.198% (2.38 mV), at a logic gate (``sg13g2_nand2_1``) ahead of a register of the plate 0 cluster engine, at (1215, 1474) um
+     - c27d828 sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -164,24 +166,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.88 ns
-     - 1.06 ns
-     - 741316b hand-off data sheet
+     - 0.85 ns
+     - 1.05 ns
+     - c27d828 hand-off data sheet
    * - ``core_clk``
      - fast
-     - 0.36 ns
-     - 0.43 ns
-     - 741316b hand-off data sheet
+     - 0.34 ns
+     - 0.46 ns
+     - c27d828 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 0.96 to 1.01 ns
-     - 741316b hand-off data sheet
+     - 0.99 to 1.11 ns
+     - c27d828 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
-     - 0.39 to 0.41 ns
-     - 741316b hand-off data sheet
+     - 0.40 to 0.46 ns
+     - c27d828 hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -227,7 +229,7 @@ Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of run 741316b (``make handoff``), which equals that of release 1.0.
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit c27d828 (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -270,10 +272,10 @@ For capture, hold ``scan_en`` low for one ``core_clk`` cycle at the same 25 MHz:
 Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
-In test mode the lane capture registers take ``core_clk`` through their lane's test mux, at the slow corner 1.9 to 3.5 ns after the ``core_clk`` edge at its pin (run 551e2cc of release 1.0, sign-off timing in shift mode; the ECO left these paths as they were).
+In test mode the lane capture registers take ``core_clk`` through their lane's test mux, at the slow corner 2.67 to 3.26 ns after the ``core_clk`` edge at its pin (c27d828 sign-off, timing in shift mode).
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode by +0.601 ns at the slow corner and +0.231 ns at the fast corner (run 551e2cc sign-off of release 1.0, whose lane paths the ECO kept), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode from the lane pins by +0.93 ns at the slow corner and +0.37 ns at the fast corner (c27d828 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 .. list-table::
    :header-rows: 1
@@ -287,12 +289,12 @@ Through it the lane capture registers meet hold in shift mode by +0.601 ns at th
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 7,313
-     - 741316b, scan shift simulation of the ECO's final netlist
+     - c27d828, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 7,312
-     - 741316b, scan shift simulation of the ECO's final netlist
+     - c27d828, scan shift simulation of the final netlist
 
 Lane report
 -----------
@@ -300,7 +302,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from run 741316b's final database with the sign-off parasitics of that run, and equal those of release 1.0 to the picosecond.
+The figures below come from the final database of the release run of commit c27d828, with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -331,68 +333,68 @@ The figures below come from run 741316b's final database with the sign-off paras
      -
    * - 0
      - slow
-     - 0.487 ns
-     - 0.993 ns
-     - 4.513 ns
-     - 5.993 ns
-     - 1.480 ns
-     - 2.513 and 2.007 ns
+     - 0.581 ns
+     - 0.921 ns
+     - 4.419 ns
+     - 5.921 ns
+     - 1.502 ns
+     - 2.419 and 2.079 ns
    * - 1
      - slow
-     - 0.520 ns
-     - 0.937 ns
-     - 4.480 ns
-     - 5.937 ns
-     - 1.457 ns
-     - 2.480 and 2.063 ns
+     - 0.611 ns
+     - 0.888 ns
+     - 4.389 ns
+     - 5.888 ns
+     - 1.499 ns
+     - 2.389 and 2.112 ns
    * - 2
      - slow
-     - 0.455 ns
-     - 1.021 ns
-     - 4.545 ns
-     - 6.021 ns
-     - 1.476 ns
-     - 2.545 and 1.979 ns
+     - 0.552 ns
+     - 0.908 ns
+     - 4.448 ns
+     - 5.908 ns
+     - 1.460 ns
+     - 2.448 and 2.092 ns
    * - 3
      - slow
-     - 0.435 ns
-     - 1.083 ns
-     - 4.565 ns
-     - 6.083 ns
-     - 1.518 ns
-     - 2.565 and 1.917 ns
+     - 0.595 ns
+     - 0.858 ns
+     - 4.405 ns
+     - 5.858 ns
+     - 1.453 ns
+     - 2.405 and 2.142 ns
    * - 0
      - fast
-     - 0.350 ns
-     - 0.459 ns
-     - 4.650 ns
-     - 5.459 ns
-     - 0.809 ns
-     - 2.650 and 2.541 ns
+     - 0.400 ns
+     - 0.416 ns
+     - 4.600 ns
+     - 5.416 ns
+     - 0.816 ns
+     - 2.600 and 2.584 ns
    * - 1
      - fast
-     - 0.377 ns
-     - 0.422 ns
-     - 4.623 ns
-     - 5.422 ns
-     - 0.799 ns
-     - 2.623 and 2.578 ns
+     - 0.411 ns
+     - 0.404 ns
+     - 4.589 ns
+     - 5.404 ns
+     - 0.815 ns
+     - 2.589 and 2.596 ns
    * - 2
      - fast
-     - 0.340 ns
-     - 0.470 ns
-     - 4.660 ns
-     - 5.470 ns
-     - 0.810 ns
-     - 2.660 and 2.530 ns
+     - 0.393 ns
+     - 0.407 ns
+     - 4.607 ns
+     - 5.407 ns
+     - 0.800 ns
+     - 2.607 and 2.593 ns
    * - 3
      - fast
-     - 0.325 ns
-     - 0.501 ns
-     - 4.675 ns
-     - 5.501 ns
-     - 0.826 ns
-     - 2.675 and 2.499 ns
+     - 0.401 ns
+     - 0.396 ns
+     - 4.599 ns
+     - 5.396 ns
+     - 0.797 ns
+     - 2.599 and 2.604 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -407,23 +409,23 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 1.041 to 1.132 ns
-     - 0.050 to 0.076 ns
-     - 0.241 to 0.315 ns
-     - 0.042 to 0.061 ns
-     - 741316b lane report, all four lanes
+     - 1.040 to 1.143 ns
+     - 0.044 to 0.092 ns
+     - 0.241 to 0.324 ns
+     - 0.037 to 0.074 ns
+     - c27d828 lane report, all four lanes
    * - fast
-     - 0.425 to 0.456 ns
-     - 0.017 to 0.026 ns
-     - 0.093 to 0.116 ns
-     - 0.013 to 0.019 ns
-     - 741316b lane report, all four lanes
+     - 0.425 to 0.461 ns
+     - 0.015 to 0.032 ns
+     - 0.093 to 0.119 ns
+     - 0.012 to 0.023 ns
+     - c27d828 lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on run 741316b, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit c27d828, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -453,17 +455,17 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 8.21 ns
-     - 4.27 ns
-     - 3.21 ns (``tx_data[6]``)
-     - 2.77 ns (``tx_data[0]``)
-     - 741316b hand-off data sheet
+     - 8.44 ns
+     - 3.95 ns
+     - 3.44 ns (``tx_data[0]``)
+     - 2.45 ns (``tx_data[1]``)
+     - c27d828 hand-off data sheet
    * - fast
-     - 9.76 ns
-     - 3.69 ns
-     - 4.76 ns (``tx_data[6]``)
-     - 2.19 ns (``tx_data[0]``)
-     - 741316b hand-off data sheet
+     - 9.82 ns
+     - 3.60 ns
+     - 4.82 ns (``tx_data[0]``)
+     - 2.10 ns (``tx_data[6]``)
+     - c27d828 hand-off data sheet
 
 SPI
 ~~~
@@ -481,39 +483,39 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 5.60 and -2.53 ns
-     - 3.10 and -0.97 ns
-     - 741316b hand-off data sheet
+     - 4.89 and -1.78 ns
+     - 2.88 and -0.73 ns
+     - c27d828 hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack
-     - 34.37 and 2.45 ns
-     - 36.89 and 0.94 ns
-     - 741316b hand-off data sheet
+     - 35.08 and 1.70 ns
+     - 37.11 and 0.70 ns
+     - c27d828 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 3.42 and -1.05 ns
-     - 2.26 and -0.39 ns
-     - 741316b hand-off data sheet
+     - 3.12 and -1.11 ns
+     - 2.09 and -0.36 ns
+     - c27d828 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 2.86 and -0.77 ns
-     - 2.03 and -0.26 ns
-     - 741316b hand-off data sheet
+     - 1.92 and 0.08 ns
+     - 1.62 and 0.11 ns
+     - c27d828 hand-off data sheet
    * - ``spi_cs_n``
      - worst recovery and removal slack
-     - 12.09 and 0.94 ns
-     - 12.95 and 0.34 ns
-     - 741316b hand-off data sheet
+     - 13.02 and 1.00 ns
+     - 13.36 and 0.32 ns
+     - c27d828 hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 6.91 and 6.02 ns
-     - 2.91 and 2.31 ns
-     - 741316b hand-off data sheet
+     - 6.90 and 6.01 ns
+     - 2.92 and 2.32 ns
+     - c27d828 hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 6.35 and 31.16 ns
-     - 10.49 and 27.34 ns
-     - 741316b hand-off data sheet
+     - 6.36 and 31.15 ns
+     - 10.48 and 27.35 ns
+     - c27d828 hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -530,25 +532,25 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 20.29 and 19.46 ns
-     - -1.23 and -0.41 ns
-     - 1.15 and 0.38 ns
-     - 741316b hand-off data sheet
+     - 20.01 and 19.36 ns
+     - -0.96 and -0.27 ns
+     - 0.88 and 0.24 ns
+     - c27d828 hand-off data sheet
    * - ``scan_en``
-     - 10.54 and 15.74 ns
-     - -1.39 and -0.47 ns
-     - 0.49 and 0.44 ns
-     - 741316b hand-off data sheet
+     - 14.74 and 17.20 ns
+     - -1.15 and -0.30 ns
+     - 1.07 and 0.27 ns
+     - c27d828 hand-off data sheet
    * - ``rxK_frame``, ``rxK_data[3:0]``, all four lanes
-     - 34.90 and 37.27 ns
-     - -0.67 and -0.26 ns
-     - 0.59 and 0.23 ns
-     - 741316b hand-off data sheet
+     - 35.94 and 37.65 ns
+     - -1.01 and -0.40 ns
+     - 0.93 and 0.37 ns
+     - c27d828 hand-off data sheet
    * - ``spi_mosi``, ``spi_cs_n``
-     - 35.95 and 37.65 ns
-     - -1.02 and -0.32 ns
-     - 0.94 and 0.29 ns
-     - 741316b hand-off data sheet
+     - 36.29 and 37.82 ns
+     - -0.80 and -0.30 ns
+     - 0.72 and 0.27 ns
+     - c27d828 hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -560,19 +562,19 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 10.90 and 4.31 ns
-     - 7.70 and 2.98 ns
-     - 741316b hand-off data sheet
+     - 11.09 and 4.39 ns
+     - 7.74 and 3.00 ns
+     - c27d828 hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 7.25 and 3.07 ns
-     - 6.08 and 2.36 ns
-     - 741316b hand-off data sheet
+     - 7.47 and 3.16 ns
+     - 6.15 and 2.41 ns
+     - c27d828 hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 8.16 and 3.46 ns
-     - 7.16 and 2.81 ns
-     - 741316b hand-off data sheet
+     - 7.89 and 3.36 ns
+     - 6.90 and 2.72 ns
+     - c27d828 hand-off data sheet
 
 Spare cells
 -----------
@@ -613,7 +615,8 @@ A fix on this layout gets a sign-off configuration of its own, whose ``[frozen]`
 Note that ``flow/eco_frozen.py`` writes its table for a fix in the base layers, with ``placement`` kept, so a metal-only fix keeps ``base_layers`` in its place.
 
 The ECO stages in ``mk/eco.mk`` start from the released database.
-Put the fix in ``eco/`` as a patch of the RTL, with the sha256 of the released final DEF in ``eco/release.sha256``, and run ``make eco``.
+``eco/release.sha256`` holds the sha256 of the final DEF of release 2.0, ``396fe99906a1df97c078f88a20b8bf1735447fff02e5b99278f813cb09278cca``.
+Put the fix in ``eco/`` as a patch of the RTL and run ``make eco``.
 It applies the patch to a copy of the RTL, synthesizes the copy, checks that the final DEF that the flow rebuilds equals the released one, and matches the changed cones against the released netlist.
 It then carries the change through the edit, placement, routing, repair on extracted parasitics and the final stage in ``build/eco/``, merges the GDS, times both modes at the three corners, checks the routed netlist against the patched RTL with the equivalence checker and compares its ``[frozen]`` table with the committed one.
 ``make eco`` refuses to run without a patch in ``eco/``.
@@ -623,10 +626,12 @@ No metal-only ECO has been run on this layout yet.
 What was run
 ------------
 
-Run 741316b is the whole sign-off (``make signoff`` with ``--record``) of the ECO layout of release 1.1, in both modes at the slow, typical and fast corners.
-Every check passed, the ECO's ``frozen`` check among them, which compares the layout with the database of release 1.0, and the verdict was SIGNOFF PASS.
+The release run of commit c27d828 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 2.0 layout from a clean clone, in both modes at the slow, typical and fast corners.
+It gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
+The ``frozen`` check does not apply because release 2.0 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
 
-DRC found no marker, with these densities over the die:
+DRC found no marker outside the kit's black boxes, with these densities over the die.
+Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (c27d828 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -641,26 +646,36 @@ DRC found no marker, with these densities over the die:
      - TopMetal1
      - TopMetal2
      - Run
-   * - 38.23%
-     - 17.96%
-     - 40.38%
-     - 46.94%
-     - 47.75%
-     - 51.15%
-     - 50.48%
-     - 42.66%
-     - 35.23%
-     - 741316b sign-off
+   * - 38.16%
+     - 18.01%
+     - 40.29%
+     - 47.20%
+     - 47.63%
+     - 51.19%
+     - 50.44%
+     - 42.53%
+     - 35.17%
+     - c27d828 sign-off
 
-The project's own scripts passed: the scan shift simulation of the final netlist, the lane, clock and size reports on the routed layout, and the four-state simulation of the control outputs after reset on the RTL.
-``make handoff`` then passed on it and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
+The sign-off's extraction gave 664.6 pF of wire capacitance at the slow corner, 593.4 pF at the typical corner and 522.2 pF at the fast corner (c27d828 sign-off).
 
-In run 551e2cc of release 1.0 the hand-off's own extraction gave 607.1 pF of wire capacitance at the typical corner where the sign-off's gave 601.6 pF, about 0.9% more, and the hand-off's Liberty views and data sheet carry that difference; it was not measured again for release 1.1.
-The data sheet's worst ``core_clk`` setup slack in functional mode at the slow corner is 0.20 ns, where the sign-off found 0.315 ns on the same layout.
+The project's own scripts ran in the same run.
+The scan shift simulation of the final netlist, the four-state simulation of the control outputs after reset on the RTL, and the lane and clock reports on the routed layout passed.
+The size report failed on core utilization only: 53.3% against the specification's 52%.
+``signoff/pending`` lists that miss as open, so the scripts ended CHECKS OPEN.
+``make margins`` passed: in a timing run of its own on the sign-off's database and slow-corner parasitics, the worst setup slack is +0.481 ns, and +0.278 ns with every wire capacitance a tenth higher.
+``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
+The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable, the ``record`` check at 17 of 17 (run record "Release 2.0").
+
+The hand-off's own extraction was not compared with the sign-off's for release 2.0.
+In run 551e2cc of release 1.0 the hand-off's extraction gave 607.1 pF of wire capacitance at the typical corner where the sign-off's gave 601.6 pF, about 0.9% more, and the hand-off's Liberty views and data sheet of that run carried that difference.
+The data sheet's worst ``core_clk`` setup slack in functional mode at the slow corner is 0.36 ns, where the sign-off found 0.409 ns on the same layout (c27d828 hand-off data sheet and sign-off).
 
 These were not run:
 
 - the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
 - DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes
+- a comparison of the hand-off's own extraction with the sign-off's for release 2.0
+- a metal-only ECO on the spare cells
 - a check of the Liberty and LEF views in a board-level or top-level timing run
 - any measurement on silicon

@@ -42,8 +42,10 @@ out (76 clusters, a cell 382 um from the nearest cluster); the grid is now centr
 Results
 -------
 
-Cells and area by class from the size report (um2), release 1.1 against the baseline and the development run of
-commit 5b7abde, whose layout equals that of the release run's flow:
+Cells and area by class (cells / um2). Release 1.1 and release 2.0 are counted by the size report of commit c27d828
+on the final databases of the release 2.0 run and of the rebuild of release 1.1 (run record "Release 2.0"). The
+baseline was counted during development by the size report before it had a spare class, which counted the scan flops
+without the 7 lockup latches (14,625 / 928,746 in all three layouts) and otherwise sorted cells as now.
 
 .. list-table::
    :header-rows: 1
@@ -51,19 +53,19 @@ commit 5b7abde, whose layout equals that of the release run's flow:
    * - Class
      - Release 1.1
      - 2.0 RTL, 1.0 flow
-     - 2.0 flow
-   * - scan flops (spare flops included in 2.0)
-     - 14,625 / 928,746
-     - 14,625 / 928,746
-     - 14,711 / 934,676
-   * - logic (spare gates and the scan enable inverters included in 2.0)
+     - Release 2.0
+   * - registers (scan flops and 7 lockup latches)
+     - 14,632 / 928,949
+     - 14,625 / 928,746 (scan flops alone)
+     - 14,632 / 928,949
+   * - logic
      - 29,106 / 285,741
      - 29,373 / 288,620
-     - 32,190 / 305,744
-   * - fanout and repair buffers
+     - 29,182 / 285,066
+   * - fanout and repair buffers (scan_en repeaters in 2.0 among them)
      - 13,806 / 98,531
      - 12,001 / 84,582
-     - 9,590 / 66,907
+     - 11,566 / 78,224
    * - clock tree cells
      - 3,489 / 70,076
      - 3,494 / 71,872
@@ -75,7 +77,11 @@ commit 5b7abde, whose layout equals that of the release run's flow:
    * - tie cells
      - 1,880 / 13,644
      - 1,880 / 13,644
-     - 600 / 4,355
+     - 256 / 1,858
+   * - spare cells (gates, flip-flops and their tie cells)
+     - none
+     - none
+     - 1,462 / 17,788
    * - standard cells (mm2)
      - 1.414
      - 1.403
@@ -85,14 +91,17 @@ commit 5b7abde, whose layout equals that of the release run's flow:
      - 53.6%
      - 53.3%
 
-The spares take about 0.0175 mm2 (0.44 point). Without them the 2.0 flow would come to about 52.9%.
+Repair buffers by the net they buffer, release 1.1 against release 2.0: resets 3,138 and 2,731, scan_en 3,285 and
+2,150, test_mode 52 and 44, SRAM read data 288 and 314, register and logic outputs 7,043 and 6,327.
+
+The spares take 0.0178 mm2 (0.44 point). Without them release 2.0 would come to about 52.8%.
 
 What limits the figure. Within the 4.008 mm2 core, the SRAMs take 18.6 points and the scan flops 23.3 points, both
 fixed by the storage that the architecture sizes. The RTL's logic takes about 7.1 points, and buffers, clock trees,
-hold cells and ties together about 3.7 points. Reaching 52% would take another 0.05 mm2, a fifth of the remaining
-buffering and clock tree area, with the fanout limit of 8, the hold repair and the clock targets unchanged. No
+hold cells and ties together about 3.9 points (0.158 mm2), and the spares 0.44 point. Reaching 52% would take another
+0.051 mm2, a third of all buffering, clock tree, hold and tie area, with the fanout limit of 8, the hold repair and the clock targets unchanged. No
 function is cut, and the outline stays as locked. The utilization miss is listed in ``signoff/pending`` with this
 figure, after the three measures above.
 
 Not done. The clock tree builder's choice of cells was not changed, since its insertion and skew are specification
-targets. Figures above come from development runs; the release run's size report is in run record "Release 2.0".
+targets. The baseline's figures come from a development run; the others from the runs of run record "Release 2.0".

@@ -34,3 +34,11 @@ ci_ba4e23a,ba4e23a,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed
 release_1_1,b6c74de,make signoff + make handoff + signoff run --release (fresh clone; empty HOME),+0.263,0.000,+0.075,,0,1413804,64060,"SIGNOFF PASS 31 passed 3 N/A, record 18 of 18, CHECKS PASS, 35.7 min; handoff PASS 20 s; --release SIGNOFF PASS 22.1 min; ECO final DEF identical to the recording run's; see release_1_1.rst"
 eco_refactor_83fe040,83fe040,make eco (patch to final stage again),+0.200,0.000,+0.075,,0,,,"shared ECO procedures and one Liberty parser: same patch, final DEF byte-identical to release 1.1 (sha256 ab6c970b...)"
 ci_579781b,579781b,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 437 s"
+base_2_0_rtl,5e657e4,routed (1.0 flow on the 2.0 RTL; development),,,,,1 router marker at the finish stage,1403000,,"baseline of the area recovery: 1.403 mm2 of cells, 53.6% utilization; size report read the routing stage's database; see 12_area_recovery.rst"
+reset_planned_tree,6277219+,routed (development trial),,,,,,,,"planned reset trees in groups of eight: 22,700 um2 held and 22,000 um2 free against 19,600 um2 for the placer's own trees; dropped; see 12_area_recovery.rst"
+spares_grid_76,5b7abde~,placed (development),,,,,,,,"first spare grid from the core's corner: 76 clusters, a cell 382 um from the nearest; grid centred, 86 clusters, reach 286 um"
+flow_2_0_5b7abde,5b7abde,sign-off slack and electrical (development),+0.409,0.000,+0.091,,,1390000,,"2.0 flow with spares: 53.3% utilization; make margins +0.481 and +0.278 ns"
+margins_fault,22a373e,make margins at a capacitance factor of 3.0 (fault case),-6.919,,,,,,,"the margin gate fails as it must on a bad factor"
+release_2_0,c27d828,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.409,0.000,+0.091,,0,1389551,61721,"SIGNOFF PASS 29 passed 5 N/A; CHECKS OPEN (size_report: 53.3% utilization, listed); margins +0.481/+0.278; repair pass 1 -0.582 to +0.161 (x1.1); 41.5 min; handoff PASS 25 s; --release SIGNOFF PASS release true 30 passed 4 N/A record 17 of 17 30.8 min; see release_2_0.rst"
+rebuild_1_1,b6c74de,make signoff + make margins (fresh clone; empty HOME; 4 threads),+0.263,0.000,+0.075,,0,1413804,64060,"release 1.1 rebuilt for the before-and-after table: final DEF of 1.0 equal to the released one, SIGNOFF PASS 31 passed, record 18 of 18, CHECKS PASS; margins +0.426/+0.139; 49.7 min"
+ci_c27d828,c27d828,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 617 s, beside the release sign-off run"
