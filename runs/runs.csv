@@ -42,3 +42,4 @@ margins_fault,22a373e,make margins at a capacitance factor of 3.0 (fault case),-
 release_2_0,c27d828,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.409,0.000,+0.091,,0,1389551,61721,"SIGNOFF PASS 29 passed 5 N/A; CHECKS OPEN (size_report: 53.3% utilization, listed); margins +0.481/+0.278; repair pass 1 -0.582 to +0.161 (x1.1); 41.5 min; handoff PASS 25 s; --release SIGNOFF PASS release true 30 passed 4 N/A record 17 of 17 30.8 min; see release_2_0.rst"
 rebuild_1_1,b6c74de,make signoff + make margins (fresh clone; empty HOME; 4 threads),+0.263,0.000,+0.075,,0,1413804,64060,"release 1.1 rebuilt for the before-and-after table: final DEF of 1.0 equal to the released one, SIGNOFF PASS 31 passed, record 18 of 18, CHECKS PASS; margins +0.426/+0.139; 49.7 min"
 ci_c27d828,c27d828,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 617 s, beside the release sign-off run"
+ci_124e7b9,124e7b9,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 673 s"
