@@ -126,8 +126,8 @@ def chain_step(netlist, models, net):
                 found.append(name)
             elif pin == "D" and "GATE_N" in pins:
                 found.append(name)
-            elif pin == "A" and repeater_output(master) and pins.get(repeater_output(master)):
-                pending.append(pins[repeater_output(master)])
+            elif pin == "A" and (output := repeater_output(master)) and pins.get(output):
+                pending.append(pins[output])
     return found, seen
 
 

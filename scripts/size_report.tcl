@@ -28,21 +28,24 @@ proc drives_clock {iterm} {
     return [expr {[llength [get_property [sta::db_to_sta_pin $iterm] clocks]] > 0}]
 }
 
-# Tell whether an output pin reaches a load or a port
-proc drives_load {iterm} {
+# The loads of an output pin: the input pins on its net, and "port" for each port
+proc output_loads {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        return 0
+        return {}
     }
-    if {[llength [$net getBTerms]] > 0} {
-        return 1
-    }
+    set loads [lrepeat [llength [$net getBTerms]] port]
     foreach other [$net getITerms] {
         if {$other ne $iterm && [$other getIoType] in {INPUT INOUT}} {
-            return 1
+            lappend loads $other
         }
     }
-    return 0
+    return $loads
+}
+
+# Tell whether an output pin reaches a load or a port
+proc drives_load {iterm} {
+    return [expr {[llength [output_loads $iterm]] > 0}]
 }
 
 # Tell whether a cell has signal outputs and none of them drives anything
@@ -114,16 +117,13 @@ foreach inst $tie_cells {
     set loads 0
     set spare_loads 0
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        if {![$iterm isOutputSignal]} {
             continue
         }
-        incr loads [llength [[$iterm getNet] getBTerms]]
-        foreach other [[$iterm getNet] getITerms] {
-            if {$other ne $iterm && [$other getIoType] in {INPUT INOUT}} {
-                incr loads
-                if {[dict exists $spares [[$other getInst] getName]]} {
-                    incr spare_loads
-                }
+        foreach load [output_loads $iterm] {
+            incr loads
+            if {$load ne "port" && [dict exists $spares [[$load getInst] getName]]} {
+                incr spare_loads
             }
         }
     }
