@@ -9,6 +9,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow"))
+from eco_patch import read_liberty  # noqa: E402
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 LIBRARIES = [
     f"{PLATFORM}/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
@@ -62,22 +65,8 @@ def strip_netlist(source, target):
 
 
 def pin_directions(paths):
-    """Return the direction of every pin of every cell in the Liberty files."""
-    directions = {}
-    cell = pin = None
-    for path in paths:
-        for line in open(path, errors="replace"):
-            match = re.match(r'\s*(cell|pin|direction)\s*[(:]\s*"?([\w\[\]]+)"?', line)
-            if not match:
-                continue
-            if match[1] == "cell":
-                cell, pin = match[2], None
-                directions[cell] = {}
-            elif match[1] == "pin":
-                pin = match[2]
-            elif cell and pin:
-                directions[cell][pin] = match[2]
-    return directions
+    """Return the direction of every pin of every cell in the Liberty files, read by the ECO's Liberty reader."""
+    return {cell: info["pins"] for cell, info in read_liberty(paths).items()}
 
 
 def remove_spares(path, directions):
