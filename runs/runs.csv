@@ -43,3 +43,4 @@ release_2_0,c27d828,make signoff --record + make handoff + signoff run --release
 rebuild_1_1,b6c74de,make signoff + make margins (fresh clone; empty HOME; 4 threads),+0.263,0.000,+0.075,,0,1413804,64060,"release 1.1 rebuilt for the before-and-after table: final DEF of 1.0 equal to the released one, SIGNOFF PASS 31 passed, record 18 of 18, CHECKS PASS; margins +0.426/+0.139; 49.7 min"
 ci_c27d828,c27d828,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 617 s, beside the release sign-off run"
 ci_124e7b9,124e7b9,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 673 s"
+refactor_07955b6,07955b6,size report + scan shift on the release layout; make ci-flow; make checks-test,,,,,,,,"shared code in three scripts: size and scan reports byte-identical to the release run of c27d828, spare-free netlist copy identical, EQUIVALENT, early sign-off PARTIAL 4 passed, fault tests 29 of 29"
