@@ -100,7 +100,10 @@
       "+test=overflow",
       "+test=pairing",
       "+test=selection",
-      "+test=old_word"
+      "+test=old_word",
+      "+test=lag_join",
+      "+test=far_word",
+      "+test=lag_start"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,7 +27,7 @@ OPS = {
     "BALANCE": 0x0A, "TALLY": 0x0B, "SEQUENCE_RESTART": 0x0C, "WRITE_CUT": 0x0D,
     "WRITE_EXTRA": 0x0E, "RAW_RESET": 0x0F, "NOTE": 0x10, "READ_RISING": 0x11,
     "WATCHDOG": 0x13, "WAIT_IDLE": 0x14, "READ_SAVE": 0x15, "READ_SAME": 0x16,
-    "SENT": 0x17, "PIN_AT": 0x18, "HELD": 0x19,
+    "SENT": 0x17, "PIN_AT": 0x18, "HELD": 0x19, "WATCH": 0x1A,
 }
 PINS = {"rst_n": 0, "stop": 1}
 
@@ -306,6 +306,13 @@ class Case:
             self.boards[lane].word(restart, word, note="first word after a pause")
             record.model_word = self.boards[lane].exact[-1]
         self.pauses[lane].append(record)
+
+    def watch(self, lanes, release_valid, first, last):
+        """Have the bench watch STATUS every cycle from first to last: the lanes of the mask may read
+        JOINED for two cycles at a time and never LIVE, and RELEASE_VALID must keep its level."""
+        if first < self.now:
+            raise CaseError("%s: watch from %d set at %d" % (self.name, first, self.now))
+        self.op("WATCH", a=lanes | (0x100 if release_valid else 0), b=first, c=last)
 
     def counter_clear(self, control):
         self.write(M.CONTROL, control | M.COUNTER_CLEAR)
@@ -1925,8 +1932,302 @@ def case_old_word():
     return case
 
 
+LAG_JOIN_LIMIT = 16
+LAG_JOIN_BEHIND = 8
+LAG_JOIN_READS = 16
+# Send the stale lanes' hits 5 and 11 cycles into each slot, so that no prompt or delayed window holds one
+# of them with another hit.
+LAG_JOIN_PHASES = {1: 5, 3: 11}
+
+
+def case_lag_join():
+    case = Case("lag_join", seed=41, watchdog=20000)
+    rng = case.random
+    case.note("lag join")
+    case.standard_start(settings=[(M.OFFSET_BASE + 2, 0x800), (M.OFFSET_BASE + 3, 0x7FF),
+                                  (M.OFFSET_BASE + 6, 0x800), (M.OFFSET_BASE + 7, 0x7FF)])
+    start = case.now + 30
+
+    # read STATUS with all lanes joined
+    case.wait(start + 200)
+    case.note("joined")
+    case.read(M.STATUS, model=status_check(0x40FF))
+
+    # make lanes 1 and 3 stale by lag, then watch STATUS and read it through the slot
+    # The reads run back to back, so that their sample cycles move across the phases of the 14-cycle slot.
+    case.note("lag limit")
+    case.write(M.LAG_LIMIT, LAG_JOIN_LIMIT)
+    first = case.now + 60
+    restored = first + LAG_JOIN_READS * SPI_CYCLES + SPI_WRITE_EFFECT
+    last = restored - 40
+    case.watch(0x0A, True, first, last)
+    case.wait(first)
+    case.note("stale by lag")
+    samples = []
+    for _ in range(LAG_JOIN_READS):
+        case.read(M.STATUS, model=status_check(0x40F5))
+        samples.append(case.now - SPI_CYCLES + SPI_READ_SAMPLE)
+    if samples[0] < first or samples[-1] > last:
+        raise CaseError("lag_join: STATUS reads outside the watched cycles")
+
+    # restore LAG_LIMIT; both lanes join again on their next hit
+    case.note("lag restored")
+    case.write(M.LAG_LIMIT, 256)
+    if case.now - SPI_CYCLES + SPI_WRITE_EFFECT != restored:
+        raise CaseError("lag_join: LAG_LIMIT restored at %d, planned at %d"
+                        % (case.now - SPI_CYCLES + SPI_WRITE_EFFECT, restored))
+    case.wait(restored + 150)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    for name in ("LATE1", "LATE3"):
+        case.read(M.COUNTER_BASE + M.COUNTER[name], model=counter_check(M.COUNTER[name]))
+    end = case.now + 100
+    case.wait(end + 150)
+    case.finish()
+
+    # Send lanes 0 and 2 at the start of each slot, markers and every third slot a pair with one stamp.
+    # Lanes 1 and 3 stamp LAG_JOIN_BEHIND cycles behind and send a hit on their +32 module every slot,
+    # which stands ahead of R while their watermarks trail the leading lane by more than LAG_LIMIT.
+    def outer_stamp(send):
+        return (send - 24) * M.TICKS
+
+    def inner_stamp(send):
+        return (send - 24 - LAG_JOIN_BEHIND) * M.TICKS
+
+    pairs = 0
+    n = 0
+    while start + SLOT_CYCLES * n < end:
+        send = start + SLOT_CYCLES * n
+        stamp = outer_stamp(send)
+        if n % 3 == 0:
+            for lane in (0, 2):
+                module = 2 * lane + rng.randrange(2)
+                case.boards[lane].word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23),
+                                                           stamp, rng.randint(480, 540)), note="pair")
+            pairs += 1
+        else:
+            for lane in (0, 2):
+                case.boards[lane].word(send, marker_word(lane, stamp), note="marker")
+        for lane, phase in LAG_JOIN_PHASES.items():
+            inner = send + phase
+            case.boards[lane].word(inner, M.encode_word(2 * lane + 1, rng.randrange(23), rng.randrange(23),
+                                                        inner_stamp(inner), rng.randint(480, 540)),
+                                   note="stale lane hit")
+        n += 1
+
+    # check that every hit of lanes 1 and 3 in the watched cycles joins a lane that the lag check takes out
+    # in the same cycle, and that STATUS there shows neither lane joined or live
+    slots = (last - first) // SLOT_CYCLES
+    for model in case.run_models():
+        hidden = 0x0A | 0xA0
+        if status_at(model, first) & hidden or not status_at(model, first) & M.STATUS_RELEASE_VALID:
+            raise CaseError("lag_join: STATUS at cycle %d is %x" % (first, status_at(model, first)))
+        for cycle, status in model.ingress.status_log:
+            if first <= cycle <= last and (status & hidden or not status & M.STATUS_RELEASE_VALID):
+                raise CaseError("lag_join: STATUS at cycle %d is %x" % (cycle, status))
+        for lane in LAG_JOIN_PHASES:
+            arrivals = {id(item): cycle for cycle, item in M.lane_arrivals(case.scene, lane, model.timing)}
+            joins = 0
+            for item, what in model.ingress.decisions:
+                cycle = arrivals.get(id(item))
+                if cycle is None or not first <= cycle <= last:
+                    continue
+                if what != "stored":
+                    raise CaseError("lag_join: lane %d hit at %d taken as %s" % (lane, cycle, what))
+                joins += 1
+            if joins < slots - 1:
+                raise CaseError("lag_join: lane %d joins %d times in %d slots" % (lane, joins, slots))
+        prompt = sum(1 for _c, number, _n in model.counter_log if number == M.COUNTER["PROMPT"])
+        others = [number for _c, number, _n in model.counter_log
+                  if number in (M.COUNTER["DELAYED"], M.COUNTER["MULTIPLE"], M.COUNTER["MASKED"])]
+        if prompt != pairs or others:
+            raise CaseError("lag_join: %d prompt pairs where %d were sent" % (prompt, pairs))
+    print("  lag_join: STATUS watched from cycle %d to %d, %d slots" % (first, last, slots))
+    return case
+
+
+EPOCH_STAMP = 30000
+FAR_LEAD = 30000
+FAR_WALK = (8000, 16000, 20000)
+FAR_STEP = 40000
+FAR_LAG_LIMIT = 64
+FAR_CONTROL = 0x0D
+
+
+def case_far_word():
+    case = Case("far_word", seed=43, watchdog=12000)
+    rng = case.random
+    case.note("far word")
+    # enable lanes 0, 2 and 3; lane 3 stays silent, so that R waits 256 cycles after the first word
+    case.standard_start(control=FAR_CONTROL, settings=[(M.LAG_LIMIT, FAR_LAG_LIMIT)])
+    start = case.now + 30
+    lane_a = case.boards[0]
+    lane_b = case.boards[2]
+    epoch = EPOCH_STAMP
+    release_start = start + M.START_CYCLES
+
+    # lane 0 sets the epoch, lane 2 joins FAR_LEAD ticks ahead, and lane 0, stale by lag, walks on in steps
+    lane_a.word(start, marker_word(0, epoch), note="first word")
+    lane_b.word(start + 7, marker_word(2, epoch + FAR_LEAD), note="leading lane")
+    for index, step in enumerate(FAR_WALK):
+        lane_a.word(start + SLOT_CYCLES * (index + 1), marker_word(0, epoch + step), note="walk")
+    for send in range(start + 21, start + 56, SLOT_CYCLES):
+        lane_b.word(send, marker_word(2, epoch + FAR_LEAD + (send - start - 7) * M.TICKS), note="marker")
+
+    # Send the far word, whose own extension and the one against the epoch are a stamp period apart, and
+    # its partner on lane 2, which takes lane 2 to the same time.
+    far_send = start + 4 * SLOT_CYCLES
+    jump = far_send + 7
+    lane_a.word(far_send, M.encode_word(0, 11, 12, epoch + FAR_STEP, 511), note="far word")
+    lane_b.word(jump, M.encode_word(4, 11, 13, epoch + FAR_STEP, 505), note="far partner")
+
+    def stamp(send):
+        return epoch + FAR_STEP + (send - jump) * M.TICKS
+
+    # keep lane 0 recent with markers until R starts, and none near its start
+    for send in range(far_send + 2 * SLOT_CYCLES, release_start - 20, 2 * SLOT_CYCLES):
+        lane_a.word(send, marker_word(0, stamp(send)), note="recent marker")
+    for send in range(jump + SLOT_CYCLES, release_start + 44, SLOT_CYCLES):
+        lane_b.word(send, marker_word(2, stamp(send)), note="marker")
+    traffic_start = release_start + 44
+
+    # read STATUS while R is invalid, and with both lanes joined after it starts
+    case.wait(start + 120)
+    case.note("R invalid")
+    case.read(M.STATUS, model=status_check(0x40FE))
+    case.wait(max(case.now, release_start + 260))
+    case.note("R valid")
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
+    end = case.now + 100
+    case.wait(end + 150)
+    case.finish()
+
+    # lanes 0 and 2 in step after R starts, a pair every second slot
+    pairs = 0
+    for index, send in enumerate(range(traffic_start, end, SLOT_CYCLES)):
+        for lane, board in ((0, lane_a), (2, lane_b)):
+            if index % 2:
+                board.word(send, marker_word(lane, stamp(send)), note="marker")
+            else:
+                module = 2 * lane + rng.randrange(2)
+                board.word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23), stamp(send),
+                                               rng.randint(480, 540)), note="pair")
+        pairs += index % 2 == 0
+
+    # check that the far word is dropped while R is invalid, lane 0 staying recent, and that lane 0 joins
+    # on its first word after R starts
+    for model in case.run_models():
+        arrivals = {id(item): cycle for cycle, item in M.lane_arrivals(case.scene, 0, model.timing)}
+        taken = [(arrivals[id(item)], item.note, what) for item, what in model.ingress.decisions
+                 if id(item) in arrivals]
+        for cycle, note, what in taken:
+            valid = status_at(model, cycle) & M.STATUS_RELEASE_VALID
+            due = {"first word": "marker", "walk": "marker", "far word": "extensions differ",
+                   "recent marker": "extensions differ"}.get(note)
+            if due is not None and (what != due or valid):
+                raise CaseError("far_word: lane 0 %s at %d taken as %s, R valid %d"
+                                % (note, cycle, what, bool(valid)))
+            if note == "walk" and status_at(model, cycle) & 0x11:
+                raise CaseError("far_word: lane 0 stays joined after its walk at %d" % cycle)
+        after = [(cycle, what) for cycle, note, what in taken if note in ("pair", "marker")]
+        if not after or after[0][1] not in ("stored", "marker") or status_at(model, after[0][0]) & 0x11 != 0x11:
+            raise CaseError("far_word: lane 0 does not join after R starts: %s" % after[:1])
+        late = [note for _c, number, note in model.counter_log if number == M.COUNTER["LATE0"]]
+        if late != ["epoch"]:
+            raise CaseError("far_word: LATE0 counts %s" % late)
+        prompt = sum(1 for _c, number, _n in model.counter_log if number == M.COUNTER["PROMPT"])
+        if prompt != pairs:
+            raise CaseError("far_word: %d prompt pairs where %d were sent" % (prompt, pairs))
+    print("  far_word: far word sent at cycle %d, R starts about cycle %d, %d pairs after it"
+          % (far_send, release_start, pairs))
+    return case
+
+
+LAG_START_CONTROL = 0x05
+LAG_START_BEHIND = 10000
+LAG_START_LIMIT = 64
+
+
+def case_lag_start():
+    case = Case("lag_start", seed=47, watchdog=12000)
+    rng = case.random
+    case.note("lag start")
+    # enable lanes 0 and 2 only, so that lane 0 is the one lane that R waits for
+    case.standard_start(control=LAG_START_CONTROL, settings=[(M.LAG_LIMIT, LAG_START_LIMIT)])
+    start = case.now + 30
+    epoch = EPOCH_STAMP
+    release_start = start + M.START_CYCLES
+    catch_up = release_start + 30
+
+    def stamp(send):
+        return epoch + (send - start) * M.TICKS
+
+    # watch STATUS while R waits: each hit of lane 0 joins it stale by lag, and R must stay invalid
+    first = start + 20
+    last = release_start - 20
+    case.watch(0x01, False, first, last)
+
+    # Lane 2 sets the epoch. Lane 0 sends hits LAG_START_BEHIND ticks behind it while R is invalid, none
+    # near the start of R, and catches up after it.
+    case.boards[2].word(start, marker_word(2, epoch), note="first word")
+    for send in range(start + SLOT_CYCLES, catch_up, SLOT_CYCLES):
+        case.boards[2].word(send, marker_word(2, stamp(send)), note="marker")
+    for send in range(start + 7, last, SLOT_CYCLES):
+        case.boards[0].word(send, M.encode_word(rng.randrange(2), rng.randrange(23), rng.randrange(23),
+                                                stamp(send) - LAG_START_BEHIND, rng.randint(480, 540)),
+                            note="behind")
+
+    # read STATUS while R waits, and with both lanes joined after it starts
+    case.wait(start + 120)
+    case.note("R invalid")
+    case.read(M.STATUS, model=status_check(0x40FE))
+    case.wait(max(case.now, release_start + 200))
+    case.note("R valid")
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
+    end = case.now + 100
+    case.wait(end + 150)
+    case.finish()
+
+    # lanes 0 and 2 in step from the catch-up on, a pair every second slot
+    pairs = 0
+    for index, send in enumerate(range(catch_up, end, SLOT_CYCLES)):
+        for lane in (0, 2):
+            if index % 2:
+                case.boards[lane].word(send, marker_word(lane, stamp(send)), note="marker")
+            else:
+                module = 2 * lane + rng.randrange(2)
+                case.boards[lane].word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23),
+                                                           stamp(send), rng.randint(480, 540)), note="pair")
+        pairs += index % 2 == 0
+
+    # check that every hit behind is stored while R waits, without lane 0 reading joined or live, and that
+    # lane 0 joins at the catch-up
+    behind = []
+    for model in case.run_models():
+        for cycle, status in model.ingress.status_log:
+            if first <= cycle <= last and status & (0x11 | M.STATUS_RELEASE_VALID):
+                raise CaseError("lag_start: STATUS at cycle %d is %x" % (cycle, status))
+        arrivals = {id(item): cycle for cycle, item in M.lane_arrivals(case.scene, 0, model.timing)}
+        taken = [(arrivals[id(item)], item.note, what) for item, what in model.ingress.decisions
+                 if id(item) in arrivals]
+        behind = [what for _cycle, note, what in taken if note == "behind"]
+        if set(behind) != {"stored"}:
+            raise CaseError("lag_start: hits behind taken as %s" % sorted(set(behind)))
+        after = [(cycle, what) for cycle, note, what in taken if note != "behind"]
+        if after[0][1] != "stored" or status_at(model, after[0][0]) & 0x11 != 0x11:
+            raise CaseError("lag_start: lane 0 does not join at the catch-up: %s" % after[:1])
+        prompt = sum(1 for _c, number, _n in model.counter_log if number == M.COUNTER["PROMPT"])
+        if prompt != pairs:
+            raise CaseError("lag_start: %d prompt pairs where %d were sent" % (prompt, pairs))
+    print("  lag_start: %d hits behind while R waits, R starts about cycle %d, %d pairs after it"
+          % (len(behind), release_start, pairs))
+    return case
+
+
 CASES = [case_workload, case_registers, case_errors, case_resets, case_wrap, case_stale,
-         case_stop, case_overflow, case_pairing, case_selection, case_old_word]
+         case_stop, case_overflow, case_pairing, case_selection, case_old_word, case_lag_join, case_far_word,
+         case_lag_start]
 
 
 def main():
