@@ -9,3 +9,8 @@ eco_layout = env $(4) FLOW_DIR=$(1) FLOW_THREADS=$(THREADS) laypnr -exit $(2) > 
 
 # Equivalence of the ECO's netlist with the patched RTL: $(call eco_equivalence,WORK_DIR,NETLIST,STAGES,RTL_FILES)
 eco_equivalence = $(PYTHON) tools/equivalence.py --work $(1) --netlist $(2) --stages $(3) --threads $(THREADS) $(4)
+
+# laypnr's detailed_route cures antenna violations with repeaters and diodes unless told otherwise, which a
+# metal-only ECO may not add. flow/eco_metal_route.tcl sources this script for the options that keep it to metal.
+FLOW_ECO_ROUTE ?= tools/eco_route.tcl
+export FLOW_ECO_ROUTE
