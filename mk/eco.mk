@@ -1,22 +1,23 @@
 # ECO on the released database
 #
 # rtl/ and the flow stay as released, so that the stages above rebuild the released database in $(FLOW_DIR).
-# A fix is a patch in eco/, which make applies to a copy of the RTL. The ECO synthesizes the copy and carries the
-# change into the released database in its own folder. Its routed database is written under the name that the final
-# stage reads, so that the release's own final stage and GDS merge finish it. Release 2.0 carries no fix.
+# A fix is a patch of the RTL in eco/, which make applies to a copy, and an edit of the released netlist in eco/,
+# which the ECO maps onto the layout's spare cells and wires in metal alone. The ECO works in its own folder, and
+# its routed database is written under the name that the final stage reads, so that the release's own final stage
+# and GDS merge finish it. Release 2.1 carries the fix of eco/lane_ingress_2_1.patch.
 
 include tools/eco.mk
 
 ECO_DIR ?= build/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_EDITS := $(sort $(wildcard eco/*.eco))
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_RELEASED := eco/release.sha256
-ECO_FROZEN ?= signoff/cuttyhunk_eco_frozen.toml
-ECO_LIBERTY := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-    $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+ECO_SIGNOFF_DIR ?= build/signoff/cuttyhunk-eco
 
-.PHONY: eco eco-source eco-start eco-synth eco-gds eco-timing eco-equivalence eco-frozen
+.PHONY: eco eco-source eco-start eco-synth eco-gds eco-timing eco-equivalence eco-picture signoff signoff-quick \
+    signoff-release-2.0 bench-eco
 
 $(ECO_DIR):
 	mkdir -p $@
@@ -29,13 +30,16 @@ $(ECO_DIR)/$(1).sha: $(2) FORCE | $(ECO_DIR)
 endef
 
 # Patched copy of the RTL
-$(eval $(call eco_stamp,source,$(RTL_FILES) $(ECO_PATCHES)))
+$(eval $(call eco_stamp,source,$(RTL_FILES) $(ECO_PATCHES) design.json))
 $(ECO_SOURCE)/patched: $(ECO_DIR)/source.sha
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/, so there is no fix to carry"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl $(ECO_SOURCE)/rtl
 	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 --forward -d $(ECO_SOURCE) < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = ["$(ECO_SOURCE)/" + name for name in design["files"]]; \
+	    json.dump(design, open("$(ECO_DIR)/design.json", "w"), indent=2)'
 	touch $@
 
 $(ECO_RTL_FILES): $(ECO_SOURCE)/patched
@@ -63,14 +67,6 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sha
 
 eco-synth: $(ECO_DIR)/synth.v
 
-# Patch: the changed registers' cones, matched against the released database
-$(eval $(call eco_stamp,patch,flow/eco_patch.py $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v $(FLOW_DIR)/final.v))
-$(ECO_DIR)/patch.txt: $(ECO_DIR)/patch.sha $(ECO_DIR)/start.checked
-	$(PYTHON) flow/eco_patch.py --old $(FLOW_DIR)/synth.v --new $(ECO_DIR)/synth.v --database $(FLOW_DIR)/final.v \
-	    $(addprefix --liberty ,$(ECO_LIBERTY)) --inserted 'port/scan_out*' --inserted 'u_pad_scan_out_*.u_cell/c2p' \
-	    --out $@ > $(ECO_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
-	@grep -v '^  changed' $(ECO_DIR)/patch.log
-
 # Layout stages of the ECO, each from the checkpoint before it
 # eco_stage NAME, SCRIPT, INPUTS, OUTPUT CHECKPOINT, VARIABLES
 define eco_stage
@@ -80,13 +76,19 @@ $(4): $(ECO_DIR)/$(1).sha
 	$$(call eco_layout,$(ECO_DIR),$(2),$(ECO_DIR)/$(1).log,$(5))
 endef
 
-$(eval $(call eco_stage,edit,flow/eco_edit.tcl,$(ECO_DIR)/patch.txt $(FLOW_DIR)/12_final.odb,$(ECO_DIR)/13_eco_edit.odb,\
-    ECO_START=$(FLOW_DIR)/12_final.odb ECO_PATCH=$(ECO_DIR)/patch.txt))
-$(eval $(call eco_stage,place,flow/eco_place.tcl,$(ECO_DIR)/13_eco_edit.odb,$(ECO_DIR)/14_eco_place.odb))
-$(eval $(call eco_stage,route,flow/eco_route.tcl,$(ECO_DIR)/14_eco_place.odb flow/eco_common.tcl,\
-    $(ECO_DIR)/15_eco_route.odb))
-$(eval $(call eco_stage,repair,flow/eco_repair.tcl,$(ECO_DIR)/15_eco_route.odb flow/eco_common.tcl flow/extraction.tcl \
-    $(FLOW_EXTRACTION),$(ECO_DIR)/11_repaired.odb))
+# Metal-only edit: each new gate of the edit on the nearest unused spare cell of its master
+$(eval $(call eco_stamp,spares,flow/eco_spares.tcl flow/eco_common.tcl $(ECO_EDITS) $(FLOW_DIR)/12_final.odb \
+    $(LAYOUT_COMMON)))
+$(ECO_DIR)/13_eco_spares.odb: $(ECO_DIR)/spares.sha $(ECO_DIR)/start.checked
+	@test -n "$(ECO_EDITS)" || { echo "eco: no edit in eco/, so there is nothing to carry"; exit 1; }
+	rm -f $@
+	$(call eco_layout,$(ECO_DIR),flow/eco_spares.tcl,$(ECO_DIR)/spares.log,\
+	    ECO_START=$(FLOW_DIR)/12_final.odb ECO_EDITS=$(ECO_EDITS))
+	@grep -h "^spare\|^edit:" $(ECO_DIR)/spares.log
+
+# Routing of the changed nets, then the release's own final stage, which fills no row that the edit left full
+$(eval $(call eco_stage,route,flow/eco_metal_route.tcl,$(ECO_DIR)/13_eco_spares.odb flow/eco_common.tcl $(FLOW_ECO_ROUTE),\
+    $(ECO_DIR)/11_repaired.odb))
 $(eval $(call eco_stage,finish,flow/finish.tcl,$(ECO_DIR)/11_repaired.odb flow/extraction.tcl $(FLOW_EXTRACTION),\
     $(ECO_DIR)/12_final.odb))
 
@@ -119,14 +121,43 @@ $(ECO_DIR)/equivalence.done: $(ECO_DIR)/final.v $(ECO_DIR)/synth.v
 
 eco-equivalence: $(ECO_DIR)/equivalence.done
 
-# Cells that the [frozen] table lets differ from the start, from the start and final DEF
-# The committed table must equal the one that the ECO writes.
-$(ECO_DIR)/frozen.toml: $(ECO_DIR)/final.def $(FLOW_DIR)/final.def flow/eco_frozen.py
-	$(PYTHON) flow/eco_frozen.py --start $(FLOW_DIR)/final.def --final $(ECO_DIR)/final.def --out $@
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/timing.txt $(ECO_DIR)/equivalence.done
 
-eco-frozen: $(ECO_DIR)/frozen.toml
-	@test -s $(ECO_FROZEN) || { echo "eco: no $(ECO_FROZEN), the fix's own [frozen] table"; exit 1; }
-	@if cmp -s $< $(ECO_FROZEN); then echo "eco: $(ECO_FROZEN) is the ECO's own"; else \
-	    diff $(ECO_FROZEN) $< | head -n 20; echo "eco: $(ECO_FROZEN) differs from $<"; exit 1; fi
+# Sign-off of release 2.1, the ECO layout
+# The project's own scripts and the capacitance margin then run on the ECO layout, whatever the verdict, and any of
+# them failing fails the target.
+signoff: eco
+	@status=0; \
+	signoff run signoff/cuttyhunk_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) checks RTL_FILES="$(ECO_RTL_FILES)" CHECK_DATABASE=$(ECO_DIR)/12_final.odb CHECK_NETLIST=$(ECO_DIR)/final.v \
+	    CHECK_SPEF_SLOW=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	    CHECK_SPEF_FAST=$(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) margins MARGIN_SIGNOFF=$(ECO_SIGNOFF_DIR) || status=1; \
+	exit $$status
 
-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/timing.txt $(ECO_DIR)/equivalence.done eco-frozen
+# Timing, electrical and frozen checks of the sign-off command alone, between layouts
+signoff-quick: eco
+	signoff run signoff/cuttyhunk_eco.toml -j $(THREADS) --only slack,electrical,frozen --out $(SIGNOFF_QUICK_DIR)
+
+# Sign-off of release 2.0 as it was released, from the rebuilt database
+signoff-release-2.0: $(FLOW_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/cuttyhunk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) checks CHECK_DATABASE=$(FLOW_DIR)/12_final.odb CHECK_NETLIST=$(FLOW_DIR)/final.v \
+	    CHECK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) margins MARGIN_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
+	exit $$status
+
+# Picture of the ECO layout
+eco-picture: $(ECO_DIR)/final.def
+	$(call picture,$(ECO_DIR)/final.def,doc/images/routed.png,800)
+
+# Hand-off views of the ECO layout
+HANDOFF_DB := $(ECO_DIR)/12_final.odb
+HANDOFF_DEF := $(ECO_DIR)/final.def
+HANDOFF_GDS := $(ECO_DIR)/final.gds
+HANDOFF_SIGNOFF := $(ECO_SIGNOFF_DIR)/report.json
+
+# Every bench run on the patched RTL in the four-state simulator
+bench-eco: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory bench RTL_FILES="$(ECO_RTL_FILES)" BENCH_DIR=build/bench-eco

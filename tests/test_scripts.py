@@ -414,6 +414,32 @@ def main():
                   [size, f"{out}/absent.odb", "--out", f"{out}/size_absent"] + layout_tool, False,
                   ["missing input file"])
 
+    # Spare removal of the equivalence check: a spare that a fix uses stays and is compared like any cell
+    removal = os.path.join(ROOT, "tests", "spare_removal.py")
+    spare_netlist = runner.write("spares.v", "\n".join([
+        "module cuttyhunk (core_clk, rst_n, scan_en, spi_mosi, tx_valid, spi_miso, tx_clk);",
+        " input core_clk;", " input rst_n;", " input scan_en;", " input spi_mosi;",
+        " output tx_valid;", " output spi_miso;", " output tx_clk;",
+        " sg13g2_tielo spare_0_tie_0 (.L_LO(spare_low));",
+        " sg13g2_tielo spare_0_tie_1 (.L_LO(spare_spent));",
+        " sg13g2_nand2_1 spare_0_nand2_0 (.A(spare_low), .B(spare_low), .Y(constant_one));",
+        " sg13g2_and2_1 fixed_gate (.A(constant_one), .B(spi_mosi), .X(tx_valid));",
+        " sg13g2_nor2_1 spare_0_nor2_0 (.A(spi_mosi), .B(spare_low), .Y(tx_clk));",
+        " sg13g2_inv_1 spare_0_inverter_0 (.A(spare_low), .Y(spare_open));",
+        " sg13g2_inv_1 spare_0_inverter_1 (.A(spare_spent));",
+        " sg13g2_sdfrbp_1 spare_0_flop (.CLK(core_clk), .RESET_B(rst_n), .SCE(scan_en), .D(spi_mosi), "
+        ".SCD(spare_low), .Q(spi_miso));",
+        " sg13g2_sdfrbp_1 spare_1_flop (.CLK(core_clk), .RESET_B(rst_n), .SCE(scan_en), .D(spare_low), "
+        ".SCD(spare_low));",
+        "endmodule", ""]))
+    used = ["spare_0_nand2_0", "spare_0_nor2_0", "spare_0_flop", "spare_0_tie_0", "fixed_gate"]
+    unused = ["spare_0_inverter_0", "spare_0_inverter_1", "spare_0_tie_1", "spare_1_flop"]
+    runner.expect("spare removal keeps the spares that a fix uses and drops the unused ones and their own tie",
+                  [removal, "--netlist", spare_netlist, "--kept"] + used + ["--removed"] + unused, True)
+    runner.expect("spare removal fails where a used spare is expected to go",
+                  [removal, "--netlist", spare_netlist, "--kept", "fixed_gate", "--removed", "spare_0_nand2_0"], False,
+                  ["spare_0_nand2_0 stayed, and it is an unused spare"])
+
     # Verdict of the scripts with the pending list
     verdict = os.path.join(SCRIPTS, "checks_verdict.py")
     pending = runner.write("pending", "cuttyhunk:drc:rule/X  a sign-off row, not the scripts'\n"
