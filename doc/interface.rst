@@ -317,7 +317,7 @@ STATUS bits:
      - the lane has joined the release computation
    * - 7:4
      - LIVE
-     - the lane's watermark takes part in the release time
+     - the lane's watermark takes part in the release time, from the core cycle after the lane joined
    * - 11:8
      - LANE_IN_RESET
      - the lane is held in reset
@@ -408,7 +408,11 @@ Requests that meet
    * - stop during traffic
      - words read from the lane FIFOs after stop reached the core are discarded without a count; every hit already accepted is processed by the flush
    * - a word older than L on a lane that has left the joined state but is still recent, at or after the release time
-     - a hit is dropped and counted in LATEK, a marker is dropped without a count; L, the lane's watermark and JOINED keep their values, and the lane joins on a later word that is not older than L, whose two extensions agree and that is at or after the release time
+     - a hit is dropped and counted in LATE of its lane, a marker is dropped without a count; L, the lane's watermark and JOINED keep their values, and the lane joins on a later word that is not older than L, whose two extensions agree and that is at or after the release time
+   * - a word on a lane that has left the joined state but is still recent, whose extension from L differs from the one against the reference, while the release time is invalid
+     - as while it is valid: a hit is dropped and counted in LATE of its lane, a marker is dropped without a count, L moves to the extension from L, and the lane does not join
+   * - a word that joins a lane whose watermark is more than LAG_LIMIT behind the leading time
+     - the word is taken as on any joining lane; JOINED of the lane reads 1 for up to two core cycles until the lag check takes the lane out, LIVE never reads 1, and the lane neither moves the release time nor counts toward its start
    * - two open clusters that both match one hit
      - the hit joins the older cluster
    * - an event for a full framer queue

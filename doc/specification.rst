@@ -83,7 +83,7 @@ A lane that has not joined and is not recent extends s to the wide value nearest
 A lane that has left the joined state but is still recent goes on extending from L, because a lane far behind R would otherwise read as ahead of it.
 On such a lane a word older than L is dropped as on a joined lane: a hit is counted in LATE, and the word neither moves L nor joins, even when it is at or after R.
 L therefore never moves backward while a lane is recent.
-A word on such a lane for which the two extensions differ is dropped and counted in LATE, and does not join.
+A word on such a lane for which the two extensions differ is dropped and counted in LATE, and does not join, whether R is valid or not.
 The first word of all, with no reference yet, takes u = s with the upper 8 bits zero.
 A long silence therefore never leaves a lane with a wrong epoch.
 
@@ -104,11 +104,13 @@ Release time
 
 The leading time is the latest watermark of the lanes that are joined and recent.
 Such a lane is stale by lag when its watermark is more than LAG_LIMIT cycles behind the leading time, and it then leaves the joined state.
-A lane is live when it is joined, recent and not stale by lag, and only live lanes take part in the release time.
+A lane is live when it is joined, recent and not stale by lag, and was joined and recent in the cycle before as well, and only live lanes take part in the release time.
+The lag check judges a lane's watermark in the cycle after the lane joins, so a lane that joins while it is stale by lag is never live.
+Its JOINED bit reads 1 for up to two cycles before the lane leaves the joined state again, which is how long the check takes.
 
 The release time R never moves backward.
 Each cycle it becomes the later of itself and the earliest live watermark less the cluster window.
-After ``rst_n`` or the end of stop, R stays invalid until every enabled lane has joined or 256 cycles have passed since the first word, and then starts at the earliest live watermark less the cluster window.
+After ``rst_n`` or the end of stop, R stays invalid until every enabled lane is live or 256 cycles have passed since the first word, and then starts at the earliest live watermark less the cluster window.
 A store entry is eligible once R is valid and its time is before R[15:0].
 
 Stop and flush

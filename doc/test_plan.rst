@@ -191,6 +191,35 @@ with unequal offsets (S4) and capture hold between clock trees in scan (S5).
      - 
      - 
      - LATE1 and LATE3 after the old words
+   * - ``lag_join``
+     - A hit that joins a lane that is stale by lag. Lanes 1 and 3 have offsets of -32 and +32 cycles, and a
+       LAG_LIMIT of 16 makes them stale by lag while every one of their hits, one in each 14-cycle slot,
+       lies at or after the release time, so that each hit joins its lane and the lag check takes it out
+       again, about 400 times on each lane. Sixteen back-to-back STATUS reads check LIVE and RELEASE_VALID,
+       and the testbench also watches the core's own STATUS word on every cycle, which no SPI read can do:
+       JOINED of those lanes may read 1 for two cycles at a time, LIVE never. This watch looks inside the
+       design and is the one check of a run that is not made at the pins.
+     - 
+     - 
+     - LATE1 and LATE3, events as the model
+   * - ``far_word``
+     - A word on a lane that has left the joined state but is still recent, while R is invalid. Lanes 0, 2
+       and 3 are enabled and lane 3 stays silent, so that R waits its 256 cycles. Lane 0 gives the first
+       word's time E, lane 2 joins about 30,000 cycles ahead and leads, and a LAG_LIMIT of 64 makes lane 0
+       stale by lag. Lane 0 walks on to E + 20,000 and then sends a hit at E + 40,000, whose extension
+       against E would be E - 25,536, with a partner on lane 2. After R starts, 36 pairs from lanes 0 and 2.
+       STATUS before and after R starts.
+     - 
+     - 
+     - LATE0 (the far hit alone)
+   * - ``lag_start``
+     - The start of R when the last lane that it waits for joins stale by lag. Lanes 0 and 2 are enabled and
+       a LAG_LIMIT of 64 applies while lane 0 sends hits 156 cycles behind lane 2 before R is valid. R must
+       wait the whole 256 cycles, and every hit is stored. The STATUS watch checks RELEASE_VALID low and the
+       JOINED and LIVE rule for lane 0.
+     - 
+     - 
+     - SINGLES0, LATE0
 
 Not covered by the testbench
 ----------------------------
@@ -251,20 +280,11 @@ No run tests this.
 A lane that has fallen more than 512 cycles behind and catches up in one step reads as older than its L
 while it keeps sending, which the ``stale`` run tests on lane 3 only, with the step inside one stamp period.
 
-A hit that joins a lane that is stale by lag, and the lag check that takes the lane out again, fall in one cycle
-in the reference model. Reading the release unit shows that it marks the lane stale a cycle after the join, so
-JOINED would read high for about two cycles on each such hit. The ``old_word`` run therefore reads STATUS only
-away from hits on its stale lanes, and no run checks JOINED in those cycles.
-
-On a recent lane that has not joined, the RTL compares the two extensions of a word only while R is valid, and the
-reference model also compares them against the first word's reference before R is valid. This was found by reading,
-and no run reaches it.
-
 Timing of the runs
 ------------------
 
-The eleven runs take about 210,000 core cycles together, and sign-off's RTL simulation of all of them took
-23 s in the recording sign-off of release 1.1 (about 18 s for the ten runs of release 1.0).
+The fourteen runs take about 235,000 core cycles together (25,420 of them in the three runs of release 2.1), and
+sign-off's RTL simulation of the eleven runs of release 1.1 took 23 s in its recording sign-off.
 Verilator simulates only about 6,500 to 12,000 core cycles a second of this RTL, because every gated
 register, FIFO entry and queue entry has its own clock gate and so its own clock.
 That is why the ``wrap`` run compresses time and why the reset values of the scatter table are read in
