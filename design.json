@@ -101,9 +101,7 @@
       "+test=pairing",
       "+test=selection",
       "+test=old_word",
-      "+test=lag_join",
-      "+test=far_word",
-      "+test=lag_start"
+      "+test=lag_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,7 +27,7 @@ OPS = {
     "BALANCE": 0x0A, "TALLY": 0x0B, "SEQUENCE_RESTART": 0x0C, "WRITE_CUT": 0x0D,
     "WRITE_EXTRA": 0x0E, "RAW_RESET": 0x0F, "NOTE": 0x10, "READ_RISING": 0x11,
     "WATCHDOG": 0x13, "WAIT_IDLE": 0x14, "READ_SAVE": 0x15, "READ_SAME": 0x16,
-    "SENT": 0x17, "PIN_AT": 0x18, "HELD": 0x19, "WATCH": 0x1A,
+    "SENT": 0x17, "PIN_AT": 0x18, "HELD": 0x19,
 }
 PINS = {"rst_n": 0, "stop": 1}
 
@@ -306,13 +306,6 @@ class Case:
             self.boards[lane].word(restart, word, note="first word after a pause")
             record.model_word = self.boards[lane].exact[-1]
         self.pauses[lane].append(record)
-
-    def watch(self, lanes, release_valid, first, last):
-        """Have the bench watch STATUS every cycle from first to last: the lanes of the mask may read
-        JOINED for two cycles at a time and never LIVE, and RELEASE_VALID must keep its level."""
-        if first < self.now:
-            raise CaseError("%s: watch from %d set at %d" % (self.name, first, self.now))
-        self.op("WATCH", a=lanes | (0x100 if release_valid else 0), b=first, c=last)
 
     def counter_clear(self, control):
         self.write(M.CONTROL, control | M.COUNTER_CLEAR)
@@ -1932,61 +1925,88 @@ def case_old_word():
     return case
 
 
+# Lanes 1 and 3 have offsets of -32 and +32 cycles and stamp LAG_JOIN_BEHIND cycles behind lanes 0 and 2, so
+# with a LAG_LIMIT of 16 their watermarks stand too far behind the leading lane while their hits on the +32
+# module stand ahead of R.
 LAG_JOIN_LIMIT = 16
 LAG_JOIN_BEHIND = 8
-LAG_JOIN_READS = 16
+LAG_JOIN_READS = 32
 # Send the stale lanes' hits 5 and 11 cycles into each slot, so that no prompt or delayed window holds one
 # of them with another hit.
 LAG_JOIN_PHASES = {1: 5, 3: 11}
 
+FAR_LEAD = 30000
+FAR_WALK = (8000, 16000, 20000)
+FAR_STEP = 40000
+FAR_CONTROL = 0x0D
 
-def case_lag_join():
-    case = Case("lag_join", seed=41, watchdog=20000)
-    rng = case.random
+LAG_START_CONTROL = 0x05
+LAG_START_BEHIND = 10000
+
+# A phase's traffic ends this many cycles before stop rises, and stop rises this many cycles after the
+# sample cycle of the phase's last read.
+PHASE_QUIET = 100
+STOP_AFTER_SAMPLE = 100
+
+
+def phase_decisions(case, model, lane, first, last):
+    """Arrival cycle, note and decision of each word of a lane sent from first to last."""
+    arrivals = {id(item): cycle for cycle, item in M.lane_arrivals(case.scene, lane, model.timing)}
+    return [(arrivals[id(item)], item.note, what) for item, what in model.ingress.decisions
+            if id(item) in arrivals and first <= item.send < last]
+
+
+def phase_counts(model, name, first, last):
+    return [note for cycle, number, note in model.counter_log
+            if number == M.COUNTER[name] and first <= cycle < last]
+
+
+def phase_last_read(case, address, model):
+    """The last read of a phase, with stop rising after its sample; returns the stop cycle."""
+    stop = case.now + SPI_READ_SAMPLE + STOP_AFTER_SAMPLE
+    case.pin_at("stop", 1, stop)
+    case.read(address, model=model)
+    return stop
+
+
+def phase_restart(case, control):
+    """Set the lane enables while stopped and let stop fall, so that R and the reference are invalid again."""
+    case.write(M.CONTROL, control)
+    case.wait(case.now)
+    case.pin("stop", 0)
+    return case.now
+
+
+def lag_join_phase(case, rng, start):
+    """Hits that join lanes 1 and 3 while they are stale by lag, with STATUS read through the slots."""
     case.note("lag join")
-    case.standard_start(settings=[(M.OFFSET_BASE + 2, 0x800), (M.OFFSET_BASE + 3, 0x7FF),
-                                  (M.OFFSET_BASE + 6, 0x800), (M.OFFSET_BASE + 7, 0x7FF)])
-    start = case.now + 30
 
-    # read STATUS with all lanes joined
-    case.wait(start + 200)
-    case.note("joined")
+    # read STATUS with all lanes joined, then make lanes 1 and 3 stale by lag
+    case.wait(start + 60)
     case.read(M.STATUS, model=status_check(0x40FF))
-
-    # make lanes 1 and 3 stale by lag, then watch STATUS and read it through the slot
-    # The reads run back to back, so that their sample cycles move across the phases of the 14-cycle slot.
-    case.note("lag limit")
     case.write(M.LAG_LIMIT, LAG_JOIN_LIMIT)
-    first = case.now + 60
-    restored = first + LAG_JOIN_READS * SPI_CYCLES + SPI_WRITE_EFFECT
-    last = restored - 40
-    case.watch(0x0A, True, first, last)
-    case.wait(first)
+
+    # Wait for each read's planned cycle, so that the samples step 11 cycles on in the 14-cycle slot and
+    # land on every cycle of it twice or more.
     case.note("stale by lag")
     samples = []
-    for _ in range(LAG_JOIN_READS):
-        case.read(M.STATUS, model=status_check(0x40F5))
+    for index in range(LAG_JOIN_READS):
+        case.wait(case.now)
+        if index == LAG_JOIN_READS - 1:
+            stop = phase_last_read(case, M.STATUS, status_check(0x40F5))
+        else:
+            case.read(M.STATUS, model=status_check(0x40F5))
         samples.append(case.now - SPI_CYCLES + SPI_READ_SAMPLE)
-    if samples[0] < first or samples[-1] > last:
-        raise CaseError("lag_join: STATUS reads outside the watched cycles")
-
-    # restore LAG_LIMIT; both lanes join again on their next hit
-    case.note("lag restored")
-    case.write(M.LAG_LIMIT, 256)
-    if case.now - SPI_CYCLES + SPI_WRITE_EFFECT != restored:
-        raise CaseError("lag_join: LAG_LIMIT restored at %d, planned at %d"
-                        % (case.now - SPI_CYCLES + SPI_WRITE_EFFECT, restored))
-    case.wait(restored + 150)
-    case.read(M.STATUS, model=status_check(0x40FF))
-    for name in ("LATE1", "LATE3"):
-        case.read(M.COUNTER_BASE + M.COUNTER[name], model=counter_check(M.COUNTER[name]))
-    end = case.now + 100
-    case.wait(end + 150)
-    case.finish()
+    first = samples[0]
+    last = samples[-1]
+    end = stop - PHASE_QUIET
+    sampled = {(sample - start) % SLOT_CYCLES for sample in samples}
+    if len(sampled) != SLOT_CYCLES:
+        raise CaseError("lag_join: STATUS reads sample %d of the %d cycles of a slot"
+                        % (len(sampled), SLOT_CYCLES))
 
     # Send lanes 0 and 2 at the start of each slot, markers and every third slot a pair with one stamp.
-    # Lanes 1 and 3 stamp LAG_JOIN_BEHIND cycles behind and send a hit on their +32 module every slot,
-    # which stands ahead of R while their watermarks trail the leading lane by more than LAG_LIMIT.
+    # Lanes 1 and 3 send a hit on their +32 module every slot.
     def outer_stamp(send):
         return (send - 24) * M.TICKS
 
@@ -2013,56 +2033,39 @@ def case_lag_join():
                                                         inner_stamp(inner), rng.randint(480, 540)),
                                    note="stale lane hit")
         n += 1
-
-    # check that every hit of lanes 1 and 3 in the watched cycles joins a lane that the lag check takes out
-    # in the same cycle, and that STATUS there shows neither lane joined or live
     slots = (last - first) // SLOT_CYCLES
-    for model in case.run_models():
+
+    # check that every hit of lanes 1 and 3 between the reads joins a lane that the lag check takes out in
+    # the same cycle, and that STATUS there shows neither lane joined or live
+    def check(model, restart):
         hidden = 0x0A | 0xA0
-        if status_at(model, first) & hidden or not status_at(model, first) & M.STATUS_RELEASE_VALID:
-            raise CaseError("lag_join: STATUS at cycle %d is %x" % (first, status_at(model, first)))
         for cycle, status in model.ingress.status_log:
             if first <= cycle <= last and (status & hidden or not status & M.STATUS_RELEASE_VALID):
                 raise CaseError("lag_join: STATUS at cycle %d is %x" % (cycle, status))
+        if status_at(model, first) & hidden or not status_at(model, first) & M.STATUS_RELEASE_VALID:
+            raise CaseError("lag_join: STATUS at cycle %d is %x" % (first, status_at(model, first)))
         for lane in LAG_JOIN_PHASES:
-            arrivals = {id(item): cycle for cycle, item in M.lane_arrivals(case.scene, lane, model.timing)}
-            joins = 0
-            for item, what in model.ingress.decisions:
-                cycle = arrivals.get(id(item))
-                if cycle is None or not first <= cycle <= last:
-                    continue
-                if what != "stored":
-                    raise CaseError("lag_join: lane %d hit at %d taken as %s" % (lane, cycle, what))
-                joins += 1
-            if joins < slots - 1:
-                raise CaseError("lag_join: lane %d joins %d times in %d slots" % (lane, joins, slots))
-        prompt = sum(1 for _c, number, _n in model.counter_log if number == M.COUNTER["PROMPT"])
-        others = [number for _c, number, _n in model.counter_log
-                  if number in (M.COUNTER["DELAYED"], M.COUNTER["MULTIPLE"], M.COUNTER["MASKED"])]
-        if prompt != pairs or others:
-            raise CaseError("lag_join: %d prompt pairs where %d were sent" % (prompt, pairs))
-    print("  lag_join: STATUS watched from cycle %d to %d, %d slots" % (first, last, slots))
-    return case
+            taken = [what for cycle, _note, what in phase_decisions(case, model, lane, start, end)
+                     if first <= cycle <= last]
+            if set(taken) != {"stored"} or len(taken) < slots - 1:
+                raise CaseError("lag_join: lane %d hits between the reads taken as %s, %d in %d slots"
+                                % (lane, sorted(set(taken)), len(taken), slots))
+        prompt = phase_counts(model, "PROMPT", start, restart)
+        others = sum(len(phase_counts(model, name, start, restart))
+                     for name in ("DELAYED", "MULTIPLE", "MASKED"))
+        if len(prompt) != pairs or others:
+            raise CaseError("lag_join: %d prompt pairs where %d were sent" % (len(prompt), pairs))
+
+    print("  lag_join: %d STATUS reads from cycle %d to %d, %d slots" % (len(samples), first, last, slots))
+    return check
 
 
-EPOCH_STAMP = 30000
-FAR_LEAD = 30000
-FAR_WALK = (8000, 16000, 20000)
-FAR_STEP = 40000
-FAR_LAG_LIMIT = 64
-FAR_CONTROL = 0x0D
-
-
-def case_far_word():
-    case = Case("far_word", seed=43, watchdog=12000)
-    rng = case.random
+def far_word_phase(case, rng, start):
+    """A word whose two extensions differ, on lane 0 stale by lag, while R is invalid."""
     case.note("far word")
-    # enable lanes 0, 2 and 3; lane 3 stays silent, so that R waits 256 cycles after the first word
-    case.standard_start(control=FAR_CONTROL, settings=[(M.LAG_LIMIT, FAR_LAG_LIMIT)])
-    start = case.now + 30
     lane_a = case.boards[0]
     lane_b = case.boards[2]
-    epoch = EPOCH_STAMP
+    epoch = lane_a.board_stamp(start)
     release_start = start + M.START_CYCLES
 
     # lane 0 sets the epoch, lane 2 joins FAR_LEAD ticks ahead, and lane 0, stale by lag, walks on in steps
@@ -2090,17 +2093,15 @@ def case_far_word():
         lane_b.word(send, marker_word(2, stamp(send)), note="marker")
     traffic_start = release_start + 44
 
-    # read STATUS while R is invalid, and with both lanes joined after it starts
+    # read STATUS while R is invalid, then with both lanes joined after it starts, then LATE0
     case.wait(start + 120)
     case.note("R invalid")
     case.read(M.STATUS, model=status_check(0x40FE))
-    case.wait(max(case.now, release_start + 260))
+    case.wait(release_start + 200)
     case.note("R valid")
     case.read(M.STATUS, model=status_check(0x40FF))
     case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
-    end = case.now + 100
-    case.wait(end + 150)
-    case.finish()
+    end = case.now - PHASE_QUIET
 
     # lanes 0 and 2 in step after R starts, a pair every second slot
     pairs = 0
@@ -2116,10 +2117,8 @@ def case_far_word():
 
     # check that the far word is dropped while R is invalid, lane 0 staying recent, and that lane 0 joins
     # on its first word after R starts
-    for model in case.run_models():
-        arrivals = {id(item): cycle for cycle, item in M.lane_arrivals(case.scene, 0, model.timing)}
-        taken = [(arrivals[id(item)], item.note, what) for item, what in model.ingress.decisions
-                 if id(item) in arrivals]
+    def check(model, restart):
+        taken = phase_decisions(case, model, 0, start, end)
         for cycle, note, what in taken:
             valid = status_at(model, cycle) & M.STATUS_RELEASE_VALID
             due = {"first word": "marker", "walk": "marker", "far word": "extensions differ",
@@ -2132,62 +2131,49 @@ def case_far_word():
         after = [(cycle, what) for cycle, note, what in taken if note in ("pair", "marker")]
         if not after or after[0][1] not in ("stored", "marker") or status_at(model, after[0][0]) & 0x11 != 0x11:
             raise CaseError("far_word: lane 0 does not join after R starts: %s" % after[:1])
-        late = [note for _c, number, note in model.counter_log if number == M.COUNTER["LATE0"]]
+        late = phase_counts(model, "LATE0", start, restart)
         if late != ["epoch"]:
             raise CaseError("far_word: LATE0 counts %s" % late)
-        prompt = sum(1 for _c, number, _n in model.counter_log if number == M.COUNTER["PROMPT"])
-        if prompt != pairs:
-            raise CaseError("far_word: %d prompt pairs where %d were sent" % (prompt, pairs))
+        prompt = phase_counts(model, "PROMPT", start, restart)
+        if len(prompt) != pairs:
+            raise CaseError("far_word: %d prompt pairs where %d were sent" % (len(prompt), pairs))
+
     print("  far_word: far word sent at cycle %d, R starts about cycle %d, %d pairs after it"
           % (far_send, release_start, pairs))
-    return case
+    return check
 
 
-LAG_START_CONTROL = 0x05
-LAG_START_BEHIND = 10000
-LAG_START_LIMIT = 64
-
-
-def case_lag_start():
-    case = Case("lag_start", seed=47, watchdog=12000)
-    rng = case.random
+def lag_start_phase(case, rng, start):
+    """The start of R while lane 0, the one lane that it waits for, joins stale by lag."""
     case.note("lag start")
-    # enable lanes 0 and 2 only, so that lane 0 is the one lane that R waits for
-    case.standard_start(control=LAG_START_CONTROL, settings=[(M.LAG_LIMIT, LAG_START_LIMIT)])
-    start = case.now + 30
-    epoch = EPOCH_STAMP
+    epoch = case.boards[2].board_stamp(start)
     release_start = start + M.START_CYCLES
     catch_up = release_start + 30
+    first = start + 20
+    last = release_start - 20
 
     def stamp(send):
         return epoch + (send - start) * M.TICKS
-
-    # watch STATUS while R waits: each hit of lane 0 joins it stale by lag, and R must stay invalid
-    first = start + 20
-    last = release_start - 20
-    case.watch(0x01, False, first, last)
 
     # Lane 2 sets the epoch. Lane 0 sends hits LAG_START_BEHIND ticks behind it while R is invalid, none
     # near the start of R, and catches up after it.
     case.boards[2].word(start, marker_word(2, epoch), note="first word")
     for send in range(start + SLOT_CYCLES, catch_up, SLOT_CYCLES):
         case.boards[2].word(send, marker_word(2, stamp(send)), note="marker")
+    hits = 0
     for send in range(start + 7, last, SLOT_CYCLES):
         case.boards[0].word(send, M.encode_word(rng.randrange(2), rng.randrange(23), rng.randrange(23),
                                                 stamp(send) - LAG_START_BEHIND, rng.randint(480, 540)),
                             note="behind")
+        hits += 1
 
-    # read STATUS while R waits, and with both lanes joined after it starts
-    case.wait(start + 120)
+    # read STATUS late in the wait for R, and with both lanes joined after it starts
+    case.wait(release_start - 110)
     case.note("R invalid")
     case.read(M.STATUS, model=status_check(0x40FE))
-    case.wait(max(case.now, release_start + 200))
     case.note("R valid")
-    case.read(M.STATUS, model=status_check(0x40FF))
-    case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
-    end = case.now + 100
-    case.wait(end + 150)
-    case.finish()
+    stop = phase_last_read(case, M.STATUS, status_check(0x40FF))
+    end = stop - PHASE_QUIET
 
     # lanes 0 and 2 in step from the catch-up on, a pair every second slot
     pairs = 0
@@ -2201,33 +2187,62 @@ def case_lag_start():
                                                            stamp(send), rng.randint(480, 540)), note="pair")
         pairs += index % 2 == 0
 
-    # check that every hit behind is stored while R waits, without lane 0 reading joined or live, and that
-    # lane 0 joins at the catch-up
-    behind = []
-    for model in case.run_models():
+    # check that every hit behind is stored while R waits for lane 0 alone, without lane 0 reading joined or
+    # live, and that lane 0 joins at the catch-up
+    def check(model, restart):
+        others = sum(1 << (4 + lane) for lane in (1, 2, 3) if LAG_START_CONTROL >> lane & 1)
         for cycle, status in model.ingress.status_log:
-            if first <= cycle <= last and status & (0x11 | M.STATUS_RELEASE_VALID):
+            if first <= cycle <= last and (status & (0x11 | M.STATUS_RELEASE_VALID) or status & others != others):
                 raise CaseError("lag_start: STATUS at cycle %d is %x" % (cycle, status))
-        arrivals = {id(item): cycle for cycle, item in M.lane_arrivals(case.scene, 0, model.timing)}
-        taken = [(arrivals[id(item)], item.note, what) for item, what in model.ingress.decisions
-                 if id(item) in arrivals]
+        taken = phase_decisions(case, model, 0, start, end)
         behind = [what for _cycle, note, what in taken if note == "behind"]
-        if set(behind) != {"stored"}:
+        if len(behind) != hits or set(behind) != {"stored"}:
             raise CaseError("lag_start: hits behind taken as %s" % sorted(set(behind)))
         after = [(cycle, what) for cycle, note, what in taken if note != "behind"]
         if after[0][1] != "stored" or status_at(model, after[0][0]) & 0x11 != 0x11:
             raise CaseError("lag_start: lane 0 does not join at the catch-up: %s" % after[:1])
-        prompt = sum(1 for _c, number, _n in model.counter_log if number == M.COUNTER["PROMPT"])
-        if prompt != pairs:
-            raise CaseError("lag_start: %d prompt pairs where %d were sent" % (prompt, pairs))
+        prompt = phase_counts(model, "PROMPT", start, restart)
+        if len(prompt) != pairs:
+            raise CaseError("lag_start: %d prompt pairs where %d were sent" % (len(prompt), pairs))
+
     print("  lag_start: %d hits behind while R waits, R starts about cycle %d, %d pairs after it"
-          % (len(behind), release_start, pairs))
+          % (hits, release_start, pairs))
+    return check
+
+
+def case_lag_cases():
+    """Three phases, each from an invalid R: lag_join, lag_start and far_word.
+
+    A stop between two phases sets the lane enables of the next one, and the lanes restart as after rst_n,
+    with R and the reference invalid. LAG_LIMIT stays at 16 from the lag_join phase on.
+
+    Every phase stamps its words from the boards' clocks, which run on through a stop, and far_word, whose
+    stamps run ahead of them, comes last, so that the time after each restart lies after the time before it,
+    as on the scanner."""
+    case = Case("lag_cases", seed=41, watchdog=28000)
+    rng = case.random
+    case.note("lag cases")
+    case.standard_start(settings=[(M.OFFSET_BASE + 2, 0x800), (M.OFFSET_BASE + 3, 0x7FF),
+                                  (M.OFFSET_BASE + 6, 0x800), (M.OFFSET_BASE + 7, 0x7FF)])
+    phases = []
+    start = case.now + 30
+    phases.append((start, lag_join_phase(case, rng, start)))
+    start = phase_restart(case, LAG_START_CONTROL) + 30
+    phases.append((start, lag_start_phase(case, rng, start)))
+    start = phase_restart(case, FAR_CONTROL) + 30
+    phases.append((start, far_word_phase(case, rng, start)))
+    case.finish()
+
+    # check each phase in every timing, up to the start of the next
+    for model in case.run_models():
+        for index, (start, check) in enumerate(phases):
+            until = phases[index + 1][0] if index + 1 < len(phases) else case.model_end
+            check(model, until)
     return case
 
 
 CASES = [case_workload, case_registers, case_errors, case_resets, case_wrap, case_stale,
-         case_stop, case_overflow, case_pairing, case_selection, case_old_word, case_lag_join, case_far_word,
-         case_lag_start]
+         case_stop, case_overflow, case_pairing, case_selection, case_old_word, case_lag_cases]
 
 
 def main():

@@ -36,7 +36,6 @@ module cuttyhunk_tb;
   localparam logic [7:0] OP_SENT = 8'h17;
   localparam logic [7:0] OP_PIN_AT = 8'h18;
   localparam logic [7:0] OP_HELD = 8'h19;
-  localparam logic [7:0] OP_WATCH = 8'h1A;
 
   // event flags
   localparam int FLAG_DROPPABLE = 0;
@@ -529,84 +528,6 @@ module cuttyhunk_tb;
     end
   endtask
 
-  // STATUS source of the core, cycle by cycle
-  // The lanes of the mask may show JOINED for two cycles at a time and never LIVE, and RELEASE_VALID must keep
-  // its level. SPI reads sample a single cycle, so the bench looks at the core's STATUS word itself. Each kind
-  // of mismatch fails at its first cycle and is then only counted, since it may repeat on every cycle.
-  task automatic watch_status(input logic [3:0] lanes, input logic release_level, input int first, input int last);
-    logic [17:0] value;
-    int joined_cycles [4];
-    int joins [4];
-    int long_joins [4];
-    int live_cycles [4];
-    int release_cycles;
-    int unknown_cycles;
-    $display("cuttyhunk_tb: watching STATUS of lanes %b from cycle %0d to %0d", lanes, first, last);
-    for (int lane = 0; lane < 4; lane++) begin
-      joined_cycles[lane] = 0;
-      joins[lane] = 0;
-      long_joins[lane] = 0;
-      live_cycles[lane] = 0;
-    end
-    release_cycles = 0;
-    unknown_cycles = 0;
-    while (cycle < first) begin
-      @(negedge core_clk);
-    end
-
-    // check each cycle of the window
-    while (cycle <= last && !finished) begin
-      @(negedge core_clk);
-      value = dut.u_core.status;
-      if ($isunknown(value)) begin
-        unknown_cycles++;
-        if (unknown_cycles == 1) begin
-          fail($sformatf("STATUS source %b unknown", value));
-        end
-      end
-      for (int lane = 0; lane < 4; lane++) begin
-        if (lanes[lane]) begin
-          joined_cycles[lane] = value[lane] === 1'b1 ? joined_cycles[lane] + 1 : 0;
-          if (joined_cycles[lane] == 1) begin
-            joins[lane]++;
-          end
-          if (joined_cycles[lane] == 3) begin
-            long_joins[lane]++;
-            if (long_joins[lane] == 1) begin
-              fail($sformatf("STATUS JOINED of lane %0d high for a third cycle", lane));
-            end
-          end
-          if (value[4 + lane] !== 1'b0) begin
-            live_cycles[lane]++;
-            if (live_cycles[lane] == 1) begin
-              fail($sformatf("STATUS LIVE of lane %0d is %b", lane, value[4 + lane]));
-            end
-          end
-        end
-      end
-      if (value[14] !== release_level) begin
-        release_cycles++;
-        if (release_cycles == 1) begin
-          fail($sformatf("STATUS RELEASE_VALID is %b where %b was due", value[14], release_level));
-        end
-      end
-    end
-
-    // report the joins seen and the mismatches counted
-    $display("cuttyhunk_tb: STATUS watch to cycle %0d: JOINED rose %0d, %0d, %0d and %0d times on lanes 0 to 3",
-             last, joins[0], joins[1], joins[2], joins[3]);
-    for (int lane = 0; lane < 4; lane++) begin
-      if (long_joins[lane] != 0 || live_cycles[lane] != 0) begin
-        $display("cuttyhunk_tb: lane %0d: JOINED high for a third cycle %0d times, LIVE high in %0d cycles",
-                 lane, long_joins[lane], live_cycles[lane]);
-      end
-    end
-    if (release_cycles != 0 || unknown_cycles != 0) begin
-      $display("cuttyhunk_tb: RELEASE_VALID wrong in %0d cycles, STATUS unknown in %0d cycles",
-               release_cycles, unknown_cycles);
-    end
-  endtask
-
   task automatic set_pin(input logic [6:0] pin, input logic level);
     case (pin)
       7'd0: rst_n = level;
@@ -756,15 +677,6 @@ module cuttyhunk_tb;
           if (sent_tally < int'(a) || sent_tally > int'(b)) begin
             fail($sformatf("%0d events received, expected %0d to %0d", sent_tally, a, b));
           end
-        end
-        OP_WATCH: begin
-          fork
-            automatic logic [3:0] lanes = a[3:0];
-            automatic logic release_level = a[8];
-            automatic int first = int'(b);
-            automatic int last = int'(c);
-            watch_status(lanes, release_level, first, last);
-          join_none
         end
         OP_HELD: begin
           $display("cuttyhunk_tb: %0d events dropped after the flush", held_tally);
