@@ -5,6 +5,7 @@ The plan of Cuttyhunk-CP, the coincidence processor of a dual-plate breast PET s
 The review worked concrete cases through the data flow, the clocking, the floorplan and the budgets, and kept only the faults that a case could show (R1 to R26).
 A second review worked cases through the corrected specification (S1 to S5).
 Row S6 is a defect of the lane ingress found after release 1.0 by reading the RTL against the specification, and release 1.1 fixes it.
+Rows S7 and S8 are the two lane ingress readings that the test plan of release 2.0 listed as reached by no run; runs written for them failed on the 2.0 RTL, and release 2.1 fixes both by an ECO in the metal layers.
 The plan of release 2.0 was reviewed in the same way (R27 to R33).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
@@ -215,3 +216,13 @@ Every fix stands in the specification, the interface document or the integration
      - serious
      - A word older than L on a recent lane is dropped as late, whether the lane has joined or not, and neither moves L nor joins (Lane ingress). Release 1.1 carries the fix into the released layout by an ECO.
      - bench ``old_word`` (old hits on two lanes that are stale by lag, with partners on the other plate), which fails on the 1.0 RTL (run record "Old words on a stale lane") and passes on the RTL of release 1.1
+   * - S7
+     - A hit that joined a lane stale by lag showed the lane LIVE for a cycle and JOINED for two, because the lag check is a register after the join. In that cycle the lane's watermark entered the R candidate, and as the last lane that R waited for it started R at once. In a scenario where R waits for that lane, the 2.0 RTL then counted 16 hits late that the specification keeps.
+     - serious
+     - A lane is live only once it was joined and recent in the cycle before as well, so the lag check has judged it, and R starts once every enabled lane is live (Release time). JOINED may read 1 for up to two cycles on such a hit, which the interface document's outcome table states. Release 2.1 carries the fix into the layout of release 2.0 on its spare cells.
+     - bench ``lag_cases``, its first two phases (32 STATUS reads through about 740 such joins on each of two lanes, and the last awaited lane joining stale by lag), which fail on the 2.0 RTL and pass on the RTL of release 2.1 (run record "Release 2.1"); the bound of two cycles on JOINED is checked by no run (test plan, Cases left out)
+   * - S8
+     - On a lane that had left the joined state but was still recent, a word whose extension from L differed from the one against the first word's time was taken while R was invalid, with the reference's extension: L moved back by a stamp period, the lane joined and the hit was stored and paired.
+     - serious
+     - The two extensions are compared whether R is valid or not, and such a word is dropped and counted in LATE and does not join (Lane ingress). Release 2.1 carries the fix into the layout of release 2.0 on its spare cells.
+     - bench ``lag_cases``, its third phase (the far word on a stale lane while a silent lane holds R invalid), which fails on the 2.0 RTL and passes on the RTL of release 2.1 (run record "Release 2.1")
