@@ -17,7 +17,7 @@ ECO_RELEASED := eco/release.sha256
 ECO_SIGNOFF_DIR ?= build/signoff/cuttyhunk-eco
 
 .PHONY: eco eco-source eco-start eco-synth eco-gds eco-timing eco-equivalence eco-picture signoff signoff-quick \
-    signoff-release-2.0 bench-eco
+    bench-eco
 
 $(ECO_DIR):
 	mkdir -p $@
@@ -138,15 +138,6 @@ signoff: eco
 # Timing, electrical and frozen checks of the sign-off command alone, between layouts
 signoff-quick: eco
 	signoff run signoff/cuttyhunk_eco.toml -j $(THREADS) --only slack,electrical,frozen --out $(SIGNOFF_QUICK_DIR)
-
-# Sign-off of release 2.0 as it was released, from the rebuilt database
-signoff-release-2.0: $(FLOW_DIR)/final.gds
-	@status=0; \
-	signoff run signoff/cuttyhunk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) checks CHECK_DATABASE=$(FLOW_DIR)/12_final.odb CHECK_NETLIST=$(FLOW_DIR)/final.v \
-	    CHECK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef || status=1; \
-	$(MAKE) margins MARGIN_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
-	exit $$status
 
 # Picture of the ECO layout
 eco-picture: $(ECO_DIR)/final.def

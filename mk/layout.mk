@@ -41,8 +41,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 
 gds: $(FLOW_DIR)/final.gds
 
-# Sign-off: make signoff signs off the current release, the ECO of release 2.1, and make signoff-release-2.0 the
-# released layout that it starts from (mk/eco.mk).
+# Sign-off: make signoff signs off the current release, the ECO of release 2.1 (mk/eco.mk). Release 2.0 is signed
+# off from its own commit.
 
 # Picture of the routed layout
 routed-picture: $(FLOW_DIR)/final.def
