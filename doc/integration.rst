@@ -6,6 +6,10 @@ It takes hits from four front-end boards over source-synchronous lanes and sends
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
 Every figure below names the run that gave it.
+Release 2.1 is the layout of release 2.0 with a fix of the lane ingress and the release unit in the metal layers alone, on 22 of its spare cells (run record "Release 2.1").
+No cell or fill moved, and the 62 nets whose pins the fix changed were routed again, so the pins, the pad list, the floorplan and the clock trees are those of release 2.0.
+Figures marked c27d828 come from release 2.0 and stand for release 2.1 where it changed nothing they measure; the timing, power, scan and data-sheet figures that the fix moved are given for release 2.1 beside them.
+
 Release 2.0 is a new base layout.
 Its RTL holds the fix of the lane ingress that release 1.1 brought into the layout of release 1.0 by an ECO (run record "ECO of release 1.1"), so its function is that of release 1.1.
 Its flow places 86 clusters of spare cells before global placement and repairs the routed layout on extracted parasitics (run records "Area recovery and spare cells" and "Repair on extracted parasitics").
@@ -98,26 +102,26 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 50.49 mW
-     - c27d828 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 50.48 mW
+     - f5f4306 sign-off of release 2.1, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
      - 11.05 mW
-     - c27d828 sign-off, as above
+     - f5f4306 sign-off of release 2.1, as above
    * - of which the clock network
      - 13.39 mW
-     - c27d828 sign-off, as above
+     - f5f4306 sign-off of release 2.1, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - c27d828 sign-off, as above, from the SRAM's typical Liberty power tables
+     - f5f4306 sign-off of release 2.1, as above, from the SRAM's typical Liberty power tables
    * - leakage
      - 0.019 mW
-     - c27d828 sign-off, as above
+     - f5f4306 sign-off of release 2.1, as above
    * - worst static IR drop on ``VDD``
      - 0.209% (2.51 mV), at a logic gate (``sg13g2_a22oi_1``) ahead of a register of the plate 0 selector, at (1271, 1258) um
-     - c27d828 sign-off, 39.4 mW on the core rail, ideal sources at the 8 ``VDD`` pads
+     - f5f4306 sign-off of release 2.1, 39.4 mW on the core rail, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
      - 0.198% (2.38 mV), at a logic gate (``sg13g2_nand2_1``) ahead of a register of the plate 0 cluster engine, at (1215, 1474) um
-     - c27d828 sign-off, ideal sources at the 8 ``VSS`` pads
+     - f5f4306 sign-off of release 2.1, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -288,13 +292,13 @@ Through it the lane capture registers meet hold in shift mode from the lane pins
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 7,313
-     - c27d828, scan shift simulation of the final netlist
+     - 7,317, with the 4 spare flip-flops of release 2.1
+     - f5f4306, scan shift simulation of the ECO's final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 7,312
-     - c27d828, scan shift simulation of the final netlist
+     - f5f4306, scan shift simulation of the ECO's final netlist
 
 Lane report
 -----------
@@ -611,17 +615,43 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-A fix on this layout gets a sign-off configuration of its own, whose ``[frozen]`` table starts from the released database and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
-Note that ``flow/eco_frozen.py`` writes its table for a fix in the base layers, with ``placement`` kept, so a metal-only fix keeps ``base_layers`` in its place.
+A fix on this layout gets a sign-off configuration of its own, whose ``[frozen]`` table starts from the released database and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released (``signoff/cuttyhunk_eco.toml``).
 
 The ECO stages in ``mk/eco.mk`` start from the released database.
 ``eco/release.sha256`` holds the sha256 of the final DEF of release 2.0, ``396fe99906a1df97c078f88a20b8bf1735447fff02e5b99278f813cb09278cca``.
-Put the fix in ``eco/`` as a patch of the RTL and run ``make eco``.
-It applies the patch to a copy of the RTL, synthesizes the copy, checks that the final DEF that the flow rebuilds equals the released one, and matches the changed cones against the released netlist.
-It then carries the change through the edit, placement, routing, repair on extracted parasitics and the final stage in ``build/eco/``, merges the GDS, times both modes at the three corners, checks the routed netlist against the patched RTL with the equivalence checker and compares its ``[frozen]`` table with the committed one.
-``make eco`` refuses to run without a patch in ``eco/``.
-The ECO stages place the patch's new cells in the rows, as the ECO of release 1.1 did, and do not connect a fix to the spare cells.
-No metal-only ECO has been run on this layout yet.
+A fix is two files in ``eco/``: a patch of the RTL, and the edit that carries it into the released netlist (``eco/lane_ingress_2_1.eco`` is the one of release 2.1).
+The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
+``make eco`` applies the patch to a copy of the RTL and synthesizes the copy, checks that the final DEF that the flow rebuilds equals the released one, and maps each gate onto the nearest unused spare of its master, found by query.
+A spare with a released Metal2 wire over half the height of one of its pins or more is passed over, so that the router needs to move no released wire.
+The stage takes the used inputs off their tie nets, keeps any input that the edit gives as ``tie`` on its tie net, and links a spare flip-flop into the chain of the nearest flop on its clock net.
+It adds, removes and moves no cell, so a tie cell whose last load a fix takes stays in place with its output open.
+The changed nets alone are then routed, without timing repair and with antennas cured in metal, and the stage fails if any other net's wire or any cell changed.
+The release's final stage extracts and checks the result, and the ECO times both modes at the three corners, checks the routed netlist against the patched RTL with the equivalence checker, and merges the GDS.
+
+Release 2.1 used 22 spares of seven clusters near the release unit and the lane ingresses, as the table below gives, and left the other 1,096 spare gates and flip-flops unused.
+Every tie cell of those clusters kept at least one load, and each used flip-flop is linked into a scan chain by metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+   * - 13
+     - ``flop``
+   * - 14
+     - ``flop``, ``nor2_0``, ``nor2_1``, ``inverter_0``, ``inverter_1``, ``nand2_1``
+   * - 15
+     - ``nor2_0``, ``nor2_1``, ``inverter_1``, ``nand2_0``
+   * - 16
+     - ``flop``, ``nor2_0``, ``inverter_0``
+   * - 69
+     - ``flop``, ``nor2_1``, ``nand2_1``
+   * - 70
+     - ``nor2_0``, ``nor2_1``, ``inverter_1``, ``nand2_0``
+   * - 71
+     - ``inverter_1``
+
+The four NAND gates keep both inputs tied low and give a constant 1.
 
 What was run
 ------------

@@ -14,3 +14,18 @@ cuttyhunk,setup_slack_ns,0.409218
 cuttyhunk,synth_cells,46999
 cuttyhunk,timed_endpoints,89740
 cuttyhunk,wire_length_um,4.28476e+06
+cuttyhunk-eco,bench_catchup_hits_per_cycle,1
+cuttyhunk-eco,bench_cycles,16736
+cuttyhunk-eco,cell_area_um2,1.38955e+06
+cuttyhunk-eco,core_area_um2,4.0082e+06
+cuttyhunk-eco,die_area_um2,7.59002e+06
+cuttyhunk-eco,excepted_endpoints,30175
+cuttyhunk-eco,exceptions,21
+cuttyhunk-eco,hold_slack_ns,0.091221
+cuttyhunk-eco,max_delays_ns,45
+cuttyhunk-eco,period_ns,7.5
+cuttyhunk-eco,power_mw,50.48
+cuttyhunk-eco,setup_slack_ns,0.189424
+cuttyhunk-eco,synth_cells,47444
+cuttyhunk-eco,timed_endpoints,89752
+cuttyhunk-eco,wire_length_um,4.28911e+06
