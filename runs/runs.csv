@@ -49,3 +49,4 @@ eco_2_1_live_and,5e86c03+,eco layout (own timing),-1.259,,+0.363,,0,1389551,6172
 eco_2_1_spare_pins,5e86c03+,eco route,,,,,0,1389551,61721,"nearest spare by distance alone: the router moved 2 released nets over used spare pins; then 1 with an output-only test; the pin test over half a pin's height moved none"
 release_2_1,f5f4306,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.189,0.000,+0.091,,0,1389551,61721,"metal-only ECO on 22 spares; SIGNOFF PASS 30 passed 4 N/A; frozen base_layers, cells added/removed/resized/moved 0, nets rerouted 62; CHECKS OPEN (size_report 53.3%, listed); margins +0.332/+0.154; handoff PASS 23 s; --release SIGNOFF PASS release true 31 passed 3 N/A record 17 of 17 27.3 min; see release_2_1.rst"
 ci_f5f4306,f5f4306,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 623 s"
+ci_6ee83ad,6ee83ad,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 543 s"
