@@ -13,7 +13,10 @@ set changed {}
 set record [open $::env(FLOW_DIR)/eco_spares.txt]
 foreach line [split [read $record] \n] {
     if {[lindex $line 0] eq "net"} {
-        dict set changed [string map {\\ {}} [lindex $line 1]] 1
+        set net [$block findNet [lindex $line 1]]
+        if {$net ne "NULL"} {
+            dict set changed [$net getName] $net
+        }
     }
 }
 close $record
@@ -31,21 +34,13 @@ proc wire_shapes {net} {
 
 set kept_wires {}
 foreach net [$block getNets] {
-    set name [string map {\\ {}} [$net getName]]
-    if {![$net isSpecial] && ![dict exists $changed $name]} {
-        dict set kept_wires $name [wire_shapes $net]
+    if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+        dict set kept_wires [$net getName] [wire_shapes $net]
     }
 }
 
 # Hold every cell and every other net
-set free_nets {}
-foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set free_nets [$net getName] 1
-    }
-}
-set held [hold_others $block {} $free_nets]
+set held [hold_others $block {} $changed]
 
 # Route the changed nets globally beside the released routes
 set scene_libraries [read_corner_libraries]
@@ -53,9 +48,8 @@ source $platform/setRC.tcl
 define_mode_scenes $scene_libraries
 set_repair_and_routing
 global_route -start_incremental
-foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }

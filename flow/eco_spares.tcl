@@ -162,6 +162,21 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Return the instance of the list nearest to a point, as a Manhattan distance between centres, and that distance
+proc nearest {insts x y} {
+    set best ""
+    set best_distance 0
+    foreach inst $insts {
+        lassign [centre $inst] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
 # Place each gate where the cells it joins are: the drivers of its inputs and the loads of its output
 # A gate whose input comes from another new gate counts that gate's spare, so a chain stays together.
 proc anchor_cells {gate} {
@@ -249,19 +264,13 @@ foreach gate $gates {
     if {![dict exists $spares $master]} {
         error "no unused spare $master for gate $name"
     }
-    set best ""
-    set best_distance 0
+    set candidates {}
     foreach spare [dict get $spares $master] {
-        if {[dict exists $used [$spare getName]] || [dict exists $blocked [$spare getName]]} {
-            continue
-        }
-        lassign [centre $spare] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $spare
-            set best_distance $distance
+        if {![dict exists $used [$spare getName]] && ![dict exists $blocked [$spare getName]]} {
+            lappend candidates $spare
         }
     }
+    lassign [nearest $candidates $x $y] best best_distance
     if {$best eq ""} {
         error "no unused spare $master is left for gate $name"
     }
@@ -350,25 +359,19 @@ foreach name $scans {
     }
     set spare [dict get $gate_spares $name]
     set clock [[$spare findITerm CLK] getNet]
-    lassign [centre $spare] spare_x spare_y
-    set best ""
-    set best_distance 0
+    set candidates {}
     foreach iterm [$clock getITerms] {
         set flop [$iterm getInst]
         if {$flop eq $spare || [dict exists $used [$flop getName]] || [$flop findITerm SCD] eq "NULL"} {
             continue
         }
         set scan_in [[$flop findITerm SCD] getNet]
-        if {$scan_in eq "NULL" || [tie_net $scan_in] || [unused_spare $flop]} {
-            continue
-        }
-        lassign [centre $flop] flop_x flop_y
-        set distance [expr {abs($flop_x - $spare_x) + abs($flop_y - $spare_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $flop
-            set best_distance $distance
+        if {$scan_in ne "NULL" && ![tie_net $scan_in] && ![unused_spare $flop]} {
+            lappend candidates $flop
         }
     }
+    lassign [centre $spare] spare_x spare_y
+    lassign [nearest $candidates $spare_x $spare_y] best best_distance
     if {$best eq ""} {
         error "no chain flop on the clock net of [$spare getName]"
     }

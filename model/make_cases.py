@@ -966,6 +966,17 @@ def marker_word(lane, stamp, energy=0, parity_error=False, module=None):
     return M.encode_word(2 * lane if module is None else module, 31, 31, stamp, energy, parity_error)
 
 
+def outer_slot(boards, rng, send, stamp, pair):
+    """Send a pair of hits on lanes 0 and 2 at send, or a marker on each."""
+    for lane in (0, 2):
+        if pair:
+            module = 2 * lane + rng.randrange(2)
+            boards[lane].word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23), stamp,
+                                                  rng.randint(480, 540)), note="pair")
+        else:
+            boards[lane].word(send, marker_word(lane, stamp), note="marker")
+
+
 def error_words(case, lane, send, rng):
     """One of each receiver error on a lane, spaced from send on; returns the end."""
     board = case.boards[lane]
@@ -1873,15 +1884,10 @@ def case_old_word():
                                                        old_times[old_lane], rng.randint(490, 530)),
                                    note="partner of an old word")
             case.boards[2 - lane].word(send, marker_word(2 - lane, stamp), note="marker")
-        elif n % 3 == 0 and n not in quiet:
-            for lane in (0, 2):
-                module = 2 * lane + rng.randrange(2)
-                case.boards[lane].word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23),
-                                                           stamp, rng.randint(480, 540)), note="pair")
-            pairs += 1
         else:
-            for lane in (0, 2):
-                case.boards[lane].word(send, marker_word(lane, stamp), note="marker")
+            pair = n % 3 == 0 and n not in quiet
+            outer_slot(case.boards, rng, send, stamp, pair)
+            pairs += pair
 
         send += SLOT_CYCLES // 2
         stamp = inner_stamp(n)
@@ -2018,15 +2024,8 @@ def lag_join_phase(case, rng, start):
     while start + SLOT_CYCLES * n < end:
         send = start + SLOT_CYCLES * n
         stamp = outer_stamp(send)
-        if n % 3 == 0:
-            for lane in (0, 2):
-                module = 2 * lane + rng.randrange(2)
-                case.boards[lane].word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23),
-                                                           stamp, rng.randint(480, 540)), note="pair")
-            pairs += 1
-        else:
-            for lane in (0, 2):
-                case.boards[lane].word(send, marker_word(lane, stamp), note="marker")
+        outer_slot(case.boards, rng, send, stamp, n % 3 == 0)
+        pairs += n % 3 == 0
         for lane, phase in LAG_JOIN_PHASES.items():
             inner = send + phase
             case.boards[lane].word(inner, M.encode_word(2 * lane + 1, rng.randrange(23), rng.randrange(23),
@@ -2106,13 +2105,7 @@ def far_word_phase(case, rng, start):
     # lanes 0 and 2 in step after R starts, a pair every second slot
     pairs = 0
     for index, send in enumerate(range(traffic_start, end, SLOT_CYCLES)):
-        for lane, board in ((0, lane_a), (2, lane_b)):
-            if index % 2:
-                board.word(send, marker_word(lane, stamp(send)), note="marker")
-            else:
-                module = 2 * lane + rng.randrange(2)
-                board.word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23), stamp(send),
-                                               rng.randint(480, 540)), note="pair")
+        outer_slot({0: lane_a, 2: lane_b}, rng, send, stamp(send), index % 2 == 0)
         pairs += index % 2 == 0
 
     # check that the far word is dropped while R is invalid, lane 0 staying recent, and that lane 0 joins
@@ -2178,13 +2171,7 @@ def lag_start_phase(case, rng, start):
     # lanes 0 and 2 in step from the catch-up on, a pair every second slot
     pairs = 0
     for index, send in enumerate(range(catch_up, end, SLOT_CYCLES)):
-        for lane in (0, 2):
-            if index % 2:
-                case.boards[lane].word(send, marker_word(lane, stamp(send)), note="marker")
-            else:
-                module = 2 * lane + rng.randrange(2)
-                case.boards[lane].word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23),
-                                                           stamp(send), rng.randint(480, 540)), note="pair")
+        outer_slot(case.boards, rng, send, stamp(send), index % 2 == 0)
         pairs += index % 2 == 0
 
     # check that every hit behind is stored while R waits for lane 0 alone, without lane 0 reading joined or
