@@ -9,8 +9,10 @@ stay at 2.0, so that make rebuilds the 2.0 database; the fix is ``eco/lane_ingre
 Tests first
 -----------
 
-Three scenarios were written from the specification before the fix, first as three bench runs and then, since the
-sign-off command allows twelve runs and no look inside the design, as the three phases of one run, ``lag_cases``,
+Three scenarios were written from the specification before the fix, first as three bench runs that also watched the
+core's STATUS word every cycle. ``make ci`` on commit 12cddb9 failed on them: sign-off's design check refused 14 runs
+(at most 12) and a bench that reaches inside the design, and its mutant check could not build that bench. They became
+the three phases of one run, ``lag_cases``,
 each starting from an invalid R after ``rst_n`` or a stop. On the 2.0 RTL the run fails in every phase, in both the
 four-state simulator and Verilator (38 checks with ``+keep_going``):
 

@@ -50,3 +50,9 @@ eco_2_1_spare_pins,5e86c03+,eco route,,,,,0,1389551,61721,"nearest spare by dist
 release_2_1,f5f4306,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.189,0.000,+0.091,,0,1389551,61721,"metal-only ECO on 22 spares; SIGNOFF PASS 30 passed 4 N/A; frozen base_layers, cells added/removed/resized/moved 0, nets rerouted 62; CHECKS OPEN (size_report 53.3%, listed); margins +0.332/+0.154; handoff PASS 23 s; --release SIGNOFF PASS release true 31 passed 3 N/A record 17 of 17 27.3 min; see release_2_1.rst"
 ci_f5f4306,f5f4306,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 623 s"
 ci_6ee83ad,6ee83ad,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 543 s"
+bench_2_0_lag_runs,33a5784,bench lag_join far_word lag_start on rtl/ (2.0),,,,,,,,"all three FAIL as intended (LIVE of a stale lane high; far hit stored and paired; R started early); all 14 runs pass on the patched RTL"
+ci_12cddb9,12cddb9,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"6 passed, 1 failed: sign-off design refused 14 bench runs (at most 12) and a bench reaching inside the design (the STATUS watch), and mutants could not build the bench; led to lag_cases"
+signoff_quick_da4024e,da4024e,make signoff-quick on the ECO layout,+0.189,,+0.091,,,1389551,61721,"frozen, slack, electrical PASS; cells added/removed/resized/moved 0, nets_rerouted 62; margins on its parasitics +0.332/+0.154"
+signoff_trial_da4024e,da4024e,signoff run on the ECO layout (stopped before drc and lvs),,,,,,,,"design FAIL and bench-built checks ERROR on the old bench (as ci_12cddb9); every layout check that ran passed, frozen included; stopped to free the machine"
+release_2_1_first,f5f4306,make signoff --record in the release clone (first attempt),,,,,,,,"SIGNOFF ERROR at start: output folder held DRC and LVS files of a sign-off stopped earlier in the same folder; folder emptied and rerun (release_2_1)"
+bench_2_0_lag_cases,0425164,bench lag_cases on rtl/ (2.0) and on the patched RTL,,,,,,,,"FAIL on 2.0 in every phase (38 checks with +keep_going); pass on the patched RTL with the other 11 runs, Verilator 32.7 to 34.1 s for all 12"
