@@ -56,3 +56,4 @@ signoff_quick_da4024e,da4024e,make signoff-quick on the ECO layout,+0.189,,+0.09
 signoff_trial_da4024e,da4024e,signoff run on the ECO layout (stopped before drc and lvs),,,,,,,,"design FAIL and bench-built checks ERROR on the old bench (as ci_12cddb9); every layout check that ran passed, frozen included; stopped to free the machine"
 release_2_1_first,f5f4306,make signoff --record in the release clone (first attempt),,,,,,,,"SIGNOFF ERROR at start: output folder held DRC and LVS files of a sign-off stopped earlier in the same folder; folder emptied and rerun (release_2_1)"
 bench_2_0_lag_cases,0425164,bench lag_cases on rtl/ (2.0) and on the patched RTL,,,,,,,,"FAIL on 2.0 in every phase (38 checks with +keep_going); pass on the patched RTL with the other 11 runs, Verilator 32.7 to 34.1 s for all 12"
+ci_bd9f793,bd9f793,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 611 s, after the refactoring of d26a5a9"
