@@ -1242,7 +1242,9 @@ def case_resets():
     case.read(M.PROBE_CYCLES0, 0)
     case.read(M.PROBE_CYCLES1, 0)
     case.read(M.STATUS, 0, 0x3000)
+    phases = reset_restarts(case, rng)
     case.finish()
+    check_reset_restarts(case, case.run_models(), phases)
     return case
 
 
@@ -1506,6 +1508,10 @@ def case_stop():
         traffic.exclude(lane, last_pair + 1024 * 5 - 3, last_pair + 1024 * 5 + 3)
     traffic.decays(restart + 100, pulse - 220, spacing=(6, 12), pair_fraction=0.2)
     traffic.decays(pulse + 300, end - 150, spacing=(6, 12), pair_fraction=0.2)
+    # a pair still pending at the first stop of the restarts
+    pending = end + 76
+    traffic.photon(0, ticks(pending), "single", position=(12, 12), note="pending pair")
+    traffic.photon(1, ticks(pending) + 9, "single", position=(12, 34), note="pending pair")
     traffic.place()
     # words sent while stopped are discarded without a count
     for lane in range(4):
@@ -1554,9 +1560,261 @@ def case_stop():
     case.pin("stop", 0)
     case.wait(pulse + 1300)
     case.read(M.STATUS, model=status_check(M.STATUS_ACCEPT | M.STATUS_FLUSH | M.STATUS_FLUSH_DONE | 0xFF))
-    case.wait(end + 150)
+    phases, cut = stop_restarts(case, rng, end + 150, ticks(pending) + 9)
     case.finish()
+    check_stop_restarts(case, case.run_models(), phases, cut)
     return case
+
+
+# Restarts from a fresh epoch
+# A restart phase sends a word on every lane each RESTART_SLOT cycles, the lanes RESTART_STAGGER cycles apart, with
+# stamps that run with the core clock from the phase's own epoch. Its first windows hold a lone plate 0 single, a
+# delayed pair and a prompt pair, so that plate 0's first single comes RESTART_DELAYED_AT cycles before plate 1's,
+# and steady prompt pairs follow every third slot. Times are in cycles from the phase's start.
+RESTART_SLOT = 14
+RESTART_STAGGER = 3
+RESTART_LONE_AT = 20
+RESTART_DELAYED_AT = 40
+RESTART_PROMPT_AT = 90
+RESTART_STEADY_AT = 120
+RESTART_STEADY_SPACING = 42
+RESTART_LENGTH = 180
+RESTART_DELAY = M.register_resets()[M.DELAY]
+
+# Stamps of each stop phase's lone single against the last single before its stop, in cycles: just ahead, more
+# than half a stamp period behind (so that it reads as ahead), and just under half a period behind.
+RESTART_AHEAD = 40
+RESTART_FAR_BEHIND = -600
+RESTART_NEAR_BEHIND = -490
+
+# After rst_n each phase starts its stamps this far into a quarter of the stamp ring, and its lanes send markers
+# after the pairs until RESET_PHASE_LENGTH, so that the release time judges every window.
+RESET_PHASE_EPOCH = 0x0400
+RESET_PHASE_LENGTH = 260
+
+
+def restart_traffic(case, rng, start, epoch, prompt_lanes=(1, 3), disabled_lanes=(), length=RESTART_LENGTH,
+                    steady_until=RESTART_LENGTH - RESTART_SLOT):
+    """Words of a phase that starts from an invalid R; returns the planned pairs and the last hit's stamp.
+
+    disabled_lanes, which the phase keeps disabled, send a prompt pair of their own that must not be seen."""
+    def at(cycles, extra=0):
+        return epoch + ticks(cycles) + extra
+
+    # plan the hits: (lane, stamp, note)
+    hits = [(0, at(RESTART_LONE_AT), "lone single"),
+            (0, at(RESTART_DELAYED_AT), "delayed pair"),
+            (2, at(RESTART_DELAYED_AT + RESTART_DELAY, 8), "delayed pair"),
+            (prompt_lanes[0], at(RESTART_PROMPT_AT), "prompt pair"),
+            (prompt_lanes[1], at(RESTART_PROMPT_AT, 30), "prompt pair")]
+    if disabled_lanes:
+        hits += [(disabled_lanes[0], at(RESTART_PROMPT_AT, 10), "disabled lane"),
+                 (disabled_lanes[1], at(RESTART_PROMPT_AT, 20), "disabled lane")]
+    steady = 0
+    base = RESTART_STEADY_AT
+    while base <= steady_until:
+        hits += [(0, at(base), "steady pair"), (2, at(base, rng.randint(-15, 15)), "steady pair")]
+        steady += 1
+        base += RESTART_STEADY_SPACING
+
+    # put each hit in its lane's first slot at or after its stamp, and markers in the other slots
+    slots = [{} for _ in range(4)]
+    for lane, stamp, note in hits:
+        offset = RESTART_STAGGER * lane
+        index = max(0, math.ceil(((stamp - epoch) / M.TICKS - offset) / RESTART_SLOT))
+        if index in slots[lane] or offset + RESTART_SLOT * index >= length:
+            raise CaseError("%s: restart hit at %d ticks has no slot of its own on lane %d"
+                            % (case.name, stamp - epoch, lane))
+        module = 2 * lane + rng.randrange(2)
+        slots[lane][index] = (M.encode_word(module, rng.randrange(23), rng.randrange(23), stamp,
+                                            rng.randint(480, 540)), note)
+    for lane in range(4):
+        offset = RESTART_STAGGER * lane
+        index = 0
+        while offset + RESTART_SLOT * index < length:
+            send = start + offset + RESTART_SLOT * index
+            word, note = slots[lane].get(index, (marker_word(lane, at(send - start)), "marker"))
+            case.boards[lane].word(send, word, note=note)
+            index += 1
+    last = max(stamp for lane, stamp, _note in hits if lane not in disabled_lanes)
+    return {"start": start, "epoch": epoch, "prompt": 1 + steady, "delayed": 1, "last": last}
+
+
+def segment_at(model, cycle):
+    """Index of the segment in force at a cycle."""
+    index = 0
+    for number, start in enumerate(model.ingress.segment_starts):
+        if start <= cycle:
+            index = number
+    return index
+
+
+def check_restart_phase(case, model, phase, name):
+    """The phase's pairs are found and judged among its own singles, as planned."""
+    segment = segment_at(model, phase["start"])
+    singles = sorted((s for s, kept in model.singles if kept and s.segment == segment), key=lambda s: s.time)
+    events = [e for e in model.events if e.segment == segment]
+    prompt = sum(1 for e in events if not e.delayed)
+    delayed = sum(1 for e in events if e.delayed)
+    windows = [w for w in model.windows if w[0] == segment and len(w[3]) > 2]
+    if prompt != phase["prompt"] or delayed != phase["delayed"] or windows:
+        raise CaseError("%s %s: %d prompt and %d delayed pairs where %d and %d were sent"
+                        % (case.name, name, prompt, delayed, phase["prompt"], phase["delayed"]))
+    first = [min(s.time for s in singles if s.plate == plate) for plate in (0, 1)]
+    if first[1] - first[0] < (RESTART_DELAYED_AT + RESTART_DELAY - RESTART_LONE_AT) * M.TICKS:
+        raise CaseError("%s %s: plate 1's first single only %d ticks after plate 0's"
+                        % (case.name, name, first[1] - first[0]))
+    return singles
+
+
+def check_restart_lead(case, model, phase, name, low, high):
+    """The phase's first single against the last single before its stop, read as a signed stamp step in cycles."""
+    segment = segment_at(model, phase["start"])
+    before = [s.time for s, kept in model.singles if kept and s.segment == segment - 1]
+    first = min(s.time for s, kept in model.singles if kept and s.segment == segment)
+    step = M.sext(first - max(before), 16) / M.TICKS
+    if not low <= step <= high:
+        raise CaseError("%s %s: first single reads %.1f cycles from the last one before the stop"
+                        % (case.name, name, step))
+    return step
+
+
+def stop_restarts(case, rng, stop, last):
+    """Three stops in traffic, each followed by stamps from a new epoch, and a last restart that stop cuts short.
+
+    last is the stamp of the last hit before the first of these stops. Returns the phases and their checks."""
+    phases = []
+
+    # Stop with hits pending, then write CONTROL in the first transfer after the flush has ended.
+    case.wait(stop)
+    case.note("ahead")
+    case.pin("stop", 1)
+    case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, SPI_CYCLES)
+    case.write(M.CONTROL, 0x05)
+    case.pin("stop", 0)
+    case.sync()
+    start = case.now + 30
+    phase = restart_traffic(case, rng, start, last + ticks(RESTART_AHEAD - RESTART_LONE_AT), prompt_lanes=(0, 2),
+                            disabled_lanes=(1, 3))
+    phases.append(("ahead", phase, (RESTART_AHEAD - 10, RESTART_AHEAD + 10)))
+
+    # Let stop fall while a CONTROL write is in flight, so that the write lands with the restart.
+    stop = start + RESTART_LENGTH + 40
+    case.wait(stop)
+    case.note("far behind")
+    case.pin("stop", 1)
+    case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, SPI_CYCLES)
+    case.sync()
+
+    # Read PROMPT while the counters hold, and leave room for a second read of the poll, so that the planned fall
+    # of stop never lies behind the script.
+    case.read(M.COUNTER_BASE + M.COUNTER["PROMPT"], model=counter_check(M.COUNTER["PROMPT"]))
+    case.wait(case.now + SPI_CYCLES - SPI_WRITE_EFFECT + 4)
+    case.pin_at("stop", 0, case.now + SPI_WRITE_EFFECT - 1)
+    case.write(M.CONTROL, ALL_LANES)
+    start = case.now + 30
+    behind = RESTART_FAR_BEHIND + 1024
+    phase = restart_traffic(case, rng, start, phase["last"] + ticks(RESTART_FAR_BEHIND - RESTART_LONE_AT))
+    phases.append(("far behind", phase, (behind - 10, behind + 10)))
+
+    stop = start + RESTART_LENGTH + 40
+    case.wait(stop)
+    case.note("near behind")
+    case.pin("stop", 1)
+    case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, SPI_CYCLES)
+    case.sync()
+    case.pin("stop", 0)
+    start = case.now + 30
+    phase = restart_traffic(case, rng, start, phase["last"] + ticks(RESTART_NEAR_BEHIND - RESTART_LONE_AT))
+    phases.append(("near behind", phase, (RESTART_NEAR_BEHIND - 10, RESTART_NEAR_BEHIND + 10)))
+
+    # Restart once more, just under half a period behind, and let the run's last stop rise a few cycles after
+    # the first two words, a pair, reach the core. A hit sent after it must be discarded.
+    stop = start + RESTART_LENGTH + 40
+    case.wait(stop)
+    case.note("cut restart")
+    case.pin("stop", 1)
+    case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, SPI_CYCLES)
+    case.sync()
+    case.pin("stop", 0)
+    start = case.now + 20
+    epoch = phase["last"] + ticks(RESTART_NEAR_BEHIND)
+    boards = case.boards
+    boards[0].word(start, M.encode_word(0, 9, 9, epoch, 505), note="first word")
+    boards[2].word(start + 2, M.encode_word(4, 22, 14, epoch + 20, 260), note="first partner")
+    boards[3].word(start + 4, M.encode_word(6, 0, 14, epoch + 24, 240), note="partner scatter")
+    boards[1].word(start + CUT_DISCARDED, M.encode_word(2, 9, 9, epoch + 10, 500), note="after stop")
+    case.wait(start + CUT_STOP)
+    cut = {"start": start, "epoch": epoch}
+    return phases, cut
+
+
+# The cut restart's stop rises CUT_STOP cycles after its first word is sent, just after the second word reaches the
+# core at the latest word latency, and a hit sent CUT_DISCARDED cycles after the first word reaches the core after
+# the stop at the earliest.
+CUT_STOP = 32
+CUT_DISCARDED = 30
+
+
+def check_stop_restarts(case, models, phases, cut):
+    for model in models:
+        for name, phase, (low, high) in phases:
+            check_restart_phase(case, model, phase, name)
+            check_restart_lead(case, model, phase, name, low, high)
+        # the cut restart: its two words are stored and paired by the flush, the hit after the stop is discarded
+        segment = segment_at(model, cut["start"])
+        decisions = {item.note: what for item, what in model.ingress.decisions
+                     if isinstance(item, M.LaneWord) and item.send >= cut["start"]}
+        events = [e for e in model.events if e.segment == segment]
+        if (decisions.get("first word") != "stored" or decisions.get("first partner") != "stored"
+                or decisions.get("partner scatter") != "stored" or decisions.get("after stop") != "discarded"
+                or len(events) != 1 or events[0].delayed):
+            raise CaseError("stop: cut restart taken as %s with %d events" % (decisions, len(events)))
+    for name, phase, _bounds in phases:
+        print("  restart %s at cycle %d, stamps from %04x, %d prompt and %d delayed pairs"
+              % (name, phase["start"], phase["epoch"] & 0xFFFF, phase["prompt"], phase["delayed"]))
+    print("  cut restart at cycle %d, stop %d cycles after its first word" % (cut["start"], CUT_STOP))
+
+
+def reset_restarts(case, rng):
+    """Four starts after rst_n, the first stamps in each quarter of the stamp ring; returns the phases."""
+    phases = []
+    for quarter in range(4):
+        case.sync()
+        case.note("reset q%d" % quarter)
+        reset = case.now
+        case.pin("rst_n", 0)
+        case.wait(case.now + 20)
+        case.pin("rst_n", 1)
+        case.op("TALLY")
+        case.write(M.CONTROL, ALL_LANES)
+        start = case.now + 20
+        epoch = quarter * 0x4000 + RESET_PHASE_EPOCH
+        phase = restart_traffic(case, rng, start, epoch, length=RESET_PHASE_LENGTH)
+        phase["quarter"] = quarter
+        phase["reset"] = reset
+        phases.append(phase)
+        case.wait(start + RESET_PHASE_LENGTH + 60)
+        for name in ("PROMPT", "DELAYED"):
+            case.read(M.COUNTER_BASE + M.COUNTER[name], model=counter_check(M.COUNTER[name]))
+    return phases
+
+
+def check_reset_restarts(case, models, phases):
+    for model in models:
+        for phase in phases:
+            name = "quarter %d" % phase["quarter"]
+            singles = check_restart_phase(case, model, phase, name)
+            if (singles[0].time & 0xFFFF) >> 14 != phase["quarter"]:
+                raise CaseError("%s %s: first single at %04x" % (case.name, name, singles[0].time & 0xFFFF))
+        for phase in phases:
+            segment = segment_before(model, phase["reset"])
+            late = [e for e in model.events if e.segment == segment and event_done(model, e) > phase["reset"] - 400]
+            if late:
+                raise CaseError("%s: %d events of segment %d may be lost to the reset at %d"
+                                % (case.name, len(late), segment, phase["reset"]))
+    for phase in phases:
+        print("  reset quarter %d at cycle %d, stamps from %04x" % (phase["quarter"], phase["start"], phase["epoch"]))
 
 
 def case_overflow():
