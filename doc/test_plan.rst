@@ -116,7 +116,10 @@ with unequal offsets (S4) and capture hold between clock trees in scan (S5).
        are late until its board catches up, and it then rejoins. Lane 1 reset with back-to-back words from
        its release. A write to CONTROL cut by ``spi_cs_n`` in traffic. ``rst_n`` in mid-traffic with both
        probes armed, an SPI write in the first ``spi_sck`` cycle and lane words from the first rx cycle
-       after it; the probes must be idle afterwards.
+       after it; the probes must be idle afterwards. Then four starts after ``rst_n``, each with CONTROL
+       written again, whose first stamps lie in each quarter of the stamp ring. Each start opens with a
+       lone plate 0 single, a delayed pair and a prompt pair, so that plate 0's first single comes 52
+       cycles before plate 1's, and PROMPT and DELAYED are read before the next reset.
      - R6, R8, R13
      - 
      - EVENT_DROP of an output reset
@@ -150,7 +153,15 @@ with unequal offsets (S4) and capture hold between clock trees in scan (S5).
        not count the events it drops (at least one). STATUS during and after the flush,
        counters that hold after it while words keep arriving, the restart, and plate 1 singles after the
        restart with the stamps of the last singles before it (no pair). A stop shorter than its flush,
-       whose restart waits for the flush.
+       whose restart waits for the flush. Then three stops with hits pending, after each of which the
+       boards restart their stamps from a new epoch: 40 cycles ahead of the last single before the stop,
+       600 cycles behind it (more than half a stamp period, so that it reads as ahead) and 490 cycles
+       behind it. Each restart opens as the starts of ``resets`` do. A CONTROL write in the first
+       transfer after the flush end is seen keeps lanes 1 and 3 disabled for the first restart, whose
+       pair on those lanes must not be seen, and a write that lands as ``stop`` falls enables them again.
+       A last restart, 490 cycles behind as well, is cut by the run's final stop a few cycles after its
+       first words (a plate 0 hit and a two-hit plate 1 partner) reach the core, and a hit sent after
+       that stop must be discarded.
      - R14
      - S3
      - 
@@ -263,12 +274,17 @@ A lane that joins while it is stale by lag may read JOINED for up to two cycles,
 An SPI read samples one cycle, so the ``lag_cases`` run masks JOINED of its stale lanes, and the per-cycle view
 that the bound needs is inside the design, where the testbench does not look.
 
-The pairing unit keeps its plates' progress from before a stop until the first bound after the restart.
-A restart whose stamps lie more than half a stamp period behind that progress then trips the RTL's assertion that no
-single is older than its plate's progress, as a first version of ``lag_cases`` showed with fixed stamps in its
-phases. This was found by the bench on the released and the patched RTL alike and is not settled: the run now takes
-each phase's stamps from the boards' clocks, which keep running through a stop, as boards do in use, and no run
-covers a board that resets its stamp during a stop.
+Each cluster engine keeps its progress time from before a stop until its first bound after the restart, and the
+pairing unit judges the other plate's windows against it until then. The ``stop`` run reaches this with boards that
+restart their stamps during a stop, ahead of that progress, more than half a stamp period behind it and just under
+half a period behind it, and the ``resets`` run with starts after ``rst_n`` in each quarter of the stamp ring.
+The restart that the final stop of ``stop`` cuts short, 490 cycles behind, trips the RTL's assertion that no single
+is older than its plate's progress, on the RTL of release 2.0 and on the patched RTL alike and in both simulators,
+so the ``stop`` run fails there. This is not settled. The four-state simulator goes on after the assertion, and the
+run's events and counters still match the model. Every pair of the other restarts and starts is found, and no run
+has shown a window judged early against the other plate's progress from before a stop. A first version of
+``lag_cases``, with fixed stamps in its phases, tripped the same assertion, and that run now takes each phase's
+stamps from the boards' clocks, which keep running through a stop.
 
 A lane that comes back from a lane reset or a silence more than 512 cycles behind the release time reads
 as ahead of it, as the specification says, and leads the release time until the other lanes reach it.
@@ -279,8 +295,9 @@ while it keeps sending, which the ``stale`` run tests on lane 3 only, with the s
 Timing of the runs
 ------------------
 
-The twelve runs take about 230,000 core cycles together (19,804 of them in ``lag_cases``), and the sign-off
-command allows twelve runs and 40 s of its RTL simulation for all of them together.
+The twelve runs take about 239,000 core cycles together (19,804 of them in ``lag_cases``, 24,116 in ``resets``
+and 18,997 in ``stop``, from the ``FIGURE cycles`` lines of the four-state simulator's runs on the patched RTL),
+and the sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together.
 Verilator simulates only about 6,500 to 12,000 core cycles a second of this RTL, because every gated
 register, FIFO entry and queue entry has its own clock gate and so its own clock.
 That is why the ``wrap`` run compresses time and why the reset values of the scatter table are read in
