@@ -6,6 +6,7 @@ The review worked concrete cases through the data flow, the clocking, the floorp
 A second review worked cases through the corrected specification (S1 to S5).
 Row S6 is a defect of the lane ingress found after release 1.0 by reading the RTL against the specification, and release 1.1 fixes it.
 Rows S7 and S8 are the two lane ingress readings that the test plan of release 2.0 listed as reached by no run; runs written for them failed on the 2.0 RTL, and release 2.1 fixes both by an ECO in the metal layers.
+Row S9 is the restart after a stop that the test plan of release 2.1 listed as not settled; a run written for it failed on the RTL of release 2.1, and release 2.2 fixes it by a second ECO in the metal layers.
 The plan of release 2.0 was reviewed in the same way (R27 to R33).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
@@ -220,9 +221,14 @@ Every fix stands in the specification, the interface document or the integration
      - A hit that joined a lane stale by lag showed the lane LIVE for a cycle and JOINED for two, because the lag check is a register after the join. In that cycle the lane's watermark entered the R candidate, and as the last lane that R waited for it started R at once. In a scenario where R waits for that lane, the 2.0 RTL then counted 16 hits late that the specification keeps.
      - serious
      - A lane is live only once it was joined and recent in the cycle before as well, so the lag check has judged it, and R starts once every enabled lane is live (Release time). JOINED may read 1 for up to two cycles on such a hit, which the interface document's outcome table states. Release 2.1 carries the fix into the layout of release 2.0 on its spare cells.
-     - bench ``lag_cases``, its first two phases (32 STATUS reads through about 740 such joins on each of two lanes, and the last awaited lane joining stale by lag), which fail on the 2.0 RTL and pass on the RTL of release 2.1 (run record "Release 2.1"); the bound of two cycles on JOINED is checked by no run (test plan, Cases left out)
+     - bench ``lag_cases``, its first two phases (32 STATUS reads through about 740 such joins on each of two lanes, and the last awaited lane joining stale by lag), which fail on the 2.0 RTL and pass on the RTL of release 2.1 (run record "Release 2.1"); the bound of two cycles on JOINED is held by an assertion of the release unit from release 2.2 on, which every bench run evaluates and which a bound of one cycle trips in ``lag_cases`` (run record "Release 2.2")
    * - S8
      - On a lane that had left the joined state but was still recent, a word whose extension from L differed from the one against the first word's time was taken while R was invalid, with the reference's extension: L moved back by a stamp period, the lane joined and the hit was stored and paired.
      - serious
      - The two extensions are compared whether R is valid or not, and such a word is dropped and counted in LATE and does not join (Lane ingress). Release 2.1 carries the fix into the layout of release 2.0 on its spare cells.
      - bench ``lag_cases``, its third phase (the far word on a stale lane while a silent lane holds R invalid), which fails on the 2.0 RTL and passes on the RTL of release 2.1 (run record "Release 2.1")
+   * - S9
+     - Each engine kept its progress time from before a stop until its first bound after the restart, and the pairing unit took it as a bound. A restart whose stamps lie behind that progress, cut by a second stop a few cycles after its first words, brought plate 0's first single to the pairing unit a cycle before its plate's first bound, and the RTL's own assertion that no single is older than its plate's progress fired. Read from the RTL, a plate whose stores block at the start of R would keep the old progress while the other plate's singles arrive, so that their first windows could be judged early and their pairs lost; no run has shown this.
+     - serious
+     - From ``rst_n`` or the end of stop until its first progress time an engine sends a waiting flag beside its progress, in step with it through the selector, and a search judges no window against a drained plate that is waiting and passes over none of the other plate's singles as alone (Stop and flush, Cluster engine, Pairing unit). The interface document's outcome table gives the restart's row. Release 2.2 carries the fix into the layout of release 2.1 on its spare cells.
+     - bench ``stop``, its restart cut by the last stop, which fails on the RTL of release 2.1, and its restarts 40 cycles ahead, 600 cycles behind and 490 cycles behind; bench ``resets``, starts after ``rst_n`` in each quarter of the stamp ring (run record "Release 2.2")

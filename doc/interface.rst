@@ -423,6 +423,8 @@ Requests that meet
      - both are taken; the order in which they enter the pairing unit is free
    * - stop released before the flush has ended
      - the restart waits for the end of the flush
+   * - stop released after the end of the flush, with the boards' stamps moved by any amount during the stop (a board that restarts its stamp, say)
+     - the restart acts as after ``rst_n``: R and both plates' progress times start afresh, every prompt and delayed pair among the singles of the restart is found and counted, and none is formed with a single from before the stop
 
 Resets
 ------

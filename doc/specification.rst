@@ -122,7 +122,8 @@ Once an engine holds nothing and its stores are empty, it sends an end-of-stream
 The flush ends when all stores are empty, both engines have sent their marks and the pairing unit has judged every single and emptied its queues.
 The counters count until the flush ends and then hold until ``stop`` falls.
 When ``stop`` falls after the end of the flush, the lanes restart as after ``rst_n``, and R and the reference become invalid.
-A restart never meets a single from before the stop.
+Each engine's progress time becomes invalid as well, until its first progress time of the restart.
+A restart never meets a single from before the stop, and no window of the restart is judged against a progress time from before it, whatever the boards' stamps have done in the meantime.
 
 Pending store
 -------------
@@ -158,6 +159,7 @@ It was set once, after the first full synthesis, because every accepted value gi
 
 Each cycle the engine sends a progress time down its selector pipeline, in step with its closed clusters.
 It is the earliest of the first-hit times of its open slots, the time of an offered eligible hit that was not taken, and R[15:0] less the cluster window, and it never moves backward; while a store of the plate is blocking or R is invalid it holds.
+From ``rst_n`` or the end of stop until its first progress time, when R is valid and no store of the plate is blocking, the engine has no progress time, and it sends a waiting flag beside the held value, which belongs to no epoch.
 During a flush R takes no part, and the end-of-stream mark replaces the progress time once the engine and its stores are empty.
 No later single of that plate is older than its progress time.
 
@@ -185,6 +187,8 @@ Each plate's singles arrive in time order, with the plate's progress time.
 The prompt and the delayed search each run over a merged, time-ordered stream of both plates' singles, in which the delayed search takes plate 1 times less DELAY cycles.
 The earliest single that is not yet in a window opens a window that reaches PROMPT_WINDOW ticks past its time, and every later single of either plate at or before that end belongs to it.
 A window is judged once both plates' progress (in the delayed search, plate 1 progress less DELAY) has passed its end, or the plate has sent its end-of-stream mark.
+A plate whose engine is waiting for its first progress time bounds the other plate by its own queued singles alone: while it has none, no window is judged against it and no single of the other plate is passed over as alone.
+Its first singles can reach the pairing unit a cycle before its first progress time, and they are not checked against the held value.
 
 A window holding exactly one single of each plate is a coincidence: a prompt one in the prompt search and a delayed one in the delayed search.
 It is sent as an event when its module pair is enabled in PAIR_MASK and counted as masked otherwise.
