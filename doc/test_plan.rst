@@ -59,7 +59,9 @@ Runs
 
 The findings R1 to R26 and the second review's cases S1 to S5 are those of the Cuttyhunk-CP design review:
 a lane silent for over 1024 cycles (S1), the wrap of the 24-bit time (S2), the stop flush (S3), a rejoin
-with unequal offsets (S4) and capture hold between clock trees in scan (S5).
+with unequal offsets (S4) and capture hold between clock trees in scan (S5). Its later rows S6 to S9 are defects
+settled after a release: the old word of release 1.1 (S6), a lane joining stale by lag and a far word while R is
+invalid (S7 and S8, release 2.1), and the restart after a stop (S9, release 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +123,7 @@ with unequal offsets (S4) and capture hold between clock trees in scan (S5).
        lone plate 0 single, a delayed pair and a prompt pair, so that plate 0's first single comes 52
        cycles before plate 1's, and PROMPT and DELAYED are read before the next reset.
      - R6, R8, R13
-     - 
+     - S9
      - EVENT_DROP of an output reset
    * - ``wrap``
      - The 24-bit wide time crosses its wrap with traffic on all lanes, and acquisition goes on past it.
@@ -163,7 +165,7 @@ with unequal offsets (S4) and capture hold between clock trees in scan (S5).
        first words (a plate 0 hit and a two-hit plate 1 partner) reach the core, and a hit sent after
        that stop must be discarded.
      - R14
-     - S3
+     - S3, S9
      - 
    * - ``overflow``
      - Mostly true pairs of single-hit photons near the lanes' word rate, so that the framer drops events.
@@ -270,19 +272,23 @@ The mutation check of sign-off leaves a few faults that no short test can see at
 Cases left out
 --------------
 
-A lane that joins while it is stale by lag may read JOINED for up to two cycles, and no run checks that bound.
+A lane that joins while it is stale by lag may read JOINED for up to two cycles.
 An SPI read samples one cycle, so the ``lag_cases`` run masks JOINED of its stale lanes, and the per-cycle view
 that the bound needs is inside the design, where the testbench does not look.
+From release 2.2 on the releaseUntil release 2.1 each cluster engine kept its progress time from before a stop until its first bound after the
+restart, and the pairing unit took it as a bound. The ``stop`` run reaches this with boards that restart their stamps
+during a stop, ahead of that progress, more than half a stamp period behind it and just under half a period behind
+it, and the ``resets`` run with starts after ``rst_n`` in each quarter of the stamp ring. The restart that the final
+stop of ``stop`` cuts short, 490 cycles behind, trips the RTL's assertion that no single is older than its plate's
+progress on the RTL of releases 2.0 and 2.1, in both simulators, and it passes on the RTL of release 2.2, whose
+engines send a waiting flag until their first bound (review row S9). No run has shown the other outcome that reading
+the RTL of release 2.1 suggests, a window judged early against the other plate's progress from before a stop,
+because both engines send their first bound as soon as R starts; in release 2.2 a search judges no window against
+a drained plate that is still waiting. A first
+version of ``lag_cases``, with fixed stamps in its phases, tripped the same assertion, and that run takes each
+phase's stamps from the boards' clocks, which keep running through a stop.
 
-Each cluster engine keeps its progress time from before a stop until its first bound after the restart, and the
-pairing unit judges the other plate's windows against it until then. The ``stop`` run reaches this with boards that
-restart their stamps during a stop, ahead of that progress, more than half a stamp period behind it and just under
-half a period behind it, and the ``resets`` run with starts after ``rst_n`` in each quarter of the stamp ring.
-The restart that the final stop of ``stop`` cuts short, 490 cycles behind, trips the RTL's assertion that no single
-is older than its plate's progress, on the RTL of release 2.0 and on the patched RTL alike and in both simulators,
-so the ``stop`` run fails there. This is not settled. The four-state simulator goes on after the assertion, and the
-run's events and counters still match the model. Every pair of the other restarts and starts is found, and no run
-has shown a window judged early against the other plate's progress from before a stop. A first version of
+ainst the other plate's progress from before a stop. A first version of
 ``lag_cases``, with fixed stamps in its phases, tripped the same assertion, and that run now takes each phase's
 stamps from the boards' clocks, which keep running through a stop.
 
