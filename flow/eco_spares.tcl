@@ -12,12 +12,14 @@ set start_cells [record_cells $block]
 set gates {}
 set connects {}
 set scans {}
+set select distance
 set edit_file [open $::env(ECO_EDITS)]
 foreach line [split [read $edit_file] \n] {
     switch -- [lindex $line 0] {
         gate { lappend gates [lrange $line 1 end] }
         connect { lappend connects [lrange $line 1 end] }
         scan { lappend scans [lindex $line 1] }
+        select { set select [lindex $line 1] }
         "" - "#" { }
         default {
             if {![string match #* [lindex $line 0]]} {
@@ -27,7 +29,48 @@ foreach line [split [read $edit_file] \n] {
     }
 }
 close $edit_file
-puts "edit: [llength $gates] gates and [llength $connects] pin moves"
+puts "edit: [llength $gates] gates and [llength $connects] pin moves, spares chosen by $select"
+if {$select ni {distance slack}} {
+    error "unknown spare choice $select"
+}
+
+# Read the start's timing at the slow corner, where the edit asks for spares chosen by slack
+# Each net that a gate joins then weighs its added wire by how little setup slack it has.
+if {$select eq "slack"} {
+    set scene_libraries [read_corner_libraries {slow}]
+    read_spef -name slow [file dirname $::env(ECO_START)]/final_slow.spef
+    define_mode_scenes $scene_libraries 1
+}
+
+proc pin_slack {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+        return 1e30
+    }
+    return $slack
+}
+
+proc net_slack {net} {
+    set worst 1e30
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set worst [expr {min($worst, [pin_slack $iterm])}]
+        }
+    }
+    return $worst
+}
+
+# Weigh a net's added wire: 1 at 1 ns of slack or more, and the inverse of the slack below, up to 10
+proc slack_weight {slack} {
+    if {$slack >= 1.0} {
+        return 1.0
+    }
+    return [expr {1.0 / max($slack, 0.1)}]
+}
 
 # Tell whether a net is driven by a tie cell, a cell with an output and no signal input
 proc tie_net {net} {
@@ -240,7 +283,80 @@ foreach net [$block getNets] {
     }
 }
 
-# Map each gate onto the nearest unused spare of its master
+# Return the cells that a gate joins, each with the weight of the net that joins it
+# An input net counts at its cell nearest the spare, since the router can tap it anywhere, and a moved pin counts at
+# its own cell with its own slack.
+proc weighted_anchors {gate} {
+    set pins [lassign $gate name master]
+    set anchors {}
+    set joined {}
+    foreach {pin net_name} $pins {
+        if {$net_name in {tie out} || [dict exists $joined $net_name]} {
+            continue
+        }
+        dict set joined $net_name 1
+        if {[string match eco_* $net_name] && [dict exists $::gate_cells $net_name]} {
+            lappend anchors [list [dict get $::gate_cells $net_name] 1.0 $net_name 1e30]
+            continue
+        }
+        set net [find_net $net_name]
+        set cells {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                lappend cells [$iterm getInst]
+            }
+        }
+        set slack [net_slack $net]
+        lappend anchors [list $cells [slack_weight $slack] $net_name $slack]
+    }
+    foreach connect $::connects {
+        lassign $connect inst_name pin net_name was
+        if {$net_name eq "eco_$name"} {
+            set inst [find_inst $inst_name]
+            set slack [pin_slack [$inst findITerm $pin]]
+            lappend anchors [list [list $inst] [slack_weight $slack] $inst_name/$pin $slack]
+        }
+    }
+    foreach gate_line $::gates {
+        foreach {pin net_name} [lrange $gate_line 2 end] {
+            if {$net_name eq "eco_$name"} {
+                foreach cell [anchor_loads [lindex $gate_line 0]] {
+                    lappend anchors [list [list $cell] 1.0 eco_$name 1e30]
+                }
+            }
+        }
+    }
+    return $anchors
+}
+
+# Return the spare of the list with the least weighted wire to the anchors, and that sum
+proc cheapest {insts anchors} {
+    set best ""
+    set best_cost 0
+    foreach inst $insts {
+        lassign [centre $inst] inst_x inst_y
+        set cost 0.0
+        foreach anchor $anchors {
+            lassign $anchor cells weight
+            set reach ""
+            foreach cell $cells {
+                lassign [centre $cell] cell_x cell_y
+                set distance [expr {abs($cell_x - $inst_x) + abs($cell_y - $inst_y)}]
+                if {$reach eq "" || $distance < $reach} {
+                    set reach $distance
+                }
+            }
+            set cost [expr {$cost + $weight * $reach}]
+        }
+        if {$best eq "" || $cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    return [list $best $best_cost]
+}
+
+# Map each gate onto an unused spare of its master
 set gate_cells {}
 set gate_spares {}
 set used {}
@@ -270,10 +386,24 @@ foreach gate $gates {
             lappend candidates $spare
         }
     }
-    lassign [nearest $candidates $x $y] best best_distance
+    if {$select eq "slack"} {
+        set anchors [weighted_anchors $gate]
+        lassign [cheapest $candidates $anchors] best best_cost
+        foreach anchor $anchors {
+            lassign $anchor cells weight joined slack
+            if {$slack < 1e29} {
+                set line [format "slack %s %s %.3f ns, weight %.2f" $name $joined $slack $weight]
+                puts $line
+                puts $record $line
+            }
+        }
+    } else {
+        lassign [nearest $candidates $x $y] best best_distance
+    }
     if {$best eq ""} {
         error "no unused spare $master is left for gate $name"
     }
+    lassign [nearest [list $best] $x $y] best best_distance
     dict set used [$best getName] $name
     dict set gate_spares $name $best
     dict set gate_cells eco_$name [list $best]

@@ -1,129 +1,131 @@
-# ECO on the released database
+# ECO on the released databases
 #
-# rtl/ and the flow stay as released, so that the stages above rebuild the released database in $(FLOW_DIR).
+# rtl/ and the flow stay as released, so that the stages above rebuild the database of release 2.0 in $(FLOW_DIR).
 # A fix is a patch of the RTL in eco/, which make applies to a copy, and an edit of the released netlist in eco/,
-# which the ECO maps onto the layout's spare cells and wires in metal alone. The ECO works in its own folder, and
-# its routed database is written under the name that the final stage reads, so that the release's own final stage
-# and GDS merge finish it. Release 2.1 carries the fix of eco/lane_ingress_2_1.patch.
+# which the ECO maps onto the layout's spare cells and wires in metal alone. Each ECO starts from the final database
+# of the release before it and works in its own folder, whose routed database is written under the name that the
+# final stage reads, so that the release's own final stage and GDS merge finish it.
+#
+# | release | folder      | starts from | patches of the RTL                  | edit                        |
+# | 2.1     | build/eco21 | 2.0         | lane_ingress_2_1                    | lane_ingress_2_1.eco        |
+# | 2.2     | build/eco   | 2.1         | lane_ingress_2_1, pairing_restart_2_2 | pairing_restart_2_2.eco   |
 
 include tools/eco.mk
 
 ECO_DIR ?= build/eco
 ECO_SOURCE := $(ECO_DIR)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_EDITS := $(sort $(wildcard eco/*.eco))
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_RELEASED := eco/release.sha256
 ECO_SIGNOFF_DIR ?= build/signoff/cuttyhunk-eco
+ECO_2_1_DIR ?= build/eco21
+ECO_2_1_PATCHES := eco/lane_ingress_2_1.patch
+ECO_2_2_PATCHES := $(ECO_2_1_PATCHES) eco/pairing_restart_2_2.patch
 
 .PHONY: eco eco-source eco-start eco-synth eco-gds eco-timing eco-equivalence eco-picture signoff signoff-quick \
     bench-eco
 
-$(ECO_DIR):
-	mkdir -p $@
-
-# Content stamps of the ECO's stages, as for the flow's own
+# Content stamp of an ECO stage, as for the flow's own: $(call eco_stamp,DIR,NAME,INPUTS)
 define eco_stamp
-$(ECO_DIR)/$(1).sha: $(2) FORCE | $(ECO_DIR)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
+$(1)/$(2).sha: $(3) FORCE | $(1)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1) $(2): inputs changed"; fi
 endef
+
+# Stages of one ECO: $(call eco_release,DIR,START_DIR,RELEASED_SUM,EDIT,PATCHES)
+# START_DIR holds the final database of the release before, whose final DEF must equal the one that RELEASED_SUM
+# names, and DIR gets the patched RTL, its synthesis, the edit on the spares, the routing of the changed nets, the
+# final stage, the GDS, the timing and the equivalence check.
+define eco_release
+$(1):
+	mkdir -p $$@
 
 # Patched copy of the RTL
-$(eval $(call eco_stamp,source,$(RTL_FILES) $(ECO_PATCHES) design.json))
-$(ECO_SOURCE)/patched: $(ECO_DIR)/source.sha
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/, so there is no fix to carry"; exit 1; }
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/rtl
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 --forward -d $(ECO_SOURCE) < $$patch || exit 1; done
-	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
-	    design["files"] = ["$(ECO_SOURCE)/" + name for name in design["files"]]; \
-	    json.dump(design, open("$(ECO_DIR)/design.json", "w"), indent=2)'
-	touch $@
+$$(eval $$(call eco_stamp,$(1),source,$$(RTL_FILES) $(5) design.json))
+$(1)/source/patched: $(1)/source.sha
+	rm -rf $(1)/source
+	mkdir -p $(1)/source
+	cp -r rtl $(1)/source/rtl
+	for patch in $(5); do echo "applying $$$$patch"; patch -p1 --forward -d $(1)/source < $$$$patch || exit 1; done
+	$$(PYTHON) -c 'import json; design = json.load(open("design.json")); \
+	    design["files"] = ["$(1)/source/" + name for name in design["files"]]; \
+	    json.dump(design, open("$(1)/design.json", "w"), indent=2)'
+	touch $$@
 
-$(ECO_RTL_FILES): $(ECO_SOURCE)/patched
-	@test -f $@
+$(addprefix $(1)/source/,$(RTL_FILES)): $(1)/source/patched
+	@test -f $$@
 
-eco-source: $(ECO_SOURCE)/patched
-
-# Start: the released database, rebuilt by the unchanged flow and compared with the release's final DEF
-$(ECO_DIR)/start.checked: $(FLOW_DIR)/final.def | $(ECO_DIR)
-	@test -s $(ECO_RELEASED) || { echo "eco start: no $(ECO_RELEASED) with the released final DEF's sha256"; exit 1; }
-	@sum=$$(sha256sum < $(FLOW_DIR)/final.def | cut -d' ' -f1); \
-	if [ "$$sum" = "$$(cut -d' ' -f1 $(ECO_RELEASED))" ]; then \
-	    echo "eco start: $(FLOW_DIR)/final.def equals the released layout's final DEF ($$sum)"; \
+# Start: the release before, compared with its final DEF
+$(1)/start.checked: $(2)/final.def $(3) | $(1)
+	@sum=$$$$(sha256sum < $(2)/final.def | cut -d' ' -f1); \
+	if [ "$$$$sum" = "$$$$(cut -d' ' -f1 $(3))" ]; then \
+	    echo "eco start: $(2)/final.def equals the released layout's final DEF ($$$$sum)"; \
 	else \
-	    echo "eco start: $(FLOW_DIR)/final.def ($$sum) differs from the released layout's, $(ECO_RELEASED)"; exit 1; fi
-	touch $@
-
-eco-start: $(ECO_DIR)/start.checked
+	    echo "eco start: $(2)/final.def ($$$$sum) differs from the released layout's, $(3)"; exit 1; fi
+	touch $$@
 
 # Synthesis of the patched RTL, with the release's script and constraints
-$(eval $(call eco_stamp,synth,$(ECO_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl))
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sha
-	rm -rf $@ $(ECO_DIR)/stages
-	$(call synthesize,$(ECO_DIR),constraints/func.sdc,$(ECO_RTL_FILES))
+$$(eval $$(call eco_stamp,$(1),synth,$(addprefix $(1)/source/,$(RTL_FILES)) $$(CONSTRAINTS) tools/synth.tcl))
+$(1)/synth.v: $(1)/synth.sha
+	rm -rf $$@ $(1)/stages
+	$$(call synthesize,$(1),constraints/func.sdc,$(addprefix $(1)/source/,$(RTL_FILES)))
 
-eco-synth: $(ECO_DIR)/synth.v
-
-# Layout stages of the ECO, each from the checkpoint before it
-# eco_stage NAME, SCRIPT, INPUTS, OUTPUT CHECKPOINT, VARIABLES
-define eco_stage
-$(eval $(call eco_stamp,$(1),$(3) $(2) $(LAYOUT_COMMON) $(CONSTRAINTS)))
-$(4): $(ECO_DIR)/$(1).sha
+# Metal-only edit: each new gate of the edit on an unused spare cell of its master
+$$(eval $$(call eco_stamp,$(1),spares,flow/eco_spares.tcl flow/eco_common.tcl $(4) $(2)/12_final.odb \
+    $$(LAYOUT_COMMON) $$(CONSTRAINTS)))
+$(1)/13_eco_spares.odb: $(1)/spares.sha $(1)/start.checked
 	rm -f $$@
-	$$(call eco_layout,$(ECO_DIR),$(2),$(ECO_DIR)/$(1).log,$(5))
-endef
-
-# Metal-only edit: each new gate of the edit on the nearest unused spare cell of its master
-$(eval $(call eco_stamp,spares,flow/eco_spares.tcl flow/eco_common.tcl $(ECO_EDITS) $(FLOW_DIR)/12_final.odb \
-    $(LAYOUT_COMMON)))
-$(ECO_DIR)/13_eco_spares.odb: $(ECO_DIR)/spares.sha $(ECO_DIR)/start.checked
-	@test -n "$(ECO_EDITS)" || { echo "eco: no edit in eco/, so there is nothing to carry"; exit 1; }
-	rm -f $@
-	$(call eco_layout,$(ECO_DIR),flow/eco_spares.tcl,$(ECO_DIR)/spares.log,\
-	    ECO_START=$(FLOW_DIR)/12_final.odb ECO_EDITS=$(ECO_EDITS))
-	@grep -h "^spare\|^edit:" $(ECO_DIR)/spares.log
+	$$(call eco_layout,$(1),flow/eco_spares.tcl,$(1)/spares.log,ECO_START=$(2)/12_final.odb ECO_EDITS=$(4))
+	@grep -h "^spare\|^edit:" $(1)/spares.log
 
 # Routing of the changed nets, then the release's own final stage, which fills no row that the edit left full
-$(eval $(call eco_stage,route,flow/eco_metal_route.tcl,$(ECO_DIR)/13_eco_spares.odb flow/eco_common.tcl $(FLOW_ECO_ROUTE),\
-    $(ECO_DIR)/11_repaired.odb))
-$(eval $(call eco_stage,finish,flow/finish.tcl,$(ECO_DIR)/11_repaired.odb flow/extraction.tcl $(FLOW_EXTRACTION),\
-    $(ECO_DIR)/12_final.odb))
+$$(eval $$(call eco_stamp,$(1),route,$(1)/13_eco_spares.odb flow/eco_common.tcl $$(FLOW_ECO_ROUTE) \
+    flow/eco_metal_route.tcl $$(LAYOUT_COMMON) $$(CONSTRAINTS)))
+$(1)/11_repaired.odb: $(1)/route.sha
+	rm -f $$@
+	$$(call eco_layout,$(1),flow/eco_metal_route.tcl,$(1)/route.log)
 
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/12_final.odb
-	@test -f $@
+$$(eval $$(call eco_stamp,$(1),finish,$(1)/11_repaired.odb flow/extraction.tcl $$(FLOW_EXTRACTION) flow/finish.tcl \
+    $$(LAYOUT_COMMON) $$(CONSTRAINTS)))
+$(1)/12_final.odb: $(1)/finish.sha
+	rm -f $$@
+	$$(call eco_layout,$(1),flow/finish.tcl,$(1)/finish.log)
+
+$(1)/final.def $(1)/final.v: $(1)/12_final.odb
+	@test -f $$@
 
 # GDS, merged and filled as the release's
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(ECO_DIR)/final.def \
-	    --tech $(KIT_DIR)/sg13g2.lyt --map $(KIT_DIR)/sg13g2.map \
-	    $(foreach name,$(GDS_LEFS),--lef $(KIT_DIR)/lef/$(name).lef) \
-	    $(foreach name,$(GDS_CELLS),--gds $(KIT_DIR)/gds/$(name).gds) \
-	    --allow-empty '$(GDS_EMPTY)' --work $(ECO_DIR)/gds --out $@ > $(ECO_DIR)/gds.log 2>&1 \
-	    || { tail -n 30 $(ECO_DIR)/gds.log; exit 1; }
-
-eco-gds: $(ECO_DIR)/final.gds
+$(1)/final.gds: $(1)/final.def flow/gds.py
+	$$(PYTHON_EXE) flow/gds.py --def $(1)/final.def \
+	    --tech $$(KIT_DIR)/sg13g2.lyt --map $$(KIT_DIR)/sg13g2.map \
+	    $$(foreach name,$$(GDS_LEFS),--lef $$(KIT_DIR)/lef/$$(name).lef) \
+	    $$(foreach name,$$(GDS_CELLS),--gds $$(KIT_DIR)/gds/$$(name).gds) \
+	    --allow-empty '$$(GDS_EMPTY)' --work $(1)/gds --out $$@ > $(1)/gds.log 2>&1 \
+	    || { tail -n 30 $(1)/gds.log; exit 1; }
 
 # Timing of both modes at the three corners, failing on any setup, hold, slew or load miss
-$(ECO_DIR)/timing.txt: $(ECO_DIR)/12_final.odb flow/eco_timing.tcl
-	rm -f $@
-	$(call eco_layout,$(ECO_DIR),flow/eco_timing.tcl,$(ECO_DIR)/timing.log)
-
-eco-timing: $(ECO_DIR)/timing.txt
+$(1)/timing.txt: $(1)/12_final.odb flow/eco_timing.tcl
+	rm -f $$@
+	$$(call eco_layout,$(1),flow/eco_timing.tcl,$(1)/timing.log)
 
 # Equivalence of the ECO's netlist with the patched RTL
-$(ECO_DIR)/equivalence.done: $(ECO_DIR)/final.v $(ECO_DIR)/synth.v
-	rm -f $@
-	$(call eco_equivalence,$(ECO_DIR)/equivalence,$(ECO_DIR)/final.v,$(ECO_DIR)/stages,$(ECO_RTL_FILES))
-	touch $@
+$(1)/equivalence.done: $(1)/final.v $(1)/synth.v
+	rm -f $$@
+	$$(call eco_equivalence,$(1)/equivalence,$(1)/final.v,$(1)/stages,$(addprefix $(1)/source/,$(RTL_FILES)))
+	touch $$@
+endef
 
+# Release 2.1 on the database of release 2.0, and release 2.2 on that of release 2.1
+$(eval $(call eco_release,$(ECO_2_1_DIR),$(FLOW_DIR),eco/release_2_0.sha256,eco/lane_ingress_2_1.eco,$(ECO_2_1_PATCHES)))
+$(eval $(call eco_release,$(ECO_DIR),$(ECO_2_1_DIR),eco/release_2_1.sha256,eco/pairing_restart_2_2.eco,$(ECO_2_2_PATCHES)))
+
+eco-source: $(ECO_SOURCE)/patched
+eco-start: $(ECO_DIR)/start.checked
+eco-synth: $(ECO_DIR)/synth.v
+eco-gds: $(ECO_DIR)/final.gds
+eco-timing: $(ECO_DIR)/timing.txt
 eco-equivalence: $(ECO_DIR)/equivalence.done
-
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/timing.txt $(ECO_DIR)/equivalence.done
 
-# Sign-off of release 2.1, the ECO layout
+# Sign-off of release 2.2, the ECO layout
 # The project's own scripts and the capacitance margin then run on the ECO layout, whatever the verdict, and any of
 # them failing fails the target.
 signoff: eco

@@ -1,4 +1,4 @@
-# Cuttyhunk-CP sign-off configuration, release 2.1: the metal-only ECO on the database of release 2.0
+# Cuttyhunk-CP sign-off configuration, release 2.2: the metal-only ECO on the database of release 2.1
 
 name = "cuttyhunk-eco"
 include = ["signoff/cuttyhunk.limits.toml", "signoff/cuttyhunk_common.toml"]
@@ -9,13 +9,13 @@ synth = "build/eco/synth.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
-# Every cell and the fill stay where release 2.0 placed them, so the fix is in the metal layers alone
+# Every cell and the fill stay where releases 2.0 and 2.1 left them, so the fix is in the metal layers alone
 [frozen]
-start = "build/flow/final.def"
+start = "build/eco21/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 # Targets of the ECO itself
-# The fix uses spare cells and metal alone, and the router touches only the 62 nets whose pins the edit changes.
+# The fix uses spare cells and metal alone, and the router touches only the 41 nets whose pins the edit changes.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -34,4 +34,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 62
+max = 41
