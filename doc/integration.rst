@@ -6,9 +6,10 @@ It takes hits from four front-end boards over source-synchronous lanes and sends
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
 Every figure below names the run that gave it.
+Release 2.2 is the layout of release 2.1 with a fix of the restart after a stop in the metal layers alone, on 12 more of its spare cells (run record "Release 2.2").
 Release 2.1 is the layout of release 2.0 with a fix of the lane ingress and the release unit in the metal layers alone, on 22 of its spare cells (run record "Release 2.1").
-No cell or fill moved, and the 62 nets whose pins the fix changed were routed again, so the pins, the pad list, the floorplan and the clock trees are those of release 2.0.
-Figures marked c27d828 come from release 2.0 and stand for release 2.1 where it changed nothing they measure; the timing, power, scan and data-sheet figures that the fix moved are given for release 2.1 beside them.
+No cell or fill moved in either, and only the 62 and 41 nets whose pins the fixes changed were routed again, so the pins, the pad list, the floorplan and the clock trees are those of release 2.0.
+Figures marked c27d828 come from release 2.0 and stand for releases 2.1 and 2.2 where the fixes changed nothing they measure; the power and scan figures that the fixes moved are given for release 2.2, from its release run of commit bcaa225.
 
 Release 2.0 is a new base layout.
 Its RTL holds the fix of the lane ingress that release 1.1 brought into the layout of release 1.0 by an ECO (run record "ECO of release 1.1"), so its function is that of release 1.1.
@@ -103,25 +104,25 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Run
    * - power at the workload, all supplies
      - 50.48 mW
-     - f5f4306 sign-off of release 2.1, workload bench, functional mode, typical corner, 125.5 us of activity
+     - bcaa225 sign-off of release 2.2, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
      - 11.05 mW
-     - f5f4306 sign-off of release 2.1, as above
+     - bcaa225 sign-off of release 2.2, as above
    * - of which the clock network
      - 13.39 mW
-     - f5f4306 sign-off of release 2.1, as above
+     - bcaa225 sign-off of release 2.2, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - f5f4306 sign-off of release 2.1, as above, from the SRAM's typical Liberty power tables
+     - bcaa225 sign-off of release 2.2, as above, from the SRAM's typical Liberty power tables
    * - leakage
      - 0.019 mW
-     - f5f4306 sign-off of release 2.1, as above
+     - bcaa225 sign-off of release 2.2, as above
    * - worst static IR drop on ``VDD``
      - 0.209% (2.51 mV), at a logic gate (``sg13g2_a22oi_1``) ahead of a register of the plate 0 selector, at (1271, 1258) um
-     - f5f4306 sign-off of release 2.1, 39.4 mW on the core rail, ideal sources at the 8 ``VDD`` pads
+     - bcaa225 sign-off of release 2.2, 39.4 mW on the core rail, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.198% (2.38 mV), at a logic gate (``sg13g2_nand2_1``) ahead of a register of the plate 0 cluster engine, at (1215, 1474) um
-     - f5f4306 sign-off of release 2.1, ideal sources at the 8 ``VSS`` pads
+     - 0.198% (2.37 mV), at a logic gate (``sg13g2_nand2_1``) ahead of a register of the plate 0 cluster engine, at (1215, 1474) um
+     - bcaa225 sign-off of release 2.2, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -292,13 +293,13 @@ Through it the lane capture registers meet hold in shift mode from the lane pins
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 7,317, with the 4 spare flip-flops of release 2.1
-     - f5f4306, scan shift simulation of the ECO's final netlist
+     - 7,320, with the 4 spare flip-flops of release 2.1 and 3 of release 2.2
+     - bcaa225, scan shift simulation of the final netlist of release 2.2
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 7,312
-     - f5f4306, scan shift simulation of the ECO's final netlist
+     - 7,315, with 3 spare flip-flops of release 2.2
+     - bcaa225, scan shift simulation of the final netlist of release 2.2
 
 Lane report
 -----------
@@ -615,20 +616,20 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-A fix on this layout gets a sign-off configuration of its own, whose ``[frozen]`` table starts from the released database and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released (``signoff/cuttyhunk_eco.toml``).
+A fix on this layout gets a sign-off configuration of its own, whose ``[frozen]`` table starts from the release before it and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released (``signoff/cuttyhunk_eco.toml``, which starts from the final DEF of release 2.1).
 
-The ECO stages in ``mk/eco.mk`` start from the released database.
-``eco/release.sha256`` holds the sha256 of the final DEF of release 2.0, ``396fe99906a1df97c078f88a20b8bf1735447fff02e5b99278f813cb09278cca``.
-A fix is two files in ``eco/``: a patch of the RTL, and the edit that carries it into the released netlist (``eco/lane_ingress_2_1.eco`` is the one of release 2.1).
+The ECO stages in ``mk/eco.mk`` start from the released database, and a later fix starts from the one before it.
+``eco/release_2_0.sha256`` holds the sha256 of the final DEF of release 2.0, ``396fe99906a1df97c078f88a20b8bf1735447fff02e5b99278f813cb09278cca``, and ``eco/release_2_1.sha256`` that of release 2.1, ``8e842323194720f701062f691ecd7ce6c262abca7f2299a7dfaddf8770607331``.
+A fix is two files in ``eco/``: a patch of the RTL, applied after those of the releases before it, and the edit that carries it into the released netlist (``eco/lane_ingress_2_1.eco`` and ``eco/pairing_restart_2_2.eco``).
 The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
-``make eco`` applies the patch to a copy of the RTL and synthesizes the copy, checks that the final DEF that the flow rebuilds equals the released one, and maps each gate onto the nearest unused spare of its master, found by query.
+``make eco`` applies the patches to a copy of the RTL and synthesizes the copy, checks that the final DEF that it starts from equals the released one, and maps each gate onto an unused spare of its master, found by query: the nearest to the centre of the cells that the gate joins, or, where the edit says ``select slack``, the one that adds the least wire to the nets that it joins, each net weighed by its setup slack at the slow corner.
 A spare with a released Metal2 wire over half the height of one of its pins or more is passed over, so that the router needs to move no released wire.
 The stage takes the used inputs off their tie nets, keeps any input that the edit gives as ``tie`` on its tie net, and links a spare flip-flop into the chain of the nearest flop on its clock net.
 It adds, removes and moves no cell, so a tie cell whose last load a fix takes stays in place with its output open.
 The changed nets alone are then routed, without timing repair and with antennas cured in metal, and the stage fails if any other net's wire or any cell changed.
 The release's final stage extracts and checks the result, and the ECO times both modes at the three corners, checks the routed netlist against the patched RTL with the equivalence checker, and merges the GDS.
 
-Release 2.1 used 22 spares of seven clusters near the release unit and the lane ingresses, as the table below gives, and left the other 1,096 spare gates and flip-flops unused.
+Release 2.1 used 22 spares of seven clusters near the release unit and the lane ingresses, and release 2.2 used 12 of nine clusters near the cluster engines, the selectors and the pairing unit, as the table below gives; 1,008 spare gates and 76 spare flip-flops are left unused.
 Every tie cell of those clusters kept at least one load, and each used flip-flop is linked into a scan chain by metal.
 
 .. list-table::
@@ -650,8 +651,22 @@ Every tie cell of those clusters kept at least one load, and each used flip-flop
      - ``nor2_0``, ``nor2_1``, ``inverter_1``, ``nand2_0``
    * - 71
      - ``inverter_1``
+   * - 26 (release 2.2)
+     - ``flop``
+   * - 36 (release 2.2)
+     - ``flop``, ``nor2_0``
+   * - 37 (release 2.2)
+     - ``flop``, ``nor2_1``
+   * - 38 (release 2.2)
+     - ``flop``
+   * - 42 (release 2.2)
+     - ``flop``, ``mux2``
+   * - 43, 44, 45 (release 2.2)
+     - ``mux2``
+   * - 81 (release 2.2)
+     - ``flop``
 
-The four NAND gates keep both inputs tied low and give a constant 1.
+The four NAND gates of release 2.1 keep both inputs tied low and give a constant 1.
 
 What was run
 ------------
@@ -659,6 +674,9 @@ What was run
 The release run of commit c27d828 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 2.0 layout from a clean clone, in both modes at the slow, typical and fast corners.
 It gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
 The ``frozen`` check does not apply because release 2.0 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+The release run of commit bcaa225 signs off release 2.2 in the same way (run record "Release 2.2").
+It gave SIGNOFF PASS, with 30 checks passed and 4 not applicable (``rebuilt``, ``levels``, ``faults`` and ``record``), ``frozen`` holding every cell and the fill where release 2.1 has them, and the hand-off views of release 2.2 were written from its final database.
+The figures of release 2.0 below stand for release 2.2 where the run record gives the same value.
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.
 Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (c27d828 sign-off).
