@@ -159,7 +159,7 @@ It was set once, after the first full synthesis, because every accepted value gi
 
 Each cycle the engine sends a progress time down its selector pipeline, in step with its closed clusters.
 It is the earliest of the first-hit times of its open slots, the time of an offered eligible hit that was not taken, and R[15:0] less the cluster window, and it never moves backward; while a store of the plate is blocking or R is invalid it holds.
-From ``rst_n`` or the end of stop until its first progress time, when R is valid and no store of the plate is blocking, the engine has no progress time, and it sends a waiting flag beside the held value, which belongs to no epoch.
+From ``rst_n`` or the end of stop until its first progress time the engine has none, and it sends a waiting flag beside the held value, which belongs to no epoch. It takes that first progress time once R is valid and no store of the plate is blocking, or during a flush at its first take, and its end-of-stream mark also ends the wait.
 During a flush R takes no part, and the end-of-stream mark replaces the progress time once the engine and its stores are empty.
 No later single of that plate is older than its progress time.
 
