@@ -57,3 +57,11 @@ signoff_trial_da4024e,da4024e,signoff run on the ECO layout (stopped before drc 
 release_2_1_first,f5f4306,make signoff --record in the release clone (first attempt),,,,,,,,"SIGNOFF ERROR at start: output folder held DRC and LVS files of a sign-off stopped earlier in the same folder; folder emptied and rerun (release_2_1)"
 bench_2_0_lag_cases,0425164,bench lag_cases on rtl/ (2.0) and on the patched RTL,,,,,,,,"FAIL on 2.0 in every phase (38 checks with +keep_going); pass on the patched RTL with the other 11 runs, Verilator 32.7 to 34.1 s for all 12"
 ci_bd9f793,bd9f793,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 611 s, after the refactoring of d26a5a9"
+bench_2_1_restart,cbcadd8,bench stop and resets with the restart phases on the RTL of release 2.1 (and 2.0),,,,,,,,"stop FAIL in both simulators at cycle 15310: single older than the progress of its plate (restart 490 cycles behind cut by a second stop); restarts 40 ahead 600 and 490 behind and the four rst_n starts pass; 8592 cycles added"
+bench_2_2,c6de44f,bench all 12 runs on the RTL with both patches (four-state and Verilator),,,,,,,,"all pass; Verilator 29.7 s for all 12 on a loaded machine"
+joined_bound_one_cycle,c6de44f+,bench lag_cases with the JOINED assertion's bound cut to one cycle (bad input),,,,,,,,"FAIL as intended: Verilator at 18409 ns (g_joined_check[3]); four-state 1509 reports; with the bound of two cycles every run passes"
+eco_2_2_distance,f045d0a+,eco layout (own timing) with spares by distance,+0.150,0.000,+0.091,,0,,,"12 spares, 41 nets routed, no other wire moved, 0 router markers; EQUIVALENT; replaced by the choice by slack"
+eco_2_2_slack,bcaa225,eco layout (own timing) with spares by slack,+0.152,0.000,+0.091,,0,,,"muxes of the prompt search in clusters 42 and 43 instead of 80 and 81; 41 nets, no other wire moved; EQUIVALENT; own timing 2.1 +0.153"
+ci_bcaa225,bcaa225,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 596 s; bench 20 of 20, mutants with the same 4 survivors as release 2.1"
+release_2_2,bcaa225,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.189,0.000,+0.091,,0,1389551,61721,"metal-only ECO on 12 spares on the 2.1 database; SIGNOFF PASS 30 passed 4 N/A; frozen base_layers against the 2.1 final DEF, cells added/removed/resized/moved 0, nets rerouted 41; CHECKS OPEN (size_report 53.3%, listed); margins +0.332/+0.154; handoff PASS 26 s; --release SIGNOFF PASS release true 31 passed 3 N/A record 17 of 17 27.3 min; see release_2_2.rst"
+ci_b6cf92b,b6cf92b,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 592 s, after document commits on bcaa225"

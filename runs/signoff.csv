@@ -24,8 +24,8 @@ cuttyhunk-eco,exceptions,21
 cuttyhunk-eco,hold_slack_ns,0.091221
 cuttyhunk-eco,max_delays_ns,45
 cuttyhunk-eco,period_ns,7.5
-cuttyhunk-eco,power_mw,50.48
-cuttyhunk-eco,setup_slack_ns,0.189424
-cuttyhunk-eco,synth_cells,47444
-cuttyhunk-eco,timed_endpoints,89752
-cuttyhunk-eco,wire_length_um,4.28911e+06
+cuttyhunk-eco,power_mw,50.4764
+cuttyhunk-eco,setup_slack_ns,0.189268
+cuttyhunk-eco,synth_cells,47564
+cuttyhunk-eco,timed_endpoints,89770
+cuttyhunk-eco,wire_length_um,4.29134e+06
