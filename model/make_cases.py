@@ -1679,6 +1679,14 @@ def check_restart_lead(case, model, phase, name, low, high):
     return step
 
 
+def flush_stop(case, at, note):
+    """Raise stop at a cycle and wait until STATUS shows the flush ended."""
+    case.wait(at)
+    case.note(note)
+    case.pin("stop", 1)
+    case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, SPI_CYCLES)
+
+
 def stop_restarts(case, rng, stop, last):
     """Three stops in traffic, each followed by stamps from a new epoch, and a last restart that stop cuts short.
 
@@ -1686,10 +1694,7 @@ def stop_restarts(case, rng, stop, last):
     phases = []
 
     # Stop with hits pending, then write CONTROL in the first transfer after the flush has ended.
-    case.wait(stop)
-    case.note("ahead")
-    case.pin("stop", 1)
-    case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, SPI_CYCLES)
+    flush_stop(case, stop, "ahead")
     case.write(M.CONTROL, 0x05)
     case.pin("stop", 0)
     case.sync()
@@ -1699,11 +1704,7 @@ def stop_restarts(case, rng, stop, last):
     phases.append(("ahead", phase, (RESTART_AHEAD - 10, RESTART_AHEAD + 10)))
 
     # Let stop fall while a CONTROL write is in flight, so that the write lands with the restart.
-    stop = start + RESTART_LENGTH + 40
-    case.wait(stop)
-    case.note("far behind")
-    case.pin("stop", 1)
-    case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, SPI_CYCLES)
+    flush_stop(case, start + RESTART_LENGTH + 40, "far behind")
     case.sync()
 
     # Read PROMPT while the counters hold, and leave room for a second read of the poll, so that the planned fall
@@ -1717,11 +1718,7 @@ def stop_restarts(case, rng, stop, last):
     phase = restart_traffic(case, rng, start, phase["last"] + ticks(RESTART_FAR_BEHIND - RESTART_LONE_AT))
     phases.append(("far behind", phase, (behind - 10, behind + 10)))
 
-    stop = start + RESTART_LENGTH + 40
-    case.wait(stop)
-    case.note("near behind")
-    case.pin("stop", 1)
-    case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, SPI_CYCLES)
+    flush_stop(case, start + RESTART_LENGTH + 40, "near behind")
     case.sync()
     case.pin("stop", 0)
     start = case.now + 30
@@ -1730,11 +1727,7 @@ def stop_restarts(case, rng, stop, last):
 
     # Restart once more, just under half a period behind, and let the run's last stop rise a few cycles after
     # the first two words, a pair, reach the core. A hit sent after it must be discarded.
-    stop = start + RESTART_LENGTH + 40
-    case.wait(stop)
-    case.note("cut restart")
-    case.pin("stop", 1)
-    case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, SPI_CYCLES)
+    flush_stop(case, start + RESTART_LENGTH + 40, "cut restart")
     case.sync()
     case.pin("stop", 0)
     start = case.now + 20
