@@ -1,27 +1,15 @@
-# ECO on the released databases
+# ECO on a released database
 #
-# rtl/ and the flow stay as released, so that the stages above rebuild the database of release 2.0 in $(FLOW_DIR).
-# A fix is a patch of the RTL in eco/, which make applies to a copy, and an edit of the released netlist in eco/,
-# which the ECO maps onto the layout's spare cells and wires in metal alone. Each ECO starts from the final database
-# of the release before it and works in its own folder, whose routed database is written under the name that the
-# final stage reads, so that the release's own final stage and GDS merge finish it.
+# A fix after a release is a patch of the RTL in eco/, which make applies to a copy, and an edit of the released
+# netlist in eco/, which the ECO maps onto the layout's spare cells and wires in metal alone. The ECO starts from the
+# final database of the release and works in its own folder, whose routed database is written under the name that
+# the final stage reads, so that the release's own final stage and GDS merge finish it. eco/ holds the sha256 of the
+# released final DEF that the next ECO must start from.
 #
-# | release | folder      | starts from | patches of the RTL                  | edit                        |
-# | 2.1     | build/eco21 | 2.0         | lane_ingress_2_1                    | lane_ingress_2_1.eco        |
-# | 2.2     | build/eco   | 2.1         | lane_ingress_2_1, pairing_restart_2_2 | pairing_restart_2_2.eco   |
+# An ECO instantiates the template below with its folder, the release's folder, that sum, its edit and its patches,
+# and gets a sign-off configuration of its own with a [frozen] table that keeps base_layers.
 
 include tools/eco.mk
-
-ECO_DIR ?= build/eco
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_SIGNOFF_DIR ?= build/signoff/cuttyhunk-eco
-ECO_2_1_DIR ?= build/eco21
-ECO_2_1_PATCHES := eco/lane_ingress_2_1.patch
-ECO_2_2_PATCHES := $(ECO_2_1_PATCHES) eco/pairing_restart_2_2.patch
-
-.PHONY: eco eco-source eco-start eco-synth eco-gds eco-timing eco-equivalence eco-picture signoff signoff-quick \
-    bench-eco
 
 # Content stamp of an ECO stage, as for the flow's own: $(call eco_stamp,DIR,NAME,INPUTS)
 define eco_stamp
@@ -112,45 +100,3 @@ $(1)/equivalence.done: $(1)/final.v $(1)/synth.v
 	$$(call eco_equivalence,$(1)/equivalence,$(1)/final.v,$(1)/stages,$(addprefix $(1)/source/,$(RTL_FILES)))
 	touch $$@
 endef
-
-# Release 2.1 on the database of release 2.0, and release 2.2 on that of release 2.1
-$(eval $(call eco_release,$(ECO_2_1_DIR),$(FLOW_DIR),eco/release_2_0.sha256,eco/lane_ingress_2_1.eco,$(ECO_2_1_PATCHES)))
-$(eval $(call eco_release,$(ECO_DIR),$(ECO_2_1_DIR),eco/release_2_1.sha256,eco/pairing_restart_2_2.eco,$(ECO_2_2_PATCHES)))
-
-eco-source: $(ECO_SOURCE)/patched
-eco-start: $(ECO_DIR)/start.checked
-eco-synth: $(ECO_DIR)/synth.v
-eco-gds: $(ECO_DIR)/final.gds
-eco-timing: $(ECO_DIR)/timing.txt
-eco-equivalence: $(ECO_DIR)/equivalence.done
-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/timing.txt $(ECO_DIR)/equivalence.done
-
-# Sign-off of release 2.2, the ECO layout
-# The project's own scripts and the capacitance margin then run on the ECO layout, whatever the verdict, and any of
-# them failing fails the target.
-signoff: eco
-	@status=0; \
-	signoff run signoff/cuttyhunk_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	$(MAKE) checks RTL_FILES="$(ECO_RTL_FILES)" CHECK_DATABASE=$(ECO_DIR)/12_final.odb CHECK_NETLIST=$(ECO_DIR)/final.v \
-	    CHECK_SPEF_SLOW=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
-	    CHECK_SPEF_FAST=$(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef || status=1; \
-	$(MAKE) margins MARGIN_SIGNOFF=$(ECO_SIGNOFF_DIR) || status=1; \
-	exit $$status
-
-# Timing, electrical and frozen checks of the sign-off command alone, between layouts
-signoff-quick: eco
-	signoff run signoff/cuttyhunk_eco.toml -j $(THREADS) --only slack,electrical,frozen --out $(SIGNOFF_QUICK_DIR)
-
-# Picture of the ECO layout
-eco-picture: $(ECO_DIR)/final.def
-	$(call picture,$(ECO_DIR)/final.def,doc/images/routed.png,800)
-
-# Hand-off views of the ECO layout
-HANDOFF_DB := $(ECO_DIR)/12_final.odb
-HANDOFF_DEF := $(ECO_DIR)/final.def
-HANDOFF_GDS := $(ECO_DIR)/final.gds
-HANDOFF_SIGNOFF := $(ECO_SIGNOFF_DIR)/report.json
-
-# Every bench run on the patched RTL in the four-state simulator
-bench-eco: $(ECO_SOURCE)/patched
-	$(MAKE) --no-print-directory bench RTL_FILES="$(ECO_RTL_FILES)" BENCH_DIR=build/bench-eco

@@ -8,7 +8,7 @@ SIGNOFF_FLAGS ?=
 KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 
-.PHONY: cts route repair finish gds routed-picture
+.PHONY: cts route repair finish gds routed-picture signoff signoff-quick
 
 # Clock trees, routing, repair on extracted parasitics and the final checks
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(FLOW_DIR)/9_placed.odb,$(FLOW_DIR)/10_cts.odb))
@@ -41,8 +41,21 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 
 gds: $(FLOW_DIR)/final.gds
 
-# Sign-off: make signoff signs off the current release, the ECO of release 2.1 (mk/eco.mk). Release 2.0 is signed
-# off from its own commit.
+# Sign-off of the layout
+# The project's own scripts and the capacitance margin then run on the routed layout, whatever the verdict, and any of
+# them failing fails the target.
+signoff: $(FLOW_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/cuttyhunk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) checks CHECK_DATABASE=$(FLOW_DIR)/12_final.odb CHECK_NETLIST=$(FLOW_DIR)/final.v \
+	    CHECK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	    CHECK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) margins MARGIN_SIGNOFF=$(SIGNOFF_DIR) || status=1; \
+	exit $$status
+
+# Timing and electrical checks of the sign-off command alone, between layouts
+signoff-quick: $(FLOW_DIR)/final.gds
+	signoff run signoff/cuttyhunk.toml -j $(THREADS) --only slack,electrical --out $(SIGNOFF_QUICK_DIR)
 
 # Picture of the routed layout
 routed-picture: $(FLOW_DIR)/final.def

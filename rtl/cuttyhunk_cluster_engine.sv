@@ -24,6 +24,7 @@ module cuttyhunk_cluster_engine
   output logic [SUM_BITS-1:0] cluster_energy,
   output logic [STAMP_BITS-1:0] cluster_time,
   output progress_t progress,
+  output logic progress_waiting,
   output logic idle
 );
 
@@ -190,7 +191,8 @@ module cuttyhunk_cluster_engine
     .release_seen (release_seen),
     .flush_seen (flush_seen),
     .release_floor (release_floor),
-    .progress (progress)
+    .progress (progress),
+    .waiting (progress_waiting)
   );
 
   // report idle once the end-of-stream mark has left the selector

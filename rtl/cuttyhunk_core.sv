@@ -258,9 +258,11 @@ module cuttyhunk_core
   logic [1:0][SUM_BITS-1:0] cluster_energy;
   logic [1:0][STAMP_BITS-1:0] cluster_time;
   progress_t [1:0] engine_progress;
+  logic [1:0] engine_waiting;
   logic [1:0] single_valid;
   single_t [1:0] single;
   progress_t [1:0] single_progress;
+  logic [1:0] single_waiting;
 
   for (genvar plate = 0; plate < 2; plate++) begin : g_plate
     cuttyhunk_cluster_engine #(.CANDIDATES(CANDIDATES)) u_engine (
@@ -283,6 +285,7 @@ module cuttyhunk_core
       .cluster_energy (cluster_energy[plate]),
       .cluster_time (cluster_time[plate]),
       .progress (engine_progress[plate]),
+      .progress_waiting (engine_waiting[plate]),
       .idle (engine_idle[plate])
     );
 
@@ -294,13 +297,15 @@ module cuttyhunk_core
       .cluster_energy (cluster_energy[plate]),
       .cluster_time (cluster_time[plate]),
       .progress_in (engine_progress[plate]),
+      .waiting_in (engine_waiting[plate]),
       .compton_edge (cfg.compton_edge),
       .energy_low (cfg.energy_low),
       .energy_high (cfg.energy_high),
       .scatter_table (scatter_table),
       .single_valid (single_valid[plate]),
       .single (single[plate]),
-      .progress_out (single_progress[plate])
+      .progress_out (single_progress[plate]),
+      .waiting_out (single_waiting[plate])
     );
   end
 
@@ -321,6 +326,7 @@ module cuttyhunk_core
     .single_valid (single_valid),
     .single (single),
     .progress (single_progress),
+    .progress_waiting (single_waiting),
     .prompt_window (cfg.prompt_window),
     .delay (cfg.delay),
     .pair_mask (cfg.pair_mask),

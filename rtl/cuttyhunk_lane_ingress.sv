@@ -233,7 +233,7 @@ module cuttyhunk_lane_ingress
   assign join_margin = {pass_reference_step[STAMP_BITS-1], pass_reference_step} + (STAMP_BITS+1)'(signed'(pass_offset));
   assign join_ok = !pass_against_release || !join_margin[STAMP_BITS];
 
-  // A recent lane keeps its own time after leaving the joined state. A word that its own time places more than half a stamp period from where the reference places it cannot be unwrapped against R, so it is dropped as late and does not join.
+  // A recent lane keeps its own time after leaving the joined state. A word that its own time places more than half a stamp period from where the reference places it is dropped as late and does not join, against R while R is valid and against the first word's time before.
   // A word older than L on a recent lane is dropped as late and leaves L alone, whether the lane has joined or not.
   logic far;
   logic old_word;
@@ -241,7 +241,7 @@ module cuttyhunk_lane_ingress
   logic [WIDE_BITS-1:0] word_mark;
   logic word_late;
 
-  assign far = recent && pass_against_release && own_differs;
+  assign far = recent && own_differs;
   assign old_word = recent && step_back;
   assign word_time = (joined_now || far) ? {own_high, pass_stamp} : {pass_unwrapped_high, pass_stamp};
   assign word_mark = (joined_now || far) ? {own_mark, pass_mark_low} : {reference_mark, pass_mark_low};

@@ -9,6 +9,7 @@ module cuttyhunk_pairing
   input  logic [1:0] single_valid,
   input  single_t [1:0] single,
   input  progress_t [1:0] progress,
+  input  logic [1:0] progress_waiting,
   input  logic [9:0] prompt_window,
   input  logic [6:0] delay,
   input  logic [15:0] pair_mask,
@@ -35,13 +36,16 @@ module cuttyhunk_pairing
   // on all later singles, so it must never be newer than the queue contents.
   progress_t [1:0] progress_held;
   progress_t delayed_progress;
+  logic [1:0] waiting_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       progress_held <= '0;
       delayed_progress <= '0;
+      waiting_held <= '0;
     end else begin
       progress_held <= progress;
+      waiting_held <= progress_waiting;
       delayed_progress.final_mark <= progress[1].final_mark;
       delayed_progress.stamp <= {progress[1].stamp[15:6] - {3'd0, delay}, progress[1].stamp[5:0]};
     end
@@ -118,6 +122,7 @@ module cuttyhunk_pairing
     .grant (prompt_grant),
     .pair_stamp (pair_stamp),
     .progress (progress_held),
+    .progress_waiting (waiting_held),
     .accept (prompt_accept),
     .request (prompt_request),
     .pair_index (prompt_pair_index),
@@ -147,6 +152,7 @@ module cuttyhunk_pairing
     .grant (delayed_grant),
     .pair_stamp (shifted_stamp),
     .progress ({delayed_progress, progress_held[0]}),
+    .progress_waiting (waiting_held),
     .accept (delayed_accept),
     .request (delayed_request),
     .pair_index (delayed_pair_index),
@@ -230,10 +236,10 @@ module cuttyhunk_pairing
 
   // check the progress contract and the event difference
   for (genvar plate = 0; plate < 2; plate++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) single_valid[plate] && !progress_held[plate].final_mark |-> not_before(single[plate].stamp, progress_held[plate].stamp))
+    assert property (@(posedge clk) disable iff (!rst_n) single_valid[plate] && !progress_held[plate].final_mark && !waiting_held[plate] |-> not_before(single[plate].stamp, progress_held[plate].stamp))
       else $error("single older than the progress of its plate");
 
-    assert property (@(posedge clk) disable iff (!rst_n) !progress[plate].final_mark && !progress_held[plate].final_mark && !(&queue_empty) |-> not_before(progress[plate].stamp, progress_held[plate].stamp))
+    assert property (@(posedge clk) disable iff (!rst_n) !progress[plate].final_mark && !progress_held[plate].final_mark && !waiting_held[plate] && !(&queue_empty) |-> not_before(progress[plate].stamp, progress_held[plate].stamp))
       else $error("progress moved backward");
   end
 

@@ -11,6 +11,7 @@ module cuttyhunk_pairing_search
   input  logic [1:0] grant,
   input  logic [1:0][1:0][STAMP_BITS-1:0] pair_stamp,
   input  progress_t [1:0] progress,
+  input  logic [1:0] progress_waiting,
   input  logic accept,
   output logic [1:0] request,
   output logic [1:0][4:0] pair_index,
@@ -91,11 +92,13 @@ module cuttyhunk_pairing_search
   logic [1:0][STAMP_BITS-1:0] bound;
   logic [1:0] bound_ok;
   logic [1:0] beyond;
+  logic [1:0] settled;
 
   for (genvar plate = 0; plate < 2; plate++) begin : g_bound
+    assign settled[plate] = drained[plate] && !progress_waiting[plate];
     assign bound[plate] = next_valid[plate] ? next_stamp[plate] : progress[plate].stamp;
-    assign bound_ok[plate] = (next_valid[plate] || drained[plate]) && ((!next_valid[plate] && progress[plate].final_mark) || not_before(bound[plate], head_stamp[1-plate]));
-    assign beyond[plate] = drained[plate] && (progress[plate].final_mark || after(progress[plate].stamp, end_time));
+    assign bound_ok[plate] = (next_valid[plate] || settled[plate]) && ((!next_valid[plate] && progress[plate].final_mark) || not_before(bound[plate], head_stamp[1-plate]));
+    assign beyond[plate] = settled[plate] && (progress[plate].final_mark || after(progress[plate].stamp, end_time));
   end
 
   // choose this cycle's step

@@ -15,7 +15,8 @@ module cuttyhunk_progress
   input  logic release_seen,
   input  logic flush_seen,
   input  logic [STAMP_BITS-1:0] release_floor,
-  output progress_t progress
+  output progress_t progress,
+  output logic waiting
 );
 
   function automatic logic earlier(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
@@ -81,5 +82,9 @@ module cuttyhunk_progress
       started <= 1'b1;
     end
   end
+
+  // flag the time before the first bound
+  // The held stamp belongs to no epoch then, so the pairing unit must not judge a window against it.
+  assign waiting = !started && !progress.final_mark;
 
 endmodule

@@ -108,12 +108,22 @@ module cuttyhunk_release
   logic epoch_valid;
 
   // find the live lanes
+  // A lane turns live a cycle after it starts to report, once the lag check has judged its watermark, so a lane that joins far behind the leading time is never live.
   logic [3:0] reporting;
   logic [3:0] stale;
+  logic [3:0] unreported;
 
   assign reporting = joined & recent;
-  assign live = reporting & ~stale;
+  assign live = reporting & ~stale & ~unreported;
   assign lag_stale = stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unreported <= '0;
+    end else begin
+      unreported <= ~reporting;
+    end
+  end
 
   // order each pair of watermarks
   logic low_pair_order;
@@ -223,7 +233,8 @@ module cuttyhunk_release
   logic waited;
   logic all_joined;
 
-  assign all_joined = &(joined | ~lane_enable);
+  // A lane that joins stale by lag is never live, and it must not start R either.
+  assign all_joined = &(live | ~lane_enable);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,6 +289,12 @@ module cuttyhunk_release
   assign release_valid = release_register_valid;
   assign reference_time = release_register;
   assign reference_valid = epoch_valid;
+
+  // check that a lane that joins without turning live leaves the joined state within two cycles
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_joined_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(joined[lane] && !live[lane] && $past(joined[lane] && !live[lane]) && $past(joined[lane] && !live[lane], 2)))
+      else $error("lane joined for three cycles without being live");
+  end
 
   // check that R never moves backward
   assert property (@(posedge clk) disable iff (!rst_n) release_valid && $past(release_valid) |-> !earlier(release_time, $past(release_time)));

@@ -12,13 +12,15 @@ module cuttyhunk_selector
   input  logic [SUM_BITS-1:0] cluster_energy,
   input  logic [STAMP_BITS-1:0] cluster_time,
   input  progress_t progress_in,
+  input  logic waiting_in,
   input  logic [9:0] compton_edge,
   input  logic [9:0] energy_low,
   input  logic [9:0] energy_high,
   input  logic [31:0][7:0] scatter_table,
   output logic single_valid,
   output single_t single,
-  output progress_t progress_out
+  output progress_t progress_out,
+  output logic waiting_out
 );
 
   localparam int LATENCY = 2;
@@ -54,6 +56,7 @@ module cuttyhunk_selector
   logic [ENERGY_BITS-1:0] weighed_energy;
   logic [STAMP_BITS-1:0] weighed_time;
   progress_t weighed_progress;
+  logic weighed_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,9 +68,11 @@ module cuttyhunk_selector
       weighed_energy <= '0;
       weighed_time <= '0;
       weighed_progress <= '0;
+      weighed_waiting <= 1'b0;
     end else begin
       weighed_valid <= kept;
       weighed_progress <= progress_in;
+      weighed_waiting <= waiting_in;
       if (kept) begin
         weighed_key <= key;
         for (int k = 0; k < CANDIDATES; k++) begin
@@ -118,9 +123,11 @@ module cuttyhunk_selector
       single_valid <= 1'b0;
       single <= '0;
       progress_out <= '0;
+      waiting_out <= 1'b0;
     end else begin
       single_valid <= weighed_valid;
       progress_out <= weighed_progress;
+      waiting_out <= weighed_waiting;
       if (weighed_valid) begin
         single.module_id <= chosen_module;
         single.row <= chosen_row;
@@ -137,6 +144,8 @@ module cuttyhunk_selector
   assert property (@(posedge clk) TAKE_TO_CLUSTER + LATENCY <= LATENCY_LIMIT);
   assert property (@(posedge clk) disable iff (!rst_n) single_valid == $past(kept, LATENCY));
   assert property (@(posedge clk) disable iff (!rst_n) progress_out == $past(progress_in, LATENCY));
+  // The flag is high in reset while its registers clear, so the check starts LATENCY cycles after reset.
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n, LATENCY) |-> waiting_out == $past(waiting_in, LATENCY));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot(chosen));
 
 endmodule
