@@ -11,3 +11,7 @@
 # final stage and the hand-off views source this script before they extract.
 FLOW_EXTRACTION ?= tools/extraction.tcl
 export FLOW_EXTRACTION
+
+# The routing stage sources this script for its options of setup repair on global routes.
+FLOW_ROUTE_REPAIR ?= tools/route_repair.tcl
+export FLOW_ROUTE_REPAIR
