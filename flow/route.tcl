@@ -21,10 +21,14 @@ report_tns
 
 # Repair slews, timing and antennas on the global routes
 # Detailed routing makes some nets longer than their global routes, so a tenth of each slew and load limit is kept
-# in hand here.
+# in hand here. The make include names a script with the setup repair's options, which keep it to the failing paths.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $route_setup_margin
+set route_setup_options {}
+if {[info exists ::env(FLOW_ROUTE_REPAIR)] && $::env(FLOW_ROUTE_REPAIR) ne ""} {
+    source $::env(FLOW_ROUTE_REPAIR)
+}
+repair_timing -setup -setup_margin $route_setup_margin {*}$route_setup_options
 repair_timing -hold -hold_margin 0.03
 
 # Give back the slack beyond the margin as smaller cells

@@ -12,7 +12,7 @@ PYTHON_EXE ?= python3
 
 # Clock trees, routing, repair on extracted parasitics and the final checks
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(FLOW_DIR)/9_placed.odb,$(FLOW_DIR)/10_cts.odb))
-$(eval $(call layout_stage,route,flow/route.tcl,$(FLOW_DIR)/10_cts.odb,$(FLOW_DIR)/11_route.odb))
+$(eval $(call layout_stage,route,flow/route.tcl,$(FLOW_DIR)/10_cts.odb $(FLOW_ROUTE_REPAIR),$(FLOW_DIR)/11_route.odb))
 $(eval $(call layout_stage,repair,flow/repair.tcl,$(FLOW_DIR)/11_route.odb flow/extraction.tcl $(FLOW_EXTRACTION),$(FLOW_DIR)/11_repaired.odb))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(FLOW_DIR)/11_repaired.odb flow/extraction.tcl $(FLOW_EXTRACTION),$(FLOW_DIR)/12_final.odb))
 
