@@ -292,6 +292,7 @@ module cuttyhunk_core
     cuttyhunk_selector #(.CANDIDATES(CANDIDATES)) u_selector (
       .clk (core_clk),
       .rst_n (core_rst_n),
+      .scan_en (scan_en),
       .cluster_valid (cluster_valid[plate]),
       .cluster_candidates (cluster_candidates[plate]),
       .cluster_energy (cluster_energy[plate]),

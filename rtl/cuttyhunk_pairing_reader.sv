@@ -5,6 +5,7 @@ module cuttyhunk_pairing_reader
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [6:0] write_ptr,
   input  logic grant,
   input  logic [1:0][STAMP_BITS-1:0] pair_stamp,
@@ -48,22 +49,44 @@ module cuttyhunk_pairing_reader
     if (!rst_n) begin
       fetch_ptr <= '0;
       count <= '0;
-      slot <= '0;
     end else begin
       fetch_ptr <= fetch_ptr + {4'd0, taken};
       count <= remain + taken;
-      for (int index = 0; index < 4; index++) begin
-        if (3'(index) < remain) begin
-          if (pop) begin
-            slot[index] <= slot[(index + 1) % 4];
-          end
-        end else if (grant && 3'(index) == remain) begin
-          slot[index] <= first_stamp;
-        end else if (grant && second_ready && 3'(index) == remain + 3'd1) begin
-          slot[index] <= pair_stamp[1];
-        end
+    end
+  end
+
+  // slots, one gated bank each
+  logic [3:0] slot_load;
+
+  for (genvar index = 0; index < 4; index++) begin : g_slot
+    logic slot_clk;
+    logic [STAMP_BITS-1:0] value;
+
+    assign slot_load[index] = (pop && 3'(index) < remain) || (grant && 3'(index) == remain) || (grant && second_ready && 3'(index) == remain + 3'd1);
+
+    cuttyhunk_clock_gate u_gate (
+      .clk (clk),
+      .enable (slot_load[index]),
+      .scan_en (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (3'(index) < remain) begin
+        value <= slot[(index + 1) % 4];
+      end else if (3'(index) == remain) begin
+        value <= first_stamp;
+      end else begin
+        value <= pair_stamp[1];
       end
     end
+
+    assign slot[index] = value;
+
+    assert property (@(posedge clk) disable iff (!rst_n) !slot_load[index] |-> ((3'(index) < remain) ? (pop ? slot[(index + 1) % 4] : slot[index]) : (grant && 3'(index) == remain) ? first_stamp : (grant && second_ready && 3'(index) == remain + 3'd1) ? pair_stamp[1] : slot[index]) == slot[index])
+      else $error("pairing reader: slot would load while its clock is stopped");
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)

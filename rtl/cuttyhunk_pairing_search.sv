@@ -51,6 +51,7 @@ module cuttyhunk_pairing_search
     cuttyhunk_pairing_reader u_reader (
       .clk (clk),
       .rst_n (rst_n),
+      .scan_en (scan_en),
       .write_ptr (write_ptr[plate]),
       .grant (grant[plate]),
       .pair_stamp (pair_stamp[plate]),

@@ -7,6 +7,7 @@ module cuttyhunk_selector
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic cluster_valid,
   input  candidate_t [CANDIDATES-1:0] cluster_candidates,
   input  logic [SUM_BITS-1:0] cluster_energy,
@@ -57,32 +58,47 @@ module cuttyhunk_selector
   logic [STAMP_BITS-1:0] weighed_time;
   progress_t weighed_progress;
   logic weighed_waiting;
+  logic weighed_load;
+  logic weighed_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weighed_valid <= 1'b0;
-      weighed_key <= '0;
-      weighed_module <= '0;
-      weighed_row <= '0;
-      weighed_col <= '0;
-      weighed_energy <= '0;
-      weighed_time <= '0;
       weighed_progress <= '0;
       weighed_waiting <= 1'b0;
     end else begin
       weighed_valid <= kept;
       weighed_progress <= progress_in;
       weighed_waiting <= waiting_in;
-      if (kept) begin
-        weighed_key <= key;
-        for (int k = 0; k < CANDIDATES; k++) begin
-          weighed_module[k] <= cluster_candidates[k].module_id;
-          weighed_row[k] <= cluster_candidates[k].row;
-          weighed_col[k] <= cluster_candidates[k].col;
-        end
-        weighed_energy <= cluster_energy[ENERGY_BITS-1:0];
-        weighed_time <= cluster_time;
+    end
+  end
+
+  assign weighed_load = kept;
+
+  cuttyhunk_clock_gate u_weighed_gate (
+    .clk (clk),
+    .enable (weighed_load),
+    .scan_en (scan_en),
+    .gated_clk (weighed_clk)
+  );
+
+  always_ff @(posedge weighed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weighed_key <= '0;
+      weighed_module <= '0;
+      weighed_row <= '0;
+      weighed_col <= '0;
+      weighed_energy <= '0;
+      weighed_time <= '0;
+    end else begin
+      weighed_key <= key;
+      for (int k = 0; k < CANDIDATES; k++) begin
+        weighed_module[k] <= cluster_candidates[k].module_id;
+        weighed_row[k] <= cluster_candidates[k].row;
+        weighed_col[k] <= cluster_candidates[k].col;
       end
+      weighed_energy <= cluster_energy[ENERGY_BITS-1:0];
+      weighed_time <= cluster_time;
     end
   end
 
@@ -118,23 +134,39 @@ module cuttyhunk_selector
     end
   end
 
+  logic single_load;
+  logic single_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       single_valid <= 1'b0;
-      single <= '0;
       progress_out <= '0;
       waiting_out <= 1'b0;
     end else begin
       single_valid <= weighed_valid;
       progress_out <= weighed_progress;
       waiting_out <= weighed_waiting;
-      if (weighed_valid) begin
-        single.module_id <= chosen_module;
-        single.row <= chosen_row;
-        single.col <= chosen_col;
-        single.energy <= weighed_energy;
-        single.stamp <= weighed_time;
-      end
+    end
+  end
+
+  assign single_load = weighed_valid;
+
+  cuttyhunk_clock_gate u_single_gate (
+    .clk (clk),
+    .enable (single_load),
+    .scan_en (scan_en),
+    .gated_clk (single_clk)
+  );
+
+  always_ff @(posedge single_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      single <= '0;
+    end else begin
+      single.module_id <= chosen_module;
+      single.row <= chosen_row;
+      single.col <= chosen_col;
+      single.energy <= weighed_energy;
+      single.stamp <= weighed_time;
     end
   end
 
@@ -147,5 +179,17 @@ module cuttyhunk_selector
   // The flag is high in reset while its registers clear, so the check starts LATENCY cycles after reset.
   assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n, LATENCY) |-> waiting_out == $past(waiting_in, LATENCY));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot(chosen));
+
+  // check the stopped clocks
+  assert property (@(posedge clk) disable iff (!rst_n) !weighed_load |-> ((cluster_valid && cluster_energy >= {2'd0, energy_low} && cluster_energy <= {2'd0, energy_high}) ? {key, cluster_energy[ENERGY_BITS-1:0], cluster_time} : {weighed_key, weighed_energy, weighed_time}) == {weighed_key, weighed_energy, weighed_time})
+    else $error("selector: weighed cluster would load while its clock is stopped");
+
+  for (genvar k = 0; k < CANDIDATES; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !weighed_load |-> ((cluster_valid && cluster_energy >= {2'd0, energy_low} && cluster_energy <= {2'd0, energy_high}) ? {cluster_candidates[k].module_id, cluster_candidates[k].row, cluster_candidates[k].col} : {weighed_module[k], weighed_row[k], weighed_col[k]}) == {weighed_module[k], weighed_row[k], weighed_col[k]})
+      else $error("selector: weighed position would load while its clock is stopped");
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !single_load |-> (weighed_valid ? {chosen_module, chosen_row, chosen_col, weighed_energy, weighed_time} : single) == single)
+    else $error("selector: single would load while its clock is stopped");
 
 endmodule
