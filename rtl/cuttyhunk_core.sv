@@ -166,6 +166,7 @@ module cuttyhunk_core
     cuttyhunk_lane_ingress #(.LANE(lane)) u_ingress (
       .clk (core_clk),
       .rst_n (core_rst_n),
+      .scan_en (scan_en),
       .lane_in_reset (lane_in_reset[lane]),
       .lane_enable (cfg.lane_enable[lane]),
       .accept (accept),
@@ -203,6 +204,7 @@ module cuttyhunk_core
   cuttyhunk_release u_release (
     .clk (core_clk),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .stop (stop_sync),
     .lane_enable (cfg.lane_enable & ~lane_in_reset),
     .joined (lane_joined),
@@ -386,6 +388,7 @@ module cuttyhunk_core
   cuttyhunk_occupancy u_occupancy (
     .clk (core_clk),
     .rst_n (core_rst_n),
+    .scan_en (scan_en),
     .clear (counter_clear),
     .store_occupancy (store_occupancy),
     .pairing_occupancy (pairing_occupancy),

@@ -7,6 +7,7 @@ module cuttyhunk_lane_ingress
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic lane_in_reset,
   input  logic lane_enable,
   input  logic accept,
@@ -249,18 +250,34 @@ module cuttyhunk_lane_ingress
 
   // The watermark is loaded with L, so a lane reports its join with a valid watermark.
   logic [WIDE_BITS-1:0] watermark_time;
+  logic last_load;
+  logic last_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign last_load = take && !old_word;
+
+  // The enable waits for old_word, a 16-bit subtract of registers and a few gates, which settles early enough for the gate.
+  cuttyhunk_clock_gate u_last_gate (
+    .clk (clk),
+    .enable (last_load),
+    .scan_en (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_time <= '0;
       watermark_time <= '0;
+    end else begin
+      last_time <= word_time;
+      watermark_time <= word_mark;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       joined_state <= 1'b0;
       recent_timer <= 8'd0;
     end else begin
-      if (take && !old_word) begin
-        last_time <= word_time;
-        watermark_time <= word_mark;
-      end
       joined_state <= active && (joined_now || (take && join_ok && !far && !old_word));
       if (!active) begin
         recent_timer <= 8'd0;
@@ -339,5 +356,9 @@ module cuttyhunk_lane_ingress
   assign store_wr_valid[1] = store_valid && store_module && !store_full[1];
   assign store_wr_entry = store_entry;
   assign drop_full = store_valid && store_full[store_module];
+
+  // check the stopped clock of L and the watermark
+  assert property (@(posedge clk) disable iff (!rst_n) !last_load |-> ((take && !old_word) ? {word_time, word_mark} : {last_time, watermark_time}) == {last_time, watermark_time})
+    else $error("lane ingress: last time or watermark would load while its clock is stopped");
 
 endmodule

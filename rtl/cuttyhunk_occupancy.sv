@@ -3,6 +3,7 @@
 module cuttyhunk_occupancy (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic clear,
   input  logic [7:0][8:0] store_occupancy,
   input  logic [6:0] pairing_occupancy,
@@ -37,18 +38,38 @@ module cuttyhunk_occupancy (
   logic [8:0] store_peak;
   logic [6:0] pairing_peak;
   logic [3:0] framer_peak;
+  logic [8:0] store_level;
+  logic peak_load;
+  logic peak_clk;
+
+  assign store_level = larger(plate_level[0], plate_level[1]);
+  assign peak_load = clear || store_level > store_peak;
+
+  cuttyhunk_clock_gate u_peak_gate (
+    .clk (clk),
+    .enable (peak_load),
+    .scan_en (scan_en),
+    .gated_clk (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_peak <= '0;
+    end else if (clear) begin
+      store_peak <= '0;
+    end else begin
+      store_peak <= store_level;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_peak <= '0;
       pairing_peak <= '0;
       framer_peak <= '0;
     end else if (clear) begin
-      store_peak <= '0;
       pairing_peak <= '0;
       framer_peak <= '0;
     end else begin
-      store_peak <= larger(store_peak, larger(plate_level[0], plate_level[1]));
       if (pairing_occupancy > pairing_peak) begin
         pairing_peak <= pairing_occupancy;
       end
@@ -59,5 +80,9 @@ module cuttyhunk_occupancy (
   end
 
   assign maximum = {12'd0, framer_peak, pairing_peak, store_peak};
+
+  // check the stopped clock of the store peak
+  assert property (@(posedge clk) disable iff (!rst_n) !peak_load |-> (clear ? 9'd0 : larger(store_peak, larger(plate_level[0], plate_level[1]))) == store_peak)
+    else $error("occupancy: store peak would load while its clock is stopped");
 
 endmodule

@@ -5,6 +5,7 @@ module cuttyhunk_release
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic stop,
   input  logic [3:0] lane_enable,
   input  logic [3:0] joined,
@@ -264,7 +265,6 @@ module cuttyhunk_release
   // The release register holds the epoch until R starts, so one register drives both the release and the reference time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_register <= '0;
       release_register_valid <= 1'b0;
       epoch_valid <= 1'b0;
     end else if (restart) begin
@@ -272,15 +272,40 @@ module cuttyhunk_release
       epoch_valid <= 1'b0;
     end else if (!epoch_valid) begin
       if (|seen) begin
-        release_register <= first_seen_time;
         epoch_valid <= 1'b1;
       end
     end else if (!release_register_valid) begin
       if ((all_joined || waited) && candidate_valid && !hold) begin
-        release_register <= candidate;
         release_register_valid <= 1'b1;
       end
-    end else if (candidate_valid && !hold && candidate_after_release) begin
+    end
+  end
+
+  // load the epoch, the first R and each later R
+  // The gate leaves out candidate_after_release, a 24-bit compare that settles too late for the gate's latch, so the
+  // register keeps its hold mux on that compare and its clock runs in every cycle that offers a candidate.
+  logic release_start;
+  logic release_offered;
+  logic release_load;
+  logic release_clk;
+
+  assign release_start = (all_joined || waited) && candidate_valid && !hold;
+  assign release_offered = candidate_valid && !hold;
+  assign release_load = !restart && (!epoch_valid ? |seen : (!release_register_valid ? release_start : release_offered));
+
+  cuttyhunk_clock_gate u_release_gate (
+    .clk (clk),
+    .enable (release_load),
+    .scan_en (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_register <= '0;
+    end else if (!epoch_valid) begin
+      release_register <= first_seen_time;
+    end else if (!release_register_valid || candidate_after_release) begin
       release_register <= candidate;
     end
   end
@@ -298,5 +323,9 @@ module cuttyhunk_release
 
   // check that R never moves backward
   assert property (@(posedge clk) disable iff (!rst_n) release_valid && $past(release_valid) |-> !earlier(release_time, $past(release_time)));
+
+  // check the stopped clock of R
+  assert property (@(posedge clk) disable iff (!rst_n) !release_load |-> (restart ? release_register : (!epoch_valid ? (|seen ? first_seen_time : release_register) : (!release_register_valid ? (((all_joined || waited) && candidate_valid && !hold) ? candidate : release_register) : ((candidate_valid && !hold && candidate_after_release) ? candidate : release_register)))) == release_register)
+    else $error("release: release register would load while its clock is stopped");
 
 endmodule

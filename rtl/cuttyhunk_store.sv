@@ -245,19 +245,36 @@ module cuttyhunk_store
   end
 
   // head register
+  // The head's gate waits for the pop, which arrives late from the merge, so the layout must time this enable with
+  // the merge loop.
+  logic head_load;
+  logic head_clk;
+
   assign head_next = pop ? !queue_empty || load : head_valid || load;
+  assign head_load = pop || !head_valid;
+
+  cuttyhunk_clock_gate u_head_gate (
+    .clk (clk),
+    .enable (head_load),
+    .scan_en (scan_en),
+    .gated_clk (head_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head <= '0;
     end else begin
       head_valid <= head_next;
-      if (pop) begin
-        head <= queue_empty ? load_entry : queue_head;
-      end else if (!head_valid) begin
-        head <= load_entry;
-      end
+    end
+  end
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (pop) begin
+      head <= queue_empty ? load_entry : queue_head;
+    end else begin
+      head <= load_entry;
     end
   end
 
@@ -296,5 +313,9 @@ module cuttyhunk_store
   assert property (@(posedge clk) disable iff (!rst_n) !head_valid |-> queue_empty);
   assert property (@(posedge clk) disable iff (!rst_n) count <= 9'd256);
   assert property (@(posedge clk) disable iff (!rst_n) prefetch_count + {1'b0, in_flight} <= 3'(PREFETCH));
+
+  // check the stopped clock of the head
+  assert property (@(posedge clk) disable iff (!rst_n) !head_load |-> (pop ? (queue_empty ? load_entry : queue_head) : (!head_valid ? load_entry : head)) == head)
+    else $error("store: head would load while its clock is stopped");
 
 endmodule
