@@ -7,6 +7,7 @@ module cuttyhunk_cluster_engine
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [3:0] head_valid,
   input  hit_t [3:0] head,
   input  logic [3:0] head_blocking,
@@ -89,11 +90,14 @@ module cuttyhunk_cluster_engine
   logic [1:0][CANDIDATES-1:0][5:0] slot_row;
   logic [1:0][CANDIDATES-1:0][5:0] slot_col;
   logic [1:0][CANDIDATES-1:0][ENERGY_BITS-1:0] slot_energy;
+  logic [1:0] slot_data_load;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     cuttyhunk_cluster_slot #(.CANDIDATES(CANDIDATES)) u_slot (
       .clk (clk),
       .rst_n (rst_n),
+      .scan_en (scan_en),
+      .data_load (slot_data_load[slot]),
       .hit_stamp (taken_stamp),
       .hit_energy (taken_energy),
       .hit_row (taken_row),
@@ -154,28 +158,98 @@ module cuttyhunk_cluster_engine
     end
   end
 
+  // gate the slot data
+  // A slot's data load only on a start or a join, and both need a taken hit, so the registered taken_valid is an
+  // early superset of their load.
+  assign slot_data_load = {2{taken_valid}};
+
   // register the closing cluster
+  // The candidate valid flags stay on the free clock with cluster_valid, so the record is held in its own fields
+  // and put together for the port.
+  logic [CANDIDATES-1:0] record_valid;
+  logic [CANDIDATES-1:0][1:0] record_module;
+  logic [CANDIDATES-1:0][4:0] record_row;
+  logic [CANDIDATES-1:0][4:0] record_col;
+  logic [CANDIDATES-1:0][ENERGY_BITS-1:0] record_energy;
+
+  // place the closing candidates in their modules
+  logic [CANDIDATES-1:0][1:0] closing_module;
+  logic [CANDIDATES-1:0][4:0] closing_row;
+  logic [CANDIDATES-1:0][4:0] closing_col;
+
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      closing_module[k] = {slot_row[older][k] >= MODULE_SIZE, slot_col[older][k] >= MODULE_SIZE};
+      closing_row[k] = 5'(slot_row[older][k] >= MODULE_SIZE ? slot_row[older][k] - MODULE_SIZE : slot_row[older][k]);
+      closing_col[k] = 5'(slot_col[older][k] >= MODULE_SIZE ? slot_col[older][k] - MODULE_SIZE : slot_col[older][k]);
+    end
+  end
+
+  // register the valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cluster_valid <= 1'b0;
-      cluster_candidates <= '0;
-      cluster_energy <= '0;
-      cluster_time <= '0;
+      record_valid <= '0;
     end else begin
       cluster_valid <= closing;
       if (closing) begin
-        cluster_energy <= slot_sum[older];
-        cluster_time <= slot_first[older];
-        for (int k = 0; k < CANDIDATES; k++) begin
-          cluster_candidates[k].valid <= slot_valid[older][k];
-          cluster_candidates[k].module_id <= {slot_row[older][k] >= MODULE_SIZE, slot_col[older][k] >= MODULE_SIZE};
-          cluster_candidates[k].row <= 5'(slot_row[older][k] >= MODULE_SIZE ? slot_row[older][k] - MODULE_SIZE : slot_row[older][k]);
-          cluster_candidates[k].col <= 5'(slot_col[older][k] >= MODULE_SIZE ? slot_col[older][k] - MODULE_SIZE : slot_col[older][k]);
-          cluster_candidates[k].energy <= slot_energy[older][k];
-        end
+        record_valid <= slot_valid[older];
       end
     end
   end
+
+  // gate the record clock
+  // Closing settles at the end of the one-cycle join loop, too late for a clock gate. The gate runs on a superset
+  // built from registers (a take with both slots open, or a quiet cycle with a release or flush seen and the older
+  // slot open) and the hold mux still picks the load.
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = (taken_valid && (&slot_open)) || (quiet && slot_open[older] && (flush_seen || release_seen));
+
+  cuttyhunk_clock_gate u_record_gate (
+    .clk (clk),
+    .enable (record_load),
+    .scan_en (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_module <= '0;
+      record_row <= '0;
+      record_col <= '0;
+      record_energy <= '0;
+      cluster_energy <= '0;
+      cluster_time <= '0;
+    end else if (closing) begin
+      cluster_energy <= slot_sum[older];
+      cluster_time <= slot_first[older];
+      record_module <= closing_module;
+      record_row <= closing_row;
+      record_col <= closing_col;
+      record_energy <= slot_energy[older];
+    end
+  end
+
+  // put the record together
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      cluster_candidates[k].valid = record_valid[k];
+      cluster_candidates[k].module_id = record_module[k];
+      cluster_candidates[k].row = record_row[k];
+      cluster_candidates[k].col = record_col[k];
+      cluster_candidates[k].energy = record_energy[k];
+    end
+  end
+
+  // check that the record holds while its clock is stopped
+  assert property (@(posedge clk) disable iff (!rst_n) !record_load |->
+    (closing
+      ? {closing_module, closing_row, closing_col, slot_energy[older], slot_sum[older], slot_first[older]}
+      : {record_module, record_row, record_col, record_energy, cluster_energy, cluster_time})
+      == {record_module, record_row, record_col, record_energy, cluster_energy, cluster_time})
+    else $error("cluster engine: cluster record would load while its clock is stopped");
 
   // progress time
   cuttyhunk_progress u_progress (

@@ -7,6 +7,8 @@ module cuttyhunk_cluster_slot
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  input  logic data_load,
   input  logic [STAMP_BITS-1:0] hit_stamp,
   input  logic [ENERGY_BITS-1:0] hit_energy,
   input  logic [5:0] hit_row,
@@ -106,24 +108,46 @@ module cuttyhunk_cluster_slot
   assign sum_wide = {1'b0, energy_sum} + {{(SUM_BITS + 1 - ENERGY_BITS){1'b0}}, hit_energy};
   assign sum_joined = sum_wide[SUM_BITS] ? {SUM_BITS{1'b1}} : sum_wide[SUM_BITS-1:0];
 
-  // update the slot
+  // update the slot state
   // A start wins over a close in the same cycle, which is how a new hit takes the place of the older cluster.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
+      candidate_valid <= '0;
+    end else if (start) begin
+      open <= 1'b1;
+      candidate_valid <= CANDIDATES'(1);
+    end else if (join_hit) begin
+      candidate_valid <= inserted_valid;
+    end else if (close) begin
+      open <= 1'b0;
+    end
+  end
+
+  // update the slot data
+  // Start and join settle at the end of the one-cycle join loop, too late for a clock gate, so the data clock runs
+  // on an earlier superset from the engine and the hold mux still picks the load.
+  logic data_clk;
+
+  cuttyhunk_clock_gate u_data_gate (
+    .clk (clk),
+    .enable (data_load),
+    .scan_en (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_time <= '0;
       end_time <= '0;
       energy_sum <= '0;
-      candidate_valid <= '0;
       candidate_row <= '0;
       candidate_col <= '0;
       candidate_energy <= '0;
     end else if (start) begin
-      open <= 1'b1;
       first_time <= hit_stamp;
       end_time <= hit_stamp + {6'd0, cluster_window};
       energy_sum <= {{(SUM_BITS - ENERGY_BITS){1'b0}}, hit_energy};
-      candidate_valid <= CANDIDATES'(1);
       candidate_row[0] <= hit_row;
       candidate_col[0] <= hit_col;
       candidate_energy[0] <= hit_energy;
@@ -135,14 +159,22 @@ module cuttyhunk_cluster_slot
       end
     end else if (join_hit) begin
       energy_sum <= sum_joined;
-      candidate_valid <= inserted_valid;
       candidate_row <= inserted_row;
       candidate_col <= inserted_col;
       candidate_energy <= inserted_energy;
-    end else if (close) begin
-      open <= 1'b0;
     end
   end
+
+  // check that the data hold while their clock is stopped
+  assert property (@(posedge clk) disable iff (!rst_n) !data_load |->
+    {start ? hit_stamp : first_time,
+     start ? hit_stamp + {6'd0, cluster_window} : end_time,
+     start ? {{(SUM_BITS - ENERGY_BITS){1'b0}}, hit_energy} : (join_hit ? sum_joined : energy_sum),
+     start ? {inserted_row[CANDIDATES-1:1], hit_row} : (join_hit ? inserted_row : candidate_row),
+     start ? {inserted_col[CANDIDATES-1:1], hit_col} : (join_hit ? inserted_col : candidate_col),
+     start ? {inserted_energy[CANDIDATES-1:1], hit_energy} : (join_hit ? inserted_energy : candidate_energy)}
+      == {first_time, end_time, energy_sum, candidate_row, candidate_col, candidate_energy})
+    else $error("cluster slot: data would load while their clock is stopped");
 
   // check the candidate order
   for (genvar k = 1; k < CANDIDATES; k++) begin : g_order

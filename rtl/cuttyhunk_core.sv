@@ -270,6 +270,7 @@ module cuttyhunk_core
     cuttyhunk_cluster_engine #(.CANDIDATES(CANDIDATES)) u_engine (
       .clk (core_clk),
       .rst_n (core_rst_n),
+      .scan_en (scan_en),
       .head_valid (head_valid[4*plate +: 4]),
       .head (head[4*plate +: 4]),
       .head_blocking (head_blocking[4*plate +: 4]),
