@@ -393,6 +393,72 @@ A clock gate is followed by a buffer, so that the clock pins below it keep to th
 Each rx clock has its own small tree beside its pads.
 These figures are measured by the project's own clock scripts, since the sign-off command counts latency and skew over other sets of registers.
 
+Clock gates
+~~~~~~~~~~~
+
+A register group that loads on an enable takes its clock through a clock gate, one gate for each group that shares
+an enable. The gate is ``sg13g2_slgcp_1`` in the wrapper ``cuttyhunk_clock_gate``, and its test enable is on
+``scan_en``, so every gated clock runs during shift. A gated register keeps its asynchronous reset.
+
+The enable of a gated group must be high in every cycle in which the group would take a new value, in every mode
+and sequence: after ``rst_n``, after each domain's reset alone, after the end of stop, in a flush, in a timeout
+close and in scan capture. So it is the group's load condition or a superset of it, never a flag of activity.
+Where the load condition is the end of a long path, the gate takes an earlier superset and the registers keep
+their hold mux. The enable must settle before the rising edge at the gate, which comes earlier than its registers'
+clock by the tree below it. Valid bits, one-cycle pulses, progress times and waiting flags, counters, pointers
+and synchronizers are clocked on every cycle, and so are groups of fewer than eight registers. The rx capture
+registers keep their own ungated branch.
+
+Each gated group has an RTL assertion that its next state, computed as without the gate, equals its value while
+the enable is low. Every bench run evaluates these assertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated group (registers an instance)
+     - Enable
+     - Hold mux
+   * - lane ingress
+     - ``last_time``, ``watermark_time`` (48)
+     - a taken word that is not older than the lane's last time (``take && !old_word``)
+     - none
+   * - pending store
+     - ``head`` (36)
+     - a pop, or an empty head (``pop || !head_valid``); an empty head follows the next entry in every cycle
+     - none
+   * - cluster engine, each slot
+     - first and end time, energy sum, candidates' rows, columns and energies (110)
+     - a taken hit (``taken_valid``), since a slot starts and grows only on a taken hit
+     - kept
+   * - cluster engine
+     - closing cluster's candidates, energy and time (94)
+     - a taken hit with both slots open, or a quiet cycle after a release or flush with the older slot open
+     - kept
+   * - selector
+     - weighed cluster: keys, positions, energy, time (110, of which synthesis keeps 89)
+     - a kept cluster (``kept``)
+     - none
+   * - selector
+     - ``single`` (38)
+     - a weighed cluster (``weighed_valid``)
+     - none
+   * - pairing reader, each slot
+     - slot stamp (16)
+     - a pop while the slot holds an entry, or a grant that fills it
+     - none
+   * - release unit
+     - ``release_register`` (24)
+     - no restart, and a seen word before the epoch, the start of R, or any candidate while R is valid
+     - kept on the compare with R
+   * - occupancy
+     - ``store_peak`` (9)
+     - a clear, or a store level above the peak
+     - none
+
+The lane FIFO entries, the stores' write buffer, prefetch queue and capture register, the pairing queues, the
+framer's entries and the SPI registers were gated before release 3.0, each on its write.
+
 Crossings and resets
 --------------------
 
