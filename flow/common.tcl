@@ -41,7 +41,7 @@ proc define_mode_scenes {scene_libraries {spef 0}} {
 
 # Set the repair's cells, the SRAMs' hold room and the routing layers' shares
 # The SRAMs' clock pins get 0.1 ns more hold uncertainty, because their input hold times vary most across the
-# corners. Metal2 and Metal3 keep spare room for the detailed router, which then finishes in far fewer passes.
+# corners.
 proc set_repair_and_routing {} {
     set_dont_use $::dont_use_cells
     foreach mode {func shift} {
@@ -50,9 +50,9 @@ proc set_repair_and_routing {} {
     }
     set_mode func
     set_routing_layers -signal $::signal_layers
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+    dict for {layer adjustment} $::routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
 }
 
 # Report the worst paths and slack of each scene
@@ -79,15 +79,57 @@ proc route_in_detail {} {
     set before -1
     for {set call 1} {$call <= 4} {incr call} {
         detailed_route -output_drc $report
-        set file [open $report]
-        set markers [regexp -all -line {^\s*violation type:} [read $file]]
-        close $file
+        set markers [count_markers $report]
         puts "detailed route call $call left $markers violations"
         if {$markers == 0 || ($before >= 0 && $markers >= $before)} {
             break
         }
         set before $markers
     }
+
+    # Take the wires off the nets that the markers name, and lay them again around the marked places
+    # A call goes on from the wires that the last one left, so a wire that breaks a rule stays where it is, and a
+    # new global route of the net takes the same way. The marked layer is closed to the global router within 10 um
+    # of each marker, and a whole new global route gives the nets without wires new guides around those places. The
+    # router keeps every sound wire, so it lays only those nets again.
+    for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+        set file [open $report]
+        set text [read $file]
+        close $file
+        set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {string map {\\ {}} $name}]]
+        set places [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text]
+        set closed {}
+        foreach {match x1 y1 x2 y2 layer} $places {
+            if {![dict exists $::routing_adjustments $layer]} {
+                continue
+            }
+            set region [list [expr {$x1 - 10}] [expr {$y1 - 10}] [expr {$x2 + 10}] [expr {$y2 + 10}]]
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+            lappend closed $region $layer
+        }
+        set block [ord::get_db_block]
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -allow_congestion
+        foreach {region layer} $closed {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment [dict get $::routing_adjustments $layer]
+        }
+        detailed_route -output_drc $report
+        set markers [count_markers $report]
+        puts "detailed route of [llength $names] marked nets, round $round, left $markers violations"
+    }
+}
+
+# Count the markers in a router report
+proc count_markers {report} {
+    set file [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $markers
 }
 
 # Record each cell's master, place and orientation

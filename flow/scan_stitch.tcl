@@ -27,22 +27,29 @@ proc driver_of {net} {
 }
 
 # Trace a clock pin back to the root of its tree: a test clock mux or a pad
-# Buffers, inverters and clock gates belong to the tree they sit in. The count of inverters gives the edge.
+# Buffers, inverters and clock gates belong to the tree they sit in. The count of inverters gives the edge, and the
+# first clock gate on the way names the register's branch, empty for a register on the free clock.
 proc clock_root {inst} {
     set net [net_of $inst CLK]
     set inverted 0
+    set branch ""
     while {1} {
         set driver [driver_of $net]
         if {$driver eq ""} {
-            return [list [$net getName] $inverted]
+            return [list [$net getName] $inverted $branch]
         }
         lassign $driver source pin
         set master [[$source getMaster] getName]
         switch -glob $master {
-            sg13g2_slgcp_* { set net [net_of $source CLK] }
+            sg13g2_slgcp_* {
+                if {$branch eq ""} {
+                    set branch [$source getName]
+                }
+                set net [net_of $source CLK]
+            }
             sg13g2_buf_* { set net [net_of $source A] }
             sg13g2_inv_* { set net [net_of $source A]; set inverted [expr {!$inverted}] }
-            default { return [list [$source getName] $inverted] }
+            default { return [list [$source getName] $inverted $branch] }
         }
     }
 }
@@ -73,9 +80,9 @@ foreach inst [$block getInsts] {
         incr spares
         continue
     }
-    lassign [clock_root $inst] root inverted
+    lassign [clock_root $inst] root inverted branch
     lassign [$inst getLocation] x y
-    lappend flops [list [$inst getName] $root $inverted $x $y]
+    lappend flops [list [$inst getName] $root $inverted $x $y $branch]
 }
 puts "[llength $flops] scan flops, and $spares spare flops left off the chains"
 
@@ -88,25 +95,59 @@ foreach flop $flops {
 }
 set order [lsort -index 0 -integer -decreasing [lsort -index 1 [dict keys $domains]]]
 
-# Order each tree's flops in rows of a serpentine, and keep each synchronizer's two stages together
-# The chain must never end on a synchronizer's first stage, and a stage that follows its first stage directly
-# keeps the synchronizer whole.
-set band [ord::microns_to_dbu 40.0]
-set chain_order {}
-foreach domain $order {
+# Order each tree's flops in rows of a serpentine, a clock gate's registers together, and keep each synchronizer's
+# two stages together
+# The branches of two clock gates can differ by a few hundred ps once the tree is built, which a shift path from one
+# to the other must make up in hold buffers, so the chain visits the registers of one gate in a run. A gate's
+# registers stand in the serpentine at their centre, and each register on the free clock stands alone. The chain
+# must never end on a synchronizer's first stage, and a stage that follows its first stage directly keeps the
+# synchronizer whole.
+proc serpentine {items band} {
     set rows [dict create]
-    foreach flop [dict get $domains $domain] {
-        dict lappend rows [expr {[lindex $flop 4] / $band}] $flop
+    foreach item $items {
+        dict lappend rows [expr {[lindex $item 2] / $band}] $item
     }
     set forward 1
-    set seen [dict create]
+    set ordered {}
     foreach row [lsort -integer [dict keys $rows]] {
-        set sorted [lsort -integer -index 3 [dict get $rows $row]]
+        set sorted [lsort -integer -index 1 [dict get $rows $row]]
         if {!$forward} {
             set sorted [lreverse $sorted]
         }
         set forward [expr {!$forward}]
-        foreach flop $sorted {
+        lappend ordered {*}$sorted
+    }
+    return $ordered
+}
+
+set band [ord::microns_to_dbu 40.0]
+set chain_order {}
+set gate_runs 0
+foreach domain $order {
+    set groups [dict create]
+    foreach flop [dict get $domains $domain] {
+        lassign $flop name root inverted x y branch
+        dict lappend groups [expr {$branch eq "" ? "free $name" : $branch}] $flop
+    }
+    set units {}
+    dict for {key members} $groups {
+        set x 0
+        set y 0
+        foreach flop $members {
+            incr x [lindex $flop 3]
+            incr y [lindex $flop 4]
+        }
+        lappend units [list $key [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set seen [dict create]
+    foreach unit [serpentine $units $band] {
+        set members [dict get $groups [lindex $unit 0]]
+        if {[llength $members] > 1} {
+            incr gate_runs
+            set members [lmap item [serpentine [lmap flop $members {list $flop [lindex $flop 3] [lindex $flop 4]}] \
+                [ord::microns_to_dbu 10.0]] {lindex $item 0}]
+        }
+        foreach flop $members {
             set name [lindex $flop 0]
             if {[dict exists $seen $name]} {
                 continue
@@ -123,6 +164,7 @@ foreach domain $order {
         }
     }
 }
+puts "$gate_runs clock gates' registers stitched in runs"
 
 # Split into chains of even length, never after a first stage
 set per_chain [expr {([llength $chain_order] + $scan_chains - 1) / $scan_chains}]
@@ -173,7 +215,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set link $scan_in
     foreach name [lindex $chains $chain] {
         set flop [$block findInst $name]
-        lassign [clock_root $flop] root inverted
+        lassign [clock_root $flop] root inverted branch
         # Put a lockup latch where the chain crosses into another clock tree
         # It opens while the launching flop's clock is low, so the next tree captures half a cycle later. A
         # falling-edge flop already launches half a cycle ahead of a rising-edge one, and a latch there would add a

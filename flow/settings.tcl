@@ -28,8 +28,10 @@ proc sram_rows {core_bottom} {
 }
 
 # Routing layers
-# Metal1 carries the cells' pins and rails, so signal routing starts on Metal2.
+# Metal1 carries the cells' pins and rails, so signal routing starts on Metal2. Metal2 and Metal3 keep spare room in
+# global routing for the detailed router, which then finishes in far fewer passes.
 set signal_layers Metal2-TopMetal2
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 
 # Tie cells and the repeaters of the scan enable tree drive at most as many pins as the kit's fanout limit allows
 set tie_fanout 8
@@ -46,9 +48,11 @@ set capture_region_depth 60.0
 set capture_region_height 60.0
 
 # Placement
+# The placed design is held 1.8 points below the routed figure of release 3.0 (53.2%), the growth that its layout
+# measured from placement to routing.
 set place_density 0.60
 set utilization_target 52.0
-set placed_utilization 51.6
+set placed_utilization 51.4
 set placed_utilization_tolerance 0.5
 
 # Cells that placement and repair must not use
