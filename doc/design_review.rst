@@ -7,7 +7,7 @@ A second review worked cases through the corrected specification (S1 to S5).
 Row S6 is a defect of the lane ingress found after release 1.0 by reading the RTL against the specification, and release 1.1 fixes it.
 Rows S7 and S8 are the two lane ingress readings that the test plan of release 2.0 listed as reached by no run; runs written for them failed on the 2.0 RTL, and release 2.1 fixes both by an ECO in the metal layers.
 Row S9 is the restart after a stop that the test plan of release 2.1 listed as not settled; a run written for it failed on the RTL of release 2.1, and release 2.2 fixes it by a second ECO in the metal layers.
-The plan of release 2.0 was reviewed in the same way (R27 to R33).
+The plan of release 2.0 was reviewed in the same way (R27 to R33), and so was the plan of release 3.0 (R34 to R41).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
 
@@ -187,6 +187,46 @@ Every fix stands in the specification, the interface document or the integration
      - minor
      - The spare flip-flops are on the trees when the layout is built, and in this design they are clocked from the start (Spare cells).
      - sign-off electrical and crossings, in run record "Release 2.0"
+   * - R34
+     - Raising the die area goal to 7.8e6 um2 for 52% would relax a locked target again, and every earlier release, rebuilt beside the raised limits, would fail its lock check.
+     - serious
+     - Withdrawn. The outline stays, utilization stays listed unless a cause recovers it, and each earlier release is rebuilt with the limits and testbench that its commit carries (release notes).
+     - size report and lock check of the release run of release 3.0
+   * - R35
+     - The CI placement figure (51.6 +- 0.5%, the routed 53.3% less 2.0's growth) and the routed window cannot both hold once the area changes.
+     - minor
+     - The placement figure is derived again from the growth measured on the 3.0 layout: 53.2% routed less 1.8 points, 51.4% (Floorplan).
+     - CI floorplan check on the 3.0 placement
+   * - R36
+     - At core heights of about 2,026 to 2,034 um a spare grid row touches an SRAM halo and eight clusters drop.
+     - minor
+     - Not adopted, since the outline stays.
+     - none in release 3.0
+   * - R37
+     - The IR analysis's feed points are coordinates of the present pad ring.
+     - minor
+     - Not adopted, since the outline stays.
+     - none in release 3.0
+   * - R38
+     - A coarse enable misses a load that must happen: a slot's open bit gated on a hit in flight stays open after a timeout close, store_valid gated on hit_valid writes every cycle, progress stages gated between singles stop the end-of-stream mark, and slot data gated on an open cluster miss the first hit after ``rst_n``.
+     - serious
+     - A gated group's enable is its load condition or a superset of it; valid bits, pulses, progress and waiting flags, counters, pointers and synchronizers are not gated; each gated group has an assertion that its next state without the gate equals its value while the enable is low (Clock gates).
+     - the twelve bench runs on the 3.0 RTL in both simulators with every assertion armed, the ``stop`` run's flushes ending; each group's assertion seen to fail with a narrowed enable (run record "Release 3.0")
+   * - R39
+     - The area that gating recovers is a gross figure: the loop's registers keep their muxes and each gate with its buffer adds area, so at most about 0.6 point comes back.
+     - minor
+     - The aim is set from the register list (53.0%), and the pending row stays unless it closes.
+     - size report of the 3.0 release run (run records "Registers clocked on every cycle" and "Release 3.0")
+   * - R40
+     - A mutant that holds an enable high reproduces release 2.2's behaviour, which the locked testbench can't see, and the mutant figure had one mutant of margin over its bar.
+     - minor
+     - Exact enables where the loop allows; the mutant check runs on the first 3.0 RTL in CI, and a survivor is listed with its reason.
+     - sign-off ``mutants`` on the 3.0 RTL (test plan, Faults that no run can show)
+   * - R41
+     - The ECO make settings overrode the hand-off's database, DEF, GDS and report, and CI's function step, the quick sign-off, the ECO picture and ``bench-eco`` used the ECO configuration, so a 3.0 build would hand off 2.2's views.
+     - serious
+     - Those settings, targets and both ECO instantiations left in the base commit of release 3.0; the ECO template stays for the next fix.
+     - ``make handoff`` after ``make signoff`` from a clean clone, its GDS the one that sign-off checked
    * - S1
      - A lane silent for more than 1024 cycles came back with a wrongly unwrapped time and never rejoined, and lanes starting after reset shared no epoch.
      - serious

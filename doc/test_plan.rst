@@ -275,22 +275,17 @@ Cases left out
 A lane that joins while it is stale by lag may read JOINED for up to two cycles.
 An SPI read samples one cycle, so the ``lag_cases`` run masks JOINED of its stale lanes, and the per-cycle view
 that the bound needs is inside the design, where the testbench does not look.
-From release 2.2 on the releaseUntil release 2.1 each cluster engine kept its progress time from before a stop until its first bound after the
+Until release 2.1 each cluster engine kept its progress time from before a stop until its first bound after the
 restart, and the pairing unit took it as a bound. The ``stop`` run reaches this with boards that restart their stamps
 during a stop, ahead of that progress, more than half a stamp period behind it and just under half a period behind
 it, and the ``resets`` run with starts after ``rst_n`` in each quarter of the stamp ring. The restart that the final
 stop of ``stop`` cuts short, 490 cycles behind, trips the RTL's assertion that no single is older than its plate's
-progress on the RTL of releases 2.0 and 2.1, in both simulators, and it passes on the RTL of release 2.2, whose
-engines send a waiting flag until their first bound (review row S9). No run has shown the other outcome that reading
-the RTL of release 2.1 suggests, a window judged early against the other plate's progress from before a stop,
-because both engines send their first bound as soon as R starts; in release 2.2 a search judges no window against
-a drained plate that is still waiting. A first
-version of ``lag_cases``, with fixed stamps in its phases, tripped the same assertion, and that run takes each
-phase's stamps from the boards' clocks, which keep running through a stop.
-
-ainst the other plate's progress from before a stop. A first version of
-``lag_cases``, with fixed stamps in its phases, tripped the same assertion, and that run now takes each phase's
-stamps from the boards' clocks, which keep running through a stop.
+progress on the RTL of releases 2.0 and 2.1, in both simulators, and it passes from release 2.2 on, whose engines
+send a waiting flag until their first bound (review row S9). No run has shown the other outcome that reading the RTL
+of release 2.1 suggests, a window judged early against the other plate's progress from before a stop, because both
+engines send their first bound as soon as R starts; from release 2.2 on a search judges no window against a drained
+plate that is still waiting. A first version of ``lag_cases``, with fixed stamps in its phases, tripped the same
+assertion, and that run takes each phase's stamps from the boards' clocks, which keep running through a stop.
 
 A lane that comes back from a lane reset or a silence more than 512 cycles behind the release time reads
 as ahead of it, as the specification says, and leads the release time until the other lanes reach it.
@@ -302,7 +297,7 @@ Timing of the runs
 ------------------
 
 The twelve runs take about 239,000 core cycles together (19,804 of them in ``lag_cases``, 24,116 in ``resets``
-and 18,997 in ``stop``, from the ``FIGURE cycles`` lines of the four-state simulator's runs on the patched RTL),
+and 18,997 in ``stop``, from the ``FIGURE cycles`` lines of the four-state simulator's runs on the RTL of release 3.0),
 and the sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together.
 Verilator simulates only about 6,500 to 12,000 core cycles a second of this RTL, because every gated
 register, FIFO entry and queue entry has its own clock gate and so its own clock.

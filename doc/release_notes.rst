@@ -1,0 +1,93 @@
+Cuttyhunk-CP release notes
+==========================
+
+Each release was signed off from a fresh clone of its commit beside the limits and testbench that the commit
+carries, with ``build/`` an empty link to a cache folder, an empty ``HOME`` and 8 threads. Its figures come from that
+run, which the release's run record in ``runs/`` describes. To rebuild a release, check out its commit and run
+``make signoff``: the commit holds its own RTL, flow, limits, testbench and cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Layout
+     - Run record
+   * - 3.0
+     - see the README
+     - new base layout, RTL with both fixes and clock gates on the busy registers
+     - "Release 3.0"
+   * - 2.2
+     - bcaa225
+     - 2.1 with a metal-only ECO on 12 spare cells
+     - "Release 2.2"
+   * - 2.1
+     - f5f4306 (rebuild from cdeb762)
+     - 2.0 with a metal-only ECO on 22 spare cells
+     - "Release 2.1"
+   * - 2.0
+     - c27d828
+     - new base layout with spare cells and the repair on extracted parasitics
+     - "Release 2.0"
+   * - 1.1
+     - b6c74de
+     - 1.0 with an ECO in every layer
+     - "Release 1.1"
+   * - 1.0
+     - 20e0cd8
+     - first layout
+     - "Release 1.0"
+
+Release 2.2
+-----------
+
+Release 2.2 settled the restart after a stop. Each cluster engine kept its progress time from before a stop until
+its first bound after the restart, and the pairing unit took it as a bound, so a restart cut by a second stop brought
+a single to the pairing unit a cycle before its plate's first bound. The specification now has an engine send a
+waiting flag until its first bound, and the pairing unit judges no window against a drained plate that is waiting
+(review row S9). The fix was a metal-only ECO on the 2.1 layout: two NOR2, six flip-flops and four MUX2 of the spare
+cells, with 41 nets routed again. The same release added an RTL assertion that JOINED without LIVE lasts two cycles
+at most.
+
+Figures: setup +0.189 ns and hold +0.091 ns (worst of both modes and three corners), slow setup slack with a tenth
+more wire capacitance +0.154 ns, 50.48 mW at the workload, 53.3% utilization (open), mutants 90% and 95%.
+
+Release 2.1
+-----------
+
+Release 2.1 settled two lane ingress readings that no run had reached in release 2.0 (review rows S7 and S8): a
+lane that joins stale by lag showed LIVE for a cycle and could start R, and a far word on a stale lane was taken
+while R was invalid. A lane is now live only once the lag check has judged it, and the two extensions of a word are
+compared whether R is valid or not. The fix was a metal-only ECO on the 2.0 layout on 22 spare cells, with 62 nets
+routed again. ``lag_cases`` covers both readings.
+
+Figures: setup +0.189 ns and hold +0.091 ns, margin gate +0.154 ns, 50.48 mW, 53.3% utilization (open).
+
+Release 2.0
+-----------
+
+Release 2.0 was a new base layout. Its RTL took the lane ingress fix of release 1.1, and its flow shared the SRAMs'
+tie cells, built scan_en as a planned tree, gave back setup slack as smaller cells, placed 86 clusters of spare
+cells before global placement, and repaired the routed layout on extracted parasitics. Utilization came down from
+53.9% to 53.3%, and the row stayed open at that figure.
+
+Figures: setup +0.409 ns and hold +0.091 ns, margin gate +0.278 ns, 53.3% utilization (open).
+
+Release 1.1
+-----------
+
+Release 1.1 fixed a lane ingress defect found after release 1.0 (review row S6): a word older than the lane's last
+time on a recent lane moved L backward and could be stored and paired. Such a word is now dropped as late. Release
+1.0 had no spare cells, so the fix was an ECO in every layer, with 567 gates added and 637 removed. ``old_word``
+covers it.
+
+Figures: setup +0.263 ns and hold +0.075 ns, 53.9% utilization.
+
+Release 1.0
+-----------
+
+Release 1.0 was the first layout of the full design: four lanes, eight pending stores with their SRAMs, two
+cluster engines, the kinematic selector, the pairing unit, the framer and the SPI port, with the pad ring and seal
+ring, signed off in both modes at three corners.
+
+Figures: setup +0.216 ns and hold +0.075 ns, 53.8% utilization.
