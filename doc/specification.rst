@@ -705,11 +705,18 @@ That gives 248 tie cells at the SRAMs instead of 1,872, and they and their nets 
 
 After the first global placement ``scan_en`` is rebuilt as an inverter tree in groups of eight pins.
 Each set of pins is halved across its wider side until the groups are full, and each group gets an inverter at the middle of its pins, with buffers on the top level where the count of levels would otherwise invert the sinks.
-The tree has 2,148 repeaters in four levels for the 15,026 scan enable pins of the 14,625 registers, the 86 spare flip-flops and the 315 clock gates.
+In release 3.0 the tree has 2,155 repeaters in four levels for the 15,076 scan enable pins of the 14,635 registers, the 86 spare flip-flops and the 355 clock gates.
 Once repaired it is held under dont_touch, because the later repairs otherwise replaced a third of it.
 
 The reset trees stay as placement and repair build them.
 A planned reset tree, built like the scan enable tree, came out larger than the placer's own, because the repair keeps reset nets to sharp edges and split the planned tree's longer nets.
+
+The scan chains pass through the registers of one clock gate in a run before they move on, because the branches of two gates can differ by a few hundred ps once the tree is built, and a shift path between them would need hold buffers to make that up.
+Each gate's registers stand in the chain's serpentine at their centre.
+On the RTL of release 3.0 that took the hold buffers of the routed layout from 1,156 to 72.
+
+Setup repair on the global routes changes only the paths that fail its aim.
+Repairing every cell for slack and area once any end fell short added 1,215 buffers to a layout whose ends all met the stage's margin.
 
 Power
 -----
