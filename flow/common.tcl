@@ -228,21 +228,11 @@ proc unroute_changed {block recorded {nets {}}} {
 # Sign-off times the slow corner with 1.12 and the fast corner with 0.88 times the rules' capacitance and the same
 # resistance. The factor goes into the capacitance unit of a copy of the SPEF, and the slow corner's can take a
 # further margin.
-# The timer keeps the first file read under a name, so a later extraction reads under the names with a suffix.
-proc extract_corners {prefix {slow_margin 1.0} {suffix ""}} {
+# The timer keeps a file read under a name until the process ends, so each process extracts and reads once.
+proc extract_corners {prefix {slow_margin 1.0}} {
     extract_routed ${prefix}_typical.spef
     foreach {corner factor} [list slow [expr {1.12 * $slow_margin}] fast 0.88] {
         scale_spef ${prefix}_typical.spef ${prefix}_$corner.spef $factor
-        read_spef -name $corner$suffix ${prefix}_$corner.spef
+        read_spef -name $corner ${prefix}_$corner.spef
     }
-}
-
-# Time the scenes on the parasitics read under the names with a suffix
-proc use_parasitics {scene_libraries suffix} {
-    foreach mode {func shift} {
-        dict for {corner libraries} $scene_libraries {
-            define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner$suffix
-        }
-    }
-    set_mode func
 }

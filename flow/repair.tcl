@@ -1,8 +1,26 @@
-# Repair on extracted parasitics
+# Repair on extracted parasitics, one step in each run of the layout tool
+#
+# The stage runs this script for FLOW_REPAIR_STEP = 1, 2, ... each in a process of its own, so that every step
+# defines its scenes and reads its parasitics once: the timer keeps each scene and parasitics file until the process
+# ends, and has no command that unloads one. A step reads the database that the step before wrote (step 1 the routed
+# one), extracts it and times it. Step 1 always repairs. A later step first judges the pass before it: while the
+# worst setup slack stays short of the margin, still improves and fewer than three passes have run, it repairs again
+# and writes 11_repair_N.odb with repair_state.txt for the next step; otherwise it writes the database as it read it
+# to 11_repaired.odb, which ends the stage.
 
 source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
-read_db $::env(FLOW_DIR)/11_route.odb
+set step $::env(FLOW_REPAIR_STEP)
+set flow_dir $::env(FLOW_DIR)
+set most_passes 3
+if {![string is integer -strict $step] || $step < 1 || $step > $most_passes + 1} {
+    error "repair: FLOW_REPAIR_STEP must be 1 to [expr {$most_passes + 1}], not '$step'"
+}
+if {$step == 1} {
+    read_db $flow_dir/11_route.odb
+} else {
+    read_db $flow_dir/11_repair_[expr {$step - 1}].odb
+}
 
 source flow/common.tcl
 source flow/extraction.tcl
@@ -10,29 +28,27 @@ set scene_libraries [read_corner_libraries]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# Extract the routed nets and time both modes at the slow and fast corners
+# Extract the database as read and time both modes at the slow and fast corners
 # The metal fill is not extracted, so the slow corner takes a tenth more wire capacitance here, and the repair keeps
 # its margin against that.
-extract_corners $::env(FLOW_DIR)/repair $fill_capacitance_margin
+extract_corners $flow_dir/repair_$step $fill_capacitance_margin
 define_mode_scenes $scene_libraries 1
 set_repair_and_routing
 set scenes {func_slow func_fast shift_slow shift_fast}
-report_scenes $scenes 5
+set worst [worst_slack -max -scene func_slow]
 
-# Show the worst setup paths as routed, with each stage's slew and load
+# Show the worst setup paths, with each stage's slew and load
 proc report_worst_paths {title} {
     puts "worst setup paths $title"
     report_checks -scenes func_slow -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 3
 }
-report_worst_paths "before the repair"
 
 # Repair slews and loads, then setup and hold, on the extracted wires, and route the changes again
 # A slow edge on a long routed wire is the most sensitive to the coupling of the unextracted fill, so a fifth of each
-# slew and load limit is kept in hand. The new wires differ from the estimates that the repair used, so the layout is
-# extracted again and repaired once more while the worst setup slack stays short of the margin and still improves.
-set record [open $::env(FLOW_DIR)/repair_changes.txt w]
-set worst [worst_slack -max -scene func_slow]
-for {set pass 1} {$pass <= 3} {incr pass} {
+# slew and load limit is kept in hand.
+proc repair_pass {pass worst} {
+    global block flow_dir routed_setup_margin
+    set record [open $flow_dir/repair_changes.txt [expr {$pass == 1 ? "w" : "a"}]]
     set recorded [record_cells $block]
     remove_fillers
     global_route -start_incremental
@@ -41,7 +57,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     repair_timing -hold -hold_margin 0.03
     legalize_changed $block $recorded
     set changes [unroute_changed $block $recorded]
-    puts $record [join [lmap line $changes {list $pass {*}$line}] \n]
+    if {[llength $changes] > 0} {
+        puts $record [join [lmap line $changes {list $pass {*}$line}] \n]
+    }
+    close $record
     puts "repair pass $pass: [llength [lsearch -all $changes added*]] cells added,\
         [llength [lsearch -all $changes resized*]] resized, [llength [lsearch -all $changes moved*]] moved,\
         [llength [lsearch -all $changes removed*]] removed, [llength [lsearch -all $changes net*]] nets to route again"
@@ -51,17 +70,39 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     route_in_detail
     fix_antennas $block $recorded
 
-    extract_corners $::env(FLOW_DIR)/repaired $fill_capacitance_margin _$pass
-    use_parasitics $scene_libraries _$pass
-    set before $worst
-    set worst [worst_slack -max -scene func_slow]
-    puts "repair pass $pass: worst setup slack [format %.3f $before] to [format %.3f $worst] ns"
-    if {$worst >= $routed_setup_margin - 0.02 || $worst <= $before} {
-        break
-    }
+    write_db $flow_dir/11_repair_$pass.odb
+    set state [open $flow_dir/repair_state.txt w]
+    puts $state "step [expr {$pass + 1}] worst [format %.6f $worst]"
+    close $state
 }
-close $record
-report_scenes $scenes 5
-report_worst_paths "after the repair"
 
-write_db $::env(FLOW_DIR)/11_repaired.odb
+# Judge the pass before
+# The new wires differ from the estimates that the repair used, so the layout is extracted again and repaired once
+# more while the worst setup slack stays short of the margin and still improves.
+file delete -force $flow_dir/11_repaired.odb
+if {$step == 1} {
+    report_scenes $scenes 5
+    report_worst_paths "before the repair"
+    set again 1
+} else {
+    set state [open $flow_dir/repair_state.txt]
+    set fields [split [string trim [read $state]]]
+    close $state
+    if {[llength $fields] != 4 || [lindex $fields 0] ne "step" || [lindex $fields 1] != $step
+        || [lindex $fields 2] ne "worst" || ![string is double -strict [lindex $fields 3]]} {
+        error "repair: repair_state.txt does not hand step $step a worst slack: '$fields'"
+    }
+    set before [lindex $fields 3]
+    set pass [expr {$step - 1}]
+    puts "repair pass $pass: worst setup slack [format %.3f $before] to [format %.3f $worst] ns"
+    set again [expr {$step <= $most_passes && $worst < $routed_setup_margin - 0.02 && $worst > $before}]
+}
+file delete -force $flow_dir/repair_state.txt
+
+if {!$again} {
+    report_scenes $scenes 5
+    report_worst_paths "after the repair"
+    write_db $flow_dir/11_repaired.odb
+} else {
+    repair_pass $step $worst
+}

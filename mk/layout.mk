@@ -13,7 +13,20 @@ PYTHON_EXE ?= python3
 # Clock trees, routing, repair on extracted parasitics and the final checks
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(FLOW_DIR)/9_placed.odb,$(FLOW_DIR)/10_cts.odb))
 $(eval $(call layout_stage,route,flow/route.tcl,$(FLOW_DIR)/10_cts.odb $(FLOW_ROUTE_REPAIR),$(FLOW_DIR)/11_route.odb))
-$(eval $(call layout_stage,repair,flow/repair.tcl,$(FLOW_DIR)/11_route.odb flow/extraction.tcl $(FLOW_EXTRACTION),$(FLOW_DIR)/11_repaired.odb))
+# The repair runs each step in a process of its own, so that no step keeps the scenes and parasitics of the one
+# before: a step that repairs writes 11_repair_N.odb and repair_state.txt, and the step that judges the last pass
+# enough writes 11_repaired.odb.
+$(eval $(call stamp,repair,$(FLOW_DIR)/11_route.odb flow/extraction.tcl $(FLOW_EXTRACTION) flow/repair.tcl \
+    $(LAYOUT_COMMON) $(CONSTRAINTS)))
+$(FLOW_DIR)/11_repaired.odb: $(FLOW_DIR)/repair.sha
+	rm -f $@ $(FLOW_DIR)/11_repair_*.odb $(FLOW_DIR)/repair_state.txt $(FLOW_DIR)/repair_*.log
+	for step in 1 2 3 4; do \
+	    FLOW_REPAIR_STEP=$$step $(call layout,flow/repair.tcl,$(FLOW_DIR)/repair_$$step.log); \
+	    grep -h "^repair pass" $(FLOW_DIR)/repair_$$step.log; \
+	    test -f $@ && break; \
+	    test -f $(FLOW_DIR)/repair_state.txt || { echo "repair step $$step wrote neither $@ nor a state"; exit 1; }; \
+	done
+	@test -f $@ || { echo "repair: no step wrote $@"; exit 1; }
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(FLOW_DIR)/11_repaired.odb flow/extraction.tcl $(FLOW_EXTRACTION),$(FLOW_DIR)/12_final.odb))
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_final.odb
