@@ -268,6 +268,24 @@ The mutation check of sign-off leaves a few faults that no short test can see at
        error), and the ingress uses the marker flag only for words that pass the receiver. The
        ``errors`` run sends such words on every lane
      - nothing at the pins, since the fault changes no output
+   * - the release register's clock enable takes lane 2 as seen before the epoch, so that its clock runs in
+       every cycle until the epoch is set
+     - the release register sits behind a clock gate on a superset of its load condition and keeps its hold
+       mux, so a clock that runs in more cycles loads the value that the register holds; its value and every
+       output stay as they are, and only the register's clock power rises. The RTL's assertion of the gated
+       group checks the other direction, a change while the clock is stopped, which this fault never makes
+     - a power measurement of the gated registers, or a check that the enable is low in cycles where the
+       register keeps its value, which the specification does not ask for (Clock gates)
+   * - lane 3's comparison of a word with the reference where the word's stamp is half a stamp period or more
+       ahead of L's without a wrap, which places it in the period before L's: it compares L's high part, not
+       the one below it
+     - such a word is older than L, so on a recent lane it is dropped as late whatever the comparison says:
+       L and the watermark are not loaded, the lane does not join, and a late word is never stored; on a lane
+       that is not recent the comparison is not used. Only the time carried with the dropped word changes.
+       This reading of the RTL is not checked by a proof. The fault joined the control sample's survivors with
+       the RTL of release 3.0, where L's register takes the word time at its D pin in every cycle and its clock
+       gate holds the load condition
+     - nothing at the pins, since the fault changes no output
 
 Cases left out
 --------------
