@@ -99,9 +99,11 @@ set order [lsort -index 0 -integer -decreasing [lsort -index 1 [dict keys $domai
 # two stages together
 # The branches of two clock gates can differ by a few hundred ps once the tree is built, which a shift path from one
 # to the other must make up in hold buffers, so the chain visits the registers of one gate in a run. A gate's
-# registers stand in the serpentine at their centre, and each register on the free clock stands alone. The chain
-# must never end on a synchronizer's first stage, and a stage that follows its first stage directly keeps the
-# synchronizer whole.
+# registers stand in the serpentine at their centre, and each register on the free clock stands alone. Inside a run
+# the chain steps to the nearest register left, starting from the one nearest the chain's end, because a gate's
+# registers can be spread over a store or an engine, where a fine serpentine crosses the whole spread on every row.
+# The chain must never end on a synchronizer's first stage, and a stage that follows its first stage directly keeps
+# the synchronizer whole.
 proc serpentine {items band} {
     set rows [dict create]
     foreach item $items {
@@ -118,6 +120,30 @@ proc serpentine {items band} {
         lappend ordered {*}$sorted
     }
     return $ordered
+}
+
+proc nearest_path {members x y} {
+    set left $members
+    set path {}
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach flop $left {
+            set distance [expr {abs([lindex $flop 3] - $x) + abs([lindex $flop 4] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set flop [lindex $left $best]
+        lappend path $flop
+        set left [lreplace $left $best $best]
+        set x [lindex $flop 3]
+        set y [lindex $flop 4]
+    }
+    return $path
 }
 
 set band [ord::microns_to_dbu 40.0]
@@ -144,8 +170,10 @@ foreach domain $order {
         set members [dict get $groups [lindex $unit 0]]
         if {[llength $members] > 1} {
             incr gate_runs
-            set members [lmap item [serpentine [lmap flop $members {list $flop [lindex $flop 3] [lindex $flop 4]}] \
-                [ord::microns_to_dbu 10.0]] {lindex $item 0}]
+            if {![info exists end_x]} {
+                lassign [lrange $unit 1 2] end_x end_y
+            }
+            set members [nearest_path $members $end_x $end_y]
         }
         foreach flop $members {
             set name [lindex $flop 0]
@@ -154,11 +182,13 @@ foreach domain $order {
             }
             dict set seen $name 1
             lappend chain_order $name
+            lassign [lrange $flop 3 4] end_x end_y
             if {[string match *stage1* $name]} {
                 set second [string map {stage1 stage2} $name]
                 if {[$block findInst $second] ne "NULL" && ![dict exists $seen $second]} {
                     dict set seen $second 1
                     lappend chain_order $second
+                    lassign [[$block findInst $second] getLocation] end_x end_y
                 }
             }
         }

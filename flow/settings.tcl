@@ -48,7 +48,7 @@ set capture_region_depth 60.0
 set capture_region_height 60.0
 
 # Placement
-# The placed design is held 1.8 points below the routed figure of release 3.0 (53.2%), the growth that its layout
+# The placed design is held 1.5 points below the routed figure of release 3.0 (52.9%), the growth that its layout
 # measured from placement to routing.
 set place_density 0.60
 set utilization_target 52.0
