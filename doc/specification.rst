@@ -712,8 +712,8 @@ The reset trees stay as placement and repair build them.
 A planned reset tree, built like the scan enable tree, came out larger than the placer's own, because the repair keeps reset nets to sharp edges and split the planned tree's longer nets.
 
 The scan chains pass through the registers of one clock gate in a run before they move on, because the branches of two gates can differ by a few hundred ps once the tree is built, and a shift path between them would need hold buffers to make that up.
-Each gate's registers stand in the chain's serpentine at their centre.
-On the RTL of release 3.0 that took the hold buffers of the routed layout from 1,156 to 72.
+Each gate's registers stand in the chain's serpentine at their centre, and inside a gate's run the chain steps to the nearest register left, starting from the one nearest the chain's end.
+A gate's registers can be spread over a whole store or engine, and a fine serpentine across that spread made the chains' steps four times as long as in placement order.
 
 Setup repair on the global routes changes only the paths that fail its aim.
 Repairing every cell for slack and area once any end fell short added 1,215 buffers to a layout whose ends all met the stage's margin.
