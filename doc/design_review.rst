@@ -195,7 +195,7 @@ Every fix stands in the specification, the interface document or the integration
    * - R35
      - The CI placement figure (51.6 +- 0.5%, the routed 53.3% less 2.0's growth) and the routed window cannot both hold once the area changes.
      - minor
-     - The placement figure is derived again from the growth measured on the 3.0 layout: 53.2% routed less 1.8 points, 51.4% (Floorplan).
+     - The placement figure is derived again from the growth measured on the 3.0 layout: 52.9% routed less 1.5 points, 51.4% (Floorplan).
      - CI floorplan check on the 3.0 placement
    * - R36
      - At core heights of about 2,026 to 2,034 um a spare grid row touches an SRAM halo and eight clusters drop.
