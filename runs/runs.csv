@@ -65,3 +65,12 @@ eco_2_2_slack,bcaa225,eco layout (own timing) with spares by slack,+0.152,0.000,
 ci_bcaa225,bcaa225,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 596 s; bench 20 of 20, mutants with the same 4 survivors as release 2.1"
 release_2_2,bcaa225,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.189,0.000,+0.091,,0,1389551,61721,"metal-only ECO on 12 spares on the 2.1 database; SIGNOFF PASS 30 passed 4 N/A; frozen base_layers against the 2.1 final DEF, cells added/removed/resized/moved 0, nets rerouted 41; CHECKS OPEN (size_report 53.3%, listed); margins +0.332/+0.154; handoff PASS 26 s; --release SIGNOFF PASS release true 31 passed 3 N/A record 17 of 17 27.3 min; see release_2_2.rst"
 ci_b6cf92b,b6cf92b,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 592 s, after document commits on bcaa225"
+base_3_0_reference,df03a5c,routed (own timing) of the 2.2 RTL with both patches through the 2.2 flow,,,,,0,,,"utilization 53.6%; reference for release 3.0 (run record Registers clocked on every cycle); other figures not kept"
+route_repair_few_cells,6372654,routed (own timing) of the 2.2 RTL with setup repair on global routes kept to failing paths,,,,,0,,,"utilization 53.33% (53.6% before); other figures not kept"
+gated_first_layout,3b4002d,routed (own timing) of the gated RTL with chains in placement order,,,,,0,,,"utilization 53.30%; 1156 hold buffers where chains cross between gate branches; other figures not kept"
+stitch_by_gate_marker,d4ad3ab+,routed of the gated RTL with chains kept to one gate's registers,,,,,1,,,"one TopMetal1 spacing marker over the SRAM of store 6 left by the router; the route stage then got the marker reroute"
+stitch_by_gate,74b57c2,make signoff --record (fresh clone; empty HOME; 8 threads) with chains kept to one gate's registers (10 um serpentine in a run),+0.256,0.000,+0.102,,0,1386704,59777,"SIGNOFF PASS 29 passed 5 N/A; power 42.18 mW; utilization 53.19% (open); 72 hold buffers; wire 5.10 m; chain steps 1.25 m after placement; margins +0.387/+0.222; release check stopped for the next layout"
+stitch_nearest,4651272,layout and signoff --only slack electrical (8 threads) with the nearest-register path in a gate's run,+0.415,0.000,+0.096,,0,1374983,59414,"utilization 52.90%; chain steps 0.50 m; wire 4.41 m; clock tree 3456 cells (3764); 233 hold buffers; final DEF 7df296c6"
+ci_be3a74e,be3a74e,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 735 s"
+release_3_0,d0fbd49,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.415,0.000,+0.096,,0,1374983,59414,"new base layout; SIGNOFF PASS 29 passed 5 N/A; goals 3 of 3 (power 41.50 mW, aim 43.0); CHECKS OPEN (size_report 52.9%, listed; aim 53.0 met); margins +0.332/+0.122; make signoff 47.6 min; handoff PASS; --release SIGNOFF PASS release true 30 passed 4 N/A record 17 of 17 31.9 min; final DEF 7df296c6; see release_3_0.rst"
+ci_d0fbd49,d0fbd49,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 741 s"
