@@ -14,7 +14,7 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - Layout
      - Run record
    * - 3.0
-     - see the README
+     - d0fbd49
      - new base layout, RTL with both fixes and clock gates on the busy registers
      - "Release 3.0"
    * - 2.2
@@ -37,6 +37,18 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - 20e0cd8
      - first layout
      - "Release 1.0"
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout. Its RTL takes the fixes of releases 2.1 and 2.2, and 40 new clock gates stop the
+clocks of the register groups that release 2.2 clocked on every cycle, each on its load condition or, in the
+cluster engines, on an earlier superset with the hold mux kept. The flow keeps setup repair on global routes to the
+failing paths, runs the scan chains through one gate's registers at a time in nearest-register order, and repairs
+on extracted parasitics one pass a process. The README gives its figures against release 2.2.
+
+Figures: setup +0.415 ns and hold +0.096 ns, margin gate +0.122 ns, 41.50 mW at the workload, 52.9% utilization
+(open), mutants 86.7% and 90%.
 
 Release 2.2
 -----------
