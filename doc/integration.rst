@@ -5,18 +5,15 @@ Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner, bu
 It takes hits from four front-end boards over source-synchronous lanes and sends coincidence events to the acquisition board, and an SPI port configures it and reads its counters.
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
-Every figure below names the run that gave it.
-Release 2.2 is the layout of release 2.1 with a fix of the restart after a stop in the metal layers alone, on 12 more of its spare cells (run record "Release 2.2").
-Release 2.1 is the layout of release 2.0 with a fix of the lane ingress and the release unit in the metal layers alone, on 22 of its spare cells (run record "Release 2.1").
-No cell or fill moved in either, and only the 62 and 41 nets whose pins the fixes changed were routed again, so the pins, the pad list, the floorplan and the clock trees are those of release 2.0.
-Figures marked c27d828 come from release 2.0 and stand for releases 2.1 and 2.2 where the fixes changed nothing they measure; the power and scan figures that the fixes moved are given for release 2.2, from its release run of commit bcaa225.
-
-Release 2.0 is a new base layout.
-Its RTL holds the fix of the lane ingress that release 1.1 brought into the layout of release 1.0 by an ECO (run record "ECO of release 1.1"), so its function is that of release 1.1.
-Its flow places 86 clusters of spare cells before global placement and repairs the routed layout on extracted parasitics (run records "Area recovery and spare cells" and "Repair on extracted parasitics").
-The release run of commit c27d828 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 2.0").
-It gave SIGNOFF PASS, and the project's own scripts ended CHECKS OPEN on the core utilization only (see What was run).
+These notes describe release 3.0, and every figure below names the run that gave it.
+Release 3.0 is a new base layout, which the flow builds from the RTL of commit d0fbd49.
+The RTL holds the fix of the lane ingress and the release unit and the fix of the restart after a stop, which releases 2.1 and 2.2 carried as metal-only ECOs, and 40 new clock gates stop the clocks of the busy register groups (specification, Clock gates).
+The flow places 86 clusters of spare cells before global placement, none of them in use in this release, and repairs the routed layout on extracted parasitics.
+The release must also keep a positive setup slack at the slow corner with every wire capacitance a tenth higher (``make margins``).
+The release run of commit d0fbd49 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.0").
+It gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and the project's own scripts ended CHECKS OPEN on the core utilization only, which ``signoff/pending`` lists as open (see What was run).
 Its hand-off views were written from the flow's final database with ``make handoff``.
+The notes of earlier releases stand at their commits, which the release notes list.
 
 Deliverables
 ------------
@@ -103,26 +100,29 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 50.48 mW
-     - bcaa225 sign-off of release 2.2, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 41.50 mW
+     - d0fbd49 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
      - 11.05 mW
-     - bcaa225 sign-off of release 2.2, as above
+     - d0fbd49 sign-off, as above
+   * - of which the standard cells and the SRAMs, the load of the drop analysis on ``VDD``
+     - 30.45 mW
+     - d0fbd49 sign-off, as above, the total less the pads
    * - of which the clock network
-     - 13.39 mW
-     - bcaa225 sign-off of release 2.2, as above
+     - 10.99 mW
+     - d0fbd49 sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - bcaa225 sign-off of release 2.2, as above, from the SRAM's typical Liberty power tables
+     - d0fbd49 sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
      - 0.019 mW
-     - bcaa225 sign-off of release 2.2, as above
+     - d0fbd49 sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.209% (2.51 mV), at a logic gate (``sg13g2_a22oi_1``) ahead of a register of the plate 0 selector, at (1271, 1258) um
-     - bcaa225 sign-off of release 2.2, 39.4 mW on the core rail, ideal sources at the 8 ``VDD`` pads
+     - 0.146% (1.76 mV), at a register (``sg13g2_sdfrbpq_1``) of the plate 1 throughput probe, at (1526, 835) um
+     - d0fbd49 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.198% (2.37 mV), at a logic gate (``sg13g2_nand2_1``) ahead of a register of the plate 0 cluster engine, at (1215, 1474) um
-     - bcaa225 sign-off of release 2.2, ideal sources at the 8 ``VSS`` pads
+     - 0.156% (1.87 mV), at an inverter (``sg13g2_inv_1``) on a bit of the release register, at (1291, 870) um
+     - d0fbd49 sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -171,24 +171,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.85 ns
-     - 1.05 ns
-     - c27d828 hand-off data sheet
+     - 0.88 ns
+     - 1.07 ns
+     - d0fbd49 hand-off data sheet
    * - ``core_clk``
      - fast
-     - 0.34 ns
-     - 0.46 ns
-     - c27d828 hand-off data sheet
+     - 0.36 ns
+     - 0.48 ns
+     - d0fbd49 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 0.99 to 1.11 ns
-     - c27d828 hand-off data sheet
+     - 1.01 to 1.10 ns
+     - d0fbd49 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
-     - 0.40 to 0.46 ns
-     - c27d828 hand-off data sheet
+     - 0.41 to 0.46 ns
+     - d0fbd49 hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -234,7 +234,7 @@ Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit c27d828 (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit d0fbd49 (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -277,10 +277,47 @@ For capture, hold ``scan_en`` low for one ``core_clk`` cycle at the same 25 MHz:
 Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
-In test mode the lane capture registers take ``core_clk`` through their lane's test mux, at the slow corner 2.67 to 3.26 ns after the ``core_clk`` edge at its pin (c27d828 sign-off, timing in shift mode).
+In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` edge at its pin at the slow corner for the east lanes (specification, Modes and test).
+The release run of commit d0fbd49 did not measure that arrival for release 3.0.
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode from the lane pins by +0.93 ns at the slow corner and +0.37 ns at the fast corner (c27d828 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode from the lane pins by +0.83 ns at the slow corner and +0.34 ns at the fast corner, both on lane 1 (d0fbd49 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+
+The sign-off times shift and capture together in shift mode, and found these worst slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check in shift mode
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - setup at the registers
+     - +3.856 ns
+     - +5.785 ns
+     - +6.820 ns
+     - d0fbd49 sign-off, worst path from the ``scan_en`` pin at every corner
+   * - setup at the outputs
+     - +0.572 ns
+     - +3.683 ns
+     - +5.284 ns
+     - d0fbd49 sign-off, ``spi_miso`` at every corner
+   * - hold at the registers
+     - +0.282 ns
+     - +0.171 ns
+     - +0.096 ns
+     - d0fbd49 sign-off, on a scan link between two store registers at every corner
+   * - hold at the outputs
+     - +6.226 ns
+     - +3.644 ns
+     - +2.403 ns
+     - d0fbd49 sign-off, ``tx_data[1]`` at every corner
+   * - recovery
+     - +11.972 ns
+     - +15.054 ns
+     - +16.796 ns
+     - d0fbd49 sign-off, ``rst_n`` to a store register at every corner
 
 .. list-table::
    :header-rows: 1
@@ -293,13 +330,15 @@ Through it the lane capture registers meet hold in shift mode from the lane pins
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 7,320, with the 4 spare flip-flops of release 2.1 and 3 of release 2.2
-     - bcaa225, scan shift simulation of the final netlist of release 2.2
+     - 7,318, with 7 lockup latches
+     - d0fbd49, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 7,315, with 3 spare flip-flops of release 2.2
-     - bcaa225, scan shift simulation of the final netlist of release 2.2
+     - 7,317
+     - d0fbd49, scan shift simulation of the final netlist
+
+The 86 spare flip-flops are on no chain, and both chains shifted without a mismatch in that simulation.
 
 Lane report
 -----------
@@ -307,7 +346,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from the final database of the release run of commit c27d828, with the sign-off parasitics of that run.
+The figures below come from the final database of the release run of commit d0fbd49, with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -338,68 +377,68 @@ The figures below come from the final database of the release run of commit c27d
      -
    * - 0
      - slow
-     - 0.581 ns
-     - 0.921 ns
-     - 4.419 ns
-     - 5.921 ns
-     - 1.502 ns
-     - 2.419 and 2.079 ns
+     - 0.653 ns
+     - 0.770 ns
+     - 4.347 ns
+     - 5.770 ns
+     - 1.423 ns
+     - 2.347 and 2.230 ns
    * - 1
      - slow
-     - 0.611 ns
-     - 0.888 ns
-     - 4.389 ns
-     - 5.888 ns
-     - 1.499 ns
-     - 2.389 and 2.112 ns
+     - 0.560 ns
+     - 0.876 ns
+     - 4.440 ns
+     - 5.876 ns
+     - 1.436 ns
+     - 2.440 and 2.124 ns
    * - 2
      - slow
-     - 0.552 ns
-     - 0.908 ns
-     - 4.448 ns
-     - 5.908 ns
-     - 1.460 ns
-     - 2.448 and 2.092 ns
+     - 0.556 ns
+     - 0.870 ns
+     - 4.444 ns
+     - 5.870 ns
+     - 1.426 ns
+     - 2.444 and 2.130 ns
    * - 3
      - slow
-     - 0.595 ns
-     - 0.858 ns
-     - 4.405 ns
-     - 5.858 ns
-     - 1.453 ns
-     - 2.405 and 2.142 ns
+     - 0.571 ns
+     - 0.869 ns
+     - 4.429 ns
+     - 5.869 ns
+     - 1.440 ns
+     - 2.429 and 2.131 ns
    * - 0
      - fast
-     - 0.400 ns
-     - 0.416 ns
-     - 4.600 ns
-     - 5.416 ns
-     - 0.816 ns
-     - 2.600 and 2.584 ns
+     - 0.428 ns
+     - 0.352 ns
+     - 4.572 ns
+     - 5.352 ns
+     - 0.780 ns
+     - 2.572 and 2.648 ns
    * - 1
      - fast
-     - 0.411 ns
-     - 0.404 ns
-     - 4.589 ns
-     - 5.404 ns
-     - 0.815 ns
-     - 2.589 and 2.596 ns
+     - 0.392 ns
+     - 0.393 ns
+     - 4.608 ns
+     - 5.393 ns
+     - 0.785 ns
+     - 2.608 and 2.607 ns
    * - 2
      - fast
-     - 0.393 ns
-     - 0.407 ns
-     - 4.607 ns
-     - 5.407 ns
-     - 0.800 ns
-     - 2.607 and 2.593 ns
+     - 0.368 ns
+     - 0.415 ns
+     - 4.632 ns
+     - 5.415 ns
+     - 0.783 ns
+     - 2.632 and 2.585 ns
    * - 3
      - fast
-     - 0.401 ns
-     - 0.396 ns
-     - 4.599 ns
-     - 5.396 ns
-     - 0.797 ns
-     - 2.599 and 2.604 ns
+     - 0.383 ns
+     - 0.404 ns
+     - 4.617 ns
+     - 5.404 ns
+     - 0.787 ns
+     - 2.617 and 2.596 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -414,23 +453,23 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 1.040 to 1.143 ns
-     - 0.044 to 0.092 ns
-     - 0.241 to 0.324 ns
-     - 0.037 to 0.074 ns
-     - c27d828 lane report, all four lanes
+     - 1.052 to 1.127 ns
+     - 0.048 to 0.061 ns
+     - 0.254 to 0.315 ns
+     - 0.040 to 0.050 ns
+     - d0fbd49 lane report, all four lanes
    * - fast
-     - 0.425 to 0.461 ns
-     - 0.015 to 0.032 ns
-     - 0.093 to 0.119 ns
-     - 0.012 to 0.023 ns
-     - c27d828 lane report, all four lanes
+     - 0.429 to 0.454 ns
+     - 0.016 to 0.021 ns
+     - 0.098 to 0.117 ns
+     - 0.012 to 0.016 ns
+     - d0fbd49 lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit c27d828, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit d0fbd49, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -460,17 +499,17 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 8.44 ns
-     - 3.95 ns
-     - 3.44 ns (``tx_data[0]``)
-     - 2.45 ns (``tx_data[1]``)
-     - c27d828 hand-off data sheet
+     - 7.98 ns
+     - 4.51 ns
+     - 2.98 ns (``tx_valid``)
+     - 3.01 ns (``tx_data[1]``)
+     - d0fbd49 hand-off data sheet
    * - fast
-     - 9.82 ns
-     - 3.60 ns
-     - 4.82 ns (``tx_data[0]``)
-     - 2.10 ns (``tx_data[6]``)
-     - c27d828 hand-off data sheet
+     - 9.74 ns
+     - 3.72 ns
+     - 4.74 ns (``tx_valid``)
+     - 2.22 ns (``tx_data[1]``)
+     - d0fbd49 hand-off data sheet
 
 SPI
 ~~~
@@ -488,39 +527,39 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 4.89 and -1.78 ns
-     - 2.88 and -0.73 ns
-     - c27d828 hand-off data sheet
+     - 4.98 and -1.89 ns
+     - 2.93 and -0.77 ns
+     - d0fbd49 hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack
-     - 35.08 and 1.70 ns
-     - 37.11 and 0.70 ns
-     - c27d828 hand-off data sheet
+     - 34.99 and 1.81 ns
+     - 37.06 and 0.74 ns
+     - d0fbd49 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 3.12 and -1.11 ns
-     - 2.09 and -0.36 ns
-     - c27d828 hand-off data sheet
+     - 3.60 and -1.21 ns
+     - 2.30 and -0.41 ns
+     - d0fbd49 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 1.92 and 0.08 ns
-     - 1.62 and 0.11 ns
-     - c27d828 hand-off data sheet
+     - 2.09 and -0.07 ns
+     - 1.70 and 0.04 ns
+     - d0fbd49 hand-off data sheet
    * - ``spi_cs_n``
      - worst recovery and removal slack
-     - 13.02 and 1.00 ns
-     - 13.36 and 0.32 ns
-     - c27d828 hand-off data sheet
+     - 12.86 and 1.10 ns
+     - 13.28 and 0.36 ns
+     - d0fbd49 hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 6.90 and 6.01 ns
-     - 2.92 and 2.32 ns
-     - c27d828 hand-off data sheet
+     - 6.88 and 6.00 ns
+     - 2.91 and 2.31 ns
+     - d0fbd49 hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 6.36 and 31.15 ns
-     - 10.48 and 27.35 ns
-     - c27d828 hand-off data sheet
+     - 6.37 and 31.14 ns
+     - 10.48 and 27.34 ns
+     - d0fbd49 hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -537,25 +576,45 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 20.01 and 19.36 ns
-     - -0.96 and -0.27 ns
-     - 0.88 and 0.24 ns
-     - c27d828 hand-off data sheet
+     - 20.09 and 19.40 ns
+     - -1.02 and -0.30 ns
+     - 0.95 and 0.27 ns
+     - d0fbd49 hand-off data sheet
    * - ``scan_en``
-     - 14.74 and 17.20 ns
-     - -1.15 and -0.30 ns
-     - 1.07 and 0.27 ns
-     - c27d828 hand-off data sheet
-   * - ``rxK_frame``, ``rxK_data[3:0]``, all four lanes
-     - 35.94 and 37.65 ns
-     - -1.01 and -0.40 ns
-     - 0.93 and 0.37 ns
-     - c27d828 hand-off data sheet
-   * - ``spi_mosi``, ``spi_cs_n``
-     - 36.29 and 37.82 ns
-     - -0.80 and -0.30 ns
-     - 0.72 and 0.27 ns
-     - c27d828 hand-off data sheet
+     - 13.93 and 16.85 ns
+     - -1.46 and -0.48 ns
+     - 1.38 and 0.45 ns
+     - d0fbd49 hand-off data sheet
+   * - ``rx0_frame``, ``rx0_data[3:0]``
+     - 35.83 and 37.62 ns
+     - -1.13 and -0.44 ns
+     - 1.05 and 0.41 ns
+     - d0fbd49 hand-off data sheet
+   * - ``rx1_frame``, ``rx1_data[3:0]``
+     - 35.71 and 37.55 ns
+     - -0.91 and -0.37 ns
+     - 0.83 and 0.34 ns
+     - d0fbd49 hand-off data sheet
+   * - ``rx2_frame``, ``rx2_data[3:0]``
+     - 35.54 and 37.51 ns
+     - -1.23 and -0.49 ns
+     - 1.16 and 0.46 ns
+     - d0fbd49 hand-off data sheet
+   * - ``rx3_frame``, ``rx3_data[3:0]``
+     - 35.63 and 37.55 ns
+     - -1.29 and -0.50 ns
+     - 1.21 and 0.47 ns
+     - d0fbd49 hand-off data sheet
+   * - ``spi_mosi``
+     - 36.30 and 37.81 ns
+     - -0.80 and -0.28 ns
+     - 0.73 and 0.25 ns
+     - d0fbd49 hand-off data sheet
+   * - ``spi_cs_n``
+     - 36.72 and 37.95 ns
+     - -0.84 and -0.27 ns
+     - 0.76 and 0.24 ns
+     - d0fbd49 hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -567,24 +626,24 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 11.09 and 4.39 ns
-     - 7.74 and 3.00 ns
-     - c27d828 hand-off data sheet
+     - 10.24 and 4.11 ns
+     - 7.67 and 2.96 ns
+     - d0fbd49 hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 7.47 and 3.16 ns
-     - 6.15 and 2.41 ns
-     - c27d828 hand-off data sheet
+     - 7.28 and 3.11 ns
+     - 6.05 and 2.36 ns
+     - d0fbd49 hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 7.89 and 3.36 ns
-     - 6.90 and 2.72 ns
-     - c27d828 hand-off data sheet
+     - 7.97 and 3.41 ns
+     - 6.98 and 2.76 ns
+     - d0fbd49 hand-off data sheet
 
 Spare cells
 -----------
 
-The layout of release 2.0 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
+The layout of release 3.0 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
 The flow's spare stage places and fixes them before global placement, and every spare cell is FIXED in the DEF.
 The clusters stand on a grid of about 200 um centred in the core, with one row along the middle line of each store channel in place of the grid points inside it, and none in an SRAM halo or a lane's capture region.
 The specification (Spare cells) derives the grid, the count and the mix.
@@ -616,70 +675,33 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-A fix on this layout gets a sign-off configuration of its own, whose ``[frozen]`` table starts from the release before it and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released (``signoff/cuttyhunk_eco.toml``, which starts from the final DEF of release 2.1).
+No spare is used in release 3.0.
+The size report of the release run of commit d0fbd49 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
-The ECO stages in ``mk/eco.mk`` start from the released database, and a later fix starts from the one before it.
-``eco/release_2_0.sha256`` holds the sha256 of the final DEF of release 2.0, ``396fe99906a1df97c078f88a20b8bf1735447fff02e5b99278f813cb09278cca``, and ``eco/release_2_1.sha256`` that of release 2.1, ``8e842323194720f701062f691ecd7ce6c262abca7f2299a7dfaddf8770607331``.
-A fix is two files in ``eco/``: a patch of the RTL, applied after those of the releases before it, and the edit that carries it into the released netlist (``eco/lane_ingress_2_1.eco`` and ``eco/pairing_restart_2_2.eco``).
+The next fix starts from the final DEF of release 3.0, whose sha256 ``eco/release_3_0.sha256`` holds (``7df296c62d5bf7bc0945ea24364833e35ceb53a87c0a4fce71916ad09b4684db``).
+It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.0 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
+Release 3.0 has no such configuration, since it is a new base layout.
+
+The ECO stages in ``mk/eco.mk`` are a template, which release 3.0 does not instantiate.
+A fix instantiates it with its own build folder, the folder of the release that it starts from, the file that holds that release's sum, its edit and its patches.
+A fix is two files in ``eco/``: a patch of the RTL and the edit that carries it into the released netlist.
 The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
-``make eco`` applies the patches to a copy of the RTL and synthesizes the copy, checks that the final DEF that it starts from equals the released one, and maps each gate onto an unused spare of its master, found by query: the nearest to the centre of the cells that the gate joins, or, where the edit says ``select slack``, the one that adds the least wire to the nets that it joins, each net weighed by its setup slack at the slow corner.
+The stages apply the patches to a copy of the RTL and synthesize the copy, check that the final DEF that they start from equals the released one, and map each gate onto an unused spare of its master, found by query: the nearest to the centre of the cells that the gate joins, or, where the edit says ``select slack``, the one that adds the least wire to the nets that it joins, each net weighed by its setup slack at the slow corner.
 A spare with a released Metal2 wire over half the height of one of its pins or more is passed over, so that the router needs to move no released wire.
 The stage takes the used inputs off their tie nets, keeps any input that the edit gives as ``tie`` on its tie net, and links a spare flip-flop into the chain of the nearest flop on its clock net.
 It adds, removes and moves no cell, so a tie cell whose last load a fix takes stays in place with its output open.
 The changed nets alone are then routed, without timing repair and with antennas cured in metal, and the stage fails if any other net's wire or any cell changed.
 The release's final stage extracts and checks the result, and the ECO times both modes at the three corners, checks the routed netlist against the patched RTL with the equivalence checker, and merges the GDS.
 
-Release 2.1 used 22 spares of seven clusters near the release unit and the lane ingresses, and release 2.2 used 12 of nine clusters near the cluster engines, the selectors and the pairing unit, as the table below gives; 1,008 spare gates and 76 spare flip-flops are left unused.
-Every tie cell of those clusters kept at least one load, and each used flip-flop is linked into a scan chain by metal.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Spares used
-   * - 13
-     - ``flop``
-   * - 14
-     - ``flop``, ``nor2_0``, ``nor2_1``, ``inverter_0``, ``inverter_1``, ``nand2_1``
-   * - 15
-     - ``nor2_0``, ``nor2_1``, ``inverter_1``, ``nand2_0``
-   * - 16
-     - ``flop``, ``nor2_0``, ``inverter_0``
-   * - 69
-     - ``flop``, ``nor2_1``, ``nand2_1``
-   * - 70
-     - ``nor2_0``, ``nor2_1``, ``inverter_1``, ``nand2_0``
-   * - 71
-     - ``inverter_1``
-   * - 26 (release 2.2)
-     - ``flop``
-   * - 36 (release 2.2)
-     - ``flop``, ``nor2_0``
-   * - 37 (release 2.2)
-     - ``flop``, ``nor2_1``
-   * - 38 (release 2.2)
-     - ``flop``
-   * - 42 (release 2.2)
-     - ``flop``, ``mux2``
-   * - 43, 44, 45 (release 2.2)
-     - ``mux2``
-   * - 81 (release 2.2)
-     - ``flop``
-
-The four NAND gates of release 2.1 keep both inputs tied low and give a constant 1.
-
 What was run
 ------------
 
-The release run of commit c27d828 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 2.0 layout from a clean clone, in both modes at the slow, typical and fast corners.
+The release run of commit d0fbd49 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.0 layout from a clean clone, in both modes at the slow, typical and fast corners (run record "Release 3.0").
 It gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
-The ``frozen`` check does not apply because release 2.0 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
-The release run of commit bcaa225 signs off release 2.2 in the same way (run record "Release 2.2").
-It gave SIGNOFF PASS, with 30 checks passed and 4 not applicable (``rebuilt``, ``levels``, ``faults`` and ``record``), ``frozen`` holding every cell and the fill where release 2.1 has them, and the hand-off views of release 2.2 were written from its final database.
-The figures of release 2.0 below stand for release 2.2 where the run record gives the same value.
+The ``frozen`` check does not apply because release 3.0 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.
-Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (c27d828 sign-off).
+Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (d0fbd49 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -694,36 +716,38 @@ Its count leaves out 1,071 markers inside the black boxes, where a bond pad meet
      - TopMetal1
      - TopMetal2
      - Run
-   * - 38.16%
-     - 18.01%
-     - 40.29%
-     - 47.20%
-     - 47.63%
-     - 51.19%
-     - 50.44%
-     - 42.53%
-     - 35.17%
-     - c27d828 sign-off
+   * - 38.14%
+     - 18.07%
+     - 40.23%
+     - 47.46%
+     - 47.61%
+     - 50.87%
+     - 49.92%
+     - 42.60%
+     - 35.22%
+     - d0fbd49 sign-off
 
-The sign-off's extraction gave 664.6 pF of wire capacitance at the slow corner, 593.4 pF at the typical corner and 522.2 pF at the fast corner (c27d828 sign-off).
+The sign-off's extraction gave 685.6 pF of wire capacitance at the slow corner, 612.2 pF at the typical corner and 538.7 pF at the fast corner (d0fbd49 sign-off).
 
 The project's own scripts ran in the same run.
 The scan shift simulation of the final netlist, the four-state simulation of the control outputs after reset on the RTL, and the lane and clock reports on the routed layout passed.
-The size report failed on core utilization only: 53.3% against the specification's 52%.
+The size report failed on core utilization only: 52.9% against the specification's 52%, outside the report's window of 0.5 point.
 ``signoff/pending`` lists that miss as open, so the scripts ended CHECKS OPEN.
-``make margins`` passed: in a timing run of its own on the sign-off's database and slow-corner parasitics, the worst setup slack is +0.481 ns, and +0.278 ns with every wire capacitance a tenth higher.
+``make margins`` passed: in a timing run of its own on the sign-off's database and slow-corner parasitics, the worst setup slack is +0.332 ns, and +0.122 ns with every wire capacitance a tenth higher.
 ``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
-The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable, the ``record`` check at 17 of 17 (run record "Release 2.0").
+The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
 
-The hand-off's own extraction was not compared with the sign-off's for release 2.0.
-In run 551e2cc of release 1.0 the hand-off's extraction gave 607.1 pF of wire capacitance at the typical corner where the sign-off's gave 601.6 pF, about 0.9% more, and the hand-off's Liberty views and data sheet of that run carried that difference.
-The data sheet's worst ``core_clk`` setup slack in functional mode at the slow corner is 0.36 ns, where the sign-off found 0.409 ns on the same layout (c27d828 hand-off data sheet and sign-off).
+The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit d0fbd49, which hold the same 58,618 nets.
+The hand-off's gave 616.2 pF of wire capacitance where the sign-off's gave 612.2 pF, about 0.65% more, and the largest difference on one net is 9.0 fF.
+Their resistances were not compared.
+The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 0.65%.
+The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.39 ns in functional mode at the slow corner, where the sign-off found 0.415 ns on the same layout (d0fbd49 hand-off data sheet and sign-off).
 
 These were not run:
 
+- an ECO, since release 3.0 uses no spare cell
 - the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
 - DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes
-- a comparison of the hand-off's own extraction with the sign-off's for release 2.0
-- a metal-only ECO on the spare cells
+- an extraction of the metal fill, which the sign-off's and the hand-off's extractions leave out and ``make margins`` allows for with a tenth more wire capacitance
 - a check of the Liberty and LEF views in a board-level or top-level timing run
 - any measurement on silicon
