@@ -74,3 +74,4 @@ stitch_nearest,4651272,layout and signoff --only slack electrical (8 threads) wi
 ci_be3a74e,be3a74e,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 735 s"
 release_3_0,d0fbd49,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.415,0.000,+0.096,,0,1374983,59414,"new base layout; SIGNOFF PASS 29 passed 5 N/A; goals 3 of 3 (power 41.50 mW, aim 43.0); CHECKS OPEN (size_report 52.9%, listed; aim 53.0 met); margins +0.332/+0.122; make signoff 47.6 min; handoff PASS; --release SIGNOFF PASS release true 30 passed 4 N/A record 17 of 17 31.9 min; final DEF 7df296c6; see release_3_0.rst"
 ci_d0fbd49,d0fbd49,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 741 s"
+ci_2cda8d2,2cda8d2,make ci (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"7 passed, 0 failed, 555 s, after document commits on d0fbd49"
