@@ -75,3 +75,7 @@ ci_be3a74e,be3a74e,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed
 release_3_0,d0fbd49,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.415,0.000,+0.096,,0,1374983,59414,"new base layout; SIGNOFF PASS 29 passed 5 N/A; goals 3 of 3 (power 41.50 mW, aim 43.0); CHECKS OPEN (size_report 52.9%, listed; aim 53.0 met); margins +0.332/+0.122; make signoff 47.6 min; handoff PASS; --release SIGNOFF PASS release true 30 passed 4 N/A record 17 of 17 31.9 min; final DEF 7df296c6; see release_3_0.rst"
 ci_d0fbd49,d0fbd49,make ci (fresh clone; empty HOME; 4 threads),,,,,,,,"7 passed, 0 failed, 741 s"
 ci_2cda8d2,2cda8d2,make ci (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"7 passed, 0 failed, 555 s, after document commits on d0fbd49"
+repair_split_multipass,74b57c2+,repair stage alone on the 3.0 routed database with the setup margin raised to 0.40 ns in a scratch copy (4 threads),+0.247,,,,,,,"check of the one-process-a-step repair: three passes (-0.289 to +0.022, +0.236, +0.247) and the judging step, no STA-3539; a malformed state file stops the step; one pass at the real margin gave a DEF equal to the single-process stage's"
+scan_hops_2_2_vs_3_0,bcaa225 and 74b57c2,placement of the 2.2 and 3.0 flows (scan chain steps measured on 9_placed),,,,,,,,"sum of Manhattan steps between chained flops 0.318 m (2.2, placement order) against 1.258 m (3.0, 10 um serpentine inside a gate's run); led to the nearest-register order (0.50 m)"
+liberty_revision_probe,74b57c2,timing of the final database on sign-off's slow and fast parasitics with the kit's cell Liberty (0.1.4) and the platform's (0.1.3),+0.094,,+0.083,,,,,"0.1.3 gave +0.256 and +0.110 as sign-off; worst with 0.1.4 a reader slot of the delayed search; led the own reports to read the platform's copy; release layout not timed with 0.1.4"
+gate_enables_3_0,d0fbd49,clock gating checks of the 40 new gates on sign-off's slow parasitics (platform Liberty),+0.522,,,,,,,"worst the prompt search's reader 0 slot 0; other kinds at least +1.538; trees below each gate counted; see release_3_0.rst"
