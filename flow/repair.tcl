@@ -1,12 +1,8 @@
-# Repair on extracted parasitics, one step in each run of the layout tool
-#
-# The stage runs this script for FLOW_REPAIR_STEP = 1, 2, ... each in a process of its own, so that every step
-# defines its scenes and reads its parasitics once: the timer keeps each scene and parasitics file until the process
-# ends, and has no command that unloads one. A step reads the database that the step before wrote (step 1 the routed
-# one), extracts it and times it. Step 1 always repairs. A later step first judges the pass before it: while the
-# worst setup slack stays short of the margin, still improves and fewer than three passes have run, it repairs again
-# and writes 11_repair_N.odb with repair_state.txt for the next step; otherwise it writes the database as it read it
-# to 11_repaired.odb, which ends the stage.
+# Repair on extracted parasitics, one step a process
+
+# The stage runs one step in each process (FLOW_REPAIR_STEP = 1, 2, ...), because the timer has no command that
+# unloads a scene or a parasitics file. A step that repairs writes 11_repair_N.odb and repair_state.txt for the next
+# one, and the step that judges the last pass enough writes 11_repaired.odb.
 
 source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
@@ -43,11 +39,34 @@ proc report_worst_paths {title} {
     report_checks -scenes func_slow -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 3
 }
 
-# Repair slews and loads, then setup and hold, on the extracted wires, and route the changes again
-# A slow edge on a long routed wire is the most sensitive to the coupling of the unextracted fill, so a fifth of each
-# slew and load limit is kept in hand.
-proc repair_pass {pass worst} {
-    global block flow_dir routed_setup_margin
+# Judge the pass before
+# The new wires differ from the estimates that the repair used, so the layout is extracted again and repaired once
+# more while the worst setup slack stays short of the margin and still improves.
+file delete -force $flow_dir/11_repaired.odb
+if {$step == 1} {
+    report_scenes $scenes 5
+    report_worst_paths "before the repair"
+    set again 1
+} else {
+    set state [open $flow_dir/repair_state.txt]
+    set fields [split [string trim [read $state]]]
+    close $state
+    if {[llength $fields] != 4 || [lindex $fields 0] ne "step" || [lindex $fields 1] != $step
+        || [lindex $fields 2] ne "worst" || ![string is double -strict [lindex $fields 3]]} {
+        error "repair: repair_state.txt does not hand step $step a worst slack: '$fields'"
+    }
+    set before [lindex $fields 3]
+    set pass [expr {$step - 1}]
+    puts "repair pass $pass: worst setup slack [format %.3f $before] to [format %.3f $worst] ns"
+    set again [expr {$step <= $most_passes && $worst < $routed_setup_margin - 0.02 && $worst > $before}]
+}
+file delete -force $flow_dir/repair_state.txt
+
+if {$again} {
+    # Repair slews and loads, then setup and hold, on the extracted wires, and route the changes again
+    # A slow edge on a long routed wire is the most sensitive to the coupling of the unextracted fill, so a fifth of
+    # each slew and load limit is kept in hand.
+    set pass $step
     set record [open $flow_dir/repair_changes.txt [expr {$pass == 1 ? "w" : "a"}]]
     set recorded [record_cells $block]
     remove_fillers
@@ -74,35 +93,8 @@ proc repair_pass {pass worst} {
     set state [open $flow_dir/repair_state.txt w]
     puts $state "step [expr {$pass + 1}] worst [format %.6f $worst]"
     close $state
-}
-
-# Judge the pass before
-# The new wires differ from the estimates that the repair used, so the layout is extracted again and repaired once
-# more while the worst setup slack stays short of the margin and still improves.
-file delete -force $flow_dir/11_repaired.odb
-if {$step == 1} {
-    report_scenes $scenes 5
-    report_worst_paths "before the repair"
-    set again 1
 } else {
-    set state [open $flow_dir/repair_state.txt]
-    set fields [split [string trim [read $state]]]
-    close $state
-    if {[llength $fields] != 4 || [lindex $fields 0] ne "step" || [lindex $fields 1] != $step
-        || [lindex $fields 2] ne "worst" || ![string is double -strict [lindex $fields 3]]} {
-        error "repair: repair_state.txt does not hand step $step a worst slack: '$fields'"
-    }
-    set before [lindex $fields 3]
-    set pass [expr {$step - 1}]
-    puts "repair pass $pass: worst setup slack [format %.3f $before] to [format %.3f $worst] ns"
-    set again [expr {$step <= $most_passes && $worst < $routed_setup_margin - 0.02 && $worst > $before}]
-}
-file delete -force $flow_dir/repair_state.txt
-
-if {!$again} {
     report_scenes $scenes 5
     report_worst_paths "after the repair"
     write_db $flow_dir/11_repaired.odb
-} else {
-    repair_pass $step $worst
 }

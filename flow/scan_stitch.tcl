@@ -104,6 +104,8 @@ set order [lsort -index 0 -integer -decreasing [lsort -index 1 [dict keys $domai
 # registers can be spread over a store or an engine, where a fine serpentine crosses the whole spread on every row.
 # The chain must never end on a synchronizer's first stage, and a stage that follows its first stage directly keeps
 # the synchronizer whole.
+
+# Sort items of name, x and y into rows of a band, each row the other way from the last
 proc serpentine {items band} {
     set rows [dict create]
     foreach item $items {
@@ -122,6 +124,7 @@ proc serpentine {items band} {
     return $ordered
 }
 
+# Step from a point to the nearest register left, until none is left
 proc nearest_path {members x y} {
     set left $members
     set path {}
