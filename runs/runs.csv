@@ -79,3 +79,4 @@ repair_split_multipass,74b57c2+,repair stage alone on the 3.0 routed database wi
 scan_hops_2_2_vs_3_0,bcaa225 and 74b57c2,placement of the 2.2 and 3.0 flows (scan chain steps measured on 9_placed),,,,,,,,"sum of Manhattan steps between chained flops 0.318 m (2.2, placement order) against 1.258 m (3.0, 10 um serpentine inside a gate's run); led to the nearest-register order (0.50 m)"
 liberty_revision_probe,74b57c2,timing of the final database on sign-off's slow and fast parasitics with the kit's cell Liberty (0.1.4) and the platform's (0.1.3),+0.094,,+0.083,,,,,"0.1.3 gave +0.256 and +0.110 as sign-off; worst with 0.1.4 a reader slot of the delayed search; led the own reports to read the platform's copy; release layout not timed with 0.1.4"
 gate_enables_3_0,d0fbd49,clock gating checks of the 40 new gates on sign-off's slow parasitics (platform Liberty),+0.522,,,,,,,"worst the prompt search's reader 0 slot 0; other kinds at least +1.538; trees below each gate counted; see release_3_0.rst"
+ci_30c3547,30c3547,make ci (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"7 passed, 0 failed, 527 s, after the flow tidy that keeps the final DEF"
