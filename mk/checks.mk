@@ -60,12 +60,19 @@ checks-test:
 	    --out $(CHECKS_DIR)/test
 
 # Slew and load margins at each corner, and slow-corner slack with the wire capacitance a tenth higher
-# Both read sign-off's database and parasitics of the routed layout, after make signoff. The metal fill is not
+# Both read sign-off's layout and parasitics of the routed layout, after make signoff. The metal fill is not
 # extracted, so the setup slack with a tenth more wire capacitance must stay positive, a gate of the release; the
-# slews and loads are listed for reading.
+# slews and loads are listed for reading. The slack run times the DEF that sign-off wrote, which must match the
+# sha256 that sign-off's report records for the configured DEF, with sign-off's clock propagation and checks. Where
+# its nominal figure reads kinder than sign-off's worst functional setup slack at the slow corner, the figure at the
+# higher capacitance is judged less that difference.
 MARGIN_SIGNOFF ?= build/signoff/cuttyhunk
 MARGIN_OUT := $(CHECKS_DIR)/margins
 MARGIN_CAP_FACTOR ?= 1.1
+MARGIN_CONFIGURED_DEF = build/flow/final.def
+MARGIN_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+MARGIN_LEF = $(MARGIN_LEF_DIR)/sg13g2_tech.lef $(MARGIN_LEF_DIR)/sg13g2_stdcell.lef $(MARGIN_LEF_DIR)/sg13g2_io.lef \
+    $(MARGIN_LEF_DIR)/bondpad_70x70.lef $(MARGIN_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 MARGIN_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 margin_libraries = $(MARGIN_LIB_DIR)/sg13g2_stdcell_$(1).lib $(MARGIN_LIB_DIR)/sg13g2_io_$(2).lib \
     $(MARGIN_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(3).lib
@@ -88,13 +95,75 @@ margins:
 	done
 	@for factor in 1.0 $(MARGIN_CAP_FACTOR); do \
 	    echo "margins: slow-corner slack with the wire capacitance times $$factor"; \
-	    least=""; [ $$factor = $(MARGIN_CAP_FACTOR) ] && least=0; \
-	    MARGIN_LIBERTY="$(MARGIN_slow_1p08V_125C)" MARGIN_DATABASE=$(MARGIN_SIGNOFF)/layout/final.odb \
-	        MARGIN_SPEF=$(MARGIN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    floor=""; [ $$factor = $(MARGIN_CAP_FACTOR) ] && floor=0; \
+	    base_out=""; base_in=$(MARGIN_OUT)/base.txt; [ $$factor = 1.0 ] && { base_out=$$base_in; base_in=""; rm -f $$base_out; }; \
+	    MARGIN_LIBERTY="$(MARGIN_slow_1p08V_125C)" MARGIN_LEF="$(MARGIN_LEF)" \
+	        MARGIN_DEF=$(MARGIN_SIGNOFF)/layout/final.def MARGIN_SIGNOFF_REPORT=$(MARGIN_SIGNOFF)/report.json \
+	        MARGIN_CONFIGURED_DEF=$(MARGIN_CONFIGURED_DEF) MARGIN_SPEF=$(MARGIN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	        MARGIN_SCALED_SPEF=$(MARGIN_OUT)/slow_times_$$factor.spef MARGIN_CAP_FACTOR=$$factor \
-	        MARGIN_SDC=constraints/func.sdc MARGIN_LEAST_SLACK=$$least \
-	        openroad -no_splash -exit scripts/capacitance_margin.tcl > $(MARGIN_OUT)/capacitance_$$factor.txt 2>&1 \
-	        || { tail -n 20 $(MARGIN_OUT)/capacitance_$$factor.txt; exit 1; }; \
-	    grep "worst slack" $(MARGIN_OUT)/capacitance_$$factor.txt; \
+	        MARGIN_SDC=constraints/func.sdc MARGIN_SLACK_FLOOR=$$floor MARGIN_BASE_OUT=$$base_out MARGIN_BASE_IN=$$base_in \
+	        MARGIN_PATHS=$(MARGIN_OUT)/paths_$$factor.txt \
+	        $(subst {script},scripts/capacitance_margin.tcl,$(CHECK_LAYOUT)) > $(MARGIN_OUT)/capacitance_$$factor.txt 2>&1 \
+	        || { rm -f $(MARGIN_OUT)/slow_times_*.spef; tail -n 20 $(MARGIN_OUT)/capacitance_$$factor.txt; exit 1; }; \
+	    grep -E "^(layout|worst slack|setup slack|sign-off's setup)" $(MARGIN_OUT)/capacitance_$$factor.txt; \
 	done
 	@rm -f $(MARGIN_OUT)/slow_times_*.spef
+
+# Timing of a routed layout with the kit's own cell Liberty, a later revision than the platform's copy
+# It reads sign-off's DEF and parasitics as the margin run does, with the pads' and SRAMs' views of the platform,
+# and times each mode at the slow and fast corner in a session of its own. It is an analysis beside sign-off and
+# judges no slack. A missing library, layout or parasitics file fails it.
+PROBE_SIGNOFF ?= build/signoff/cuttyhunk
+PROBE_OUT := $(CHECKS_DIR)/liberty_probe
+PROBE_CELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+PROBE_slow_1p08V_125C = $(PROBE_CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(MARGIN_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(MARGIN_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+PROBE_fast_1p32V_m40C = $(PROBE_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(MARGIN_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(MARGIN_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+.PHONY: liberty-probe
+
+liberty-probe:
+	@mkdir -p $(PROBE_OUT)
+	@for mode in func shift; do \
+	    for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	        echo "liberty-probe: $$mode mode at $$corner with $(PROBE_CELL_DIR)"; \
+	        libraries="$(PROBE_slow_1p08V_125C)"; \
+	        [ $$corner = fast_1p32V_m40C ] && libraries="$(PROBE_fast_1p32V_m40C)"; \
+	        PROBE_MODE=$$mode PROBE_CORNER=$$corner PROBE_LIBERTY="$$libraries" PROBE_LEF="$(MARGIN_LEF)" \
+	            PROBE_DEF=$(PROBE_SIGNOFF)/layout/final.def PROBE_SPEF=$(PROBE_SIGNOFF)/parasitics/$$corner.spef \
+	            PROBE_SDC=constraints/$$mode.sdc PROBE_PATHS=$(PROBE_OUT)/paths_$${mode}_$$corner.txt \
+	            $(subst {script},scripts/liberty_probe.tcl,$(CHECK_LAYOUT)) > $(PROBE_OUT)/$${mode}_$$corner.txt 2>&1 \
+	            || { tail -n 20 $(PROBE_OUT)/$${mode}_$$corner.txt; exit 1; }; \
+	        grep -q "^PROBE done$$" $(PROBE_OUT)/$${mode}_$$corner.txt \
+	            || { echo "liberty-probe: $(PROBE_OUT)/$${mode}_$$corner.txt is incomplete"; exit 1; }; \
+	        grep -E "^(liberty .*stdcell|layout|PROBE (worst|path))" $(PROBE_OUT)/$${mode}_$$corner.txt; \
+	    done; \
+	done
+
+# Placed area by unit and class, repair buffers against the fanout limit, and the read multiplexers by register
+# array, on a routed layout and its netlist; for reading, never a gate
+check_area_breakdown = $(PYTHON) scripts/area_breakdown.py $(CHECK_DATABASE) --netlist $(CHECK_NETLIST) \
+    --out $(CHECKS_DIR)/area_breakdown --layout-tool '$(CHECK_LAYOUT)'
+
+.PHONY: area-breakdown
+
+area-breakdown:
+	$(check_area_breakdown)
+
+# Clock tree and hold cell breakdown of a routed layout, for reading
+# It reads the routed database and sign-off's slow and fast parasitics, and fails on a missing input or an empty
+# table.
+CLOCK_TREE_OUT := $(CHECKS_DIR)/clock_tree_breakdown
+check_clock_tree_breakdown = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) \
+    CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) $(subst {script},scripts/clock_tree_breakdown.tcl,$(CHECK_LAYOUT))
+
+.PHONY: clock-tree-breakdown
+
+clock-tree-breakdown:
+	@mkdir -p $(CLOCK_TREE_OUT)
+	@echo "clock-tree-breakdown: $(CHECK_DATABASE) with $(CHECK_SPEF_SLOW) and $(CHECK_SPEF_FAST)"
+	@$(check_clock_tree_breakdown) > $(CLOCK_TREE_OUT)/report.txt 2>&1 \
+	    || { tail -n 20 $(CLOCK_TREE_OUT)/report.txt; exit 1; }
+	@grep -q "^CHECK done$$" $(CLOCK_TREE_OUT)/report.txt || { echo "clock-tree-breakdown: the report is incomplete"; exit 1; }
+	@echo "clock-tree-breakdown: tables in $(CLOCK_TREE_OUT)/report.txt"

@@ -38,7 +38,12 @@ def main():
             continue
         for kind, fields in records:
             if "parasitics" in fields:
-                source = fields["parasitics"].replace("_", " ")
+                # Put back the spaces of the record, but not in the file name that follows "read from"
+                source = fields["parasitics"]
+                if source.startswith("read_from_"):
+                    source = "read from " + source[len("read_from_"):]
+                else:
+                    source = source.replace("_", " ")
                 check.note(f"{corner}: parasitics {source}")
                 if not source.startswith(("read", "extracted")):
                     check.note(f"{corner}: the figures are estimates until the routed design is extracted")

@@ -8,6 +8,10 @@ read_spef $::env(MARGIN_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MARGIN_SDC)
 
+# Propagate every clock, as sign-off does
+# An ideal clock leaves the tree's nets out of the slew and load checks.
+set_propagated_clock [all_clocks]
+
 # Report the worst pin of each limit
 puts "== worst against the limits"
 report_check_types -max_slew -max_capacitance -max_fanout -digits 3
