@@ -15,3 +15,7 @@ export FLOW_EXTRACTION
 # The routing stage sources this script for its options of setup repair on global routes.
 FLOW_ROUTE_REPAIR ?= tools/route_repair.tcl
 export FLOW_ROUTE_REPAIR
+
+# The clock tree stage sources this script for the tree builder's options.
+FLOW_CTS_OPTIONS ?= tools/cts_options.tcl
+export FLOW_CTS_OPTIONS
