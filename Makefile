@@ -16,7 +16,10 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/cuttyhunk_pkg.sv $(filter-out rtl/cuttyhunk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl flow/common.tcl tools/tools.mk
+# SRAM views for the layout, with the read data pins' capacitance limit written in the library's unit
+SRAM_LIBERTY := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
+    $(FLOW_DIR)/liberty/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
+LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl flow/common.tcl tools/tools.mk $(SRAM_LIBERTY)
 
 .PHONY: all synth floorplan place ci-flow check-floorplan picture clean-flow FORCE
 all: place
@@ -32,6 +35,10 @@ $(FLOW_DIR)/$(1).sha: $(2) FORCE | $(FLOW_DIR)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
+
+$(FLOW_DIR)/liberty/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib flow/sram_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/sram_liberty.py $< $@
 
 # Synthesis
 $(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl))

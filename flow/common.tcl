@@ -1,6 +1,7 @@
 # Shared steps of the layout stages after placement
 
 # Read the cells, pads and SRAM at each corner, and return each corner's list of libraries
+# The SRAM's views are the build's copies, whose read data pins keep the capacitance limit that sign-off reads.
 proc read_corner_libraries {{corners {slow fast}}} {
     global platform sram_master
     set views {
@@ -11,7 +12,7 @@ proc read_corner_libraries {{corners {slow fast}}} {
     set scene_libraries {}
     foreach corner $corners {
         lassign [dict get $views $corner] cells pads sram
-        set libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib $platform/lib/${sram_master}_$sram.lib]
+        set libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib $::env(FLOW_DIR)/liberty/${sram_master}_$sram.lib]
         foreach library $libraries {
             read_liberty $library
         }
@@ -39,16 +40,9 @@ proc define_mode_scenes {scene_libraries {spef 0}} {
     set_mode func
 }
 
-# Set the repair's cells, the SRAMs' hold room and the routing layers' shares
-# The SRAMs' clock pins get 0.1 ns more hold uncertainty, because their input hold times vary most across the
-# corners.
+# Set the repair's cells and the routing layers' shares
 proc set_repair_and_routing {} {
     set_dont_use $::dont_use_cells
-    foreach mode {func shift} {
-        set_mode $mode
-        set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
-    }
-    set_mode func
     set_routing_layers -signal $::signal_layers
     dict for {layer adjustment} $::routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment

@@ -163,11 +163,20 @@ global_connect
 detailed_placement
 
 # Build the trees from the pads
-# The builder lays the core_clk trunk itself, as a chain of large inverters from the southwest pad to the middle
-# of the core, and balances every branch to the farthest registers in the northeast. Leaves drive 8 pins at most,
-# the kit's fanout limit. It copies no gate: a copy of a test clock mux, made while the mux's core_clk input is off
-# the net, would leave its registers without a clock in shift mode.
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -no_gate_clones
+# The builder lays the core_clk trunk itself from the southwest pad to the middle of the core and balances every
+# branch to the farthest registers in the northeast. Leaves drive 8 pins at most, the kit's fanout limit, and are
+# buf_1 to buf_4 sized to their cluster's pins and spread for a slew of 120 ps at the registers, against sign-off's
+# 150 ps at the typical corner. With its own choice the builder drove the clusters of 90 to 170 um that the gated
+# registers form with buf_4 to buf_16 for 84 ps. Given a leaf list it also takes inverters above the leaves. The
+# make include names a script with the layout tool's option for the slew aim. The builder copies no gate: a copy of
+# a test clock mux, made while the mux's core_clk input is off the net, would leave its registers without a clock in
+# shift mode.
+set cts_tool_options {}
+if {[info exists ::env(FLOW_CTS_OPTIONS)] && $::env(FLOW_CTS_OPTIONS) ne ""} {
+    source $::env(FLOW_CTS_OPTIONS)
+}
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -no_gate_clones \
+    -sink_clustering_buffer {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {*}$cts_tool_options
 
 # Show where the core_clk trunk ends
 set net $core_clk_net
@@ -350,16 +359,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slews and loads, setup, then hold
-# The SRAMs' clock pins get 0.1 ns more hold uncertainty for the repair, because their input hold times vary most
-# across the corners.
+# Repair slews, loads and fanout, setup, then hold
+# This is the layout's first repair of slews, loads and fanout: one at placement as well added buffers that this
+# one built again.
 repair_design
 repair_timing -setup
-foreach mode {func shift} {
-    set_mode $mode
-    set_clock_uncertainty -hold 0.15 [lmap sram $srams {timer_pin [$sram findITerm A_CLK]}]
-}
-set_mode func
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose

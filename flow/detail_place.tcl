@@ -1,4 +1,4 @@
-# Repair and detailed placement
+# Detailed placement
 
 source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
@@ -11,11 +11,7 @@ set_dont_use $dont_use_cells
 # Connect the lockup latches and their ties to the supplies
 global_connect
 
-# Buffer long and wide nets, scan_en and the resets among them
-estimate_parasitics -placement
-repair_design
-
-# Hold the scan enable tree as planned and repaired
+# Hold the scan enable tree as planned
 # Later repairs would otherwise take a third of its repeaters out and put buffers of their own in.
 source flow/trees.tcl
 dict for {root_name pin} [tree_roots] {

@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 .PHONY: cts route repair finish gds routed-picture signoff signoff-quick
 
 # Clock trees, routing, repair on extracted parasitics and the final checks
-$(eval $(call layout_stage,cts,flow/cts.tcl,$(FLOW_DIR)/9_placed.odb,$(FLOW_DIR)/10_cts.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(FLOW_DIR)/9_placed.odb $(FLOW_CTS_OPTIONS),$(FLOW_DIR)/10_cts.odb))
 $(eval $(call layout_stage,route,flow/route.tcl,$(FLOW_DIR)/10_cts.odb $(FLOW_ROUTE_REPAIR),$(FLOW_DIR)/11_route.odb))
 # The repair runs each step in a process of its own, so that no step keeps the scenes and parasitics of the one
 # before: a step that repairs writes 11_repair_N.odb and repair_state.txt, and the step that judges the last pass
