@@ -8,8 +8,9 @@ synth = "build/flow/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Aim of release 3.0: power at the workload with the busy registers behind clock gates, typical corner
-# Run record "Registers clocked on every cycle" derives it from release 2.2's 50.48 mW and the groups' load rates.
+# Power at the workload, typical corner, held at release 3.0's figure
+# Run record "Area at release 3.0": the area recovered in release 3.1 must not cost power, and release 3.0 took
+# 41.50 mW.
 [[goal]]
 figure = "power_mw"
-max = 43.0
+max = 41.50
