@@ -167,3 +167,20 @@ clock-tree-breakdown:
 	    || { tail -n 20 $(CLOCK_TREE_OUT)/report.txt; exit 1; }
 	@grep -q "^CHECK done$$" $(CLOCK_TREE_OUT)/report.txt || { echo "clock-tree-breakdown: the report is incomplete"; exit 1; }
 	@echo "clock-tree-breakdown: tables in $(CLOCK_TREE_OUT)/report.txt"
+
+# Slack of the merge loop, the stores into their engine and the engine's own loop, each plate at slow and fast
+# It reads a routed database and sign-off's parasitics, for reading beside sign-off's slack check.
+LOOP_OUT := $(CHECKS_DIR)/loop_slack
+
+.PHONY: loop-slack
+
+loop-slack:
+	@mkdir -p $(LOOP_OUT)
+	@for corner in slow fast; do \
+	    spef=$(CHECK_SPEF_SLOW); [ $$corner = fast ] && spef=$(CHECK_SPEF_FAST); \
+	    CHECK_DESIGN=$(CHECK_DATABASE) CHECK_CORNER=$$corner CHECK_SDC=constraints/func.sdc CHECK_SPEF=$$spef \
+	        $(subst {script},scripts/loop_slack.tcl,$(CHECK_LAYOUT)) > $(LOOP_OUT)/$$corner.txt 2>&1 \
+	        || { tail -n 20 $(LOOP_OUT)/$$corner.txt; exit 1; }; \
+	    grep -q "^LOOP done$$" $(LOOP_OUT)/$$corner.txt || { echo "loop-slack: $(LOOP_OUT)/$$corner.txt is incomplete"; exit 1; }; \
+	    grep "^LOOP corner" $(LOOP_OUT)/$$corner.txt; \
+	done
