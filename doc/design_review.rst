@@ -7,7 +7,7 @@ A second review worked cases through the corrected specification (S1 to S5).
 Row S6 is a defect of the lane ingress found after release 1.0 by reading the RTL against the specification, and release 1.1 fixes it.
 Rows S7 and S8 are the two lane ingress readings that the test plan of release 2.0 listed as reached by no run; runs written for them failed on the 2.0 RTL, and release 2.1 fixes both by an ECO in the metal layers.
 Row S9 is the restart after a stop that the test plan of release 2.1 listed as not settled; a run written for it failed on the RTL of release 2.1, and release 2.2 fixes it by a second ECO in the metal layers.
-The plan of release 2.0 was reviewed in the same way (R27 to R33), and so was the plan of release 3.0 (R34 to R41).
+The plan of release 2.0 was reviewed in the same way (R27 to R33), and so were the plans of release 3.0 (R34 to R41) and release 3.1 (R42 to R46).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
 
@@ -227,6 +227,31 @@ Every fix stands in the specification, the interface document or the integration
      - serious
      - Those settings, targets and both ECO instantiations left in the base commit of release 3.0; the ECO template stays for the next fix.
      - ``make handoff`` after ``make signoff`` from a clean clone, its GDS the one that sign-off checked
+   * - R42
+     - Spending the skew budget between branches lands on the one-cycle loops: without balancing, the middle band takes the clock before the northeast store channel, and the merge loop launches in stores 6 and 7 and captures in the middle band in one cycle, so 0.5 ns of skew would take its slack from +0.415 ns below zero and even 0.2 ns below the +0.3 ns floor.
+     - serious
+     - The tree stays one tree that the builder balances, since the new leaves left at most 149 cells above the gates over the least tree for a spent budget to give back. The merge loop, the stores into their engine and the engine's own loop are timed on the 3.1 layout, and the +0.3 ns floor holds after the tree change.
+     - ``make loop-slack`` on the 3.1 layout, slow and fast (run record "Area recovery in release 3.1": merge loops +0.777 and +0.548 ns at slow), and sign-off ``slack`` of the 3.1 release run
+   * - R43
+     - The margin gate's base was not sign-off's: it read +0.332 ns on both 2.2 and 3.0 while sign-off read +0.189 and +0.415 ns, and a gate passed at +0.01 ns on a base 0.143 ns kinder is about -0.13 ns on sign-off's.
+     - serious
+     - The gate times sign-off's DEF with propagated clocks, checks the DEF's sha256 against sign-off's report, and judges its figure at a tenth more capacitance less any difference by which its own base reads kinder than sign-off's. The ideal clocks were the cause.
+     - ``make margins`` of the 3.1 release run against its final DEF's sum, and the path comparison in the run record "Margin gate against sign-off"
+   * - R44
+     - A narrowed read path that loses a counter's upper bits passes the locked testbench, the mutant bar and the netlist-to-RTL equivalence, since no run reaches bits 24 to 31.
+     - serious
+     - Each changed module is to be proved equal to its 3.0 module before layout. Release 3.1 changes no RTL module: the read multiplexers were found at the least that their readers need.
+     - none needed in 3.1, since ``rtl/`` is the 3.0 RTL (run record "Area at release 3.0", Read multiplexers)
+   * - R45
+     - The clock tree's excess was overstated: each of the gates drives its own subtree, and the other clocks have their own levels, so the least tree is about 2,540 cells and the excess about 530, not 900.
+     - minor
+     - The least tree is counted per gate and per clock from the 3.0 netlist and sets the tree's share of the aim.
+     - ``make clock-tree-breakdown`` on the 3.0 layout (run record "Area at release 3.0", Clock tree)
+   * - R46
+     - The size report's band on the placed count (within 10% of 62,500) fails before 52.0% is reached if the area comes out of repair buffers.
+     - minor
+     - The specification corrects the planned placed count to 59,000 from the 3.1 layout with the cells removed by cause (Planned size), and the size report holds the placed count within 10% of it; the synthesized count stays the design's size.
+     - size report of the 3.1 release run (58,963 placed cells)
    * - S1
      - A lane silent for more than 1024 cycles came back with a wrongly unwrapped time and never rejoined, and lanes starting after reset shared no epoch.
      - serious

@@ -3,7 +3,7 @@ Cuttyhunk-CP specification
 
 Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner.
 It receives hits from eight 23x23 LYSO modules over four source-synchronous lanes, merges inter-crystal scatter into single photons, pairs the singles of the two plates in a prompt and a delayed window, and sends the coincidences to the acquisition board.
-The chip is built in IHP SG13G2 as one flat level named ``cuttyhunk``, with its pad ring, about 62,500 placed cells and eight RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, and runs its core at 133.3 MHz (7.5 ns).
+The chip is built in IHP SG13G2 as one flat level named ``cuttyhunk``, with its pad ring, about 59,000 placed cells and eight RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, and runs its core at 133.3 MHz (7.5 ns).
 The pins, the event format and the registers are given in the interface document.
 
 Data flow
@@ -389,7 +389,11 @@ Clock tree targets
 core_clk enters at the southwest corner pad, where the board's clock fan-out sits.
 A trunk carries it along the south band and up the vertical centre channel to the middle band, where the tree starts, so that its branches to the four quarters of the core are of about equal length.
 The farthest sinks are the northeast store registers and the read side of lane 3's FIFO, about 3.2 mm of route from the pad, and they set the insertion budget.
-A clock gate is followed by a buffer, so that the clock pins below it keep to the clock-pin slew limit of 150 ps at the typical corner.
+The leaves drive at most eight clock pins, the kit's fanout limit, and are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, each sized to its cluster's pins and spread for a slew of 120 ps at the registers, so that the clock pins keep to the clock-pin slew limit of 150 ps at the typical corner.
+The registers behind one clock gate are spread over their unit, so their clusters span 60 to 110 um, and a leaf any larger than ``sg13g2_buf_4`` would only sharpen an edge that the limit does not ask for.
+Above the leaves the tree builder takes buffers or pairs of inverters, whichever is smaller, and a clock gate drives its leaves through one of them.
+Each SRAM's clock pin is hung on the built tree 0.1 ns ahead of the median of the registers that take its read data.
+An earlier SRAM clock would spare delay cells on the macro's inputs, whose hold time is 0.34 to 0.41 ns at the fast corner, but the macro's clock pin counts in the core_clk skew, and the long feeds that an earlier point of the tree needs came out about 0.2 ns faster once routed, which took the skew past 0.6 ns.
 Each rx clock has its own small tree beside its pads.
 These figures are measured by the project's own clock scripts, since the sign-off command counts latency and skew over other sets of registers.
 
@@ -710,6 +714,16 @@ Once repaired it is held under dont_touch, because the later repairs otherwise r
 
 The reset trees stay as placement and repair build them.
 A planned reset tree, built like the scan enable tree, came out larger than the placer's own, because the repair keeps reset nets to sharp edges and split the planned tree's longer nets.
+The repair keeps those edges sharp against the coupling of neighbouring wires, which no check of the design judges, at about 5,000 um2 above what the fanout limit needs on the resets.
+The cure stays, since a glitch on an asynchronous reset clears registers in mid-traffic.
+
+The layout reads copies of the SRAM views in which the read data pins' capacitance limit is written in the library's unit (64 fF).
+The kit's views give it as "6.4e-14" under a unit of 1 pF, which the layout tool read as no load at all, so it buffered each of the 288 read data pins in use, while sign-off reads 64 fF.
+The hold repair keeps the 50 ps hold uncertainty of the constraints at the SRAMs' clock pins, as at every other register.
+
+Placement spreads the standard cells to a density of 0.80.
+They cover about 44% of the rows between the SRAMs, and a density of 0.60 spread them so far that the routed wire came to 4.4 m against 3.7 m, with more buffers on the long nets.
+Slews, loads and fanout are repaired once, after the clock tree, because a repair at placement as well put buffers on about 1,100 nets, of which about 50 broke a limit, and the later repair built them again.
 
 The scan chains pass through the registers of one clock gate in a run before they move on, because the branches of two gates can differ by a few hundred ps once the tree is built, and a shift path between them would need hold buffers to make that up.
 Each gate's registers stand in the chain's serpentine at their centre, and inside a gate's run the chain steps to the nearest register left, starting from the one nearest the chain's end.
@@ -832,9 +846,11 @@ The 64 cycles between them cover a word in progress (13.3 cycles) and the FIFO c
 Planned size
 ~~~~~~~~~~~~
 
-The chip is planned at about 47,000 synthesized and 62,500 placed cells, with CANDIDATES at 3.
+The chip is planned at about 47,000 synthesized and 59,000 placed cells, with CANDIDATES at 3.
 The requirements estimated about 32,000 placed cells, but the registers of the queues and buffers above and the cells that layout adds take the count far beyond that.
-No logic is added or removed to move the count, and the placed count is held within 10% of 62,500.
+No logic is added or removed to move the count, and the placed count is held within 10% of 59,000.
+The placed count was planned at 62,500 from the first full layout, and release 3.1 corrected it to the layout of its own, with the cells that it took out at their causes: 1,240 buffers of the clock tree, 260 buffers on the SRAMs' read data, and repair and hold cells from a shorter wire (the run record "Area recovery in release 3.1").
+The synthesized count stays the design's size.
 
 The run of commit 6130ff0 synthesized 47,442 cells (47,355 standard cells, 79 pads and 8 SRAMs), of which 14,625 are registers.
 The table counts them by the RTL hierarchy in the register names of that netlist.

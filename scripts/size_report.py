@@ -18,7 +18,9 @@ UTILIZATION_PCT = 52.0
 UTILIZATION_WINDOW_PCT = 0.5
 
 # Placed cell count of the specification, with the band that this script allows around it
-PLACED_CELLS = 62500
+# The specification planned 62,500 from the first full layout and corrected it to 59,000 from the layout of
+# release 3.1, with the cells that release took out at their causes.
+PLACED_CELLS = 59000
 PLACED_CELLS_BAND = 0.10
 
 # Classes of the placed design, and whether they count as placed cells
