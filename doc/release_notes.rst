@@ -13,6 +13,10 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - Commit
      - Layout
      - Run record
+   * - 3.1
+     - f21d190
+     - the 3.0 RTL laid out again with area recovered at the clock tree, the SRAM views and the repair
+     - "Release 3.1"
    * - 3.0
      - d0fbd49
      - new base layout, RTL with both fixes and clock gates on the busy registers
@@ -37,6 +41,20 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - 20e0cd8
      - first layout
      - "Release 1.0"
+
+Release 3.1
+-----------
+
+Release 3.1 lays out the RTL of release 3.0 again and brings core utilization inside the specification's window,
+at 52.41% against 52% +- 0.5 (3.0: 52.90%). The clock tree's leaves are the kit's smallest buffers sized for 120 ps
+at the registers, the layout reads SRAM views whose read data pins keep the 64 fF limit that sign-off reads, the
+SRAMs' clock pins get the constraints' hold uncertainty, placement spreads the cells to a density of 0.80, and
+slews, loads and fanout are repaired once, after the tree. The margin gate now times sign-off's DEF with
+propagated clocks. The README gives its figures against release 3.0, and the run records "Area at release 3.0" and
+"Area recovery in release 3.1" the counts and trials behind them.
+
+Figures: setup +0.367 ns and hold +0.076 ns, margin gate +0.159 ns, 39.96 mW at the workload, 52.41% utilization,
+mutants 86.7% and 90%.
 
 Release 3.0
 -----------

@@ -710,7 +710,7 @@ That gives 248 tie cells at the SRAMs instead of 1,872, and they and their nets 
 After the first global placement ``scan_en`` is rebuilt as an inverter tree in groups of eight pins.
 Each set of pins is halved across its wider side until the groups are full, and each group gets an inverter at the middle of its pins, with buffers on the top level where the count of levels would otherwise invert the sinks.
 In release 3.0 the tree has 2,155 repeaters in four levels for the 15,076 scan enable pins of the 14,635 registers, the 86 spare flip-flops and the 355 clock gates.
-Once repaired it is held under dont_touch, because the later repairs otherwise replaced a third of it.
+It is held under dont_touch from detailed placement on, because the later repairs otherwise replaced a third of it.
 
 The reset trees stay as placement and repair build them.
 A planned reset tree, built like the scan enable tree, came out larger than the placer's own, because the repair keeps reset nets to sharp edges and split the planned tree's longer nets.

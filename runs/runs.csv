@@ -80,3 +80,20 @@ scan_hops_2_2_vs_3_0,bcaa225 and 74b57c2,placement of the 2.2 and 3.0 flows (sca
 liberty_revision_probe,74b57c2,timing of the final database on sign-off's slow and fast parasitics with the kit's cell Liberty (0.1.4) and the platform's (0.1.3),+0.094,,+0.083,,,,,"0.1.3 gave +0.256 and +0.110 as sign-off; worst with 0.1.4 a reader slot of the delayed search; led the own reports to read the platform's copy; release layout not timed with 0.1.4"
 gate_enables_3_0,d0fbd49,clock gating checks of the 40 new gates on sign-off's slow parasitics (platform Liberty),+0.522,,,,,,,"worst the prompt search's reader 0 slot 0; other kinds at least +1.538; trees below each gate counted; see release_3_0.rst"
 ci_30c3547,30c3547,make ci (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"7 passed, 0 failed, 527 s, after the flow tidy that keeps the final DEF"
+area_breakdown_3_0,d0fbd49 layout (scripts of fdc93cf),make area-breakdown and make clock-tree-breakdown on the 3.0 final layout and sign-off's parasitics,,,,,,1374670,59414,"classes by unit; buffers 3,086 over the fanout need (22,200 um2 upper bound; resets 646); read multiplexers at one port an array; tree 3,069 cells against a least tree of 2,766; SRAM inputs 814 hold cells; see area_3_0.rst"
+margin_correlation_3_0,d0fbd49 layout (script of fdc93cf),margin gate against sign-off on the 3.0 sign-off folder,+0.414,,+0.327,,,,,"before the fix +0.332 (ideal clocks); sign-off +0.415; +0.181 at 1.1 times the wire capacitance; see margin_correlation.rst"
+trial_tree_slew_130,3a36cf9+,full layout of the 3.0 RTL (4 threads): tree builder slew aim 130 ps with its own leaves,+0.331,0.000,+0.096,,0,1371977,59973,"52.83%; tree 47,700 um2 but logic 3,000 um2 more; see area_recovery_3_1.rst"
+trial_tree_leaves_2_4,3a36cf9+,full layout: leaves sg13g2_buf_2 and buf_4 only,+0.527,0.000,+0.098,,0,1377730,60911,"52.97%; the leaf list let the builder take 877 inverters above the leaves"
+trial_tree_leaves_1_4_slew_120,3a36cf9+,full layout: leaves sg13g2_buf_1 to buf_4 with a slew aim of 120 ps (SRAM hung 0.5 ns ahead by estimate),+0.338,0.000,+0.100,,0,1366652,60213,"52.69%; kept for the tree; the SRAM target was not"
+trial_sram_views_and_lead,3a36cf9+,full layout: SRAM views with the capacitance limit in pF and the SRAM clock timed 0.45 ns ahead of the latest register,+0.361,0.000,+0.100,,0,1362979,59669,"52.60%; SRAM read data buffers 288 to 28; core_clk skew 0.639 ns at slow (over 0.6), so the lead was not kept"
+trial_sram_hold_uncertainty,3a36cf9+,full layout: as above with the SRAM lead 0.35 ns and sign-off's hold uncertainty at the SRAMs and a cluster diameter of 150 um,+0.318,0.000,+0.079,,0,1367265,60433,"52.71%; skew 0.472 ns; the diameter cost 1,000 um2 of tree"
+trial_noise_cures_off,3a36cf9+,full layout at density 0.70 with the layout tool's noise cures off,+0.350,0.000,+0.075,,0,1359857,59597,"52.52% against 52.58% with them; placement 7,200 um2 smaller; a second pair grew; cures kept"
+trial_density_0_60,3a36cf9+,full layout: kept tree and SRAM views at density 0.60,+0.415,0.000,+0.080,,0,1368500,60350,"52.74%; wire 4.41 m; skew 0.440 ns"
+trial_density_0_70,3a36cf9+,full layout at density 0.70,+0.470,0.000,+0.080,,0,1361956,59776,"52.58%; wire 3.98 m"
+trial_density_0_75,3a36cf9+,full layout at density 0.75,+0.341,0.000,+0.079,,0,1366742,59827,"52.70%; wire 3.84 m"
+trial_density_0_80,3a36cf9+,full layout at density 0.80,+0.312,0.000,+0.093,,0,1359196,59386,"52.51%; wire 3.71 m; 9 congested cells in the first global route against 26 at 0.60"
+trial_one_repair_0_70,3a36cf9+,full layout at density 0.70 without repair_design at placement,+0.363,0.000,+0.073,,0,1358753,59377,"52.50%"
+trial_one_repair_0_80,3a36cf9+,full layout at density 0.80 without repair_design at placement,+0.366,0.000,+0.080,,0,1355153,58963,"52.41%; final DEF 8299a56b, equal at 4 and 8 threads with commit 36719e5; sign-off slack/clocks/electrical alone +0.367/+0.076; power 39.96 mW; margins +0.366/+0.159"
+liberty_probe_3_1,36719e5 layout 8299a56b (script of fdc93cf),make liberty-probe with the kit's cell Liberty 0.1.4 on sign-off's parasitics,+0.088,,+0.062,,,,,"0.1.3 (sign-off) +0.367 and +0.076; worst 0.1.4 setup the delayed search's reader 1 fetch_ptr[4] into its slot values; shift +0.722/+0.062"
+loop_slack_3_1,36719e5 layout 8299a56b and d0fbd49 layout,make loop-slack on sign-off's parasitics,+0.548,,+0.162,,,,,"worst merge loop plate 1 at slow (+0.531 on 3.0); stores into engine +0.772; engine loop +0.874; fast hold at least +0.162 (3.0 +0.134)"
+release_3_1,f21d190,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.367,0.000,+0.076,,0,1355154,58963,"3.0 RTL laid out again; SIGNOFF PASS 29 passed 5 N/A; CHECKS PASS (size report 52.41%); margins +0.366/+0.159; power 39.96 mW; 34.8 min; handoff PASS 20 s; --release SIGNOFF PASS release true 30 passed 4 N/A record 17 of 17 19.8 min; final DEF 8299a56b; see release_3_1.rst"

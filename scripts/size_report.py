@@ -52,7 +52,7 @@ PARTS = [
     ("repair", "other", "other buffers", "synthesis"),
     ("clock", "tree_buffers", "tree buffers (clkbuf*, clkload*)", "leaves of at most 8 pins, skew and insertion"),
     ("clock", "own_buffers", "other clock buffers", "the flow's own branches (SRAMs, capture, test clocks)"),
-    ("clock", "inverters", "clock inverters", "the RTL"),
+    ("clock", "inverters", "clock inverters", "the tree builder above its leaves, and the RTL"),
     ("clock", "gates", "clock gates", "the RTL"),
     ("clock", "muxes", "test clock muxes", "the RTL"),
     ("hold", "delay_cells", "delay cells (sg13g2_dlygate*)", "hold in both modes"),
