@@ -5,13 +5,17 @@ Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner, bu
 It takes hits from four front-end boards over source-synchronous lanes and sends coincidence events to the acquisition board, and an SPI port configures it and reads its counters.
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
-These notes describe release 3.0, and every figure below names the run that gave it.
-Release 3.0 is a new base layout, which the flow builds from the RTL of commit d0fbd49.
-The RTL holds the fix of the lane ingress and the release unit and the fix of the restart after a stop, which releases 2.1 and 2.2 carried as metal-only ECOs, and 40 new clock gates stop the clocks of the busy register groups (specification, Clock gates).
+These notes describe release 3.1, and every figure below names the run that gave it.
+Release 3.1 lays out the RTL of release 3.0 again, unchanged, and the flow builds it from the RTL of commit f21d190.
+That RTL holds the fix of the lane ingress and the release unit and the fix of the restart after a stop, and 40 clock gates stop the clocks of the busy register groups (specification, Clock gates).
+Only the layout flow changed, to bring the core utilization inside the specification's 52% +- 0.5.
+The clock tree's leaves are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, sized for a slew of 120 ps at the registers, with inverter pairs or buffers above them.
+The layout reads SRAM views whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
+Placement spreads the cells to a density of 0.80, and slews, loads and fanout are repaired once, after the clock tree (specification, Clock tree targets and Area).
 The flow places 86 clusters of spare cells before global placement, none of them in use in this release, and repairs the routed layout on extracted parasitics.
 The release must also keep a positive setup slack at the slow corner with every wire capacitance a tenth higher (``make margins``).
-The release run of commit d0fbd49 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.0").
-It gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and the project's own scripts ended CHECKS OPEN on the core utilization only, which ``signoff/pending`` lists as open (see What was run).
+The release run of commit f21d190 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.1").
+It gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and the project's own scripts ended CHECKS PASS, with the core utilization at 52.41% (see What was run).
 Its hand-off views were written from the flow's final database with ``make handoff``.
 The notes of earlier releases stand at their commits, which the release notes list.
 
@@ -100,29 +104,29 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 41.50 mW
-     - d0fbd49 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 39.96 mW
+     - f21d190 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
-     - 11.05 mW
-     - d0fbd49 sign-off, as above
+     - 11.06 mW
+     - f21d190 sign-off, as above
    * - of which the standard cells and the SRAMs, the load of the drop analysis on ``VDD``
-     - 30.45 mW
-     - d0fbd49 sign-off, as above, the total less the pads
+     - 28.90 mW
+     - f21d190 sign-off, as above, the total less the pads
    * - of which the clock network
-     - 10.99 mW
-     - d0fbd49 sign-off, as above
+     - 9.53 mW
+     - f21d190 sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - d0fbd49 sign-off, as above, from the SRAM's typical Liberty power tables
+     - f21d190 sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
-     - 0.019 mW
-     - d0fbd49 sign-off, as above
+     - 0.018 mW
+     - f21d190 sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.146% (1.76 mV), at a register (``sg13g2_sdfrbpq_1``) of the plate 1 throughput probe, at (1526, 835) um
-     - d0fbd49 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
+     - 0.154% (1.84 mV), at an XOR gate (``sg13g2_xor2_1``) in the logic of bit 1 of the release unit's pair candidate register, at (1062, 1326) um
+     - f21d190 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.156% (1.87 mV), at an inverter (``sg13g2_inv_1``) on a bit of the release register, at (1291, 870) um
-     - d0fbd49 sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.172% (2.06 mV), at an inverter (``sg13g2_inv_1``) on bit 17 of the plate 0 cluster engine's record energy register, at (1245, 1406) um
+     - f21d190 sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -171,24 +175,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.88 ns
-     - 1.07 ns
-     - d0fbd49 hand-off data sheet
+     - 0.87 ns
+     - 1.10 ns
+     - f21d190 hand-off data sheet
    * - ``core_clk``
      - fast
-     - 0.36 ns
-     - 0.48 ns
-     - d0fbd49 hand-off data sheet
+     - 0.34 ns
+     - 0.46 ns
+     - f21d190 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 1.01 to 1.10 ns
-     - d0fbd49 hand-off data sheet
+     - 1.01 to 1.04 ns
+     - f21d190 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
-     - 0.41 to 0.46 ns
-     - d0fbd49 hand-off data sheet
+     - 0.41 to 0.42 ns
+     - f21d190 hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -234,7 +238,7 @@ Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit d0fbd49 (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit f21d190 (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -278,10 +282,10 @@ Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
 In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` edge at its pin at the slow corner for the east lanes (specification, Modes and test).
-The release run of commit d0fbd49 did not measure that arrival for release 3.0.
+The release run of commit f21d190 did not measure that arrival for release 3.1.
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode from the lane pins by +0.83 ns at the slow corner and +0.34 ns at the fast corner, both on lane 1 (d0fbd49 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode from the lane pins by +0.67 ns at the slow corner and +0.25 ns at the fast corner, both on lane 0 (f21d190 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 The sign-off times shift and capture together in shift mode, and found these worst slacks.
 
@@ -294,30 +298,30 @@ The sign-off times shift and capture together in shift mode, and found these wor
      - Fast
      - Run
    * - setup at the registers
-     - +3.856 ns
-     - +5.785 ns
-     - +6.820 ns
-     - d0fbd49 sign-off, worst path from the ``scan_en`` pin at every corner
+     - +5.077 ns
+     - +6.611 ns
+     - +7.418 ns
+     - f21d190 sign-off, worst path from the ``scan_en`` pin at every corner
    * - setup at the outputs
-     - +0.572 ns
-     - +3.683 ns
-     - +5.284 ns
-     - d0fbd49 sign-off, ``spi_miso`` at every corner
-   * - hold at the registers
-     - +0.282 ns
-     - +0.171 ns
-     - +0.096 ns
-     - d0fbd49 sign-off, on a scan link between two store registers at every corner
+     - +0.795 ns
+     - +3.834 ns
+     - +5.373 ns
+     - f21d190 sign-off, ``spi_miso`` at every corner
+   * - hold at the registers and SRAMs
+     - +0.245 ns
+     - +0.138 ns
+     - +0.076 ns
+     - f21d190 sign-off, from a register of store 7 to its SRAM's address pin ``A_ADDR[2]`` at every corner
    * - hold at the outputs
-     - +6.226 ns
-     - +3.644 ns
-     - +2.403 ns
-     - d0fbd49 sign-off, ``tx_data[1]`` at every corner
+     - +6.056 ns
+     - +3.544 ns
+     - +2.356 ns
+     - f21d190 sign-off, ``tx_data[0]`` at every corner
    * - recovery
-     - +11.972 ns
-     - +15.054 ns
-     - +16.796 ns
-     - d0fbd49 sign-off, ``rst_n`` to a store register at every corner
+     - +11.490 ns
+     - +14.778 ns
+     - +16.657 ns
+     - f21d190 sign-off, ``rst_n`` to an SPI counter register at every corner
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +335,12 @@ The sign-off times shift and capture together in shift mode, and found these wor
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 7,318, with 7 lockup latches
-     - d0fbd49, scan shift simulation of the final netlist
+     - f21d190, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 7,317
-     - d0fbd49, scan shift simulation of the final netlist
+     - f21d190, scan shift simulation of the final netlist
 
 The 86 spare flip-flops are on no chain, and both chains shifted without a mismatch in that simulation.
 
@@ -346,7 +350,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from the final database of the release run of commit d0fbd49, with the sign-off parasitics of that run.
+The figures below come from the final database of the release run of commit f21d190, with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -377,68 +381,68 @@ The figures below come from the final database of the release run of commit d0fb
      -
    * - 0
      - slow
-     - 0.653 ns
-     - 0.770 ns
-     - 4.347 ns
-     - 5.770 ns
-     - 1.423 ns
-     - 2.347 and 2.230 ns
+     - 0.373 ns
+     - 1.061 ns
+     - 4.627 ns
+     - 6.061 ns
+     - 1.434 ns
+     - 2.627 and 1.939 ns
    * - 1
      - slow
-     - 0.560 ns
-     - 0.876 ns
-     - 4.440 ns
-     - 5.876 ns
-     - 1.436 ns
-     - 2.440 and 2.124 ns
+     - 0.589 ns
+     - 0.838 ns
+     - 4.411 ns
+     - 5.838 ns
+     - 1.427 ns
+     - 2.411 and 2.162 ns
    * - 2
      - slow
-     - 0.556 ns
-     - 0.870 ns
-     - 4.444 ns
-     - 5.870 ns
-     - 1.426 ns
-     - 2.444 and 2.130 ns
+     - 0.519 ns
+     - 0.908 ns
+     - 4.481 ns
+     - 5.908 ns
+     - 1.427 ns
+     - 2.481 and 2.092 ns
    * - 3
      - slow
-     - 0.571 ns
-     - 0.869 ns
-     - 4.429 ns
-     - 5.869 ns
-     - 1.440 ns
-     - 2.429 and 2.131 ns
+     - 0.627 ns
+     - 0.785 ns
+     - 4.373 ns
+     - 5.785 ns
+     - 1.412 ns
+     - 2.373 and 2.215 ns
    * - 0
      - fast
-     - 0.428 ns
-     - 0.352 ns
-     - 4.572 ns
-     - 5.352 ns
-     - 0.780 ns
-     - 2.572 and 2.648 ns
+     - 0.331 ns
+     - 0.454 ns
+     - 4.669 ns
+     - 5.454 ns
+     - 0.785 ns
+     - 2.669 and 2.546 ns
    * - 1
      - fast
-     - 0.392 ns
-     - 0.393 ns
-     - 4.608 ns
-     - 5.393 ns
-     - 0.785 ns
-     - 2.608 and 2.607 ns
+     - 0.402 ns
+     - 0.379 ns
+     - 4.598 ns
+     - 5.379 ns
+     - 0.781 ns
+     - 2.598 and 2.621 ns
    * - 2
      - fast
-     - 0.368 ns
-     - 0.415 ns
-     - 4.632 ns
-     - 5.415 ns
+     - 0.370 ns
+     - 0.413 ns
+     - 4.630 ns
+     - 5.413 ns
      - 0.783 ns
-     - 2.632 and 2.585 ns
+     - 2.630 and 2.587 ns
    * - 3
      - fast
-     - 0.383 ns
-     - 0.404 ns
-     - 4.617 ns
-     - 5.404 ns
-     - 0.787 ns
-     - 2.617 and 2.596 ns
+     - 0.406 ns
+     - 0.372 ns
+     - 4.594 ns
+     - 5.372 ns
+     - 0.778 ns
+     - 2.594 and 2.628 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -453,23 +457,23 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 1.052 to 1.127 ns
-     - 0.048 to 0.061 ns
-     - 0.254 to 0.315 ns
-     - 0.040 to 0.050 ns
-     - d0fbd49 lane report, all four lanes
+     - 1.036 to 1.099 ns
+     - 0.043 to 0.055 ns
+     - 0.241 to 0.293 ns
+     - 0.036 to 0.046 ns
+     - f21d190 lane report, all four lanes
    * - fast
-     - 0.429 to 0.454 ns
-     - 0.016 to 0.021 ns
-     - 0.098 to 0.117 ns
-     - 0.012 to 0.016 ns
-     - d0fbd49 lane report, all four lanes
+     - 0.423 to 0.445 ns
+     - 0.015 to 0.019 ns
+     - 0.093 to 0.110 ns
+     - 0.011 to 0.014 ns
+     - f21d190 lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit d0fbd49, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit f21d190, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -499,17 +503,17 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 7.98 ns
-     - 4.51 ns
-     - 2.98 ns (``tx_valid``)
-     - 3.01 ns (``tx_data[1]``)
-     - d0fbd49 hand-off data sheet
+     - 7.63 ns
+     - 4.84 ns
+     - 2.63 ns (``tx_data[1]``)
+     - 3.34 ns (``tx_data[0]``)
+     - f21d190 hand-off data sheet
    * - fast
-     - 9.74 ns
-     - 3.72 ns
-     - 4.74 ns (``tx_valid``)
-     - 2.22 ns (``tx_data[1]``)
-     - d0fbd49 hand-off data sheet
+     - 9.53 ns
+     - 3.93 ns
+     - 4.53 ns (``tx_data[1]``)
+     - 2.43 ns (``tx_data[0]``)
+     - f21d190 hand-off data sheet
 
 SPI
 ~~~
@@ -527,39 +531,39 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 4.98 and -1.89 ns
-     - 2.93 and -0.77 ns
-     - d0fbd49 hand-off data sheet
+     - 4.91 and -1.57 ns
+     - 2.88 and -0.63 ns
+     - f21d190 hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack
-     - 34.99 and 1.81 ns
-     - 37.06 and 0.74 ns
-     - d0fbd49 hand-off data sheet
+     - 35.06 and 1.50 ns
+     - 37.11 and 0.60 ns
+     - f21d190 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 3.60 and -1.21 ns
-     - 2.30 and -0.41 ns
-     - d0fbd49 hand-off data sheet
+     - 3.74 and -1.36 ns
+     - 2.38 and -0.50 ns
+     - f21d190 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 2.09 and -0.07 ns
-     - 1.70 and 0.04 ns
-     - d0fbd49 hand-off data sheet
+     - 2.70 and -0.65 ns
+     - 1.95 and -0.20 ns
+     - f21d190 hand-off data sheet
    * - ``spi_cs_n``
      - worst recovery and removal slack
-     - 12.86 and 1.10 ns
-     - 13.28 and 0.36 ns
-     - d0fbd49 hand-off data sheet
+     - 12.24 and 1.25 ns
+     - 13.03 and 0.45 ns
+     - f21d190 hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 6.88 and 6.00 ns
-     - 2.91 and 2.31 ns
-     - d0fbd49 hand-off data sheet
+     - 6.89 and 5.97 ns
+     - 2.92 and 2.31 ns
+     - f21d190 hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 6.37 and 31.14 ns
+     - 6.37 and 31.11 ns
      - 10.48 and 27.34 ns
-     - d0fbd49 hand-off data sheet
+     - f21d190 hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -576,45 +580,45 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 20.09 and 19.40 ns
-     - -1.02 and -0.30 ns
-     - 0.95 and 0.27 ns
-     - d0fbd49 hand-off data sheet
+     - 19.80 and 19.27 ns
+     - -1.40 and -0.53 ns
+     - 1.32 and 0.50 ns
+     - f21d190 hand-off data sheet
    * - ``scan_en``
-     - 13.93 and 16.85 ns
-     - -1.46 and -0.48 ns
-     - 1.38 and 0.45 ns
-     - d0fbd49 hand-off data sheet
+     - 15.15 and 17.45 ns
+     - -1.36 and -0.32 ns
+     - 1.28 and 0.29 ns
+     - f21d190 hand-off data sheet
    * - ``rx0_frame``, ``rx0_data[3:0]``
-     - 35.83 and 37.62 ns
-     - -1.13 and -0.44 ns
-     - 1.05 and 0.41 ns
-     - d0fbd49 hand-off data sheet
+     - 36.09 and 37.72 ns
+     - -0.75 and -0.28 ns
+     - 0.67 and 0.25 ns
+     - f21d190 hand-off data sheet
    * - ``rx1_frame``, ``rx1_data[3:0]``
-     - 35.71 and 37.55 ns
-     - -0.91 and -0.37 ns
-     - 0.83 and 0.34 ns
-     - d0fbd49 hand-off data sheet
+     - 35.75 and 37.60 ns
+     - -1.02 and -0.37 ns
+     - 0.94 and 0.34 ns
+     - f21d190 hand-off data sheet
    * - ``rx2_frame``, ``rx2_data[3:0]``
-     - 35.54 and 37.51 ns
-     - -1.23 and -0.49 ns
-     - 1.16 and 0.46 ns
-     - d0fbd49 hand-off data sheet
+     - 35.86 and 37.65 ns
+     - -1.09 and -0.41 ns
+     - 1.01 and 0.38 ns
+     - f21d190 hand-off data sheet
    * - ``rx3_frame``, ``rx3_data[3:0]``
-     - 35.63 and 37.55 ns
-     - -1.29 and -0.50 ns
-     - 1.21 and 0.47 ns
-     - d0fbd49 hand-off data sheet
+     - 36.13 and 37.76 ns
+     - -0.99 and -0.36 ns
+     - 0.91 and 0.33 ns
+     - f21d190 hand-off data sheet
    * - ``spi_mosi``
-     - 36.30 and 37.81 ns
-     - -0.80 and -0.28 ns
-     - 0.73 and 0.25 ns
-     - d0fbd49 hand-off data sheet
+     - 36.20 and 37.78 ns
+     - -0.68 and -0.22 ns
+     - 0.60 and 0.19 ns
+     - f21d190 hand-off data sheet
    * - ``spi_cs_n``
-     - 36.72 and 37.95 ns
-     - -0.84 and -0.27 ns
-     - 0.76 and 0.24 ns
-     - d0fbd49 hand-off data sheet
+     - 36.24 and 37.77 ns
+     - -1.36 and -0.47 ns
+     - 1.28 and 0.44 ns
+     - f21d190 hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -626,24 +630,24 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 10.24 and 4.11 ns
-     - 7.67 and 2.96 ns
-     - d0fbd49 hand-off data sheet
+     - 9.81 and 3.99 ns
+     - 7.34 and 2.82 ns
+     - f21d190 hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 7.28 and 3.11 ns
-     - 6.05 and 2.36 ns
-     - d0fbd49 hand-off data sheet
+     - 6.99 and 2.99 ns
+     - 5.72 and 2.20 ns
+     - f21d190 hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 7.97 and 3.41 ns
-     - 6.98 and 2.76 ns
-     - d0fbd49 hand-off data sheet
+     - 7.76 and 3.33 ns
+     - 6.76 and 2.68 ns
+     - f21d190 hand-off data sheet
 
 Spare cells
 -----------
 
-The layout of release 3.0 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
+The layout of release 3.1 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
 The flow's spare stage places and fixes them before global placement, and every spare cell is FIXED in the DEF.
 The clusters stand on a grid of about 200 um centred in the core, with one row along the middle line of each store channel in place of the grid points inside it, and none in an SRAM halo or a lane's capture region.
 The specification (Spare cells) derives the grid, the count and the mix.
@@ -675,14 +679,14 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-No spare is used in release 3.0.
-The size report of the release run of commit d0fbd49 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
+No spare is used in release 3.1.
+The size report of the release run of commit f21d190 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
-The next fix starts from the final DEF of release 3.0, whose sha256 ``eco/release_3_0.sha256`` holds (``7df296c62d5bf7bc0945ea24364833e35ceb53a87c0a4fce71916ad09b4684db``).
-It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.0 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
-Release 3.0 has no such configuration, since it is a new base layout.
+The next fix starts from the final DEF of release 3.1, whose sha256 ``eco/release_3_1.sha256`` holds (``8299a56bc97dd4d6a6f5ecb8198bd41d18f40c9d68b2fb906948facf20cbc86c``).
+It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.1 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
+Release 3.1 has no such configuration, since it is a new base layout.
 
-The ECO stages in ``mk/eco.mk`` are a template, which release 3.0 does not instantiate.
+The ECO stages in ``mk/eco.mk`` are a template, which release 3.1 does not instantiate.
 A fix instantiates it with its own build folder, the folder of the release that it starts from, the file that holds that release's sum, its edit and its patches.
 A fix is two files in ``eco/``: a patch of the RTL and the edit that carries it into the released netlist.
 The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
@@ -696,12 +700,12 @@ The release's final stage extracts and checks the result, and the ECO times both
 What was run
 ------------
 
-The release run of commit d0fbd49 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.0 layout from a clean clone, in both modes at the slow, typical and fast corners (run record "Release 3.0").
+The release run of commit f21d190 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.1 layout from a clean clone, in both modes at the slow, typical and fast corners (run record "Release 3.1").
 It gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
-The ``frozen`` check does not apply because release 3.0 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+The ``frozen`` check does not apply because release 3.1 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.
-Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (d0fbd49 sign-off).
+Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (f21d190 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -716,36 +720,37 @@ Its count leaves out 1,071 markers inside the black boxes, where a bond pad meet
      - TopMetal1
      - TopMetal2
      - Run
-   * - 38.14%
-     - 18.07%
-     - 40.23%
-     - 47.46%
-     - 47.61%
-     - 50.87%
-     - 49.92%
-     - 42.60%
-     - 35.22%
-     - d0fbd49 sign-off
+   * - 38.13%
+     - 18.19%
+     - 40.15%
+     - 49.68%
+     - 49.20%
+     - 51.72%
+     - 51.07%
+     - 42.59%
+     - 35.05%
+     - f21d190 sign-off
 
-The sign-off's extraction gave 685.6 pF of wire capacitance at the slow corner, 612.2 pF at the typical corner and 538.7 pF at the fast corner (d0fbd49 sign-off).
+The sign-off's extraction gave 602.9 pF of wire capacitance at the slow corner, 538.3 pF at the typical corner and 473.7 pF at the fast corner (f21d190 sign-off).
 
 The project's own scripts ran in the same run.
 The scan shift simulation of the final netlist, the four-state simulation of the control outputs after reset on the RTL, and the lane and clock reports on the routed layout passed.
-The size report failed on core utilization only: 52.9% against the specification's 52%, outside the report's window of 0.5 point.
-``signoff/pending`` lists that miss as open, so the scripts ended CHECKS OPEN.
-``make margins`` passed: in a timing run of its own on the sign-off's database and slow-corner parasitics, the worst setup slack is +0.332 ns, and +0.122 ns with every wire capacitance a tenth higher.
+The size report passed with a core utilization of 52.41%, inside the report's window of 0.5 point around the specification's 52%, so the scripts ended CHECKS PASS and ``signoff/pending`` lists nothing.
+``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.366 ns, and +0.159 ns with every wire capacitance a tenth higher.
 ``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
 The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
+It wrote its report into the same folder as the recording run, so the sign-off figures in these notes were read from the release check's report.
+That check ran on the same final DEF, and the figures that both runs print (power, wire length, setup and hold slack) are the same.
 
-The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit d0fbd49, which hold the same 58,618 nets.
-The hand-off's gave 616.2 pF of wire capacitance where the sign-off's gave 612.2 pF, about 0.65% more, and the largest difference on one net is 9.0 fF.
+The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit f21d190, which hold the same 58,167 nets.
+The hand-off's gave 543.7 pF of wire capacitance where the sign-off's gave 538.3 pF, about 1.0% more, and the largest difference on one net is 10.0 fF.
 Their resistances were not compared.
-The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 0.65%.
-The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.39 ns in functional mode at the slow corner, where the sign-off found 0.415 ns on the same layout (d0fbd49 hand-off data sheet and sign-off).
+The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 1.0%.
+The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.37 ns in functional mode at the slow corner, where the sign-off found 0.367 ns on the same layout (f21d190 hand-off data sheet and sign-off).
 
 These were not run:
 
-- an ECO, since release 3.0 uses no spare cell
+- an ECO, since release 3.1 uses no spare cell
 - the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
 - DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes
 - an extraction of the metal fill, which the sign-off's and the hand-off's extractions leave out and ``make margins`` allows for with a tenth more wire capacitance
