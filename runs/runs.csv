@@ -85,8 +85,8 @@ margin_correlation_3_0,d0fbd49 layout (script of fdc93cf),margin gate against si
 trial_tree_slew_130,3a36cf9+,full layout of the 3.0 RTL (4 threads): tree builder slew aim 130 ps with its own leaves,+0.331,0.000,+0.096,,0,1371977,59973,"52.83%; tree 47,700 um2 but logic 3,000 um2 more; see area_recovery_3_1.rst"
 trial_tree_leaves_2_4,3a36cf9+,full layout: leaves sg13g2_buf_2 and buf_4 only,+0.527,0.000,+0.098,,0,1377730,60911,"52.97%; the leaf list let the builder take 877 inverters above the leaves"
 trial_tree_leaves_1_4_slew_120,3a36cf9+,full layout: leaves sg13g2_buf_1 to buf_4 with a slew aim of 120 ps (SRAM hung 0.5 ns ahead by estimate),+0.338,0.000,+0.100,,0,1366652,60213,"52.69%; kept for the tree; the SRAM target was not"
-trial_sram_views_and_lead,3a36cf9+,full layout: SRAM views with the capacitance limit in pF and the SRAM clock timed 0.45 ns ahead of the latest register,+0.361,0.000,+0.100,,0,1362979,59669,"52.60%; SRAM read data buffers 288 to 28; core_clk skew 0.639 ns at slow (over 0.6), so the lead was not kept"
-trial_sram_hold_uncertainty,3a36cf9+,full layout: as above with the SRAM lead 0.35 ns and sign-off's hold uncertainty at the SRAMs and a cluster diameter of 150 um,+0.318,0.000,+0.079,,0,1367265,60433,"52.71%; skew 0.472 ns; the diameter cost 1,000 um2 of tree"
+trial_sram_views_and_early_clock,3a36cf9+,full layout: SRAM views with the capacitance limit in pF and the SRAM clock timed 0.45 ns ahead of the latest register,+0.361,0.000,+0.100,,0,1362979,59669,"52.60%; SRAM read data buffers 288 to 28; core_clk skew 0.639 ns at slow (over 0.6), so the earlier SRAM clock was not kept"
+trial_sram_hold_uncertainty,3a36cf9+,full layout: as above with the SRAM clock 0.35 ns early and sign-off's hold uncertainty at the SRAMs and a cluster diameter of 150 um,+0.318,0.000,+0.079,,0,1367265,60433,"52.71%; skew 0.472 ns; the diameter cost 1,000 um2 of tree"
 trial_noise_cures_off,3a36cf9+,full layout at density 0.70 with the layout tool's noise cures off,+0.350,0.000,+0.075,,0,1359857,59597,"52.52% against 52.58% with them; placement 7,200 um2 smaller; a second pair grew; cures kept"
 trial_density_0_60,3a36cf9+,full layout: kept tree and SRAM views at density 0.60,+0.415,0.000,+0.080,,0,1368500,60350,"52.74%; wire 4.41 m; skew 0.440 ns"
 trial_density_0_70,3a36cf9+,full layout at density 0.70,+0.470,0.000,+0.080,,0,1361956,59776,"52.58%; wire 3.98 m"
