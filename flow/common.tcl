@@ -40,6 +40,15 @@ proc define_mode_scenes {scene_libraries {spef 0}} {
     set_mode func
 }
 
+# Return the options that the make include's script for a step sets, or none where no script is named
+proc tool_options {environment name} {
+    set $name {}
+    if {[info exists ::env($environment)] && $::env($environment) ne ""} {
+        source $::env($environment)
+    }
+    return [set $name]
+}
+
 # Set the repair's cells and the routing layers' shares
 proc set_repair_and_routing {} {
     set_dont_use $::dont_use_cells

@@ -171,10 +171,7 @@ detailed_placement
 # make include names a script with the layout tool's option for the slew aim. The builder copies no gate: a copy of
 # a test clock mux, made while the mux's core_clk input is off the net, would leave its registers without a clock in
 # shift mode.
-set cts_tool_options {}
-if {[info exists ::env(FLOW_CTS_OPTIONS)] && $::env(FLOW_CTS_OPTIONS) ne ""} {
-    source $::env(FLOW_CTS_OPTIONS)
-}
+set cts_tool_options [tool_options FLOW_CTS_OPTIONS cts_tool_options]
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -no_gate_clones \
     -sink_clustering_buffer {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {*}$cts_tool_options
 

@@ -24,10 +24,7 @@ report_tns
 # in hand here. The make include names a script with the setup repair's options, which keep it to the failing paths.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-set route_setup_options {}
-if {[info exists ::env(FLOW_ROUTE_REPAIR)] && $::env(FLOW_ROUTE_REPAIR) ne ""} {
-    source $::env(FLOW_ROUTE_REPAIR)
-}
+set route_setup_options [tool_options FLOW_ROUTE_REPAIR route_setup_options]
 repair_timing -setup -setup_margin $route_setup_margin {*}$route_setup_options
 repair_timing -hold -hold_margin 0.03
 

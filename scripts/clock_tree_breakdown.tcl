@@ -349,6 +349,24 @@ foreach sink $sinks {
 }
 set rows {}
 set least_by [dict create]
+
+# Add one gate's subtree to the sums of a key, with the cells over and under its least tree where asked
+proc add_gate_sum {key registers entry least least_area least_depth count_over} {
+    dict update ::least_by $key sum {
+        dict incr sum gates
+        dict incr sum sinks $registers
+        dict incr sum placed [dict get $entry cells]
+        dict incr sum least $least
+        dict set sum placed_area [expr {([dict exists $sum placed_area] ? [dict get $sum placed_area] : 0.0) + [dict get $entry area]}]
+        dict set sum least_area [expr {([dict exists $sum least_area] ? [dict get $sum least_area] : 0.0) + $least_area}]
+        dict incr sum extra_levels [expr {[dict get $entry depth] - $least_depth}]
+        if {$count_over} {
+            set over [expr {[dict get $entry cells] - $least}]
+            dict incr sum [expr {$over > 0 ? "over" : "under"}] $over
+        }
+    }
+}
+
 foreach gate $gates {
     set name [dict get $gate name]
     set registers [expr {[dict exists $gate_sinks $name] ? [dict get $gate_sinks $name] : 0}]
@@ -364,27 +382,9 @@ foreach gate $gates {
         [dict get $entry cells] $least [expr {[dict get $entry cells] - $least}] [dict get $entry singles] \
         [dict get $entry depth] $least_depth [dict get $entry slew] [format %.1f [dict get $entry area]] \
         [format %.1f $least_area]]
-    set key [list [dict get $gate clock] below]
-    dict update least_by $key sum {
-        dict incr sum gates
-        dict incr sum sinks $registers
-        dict incr sum placed [dict get $entry cells]
-        dict incr sum least $least
-        dict set sum placed_area [expr {([dict exists $sum placed_area] ? [dict get $sum placed_area] : 0.0) + [dict get $entry area]}]
-        dict set sum least_area [expr {([dict exists $sum least_area] ? [dict get $sum least_area] : 0.0) + $least_area}]
-        dict incr sum extra_levels [expr {[dict get $entry depth] - $least_depth}]
-        set over [expr {[dict get $entry cells] - $least}]
-        dict incr sum [expr {$over > 0 ? "over" : "under"}] $over
-    }
-    set key [list [dict get $gate clock] [dict get $gate unit]]
-    dict update least_by $key sum {
-        dict incr sum gates
-        dict incr sum sinks $registers
-        dict incr sum placed [dict get $entry cells]
-        dict incr sum least $least
-        dict set sum placed_area [expr {([dict exists $sum placed_area] ? [dict get $sum placed_area] : 0.0) + [dict get $entry area]}]
-        dict set sum least_area [expr {([dict exists $sum least_area] ? [dict get $sum least_area] : 0.0) + $least_area}]
-        dict incr sum extra_levels [expr {[dict get $entry depth] - $least_depth}]
+    foreach part [list below [dict get $gate unit]] {
+        add_gate_sum [list [dict get $gate clock] $part] $registers $entry $least $least_area $least_depth \
+            [expr {$part eq "below"}]
     }
 }
 table "Clock gates: registers, subtree and least subtree (cells below the gate, tree builder only)" \
