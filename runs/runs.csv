@@ -99,3 +99,4 @@ loop_slack_3_1,36719e5 layout 8299a56b and d0fbd49 layout,make loop-slack on sig
 release_3_1,f21d190,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.367,0.000,+0.076,,0,1355154,58963,"3.0 RTL laid out again; SIGNOFF PASS 29 passed 5 N/A; CHECKS PASS (size report 52.41%); margins +0.366/+0.159; power 39.96 mW; 34.8 min; handoff PASS 20 s; --release SIGNOFF PASS release true 30 passed 4 N/A record 17 of 17 19.8 min; final DEF 8299a56b; see release_3_1.rst"
 ci_f4132dc,f4132dc,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"7 passed, 0 failed, 430 s, on the release 3.1 documents"
 tidy_98b5c21,98b5c21,make finish from a fresh clone (8 threads) after the tidy of the tool option reading,+0.366,0.000,+0.080,,0,1355153,58963,"final DEF sha256 8299a56b, equal to the release 3.1 DEF"
+ci_a626bac,a626bac,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"7 passed, 0 failed, 467 s, after the flow tidy"
