@@ -16,10 +16,14 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/cuttyhunk_pkg.sv $(filter-out rtl/cuttyhunk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-# SRAM views for the layout, with the read data pins' capacitance limit written in the library's unit
-SRAM_LIBERTY := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
-    $(FLOW_DIR)/liberty/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
-LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl flow/common.tcl tools/tools.mk $(SRAM_LIBERTY)
+# Timing views of each corner, from the view table; their content is part of every stage's inputs
+VIEW_FILES := $(foreach role,slow typical fast,$(shell $(PYTHON) flow/views.py $(role)))
+ifneq ($(words $(VIEW_FILES)),9)
+$(error the timing view table flow/views.txt does not give nine readable views: $(shell $(PYTHON) flow/views.py slow 2>&1))
+endif
+SLOW_VIEW_FILES := $(shell $(PYTHON) flow/views.py slow)
+VIEW_TABLE := flow/views.txt flow/views.tcl flow/views.py
+LAYOUT_COMMON := flow/settings.tcl flow/liberty.tcl flow/common.tcl tools/tools.mk $(VIEW_TABLE) $(VIEW_FILES)
 
 .PHONY: all synth floorplan place ci-flow check-floorplan picture clean-flow FORCE
 all: place
@@ -36,12 +40,8 @@ $(FLOW_DIR)/$(1).sha: $(2) FORCE | $(FLOW_DIR)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(FLOW_DIR)/liberty/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib flow/sram_liberty.py
-	@mkdir -p $(@D)
-	$(PYTHON) flow/sram_liberty.py $< $@
-
 # Synthesis
-$(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl))
+$(eval $(call stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(VIEW_TABLE) $(SLOW_VIEW_FILES)))
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sha
 	rm -rf $@ $(FLOW_DIR)/stages
 	$(call synthesize,$(FLOW_DIR),constraints/func.sdc,$(RTL_FILES))

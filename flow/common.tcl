@@ -1,18 +1,10 @@
 # Shared steps of the layout stages after placement
 
-# Read the cells, pads and SRAM at each corner, and return each corner's list of libraries
-# The SRAM's views are the build's copies, whose read data pins keep the capacitance limit that sign-off reads.
+# Read the cells, pads and SRAM at each corner from the timing view table, and return each corner's list of libraries
 proc read_corner_libraries {{corners {slow fast}}} {
-    global platform sram_master
-    set views {
-        slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-        typical {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
-        fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-    }
     set scene_libraries {}
     foreach corner $corners {
-        lassign [dict get $views $corner] cells pads sram
-        set libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib $::env(FLOW_DIR)/liberty/${sram_master}_$sram.lib]
+        set libraries [timing_views $corner]
         foreach library $libraries {
             read_liberty $library
         }

@@ -29,15 +29,11 @@ if {![file isfile $database]} {
     fail "no database $database"
 }
 
-# Corner views
-set corner_files {
-    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-    typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
+# Corner roles of the hand-off's corner names, whose views the timing view table gives
+set corner_roles {slow slow typ typical fast fast}
 if {$step eq "liberty"} {
     set corner [setting HANDOFF_CORNER]
-    if {![dict exists $corner_files $corner]} {
+    if {![dict exists $corner_roles $corner]} {
         fail "unknown corner $corner"
     }
     set spef $out/cuttyhunk_$corner.spef
@@ -49,15 +45,15 @@ if {$step eq "liberty"} {
 }
 file mkdir $work
 
-# Read one corner's Liberty
+# Read one corner's Liberty, and return the files
 proc read_corner {corner} {
-    lassign [dict get $::corner_files $corner] cells pads sram
-    foreach file [list $cells.lib $pads.lib ${::sram_master}_$sram.lib] {
-        if {![file isfile $::platform/lib/$file]} {
-            fail "no Liberty file $::platform/lib/$file"
-        }
-        read_liberty $::platform/lib/$file
+    if {[catch {timing_views [dict get $::corner_roles $corner]} files]} {
+        fail $files
     }
+    foreach file $files {
+        read_liberty $file
+    }
+    return $files
 }
 
 set_thread_count [setting FLOW_THREADS]
@@ -148,7 +144,7 @@ if {$step eq "views"} {
 } else {
     # Time the layout at this corner alone
     # With a second corner loaded, the fast view would get the slow corner's clock-to-output.
-    read_corner $corner
+    set corner_libraries [read_corner $corner]
     read_sdc $work/views_func.sdc
     set_propagated_clock [all_clocks]
     read_spef $spef
@@ -158,12 +154,12 @@ if {$step eq "views"} {
 
     # Give the I/O supply the pad library's voltage
     # The model takes the core voltage for every supply.
-    lassign [dict get $corner_files $corner] - pads
-    set channel [open $platform/lib/$pads.lib]
+    set pads [lindex $corner_libraries 1]
+    set channel [open $pads]
     set pad_text [read $channel]
     close $channel
     if {![regexp {voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} $pad_text -> io_volts]} {
-        fail "no iovdd voltage in $platform/lib/$pads.lib"
+        fail "no iovdd voltage in $pads"
     }
     set channel [open $model]
     set text [read $channel]

@@ -1,6 +1,6 @@
-# Slow corner views
+# Slow corner views, from the timing view table
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $::env(FLOW_DIR)/liberty/${sram_master}_slow_1p08V_125C.lib
+foreach library [timing_views slow] {
+    read_liberty $library
+}
 source $platform/setRC.tcl

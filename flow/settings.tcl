@@ -1,8 +1,11 @@
 # Layout settings
 
 # Kit
+# The layout views (LEF, GDS, RC) are the OpenROAD platform's; the timing views are the kit's, named once in
+# flow/views.txt.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+source [file join [file dirname [file normalize [info script]]] views.tcl]
 
 # Die, pad ring and core, in um
 set die_size 2755.0

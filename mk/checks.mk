@@ -73,14 +73,14 @@ MARGIN_CONFIGURED_DEF = build/flow/final.def
 MARGIN_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 MARGIN_LEF = $(MARGIN_LEF_DIR)/sg13g2_tech.lef $(MARGIN_LEF_DIR)/sg13g2_stdcell.lef $(MARGIN_LEF_DIR)/sg13g2_io.lef \
     $(MARGIN_LEF_DIR)/bondpad_70x70.lef $(MARGIN_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-MARGIN_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-margin_libraries = $(MARGIN_LIB_DIR)/sg13g2_stdcell_$(1).lib $(MARGIN_LIB_DIR)/sg13g2_io_$(2).lib \
-    $(MARGIN_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(3).lib
-MARGIN_slow_1p08V_125C = $(call margin_libraries,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
-MARGIN_typ_1p20V_25C = $(call margin_libraries,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
-MARGIN_fast_1p32V_m40C = $(call margin_libraries,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
+# Each corner's views from the timing view table; an empty list (a view that can't be read) stops the run
+MARGIN_slow_1p08V_125C := $(shell $(PYTHON) flow/views.py slow)
+MARGIN_typ_1p20V_25C := $(shell $(PYTHON) flow/views.py typical)
+MARGIN_fast_1p32V_m40C := $(shell $(PYTHON) flow/views.py fast)
 
 margins:
+	@test -n "$(MARGIN_slow_1p08V_125C)" -a -n "$(MARGIN_typ_1p20V_25C)" -a -n "$(MARGIN_fast_1p32V_m40C)" \
+	    || { echo "margins: the timing view table gives no views"; $(PYTHON) flow/views.py slow; exit 1; }
 	@mkdir -p $(MARGIN_OUT)
 	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    echo "margins: slew and load at $$corner"; \
@@ -109,25 +109,26 @@ margins:
 	done
 	@rm -f $(MARGIN_OUT)/slow_times_*.spef
 
-# Timing of a routed layout with the kit's own cell Liberty, a later revision than the platform's copy
-# It reads sign-off's DEF and parasitics as the margin run does, with the pads' and SRAMs' views of the platform,
-# and times each mode at the slow and fast corner in a session of its own. It is an analysis beside sign-off and
-# judges no slack. A missing library, layout or parasitics file fails it.
+# Timing of a routed layout on another set of the timing view table: by default the platform's views (cell Liberty
+# 0.1.3 and the platform's pad and SRAM views), which the block was closed on up to release 3.1
+# It reads sign-off's DEF and parasitics as the margin run does, and times each mode at the slow and fast corner in a
+# session of its own. It is an analysis beside sign-off and judges no slack. A missing library, layout or parasitics
+# file fails it.
 PROBE_SIGNOFF ?= build/signoff/cuttyhunk
 PROBE_OUT := $(CHECKS_DIR)/liberty_probe
-PROBE_CELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-PROBE_slow_1p08V_125C = $(PROBE_CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(MARGIN_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(MARGIN_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-PROBE_fast_1p32V_m40C = $(PROBE_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(MARGIN_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(MARGIN_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+PROBE_SET ?= platform
+PROBE_slow_1p08V_125C := $(shell $(PYTHON) flow/views.py slow --set $(PROBE_SET))
+PROBE_fast_1p32V_m40C := $(shell $(PYTHON) flow/views.py fast --set $(PROBE_SET))
 
 .PHONY: liberty-probe
 
 liberty-probe:
+	@test -n "$(PROBE_slow_1p08V_125C)" -a -n "$(PROBE_fast_1p32V_m40C)" \
+	    || { echo "liberty-probe: the timing view table gives no views for set $(PROBE_SET)"; exit 1; }
 	@mkdir -p $(PROBE_OUT)
 	@for mode in func shift; do \
 	    for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	        echo "liberty-probe: $$mode mode at $$corner with $(PROBE_CELL_DIR)"; \
+	        echo "liberty-probe: $$mode mode at $$corner on the views of set $(PROBE_SET)"; \
 	        libraries="$(PROBE_slow_1p08V_125C)"; \
 	        [ $$corner = fast_1p32V_m40C ] && libraries="$(PROBE_fast_1p32V_m40C)"; \
 	        PROBE_MODE=$$mode PROBE_CORNER=$$corner PROBE_LIBERTY="$$libraries" PROBE_LEF="$(MARGIN_LEF)" \
@@ -137,7 +138,7 @@ liberty-probe:
 	            || { tail -n 20 $(PROBE_OUT)/$${mode}_$$corner.txt; exit 1; }; \
 	        grep -q "^PROBE done$$" $(PROBE_OUT)/$${mode}_$$corner.txt \
 	            || { echo "liberty-probe: $(PROBE_OUT)/$${mode}_$$corner.txt is incomplete"; exit 1; }; \
-	        grep -E "^(liberty .*stdcell|layout|PROBE (worst|path))" $(PROBE_OUT)/$${mode}_$$corner.txt; \
+	        grep -E "^(liberty .*(stdcell|sram|io_)|layout|PROBE (worst|path))" $(PROBE_OUT)/$${mode}_$$corner.txt; \
 	    done; \
 	done
 

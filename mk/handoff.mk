@@ -17,7 +17,7 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) \
     $(addprefix $(HANDOFF_DIR)/cuttyhunk,.gds $(HANDOFF_CORNERS:%=_%.lib) _pads.csv _datasheet.rst)
 HANDOFF_SETTINGS = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_PAD_LEFS = $(HANDOFF_PLATFORM)/lef/sg13g2_io.lef $(HANDOFF_PLATFORM)/lef/bondpad_70x70.lef
-HANDOFF_PAD_LIB = $(HANDOFF_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+HANDOFF_PAD_LIB = $(shell $(PYTHON) flow/views.py typical --kind pads)
 HANDOFF_DATASHEETS := $(foreach mode,func shift,$(HANDOFF_WORK)/datasheet_$(mode)_slow.txt \
     $(HANDOFF_WORK)/datasheet_$(mode)_fast.txt)
 
@@ -50,12 +50,12 @@ $(HANDOFF_VIEWS): $(HANDOFF_WORK)/views.done
 	@test -s $@ || { echo "$@ is missing: remove $< to write the views again"; exit 1; }
 
 # Timing models, each corner in a session of its own
-$(HANDOFF_DIR)/cuttyhunk_%.lib: $(HANDOFF_WORK)/views.done flow/handoff.tcl
+$(HANDOFF_DIR)/cuttyhunk_%.lib: $(HANDOFF_WORK)/views.done flow/handoff.tcl flow/views.txt
 	$(call handoff_step,flow/handoff.tcl,$(HANDOFF_WORK)/liberty_$*.log, \
 	    HANDOFF_STEP=liberty HANDOFF_CORNER=$* $(HANDOFF_SETTINGS))
 
 # Data-sheet paths of each mode and corner, and the table
-$(HANDOFF_WORK)/datasheet_%.txt: $(HANDOFF_WORK)/views.done scripts/datasheet.tcl
+$(HANDOFF_WORK)/datasheet_%.txt: $(HANDOFF_WORK)/views.done scripts/datasheet.tcl flow/views.txt
 	$(call handoff_step,scripts/datasheet.tcl,$(HANDOFF_WORK)/datasheet_$*.log, \
 	    HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_SETTINGS))
 

@@ -5,12 +5,9 @@ set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREAD
 set design $::env(CHECK_DESIGN)
 set graph_file $::env(CHECK_OUT)/graph.tsv
 
-# Read the typical Liberty for the cell areas
-# These are the flow platform's copies, as in the other reports. Timing is not used, but the timer marks the clock nets.
-foreach view [list \
-    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-    $platform/lib/${sram_master}_typ_1p20V_25C.lib] {
+# Read the typical Liberty for the cell areas, from the timing view table as in the other reports
+# Timing is not used, but the timer marks the clock nets.
+foreach view [timing_views typical] {
     if {![file exists $view]} {
         error "missing Liberty $view"
     }

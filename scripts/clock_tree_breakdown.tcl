@@ -15,7 +15,7 @@ foreach input $inputs {
         error "missing input $input"
     }
 }
-set typical_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set typical_liberty [lindex [timing_views typical] 0]
 if {![file readable $typical_liberty]} {
     error "missing typical Liberty $typical_liberty"
 }
@@ -79,12 +79,7 @@ proc area {master} {
 }
 
 # Read the layout, and for timing both corners with sign-off's parasitics
-set lib_dir $platform/lib
-set scene_libraries [dict create \
-    slow [list $lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $lib_dir/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-        $lib_dir/${sram_master}_slow_1p08V_125C.lib] \
-    fast [list $lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $lib_dir/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-        $lib_dir/${sram_master}_fast_1p32V_m55C.lib]]
+set scene_libraries [dict create slow [timing_views slow] fast [timing_views fast]]
 if {!$structure_only} {
     dict for {corner libraries} $scene_libraries {
         foreach library $libraries {

@@ -24,19 +24,16 @@ set out [setting HANDOFF_DIR]
 set spef $out/cuttyhunk_$corner.spef
 set report_file $out/work/datasheet_${mode}_$corner.txt
 
-# Corner views
-set corner_files {
-    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
+# Corner views, from the timing view table
 if {$mode ni {func shift}} {
     fail "unknown mode $mode, expected func or shift"
 }
-if {![dict exists $corner_files $corner]} {
+if {$corner ni {slow fast}} {
     fail "unknown corner $corner"
 }
-lassign [dict get $corner_files $corner] cells pads sram
-set libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib $platform/lib/${sram_master}_$sram.lib]
+if {[catch {timing_views $corner} libraries]} {
+    fail $libraries
+}
 foreach file [list $database $spef {*}$libraries] {
     if {![file isfile $file]} {
         fail "no $file"

@@ -5,27 +5,11 @@ set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREAD
 set design $::env(CHECK_DESIGN)
 set corner $::env(CHECK_CORNER)
 
-# Read the corner's Liberty
-# These are the flow platform's copies, which the flow and sign-off read too. The kit's own cell Liberty is a later
-# revision with other timing, so a report from it would not match sign-off's.
-switch $corner {
-    slow {
-        set views [list \
-            $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-            $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-            $platform/lib/${sram_master}_slow_1p08V_125C.lib]
-    }
-    fast {
-        set views [list \
-            $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-            $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-            $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
-    }
-    default {
-        error "unknown corner $corner"
-    }
+# Read the corner's Liberty from the timing view table, which the flow and sign-off read too
+if {$corner ni {slow fast}} {
+    error "unknown corner $corner"
 }
-foreach view $views {
+foreach view [timing_views $corner] {
     read_liberty $view
 }
 

@@ -32,6 +32,10 @@ step "flow through placement" make ci-flow
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check catches faults" python3 tests/test_check_floorplan.py build/flow/placed.def
 
+# Sign-off's configuration names the view table's timing views, and the comparison catches a wrong view
+step "sign-off views equal the view table" python3 tests/check_views.py
+step "view comparison catches faults" python3 tests/check_views.py --self-test
+
 # The own sign-off and hand-off scripts fail on planted bad inputs
 step "own scripts catch faults" make checks-test
 step "hand-off scripts catch faults" make handoff-tests
