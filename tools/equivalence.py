@@ -11,13 +11,10 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow"))
 from eco_patch import read_liberty  # noqa: E402
+import views  # noqa: E402
 
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
-LIBRARIES = [
-    f"{PLATFORM}/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-    f"{PLATFORM}/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
-    f"{PLATFORM}/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib",
-]
+# The slow corner's cells, pads and SRAM, from the timing view table
+LIBRARIES = list(views.views("slow").values())
 CLOCKS = ["core_clk", "rx0_clk", "rx1_clk", "rx2_clk", "rx3_clk", "spi_sck"]
 # Cells with no logic: the pad ring's corners, fillers and bond pads.
 PHYSICAL = re.compile(r"^\s*(bondpad_70x70|sg13g2_Filler\d+|sg13g2_Corner)\s")

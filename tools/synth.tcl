@@ -6,13 +6,14 @@
 lassign $argv out_dir sdc_file threads
 set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/views.tcl
 
 set_thread_count $threads
 
-# Read the slow corner: cells first, as they set the units, then pads and the SRAM
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+# Read the slow corner from the timing view table: cells first, as they set the units, then pads and the SRAM
+foreach library [timing_views slow] {
+    read_liberty $library
+}
 
 # Bar cells that synthesis must not infer
 # Pads are instantiated in the top, since the mapper would otherwise use input pads as buffers. Scan flops, lockup
