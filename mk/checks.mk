@@ -59,6 +59,16 @@ checks-test:
 	CHECK_SIMULATOR='$(CHECK_SIMULATOR)' CHECK_LAYOUT='$(CHECK_LAYOUT)' $(PYTHON) tests/test_scripts.py \
 	    --out $(CHECKS_DIR)/test
 
+# Differences between the platform's and the kit's timing views, by cell, pin and arc at each corner, with the pad
+# cells that the routed netlist uses; for reading, and it fails on a view that it cannot parse or on a pad cell that
+# only the kit's views hold
+VIEWS_DIFF_NETLIST ?= $(FLOW_DIR)/final.v
+
+.PHONY: views-diff
+
+views-diff:
+	$(PYTHON) scripts/liberty_views_diff.py --out $(CHECKS_DIR)/views_diff --netlist $(VIEWS_DIFF_NETLIST)
+
 # Slew and load margins at each corner, and slow-corner slack with the wire capacitance a tenth higher
 # Both read sign-off's layout and parasitics of the routed layout, after make signoff. The metal fill is not
 # extracted, so the setup slack with a tenth more wire capacitance must stay positive, a gate of the release; the

@@ -35,6 +35,7 @@ step "floorplan check catches faults" python3 tests/test_check_floorplan.py buil
 # Sign-off's configuration names the view table's timing views, and the comparison catches a wrong view
 step "sign-off views equal the view table" python3 tests/check_views.py
 step "view comparison catches faults" python3 tests/check_views.py --self-test
+step "view differences catch faults" python3 tests/test_liberty_views_diff.py
 
 # The own sign-off and hand-off scripts fail on planted bad inputs
 step "own scripts catch faults" make checks-test
