@@ -56,7 +56,7 @@ $(4): $(FLOW_DIR)/$(1).sha
 	$$(call layout,$(2),$(FLOW_DIR)/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(FLOW_DIR)/synth.v,$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(FLOW_DIR)/synth.v $(FLOW_LAYOUT_PARTS),$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call layout_stage,macros,flow/macros.tcl,$(FLOW_DIR)/2_floorplan.odb,$(FLOW_DIR)/3_macros.odb))
 $(eval $(call layout_stage,scan_replace,flow/scan_replace.tcl,$(FLOW_DIR)/3_macros.odb,$(FLOW_DIR)/4_scan.odb))
 $(eval $(call layout_stage,clock_gates,flow/clock_gates.tcl,$(FLOW_DIR)/4_scan.odb,$(FLOW_DIR)/5_clock_gates.odb))

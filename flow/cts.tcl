@@ -248,11 +248,13 @@ puts "core_clk tree: [dict size $tree_nets] nets above the clock gates"
 # Hang a pin on the core_clk tree where its rising arrival comes nearest a target
 # Only nets in phase with the pad, within reach of the pin and with room under the fanout limit of 8 serve.
 # A net whose driver stands over 60 um away feeds the pin through a buffer of its own, placed by that driver so
-# that the tree net takes no long wire and its other registers keep their arrival.
-proc hang_on_tree {iterm target name {reach 400.0}} {
+# that the tree net takes no long wire and its other registers keep their arrival. The candidates are tried in the
+# order of their estimated arrival, each timed once hung, and the first whose timed arrival lies within the
+# tolerance stays: the estimate of a far feed missed by 0.37 ns on one layout.
+proc hang_on_tree {iterm target name tolerance {reach 400.0}} {
     upvar #0 tree_nets tree_nets
     lassign [pin_center [$iterm getInst] [[$iterm getMTerm] getName]] x y
-    set best ""
+    set candidates {}
     dict for {net inverted} $tree_nets {
         set driver [$net getFirstOutput]
         if {$inverted || $driver eq "NULL" || [llength [$net getITerms]] > 8} {
@@ -265,20 +267,38 @@ proc hang_on_tree {iterm target name {reach 400.0}} {
         }
         set buffered [expr {$distance > 60.0}]
         set estimate [expr {[arrival [timer_pin $driver]] + ($buffered ? 0.12 + $distance * 0.0003 : 0.0)}]
-        if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $net $estimate $buffered $driver_x $driver_y]
-        }
+        lappend candidates [list [expr {abs($estimate - $target)}] $net $estimate $buffered $driver_x $driver_y]
     }
-    if {$best eq ""} {
+    if {![llength $candidates]} {
         error "no net of the core_clk tree can take $name"
     }
-    lassign $best net estimate buffered driver_x driver_y
-    if {$buffered} {
-        clock_buffer $name sg13g2_buf_8 $net [list $iterm] $driver_x [expr {$driver_y + 3.78}]
-    } else {
-        $iterm connect $net
+    set tried {}
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+        lassign $candidate - net estimate buffered driver_x driver_y
+        if {$buffered} {
+            set buffer [clock_buffer $name sg13g2_buf_8 $net [list $iterm] $driver_x [expr {$driver_y + 3.78}]]
+        } else {
+            $iterm connect $net
+        }
+        estimate_parasitics -placement
+        set timed [arrival [timer_pin $iterm]]
+        if {[string is double -strict $timed] && abs($timed - $target) <= $tolerance} {
+            puts "$name: hung on [$net getName], [format %.2f $timed] ns (estimate [format %.2f $estimate]) for a\
+                target of [format %.2f $target] ns"
+            return
+        }
+        lappend tried "[$net getName] $timed"
+        if {$buffered} {
+            set output [[$buffer findITerm X] getNet]
+            $iterm disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        } else {
+            $iterm disconnect
+        }
     }
-    puts "$name: hung on [$net getName], about [format %.2f $estimate] ns for a target of [format %.2f $target] ns"
+    error "$name: no net of the core_clk tree brings it within $tolerance ns of [format %.2f $target] ns (tried\
+        [join $tried {, }])"
 }
 
 # Take the median arrival over some pins
@@ -310,20 +330,37 @@ proc readers {iterm} {
     return $found
 }
 
-# Clock each SRAM 0.1 ns ahead of the median of the registers that take its read data
-# The small lead gives the 5.3 ns read a little more of the cycle and some of the macro's input hold time, while
-# the macro's clock pin stays within the skew that core_clk allows over all its sinks.
+# Clock each SRAM as early as its own part of the tree and core_clk's skew budget allow
+# The macro's input hold time at the fast corner (0.33 to 0.39 ns) is longer than the short paths from the store's
+# registers, and an earlier clock pin covers part of it in place of delay cells, while the 5.3 ns read gains the
+# same time. The aim is 0.45 ns ahead of the latest core_clk register as timed here at the slow corner, and the pin
+# takes the tree net within 400 um that comes nearest it: a feed from nearer the root, over a longer wire, read 0.3
+# ns later here than on the routed layout and broke the 0.6 ns skew budget.
+set core_arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "core_clk"} {
+        set late [arrival $pin]
+        if {[string is double -strict $late]} {
+            lappend core_arrivals $late
+        }
+    }
+}
+set latest_register [tcl::mathfunc::max {*}$core_arrivals]
+puts "core_clk: latest of [llength $core_arrivals] timed registers at [format %.2f $latest_register] ns"
 foreach sram $srams {
     set registers [readers [$sram findITerm A_DOUT\[0\]]]
     if {![llength $registers]} {
         error "no register takes the read data of [$sram getName]"
     }
-    hang_on_tree [$sram findITerm A_CLK] [expr {[median_arrival [lmap register $registers {timer_pin $register}]] - 0.1}] [$sram getName]_clock
+    set target [expr {min($latest_register - 0.45, [median_arrival [lmap register $registers {timer_pin $register}]] - 0.1)}]
+    hang_on_tree [$sram findITerm A_CLK] $target [$sram getName]_clock 0.5
 }
 
 # Feed each test clock mux from the core_clk tree so that its registers meet the core registers in shift mode
 # In shift mode core_clk reaches these registers through the mux, so the mux input is hung where its arrival,
-# plus the branch behind the mux as timed in functional mode, matches the median of the core registers.
+# plus the branch behind the mux as timed in functional mode, matches the median of the core registers. A lane's
+# branch can need a feed nearer the root than any net in reach, so it may land up to half of sign-off's 1.2 ns
+# port skew in shift mode away from that aim, and the stage stops beyond it.
 set core_median [median_arrival [all_registers -rise_clock core_clk -edge_triggered -clock_pins]]
 foreach iterm $test_clock_inputs {
     set mux [$iterm getInst]
@@ -331,7 +368,7 @@ foreach iterm $test_clock_inputs {
     set clock [dict get {rx0 rx0_clk rx1 rx1_clk rx2 rx2_clk rx3 rx3_clk spi spi_sck div tx_clk_div} $kind]
     set source [expr {$kind eq "div" ? "core_clk" : $clock}]
     set branch [expr {[median_arrival [all_registers -rise_clock $clock -edge_triggered -clock_pins] $clock] - [arrival [timer_pin [$mux findITerm A0]] $source]}]
-    hang_on_tree $iterm [expr {$core_median - $branch}] [$mux getName]_test_clock
+    hang_on_tree $iterm [expr {$core_median - $branch}] [$mux getName]_test_clock 0.6 1500.0
 }
 
 # Feed the forwarding register's inverter from a level of the tree 0.9 ns ahead of the median register
@@ -341,7 +378,7 @@ foreach iterm $test_clock_inputs {
 set forward_input [$forward_inverter findITerm A]
 set forward_net [$forward_input getNet]
 $forward_input disconnect
-hang_on_tree $forward_input [expr {$core_median - 0.9}] tx_clk_forward_clock 1500.0
+hang_on_tree $forward_input [expr {$core_median - 0.9}] tx_clk_forward_clock 0.25 1500.0
 
 # Remove a tree buffer that drove the inverter alone
 if {[llength [$forward_net getITerms]] == 1} {

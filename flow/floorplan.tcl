@@ -12,6 +12,9 @@ source flow/liberty.tcl
 read_verilog $::env(FLOW_DIR)/synth.v
 link_design cuttyhunk
 read_sdc constraints/func.sdc
+if {[info exists ::env(FLOW_LAYOUT_PARTS)] && $::env(FLOW_LAYOUT_PARTS) ne ""} {
+    source $::env(FLOW_LAYOUT_PARTS)
+}
 
 # Size the die and the core
 set core_top [expr {$die_size - $core_margin}]

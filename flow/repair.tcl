@@ -41,7 +41,7 @@ proc report_worst_paths {title} {
 
 # Judge the pass before
 # The new wires differ from the estimates that the repair used, so the layout is extracted again and repaired once
-# more while the worst setup slack stays short of the margin and still improves.
+# more while the worst setup slack stays short of the margin and still improves, or while any hold check fails.
 file delete -force $flow_dir/11_repaired.odb
 if {$step == 1} {
     report_scenes $scenes 5
@@ -58,7 +58,8 @@ if {$step == 1} {
     set before [lindex $fields 3]
     set pass [expr {$step - 1}]
     puts "repair pass $pass: worst setup slack [format %.3f $before] to [format %.3f $worst] ns"
-    set again [expr {$step <= $most_passes && $worst < $routed_setup_margin - 0.02 && $worst > $before}]
+    set again [expr {$step <= $most_passes && (($worst < $routed_setup_margin - 0.02 && $worst > $before)
+        || [worst_slack -min] < 0.0)}]
 }
 file delete -force $flow_dir/repair_state.txt
 
