@@ -19,3 +19,7 @@ export FLOW_ROUTE_REPAIR
 # The clock tree stage sources this script for the tree builder's options.
 FLOW_CTS_OPTIONS ?= tools/cts_options.tcl
 export FLOW_CTS_OPTIONS
+
+# The floorplan stage sources this script for the layout tool's repair parts, which every later stage keeps.
+FLOW_LAYOUT_PARTS ?= tools/layout_parts.tcl
+export FLOW_LAYOUT_PARTS
