@@ -54,8 +54,8 @@ set capture_region_height 60.0
 # The standard cells cover about 44% of the rows left between the SRAMs, so the density target sets how far apart
 # the placer spreads them. At 0.80 the routed wire came to 3.7 m against 4.4 m at 0.60, with fewer buffers on the
 # long nets and no congestion left after global routing.
-# The placed design is held 1.5 points below the routed figure of release 3.1 (52.4%), the growth that its layout
-# measured from placement to routing.
+# The placed design is held 1.5 points below the routed figure of release 3.2 (52.43%), the growth that its layout
+# measured from placement (50.92%) to routing.
 set place_density 0.80
 set utilization_target 52.0
 set placed_utilization 50.9
