@@ -7,7 +7,7 @@ A second review worked cases through the corrected specification (S1 to S5).
 Row S6 is a defect of the lane ingress found after release 1.0 by reading the RTL against the specification, and release 1.1 fixes it.
 Rows S7 and S8 are the two lane ingress readings that the test plan of release 2.0 listed as reached by no run; runs written for them failed on the 2.0 RTL, and release 2.1 fixes both by an ECO in the metal layers.
 Row S9 is the restart after a stop that the test plan of release 2.1 listed as not settled; a run written for it failed on the RTL of release 2.1, and release 2.2 fixes it by a second ECO in the metal layers.
-The plan of release 2.0 was reviewed in the same way (R27 to R33), and so were the plans of release 3.0 (R34 to R41) and release 3.1 (R42 to R46).
+The plan of release 2.0 was reviewed in the same way (R27 to R33), and so were the plans of release 3.0 (R34 to R41), release 3.1 (R42 to R46) and release 3.2 (R47 to R50).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
 
@@ -252,6 +252,26 @@ Every fix stands in the specification, the interface document or the integration
      - minor
      - The specification corrects the planned placed count to 59,000 from the 3.1 layout with the cells removed by cause (Planned size), and the size report holds the placed count within 10% of it; the synthesized count stays the design's size.
      - size report of the 3.1 release run (58,963 placed cells)
+   * - R47
+     - The utilization window cannot pay for a layout on slower loads: 3.1 routes 3,700 um2 under 52.5%, and the kit's views slow every late path at slow, which repair pays for in area.
+     - serious
+     - The 3.1 database is repaired on the kit's views in a scratch copy first; the release gets a net area budget, paid in order by the SRAM-input delay cells, the reset noise cures and the read multiplexers, and the size report is a valid reason for an RTL change. The scratch repair added about 1,300 um2 and left -0.049 ns; a new layout by the 3.1 flow came to 52.60%, and the noise cures and an earlier SRAM clock brought 3.2 to 52.43% with the RTL unchanged.
+     - run record "Timing views of the kit"; size report and power of the 3.2 release run
+   * - R48
+     - The cell count of the two cell Liberty revisions was wrong: both hold 84 cells, not 89.
+     - minor
+     - Corrected.
+     - ``make views-diff`` (84 cells in both at each corner)
+   * - R49
+     - The kit's pad views add an analog pad cell, which the summary of the differences missed.
+     - minor
+     - The specification states that no instance uses ``sg13g2_IOPadAnalog`` (Timing views).
+     - ``make views-diff`` on the 3.1 netlist: 79 pads of six kinds, no analog pad
+   * - R50
+     - The pad LEF differs in more than its corner site: the platform's 1 um filler carries 80 um wide obstructions on Metal3 to TopMetal1, the kit's 1 um.
+     - minor
+     - The specification gives the layout views' differences as the reason they stay the platform's (Timing views).
+     - none needed, since no layout view changes
    * - S1
      - A lane silent for more than 1024 cycles came back with a wrongly unwrapped time and never rejoined, and lanes starting after reset shared no epoch.
      - serious

@@ -256,6 +256,38 @@ Clocks
 Setup uncertainty is 3% of each period, and hold uncertainty is 50 ps on every clock.
 Setup and hold are signed off at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with 5% on-chip variation early and late on every cell and net.
 
+Timing views
+~~~~~~~~~~~~
+
+The block is closed, signed off and handed over on the IHP SG13G2 kit's own timing views under ``$PDK_ROOT/ihp-sg13g2/libs.ref``.
+One table in the flow (``flow/views.txt``) names them by corner, and synthesis, every layout stage, the own reports, the margin gate, the hand-off Liberty and the data sheet read it, while sign-off's configuration names the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells (revision 0.1.4)
+     - Pads
+     - SRAM
+   * - slow, 1.08 V, 125 C
+     - ``sg13g2_stdcell_slow_1p08V_125C.lib``
+     - ``sg13g2_io_slow_1p08V_3p0V_125C.lib``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib``
+   * - typical, 1.20 V, 25 C
+     - ``sg13g2_stdcell_typ_1p20V_25C.lib``
+     - ``sg13g2_io_typ_1p2V_3p3V_25C.lib``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib``
+   * - fast, 1.32 V, -40 C
+     - ``sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - ``sg13g2_io_fast_1p32V_3p6V_m40C.lib``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib``, the SRAM's only fast view
+
+Releases up to 3.1 were timed on the OpenROAD platform's copies (cell Liberty 0.1.3), which the table keeps for the analysis that times a layout on them.
+The two cell revisions have the same cells, areas, arcs, functions and limits, and 0.1.4 gives each input pin's capacitance as a range, whose upper end every late path takes.
+The kit's pad views add the analog pad ``sg13g2_IOPadAnalog``, which no instance of the chip uses, and mark the signal pads dont_use and dont_touch.
+The layout views (cell, pad and SRAM LEF and GDS) stay the platform's, which the flow, DRC and LVS read.
+The kit's cell LEF differs from them only in its bus bit characters and its SRAM LEF and cell GDS are equal, while its pad LEF has another corner site and 1 um wide obstructions over the 1 um filler where the platform's are 80 um wide, so no layout view would change what the flow builds or the checks read.
+
 Every clock other than core_clk, the pad clocks included, passes a test clock mux by its source, which selects core_clk while ``test_mode`` is high.
 The divider is bypassed in the same way.
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on their test enable.
@@ -392,8 +424,11 @@ The farthest sinks are the northeast store registers and the read side of lane 3
 The leaves drive at most eight clock pins, the kit's fanout limit, and are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, each sized to its cluster's pins and spread for a slew of 120 ps at the registers, so that the clock pins keep to the clock-pin slew limit of 150 ps at the typical corner.
 The registers behind one clock gate are spread over their unit, so their clusters span 60 to 110 um, and a leaf any larger than ``sg13g2_buf_4`` would only sharpen an edge that the limit does not ask for.
 Above the leaves the tree builder takes buffers or pairs of inverters, whichever is smaller, and a clock gate drives its leaves through one of them.
-Each SRAM's clock pin is hung on the built tree 0.1 ns ahead of the median of the registers that take its read data.
-An earlier SRAM clock would spare delay cells on the macro's inputs, whose hold time is 0.34 to 0.41 ns at the fast corner, but the macro's clock pin counts in the core_clk skew, and the long feeds that an earlier point of the tree needs came out about 0.2 ns faster once routed, which took the skew past 0.6 ns.
+Each SRAM's clock pin is hung on the built tree 0.45 ns ahead of the latest core_clk register at the slow corner, or 0.1 ns ahead of the median of the registers that take its read data where that is earlier, on the tree net within 400 um whose arrival comes nearest.
+The early clock spares delay cells on the macro's inputs, whose hold time is 0.33 to 0.39 ns at the fast corner, and gives the 5.3 ns read the same time.
+The macro's clock pin counts in the core_clk skew, so each feed is timed once hung and kept only within 0.5 ns of its aim, and the 0.15 ns left of the skew budget covers the routed wires.
+Feeds from nearer the root, over 1 mm or more of wire, came out about 0.3 ns faster once routed than at placement, and took the skew to 0.74 and 0.83 ns.
+Each test clock mux's core_clk input is fed within 1,500 um, nearer the root than the lane's own leaves, and stops the tree stage if it lands over 0.6 ns, half of the shift-mode port skew limit, from its aim.
 Each rx clock has its own small tree beside its pads.
 These figures are measured by the project's own clock scripts, since the sign-off command counts latency and skew over other sets of registers.
 
@@ -713,12 +748,12 @@ In release 3.0 the tree has 2,155 repeaters in four levels for the 15,076 scan e
 It is held under dont_touch from detailed placement on, because the later repairs otherwise replaced a third of it.
 
 The reset trees stay as placement and repair build them.
-A planned reset tree, built like the scan enable tree, came out larger than the placer's own, because the repair keeps reset nets to sharp edges and split the planned tree's longer nets.
-The repair keeps those edges sharp against the coupling of neighbouring wires, which no check of the design judges, at about 5,000 um2 above what the fanout limit needs on the resets.
-The cure stays, since a glitch on an asynchronous reset clears registers in mid-traffic.
+A planned reset tree, built like the scan enable tree, came out larger than the placer's own.
+The layout tool's cures against the coupling of neighbouring wires are off.
+They kept the resets' and SRAM inputs' edges sharp and padded the SRAM inputs' hold, which no limit of the design asks for, and took about 8,000 um2 on the first layouts on the kit's views.
+No check of the design judges crosstalk, so a glitch on an asynchronous reset from a switching neighbour is not ruled out by analysis.
 
-The layout reads copies of the SRAM views in which the read data pins' capacitance limit is written in the library's unit (64 fF).
-The kit's views give it as "6.4e-14" under a unit of 1 pF, which the layout tool read as no load at all, so it buffered each of the 288 read data pins in use, while sign-off reads 64 fF.
+The layout reads the kit's SRAM views, whose read data pins' capacitance limit is 64 fF, as sign-off reads it.
 The hold repair keeps the 50 ps hold uncertainty of the constraints at the SRAMs' clock pins, as at every other register.
 
 Placement spreads the standard cells to a density of 0.80.

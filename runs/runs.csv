@@ -100,3 +100,14 @@ release_3_1,f21d190,make signoff --record + make handoff + signoff run --release
 ci_f4132dc,f4132dc,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"7 passed, 0 failed, 430 s, on the release 3.1 documents"
 tidy_98b5c21,98b5c21,make finish from a fresh clone (8 threads) after the tidy of the tool option reading,+0.366,0.000,+0.080,,0,1355153,58963,"final DEF sha256 8299a56b, equal to the release 3.1 DEF"
 ci_a626bac,a626bac,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"7 passed, 0 failed, 467 s, after the flow tidy"
+views_diff,d606558,make views-diff (platform against kit Liberty at three corners; 3.1 netlist),,,,,,,,"84 cells in both; input capacitance a range on 199 of 200 pin groups (0.20 to 1.74 times); delays at most 4.2 ps, transitions 14.7 ps; pads add sg13g2_IOPadAnalog (unused); SRAM max_capacitance only; see views_kit.rst"
+kit_views_3_1,f21d190 layout 8299a56b (configuration of 8607598),signoff --only timing power on the kit's views,+0.090,0.000,+0.061,,,1355154,58963,"platform views +0.367/+0.076; worst the delayed search reader 1 fetch_ptr[4] into slot values; power 40.223 mW (39.963)"
+scratch_repair_3_1,f21d190 layout (flow of d28001c),routed repair and final stage on the 3.1 database with the kit's views (4 threads),-0.049,,+0.080,,,,59054,"about 1,300 um2 added; pass 1 -0.271 to -0.049 (own at 1.1 times wire), pass 2 to -0.628; 91 cells added; 52.44%; power 40.228 mW; sign-off slack FAIL"
+kit_layout_1,8607598+,full layout of the 3.0 RTL by the 3.1 flow on the kit's views,+0.363,0.000,+0.081,,0,,59220,"52.60% (1.361 mm2 of cells); power 40.797 mW; clocks FAIL (shift port skew 1.365 ns, rx3 test clock on a late leaf)"
+kit_layout_sram_far,d28001c+,full layout: test clock feeds within 1500 um; SRAM clocks 0.48 ns ahead of the latest register by estimate,+0.332,0.000,+0.080,,0,,,"52.60%; 40.992 mW; SRAM delay cells 635 as before (the layout tool's hold padding)"
+kit_layout_cures_off,d28001c+,full layout: as above with the layout tool's noise cures off (8 and 4 threads alike),+0.422,0.000,+0.080,,0,,,"52.40%; 40.467 mW; own clock report core_clk skew 0.831 ns at slow FAIL (far SRAM feed 0.3 ns faster routed)"
+kit_layout_no_tree_hold,d28001c+,full layout (4 threads): cures off and no hold repair at the tree stage,,,,,0,,,"52.39%; own setup +0.340; SRAM delay cells 409 against 431; not kept"
+kit_layout_cures_off_3_1_sram,d28001c+,full layout: cures off with the 3.1 SRAM clocks,+0.388,0.000,+0.099,,0,,,"52.49%; 40.411 mW; SRAM delay cells 671"
+kit_layout_timed_far,d28001c+,full layout: cures off; SRAM lead with timed feeds within 1500 um,+0.431,0.000,+0.098,,0,,,"52.47%; 40.54 mW; core_clk skew 0.741 ns FAIL"
+kit_layout_free_delay,d28001c+,full layout: cures off; 3.1 SRAM clocks; routed repair takes out SRAM-input delay cells with hold to spare,,,,,0,,,"52.49%; own +0.351/+0.096; 13 cells out; not kept"
+kit_layout_timed_near,192cdd5,full layout: cures off; SRAM lead with timed feeds within 400 um,+0.376,0.000,+0.078,,0,,,"52.43%; 40.421 mW; core_clk skew 0.544 ns at slow; SRAM delay cells 551; final DEF 7f74b9df"
