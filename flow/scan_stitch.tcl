@@ -102,8 +102,8 @@ set order [lsort -index 0 -integer -decreasing [lsort -index 1 [dict keys $domai
 # registers stand in the serpentine at their centre, and each register on the free clock stands alone. Inside a run
 # the chain steps to the nearest register left, starting from the one nearest the chain's end, because a gate's
 # registers can be spread over a store or an engine, where a fine serpentine crosses the whole spread on every row.
-# The chain must never end on a synchronizer's first stage, and a stage that follows its first stage directly keeps
-# the synchronizer whole.
+# The chain must never end on a synchronizer's first stage, and its second stage follows the first directly, whichever
+# of the two the path reaches first, so that the first stage feeds nothing else.
 
 # Sort items of name, x and y into rows of a band, each row the other way from the last
 proc serpentine {items band} {
@@ -182,6 +182,13 @@ foreach domain $order {
             set name [lindex $flop 0]
             if {[dict exists $seen $name]} {
                 continue
+            }
+            if {[string match *stage2* $name]} {
+                set first [string map {stage2 stage1} $name]
+                if {[$block findInst $first] ne "NULL" && ![dict exists $seen $first]} {
+                    dict set seen $first 1
+                    lappend chain_order $first
+                }
             }
             dict set seen $name 1
             lappend chain_order $name
