@@ -111,3 +111,5 @@ kit_layout_cures_off_3_1_sram,d28001c+,full layout: cures off with the 3.1 SRAM 
 kit_layout_timed_far,d28001c+,full layout: cures off; SRAM lead with timed feeds within 1500 um,+0.431,0.000,+0.098,,0,,,"52.47%; 40.54 mW; core_clk skew 0.741 ns FAIL"
 kit_layout_free_delay,d28001c+,full layout: cures off; 3.1 SRAM clocks; routed repair takes out SRAM-input delay cells with hold to spare,,,,,0,,,"52.49%; own +0.351/+0.096; 13 cells out; not kept"
 kit_layout_timed_near,192cdd5,full layout: cures off; SRAM lead with timed feeds within 400 um,+0.376,0.000,+0.078,,0,,,"52.43%; 40.421 mW; core_clk skew 0.544 ns at slow; SRAM delay cells 551; final DEF 7f74b9df"
+release_attempt_9de61ec,9de61ec,make signoff --record (fresh clone; empty HOME; 8 threads),+0.376,0.000,+0.078,,0,,,"SIGNOFF FAIL: crossings 13 of 15, the scan chain ran rx2's reset synchronizer stage2 then stage1 then a lockup latch; all other checks passed; 52.43%; margins +0.170; 45.6 min; an earlier start of the same clone stalled in synthesis under TERM=dumb and was stopped"
+kit_layout_sync_order,eac0e7e,full layout with the synchronizer order fixed in scan stitching,+0.360,0.000,+0.081,,0,,,"signoff crossings slack electrical clocks power PASS; 52.43%; 40.383 mW; core_clk skew 0.542 ns at slow; final DEF 69be818f"
