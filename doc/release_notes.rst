@@ -13,6 +13,10 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - Commit
      - Layout
      - Run record
+   * - 3.2
+     - eac0e7e
+     - the 3.0 RTL laid out again and signed off on the kit's own timing views
+     - "Release 3.2"
    * - 3.1
      - f21d190
      - the 3.0 RTL laid out again with area recovered at the clock tree, the SRAM views and the repair
@@ -41,6 +45,21 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - 20e0cd8
      - first layout
      - "Release 1.0"
+
+Release 3.2
+-----------
+
+Release 3.2 lays out the RTL of release 3.0 again and closes, signs off and hands over the block on the IHP SG13G2
+kit's own timing views (cell Liberty 0.1.4, the kit's pad and SRAM Liberty) in place of the OpenROAD platform's
+copies. One table names the views by corner for the whole flow, and sign-off's configuration names the same files.
+On the kit's views the 3.1 layout kept only +0.090 ns of setup at slow, and a repair of its routed database could not
+close it, so 3.2 is a new layout. The layout tool's noise cures are off and the SRAM clocks are hung 0.45 ns ahead of
+the latest register, which paid for the slower loads, and the scan stitching keeps each synchronizer's stages in
+order. The run records "Timing views of the kit" and "Release 3.2" give the counts, trials and figures. Release 3.1
+is rebuilt on the platform's views from its commit.
+
+Figures: setup +0.360 ns and hold +0.081 ns on the kit's views, margin gate +0.140 ns, 40.38 mW at the workload,
+52.43% utilization, mutants 86.7% and 90%.
 
 Release 3.1
 -----------
