@@ -113,3 +113,5 @@ kit_layout_free_delay,d28001c+,full layout: cures off; 3.1 SRAM clocks; routed r
 kit_layout_timed_near,192cdd5,full layout: cures off; SRAM lead with timed feeds within 400 um,+0.376,0.000,+0.078,,0,,,"52.43%; 40.421 mW; core_clk skew 0.544 ns at slow; SRAM delay cells 551; final DEF 7f74b9df"
 release_attempt_9de61ec,9de61ec,make signoff --record (fresh clone; empty HOME; 8 threads),+0.376,0.000,+0.078,,0,,,"SIGNOFF FAIL: crossings 13 of 15, the scan chain ran rx2's reset synchronizer stage2 then stage1 then a lockup latch; all other checks passed; 52.43%; margins +0.170; 45.6 min; an earlier start of the same clone stalled in synthesis under TERM=dumb and was stopped"
 kit_layout_sync_order,eac0e7e,full layout with the synchronizer order fixed in scan stitching,+0.360,0.000,+0.081,,0,,,"signoff crossings slack electrical clocks power PASS; 52.43%; 40.383 mW; core_clk skew 0.542 ns at slow; final DEF 69be818f"
+release_3_2,eac0e7e,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.360,0.000,+0.081,,0,1356014,59342,"kit's timing views; SIGNOFF PASS 29 passed 5 N/A; CHECKS PASS (size report 52.43%); margins +0.140; power 40.383 mW; 39.9 min; handoff PASS 30 s; --release SIGNOFF PASS release true 30 passed 4 N/A record 17 of 17 36.0 min; liberty-probe on the platform's views +0.565/+0.095; loop-slack merge +0.810 engine +0.727 fast hold >= +0.125; final DEF 69be818f"
+ci_e2558e8,e2558e8,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"10 passed, 0 failed, 758 s, beside the release check of eac0e7e"
