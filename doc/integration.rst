@@ -5,17 +5,21 @@ Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner, bu
 It takes hits from four front-end boards over source-synchronous lanes and sends coincidence events to the acquisition board, and an SPI port configures it and reads its counters.
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
-These notes describe release 3.1, and every figure below names the run that gave it.
-Release 3.1 lays out the RTL of release 3.0 again, unchanged, and the flow builds it from the RTL of commit f21d190.
+These notes describe release 3.2, and every figure below names the run that gave it.
+Release 3.2 lays out the RTL of release 3.0 again, unchanged, and the flow builds it from the RTL of commit eac0e7e.
 That RTL holds the fix of the lane ingress and the release unit and the fix of the restart after a stop, and 40 clock gates stop the clocks of the busy register groups (specification, Clock gates).
-Only the layout flow changed, to bring the core utilization inside the specification's 52% +- 0.5.
+The block is closed, signed off and handed off on the IHP SG13G2 kit's own timing views, where releases up to 3.1 used the OpenROAD platform's copies (see Timing views).
 The clock tree's leaves are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, sized for a slew of 120 ps at the registers, with inverter pairs or buffers above them.
-The layout reads SRAM views whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
+Each SRAM's clock pin is hung on the tree 0.45 ns ahead of the latest ``core_clk`` register, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
+The ``core_clk`` insertion from the pad is 2.254 ns and its skew, which counts the SRAMs' clock pins, 0.542 ns at the slow corner against the specification's 0.6 ns, and 0.940 and 0.226 ns at the fast corner (eac0e7e clock report).
+The layout reads the kit's SRAM views, whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
 Placement spreads the cells to a density of 0.80, and slews, loads and fanout are repaired once, after the clock tree (specification, Clock tree targets and Area).
+The layout tool's noise cures are off, and no analysis of the project or of sign-off judges crosstalk, which stands as a weakness (specification, Area).
+The scan stitching keeps the two stages of each synchronizer in order on its chain.
 The flow places 86 clusters of spare cells before global placement, none of them in use in this release, and repairs the routed layout on extracted parasitics.
 The release must also keep a positive setup slack at the slow corner with every wire capacitance a tenth higher (``make margins``).
-The release run of commit f21d190 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.1").
-It gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and the project's own scripts ended CHECKS PASS, with the core utilization at 52.41% (see What was run).
+The release run of commit eac0e7e is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.2").
+It gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and the project's own scripts ended CHECKS PASS, with the core utilization at 52.43% (see What was run).
 Its hand-off views were written from the flow's final database with ``make handoff``.
 The notes of earlier releases stand at their commits, which the release notes list.
 
@@ -39,7 +43,7 @@ It reads those three files as they stand and never starts the flow, so run ``mak
      - the die outline with the bond pads as pins and everything else as obstruction
    * - Liberty
      - ``cuttyhunk_slow.lib``, ``cuttyhunk_typ.lib``, ``cuttyhunk_fast.lib``
-     - timing of the chip at its pads in functional mode at each sign-off corner, each written in a timing session of its own from the functional constraints without their ``set_driving_cell`` lines, with the I/O supply at the pad library's voltage
+     - timing of the chip at its pads in functional mode at each sign-off corner, each written in a timing session of its own on the kit's timing views from the functional constraints without their ``set_driving_cell`` lines, with the I/O supply at the pad library's voltage
    * - netlist
      - ``cuttyhunk.v``
      - the final netlist, with pads, scan chains and clock trees, without fill, spacers and bond pads
@@ -58,6 +62,65 @@ It reads those three files as they stand and never starts the flow, so run ``mak
 
 The three corners are the kit's slow corner (1.08 V core, 3.0 V I/O, 125 C), typical corner (1.2 V core, 3.3 V I/O, 25 C) and fast corner (1.32 V core, 3.6 V I/O, -40 C).
 ``make handoff-tests`` runs the hand-off scripts on made-up and bad inputs, and the pad list on the layout's DEF.
+
+Timing views
+------------
+
+Release 3.2 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
+The flow's view table (``flow/views.txt``) names them by corner for synthesis, the layout, the project's own reports and the hand-off, and sign-off's configuration names the same files.
+The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit eac0e7e read the files below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Pads
+     - SRAM
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C.lib``
+     - ``sg13g2_io_slow_1p08V_3p0V_125C.lib``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib``
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C.lib``
+     - ``sg13g2_io_typ_1p2V_3p3V_25C.lib``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - ``sg13g2_io_fast_1p32V_3p6V_m40C.lib``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib``, the SRAM's only fast view, at -55 C
+
+Releases up to 3.1 were timed on the OpenROAD platform's copies, with cell Liberty of revision 0.1.3.
+The two cell revisions have the same cells, areas, arcs, functions and limits, but 0.1.4 gives each input pin's capacitance as a range, whose upper end every late path takes (run record "Timing views of the kit").
+
+The layout views (the cell, pad and SRAM LEF and GDS) stay the platform's, and the flow, the GDS merge, DRC and LVS read them.
+The kit's cell LEF differs from the platform's only in its bus bit characters, and the kit's SRAM LEF and cell GDS are equal to the platform's.
+The kit's pad LEF has another corner site and 1 um wide obstructions over the 1 um filler, where the platform's are 80 um wide.
+None of these differences would change what the flow builds or what the checks read (run record "Timing views of the kit").
+The kit's pad Liberty also adds the analog pad ``sg13g2_IOPadAnalog``, which no instance of the chip uses.
+The final DEF and the hand-off netlist of the release run of commit eac0e7e hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
+
+``make liberty-probe`` times the 3.2 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
+It is an analysis only, since sign-off and the hand-off read the kit's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kit's views (eac0e7e sign-off)
+     - Platform's views (``make liberty-probe`` on the eac0e7e build)
+   * - setup, functional mode, slow corner
+     - +0.360 ns
+     - +0.565 ns
+   * - hold, functional mode, fast corner
+     - +0.081 ns
+     - +0.095 ns
+   * - setup, shift mode, slow corner
+     - +0.769 ns
+     - +0.793 ns
+   * - hold, shift mode, fast corner
+     - +0.081 ns
+     - +0.095 ns
 
 Supplies
 --------
@@ -104,29 +167,29 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 39.96 mW
-     - f21d190 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 40.38 mW
+     - eac0e7e sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
      - 11.06 mW
-     - f21d190 sign-off, as above
+     - eac0e7e sign-off, as above
    * - of which the standard cells and the SRAMs, the load of the drop analysis on ``VDD``
-     - 28.90 mW
-     - f21d190 sign-off, as above, the total less the pads
+     - 29.32 mW
+     - eac0e7e sign-off, as above, the total less the pads
    * - of which the clock network
-     - 9.53 mW
-     - f21d190 sign-off, as above
+     - 9.96 mW
+     - eac0e7e sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - f21d190 sign-off, as above, from the SRAM's typical Liberty power tables
+     - eac0e7e sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
      - 0.018 mW
-     - f21d190 sign-off, as above
+     - eac0e7e sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.154% (1.84 mV), at an XOR gate (``sg13g2_xor2_1``) in the logic of bit 1 of the release unit's pair candidate register, at (1062, 1326) um
-     - f21d190 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
+     - 0.165% (1.98 mV), at an AND-OR-invert gate (``sg13g2_a22oi_1``) in the logic of bit 7 of the plate 0 selector's weighed key register, at (1183, 1440) um
+     - eac0e7e sign-off, the load above, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.172% (2.06 mV), at an inverter (``sg13g2_inv_1``) on bit 17 of the plate 0 cluster engine's record energy register, at (1245, 1406) um
-     - f21d190 sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.172% (2.07 mV), at an inverter (``sg13g2_inv_1``) on bit 7 of the SCATTER17 register, at (1183, 1444) um
+     - eac0e7e sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -175,24 +238,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.87 ns
-     - 1.10 ns
-     - f21d190 hand-off data sheet
+     - 0.88 ns
+     - 1.13 ns
+     - eac0e7e hand-off data sheet
    * - ``core_clk``
      - fast
-     - 0.34 ns
-     - 0.46 ns
-     - f21d190 hand-off data sheet
+     - 0.36 ns
+     - 0.48 ns
+     - eac0e7e hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 1.01 to 1.04 ns
-     - f21d190 hand-off data sheet
+     - 1.04 to 1.09 ns
+     - eac0e7e hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
-     - 0.41 to 0.42 ns
-     - f21d190 hand-off data sheet
+     - 0.44 to 0.46 ns
+     - eac0e7e hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -238,7 +301,7 @@ Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit f21d190 (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit eac0e7e (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -282,10 +345,11 @@ Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
 In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` edge at its pin at the slow corner for the east lanes (specification, Modes and test).
-The release run of commit f21d190 did not measure that arrival for release 3.1.
+The clock report of the release run of commit eac0e7e does not measure that arrival, since it times functional mode only.
+The data sheet's shift-mode hold paths of the same run put it at 2.04 ns on lane 2 and 2.20 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (eac0e7e hand-off data sheet, late arrival with the hand-off's own parasitics).
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode from the lane pins by +0.67 ns at the slow corner and +0.25 ns at the fast corner, both on lane 0 (f21d190 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode from the lane pins by +0.51 ns at the slow corner and +0.22 ns at the fast corner, both on lane 2 (eac0e7e hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 The sign-off times shift and capture together in shift mode, and found these worst slacks.
 
@@ -298,30 +362,30 @@ The sign-off times shift and capture together in shift mode, and found these wor
      - Fast
      - Run
    * - setup at the registers
-     - +5.077 ns
-     - +6.611 ns
-     - +7.418 ns
-     - f21d190 sign-off, worst path from the ``scan_en`` pin at every corner
+     - +4.482 ns
+     - +6.136 ns
+     - +7.053 ns
+     - eac0e7e sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
    * - setup at the outputs
-     - +0.795 ns
-     - +3.834 ns
-     - +5.373 ns
-     - f21d190 sign-off, ``spi_miso`` at every corner
+     - +0.769 ns
+     - +3.823 ns
+     - +5.390 ns
+     - eac0e7e sign-off, ``spi_miso`` at every corner
    * - hold at the registers and SRAMs
-     - +0.245 ns
-     - +0.138 ns
-     - +0.076 ns
-     - f21d190 sign-off, from a register of store 7 to its SRAM's address pin ``A_ADDR[2]`` at every corner
+     - +0.273 ns
+     - +0.149 ns
+     - +0.081 ns
+     - eac0e7e sign-off, from a register of store 6 to its SRAM's data pin ``A_DIN[33]`` at the slow and typical corners, and from a register of store 2 to its SRAM's address pin ``A_ADDR[6]`` at the fast corner
    * - hold at the outputs
-     - +6.056 ns
-     - +3.544 ns
-     - +2.356 ns
-     - f21d190 sign-off, ``tx_data[0]`` at every corner
+     - +6.100 ns
+     - +3.545 ns
+     - +2.326 ns
+     - eac0e7e sign-off, ``tx_data[0]`` at every corner
    * - recovery
-     - +11.490 ns
-     - +14.778 ns
-     - +16.657 ns
-     - f21d190 sign-off, ``rst_n`` to an SPI counter register at every corner
+     - +11.416 ns
+     - +14.898 ns
+     - +16.839 ns
+     - eac0e7e sign-off, ``rst_n`` to a lane 2 capture register at every corner
 
 .. list-table::
    :header-rows: 1
@@ -335,12 +399,12 @@ The sign-off times shift and capture together in shift mode, and found these wor
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 7,318, with 7 lockup latches
-     - f21d190, scan shift simulation of the final netlist
+     - eac0e7e, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 7,317
-     - f21d190, scan shift simulation of the final netlist
+     - eac0e7e, scan shift simulation of the final netlist
 
 The 86 spare flip-flops are on no chain, and both chains shifted without a mismatch in that simulation.
 
@@ -350,7 +414,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from the final database of the release run of commit f21d190, with the sign-off parasitics of that run.
+The figures below come from the final database of the release run of commit eac0e7e, with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -381,68 +445,68 @@ The figures below come from the final database of the release run of commit f21d
      -
    * - 0
      - slow
-     - 0.373 ns
-     - 1.061 ns
-     - 4.627 ns
-     - 6.061 ns
-     - 1.434 ns
-     - 2.627 and 1.939 ns
+     - 0.369 ns
+     - 1.102 ns
+     - 4.631 ns
+     - 6.102 ns
+     - 1.471 ns
+     - 2.631 and 1.898 ns
    * - 1
      - slow
-     - 0.589 ns
-     - 0.838 ns
-     - 4.411 ns
-     - 5.838 ns
-     - 1.427 ns
-     - 2.411 and 2.162 ns
+     - 0.562 ns
+     - 0.918 ns
+     - 4.438 ns
+     - 5.918 ns
+     - 1.480 ns
+     - 2.438 and 2.082 ns
    * - 2
      - slow
-     - 0.519 ns
-     - 0.908 ns
-     - 4.481 ns
-     - 5.908 ns
-     - 1.427 ns
-     - 2.481 and 2.092 ns
+     - 0.320 ns
+     - 1.151 ns
+     - 4.680 ns
+     - 6.151 ns
+     - 1.471 ns
+     - 2.680 and 1.849 ns
    * - 3
      - slow
-     - 0.627 ns
-     - 0.785 ns
-     - 4.373 ns
-     - 5.785 ns
-     - 1.412 ns
-     - 2.373 and 2.215 ns
+     - 0.513 ns
+     - 0.958 ns
+     - 4.487 ns
+     - 5.958 ns
+     - 1.471 ns
+     - 2.487 and 2.042 ns
    * - 0
      - fast
-     - 0.331 ns
-     - 0.454 ns
-     - 4.669 ns
-     - 5.454 ns
-     - 0.785 ns
-     - 2.669 and 2.546 ns
+     - 0.304 ns
+     - 0.504 ns
+     - 4.696 ns
+     - 5.504 ns
+     - 0.808 ns
+     - 2.696 and 2.496 ns
    * - 1
      - fast
-     - 0.402 ns
-     - 0.379 ns
-     - 4.598 ns
-     - 5.379 ns
-     - 0.781 ns
-     - 2.598 and 2.621 ns
+     - 0.380 ns
+     - 0.429 ns
+     - 4.620 ns
+     - 5.429 ns
+     - 0.809 ns
+     - 2.620 and 2.571 ns
    * - 2
      - fast
-     - 0.370 ns
-     - 0.413 ns
-     - 4.630 ns
-     - 5.413 ns
-     - 0.783 ns
-     - 2.630 and 2.587 ns
+     - 0.310 ns
+     - 0.493 ns
+     - 4.690 ns
+     - 5.493 ns
+     - 0.803 ns
+     - 2.690 and 2.507 ns
    * - 3
      - fast
-     - 0.406 ns
      - 0.372 ns
-     - 4.594 ns
-     - 5.372 ns
-     - 0.778 ns
-     - 2.594 and 2.628 ns
+     - 0.433 ns
+     - 4.628 ns
+     - 5.433 ns
+     - 0.805 ns
+     - 2.628 and 2.567 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -457,23 +521,23 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 1.036 to 1.099 ns
-     - 0.043 to 0.055 ns
-     - 0.241 to 0.293 ns
-     - 0.036 to 0.046 ns
-     - f21d190 lane report, all four lanes
+     - 1.039 to 1.112 ns
+     - 0.044 to 0.070 ns
+     - 0.240 to 0.299 ns
+     - 0.036 to 0.057 ns
+     - eac0e7e lane report, all four lanes
    * - fast
-     - 0.423 to 0.445 ns
-     - 0.015 to 0.019 ns
-     - 0.093 to 0.110 ns
-     - 0.011 to 0.014 ns
-     - f21d190 lane report, all four lanes
+     - 0.425 to 0.449 ns
+     - 0.015 to 0.023 ns
+     - 0.093 to 0.111 ns
+     - 0.011 to 0.018 ns
+     - eac0e7e lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit f21d190, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit eac0e7e, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -503,17 +567,17 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 7.63 ns
-     - 4.84 ns
-     - 2.63 ns (``tx_data[1]``)
-     - 3.34 ns (``tx_data[0]``)
-     - f21d190 hand-off data sheet
+     - 8.26 ns
+     - 4.16 ns
+     - 3.26 ns (``tx_data[2]``)
+     - 2.66 ns (``tx_data[0]``)
+     - eac0e7e hand-off data sheet
    * - fast
-     - 9.53 ns
-     - 3.93 ns
-     - 4.53 ns (``tx_data[1]``)
-     - 2.43 ns (``tx_data[0]``)
-     - f21d190 hand-off data sheet
+     - 9.77 ns
+     - 3.64 ns
+     - 4.77 ns (``tx_data[2]``)
+     - 2.14 ns (``tx_data[0]``)
+     - eac0e7e hand-off data sheet
 
 SPI
 ~~~
@@ -531,39 +595,39 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 4.91 and -1.57 ns
-     - 2.88 and -0.63 ns
-     - f21d190 hand-off data sheet
+     - 4.88 and -1.34 ns
+     - 2.86 and -0.52 ns
+     - eac0e7e hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack
-     - 35.06 and 1.50 ns
-     - 37.11 and 0.60 ns
-     - f21d190 hand-off data sheet
+     - 35.09 and 1.26 ns
+     - 37.13 and 0.49 ns
+     - eac0e7e hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 3.74 and -1.36 ns
-     - 2.38 and -0.50 ns
-     - f21d190 hand-off data sheet
+     - 4.41 and -1.62 ns
+     - 2.57 and -0.53 ns
+     - eac0e7e hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 2.70 and -0.65 ns
-     - 1.95 and -0.20 ns
-     - f21d190 hand-off data sheet
+     - 3.16 and -0.97 ns
+     - 2.07 and -0.25 ns
+     - eac0e7e hand-off data sheet
    * - ``spi_cs_n``
      - worst recovery and removal slack
-     - 12.24 and 1.25 ns
-     - 13.03 and 0.45 ns
-     - f21d190 hand-off data sheet
+     - 11.78 and 1.51 ns
+     - 12.91 and 0.49 ns
+     - eac0e7e hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 6.89 and 5.97 ns
-     - 2.92 and 2.31 ns
-     - f21d190 hand-off data sheet
+     - 7.16 and 6.10 ns
+     - 3.04 and 2.37 ns
+     - eac0e7e hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 6.37 and 31.11 ns
-     - 10.48 and 27.34 ns
-     - f21d190 hand-off data sheet
+     - 6.09 and 31.24 ns
+     - 10.36 and 27.39 ns
+     - eac0e7e hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -580,45 +644,45 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 19.80 and 19.27 ns
-     - -1.40 and -0.53 ns
-     - 1.32 and 0.50 ns
-     - f21d190 hand-off data sheet
+     - 19.60 and 19.17 ns
+     - -0.87 and -0.34 ns
+     - 0.79 and 0.31 ns
+     - eac0e7e hand-off data sheet
    * - ``scan_en``
-     - 15.15 and 17.45 ns
-     - -1.36 and -0.32 ns
-     - 1.28 and 0.29 ns
-     - f21d190 hand-off data sheet
+     - 14.59 and 17.09 ns
+     - -1.19 and -0.35 ns
+     - 1.11 and 0.32 ns
+     - eac0e7e hand-off data sheet
    * - ``rx0_frame``, ``rx0_data[3:0]``
-     - 36.09 and 37.72 ns
-     - -0.75 and -0.28 ns
-     - 0.67 and 0.25 ns
-     - f21d190 hand-off data sheet
+     - 36.43 and 37.84 ns
+     - -0.73 and -0.28 ns
+     - 0.65 and 0.25 ns
+     - eac0e7e hand-off data sheet
    * - ``rx1_frame``, ``rx1_data[3:0]``
-     - 35.75 and 37.60 ns
-     - -1.02 and -0.37 ns
-     - 0.94 and 0.34 ns
-     - f21d190 hand-off data sheet
+     - 36.36 and 37.82 ns
+     - -0.83 and -0.32 ns
+     - 0.75 and 0.29 ns
+     - eac0e7e hand-off data sheet
    * - ``rx2_frame``, ``rx2_data[3:0]``
-     - 35.86 and 37.65 ns
-     - -1.09 and -0.41 ns
-     - 1.01 and 0.38 ns
-     - f21d190 hand-off data sheet
+     - 36.42 and 37.81 ns
+     - -0.59 and -0.25 ns
+     - 0.51 and 0.22 ns
+     - eac0e7e hand-off data sheet
    * - ``rx3_frame``, ``rx3_data[3:0]``
-     - 36.13 and 37.76 ns
-     - -0.99 and -0.36 ns
-     - 0.91 and 0.33 ns
-     - f21d190 hand-off data sheet
+     - 36.09 and 37.70 ns
+     - -1.00 and -0.40 ns
+     - 0.92 and 0.37 ns
+     - eac0e7e hand-off data sheet
    * - ``spi_mosi``
-     - 36.20 and 37.78 ns
-     - -0.68 and -0.22 ns
-     - 0.60 and 0.19 ns
-     - f21d190 hand-off data sheet
+     - 35.98 and 37.68 ns
+     - -0.70 and -0.25 ns
+     - 0.62 and 0.22 ns
+     - eac0e7e hand-off data sheet
    * - ``spi_cs_n``
-     - 36.24 and 37.77 ns
-     - -1.36 and -0.47 ns
-     - 1.28 and 0.44 ns
-     - f21d190 hand-off data sheet
+     - 36.37 and 37.81 ns
+     - -1.05 and -0.36 ns
+     - 0.97 and 0.33 ns
+     - eac0e7e hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -630,24 +694,24 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 9.81 and 3.99 ns
-     - 7.34 and 2.82 ns
-     - f21d190 hand-off data sheet
+     - 10.03 and 4.03 ns
+     - 7.58 and 2.85 ns
+     - eac0e7e hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 6.99 and 2.99 ns
-     - 5.72 and 2.20 ns
-     - f21d190 hand-off data sheet
+     - 7.12 and 3.01 ns
+     - 5.93 and 2.28 ns
+     - eac0e7e hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 7.76 and 3.33 ns
-     - 6.76 and 2.68 ns
-     - f21d190 hand-off data sheet
+     - 7.79 and 3.31 ns
+     - 6.65 and 2.60 ns
+     - eac0e7e hand-off data sheet
 
 Spare cells
 -----------
 
-The layout of release 3.1 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
+The layout of release 3.2 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
 The flow's spare stage places and fixes them before global placement, and every spare cell is FIXED in the DEF.
 The clusters stand on a grid of about 200 um centred in the core, with one row along the middle line of each store channel in place of the grid points inside it, and none in an SRAM halo or a lane's capture region.
 The specification (Spare cells) derives the grid, the count and the mix.
@@ -679,14 +743,15 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-No spare is used in release 3.1.
-The size report of the release run of commit f21d190 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
+No spare is used in release 3.2.
+The size report of the release run of commit eac0e7e finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
-The next fix starts from the final DEF of release 3.1, whose sha256 ``eco/release_3_1.sha256`` holds (``8299a56bc97dd4d6a6f5ecb8198bd41d18f40c9d68b2fb906948facf20cbc86c``).
-It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.1 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
-Release 3.1 has no such configuration, since it is a new base layout.
+The next fix starts from the final DEF of release 3.2, whose sha256 ``eco/release_3_2.sha256`` holds (``69be818f284d3d17d6ec49563349f75b7885732df78ef50a2b22e57298467600``, release run of commit eac0e7e).
+It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.2 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
+Release 3.2 has no such configuration, since it is a new base layout.
+The fix is timed on the kit's views like the release, since the ECO's timing reads the flow's view table.
 
-The ECO stages in ``mk/eco.mk`` are a template, which release 3.1 does not instantiate.
+The ECO stages in ``mk/eco.mk`` are a template, which release 3.2 does not instantiate.
 A fix instantiates it with its own build folder, the folder of the release that it starts from, the file that holds that release's sum, its edit and its patches.
 A fix is two files in ``eco/``: a patch of the RTL and the edit that carries it into the released netlist.
 The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
@@ -700,12 +765,12 @@ The release's final stage extracts and checks the result, and the ECO times both
 What was run
 ------------
 
-The release run of commit f21d190 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.1 layout from a clean clone, in both modes at the slow, typical and fast corners (run record "Release 3.1").
-It gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
-The ``frozen`` check does not apply because release 3.1 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+The release run of commit eac0e7e is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.2 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.2").
+It took 2,393 s and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
+The ``frozen`` check does not apply because release 3.2 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.
-Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (f21d190 sign-off).
+Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (eac0e7e sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -723,34 +788,60 @@ Its count leaves out 1,071 markers inside the black boxes, where a bond pad meet
    * - 38.13%
      - 18.19%
      - 40.15%
-     - 49.68%
-     - 49.20%
-     - 51.72%
-     - 51.07%
-     - 42.59%
-     - 35.05%
-     - f21d190 sign-off
+     - 49.74%
+     - 49.25%
+     - 51.85%
+     - 51.11%
+     - 42.57%
+     - 35.02%
+     - eac0e7e sign-off
 
-The sign-off's extraction gave 602.9 pF of wire capacitance at the slow corner, 538.3 pF at the typical corner and 473.7 pF at the fast corner (f21d190 sign-off).
+The sign-off's extraction gave 625.0 pF of wire capacitance at the slow corner, 558.0 pF at the typical corner and 491.0 pF at the fast corner (eac0e7e sign-off).
 
 The project's own scripts ran in the same run.
 The scan shift simulation of the final netlist, the four-state simulation of the control outputs after reset on the RTL, and the lane and clock reports on the routed layout passed.
-The size report passed with a core utilization of 52.41%, inside the report's window of 0.5 point around the specification's 52%, so the scripts ended CHECKS PASS and ``signoff/pending`` lists nothing.
-``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.366 ns, and +0.159 ns with every wire capacitance a tenth higher.
-``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
-The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
-It wrote its report into the same folder as the recording run, so the sign-off figures in these notes were read from the release check's report.
-That check ran on the same final DEF, and the figures that both runs print (power, wire length, setup and hold slack) are the same.
+The size report passed with a core utilization of 52.43%, inside the report's window of 0.5 point around the specification's 52%, so the scripts ended CHECKS PASS and ``signoff/pending`` lists nothing.
+``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.360 ns, and +0.140 ns with every wire capacitance a tenth higher.
+``make handoff`` then passed on the same build in 30 s and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
+``make loop-slack`` on the same build found the merge loops at +0.810 ns (plate 1) and +0.982 ns (plate 0) of setup at the slow corner, the cluster engine loops at +0.727 and +0.907 ns, and every loop at least +0.125 ns of hold at the fast corner.
+The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars in 2,158 s, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
+It wrote its report into the same folder as the recording run.
+The sign-off figures in these notes were read from a copy of the recording run's report, which the release check's run repeated on the same final DEF, and every figure of the two reports is the same except the time of the RTL simulation.
 
-The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit f21d190, which hold the same 58,167 nets.
-The hand-off's gave 543.7 pF of wire capacitance where the sign-off's gave 538.3 pF, about 1.0% more, and the largest difference on one net is 10.0 fF.
+Against release 3.1, which was signed off on the platform's views, release 3.2 compares as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.2, release run of eac0e7e, kit's views
+     - Release 3.1, release run of f21d190, platform's views
+   * - core utilization (own size report)
+     - 52.43%
+     - 52.41%
+   * - placed cells (sign-off)
+     - 59,342
+     - 58,963
+   * - power at the workload (sign-off, typical corner)
+     - 40.38 mW
+     - 39.96 mW
+   * - worst setup slack (sign-off, functional mode, slow corner)
+     - +0.360 ns
+     - +0.367 ns
+   * - worst hold slack (sign-off, functional mode, fast corner)
+     - +0.081 ns
+     - +0.076 ns
+
+The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit eac0e7e, which hold the same 58,546 nets.
+The hand-off's gave 563.4 pF of wire capacitance where the sign-off's gave 558.0 pF, about 1.0% more, and the largest difference on one net is 8.9 fF.
 Their resistances were not compared.
 The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 1.0%.
-The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.37 ns in functional mode at the slow corner, where the sign-off found 0.367 ns on the same layout (f21d190 hand-off data sheet and sign-off).
+The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.33 ns in functional mode at the slow corner, where the sign-off found 0.360 ns on the same layout (eac0e7e hand-off data sheet and sign-off).
 
 These were not run:
 
-- an ECO, since release 3.1 uses no spare cell
+- an ECO, since release 3.2 uses no spare cell
+- a crosstalk analysis, which no check of the project or of the sign-off command makes, now that the layout tool's noise cures are off
 - the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
 - DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes
 - an extraction of the metal fill, which the sign-off's and the hand-off's extractions leave out and ``make margins`` allows for with a tenth more wire capacitance
