@@ -115,3 +115,6 @@ release_attempt_9de61ec,9de61ec,make signoff --record (fresh clone; empty HOME; 
 kit_layout_sync_order,eac0e7e,full layout with the synchronizer order fixed in scan stitching,+0.360,0.000,+0.081,,0,,,"signoff crossings slack electrical clocks power PASS; 52.43%; 40.383 mW; core_clk skew 0.542 ns at slow; final DEF 69be818f"
 release_3_2,eac0e7e,make signoff --record + make handoff + signoff run --release (fresh clone; empty HOME; 8 threads),+0.360,0.000,+0.081,,0,1356014,59342,"kit's timing views; SIGNOFF PASS 29 passed 5 N/A; CHECKS PASS (size report 52.43%); margins +0.140; power 40.383 mW; 39.9 min; handoff PASS 30 s; --release SIGNOFF PASS release true 30 passed 4 N/A record 17 of 17 36.0 min; liberty-probe on the platform's views +0.565/+0.095; loop-slack merge +0.810 engine +0.727 fast hold >= +0.125; final DEF 69be818f"
 ci_e2558e8,e2558e8,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"10 passed, 0 failed, 758 s, beside the release check of eac0e7e"
+script_tests_3_2,192cdd5+,make checks-test and make handoff-tests in the working copy (2 threads),,,,,,,,"31 passed and 11 passed, after the hand-off and data sheet moved to the view table"
+repeat_without_free_step,192cdd5,make finish after taking the unused SRAM delay-cell removal out of the routed repair (8 threads),,,,,,,,"final DEF 7f74b9df again, equal to the layout with the step (which removed 0 cells)"
+picture_3_2,d228449,make routed-picture on the release DEF 69be818f,,,,,,,,"doc/images/routed.png redrawn; the earlier 3.2 picture was drawn from 7f74b9df, before the scan order fix"
