@@ -248,9 +248,9 @@ puts "core_clk tree: [dict size $tree_nets] nets above the clock gates"
 # Hang a pin on the core_clk tree where its rising arrival comes nearest a target
 # Only nets in phase with the pad, within reach of the pin and with room under the fanout limit of 8 serve.
 # A net whose driver stands over 60 um away feeds the pin through a buffer of its own, placed by that driver so
-# that the tree net takes no long wire and its other registers keep their arrival. The candidates are tried in the
-# order of their estimated arrival, each timed once hung, and the first whose timed arrival lies within the
-# tolerance stays: the estimate of a far feed missed by 0.37 ns on one layout.
+# that the tree net takes no long wire and its other registers keep their arrival. Up to eight candidates are tried,
+# nearest estimate to the target first, each timed once hung, and the first whose timed arrival lies within the
+# tolerance stays, since the estimate of a far feed missed by 0.37 ns on one layout.
 proc hang_on_tree {iterm target name tolerance {reach 400.0}} {
     upvar #0 tree_nets tree_nets
     lassign [pin_center [$iterm getInst] [[$iterm getMTerm] getName]] x y

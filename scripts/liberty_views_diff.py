@@ -467,6 +467,18 @@ class TableTally:
         self.where = ""
 
 
+def changed_attributes(first, second, place):
+    """Yield each simple attribute that differs between two groups, with its values and a line for the details."""
+    for name in sorted(set(first.attributes) | set(second.attributes)):
+        before = first.attributes.get(name)
+        after = second.attributes.get(name)
+        if before is not None and after is not None and normal(before) == normal(after):
+            continue
+        detail = f"{place} {name} {before if before is not None else '(none)'} -> " \
+                 f"{after if after is not None else '(none)'}"
+        yield name, before, after, detail
+
+
 class Pair:
     def __init__(self, role, kind, platform, kit):
         self.role = role
@@ -581,13 +593,7 @@ class Pair:
             self.details.append(f"footprint group only in the {side} view: {', '.join(sorted(cells))}")
 
     def compare_cell(self, cell, first, second):
-        for name in sorted(set(first.attributes) | set(second.attributes)):
-            before = first.attributes.get(name)
-            after = second.attributes.get(name)
-            if before is not None and after is not None and normal(before) == normal(after):
-                continue
-            detail = f" {name} {before if before is not None else '(none)'} -> " \
-                     f"{after if after is not None else '(none)'}"
+        for name, before, after, detail in changed_attributes(first, second, ""):
             if name == "area":
                 self.mark("area", cell, name, detail)
             elif name == "cell_leakage_power":
@@ -649,13 +655,7 @@ class Pair:
         is_input = inner.get("direction") in ("input", "inout") or inner.get("direction_kit") in ("input", "inout")
         if kind in PIN_KINDS and is_input and not inner.get("test_cell"):
             self.compare_capacitance(cell, inner["pin"], first, second, place)
-        for name in sorted(set(first.attributes) | set(second.attributes)):
-            before = first.attributes.get(name)
-            after = second.attributes.get(name)
-            if before is not None and after is not None and normal(before) == normal(after):
-                continue
-            detail = f"{place} {name} {before if before is not None else '(none)'} -> " \
-                     f"{after if after is not None else '(none)'}"
+        for name, before, after, detail in changed_attributes(first, second, place):
             if name in FUNCTION_ATTRIBUTES and (kind in PIN_KINDS or kind in FUNCTION_GROUPS):
                 self.compare_function(cell, place, name, first, second)
             elif kind in PIN_KINDS and name == "direction":
