@@ -118,3 +118,4 @@ ci_e2558e8,e2558e8,make ci through .ci/run (fresh clone; empty HOME; 8 threads a
 script_tests_3_2,192cdd5+,make checks-test and make handoff-tests in the working copy (2 threads),,,,,,,,"31 passed and 11 passed, after the hand-off and data sheet moved to the view table"
 repeat_without_free_step,192cdd5,make finish after taking the unused SRAM delay-cell removal out of the routed repair (8 threads),,,,,,,,"final DEF 7f74b9df again, equal to the layout with the step (which removed 0 cells)"
 picture_3_2,d228449,make routed-picture on the release DEF 69be818f,,,,,,,,"doc/images/routed.png redrawn; the earlier 3.2 picture was drawn from 7f74b9df, before the scan order fix"
+tidy_3_2,f7f99e1+,make finish from the clock tree stage (8 threads) after the tidy of the tree stage comment and the views differences script,+0.360,,+0.081,,0,,,"final DEF 69be818f, equal to the release DEF; views-diff output unchanged; its fault test 24 passed"
