@@ -119,3 +119,4 @@ script_tests_3_2,192cdd5+,make checks-test and make handoff-tests in the working
 repeat_without_free_step,192cdd5,make finish after taking the unused SRAM delay-cell removal out of the routed repair (8 threads),,,,,,,,"final DEF 7f74b9df again, equal to the layout with the step (which removed 0 cells)"
 picture_3_2,d228449,make routed-picture on the release DEF 69be818f,,,,,,,,"doc/images/routed.png redrawn; the earlier 3.2 picture was drawn from 7f74b9df, before the scan order fix"
 tidy_3_2,f7f99e1+,make finish from the clock tree stage (8 threads) after the tidy of the tree stage comment and the views differences script,+0.360,,+0.081,,0,,,"final DEF 69be818f, equal to the release DEF; views-diff output unchanged; its fault test 24 passed"
+ci_6e3b906,6e3b906,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"10 passed, 0 failed, 690 s, after the tidy"
