@@ -59,6 +59,8 @@ modes = ["func"]
 output_ns = [-1.5, 5.0]
 load_ff = 10000
 
+# SPI mode 0: the controller launches spi_mosi and spi_cs_n on the falling edge of spi_sck (-clock_fall), and
+# samples spi_miso on the rising edge
 [[timing.port]]
 name = ["spi_mosi", "spi_cs_n"]
 modes = ["func"]
