@@ -16,9 +16,10 @@ set link_outputs [get_ports {tx_valid tx_data[*]}]
 set_output_delay -clock tx_clk -max 5.0 $link_outputs
 set_output_delay -clock tx_clk -min -1.5 $link_outputs
 
-# SPI
-set_input_delay -clock spi_sck -max 10.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# SPI, mode 0: inputs launched on the falling edge of the clock, the output sampled on its rising edge
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sck -clock_fall -max 10.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
