@@ -116,6 +116,7 @@ Between words the frame bit is low and the data are ignored.
 A word whose row and column are both 31 is a time marker.
 It carries the lane's current time and no hit, and its energy is ignored.
 An idle board sends a marker at least every 128 core cycles, and within one lane words come in non-decreasing time order.
+The receiver writes a word into the lane FIFO on the rising edge of rxK_clk after the one that captures its last beat; rxK_clk may stop between words only after that edge.
 
 The receiver checks each word as follows, in this order, and counts at most one error for it:
 
@@ -383,7 +384,7 @@ Counters, at address 20 plus the number:
      - singles lost because a singles queue was full
 
 Counters are 32 bits and wrap.
-The events sent equal PROMPT + DELAYED - MULTIPLE - MASKED - EVENT_DROP.
+Outside an output reset after the end of a flush (see Resets), the events sent equal PROMPT + DELAYED - MULTIPLE - MASKED - EVENT_DROP.
 
 The reset table of SCATTERi is 64 + 8 *i* for *i* from 0 to 21 and 0 for *i* from 22 to 31.
 
@@ -404,7 +405,7 @@ Requests that meet
    * - lane reset while a word is in flight
      - a word not yet in the lane ingress is lost without a count; a word already taken by the ingress completes
    * - output reset in mid-event
-     - the event on the wire completes; at its end every queued event is dropped and counted in EVENT_DROP, and the sequence number restarts at 0; ``tx_clk`` keeps running
+     - the event on the wire completes; at its end every queued event is dropped as OUTPUT_RESET in Resets says, and the sequence number restarts at 0; ``tx_clk`` keeps running
    * - stop during traffic
      - words read from the lane FIFOs after stop reached the core are discarded without a count; every hit already accepted is processed by the flush
    * - a word older than L on a lane that has left the joined state but is still recent, at or after the release time
@@ -439,7 +440,7 @@ Resets
    * - LANE_RESET bit K set
      - lane K's receiver and both sides of its FIFO are held in reset, its ingress forgets its time and leaves the release computation, and its words are lost without a count; pending stores keep their entries. Once the bit is cleared the lane rejoins on its first word at or after the release time
    * - OUTPUT_RESET
-     - at the next event boundary the framer queue is emptied and counted, and the sequence number restarts; the clock divider is not reset
+     - at the next event boundary the framer queue is emptied and counted in EVENT_DROP, except after the end of a flush, when the counters hold; the sequence number restarts and the clock divider is not reset
    * - ``spi_cs_n`` high
      - the SPI bit counter and header register are reset, so the next transfer starts at its first bit
    * - ``stop``

@@ -89,13 +89,14 @@ A long silence therefore never leaves a lane with a wrong epoch.
 
 The offset-corrected time of a hit is c = u + offset of its module, and its store entry keeps c[15:0].
 While R is valid, a hit with c below R is dropped and counted in LATE, whether the lane has joined or not.
-A lane that has not joined joins on its first word (hit or marker) at or after R, or on its first word while R is invalid.
+A lane that has not joined joins on its first word (hit or marker) whose time, c for a hit, is at or after R, or on its first word while R is invalid.
 A marker's time is u plus the smaller of the lane's two offsets; a marker is never counted.
 Every word that passes the receiver's checks and is not older than L moves L, including hits dropped as late or for a full store.
 A hit whose store is full is dropped and counted in STORE_DROP, and still moves L.
 
 The lane's watermark is L plus the smaller of its two module offsets.
 The lane is recent while a word that passed the receiver's checks arrived within the last 192 cycles.
+A lane that is disabled, in reset or stopped is not recent, and the words that it discards do not count.
 A lane leaves the joined state when it is disabled or reset, during stop, when it stops being recent, and when the release unit finds it too far behind.
 Offsets are limited to 32 core cycles either way and can be written only while their lane is disabled or in reset.
 
@@ -168,6 +169,7 @@ Throughput probe
 
 Each engine has a probe that PROBE_ARM arms with the count N of PROBE_COUNT.
 It counts the core cycles from its first take after arming to its N-th take, both included, and then sets PROBE_DONE.
+PROBE_ARM clears PROBE_DONE and PROBE_CYCLES; with N = 0 it sets PROBE_DONE at once.
 The workload test arms both probes with the backlog that the reference model predicts for a catch-up burst and reports N over the larger count as the catch-up rate in hits per cycle.
 
 Kinematic selector
@@ -194,7 +196,7 @@ A window holding exactly one single of each plate is a coincidence: a prompt one
 It is sent as an event when its module pair is enabled in PAIR_MASK and counted as masked otherwise.
 A window with more than two singles and at least one on each plate is a multiple, which is counted and not sent.
 A window with singles of one plate only is not counted.
-PROMPT and DELAYED count every judged window with singles of both plates, so the events sent equal PROMPT + DELAYED - MULTIPLE - MASKED - EVENT_DROP.
+PROMPT and DELAYED count every judged window with singles of both plates, so, while the counters count, the events sent equal PROMPT + DELAYED - MULTIPLE - MASKED - EVENT_DROP.
 
 Plate 0 singles stay in the queue until the delayed search has judged them, which is when plate 1 progress has passed their time plus DELAY plus the window.
 Each plate's queue holds 64 singles, which covers a catch-up backlog of about 50 singles a plate.
@@ -205,7 +207,7 @@ Output framer
 
 The framer keeps a queue of eight events and sends each as ten beats of eight bits on ``tx_clk_div``, adding the sequence number.
 A new event for a full queue is dropped whole and counted.
-An output reset waits for the event on the wire to end, then empties the queue into EVENT_DROP and restarts the sequence number.
+An output reset waits for the event on the wire to end, then empties the queue and restarts the sequence number.
 
 SPI register port
 -----------------
