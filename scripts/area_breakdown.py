@@ -264,7 +264,8 @@ def attribute_units(design, kinds, classes):
         if classes[i] == "spares":
             units[i] = "spare cells"
     is_buffer = [bool(BUFFER_MASTERS.match(master)) for master in design.masters]
-    unnamed = [kinds[i] == "cell" and units[i] is None for i in range(count)]
+    # An antenna diode has no name of its own and no load, so it takes the unit of the net that it sits on
+    unnamed = [kinds[i] in ("cell", "antenna") and units[i] is None for i in range(count)]
     tallies = {}
     state = [0] * count
 
