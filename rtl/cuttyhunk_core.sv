@@ -119,7 +119,11 @@ module cuttyhunk_core
   logic [3:0] lane_joined;
   logic [3:0] lane_recent;
   logic [3:0] lane_seen;
-  logic [3:0][WIDE_BITS-1:0] lane_seen_time;
+  logic [3:0][STAMP_BITS-1:0] lane_seen_stamp;
+  logic [3:0] lane_taken;
+  logic [3:0][WIDE_BITS-1:0] lane_taken_time;
+  logic [3:0] lane_taken_ahead;
+  logic [3:0] lane_taken_confirm;
   logic [3:0] lane_live;
   logic [3:0] lane_lag_stale;
   logic [7:0] store_wr_valid;
@@ -127,8 +131,9 @@ module cuttyhunk_core
   logic [7:0] store_full;
   logic [WIDE_BITS-1:0] release_time;
   logic release_valid;
-  logic [WIDE_BITS-1:0] reference_time;
-  logic reference_valid;
+  logic [WIDE_BITS-1:0] time_floor;
+  logic time_valid;
+  logic [WIDE_BITS-1:0] anchor_floor;
   logic accept;
   logic flush;
   logic [3:0] drop_parity;
@@ -177,8 +182,9 @@ module cuttyhunk_core
       .offset_odd (offset[2*lane+1]),
       .release_time (release_time),
       .release_valid (release_valid),
-      .reference_time (reference_time),
-      .reference_valid (reference_valid),
+      .time_floor (time_floor),
+      .time_valid (time_valid),
+      .anchor_floor (anchor_floor),
       .lag_stale (lane_lag_stale[lane]),
       .store_wr_valid (store_wr_valid[2*lane +: 2]),
       .store_wr_entry (store_wr_entry[lane]),
@@ -187,7 +193,11 @@ module cuttyhunk_core
       .joined (lane_joined[lane]),
       .recent (lane_recent[lane]),
       .seen (lane_seen[lane]),
-      .seen_time (lane_seen_time[lane]),
+      .seen_stamp (lane_seen_stamp[lane]),
+      .taken (lane_taken[lane]),
+      .taken_time (lane_taken_time[lane]),
+      .taken_ahead (lane_taken_ahead[lane]),
+      .taken_confirm (lane_taken_confirm[lane]),
       .drop_parity (drop_parity[lane]),
       .drop_format (drop_format[lane]),
       .drop_late (drop_late[lane]),
@@ -210,7 +220,11 @@ module cuttyhunk_core
     .joined (lane_joined),
     .recent (lane_recent),
     .seen (lane_seen),
-    .seen_time (lane_seen_time),
+    .seen_stamp (lane_seen_stamp),
+    .taken (lane_taken),
+    .taken_time (lane_taken_time),
+    .taken_ahead (lane_taken_ahead),
+    .taken_confirm (lane_taken_confirm),
     .watermark (watermark),
     .cluster_window (cfg.cluster_window),
     .lag_limit (cfg.lag_limit),
@@ -219,8 +233,9 @@ module cuttyhunk_core
     .store_empty (store_empty),
     .release_time (release_time),
     .release_valid (release_valid),
-    .reference_time (reference_time),
-    .reference_valid (reference_valid),
+    .time_floor (time_floor),
+    .time_valid (time_valid),
+    .anchor_floor (anchor_floor),
     .live (lane_live),
     .lag_stale (lane_lag_stale),
     .accept (accept),

@@ -18,8 +18,9 @@ module cuttyhunk_lane_ingress
   input  logic [OFFSET_BITS-1:0] offset_odd,
   input  logic [WIDE_BITS-1:0] release_time,
   input  logic release_valid,
-  input  logic [WIDE_BITS-1:0] reference_time,
-  input  logic reference_valid,
+  input  logic [WIDE_BITS-1:0] time_floor,
+  input  logic time_valid,
+  input  logic [WIDE_BITS-1:0] anchor_floor,
   input  logic lag_stale,
   output logic [1:0] store_wr_valid,
   output hit_t store_wr_entry,
@@ -28,7 +29,11 @@ module cuttyhunk_lane_ingress
   output logic joined,
   output logic recent,
   output logic seen,
-  output logic [WIDE_BITS-1:0] seen_time,
+  output logic [STAMP_BITS-1:0] seen_stamp,
+  output logic taken,
+  output logic [WIDE_BITS-1:0] taken_time,
+  output logic taken_ahead,
+  output logic taken_confirm,
   output logic drop_parity,
   output logic drop_format,
   output logic drop_late,
@@ -101,26 +106,6 @@ module cuttyhunk_lane_ingress
     end
   end
 
-  // unwrap against the reference
-  logic [STAMP_BITS:0] reference_step;
-  logic [7:0] reference_high;
-  logic [7:0] unwrapped_high;
-
-  assign reference_step = {1'b0, word_stamp} - {1'b0, reference_time[STAMP_BITS-1:0]};
-  assign reference_high = reference_time[WIDE_BITS-1:STAMP_BITS];
-
-  always_comb begin
-    if (!reference_valid) begin
-      unwrapped_high = 8'd0;
-    end else if (reference_step[STAMP_BITS] && !reference_step[STAMP_BITS-1]) begin
-      unwrapped_high = reference_high + 8'd1;
-    end else if (!reference_step[STAMP_BITS] && reference_step[STAMP_BITS-1]) begin
-      unwrapped_high = reference_high - 8'd1;
-    end else begin
-      unwrapped_high = reference_high;
-    end
-  end
-
   // add the lower offset to the stamp for the watermark
   logic [STAMP_BITS:0] mark_sum;
 
@@ -134,9 +119,6 @@ module cuttyhunk_lane_ingress
   logic [4:0] pass_col;
   logic [STAMP_BITS-1:0] pass_stamp;
   logic [ENERGY_BITS-1:0] pass_energy;
-  logic [STAMP_BITS-1:0] pass_reference_step;
-  logic [7:0] pass_unwrapped_high;
-  logic pass_against_release;
   logic [STAMP_BITS-1:0] pass_mark_low;
   logic pass_mark_carry;
 
@@ -149,9 +131,6 @@ module cuttyhunk_lane_ingress
       pass_col <= '0;
       pass_stamp <= '0;
       pass_energy <= '0;
-      pass_reference_step <= '0;
-      pass_unwrapped_high <= '0;
-      pass_against_release <= 1'b0;
       pass_mark_low <= '0;
       pass_mark_carry <= 1'b0;
     end else begin
@@ -162,91 +141,73 @@ module cuttyhunk_lane_ingress
       pass_col <= word_col;
       pass_stamp <= word_stamp;
       pass_energy <= word_energy;
-      pass_reference_step <= reference_step[STAMP_BITS-1:0];
-      pass_unwrapped_high <= unwrapped_high;
-      pass_against_release <= release_valid;
       pass_mark_low <= mark_sum[STAMP_BITS-1:0];
       pass_mark_carry <= mark_sum[STAMP_BITS];
     end
   end
 
-  // The release unit takes only the first seen word as its epoch, while no lane has joined, so the time unwrapped against the reference is the word's own.
-  assign seen = pass_valid;
-  assign seen_time = {pass_unwrapped_high, pass_stamp};
+  // offer the stamp for the first word after rst_n
+  logic take;
 
-  // step from the last time
+  assign take = pass_valid && active;
+  assign seen = take;
+  assign seen_stamp = pass_stamp;
+
+  // place the stamp in the window below the time base
+  // Each word takes the wide time from 960 cycles before the time base up to 64 cycles after it, so a board may trail
+  // the others by most of a stamp period and still be placed in its own period.
+  logic [STAMP_BITS:0] floor_step;
+  logic [7:0] base_high;
+  logic [STAMP_BITS:0] anchor_step;
+  logic [7:0] anchor_high;
+  logic [WIDE_BITS-1:0] base_time;
+  logic [WIDE_BITS-1:0] word_time;
+
+  assign floor_step = {1'b0, pass_stamp} - {1'b0, time_floor[STAMP_BITS-1:0]};
+  assign base_high = floor_step[STAMP_BITS] ? time_floor[WIDE_BITS-1:STAMP_BITS] + 8'd1 : time_floor[WIDE_BITS-1:STAMP_BITS];
+  assign anchor_step = {1'b0, pass_stamp} - {1'b0, anchor_floor[STAMP_BITS-1:0]};
+  assign anchor_high = anchor_step[STAMP_BITS] ? anchor_floor[WIDE_BITS-1:STAMP_BITS] + 8'd1 : anchor_floor[WIDE_BITS-1:STAMP_BITS];
+  assign base_time = {base_high, pass_stamp};
+  assign word_time = time_valid ? base_time : {anchor_high, pass_stamp};
+
+  // A word within 128 cycles of the time base, or later, confirms it, and a later one raises it.
+  logic confirm;
+  logic ahead;
+
+  assign confirm = !time_valid || floor_step[STAMP_BITS-1:0] >= 16'hD000;
+  assign ahead = time_valid && floor_step[STAMP_BITS-1:0] >= 16'hF000;
+
+  // The order and join checks read the time placed against the time base alone, since a lane is recent and R is
+  // valid only once the time base is.
   logic [WIDE_BITS-1:0] last_time;
   logic joined_state;
   logic [7:0] recent_timer;
-  logic [STAMP_BITS:0] last_step;
-  logic step_back;
-  logic [7:0] last_high;
-  logic [7:0] last_high_up;
-  logic [7:0] last_high_down;
-  logic [7:0] own_high;
-  logic own_differs;
-  logic [7:0] mark_adjust;
-  logic [7:0] mark_base;
-  logic [7:0] mark_up;
-  logic [7:0] mark_down;
-  logic [7:0] own_mark;
-  logic [7:0] reference_mark;
+  logic [WIDE_BITS-1:0] last_step;
+  logic old_word;
   logic joined_now;
-  logic take;
 
-  assign last_step = {1'b0, pass_stamp} - {1'b0, last_time[STAMP_BITS-1:0]};
-  assign step_back = last_step[STAMP_BITS-1];
-  assign last_high = last_time[WIDE_BITS-1:STAMP_BITS];
-  assign last_high_up = last_high + 8'd1;
-  assign last_high_down = last_high - 8'd1;
-  assign mark_adjust = !pass_mark_carry ? 8'd0 : (offset_low[OFFSET_BITS-1] ? 8'hff : 8'd1);
-  assign mark_base = last_high + mark_adjust;
-  assign mark_up = mark_base + 8'd1;
-  assign mark_down = mark_base - 8'd1;
-  assign reference_mark = pass_unwrapped_high + mark_adjust;
+  assign last_step = base_time - last_time;
   assign recent = recent_timer != 8'd0;
+  assign old_word = recent && last_step[WIDE_BITS-1];
   assign joined_now = joined_state && recent && !lag_stale && active;
-  assign take = pass_valid && active;
-
-  // prepare the three candidates while the step is computed
-  always_comb begin
-    if (last_step[STAMP_BITS] && !last_step[STAMP_BITS-1]) begin
-      own_high = last_high_up;
-      own_differs = last_high_up != pass_unwrapped_high;
-      own_mark = mark_up;
-    end else if (!last_step[STAMP_BITS] && last_step[STAMP_BITS-1]) begin
-      own_high = last_high_down;
-      own_differs = last_high_down != pass_unwrapped_high;
-      own_mark = mark_down;
-    end else begin
-      own_high = last_high;
-      own_differs = last_high != pass_unwrapped_high;
-      own_mark = mark_base;
-    end
-  end
 
   // join at or after the release time
   logic [OFFSET_BITS-1:0] pass_offset;
-  logic [STAMP_BITS:0] join_margin;
+  logic [WIDE_BITS-1:0] join_margin;
   logic join_ok;
 
   assign pass_offset = pass_marker ? offset_low : (pass_module ? offset_odd : offset_even);
-  assign join_margin = {pass_reference_step[STAMP_BITS-1], pass_reference_step} + (STAMP_BITS+1)'(signed'(pass_offset));
-  assign join_ok = !pass_against_release || !join_margin[STAMP_BITS];
+  assign join_margin = base_time + WIDE_BITS'(signed'(pass_offset)) - release_time;
+  assign join_ok = !release_valid || !join_margin[WIDE_BITS-1];
 
-  // A recent lane keeps its own time after leaving the joined state. A word that its own time places more than half a stamp period from where the reference places it is dropped as late and does not join, against R while R is valid and against the first word's time before.
-  // A word older than L on a recent lane is dropped as late and leaves L alone, whether the lane has joined or not.
-  logic far;
-  logic old_word;
-  logic [WIDE_BITS-1:0] word_time;
+  // add the lower offset for the watermark
+  logic [7:0] mark_adjust;
   logic [WIDE_BITS-1:0] word_mark;
   logic word_late;
 
-  assign far = recent && own_differs;
-  assign old_word = recent && step_back;
-  assign word_time = (joined_now || far) ? {own_high, pass_stamp} : {pass_unwrapped_high, pass_stamp};
-  assign word_mark = (joined_now || far) ? {own_mark, pass_mark_low} : {reference_mark, pass_mark_low};
-  assign word_late = joined_now ? step_back : (!join_ok || far || old_word);
+  assign mark_adjust = !pass_mark_carry ? 8'd0 : (offset_low[OFFSET_BITS-1] ? 8'hff : 8'd1);
+  assign word_mark = {word_time[WIDE_BITS-1:STAMP_BITS] + mark_adjust, pass_mark_low};
+  assign word_late = old_word || (!joined_now && !join_ok);
 
   // The watermark is loaded with L, so a lane reports its join with a valid watermark.
   logic [WIDE_BITS-1:0] watermark_time;
@@ -255,7 +216,8 @@ module cuttyhunk_lane_ingress
 
   assign last_load = take && !old_word;
 
-  // The enable waits for old_word, a 16-bit subtract of registers and a few gates, which settles early enough for the gate.
+  // The enable waits for old_word, a 16-bit compare with the time base and a 24-bit compare with L, which settle
+  // early enough for the gate.
   cuttyhunk_clock_gate u_last_gate (
     .clk (clk),
     .enable (last_load),
@@ -278,7 +240,7 @@ module cuttyhunk_lane_ingress
       joined_state <= 1'b0;
       recent_timer <= 8'd0;
     end else begin
-      joined_state <= active && (joined_now || (take && join_ok && !far && !old_word));
+      joined_state <= active && (joined_now || (take && join_ok && !old_word));
       if (!active) begin
         recent_timer <= 8'd0;
       end else if (take) begin
@@ -321,6 +283,28 @@ module cuttyhunk_lane_ingress
     end
   end
 
+  // report each taken word to the time base
+  logic taken_state;
+  logic taken_ahead_state;
+  logic taken_confirm_state;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_state <= 1'b0;
+      taken_ahead_state <= 1'b0;
+      taken_confirm_state <= 1'b0;
+    end else begin
+      taken_state <= take;
+      taken_ahead_state <= take && ahead;
+      taken_confirm_state <= take && confirm;
+    end
+  end
+
+  assign taken = taken_state;
+  assign taken_time = hit_time;
+  assign taken_ahead = taken_ahead_state;
+  assign taken_confirm = taken_confirm_state;
+
   // Check R after the state loop, so L also moves on a hit that is then dropped here. Such a hit lies below R, so the watermark it leaves cannot raise R.
   logic [OFFSET_BITS-1:0] hit_offset;
   logic [WIDE_BITS-1:0] release_margin;
@@ -356,6 +340,10 @@ module cuttyhunk_lane_ingress
   assign store_wr_valid[1] = store_valid && store_module && !store_full[1];
   assign store_wr_entry = store_entry;
   assign drop_full = store_valid && store_full[store_module];
+
+  // check that a recent lane has a time base
+  assert property (@(posedge clk) disable iff (!rst_n) recent |-> time_valid)
+    else $error("lane ingress: recent lane without a time base");
 
   // check the stopped clock of L and the watermark
   assert property (@(posedge clk) disable iff (!rst_n) !last_load |-> ((take && !old_word) ? {word_time, word_mark} : {last_time, watermark_time}) == {last_time, watermark_time})

@@ -11,7 +11,11 @@ module cuttyhunk_release
   input  logic [3:0] joined,
   input  logic [3:0] recent,
   input  logic [3:0] seen,
-  input  logic [3:0][WIDE_BITS-1:0] seen_time,
+  input  logic [3:0][STAMP_BITS-1:0] seen_stamp,
+  input  logic [3:0] taken,
+  input  logic [3:0][WIDE_BITS-1:0] taken_time,
+  input  logic [3:0] taken_ahead,
+  input  logic [3:0] taken_confirm,
   input  logic [3:0][WIDE_BITS-1:0] watermark,
   input  logic [9:0] cluster_window,
   input  logic [8:0] lag_limit,
@@ -20,8 +24,9 @@ module cuttyhunk_release
   input  logic [7:0] store_empty,
   output logic [WIDE_BITS-1:0] release_time,
   output logic release_valid,
-  output logic [WIDE_BITS-1:0] reference_time,
-  output logic reference_valid,
+  output logic [WIDE_BITS-1:0] time_floor,
+  output logic time_valid,
+  output logic [WIDE_BITS-1:0] anchor_floor,
   output logic [3:0] live,
   output logic [3:0] lag_stale,
   output logic accept,
@@ -31,6 +36,9 @@ module cuttyhunk_release
 
   localparam logic [2:0] DRAIN_CYCLES = 3'd7;
   localparam logic [7:0] FIRST_WORD_WAIT = 8'd255;
+  localparam logic [WIDE_BITS-1:0] LAG_SPAN = 24'd61440;
+  localparam logic [WIDE_BITS-1:0] CYCLE_TICKS = 24'd64;
+  localparam logic [7:0] CONFIRM_CYCLES = 8'd192;
 
   // tell whether a is before b, modulo 2^24
   function automatic logic earlier(input logic [WIDE_BITS-1:0] a, input logic [WIDE_BITS-1:0] b);
@@ -215,11 +223,12 @@ module cuttyhunk_release
   assign candidate_valid = |pair_candidate_valid;
   assign candidate_after_release = take_first ? first_after_release : second_after_release;
 
-  // The candidate is a cycle old. That keeps R a safe lower bound, because a live lane's watermark only rises, but a lane that became live since is missing from it, so R holds in that cycle.
+  // The candidate is a cycle old and leaves out a lane until it has been live for a cycle, while the lane's first
+  // hits are already checked against R and on their way to the store. R holds until every reporting lane is in it.
   logic [3:0] live_before;
   logic hold;
 
-  assign hold = |(live & ~live_before);
+  assign hold = |(reporting & ~live_before);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,19 +259,7 @@ module cuttyhunk_release
     end
   end
 
-  // pick the first seen word, lowest lane first
-  logic [WIDE_BITS-1:0] first_seen_time;
-
-  always_comb begin
-    first_seen_time = seen_time[3];
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (seen[lane]) begin
-        first_seen_time = seen_time[lane];
-      end
-    end
-  end
-
-  // The release register holds the epoch until R starts, so one register drives both the release and the reference time.
+  // R starts once a word has been seen since rst_n or the end of stop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_register_valid <= 1'b0;
@@ -281,7 +278,7 @@ module cuttyhunk_release
     end
   end
 
-  // load the epoch, the first R and each later R
+  // load the first R and each later R
   // The gate leaves out candidate_after_release, a 24-bit compare that settles too late for the gate's latch, so the
   // register keeps its hold mux on that compare and its clock runs in every cycle that offers a candidate.
   logic release_start;
@@ -289,9 +286,9 @@ module cuttyhunk_release
   logic release_load;
   logic release_clk;
 
-  assign release_start = (all_joined || waited) && candidate_valid && !hold;
+  assign release_start = epoch_valid && (all_joined || waited) && candidate_valid && !hold;
   assign release_offered = candidate_valid && !hold;
-  assign release_load = !restart && (!epoch_valid ? |seen : (!release_register_valid ? release_start : release_offered));
+  assign release_load = !restart && (!release_register_valid ? release_start : release_offered);
 
   cuttyhunk_clock_gate u_release_gate (
     .clk (clk),
@@ -303,8 +300,6 @@ module cuttyhunk_release
   always_ff @(posedge release_clk or negedge rst_n) begin
     if (!rst_n) begin
       release_register <= '0;
-    end else if (!epoch_valid) begin
-      release_register <= first_seen_time;
     end else if (!release_register_valid || candidate_after_release) begin
       release_register <= candidate;
     end
@@ -312,8 +307,80 @@ module cuttyhunk_release
 
   assign release_time = release_register;
   assign release_valid = release_register_valid;
-  assign reference_time = release_register;
-  assign reference_valid = epoch_valid;
+
+  // pick the first word's stamp after rst_n, lowest lane first
+  logic [STAMP_BITS-1:0] first_stamp;
+
+  always_comb begin
+    first_stamp = seen_stamp[3];
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (seen[lane]) begin
+        first_stamp = seen_stamp[lane];
+      end
+    end
+  end
+
+  assign anchor_floor = {8'd0, first_stamp} - LAG_SPAN;
+
+  // pick a taken word that is later than the time base, or any word once nothing confirms it, lowest lane first
+  logic [3:0] taken_raise;
+  logic raise;
+  logic [WIDE_BITS-1:0] raise_time;
+  logic taken_confirmed;
+  logic [7:0] confirm_timer;
+  logic unconfirmed;
+
+  assign unconfirmed = confirm_timer == 8'd0;
+  assign taken_raise = taken & (taken_ahead | {4{unconfirmed}});
+  assign raise = |taken_raise;
+  assign taken_confirmed = |(taken & taken_confirm);
+
+  always_comb begin
+    raise_time = taken_time[3];
+    for (int lane = LANES - 2; lane >= 0; lane--) begin
+      if (taken_raise[lane]) begin
+        raise_time = taken_time[lane];
+      end
+    end
+  end
+
+  // advance the time base a cycle at a time and raise it to a later word
+  // The register holds the window's lower end, 960 cycles before the time base, which is what the lanes compare with.
+  // A taken word reaches here two cycles after the lanes placed it, so it raises the time base to its time plus two
+  // cycles.
+  logic [WIDE_BITS-1:0] floor_advanced;
+  logic [WIDE_BITS-1:0] raise_floor;
+
+  assign floor_advanced = time_floor + CYCLE_TICKS;
+  assign raise_floor = raise_time - LAG_SPAN + 2 * CYCLE_TICKS;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_floor <= '0;
+      time_valid <= 1'b0;
+    end else if (!time_valid) begin
+      if (|seen) begin
+        time_floor <= anchor_floor;
+        time_valid <= 1'b1;
+      end
+    end else if (raise) begin
+      time_floor <= raise_floor;
+    end else begin
+      time_floor <= floor_advanced;
+    end
+  end
+
+  // After 192 cycles with a recent lane but no word near the time base, the next word takes it, because every board
+  // has moved its stamps since (for example during a stop).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      confirm_timer <= CONFIRM_CYCLES;
+    end else if (!time_valid || restart || taken_confirmed || (raise && unconfirmed)) begin
+      confirm_timer <= CONFIRM_CYCLES;
+    end else if (accept && |recent && !unconfirmed) begin
+      confirm_timer <= confirm_timer - 8'd1;
+    end
+  end
 
   // check that a lane that joins without turning live leaves the joined state within two cycles
   for (genvar lane = 0; lane < LANES; lane++) begin : g_joined_check
@@ -325,7 +392,11 @@ module cuttyhunk_release
   assert property (@(posedge clk) disable iff (!rst_n) release_valid && $past(release_valid) |-> !earlier(release_time, $past(release_time)));
 
   // check the stopped clock of R
-  assert property (@(posedge clk) disable iff (!rst_n) !release_load |-> (restart ? release_register : (!epoch_valid ? (|seen ? first_seen_time : release_register) : (!release_register_valid ? (((all_joined || waited) && candidate_valid && !hold) ? candidate : release_register) : ((candidate_valid && !hold && candidate_after_release) ? candidate : release_register)))) == release_register)
+  assert property (@(posedge clk) disable iff (!rst_n) !release_load |-> (restart ? release_register : (!release_register_valid ? (release_start ? candidate : release_register) : ((release_offered && candidate_after_release) ? candidate : release_register))) == release_register)
     else $error("release: release register would load while its clock is stopped");
+
+  // check that R is valid only with a time base
+  assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> time_valid)
+    else $error("release: R valid without a time base");
 
 endmodule
