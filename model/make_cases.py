@@ -786,6 +786,27 @@ def scatter_resets(indices):
     return [(M.SCATTER_BASE + index, M.scatter_reset(index)) for index in indices]
 
 
+# Reset values that the registers run leaves to the idle stretches of other runs, where nothing has written them
+# or counted in them by then
+UNUSED_ADDRESSES = (0x0E, 0x0F, 0x18, 0x1F, 0x35, 0x3F, 0x60, 0x7F)
+IDLE_RESET_READS = {
+    "errors": [M.CLUSTER_WINDOW, M.PROMPT_WINDOW, M.DELAY, M.COMPTON_EDGE, M.ENERGY_WINDOW, M.PAIR_MASK,
+               M.LAG_LIMIT, M.PROBE_COUNT, M.PROBE_CYCLES0, M.PROBE_CYCLES1]
+              + list(range(M.OFFSET_BASE, M.OFFSET_BASE + 8)),
+    "overflow": [M.COUNTER_BASE + M.COUNTER[name] for name in
+                 ("PARITY0", "PARITY1", "PARITY2", "PARITY3", "FORMAT0", "FORMAT1", "FORMAT2", "FORMAT3",
+                  "SINGLE_DROP")],
+    "stop": list(UNUSED_ADDRESSES[:6]),
+    "selection": [M.COUNTER_BASE + M.COUNTER[name] for name in ("LATE0", "LATE1", "LATE2", "LATE3", "STORE_DROP")]
+                 + [M.ID] + list(UNUSED_ADDRESSES[6:]),
+}
+
+
+def idle_resets(name):
+    resets = M.register_resets()
+    return [(address, resets.get(address, 0)) for address in IDLE_RESET_READS[name]]
+
+
 def register_check(address, mask=0xFFFFFFFF):
     def check(case, model, sample):
         return model.registers_at(sample)[address] & mask, mask
@@ -805,15 +826,19 @@ def case_registers():
     case.wait(20)
     case.pin("rst_n", 1)
     case.wait(40)
-    # the scatter table's reset values are read in the idle stretches of other runs
+    # the scatter table's reset values, and those of IDLE_RESET_READS, are read in the idle stretches of other runs
+    moved = {address for addresses in IDLE_RESET_READS.values() for address in addresses}
     readable = list(range(0x00, 0x0E)) + list(range(0x10, 0x18)) + list(range(0x20, 0x35))
     for address in readable:
+        if address in moved:
+            continue
         if address == M.STATUS:
             case.read(address, 0, ~M.STATUS_ACCEPT & 0xFFFFFFFF)
         else:
             case.read(address, resets[address])
-    for address in (0x0E, 0x0F, 0x18, 0x1F, 0x35, 0x3F, 0x60, 0x7F):
-        case.read(address, 0)
+    for address in UNUSED_ADDRESSES:
+        if address not in moved:
+            case.read(address, 0)
 
     case.note("write, read")
     for address in (M.CLUSTER_WINDOW, M.PROMPT_WINDOW, M.COMPTON_EDGE, M.ENERGY_WINDOW,
@@ -1079,6 +1104,8 @@ def case_errors():
     case.op("OCCUPANCY", a=1, b=1, c=1, duration=SPI_CYCLES)
 
     # a lane back from reset drops hits older than the release time
+    resets = idle_resets("errors")
+    case.fill_reads(lanes_reset - SPI_WRITE_EFFECT, resets)
     case.wait(lanes_reset - SPI_WRITE_EFFECT)
     case.note("late hits")
     case.write(M.CONTROL, 0xFF)
@@ -1096,6 +1123,7 @@ def case_errors():
     case.boards[1].word(case.now + 240, marker_word(1, 0x2222), note="disabled lane")
 
     # store full: lane 0 holds the release time while lane 3 fills module 7
+    case.fill_reads(fill - 400, resets)
     case.wait(fill - 400)
     case.note("store full")
     case.write(M.CONTROL, 0x09)
@@ -1116,6 +1144,9 @@ def case_errors():
     release = fill + 20 + 14 * 310 + 60
     case.boards[3].word(release, marker_word(3, frozen + M.TICKS + 40 * 310), note="fill end")
     case.boards[0].word(release + 7, marker_word(0, frozen + M.TICKS + 40 * 310 + 64), note="release")
+    case.fill_reads(release + 200, resets)
+    if resets:
+        raise CaseError("errors: no time for the reset values of %s" % [hex(a) for a, _v in resets])
     case.wait(release + 200)
     case.finish(counters="all", occupancy=((256 << 16) | 256, (0 << 16) | 64, (0 << 16) | 8))
     case.run_models()
@@ -1526,6 +1557,8 @@ def case_stop():
     # Land an output reset after the flush has ended, while the framer still sends the flush's
     # events. The counters hold by then, so EVENT_DROP must not count the events it drops.
     flush_reset = first_stop + FLUSH_RESET_DELAY
+    resets = idle_resets("stop")
+    case.fill_reads(flush_reset - SPI_WRITE_EFFECT, resets)
     case.wait(flush_reset - SPI_WRITE_EFFECT)
     case.note("stop")
     case.pin_at("stop", 1, first_stop)
@@ -1558,6 +1591,9 @@ def case_stop():
     case.pin("stop", 1)
     case.wait(pulse + 3)
     case.pin("stop", 0)
+    case.fill_reads(pulse + 1300, resets)
+    if resets:
+        raise CaseError("stop: no time for the reset values of %s" % [hex(a) for a, _v in resets])
     case.wait(pulse + 1300)
     case.read(M.STATUS, model=status_check(M.STATUS_ACCEPT | M.STATUS_FLUSH | M.STATUS_FLUSH_DONE | 0xFF))
     phases, cut = stop_restarts(case, rng, end + 150, ticks(pending) + 9)
@@ -1832,9 +1868,14 @@ def case_overflow():
         time += rng.randint(7 * M.TICKS, 11 * M.TICKS)
     traffic.place()
     case.droppable_windows.append((0, 10 ** 9))
+    resets = idle_resets("overflow")
+    case.fill_reads(start + 1500, resets)
     case.wait(start + 1500)
     case.op("READ_RISING", address=M.COUNTER_BASE + M.COUNTER["EVENT_DROP"], a=0xFFFFFFFF, b=0,
             duration=SPI_CYCLES)
+    case.fill_reads(end + 300, resets)
+    if resets:
+        raise CaseError("overflow: no time for the reset values of %s" % [hex(a) for a, _v in resets])
     case.wait(end + 300)
     case.finish(occupancy=((1 << 16) | 256, (1 << 16) | 64, (8 << 16) | 8))
     occupancy_record = case.script[-2]
@@ -1873,18 +1914,21 @@ class Segments:
         self.next = start + self.length + self.gap
         return start
 
-    def run(self, settings):
-        """Script the stops; settings[i] is written before segment i + 1 starts."""
+    def run(self, settings, reads=None):
+        """Script the stops; settings[i] is written before segment i + 1 starts, and reads fill the waits."""
         case = self.case
+        reads = [] if reads is None else reads
         for index, start in enumerate(self.starts):
             if index:
                 stop = self.starts[index - 1] + self.length + 60
+                case.fill_reads(stop, reads)
                 case.wait(stop)
                 case.note("segment %d" % (index + 1))
                 case.pin("stop", 1)
                 case.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, 3000, 400)
                 for address, value in settings.get(index, ()):
                     case.write(address, value)
+                case.fill_reads(start - 60, reads)
                 case.wait(start - 60)
                 case.pin("stop", 0)
 
@@ -2007,7 +2051,7 @@ def case_selection():
     case = Case("selection", seed=31, watchdog=40000)
     case.note("selection")
     case.standard_start()
-    segments = Segments(case, case.now + 320, 900, gap=2500)
+    segments = Segments(case, case.now + 320, 900, gap=2200)
     base = [segments.add() for _ in range(3)]
     spot = 50
 
@@ -2045,13 +2089,13 @@ def case_selection():
     chosen(2, 0, 0, [(10, 10, 600, 0), (10, 11, 30, 5)], "bin past 31")
     chosen(2, 1, 0, [(10, 10, 30, 0), (10, 11, 480, 5)], "bin 30")
 
-    scatter = scatter_resets(range(27, 29))
-    case.fill_reads(base[0] + segments.length, scatter)
-    if scatter:
-        raise CaseError("selection: no time for the scatter table's reset values")
+    resets = scatter_resets(range(27, 29)) + idle_resets("selection")
     segments.run({1: [(M.COMPTON_EDGE, 200), (M.SCATTER_BASE + 6, 255), (M.SCATTER_BASE + 20, 10)],
                   2: [(M.COMPTON_EDGE, 1023), (M.SCATTER_BASE + 31, 250), (M.SCATTER_BASE + 1, 200),
-                      (M.SCATTER_BASE + 5, 0), (M.SCATTER_BASE + 30, 240)]})
+                      (M.SCATTER_BASE + 5, 0), (M.SCATTER_BASE + 30, 240)]}, resets)
+    case.fill_reads(base[2] + segments.length + 60, resets)
+    if resets:
+        raise CaseError("selection: no time for the reset values of %s" % [hex(a) for a, _v in resets])
     case.wait(base[2] + segments.length + 60)
     case.finish()
     return case
