@@ -1,5 +1,6 @@
 """Cuttyhunk-CP reference model"""
 
+import bisect
 from dataclasses import dataclass, field
 
 TICKS = 64
@@ -8,6 +9,9 @@ CANDIDATES = 3
 SUM_MAX = 4095
 RECENT_CYCLES = 192
 START_CYCLES = 256
+WINDOW_BEHIND = 960 * TICKS
+CONFIRM_CYCLES = 128
+ANCHOR_CYCLES = 192
 STORE_DEPTH = 256
 FRAMER_DEPTH = 8
 EVENT_CYCLES = 20
@@ -62,11 +66,6 @@ def sext(value, bits):
     if value >> (bits - 1):
         value -= 1 << bits
     return value
-
-
-def step16(stamp, wide):
-    """Signed 16-bit step from the low half of a wide time to a stamp."""
-    return sext(stamp - wide, 16)
 
 
 def scatter_reset(index):
@@ -142,10 +141,13 @@ def decode_word(word):
 
 @dataclass
 class LaneWord:
+    """A word and the cycle at which its board sends it. An open word's outcome is left open, because the
+    specification lets it be either taken or dropped as late."""
     send: int
     word: int
     beats: int = 10
     note: str = ""
+    open: bool = False
 
 
 @dataclass
@@ -171,6 +173,7 @@ class Timing:
     stop: int
     release: int
     skew: tuple = (0, 0, 0, 0)
+    open_shift: int = 0
 
 
 TIMINGS = [
@@ -181,6 +184,12 @@ TIMINGS = [
     Timing("lanes 0 and 2 late", 21.0, 5, 4, 1, (3, -3, 3, -3)),
     Timing("lanes 1 and 3 late", 21.0, 5, 4, 1, (-3, 3, -3, 3)),
     Timing("outer lanes late", 21.0, 5, 4, 1, (3, -3, -3, 3)),
+]
+
+# Open words also reach the ingress this many cycles early or late, so that both of their outcomes are seen
+OPEN_TIMINGS = [
+    Timing("open words early", 15.0, 2, 2, 0, open_shift=-8),
+    Timing("open words late", 15.0, 2, 2, 0, open_shift=8),
 ]
 
 RX_PERIODS_NS = [10.00, 10.04, 9.97, 10.07]
@@ -197,6 +206,7 @@ class Hit:
     segment: int
     arrival: int
     order: int
+    open: bool = False
 
     @property
     def plate(self):
@@ -278,6 +288,7 @@ class Ingress:
         self.release_log = {0: []}
         self.status_log = []
         self.decisions = []
+        self.placed = {}
         self.events = []
         self.stores = [[] for _ in range(8)]
         self.store_max = [0] * 8
@@ -286,16 +297,69 @@ class Ingress:
         self.in_reset = False
         self.order = 0
         self.live = []
+        self.time_log = ([], [])
+        self.epochs = []
+        self.reset_time(0)
         self.reset_state()
 
     def reset_state(self):
         self.lanes = [LaneState() for _ in range(4)]
         self.release_valid = False
         self.release = 0
-        self.reference = None
         self.first_word_cycle = None
         self.stores = [[] for _ in range(8)]
         self.live = []
+
+    def reset_time(self, cycle):
+        self.time = None
+        self.time_cycle = cycle
+        self.confirmed = cycle
+        self.time_log[0].append(cycle)
+        self.time_log[1].append(None)
+        self.epochs.append([cycle, None])
+
+    def set_time(self, cycle, value):
+        self.time = value
+        self.time_cycle = cycle
+        self.time_log[0].append(cycle)
+        self.time_log[1].append(value)
+
+    def time_at(self, cycle):
+        """T at a cycle, or None while it is invalid."""
+        cycles, values = self.time_log
+        index = bisect.bisect_right(cycles, cycle) - 1
+        if index < 0 or values[index] is None:
+            return None
+        return values[index] + (cycle - cycles[index]) * TICKS
+
+    def extend(self, cycle, stamp):
+        """Wide time of a taken word's stamp, and T's anchor, rise and confirmation.
+
+        The RTL raises T three cycles after the word; the model does it at once."""
+        # anchor T on the first word after rst_n
+        if self.time is None:
+            self.set_time(cycle, stamp)
+            self.confirmed = cycle
+            self.epochs[-1][1] = cycle
+            return stamp
+
+        # place the stamp in the window from 960 cycles before T to 64 cycles after it
+        now = self.time + (cycle - self.time_cycle) * TICKS
+        floor = now - WINDOW_BEHIND
+        wide = floor + (stamp - floor) % STAMP_MOD
+
+        # anchor T again after 192 cycles without a confirmation
+        if cycle - self.confirmed >= ANCHOR_CYCLES:
+            self.set_time(cycle, wide)
+            self.confirmed = cycle
+            return wide
+
+        # confirm T, and raise it to a later word
+        if wide >= now - CONFIRM_CYCLES * TICKS:
+            self.confirmed = cycle
+        if wide > now:
+            self.set_time(cycle, wide)
+        return wide
 
     def enabled(self, lane):
         return bool(self.registers[CONTROL] >> lane & 1)
@@ -341,42 +405,22 @@ class Ingress:
             return
         recent = cycle < state.recent_until
         state.recent_until = cycle + RECENT_CYCLES
-        stamp = fields["stamp"]
-        if self.release_valid:
-            reference = self.release
-        elif self.reference is not None:
-            reference = self.reference
-        else:
-            reference = None
-        by_reference = stamp if reference is None else reference + step16(stamp, reference)
-        if state.joined or recent:
-            # a joined lane, and one that left but is still recent, extend from L
-            step = step16(stamp, state.last)
-            if step < 0:
-                if not marker:
-                    self.count(cycle, "LATE%d" % lane, "step")
-                self.decisions.append((item, "late step" if not marker else "old marker"))
-                return
-            wide = state.last + step
-            if not state.joined and wide != by_reference:
-                state.last = wide
-                if not marker:
-                    self.count(cycle, "LATE%d" % lane, "epoch")
-                self.decisions.append((item, "extensions differ"))
-                return
-        else:
-            wide = by_reference
-        if self.reference is None:
-            self.reference = wide
+        wide = self.extend(cycle, fields["stamp"])
+        self.placed[id(item)] = wide
         if self.first_word_cycle is None:
             self.first_word_cycle = cycle
+        if recent and wide < state.last:
+            if not marker:
+                self.count(cycle, "LATE%d" % lane, "open" if item.open else "step")
+            self.decisions.append((item, "late step" if not marker else "old marker"))
+            return
         if marker:
             when = wide + self.min_offset(lane)
         else:
             when = wide + self.offset(fields["module"])
         if not marker and self.release_valid and when < self.release:
             state.last = wide
-            self.count(cycle, "LATE%d" % lane, "release")
+            self.count(cycle, "LATE%d" % lane, "open" if item.open else "release")
             self.decisions.append((item, "late release"))
             return
         if not state.joined:
@@ -398,14 +442,14 @@ class Ingress:
         self.store_max[module] = max(self.store_max[module], len(self.stores[module]))
         self.order += 1
         self.hits.append(Hit(lane, module, fields["row"], fields["col"], fields["energy"],
-                             when, self.segment, cycle, self.order))
+                             when, self.segment, cycle, self.order, item.open))
         self.decisions.append((item, "stored"))
 
     def settle(self, cycle):
         """Liveness and the release time after this cycle's words."""
         lag_limit = self.registers[LAG_LIMIT] * TICKS
         for lane, state in enumerate(self.lanes):
-            if self.lane_reset(lane):
+            if self.lane_reset(lane) or not self.enabled(lane):
                 state.recent_until = -1
             if state.joined and (not self.enabled(lane) or self.lane_reset(lane)
                                  or not self.accept or cycle >= state.recent_until):
@@ -471,7 +515,8 @@ def lane_arrivals(scenario, lane, timing):
     for item in scenario.lanes[lane]:
         start = max(float(item.send), end)
         end = start + item.beats * beat
-        result.append((int(start + timing.word + timing.skew[lane] + (item.beats - 10) * beat + 0.999), item))
+        shift = timing.open_shift if item.open else 0
+        result.append((int(start + timing.word + timing.skew[lane] + shift + (item.beats - 10) * beat + 0.999), item))
     return result
 
 
@@ -533,6 +578,7 @@ def run_ingress(scenario, timing):
                 ingress.segment_starts.append(cycle)
                 ingress.registers = register_resets()
                 ingress.reset_state()
+                ingress.reset_time(cycle)
                 ingress.accept = True
                 ingress.flushing = False
                 stop_level = False
@@ -553,7 +599,9 @@ def run_ingress(scenario, timing):
             ingress.flushing = False
             ingress.segment += 1
             ingress.segment_starts.append(cycle)
+            # T runs on through the stop, and its count of unconfirmed cycles starts again
             ingress.reset_state()
+            ingress.confirmed = cycle
             ingress.events.append((cycle, "restart"))
         ingress.settle(cycle)
         ingress.status_log.append((cycle, ingress.status()))
@@ -744,7 +792,7 @@ class Model:
                     self.singles.append((single, kept(cluster.total, registers)))
                     if kept(cluster.total, registers):
                         plate_singles[plate].append(single)
-                        self.counter_log.append((single.ready, COUNTER["SINGLES%d" % plate], ""))
+                        self.counter_log.append((single.ready, COUNTER["SINGLES%d" % plate], open_note(single)))
             prompt = registers[PROMPT_WINDOW]
             delay = registers[DELAY] * TICKS
             mask = registers[PAIR_MASK]
@@ -756,14 +804,15 @@ class Model:
                     self.windows.append((segment, delayed, end, members, ready))
                     if not ones or not twos:
                         continue
-                    self.counter_log.append((ready, COUNTER["DELAYED" if delayed else "PROMPT"], ""))
+                    note = open_note(*(m[2] for m in members))
+                    self.counter_log.append((ready, COUNTER["DELAYED" if delayed else "PROMPT"], note))
                     if len(members) > 2:
-                        self.counter_log.append((ready, COUNTER["MULTIPLE"], ""))
+                        self.counter_log.append((ready, COUNTER["MULTIPLE"], note))
                         continue
                     s0 = ones[0][2]
                     s1 = twos[0][2]
                     if not mask >> (4 * s0.module + (s1.module - 4)) & 1:
-                        self.counter_log.append((ready, COUNTER["MASKED"], ""))
+                        self.counter_log.append((ready, COUNTER["MASKED"], note))
                         continue
                     event = Event(delayed, s0, s1, s1.time - shift - s0.time, segment, ready)
                     self.events.append(event)
@@ -801,19 +850,50 @@ class Model:
             start_next(max(wire_free, queue[0].ready))
 
 
-def outcome_key(model):
-    """What the ingress decided: the hits stored and the counts."""
-    hits = sorted((h.segment, h.lane, h.module, h.time, h.row, h.col, h.energy) for h in model.ingress.hits)
-    counts = sorted(number for _c, number, _note in model.ingress.counters)
-    return hits, counts
+def epoch_shifts(model, reference):
+    """Whole stamp periods between a model's T and the reference model's, after each rst_n.
+
+    The upper bits that T takes after rst_n depend on which word came first, and no pin shows them.
+    They are compared where both models have T, and later anchors keep each word's placement."""
+    shifts = []
+    for (_reset, own), (_other_reset, other) in zip(model.ingress.epochs, reference.ingress.epochs):
+        if own is None or other is None:
+            shifts.append(0)
+            continue
+        cycle = max(own, other)
+        difference = reference.ingress.time_at(cycle) - model.ingress.time_at(cycle)
+        shifts.append(STAMP_MOD * round(difference / STAMP_MOD))
+    return shifts
+
+
+def open_note(*singles):
+    return "open" if any(h.open for single in singles for h in single.hits) else ""
+
+
+def outcome_key(model, reference=None):
+    """What the ingress decided: the hits stored and the counts, with times moved by epoch_shifts, and
+    without open words."""
+    shifts = epoch_shifts(model, reference) if reference is not None else []
+    resets = [reset for reset, _anchor in model.ingress.epochs]
+    hits = []
+    for h in model.ingress.hits:
+        if h.open:
+            continue
+        epoch = bisect.bisect_right(resets, h.arrival) - 1
+        time = h.time + (shifts[epoch] if epoch < len(shifts) else 0)
+        hits.append((h.segment, h.lane, h.module, time, h.row, h.col, h.energy))
+    counts = sorted(number for _c, number, note in model.ingress.counters if note != "open")
+    return sorted(hits), counts
 
 
 def compare_timings(scenario, timings=TIMINGS):
-    """Run every timing; the parts checked exactly must agree."""
+    """Run every timing, and the open timings where open words are sent; the parts checked exactly must agree."""
+    if any(item.open for words in scenario.lanes for item in words):
+        timings = list(timings) + OPEN_TIMINGS
     models = [Model(scenario, timing) for timing in timings]
     reference = outcome_key(models[0])
     for model in models[1:]:
-        key = outcome_key(model)
+        key = outcome_key(model, models[0])
         if key != reference:
             raise Ambiguous(describe_difference(scenario, models[0], model))
     return models

@@ -56,21 +56,30 @@ class Board:
         self.latency = latency
         self.offsets = {}
         self.behind = [(0, 0)]
+        self.delays = [(0, 0)]
         self.items = []
         self.exact = []
         self.quiet = []
         self.active = []
 
     def behind_at(self, cycle):
+        return self.schedule_at(self.behind, cycle)
+
+    def delay_at(self, cycle):
+        """Cycles that the board's words wait beyond its latency, with their stamps kept true."""
+        return self.schedule_at(self.delays, cycle)
+
+    @staticmethod
+    def schedule_at(schedule, cycle):
         value = 0
-        for start, cycles in self.behind:
+        for start, cycles in schedule:
             if cycle >= start:
                 value = cycles
         return value
 
     def board_stamp(self, cycle):
         """Stamp of the board's own clock for a word sent at a cycle."""
-        return (cycle - self.latency - self.behind_at(cycle)) * M.TICKS
+        return (cycle - self.latency - self.delay_at(cycle) - self.behind_at(cycle)) * M.TICKS
 
     def hit(self, time, module, row, col, energy, note="", parity_error=False, optional=False):
         """A hit at a physical time in ticks, sent after the board's latency.
@@ -82,7 +91,7 @@ class Board:
         # the module's signal arrives offset late at the board, which its offset register corrects
         time -= self.offsets.get(module, 0)
         stamp = time - self.behind_at(time // M.TICKS) * M.TICKS
-        send = int(math.ceil(time / M.TICKS)) + self.latency
+        send = int(math.ceil(time / M.TICKS)) + self.latency + self.delay_at(time // M.TICKS)
 
         def make(stamp, module=module, row=row, col=col, energy=energy, parity_error=parity_error):
             return M.encode_word(module, row, col, stamp, energy, parity_error)
@@ -108,9 +117,9 @@ class Board:
                            "make": lambda stamp: M.encode_word(2 * self.lane, 31, 31, stamp, 0),
                            "beats": 10, "note": note, "late": False, "follower": None})
 
-    def word(self, send, word, beats=10, note=""):
+    def word(self, send, word, beats=10, note="", open=False):
         """A word sent at exactly its cycle, outside the board's timing."""
-        self.exact.append(M.LaneWord(send, word, beats, note))
+        self.exact.append(M.LaneWord(send, word, beats, note, open))
 
     def send_between(self, start, end):
         self.active.append((start, end))
@@ -194,6 +203,51 @@ class RxPause:
         self.model_word = None
 
 
+# Clocks of the testbench's boards: rx_clk period and phase in ns
+RX_PHASES_NS = [1.3, 3.7, 6.1, 8.9]
+# The last beat of a word is captured half a period after it is driven, and the word leaves its FIFO in the
+# fourth core cycle after the one in which that capture lies FIFO_CAPTURE_NS earlier.
+FIFO_CAPTURE_NS = 2.535
+FIFO_CYCLES = 4
+
+
+def first_beat_ns(lane, due, period_ns=7.5):
+    """The board drives a word's first beat on the second falling edge of its clock after the core cycle
+    count reaches due, with the count's first rise at half a core period."""
+    rx_period = M.RX_PERIODS_NS[lane]
+    reached = period_ns / 2 + period_ns * (due - 1)
+    edge = math.floor((reached - 0.01 - RX_PHASES_NS[lane]) / rx_period)
+    while 0.01 + RX_PHASES_NS[lane] + edge * rx_period <= reached:
+        edge += 1
+    return 0.01 + RX_PHASES_NS[lane] + (edge + 1) * rx_period
+
+
+def fifo_exit(lane, due, period_ns=7.5):
+    """Core cycle in which a word sent at due leaves its lane FIFO, and how far into that cycle (0 to 1) its
+    capture lies."""
+    capture = first_beat_ns(lane, due, period_ns) + 9.5 * M.RX_PERIODS_NS[lane] + FIFO_CAPTURE_NS
+    position = (capture - period_ns / 2) / period_ns
+    return math.floor(position) + FIFO_CYCLES, position % 1
+
+
+def aligned_sends(lanes, near, apart, width=None, margin=0.1):
+    """Send cycles from near on, at which the first words of lanes leave their FIFOs apart cycles after one
+    another, each with margin to the cycle's edges, and with their first beats within width ns."""
+    for start in range(near, near + 400):
+        for extra in (0, 1, -1, 2, -2, 3, -3):
+            sends = [start] + [start + extra * index for index in range(1, len(lanes))]
+            exits = [fifo_exit(lane, send) for lane, send in zip(lanes, sends)]
+            beats = [first_beat_ns(lane, send) for lane, send in zip(lanes, sends)]
+            if any(exits[i][0] != exits[0][0] + apart * i for i in range(len(lanes))):
+                continue
+            if any(not margin <= position <= 1 - margin for _cycle, position in exits):
+                continue
+            if width is not None and max(beats) - min(beats) > width:
+                continue
+            return sends
+    raise CaseError("no send cycles near %d put lanes %s %d cycles apart" % (near, lanes, apart))
+
+
 # one test case
 
 class Case:
@@ -214,6 +268,7 @@ class Case:
         self.events_override = None
         self.droppable_windows = []
         self.held_windows = []
+        self.open_counts = []
         self.watchdog = watchdog
         self.pauses = [[], [], [], []]
         self.op("WATCHDOG", a=watchdog)
@@ -404,8 +459,11 @@ def counter_range(case, model, number, sample):
     floor = max(boundaries) if boundaries else -10 ** 9
     sure = 0
     unsure = 0
-    for cycle, counter, _note in model.counter_log:
-        if counter != number:
+    for cycle, numbers in case.open_counts:
+        if number in numbers and floor - band <= cycle <= sample + band:
+            unsure += 1
+    for cycle, counter, note in model.counter_log:
+        if counter != number or note == "open":
             continue
         if abs(cycle - floor) <= band or abs(cycle - sample) <= band:
             if floor - band <= cycle <= sample + band:
@@ -489,14 +547,23 @@ def finalize(case, folder):
     return models, events
 
 
+def event_open(event):
+    return any(h.open for single in (event.single0, event.single1) for h in single.hits)
+
+
 def expected_events(case, models):
+    """Events of the reference model, and those of open words from every model, which may go missing."""
     reference = models[0]
-    keys = [sorted(e.bits() for e in m.events) for m in models]
+    keys = [sorted(e.bits() for e in m.events if not event_open(e)) for m in models]
     if any(k != keys[0] for k in keys[1:]):
         raise M.Ambiguous("%s: events depend on timing" % case.name)
+    union = {}
+    for model in models:
+        for event in model.events:
+            union.setdefault(event.bits(), event)
     result = []
-    for event in reference.events:
-        flags = 0
+    for event in sorted(union.values(), key=lambda e: (e.ready, e.delayed)):
+        flags = FLAG_LOSABLE if event_open(event) else 0
         done = max(event_done(m, event) for m in models)
         earliest = min(event_ready(m, event) for m in models)
         for low, high in case.droppable_windows:
@@ -1029,6 +1096,11 @@ def error_words(case, lane, send, rng):
     return send
 
 
+# Lane 3's stamps rise this many ticks a word while it fills a store, so that the whole fill stays within 32 cycles
+# of lane 0's repeated stamp, and either lane's word can anchor T again after 192 cycles without a confirmation.
+FILL_STEP = 6
+
+
 def case_errors():
     case = Case("errors", seed=5, watchdog=40000)
     rng = case.random
@@ -1049,12 +1121,18 @@ def case_errors():
     traffic.decays(phase3 + 20, tail - 1300, spacing=(8, 14), pair_fraction=0.2)
     lanes_reset = tail - 800
     lanes_release = lanes_reset + SPI_CYCLES
+    # After the lane reset no word has confirmed T for over 192 cycles, so the first word anchors T again and
+    # must come from a board in step: lane 0 sends a marker first, and its hit is then older than its L.
     for lane, board in enumerate(case.boards):
         board.silent(lanes_reset - 45, lanes_release + 150, catch_up=False, last_word=False)
         old = board.board_stamp(lanes_reset) - 150 * M.TICKS
         module = 2 * lane + (lane & 1)
-        board.word(lanes_release + 5 + 3 * lane, M.encode_word(module, 5, 6, old, 480),
-                   note="older than the release time")
+        if lane == 0:
+            board.word(lanes_release, marker_word(0, board.board_stamp(lanes_release)), note="anchor marker")
+            board.word(lanes_release + 12, M.encode_word(module, 5, 6, old, 480), note="older than its last word")
+        else:
+            board.word(lanes_release + 5 + 3 * lane, M.encode_word(module, 5, 6, old, 480),
+                       note="older than the release time")
         board.word(lanes_release + 20 + 3 * lane, marker_word(lane, board.board_stamp(lanes_release + 20)),
                    note="rejoin marker")
 
@@ -1137,13 +1215,13 @@ def case_errors():
         energies.append(energy)
         row = (index * 3) % 23
         col = (index * 7) % 23
-        stamp = frozen + M.TICKS + 40 * index
+        stamp = frozen + M.TICKS + FILL_STEP * index
         module = 6 if index % 30 == 7 else 7
         case.boards[3].word(fill + 20 + 14 * index, M.encode_word(module, row, col, stamp, energy),
                             note="store fill")
     release = fill + 20 + 14 * 310 + 60
-    case.boards[3].word(release, marker_word(3, frozen + M.TICKS + 40 * 310), note="fill end")
-    case.boards[0].word(release + 7, marker_word(0, frozen + M.TICKS + 40 * 310 + 64), note="release")
+    case.boards[3].word(release, marker_word(3, frozen + M.TICKS + FILL_STEP * 310), note="fill end")
+    case.boards[0].word(release + 7, marker_word(0, frozen + M.TICKS + FILL_STEP * 310 + 64), note="release")
     case.fill_reads(release + 200, resets)
     if resets:
         raise CaseError("errors: no time for the reset values of %s" % [hex(a) for a, _v in resets])
@@ -1279,55 +1357,119 @@ def case_resets():
     return case
 
 
-WIDE_WRAP = 1 << 18
+# Wide wrap: the boards share one clock, lane 0's board sends the first word of all WRAP_FIRST cycles after a stamp
+# wrap, and the boards of the other lanes deliver their words WRAP_DELAYS cycles after lane 0's, so that their
+# first words and hits take wide times just below 2^24 and R crosses the wide wrap in traffic.
+WRAP_FIRST = 4
+WRAP_DELAYS = (0, 40, 80, 120)
+WRAP_BEFORE = 100
+WRAP_TRAFFIC = 1200
+
+# First words across a stamp wrap: lanes 2 and 3 first, lanes 0 and 1 EDGE_LATER cycles later, after rst_n
+# with both words in one core cycle and at a restart with one cycle between them.
+EDGE_STAMPS = (0xFFE0, 0x0020)
+EDGE_LATER = 80
+EDGE_TRAFFIC = 1300
+EDGE_RESTART_TRAFFIC = 600
+
+
+def edge_start(case, traffic, sends, end):
+    """Lanes 2 and 3 send their first words at the stamps of EDGE_STAMPS, and traffic with pairs follows."""
+    for lane, send, stamp in zip((2, 3), sends, EDGE_STAMPS):
+        case.boards[lane].word(send, marker_word(lane, stamp), note="edge word")
+        case.boards[lane].send_between(send + 20, end)
+    for lane in (0, 1):
+        case.boards[lane].send_between(sends[0] + EDGE_LATER, end)
+    traffic.decays(sends[0] + EDGE_LATER + 20, end - 100, spacing=(6, 12), pair_fraction=0.3)
 
 
 def case_wrap():
-    """The wide time crosses its wrap; lane 0's markers step it there quickly.
-
-    Lane 0 alone is enabled while its markers advance the stamp by 500 cycles
-    every 14 cycles, which takes the wide time to just below 2^24 ticks in a few
-    thousand cycles. Every board then shares that time base and traffic
-    crosses the wrap."""
-    case = Case("wrap", seed=13, watchdog=30000)
+    case = Case("wrap", seed=13, watchdog=16000)
     rng = case.random
     case.note("wide wrap")
-    case.standard_start(control=0x01)
-    start = case.now + 320
-    latency = case.boards[0].latency
-    step = 500 * M.TICKS
-    first = (start - latency) * M.TICKS
-    runs = (WIDE_WRAP * M.TICKS - 1500 * M.TICKS - first) // step
-    fast_end = start + 14 * runs
-    last_stamp = first + (runs - 1) * step
-    case.markers(0, start, fast_end, 14, first, step)
-    # the boards' clocks now run this far ahead of the bench's cycle count
-    ahead = last_stamp // M.TICKS - (fast_end - 14 - latency)
-    traffic_start = fast_end + 400
-    end = traffic_start + 3000
-    for lane, board in enumerate(case.boards):
-        board.behind = [(0, -ahead)]
-        board.send_between(fast_end + 10 + 3 * lane, end + 60)
+    case.standard_start()
+    first = case.now + 40
+    boards = case.boards
+    wrap_end = first + WRAP_TRAFFIC
+    clock = first - boards[0].latency - WRAP_FIRST
     traffic = Traffic(case, rng)
-    traffic.decays(traffic_start, end - 150, spacing=(6, 12), pair_fraction=0.2)
-    traffic.place()
-    case.wait(fast_end - 800)
-    case.note("near wrap")
+    for lane, board in enumerate(boards):
+        board.behind = [(0, clock)]
+        board.delays = [(0, WRAP_DELAYS[lane]), (wrap_end, 0)]
+        board.send_between(first + (20 if lane else 0), wrap_end)
+    # photons from WRAP_BEFORE cycles before the stamp wrap, which only the delayed lanes send after lane 0's
+    # first word
+    traffic.decays(clock + boards[0].latency - WRAP_BEFORE, wrap_end - 200, spacing=(8, 14), pair_fraction=0.3)
+    for lane, board in enumerate(boards):
+        traffic.exclude(lane, 0, first + 10 - board.latency - WRAP_DELAYS[lane])
+    case.wait(first + 400)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.wait(wrap_end + 150)
+    case.sync()
+    for name in ("PROMPT", "SINGLES1"):
+        case.read(M.COUNTER_BASE + M.COUNTER[name], model=counter_check(M.COUNTER[name]))
+
+    # first words across a stamp wrap in one core cycle after rst_n, on boards whose clocks read 0 at first
+    case.note("edge reset")
+    reset = case.now
+    case.pin("rst_n", 0)
+    case.wait(case.now + 20)
+    case.pin("rst_n", 1)
+    case.op("TALLY")
     case.write(M.CONTROL, ALL_LANES)
-    case.wait(fast_end + 250)
+    reset_sends = aligned_sends((2, 3), case.now - SPI_CYCLES + SPI_WRITE_EFFECT + 40, 0, width=1.5)
+    first = reset_sends[0]
+    for board in boards:
+        board.behind.append((reset, first - board.latency - 1024))
+    edge_start(case, traffic, reset_sends, first + EDGE_TRAFFIC)
+    case.wait(first + EDGE_TRAFFIC // 2)
     case.read(M.STATUS, model=status_check(0x40FF))
-    wrap_cycle = WIDE_WRAP - ahead
-    case.wait(max(case.now, wrap_cycle + 300))
-    case.note("after wrap")
+
+    # the same two stamp periods later at a restart, while T runs on, with one cycle between the two first words
+    flush_stop(case, first + EDGE_TRAFFIC + 200, "edge restart")
+    case.sync()
+    restart_sends = aligned_sends((2, 3), first + 2048 - 8, 1)
+    first = restart_sends[0]
+    if first > reset_sends[0] + 2048 + 8:
+        raise CaseError("wrap: restart words %d cycles off the stamp wrap" % (first - reset_sends[0] - 2048))
+    case.wait(first - 40)
+    case.pin("stop", 0)
+    edge_start(case, traffic, restart_sends, first + EDGE_RESTART_TRAFFIC)
+    traffic.place()
+    case.wait(first + EDGE_RESTART_TRAFFIC // 2)
     case.read(M.STATUS, model=status_check(0x40FF))
-    case.read(M.COUNTER_BASE + M.COUNTER["SINGLES0"], model=counter_check(M.COUNTER["SINGLES0"]))
-    case.wait(end + 150)
+    case.wait(first + EDGE_RESTART_TRAFFIC + 100)
     case.finish()
-    print("  wrap: wide wrap at cycle %d, traffic %d to %d" % (wrap_cycle, traffic_start, end))
+
+    # check that R starts below the wide wrap and crosses it, and that after each edge start lane 3's first word
+    # lies one cycle after lane 2's and no hit is late
+    for model in case.run_models():
+        release = model.ingress.release_log[0]
+        below = [h for h in model.ingress.hits if h.segment == 0 and h.time < 0]
+        if release[0][1] >= 0 or release[-1][1] <= 0 or len(below) < 10:
+            raise CaseError("wrap: R from %d to %d, %d hits below the wide wrap"
+                            % (release[0][1], release[-1][1], len(below)))
+        for sends in (reset_sends, restart_sends):
+            words = [[w for w in case.scene.lanes[lane] if w.send == send and w.note == "edge word"][0]
+                     for lane, send in zip((2, 3), sends)]
+            step = model.ingress.placed[id(words[1])] - model.ingress.placed[id(words[0])]
+            if step != EDGE_STAMPS[1] - EDGE_STAMPS[0] + M.STAMP_MOD:
+                raise CaseError("wrap: edge words at %d placed %d ticks apart" % (sends[0], step))
+        late = [cycle for cycle, number, _note in model.counter_log
+                if cycle > reset and M.COUNTER_NAMES[number].startswith("LATE")]
+        if late:
+            raise CaseError("wrap: %d hits late after the edge starts" % len(late))
+    crossing = [cycle for cycle, value in case.models[0].ingress.release_log[0] if value >= 0][0]
+    print("  wrap: R crosses the wide wrap at cycle %d; first words across a stamp wrap sent at %s and %s"
+          % (crossing, reset_sends, restart_sends))
     return case
 
 
-JUMP_PHASE = 800
+# Lane 3 catches up STEP_AFTER cycles after it reaches 600 cycles behind, and sends STEP_HITS hits with plate 0
+# partners, STEP_SPACING cycles apart, once lanes 0 and 2 have caught up as well.
+STEP_AFTER = 300
+STEP_HITS = 20
+STEP_SPACING = 30
 
 
 def case_stale():
@@ -1346,9 +1488,10 @@ def case_stale():
     drift = caught_up + 900
     drifted = drift + 1200
     recovered = drifted + 600
-    jump = drifted + (JUMP_PHASE + case.boards[3].latency - drifted) % 1024
-    returned = jump + 330
-    offsets = max(recovered + 1200, returned + 4 * SPI_CYCLES)
+    jump = drifted + STEP_AFTER
+    step_hits = recovered + 100
+    step_end = step_hits + STEP_HITS * STEP_SPACING
+    offsets = step_end + 720
     released = offsets + 3 * SPI_CYCLES
     end = released + 1600
     # after the stop, lane 3 comes back 200 cycles after the others, so that hits arrive
@@ -1411,24 +1554,27 @@ def case_stale():
             case.boards[lane].hit(ticks(cycle), 2 * lane + index % 2, 4 + index % 15, 6, 480,
                                   note="drifting hit")
 
-    # Lane 3 stays 600 cycles behind and then catches up in one step, at 800 cycles into
-    # a stamp period, so that its last time and its new words share their upper bits.
-    # The step reads as a step back: its words are late while it keeps sending, and it
-    # rejoins after a silence.
+    # Lane 3 stays 600 cycles behind, stale by lag but recent, and then catches up in one step of more than
+    # half a stamp period. Its next word lies in its true period, after L and after R, so the lane joins
+    # there, and its hits then pair with plate 0 partners on lane 1.
     board = case.boards[3]
     behind = board.behind[:1]
     for cycle in range(drift, drifted, 14):
         behind.append((cycle, (cycle - drift) // 2))
     behind += [(drifted, 600), (jump, 0)]
     board.behind = behind
-    board.silent(jump + 70, returned)
-    traffic.exclude(3, drift - 100, returned + 100)
-    for index, cycle in enumerate(range(drift + 34, jump + 41, 28)):
-        # no hit where the lag passes LAG_LIMIT, and none stamped before the step but sent after it
-        if drift + 450 <= cycle <= drift + 650 or jump - 40 <= cycle < jump:
+    traffic.exclude(3, drift - 100, step_end + 100)
+    for index, cycle in enumerate(range(drift + 34, jump - 40, 28)):
+        # no hit where the lag passes LAG_LIMIT
+        if drift + 450 <= cycle <= drift + 650:
             continue
-        board.hit(ticks(cycle), 6 + index % 2, 4 + index % 15, 6, 480,
-                  note="caught-up hit" if cycle >= jump else "drifting hit")
+        board.hit(ticks(cycle), 6 + index % 2, 4 + index % 15, 6, 480, note="drifting hit")
+    for lane in (0, 1, 2):
+        traffic.exclude(lane, step_hits - 60, step_end + 60)
+    for index in range(STEP_HITS):
+        time = ticks(step_hits + STEP_SPACING * index)
+        group(case, 1, time, [(23 + index % 23, 23 + index, 505, 0)], "caught-up hit")
+        group(case, 0, time + 5, [(23 + index, index % 23, 495, 0)], "caught-up partner")
     traffic.place()
 
     scatter = scatter_resets(range(0, 15))
@@ -1464,12 +1610,10 @@ def case_stale():
     case.read(M.STATUS, model=status_check(0x40FF))
     case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
     case.wait(recovered + 300)
+    case.note("lane 3 step")
     case.read(M.STATUS, model=status_check(0x40FF))
-    case.wait(max(case.now, jump + 150))
-    case.note("lane 3 jump")
+    case.wait(step_end + 60)
     case.read(M.COUNTER_BASE + M.COUNTER["LATE3"], model=counter_check(M.COUNTER["LATE3"]))
-    case.wait(max(case.now, returned + 150))
-    case.read(M.STATUS, model=status_check(0x40FF))
 
     case.wait(offsets - SPI_WRITE_EFFECT)
     case.note("offsets")
@@ -1483,12 +1627,23 @@ def case_stale():
     case.wait(end + 150)
     case.finish()
 
-    # check that the first word after the step reads as older than the lane's last time
+    # check that no word of lane 3 after the step is old or late, that the lane has joined before its first
+    # caught-up hit, and that every caught-up hit is stored and pairs with its partner
     for model in case.run_models():
-        taken = sorted((item.send, what) for item, what in model.ingress.decisions
-                       if item in case.scene.lanes[3] and item.send >= jump)
-        if not taken or taken[0][1] not in ("late step", "old marker"):
-            raise CaseError("stale: lane 3's step at %d is taken as %s" % (jump, taken[:1]))
+        taken = sorted((cycle, item.note, what) for cycle, item in M.lane_arrivals(case.scene, 3, model.timing)
+                       for other, what in model.ingress.decisions if other is item and jump <= item.send < step_end)
+        dropped = [entry for entry in taken if entry[2] in ("late step", "old marker", "late release")]
+        first = [cycle for cycle, note, _what in taken if note == "caught-up hit"][0]
+        if dropped or not status_at(model, first - 1) & 0x88 == 0x88:
+            raise CaseError("stale: lane 3 after the step at %d: %s, STATUS %x before its first caught-up hit"
+                            % (jump, dropped[:1], status_at(model, first - 1)))
+        stored = [what for _cycle, note, what in taken if note == "caught-up hit"]
+        times = {ticks(step_hits + STEP_SPACING * index) % M.STAMP_MOD for index in range(STEP_HITS)}
+        paired = [e for e in model.events if not e.delayed and e.single1.time % M.STAMP_MOD in times
+                  and e.single0.time - e.single1.time == 5]
+        if stored != ["stored"] * STEP_HITS or len(paired) != STEP_HITS:
+            raise CaseError("stale: caught-up hits taken as %s, %d pairs" % (sorted(set(stored)), len(paired)))
+    print("  stale: lane 3 catches up 600 cycles at cycle %d, %d pairs from cycle %d" % (jump, STEP_HITS, step_hits))
     return case
 
 
@@ -1902,16 +2057,19 @@ class Segments:
     def __init__(self, case, first, length, gap=1500):
         self.case = case
         self.starts = []
+        self.lengths = []
         self.length = length
         self.gap = gap
         self.next = first
 
-    def add(self):
+    def add(self, length=None):
         start = self.next
+        length = length or self.length
         self.starts.append(start)
+        self.lengths.append(length)
         for board in self.case.boards:
-            board.send_between(start, start + self.length)
-        self.next = start + self.length + self.gap
+            board.send_between(start, start + length)
+        self.next = start + length + self.gap
         return start
 
     def run(self, settings, reads=None):
@@ -1920,7 +2078,7 @@ class Segments:
         reads = [] if reads is None else reads
         for index, start in enumerate(self.starts):
             if index:
-                stop = self.starts[index - 1] + self.length + 60
+                stop = self.starts[index - 1] + self.lengths[index - 1] + 60
                 case.fill_reads(stop, reads)
                 case.wait(stop)
                 case.note("segment %d" % (index + 1))
@@ -1933,12 +2091,76 @@ class Segments:
                 case.pin("stop", 0)
 
 
+# A hit on a lane that joins as R moves past it, at CLUSTER_WINDOW 0 and PROMPT_WINDOW 64. Lane 1 is the slowest
+# lane, its markers stamped JOIN_SLOW cycles behind its board's time and sent every JOIN_MARKER_CYCLES cycles, so
+# that R steps that far at each, and lane 0 sends markers in step every slot. A trial sends a lane 1 hit p
+# JOIN_HIT_LEAD cycles before the marker that takes R 20 ticks past it. The first word of lane 2 or 3 after a
+# silence, a hit 20 to 60 ticks after p, leaves its FIFO JOIN_OFFSETS cycles after the next lane 1 marker, which
+# takes R far past it. The two lanes take turns, so that each is silent for over 192 cycles between its trials.
+JOIN_SLOW = 90
+JOIN_MARKER_CYCLES = 60
+JOIN_HIT_LEAD = 30
+JOIN_TRIALS = 12
+JOIN_OFFSETS = (1, 1, 0, -1, 1, 1, 2, 0, 1, 1, -1, 2)
+JOIN_SETTLE = 150
+
+
+def join_trials(case, rng, start):
+    """Trials of a hit that joins its lane as R moves; returns the end of the stretch."""
+    boards = case.boards
+    end = start + JOIN_SETTLE + 2 * JOIN_MARKER_CYCLES * JOIN_TRIALS + 2 * JOIN_MARKER_CYCLES
+    for lane, board in enumerate(boards):
+        board.silent(start - (250 if lane >= 2 else 0), end, catch_up=False, last_word=False)
+
+    def stamp(send, behind=0):
+        return (send - boards[0].latency - behind) * M.TICKS
+
+    for send in range(start, end, SLOT_CYCLES):
+        boards[0].word(send, marker_word(0, stamp(send)), note="marker")
+    markers = list(range(start, end, JOIN_MARKER_CYCLES))
+    trials = []
+    for index in range(JOIN_TRIALS):
+        lane = 2 + index % 2
+        rise = markers.index(min(m for m in markers if m >= start + JOIN_SETTLE + 2 * JOIN_MARKER_CYCLES * index))
+        hit = stamp(markers[rise], JOIN_SLOW) - 20
+        boards[1].word(markers[rise] - JOIN_HIT_LEAD, M.encode_word(2 + rng.randrange(2), rng.randrange(23),
+                                                                     rng.randrange(23), hit, rng.randint(480, 540)),
+                       note="trial partner")
+
+        # Move the next marker by up to 6 cycles, and take the send cycle of the joining hit, so that the hit
+        # leaves its FIFO as near the planned number of cycles after the marker as the boards' clocks allow,
+        # both with margin to the cycle's edges.
+        choices = []
+        for shift in range(-6, 7):
+            moved = markers[rise + 1] + shift
+            for send in range(moved - 8, moved + 9):
+                if all(0.1 <= fifo_exit(l, d)[1] <= 0.9 for l, d in ((1, moved), (lane, send))):
+                    offset = fifo_exit(lane, send)[0] - fifo_exit(1, moved)[0]
+                    planned = JOIN_OFFSETS[index % len(JOIN_OFFSETS)]
+                    choices.append((abs(offset - planned), abs(shift), moved, send, offset))
+        _miss, _shift, moved, send, offset = min(choices)
+        markers[rise + 1] = moved
+        joining = hit + 20 + (7 * index) % 41
+        boards[lane].word(send, M.encode_word(2 * lane + rng.randrange(2), rng.randrange(23), rng.randrange(23),
+                                              joining, rng.randint(480, 540)), note="joining hit", open=True)
+        for after in (SLOT_CYCLES, 2 * SLOT_CYCLES):
+            boards[lane].word(send + after, marker_word(lane, stamp(send + after)), note="marker")
+        case.open_counts.append((send, {M.COUNTER[name] for name in ("LATE%d" % lane, "SINGLES1", "PROMPT")}))
+        trials.append((send, lane, offset))
+    for send in markers:
+        boards[1].word(send, marker_word(1, stamp(send, JOIN_SLOW)), note="slow marker")
+    print("  join trials: %d from cycle %d, joining hits %s cycles after the marker that moves R"
+          % (len(trials), start, [t[2] for t in trials]))
+    return end
+
+
 def case_pairing():
     case = Case("pairing", seed=29, watchdog=40000)
     case.note("pairing")
     case.standard_start()
     segments = Segments(case, case.now + 320, 2000, gap=2400)
-    base = [segments.add() for _ in range(3)]
+    base = [segments.add(), segments.add(1400)]
+    base.append(segments.add(1000 + JOIN_SETTLE + 2 * JOIN_MARKER_CYCLES * (JOIN_TRIALS + 1) + 200))
     spot = 46
 
     def at(segment, slot):
@@ -2032,17 +2254,18 @@ def case_pairing():
         time += 12 * M.TICKS
     partner(case, 0, ticks(burst + 75), (30, 30), note="end of backlog")
     partner(case, 1, ticks(burst + 75) + 13, (3, 30), note="end of backlog")
+    join_trials(case, rng, base[2] + 1000)
 
     scatter = scatter_resets(range(15, 27))
     case.fill_reads(base[0] + segments.length, scatter)
     segments.run({1: [(M.DELAY, 8), (M.PAIR_MASK, 0x7BDE), (M.PROMPT_WINDOW, 100),
                       (M.CLUSTER_WINDOW, 10), (M.ENERGY_WINDOW, (600 << 16) | 400)],
-                  2: [(M.DELAY, 64), (M.PAIR_MASK, 0xFFFF), (M.PROMPT_WINDOW, 40),
-                      (M.CLUSTER_WINDOW, 32), (M.ENERGY_WINDOW, 0x028A015E)]})
-    case.fill_reads(base[2] + segments.length, scatter)
+                  2: [(M.DELAY, 64), (M.PAIR_MASK, 0xFFFF), (M.PROMPT_WINDOW, 64),
+                      (M.CLUSTER_WINDOW, 0), (M.ENERGY_WINDOW, 0x028A015E)]})
+    case.fill_reads(base[2] + segments.lengths[2], scatter)
     if scatter:
         raise CaseError("pairing: no time for the scatter table's reset values")
-    case.wait(base[2] + segments.length + 60)
+    case.wait(base[2] + segments.lengths[2] + 60)
     case.finish()
     return case
 
@@ -2236,11 +2459,6 @@ LAG_JOIN_READS = 32
 # of them with another hit.
 LAG_JOIN_PHASES = {1: 5, 3: 11}
 
-FAR_LEAD = 30000
-FAR_WALK = (8000, 16000, 20000)
-FAR_STEP = 40000
-FAR_CONTROL = 0x0D
-
 LAG_START_CONTROL = 0x05
 LAG_START_BEHIND = 10000
 
@@ -2354,83 +2572,6 @@ def lag_join_phase(case, rng, start):
     return check
 
 
-def far_word_phase(case, rng, start):
-    """A word whose two extensions differ, on lane 0 stale by lag, while R is invalid."""
-    case.note("far word")
-    lane_a = case.boards[0]
-    lane_b = case.boards[2]
-    epoch = lane_a.board_stamp(start)
-    release_start = start + M.START_CYCLES
-
-    # lane 0 sets the epoch, lane 2 joins FAR_LEAD ticks ahead, and lane 0, stale by lag, walks on in steps
-    lane_a.word(start, marker_word(0, epoch), note="first word")
-    lane_b.word(start + 7, marker_word(2, epoch + FAR_LEAD), note="leading lane")
-    for index, step in enumerate(FAR_WALK):
-        lane_a.word(start + SLOT_CYCLES * (index + 1), marker_word(0, epoch + step), note="walk")
-    for send in range(start + 21, start + 56, SLOT_CYCLES):
-        lane_b.word(send, marker_word(2, epoch + FAR_LEAD + (send - start - 7) * M.TICKS), note="marker")
-
-    # Send the far word, whose own extension and the one against the epoch are a stamp period apart, and
-    # its partner on lane 2, which takes lane 2 to the same time.
-    far_send = start + 4 * SLOT_CYCLES
-    jump = far_send + 7
-    lane_a.word(far_send, M.encode_word(0, 11, 12, epoch + FAR_STEP, 511), note="far word")
-    lane_b.word(jump, M.encode_word(4, 11, 13, epoch + FAR_STEP, 505), note="far partner")
-
-    def stamp(send):
-        return epoch + FAR_STEP + (send - jump) * M.TICKS
-
-    # keep lane 0 recent with markers until R starts, and none near its start
-    for send in range(far_send + 2 * SLOT_CYCLES, release_start - 20, 2 * SLOT_CYCLES):
-        lane_a.word(send, marker_word(0, stamp(send)), note="recent marker")
-    for send in range(jump + SLOT_CYCLES, release_start + 44, SLOT_CYCLES):
-        lane_b.word(send, marker_word(2, stamp(send)), note="marker")
-    traffic_start = release_start + 44
-
-    # read STATUS while R is invalid, then with both lanes joined after it starts, then LATE0
-    case.wait(start + 120)
-    case.note("R invalid")
-    case.read(M.STATUS, model=status_check(0x40FE))
-    case.wait(release_start + 200)
-    case.note("R valid")
-    case.read(M.STATUS, model=status_check(0x40FF))
-    case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
-    end = case.now - PHASE_QUIET
-
-    # lanes 0 and 2 in step after R starts, a pair every second slot
-    pairs = 0
-    for index, send in enumerate(range(traffic_start, end, SLOT_CYCLES)):
-        outer_slot({0: lane_a, 2: lane_b}, rng, send, stamp(send), index % 2 == 0)
-        pairs += index % 2 == 0
-
-    # check that the far word is dropped while R is invalid, lane 0 staying recent, and that lane 0 joins
-    # on its first word after R starts
-    def check(model, restart):
-        taken = phase_decisions(case, model, 0, start, end)
-        for cycle, note, what in taken:
-            valid = status_at(model, cycle) & M.STATUS_RELEASE_VALID
-            due = {"first word": "marker", "walk": "marker", "far word": "extensions differ",
-                   "recent marker": "extensions differ"}.get(note)
-            if due is not None and (what != due or valid):
-                raise CaseError("far_word: lane 0 %s at %d taken as %s, R valid %d"
-                                % (note, cycle, what, bool(valid)))
-            if note == "walk" and status_at(model, cycle) & 0x11:
-                raise CaseError("far_word: lane 0 stays joined after its walk at %d" % cycle)
-        after = [(cycle, what) for cycle, note, what in taken if note in ("pair", "marker")]
-        if not after or after[0][1] not in ("stored", "marker") or status_at(model, after[0][0]) & 0x11 != 0x11:
-            raise CaseError("far_word: lane 0 does not join after R starts: %s" % after[:1])
-        late = phase_counts(model, "LATE0", start, restart)
-        if late != ["epoch"]:
-            raise CaseError("far_word: LATE0 counts %s" % late)
-        prompt = phase_counts(model, "PROMPT", start, restart)
-        if len(prompt) != pairs:
-            raise CaseError("far_word: %d prompt pairs where %d were sent" % (len(prompt), pairs))
-
-    print("  far_word: far word sent at cycle %d, R starts about cycle %d, %d pairs after it"
-          % (far_send, release_start, pairs))
-    return check
-
-
 def lag_start_phase(case, rng, start):
     """The start of R while lane 0, the one lane that it waits for, joins stale by lag."""
     case.note("lag start")
@@ -2492,15 +2633,77 @@ def lag_start_phase(case, rng, start):
     return check
 
 
+# Restarts with one board far behind: during the stop lane 3's board falls the given cycles behind, while those
+# of lanes 0 and 2 stay in step. Lanes 0 and 2 send the first words of one restart, and lane 3 those of the other.
+# Markers come first, and traffic LAG_RESTART_TRAFFIC cycles after the first word, once R has started without lane 3.
+LAG_RESTART_CONTROL = 0x0D
+LAG_RESTARTS = ((640, False), (860, True))
+LAG_RESTART_TRAFFIC = 320
+
+
+def lag_restart_phase(case, rng, start, behind, lagging_first):
+    """A restart after which lane 3's board sends behind cycles behind the boards of lanes 0 and 2."""
+    case.note("behind %d" % behind)
+    boards = case.boards
+    traffic = start + LAG_RESTART_TRAFFIC
+
+    def stamp(send, lane=0):
+        return (send - 24 - (behind if lane == 3 else 0)) * M.TICKS
+
+    # markers on every lane, lane 3 a half slot after lanes 0 and 2 or before them
+    lead = {3: 0, 0: 7, 2: 7} if lagging_first else {0: 0, 2: 0, 3: 7}
+    for lane, delay in lead.items():
+        for send in range(start + delay, traffic, SLOT_CYCLES):
+            boards[lane].word(send, marker_word(lane, stamp(send, lane)), note="marker")
+
+    # read STATUS in traffic, then LATE3 with stop after it
+    case.wait(traffic + 100)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    stop = phase_last_read(case, M.COUNTER_BASE + M.COUNTER["LATE3"], counter_check(M.COUNTER["LATE3"]))
+    end = stop - PHASE_QUIET
+
+    # lanes 0 and 2 in step, a pair every second slot, and a lane 3 hit in every slot
+    pairs = 0
+    hits = 0
+    for index, send in enumerate(range(traffic, end, SLOT_CYCLES)):
+        outer_slot(boards, rng, send, stamp(send), index % 2 == 0)
+        pairs += index % 2 == 0
+        late = send + 7
+        boards[3].word(late, M.encode_word(6 + index % 2, rng.randrange(23), rng.randrange(23), stamp(late, 3),
+                                           rng.randint(480, 540)), note="lagging hit")
+        hits += 1
+
+    # check that lane 3's words lie behind cycles behind those of lane 0, that its hits are all late and that
+    # it is never live after R starts, and that every pair of lanes 0 and 2 is found
+    def check(model, restart):
+        first = {}
+        for lane in (0, 3):
+            item = min((w for w in case.scene.lanes[lane] if start <= w.send < end), key=lambda w: w.send)
+            first[lane] = model.ingress.placed[id(item)] - stamp(item.send, lane)
+        if first[0] != first[3]:
+            raise CaseError("lag_restart %d: lanes 0 and 3 placed %d ticks apart from their stamps"
+                            % (behind, first[0] - first[3]))
+        taken = [what for _cycle, note, what in phase_decisions(case, model, 3, start, end) if note == "lagging hit"]
+        if len(taken) != hits or set(taken) != {"late release"}:
+            raise CaseError("lag_restart %d: lagging hits taken as %s" % (behind, sorted(set(taken))))
+        for cycle, status in model.ingress.status_log:
+            if traffic <= cycle <= end and status & 0x4088 != M.STATUS_RELEASE_VALID:
+                raise CaseError("lag_restart %d: STATUS at cycle %d is %x" % (behind, cycle, status))
+        if len(phase_counts(model, "PROMPT", start, restart)) != pairs:
+            raise CaseError("lag_restart %d: %d prompt pairs where %d were sent"
+                            % (behind, len(phase_counts(model, "PROMPT", start, restart)), pairs))
+
+    print("  lag_restart: lane 3 %d cycles behind from cycle %d, %s first, %d pairs and %d late hits"
+          % (behind, start, "lane 3" if lagging_first else "lanes 0 and 2", pairs, hits))
+    return check
+
+
 def case_lag_cases():
-    """Three phases, each from an invalid R: lag_join, lag_start and far_word.
+    """Four phases, each from an invalid R: lag_join, lag_start and two restarts with a board far behind.
 
     A stop between two phases sets the lane enables of the next one, and the lanes restart as after rst_n,
-    with R and the reference invalid. LAG_LIMIT stays at 16 from the lag_join phase on.
-
-    Every phase stamps its words from the boards' clocks, which run on through a stop, and far_word, whose
-    stamps run ahead of them, comes last, so that the time after each restart lies after the time before it,
-    as on the scanner."""
+    with R invalid. LAG_LIMIT stays at 16 from the lag_join phase on. Every phase stamps its words from the
+    boards' clocks, which run on through a stop, as T does."""
     case = Case("lag_cases", seed=41, watchdog=28000)
     rng = case.random
     case.note("lag cases")
@@ -2511,8 +2714,9 @@ def case_lag_cases():
     phases.append((start, lag_join_phase(case, rng, start)))
     start = phase_restart(case, LAG_START_CONTROL) + 30
     phases.append((start, lag_start_phase(case, rng, start)))
-    start = phase_restart(case, FAR_CONTROL) + 30
-    phases.append((start, far_word_phase(case, rng, start)))
+    for behind, lagging_first in LAG_RESTARTS:
+        start = phase_restart(case, LAG_RESTART_CONTROL) + 30
+        phases.append((start, lag_restart_phase(case, rng, start, behind, lagging_first)))
     case.finish()
 
     # check each phase in every timing, up to the start of the next
