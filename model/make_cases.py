@@ -1108,7 +1108,7 @@ def case_errors():
     case.standard_start()
     start = case.now + 320
     traffic = Traffic(case, rng)
-    phase1 = start + 3300
+    phase1 = start + 2700
     quiet = phase1 + 1000
     phase3 = quiet + 2300
     tail = phase3 + 1900
@@ -1251,7 +1251,7 @@ def case_resets():
     case.standard_start()
     start = case.now + 320
     traffic = Traffic(case, rng)
-    burst = start + 900
+    burst = start + 600
     pause = burst + 300
     behind = pause + 2400
     lane_reset = behind + 700
@@ -1260,7 +1260,7 @@ def case_resets():
     cut = second_reset + 1400
     chip_reset = cut + 900 + 8 * SPI_CYCLES
     enabled = chip_reset + 60 + SPI_WRITE_EFFECT
-    end = enabled + 1500
+    end = enabled + 1100
     for board in case.boards:
         board.send_between(start, end + 60)
     traffic.decays(start + 20, pause - 100, spacing=(7, 13), pair_fraction=0.15)
@@ -1481,7 +1481,7 @@ def case_stale():
     # staggered first words around a stamp wrap at cycle 1024 + latency
     firsts = [1000, 1040, 1090, 1300]
     silence = 3000
-    rejoin = silence + 3000
+    rejoin = silence + 1400
     stop = rejoin + 700
     restart = stop + 700
     caught_up = restart + 1700
@@ -1505,7 +1505,7 @@ def case_stale():
     traffic.decays(1000, stop - 350, spacing=(8, 14), pair_fraction=0.2)
     traffic.decays(restart + 80, end - 150, spacing=(8, 14), pair_fraction=0.2)
 
-    # lane 1 cable drop of 3000 cycles
+    # lane 1 cable drop of 1400 cycles
     case.boards[1].silent(silence, rejoin)
     traffic.exclude(1, silence - 200, rejoin - 20)
 
@@ -1583,26 +1583,31 @@ def case_stale():
     case.note("cable drop")
     case.read(M.STATUS, model=status_check(0x40FF))
     case.fill_reads(rejoin + 120, scatter)
-    if scatter:
-        raise CaseError("stale: no time for the scatter table's reset values")
     case.wait(rejoin + 120)
     case.read(M.STATUS, model=status_check(0x40FF))
 
+    case.fill_reads(stop, scatter)
     case.wait(stop)
     case.note("stop 700")
     case.pin("stop", 1)
+    case.fill_reads(restart, scatter)
     case.wait(restart)
     case.pin("stop", 0)
-    case.wait(restart + 200)
+    case.wait(restart + 150)
     case.read(M.STATUS, model=status_check(0x40FF))
+    case.fill_reads(lag_write - SPI_WRITE_EFFECT, scatter)
     case.wait(lag_write - SPI_WRITE_EFFECT)
     case.note("lag limit")
     case.write(M.LAG_LIMIT, 90)
     case.read(M.STATUS, model=status_check(0x40FF))
+    case.fill_reads(caught_up + 300, scatter)
     case.wait(caught_up + 300)
     case.read(M.STATUS, model=status_check(0x40FF))
     case.write(M.LAG_LIMIT, 256)
 
+    case.fill_reads(drift + 700, scatter)
+    if scatter:
+        raise CaseError("stale: no time for the scatter table's reset values")
     case.wait(drift + 700)
     case.note("lane drifts")
     case.read(M.STATUS, model=status_check(0x40FF))
@@ -1658,11 +1663,11 @@ def case_stop():
     case.note("stop")
     case.standard_start()
     start = case.now + 320
-    first_stop = start + 2200
+    first_stop = start + 1500
     stopped_words = first_stop + 3000
     hold = stopped_words + 900
     restart = hold + 6 * SPI_CYCLES + 100
-    pulse = restart + 1600
+    pulse = restart + 1100
     end = pulse + 1500
     traffic = Traffic(case, rng)
     for board in case.boards:
@@ -2158,7 +2163,7 @@ def case_pairing():
     case = Case("pairing", seed=29, watchdog=40000)
     case.note("pairing")
     case.standard_start()
-    segments = Segments(case, case.now + 320, 2000, gap=2400)
+    segments = Segments(case, case.now + 320, 2000, gap=2200)
     base = [segments.add(), segments.add(1400)]
     base.append(segments.add(1000 + JOIN_SETTLE + 2 * JOIN_MARKER_CYCLES * (JOIN_TRIALS + 1) + 200))
     spot = 46
@@ -2257,11 +2262,10 @@ def case_pairing():
     join_trials(case, rng, base[2] + 1000)
 
     scatter = scatter_resets(range(15, 27))
-    case.fill_reads(base[0] + segments.length, scatter)
     segments.run({1: [(M.DELAY, 8), (M.PAIR_MASK, 0x7BDE), (M.PROMPT_WINDOW, 100),
                       (M.CLUSTER_WINDOW, 10), (M.ENERGY_WINDOW, (600 << 16) | 400)],
                   2: [(M.DELAY, 64), (M.PAIR_MASK, 0xFFFF), (M.PROMPT_WINDOW, 64),
-                      (M.CLUSTER_WINDOW, 0), (M.ENERGY_WINDOW, 0x028A015E)]})
+                      (M.CLUSTER_WINDOW, 0), (M.ENERGY_WINDOW, 0x028A015E)]}, scatter)
     case.fill_reads(base[2] + segments.lengths[2], scatter)
     if scatter:
         raise CaseError("pairing: no time for the scatter table's reset values")
