@@ -1110,7 +1110,7 @@ def case_errors():
     traffic = Traffic(case, rng)
     phase1 = start + 2700
     quiet = phase1 + 1000
-    phase3 = quiet + 2300
+    phase3 = quiet + 1700
     tail = phase3 + 1900
     fill = tail + 900
     for lane, board in enumerate(case.boards):
@@ -1151,6 +1151,8 @@ def case_errors():
     traffic.photon(1, ticks(start + 600) + 5, "single", note="same stamp partner")
     traffic.place()
 
+    resets = idle_resets("errors")
+    case.fill_reads(start + 300, resets)
     case.wait(start + 300)
     case.note("read counting")
     for slot, number in enumerate((M.COUNTER["SINGLES0"], M.COUNTER["PARITY2"], M.COUNTER["FORMAT1"])):
@@ -1167,6 +1169,7 @@ def case_errors():
     case.read(M.STATUS, 0, M.STATUS_OFFSET_REFUSED)
 
     # counter clear against increments
+    case.fill_reads(phase1 + 600 - SPI_WRITE_EFFECT, resets)
     case.wait(phase1 + 600 - SPI_WRITE_EFFECT)
     case.note("clear in traffic")
     case.counter_clear(ALL_LANES)
@@ -1182,7 +1185,6 @@ def case_errors():
     case.op("OCCUPANCY", a=1, b=1, c=1, duration=SPI_CYCLES)
 
     # a lane back from reset drops hits older than the release time
-    resets = idle_resets("errors")
     case.fill_reads(lanes_reset - SPI_WRITE_EFFECT, resets)
     case.wait(lanes_reset - SPI_WRITE_EFFECT)
     case.note("late hits")
@@ -1190,6 +1192,7 @@ def case_errors():
     case.write(M.CONTROL, ALL_LANES)
 
     # words of a disabled lane are not counted
+    case.fill_reads(tail, resets)
     case.wait(tail)
     case.note("disabled lane")
     case.write(M.CONTROL, 0x0D)
@@ -1493,7 +1496,7 @@ def case_stale():
     step_end = step_hits + STEP_HITS * STEP_SPACING
     offsets = step_end + 720
     released = offsets + 3 * SPI_CYCLES
-    end = released + 1600
+    end = released + 1300
     # after the stop, lane 3 comes back 200 cycles after the others, so that hits arrive
     # while the release time is invalid
     for lane, board in enumerate(case.boards):
@@ -2458,7 +2461,7 @@ def case_old_word():
 # module stand ahead of R.
 LAG_JOIN_LIMIT = 16
 LAG_JOIN_BEHIND = 8
-LAG_JOIN_READS = 32
+LAG_JOIN_READS = 28
 # Send the stale lanes' hits 5 and 11 cycles into each slot, so that no prompt or delayed window holds one
 # of them with another hit.
 LAG_JOIN_PHASES = {1: 5, 3: 11}
