@@ -23,6 +23,11 @@ sets of latencies.
 A case is written only when every set gives the same stored hits and the same counts, and a read of STATUS
 or of a counter is checked exactly only where it does not depend on them.
 Near a counter clear the read is checked against a range.
+The upper bits that the time base T takes from the first word after ``rst_n`` are compared with whole stamp
+periods aligned, since no pin shows them and the word that comes first may differ between the sets.
+A word whose outcome the specification leaves open, taken or dropped as late, is marked open: the generator
+also runs it 8 cycles earlier and later, expects the events it can take part in without requiring them, and
+reads the counters that it can move against a range.
 The order of events is checked within each type (prompt and delayed), and the sequence numbers run on
 without a gap.
 Where the framer may drop events (overflow, output reset), a received event must match a later expected one
@@ -62,6 +67,8 @@ a lane silent for over 1024 cycles (S1), the wrap of the 24-bit time (S2), the s
 with unequal offsets (S4) and capture hold between clock trees in scan (S5). Its later rows S6 to S9 are defects
 settled after a release: the old word of release 1.1 (S6), a lane joining stale by lag and a far word while R is
 invalid (S7 and S8, release 2.1), and the restart after a stop (S9, release 2.2).
+The defects of release 3.2 have no row there: a lane far behind that catches up or restarts, a hit on a lane
+that joins as R moves past it, and the first words of two lanes across a stamp wrap.
 
 .. list-table::
    :header-rows: 1
@@ -86,17 +93,19 @@ invalid (S7 and S8, release 2.1), and the restart after a stop (S9, release 2.2)
      - ``FIGURE catchup_hits_per_cycle`` (N over the longer probe count), OCCUPANCY maxima (checked
        against the model's store backlog), ``FIGURE cycles``; activity for power
    * - ``registers``
-     - Reset value of every register (the scatter table's in the idle stretches of other runs), write and
-       read back, DELAY and LAG_LIMIT clamps, read-only and unused addresses, CONTROL actions reading 0,
-       LANE_IN_RESET, offset writes accepted while the lane is disabled or in reset and refused otherwise,
-       OFFSET_REFUSED and STATUS_CLEAR. SPI: transfers cut by ``spi_cs_n``, clock edges after the 48th bit,
-       a transfer cut by ``rst_n``, a transfer begun in reset with a whole write header after the release,
-       and a write in the first ``spi_sck`` cycle after ``rst_n`` rises. Then, from an idle start, a pair
-       whose hits are 40 cycles older than the first word of all and arrive while R is invalid (both are
-       stored), and a pair followed by markers that take both plates' progress 16 ticks past the end of its
-       prompt window and then by silence, so that it must be sent without later traffic. Lane 0 reset
-       twice while its board's clock is stopped, the reset released and the clock restarted: a word whose
-       first beat is on the second rising edge is lost, one on the third edge is received.
+     - Reset value of every register (41 of them, and the scatter table's, are read in the idle stretches of
+       ``errors``, ``overflow``, ``stop``, ``selection``, ``workload``, ``stale`` and ``pairing``, where
+       nothing has written them or counted in them by then), write and read back, DELAY and LAG_LIMIT clamps,
+       read-only and unused addresses, CONTROL actions reading 0, LANE_IN_RESET, offset writes accepted while
+       the lane is disabled or in reset and refused otherwise, OFFSET_REFUSED and STATUS_CLEAR. SPI: transfers
+       cut by ``spi_cs_n``, clock edges after the 48th bit, a transfer cut by ``rst_n``, a transfer begun in
+       reset with a whole write header after the release, and a write in the first ``spi_sck`` cycle after
+       ``rst_n`` rises. Then, from an idle start, a pair whose hits are 40 cycles older than the first word of
+       all and arrive while R is invalid (both are stored), and a pair followed by markers that take both
+       plates' progress 16 ticks past the end of its prompt window and then by silence, so that it must be sent
+       without later traffic. Lane 0 reset twice while its board's clock is stopped, the reset released and the
+       clock restarted: a word whose first beat is on the second rising edge is lost, one on the third edge is
+       received.
      - R8, R15, R17
      - 
      - 
@@ -105,10 +114,11 @@ invalid (S7 and S8, release 2.1), and the restart after a stop (S9, release 2.2)
        (one count), words cut after 1, 5 and 9 beats followed at once by a good word, a module of another
        lane, rows and columns above 22, 31 in one field only, hits older than the lane's last word. Two hits
        with one stamp. Reads of counting counters, a refused offset write in traffic, a counter clear in
-       traffic and one in a quiet spell (with OCCUPANCY cleared), all lanes reset together and each back
-       with a hit older than the release time, error words on a disabled lane (not counted). Module 7's
-       store filled past 256 entries, with a few entries in module 6's, while lane 0 holds the release
-       time with a repeated stamp.
+       traffic and one in a quiet spell (with OCCUPANCY cleared), all lanes reset together, lane 0 back first
+       with a marker in step and then a hit older than its L, and lanes 1 to 3 each with a hit older than the
+       release time, error words on a disabled lane (not counted). Module 7's store filled past 256 entries,
+       with a few entries in module 6's, while lane 0 holds the release time with a repeated stamp and lane
+       3's stamps rise 6 ticks a word, so that T is anchored again every few hundred cycles.
      - R15, R17, R19
      - 
      - STORE_DROP, OCCUPANCY of a full store (256)
@@ -126,44 +136,48 @@ invalid (S7 and S8, release 2.1), and the restart after a stop (S9, release 2.2)
      - S9
      - EVENT_DROP of an output reset
    * - ``wrap``
-     - The 24-bit wide time crosses its wrap with traffic on all lanes, and acquisition goes on past it.
-       Lane 0 alone takes the wide time to just below 2^24 ticks with markers whose stamps advance 500
-       cycles every 14 cycles, then every board shares that time base. The 16-bit stamps wrap every 1024
-       cycles in every run.
+     - The 24-bit wide time across its wrap. After ``rst_n`` lane 0 sends the first word 4 cycles after a
+       stamp wrap, and lanes 1 to 3 deliver their words 40, 80 and 120 cycles later with true stamps, so that
+       they take wide times just below 2^24, R starts below the wrap and crosses it in traffic, with pairs on
+       both sides. Then ``rst_n`` and one CONTROL write with the boards quiet: lanes 2 and 3 send first
+       markers stamped 0xFFE0 and 0x0020, first beats within 1.5 ns, which leave their FIFOs in one core
+       cycle; lanes 0 and 1 begin 80 cycles later, and 1300 cycles of traffic with pairs follow. The same two
+       stamp periods later at a restart after stop, the two first words a cycle apart. Send cycles come from
+       the boards' clocks. STATUS in traffic after each start. The 16-bit stamps wrap every 1024 cycles in
+       every run.
      - R7
      - S2
      - 
    * - ``stale``
      - First words of the four lanes staggered across a stamp wrap, the last after the 256-cycle start
-       limit. Lane 1 silent for 3000 cycles, then back with its own time: it must rejoin at once. A stop of
+       limit. Lane 1 silent for 1400 cycles, then back with its own time: it must rejoin at once. A stop of
        700 cycles, after which lane 3 comes back 200 cycles after the others (hits while the release time
        is invalid). Lane 2 back 180 cycles behind, made stale by a LAG_LIMIT of 90 written in traffic, and
        rejoining once caught up. Lanes 0, 2 and 3 sending all along while their clocks fall to 600 cycles
-       behind. They go stale, their words are dropped as late (those past 512 cycles because the two
-       extensions differ), and lane 1 goes on. Lanes 0 and 2 then catch up gradually, while lane 3 stays
-       600 cycles behind and catches up in one step, 800 cycles into a stamp period, so that its last time
-       and its new words have the same upper bits. The step reads as a step back, so lane 3's words are
-       late while it keeps sending, and it rejoins after a silence of 260 cycles. Lane 3 back from a lane
-       reset with offsets of -32 and +32 cycles, while the other lanes keep the release time current.
+       behind. They go stale, their hits are dropped as late, and lane 1 goes on. Lanes 0 and 2 then catch
+       up gradually, while lane 3, stale by lag and recent, catches up in one step of 600 cycles: its next
+       word lies in its true stamp period and the lane joins, and 20 hits on modules 6 and 7, each with a
+       plate 0 partner 5 ticks later, are paired (JOINED3 read, LATE3 not counting them). Lane 3 back from a
+       lane reset with offsets of -32 and +32 cycles, while the other lanes keep the release time current.
      - R6, R7
      - S1, S4
      - LATE by lane
    * - ``stop``
      - A true pair, six more pairs and a lone single at the end of the stream, which lane 3 holds back by
-       falling silent 120 cycles before the stop, judged and sent by the flush. An output reset takes
-       effect after the flush has ended, while the framer still sends those events, and EVENT_DROP must
-       not count the events it drops (at least one). STATUS during and after the flush,
-       counters that hold after it while words keep arriving, the restart, and plate 1 singles after the
-       restart with the stamps of the last singles before it (no pair). A stop shorter than its flush,
-       whose restart waits for the flush. Then three stops with hits pending, after each of which the
-       boards restart their stamps from a new epoch: 40 cycles ahead of the last single before the stop,
-       600 cycles behind it (more than half a stamp period, so that it reads as ahead) and 490 cycles
-       behind it. Each restart opens as the starts of ``resets`` do. A CONTROL write in the first
-       transfer after the flush end is seen keeps lanes 1 and 3 disabled for the first restart, whose
-       pair on those lanes must not be seen, and a write that lands as ``stop`` falls enables them again.
-       A last restart, 490 cycles behind as well, is cut by the run's final stop a few cycles after its
-       first words (a plate 0 hit and a two-hit plate 1 partner) reach the core, and a hit sent after
-       that stop must be discarded.
+       falling silent 120 cycles before the stop, judged and sent by the flush. An output reset takes effect
+       after the flush has ended, while the framer still sends those events, and EVENT_DROP must not count the
+       events it drops (at least one). STATUS during and after the flush, counters that hold after it while
+       words keep arriving, the restart, and plate 1 singles after the restart with the stamps of the last
+       singles before it (no pair). A stop shorter than its flush, whose restart waits for the flush. Then
+       three stops with hits pending, after each of which the boards restart their stamps from a new epoch: 40
+       cycles ahead of the last single before the stop, 600 cycles behind it (more than half a stamp period, so
+       that its 16-bit stamps read as ahead) and 490 cycles behind it. T runs on through each stop, so these
+       words lie 700 to 945 cycles behind T, inside its window, until a word anchors T again 192 cycles after
+       the restart. Each restart opens as the starts of ``resets`` do. A CONTROL write in the first transfer
+       after the flush end is seen keeps lanes 1 and 3 disabled for the first restart, whose pair on those
+       lanes must not be seen, and a write that lands as ``stop`` falls enables them again. A last restart, 490
+       cycles behind as well, is cut by the run's final stop a few cycles after its first words (a plate 0 hit
+       and a two-hit plate 1 partner) reach the core, and a hit sent after that stop must be discarded.
      - R14
      - S3, S9
      - 
@@ -178,11 +192,16 @@ invalid (S7 and S8, release 2.1), and the restart after a stop (S9, release 2.2)
        20 two-hit photons whose hits are each below the energy window. Prompt window edges at 40 and 41
        ticks either way, chained windows, windows of one plate, multiples, energy window and cluster
        window edges, a delayed pair at DELAY 32. Then DELAY 8, PAIR_MASK with masked pairs, a prompt window
-       of 100, a cluster window of 10 and an energy window of 400 to 600 keV. Then DELAY 64 and a catch-up
-       burst with a true pair at the end of the longer backlog.
+       of 100, a cluster window of 10 and an energy window of 400 to 600 keV. Then DELAY 64, CLUSTER_WINDOW
+       0 and PROMPT_WINDOW 64, a catch-up burst with a true pair at the end of the longer backlog, and 12
+       trials of a hit on a lane that joins as R moves past it. Lane 1 is the slowest lane, its markers 90
+       cycles behind its board and 60 cycles apart, and each trial sends a lane 1 hit p 30 cycles before the
+       marker that takes R 20 ticks past it; the first hit of lane 2 or 3 after a silence, 20 to 60 ticks
+       after p, leaves its FIFO 2 cycles before to 2 cycles after the next lane 1 marker (six of them 1 cycle
+       after), which takes R 60 cycles on. That hit is open: paired with p or counted late.
      - R1, R2, R3
      - 
-     - MULTIPLE, MASKED
+     - MULTIPLE, MASKED, LATE2 and LATE3 within the trials' range
    * - ``selection``
      - Kinematic selection: candidates below the Compton edge, one above it, ties in weight and in energy,
        four hits, a fifth hit that drops out of the candidates (so that a sixth next to it opens its own
@@ -205,25 +224,30 @@ invalid (S7 and S8, release 2.1), and the restart after a stop (S9, release 2.2)
      - 
      - LATE1 and LATE3 after the old words
    * - ``lag_cases``
-     - The two lane ingress readings of release 2.1, in three phases that each start from an invalid R: after
-       ``rst_n``, then after a stop whose flush has ended, in which CONTROL sets the next phase's lane enables.
-       Joins of lanes stale by lag: lanes 1 and 3 have offsets of -32 and +32 cycles and stamp 8 cycles behind
-       lanes 0 and 2, and once all lanes have joined a LAG_LIMIT of 16 makes them stale by lag while each of their
-       hits, one a 14-cycle slot, joins its lane, about 740 times on each. 32 STATUS reads sample every cycle of
-       the slot at least twice: LIVE of lanes 1 and 3 low, RELEASE_VALID high. Start of R: lanes 0 and 2, lane 0
-       sending hits 156 cycles behind, so that it joins stale by lag while R waits for it; STATUS just before R
-       is due shows R invalid, every hit is stored, then pairs. A far word: lanes 0, 2 and 3 with lane 3 silent,
-       so that R waits its 256 cycles; lane 0, stale by lag, sends a hit whose two extensions differ by a stamp
-       period while R is invalid, with a partner on lane 2; STATUS before and after R starts, then 26 pairs.
+     - Lanes behind, in four phases that each start from an invalid R: after ``rst_n``, then after a stop whose
+       flush has ended, in which CONTROL sets the next phase's lane enables. Joins of lanes stale by lag: lanes
+       1 and 3 have offsets of -32 and +32 cycles and stamp 8 cycles behind lanes 0 and 2, and once all lanes
+       have joined a LAG_LIMIT of 16, kept from then on, makes them stale by lag while each of their hits, one
+       a 14-cycle slot, joins its lane, about 640 times on each. 28 STATUS reads sample every cycle of the
+       slot twice: LIVE of lanes 1 and 3 low, RELEASE_VALID high. Start of R: lanes 0 and 2, lane 0 sending
+       hits 156 cycles behind, so that it joins stale by lag while R waits for it; STATUS just before R is
+       due shows R invalid, every hit is stored, then pairs. Two restarts with lanes 0, 2 and 3, in whose
+       stops lane 3's board falls 640 and then 860 cycles behind while lanes 0 and 2 stay in step; lanes 0
+       and 2 send the first words of the first restart and lane 3 those of the second. Markers come first and
+       traffic 320 cycles later, once R has started without lane 3: STATUS shows lanes 0 and 2 live and lane
+       3 neither joined nor live, lane 3's 35 hits of each restart are late, and the 18 pairs of lanes 0 and
+       2 are found.
      - 
-     - S7, S8
-     - LATE0 (the far hit alone), SINGLES0, SINGLES1, PROMPT
+     - S7
+     - LATE3, SINGLES0, SINGLES1, PROMPT
 
 Not covered by the testbench
 ----------------------------
 
 S5, capture hold between clock trees in scan, is a timing matter: it is covered by the sign-off timing of
 the shift mode, and nothing is simulated for it.
+S8, a word whose two extensions differ while R is invalid, has no counterpart any more, since every word is
+placed in one window around T.
 R9 and R16 are covered by the scan shift simulation, R20 by the RTL's own assertion of the 9-cycle bound,
 which is active in every run, and R10 to R12 and R22 to R26 by sign-off and the project's layout scripts.
 
@@ -232,8 +256,9 @@ A store of 256 entries can be filled only with a lane that repeats one stamp, wh
 SINGLE_DROP is never reached, since a singles queue holds a whole catch-up backlog, and neither are a
 full lane FIFO (the ingress reads a word every cycle), the wrap of a 32-bit counter or the saturation of a
 probe count at 65,535 cycles.
-In the ``wrap`` run the wide time is taken to its wrap by marker stamps that advance faster than the core
-clock; a fault that counted real core cycles to 2^18 instead would not be found there.
+T starts below 2^16 ticks after ``rst_n`` and a word raises it by less than 32 cycles, so no run counts the
+wide time up to its wrap: the ``wrap`` run reaches the wrap from below with the words of lanes that trail the
+first word of all, and a fault that went wrong only after 2^18 core cycles would not be found.
 
 Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,19 +330,33 @@ engines send their first bound as soon as R starts; from release 2.2 on a search
 plate that is still waiting. A first version of ``lag_cases``, with fixed stamps in its phases, tripped the same
 assertion, and that run takes each phase's stamps from the boards' clocks, which keep running through a stop.
 
-A lane that comes back from a lane reset or a silence more than 512 cycles behind the release time reads
-as ahead of it, as the specification says, and leads the release time until the other lanes reach it.
-No run tests this.
-A lane that has fallen more than 512 cycles behind and catches up in one step reads as older than its L
-while it keeps sending, which the ``stale`` run tests on lane 3 only, with the step inside one stamp period.
+A board may trail the leading board by up to 900 cycles, no word may lead T by 32 cycles or more, and the first
+word after ``rst_n``, or after 192 cycles in which no word confirmed T, must come from a board within 32 cycles of
+the leading board. These are board requirements of the specification (Lane ingress), and outside them the design
+places words in the wrong stamp period, so no run sends such words.
+Within them, ``stale`` takes a recent lane 600 cycles behind and back in one step, and ``lag_cases`` restarts with
+a board 640 and 860 cycles behind. No run brings a lane back from a lane reset or a silence 512 to 900 cycles
+behind, nor restarts with a board between 860 and 900 cycles behind.
+T is anchored again after 192 cycles without a confirmation in ``errors`` (after its lane reset and during its
+store fill) and after each restart of ``stop``, but the cycle at which this happens shows at no pin, and no run
+places a word at the edge of the 128-cycle confirmation bound or of the 192-cycle count.
+The boards of ``stop`` restart their stamps during a stop, which the requirements above do not bound. Their words
+lie 700 to 945 cycles behind T, all lanes alike, so they are placed in step with one another.
+
+R holds in every cycle in which a lane is joined and recent but was not live in the cycle before. Whether a hit
+that joins its lane as R moves is taken or dropped as late depends on the cycle in which R moves, which the
+specification leaves open, so the ``pairing`` trials accept either outcome, and the hold itself is seen only
+through the RTL's assertion that no single is older than its plate's progress.
 
 Timing of the runs
 ------------------
 
-The twelve runs take about 239,000 core cycles together (19,804 of them in ``lag_cases``, 24,116 in ``resets``
-and 18,997 in ``stop``, from the ``FIGURE cycles`` lines of the four-state simulator's runs on the RTL of release 3.0),
-and the sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together.
-Verilator simulates only about 6,500 to 12,000 core cycles a second of this RTL, because every gated
-register, FIFO entry and queue entry has its own clock gate and so its own clock.
-That is why the ``wrap`` run compresses time and why the reset values of the scatter table are read in
-the idle stretches of other runs.
+The twelve runs take 213,688 core cycles together (41,017 of them in ``registers``, 23,416 in ``resets`` and
+21,837 in ``errors``, from the ``FIGURE cycles`` lines of ``make bench-verilator``, which the four-state simulator's
+runs repeat, on the RTL that keeps the time base T), and the sign-off command allows twelve runs and 40 s of its RTL
+simulation for all of them together.
+Verilator simulates only about 4,600 to 6,300 core cycles a second of this RTL on the build machine (36.1 s for
+the twelve runs in that ``make bench-verilator``), because every gated register, FIFO entry and queue entry has its
+own clock gate and so its own clock, and the figure varies by a fifth from one run to the next on a shared machine.
+That is why the reset values of the scatter table and of most other registers are read in the idle stretches of
+other runs, and why the runs' waits for traffic are kept short.
