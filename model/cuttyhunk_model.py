@@ -313,10 +313,21 @@ class Ingress:
     def reset_time(self, cycle):
         self.time = None
         self.time_cycle = cycle
-        self.confirmed = cycle
+        self.restart_count(cycle)
         self.time_log[0].append(cycle)
         self.time_log[1].append(None)
         self.epochs.append([cycle, None])
+
+    def restart_count(self, cycle):
+        self.unconfirmed = 0
+        self.count_cycle = cycle
+
+    def advance_count(self, cycle):
+        """Count the cycles up to this one in which the lanes accept words and a lane is recent."""
+        if self.accept and self.time is not None:
+            recent_end = max([min(cycle, lane.recent_until) for lane in self.lanes] + [self.count_cycle])
+            self.unconfirmed += recent_end - self.count_cycle
+        self.count_cycle = cycle
 
     def set_time(self, cycle, value):
         self.time = value
@@ -335,11 +346,12 @@ class Ingress:
     def extend(self, cycle, stamp):
         """Wide time of a taken word's stamp, and T's anchor, rise and confirmation.
 
-        The RTL raises T three cycles after the word; the model does it at once."""
+        The RTL raises T two cycles after the word, to the word's time plus those two cycles; the model does it at
+        once."""
         # anchor T on the first word after rst_n
         if self.time is None:
             self.set_time(cycle, stamp)
-            self.confirmed = cycle
+            self.restart_count(cycle)
             self.epochs[-1][1] = cycle
             return stamp
 
@@ -348,15 +360,15 @@ class Ingress:
         floor = now - WINDOW_BEHIND
         wide = floor + (stamp - floor) % STAMP_MOD
 
-        # anchor T again after 192 cycles without a confirmation
-        if cycle - self.confirmed >= ANCHOR_CYCLES:
+        # anchor T again after 192 counted cycles without a confirmation
+        if self.unconfirmed >= ANCHOR_CYCLES:
             self.set_time(cycle, wide)
-            self.confirmed = cycle
+            self.unconfirmed = 0
             return wide
 
         # confirm T, and raise it to a later word
         if wide >= now - CONFIRM_CYCLES * TICKS:
-            self.confirmed = cycle
+            self.unconfirmed = 0
         if wide > now:
             self.set_time(cycle, wide)
         return wide
@@ -403,6 +415,7 @@ class Ingress:
             self.count(cycle, "FORMAT%d" % lane)
             self.decisions.append((item, "format"))
             return
+        self.advance_count(cycle)
         recent = cycle < state.recent_until
         state.recent_until = cycle + RECENT_CYCLES
         wide = self.extend(cycle, fields["stamp"])
@@ -448,6 +461,7 @@ class Ingress:
     def settle(self, cycle):
         """Liveness and the release time after this cycle's words."""
         lag_limit = self.registers[LAG_LIMIT] * TICKS
+        self.advance_count(cycle)
         for lane, state in enumerate(self.lanes):
             if self.lane_reset(lane) or not self.enabled(lane):
                 state.recent_until = -1
@@ -587,6 +601,7 @@ def run_ingress(scenario, timing):
             elif kind == "stop":
                 stop_level = payload
                 if payload and ingress.accept:
+                    ingress.advance_count(cycle)
                     ingress.accept = False
                     ingress.flushing = True
                     ingress.segment_ends[ingress.segment] = ("flush", cycle)
@@ -601,7 +616,7 @@ def run_ingress(scenario, timing):
             ingress.segment_starts.append(cycle)
             # T runs on through the stop, and its count of unconfirmed cycles starts again
             ingress.reset_state()
-            ingress.confirmed = cycle
+            ingress.restart_count(cycle)
             ingress.events.append((cycle, "restart"))
         ingress.settle(cycle)
         ingress.status_log.append((cycle, ingress.status()))

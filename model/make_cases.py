@@ -1121,8 +1121,8 @@ def case_errors():
     traffic.decays(phase3 + 20, tail - 1300, spacing=(8, 14), pair_fraction=0.2)
     lanes_reset = tail - 800
     lanes_release = lanes_reset + SPI_CYCLES
-    # After the lane reset no word has confirmed T for over 192 cycles, so the first word anchors T again and
-    # must come from a board in step: lane 0 sends a marker first, and its hit is then older than its L.
+    # T runs on while every lane is in reset, since no lane is recent then, so the old hits are placed behind it:
+    # lane 0 sends a marker first, and its hit is then older than its L.
     for lane, board in enumerate(case.boards):
         board.silent(lanes_reset - 45, lanes_release + 150, catch_up=False, last_word=False)
         old = board.board_stamp(lanes_reset) - 150 * M.TICKS
