@@ -7,6 +7,7 @@ A second review worked cases through the corrected specification (S1 to S5).
 Row S6 is a defect of the lane ingress found after release 1.0 by reading the RTL against the specification, and release 1.1 fixes it.
 Rows S7 and S8 are the two lane ingress readings that the test plan of release 2.0 listed as reached by no run; runs written for them failed on the 2.0 RTL, and release 2.1 fixes both by an ECO in the metal layers.
 Row S9 is the restart after a stop that the test plan of release 2.1 listed as not settled; a run written for it failed on the RTL of release 2.1, and release 2.2 fixes it by a second ECO in the metal layers.
+Rows S10 to S13 are defects of release 3.2 in the lane ingress, the release unit and the SPI constraints; a run written for each of S10 to S12 fails on the RTL of release 3.2, and release 3.3 fixes all four in a new layout.
 The plan of release 2.0 was reviewed in the same way (R27 to R33), and so were the plans of release 3.0 (R34 to R41), release 3.1 (R42 to R46) and release 3.2 (R47 to R50).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
@@ -275,7 +276,7 @@ Every fix stands in the specification, the interface document or the integration
    * - S1
      - A lane silent for more than 1024 cycles came back with a wrongly unwrapped time and never rejoined, and lanes starting after reset shared no epoch.
      - serious
-     - A lane that has not joined and is not recent extends its stamps to the wide time nearest R, or nearest the first word's time while R is invalid, and a lane that is still recent goes on from its last time (Lane ingress).
+     - Every word is placed in the window from 960 cycles before the time base T to 64 cycles after it, and T runs on while a lane is silent (Lane ingress, Time base). Until release 3.2 a lane that had not joined took the wide time nearest R and a recent lane went on from its last time, which row S10 shows to fail for a board more than half a stamp period behind.
      - bench ``stale`` (a 3000-cycle cable drop, staggered first words around a stamp wrap)
    * - S2
      - The 24-bit time wraps after 1.97 ms, and a plain maximum then froze R.
@@ -306,14 +307,34 @@ Every fix stands in the specification, the interface document or the integration
      - A hit that joined a lane stale by lag showed the lane LIVE for a cycle and JOINED for two, because the lag check is a register after the join. In that cycle the lane's watermark entered the R candidate, and as the last lane that R waited for it started R at once. In a scenario where R waits for that lane, the 2.0 RTL then counted 16 hits late that the specification keeps.
      - serious
      - A lane is live only once it was joined and recent in the cycle before as well, so the lag check has judged it, and R starts once every enabled lane is live (Release time). JOINED may read 1 for up to two cycles on such a hit, which the interface document's outcome table states. Release 2.1 carries the fix into the layout of release 2.0 on its spare cells.
-     - bench ``lag_cases``, its first two phases (32 STATUS reads through about 740 such joins on each of two lanes, and the last awaited lane joining stale by lag), which fail on the 2.0 RTL and pass on the RTL of release 2.1 (run record "Release 2.1"); the bound of two cycles on JOINED is held by an assertion of the release unit from release 2.2 on, which every bench run evaluates and which a bound of one cycle trips in ``lag_cases`` (run record "Release 2.2")
+     - bench ``lag_cases``, its first two phases (28 STATUS reads through about 640 such joins on each of two lanes, and the last awaited lane joining stale by lag), which fail on the 2.0 RTL and pass on the RTL of release 2.1 (run record "Release 2.1"); the bound of two cycles on JOINED is held by an assertion of the release unit from release 2.2 on, which every bench run evaluates and which a bound of one cycle trips in ``lag_cases`` (run record "Release 2.2")
    * - S8
      - On a lane that had left the joined state but was still recent, a word whose extension from L differed from the one against the first word's time was taken while R was invalid, with the reference's extension: L moved back by a stamp period, the lane joined and the hit was stored and paired.
      - serious
-     - The two extensions are compared whether R is valid or not, and such a word is dropped and counted in LATE and does not join (Lane ingress). Release 2.1 carries the fix into the layout of release 2.0 on its spare cells.
-     - bench ``lag_cases``, its third phase (the far word on a stale lane while a silent lane holds R invalid), which fails on the 2.0 RTL and passes on the RTL of release 2.1 (run record "Release 2.1")
+     - Release 2.1 dropped such a word as late. From release 3.3 on a word has one placement, against the time base (row S10), so the case no longer arises.
+     - none: the phase of ``lag_cases`` that covered it up to release 3.2 gave way to the restarts of row S10
    * - S9
      - Each engine kept its progress time from before a stop until its first bound after the restart, and the pairing unit took it as a bound. A restart whose stamps lie behind that progress, cut by a second stop a few cycles after its first words, brought plate 0's first single to the pairing unit a cycle before its plate's first bound, and the RTL's own assertion that no single is older than its plate's progress fired. Read from the RTL, a plate whose stores block at the start of R would keep the old progress while the other plate's singles arrive, so that their first windows could be judged early and their pairs lost; no run has shown this.
      - serious
      - From ``rst_n`` or the end of stop until its first progress time an engine sends a waiting flag beside its progress, in step with it through the selector, and a search judges no window against a drained plate that is waiting and passes over none of the other plate's singles as alone (Stop and flush, Cluster engine, Pairing unit). The interface document's outcome table gives the restart's row. Release 2.2 carries the fix into the layout of release 2.1 on its spare cells.
      - bench ``stop``, its restart cut by the last stop, which fails on the RTL of release 2.1, and its restarts 40 cycles ahead, 600 cycles behind and 490 cycles behind; bench ``resets``, starts after ``rst_n`` in each quarter of the stamp ring (run record "Release 2.2")
+   * - S10
+     - A board that falls more than half a stamp period behind the others was placed a stamp period wrong. On a recent lane that had left the joined state by lag, a catch-up step of more than 512 cycles read as a step back, so the board's words were dropped and L drifted into the wrong period, and the lane never rejoined while the board kept sending. At a restart after stop, a board 565 cycles behind read as 459 cycles ahead, took the leading time and R with it, and the boards in step lost every hit, whichever board's word came first.
+     - serious
+     - The release unit keeps a time base T that runs on through stop, and every word is placed in the window from 960 cycles before T to 64 cycles after it; a board may trail the others by up to 900 cycles, which the interface document states as a board requirement (Lane ingress, Time base). Release 3.3.
+     - bench ``stale`` (lane 3 caught up by one step of 600 cycles, then 20 paired hits) and ``lag_cases`` (two restarts with lane 3 640 and 860 cycles behind, lanes 0 and 2 sending first in one and lane 3 in the other), which fail on the RTL of release 3.2 (run record "Release 3.3")
+   * - S11
+     - A hit that joined its lane as R moved was checked against R a cycle after the join, but the lane entered R only two cycles after it, and R held only in the cycle in which the lane turned live. In the cycle between, R advanced on the other lanes past the stored hit, the engine's progress followed, and the hit's single reached the pairing unit after its plate's progress: the RTL's assertion fired, or the prompt pair was lost and a delayed event sent with a time difference far outside the window.
+     - serious
+     - R holds in every cycle in which a lane is joined and recent but was not live in the cycle before, and the join compares with R of its own cycle (Release time). Such a hit is stored and paired or dropped as late. Release 3.3.
+     - bench ``pairing``, its third segment (12 trials of a first hit after a silence that leaves its FIFO from 2 cycles before to 2 after the marker that moves R), which trips the assertion in 6 trials on the RTL of release 3.2
+   * - S12
+     - The first words of two lanes that left their FIFOs in one core cycle after ``rst_n``, stamped 0xFFE0 and 0x0020, were both unwrapped before the release unit had a reference, so both took the upper bits zero and ended a stamp period apart. One lane was then stale by lag for good and its hits were late, or the other three lanes lost every hit.
+     - serious
+     - A lane places its word in the stage after the FIFO, where the lowest lane's word seen in that cycle sets the time base and the other words of the cycle are placed against it (Time base). Release 3.3.
+     - bench ``wrap`` (the two first words in one cycle after ``rst_n``, and one cycle apart at a restart), which fails on the RTL of release 3.2
+   * - S13
+     - The functional constraints timed ``spi_mosi`` and ``spi_cs_n`` against the rising edge of ``spi_sck``, where a mode 0 controller launches them on the falling edge, so setup was timed over a whole period (35.09 ns of slack at slow on release 3.2) and the hand-off SDC and the data sheet carried the error.
+     - minor
+     - Both inputs take their 10 ns budget against the falling edge (``-clock_fall``); the crossing bound on ``spi_cs_n`` is unchanged, since a bounded path starts at the input delay alone (integration notes, SPI). Release 3.3.
+     - sign-off slack and the data sheet of the release run of release 3.3

@@ -116,6 +116,12 @@ Between words the frame bit is low and the data are ignored.
 A word whose row and column are both 31 is a time marker.
 It carries the lane's current time and no hit, and its energy is ignored.
 An idle board sends a marker at least every 128 core cycles, and within one lane words come in non-decreasing time order.
+The chip places each stamp in its stamp period against a time base that follows the latest word of any lane (specification, Time base), which needs these bounds from the boards, counted at the chip's pins:
+
+- A board's stamps trail those of the leading board by at most 900 core cycles.
+- No word leads the latest word of the other lanes by 32 core cycles or more, once the time that has passed since that word is added.
+- The first word after ``rst_n`` comes from a board within 32 core cycles of the leading board, and so does the first word after 192 cycles in which every board has sent only words more than 128 cycles behind the chip's time base (when every board has restarted its stamps, for example).
+
 The receiver writes a word into the lane FIFO on the rising edge of rxK_clk after the one that captures its last beat; rxK_clk may stop between words only after that edge.
 
 The receiver checks each word as follows, in this order, and counts at most one error for it:
@@ -409,9 +415,11 @@ Requests that meet
    * - stop during traffic
      - words read from the lane FIFOs after stop reached the core are discarded without a count; every hit already accepted is processed by the flush
    * - a word older than L on a lane that has left the joined state but is still recent, at or after the release time
-     - a hit is dropped and counted in LATE of its lane, a marker is dropped without a count; L, the lane's watermark and JOINED keep their values, and the lane joins on a later word that is not older than L, whose two extensions agree and that is at or after the release time
-   * - a word on a lane that has left the joined state but is still recent, whose extension from L differs from the one against the reference, while the release time is invalid
-     - as while it is valid: a hit is dropped and counted in LATE of its lane, a marker is dropped without a count, L moves to the extension from L, and the lane does not join
+     - a hit is dropped and counted in LATE of its lane, a marker is dropped without a count; L, the lane's watermark and JOINED keep their values, and the lane joins on a later word that is not older than L and is at or after the release time
+   * - a board that falls more than LAG_LIMIT behind the leading lane and later catches up, by a step of any size within the bounds of Lane words
+     - while it is behind, its lane is stale by lag and its hits are counted in LATE of the lane; the lane joins on its first word at or after the release time once the board has caught up, and its hits are then taken and paired
+   * - first words of two lanes in one core cycle after ``rst_n``, across a stamp wrap
+     - the lower lane's word sets the time base and the other is placed against it, so both keep their order and every hit is taken
    * - a word that joins a lane whose watermark is more than LAG_LIMIT behind the leading time
      - the word is taken as on any joining lane; JOINED of the lane reads 1 for up to two core cycles until the lag check takes the lane out, LIVE never reads 1, and the lane neither moves the release time nor counts toward its start
    * - two open clusters that both match one hit
@@ -424,8 +432,10 @@ Requests that meet
      - both are taken; the order in which they enter the pairing unit is free
    * - stop released before the flush has ended
      - the restart waits for the end of the flush
-   * - stop released after the end of the flush, with the boards' stamps moved by any amount during the stop (a board that restarts its stamp, say)
-     - the restart acts as after ``rst_n``: R and both plates' progress times start afresh, every prompt and delayed pair among the singles of the restart is found and counted, and none is formed with a single from before the stop
+   * - stop released after the end of the flush, with every board's stamps moved by the same amount during the stop (boards that restart their stamps together, say)
+     - the restart acts as after ``rst_n``, except that the time base keeps running until words more than 128 cycles behind it take it: R and both plates' progress times start afresh, every prompt and delayed pair among the singles of the restart is found and counted, and none is formed with a single from before the stop. A move that brings the words to within a few cycles of 64 cycles ahead of the time base is outside the bounds of Lane words, and it can place a lane's first word of the restart a stamp period behind until the lane's next word
+   * - stop released after the end of the flush, with the other boards' stamps running on and one board up to 900 cycles behind them
+     - that board's lane is stale by lag and its hits are counted in LATE of the lane, whichever board's word comes first; the other lanes restart as above
 
 Resets
 ------

@@ -77,15 +77,10 @@ While the lanes do not accept words (during stop), while the lane is disabled, a
 Words flagged by the receiver are counted in PARITY or FORMAT and dropped.
 
 The ingress keeps the lane's last wide time L and a joined flag.
-A lane that has joined extends a stamp s by the signed 16-bit step from L, u = L + (s - L[15:0]).
-A negative step means that the word is older than the lane's last word: it is dropped and counted in LATE.
-A lane that has not joined and is not recent extends s to the wide value nearest a reference time, u = ref + (s - ref[15:0]) as a signed 16-bit step, where the reference is R while R is valid, and otherwise the wide time of the first word received from any lane since reset or the end of stop.
-A lane that has left the joined state but is still recent goes on extending from L, because a lane far behind R would otherwise read as ahead of it.
-On such a lane a word older than L is dropped as on a joined lane: a hit is counted in LATE, and the word neither moves L nor joins, even when it is at or after R.
+It places every word that it takes against the time base T (see Time base): the stamp s becomes the wide time u that lies at most 960 cycles before T and less than 64 cycles after it, u = F + ((s - F[15:0]) mod 2^16) with F = T - 61,440 ticks.
+This holds on every lane, joined or not, so a board that trails the others by most of a stamp period still has its words placed in their own period.
+On a recent lane a word whose u is before L is older than the lane's last word: it is dropped, a hit is counted in LATE, and the word neither moves L nor joins the lane, even when it is at or after R.
 L therefore never moves backward while a lane is recent.
-A word on such a lane for which the two extensions differ is dropped and counted in LATE, and does not join, whether R is valid or not.
-The first word of all, with no reference yet, takes u = s with the upper 8 bits zero.
-A long silence therefore never leaves a lane with a wrong epoch.
 
 The offset-corrected time of a hit is c = u + offset of its module, and its store entry keeps c[15:0].
 While R is valid, a hit with c below R is dropped and counted in LATE, whether the lane has joined or not.
@@ -111,8 +106,23 @@ Its JOINED bit reads 1 for up to two cycles before the lane leaves the joined st
 
 The release time R never moves backward.
 Each cycle it becomes the later of itself and the earliest live watermark less the cluster window.
+It holds in every cycle in which a lane is joined and recent but was not live in the cycle before, because the hits that join a lane are checked against R before the lane takes part in it.
 After ``rst_n`` or the end of stop, R stays invalid until every enabled lane is live or 256 cycles have passed since the first word, and then starts at the earliest live watermark less the cluster window.
 A store entry is eligible once R is valid and its time is before R[15:0].
+
+Time base
+---------
+
+The release unit keeps a time base T, a wide time that follows the boards' present time.
+After ``rst_n`` T is invalid, and the first word that any lane takes sets it to the word's stamp with the upper 8 bits zero.
+Words that other lanes take in the same cycle are placed against that first word, the lowest lane's word counting as the first.
+From then on T advances by 64 ticks every cycle, and a word later than T raises it to the word's time.
+A word confirms T when it lies no more than 128 cycles before T.
+After 192 cycles in which the lanes accept words and some lane is recent, but no word confirms T, the next word becomes T, because every board has then moved its stamps (during a stop, for example).
+T keeps running through stop, lane resets and disabled lanes, so the words of a restart are placed against the time that the boards in step kept.
+
+The interface document (Lane words) gives the bounds within which the boards keep their stamps.
+They leave 60 cycles of the 960 and 32 of the 64 for the lanes' different transport delays and for T following a word late.
 
 Stop and flush
 --------------
@@ -122,7 +132,7 @@ During the flush every stored entry is eligible, so the engines take the rest of
 Once an engine holds nothing and its stores are empty, it sends an end-of-stream mark down its selector pipeline, which counts as progress past every time.
 The flush ends when all stores are empty, both engines have sent their marks and the pairing unit has judged every single and emptied its queues.
 The counters count until the flush ends and then hold until ``stop`` falls.
-When ``stop`` falls after the end of the flush, the lanes restart as after ``rst_n``, and R and the reference become invalid.
+When ``stop`` falls after the end of the flush, the lanes restart as after ``rst_n`` and R becomes invalid, while the time base keeps running.
 Each engine's progress time becomes invalid as well, until its first progress time of the restart.
 A restart never meets a single from before the stop, and no window of the restart is judged against a progress time from before it, whatever the boards' stamps have done in the meantime.
 
@@ -490,7 +500,7 @@ the enable is low. Every bench run evaluates these assertions.
      - none
    * - release unit
      - ``release_register`` (24)
-     - no restart, and a seen word before the epoch, the start of R, or any candidate while R is valid
+     - no restart, and the start of R, or any candidate while R is valid
      - kept on the compare with R
    * - occupancy
      - ``store_peak`` (9)

@@ -67,8 +67,9 @@ a lane silent for over 1024 cycles (S1), the wrap of the 24-bit time (S2), the s
 with unequal offsets (S4) and capture hold between clock trees in scan (S5). Its later rows S6 to S9 are defects
 settled after a release: the old word of release 1.1 (S6), a lane joining stale by lag and a far word while R is
 invalid (S7 and S8, release 2.1), and the restart after a stop (S9, release 2.2).
-The defects of release 3.2 have no row there: a lane far behind that catches up or restarts, a hit on a lane
-that joins as R moves past it, and the first words of two lanes across a stamp wrap.
+Rows S10 to S12 are the defects of release 3.2 that runs cover: a lane far behind that catches up or restarts
+(S10), a hit on a lane that joins as R moves past it (S11), and the first words of two lanes across a stamp wrap
+(S12).
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +218,7 @@ that joins as R moves past it, and the first words of two lanes across a stamp w
        behind the leading lane while their hits on the +32 module stand 30 cycles ahead of it. All lanes
        join, and a LAG_LIMIT of 22 written in traffic makes lanes 1 and 3 stale by lag while they keep
        sending. Each of them is then sent a hit one cycle older than its last word, at or after the release
-       time and with two extensions that agree, with a partner on the other plate that it would pair with
+       time, with a partner on the other plate that it would pair with
        if it were kept. Pairs of the two stale lanes before and after the old words, and the return of
        LAG_LIMIT to 256, on which both lanes join on their next hit. STATUS in each phase.
      - 
