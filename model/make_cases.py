@@ -1786,6 +1786,13 @@ RESTART_AHEAD = 40
 RESTART_FAR_BEHIND = -600
 RESTART_NEAR_BEHIND = -490
 
+# The phase that restarts while R waits: its stop and its length in cycles, the cycle of its STATUS sample, and
+# the hits that reach the ingress before R starts (the lone single, both pairs and three steady pairs)
+WAITING_STOP = 100
+WAITING_LENGTH = 770
+WAITING_STATUS = 174
+WAITING_HITS = 11
+
 # After rst_n each phase starts its stamps this far into a quarter of the stamp ring, and its lanes send markers
 # after the pairs until RESET_PHASE_LENGTH, so that the release time judges every window.
 RESET_PHASE_EPOCH = 0x0400
@@ -1793,10 +1800,11 @@ RESET_PHASE_LENGTH = 260
 
 
 def restart_traffic(case, rng, start, epoch, prompt_lanes=(1, 3), disabled_lanes=(), length=RESTART_LENGTH,
-                    steady_until=RESTART_LENGTH - RESTART_SLOT):
+                    steady_until=RESTART_LENGTH - RESTART_SLOT, silent_lanes=()):
     """Words of a phase that starts from an invalid R; returns the planned pairs and the last hit's stamp.
 
-    disabled_lanes, which the phase keeps disabled, send a prompt pair of their own that must not be seen."""
+    disabled_lanes, which the phase keeps disabled, send a prompt pair of their own that must not be seen.
+    silent_lanes send nothing in the phase."""
     def at(cycles, extra=0):
         return epoch + ticks(cycles) + extra
 
@@ -1828,6 +1836,10 @@ def restart_traffic(case, rng, start, epoch, prompt_lanes=(1, 3), disabled_lanes
         slots[lane][index] = (M.encode_word(module, rng.randrange(23), rng.randrange(23), stamp,
                                             rng.randint(480, 540)), note)
     for lane in range(4):
+        if lane in silent_lanes:
+            if slots[lane]:
+                raise CaseError("%s: restart hit planned on silent lane %d" % (case.name, lane))
+            continue
         offset = RESTART_STAGGER * lane
         index = 0
         while offset + RESTART_SLOT * index < length:
@@ -1892,14 +1904,36 @@ def stop_restarts(case, rng, stop, last):
     last is the stamp of the last hit before the first of these stops. Returns the phases and their checks."""
     phases = []
 
+    # Stop briefly with hits pending and no transfer, and restart the boards far behind their last words. T runs on,
+    # so the words lie inside its window and before the R kept from before the stop. Lane 3 stays enabled and
+    # silent, so R waits its 256 cycles and the first hits reach the ingress while it is invalid. Steady pairs go on
+    # until the next stop, so that it too has hits pending.
+    case.wait(stop)
+    case.note("R waits")
+    case.pin("stop", 1)
+    case.wait(stop + WAITING_STOP)
+    case.pin("stop", 0)
+    start = case.now + 30
+    behind = RESTART_FAR_BEHIND + 1024
+    # take this phase's hits from a generator of its own, so that the later phases keep their words
+    phase = restart_traffic(case, random.Random(23), start, last + ticks(RESTART_FAR_BEHIND - RESTART_LONE_AT),
+                            prompt_lanes=(1, 2), length=WAITING_LENGTH, silent_lanes=(3,),
+                            steady_until=WAITING_LENGTH - RESTART_SLOT)
+    phase["waiting"] = True
+    phases.append(("R waits", phase, (behind - 10, behind + 10)))
+    case.wait(start + WAITING_STATUS - SPI_READ_SAMPLE)
+    case.read(M.STATUS, model=status_check(M.STATUS_RELEASE_VALID | M.STATUS_ACCEPT | M.STATUS_FLUSH
+                                           | M.STATUS_FLUSH_DONE | 0xFF))
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
+
     # Stop with hits pending, then write CONTROL in the first transfer after the flush has ended.
-    flush_stop(case, stop, "ahead")
+    flush_stop(case, start + WAITING_LENGTH + 40, "ahead")
     case.write(M.CONTROL, 0x05)
     case.pin("stop", 0)
     case.sync()
     start = case.now + 30
-    phase = restart_traffic(case, rng, start, last + ticks(RESTART_AHEAD - RESTART_LONE_AT), prompt_lanes=(0, 2),
-                            disabled_lanes=(1, 3))
+    phase = restart_traffic(case, rng, start, phase["last"] + ticks(RESTART_AHEAD - RESTART_LONE_AT),
+                            prompt_lanes=(0, 2), disabled_lanes=(1, 3))
     phases.append(("ahead", phase, (RESTART_AHEAD - 10, RESTART_AHEAD + 10)))
 
     # Let stop fall while a CONTROL write is in flight, so that the write lands with the restart.
@@ -1948,11 +1982,41 @@ CUT_STOP = 32
 CUT_DISCARDED = 30
 
 
+def check_waiting_phase(case, model, phase, name):
+    """Every hit of the phase is stored, its first hits reach the ingress while R is invalid and lie before the R
+    kept from before the stop, and its words lie well inside T's window; returns the hits before R starts, the
+    cycles from the last of them to the R kept, and the farthest word behind T."""
+    segment = segment_at(model, phase["start"])
+    kept_release = model.ingress.release_log[segment - 1][-1][1]
+    release_start = model.ingress.release_log[segment][0][0] - model.timing.release
+    hits = [h for h in model.ingress.hits if h.segment == segment]
+    sent = [item for lane in range(4) for item in model.scenario.lanes[lane]
+            if phase["start"] <= item.send < phase["start"] + WAITING_LENGTH]
+    if len(hits) != sum(1 for item in sent if M.decode_word(item.word)["row"] != 31):
+        raise CaseError("%s %s: only %d hits stored" % (case.name, name, len(hits)))
+    waiting = [h for h in hits if h.arrival < release_start]
+    early = [h for h in waiting if h.arrival + 4 < release_start]
+    if len(early) < WAITING_HITS or max(h.time for h in waiting) >= kept_release:
+        raise CaseError("%s %s: %d hits while R waits, the last %d ticks from the R kept"
+                        % (case.name, name, len(early), max(h.time for h in waiting) - kept_release))
+    margins = []
+    for lane in range(4):
+        for cycle, item in M.lane_arrivals(model.scenario, lane, model.timing):
+            if item in sent:
+                base = model.ingress.time_at(cycle - 1)
+                margins.append((base - model.ingress.placed[id(item)]) / M.TICKS)
+    if min(margins) < -32 or max(margins) > M.WINDOW_BEHIND / M.TICKS - 64:
+        raise CaseError("%s %s: words from %.1f to %.1f cycles behind T" % (case.name, name, min(margins), max(margins)))
+    return len(early), (kept_release - max(h.time for h in waiting)) / M.TICKS, max(margins)
+
+
 def check_stop_restarts(case, models, phases, cut):
     for model in models:
         for name, phase, (low, high) in phases:
             check_restart_phase(case, model, phase, name)
             check_restart_lead(case, model, phase, name, low, high)
+            if phase.get("waiting"):
+                phase.setdefault("report", check_waiting_phase(case, model, phase, name))
         # the cut restart: its two words are stored and paired by the flush, the hit after the stop is discarded
         segment = segment_at(model, cut["start"])
         decisions = {item.note: what for item, what in model.ingress.decisions
@@ -1965,6 +2029,9 @@ def check_stop_restarts(case, models, phases, cut):
     for name, phase, _bounds in phases:
         print("  restart %s at cycle %d, stamps from %04x, %d prompt and %d delayed pairs"
               % (name, phase["start"], phase["epoch"] & 0xFFFF, phase["prompt"], phase["delayed"]))
+        if phase.get("waiting"):
+            print("    %d hits while R waits, the last %.1f cycles before the R kept, words up to %.1f cycles behind T"
+                  % phase["report"])
     print("  cut restart at cycle %d, stop %d cycles after its first word" % (cut["start"], CUT_STOP))
 
 
