@@ -169,16 +169,25 @@ Rows S10 to S12 are the defects of release 3.2 that runs cover: a lane far behin
        after the flush has ended, while the framer still sends those events, and EVENT_DROP must not count the
        events it drops (at least one). STATUS during and after the flush, counters that hold after it while
        words keep arriving, the restart, and plate 1 singles after the restart with the stamps of the last
-       singles before it (no pair). A stop shorter than its flush, whose restart waits for the flush. Then
-       three stops with hits pending, after each of which the boards restart their stamps from a new epoch: 40
-       cycles ahead of the last single before the stop, 600 cycles behind it (more than half a stamp period, so
-       that its 16-bit stamps read as ahead) and 490 cycles behind it. T runs on through each stop, so these
-       words lie 700 to 945 cycles behind T, inside its window, until a word anchors T again 192 cycles after
-       the restart. Each restart opens as the starts of ``resets`` do. A CONTROL write in the first transfer
-       after the flush end is seen keeps lanes 1 and 3 disabled for the first restart, whose pair on those
-       lanes must not be seen, and a write that lands as ``stop`` falls enables them again. A last restart, 490
-       cycles behind as well, is cut by the run's final stop a few cycles after its first words (a plate 0 hit
-       and a two-hit plate 1 partner) reach the core, and a hit sent after that stop must be discarded.
+       singles before it (no pair). A stop shorter than its flush, whose restart waits for the flush. Then a
+       stop of 100 cycles with hits pending and no SPI transfer, after which the boards restart their stamps
+       600 cycles behind the last single before it while lane 3 stays enabled and silent. T runs on through
+       the stop, so the restart's words lie up to 812 cycles behind it, inside its window, and before the R
+       that the release unit keeps from before the stop. R waits its 256 cycles, so the restart's first 11
+       hits (a lone single, a delayed pair, a prompt pair and three steady pairs) reach the ingress while R is
+       invalid, and they must be stored and paired. STATUS is read while R waits (R invalid, lanes 0 to 2
+       joined and live, lane 3 neither) and LATE0 after those hits. Steady pairs follow until the next stop,
+       17 prompt pairs and one delayed pair in all, and T is anchored again about 210 cycles into the
+       restart. Then three more stops with hits pending, after each of which the boards restart their stamps
+       from a new epoch: 40 cycles ahead of the last single before the stop, 600 cycles behind it (more than
+       half a stamp period, so that its 16-bit stamps read as ahead) and 490 cycles behind it. T runs on
+       through each stop and no word of these restarts confirms it, so their words lie about 735, 414 and 321
+       cycles behind T, inside its window. Each restart opens as the starts of ``resets`` do. A CONTROL write
+       in the first transfer after the flush end is seen keeps lanes 1 and 3 disabled for the first of these
+       three restarts, whose pair on those lanes must not be seen, and a write that lands as ``stop`` falls
+       enables them again. A last restart, 490 cycles behind as well, is cut by the run's final stop a few
+       cycles after its first words (a plate 0 hit and a two-hit plate 1 partner) reach the core, and a hit
+       sent after that stop must be discarded.
      - R14
      - S3, S9
      - 
@@ -265,6 +274,14 @@ Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of sign-off leaves a few faults that no short test can see at the pins.
+In the run of ``make signoff-function`` on the testbench whose ``stop`` run restarts while R waits, the check
+caught 26 of the 30 mutants of its sample (86.7%, against a bar of 85%) and 19 of the 20 control mutants that were
+not proved equivalent (95%).
+Mutant 1 of that sample, the hit stage's check against R with R's valid bit inverted, is caught by ``stop`` in the
+restart whose hits arrive while R waits, and it survived every run before that restart was added.
+The survivors are mutants 9, 18, 19 and 20 of the sample and mutant 99 of the control draw, which the first five
+rows below describe in that order. The last two rows are survivors of the control sample on the RTL of release
+3.0, which the current samples do not draw.
 
 .. list-table::
    :header-rows: 1
@@ -273,23 +290,34 @@ The mutation check of sign-off leaves a few faults that no short test can see at
    * - Fault
      - Why the pins do not show it
      - What would show it
-   * - bit 22 of the PARITY0 counter stuck at 0
+   * - bit 22 of the PARITY0 counter stuck at 0 (mutant 9)
      - the counter must reach 2^22 (4.2 million parity errors, about 56 million core cycles at the lane
        rate) before the bit is set, since no register presets a counter and COUNTER_CLEAR only clears them
      - a run of that length, or a counter that can be preset
-   * - the read-side reset of lane 2's FIFO stuck released
+   * - bit 7 of T's raise value, taken less the window span, stuck at 1 (mutant 18), so that about half of T's
+       raises leave it two cycles later than the word calls for
+     - T shows at the pins only through the stamp period in which a lane places a word, which depends on where
+       the word lies against the window from 960 cycles behind T to 64 cycles ahead of it, and on the
+       128-cycle bound at which a word confirms T and so puts off its next anchoring. The bounds of Lane words
+       keep every word 60 cycles inside the window's lower edge and 32 inside its upper one, and the
+       specification leaves T's exact cycle open by a few cycles (the RTL raises T two cycles after the model
+       does), so a word close enough to an edge or to the bound for two cycles to change its placement has no
+       outcome that the specification fixes, and no run can expect one
+     - a view of T, which no pin or register gives
+   * - the read-side reset of lane 2's FIFO stuck released (mutant 19)
      - after a lane reset or ``rst_n`` the write pointer restarts at 0, the read side sees it within two
        core cycles and reads the cleared entries until the pointers meet again, at most 15 core cycles
        later, and the ingress discards them because the lane is still held in reset (or disabled after
        ``rst_n``). A lane reset lasts at least from one CONTROL write to the next, about 330 core cycles
      - a four-state simulation, where the read pointer stays unknown from the start
-   * - the full guard of lane 1's FIFO lost, so that a write into a full FIFO goes ahead
+   * - the full guard of lane 1's FIFO lost, so that a write into a full FIFO goes ahead (mutant 20)
      - the FIFO never holds more than two entries at the specified clock rates, since the ingress reads
        one every core cycle, even in reset, in stop and while the lane is disabled. The specification
        gives no outcome for a full FIFO, and a write into one trips the RTL's own assertion, so no
        passing run can hold one
      - a core clock much slower than the rx clock, which is outside the specification
    * - the column compare of lane 3's marker decode lost, so that a word with row 31 counts as a marker
+       (control mutant 99)
      - the receiver flags every word with row 31 and another column as out of range (or as a parity
        error), and the ingress uses the marker flag only for words that pass the receiver. The
        ``errors`` run sends such words on every lane
@@ -339,10 +367,11 @@ Within them, ``stale`` takes a recent lane 600 cycles behind and back in one ste
 a board 640 and 860 cycles behind. No run brings a lane back from a lane reset or a silence 512 to 900 cycles
 behind, nor restarts with a board between 860 and 900 cycles behind.
 T is anchored again after 192 cycles without a confirmation in ``errors`` (after its lane reset and during its
-store fill) and after each restart of ``stop``, but the cycle at which this happens shows at no pin, and no run
-places a word at the edge of the 128-cycle confirmation bound or of the 192-cycle count.
-The boards of ``stop`` restart their stamps during a stop, which the requirements above do not bound. Their words
-lie 700 to 945 cycles behind T, all lanes alike, so they are placed in step with one another.
+store fill) and in the restart of ``stop`` whose hits arrive while R waits, but the cycle at which this happens
+shows at no pin, and no run places a word at the edge of the 128-cycle confirmation bound or of the 192-cycle count.
+The boards of ``stop`` restart their stamps during a stop, which the requirements above do not bound. In the
+reference model the words of its restarts lie 198 to 812 cycles behind T until T is anchored again (up to 6 cycles
+more in the timings with skewed lanes), all lanes alike, so they are placed in step with one another.
 
 R holds in every cycle in which a lane is joined and recent but was not live in the cycle before. Whether a hit
 that joins its lane as R moves is taken or dropped as late depends on the cycle in which R moves, which the
@@ -352,12 +381,14 @@ through the RTL's assertion that no single is older than its plate's progress.
 Timing of the runs
 ------------------
 
-The twelve runs take 213,688 core cycles together (41,017 of them in ``registers``, 23,416 in ``resets`` and
+The twelve runs take 214,628 core cycles together (41,017 of them in ``registers``, 23,416 in ``resets`` and
 21,837 in ``errors``, from the ``FIGURE cycles`` lines of ``make bench-verilator``, which the four-state simulator's
-runs repeat, on the RTL that keeps the time base T), and the sign-off command allows twelve runs and 40 s of its RTL
-simulation for all of them together.
-Verilator simulates only about 4,600 to 6,300 core cycles a second of this RTL on the build machine (36.1 s for
-the twelve runs in that ``make bench-verilator``), because every gated register, FIFO entry and queue entry has its
-own clock gate and so its own clock, and the figure varies by a fifth from one run to the next on a shared machine.
+runs repeat, on the RTL that keeps the time base T, with the ``stop`` run that restarts while R waits), and the
+sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together. Its bench item took
+30 s in the ``make signoff-function`` run named under Faults that no run can show.
+Verilator simulates only about 4,000 to 5,400 core cycles a second of this RTL on the build machine (45.0 s for
+the twelve runs in that ``make bench-verilator``, while the machine ran at a load average of about 8), because
+every gated register, FIFO entry and queue entry has its own clock gate and so its own clock, and the figure varies
+by a fifth from one run to the next on a shared machine.
 That is why the reset values of the scatter table and of most other registers are read in the idle stretches of
 other runs, and why the runs' waits for traffic are kept short.
