@@ -274,9 +274,9 @@ Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of sign-off leaves a few faults that no short test can see at the pins.
-In the run of ``make signoff-function`` on the testbench whose ``stop`` run restarts while R waits, the check
+In two runs of ``make signoff-function`` on the testbench whose ``stop`` run restarts while R waits, the check
 caught 26 of the 30 mutants of its sample (86.7%, against a bar of 85%) and 19 of the 20 control mutants that were
-not proved equivalent (95%).
+not proved equivalent (95%), with the same survivors both times.
 Mutant 1 of that sample, the hit stage's check against R with R's valid bit inverted, is caught by ``stop`` in the
 restart whose hits arrive while R waits, and it survived every run before that restart was added.
 The survivors are mutants 9, 18, 19 and 20 of the sample and mutant 99 of the control draw, which the first five
@@ -385,7 +385,8 @@ The twelve runs take 214,628 core cycles together (41,017 of them in ``registers
 21,837 in ``errors``, from the ``FIGURE cycles`` lines of ``make bench-verilator``, which the four-state simulator's
 runs repeat, on the RTL that keeps the time base T, with the ``stop`` run that restarts while R waits), and the
 sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together. Its bench item took
-30 s in the ``make signoff-function`` run named under Faults that no run can show.
+30 s and 37 s in the two runs of ``make signoff-function`` named under Faults that no run can show, in which the
+coverage and mutant checks ran beside it on a machine at a load average of 10 to 14.
 Verilator simulates only about 4,000 to 5,400 core cycles a second of this RTL on the build machine (45.0 s for
 the twelve runs in that ``make bench-verilator``, while the machine ran at a load average of about 8), because
 every gated register, FIFO entry and queue entry has its own clock gate and so its own clock, and the figure varies
