@@ -106,11 +106,6 @@ module cuttyhunk_lane_ingress
     end
   end
 
-  // add the lower offset to the stamp for the watermark
-  logic [STAMP_BITS:0] mark_sum;
-
-  assign mark_sum = {1'b0, word_stamp} + (STAMP_BITS+1)'(signed'(offset_low));
-
   // hold the checked word
   logic pass_valid;
   logic pass_marker;
@@ -119,8 +114,6 @@ module cuttyhunk_lane_ingress
   logic [4:0] pass_col;
   logic [STAMP_BITS-1:0] pass_stamp;
   logic [ENERGY_BITS-1:0] pass_energy;
-  logic [STAMP_BITS-1:0] pass_mark_low;
-  logic pass_mark_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,8 +124,6 @@ module cuttyhunk_lane_ingress
       pass_col <= '0;
       pass_stamp <= '0;
       pass_energy <= '0;
-      pass_mark_low <= '0;
-      pass_mark_carry <= 1'b0;
     end else begin
       pass_valid <= word_valid && active && !word_parity && !word_format;
       pass_marker <= word_row == MARKER_INDEX && word_col == MARKER_INDEX;
@@ -141,8 +132,6 @@ module cuttyhunk_lane_ingress
       pass_col <= word_col;
       pass_stamp <= word_stamp;
       pass_energy <= word_energy;
-      pass_mark_low <= mark_sum[STAMP_BITS-1:0];
-      pass_mark_carry <= mark_sum[STAMP_BITS];
     end
   end
 
@@ -201,12 +190,15 @@ module cuttyhunk_lane_ingress
   assign join_ok = !release_valid || !join_margin[WIDE_BITS-1];
 
   // add the lower offset for the watermark
+  // The stamp's sum with the offset runs beside the placement, and only its carry meets the upper bits.
+  logic [STAMP_BITS:0] mark_sum;
   logic [7:0] mark_adjust;
   logic [WIDE_BITS-1:0] word_mark;
   logic word_late;
 
-  assign mark_adjust = !pass_mark_carry ? 8'd0 : (offset_low[OFFSET_BITS-1] ? 8'hff : 8'd1);
-  assign word_mark = {word_time[WIDE_BITS-1:STAMP_BITS] + mark_adjust, pass_mark_low};
+  assign mark_sum = {1'b0, pass_stamp} + (STAMP_BITS+1)'(signed'(offset_low));
+  assign mark_adjust = !mark_sum[STAMP_BITS] ? 8'd0 : (offset_low[OFFSET_BITS-1] ? 8'hff : 8'd1);
+  assign word_mark = {word_time[WIDE_BITS-1:STAMP_BITS] + mark_adjust, mark_sum[STAMP_BITS-1:0]};
   assign word_late = old_word || (!joined_now && !join_ok);
 
   // The watermark is loaded with L, so a lane reports its join with a valid watermark.
