@@ -54,11 +54,11 @@ set capture_region_height 60.0
 # The standard cells cover about 44% of the rows left between the SRAMs, so the density target sets how far apart
 # the placer spreads them. At 0.80 the routed wire came to 3.7 m against 4.4 m at 0.60, with fewer buffers on the
 # long nets and no congestion left after global routing.
-# The placed design is held 1.5 points below the routed figure of release 3.2 (52.43%), the growth that its layout
-# measured from placement (50.92%) to routing.
+# The placed design is held 1.6 points below the routed figure of release 3.3 (52.35%), the growth that its layout
+# measured from placement (50.71%) to routing.
 set place_density 0.80
 set utilization_target 52.0
-set placed_utilization 50.9
+set placed_utilization 50.7
 set placed_utilization_tolerance 0.5
 
 # Cells that placement and repair must not use
