@@ -250,9 +250,13 @@ puts "core_clk tree: [dict size $tree_nets] nets above the clock gates"
 # A net whose driver stands over 60 um away feeds the pin through a buffer of its own, placed by that driver so
 # that the tree net takes no long wire and its other registers keep their arrival. Up to eight candidates are tried,
 # nearest estimate to the target first, each timed once hung, and the first whose timed arrival lies within the
-# tolerance stays, since the estimate of a far feed missed by 0.37 ns on one layout.
-proc hang_on_tree {iterm target name tolerance {reach 400.0}} {
+# tolerance stays, since the estimate of a far feed missed by 0.37 ns on one layout. An early bound below the
+# tolerance keeps a pin from landing ahead of its target by more than that.
+proc hang_on_tree {iterm target name tolerance {reach 400.0} {early ""}} {
     upvar #0 tree_nets tree_nets
+    if {$early eq ""} {
+        set early $tolerance
+    }
     lassign [pin_center [$iterm getInst] [[$iterm getMTerm] getName]] x y
     set candidates {}
     dict for {net inverted} $tree_nets {
@@ -282,7 +286,7 @@ proc hang_on_tree {iterm target name tolerance {reach 400.0}} {
         }
         estimate_parasitics -placement
         set timed [arrival [timer_pin $iterm]]
-        if {[string is double -strict $timed] && abs($timed - $target) <= $tolerance} {
+        if {[string is double -strict $timed] && $timed >= $target - $early && $timed <= $target + $tolerance} {
             puts "$name: hung on [$net getName], [format %.2f $timed] ns (estimate [format %.2f $estimate]) for a\
                 target of [format %.2f $target] ns"
             return
@@ -297,7 +301,8 @@ proc hang_on_tree {iterm target name tolerance {reach 400.0}} {
             $iterm disconnect
         }
     }
-    error "$name: no net of the core_clk tree brings it within $tolerance ns of [format %.2f $target] ns (tried\
+    error "$name: no net of the core_clk tree brings it within $early ns before and $tolerance ns after\
+        [format %.2f $target] ns (tried\
         [join $tried {, }])"
 }
 
@@ -335,7 +340,9 @@ proc readers {iterm} {
 # registers, and an earlier clock pin covers part of it in place of delay cells, while the 5.3 ns read gains the
 # same time. The aim is 0.45 ns ahead of the latest core_clk register as timed here at the slow corner, and the pin
 # takes the tree net within 400 um that comes nearest it: a feed from nearer the root, over a longer wire, read 0.3
-# ns later here than on the routed layout and broke the 0.6 ns skew budget.
+# ns later here than on the routed layout and broke the 0.6 ns skew budget. A pin may land up to 0.5 ns after its
+# aim but only 0.02 ns ahead of it: the aim already spends 0.45 ns of the 0.6 ns budget, and an SRAM hung 0.12 ns
+# early read 0.655 ns of skew once routed.
 set core_arrivals {}
 foreach pin [all_registers -clock_pins] {
     if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "core_clk"} {
@@ -353,7 +360,7 @@ foreach sram $srams {
         error "no register takes the read data of [$sram getName]"
     }
     set target [expr {min($latest_register - 0.45, [median_arrival [lmap register $registers {timer_pin $register}]] - 0.1)}]
-    hang_on_tree [$sram findITerm A_CLK] $target [$sram getName]_clock 0.5
+    hang_on_tree [$sram findITerm A_CLK] $target [$sram getName]_clock 0.5 400.0 0.02
 }
 
 # Feed each test clock mux from the core_clk tree so that its registers meet the core registers in shift mode
