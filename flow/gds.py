@@ -160,6 +160,11 @@ if not args.no_fill:
     area = place(area, "FILL_METAL2_A", [((10, FILLER), square)], 1.5, margin=0.45)
     place(area, "FILL_METAL2_B", [((10, FILLER), square)], 1.5, offset=0.75)
 
+    # Fill Metal1 with 1 um squares
+    # The kit's filler keeps 1.5 um from the wires on Metal1, which left an 800 um window over the east SRAMs at 24.9%
+    # against the kit's 25% on one layout. The squares keep the kit's 1 um from transistors and 0.45 um from the wires.
+    place(metal_area(8), "FILL_METAL1", [((8, FILLER), square)], 1.45)
+
     # Fill Metal3 to Metal5 with 1 um squares
     for name, number in (("METAL3", 30), ("METAL4", 50), ("METAL5", 67)):
         place(metal_area(number), f"FILL_{name}", [((number, FILLER), square)], 1.45)
