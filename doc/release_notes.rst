@@ -13,6 +13,10 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - Commit
      - Layout
      - Run record
+   * - 3.3
+     - 7d1c817
+     - new layout, RTL with the time base of the lane ingress and release unit, SPI inputs on the falling edge
+     - "Release 3.3"
    * - 3.2
      - eac0e7e
      - the 3.0 RTL laid out again and signed off on the kit's own timing views
@@ -45,6 +49,23 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - 20e0cd8
      - first layout
      - "Release 1.0"
+
+Release 3.3
+-----------
+
+Release 3.3 repairs three ways in which release 3.2 lost data with legal input: a board more than half a stamp
+period behind the others, catching up or at a restart after stop, was placed a stamp period wrong; a hit that joined
+its lane as R moved past it reached the pairing unit after its plate's progress; and the first words of two lanes in
+one cycle across a stamp wrap ended a stamp period apart. The release unit now keeps a time base that every lane
+places its words against, in one window from 960 cycles before it to 64 cycles after it, and R holds until a joining
+lane takes part in it. The boards' bounds (900 cycles of lag) stand in the interface document. The SPI inputs are
+timed against the falling edge of ``spi_sck``, where a mode 0 controller launches them. The block is laid out again,
+with an own Metal1 fill in the GDS merge and the SRAM clock pins hung no more than 0.02 ns ahead of their aim;
+the run record "Release 3.3" gives the defects, the tests that fail on the 3.2 RTL and the layouts behind the area
+figure.
+
+Figures: setup +0.341 ns and hold +0.074 ns, margin gate +0.178 ns, 40.00 mW at the workload, 52.40% utilization,
+core_clk skew 0.583 ns at slow, mutants 86.7% and 95%.
 
 Release 3.2
 -----------

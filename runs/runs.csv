@@ -120,3 +120,27 @@ repeat_without_free_step,192cdd5,make finish after taking the unused SRAM delay-
 picture_3_2,d228449,make routed-picture on the release DEF 69be818f,,,,,,,,"doc/images/routed.png redrawn; the earlier 3.2 picture was drawn from 7f74b9df, before the scan order fix"
 tidy_3_2,f7f99e1+,make finish from the clock tree stage (8 threads) after the tidy of the tree stage comment and the views differences script,+0.360,,+0.081,,0,,,"final DEF 69be818f, equal to the release DEF; views-diff output unchanged; its fault test 24 passed"
 ci_6e3b906,6e3b906,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"10 passed, 0 failed, 690 s, after the tidy"
+rebuild_3_2_new_machine,77cc197,make finish on a new machine (8 threads),+0.334,0.000,+0.081,,0,,,"final DEF 69be818f, equal to the release 3.2 DEF; the flow's own slack"
+spi_edge_3_2,fd79aff,sta on the 3.2 layout and the flow's slow and fast parasitics with the SPI inputs against the falling edge,,,,,,,,"spi_mosi setup slack 35.09 to 10.09 ns at slow; spi_cs_n recovery 10.57 ns, removal 0.91 ns slow and 0.23 ns fast; the spi_cs_n crossing bound keeps 2.98 ns"
+trial_time_base_1,fd79aff+,make finish (8 threads) of the first time base RTL (pipelined raise of T),+0.337,0.000,+0.070,,0,,61053,"routed utilization 52.7% (standard cells 1.368 mm2), over the window; synthesis 46,750 cells"
+synth_3_2_spi,77cc197+,synthesis of the 3.2 RTL with the SPI inputs against the falling edge (4 threads),,,,,,,,"46,046 cells and area 2,908,583 against 45,538 and 2,905,777 with the old SPI constraints"
+trial_time_base_2,dd09f09,make finish (8 threads) of the committed time base RTL (T raised from the taken word of the lowest lane),+0.344,0.000,+0.071,,0,1362831,60333,"routed utilization 52.60%, over the window by 0.10 point; ingress and release unit 277 um2 smaller than on the 3.2 RTL; the rest is layout variation"
+layout_3_2_spi,77cc197+,make finish (8 threads) of the 3.2 RTL with the SPI inputs against the falling edge,+0.359,0.000,+0.069,,0,1359030,59991,"routed utilization 52.50%, 0.004 point over the window (size report fail); the SPI constraint alone moves the 3.2 layout from 52.43%"
+layout_time_base_old_spi,dd09f09 rtl+77cc197,make finish (8 threads) of the time base RTL with the SPI constraints of 3.2,+0.306,0.000,+0.084,,0,1359823,60434,"routed utilization 52.52% (size report fail); area breakdown stopped on two antenna diodes without a unit, mended in e91aca0"
+synth_area_only,dd09f09,synthesis with a scratch constraint file whose source lines did not resolve (no path timed),,,,,,,,"45,699 cells and area 2,903,471 against 45,709 and 2,904,228 timed: the timed build is close to the area-only one"
+signoff_function_dd09f09,dd09f09+cases,make signoff-function (8 threads),,,,,,,,"bench 20 of 20, coverage 3 of 3, mutants 83.3% (25 of 30) FAIL: survivor 1 (the hit-stage check against R) and survivor 18 (bit 7 of the raised time base) new"
+signoff_trial_2,18449c3,make signoff (8 threads) in the working copy on the trial_time_base_2 layout,,,,,,,,"stopped after 24 checks had passed (slack, crossings, electrical, clocks, power, ir, gatesim and the rest); mutants failed at 83.3% on the cases before the stop run's new phase; drc and lvs not finished"
+trial_time_base_3,a2b92d6,make finish (8 threads) with the watermark's offset sum in the placing stage,+0.422,0.000,+0.079,,0,1352973,59587,"routed utilization 52.35%, placed 50.71%; synthesis 45,529 cells, 14,512 registers"
+signoff_function_a2b92d6,a2b92d6,make signoff-function (8 threads),,,,,,,,"bench 20 of 20 (29 s), coverage 3 of 3, mutants 86.7% (26 of 30) and control 95% (19 of 20); survivors 9, 18, 19, 20 and control 99"
+bench_new_phases_on_3_2,45d836c cases on 77cc197 rtl,make bench and make bench-verilator with the new cases on the RTL of release 3.2,,,,,,,,"fail in both simulators at the same cycles: stale (STATUS at cycle 10831), lag_cases (STATUS at 14074 and 15523), pairing (assertion single older than the progress of its plate at 73204 ns, 6 of 12 trials), wrap (missing prompt event at cycle 3265; STATUS at 5562)"
+bench_time_base,c780f1d,make bench and make bench-verilator on the time base RTL,,,,,,,,"all twelve runs pass in both simulators; 213,688 cycles, 36.1 s in Verilator"
+bench_stop_restart_mutant,e25c2d2,the stop run with mutant 1 applied by hand to a scratch copy of the RTL,,,,,,,,"BENCH FAIL at cycle 11442 (prompt event missing) in both simulators; the correct RTL passes"
+release_attempt_35b309c,35b309c,make signoff SIGNOFF_FLAGS=--record from a fresh clone (empty HOME; 8 threads),+0.433,,+0.078,,1,1352973,59587,"SIGNOFF FAIL on drc alone (M1Fil.h: Metal1 24.857% in the 800 um window from (1600, 400) um, 917 um2 short of 25%); CHECKS FAIL on the clock report (core_clk skew 0.655 ns at slow from store 7's SRAM clock pin, over 0.6 ns); lock not applicable in a clone away from the locked limits; final DEF fb48218b, equal to trial_time_base_3"
+trial_sram_hang_early_bound,e714ff4,make finish (8 threads) with the SRAM clock hang bounded to 0.02 ns ahead of its aim,+0.307,0.000,+0.076,,,,,"routed utilization 52.40%; core_clk skew 0.580 ns at slow on the flow's parasitics (0.645 ns before on the same measure); the own Metal1 fill placed 1,310,526 squares in 275 s of own fill"
+trial_sram_lead_0_40,e714ff4+,make finish (8 threads) with the SRAM aim at 0.40 ns instead of 0.45 ns,+0.312,0.000,+0.078,,,,,"not kept: utilization 52.62% (fail), skew 0.585 ns; store 4's feed, 300 um long and buffered, read 0.17 ns earlier routed than timed at the tree stage"
+trial_sram_reach_200,e714ff4+,make finish (8 threads) with the SRAM feeds within 200 um instead of 400 um,+0.284,0.000,+0.078,,,,,"not kept: skew 0.451 ns and utilization 52.43%, but setup +0.284 ns at slow in the flow's timing, under the +0.3 ns held since release 3.1, as the SRAMs were hung up to 0.48 ns after their aim"
+release_7d1c817,7d1c817,make signoff SIGNOFF_FLAGS=--record from a fresh clone beside the locked limits (empty HOME; 8 threads),+0.341,0.000,+0.074,,0,1354885,59912,"SIGNOFF PASS (29 passed, 5 not applicable), CHECKS PASS, utilization 52.40%, core_clk skew 0.583 ns, margins +0.318 and +0.178 ns, 2568 s; final DEF 2a76163a"
+handoff_7d1c817,7d1c817,make handoff on the release clone,,,,,,,,"handoff: PASS"
+probe_loops_7d1c817,7d1c817,make liberty-probe and make loop-slack on the release clone,,,,,,,,"platform's views +0.403 ns setup slow, +0.087 ns hold fast; merge loops +0.792 and +0.653 ns, engine loops +0.646 and +0.698 ns, hold at least +0.171 ns at fast"
+release_check_7d1c817,7d1c817,signoff run --release on the release clone (8 threads),+0.341,,+0.074,,0,,,"SIGNOFF PASS, release true, 30 passed, record 17 of 17, 1703 s"
+picture_3_3,7d1c817,make routed-picture on the release DEF 2a76163a,,,,,,,,"doc/images/routed.png redrawn"

@@ -1,19 +1,19 @@
 name,figure,value
 cuttyhunk,bench_catchup_hits_per_cycle,1
 cuttyhunk,bench_cycles,16736
-cuttyhunk,cell_area_um2,1.35601e+06
+cuttyhunk,cell_area_um2,1.35489e+06
 cuttyhunk,core_area_um2,4.0082e+06
 cuttyhunk,die_area_um2,7.59002e+06
-cuttyhunk,excepted_endpoints,30195
+cuttyhunk,excepted_endpoints,29949
 cuttyhunk,exceptions,21
-cuttyhunk,hold_slack_ns,0.080954
+cuttyhunk,hold_slack_ns,0.073972
 cuttyhunk,max_delays_ns,45
 cuttyhunk,period_ns,7.5
-cuttyhunk,power_mw,40.3826
-cuttyhunk,setup_slack_ns,0.360277
-cuttyhunk,synth_cells,45498
-cuttyhunk,timed_endpoints,89920
-cuttyhunk,wire_length_um,3.8051e+06
+cuttyhunk,power_mw,39.9992
+cuttyhunk,setup_slack_ns,0.340988
+cuttyhunk,synth_cells,45489
+cuttyhunk,timed_endpoints,89182
+cuttyhunk,wire_length_um,3.74643e+06
 cuttyhunk-eco,bench_catchup_hits_per_cycle,1
 cuttyhunk-eco,bench_cycles,16736
 cuttyhunk-eco,cell_area_um2,1.38955e+06
