@@ -144,3 +144,4 @@ handoff_7d1c817,7d1c817,make handoff on the release clone,,,,,,,,"handoff: PASS"
 probe_loops_7d1c817,7d1c817,make liberty-probe and make loop-slack on the release clone,,,,,,,,"platform's views +0.403 ns setup slow, +0.087 ns hold fast; merge loops +0.792 and +0.653 ns, engine loops +0.646 and +0.698 ns, hold at least +0.171 ns at fast"
 release_check_7d1c817,7d1c817,signoff run --release on the release clone (8 threads),+0.341,,+0.074,,0,,,"SIGNOFF PASS, release true, 30 passed, record 17 of 17, 1703 s"
 picture_3_3,7d1c817,make routed-picture on the release DEF 2a76163a,,,,,,,,"doc/images/routed.png redrawn"
+ci_e7c6b0f,e7c6b0f,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"10 passed, 0 failed, 557 s"
