@@ -5,21 +5,22 @@ Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner, bu
 It takes hits from four front-end boards over source-synchronous lanes and sends coincidence events to the acquisition board, and an SPI port configures it and reads its counters.
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
-These notes describe release 3.2, and every figure below names the run that gave it.
-Release 3.2 lays out the RTL of release 3.0 again, unchanged, and the flow builds it from the RTL of commit eac0e7e.
-That RTL holds the fix of the lane ingress and the release unit and the fix of the restart after a stop, and 40 clock gates stop the clocks of the busy register groups (specification, Clock gates).
+These notes describe release 3.3, and every figure below names the run that gave it.
+Release 3.3 lays out the RTL of release 3.0 with the time base of the lane ingress and release unit (specification, Lane ingress, Release time and Time base), and the flow builds it from the RTL of commit 7d1c817.
+That RTL holds the earlier fixes of the lane ingress and of the restart after a stop, and 40 clock gates stop the clocks of the busy register groups (specification, Clock gates).
+The SPI inputs are timed against the falling edge of ``spi_sck``, and the GDS merge adds an own Metal1 fill.
 The block is closed, signed off and handed off on the IHP SG13G2 kit's own timing views, where releases up to 3.1 used the OpenROAD platform's copies (see Timing views).
 The clock tree's leaves are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, sized for a slew of 120 ps at the registers, with inverter pairs or buffers above them.
-Each SRAM's clock pin is hung on the tree 0.45 ns ahead of the latest ``core_clk`` register, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
-The ``core_clk`` insertion from the pad is 2.254 ns and its skew, which counts the SRAMs' clock pins, 0.542 ns at the slow corner against the specification's 0.6 ns, and 0.940 and 0.226 ns at the fast corner (eac0e7e clock report).
+Each SRAM's clock pin is hung on the tree 0.45 ns ahead of the latest ``core_clk`` register, and never more than 0.02 ns ahead of that aim, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
+The ``core_clk`` insertion from the pad is 2.369 ns and its skew, which counts the SRAMs' clock pins, 0.583 ns at the slow corner against the specification's 0.6 ns, and 1.027 and 0.229 ns at the fast corner (7d1c817 clock report).
+The release run of commit 7d1c817 gave SIGNOFF PASS with 29 checks passed and 5 not applicable, CHECKS PASS with the core utilization at 52.40%, setup +0.341 ns at slow and hold +0.074 ns at fast, 40.00 mW at the workload, and ``make margins`` +0.178 ns; ``make handoff`` passed and ``signoff run --release`` passed with the release bars (run record "Release 3.3").
+The SPI table below, the figures of this paragraph and the Interfaces paragraph come from that run. The other tables and figures below still name the release run of commit eac0e7e, the layout of release 3.2, and were not taken again from the 3.3 run; the 3.3 run's data sheet and pad list are rebuilt by ``make signoff`` and ``make handoff`` from commit 7d1c817, and its figures against 3.2 stand in the run record "Release 3.3".
 The layout reads the kit's SRAM views, whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
 Placement spreads the cells to a density of 0.80, and slews, loads and fanout are repaired once, after the clock tree (specification, Clock tree targets and Area).
 The layout tool's noise cures are off, and no analysis of the project or of sign-off judges crosstalk, which stands as a weakness (specification, Area).
 The scan stitching keeps the two stages of each synchronizer in order on its chain.
 The flow places 86 clusters of spare cells before global placement, none of them in use in this release, and repairs the routed layout on extracted parasitics.
 The release must also keep a positive setup slack at the slow corner with every wire capacitance a tenth higher (``make margins``).
-The release run of commit eac0e7e is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.2").
-It gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and the project's own scripts ended CHECKS PASS, with the core utilization at 52.43% (see What was run).
 Its hand-off views were written from the flow's final database with ``make handoff``.
 The notes of earlier releases stand at their commits, which the release notes list.
 
@@ -294,7 +295,8 @@ Interfaces
 
 Each front-end board launches its lane's data and frame bit on the falling edge of its ``rxK_clk``, and they must change only within 2.0 ns either side of that edge.
 The acquisition board needs 5.0 ns setup and 1.5 ns hold at its pins, to the rising edge of ``tx_clk``.
-SPI has 10 ns input and output delay at the pins.
+SPI has 10 ns input delay against the falling edge of ``spi_sck`` and 10 ns output delay at the pins.
+Each board keeps its time stamps within the bounds that the interface document gives (Lane words): at most 900 core cycles behind the leading board, never 32 cycles or more ahead, and in step for the first word after ``rst_n``.
 ``rst_n`` and ``stop`` are asynchronous.
 
 Pad list
@@ -582,7 +584,7 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
 SPI
 ~~~
 
-The board's budgets are 10 ns of input delay on ``spi_mosi`` and ``spi_cs_n`` and 10 ns of output delay on ``spi_miso``, against ``spi_sck`` at 50 ns.
+The board's budgets are 10 ns of input delay on ``spi_mosi`` and ``spi_cs_n``, against the falling edge of ``spi_sck`` on which a mode 0 controller launches them, and 10 ns of output delay on ``spi_miso``, against ``spi_sck`` at 50 ns.
 A negative time after an edge means that the pin may change that long before it.
 
 .. list-table::
@@ -595,39 +597,44 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 4.88 and -1.34 ns
-     - 2.86 and -0.52 ns
-     - eac0e7e hand-off data sheet
+     - 4.74 and -1.59 ns
+     - 2.82 and -0.61 ns
+     - 7d1c817 hand-off data sheet
    * - ``spi_mosi``
-     - setup and hold slack
-     - 35.09 and 1.26 ns
-     - 37.13 and 0.49 ns
-     - eac0e7e hand-off data sheet
+     - setup and hold slack at the rising edge
+     - 10.23 and 26.52 ns
+     - 12.17 and 25.58 ns
+     - 7d1c817 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 4.41 and -1.62 ns
-     - 2.57 and -0.53 ns
-     - eac0e7e hand-off data sheet
+     - 4.00 and -1.80 ns
+     - 2.41 and -0.59 ns
+     - 7d1c817 hand-off data sheet
+   * - ``spi_cs_n``
+     - recovery and removal slack at the rising edge
+     - 10.97 and 26.69 ns
+     - 12.58 and 25.55 ns
+     - 7d1c817 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 3.16 and -0.97 ns
-     - 2.07 and -0.25 ns
-     - eac0e7e hand-off data sheet
+     - 3.96 and -1.68 ns
+     - 2.44 and -0.59 ns
+     - 7d1c817 hand-off data sheet
    * - ``spi_cs_n``
-     - worst recovery and removal slack
-     - 11.78 and 1.51 ns
-     - 12.91 and 0.49 ns
-     - eac0e7e hand-off data sheet
+     - recovery and removal slack at the falling edge
+     - 35.99 and 1.62 ns
+     - 37.54 and 0.57 ns
+     - 7d1c817 hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 7.16 and 6.10 ns
-     - 3.04 and 2.37 ns
-     - eac0e7e hand-off data sheet
+     - 7.18 and 6.20 ns
+     - 3.04 and 2.39 ns
+     - 7d1c817 hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 6.09 and 31.24 ns
-     - 10.36 and 27.39 ns
-     - eac0e7e hand-off data sheet
+     - 6.08 and 31.34 ns
+     - 10.36 and 27.42 ns
+     - 7d1c817 hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -746,7 +753,7 @@ A spare that a fix puts to use is therefore checked like any other cell.
 No spare is used in release 3.2.
 The size report of the release run of commit eac0e7e finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
-The next fix starts from the final DEF of release 3.2, whose sha256 ``eco/release_3_2.sha256`` holds (``69be818f284d3d17d6ec49563349f75b7885732df78ef50a2b22e57298467600``, release run of commit eac0e7e).
+The next fix starts from the final DEF of release 3.3, whose sha256 ``eco/release_3_3.sha256`` holds (``2a76163a63559853607f862feba2704e20b22cfffab241f129c5e003c2d28b06``, release run of commit 7d1c817).
 It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.2 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
 Release 3.2 has no such configuration, since it is a new base layout.
 The fix is timed on the kit's views like the release, since the ECO's timing reads the flow's view table.
