@@ -6,21 +6,24 @@ It takes hits from four front-end boards over source-synchronous lanes and sends
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
 These notes describe release 3.3, and every figure below names the run that gave it.
-Release 3.3 lays out the RTL of release 3.0 with the time base of the lane ingress and release unit (specification, Lane ingress, Release time and Time base), and the flow builds it from the RTL of commit 7d1c817.
-That RTL holds the earlier fixes of the lane ingress and of the restart after a stop, and 40 clock gates stop the clocks of the busy register groups (specification, Clock gates).
-The SPI inputs are timed against the falling edge of ``spi_sck``, and the GDS merge adds an own Metal1 fill.
+Release 3.3 lays out the RTL of release 3.0 with the time base of the lane ingress and the release unit, and the flow builds it from the RTL of commit 7d1c817.
+The lane ingress and the release unit keep a time base T (specification, Time base).
+Every word is placed in the window from 960 cycles before T to 64 cycles after it, T runs on through stop, and R holds while a lane that has joined is not yet live.
+The boards must therefore keep their stamps within the bounds given under Interfaces.
+Clock gates stop the clocks of the busy register groups (specification, Clock gates), and the constraints time the SPI inputs against the falling edge of ``spi_sck`` (see Interfaces).
 The block is closed, signed off and handed off on the IHP SG13G2 kit's own timing views, where releases up to 3.1 used the OpenROAD platform's copies (see Timing views).
 The clock tree's leaves are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, sized for a slew of 120 ps at the registers, with inverter pairs or buffers above them.
-Each SRAM's clock pin is hung on the tree 0.45 ns ahead of the latest ``core_clk`` register, and never more than 0.02 ns ahead of that aim, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
+Each SRAM's clock pin is hung on the tree 0.45 ns ahead of the latest ``core_clk`` register, but never more than 0.02 ns ahead of that aim, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
 The ``core_clk`` insertion from the pad is 2.369 ns and its skew, which counts the SRAMs' clock pins, 0.583 ns at the slow corner against the specification's 0.6 ns, and 1.027 and 0.229 ns at the fast corner (7d1c817 clock report).
-The release run of commit 7d1c817 gave SIGNOFF PASS with 29 checks passed and 5 not applicable, CHECKS PASS with the core utilization at 52.40%, setup +0.341 ns at slow and hold +0.074 ns at fast, 40.00 mW at the workload, and ``make margins`` +0.178 ns; ``make handoff`` passed and ``signoff run --release`` passed with the release bars (run record "Release 3.3").
-The SPI table below, the figures of this paragraph and the Interfaces paragraph come from that run. The other tables and figures below still name the release run of commit eac0e7e, the layout of release 3.2, and were not taken again from the 3.3 run; the 3.3 run's data sheet and pad list are rebuilt by ``make signoff`` and ``make handoff`` from commit 7d1c817, and its figures against 3.2 stand in the run record "Release 3.3".
 The layout reads the kit's SRAM views, whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
 Placement spreads the cells to a density of 0.80, and slews, loads and fanout are repaired once, after the clock tree (specification, Clock tree targets and Area).
 The layout tool's noise cures are off, and no analysis of the project or of sign-off judges crosstalk, which stands as a weakness (specification, Area).
 The scan stitching keeps the two stages of each synchronizer in order on its chain.
 The flow places 86 clusters of spare cells before global placement, none of them in use in this release, and repairs the routed layout on extracted parasitics.
+The GDS merge adds an own Metal1 fill of 1 um squares, 0.45 um from the wires and 1 um from transistors, and the kit's filler adds the top metals and the room left.
 The release must also keep a positive setup slack at the slow corner with every wire capacitance a tenth higher (``make margins``).
+The release run of commit 7d1c817 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.3").
+It gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and the project's own scripts ended CHECKS PASS, with the core utilization at 52.40% (see What was run).
 Its hand-off views were written from the flow's final database with ``make handoff``.
 The notes of earlier releases stand at their commits, which the release notes list.
 
@@ -38,7 +41,7 @@ It reads those three files as they stand and never starts the flow, so run ``mak
      - Contents
    * - GDS
      - ``cuttyhunk.gds``
-     - the whole die with the pad ring, corner pads, the kit's seal ring, the flow's own Activ, GatPoly and Metal2 to Metal5 fill and the kit's fill, merged with the kit's cell, pad and SRAM layouts; copied only if its sha256 is the one that the sign-off report lists for the GDS it checked
+     - the whole die with the pad ring, corner pads, the kit's seal ring, the flow's own Activ, GatPoly and Metal1 to Metal5 fill and the kit's fill, merged with the kit's cell, pad and SRAM layouts; copied only if its sha256 is the one that the sign-off report lists for the GDS it checked
    * - LEF
      - ``cuttyhunk.lef``
      - the die outline with the bond pads as pins and everything else as obstruction
@@ -67,9 +70,9 @@ The three corners are the kit's slow corner (1.08 V core, 3.0 V I/O, 125 C), typ
 Timing views
 ------------
 
-Release 3.2 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
+Release 3.3 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
 The flow's view table (``flow/views.txt``) names them by corner for synthesis, the layout, the project's own reports and the hand-off, and sign-off's configuration names the same files.
-The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit eac0e7e read the files below.
+The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit 7d1c817 read the files below.
 
 .. list-table::
    :header-rows: 1
@@ -99,29 +102,29 @@ The kit's cell LEF differs from the platform's only in its bus bit characters, a
 The kit's pad LEF has another corner site and 1 um wide obstructions over the 1 um filler, where the platform's are 80 um wide.
 None of these differences would change what the flow builds or what the checks read (run record "Timing views of the kit").
 The kit's pad Liberty also adds the analog pad ``sg13g2_IOPadAnalog``, which no instance of the chip uses.
-The final DEF and the hand-off netlist of the release run of commit eac0e7e hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
+The final DEF and the hand-off netlist of the release run of commit 7d1c817 hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
 
-``make liberty-probe`` times the 3.2 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
+``make liberty-probe`` times the 3.3 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
 It is an analysis only, since sign-off and the hand-off read the kit's views.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Kit's views (eac0e7e sign-off)
-     - Platform's views (``make liberty-probe`` on the eac0e7e build)
+     - Kit's views (7d1c817 sign-off)
+     - Platform's views (``make liberty-probe`` on the 7d1c817 build)
    * - setup, functional mode, slow corner
-     - +0.360 ns
-     - +0.565 ns
+     - +0.341 ns
+     - +0.403 ns
    * - hold, functional mode, fast corner
-     - +0.081 ns
-     - +0.095 ns
+     - +0.074 ns
+     - +0.087 ns
    * - setup, shift mode, slow corner
-     - +0.769 ns
-     - +0.793 ns
+     - +0.553 ns
+     - +0.600 ns
    * - hold, shift mode, fast corner
-     - +0.081 ns
-     - +0.095 ns
+     - +0.074 ns
+     - +0.087 ns
 
 Supplies
 --------
@@ -168,29 +171,29 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 40.38 mW
-     - eac0e7e sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 40.00 mW
+     - 7d1c817 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
-     - 11.06 mW
-     - eac0e7e sign-off, as above
+     - 11.07 mW
+     - 7d1c817 sign-off, as above
    * - of which the standard cells and the SRAMs, the load of the drop analysis on ``VDD``
-     - 29.32 mW
-     - eac0e7e sign-off, as above, the total less the pads
+     - 28.93 mW
+     - 7d1c817 sign-off, as above, the total less the pads
    * - of which the clock network
-     - 9.96 mW
-     - eac0e7e sign-off, as above
+     - 10.02 mW
+     - 7d1c817 sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - eac0e7e sign-off, as above, from the SRAM's typical Liberty power tables
+     - 7d1c817 sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
      - 0.018 mW
-     - eac0e7e sign-off, as above
+     - 7d1c817 sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.165% (1.98 mV), at an AND-OR-invert gate (``sg13g2_a22oi_1``) in the logic of bit 7 of the plate 0 selector's weighed key register, at (1183, 1440) um
-     - eac0e7e sign-off, the load above, ideal sources at the 8 ``VDD`` pads
+     - 0.198% (2.37 mV), at an AND-OR-invert gate (``sg13g2_a22oi_1``) in the logic of bit 3 of the plate 0 selector's weighed key register, at (1307, 1425) um
+     - 7d1c817 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.172% (2.07 mV), at an inverter (``sg13g2_inv_1``) on bit 7 of the SCATTER17 register, at (1183, 1444) um
-     - eac0e7e sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.167% (2.00 mV), at an AND-OR-invert gate (``sg13g2_a22oi_1``) in the lane 0 ingress logic, on bit 6 of a module offset, at (1066, 1293) um
+     - 7d1c817 sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -239,24 +242,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.88 ns
-     - 1.13 ns
-     - eac0e7e hand-off data sheet
+     - 0.90 ns
+     - 1.17 ns
+     - 7d1c817 hand-off data sheet
    * - ``core_clk``
      - fast
-     - 0.36 ns
-     - 0.48 ns
-     - eac0e7e hand-off data sheet
+     - 0.38 ns
+     - 0.50 ns
+     - 7d1c817 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 1.04 to 1.09 ns
-     - eac0e7e hand-off data sheet
+     - 1.01 to 1.08 ns
+     - 7d1c817 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
-     - 0.44 to 0.46 ns
-     - eac0e7e hand-off data sheet
+     - 0.42 to 0.45 ns
+     - 7d1c817 hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -295,15 +298,15 @@ Interfaces
 
 Each front-end board launches its lane's data and frame bit on the falling edge of its ``rxK_clk``, and they must change only within 2.0 ns either side of that edge.
 The acquisition board needs 5.0 ns setup and 1.5 ns hold at its pins, to the rising edge of ``tx_clk``.
-SPI has 10 ns input delay against the falling edge of ``spi_sck`` and 10 ns output delay at the pins.
-Each board keeps its time stamps within the bounds that the interface document gives (Lane words): at most 900 core cycles behind the leading board, never 32 cycles or more ahead, and in step for the first word after ``rst_n``.
+SPI has 10 ns of input delay on ``spi_mosi`` and ``spi_cs_n`` from the falling edge of ``spi_sck``, on which a mode 0 controller launches them, and 10 ns of output delay on ``spi_miso``.
+Each front-end board must also keep its time stamps within the bounds of the interface document (Lane words): at most 900 core cycles behind the leading board, never 32 cycles or more ahead, and in step with the leading board for the first word after ``rst_n`` and for the first word after 192 cycles without a word near the chip's time base.
 ``rst_n`` and ``stop`` are asynchronous.
 
 Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit eac0e7e (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit 7d1c817 (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -347,11 +350,11 @@ Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
 In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` edge at its pin at the slow corner for the east lanes (specification, Modes and test).
-The clock report of the release run of commit eac0e7e does not measure that arrival, since it times functional mode only.
-The data sheet's shift-mode hold paths of the same run put it at 2.04 ns on lane 2 and 2.20 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (eac0e7e hand-off data sheet, late arrival with the hand-off's own parasitics).
+The clock report of the release run of commit 7d1c817 does not measure that arrival, since it times functional mode only.
+The data sheet's shift-mode hold paths of the same run put it at 2.13 ns on lane 2 and 2.18 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (7d1c817 hand-off data sheet, late arrival with the hand-off's own parasitics).
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode from the lane pins by +0.51 ns at the slow corner and +0.22 ns at the fast corner, both on lane 2 (eac0e7e hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode from the lane pins by +0.57 ns at the slow corner and +0.25 ns at the fast corner, both on lane 0 (7d1c817 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 The sign-off times shift and capture together in shift mode, and found these worst slacks.
 
@@ -364,30 +367,30 @@ The sign-off times shift and capture together in shift mode, and found these wor
      - Fast
      - Run
    * - setup at the registers
-     - +4.482 ns
-     - +6.136 ns
-     - +7.053 ns
-     - eac0e7e sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
+     - +4.752 ns
+     - +6.313 ns
+     - +7.156 ns
+     - 7d1c817 sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
    * - setup at the outputs
-     - +0.769 ns
-     - +3.823 ns
-     - +5.390 ns
-     - eac0e7e sign-off, ``spi_miso`` at every corner
+     - +0.553 ns
+     - +3.679 ns
+     - +5.286 ns
+     - 7d1c817 sign-off, ``spi_miso`` at every corner
    * - hold at the registers and SRAMs
-     - +0.273 ns
-     - +0.149 ns
-     - +0.081 ns
-     - eac0e7e sign-off, from a register of store 6 to its SRAM's data pin ``A_DIN[33]`` at the slow and typical corners, and from a register of store 2 to its SRAM's address pin ``A_ADDR[6]`` at the fast corner
+     - +0.260 ns
+     - +0.147 ns
+     - +0.074 ns
+     - 7d1c817 sign-off, from a register of store 7 to its SRAM's data pin ``A_DIN[26]`` at the slow corner and ``A_DIN[24]`` at the typical corner, and from a register of store 6 to its SRAM's address pin ``A_ADDR[0]`` at the fast corner
    * - hold at the outputs
-     - +6.100 ns
-     - +3.545 ns
-     - +2.326 ns
-     - eac0e7e sign-off, ``tx_data[0]`` at every corner
+     - +6.143 ns
+     - +3.604 ns
+     - +2.384 ns
+     - 7d1c817 sign-off, ``tx_valid`` at the slow and typical corners and ``tx_data[1]`` at the fast corner
    * - recovery
-     - +11.416 ns
-     - +14.898 ns
-     - +16.839 ns
-     - eac0e7e sign-off, ``rst_n`` to a lane 2 capture register at every corner
+     - +13.016 ns
+     - +15.874 ns
+     - +17.379 ns
+     - 7d1c817 sign-off, ``rst_n`` to a lane 3 capture register at the slow corner and to a register of pairing queue 1 at the typical and fast corners
 
 .. list-table::
    :header-rows: 1
@@ -400,13 +403,13 @@ The sign-off times shift and capture together in shift mode, and found these wor
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 7,318, with 7 lockup latches
-     - eac0e7e, scan shift simulation of the final netlist
+     - 7,256, with 7 lockup latches
+     - 7d1c817, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 7,317
-     - eac0e7e, scan shift simulation of the final netlist
+     - 7,256
+     - 7d1c817, scan shift simulation of the final netlist
 
 The 86 spare flip-flops are on no chain, and both chains shifted without a mismatch in that simulation.
 
@@ -416,7 +419,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from the final database of the release run of commit eac0e7e, with the sign-off parasitics of that run.
+The figures below come from the final database of the release run of commit 7d1c817, with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -447,68 +450,68 @@ The figures below come from the final database of the release run of commit eac0
      -
    * - 0
      - slow
-     - 0.369 ns
-     - 1.102 ns
-     - 4.631 ns
-     - 6.102 ns
-     - 1.471 ns
-     - 2.631 and 1.898 ns
+     - 0.223 ns
+     - 1.317 ns
+     - 4.777 ns
+     - 6.317 ns
+     - 1.540 ns
+     - 2.777 and 1.683 ns
    * - 1
      - slow
-     - 0.562 ns
-     - 0.918 ns
-     - 4.438 ns
-     - 5.918 ns
-     - 1.480 ns
-     - 2.438 and 2.082 ns
+     - 0.579 ns
+     - 0.895 ns
+     - 4.421 ns
+     - 5.895 ns
+     - 1.474 ns
+     - 2.421 and 2.105 ns
    * - 2
      - slow
-     - 0.320 ns
-     - 1.151 ns
-     - 4.680 ns
-     - 6.151 ns
-     - 1.471 ns
-     - 2.680 and 1.849 ns
+     - 0.438 ns
+     - 1.060 ns
+     - 4.562 ns
+     - 6.060 ns
+     - 1.498 ns
+     - 2.562 and 1.940 ns
    * - 3
      - slow
-     - 0.513 ns
-     - 0.958 ns
-     - 4.487 ns
-     - 5.958 ns
-     - 1.471 ns
-     - 2.487 and 2.042 ns
+     - 0.473 ns
+     - 1.010 ns
+     - 4.527 ns
+     - 6.010 ns
+     - 1.483 ns
+     - 2.527 and 1.990 ns
    * - 0
      - fast
-     - 0.304 ns
-     - 0.504 ns
-     - 4.696 ns
-     - 5.504 ns
-     - 0.808 ns
-     - 2.696 and 2.496 ns
+     - 0.256 ns
+     - 0.573 ns
+     - 4.744 ns
+     - 5.573 ns
+     - 0.829 ns
+     - 2.744 and 2.427 ns
    * - 1
      - fast
-     - 0.380 ns
-     - 0.429 ns
-     - 4.620 ns
-     - 5.429 ns
-     - 0.809 ns
-     - 2.620 and 2.571 ns
+     - 0.401 ns
+     - 0.406 ns
+     - 4.599 ns
+     - 5.406 ns
+     - 0.807 ns
+     - 2.599 and 2.594 ns
    * - 2
      - fast
-     - 0.310 ns
-     - 0.493 ns
-     - 4.690 ns
-     - 5.493 ns
-     - 0.803 ns
-     - 2.690 and 2.507 ns
+     - 0.320 ns
+     - 0.498 ns
+     - 4.680 ns
+     - 5.498 ns
+     - 0.818 ns
+     - 2.680 and 2.502 ns
    * - 3
      - fast
-     - 0.372 ns
-     - 0.433 ns
-     - 4.628 ns
-     - 5.433 ns
-     - 0.805 ns
-     - 2.628 and 2.567 ns
+     - 0.357 ns
+     - 0.452 ns
+     - 4.643 ns
+     - 5.452 ns
+     - 0.809 ns
+     - 2.643 and 2.548 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -523,23 +526,23 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 1.039 to 1.112 ns
-     - 0.044 to 0.070 ns
-     - 0.240 to 0.299 ns
-     - 0.036 to 0.057 ns
-     - eac0e7e lane report, all four lanes
+     - 1.040 to 1.130 ns
+     - 0.060 to 0.090 ns
+     - 0.240 to 0.313 ns
+     - 0.050 to 0.073 ns
+     - 7d1c817 lane report, all four lanes
    * - fast
-     - 0.425 to 0.449 ns
-     - 0.015 to 0.023 ns
-     - 0.093 to 0.111 ns
-     - 0.011 to 0.018 ns
-     - eac0e7e lane report, all four lanes
+     - 0.425 to 0.455 ns
+     - 0.021 to 0.030 ns
+     - 0.093 to 0.115 ns
+     - 0.015 to 0.022 ns
+     - 7d1c817 lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit eac0e7e, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit 7d1c817, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -569,22 +572,22 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 8.26 ns
-     - 4.16 ns
-     - 3.26 ns (``tx_data[2]``)
-     - 2.66 ns (``tx_data[0]``)
-     - eac0e7e hand-off data sheet
+     - 6.97 ns
+     - 5.30 ns
+     - 1.97 ns (``tx_data[0]``)
+     - 3.81 ns (``tx_valid``)
+     - 7d1c817 hand-off data sheet
    * - fast
-     - 9.77 ns
-     - 3.64 ns
-     - 4.77 ns (``tx_data[2]``)
-     - 2.14 ns (``tx_data[0]``)
-     - eac0e7e hand-off data sheet
+     - 9.35 ns
+     - 4.00 ns
+     - 4.35 ns (``tx_data[6]``)
+     - 2.50 ns (``tx_data[1]``)
+     - 7d1c817 hand-off data sheet
 
 SPI
 ~~~
 
-The board's budgets are 10 ns of input delay on ``spi_mosi`` and ``spi_cs_n``, against the falling edge of ``spi_sck`` on which a mode 0 controller launches them, and 10 ns of output delay on ``spi_miso``, against ``spi_sck`` at 50 ns.
+The board's budgets are those given under Interfaces, with ``spi_sck`` at 50 ns.
 A negative time after an edge means that the pin may change that long before it.
 
 .. list-table::
@@ -651,45 +654,45 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 19.60 and 19.17 ns
-     - -0.87 and -0.34 ns
-     - 0.79 and 0.31 ns
-     - eac0e7e hand-off data sheet
+     - 19.77 and 19.26 ns
+     - -1.45 and -0.59 ns
+     - 1.37 and 0.56 ns
+     - 7d1c817 hand-off data sheet
    * - ``scan_en``
-     - 14.59 and 17.09 ns
-     - -1.19 and -0.35 ns
-     - 1.11 and 0.32 ns
-     - eac0e7e hand-off data sheet
+     - 14.83 and 17.18 ns
+     - -1.18 and -0.36 ns
+     - 1.10 and 0.33 ns
+     - 7d1c817 hand-off data sheet
    * - ``rx0_frame``, ``rx0_data[3:0]``
-     - 36.43 and 37.84 ns
-     - -0.73 and -0.28 ns
-     - 0.65 and 0.25 ns
-     - eac0e7e hand-off data sheet
+     - 36.52 and 37.86 ns
+     - -0.65 and -0.28 ns
+     - 0.57 and 0.25 ns
+     - 7d1c817 hand-off data sheet
    * - ``rx1_frame``, ``rx1_data[3:0]``
-     - 36.36 and 37.82 ns
-     - -0.83 and -0.32 ns
-     - 0.75 and 0.29 ns
-     - eac0e7e hand-off data sheet
+     - 36.34 and 37.80 ns
+     - -0.84 and -0.33 ns
+     - 0.76 and 0.30 ns
+     - 7d1c817 hand-off data sheet
    * - ``rx2_frame``, ``rx2_data[3:0]``
-     - 36.42 and 37.81 ns
-     - -0.59 and -0.25 ns
-     - 0.51 and 0.22 ns
-     - eac0e7e hand-off data sheet
+     - 36.01 and 37.69 ns
+     - -1.03 and -0.39 ns
+     - 0.96 and 0.36 ns
+     - 7d1c817 hand-off data sheet
    * - ``rx3_frame``, ``rx3_data[3:0]``
-     - 36.09 and 37.70 ns
-     - -1.00 and -0.40 ns
-     - 0.92 and 0.37 ns
-     - eac0e7e hand-off data sheet
+     - 36.07 and 37.71 ns
+     - -1.02 and -0.39 ns
+     - 0.94 and 0.36 ns
+     - 7d1c817 hand-off data sheet
    * - ``spi_mosi``
-     - 35.98 and 37.68 ns
-     - -0.70 and -0.25 ns
-     - 0.62 and 0.22 ns
-     - eac0e7e hand-off data sheet
+     - 36.28 and 37.80 ns
+     - -0.78 and -0.25 ns
+     - 0.70 and 0.22 ns
+     - 7d1c817 hand-off data sheet
    * - ``spi_cs_n``
-     - 36.37 and 37.81 ns
-     - -1.05 and -0.36 ns
-     - 0.97 and 0.33 ns
-     - eac0e7e hand-off data sheet
+     - 36.35 and 37.82 ns
+     - -1.08 and -0.34 ns
+     - 1.00 and 0.31 ns
+     - 7d1c817 hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -701,24 +704,24 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 10.03 and 4.03 ns
-     - 7.58 and 2.85 ns
-     - eac0e7e hand-off data sheet
+     - 10.71 and 4.32 ns
+     - 7.55 and 2.88 ns
+     - 7d1c817 hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 7.12 and 3.01 ns
-     - 5.93 and 2.28 ns
-     - eac0e7e hand-off data sheet
+     - 7.19 and 3.07 ns
+     - 5.97 and 2.34 ns
+     - 7d1c817 hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 7.79 and 3.31 ns
-     - 6.65 and 2.60 ns
-     - eac0e7e hand-off data sheet
+     - 7.99 and 3.41 ns
+     - 6.92 and 2.71 ns
+     - 7d1c817 hand-off data sheet
 
 Spare cells
 -----------
 
-The layout of release 3.2 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
+The layout of release 3.3 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
 The flow's spare stage places and fixes them before global placement, and every spare cell is FIXED in the DEF.
 The clusters stand on a grid of about 200 um centred in the core, with one row along the middle line of each store channel in place of the grid points inside it, and none in an SRAM halo or a lane's capture region.
 The specification (Spare cells) derives the grid, the count and the mix.
@@ -750,15 +753,15 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-No spare is used in release 3.2.
-The size report of the release run of commit eac0e7e finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
+No spare is used in release 3.3.
+The size report of the release run of commit 7d1c817 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
 The next fix starts from the final DEF of release 3.3, whose sha256 ``eco/release_3_3.sha256`` holds (``2a76163a63559853607f862feba2704e20b22cfffab241f129c5e003c2d28b06``, release run of commit 7d1c817).
-It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.2 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
-Release 3.2 has no such configuration, since it is a new base layout.
+It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.3 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
+Release 3.3 has no such configuration, since it is a new base layout.
 The fix is timed on the kit's views like the release, since the ECO's timing reads the flow's view table.
 
-The ECO stages in ``mk/eco.mk`` are a template, which release 3.2 does not instantiate.
+The ECO stages in ``mk/eco.mk`` are a template, which release 3.3 does not instantiate.
 A fix instantiates it with its own build folder, the folder of the release that it starts from, the file that holds that release's sum, its edit and its patches.
 A fix is two files in ``eco/``: a patch of the RTL and the edit that carries it into the released netlist.
 The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
@@ -772,12 +775,13 @@ The release's final stage extracts and checks the result, and the ECO times both
 What was run
 ------------
 
-The release run of commit eac0e7e is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.2 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.2").
-It took 2,393 s and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
-The ``frozen`` check does not apply because release 3.2 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+The release run of commit 7d1c817 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.3 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.3").
+It took 2,568 s in all, the flow from ``rtl/`` included, and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
+The ``frozen`` check does not apply because release 3.3 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+Synthesis gave 45,489 cells, 14,512 of them registers (7d1c817 sign-off).
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.
-Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (eac0e7e sign-off).
+Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (7d1c817 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -794,60 +798,67 @@ Its count leaves out 1,071 markers inside the black boxes, where a bond pad meet
      - Run
    * - 38.13%
      - 18.19%
-     - 40.15%
-     - 49.74%
+     - 44.86%
+     - 49.71%
      - 49.25%
-     - 51.85%
-     - 51.11%
-     - 42.57%
-     - 35.02%
-     - eac0e7e sign-off
+     - 51.97%
+     - 51.08%
+     - 42.56%
+     - 35.15%
+     - 7d1c817 sign-off
 
-The sign-off's extraction gave 625.0 pF of wire capacitance at the slow corner, 558.0 pF at the typical corner and 491.0 pF at the fast corner (eac0e7e sign-off).
+The sign-off's extraction gave 605.8 pF of wire capacitance at the slow corner, 540.9 pF at the typical corner and 476.0 pF at the fast corner (7d1c817 sign-off).
 
 The project's own scripts ran in the same run.
 The scan shift simulation of the final netlist, the four-state simulation of the control outputs after reset on the RTL, and the lane and clock reports on the routed layout passed.
-The size report passed with a core utilization of 52.43%, inside the report's window of 0.5 point around the specification's 52%, so the scripts ended CHECKS PASS and ``signoff/pending`` lists nothing.
-``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.360 ns, and +0.140 ns with every wire capacitance a tenth higher.
-``make handoff`` then passed on the same build in 30 s and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
-``make loop-slack`` on the same build found the merge loops at +0.810 ns (plate 1) and +0.982 ns (plate 0) of setup at the slow corner, the cluster engine loops at +0.727 and +0.907 ns, and every loop at least +0.125 ns of hold at the fast corner.
-The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars in 2,158 s, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
+The size report passed with a core utilization of 52.40%, inside the report's window of 0.5 point around the specification's 52%, so the scripts ended CHECKS PASS and ``signoff/pending`` lists nothing.
+``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.318 ns, and +0.178 ns with every wire capacitance a tenth higher.
+Its run without the added capacitance came out 0.023 ns below the sign-off's +0.341 ns on the same layout.
+``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
+``make loop-slack`` on the same build found the merge loops at +0.792 ns (plate 0) and +0.653 ns (plate 1) of setup at the slow corner, the cluster engine loops at +0.646 and +0.698 ns, and every loop at least +0.171 ns of hold at the fast corner.
+The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars in 1,703 s, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
 It wrote its report into the same folder as the recording run.
 The sign-off figures in these notes were read from a copy of the recording run's report, which the release check's run repeated on the same final DEF, and every figure of the two reports is the same except the time of the RTL simulation.
 
-Against release 3.1, which was signed off on the platform's views, release 3.2 compares as below.
+Against release 3.2, which was also signed off on the kit's views, release 3.3 compares as below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 3.2, release run of eac0e7e, kit's views
-     - Release 3.1, release run of f21d190, platform's views
+     - Release 3.3, release run of 7d1c817
+     - Release 3.2, release run of eac0e7e
    * - core utilization (own size report)
+     - 52.40%
      - 52.43%
-     - 52.41%
    * - placed cells (sign-off)
+     - 59,912
      - 59,342
-     - 58,963
    * - power at the workload (sign-off, typical corner)
+     - 40.00 mW
      - 40.38 mW
-     - 39.96 mW
    * - worst setup slack (sign-off, functional mode, slow corner)
+     - +0.341 ns
      - +0.360 ns
-     - +0.367 ns
+   * - worst setup slack with a tenth more wire capacitance (``make margins``)
+     - +0.178 ns
+     - +0.140 ns
    * - worst hold slack (sign-off, functional mode, fast corner)
+     - +0.074 ns
      - +0.081 ns
-     - +0.076 ns
+   * - ``core_clk`` skew at the slow corner (own clock report)
+     - 0.583 ns
+     - 0.542 ns
 
-The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit eac0e7e, which hold the same 58,546 nets.
-The hand-off's gave 563.4 pF of wire capacitance where the sign-off's gave 558.0 pF, about 1.0% more, and the largest difference on one net is 8.9 fF.
+The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit 7d1c817, which hold the same 59,116 nets.
+The hand-off's gave 546.5 pF of wire capacitance where the sign-off's gave 540.9 pF, about 1.0% more, and the largest difference on one net is 9.2 fF.
 Their resistances were not compared.
 The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 1.0%.
-The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.33 ns in functional mode at the slow corner, where the sign-off found 0.360 ns on the same layout (eac0e7e hand-off data sheet and sign-off).
+The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.31 ns in functional mode at the slow corner, where the sign-off found 0.341 ns on the same layout (7d1c817 hand-off data sheet and sign-off).
 
 These were not run:
 
-- an ECO, since release 3.2 uses no spare cell
+- an ECO, since release 3.3 uses no spare cell
 - a crosstalk analysis, which no check of the project or of the sign-off command makes, now that the layout tool's noise cures are off
 - the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
 - DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes
