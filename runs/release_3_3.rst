@@ -43,7 +43,7 @@ a recent lane but no word within 128 cycles of it; it runs on through stop. Each
 window from 960 cycles before T to 64 cycles after it, in the stage after the FIFO, where the first word of a cycle
 already counts. A word before L on a recent lane is dropped, and the old rule on two differing extensions is gone. R
 holds while any lane is joined and recent but was not live in the cycle before, and the join compares with R of its
-own cycle. The interface document states the boards' bounds: 900 cycles of lag, 32 of lead, and a board in step for
+own cycle. The interface document states the boards' bounds: at most 900 cycles behind, less than 32 ahead, and a board in step for
 the first word after ``rst_n`` or after 192 unconfirmed cycles.
 
 An earlier reading of the restart case, a time base re-anchored on the first word of every restart, cannot tell a
@@ -156,7 +156,7 @@ and up to 0.5 ns after it. Two other cures were tried and not kept:
 
 With the aim at 0.40 ns the skew stayed, because store 4's feed, 300 um long through a buffer of its own, read
 0.17 ns earlier routed than timed at the tree stage, and the later SRAM clocks cost delay cells. Feeds within
-200 um hung the SRAMs up to 0.48 ns after their aim, and the read paths lost the setup that the lead gives. The
+200 um hung the SRAMs up to 0.48 ns after their aim, and the read paths lost the setup that an early SRAM clock gives. The
 clone of 35b309c also found the lock check not applicable, as it stood away from the locked limits; the second
 clone stood beside them.
 
@@ -260,7 +260,7 @@ Figures against release 3.2
      - 100% and 99.54%
 
 The worst setup path at slow in the functional mode is +0.341 ns at sign-off; the SRAMs' clocks, hung no earlier
-than their aim, give the read paths less of the lead than in 3.2. Lane windows pass at slow and fast, 1.47 to
+than their aim, give the read paths less of the early clock than in 3.2. Lane windows pass at slow and fast, 1.47 to
 1.54 ns wide at slow and 0.81 to 0.83 ns at fast, with at least 1.68 ns inside the given window at every edge;
 the pad-to-register spread is at most 0.090 ns. rx capture skew is 0 ps. ``make liberty-probe`` on the platform's
 older views: setup +0.403 ns at slow, hold +0.087 ns at fast. ``make loop-slack``: merge loops +0.792 ns (plate 0)
