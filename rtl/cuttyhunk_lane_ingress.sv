@@ -143,41 +143,55 @@ module cuttyhunk_lane_ingress
   assign seen_stamp = pass_stamp;
 
   // place the stamp in the window below the time base
-  // Each word takes the wide time from 960 cycles before the time base up to 64 cycles after it, so a board may trail
-  // the others by most of a stamp period and still be placed in its own period.
+  // A lane that is not recent takes the wide time from 960 cycles before the time base up to 64 cycles after it, so
+  // a board may trail the others by most of a stamp period and still be placed in its own period.
   logic [STAMP_BITS:0] floor_step;
   logic [7:0] base_high;
   logic [STAMP_BITS:0] anchor_step;
   logic [7:0] anchor_high;
-  logic [WIDE_BITS-1:0] base_time;
-  logic [WIDE_BITS-1:0] word_time;
 
   assign floor_step = {1'b0, pass_stamp} - {1'b0, time_floor[STAMP_BITS-1:0]};
   assign base_high = floor_step[STAMP_BITS] ? time_floor[WIDE_BITS-1:STAMP_BITS] + 8'd1 : time_floor[WIDE_BITS-1:STAMP_BITS];
   assign anchor_step = {1'b0, pass_stamp} - {1'b0, anchor_floor[STAMP_BITS-1:0]};
   assign anchor_high = anchor_step[STAMP_BITS] ? anchor_floor[WIDE_BITS-1:STAMP_BITS] + 8'd1 : anchor_floor[WIDE_BITS-1:STAMP_BITS];
-  assign base_time = {base_high, pass_stamp};
-  assign word_time = time_valid ? base_time : {anchor_high, pass_stamp};
+
+  // place the stamp at or after L as well
+  // A recent lane's words come in time order, so its next word lies at or after L however far the lane steps
+  // forward. The word takes the later of the two places, which share their low 16 bits, so only the upper bytes are
+  // compared, and their difference before the carries comes from registers alone.
+  logic [WIDE_BITS-1:0] last_time;
+  logic [STAMP_BITS:0] last_step;
+  logic [7:0] last_high;
+  logic [7:0] high_gap;
+  logic gap_zero;
+  logic gap_one;
+  logic gap_more;
+  logic after_floor;
+  logic [WIDE_BITS-1:0] word_time;
+
+  assign last_step = {1'b0, pass_stamp} - {1'b0, last_time[STAMP_BITS-1:0]};
+  assign last_high = last_step[STAMP_BITS] ? last_time[WIDE_BITS-1:STAMP_BITS] + 8'd1 : last_time[WIDE_BITS-1:STAMP_BITS];
+  assign high_gap = last_time[WIDE_BITS-1:STAMP_BITS] - time_floor[WIDE_BITS-1:STAMP_BITS];
+  assign gap_zero = high_gap == 8'd0;
+  assign gap_one = high_gap == 8'd1;
+  assign gap_more = !high_gap[7] && !gap_zero && !gap_one;
+  assign after_floor = recent && (gap_more || (gap_one && (last_step[STAMP_BITS] || !floor_step[STAMP_BITS])) || (gap_zero && last_step[STAMP_BITS] && !floor_step[STAMP_BITS]));
+  assign word_time = !time_valid ? {anchor_high, pass_stamp} : {after_floor ? last_high : base_high, pass_stamp};
 
   // A word within 128 cycles of the time base, or later, confirms it, and a later one raises it.
+  // A word placed after L beyond the window lies at least 64 cycles after the time base.
   logic confirm;
   logic ahead;
 
-  assign confirm = !time_valid || floor_step[STAMP_BITS-1:0] >= 16'hD000;
-  assign ahead = time_valid && floor_step[STAMP_BITS-1:0] >= 16'hF000;
+  assign confirm = !time_valid || after_floor || floor_step[STAMP_BITS-1:0] >= 16'hD000;
+  assign ahead = time_valid && (after_floor || floor_step[STAMP_BITS-1:0] >= 16'hF000);
 
-  // The order and join checks read the time placed against the time base alone, since a lane is recent and R is
-  // valid only once the time base is.
-  logic [WIDE_BITS-1:0] last_time;
+  // keep the joined state and the recent timer
   logic joined_state;
   logic [7:0] recent_timer;
-  logic [WIDE_BITS-1:0] last_step;
-  logic old_word;
   logic joined_now;
 
-  assign last_step = base_time - last_time;
   assign recent = recent_timer != 8'd0;
-  assign old_word = recent && last_step[WIDE_BITS-1];
   assign joined_now = joined_state && recent && !lag_stale && active;
 
   // join at or after the release time
@@ -186,7 +200,7 @@ module cuttyhunk_lane_ingress
   logic join_ok;
 
   assign pass_offset = pass_marker ? offset_low : (pass_module ? offset_odd : offset_even);
-  assign join_margin = base_time + WIDE_BITS'(signed'(pass_offset)) - release_time;
+  assign join_margin = word_time + WIDE_BITS'(signed'(pass_offset)) - release_time;
   assign join_ok = !release_valid || !join_margin[WIDE_BITS-1];
 
   // add the lower offset for the watermark
@@ -199,17 +213,15 @@ module cuttyhunk_lane_ingress
   assign mark_sum = {1'b0, pass_stamp} + (STAMP_BITS+1)'(signed'(offset_low));
   assign mark_adjust = !mark_sum[STAMP_BITS] ? 8'd0 : (offset_low[OFFSET_BITS-1] ? 8'hff : 8'd1);
   assign word_mark = {word_time[WIDE_BITS-1:STAMP_BITS] + mark_adjust, mark_sum[STAMP_BITS-1:0]};
-  assign word_late = old_word || (!joined_now && !join_ok);
+  assign word_late = !joined_now && !join_ok;
 
   // The watermark is loaded with L, so a lane reports its join with a valid watermark.
   logic [WIDE_BITS-1:0] watermark_time;
   logic last_load;
   logic last_clk;
 
-  assign last_load = take && !old_word;
+  assign last_load = take;
 
-  // The enable waits for old_word, a 16-bit compare with the time base and a 24-bit compare with L, which settle
-  // early enough for the gate.
   cuttyhunk_clock_gate u_last_gate (
     .clk (clk),
     .enable (last_load),
@@ -232,7 +244,7 @@ module cuttyhunk_lane_ingress
       joined_state <= 1'b0;
       recent_timer <= 8'd0;
     end else begin
-      joined_state <= active && (joined_now || (take && join_ok && !old_word));
+      joined_state <= active && (joined_now || (take && join_ok));
       if (!active) begin
         recent_timer <= 8'd0;
       end else if (take) begin
@@ -338,7 +350,17 @@ module cuttyhunk_lane_ingress
     else $error("lane ingress: recent lane without a time base");
 
   // check the stopped clock of L and the watermark
-  assert property (@(posedge clk) disable iff (!rst_n) !last_load |-> ((take && !old_word) ? {word_time, word_mark} : {last_time, watermark_time}) == {last_time, watermark_time})
+  assert property (@(posedge clk) disable iff (!rst_n) !last_load |-> (take ? {word_time, word_mark} : {last_time, watermark_time}) == {last_time, watermark_time})
     else $error("lane ingress: last time or watermark would load while its clock is stopped");
+
+  // check that a recent lane never places a word before L
+  logic [WIDE_BITS-1:0] last_gap;
+  logic word_time_before_last;
+
+  assign last_gap = word_time - last_time;
+  assign word_time_before_last = last_gap[WIDE_BITS-1];
+
+  assert property (@(posedge clk) disable iff (!rst_n) (take && recent) |-> !word_time_before_last)
+    else $error("lane ingress: word placed before the lane's last time");
 
 endmodule

@@ -278,16 +278,36 @@ module cuttyhunk_release
     end
   end
 
+  // let R follow the time base while no lane reports
+  // With every lane out, R would otherwise hold while the boards' time runs on, and the first lane back would move it
+  // by more than the 16-bit comparisons after the stores can order. R trails T by LAG_LIMIT and the cluster window
+  // then, so a lane that comes back within LAG_LIMIT of T joins with no loss. A word taken in the pass stage holds R
+  // for that cycle, because its hit stage checks the R against which it joined.
+  logic [WIDE_BITS-1:0] follow_time;
+  logic following;
+  logic follow_after_release;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      follow_time <= '0;
+    end else begin
+      follow_time <= time_floor + LAG_SPAN - lag_ticks - window_ticks;
+    end
+  end
+
+  assign following = accept && !(|reporting) && !(|seen);
+  assign follow_after_release = earlier(release_register, follow_time);
+
   // load the first R and each later R
-  // The gate leaves out candidate_after_release, a 24-bit compare that settles too late for the gate's latch, so the
-  // register keeps its hold mux on that compare and its clock runs in every cycle that offers a candidate.
+  // The gate leaves out candidate_after_release and follow_after_release, 24-bit compares that settle too late for
+  // the gate's latch, so the register keeps its hold mux on them and its clock runs in every cycle that offers a time.
   logic release_start;
   logic release_offered;
   logic release_load;
   logic release_clk;
 
   assign release_start = epoch_valid && (all_joined || waited) && candidate_valid && !hold;
-  assign release_offered = candidate_valid && !hold;
+  assign release_offered = (candidate_valid && !hold) || following;
   assign release_load = !restart && (!release_register_valid ? release_start : release_offered);
 
   cuttyhunk_clock_gate u_release_gate (
@@ -300,8 +320,10 @@ module cuttyhunk_release
   always_ff @(posedge release_clk or negedge rst_n) begin
     if (!rst_n) begin
       release_register <= '0;
-    end else if (!release_register_valid || candidate_after_release) begin
+    end else if (!release_register_valid || (candidate_valid && candidate_after_release)) begin
       release_register <= candidate;
+    end else if (following && follow_after_release) begin
+      release_register <= follow_time;
     end
   end
 
@@ -328,9 +350,10 @@ module cuttyhunk_release
   logic [WIDE_BITS-1:0] raise_time;
   logic taken_confirmed;
   logic [7:0] confirm_timer;
+  logic confirming;
   logic unconfirmed;
 
-  assign unconfirmed = confirm_timer == 8'd0;
+  assign unconfirmed = confirming && confirm_timer == 8'd0;
   assign taken_raise = taken & (taken_ahead | {4{unconfirmed}});
   assign raise = |taken_raise;
   assign taken_confirmed = |(taken & taken_confirm);
@@ -370,14 +393,26 @@ module cuttyhunk_release
     end
   end
 
-  // After 192 cycles with a recent lane but no word near the time base, the next word takes it, because every board
-  // has moved its stamps since (for example during a stop).
+  // confirm the time base after a restart
+  // The boards may have moved their stamps during the stop. After 192 cycles of the restart with a recent lane but
+  // no word near the time base, the next word takes it. Outside this check a lane that trails far behind the time
+  // base is a lagging board and never takes it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      confirming <= 1'b0;
+    end else if (restart) begin
+      confirming <= 1'b1;
+    end else if (taken_confirmed || (raise && unconfirmed)) begin
+      confirming <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       confirm_timer <= CONFIRM_CYCLES;
-    end else if (!time_valid || restart || taken_confirmed || (raise && unconfirmed)) begin
+    end else if (!confirming || restart || taken_confirmed) begin
       confirm_timer <= CONFIRM_CYCLES;
-    end else if (accept && |recent && !unconfirmed) begin
+    end else if (accept && |recent && confirm_timer != 8'd0) begin
       confirm_timer <= confirm_timer - 8'd1;
     end
   end
@@ -392,7 +427,7 @@ module cuttyhunk_release
   assert property (@(posedge clk) disable iff (!rst_n) release_valid && $past(release_valid) |-> !earlier(release_time, $past(release_time)));
 
   // check the stopped clock of R
-  assert property (@(posedge clk) disable iff (!rst_n) !release_load |-> (restart ? release_register : (!release_register_valid ? (release_start ? candidate : release_register) : ((release_offered && candidate_after_release) ? candidate : release_register))) == release_register)
+  assert property (@(posedge clk) disable iff (!rst_n) !release_load |-> (restart ? release_register : (!release_register_valid ? (release_start ? candidate : release_register) : ((candidate_valid && !hold && candidate_after_release) ? candidate : ((following && follow_after_release) ? follow_time : release_register)))) == release_register)
     else $error("release: release register would load while its clock is stopped");
 
   // check that R is valid only with a time base
