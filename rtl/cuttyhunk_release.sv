@@ -39,6 +39,7 @@ module cuttyhunk_release
   localparam logic [WIDE_BITS-1:0] LAG_SPAN = 24'd61440;
   localparam logic [WIDE_BITS-1:0] CYCLE_TICKS = 24'd64;
   localparam logic [7:0] CONFIRM_CYCLES = 8'd192;
+  localparam logic [WIDE_BITS-1:0] FOLLOW_SPAN = 24'd40960;
 
   // tell whether a is before b, modulo 2^24
   function automatic logic earlier(input logic [WIDE_BITS-1:0] a, input logic [WIDE_BITS-1:0] b);
@@ -280,21 +281,15 @@ module cuttyhunk_release
 
   // let R follow the time base while no lane reports
   // With every lane out, R would otherwise hold while the boards' time runs on, and the first lane back would move it
-  // by more than the 16-bit comparisons after the stores can order. R trails T by LAG_LIMIT and the cluster window
-  // then, so a lane that comes back within LAG_LIMIT of T joins with no loss. A word taken in the pass stage holds R
-  // for that cycle, because its hit stage checks the R against which it joined.
+  // by more than the 16-bit comparisons after the stores can order. R trails T by 320 cycles then, the largest lag
+  // limit with an offset and a cluster window to spare, so a lane that comes back within 256 cycles of T joins with
+  // no loss and moves R by less than 400 cycles. A word taken in the pass stage holds R for that cycle, because its
+  // hit stage checks the R against which it joined.
   logic [WIDE_BITS-1:0] follow_time;
   logic following;
   logic follow_after_release;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      follow_time <= '0;
-    end else begin
-      follow_time <= time_floor + LAG_SPAN - lag_ticks - window_ticks;
-    end
-  end
-
+  assign follow_time = time_floor + FOLLOW_SPAN;
   assign following = accept && !(|reporting) && !(|seen);
   assign follow_after_release = earlier(release_register, follow_time);
 
