@@ -156,19 +156,27 @@ module cuttyhunk_lane_ingress
   assign anchor_high = anchor_step[STAMP_BITS] ? anchor_floor[WIDE_BITS-1:STAMP_BITS] + 8'd1 : anchor_floor[WIDE_BITS-1:STAMP_BITS];
 
   // place the stamp at or after L as well
-  // A recent lane's words come in time order, so a word placed before L belongs to the next stamp period, however
-  // far the lane steps forward. L lies at most a few cycles after T when the lane's next word arrives, since a lane
-  // delivers a word every 13 cycles at most and T follows each word within three, so one period always suffices.
+  // A recent lane's words come in time order, so its next word lies at or after L however far the lane steps
+  // forward. The word takes the later of the two places, which share their low 16 bits, so only the upper bytes are
+  // compared, and their difference before the carries comes from registers alone.
   logic [WIDE_BITS-1:0] last_time;
-  logic [WIDE_BITS-1:0] base_time;
-  logic [WIDE_BITS-1:0] last_gap;
+  logic [STAMP_BITS:0] last_step;
+  logic [7:0] last_high;
+  logic [7:0] high_gap;
+  logic gap_zero;
+  logic gap_one;
+  logic gap_more;
   logic after_floor;
   logic [WIDE_BITS-1:0] word_time;
 
-  assign base_time = {base_high, pass_stamp};
-  assign last_gap = base_time - last_time;
-  assign after_floor = recent && last_gap[WIDE_BITS-1];
-  assign word_time = !time_valid ? {anchor_high, pass_stamp} : {base_high + {7'd0, after_floor}, pass_stamp};
+  assign last_step = {1'b0, pass_stamp} - {1'b0, last_time[STAMP_BITS-1:0]};
+  assign last_high = last_step[STAMP_BITS] ? last_time[WIDE_BITS-1:STAMP_BITS] + 8'd1 : last_time[WIDE_BITS-1:STAMP_BITS];
+  assign high_gap = last_time[WIDE_BITS-1:STAMP_BITS] - time_floor[WIDE_BITS-1:STAMP_BITS];
+  assign gap_zero = high_gap == 8'd0;
+  assign gap_one = high_gap == 8'd1;
+  assign gap_more = !high_gap[7] && !gap_zero && !gap_one;
+  assign after_floor = recent && (gap_more || (gap_one && (last_step[STAMP_BITS] || !floor_step[STAMP_BITS])) || (gap_zero && last_step[STAMP_BITS] && !floor_step[STAMP_BITS]));
+  assign word_time = !time_valid ? {anchor_high, pass_stamp} : {after_floor ? last_high : base_high, pass_stamp};
 
   // A word within 128 cycles of the time base, or later, confirms it, and a later one raises it.
   // A word placed after L beyond the window lies at least 64 cycles after the time base.
@@ -346,11 +354,11 @@ module cuttyhunk_lane_ingress
     else $error("lane ingress: last time or watermark would load while its clock is stopped");
 
   // check that a recent lane never places a word before L
-  logic [WIDE_BITS-1:0] placed_gap;
+  logic [WIDE_BITS-1:0] last_gap;
   logic word_time_before_last;
 
-  assign placed_gap = word_time - last_time;
-  assign word_time_before_last = placed_gap[WIDE_BITS-1];
+  assign last_gap = word_time - last_time;
+  assign word_time_before_last = last_gap[WIDE_BITS-1];
 
   assert property (@(posedge clk) disable iff (!rst_n) (take && recent) |-> !word_time_before_last)
     else $error("lane ingress: word placed before the lane's last time");
