@@ -104,7 +104,7 @@ include tools/bench.mk
 
 BENCH_DIR := build/bench
 BENCH_TOP := cuttyhunk_tb
-BENCH_RUNS := workload registers errors resets wrap stale stop overflow pairing selection old_word lag_cases
+BENCH_RUNS := workload registers errors resets wrap stale stop overflow pairing selection lagging lag_cases
 BENCH_SOURCES := tb/cuttyhunk_tb_lane.sv tb/cuttyhunk_tb.sv
 CORE_PERIOD_NS ?= 7.5
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref

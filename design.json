@@ -100,7 +100,7 @@
       "+test=overflow",
       "+test=pairing",
       "+test=selection",
-      "+test=old_word",
+      "+test=lagging",
       "+test=lag_cases"
     ],
     "timescale": "1ns/1ps"

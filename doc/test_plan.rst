@@ -70,6 +70,9 @@ invalid (S7 and S8, release 2.1), and the restart after a stop (S9, release 2.2)
 Rows S10 to S12 are the defects of release 3.2 that runs cover: a lane far behind that catches up or restarts
 (S10), a hit on a lane that joins as R moves past it (S11), and the first words of two lanes across a stamp wrap
 (S12).
+Rows S14 to S16 are the defects of release 3.3: a board whose backlog empties while the other boards still lag, in
+running and after ``rst_n`` (S14), a lagging lane enabled alone that took the time base (S15), and every lane out for
+longer than half a stamp period (S16).
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +98,7 @@ Rows S10 to S12 are the defects of release 3.2 that runs cover: a lane far behin
        against the model's store backlog), ``FIGURE cycles``; activity for power
    * - ``registers``
      - Reset value of every register (41 of them, and the scatter table's, are read in the idle stretches of
-       ``errors``, ``overflow``, ``stop``, ``selection``, ``workload``, ``stale`` and ``pairing``, where
+       ``errors``, ``overflow``, ``stop``, ``selection``, ``lagging``, ``workload``, ``stale`` and ``pairing``, where
        nothing has written them or counted in them by then), write and read back, DELAY and LAG_LIMIT clamps,
        read-only and unused addresses, CONTROL actions reading 0, LANE_IN_RESET, offset writes accepted while
        the lane is disabled or in reset and refused otherwise, OFFSET_REFUSED and STATUS_CLEAR. SPI: transfers
@@ -113,16 +116,15 @@ Rows S10 to S12 are the defects of release 3.2 that runs cover: a lane far behin
    * - ``errors``
      - On every lane in traffic: parity errors on hits and markers, a parity error with a row out of range
        (one count), words cut after 1, 5 and 9 beats followed at once by a good word, a module of another
-       lane, rows and columns above 22, 31 in one field only, hits older than the lane's last word. Two hits
-       with one stamp. Reads of counting counters, a refused offset write in traffic, a counter clear in
-       traffic and one in a quiet spell (with OCCUPANCY cleared), all lanes reset together, lane 0 back first
-       with a marker in step and then a hit older than its L, and lanes 1 to 3 each with a hit older than the
-       release time, error words on a disabled lane (not counted). Module 7's store filled past 256 entries,
-       with a few entries in module 6's, while lane 0 holds the release time with a repeated stamp and lane
-       3's stamps rise 6 ticks a word, so that T is anchored again every few hundred cycles.
+       lane, rows and columns above 22, 31 in one field only. Two hits with one stamp. Reads of counting
+       counters, a refused offset write in traffic, a counter clear in traffic and one in a quiet spell (with
+       OCCUPANCY cleared). All lanes held in reset together for 730 cycles with ``stop`` low, while R follows
+       T. Each lane comes back with a hit stamped 450 cycles before its release, which lies before R and is
+       counted late, and a marker in step, traffic with pairs follows at once, and STATUS is read with every
+       lane joined and live. Error words on a disabled lane (not counted).
      - R15, R17, R19
+     - S16
      - 
-     - STORE_DROP, OCCUPANCY of a full store (256)
    * - ``resets``
      - OUTPUT_RESET while a burst of nine events is on the wire and queued, with the sequence restart and
        the drops counted. Lane 2 falls 100 cycles behind and is reset in traffic; words from the release on
@@ -177,7 +179,7 @@ Rows S10 to S12 are the defects of release 3.2 that runs cover: a lane far behin
        hits (a lone single, a delayed pair, a prompt pair and three steady pairs) reach the ingress while R is
        invalid, and they must be stored and paired. STATUS is read while R waits (R invalid, lanes 0 to 2
        joined and live, lane 3 neither) and LATE0 after those hits. Steady pairs follow until the next stop,
-       17 prompt pairs and one delayed pair in all, and T is anchored again about 210 cycles into the
+       17 prompt pairs and one delayed pair in all, and T is taken again about 210 cycles into the
        restart. Then three more stops with hits pending, after each of which the boards restart their stamps
        from a new epoch: 40 cycles ahead of the last single before the stop, 600 cycles behind it (more than
        half a stamp period, so that its 16-bit stamps read as ahead) and 490 cycles behind it. T runs on
@@ -221,18 +223,23 @@ Rows S10 to S12 are the defects of release 3.2 that runs cover: a lane far behin
      - 
      - 
      - 
-   * - ``old_word``
-     - Old words on lanes that have left the joined state but are still recent. Lanes 1 and 3 have offsets
-       of -32 and +32 cycles and stamp 2 cycles behind lanes 0 and 2, so their watermarks stand 34 cycles
-       behind the leading lane while their hits on the +32 module stand 30 cycles ahead of it. All lanes
-       join, and a LAG_LIMIT of 22 written in traffic makes lanes 1 and 3 stale by lag while they keep
-       sending. Each of them is then sent a hit one cycle older than its last word, at or after the release
-       time, with a partner on the other plate that it would pair with
-       if it were kept. Pairs of the two stale lanes before and after the old words, and the return of
-       LAG_LIMIT to 256, on which both lanes join on their next hit. STATUS in each phase.
+   * - ``lagging``
+     - Boards that lag and catch up, a lane enabled alone and every lane out, in five phases without a stop.
+       Each board sends its words 6 cycles after their stamps plus its backlog, and a marker every 40 cycles.
+       Every board falls 155 to 195 cycles behind (lane 2 182 cycles) for about 690 cycles, with all four
+       lanes live, and lane 2's backlog then empties: 20 hits on modules 4 and 5 follow at once, 20 cycles apart,
+       each with a plate 0 partner 5 ticks later on the lagging lanes. Then ``rst_n`` while every board lags
+       150 cycles alike, all lanes enabled again, and lane 2's backlog empties about 140 cycles later, with
+       20 pairs as before. Then lane 0's board falls 200 cycles behind, CONTROL leaves lane 0 enabled alone
+       for 500 cycles while every board keeps sending and then enables every lane, and 20 pairs on lanes 0
+       to 3 follow 100 cycles later. Then lane 0 is enabled alone again, its board falls 227 cycles behind
+       for 400 cycles and catches up, and 20 hits follow at once. Last, every lane is disabled for 730 cycles
+       with ``stop`` low, lane 0 comes back alone with 12 hits at once, and then every lane with 12 pairs.
+       The phases read STATUS (JOINED and LIVE of every lane), the LATE counter of the lane that catches up
+       or comes back, and PROMPT, and each of them fails on the RTL of release 3.3.
      - 
-     - 
-     - LATE1 and LATE3 after the old words
+     - S14, S15, S16
+     - LATE0, LATE2, LATE3 (none late), PROMPT
    * - ``lag_cases``
      - Lanes behind, in four phases that each start from an invalid R: after ``rst_n``, then after a stop whose
        flush has ended, in which CONTROL sets the next phase's lane enables. Joins of lanes stale by lag: lanes
@@ -256,19 +263,24 @@ Not covered by the testbench
 
 S5, capture hold between clock trees in scan, is a timing matter: it is covered by the sign-off timing of
 the shift mode, and nothing is simulated for it.
-S8, a word whose two extensions differ while R is invalid, has no counterpart any more, since every word is
-placed in one window around T.
+S6, the old word of release 1.1, and S8, a word whose two extensions differ while R is invalid, have no
+counterpart any more: a recent lane places its word at or after its own last time L, so no word is older than L,
+and a word stamped before the lane's last word is outside the bounds of Lane words.
 R9 and R16 are covered by the scan shift simulation, R20 by the RTL's own assertion of the 9-cycle bound,
 which is active in every run, and R10 to R12 and R22 to R26 by sign-off and the project's layout scripts.
 
-A store of 256 entries can be filled only with a lane that repeats one stamp, which no board does, so the
-``errors`` run uses such a lane on purpose.
+No run fills a pending store, so STORE_DROP and a store of 256 entries are never reached.
+Within the bounds of Lane words a hit waits in its store only until R passes it, and R trails the leading board by
+no more than its 900 cycles, an offset and the cluster window, so a store holds only the hits that its lane
+delivered in about the last 1,000 cycles, some 75 at one word every 13.3 cycles.
+A full store needs a board whose stamps stand still for thousands of cycles, which the bounds forbid.
 SINGLE_DROP is never reached, since a singles queue holds a whole catch-up backlog, and neither are a
 full lane FIFO (the ingress reads a word every cycle), the wrap of a 32-bit counter or the saturation of a
 probe count at 65,535 cycles.
-T starts below 2^16 ticks after ``rst_n`` and a word raises it by less than 32 cycles, so no run counts the
-wide time up to its wrap: the ``wrap`` run reaches the wrap from below with the words of lanes that trail the
-first word of all, and a fault that went wrong only after 2^18 core cycles would not be found.
+T starts below 2^16 ticks after ``rst_n``, runs on one cycle a cycle and rises by at most about 150 cycles at one
+word (lane 2 catching up after ``rst_n`` in ``lagging``), so no run counts the wide time up to its wrap: the
+``wrap`` run reaches the wrap from below with the words of lanes that trail the first word of all, and a fault that
+went wrong only after 2^18 core cycles would not be found.
 
 Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,6 +359,8 @@ Cases left out
 A lane that joins while it is stale by lag may read JOINED for up to two cycles.
 An SPI read samples one cycle, so the ``lag_cases`` run masks JOINED of its stale lanes, and the per-cycle view
 that the bound needs is inside the design, where the testbench does not look.
+LAG_LIMIT is lowered in traffic in ``stale``, but no run raises it in traffic while a lane is stale by lag, so the
+rejoin of such a lane on its next word after the raise is not tested.
 Until release 2.1 each cluster engine kept its progress time from before a stop until its first bound after the
 restart, and the pairing unit took it as a bound. The ``stop`` run reaches this with boards that restart their stamps
 during a stop, ahead of that progress, more than half a stamp period behind it and just under half a period behind
@@ -359,19 +373,31 @@ engines send their first bound as soon as R starts; from release 2.2 on a search
 plate that is still waiting. A first version of ``lag_cases``, with fixed stamps in its phases, tripped the same
 assertion, and that run takes each phase's stamps from the boards' clocks, which keep running through a stop.
 
-A board may trail the leading board by up to 900 cycles, no word may lead T by 32 cycles or more, and the first
-word after ``rst_n``, or after 192 cycles in which no word confirmed T, must come from a board within 32 cycles of
-the leading board. These are board requirements of the specification (Lane ingress), and outside them the design
-places words in the wrong stamp period, so no run sends such words.
-Within them, ``stale`` takes a recent lane 600 cycles behind and back in one step, and ``lag_cases`` restarts with
-a board 640 and 860 cycles behind. No run brings a lane back from a lane reset or a silence 512 to 900 cycles
-behind, nor restarts with a board between 860 and 900 cycles behind.
-T is anchored again after 192 cycles without a confirmation in ``errors`` (after its lane reset and during its
-store fill) and in the restart of ``stop`` whose hits arrive while R waits, but the cycle at which this happens
+The interface document (Lane words) bounds the boards only where a 16-bit stamp cannot settle the period: a board
+trails the leading board by at most 900 cycles, a lane's successive words lie less than a stamp period apart unless
+192 cycles pass between them, the first word after ``rst_n`` (and after a restart's check has run 192 cycles
+unconfirmed) comes from a board within 32 cycles of the leading one, and a lane that is not recent places its first
+word less than 32 cycles ahead of the leading board. Outside these bounds the design places words in the wrong stamp
+period, so no run sends such words, and none sends a word stamped before its lane's last word. Within them,
+``stale`` takes a recent lane 600 cycles behind and back in one step, ``lagging`` steps recent lanes forward by 150
+to 227 cycles, once to about 150 cycles ahead of T, and ``lag_cases`` restarts with a board 640 and 860 cycles
+behind. No run steps a recent lane forward by more than 600 cycles, brings a lane back from a lane reset or a
+silence 512 to 900 cycles behind, or restarts with a board between 860 and 900 cycles behind.
+
+T is taken again only by the check that starts at each restart, after 192 cycles with no word within 128 cycles of
+T. This happens in the restart of ``stop`` whose hits arrive while R waits, about 210 cycles into it, but the cycle
 shows at no pin, and no run places a word at the edge of the 128-cycle confirmation bound or of the 192-cycle count.
-The boards of ``stop`` restart their stamps during a stop, which the requirements above do not bound. In the
-reference model the words of its restarts lie 198 to 812 cycles behind T until T is anchored again (up to 6 cycles
-more in the timings with skewed lanes), all lanes alike, so they are placed in step with one another.
+In running nothing takes T: in ``lagging`` every board lags T by more than 150 cycles for about 690 cycles, and lane
+0, enabled alone, by 200 and 227 cycles for 500 and 400 cycles.
+The boards of ``stop`` restart their stamps during a stop, all lanes alike. In the reference model the words of its
+restarts lie 198 to 812 cycles behind T until T is taken again (up to 6 cycles more in the timings with skewed
+lanes), so they are placed in step with one another. No run restarts with boards whose new stamps lie on both sides
+of the edge of T's window, which can place lanes a stamp period apart until the check takes T (Lane words).
+
+While no lane is joined and recent R follows T less 320 cycles. ``errors`` holds every lane in reset for 730 cycles
+and ``lagging`` disables every lane for 730 cycles, and their lanes come back in step with T, apart from the first
+hits of ``errors``, which lie about 470 cycles behind T and before R. No run brings a lane back between 256 and 320
+cycles behind T, where its first hits lie just after R.
 
 R holds in every cycle in which a lane is joined and recent but was not live in the cycle before. Whether a hit
 that joins its lane as R moves is taken or dropped as late depends on the cycle in which R moves, which the
@@ -381,15 +407,48 @@ through the RTL's assertion that no single is older than its plate's progress.
 Timing of the runs
 ------------------
 
-The twelve runs take 214,628 core cycles together (41,017 of them in ``registers``, 23,416 in ``resets`` and
-21,837 in ``errors``, from the ``FIGURE cycles`` lines of ``make bench-verilator``, which the four-state simulator's
-runs repeat, on the RTL that keeps the time base T, with the ``stop`` run that restarts while R waits), and the
-sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together. Its bench item took
-30 s and 37 s in the two runs of ``make signoff-function`` named under Faults that no run can show, in which the
-coverage and mutant checks ran beside it on a machine at a load average of 10 to 14.
-Verilator simulates only about 4,000 to 5,400 core cycles a second of this RTL on the build machine (45.0 s for
-the twelve runs in that ``make bench-verilator``, while the machine ran at a load average of about 8), because
-every gated register, FIFO entry and queue entry has its own clock gate and so its own clock, and the figure varies
-by a fifth from one run to the next on a shared machine.
-That is why the reset values of the scatter table and of most other registers are read in the idle stretches of
-other runs, and why the runs' waits for traffic are kept short.
+The sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together.
+The table gives each run's length from the ``FIGURE cycles`` lines of ``make bench-verilator`` on the RTL that
+places a recent lane's word at or after L and lets R follow T while every lane is out. ``make bench`` in the
+four-state simulator gives the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+   * - ``workload``
+     - 16,736
+   * - ``registers``
+     - 41,017
+   * - ``errors``
+     - 18,674
+   * - ``resets``
+     - 23,416
+   * - ``wrap``
+     - 9,334
+   * - ``stale``
+     - 18,762
+   * - ``stop``
+     - 18,737
+   * - ``overflow``
+     - 8,026
+   * - ``pairing``
+     - 15,826
+   * - ``selection``
+     - 11,556
+   * - ``lagging``
+     - 13,599
+   * - ``lag_cases``
+     - 19,885
+   * - all twelve
+     - 215,568
+
+Sign-off's bench item took 30 s and 37 s for an earlier form of the runs, 214,628 cycles in all, in the two runs of
+``make signoff-function`` named under Faults that no run can show, in which the coverage and mutant checks ran beside
+it on a machine at a load average of 10 to 14. It has not been timed with the runs above.
+Verilator simulates only about 4,000 to 6,500 core cycles a second of this RTL on the build machine (33.2 s for the
+twelve runs in the ``make bench-verilator`` of the table), because every gated register, FIFO entry and queue entry
+has its own clock gate and so its own clock, and the figure varies by a fifth from one run to the next on a shared
+machine. That is why the reset values of the scatter table and of most other registers are read in the idle
+stretches of other runs, and why the runs' waits for traffic are kept short.

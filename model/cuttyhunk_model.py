@@ -12,6 +12,7 @@ START_CYCLES = 256
 WINDOW_BEHIND = 960 * TICKS
 CONFIRM_CYCLES = 128
 ANCHOR_CYCLES = 192
+FOLLOW_CYCLES = 320
 STORE_DEPTH = 256
 FRAMER_DEPTH = 8
 EVENT_CYCLES = 20
@@ -307,6 +308,7 @@ class Ingress:
         self.release_valid = False
         self.release = 0
         self.first_word_cycle = None
+        self.taken_cycle = None
         self.stores = [[] for _ in range(8)]
         self.live = []
 
@@ -314,6 +316,7 @@ class Ingress:
         self.time = None
         self.time_cycle = cycle
         self.restart_count(cycle)
+        self.checking = False
         self.time_log[0].append(cycle)
         self.time_log[1].append(None)
         self.epochs.append([cycle, None])
@@ -323,8 +326,9 @@ class Ingress:
         self.count_cycle = cycle
 
     def advance_count(self, cycle):
-        """Count the cycles up to this one in which the lanes accept words and a lane is recent."""
-        if self.accept and self.time is not None:
+        """Count the cycles up to this one in which the check of T runs, the lanes accept words and a lane is
+        recent."""
+        if self.accept and self.time is not None and self.checking:
             recent_end = max([min(cycle, lane.recent_until) for lane in self.lanes] + [self.count_cycle])
             self.unconfirmed += recent_end - self.count_cycle
         self.count_cycle = cycle
@@ -343,7 +347,7 @@ class Ingress:
             return None
         return values[index] + (cycle - cycles[index]) * TICKS
 
-    def extend(self, cycle, stamp):
+    def extend(self, cycle, stamp, state, recent):
         """Wide time of a taken word's stamp, and T's anchor, rise and confirmation.
 
         The RTL raises T two cycles after the word, to the word's time plus those two cycles; the model does it at
@@ -352,6 +356,7 @@ class Ingress:
         if self.time is None:
             self.set_time(cycle, stamp)
             self.restart_count(cycle)
+            self.checking = False
             self.epochs[-1][1] = cycle
             return stamp
 
@@ -360,15 +365,20 @@ class Ingress:
         floor = now - WINDOW_BEHIND
         wide = floor + (stamp - floor) % STAMP_MOD
 
-        # anchor T again after 192 counted cycles without a confirmation
-        if self.unconfirmed >= ANCHOR_CYCLES:
+        # place a recent lane's word at or after L as well
+        if recent:
+            wide = max(wide, state.last + (stamp - state.last) % STAMP_MOD)
+
+        # take T after 192 counted cycles of a restart's check without a confirmation
+        if self.checking and self.unconfirmed >= ANCHOR_CYCLES:
             self.set_time(cycle, wide)
-            self.unconfirmed = 0
+            self.checking = False
             return wide
 
         # confirm T, and raise it to a later word
         if wide >= now - CONFIRM_CYCLES * TICKS:
             self.unconfirmed = 0
+            self.checking = False
         if wide > now:
             self.set_time(cycle, wide)
         return wide
@@ -418,15 +428,11 @@ class Ingress:
         self.advance_count(cycle)
         recent = cycle < state.recent_until
         state.recent_until = cycle + RECENT_CYCLES
-        wide = self.extend(cycle, fields["stamp"])
+        wide = self.extend(cycle, fields["stamp"], state, recent)
         self.placed[id(item)] = wide
+        self.taken_cycle = cycle
         if self.first_word_cycle is None:
             self.first_word_cycle = cycle
-        if recent and wide < state.last:
-            if not marker:
-                self.count(cycle, "LATE%d" % lane, "open" if item.open else "step")
-            self.decisions.append((item, "late step" if not marker else "old marker"))
-            return
         if marker:
             when = wide + self.min_offset(lane)
         else:
@@ -494,6 +500,17 @@ class Ingress:
             if value > self.release:
                 self.release = value
                 self.log_release(cycle)
+        elif self.following(cycle):
+            value = self.time_at(cycle) - FOLLOW_CYCLES * TICKS
+            if value > self.release:
+                self.release = value
+                self.log_release(cycle)
+
+    def following(self, cycle):
+        """Whether R follows T, FOLLOW_CYCLES behind it, in this cycle: R valid, words accepted, no lane joined
+        and recent, and no word taken."""
+        return (self.release_valid and self.accept and self.taken_cycle != cycle
+                and not any(state.joined for state in self.lanes))
 
     def log_release(self, cycle):
         self.release_log.setdefault(self.segment, []).append(
@@ -614,9 +631,10 @@ def run_ingress(scenario, timing):
             ingress.flushing = False
             ingress.segment += 1
             ingress.segment_starts.append(cycle)
-            # T runs on through the stop, and its count of unconfirmed cycles starts again
+            # T runs on through the stop, and a check of T starts
             ingress.reset_state()
             ingress.restart_count(cycle)
+            ingress.checking = True
             ingress.events.append((cycle, "restart"))
         ingress.settle(cycle)
         ingress.status_log.append((cycle, ingress.status()))
@@ -628,6 +646,8 @@ def run_ingress(scenario, timing):
                 horizon.append(state.recent_until)
         if ingress.first_word_cycle is not None and not ingress.release_valid:
             horizon.append(ingress.first_word_cycle + START_CYCLES)
+        if ingress.following(cycle + 1):
+            horizon.append(cycle + 1)
         cycle = max(cycle + 1, min(horizon))
     ingress.segment_ends.setdefault(ingress.segment, ("end", scenario.end))
     return ingress

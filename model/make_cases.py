@@ -96,26 +96,19 @@ class Board:
         def make(stamp, module=module, row=row, col=col, energy=energy, parity_error=parity_error):
             return M.encode_word(module, row, col, stamp, energy, parity_error)
         self.items.append({"send": send, "stamp": stamp, "make": make, "beats": 10,
-                           "note": note or "hit", "late": False, "follower": None,
+                           "note": note or "hit", "follower": None,
                            "optional": optional})
 
     def raw(self, send, word, note, beats=10, follower=None):
         """A word given whole (its stamp plays no part in the board's order)."""
         self.items.append({"send": send, "stamp": None, "make": lambda _stamp: word,
-                           "beats": beats, "note": note, "late": False, "follower": follower})
-
-    def late_hit(self, send, module, row, col, energy, cycles_back=3):
-        """A hit stamped older than the lane's previous word."""
-        def make(stamp, module=module, row=row, col=col, energy=energy):
-            return M.encode_word(module, row, col, stamp, energy)
-        self.items.append({"send": send, "stamp": None, "make": make, "beats": 10,
-                           "note": "late hit", "late": cycles_back, "follower": None})
+                           "beats": beats, "note": note, "follower": follower})
 
     def marker_at(self, send, note="marker"):
         stamp = self.board_stamp(send)
         self.items.append({"send": send, "stamp": stamp,
                            "make": lambda stamp: M.encode_word(2 * self.lane, 31, 31, stamp, 0),
-                           "beats": 10, "note": note, "late": False, "follower": None})
+                           "beats": 10, "note": note, "follower": None})
 
     def word(self, send, word, beats=10, note="", open=False):
         """A word sent at exactly its cycle, outside the board's timing."""
@@ -172,8 +165,6 @@ class Board:
                 raise CaseError("lane %d word pushed into a silent stretch at %d" % (self.lane, send))
             markers_until(send, item["stamp"])
             stamp = item["stamp"]
-            if item["late"]:
-                stamp = last_stamp - item["late"] * M.TICKS
             word = item["make"](stamp if stamp is not None else 0)
             schedule.append(M.LaneWord(send, word, item["beats"], item["note"]))
             cycles = WORD_SPACING
@@ -181,7 +172,7 @@ class Board:
                 follower = item["follower"](last_stamp if last_stamp is not None else 0)
                 schedule.append(M.LaneWord(send, follower, 10, "after a cut word"))
                 cycles += WORD_SPACING
-            if item["stamp"] is not None and not item["late"]:
+            if item["stamp"] is not None:
                 last_stamp = stamp
             previous = send + cycles
             cursor = max(cursor if cursor is not None else send, send)
@@ -858,12 +849,12 @@ def scatter_resets(indices):
 UNUSED_ADDRESSES = (0x0E, 0x0F, 0x18, 0x1F, 0x35, 0x3F, 0x60, 0x7F)
 IDLE_RESET_READS = {
     "errors": [M.CLUSTER_WINDOW, M.PROMPT_WINDOW, M.DELAY, M.COMPTON_EDGE, M.ENERGY_WINDOW, M.PAIR_MASK,
-               M.LAG_LIMIT, M.PROBE_COUNT, M.PROBE_CYCLES0, M.PROBE_CYCLES1]
-              + list(range(M.OFFSET_BASE, M.OFFSET_BASE + 8)),
+               M.LAG_LIMIT, M.PROBE_COUNT, M.PROBE_CYCLES0, M.PROBE_CYCLES1, M.OFFSET_BASE, M.OFFSET_BASE + 1],
     "overflow": [M.COUNTER_BASE + M.COUNTER[name] for name in
                  ("PARITY0", "PARITY1", "PARITY2", "PARITY3", "FORMAT0", "FORMAT1", "FORMAT2", "FORMAT3",
                   "SINGLE_DROP")],
     "stop": list(UNUSED_ADDRESSES[:6]),
+    "lagging": list(range(M.OFFSET_BASE + 2, M.OFFSET_BASE + 8)),
     "selection": [M.COUNTER_BASE + M.COUNTER[name] for name in ("LATE0", "LATE1", "LATE2", "LATE3", "STORE_DROP")]
                  + [M.ID] + list(UNUSED_ADDRESSES[6:]),
 }
@@ -1096,13 +1087,12 @@ def error_words(case, lane, send, rng):
     return send
 
 
-# Lane 3's stamps rise this many ticks a word while it fills a store, so that the whole fill stays within 32 cycles
-# of lane 0's repeated stamp, and either lane's word can anchor T again after 192 cycles without a confirmation.
-FILL_STEP = 6
+# Cycles that every lane spends in reset in the errors run, more than half a stamp period
+LANES_OUT = 730
 
 
 def case_errors():
-    case = Case("errors", seed=5, watchdog=40000)
+    case = Case("errors", seed=5, watchdog=30000)
     rng = case.random
     case.note("errors")
     case.standard_start()
@@ -1112,38 +1102,28 @@ def case_errors():
     quiet = phase1 + 1000
     phase3 = quiet + 1700
     tail = phase3 + 1900
-    fill = tail + 900
-    for lane, board in enumerate(case.boards):
-        board.send_between(start, tail + 300 if lane in (1, 2) else fill - 20)
-    # the disabled-lane words go to lane 1, so that lane 3 is free for the fill
     traffic.decays(start + 20, phase1 - 200, spacing=(8, 14), pair_fraction=0.2)
     traffic.decays(phase1 - 150, quiet - 250, spacing=(8, 14), pair_fraction=0.2)
     traffic.decays(phase3 + 20, tail - 1300, spacing=(8, 14), pair_fraction=0.2)
-    lanes_reset = tail - 800
-    lanes_release = lanes_reset + SPI_CYCLES
-    # T runs on while every lane is in reset, since no lane is recent then, so the old hits are placed behind it:
-    # lane 0 sends a marker first, and its hit is then older than its L.
+    lanes_reset = tail - 1200
+    lanes_release = lanes_reset + LANES_OUT
+    traffic.decays(lanes_release + 45, tail - 60, spacing=(8, 14), pair_fraction=0.3)
+    # R follows T while every lane is in reset, so each lane's first hit, stamped 450 cycles before its
+    # release, lies before it
     for lane, board in enumerate(case.boards):
-        board.silent(lanes_reset - 45, lanes_release + 150, catch_up=False, last_word=False)
-        old = board.board_stamp(lanes_reset) - 150 * M.TICKS
+        board.silent(lanes_reset - 45, lanes_release + 40, catch_up=False, last_word=False)
+        traffic.exclude(lane, lanes_reset - 200, lanes_release + 45)
+        old = board.board_stamp(lanes_release) - 450 * M.TICKS
         module = 2 * lane + (lane & 1)
-        if lane == 0:
-            board.word(lanes_release, marker_word(0, board.board_stamp(lanes_release)), note="anchor marker")
-            board.word(lanes_release + 12, M.encode_word(module, 5, 6, old, 480), note="older than its last word")
-        else:
-            board.word(lanes_release + 5 + 3 * lane, M.encode_word(module, 5, 6, old, 480),
-                       note="older than the release time")
+        board.word(lanes_release + 5 + 3 * lane, M.encode_word(module, 5, 6, old, 480),
+                   note="older than the release time")
         board.word(lanes_release + 20 + 3 * lane, marker_word(lane, board.board_stamp(lanes_release + 20)),
                    note="rejoin marker")
 
-    # receiver errors and late words on every lane, in traffic
+    # receiver errors on every lane, in traffic
     for lane in range(4):
         error_words(case, lane, start + 200 + 37 * lane, rng)
         error_words(case, lane, phase3 + 150 + 29 * lane, rng)
-        module = 2 * lane + 1
-        for send in (start + 900 + 40 * lane, phase3 + 550 + 31 * lane):
-            case.boards[lane].late_hit(send, module, 7, 8, 480)
-            case.boards[lane].late_hit(send + WORD_SPACING + 2, module, 7, 9, 480, cycles_back=1)
     # two hits with one stamp on one lane are in order
     traffic.photons.append((0, ticks(start + 600), "same stamp",
                             [(ticks(start + 600), (0, 4, 4), 480), (ticks(start + 600), (1, 4, 4), 200)],
@@ -1184,12 +1164,15 @@ def case_errors():
     case.counter_clear(ALL_LANES)
     case.op("OCCUPANCY", a=1, b=1, c=1, duration=SPI_CYCLES)
 
-    # a lane back from reset drops hits older than the release time
+    # every lane in reset for LANES_OUT cycles, then back with a hit older than the release time and traffic
     case.fill_reads(lanes_reset - SPI_WRITE_EFFECT, resets)
     case.wait(lanes_reset - SPI_WRITE_EFFECT)
-    case.note("late hits")
+    case.note("lanes out")
     case.write(M.CONTROL, 0xFF)
+    case.fill_reads(lanes_release - SPI_WRITE_EFFECT, resets)
+    case.wait(lanes_release - SPI_WRITE_EFFECT)
     case.write(M.CONTROL, ALL_LANES)
+    case.read(M.STATUS, model=status_check(0x40FF))
 
     # words of a disabled lane are not counted
     case.fill_reads(tail, resets)
@@ -1202,36 +1185,13 @@ def case_errors():
         case.boards[1].word(at, M.encode_word(2, 3, 4, 0x1234, 300, parity_error=True), note="disabled lane")
     case.boards[1].word(case.now + 240, M.encode_word(2, 3, 4, 0x2222, 300), beats=4, note="disabled lane")
     case.boards[1].word(case.now + 240, marker_word(1, 0x2222), note="disabled lane")
-
-    # store full: lane 0 holds the release time while lane 3 fills module 7
-    case.fill_reads(fill - 400, resets)
-    case.wait(fill - 400)
-    case.note("store full")
-    case.write(M.CONTROL, 0x09)
-    case.wait(fill)
-    frozen = case.boards[0].board_stamp(fill)
-    for index in range(int(6000 / 40)):
-        case.boards[0].word(fill + 40 * index, marker_word(0, frozen), note="frozen marker")
-    energies = []
-    for index in range(310):
-        energy = 480 if index % 16 == 5 else 100
-        energies.append(energy)
-        row = (index * 3) % 23
-        col = (index * 7) % 23
-        stamp = frozen + M.TICKS + FILL_STEP * index
-        module = 6 if index % 30 == 7 else 7
-        case.boards[3].word(fill + 20 + 14 * index, M.encode_word(module, row, col, stamp, energy),
-                            note="store fill")
-    release = fill + 20 + 14 * 310 + 60
-    case.boards[3].word(release, marker_word(3, frozen + M.TICKS + FILL_STEP * 310), note="fill end")
-    case.boards[0].word(release + 7, marker_word(0, frozen + M.TICKS + FILL_STEP * 310 + 64), note="release")
-    case.fill_reads(release + 200, resets)
-    if resets:
-        raise CaseError("errors: no time for the reset values of %s" % [hex(a) for a, _v in resets])
-    case.wait(release + 200)
-    case.finish(counters="all", occupancy=((256 << 16) | 256, (0 << 16) | 64, (0 << 16) | 8))
+    case.fill_reads(case.now + SPI_CYCLES * (len(resets) + 1), resets)
+    end = case.now + 20
+    case.wait(end)
+    for lane, board in enumerate(case.boards):
+        board.send_between(start, tail + 300 if lane == 1 else end)
+    case.finish(counters="all")
     case.run_models()
-    finals = counter_finals(case, case.models[0])
     for record in rising:
         record["a"] = 0xFFFFFFFF
     return case
@@ -1635,12 +1595,12 @@ def case_stale():
     case.wait(end + 150)
     case.finish()
 
-    # check that no word of lane 3 after the step is old or late, that the lane has joined before its first
+    # check that no word of lane 3 after the step is late, that the lane has joined before its first
     # caught-up hit, and that every caught-up hit is stored and pairs with its partner
     for model in case.run_models():
         taken = sorted((cycle, item.note, what) for cycle, item in M.lane_arrivals(case.scene, 3, model.timing)
                        for other, what in model.ingress.decisions if other is item and jump <= item.send < step_end)
-        dropped = [entry for entry in taken if entry[2] in ("late step", "old marker", "late release")]
+        dropped = [entry for entry in taken if entry[2] == "late release"]
         first = [cycle for cycle, note, _what in taken if note == "caught-up hit"][0]
         if dropped or not status_at(model, first - 1) & 0x88 == 0x88:
             raise CaseError("stale: lane 3 after the step at %d: %s, STATUS %x before its first caught-up hit"
@@ -2398,128 +2358,252 @@ def case_selection():
     return case
 
 
-# Lanes 1 and 3 stamp 2 cycles behind lanes 0 and 2, so with offsets of -32 and +32 cycles their
-# watermarks stand 34 cycles behind the leading lane while their odd modules' hits stand 30 cycles ahead of it.
 SLOT_CYCLES = 14
-OLD_LAG_LIMIT = 22
-OLD_BEHIND = 2
+
+# Boards whose words leave BACKLOG_LATENCY cycles after their stamps, plus the backlog that each board holds.
+# Hits are kept BACKLOG_CLEAR cycles away from every change of a backlog, and markers this far from a hit.
+BACKLOG_LATENCY = 6
+BACKLOG_MARKERS = 40
+BACKLOG_CLEAR = 16
+BACKLOG_HITS = 20
+BACKLOG_RETURN_HITS = 12
+BACKLOG_SPACING = 20
 
 
-def case_old_word():
-    case = Case("old_word", seed=37, watchdog=16000)
+class Backlogs:
+    """The four boards of the lagging run: markers every BACKLOG_MARKERS cycles, hits at set times, and a
+    backlog per board that changes at set cycles (stamps held while a board falls behind)."""
+
+    def __init__(self, case, start):
+        self.case = case
+        self.start = start
+        self.behind = [[(start, 0)] for _ in range(4)]
+        self.hits = [[] for _ in range(4)]
+        self.quiet = []
+
+    def set(self, cycle, lags):
+        for lane, cycles in lags.items():
+            self.behind[lane].append((cycle, cycles))
+
+    def lag(self, lane, cycle):
+        return Board.schedule_at(self.behind[lane], cycle)
+
+    def stamp(self, lane, send):
+        return (send - BACKLOG_LATENCY - self.lag(lane, send)) * M.TICKS
+
+    def hit(self, lane, time, module, row, col, energy, note):
+        """A hit at a time in ticks, sent when its board's backlog lets it out; returns the send cycle."""
+        due = -(-time // M.TICKS)
+        send = due + BACKLOG_LATENCY + self.lag(lane, due)
+        self.hits[lane].append((send, time, M.encode_word(module, row, col, time, energy), note))
+        return send
+
+    def pair(self, rng, time, lanes, note):
+        """A hit on each plate, the plate 1 hit 5 ticks after the plate 0 one; returns the later send."""
+        sends = []
+        for plate, lane in enumerate(lanes):
+            module = 2 * lane + rng.randrange(2)
+            if module // 4 != plate:
+                raise CaseError("lagging: lane %d is not on plate %d" % (lane, plate))
+            sends.append(self.hit(lane, time + 5 * plate, module, rng.randrange(23), rng.randrange(23),
+                                  rng.randint(490, 530), note))
+        return max(sends)
+
+    def silent(self, start, end):
+        self.quiet.append((start, end))
+
+    def place(self, end):
+        """Markers up to end around the hits, each lane's stamps checked to rise."""
+        for lane in range(4):
+            hits = sorted(self.hits[lane])
+            words = [(send, time, word, note) for send, time, word, note in hits]
+            for send in range(self.start, end, BACKLOG_MARKERS):
+                if any(abs(send - other) < BACKLOG_CLEAR for other, _t, _w, _n in hits):
+                    continue
+                words.append((send, None, None, "marker"))
+            words.sort(key=lambda w: w[0])
+            last = None
+            previous = None
+            for send, time, word, note in words:
+                if any(low <= send < high for low, high in self.quiet):
+                    continue
+                if previous is not None and send - previous < SLOT_CYCLES:
+                    raise CaseError("lagging: lane %d words at %d and %d" % (lane, previous, send))
+                if time is None:
+                    time = self.stamp(lane, send)
+                    if last is not None:
+                        time = max(time, last)
+                    word = marker_word(lane, time & 0xFFFF)
+                elif last is not None and time < last:
+                    raise CaseError("lagging: lane %d hit at %d stamped before the lane's last word" % (lane, send))
+                elif any(abs(send - change) < BACKLOG_CLEAR for change, _cycles in self.behind[lane]):
+                    raise CaseError("lagging: lane %d hit at %d next to a backlog change" % (lane, send))
+                self.case.boards[lane].word(send, word, note=note)
+                last = time
+                previous = send
+
+
+def backlog_reads(case, reads, until):
+    """Reset values read while a phase waits."""
+    case.fill_reads(until, reads)
+    case.wait(max(case.now, until))
+
+
+def phase_lagging_four(case, rng, boards, reads):
+    """Every board falls 155 to 195 cycles behind, and lane 2's backlog then empties while the others lag."""
+    case.note("four lagging")
+    fall = case.now + 20
+    catch = fall + 2 * SPI_CYCLES + 20
+    boards.set(fall, {0: 170, 1: 195, 2: 182, 3: 155})
+    backlog_reads(case, reads, catch)
+    boards.set(catch, {2: 0})
+
+    # lane 2 hits on modules 4 and 5, each with a plate 0 partner on the lagging lanes
+    first = catch + 40
+    for index in range(BACKLOG_HITS):
+        boards.pair(rng, ticks(first + BACKLOG_SPACING * index), (index % 2, 2), "after lane 2 caught up")
+    backlog_reads(case, reads, first + 60 + SPI_CYCLES + 10)
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE2"], model=counter_check(M.COUNTER["LATE2"]))
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.read(M.COUNTER_BASE + M.COUNTER["PROMPT"], model=counter_check(M.COUNTER["PROMPT"]))
+    print("  four lagging: from cycle %d, lane 2 catches up at %d" % (fall, catch))
+    return {"name": "four lagging", "start": fall, "end": case.now, "pairs": BACKLOG_HITS,
+            "live": (fall + 200, catch)}
+
+
+def phase_reset_lagging(case, rng, boards, reads):
+    """rst_n while every board lags 150 cycles, then lane 2's backlog empties."""
+    case.note("reset lagging")
+    alike = case.now + 10
+    boards.set(alike, {0: 150, 1: 150, 2: 150, 3: 150})
+    low = alike + 50
+    case.wait(low)
+    boards.silent(low - 30, low + 80)
+    case.pin("rst_n", 0)
+    case.wait(low + 60)
+    case.pin("rst_n", 1)
+    case.write(M.CONTROL, ALL_LANES)
+    case.op("TALLY")
+    catch = case.now + 120
+    boards.set(catch, {2: 0})
+    first = catch + 40
+    for index in range(BACKLOG_HITS):
+        boards.pair(rng, ticks(first + BACKLOG_SPACING * index), (index % 2, 2), "after lane 2 caught up")
+    backlog_reads(case, reads, first + 300)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE2"], model=counter_check(M.COUNTER["LATE2"]))
+    case.read(M.COUNTER_BASE + M.COUNTER["PROMPT"], model=counter_check(M.COUNTER["PROMPT"]))
+    print("  reset lagging: rst_n at cycle %d, lane 2 catches up at %d" % (low, catch))
+    return {"name": "reset lagging", "start": low + 60, "end": case.now, "pairs": BACKLOG_HITS}
+
+
+def phase_alone_behind(case, rng, boards, reads):
+    """Lane 0, 200 cycles behind, enabled alone for 500 cycles, then every lane again and pairs."""
+    case.note("alone behind")
+    start = case.now
+    boards.set(start + 20, {0: 200, 1: 0, 2: 0, 3: 0})
+    case.wait(start + 150)
+    case.write(M.CONTROL, 0x01)
+    alone = case.now - SPI_CYCLES + SPI_WRITE_EFFECT
+    case.wait(alone + 500 - SPI_WRITE_EFFECT)
+    case.write(M.CONTROL, ALL_LANES)
+    first = case.now + 80
+    for index in range(BACKLOG_HITS):
+        boards.pair(rng, ticks(first + BACKLOG_SPACING * index), (index % 2, 2 + (index // 2) % 2),
+                    "after every lane is back")
+    case.wait(first + 60)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE3"], model=counter_check(M.COUNTER["LATE3"]))
+    case.read(M.COUNTER_BASE + M.COUNTER["PROMPT"], model=counter_check(M.COUNTER["PROMPT"]))
+    print("  alone behind: lane 0 alone from cycle %d to %d" % (alone, alone + 500))
+    return {"name": "alone behind", "start": start, "end": case.now, "pairs": BACKLOG_HITS}
+
+
+def phase_alone_catching_up(case, rng, boards, reads):
+    """Lane 0 enabled alone, 227 cycles behind, then caught up with hits at once."""
+    case.note("alone catch-up")
+    start = case.now
+    boards.set(start + SPI_WRITE_EFFECT + 20, {0: 227})
+    case.write(M.CONTROL, 0x01)
+    catch = case.now + 400
+    backlog_reads(case, reads, catch)
+    boards.set(catch, {0: 0})
+    first = catch + 12
+    for index in range(BACKLOG_HITS):
+        time = ticks(first + BACKLOG_SPACING * index)
+        boards.hit(0, time, index % 2, rng.randrange(23), rng.randrange(23), rng.randint(490, 530),
+                   "after catch-up")
+    case.wait(first + BACKLOG_SPACING * BACKLOG_HITS + 40)
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
+    print("  alone catch-up: lane 0 catches up at cycle %d" % catch)
+    return {"name": "alone catch-up", "start": start, "end": case.now, "pairs": 0}
+
+
+def phase_every_lane_out(case, rng, boards, reads):
+    """Every lane disabled for LANES_OUT cycles, lane 0 back alone with hits at once, then every lane with
+    pairs."""
+    case.note("every lane out")
+    start = case.now
+    case.write(M.CONTROL, 0x00)
+    out = case.now - SPI_CYCLES + SPI_WRITE_EFFECT
+    backlog_reads(case, reads, out + LANES_OUT - SPI_WRITE_EFFECT)
+    case.write(M.CONTROL, 0x01)
+    back = case.now - SPI_CYCLES + SPI_WRITE_EFFECT
+    for index in range(BACKLOG_RETURN_HITS):
+        time = ticks(back + 20 + BACKLOG_SPACING * index)
+        boards.hit(0, time, index % 2, rng.randrange(23), rng.randrange(23), rng.randint(490, 530), "lane 0 back")
+    case.write(M.CONTROL, ALL_LANES)
+    first = case.now - SPI_CYCLES + SPI_WRITE_EFFECT + 30
+    for index in range(BACKLOG_RETURN_HITS):
+        boards.pair(rng, ticks(first + BACKLOG_SPACING * index), (index % 2, 2 + (index // 2) % 2),
+                    "after every lane is back")
+    case.wait(first + 60)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    print("  every lane out: from cycle %d to %d, lane 0 back alone" % (out, back))
+    return {"name": "every lane out", "start": start, "end": case.now, "pairs": BACKLOG_RETURN_HITS}
+
+
+LAGGING_PHASES = [phase_lagging_four, phase_reset_lagging, phase_alone_behind, phase_alone_catching_up,
+                   phase_every_lane_out]
+
+
+def case_lagging(phases=LAGGING_PHASES):
+    """Boards that lag and catch up, a lane alone and every lane out, in running and after rst_n."""
+    case = Case("lagging", seed=37, watchdog=20000)
     rng = case.random
-    case.note("old word")
-    case.standard_start(settings=[(M.OFFSET_BASE + 2, 0x800), (M.OFFSET_BASE + 3, 0x7FF),
-                                  (M.OFFSET_BASE + 6, 0x800), (M.OFFSET_BASE + 7, 0x7FF)])
-    start = case.now + 30
-    samples = []
-
-    def status(note=None):
-        if note:
-            case.note(note)
-        case.read(M.STATUS, model=status_check(0x40FF))
-        samples.append(case.now - SPI_CYCLES + SPI_READ_SAMPLE)
-
-    # read STATUS and the late counts through the phases: joined, stale by lag, old words, lag limit restored
-    case.wait(start + 200)
-    status("joined")
-    case.note("lag limit")
-    narrow = case.now + SPI_WRITE_EFFECT
-    case.write(M.LAG_LIMIT, OLD_LAG_LIMIT)
-    status()
-    old_slots = {}
-    slot = -(-(narrow + 150 - start) // SLOT_CYCLES)
-    for lane in (1, 3):
-        old_slots[lane] = slot
-        slot += 4
-    case.wait(max(case.now, start + SLOT_CYCLES * slot + 60))
-    case.note("late counts")
-    for name in ("LATE1", "LATE3"):
-        case.read(M.COUNTER_BASE + M.COUNTER[name], model=counter_check(M.COUNTER[name]))
-    status()
-    restored = case.now + SPI_WRITE_EFFECT
-    case.note("lag restored")
-    case.write(M.LAG_LIMIT, 256)
-    case.wait(restored + 250)
-    status()
-    end = case.now + 150
-    case.wait(end + 150)
+    case.note("backlogs")
+    case.standard_start()
+    boards = Backlogs(case, case.now - 30)
+    reads = idle_resets("lagging")
+    results = []
+    for phase in phases:
+        results.append(phase(case, rng, boards, reads))
+    end = case.now + 20
+    case.wait(end)
+    boards.place(end)
     case.finish()
 
-    # reserve the slots around the old words and their partners
-    partners = {old_slots[1] + 1: (2, 1), old_slots[3] + 1: (0, 3)}
-    quiet = set()
-    for slot in old_slots.values():
-        quiet.update(range(slot - 3, slot + 4))
+    if reads:
+        raise CaseError("lagging: no time for the reset values of %s" % [hex(a) for a, _v in reads])
 
-    def outer_stamp(n):
-        return (start + SLOT_CYCLES * n - 24) * M.TICKS
-
-    def inner_stamp(n):
-        return outer_stamp(n) - OLD_BEHIND * M.TICKS
-
-    def inner_hits_allowed(send):
-        near_sample = any(sample - 60 <= send <= sample + 20 for sample in samples)
-        return not near_sample and not restored - 60 <= send <= restored + 40
-
-    # send each slot's words, on lanes 0 and 2 at its start and on lanes 1 and 3 half a slot later
-    pairs = 0
-    old_times = {}
-    n = 0
-    while start + SLOT_CYCLES * n < end:
-        send = start + SLOT_CYCLES * n
-        stamp = outer_stamp(n)
-        if n in partners:
-            lane, old_lane = partners[n]
-            module = 2 * lane + rng.randrange(2)
-            case.boards[lane].word(send, M.encode_word(module, rng.randrange(23), rng.randrange(23),
-                                                       old_times[old_lane], rng.randint(490, 530)),
-                                   note="partner of an old word")
-            case.boards[2 - lane].word(send, marker_word(2 - lane, stamp), note="marker")
-        else:
-            pair = n % 3 == 0 and n not in quiet
-            outer_slot(case.boards, rng, send, stamp, pair)
-            pairs += pair
-
-        send += SLOT_CYCLES // 2
-        stamp = inner_stamp(n)
-        inner_pair = n % 4 == 1 and n not in quiet and inner_hits_allowed(send)
-        pairs += inner_pair
-        for lane in (1, 3):
-            if old_slots[lane] == n:
-                # stamp it one cycle before the lane's last word, on the module with the +32 offset
-                old = inner_stamp(n - 1) - M.TICKS
-                old_times[lane] = old + M.sext(0x7FF, 12)
-                case.boards[lane].word(send, M.encode_word(2 * lane + 1, 20, 20, old, 505), note="old word")
-            elif inner_pair:
-                case.boards[lane].word(send, M.encode_word(2 * lane + 1, rng.randrange(23), rng.randrange(23),
-                                                           stamp, rng.randint(480, 540)), note="stale pair")
-            else:
-                case.boards[lane].word(send, marker_word(lane, stamp), note="marker")
-        n += 1
-
-    # check that each old word is older than its L, at or after R, on a recent lane out of the joined state
+    # check that every phase takes all its hits and finds its pairs in the model, and that the lagging lanes
+    # stay live before a backlog empties
     for model in case.run_models():
-        for lane in old_slots:
-            item = [w for w in case.scene.lanes[lane] if w.note == "old word"][0]
-            what = [w for i, w in model.ingress.decisions if i is item]
-            if what != ["late step"]:
-                raise CaseError("old_word: lane %d old word taken as %s" % (lane, what))
-            for cycle in range(item.send, item.send + 60):
-                if status_at(model, cycle) >> lane & 1:
-                    raise CaseError("old_word: lane %d joined at cycle %d" % (lane, cycle))
-            # The outer lanes' next words may overtake the old word by a few cycles in the RTL and raise R,
-            # so R is taken 6 cycles after the old word arrives and must stay a cycle below it.
-            arrival = [c for c, i in M.lane_arrivals(case.scene, lane, model.timing) if i is item][0]
-            release = max(v for c, v in model.ingress.release_log[0] if c <= arrival + 6)
-            margin = M.sext(old_times[lane] - release, 16)
-            if margin < M.TICKS:
-                raise CaseError("old_word: lane %d old word only %d ticks past R" % (lane, margin))
-        prompt = sum(1 for _c, number, _n in model.counter_log if number == M.COUNTER["PROMPT"])
-        others = [number for _c, number, _n in model.counter_log
-                  if number in (M.COUNTER["DELAYED"], M.COUNTER["MULTIPLE"], M.COUNTER["MASKED"])]
-        if prompt != pairs or others:
-            raise CaseError("old_word: %d prompt pairs where %d were sent" % (prompt, pairs))
+        for result in results:
+            low, high = result.get("live", (0, 0))
+            for cycle, status in model.ingress.status_log:
+                if low <= cycle < high and status & 0x40FF != 0x40FF:
+                    raise CaseError("lagging %s: STATUS at cycle %d is %x" % (result["name"], cycle, status))
+        late = [cycle for cycle, number, _note in model.counter_log
+                if M.COUNTER["LATE0"] <= number <= M.COUNTER["LATE3"]]
+        if late:
+            raise CaseError("lagging: %d hits late, the first at cycle %d" % (len(late), late[0]))
+        for result in results:
+            pairs = [cycle for cycle, number, _note in model.counter_log
+                     if number == M.COUNTER["PROMPT"] and result["start"] <= cycle < result["end"] + 400]
+            if len(pairs) != result["pairs"]:
+                raise CaseError("lagging %s: %d pairs where %d were sent"
+                                % (result["name"], len(pairs), result["pairs"]))
     return case
 
 
@@ -2802,7 +2886,7 @@ def case_lag_cases():
 
 
 CASES = [case_workload, case_registers, case_errors, case_resets, case_wrap, case_stale,
-         case_stop, case_overflow, case_pairing, case_selection, case_old_word, case_lag_cases]
+         case_stop, case_overflow, case_pairing, case_selection, case_lagging, case_lag_cases]
 
 
 def main():
