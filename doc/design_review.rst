@@ -8,6 +8,7 @@ Row S6 is a defect of the lane ingress found after release 1.0 by reading the RT
 Rows S7 and S8 are the two lane ingress readings that the test plan of release 2.0 listed as reached by no run; runs written for them failed on the 2.0 RTL, and release 2.1 fixes both by an ECO in the metal layers.
 Row S9 is the restart after a stop that the test plan of release 2.1 listed as not settled; a run written for it failed on the RTL of release 2.1, and release 2.2 fixes it by a second ECO in the metal layers.
 Rows S10 to S13 are defects of release 3.2 in the lane ingress, the release unit and the SPI constraints; a run written for each of S10 to S12 fails on the RTL of release 3.2, and release 3.3 fixes all four in a new layout.
+Rows S14 to S16 are defects of release 3.3 in the time base and the release time; phases written for each fail on the RTL of release 3.3, and release 3.4 fixes all three in a new layout.
 The plan of release 2.0 was reviewed in the same way (R27 to R33), and so were the plans of release 3.0 (R34 to R41), release 3.1 (R42 to R46) and release 3.2 (R47 to R50).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
@@ -276,7 +277,7 @@ Every fix stands in the specification, the interface document or the integration
    * - S1
      - A lane silent for more than 1024 cycles came back with a wrongly unwrapped time and never rejoined, and lanes starting after reset shared no epoch.
      - serious
-     - Every word is placed in the window from 960 cycles before the time base T to 64 cycles after it, and T runs on while a lane is silent (Lane ingress, Time base). Until release 3.2 a lane that had not joined took the wide time nearest R and a recent lane went on from its last time, which row S10 shows to fail for a board more than half a stamp period behind.
+     - A lane that is not recent places its word in the window from 960 cycles before the time base T to 64 cycles after it, a recent lane at or after its last time as well, and T runs on while a lane is silent (Lane ingress, Time base). Until release 3.2 a lane that had not joined took the wide time nearest R, which row S10 shows to fail for a board more than half a stamp period behind.
      - bench ``stale`` (a 3000-cycle cable drop, staggered first words around a stamp wrap)
    * - S2
      - The 24-bit time wraps after 1.97 ms, and a plain maximum then froze R.
@@ -301,8 +302,8 @@ Every fix stands in the specification, the interface document or the integration
    * - S6
      - A lane that had left the joined state but was still recent kept a word older than its L when the two extensions agreed and the word was at or after R, so L moved backward, the lane joined, and the old hit was stored and paired.
      - serious
-     - A word older than L on a recent lane is dropped as late, whether the lane has joined or not, and neither moves L nor joins (Lane ingress). Release 1.1 carries the fix into the released layout by an ECO.
-     - bench ``old_word`` (old hits on two lanes that are stale by lag, with partners on the other plate), which fails on the 1.0 RTL (run record "Old words on a stale lane") and passes on the RTL of release 1.1
+     - Releases 1.1 to 3.3 dropped a word older than L on a recent lane as late. From release 3.4 on a word older than its lane's last word is outside the order that the interface document (Lane words) asks of the boards, and a recent lane places every word at or after L (row S14), so L never moves backward.
+     - none since release 3.4: the run that covered it sent words outside the lanes' order, and its place in the bench went to ``lagging``
    * - S7
      - A hit that joined a lane stale by lag showed the lane LIVE for a cycle and JOINED for two, because the lag check is a register after the join. In that cycle the lane's watermark entered the R candidate, and as the last lane that R waited for it started R at once. In a scenario where R waits for that lane, the 2.0 RTL then counted 16 hits late that the specification keeps.
      - serious
@@ -311,7 +312,7 @@ Every fix stands in the specification, the interface document or the integration
    * - S8
      - On a lane that had left the joined state but was still recent, a word whose extension from L differed from the one against the first word's time was taken while R was invalid, with the reference's extension: L moved back by a stamp period, the lane joined and the hit was stored and paired.
      - serious
-     - Release 2.1 dropped such a word as late. From release 3.3 on a word has one placement, against the time base (row S10), so the case no longer arises.
+     - Release 2.1 dropped such a word as late. From release 3.3 on a word has one placement, against the time base and from release 3.4 at or after L (rows S10 and S14), so the case no longer arises.
      - none: the phase of ``lag_cases`` that covered it up to release 3.2 gave way to the restarts of row S10
    * - S9
      - Each engine kept its progress time from before a stop until its first bound after the restart, and the pairing unit took it as a bound. A restart whose stamps lie behind that progress, cut by a second stop a few cycles after its first words, brought plate 0's first single to the pairing unit a cycle before its plate's first bound, and the RTL's own assertion that no single is older than its plate's progress fired. Read from the RTL, a plate whose stores block at the start of R would keep the old progress while the other plate's singles arrive, so that their first windows could be judged early and their pairs lost; no run has shown this.
@@ -321,7 +322,7 @@ Every fix stands in the specification, the interface document or the integration
    * - S10
      - A board that falls more than half a stamp period behind the others was placed a stamp period wrong. On a recent lane that had left the joined state by lag, a catch-up step of more than 512 cycles read as a step back, so the board's words were dropped and L drifted into the wrong period, and the lane never rejoined while the board kept sending. At a restart after stop, a board 565 cycles behind read as 459 cycles ahead, took the leading time and R with it, and the boards in step lost every hit, whichever board's word came first.
      - serious
-     - The release unit keeps a time base T that runs on through stop, and every word is placed in the window from 960 cycles before T to 64 cycles after it; a board may trail the others by up to 900 cycles, which the interface document states as a board requirement (Lane ingress, Time base). Release 3.3.
+     - The release unit keeps a time base T that runs on through stop, and a lane that is not recent places its word in the window from 960 cycles before T to 64 cycles after it; a board may trail the others by up to 900 cycles, which the interface document states as a board requirement (Lane ingress, Time base). Release 3.3, with the placement of recent lanes of row S14 from release 3.4.
      - bench ``stale`` (lane 3 caught up by one step of 600 cycles, then 20 paired hits) and ``lag_cases`` (two restarts with lane 3 640 and 860 cycles behind, lanes 0 and 2 sending first in one and lane 3 in the other), which fail on the RTL of release 3.2 (run record "Release 3.3")
    * - S11
      - A hit that joined its lane as R moved was checked against R a cycle after the join, but the lane entered R only two cycles after it, and R held only in the cycle in which the lane turned live. In the cycle between, R advanced on the other lanes past the stored hit, the engine's progress followed, and the hit's single reached the pairing unit after its plate's progress: the RTL's assertion fired, or the prompt pair was lost and a delayed event sent with a time difference far outside the window.
@@ -338,3 +339,18 @@ Every fix stands in the specification, the interface document or the integration
      - minor
      - Both inputs take their 10 ns budget against the falling edge (``-clock_fall``); the crossing bound on ``spi_cs_n`` is unchanged, since a bounded path starts at the input delay alone (integration notes, SPI). Release 3.3.
      - sign-off slack and the data sheet of the release run of release 3.3
+   * - S14
+     - A lane whose board had a backlog placed its words against T alone, at most 64 cycles after it. With every board lagging 150 to 200 cycles, T had been taken back to the lagging words (row S15) or set from them at ``rst_n``, so when one board's backlog emptied its next word lay about 176 cycles after T, was placed a stamp period behind, read as older than L and was dropped; the lane never joined again while the others lagged, and every hit of its modules was counted in LATE (20 of 20 pairs lost in one run, and 6 of 20 hits with one lane enabled alone). The same followed a ``rst_n`` while every board lagged alike.
+     - serious
+     - A recent lane places its word at or after its last time as well as in T's window, so its own order settles the period of its next word however far it steps forward, and the word raises T (Lane ingress, Time base). Release 3.4.
+     - bench ``lagging``, its first, second and fourth phases (every board lagging while lane 2's backlog empties, the same after ``rst_n``, and lane 0 enabled alone 227 cycles behind and caught up), which fail on the RTL of release 3.3 with LATE2 at 20, lane 2 neither joined nor live, and LATE0 at 20
+   * - S15
+     - After 192 cycles with a recent lane and no word within 128 cycles of T, the next word took T in running too. A lane enabled alone whose board lagged 220 cycles took T back to its own time, and the lanes enabled again 500 cycles later led T by more than 64 cycles, were placed a stamp period behind and lost every hit as late until that board caught up.
+     - serious
+     - The check that lets a word take T runs only from a restart after stop until a word confirms or takes T (Time base). Release 3.4.
+     - bench ``lagging``, its third phase (lane 0 enabled alone 200 cycles behind for 500 cycles, then every lane with 20 pairs), which fails on the RTL of release 3.3 with lanes 1 to 3 out of STATUS and PROMPT at 0
+   * - S16
+     - With every lane disabled or in reset for about 730 cycles in running, R held while T ran on, and the first lane back moved R by more than half a stamp period. The engines' progress, which moves forward only in 16-bit comparisons, read the new bound as earlier than itself and held, so singles reached the pairing unit older than their plate's progress: the RTL's assertion fired, and with assertions off a MULTIPLE and a DELAYED were counted that the traffic did not hold, or a prompt pair was lost.
+     - serious
+     - While no lane is joined and recent, R follows T less 320 cycles, so it keeps up with the boards' time and the first lane back moves it by less than 400 cycles (Release time). Release 3.4.
+     - bench ``lagging``, its fifth phase (every lane disabled for 730 cycles, lane 0 back alone, then every lane with pairs), and ``errors`` (every lane held in reset for 730 cycles, then back with traffic at once), which trip the RTL's assertions that no single is older than its plate's progress or than the previous single of its plate on the RTL of release 3.3

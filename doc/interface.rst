@@ -116,11 +116,19 @@ Between words the frame bit is low and the data are ignored.
 A word whose row and column are both 31 is a time marker.
 It carries the lane's current time and no hit, and its energy is ignored.
 An idle board sends a marker at least every 128 core cycles, and within one lane words come in non-decreasing time order.
-The chip places each stamp in its stamp period against a time base that follows the latest word of any lane (specification, Time base), which needs these bounds from the boards, counted at the chip's pins:
+The chip places each 16-bit stamp in its stamp period of 1024 core cycles from the lane's own last word and from a time base that follows the latest word of any lane (specification, Lane ingress and Time base).
+What a 16-bit stamp cannot settle is left to the boards, counted at the chip's pins:
 
-- A board's stamps trail those of the leading board by at most 900 core cycles.
-- No word leads the latest word of the other lanes by 32 core cycles or more, once the time that has passed since that word is added.
-- The first word after ``rst_n`` comes from a board within 32 core cycles of the leading board, and so does the first word after 192 cycles in which every board has sent only words more than 128 cycles behind the chip's time base (when every board has restarted its stamps, for example).
+- A board's stamps trail the leading board's time by at most 900 core cycles at any time, the leading board's time being the latest stamp that any board has sent plus the core cycles since.
+- A lane's successive words lie less than 1024 core cycles apart in time, unless 192 cycles or more pass between them.
+- The first word after ``rst_n`` comes from a board within 32 core cycles of the leading board. After a stop in which every board has moved its stamps, so does the first word after the restart's check of the time base has run 192 cycles with no word within 128 cycles of it.
+- The first word of a lane that is not recent (after a lane reset, an enable, a silence of 192 cycles or a restart) leads the leading board's time by less than 32 core cycles.
+
+A recent lane's step forward, and a lane that lags in running, are bounded by nothing else.
+Two cases within these bounds are known to go wrong, and no run covers them:
+
+- After a stop in which every board has moved its stamps, the words of the restart are placed against the time base kept through the stop until the check takes it again, so boards whose new stamps lie on both sides of the edge of its window (960 cycles behind it and 64 ahead) can be placed a stamp period apart.
+- When a lane is the only one in the release time and trails the time base by more than about 450 cycles (the other lanes disabled while their boards keep sending, say), lanes that then join in step move the release time by more than half a stamp period, and the stored hits of the two times can no longer be ordered by their 16-bit stamps.
 
 The receiver writes a word into the lane FIFO on the rising edge of rxK_clk after the one that captures its last beat; rxK_clk may stop between words only after that edge.
 
@@ -384,7 +392,7 @@ Counters, at address 20 plus the number:
      - words cut short, out of range or from another lane's module, by lane
    * - 16 to 19
      - LATE0 to LATE3
-     - hits older than their lane's last word or than the release time, by lane
+     - hits older than the release time, by lane
    * - 20
      - SINGLE_DROP
      - singles lost because a singles queue was full
@@ -414,10 +422,14 @@ Requests that meet
      - the event on the wire completes; at its end every queued event is dropped as OUTPUT_RESET in Resets says, and the sequence number restarts at 0; ``tx_clk`` keeps running
    * - stop during traffic
      - words read from the lane FIFOs after stop reached the core are discarded without a count; every hit already accepted is processed by the flush
-   * - a word older than L on a lane that has left the joined state but is still recent, at or after the release time
-     - a hit is dropped and counted in LATE of its lane, a marker is dropped without a count; L, the lane's watermark and JOINED keep their values, and the lane joins on a later word that is not older than L and is at or after the release time
    * - a board that falls more than LAG_LIMIT behind the leading lane and later catches up, by a step of any size within the bounds of Lane words
      - while it is behind, its lane is stale by lag and its hits are counted in LATE of the lane; the lane joins on its first word at or after the release time once the board has caught up, and its hits are then taken and paired
+   * - a board whose backlog empties while every other board still lags, in running or after ``rst_n``
+     - its next word is placed after its lane's last time, however far ahead of the time base, and raises the time base; the lane stays joined and live and its hits are taken and paired, and the other lanes stay live while they trail it by no more than LAG_LIMIT
+   * - one lane enabled alone while its board lags the others, which keep sending, and the other lanes enabled again later
+     - the time base keeps the time of the leading board; the lanes enabled again join on their first word at or after the release time, and their pairs are found
+   * - every lane disabled, in reset or silent in running, then back
+     - while no lane is joined and recent the release time follows the time base less 320 core cycles; a lane back no more than 256 cycles behind the time base joins on its first word, one further behind has its hits before the release time counted in LATE until it joins; every pair of the hits taken is found and counted
    * - first words of two lanes in one core cycle after ``rst_n``, across a stamp wrap
      - the lower lane's word sets the time base and the other is placed against it, so both keep their order and every hit is taken
    * - a word that joins a lane whose watermark is more than LAG_LIMIT behind the leading time
@@ -433,7 +445,7 @@ Requests that meet
    * - stop released before the flush has ended
      - the restart waits for the end of the flush
    * - stop released after the end of the flush, with every board's stamps moved by the same amount during the stop (boards that restart their stamps together, say)
-     - the restart acts as after ``rst_n``, except that the time base keeps running until words more than 128 cycles behind it take it: R and both plates' progress times start afresh, every prompt and delayed pair among the singles of the restart is found and counted, and none is formed with a single from before the stop. A move that brings the words to within a few cycles of 64 cycles ahead of the time base is outside the bounds of Lane words, and it can place a lane's first word of the restart a stamp period behind until the lane's next word
+     - the restart acts as after ``rst_n``, except that the time base keeps running until the restart's check takes it from a word after 192 cycles with no word within 128 cycles of it: R and both plates' progress times start afresh, every prompt and delayed pair among the singles of the restart is found and counted, and none is formed with a single from before the stop. A move that places the boards' words on both sides of the edge of the time base's window can place lanes a stamp period apart (Lane words)
    * - stop released after the end of the flush, with the other boards' stamps running on and one board up to 900 cycles behind them
      - that board's lane is stale by lag and its hits are counted in LATE of the lane, whichever board's word comes first; the other lanes restart as above
 

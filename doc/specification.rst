@@ -67,7 +67,7 @@ Time is counted in ticks of 1/64 core cycle.
 Hit stamps are 16 bits wide and wrap every 1024 core cycles.
 The lane ingress extends each lane's stamps to a 24-bit wide time, which wraps every 262,144 core cycles (1.97 ms).
 Every comparison of two times, and every maximum, minimum and difference, uses the signed modular difference of their width: a is later than b when a - b, taken modulo 2^24 (or 2^16 for stamps) as a signed number, is positive.
-This is exact because every live time lies within 512 cycles of R, so acquisition runs indefinitely across both wraps.
+This is exact while every live time lies within 512 cycles of R, which the release time keeps (see Release time) except in one case that the interface document names (Lane words), so acquisition runs indefinitely across both wraps.
 
 Lane ingress
 ------------
@@ -77,17 +77,18 @@ While the lanes do not accept words (during stop), while the lane is disabled, a
 Words flagged by the receiver are counted in PARITY or FORMAT and dropped.
 
 The ingress keeps the lane's last wide time L and a joined flag.
-It places every word that it takes against the time base T (see Time base): the stamp s becomes the wide time u that lies at most 960 cycles before T and less than 64 cycles after it, u = F + ((s - F[15:0]) mod 2^16) with F = T - 61,440 ticks.
-This holds on every lane, joined or not, so a board that trails the others by most of a stamp period still has its words placed in their own period.
-On a recent lane a word whose u is before L is older than the lane's last word: it is dropped, a hit is counted in LATE, and the word neither moves L nor joins the lane, even when it is at or after R.
-L therefore never moves backward while a lane is recent.
+It places every word that it takes at a wide time u whose low 16 bits are the word's stamp s.
+On a lane that is not recent, u lies at most 960 cycles before the time base T and less than 64 cycles after it (see Time base), u = F + ((s - F[15:0]) mod 2^16) with F = T - 61,440 ticks.
+A board that trails the others by most of a stamp period thus still has its first word placed in its own period.
+On a recent lane, u is the earliest such time that is at or after both F and L.
+A lane's words come in time order, so its own last time settles the period of its next word, however far a lagging board steps forward when its backlog empties, and a lane placed a period early is set right by its next word.
+Every word that passes the receiver's checks moves L, so L never moves backward while a lane is recent.
 
 The offset-corrected time of a hit is c = u + offset of its module, and its store entry keeps c[15:0].
 While R is valid, a hit with c below R is dropped and counted in LATE, whether the lane has joined or not.
 A lane that has not joined joins on its first word (hit or marker) whose time, c for a hit, is at or after R, or on its first word while R is invalid.
 A marker's time is u plus the smaller of the lane's two offsets; a marker is never counted.
-Every word that passes the receiver's checks and is not older than L moves L, including hits dropped as late or for a full store.
-A hit whose store is full is dropped and counted in STORE_DROP, and still moves L.
+A hit whose store is full is dropped and counted in STORE_DROP.
 
 The lane's watermark is L plus the smaller of its two module offsets.
 The lane is recent while a word that passed the receiver's checks arrived within the last 192 cycles.
@@ -106,7 +107,11 @@ Its JOINED bit reads 1 for up to two cycles before the lane leaves the joined st
 
 The release time R never moves backward.
 Each cycle it becomes the later of itself and the earliest live watermark less the cluster window.
-It holds in every cycle in which a lane is joined and recent but was not live in the cycle before, because the hits that join a lane are checked against R before the lane takes part in it.
+While no lane is joined and recent, R follows the time base instead: in each such cycle in which the lanes accept words and no lane takes a word, it becomes the later of itself and T less 320 cycles.
+R therefore keeps up with the boards' time while every lane is out (disabled, in reset or silent), and the first lane back moves it by less than 400 cycles, well within half a stamp period.
+The 320 cycles cover the largest LAG_LIMIT, an offset and the largest cluster window, so a lane that comes back no more than 256 cycles behind T joins with no loss, and one further behind joins once its words reach R.
+A cycle in which a lane takes a word leaves R in place, because that word's hit is checked against the R with which it joined.
+R holds in every cycle in which a lane is joined and recent but was not live in the cycle before, because the hits that join a lane are checked against R before the lane takes part in it.
 After ``rst_n`` or the end of stop, R stays invalid until every enabled lane is live or 256 cycles have passed since the first word, and then starts at the earliest live watermark less the cluster window.
 A store entry is eligible once R is valid and its time is before R[15:0].
 
@@ -117,9 +122,13 @@ The release unit keeps a time base T, a wide time that follows the boards' prese
 After ``rst_n`` T is invalid, and the first word that any lane takes sets it to the word's stamp with the upper 8 bits zero.
 Words that other lanes take in the same cycle are placed against that first word, the lowest lane's word counting as the first.
 From then on T advances by 64 ticks every cycle, and a word later than T raises it to the word's time.
-A word confirms T when it lies no more than 128 cycles before T.
-After 192 cycles in which the lanes accept words and some lane is recent, but no word confirms T, the next word becomes T, because every board has then moved its stamps (during a stop, for example).
-T keeps running through stop, lane resets and disabled lanes, so the words of a restart are placed against the time that the boards in step kept.
+A recent lane's word can lie well after T (a board whose backlog empties while every other board still lags), and it raises T that far.
+T keeps running through stop, lane resets and disabled lanes, so the words of a restart are placed against the time that the boards kept.
+
+Because the boards may have moved their stamps during a stop, a restart starts a check of T.
+A word that lies no more than 128 cycles before T, or after it, confirms T and ends the check.
+After 192 cycles of the check in which the lanes accept words and some lane is recent, but no word confirms T, the next word becomes T and the check ends.
+Outside this check no word takes T, so a lane that trails far behind in running, even alone, is a lagging lane and leaves T at the time that the other boards set.
 
 The interface document (Lane words) gives the bounds within which the boards keep their stamps.
 They leave 60 cycles of the 960 and 32 of the 64 for the lanes' different transport delays and for T following a word late.
@@ -472,7 +481,7 @@ the enable is low. Every bench run evaluates these assertions.
      - Hold mux
    * - lane ingress
      - ``last_time``, ``watermark_time`` (48)
-     - a taken word that is not older than the lane's last time (``take && !old_word``)
+     - a taken word (``take``)
      - none
    * - pending store
      - ``head`` (36)
@@ -500,8 +509,8 @@ the enable is low. Every bench run evaluates these assertions.
      - none
    * - release unit
      - ``release_register`` (24)
-     - no restart, and the start of R, or any candidate while R is valid
-     - kept on the compare with R
+     - no restart, and the start of R, or while R is valid any candidate or a cycle in which R follows T
+     - kept on the compares with R
    * - occupancy
      - ``store_peak`` (9)
      - a clear, or a store level above the peak
