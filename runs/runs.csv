@@ -145,3 +145,9 @@ probe_loops_7d1c817,7d1c817,make liberty-probe and make loop-slack on the releas
 release_check_7d1c817,7d1c817,signoff run --release on the release clone (8 threads),+0.341,,+0.074,,0,,,"SIGNOFF PASS, release true, 30 passed, record 17 of 17, 1703 s"
 picture_3_3,7d1c817,make routed-picture on the release DEF 2a76163a,,,,,,,,"doc/images/routed.png redrawn"
 ci_e7c6b0f,e7c6b0f,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"10 passed, 0 failed, 557 s"
+layout_34_follow_register,7604d49,make finish (8 threads) of the first 3.4 RTL (R following T less LAG_LIMIT and the window through a register),+0.288,0.000,+0.083,,0,,61347,"routed utilization 52.7% (size report fail); synthesis 46,940 cells and 14,537 registers against 45,529 and 14,512 in release 3.3"
+layout_34_constant_follow,7604d49+,make finish (8 threads) with R following T less a constant 320 cycles and no register,+0.482,0.000,+0.076,,0,1361798,60429,"routed utilization 52.57% (size report fail); synthesis 46,096 cells"
+layout_34_period_step,82fb2fe,make finish (8 threads) with a recent lane's word moved one period on from its window place,+0.433,0.000,+0.078,,0,1363979,60683,"not kept: routed utilization 52.63%, synthesis 45,881 cells; a lane's next word could be placed a period early after two lanes stepped ahead of T in one cycle"
+layout_34_early_selects,82fb2fe+,make finish (8 threads) of the period-step form with the join sign and the watermark's upper byte chosen after two ready sums,+0.319,0.000,+0.075,,0,1361054,60646,"not kept: routed utilization 52.55%, synthesis 45,965 cells"
+layout_34_candidate_follow,82fb2fe+,make finish (8 threads) of the period-step form with T offered through the first pair's candidate,+0.309,0.000,+0.071,,0,1361448,60994,"not kept: routed utilization 52.56%"
+layout_34_chosen,5887858,make finish (8 threads) of the committed 3.4 RTL (the constant-follow form again),+0.482,0.000,+0.076,,0,1361798,60429,"routed utilization 52.57%, equal to layout_34_constant_follow; core_clk skew 0.522 ns slow, 0.191 ns fast; lane report pass"
