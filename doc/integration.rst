@@ -8,7 +8,7 @@ The pins, events and registers are given in the interface document, and the beha
 These notes describe release 3.3, and every figure below names the run that gave it.
 Release 3.3 lays out the RTL of release 3.0 with the time base of the lane ingress and the release unit, and the flow builds it from the RTL of commit 7d1c817.
 The lane ingress and the release unit keep a time base T (specification, Time base).
-Every word is placed in the window from 960 cycles before T to 64 cycles after it, T runs on through stop, and R holds while a lane that has joined is not yet live.
+A lane places its word in the window from 960 cycles before T to 64 cycles after it and, while it is recent, at or after its own last word; T runs on through stop, a word takes it only in the check that a restart starts, R holds while a lane that has joined is not yet live, and R follows T less 320 cycles while no lane reports.
 The boards must therefore keep their stamps within the bounds given under Interfaces.
 Clock gates stop the clocks of the busy register groups (specification, Clock gates), and the constraints time the SPI inputs against the falling edge of ``spi_sck`` (see Interfaces).
 The block is closed, signed off and handed off on the IHP SG13G2 kit's own timing views, where releases up to 3.1 used the OpenROAD platform's copies (see Timing views).
@@ -299,7 +299,7 @@ Interfaces
 Each front-end board launches its lane's data and frame bit on the falling edge of its ``rxK_clk``, and they must change only within 2.0 ns either side of that edge.
 The acquisition board needs 5.0 ns setup and 1.5 ns hold at its pins, to the rising edge of ``tx_clk``.
 SPI has 10 ns of input delay on ``spi_mosi`` and ``spi_cs_n`` from the falling edge of ``spi_sck``, on which a mode 0 controller launches them, and 10 ns of output delay on ``spi_miso``.
-Each front-end board must also keep its time stamps within the bounds of the interface document (Lane words): at most 900 core cycles behind the leading board, never 32 cycles or more ahead, and in step with the leading board for the first word after ``rst_n`` and for the first word after 192 cycles without a word near the chip's time base.
+Each front-end board must also keep its time stamps within the bounds of the interface document (Lane words): at most 900 core cycles behind the leading board, successive words less than 1024 cycles apart unless 192 cycles pass between them, in step with the leading board for the first word after ``rst_n`` and after a moved-stamp restart's check, and less than 32 cycles ahead for a lane's first word after a reset, an enable or a silence. The same section names the two cases within these bounds that are known to go wrong.
 ``rst_n`` and ``stop`` are asynchronous.
 
 Pad list
