@@ -97,19 +97,21 @@ longer than half a stamp period (S16).
      - ``FIGURE catchup_hits_per_cycle`` (N over the longer probe count), OCCUPANCY maxima (checked
        against the model's store backlog), ``FIGURE cycles``; activity for power
    * - ``registers``
-     - Reset value of every register (41 of them, and the scatter table's, are read in the idle stretches of
-       ``errors``, ``overflow``, ``stop``, ``selection``, ``lagging``, ``workload``, ``stale`` and ``pairing``, where
-       nothing has written them or counted in them by then), write and read back, DELAY and LAG_LIMIT clamps,
+     - Reset value of every register (41 of them, and the scatter table's, are read in idle stretches where
+       nothing has written them or counted in them by then: LAG_LIMIT in this run's wait for its last pair after
+       its last ``rst_n``, the others in ``errors``, ``overflow``, ``stop``, ``selection``, ``lagging``,
+       ``workload``, ``stale`` and ``pairing``), write and read back, DELAY and LAG_LIMIT clamps,
        read-only and unused addresses, CONTROL actions reading 0, LANE_IN_RESET, offset writes accepted while
        the lane is disabled or in reset and refused otherwise, OFFSET_REFUSED and STATUS_CLEAR. SPI: transfers
        cut by ``spi_cs_n``, clock edges after the 48th bit, a transfer cut by ``rst_n``, a transfer begun in
        reset with a whole write header after the release, and a write in the first ``spi_sck`` cycle after
-       ``rst_n`` rises. Then, from an idle start, a pair whose hits are 40 cycles older than the first word of
-       all and arrive while R is invalid (both are stored), and a pair followed by markers that take both
-       plates' progress 16 ticks past the end of its prompt window and then by silence, so that it must be sent
-       without later traffic. Lane 0 reset twice while its board's clock is stopped, the reset released and the
-       clock restarted: a word whose first beat is on the second rising edge is lost, one on the third edge is
-       received.
+       ``rst_n`` rises. Then, from an idle start, a pair whose hits are 40 cycles older than the first word of all
+       and arrive while R is invalid (both are stored), and a pair followed by markers that take both plates'
+       progress 16 ticks past the end of its prompt window and then by silence. PROMPT is read 180 cycles after
+       those markers, while the silence still holds R and before R follows T, and must count the pair, so a
+       plate's progress that stops half a cycle short of its bound fails the read. Lane 0 reset twice while its
+       board's clock is stopped, the reset released and the clock restarted: a word whose first beat is on the
+       second rising edge is lost, one on the third edge is received.
      - R8, R15, R17
      - 
      - 
@@ -118,13 +120,15 @@ longer than half a stamp period (S16).
        (one count), words cut after 1, 5 and 9 beats followed at once by a good word, a module of another
        lane, rows and columns above 22, 31 in one field only. Two hits with one stamp. Reads of counting
        counters, a refused offset write in traffic, a counter clear in traffic and one in a quiet spell (with
-       OCCUPANCY cleared). All lanes held in reset together for 730 cycles with ``stop`` low, while R follows
-       T. Each lane comes back with a hit stamped 450 cycles before its release, which lies before R and is
-       counted late, and a marker in step, traffic with pairs follows at once, and STATUS is read with every
-       lane joined and live. Error words on a disabled lane (not counted).
+       OCCUPANCY cleared). Later in that spell lane 2 falls silent for 174 cycles, which holds R, while lane 3
+       sends 13 hits on module 6 and lanes 0 and 1 send markers, and OCCUPANCY must then show store 6's backlog,
+       which no other store reaches in the run. All lanes held in reset together for 730 cycles with ``stop`` low,
+       while R follows T. Each lane comes back with a hit stamped 450 cycles before its release, which lies before
+       R and is counted late, and a marker in step, traffic with pairs follows at once, and STATUS is read with
+       every lane joined and live. Error words on a disabled lane (not counted).
      - R15, R17, R19
      - S16
-     - 
+     - OCCUPANCY of store 6 alone (13 entries, checked from 9 to 19)
    * - ``resets``
      - OUTPUT_RESET while a burst of nine events is on the wire and queued, with the sequence restart and
        the drops counted. Lane 2 falls 100 cycles behind and is reset in traffic; words from the release on
@@ -286,14 +290,19 @@ Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of sign-off leaves a few faults that no short test can see at the pins.
-In two runs of ``make signoff-function`` on the testbench whose ``stop`` run restarts while R waits, the check
-caught 26 of the 30 mutants of its sample (86.7%, against a bar of 85%) and 19 of the 20 control mutants that were
-not proved equivalent (95%), with the same survivors both times.
-Mutant 1 of that sample, the hit stage's check against R with R's valid bit inverted, is caught by ``stop`` in the
-restart whose hits arrive while R waits, and it survived every run before that restart was added.
-The survivors are mutants 9, 18, 19 and 20 of the sample and mutant 99 of the control draw, which the first five
-rows below describe in that order. The last two rows are survivors of the control sample on the RTL of release
-3.0, which the current samples do not draw.
+In ``make signoff-function`` on the RTL of release 3.4 with the runs of the timing table below, the check caught 26
+of the 30 mutants of its sample (86.7%, against a bar of 85%) and 17 of the 20 control mutants that were not proved
+equivalent (85%, against a bar of 70%).
+Mutant 11 of that sample, a plate maximum of OCCUPANCY that skips store 6, is caught by the store fill in the quiet
+spell of ``errors``, and mutant 14, bit 5 of plate 1's progress bound stuck at 0, by the PROMPT read of ``registers``
+while the silence after its close pair holds R.
+Both faults need a read at a chosen point. R follows T once every lane is silent, so the close pair is sent in the
+end whatever the progress, and within the bounds of Lane words a store holds only a few dozen entries, so store 6
+must fill while every other store stays nearly empty.
+The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 100, 96 and 98 of the control draw, which the
+first seven rows below describe in that order. Replays of mutants 96, 98 and 100 alone in ``errors`` and
+``registers`` pass. The last two rows are survivors of the control sample on the RTL of release 3.0, which the
+current samples do not draw.
 
 .. list-table::
    :header-rows: 1
@@ -329,11 +338,22 @@ rows below describe in that order. The last two rows are survivors of the contro
        passing run can hold one
      - a core clock much slower than the rx clock, which is outside the specification
    * - the column compare of lane 3's marker decode lost, so that a word with row 31 counts as a marker
-       (control mutant 99)
+       (control mutant 100)
      - the receiver flags every word with row 31 and another column as out of range (or as a parity
        error), and the ingress uses the marker flag only for words that pass the receiver. The
        ``errors`` run sends such words on every lane
      - nothing at the pins, since the fault changes no output
+   * - store 7's full flag raised only while a pop is held instead of only while none is (control mutant 96)
+     - the flag needs the store's count to reach 256 entries, which the bounds of Lane words keep out of
+       reach (see above), so it stays low with or without the fault
+     - a board whose stamps stand still, which is outside the bounds of Lane words
+   * - bit 19 of lane 2's last time L taken as set in the upper byte that a word placed after L gets when its
+       stamp does not wrap past L's (control mutant 98)
+     - the upper byte is used only for a word on a recent lane that the ingress places after L rather than in
+       T's window, and the fault changes it only while bit 19 of L's wide time is clear. The fault passed all
+       twelve runs, and which of the two conditions their lane 2 words miss has not been traced
+     - a recent lane 2 word more than 64 cycles ahead of T, without a stamp wrap after L, in a run whose wide
+       time has bit 19 clear at that point
    * - the release register's clock enable takes lane 2 as seen before the epoch, so that its clock runs in
        every cycle until the epoch is set
      - the release register sits behind a clock gate on a superset of its load condition and keeps its hold
@@ -420,7 +440,7 @@ four-state simulator gives the same figures.
    * - ``workload``
      - 16,736
    * - ``registers``
-     - 41,017
+     - 40,826
    * - ``errors``
      - 18,674
    * - ``resets``
@@ -442,13 +462,13 @@ four-state simulator gives the same figures.
    * - ``lag_cases``
      - 19,885
    * - all twelve
-     - 215,568
+     - 215,377
 
-Sign-off's bench item took 30 s and 37 s for an earlier form of the runs, 214,628 cycles in all, in the two runs of
-``make signoff-function`` named under Faults that no run can show, in which the coverage and mutant checks ran beside
-it on a machine at a load average of 10 to 14. It has not been timed with the runs above.
-Verilator simulates only about 4,000 to 6,500 core cycles a second of this RTL on the build machine (33.2 s for the
-twelve runs in the ``make bench-verilator`` of the table), because every gated register, FIFO entry and queue entry
-has its own clock gate and so its own clock, and the figure varies by a fifth from one run to the next on a shared
-machine. That is why the reset values of the scatter table and of most other registers are read in the idle
-stretches of other runs, and why the runs' waits for traffic are kept short.
+Sign-off's bench item took 28 s with the runs above, in the ``make signoff-function`` named under Faults that no run
+can show, which ran the coverage and mutant checks beside it with six threads.
+Verilator simulates only about 4,000 to 6,500 core cycles a second of this RTL on the build machine (39.1 s for the
+twelve runs in the ``make bench-verilator`` of the table, with four threads and the four-state simulator running
+beside it), because every gated register, FIFO entry and queue entry has its own clock gate and so its own clock,
+and the figure varies by a fifth from one run to the next on a shared machine. That is why the reset values of the
+scatter table and of most other registers are read in the idle stretches of other runs, and why the runs' waits for
+traffic are kept short.

@@ -848,8 +848,9 @@ def scatter_resets(indices):
 # or counted in them by then
 UNUSED_ADDRESSES = (0x0E, 0x0F, 0x18, 0x1F, 0x35, 0x3F, 0x60, 0x7F)
 IDLE_RESET_READS = {
+    "registers": [M.LAG_LIMIT],
     "errors": [M.CLUSTER_WINDOW, M.PROMPT_WINDOW, M.DELAY, M.COMPTON_EDGE, M.ENERGY_WINDOW, M.PAIR_MASK,
-               M.LAG_LIMIT, M.PROBE_COUNT, M.PROBE_CYCLES0, M.PROBE_CYCLES1, M.OFFSET_BASE, M.OFFSET_BASE + 1],
+               M.PROBE_COUNT, M.PROBE_CYCLES0, M.PROBE_CYCLES1, M.OFFSET_BASE, M.OFFSET_BASE + 1],
     "overflow": [M.COUNTER_BASE + M.COUNTER[name] for name in
                  ("PARITY0", "PARITY1", "PARITY2", "PARITY3", "FORMAT0", "FORMAT1", "FORMAT2", "FORMAT3",
                   "SINGLE_DROP")],
@@ -992,7 +993,13 @@ def case_registers():
     case.write(M.CONTROL, ALL_LANES)
     first = case.now + 40
     lane_edges(case, first)
-    case.wait(first + 760)
+    idle = idle_resets("registers")
+    case.fill_reads(first + CLOSE_READ, idle)
+
+    # read PROMPT while the silence after the close pair holds R, before R follows T
+    case.wait(first + CLOSE_READ)
+    case.read(M.COUNTER_BASE + M.COUNTER["PROMPT"], model=counter_check(M.COUNTER["PROMPT"]))
+    case.wait(max(case.now, first + 760))
 
     # lane 0 reset released while its board's clock is stopped
     case.write(M.CONTROL, ALL_LANES | 0x10)
@@ -1009,11 +1016,32 @@ def case_registers():
     restart = case.now - SPI_CYCLES + SPI_WRITE_EFFECT + 40
     case.pause(0, held + 20, restart, 3, marker_word(0, 0x0300, parity_error=True), True)
     case.wait(restart + 80)
-    for name in ("PARITY0", "LATE0", "SINGLES0", "SINGLES1", "PROMPT"):
+    for name in ("PARITY0", "LATE0", "SINGLES0", "SINGLES1"):
         case.read(M.COUNTER_BASE + M.COUNTER[name], model=counter_check(M.COUNTER[name]))
     case.op("END")
-    case.run_models()
+    models = case.run_models()
+    check_close_read(case, models, first + CLOSE_READ + SPI_READ_SAMPLE)
     return case
+
+
+# Cycles from the first word of lane_edges to the PROMPT read that must find the close pair
+CLOSE_READ = 566
+
+
+def check_close_read(case, models, sample):
+    """The close pair counts well before the read, and R stays put from then until after it.
+
+    With R held a plate's progress stops 16 ticks past the pair's window, so a progress half a cycle short
+    leaves PROMPT one lower at the read."""
+    prompt = M.COUNTER["PROMPT"]
+    for model in models:
+        low, high = counter_range(case, model, prompt, sample)
+        if low != high:
+            raise CaseError("registers: PROMPT read at %d is not exact in timing %s" % (sample, model.timing.name))
+        segment = max(model.ingress.release_log)
+        moves = [cycle for cycle, _value in model.ingress.release_log[segment] if sample - 100 <= cycle <= sample + 60]
+        if moves:
+            raise CaseError("registers: R moves at %d, near the PROMPT read" % moves[0])
 
 
 def lane_edges(case, first):
@@ -1087,6 +1115,9 @@ def error_words(case, lane, send, rng):
     return send
 
 
+# Cycles from the start of the errors run's quiet spell to lane 2's silence that fills store 6
+STORE_FILL = 1050
+
 # Cycles that every lane spends in reset in the errors run, more than half a stamp period
 LANES_OUT = 730
 
@@ -1119,6 +1150,13 @@ def case_errors():
                    note="older than the release time")
         board.word(lanes_release + 20 + 3 * lane, marker_word(lane, board.board_stamp(lanes_release + 20)),
                    note="rejoin marker")
+
+    # lane 2 silent in the quiet spell while lane 3 sends module 6 hits, so that R holds and store 6 alone fills
+    fill = quiet + STORE_FILL
+    case.boards[2].silent(fill, fill + 160)
+    for index in range(13):
+        time = ticks(fill - 36 + WORD_SPACING * index)
+        case.boards[3].hit(time, 6, 5 * index % 23, 7 * index % 23, 505, note="store fill")
 
     # receiver errors on every lane, in traffic
     for lane in range(4):
@@ -1163,6 +1201,10 @@ def case_errors():
     case.note("quiet clear")
     case.counter_clear(ALL_LANES)
     case.op("OCCUPANCY", a=1, b=1, c=1, duration=SPI_CYCLES)
+    if case.now - SPI_CYCLES + SPI_READ_SAMPLE > fill - 40:
+        raise CaseError("errors: the store fill begins before the quiet clear's OCCUPANCY read")
+    case.wait(max(case.now, fill + 200))
+    fill_read = case.op("OCCUPANCY", a=0, b=64, c=1, duration=SPI_CYCLES)
 
     # every lane in reset for LANES_OUT cycles, then back with a hit older than the release time and traffic
     case.fill_reads(lanes_reset - SPI_WRITE_EFFECT, resets)
@@ -1191,9 +1233,17 @@ def case_errors():
     for lane, board in enumerate(case.boards):
         board.send_between(start, tail + 300 if lane == 1 else end)
     case.finish(counters="all")
-    case.run_models()
+    models = case.run_models()
     for record in rising:
         record["a"] = 0xFFFFFFFF
+
+    # store 6 must stand clear of every other store, or a plate maximum that skipped it could pass
+    store = max(m.ingress.store_max[6] for m in models)
+    others = max(max(m.ingress.store_max[:6] + m.ingress.store_max[7:]) for m in models)
+    if store - 4 <= others:
+        raise CaseError("errors: store 6 fills to %d, other stores to %d" % (store, others))
+    fill_read["a"] = (store - 4) << 16 | (store + 6)
+    print("  errors: store 6 fills to %d entries, the other stores to %d" % (store, others))
     return case
 
 
