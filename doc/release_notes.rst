@@ -13,6 +13,10 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - Commit
      - Layout
      - Run record
+   * - 3.4
+     - d5abaea
+     - new layout, RTL with the time base and release time repaired; core utilization outside the window
+     - "Release 3.4"
    * - 3.3
      - 7d1c817
      - new layout, RTL with the time base of the lane ingress and release unit, SPI inputs on the falling edge
@@ -49,6 +53,24 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - 20e0cd8
      - first layout
      - "Release 1.0"
+
+Release 3.4
+-----------
+
+Release 3.4 repairs three ways in which release 3.3 lost or misjudged data with legal input: a board whose backlog
+emptied while the other boards still lagged was placed a stamp period behind and dropped, in running and after
+``rst_n``; a lagging lane enabled alone took the time base in running, so the lanes enabled again lost their hits;
+and with every lane out for more than half a stamp period R moved past what the 16-bit comparisons after the stores
+can order. A recent lane now places its word at or after its own last time as well as in the time base's window, a
+word takes the time base only in the check that a restart starts, and R follows the time base less 320 cycles while
+no lane reports. The interface document states the boards' bounds as what a 16-bit stamp cannot settle and names two
+cases within them that are known to go wrong. The block is laid out again on the flow of release 3.3. The repair
+costs about 0.15 point of utilization, and the layout stands at 52.57%, outside the specification's 52.0% +- 0.5
+after five forms of the RTL were laid out; the miss is listed open. The run record "Release 3.4" gives the defects,
+the tests that fail on the 3.3 RTL and the layouts.
+
+Figures: setup +0.537 ns (func) and +0.522 ns (shift) and hold +0.074 ns, margin gate +0.178 ns, 40.03 mW at the
+workload, 52.57% utilization (open), core_clk skew 0.523 ns at slow, mutants 86.7% and 85%.
 
 Release 3.3
 -----------

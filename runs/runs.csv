@@ -151,3 +151,11 @@ layout_34_period_step,82fb2fe,make finish (8 threads) with a recent lane's word 
 layout_34_early_selects,82fb2fe+,make finish (8 threads) of the period-step form with the join sign and the watermark's upper byte chosen after two ready sums,+0.319,0.000,+0.075,,0,1361054,60646,"not kept: routed utilization 52.55%, synthesis 45,965 cells"
 layout_34_candidate_follow,82fb2fe+,make finish (8 threads) of the period-step form with T offered through the first pair's candidate,+0.309,0.000,+0.071,,0,1361448,60994,"not kept: routed utilization 52.56%"
 layout_34_chosen,5887858,make finish (8 threads) of the committed 3.4 RTL (the constant-follow form again),+0.482,0.000,+0.076,,0,1361798,60429,"routed utilization 52.57%, equal to layout_34_constant_follow; core_clk skew 0.522 ns slow, 0.191 ns fast; lane report pass"
+signoff_function_34,5ac5683,make signoff-function (8 threads) in the working copy,,,,,,,,"mutants 24 of 30 (fail, at least 26) and 17 of 20; survivors 11 and 14 new, caught at d5abaea by an OCCUPANCY read in errors and a PROMPT read in registers"
+signoff_function_34b,d5abaea,make signoff-function (6 threads) in the working copy,,,,,,,,"mutants 26 of 30 and 17 of 20; bench 28 s; twelve runs 215,377 core cycles"
+signoff_wc_34,d5abaea+,make signoff (8 threads) in the working copy on layout_34_chosen,+0.522,0.000,+0.074,,0,1361798,60429,"29 passed; record failed on the changed setup and excepted endpoints (no --record); drc and lvs pass; CHECKS OPEN: size_report"
+release_d5abaea,d5abaea,make signoff SIGNOFF_FLAGS=--record from a fresh clone beside the locked limits (empty HOME; 8 threads),+0.522,0.000,+0.074,,0,1361798,60429,"SIGNOFF PASS (29 passed, 5 not applicable), CHECKS OPEN: size_report at 52.57%, margin gate +0.178 ns, func setup +0.537 ns, 40.03 mW, core_clk skew 0.523 ns, 43 min 34 s"
+handoff_d5abaea,d5abaea,make handoff on the release clone,,,,,,,,"handoff: PASS"
+probe_loops_d5abaea,d5abaea,make liberty-probe and make loop-slack on the release clone,,,,,,,,"platform's views +0.674 ns setup slow, +0.087 ns hold fast; merge loops +0.581 and +0.821 ns, engine loops +1.016 and +0.822 ns, hold at least +0.135 ns at fast"
+picture_3_4,d5abaea,make routed-picture on the release DEF fe9deb9e,,,,,,,,"doc/images/routed.png redrawn"
+release_check_d5abaea,d5abaea,signoff run --release on the release clone (8 threads),+0.522,,+0.074,,0,,,"SIGNOFF PASS, release true, 30 passed, record 17 of 17, 1730 s; bench item 40 s"
