@@ -5,16 +5,20 @@ Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner, bu
 It takes hits from four front-end boards over source-synchronous lanes and sends coincidence events to the acquisition board, and an SPI port configures it and reads its counters.
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
-These notes describe release 3.3, and every figure below names the run that gave it.
-Release 3.3 lays out the RTL of release 3.0 with the time base of the lane ingress and the release unit, and the flow builds it from the RTL of commit 7d1c817.
-The lane ingress and the release unit keep a time base T (specification, Time base).
-A lane places its word in the window from 960 cycles before T to 64 cycles after it and, while it is recent, at or after its own last word; T runs on through stop, a word takes it only in the check that a restart starts, R holds while a lane that has joined is not yet live, and R follows T less 320 cycles while no lane reports.
+These notes describe release 3.4, and every figure below names the run that gave it.
+Release 3.4 repairs the time base and the release time of release 3.3 (design review, rows S14 to S16), and the flow of release 3.3 lays it out anew from the RTL of commit d5abaea.
+The lane ingress and the release unit keep a time base T (specification, Lane ingress, Release time and Time base).
+A lane that is not recent places its word in the window from 960 cycles before T to 64 cycles after it.
+A recent lane places its word at the earliest time with the word's stamp that lies at or after both the start of that window and the lane's own last time, however far after T that is.
+A word later than T raises T to its time.
+T runs on through stop, and a word takes it only in the check that a restart starts.
+R holds while a lane that has joined is not yet live, and while no lane is joined and recent R follows T less 320 cycles.
 The boards must therefore keep their stamps within the bounds given under Interfaces.
 Clock gates stop the clocks of the busy register groups (specification, Clock gates), and the constraints time the SPI inputs against the falling edge of ``spi_sck`` (see Interfaces).
 The block is closed, signed off and handed off on the IHP SG13G2 kit's own timing views, where releases up to 3.1 used the OpenROAD platform's copies (see Timing views).
 The clock tree's leaves are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, sized for a slew of 120 ps at the registers, with inverter pairs or buffers above them.
 Each SRAM's clock pin is hung on the tree 0.45 ns ahead of the latest ``core_clk`` register, but never more than 0.02 ns ahead of that aim, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
-The ``core_clk`` insertion from the pad is 2.369 ns and its skew, which counts the SRAMs' clock pins, 0.583 ns at the slow corner against the specification's 0.6 ns, and 1.027 and 0.229 ns at the fast corner (7d1c817 clock report).
+The ``core_clk`` insertion from the pad is 2.435 ns and its skew, which counts the SRAMs' clock pins, 0.523 ns at the slow corner against the specification's 0.6 ns, and 1.038 and 0.188 ns at the fast corner (d5abaea clock report).
 The layout reads the kit's SRAM views, whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
 Placement spreads the cells to a density of 0.80, and slews, loads and fanout are repaired once, after the clock tree (specification, Clock tree targets and Area).
 The layout tool's noise cures are off, and no analysis of the project or of sign-off judges crosstalk, which stands as a weakness (specification, Area).
@@ -22,9 +26,10 @@ The scan stitching keeps the two stages of each synchronizer in order on its cha
 The flow places 86 clusters of spare cells before global placement, none of them in use in this release, and repairs the routed layout on extracted parasitics.
 The GDS merge adds an own Metal1 fill of 1 um squares, 0.45 um from the wires and 1 um from transistors, and the kit's filler adds the top metals and the room left.
 The release must also keep a positive setup slack at the slow corner with every wire capacitance a tenth higher (``make margins``).
-The release run of commit 7d1c817 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.3").
-It gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and the project's own scripts ended CHECKS PASS, with the core utilization at 52.40% (see What was run).
-Its hand-off views were written from the flow's final database with ``make handoff``.
+The release run of commit d5abaea is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.4").
+It gave SIGNOFF PASS with 29 checks passed and 5 not applicable.
+The project's own scripts ended CHECKS OPEN on the size report alone, because the core utilization of 52.57% lies outside the specification's window of 52.0% +- 0.5, and ``signoff/pending`` lists that miss (see What was run).
+The hand-off views of that run were written from the flow's final database with ``make handoff``.
 The notes of earlier releases stand at their commits, which the release notes list.
 
 Deliverables
@@ -70,9 +75,9 @@ The three corners are the kit's slow corner (1.08 V core, 3.0 V I/O, 125 C), typ
 Timing views
 ------------
 
-Release 3.3 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
+Release 3.4 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
 The flow's view table (``flow/views.txt``) names them by corner for synthesis, the layout, the project's own reports and the hand-off, and sign-off's configuration names the same files.
-The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit 7d1c817 read the files below.
+The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit d5abaea read the files below.
 
 .. list-table::
    :header-rows: 1
@@ -102,26 +107,26 @@ The kit's cell LEF differs from the platform's only in its bus bit characters, a
 The kit's pad LEF has another corner site and 1 um wide obstructions over the 1 um filler, where the platform's are 80 um wide.
 None of these differences would change what the flow builds or what the checks read (run record "Timing views of the kit").
 The kit's pad Liberty also adds the analog pad ``sg13g2_IOPadAnalog``, which no instance of the chip uses.
-The final DEF and the hand-off netlist of the release run of commit 7d1c817 hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
+The final DEF and the hand-off netlist of the release run of commit d5abaea hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
 
-``make liberty-probe`` times the 3.3 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
+``make liberty-probe`` times the 3.4 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
 It is an analysis only, since sign-off and the hand-off read the kit's views.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Kit's views (7d1c817 sign-off)
-     - Platform's views (``make liberty-probe`` on the 7d1c817 build)
+     - Kit's views (d5abaea sign-off)
+     - Platform's views (``make liberty-probe`` on the d5abaea build)
    * - setup, functional mode, slow corner
-     - +0.341 ns
-     - +0.403 ns
+     - +0.537 ns
+     - +0.674 ns
    * - hold, functional mode, fast corner
      - +0.074 ns
      - +0.087 ns
    * - setup, shift mode, slow corner
-     - +0.553 ns
-     - +0.600 ns
+     - +0.522 ns
+     - +0.571 ns
    * - hold, shift mode, fast corner
      - +0.074 ns
      - +0.087 ns
@@ -171,29 +176,29 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 40.00 mW
-     - 7d1c817 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 40.03 mW
+     - d5abaea sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
-     - 11.07 mW
-     - 7d1c817 sign-off, as above
+     - 11.06 mW
+     - d5abaea sign-off, as above
    * - of which the standard cells and the SRAMs, the load of the drop analysis on ``VDD``
-     - 28.93 mW
-     - 7d1c817 sign-off, as above, the total less the pads
+     - 28.97 mW
+     - d5abaea sign-off, as above, the total less the pads
    * - of which the clock network
-     - 10.02 mW
-     - 7d1c817 sign-off, as above
+     - 9.97 mW
+     - d5abaea sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - 7d1c817 sign-off, as above, from the SRAM's typical Liberty power tables
+     - d5abaea sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
      - 0.018 mW
-     - 7d1c817 sign-off, as above
+     - d5abaea sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.198% (2.37 mV), at an AND-OR-invert gate (``sg13g2_a22oi_1``) in the logic of bit 3 of the plate 0 selector's weighed key register, at (1307, 1425) um
-     - 7d1c817 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
+     - 0.197% (2.37 mV), at a buffer (``sg13g2_buf_16``) of the ``core_clk`` tree, at (1277, 1666) um
+     - d5abaea sign-off, the load above, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.167% (2.00 mV), at an AND-OR-invert gate (``sg13g2_a22oi_1``) in the lane 0 ingress logic, on bit 6 of a module offset, at (1066, 1293) um
-     - 7d1c817 sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.18% (2.17 mV), at the test clock buffer (``sg13g2_buf_8``) of the lane 3 clock mux, at (1278, 1670) um
+     - d5abaea sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -242,24 +247,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.90 ns
-     - 1.17 ns
-     - 7d1c817 hand-off data sheet
+     - 0.88 ns
+     - 1.15 ns
+     - d5abaea hand-off data sheet
    * - ``core_clk``
      - fast
-     - 0.38 ns
+     - 0.36 ns
      - 0.50 ns
-     - 7d1c817 hand-off data sheet
+     - d5abaea hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 1.01 to 1.08 ns
-     - 7d1c817 hand-off data sheet
+     - 1.05 to 1.18 ns
+     - d5abaea hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
-     - 0.42 to 0.45 ns
-     - 7d1c817 hand-off data sheet
+     - 0.44 to 0.48 ns
+     - d5abaea hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -299,14 +304,18 @@ Interfaces
 Each front-end board launches its lane's data and frame bit on the falling edge of its ``rxK_clk``, and they must change only within 2.0 ns either side of that edge.
 The acquisition board needs 5.0 ns setup and 1.5 ns hold at its pins, to the rising edge of ``tx_clk``.
 SPI has 10 ns of input delay on ``spi_mosi`` and ``spi_cs_n`` from the falling edge of ``spi_sck``, on which a mode 0 controller launches them, and 10 ns of output delay on ``spi_miso``.
-Each front-end board must also keep its time stamps within the bounds of the interface document (Lane words): at most 900 core cycles behind the leading board, successive words less than 1024 cycles apart unless 192 cycles pass between them, in step with the leading board for the first word after ``rst_n`` and after a moved-stamp restart's check, and less than 32 cycles ahead for a lane's first word after a reset, an enable or a silence. The same section names the two cases within these bounds that are known to go wrong.
+Each front-end board must also keep its time stamps within the bounds of the interface document (Lane words).
+A board's stamps trail the leading board by at most 900 core cycles, and a lane's successive words lie less than 1024 cycles apart unless 192 cycles pass between them.
+The first word after ``rst_n`` comes from a board within 32 cycles of the leading board, and so does the first word after a restart's check of T has run 192 cycles with no word within 128 cycles of T, when every board moved its stamps during the stop.
+A lane's first word after a reset, an enable, a silence or a restart leads the leading board by less than 32 cycles.
+The same section names two cases within these bounds that are known to go wrong.
 ``rst_n`` and ``stop`` are asynchronous.
 
 Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit 7d1c817 (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit d5abaea (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -350,11 +359,11 @@ Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
 In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` edge at its pin at the slow corner for the east lanes (specification, Modes and test).
-The clock report of the release run of commit 7d1c817 does not measure that arrival, since it times functional mode only.
-The data sheet's shift-mode hold paths of the same run put it at 2.13 ns on lane 2 and 2.18 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (7d1c817 hand-off data sheet, late arrival with the hand-off's own parasitics).
+The clock report of the release run of commit d5abaea does not measure that arrival, since it times functional mode only.
+The data sheet's shift-mode hold paths of the same run put it at 2.26 ns on lane 2 and 2.22 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (d5abaea hand-off data sheet, late arrival with the hand-off's own parasitics).
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode from the lane pins by +0.57 ns at the slow corner and +0.25 ns at the fast corner, both on lane 0 (7d1c817 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode from the lane pins by +0.64 ns at the slow corner and +0.26 ns at the fast corner, both on lane 1 (d5abaea hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 The sign-off times shift and capture together in shift mode, and found these worst slacks.
 
@@ -367,30 +376,30 @@ The sign-off times shift and capture together in shift mode, and found these wor
      - Fast
      - Run
    * - setup at the registers
-     - +4.752 ns
-     - +6.313 ns
-     - +7.156 ns
-     - 7d1c817 sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
+     - +4.341 ns
+     - +6.119 ns
+     - +7.060 ns
+     - d5abaea sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
    * - setup at the outputs
-     - +0.553 ns
-     - +3.679 ns
-     - +5.286 ns
-     - 7d1c817 sign-off, ``spi_miso`` at every corner
+     - +0.522 ns
+     - +3.654 ns
+     - +5.260 ns
+     - d5abaea sign-off, ``spi_miso`` at every corner
    * - hold at the registers and SRAMs
-     - +0.260 ns
-     - +0.147 ns
+     - +0.252 ns
+     - +0.144 ns
      - +0.074 ns
-     - 7d1c817 sign-off, from a register of store 7 to its SRAM's data pin ``A_DIN[26]`` at the slow corner and ``A_DIN[24]`` at the typical corner, and from a register of store 6 to its SRAM's address pin ``A_ADDR[0]`` at the fast corner
+     - d5abaea sign-off, from a register of store 5 to its SRAM's data pin ``A_DIN[22]`` at the slow and typical corners, and from a register of store 4 to its SRAM's address pin ``A_ADDR[3]`` at the fast corner
    * - hold at the outputs
-     - +6.143 ns
+     - +6.160 ns
      - +3.604 ns
-     - +2.384 ns
-     - 7d1c817 sign-off, ``tx_valid`` at the slow and typical corners and ``tx_data[1]`` at the fast corner
+     - +2.379 ns
+     - d5abaea sign-off, ``tx_data[0]`` at every corner
    * - recovery
-     - +13.016 ns
-     - +15.874 ns
-     - +17.379 ns
-     - 7d1c817 sign-off, ``rst_n`` to a lane 3 capture register at the slow corner and to a register of pairing queue 1 at the typical and fast corners
+     - +12.133 ns
+     - +15.256 ns
+     - +17.044 ns
+     - d5abaea sign-off, ``rst_n`` to a lane 0 capture register at every corner
 
 .. list-table::
    :header-rows: 1
@@ -403,13 +412,13 @@ The sign-off times shift and capture together in shift mode, and found these wor
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 7,256, with 7 lockup latches
-     - 7d1c817, scan shift simulation of the final netlist
+     - 7,257, with 7 lockup latches
+     - d5abaea, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 7,256
-     - 7d1c817, scan shift simulation of the final netlist
+     - d5abaea, scan shift simulation of the final netlist
 
 The 86 spare flip-flops are on no chain, and both chains shifted without a mismatch in that simulation.
 
@@ -419,7 +428,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from the final database of the release run of commit 7d1c817, with the sign-off parasitics of that run.
+The figures below come from the final database of the release run of commit d5abaea, with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -450,68 +459,68 @@ The figures below come from the final database of the release run of commit 7d1c
      -
    * - 0
      - slow
-     - 0.223 ns
-     - 1.317 ns
-     - 4.777 ns
-     - 6.317 ns
-     - 1.540 ns
-     - 2.777 and 1.683 ns
+     - 0.401 ns
+     - 1.085 ns
+     - 4.599 ns
+     - 6.085 ns
+     - 1.486 ns
+     - 2.599 and 1.915 ns
    * - 1
      - slow
-     - 0.579 ns
-     - 0.895 ns
-     - 4.421 ns
-     - 5.895 ns
-     - 1.474 ns
-     - 2.421 and 2.105 ns
+     - 0.320 ns
+     - 1.170 ns
+     - 4.680 ns
+     - 6.170 ns
+     - 1.490 ns
+     - 2.680 and 1.830 ns
    * - 2
      - slow
-     - 0.438 ns
-     - 1.060 ns
-     - 4.562 ns
-     - 6.060 ns
-     - 1.498 ns
-     - 2.562 and 1.940 ns
+     - 0.427 ns
+     - 1.046 ns
+     - 4.573 ns
+     - 6.046 ns
+     - 1.473 ns
+     - 2.573 and 1.954 ns
    * - 3
      - slow
-     - 0.473 ns
-     - 1.010 ns
-     - 4.527 ns
-     - 6.010 ns
-     - 1.483 ns
-     - 2.527 and 1.990 ns
+     - 0.540 ns
+     - 0.918 ns
+     - 4.460 ns
+     - 5.918 ns
+     - 1.458 ns
+     - 2.460 and 2.082 ns
    * - 0
      - fast
-     - 0.256 ns
-     - 0.573 ns
-     - 4.744 ns
-     - 5.573 ns
-     - 0.829 ns
-     - 2.744 and 2.427 ns
+     - 0.317 ns
+     - 0.494 ns
+     - 4.683 ns
+     - 5.494 ns
+     - 0.811 ns
+     - 2.683 and 2.506 ns
    * - 1
      - fast
-     - 0.401 ns
-     - 0.406 ns
-     - 4.599 ns
-     - 5.406 ns
-     - 0.807 ns
-     - 2.599 and 2.594 ns
+     - 0.295 ns
+     - 0.517 ns
+     - 4.705 ns
+     - 5.517 ns
+     - 0.812 ns
+     - 2.705 and 2.483 ns
    * - 2
      - fast
-     - 0.320 ns
-     - 0.498 ns
-     - 4.680 ns
-     - 5.498 ns
-     - 0.818 ns
-     - 2.680 and 2.502 ns
+     - 0.325 ns
+     - 0.484 ns
+     - 4.675 ns
+     - 5.484 ns
+     - 0.809 ns
+     - 2.675 and 2.516 ns
    * - 3
      - fast
-     - 0.357 ns
-     - 0.452 ns
-     - 4.643 ns
-     - 5.452 ns
-     - 0.809 ns
-     - 2.643 and 2.548 ns
+     - 0.379 ns
+     - 0.422 ns
+     - 4.621 ns
+     - 5.422 ns
+     - 0.801 ns
+     - 2.621 and 2.578 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -526,23 +535,23 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 1.040 to 1.130 ns
-     - 0.060 to 0.090 ns
-     - 0.240 to 0.313 ns
-     - 0.050 to 0.073 ns
-     - 7d1c817 lane report, all four lanes
+     - 1.038 to 1.100 ns
+     - 0.045 to 0.062 ns
+     - 0.239 to 0.290 ns
+     - 0.037 to 0.051 ns
+     - d5abaea lane report, all four lanes
    * - fast
-     - 0.425 to 0.455 ns
-     - 0.021 to 0.030 ns
-     - 0.093 to 0.115 ns
-     - 0.015 to 0.022 ns
-     - 7d1c817 lane report, all four lanes
+     - 0.424 to 0.446 ns
+     - 0.016 to 0.021 ns
+     - 0.092 to 0.108 ns
+     - 0.011 to 0.016 ns
+     - d5abaea lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit 7d1c817, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit d5abaea, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -572,17 +581,17 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 6.97 ns
-     - 5.30 ns
-     - 1.97 ns (``tx_data[0]``)
-     - 3.81 ns (``tx_valid``)
-     - 7d1c817 hand-off data sheet
+     - 8.15 ns
+     - 4.30 ns
+     - 3.15 ns (``tx_data[1]``)
+     - 2.80 ns (``tx_data[0]``)
+     - d5abaea hand-off data sheet
    * - fast
-     - 9.35 ns
-     - 4.00 ns
-     - 4.35 ns (``tx_data[6]``)
-     - 2.50 ns (``tx_data[1]``)
-     - 7d1c817 hand-off data sheet
+     - 9.72 ns
+     - 3.68 ns
+     - 4.72 ns (``tx_data[7]``)
+     - 2.18 ns (``tx_data[0]``)
+     - d5abaea hand-off data sheet
 
 SPI
 ~~~
@@ -600,44 +609,44 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 4.74 and -1.59 ns
-     - 2.82 and -0.61 ns
-     - 7d1c817 hand-off data sheet
+     - 4.61 and -1.27 ns
+     - 2.76 and -0.52 ns
+     - d5abaea hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack at the rising edge
-     - 10.23 and 26.52 ns
-     - 12.17 and 25.58 ns
-     - 7d1c817 hand-off data sheet
+     - 10.37 and 26.19 ns
+     - 12.23 and 25.49 ns
+     - d5abaea hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 4.00 and -1.80 ns
-     - 2.41 and -0.59 ns
-     - 7d1c817 hand-off data sheet
+     - 5.08 and -2.30 ns
+     - 2.85 and -0.79 ns
+     - d5abaea hand-off data sheet
    * - ``spi_cs_n``
      - recovery and removal slack at the rising edge
-     - 10.97 and 26.69 ns
-     - 12.58 and 25.55 ns
-     - 7d1c817 hand-off data sheet
+     - 9.89 and 27.19 ns
+     - 12.14 and 25.75 ns
+     - d5abaea hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 3.96 and -1.68 ns
-     - 2.44 and -0.59 ns
-     - 7d1c817 hand-off data sheet
+     - 3.98 and -1.66 ns
+     - 2.44 and -0.57 ns
+     - d5abaea hand-off data sheet
    * - ``spi_cs_n``
      - recovery and removal slack at the falling edge
-     - 35.99 and 1.62 ns
-     - 37.54 and 0.57 ns
-     - 7d1c817 hand-off data sheet
+     - 35.96 and 1.61 ns
+     - 37.54 and 0.55 ns
+     - d5abaea hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 7.18 and 6.20 ns
-     - 3.04 and 2.39 ns
-     - 7d1c817 hand-off data sheet
+     - 7.47 and 6.44 ns
+     - 3.17 and 2.50 ns
+     - d5abaea hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 6.08 and 31.34 ns
-     - 10.36 and 27.42 ns
-     - 7d1c817 hand-off data sheet
+     - 5.79 and 31.59 ns
+     - 10.22 and 27.53 ns
+     - d5abaea hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -654,45 +663,45 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 19.77 and 19.26 ns
-     - -1.45 and -0.59 ns
-     - 1.37 and 0.56 ns
-     - 7d1c817 hand-off data sheet
+     - 19.70 and 19.22 ns
+     - -1.26 and -0.41 ns
+     - 1.18 and 0.38 ns
+     - d5abaea hand-off data sheet
    * - ``scan_en``
-     - 14.83 and 17.18 ns
-     - -1.18 and -0.36 ns
-     - 1.10 and 0.33 ns
-     - 7d1c817 hand-off data sheet
+     - 14.39 and 17.08 ns
+     - -1.39 and -0.49 ns
+     - 1.31 and 0.46 ns
+     - d5abaea hand-off data sheet
    * - ``rx0_frame``, ``rx0_data[3:0]``
-     - 36.52 and 37.86 ns
-     - -0.65 and -0.28 ns
-     - 0.57 and 0.25 ns
-     - 7d1c817 hand-off data sheet
+     - 36.36 and 37.80 ns
+     - -0.84 and -0.34 ns
+     - 0.76 and 0.31 ns
+     - d5abaea hand-off data sheet
    * - ``rx1_frame``, ``rx1_data[3:0]``
-     - 36.34 and 37.80 ns
-     - -0.84 and -0.33 ns
-     - 0.76 and 0.30 ns
-     - 7d1c817 hand-off data sheet
+     - 36.39 and 37.82 ns
+     - -0.72 and -0.29 ns
+     - 0.64 and 0.26 ns
+     - d5abaea hand-off data sheet
    * - ``rx2_frame``, ``rx2_data[3:0]``
-     - 36.01 and 37.69 ns
-     - -1.03 and -0.39 ns
-     - 0.96 and 0.36 ns
-     - 7d1c817 hand-off data sheet
+     - 35.54 and 37.49 ns
+     - -1.19 and -0.46 ns
+     - 1.11 and 0.43 ns
+     - d5abaea hand-off data sheet
    * - ``rx3_frame``, ``rx3_data[3:0]``
-     - 36.07 and 37.71 ns
-     - -1.02 and -0.39 ns
-     - 0.94 and 0.36 ns
-     - 7d1c817 hand-off data sheet
+     - 35.85 and 37.63 ns
+     - -1.11 and -0.41 ns
+     - 1.03 and 0.38 ns
+     - d5abaea hand-off data sheet
    * - ``spi_mosi``
-     - 36.28 and 37.80 ns
-     - -0.78 and -0.25 ns
-     - 0.70 and 0.22 ns
-     - 7d1c817 hand-off data sheet
+     - 36.19 and 37.76 ns
+     - -0.71 and -0.26 ns
+     - 0.63 and 0.23 ns
+     - d5abaea hand-off data sheet
    * - ``spi_cs_n``
-     - 36.35 and 37.82 ns
-     - -1.08 and -0.34 ns
-     - 1.00 and 0.31 ns
-     - 7d1c817 hand-off data sheet
+     - 35.69 and 37.63 ns
+     - -1.64 and -0.50 ns
+     - 1.56 and 0.47 ns
+     - d5abaea hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -704,24 +713,24 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 10.71 and 4.32 ns
-     - 7.55 and 2.88 ns
-     - 7d1c817 hand-off data sheet
+     - 10.31 and 4.18 ns
+     - 7.43 and 2.86 ns
+     - d5abaea hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 7.19 and 3.07 ns
-     - 5.97 and 2.34 ns
-     - 7d1c817 hand-off data sheet
+     - 7.21 and 3.11 ns
+     - 5.99 and 2.34 ns
+     - d5abaea hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 7.99 and 3.41 ns
-     - 6.92 and 2.71 ns
-     - 7d1c817 hand-off data sheet
+     - 8.02 and 3.43 ns
+     - 6.93 and 2.73 ns
+     - d5abaea hand-off data sheet
 
 Spare cells
 -----------
 
-The layout of release 3.3 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
+The layout of release 3.4 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
 The flow's spare stage places and fixes them before global placement, and every spare cell is FIXED in the DEF.
 The clusters stand on a grid of about 200 um centred in the core, with one row along the middle line of each store channel in place of the grid points inside it, and none in an SRAM halo or a lane's capture region.
 The specification (Spare cells) derives the grid, the count and the mix.
@@ -753,15 +762,15 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-No spare is used in release 3.3.
-The size report of the release run of commit 7d1c817 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
+No spare is used in release 3.4.
+The size report of the release run of commit d5abaea finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
-The next fix starts from the final DEF of release 3.3, whose sha256 ``eco/release_3_3.sha256`` holds (``2a76163a63559853607f862feba2704e20b22cfffab241f129c5e003c2d28b06``, release run of commit 7d1c817).
-It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.3 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
-Release 3.3 has no such configuration, since it is a new base layout.
+The next fix starts from the final DEF of release 3.4, whose sha256 ``eco/release_3_4.sha256`` holds (``fe9deb9e81f87b242c2df8096cff3a1486084f7e8de8c56b45462e3602499f0c``, release run of commit d5abaea).
+It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.4 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
+Release 3.4 has no such configuration, since it is a new base layout.
 The fix is timed on the kit's views like the release, since the ECO's timing reads the flow's view table.
 
-The ECO stages in ``mk/eco.mk`` are a template, which release 3.3 does not instantiate.
+The ECO stages in ``mk/eco.mk`` are a template, which release 3.4 does not instantiate.
 A fix instantiates it with its own build folder, the folder of the release that it starts from, the file that holds that release's sum, its edit and its patches.
 A fix is two files in ``eco/``: a patch of the RTL and the edit that carries it into the released netlist.
 The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
@@ -775,13 +784,14 @@ The release's final stage extracts and checks the result, and the ECO times both
 What was run
 ------------
 
-The release run of commit 7d1c817 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.3 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.3").
-It took 2,568 s in all, the flow from ``rtl/`` included, and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
-The ``frozen`` check does not apply because release 3.3 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
-Synthesis gave 45,489 cells, 14,512 of them registers (7d1c817 sign-off).
+The release run of commit d5abaea is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.4 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.4").
+It ran the flow from ``rtl/`` first and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
+It took 43 min 34 s, from the clone to the end of the own scripts and ``make margins``.
+The ``frozen`` check does not apply because release 3.4 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+Synthesis gave 46,056 cells, 14,513 of them registers (d5abaea sign-off).
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.
-Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (7d1c817 sign-off).
+Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (d5abaea sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -796,69 +806,73 @@ Its count leaves out 1,071 markers inside the black boxes, where a bond pad meet
      - TopMetal1
      - TopMetal2
      - Run
-   * - 38.13%
-     - 18.19%
-     - 44.86%
-     - 49.71%
-     - 49.25%
-     - 51.97%
-     - 51.08%
-     - 42.56%
-     - 35.15%
-     - 7d1c817 sign-off
+   * - 38.15%
+     - 18.17%
+     - 44.87%
+     - 49.73%
+     - 49.27%
+     - 51.93%
+     - 51.15%
+     - 42.52%
+     - 35.22%
+     - d5abaea sign-off
 
-The sign-off's extraction gave 605.8 pF of wire capacitance at the slow corner, 540.9 pF at the typical corner and 476.0 pF at the fast corner (7d1c817 sign-off).
+The sign-off's extraction gave 605.2 pF of wire capacitance at the slow corner, 540.3 pF at the typical corner and 475.5 pF at the fast corner (d5abaea sign-off).
 
 The project's own scripts ran in the same run.
 The scan shift simulation of the final netlist, the four-state simulation of the control outputs after reset on the RTL, and the lane and clock reports on the routed layout passed.
-The size report passed with a core utilization of 52.40%, inside the report's window of 0.5 point around the specification's 52%, so the scripts ended CHECKS PASS and ``signoff/pending`` lists nothing.
-``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.318 ns, and +0.178 ns with every wire capacitance a tenth higher.
-Its run without the added capacitance came out 0.023 ns below the sign-off's +0.341 ns on the same layout.
+The size report failed on the core utilization alone, 52.57% (52.6% as the report rounds it) against the specification's 52.0% +- 0.5, while its placed-cell count of 60,429 lies inside its window.
+The scripts therefore ended CHECKS OPEN on the size report, and ``signoff/pending`` lists the miss, which comes from the synthesized logic and the setup resizing that the repair of release 3.4 adds to the 52.40% of release 3.3.
+``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.537 ns, and +0.178 ns with every wire capacitance a tenth higher.
+Its run without the added capacitance came within 0.001 ns of the sign-off's +0.537 ns on the same layout.
 ``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
-``make loop-slack`` on the same build found the merge loops at +0.792 ns (plate 0) and +0.653 ns (plate 1) of setup at the slow corner, the cluster engine loops at +0.646 and +0.698 ns, and every loop at least +0.171 ns of hold at the fast corner.
-The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars in 1,703 s, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
-It wrote its report into the same folder as the recording run.
-The sign-off figures in these notes were read from a copy of the recording run's report, which the release check's run repeated on the same final DEF, and every figure of the two reports is the same except the time of the RTL simulation.
+``make loop-slack`` on the same build, with the sign-off's parasitics, found the merge loops at +0.581 ns (plate 0) and +0.821 ns (plate 1) of setup at the slow corner, the cluster engine loops at +1.016 and +0.822 ns, and every loop at least +0.135 ns of hold at the fast corner.
+The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
+It wrote its report into a folder of its own and took 28 min 50 s.
+The sign-off figures in these notes were read from the recording run's report, and every figure of the two reports is the same except the time of the RTL simulation.
 
-Against release 3.2, which was also signed off on the kit's views, release 3.3 compares as below.
+Against release 3.3, which was also signed off on the kit's views, release 3.4 compares as below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 3.4, release run of d5abaea
      - Release 3.3, release run of 7d1c817
-     - Release 3.2, release run of eac0e7e
-   * - core utilization (own size report)
+   * - core utilization (sign-off; the specification's window is 52.0% +- 0.5)
+     - 52.57%, outside the window
      - 52.40%
-     - 52.43%
+   * - synthesized cells (sign-off)
+     - 46,056
+     - 45,489
    * - placed cells (sign-off)
+     - 60,429
      - 59,912
-     - 59,342
    * - power at the workload (sign-off, typical corner)
+     - 40.03 mW
      - 40.00 mW
-     - 40.38 mW
    * - worst setup slack (sign-off, functional mode, slow corner)
+     - +0.537 ns
      - +0.341 ns
-     - +0.360 ns
    * - worst setup slack with a tenth more wire capacitance (``make margins``)
      - +0.178 ns
-     - +0.140 ns
+     - +0.178 ns
    * - worst hold slack (sign-off, functional mode, fast corner)
      - +0.074 ns
-     - +0.081 ns
+     - +0.074 ns
    * - ``core_clk`` skew at the slow corner (own clock report)
+     - 0.523 ns
      - 0.583 ns
-     - 0.542 ns
 
-The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit 7d1c817, which hold the same 59,116 nets.
-The hand-off's gave 546.5 pF of wire capacitance where the sign-off's gave 540.9 pF, about 1.0% more, and the largest difference on one net is 9.2 fF.
+The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit d5abaea, which hold the same 59,633 nets.
+The hand-off's gave 546.3 pF of wire capacitance where the sign-off's gave 540.3 pF, about 1.1% more, and the largest difference on one net is 9.6 fF.
 Their resistances were not compared.
-The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 1.0%.
-The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.31 ns in functional mode at the slow corner, where the sign-off found 0.341 ns on the same layout (7d1c817 hand-off data sheet and sign-off).
+The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 1.1%.
+The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.48 ns in functional mode at the slow corner, where the sign-off found 0.537 ns on the same layout (d5abaea hand-off data sheet and sign-off).
 
 These were not run:
 
-- an ECO, since release 3.3 uses no spare cell
+- an ECO, since release 3.4 uses no spare cell
 - a crosstalk analysis, which no check of the project or of the sign-off command makes, now that the layout tool's noise cures are off
 - the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
 - DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes
