@@ -159,3 +159,4 @@ handoff_d5abaea,d5abaea,make handoff on the release clone,,,,,,,,"handoff: PASS"
 probe_loops_d5abaea,d5abaea,make liberty-probe and make loop-slack on the release clone,,,,,,,,"platform's views +0.674 ns setup slow, +0.087 ns hold fast; merge loops +0.581 and +0.821 ns, engine loops +1.016 and +0.822 ns, hold at least +0.135 ns at fast"
 picture_3_4,d5abaea,make routed-picture on the release DEF fe9deb9e,,,,,,,,"doc/images/routed.png redrawn"
 release_check_d5abaea,d5abaea,signoff run --release on the release clone (8 threads),+0.522,,+0.074,,0,,,"SIGNOFF PASS, release true, 30 passed, record 17 of 17, 1730 s; bench item 40 s"
+ci_1f343c9,1f343c9,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"10 passed, 0 failed, 575 s"
