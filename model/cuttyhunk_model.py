@@ -495,14 +495,14 @@ class Ingress:
                 self.release_valid = True
                 self.release = min(self.watermark(l) for l in live) - self.window()
                 self.log_release(cycle)
-        elif live:
-            value = min(self.watermark(l) for l in live) - self.window()
-            if value > self.release:
-                self.release = value
-                self.log_release(cycle)
-        elif self.following(cycle):
-            value = self.time_at(cycle) - FOLLOW_CYCLES * TICKS
-            if value > self.release:
+        else:
+            # R follows the earliest live watermark, or T while no lane is joined, and never moves back
+            value = None
+            if live:
+                value = min(self.watermark(l) for l in live) - self.window()
+            elif self.following(cycle):
+                value = self.time_at(cycle) - FOLLOW_CYCLES * TICKS
+            if value is not None and value > self.release:
                 self.release = value
                 self.log_release(cycle)
 
