@@ -160,3 +160,10 @@ probe_loops_d5abaea,d5abaea,make liberty-probe and make loop-slack on the releas
 picture_3_4,d5abaea,make routed-picture on the release DEF fe9deb9e,,,,,,,,"doc/images/routed.png redrawn"
 release_check_d5abaea,d5abaea,signoff run --release on the release clone (8 threads),+0.522,,+0.074,,0,,,"SIGNOFF PASS, release true, 30 passed, record 17 of 17, 1730 s; bench item 40 s"
 ci_1f343c9,1f343c9,make ci through .ci/run (fresh clone; empty HOME; 8 threads as in CI),,,,,,,,"10 passed, 0 failed, 575 s"
+bench_34_first,7604d49,make bench-verilator (4 threads) of the 3.3 bench on the first 3.4 RTL,,,,,,,,"10 of 12 runs pass; errors fails at cycle 1778 and old_word at 2826 on words older than L, now outside the lanes' order"
+synth_34_period_step,82fb2fe,make synth (8 threads) of the period-step placement with R following T through a compare,,,,,,,2902725,"45,881 cells; measured beside 46,096 for the constant-follow form to choose the RTL form"
+synth_34_exact_wide_compare,82fb2fe+,make synth (8 threads) of an exact placement after L through a 24-bit compare,,,,,,,2909581,"46,770 cells; not kept, the largest of the forms"
+synth_34_no_follow,82fb2fe+,make synth (4 threads) with R's following of T tied off (measure only),,,,,,,2903343,"45,877 cells; R's following costs about 2,200 um2 of synthesized area"
+synth_34_candidate_follow,82fb2fe+,make synth (8 threads) with T offered through the first pair's candidate,,,,,,,2903148,"45,859 cells; the same as the compare form within the synthesis's own spread"
+module_area_34,82fb2fe+,Yosys with the kit's typical cell Liberty on the lane ingress and release unit alone,,,,,,,,"ingress +216 um2 a lane for the period step and +555 for the early selects against release 3.3; release unit +1,412 um2 with a follow compare and +1,031 through the candidate"
+bench_34_lagging,5ac5683,make bench-verilator and make bench (both simulators) on the 3.3 RTL and on 5887858,,,,,,,,"each new phase fails on 3.3 at the same cycle in both simulators; all twelve runs pass on 3.4, 215,568 core cycles"
