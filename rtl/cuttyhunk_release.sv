@@ -40,6 +40,7 @@ module cuttyhunk_release
   localparam logic [WIDE_BITS-1:0] CYCLE_TICKS = 24'd64;
   localparam logic [7:0] CONFIRM_CYCLES = 8'd192;
   localparam logic [WIDE_BITS-1:0] FOLLOW_SPAN = 24'd40960;
+  localparam logic [WIDE_BITS-1:0] BASE_LAG_SPAN = 24'd36864;
 
   // tell whether a is before b, modulo 2^24
   function automatic logic earlier(input logic [WIDE_BITS-1:0] a, input logic [WIDE_BITS-1:0] b);
@@ -178,13 +179,25 @@ module cuttyhunk_release
   logic [WIDE_BITS-1:0] lag_ticks;
   logic latest_order;
   logic [1:0][WIDE_BITS-1:0] pair_lag_floor;
-  logic [WIDE_BITS-1:0] lag_floor;
-  logic lag_floor_valid;
+  logic [WIDE_BITS-1:0] lead_floor;
 
   assign lag_ticks = {9'd0, lag_limit, 6'd0};
   assign latest_order = earlier(pair_latest[0], pair_latest[1]);
   assign pair_lag_floor[0] = pair_latest[0] - lag_ticks;
   assign pair_lag_floor[1] = pair_latest[1] - lag_ticks;
+  assign lead_floor = (pair_latest_valid[0] && !(pair_latest_valid[1] && latest_order)) ? pair_lag_floor[0] : pair_lag_floor[1];
+
+  // bound the lag by the time base as well
+  // Once T is confirmed, a lane more than 384 cycles behind it is stale even when no reporting lane leads it. A lane
+  // that lags alone then never holds R so far back that the lanes joining in step lie half a stamp period after R.
+  logic confirming;
+  logic [WIDE_BITS-1:0] base_floor;
+  logic base_later;
+  logic [WIDE_BITS-1:0] lag_floor;
+  logic lag_floor_valid;
+
+  assign base_floor = time_floor + BASE_LAG_SPAN;
+  assign base_later = time_valid && !confirming && earlier(lead_floor, base_floor);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,7 +205,7 @@ module cuttyhunk_release
       lag_floor_valid <= 1'b0;
     end else begin
       lag_floor_valid <= |pair_latest_valid;
-      lag_floor <= (pair_latest_valid[0] && !(pair_latest_valid[1] && latest_order)) ? pair_lag_floor[0] : pair_lag_floor[1];
+      lag_floor <= base_later ? base_floor : lead_floor;
     end
   end
 
@@ -345,7 +358,6 @@ module cuttyhunk_release
   logic [WIDE_BITS-1:0] raise_time;
   logic taken_confirmed;
   logic [7:0] confirm_timer;
-  logic confirming;
   logic unconfirmed;
 
   assign unconfirmed = confirming && confirm_timer == 8'd0;
@@ -424,6 +436,10 @@ module cuttyhunk_release
   // check the stopped clock of R
   assert property (@(posedge clk) disable iff (!rst_n) !release_load |-> (restart ? release_register : (!release_register_valid ? (release_start ? candidate : release_register) : ((candidate_valid && !hold && candidate_after_release) ? candidate : ((following && follow_after_release) ? follow_time : release_register)))) == release_register)
     else $error("release: release register would load while its clock is stopped");
+
+  // check that R never moves by half a stamp period or more in one cycle
+  assert property (@(posedge clk) disable iff (!rst_n) release_valid && $past(release_valid) |-> WIDE_BITS'(release_time - $past(release_time)) < 24'd32768)
+    else $error("release: R moved by half a stamp period or more in one cycle");
 
   // check that R is valid only with a time base
   assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> time_valid)
