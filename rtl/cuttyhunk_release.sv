@@ -190,14 +190,21 @@ module cuttyhunk_release
   // bound the lag by the time base as well
   // Once T is confirmed, a lane more than 384 cycles behind it is stale even when no reporting lane leads it. A lane
   // that lags alone then never holds R so far back that the lanes joining in step lie half a stamp period after R.
+  // Each pair's latest watermark is compared with the base floor plus the lag limit, beside the pair order, because
+  // a compare after the lag subtraction and the pair select would end too late in the cycle.
   logic confirming;
   logic [WIDE_BITS-1:0] base_floor;
+  logic [WIDE_BITS-1:0] base_lead;
+  logic [1:0] pair_before_base;
   logic base_later;
   logic [WIDE_BITS-1:0] lag_floor;
   logic lag_floor_valid;
 
   assign base_floor = time_floor + BASE_LAG_SPAN;
-  assign base_later = time_valid && !confirming && earlier(lead_floor, base_floor);
+  assign base_lead = base_floor + lag_ticks;
+  assign pair_before_base[0] = !pair_latest_valid[0] || earlier(pair_latest[0], base_lead);
+  assign pair_before_base[1] = !pair_latest_valid[1] || earlier(pair_latest[1], base_lead);
+  assign base_later = time_valid && !confirming && &pair_before_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
