@@ -128,7 +128,7 @@ A recent lane's step forward, and a lane that lags in running, are bounded by no
 Two cases within these bounds are known to go wrong, and no run covers them:
 
 - After a stop in which every board has moved its stamps, the words of the restart are placed against the time base kept through the stop until the check takes it again, so boards whose new stamps lie on both sides of the edge of its window (960 cycles behind it and 64 ahead) can be placed a stamp period apart.
-- When a lane is the only one in the release time and trails the time base by more than about 450 cycles (the other lanes disabled while their boards keep sending, say), lanes that then join in step move the release time by more than half a stamp period, and the stored hits of the two times can no longer be ordered by their 16-bit stamps.
+- When a board's backlog empties while the other boards still lag, its lane steps forward in one word. If its next hits lie more than about 400 cycles after the release time, they and the hits that the other lanes have stored lie too far apart for the stores, engines and pairing unit, which order 16-bit stamps. The lanes have no flow control by which the new hits could wait until the stored ones have left.
 
 The receiver writes a word into the lane FIFO on the rising edge of rxK_clk after the one that captures its last beat; rxK_clk may stop between words only after that edge.
 
@@ -425,9 +425,9 @@ Requests that meet
    * - a board that falls more than LAG_LIMIT behind the leading lane and later catches up, by a step of any size within the bounds of Lane words
      - while it is behind, its lane is stale by lag and its hits are counted in LATE of the lane; the lane joins on its first word at or after the release time once the board has caught up, and its hits are then taken and paired
    * - a board whose backlog empties while every other board still lags, in running or after ``rst_n``
-     - its next word is placed after its lane's last time, however far ahead of the time base, and raises the time base; the lane stays joined and live and its hits are taken and paired, and the other lanes stay live while they trail it by no more than LAG_LIMIT
+     - its next word is placed after its lane's last time, however far ahead of the time base, and raises the time base; the lane stays joined and live and its hits are taken and paired, and the other lanes stay live while they trail it by no more than LAG_LIMIT. A step that takes its hits more than about 400 cycles past the release time is known to go wrong (Lane words)
    * - one lane enabled alone while its board lags the others, which keep sending, and the other lanes enabled again later
-     - the time base keeps the time of the leading board; the lanes enabled again join on their first word at or after the release time, and their pairs are found
+     - the time base keeps the time of the leading board. While the lone lane trails the time base by no more than 384 cycles it stays live and holds the release time; further behind it is stale by lag, the release time follows the time base less 320 cycles, and its hits before the release time are counted in LATE of the lane. The lanes enabled again join on their first word at or after the release time, and their pairs are found
    * - every lane disabled, in reset or silent in running, then back
      - while no lane is joined and recent the release time follows the time base less 320 core cycles; a lane back no more than 256 cycles behind the time base joins on its first word, one further behind has its hits before the release time counted in LATE until it joins; every pair of the hits taken is found and counted
    * - first words of two lanes in one core cycle after ``rst_n``, across a stamp wrap

@@ -101,6 +101,10 @@ Release time
 
 The leading time is the latest watermark of the lanes that are joined and recent.
 Such a lane is stale by lag when its watermark is more than LAG_LIMIT cycles behind the leading time, and it then leaves the joined state.
+While no restart's check of T runs (see Time base), a lane whose watermark is more than 384 cycles behind T is stale by lag as well, even when no other lane reports.
+This second bound covers a lane that lags alone, with the other boards' lanes disabled while they keep sending.
+Every live watermark then lies within 384 cycles of T, so R trails T by about 400 cycles at most, and the hits of a lane that joins in step (at most 64 cycles after T plus an offset) lie less than 512 cycles after R.
+A live lane within LAG_LIMIT of the leading lane meets this bound too unless the leading lane itself trails T by more than 128 cycles (a quiet board with a negative offset, say).
 A lane is live when it is joined, recent and not stale by lag, and was joined and recent in the cycle before as well, and only live lanes take part in the release time.
 The lag check judges a lane's watermark in the cycle after the lane joins, so a lane that joins while it is stale by lag is never live.
 Its JOINED bit reads 1 for up to two cycles before the lane leaves the joined state again, which is how long the check takes.
@@ -110,7 +114,8 @@ Each cycle it becomes the later of itself and the earliest live watermark less t
 While no lane is joined and recent, R follows the time base instead: in each such cycle in which the lanes accept words and no lane takes a word, it becomes the later of itself and T less 320 cycles.
 R therefore keeps up with the boards' time while every lane is out (disabled, in reset or silent), and the first lane back moves it by less than 400 cycles, well within half a stamp period.
 The 320 cycles cover the largest LAG_LIMIT, an offset and the largest cluster window, so a lane that comes back no more than 256 cycles behind T joins with no loss, and one further behind joins once its words reach R.
-A cycle in which a lane takes a word leaves R in place, because that word's hit is checked against the R with which it joined.
+With both bounds on the live lanes, no lane that leaves by lag, joins or comes back moves R by half a stamp period or more, apart from the step forward that the interface document names (Lane words), and an assertion in the RTL checks every step of R.
+While R follows T, a cycle in which a lane takes a word leaves it in place, because that word's hit is checked against the R with which it joined.
 R holds in every cycle in which a lane is joined and recent but was not live in the cycle before, because the hits that join a lane are checked against R before the lane takes part in it.
 After ``rst_n`` or the end of stop, R stays invalid until every enabled lane is live or 256 cycles have passed since the first word, and then starts at the earliest live watermark less the cluster window.
 A store entry is eligible once R is valid and its time is before R[15:0].

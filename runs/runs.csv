@@ -167,3 +167,7 @@ synth_34_no_follow,82fb2fe+,make synth (4 threads) with R's following of T tied 
 synth_34_candidate_follow,82fb2fe+,make synth (8 threads) with T offered through the first pair's candidate,,,,,,,2903148,"45,859 cells; the same as the compare form within the synthesis's own spread"
 module_area_34,82fb2fe+,Yosys with the kit's typical cell Liberty on the lane ingress and release unit alone,,,,,,,,"ingress +216 um2 a lane for the period step and +555 for the early selects against release 3.3; release unit +1,412 um2 with a follow compare and +1,031 through the candidate"
 bench_34_lagging,5ac5683,make bench-verilator and make bench (both simulators) on the 3.3 RTL and on 5887858,,,,,,,,"each new phase fails on 3.3 at the same cycle in both simulators; all twelve runs pass on 3.4, 215,568 core cycles"
+synth_35_lag_after_select,1d17aef,make synth (8 threads) of the first 3.5 RTL (time base lag floor compared after the lag subtraction and the pair select),,,,,,,2912207,"47,026 cells against 46,096 for release 3.4; the new compare ended at 7.0 ns by the synthesis estimate and its cone was sized for speed"
+layout_35_lag_after_select,1d17aef,make finish (8 threads) of the first 3.5 RTL,+0.333,0.000,+0.072,,0,,61513,"not kept: routed utilization 52.7% (size report fail)"
+synth_35_pair_compare,a6e018f,make synth (4 threads) with each pair's latest watermark compared with the time base floor plus the lag limit beside the pair order,,,,,,,2906841,"46,253 cells; the compares end at 4.7 ns by the synthesis estimate"
+layout_35_pair_compare,a6e018f,make finish (8 threads) of the committed 3.5 RTL,+0.315,0.000,+0.086,,0,1361061,60940,"routed utilization 52.56% (size report fail); worst path the lane 3 ingress placement into its watermark, as in release 3.4"
