@@ -259,6 +259,23 @@ module cuttyhunk_release
     end
   end
 
+  // let the lag check judge the live lanes before R starts
+  // A lane that starts to report can make a lane that is already live stale by lag, which the check marks two cycles
+  // after the hold ends. R starts only once two cycles without a hold have passed, so it never starts at the
+  // watermark of a lane that the check is about to take out.
+  logic [1:0] hold_history;
+  logic settled;
+
+  assign settled = !hold && !(|hold_history);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_history <= '0;
+    end else begin
+      hold_history <= {hold_history[0], hold};
+    end
+  end
+
   // wait for every enabled lane or 256 cycles after the first word
   logic [7:0] wait_count;
   logic waited;
@@ -293,7 +310,7 @@ module cuttyhunk_release
         epoch_valid <= 1'b1;
       end
     end else if (!release_register_valid) begin
-      if ((all_joined || waited) && candidate_valid && !hold) begin
+      if ((all_joined || waited) && candidate_valid && settled) begin
         release_register_valid <= 1'b1;
       end
     end
@@ -321,7 +338,7 @@ module cuttyhunk_release
   logic release_load;
   logic release_clk;
 
-  assign release_start = epoch_valid && (all_joined || waited) && candidate_valid && !hold;
+  assign release_start = epoch_valid && (all_joined || waited) && candidate_valid && settled;
   assign release_offered = (candidate_valid && !hold) || following;
   assign release_load = !restart && (!release_register_valid ? release_start : release_offered);
 
