@@ -13,6 +13,7 @@ WINDOW_BEHIND = 960 * TICKS
 CONFIRM_CYCLES = 128
 ANCHOR_CYCLES = 192
 FOLLOW_CYCLES = 320
+TIME_LAG_CYCLES = 384
 STORE_DEPTH = 256
 FRAMER_DEPTH = 8
 EVENT_CYCLES = 20
@@ -477,9 +478,12 @@ class Ingress:
         candidates = [lane for lane, s in enumerate(self.lanes) if s.joined]
         live = []
         if candidates:
-            lead = max(self.watermark(lane) for lane in candidates)
+            # stale by lag behind the leading time, and behind T while T is confirmed
+            floor = max(self.watermark(lane) for lane in candidates) - lag_limit
+            if self.time_lag_floor(cycle) is not None:
+                floor = max(floor, self.time_lag_floor(cycle))
             for lane in candidates:
-                if self.watermark(lane) < lead - lag_limit:
+                if self.watermark(lane) < floor:
                     self.lanes[lane].joined = False
                 else:
                     live.append(lane)
@@ -505,6 +509,23 @@ class Ingress:
             if value is not None and value > self.release:
                 self.release = value
                 self.log_release(cycle)
+
+    def time_lag_floor(self, cycle):
+        """Watermark below which a joined lane is stale by lag against T, or None while T is invalid or a
+        restart's check of T runs."""
+        time = self.time_at(cycle)
+        if time is None or self.checking:
+            return None
+        return time - TIME_LAG_CYCLES * TICKS
+
+    def lag_due(self, cycle):
+        """First cycle after this one in which T alone leaves a joined lane stale by lag, or None."""
+        floor = self.time_lag_floor(cycle)
+        if floor is None:
+            return None
+        due = [cycle + max(1, (self.watermark(lane) - floor) // TICKS + 1)
+               for lane, state in enumerate(self.lanes) if state.joined]
+        return min(due) if due else None
 
     def following(self, cycle):
         """Whether R follows T, FOLLOW_CYCLES behind it, in this cycle: R valid, words accepted, no lane joined
@@ -648,6 +669,8 @@ def run_ingress(scenario, timing):
             horizon.append(ingress.first_word_cycle + START_CYCLES)
         if ingress.following(cycle + 1):
             horizon.append(cycle + 1)
+        if ingress.lag_due(cycle) is not None:
+            horizon.append(ingress.lag_due(cycle))
         cycle = max(cycle + 1, min(horizon))
     ingress.segment_ends.setdefault(ingress.segment, ("end", scenario.end))
     return ingress
