@@ -2430,6 +2430,8 @@ class Backlogs:
         self.behind = [[(start, 0)] for _ in range(4)]
         self.hits = [[] for _ in range(4)]
         self.quiet = []
+        self.marker_spans = []
+        self.marker_sends = [[] for _ in range(4)]
 
     def set(self, cycle, lags):
         for lane, cycles in lags.items():
@@ -2462,13 +2464,29 @@ class Backlogs:
     def silent(self, start, end):
         self.quiet.append((start, end))
 
+    def random_markers(self, rng, start, end, spacing):
+        """Markers from start to end at random spacings in place of the regular ones."""
+        self.marker_spans.append((start, end))
+        for lane in range(4):
+            send = start + rng.randint(*spacing)
+            while send < end:
+                self.marker_sends[lane].append(send)
+                send += rng.randint(*spacing)
+
+    def send_of(self, lane, time):
+        """Cycle at which a hit at a time in ticks leaves its board."""
+        due = -(-time // M.TICKS)
+        return due + BACKLOG_LATENCY + self.lag(lane, due)
+
     def place(self, end):
         """Markers up to end around the hits, each lane's stamps checked to rise."""
         for lane in range(4):
             hits = sorted(self.hits[lane])
             words = [(send, time, word, note) for send, time, word, note in hits]
-            for send in range(self.start, end, BACKLOG_MARKERS):
-                if any(abs(send - other) < BACKLOG_CLEAR for other, _t, _w, _n in hits):
+            regular = [send for send in range(self.start, end, BACKLOG_MARKERS)
+                       if not any(low <= send < high for low, high in self.marker_spans)]
+            for send in regular + self.marker_sends[lane]:
+                if send >= end or any(abs(send - other) < BACKLOG_CLEAR for other, _t, _w, _n in hits):
                     continue
                 words.append((send, None, None, "marker"))
             words.sort(key=lambda w: w[0])
@@ -2613,8 +2631,157 @@ def phase_every_lane_out(case, rng, boards, reads):
     return {"name": "every lane out", "start": start, "end": case.now, "pairs": BACKLOG_RETURN_HITS}
 
 
+# Lane 1 enabled alone while its board falls far behind the others, which keep sending. The board lags FAR_FIRST
+# cycles with every lane live, its stamps stand still from FAR_FALL cycles after lane 1 is left alone until it lags
+# FAR_BEHIND cycles, it sends a hit every FAR_HIT_SPACING cycles, and every lane is enabled again in traffic.
+FAR_LANE = 1
+FAR_FIRST = 150
+FAR_BEHIND = 564
+FAR_FALL = 300
+FAR_HIT_SPACING = 15
+FAR_MARKERS = (30, 110)
+# STATUS is sampled this many cycles after the fall, once the lane's stamps stand more than 384 cycles behind T
+FAR_STALE_SAMPLE = 460
+# Photons of lanes 0, 2 and 3 every 4 to 12 cycles, some of them pairs, a quarter of the pairs delayed and a fifth
+# of the prompt ones with a second partner
+FAR_PHOTON_SPACING = (4, 12)
+FAR_PAIR_FRACTION = 0.12
+FAR_DELAYED_FRACTION = 0.25
+FAR_MULTIPLE_FRACTION = 0.2
+# No hit of lanes 0, 2 and 3 leaves its board this close to a CONTROL write's effect, because whether the lane
+# takes or discards it depends on latencies that the specification leaves open
+FAR_WRITE_CLEAR = 40
+
+
+def far_traffic(rng, boards, start, end, writes):
+    """Hits of lane 1 every FAR_HIT_SPACING cycles, and photons and pairs on lanes 0, 2 and 3; returns the
+    pairs."""
+    sends = [[send for send, _t, _w, _n in boards.hits[lane]] for lane in range(4)]
+    changes = [cycle for cycle, _cycles in boards.behind[FAR_LANE]]
+
+    def fits(lane, time):
+        send = boards.send_of(lane, time)
+        if not start + 20 <= send < end - 40:
+            return False
+        if any(abs(send - other) < SLOT_CYCLES for other in sends[lane]):
+            return False
+        if lane == FAR_LANE:
+            return all(abs(send - change) >= BACKLOG_CLEAR for change in changes)
+        return all(abs(send - write) > FAR_WRITE_CLEAR for write in writes)
+
+    def hit(lane, time, note, module=None, energy=None):
+        if module is None:
+            module = 2 * lane + rng.randrange(2)
+        if energy is None:
+            energy = rng.randint(480, 540)
+        sends[lane].append(boards.hit(lane, time, module, rng.randrange(23), rng.randrange(23), energy, note))
+
+    def pair(first, time, note):
+        """A plate 1 partner of a plate 0 hit at a time, prompt or delayed, if it fits."""
+        delayed = rng.random() < FAR_DELAYED_FRACTION
+        later = time + rng.randint(-18, 18) + (ticks(32) if delayed else 0)
+        lane = rng.choice((2, 3))
+        if not fits(lane, later):
+            return False
+        hit(first, time, note)
+        hit(lane, later, "far partner")
+        pairs.append((delayed, (first, lane), time, later))
+
+        # a second partner on the other lane of plate 1 now and then, which makes the window a multiple
+        third = later + rng.randint(-10, 10)
+        if not delayed and rng.random() < FAR_MULTIPLE_FRACTION and fits(5 - lane, third):
+            hit(5 - lane, third, "far partner")
+        return True
+
+    # lane 1 hits on its own beat, some with a partner
+    pairs = []
+    due = start + 24
+    while boards.send_of(FAR_LANE, ticks(due)) < end - 40:
+        time = ticks(due) - rng.randrange(M.TICKS)
+        if fits(FAR_LANE, time):
+            if not (rng.random() < FAR_PAIR_FRACTION and pair(FAR_LANE, time, "far lane pair")):
+                hit(FAR_LANE, time, "far lane hit")
+        due += FAR_HIT_SPACING
+
+    # photons and pairs on the other lanes
+    time = ticks(start + 20)
+    while time < ticks(end):
+        if rng.random() < FAR_PAIR_FRACTION:
+            if fits(0, time):
+                pair(0, time, "far pair")
+        else:
+            lane = rng.choice((0, 2, 3))
+            if fits(lane, time):
+                hit(lane, time, "far photon")
+        time += rng.randint(FAR_PHOTON_SPACING[0] * M.TICKS, FAR_PHOTON_SPACING[1] * M.TICKS)
+    return pairs
+
+
+def phase_alone_far_behind(case, rng, boards, reads):
+    """Lane 1 enabled alone while its board falls FAR_BEHIND cycles behind the others, then every lane with
+    traffic through the write."""
+    case.note("alone far")
+    start = case.now
+    boards.set(start + 20, {FAR_LANE: FAR_FIRST})
+    case.wait(start + 40)
+    case.write(M.CONTROL, 1 << FAR_LANE)
+    alone = case.now - SPI_CYCLES + SPI_WRITE_EFFECT
+    fall = alone + FAR_FALL
+    boards.set(fall, {FAR_LANE: FAR_BEHIND})
+
+    # lane 1 joined and live alone, then out once its stamps stand far behind T
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.wait(fall + FAR_STALE_SAMPLE - SPI_READ_SAMPLE)
+    stale_sample = case.now + SPI_READ_SAMPLE
+    case.read(M.STATUS, model=status_check(0x40FF))
+
+    # every lane again, lane 1 still far behind
+    case.write(M.CONTROL, ALL_LANES)
+    back = case.now - SPI_CYCLES + SPI_WRITE_EFFECT
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE1"], model=counter_check(M.COUNTER["LATE1"]))
+    case.read(M.STATUS, model=status_check(0x40FF))
+    end = case.now
+    boards.random_markers(rng, start, end, FAR_MARKERS)
+    pairs = far_traffic(rng, boards, start, end, (alone, back))
+    early = alone - FAR_WRITE_CLEAR
+    late = back + FAR_WRITE_CLEAR
+
+    # check that lane 1 keeps its hits until its board falls and loses every later one, that the other lanes
+    # keep theirs while enabled, and that R never moves by half a stamp period
+    def check(model):
+        far = [(item, what) for item, what in model.ingress.decisions
+               if item.note in ("far lane hit", "far lane pair") and start <= item.send < end]
+        for item, what in far:
+            expect = "late release" if item.send >= fall + FAR_BEHIND else "stored"
+            if what != expect:
+                raise CaseError("lagging alone far: lane 1 hit sent at %d %s" % (item.send, what))
+        others = [(item, what) for item, what in model.ingress.decisions
+                  if item.note in ("far pair", "far partner", "far photon")
+                  and (item.send < early or item.send > late)]
+        lost = [(item.send, what) for item, what in others if what != "stored"]
+        if lost:
+            raise CaseError("lagging alone far: hits of the lanes in step lost: %s" % lost[:5])
+        previous = None
+        for cycle, value in model.ingress.release_log[model.ingress.segment]:
+            if previous is not None and start <= cycle and value - previous >= M.STAMP_MOD // 2:
+                raise CaseError("lagging alone far: R moves %d ticks at cycle %d" % (value - previous, cycle))
+            previous = value
+        out = [cycle for cycle, status in model.ingress.status_log
+               if fall <= cycle <= stale_sample and not status & (0x11 << FAR_LANE)]
+        if not out or status_at(model, back) & (0x11 << FAR_LANE):
+            raise CaseError("lagging alone far: lane 1 stays joined")
+        counts = ["%s %d" % (name, len(phase_counts(model, name, start, case.model_end)))
+                  for name in ("PROMPT", "DELAYED", "MULTIPLE", "LATE1")]
+        return "lane 1 out at cycle %d; %s" % (out[0], ", ".join(counts))
+
+    print("  alone far: lane 1 alone from cycle %d, falls at %d, every lane back at %d, %d pairs sent"
+          % (alone, fall, back, len(pairs)))
+    return {"name": "alone far behind", "start": start, "end": case.now, "pairs": None,
+            "late": (FAR_LANE, fall, case.now + 400), "check": check}
+
+
 LAGGING_PHASES = [phase_lagging_four, phase_reset_lagging, phase_alone_behind, phase_alone_catching_up,
-                   phase_every_lane_out]
+                  phase_every_lane_out, phase_alone_far_behind]
 
 
 def case_lagging(phases=LAGGING_PHASES):
@@ -2644,16 +2811,24 @@ def case_lagging(phases=LAGGING_PHASES):
             for cycle, status in model.ingress.status_log:
                 if low <= cycle < high and status & 0x40FF != 0x40FF:
                     raise CaseError("lagging %s: STATUS at cycle %d is %x" % (result["name"], cycle, status))
+        allowed = [result["late"] for result in results if "late" in result]
         late = [cycle for cycle, number, _note in model.counter_log
-                if M.COUNTER["LATE0"] <= number <= M.COUNTER["LATE3"]]
+                if M.COUNTER["LATE0"] <= number <= M.COUNTER["LATE3"]
+                and not any(number == M.COUNTER["LATE0"] + lane and low <= cycle < high
+                            for lane, low, high in allowed)]
         if late:
             raise CaseError("lagging: %d hits late, the first at cycle %d" % (len(late), late[0]))
-        for result in results:
+        for index, result in enumerate(results):
+            until = results[index + 1]["start"] if index + 1 < len(results) else result["end"] + 400
             pairs = [cycle for cycle, number, _note in model.counter_log
-                     if number == M.COUNTER["PROMPT"] and result["start"] <= cycle < result["end"] + 400]
-            if len(pairs) != result["pairs"]:
+                     if number == M.COUNTER["PROMPT"] and result["start"] <= cycle < until]
+            if result["pairs"] is not None and len(pairs) != result["pairs"]:
                 raise CaseError("lagging %s: %d pairs where %d were sent"
                                 % (result["name"], len(pairs), result["pairs"]))
+            if "check" in result:
+                found = result["check"](model)
+                if model is case.models[0]:
+                    print("  %s: %s" % (result["name"], found))
     return case
 
 
