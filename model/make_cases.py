@@ -2194,8 +2194,11 @@ def join_trials(case, rng, start):
     """Trials of a hit that joins its lane as R moves; returns the end of the stretch."""
     boards = case.boards
     end = start + JOIN_SETTLE + 2 * JOIN_MARKER_CYCLES * JOIN_TRIALS + 2 * JOIN_MARKER_CYCLES
+    # Lane 1 falls silent more than JOIN_SLOW cycles before its first slow marker, which is then stamped after the
+    # lane's last word, and within 192 cycles of it, so that the lane stays recent and joined.
+    silence = {1: JOIN_SLOW + 10, 2: 250, 3: 250}
     for lane, board in enumerate(boards):
-        board.silent(start - (250 if lane >= 2 else 0), end, catch_up=False, last_word=False)
+        board.silent(start - silence.get(lane, 0), end, catch_up=False, last_word=False)
 
     def stamp(send, behind=0):
         return (send - boards[0].latency - behind) * M.TICKS
