@@ -210,11 +210,12 @@ longer than half a stamp period (S16).
        window edges, a delayed pair at DELAY 32. Then DELAY 8, PAIR_MASK with masked pairs, a prompt window
        of 100, a cluster window of 10 and an energy window of 400 to 600 keV. Then DELAY 64, CLUSTER_WINDOW
        0 and PROMPT_WINDOW 64, a catch-up burst with a true pair at the end of the longer backlog, and 12
-       trials of a hit on a lane that joins as R moves past it. Lane 1 is the slowest lane, its markers 90
-       cycles behind its board and 60 cycles apart, and each trial sends a lane 1 hit p 30 cycles before the
-       marker that takes R 20 ticks past it; the first hit of lane 2 or 3 after a silence, 20 to 60 ticks
-       after p, leaves its FIFO 2 cycles before to 2 cycles after the next lane 1 marker (six of them 1 cycle
-       after), which takes R 60 cycles on. That hit is open: paired with p or counted late.
+       trials of a hit on a lane that joins as R moves past it. Lane 1 is the slowest lane, silent for 100
+       cycles before the trials and then with its markers 90 cycles behind its board and 60 cycles apart, and
+       each trial sends a lane 1 hit p 30 cycles before the marker that takes R 20 ticks past it; the first hit
+       of lane 2 or 3 after a silence, 20 to 60 ticks after p, leaves its FIFO 2 cycles before to 2 cycles
+       after the next lane 1 marker (six of them 1 cycle after), which takes R 60 cycles on. That hit is open:
+       paired with p or counted late.
      - R1, R2, R3
      - 
      - MULTIPLE, MASKED, LATE2 and LATE3 within the trials' range
@@ -228,8 +229,9 @@ longer than half a stamp period (S16).
      - 
      - 
    * - ``lagging``
-     - Boards that lag and catch up, a lane enabled alone and every lane out, in five phases without a stop.
-       Each board sends its words 6 cycles after their stamps plus its backlog, and a marker every 40 cycles.
+     - Boards that lag and catch up, a lane enabled alone and every lane out, in six phases without a stop.
+       Each board sends its words 6 cycles after their stamps plus its backlog, and a marker every 40 cycles
+       (every 30 to 110 cycles at random in the sixth phase).
        Every board falls 155 to 195 cycles behind (lane 2 182 cycles) for about 690 cycles, with all four
        lanes live, and lane 2's backlog then empties: 20 hits on modules 4 and 5 follow at once, 20 cycles apart,
        each with a plate 0 partner 5 ticks later on the lagging lanes. Then ``rst_n`` while every board lags
@@ -239,11 +241,23 @@ longer than half a stamp period (S16).
        to 3 follow 100 cycles later. Then lane 0 is enabled alone again, its board falls 227 cycles behind
        for 400 cycles and catches up, and 20 hits follow at once. Last, every lane is disabled for 730 cycles
        with ``stop`` low, lane 0 comes back alone with 12 hits at once, and then every lane with 12 pairs.
-       The phases read STATUS (JOINED and LIVE of every lane), the LATE counter of the lane that catches up
+       These phases read STATUS (JOINED and LIVE of every lane), the LATE counter of the lane that catches up
        or comes back, and PROMPT, and each of them fails on the RTL of release 3.3.
+       In the sixth phase every board sends random photons and coincidences (prompt, delayed, and prompt windows
+       with a third single) and lane 1's board falls 150 cycles behind with its lane live. CONTROL enables lane 1
+       alone while every board keeps sending, 300 cycles later the board falls to 564 cycles behind (its stamps
+       stand still for about 414 cycles), and it goes on with a hit every 15 cycles. About 1,050 cycles after the
+       fall CONTROL enables every lane, with traffic running through the write. STATUS is read with lane 1 alone and
+       live, 460 cycles after the fall, when lane 1 is stale by lag against T and neither joined nor live, and after
+       every lane is back, with lanes 0, 2 and 3 live and lane 1 still out. LATE1 counts lane 1's hits from the fall
+       on, and the events and the final PROMPT, DELAYED and MULTIPLE check the 14 prompt windows (2 of them
+       multiple) and 6 delayed pairs that the reference model finds in the phase. The sixth phase fails on the RTL
+       of release 3.4: its second STATUS read shows lane 1 joined and live, and once every lane is enabled again R
+       moves 564 cycles in one cycle and the RTL's assertion that no single is older than its plate's progress stops
+       the run about 90 cycles later.
      - 
      - S14, S15, S16
-     - LATE0, LATE2, LATE3 (none late), PROMPT
+     - LATE0, LATE2, LATE3 (none late), LATE1 (lane 1 far behind), PROMPT, DELAYED, MULTIPLE
    * - ``lag_cases``
      - Lanes behind, in four phases that each start from an invalid R: after ``rst_n``, then after a stop whose
        flush has ended, in which CONTROL sets the next phase's lane enables. Joins of lanes stale by lag: lanes
@@ -261,6 +275,19 @@ longer than half a stamp period (S16).
      - 
      - S7
      - LATE3, SINGLES0, SINGLES1, PROMPT
+
+Known failures
+--------------
+
+``lag_cases`` fails on the current RTL. In its restart with lane 3's board 860 cycles behind, lane 3 sends the first
+word and lanes 0 and 2 join 7 cycles later. The release unit finds lane 3 stale by lag only a few cycles after their
+words, so in the cycle in which lanes 0 and 2 turn live lane 3 is still live, every enabled lane is live, and R
+starts at lane 3's watermark. Two cycles later R moves 899 cycles to the watermark of lanes 0 and 2, and the RTL's
+assertion that R never moves by half a stamp period or more in one cycle fails at 111,034 ns (core cycle 14,805).
+Verilator stops the run there, and the four-state simulator reports the assertion and runs on to ``BENCH PASS``,
+which the verdict of ``make bench`` counts as a failure. The reference model takes lane 3 out in the cycle in which
+lanes 0 and 2 join and starts R 256 cycles after the first word. No hit is sent in that stretch, so no pin or
+register shows the step.
 
 Not covered by the testbench
 ----------------------------
@@ -290,9 +317,9 @@ Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of sign-off leaves a few faults that no short test can see at the pins.
-In ``make signoff-function`` on the RTL of release 3.4 with the runs of the timing table below, the check caught 26
-of the 30 mutants of its sample (86.7%, against a bar of 85%) and 17 of the 20 control mutants that were not proved
-equivalent (85%, against a bar of 70%).
+In ``make signoff-function`` on the RTL of release 3.4, with the runs as they then stood (``lagging`` in five
+phases), the check caught 26 of the 30 mutants of its sample (86.7%, against a bar of 85%) and 17 of the 20 control
+mutants that were not proved equivalent (85%, against a bar of 70%).
 Mutant 11 of that sample, a plate maximum of OCCUPANCY that skips store 6, is caught by the store fill in the quiet
 spell of ``errors``, and mutant 14, bit 5 of plate 1's progress bound stuck at 0, by the PROMPT read of ``registers``
 while the silence after its close pair holds R.
@@ -400,15 +427,30 @@ unconfirmed) comes from a board within 32 cycles of the leading one, and a lane 
 word less than 32 cycles ahead of the leading board. Outside these bounds the design places words in the wrong stamp
 period, so no run sends such words, and none sends a word stamped before its lane's last word. Within them,
 ``stale`` takes a recent lane 600 cycles behind and back in one step, ``lagging`` steps recent lanes forward by 150
-to 227 cycles, once to about 150 cycles ahead of T, and ``lag_cases`` restarts with a board 640 and 860 cycles
-behind. No run steps a recent lane forward by more than 600 cycles, brings a lane back from a lane reset or a
-silence 512 to 900 cycles behind, or restarts with a board between 860 and 900 cycles behind.
+to 227 cycles, once to about 150 cycles ahead of T, and holds one board 564 cycles behind the others, and
+``lag_cases`` restarts with a board 640 and 860 cycles behind. No run steps a recent lane forward by more than 600
+cycles, brings a lane back from a lane reset or a silence 512 to 900 cycles behind, or restarts with a board between
+860 and 900 cycles behind.
+
+One case within the bounds is known to go wrong, and no run sends it: a recent lane that steps forward by more than
+about 400 cycles while every other lane still lags (a board whose backlog empties while the others lag that far).
+Its new hits then lie more than half a stamp period after the hits that the other lanes have stored, which the
+16-bit stores, engines and pairing unit cannot order. The steps of ``lagging``, up to 227 cycles, stay well clear
+of it, and in ``stale`` the lane that steps forward is the only one behind.
 
 T is taken again only by the check that starts at each restart, after 192 cycles with no word within 128 cycles of
 T. This happens in the restart of ``stop`` whose hits arrive while R waits, about 210 cycles into it, but the cycle
 shows at no pin, and no run places a word at the edge of the 128-cycle confirmation bound or of the 192-cycle count.
-In running nothing takes T: in ``lagging`` every board lags T by more than 150 cycles for about 690 cycles, and lane
-0, enabled alone, by 200 and 227 cycles for 500 and 400 cycles.
+In running nothing takes T: in ``lagging`` every board lags T by more than 150 cycles for about 690 cycles, lane
+0, enabled alone, by 200 and 227 cycles for 500 and 400 cycles, and lane 1, enabled alone, by up to 564 cycles.
+
+While T is confirmed (no restart's check runs), a joined and recent lane is also stale by lag when its watermark is
+more than 384 cycles behind T. Only the sixth phase of ``lagging`` reaches this bound: lane 1, enabled alone, leaves
+the joined state about 400 cycles after its board falls behind, when its watermark passes the bound. In the
+reference model the bound takes out no lane of any other run that LAG_LIMIT leaves in, and the nearest lane, in
+``wrap``, stays 66 cycles inside it.
+During a restart's check the bound does not apply, and the restarts of ``stop`` place words up to 812 cycles behind
+T while their checks run.
 The boards of ``stop`` restart their stamps during a stop, all lanes alike. In the reference model the words of its
 restarts lie 198 to 812 cycles behind T until T is taken again (up to 6 cycles more in the timings with skewed
 lanes), so they are placed in step with one another. No run restarts with boards whose new stamps lie on both sides
@@ -418,6 +460,9 @@ While no lane is joined and recent R follows T less 320 cycles. ``errors`` holds
 and ``lagging`` disables every lane for 730 cycles, and their lanes come back in step with T, apart from the first
 hits of ``errors``, which lie about 470 cycles behind T and before R. No run brings a lane back between 256 and 320
 cycles behind T, where its first hits lie just after R.
+In the sixth phase of ``lagging`` R follows T for about 650 cycles after lane 1, alone, leaves by lag. Lane 1's hits
+then lie before R and count in LATE1, and the lanes enabled again join on their first words and move R by about 320
+cycles.
 
 R holds in every cycle in which a lane is joined and recent but was not live in the cycle before. Whether a hit
 that joins its lane as R moves is taken or dropped as late depends on the cycle in which R moves, which the
@@ -428,9 +473,9 @@ Timing of the runs
 ------------------
 
 The sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together.
-The table gives each run's length from the ``FIGURE cycles`` lines of ``make bench-verilator`` on the RTL that
-places a recent lane's word at or after L and lets R follow T while every lane is out. ``make bench`` in the
-four-state simulator gives the same figures.
+The table gives each run's length from the ``FIGURE cycles`` lines of ``make bench`` in the four-state simulator on
+the current RTL. ``make bench-verilator`` gives the same figures for the eleven runs that pass, and stops
+``lag_cases`` at its failing assertion (see Known failures).
 
 .. list-table::
    :header-rows: 1
@@ -458,17 +503,20 @@ four-state simulator gives the same figures.
    * - ``selection``
      - 11,556
    * - ``lagging``
-     - 13,599
+     - 16,324
    * - ``lag_cases``
      - 19,885
    * - all twelve
-     - 215,377
+     - 218,102
 
-Sign-off's bench item took 28 s with the runs above, in the ``make signoff-function`` named under Faults that no run
-can show, which ran the coverage and mutant checks beside it with six threads.
-Verilator simulates only about 4,000 to 6,500 core cycles a second of this RTL on the build machine (39.1 s for the
-twelve runs in the ``make bench-verilator`` of the table, with four threads and the four-state simulator running
-beside it), because every gated register, FIFO entry and queue entry has its own clock gate and so its own clock,
-and the figure varies by a fifth from one run to the next on a shared machine. That is why the reset values of the
-scatter table and of most other registers are read in the idle stretches of other runs, and why the runs' waits for
-traffic are kept short.
+Sign-off's bench item took 28 s in the ``make signoff-function`` named under Faults that no run can show, with
+``lagging`` 2,725 cycles shorter than in the table, and it ran the coverage and mutant checks beside it with six
+threads.
+Verilator simulates only about 4,000 to 7,000 core cycles a second of this RTL on the build machine, because every
+gated register, FIFO entry and queue entry has its own clock gate and so its own clock, and the figure varies by a
+fifth and more from one run to the next on a shared machine. That is why the reset values of the scatter table and
+of most other registers are read in the idle stretches of other runs, and why the runs' waits for traffic are kept
+short.
+Three runs of ``make bench-verilator`` on the current RTL, with four threads and ``lag_cases`` cut short at its
+failing assertion, took 36.5 s at a load average of about 2, and 40.6 s and 44.4 s at a load average of about 8
+with layout runs beside them.
