@@ -9,6 +9,7 @@ Rows S7 and S8 are the two lane ingress readings that the test plan of release 2
 Row S9 is the restart after a stop that the test plan of release 2.1 listed as not settled; a run written for it failed on the RTL of release 2.1, and release 2.2 fixes it by a second ECO in the metal layers.
 Rows S10 to S13 are defects of release 3.2 in the lane ingress, the release unit and the SPI constraints; a run written for each of S10 to S12 fails on the RTL of release 3.2, and release 3.3 fixes all four in a new layout.
 Rows S14 to S16 are defects of release 3.3 in the time base and the release time; phases written for each fail on the RTL of release 3.3, and release 3.4 fixes all three in a new layout.
+Rows S17 and S18 are defects of release 3.4 in the release time: a phase written for S17 fails on the RTL of release 3.4, an assertion on the steps of R added with its fix showed S18 in an existing run, and release 3.5 fixes both in a new layout.
 The plan of release 2.0 was reviewed in the same way (R27 to R33), and so were the plans of release 3.0 (R34 to R41), release 3.1 (R42 to R46) and release 3.2 (R47 to R50).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
@@ -354,3 +355,13 @@ Every fix stands in the specification, the interface document or the integration
      - serious
      - While no lane is joined and recent, R follows T less 320 cycles, so it keeps up with the boards' time and the first lane back moves it by less than 400 cycles (Release time). Release 3.4.
      - bench ``lagging``, its fifth phase (every lane disabled for 730 cycles, lane 0 back alone, then every lane with pairs), and ``errors`` (every lane held in reset for 730 cycles, then back with traffic at once), which trip the RTL's assertions that no single is older than its plate's progress or than the previous single of its plate on the RTL of release 3.3
+   * - S17
+     - A lane enabled alone whose board fell 564 cycles behind the boards that kept sending stayed live, because the leading time was its own watermark, and R stayed with it. When the other lanes were enabled again, the first lane in step took lane 1 out by lag and R moved 564 cycles in one cycle. The engines' progress held, and the next single stopped the run on the RTL's assertion that no single is older than its plate's progress; with assertions off DELAYED and MULTIPLE were miscounted.
+     - serious
+     - While no restart's check of T runs, a lane more than 384 cycles behind T is stale by lag as well, so every live watermark lies within 384 cycles of T and a lane that joins in step lies less than 512 cycles after R (Release time). An assertion in the release unit checks that R never moves by half a stamp period in one cycle. Release 3.5.
+     - bench ``lagging``, its sixth phase (lane 1 enabled alone while its board falls 564 cycles behind, then every lane with traffic through the write), which fails on the RTL of release 3.4 at its STATUS read with lane 1 still joined and live, and then on the progress assertion
+   * - S18
+     - After a stop, lane 3's board 860 cycles behind sent the first word of the restart and lanes 0 and 2 joined 7 cycles later. In the cycle in which they turned live the lag check had not yet taken lane 3 out, so every enabled lane was live and R started at lane 3's watermark, then moved 899 cycles two cycles later. No hit was sent in that stretch, so no pin showed it.
+     - moderate
+     - R starts only after two cycles in which it would not hold, once the lag check has judged every lane that turned live (Release time). Release 3.5.
+     - bench ``lag_cases``, its restart with lane 3 first, which fails on the RTL assertion on the steps of R without this fix; no run shows it at the pins

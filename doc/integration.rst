@@ -308,7 +308,7 @@ Each front-end board must also keep its time stamps within the bounds of the int
 A board's stamps trail the leading board by at most 900 core cycles, and a lane's successive words lie less than 1024 cycles apart unless 192 cycles pass between them.
 The first word after ``rst_n`` comes from a board within 32 cycles of the leading board, and so does the first word after a restart's check of T has run 192 cycles with no word within 128 cycles of T, when every board moved its stamps during the stop.
 A lane's first word after a reset, an enable, a silence or a restart leads the leading board by less than 32 cycles.
-The same section names two cases within these bounds that are known to go wrong.
+The same section names three cases within these bounds that are known to go wrong.
 ``rst_n`` and ``stop`` are asynchronous.
 
 Pad list

@@ -125,9 +125,10 @@ What a 16-bit stamp cannot settle is left to the boards, counted at the chip's p
 - The first word of a lane that is not recent (after a lane reset, an enable, a silence of 192 cycles or a restart) leads the leading board's time by less than 32 core cycles.
 
 A recent lane's step forward, and a lane that lags in running, are bounded by nothing else.
-Two cases within these bounds are known to go wrong, and no run covers them:
+Three cases within these bounds are known to go wrong, and no run covers them:
 
 - After a stop in which every board has moved its stamps, the words of the restart are placed against the time base kept through the stop until the check takes it again, so boards whose new stamps lie on both sides of the edge of its window (960 cycles behind it and 64 ahead) can be placed a stamp period apart.
+- After a stop in which the boards kept their stamps, a restart with only lanes enabled whose boards lag the leading board by more than 128 cycles: after 192 cycles of the restart's check the next word of such a lane takes the time base, and a lane enabled later in step with the leading board is placed a stamp period behind it and loses its hits as late.
 - When a board's backlog empties while the other boards still lag, its lane steps forward in one word. If its next hits lie more than about 400 cycles after the release time, they and the hits that the other lanes have stored lie too far apart for the stores, engines and pairing unit, which order 16-bit stamps. The lanes have no flow control by which the new hits could wait until the stored ones have left.
 
 The receiver writes a word into the lane FIFO on the rising edge of rxK_clk after the one that captures its last beat; rxK_clk may stop between words only after that edge.

@@ -118,6 +118,7 @@ With both bounds on the live lanes, no lane that leaves by lag, joins or comes b
 While R follows T, a cycle in which a lane takes a word leaves it in place, because that word's hit is checked against the R with which it joined.
 R holds in every cycle in which a lane is joined and recent but was not live in the cycle before, because the hits that join a lane are checked against R before the lane takes part in it.
 After ``rst_n`` or the end of stop, R stays invalid until every enabled lane is live or 256 cycles have passed since the first word, and then starts at the earliest live watermark less the cluster window.
+It starts only after two cycles in which R would not hold, because a lane that turns live can make a lane that is already live stale by lag, and the lag check needs those cycles to take that lane out.
 A store entry is eligible once R is valid and its time is before R[15:0].
 
 Time base

@@ -276,19 +276,6 @@ longer than half a stamp period (S16).
      - S7
      - LATE3, SINGLES0, SINGLES1, PROMPT
 
-Known failures
---------------
-
-``lag_cases`` fails on the current RTL. In its restart with lane 3's board 860 cycles behind, lane 3 sends the first
-word and lanes 0 and 2 join 7 cycles later. The release unit finds lane 3 stale by lag only a few cycles after their
-words, so in the cycle in which lanes 0 and 2 turn live lane 3 is still live, every enabled lane is live, and R
-starts at lane 3's watermark. Two cycles later R moves 899 cycles to the watermark of lanes 0 and 2, and the RTL's
-assertion that R never moves by half a stamp period or more in one cycle fails at 111,034 ns (core cycle 14,805).
-Verilator stops the run there, and the four-state simulator reports the assertion and runs on to ``BENCH PASS``,
-which the verdict of ``make bench`` counts as a failure. The reference model takes lane 3 out in the cycle in which
-lanes 0 and 2 join and starts R 256 cycles after the first word. No hit is sent in that stretch, so no pin or
-register shows the step.
-
 Not covered by the testbench
 ----------------------------
 
@@ -432,11 +419,21 @@ to 227 cycles, once to about 150 cycles ahead of T, and holds one board 564 cycl
 cycles, brings a lane back from a lane reset or a silence 512 to 900 cycles behind, or restarts with a board between
 860 and 900 cycles behind.
 
-One case within the bounds is known to go wrong, and no run sends it: a recent lane that steps forward by more than
-about 400 cycles while every other lane still lags (a board whose backlog empties while the others lag that far).
-Its new hits then lie more than half a stamp period after the hits that the other lanes have stored, which the
-16-bit stores, engines and pairing unit cannot order. The steps of ``lagging``, up to 227 cycles, stay well clear
-of it, and in ``stale`` the lane that steps forward is the only one behind.
+Three cases within the bounds are known to go wrong (Lane words), and no run sends them. The first is a recent lane
+that steps forward so far that its hits lie more than about 400 cycles after R while the other lanes still lag (a
+board whose backlog empties while the others lag that far). Its new hits and the hits that the other lanes have
+stored then lie too far apart for the 16-bit stores, engines and pairing unit. The steps of ``lagging``, up to 227
+cycles, stay well clear of it, and in ``stale`` the lane that steps forward is the only one behind. The second is a
+restart after a stop in which the boards kept their stamps, with only lanes enabled whose boards lag by more than 128
+cycles: the restart's check takes T from such a lane after 192 cycles, and a lane enabled later in step is placed a
+stamp period behind. The third, boards whose moved stamps straddle the edge of T's window, is described below.
+
+R starts only after two cycles in which it would not hold, so that the lag check has judged every lane that turned
+live. In the restart of ``lag_cases`` with lane 3 first, lanes 0 and 2 join 7 cycles after lane 3's first word, and
+without this wait R started at lane 3's watermark in the cycle in which they turned live and moved 899 cycles two
+cycles later. No hit is sent in that stretch, so no pin or register shows it, and only the RTL's assertion that R
+never moves by half a stamp period or more in one cycle fails there. The reference model takes lane 3 out in the
+cycle in which lanes 0 and 2 join and starts R 256 cycles after the first word.
 
 T is taken again only by the check that starts at each restart, after 192 cycles with no word within 128 cycles of
 T. This happens in the restart of ``stop`` whose hits arrive while R waits, about 210 cycles into it, but the cycle
@@ -474,8 +471,7 @@ Timing of the runs
 
 The sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together.
 The table gives each run's length from the ``FIGURE cycles`` lines of ``make bench`` in the four-state simulator on
-the current RTL. ``make bench-verilator`` gives the same figures for the eleven runs that pass, and stops
-``lag_cases`` at its failing assertion (see Known failures).
+the current RTL, and ``make bench-verilator`` gives the same figures.
 
 .. list-table::
    :header-rows: 1
