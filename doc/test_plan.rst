@@ -304,9 +304,9 @@ Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of sign-off leaves a few faults that no short test can see at the pins.
-In ``make signoff-function`` on the RTL of release 3.4, with the runs as they then stood (``lagging`` in five
-phases), the check caught 26 of the 30 mutants of its sample (86.7%, against a bar of 85%) and 17 of the 20 control
-mutants that were not proved equivalent (85%, against a bar of 70%).
+In ``make signoff-function`` on the current RTL and runs (commit 9ce76da), the check caught 26 of the 30 mutants of
+its sample (86.7%, against a bar of 85%) and 17 of the 20 control mutants that were not proved equivalent (85%,
+against a bar of 70%), with the same survivors as on the RTL of release 3.4.
 Mutant 11 of that sample, a plate maximum of OCCUPANCY that skips store 6, is caught by the store fill in the quiet
 spell of ``errors``, and mutant 14, bit 5 of plate 1's progress bound stuck at 0, by the PROMPT read of ``registers``
 while the silence after its close pair holds R.
@@ -505,14 +505,13 @@ the current RTL, and ``make bench-verilator`` gives the same figures.
    * - all twelve
      - 218,102
 
-Sign-off's bench item took 28 s in the ``make signoff-function`` named under Faults that no run can show, with
-``lagging`` 2,725 cycles shorter than in the table, and it ran the coverage and mutant checks beside it with six
-threads.
+Sign-off's bench item took 26 s in the ``make signoff-function`` named under Faults that no run can show, which ran
+the coverage and mutant checks beside it with six threads.
 Verilator simulates only about 4,000 to 7,000 core cycles a second of this RTL on the build machine, because every
 gated register, FIFO entry and queue entry has its own clock gate and so its own clock, and the figure varies by a
 fifth and more from one run to the next on a shared machine. That is why the reset values of the scatter table and
 of most other registers are read in the idle stretches of other runs, and why the runs' waits for traffic are kept
 short.
-Three runs of ``make bench-verilator`` on the current RTL, with four threads and ``lag_cases`` cut short at its
-failing assertion, took 36.5 s at a load average of about 2, and 40.6 s and 44.4 s at a load average of about 8
-with layout runs beside them.
+``make bench-verilator`` with four threads took 45.4 s for all twelve runs on the current RTL beside a layout run at
+eight threads, and 36.5 s at a load average of about 2 with ``lag_cases`` cut short at the assertion that the start
+of R now avoids (about 0.8 s of that run left out).
