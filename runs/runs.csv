@@ -171,3 +171,9 @@ synth_35_lag_after_select,1d17aef,make synth (8 threads) of the first 3.5 RTL (t
 layout_35_lag_after_select,1d17aef,make finish (8 threads) of the first 3.5 RTL,+0.333,0.000,+0.072,,0,,61513,"not kept: routed utilization 52.7% (size report fail)"
 synth_35_pair_compare,a6e018f,make synth (4 threads) with each pair's latest watermark compared with the time base floor plus the lag limit beside the pair order,,,,,,,2906841,"46,253 cells; the compares end at 4.7 ns by the synthesis estimate"
 layout_35_pair_compare,a6e018f,make finish (8 threads) of the committed 3.5 RTL,+0.315,0.000,+0.086,,0,1361061,60940,"routed utilization 52.56% (size report fail); worst path the lane 3 ingress placement into its watermark, as in release 3.4"
+bench_35_lagging,35a36c8,make bench-verilator and make bench (both simulators) of the sixth lagging phase on the RTL of release 3.4 and of 1d17aef,,,,,,,,"fails on 3.4 at cycle 11270 in both (STATUS with lane 1 joined and live) and then on the progress assertion; passes on 1d17aef; lag_cases fails on 1d17aef on the new assertion on R's step (R starts at lane 3 and moves 899 cycles)"
+layout_35_start_wait,02da518,make finish (8 threads) of the RTL with R's start after two cycles without a hold,+0.333,0.000,+0.080,,0,1363692,61098,"routed utilization 52.62% (size report fail); synthesis 47,069 cells, another draw of the synthesis than a6e018f's 46,253 for two more registers"
+bench_35_all,9ce76da,make bench-verilator (4 threads) and make bench on 02da518 with the merged cases,,,,,,,,"all twelve runs pass in both simulators, 218,102 core cycles; 45.4 s in Verilator beside a layout at 8 threads"
+signoff_function_35,9ce76da,make signoff-function (6 threads),,,,,,,,"bench, coverage (100% lines, 99.56% branches) and mutants pass: 26 of 30 and 17 of 20, the survivors of release 3.4"
+synth_35_tries,9ce76da+,make synth (4 threads) with synthesis keeping the best of four further draws by its own estimate (scratch clone),,,,,,,2904993,"46,113 cells; the default draw rated 2.8% worse by the synthesis's estimate; equivalence of the placed netlist proved"
+layout_35_tries,9ce76da+,make finish (8 threads) of synth_35_tries (scratch clone),+0.354,0.000,+0.075,,0,1364494,61157,"not kept: routed utilization 52.64%; the smaller synthesized logic came back as larger repaired logic and hold cells"
