@@ -17,7 +17,7 @@ The boards must therefore keep their stamps within the bounds given under Interf
 Clock gates stop the clocks of the busy register groups (specification, Clock gates), and the constraints time the SPI inputs against the falling edge of ``spi_sck`` (see Interfaces).
 The block is closed, signed off and handed off on the IHP SG13G2 kit's own timing views, where releases up to 3.1 used the OpenROAD platform's copies (see Timing views).
 The clock tree's leaves are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, sized for a slew of 120 ps at the registers, with inverter pairs or buffers above them.
-Each SRAM's clock pin is hung on the tree 0.45 ns ahead of the latest ``core_clk`` register, but never more than 0.02 ns ahead of that aim, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
+Each SRAM's clock pin is hung on the tree 0.40 ns ahead of the latest ``core_clk`` register, but never more than 0.02 ns ahead of that aim, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
 The ``core_clk`` insertion from the pad is 2.435 ns and its skew, which counts the SRAMs' clock pins, 0.523 ns at the slow corner against the specification's 0.6 ns, and 1.038 and 0.188 ns at the fast corner (d5abaea clock report).
 The layout reads the kit's SRAM views, whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
 Placement spreads the cells to a density of 0.80, and slews, loads and fanout are repaired once, after the clock tree (specification, Clock tree targets and Area).

@@ -451,9 +451,9 @@ The farthest sinks are the northeast store registers and the read side of lane 3
 The leaves drive at most eight clock pins, the kit's fanout limit, and are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, each sized to its cluster's pins and spread for a slew of 120 ps at the registers, so that the clock pins keep to the clock-pin slew limit of 150 ps at the typical corner.
 The registers behind one clock gate are spread over their unit, so their clusters span 60 to 110 um, and a leaf any larger than ``sg13g2_buf_4`` would only sharpen an edge that the limit does not ask for.
 Above the leaves the tree builder takes buffers or pairs of inverters, whichever is smaller, and a clock gate drives its leaves through one of them.
-Each SRAM's clock pin is hung on the built tree 0.45 ns ahead of the latest core_clk register at the slow corner, or 0.1 ns ahead of the median of the registers that take its read data where that is earlier, on the tree net within 400 um whose arrival comes nearest without being more than 0.02 ns earlier.
+Each SRAM's clock pin is hung on the built tree 0.40 ns ahead of the latest core_clk register at the slow corner, or 0.1 ns ahead of the median of the registers that take its read data where that is earlier, on the tree net within 400 um whose arrival comes nearest without being more than 0.02 ns earlier.
 The early clock spares delay cells on the macro's inputs, whose hold time is 0.33 to 0.39 ns at the fast corner, and gives the 5.3 ns read the same time.
-The macro's clock pin counts in the core_clk skew, so each feed is timed once hung and kept only within 0.5 ns of its aim, and the 0.15 ns left of the skew budget covers the routed wires.
+The macro's clock pin counts in the core_clk skew, so each feed is timed once hung and kept only within 0.5 ns of its aim, and the 0.2 ns left of the skew budget covers the routed wires, which took two SRAMs 0.13 ns earlier than timed at the tree stage.
 Feeds from nearer the root, over 1 mm or more of wire, came out about 0.3 ns faster once routed than at placement, and took the skew to 0.74 and 0.83 ns.
 Each test clock mux's core_clk input is fed within 1,500 um, nearer the root than the lane's own leaves, and stops the tree stage if it lands over 0.6 ns, half of the shift-mode port skew limit, from its aim.
 Each rx clock has its own small tree beside its pads.

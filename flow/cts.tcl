@@ -338,11 +338,11 @@ proc readers {iterm} {
 # Clock each SRAM as early as its own part of the tree and core_clk's skew budget allow
 # The macro's input hold time at the fast corner (0.33 to 0.39 ns) is longer than the short paths from the store's
 # registers, and an earlier clock pin covers part of it in place of delay cells, while the 5.3 ns read gains the
-# same time. The aim is 0.45 ns ahead of the latest core_clk register as timed here at the slow corner, and the pin
+# same time. The aim is 0.40 ns ahead of the latest core_clk register as timed here at the slow corner, and the pin
 # takes the tree net within 400 um that comes nearest it: a feed from nearer the root, over a longer wire, read 0.3
 # ns later here than on the routed layout and broke the 0.6 ns skew budget. A pin may land up to 0.5 ns after its
-# aim but only 0.02 ns ahead of it: the aim already spends 0.45 ns of the 0.6 ns budget, and an SRAM hung 0.12 ns
-# early read 0.655 ns of skew once routed.
+# aim but only 0.02 ns ahead of it: an SRAM hung 0.12 ns early read 0.655 ns of skew once routed, and with an aim of
+# 0.45 ns two SRAMs that landed on their aim here read 0.612 ns once routed, 0.13 ns earlier than timed here.
 set core_arrivals {}
 foreach pin [all_registers -clock_pins] {
     if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "core_clk"} {
@@ -359,7 +359,7 @@ foreach sram $srams {
     if {![llength $registers]} {
         error "no register takes the read data of [$sram getName]"
     }
-    set target [expr {min($latest_register - 0.45, [median_arrival [lmap register $registers {timer_pin $register}]] - 0.1)}]
+    set target [expr {min($latest_register - 0.40, [median_arrival [lmap register $registers {timer_pin $register}]] - 0.1)}]
     hang_on_tree [$sram findITerm A_CLK] $target [$sram getName]_clock 0.5 400.0 0.02
 }
 

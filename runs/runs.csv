@@ -177,3 +177,5 @@ bench_35_all,9ce76da,make bench-verilator (4 threads) and make bench on 02da518 
 signoff_function_35,9ce76da,make signoff-function (6 threads),,,,,,,,"bench, coverage (100% lines, 99.56% branches) and mutants pass: 26 of 30 and 17 of 20, the survivors of release 3.4"
 synth_35_tries,9ce76da+,make synth (4 threads) with synthesis keeping the best of four further draws by its own estimate (scratch clone),,,,,,,2904993,"46,113 cells; the default draw rated 2.8% worse by the synthesis's estimate; equivalence of the placed netlist proved"
 layout_35_tries,9ce76da+,make finish (8 threads) of synth_35_tries (scratch clone),+0.354,0.000,+0.075,,0,1364494,61157,"not kept: routed utilization 52.64%; the smaller synthesized logic came back as larger repaired logic and hold cells"
+signoff_35_first,a6933a7,make signoff SIGNOFF_FLAGS=--record (8 threads) from a clean clone of a6933a7,+0.365,0.000,,,0,1363692,61098,"SIGNOFF PASS (29 passed, 5 not applicable) but CHECKS FAIL: the clock report read core_clk skew 0.612 ns at slow from store 5's SRAM clock to a store 1 register (stores 5 and 6 routed 0.13 ns earlier than timed at the tree stage); final DEF 6172c3d5, equal to the working copy; margin gate +0.116 ns; 47 min"
+layout_35_sram_aim,a6933a7+,make finish (8 threads) with the SRAM clock pins aimed 0.40 ns ahead of the latest core_clk register in place of 0.45 ns,+0.292,0.000,+0.074,,0,,,"core_clk skew 0.483 ns at slow on the flow's parasitics (0.615 ns before, 0.612 ns by sign-off's); routed utilization 52.64%; worst setup the reset recovery of the tx_clk forwarding register"
