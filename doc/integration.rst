@@ -5,8 +5,8 @@ Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner, bu
 It takes hits from four front-end boards over source-synchronous lanes and sends coincidence events to the acquisition board, and an SPI port configures it and reads its counters.
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
-These notes describe release 3.4, and every figure below names the run that gave it.
-Release 3.4 repairs the time base and the release time of release 3.3 (design review, rows S14 to S16), and the flow of release 3.3 lays it out anew from the RTL of commit d5abaea.
+These notes describe release 3.5, and every figure below names the run that gave it.
+Release 3.5 repairs the release time of release 3.4, where R could step by more than half a stamp period as the lag check took a lagging lane out (design review, rows S17 and S18), and the flow lays it out anew from the RTL of commit 423e0f2.
 The lane ingress and the release unit keep a time base T (specification, Lane ingress, Release time and Time base).
 A lane that is not recent places its word in the window from 960 cycles before T to 64 cycles after it.
 A recent lane places its word at the earliest time with the word's stamp that lies at or after both the start of that window and the lane's own last time, however far after T that is.
@@ -18,7 +18,7 @@ Clock gates stop the clocks of the busy register groups (specification, Clock ga
 The block is closed, signed off and handed off on the IHP SG13G2 kit's own timing views, where releases up to 3.1 used the OpenROAD platform's copies (see Timing views).
 The clock tree's leaves are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, sized for a slew of 120 ps at the registers, with inverter pairs or buffers above them.
 Each SRAM's clock pin is hung on the tree 0.40 ns ahead of the latest ``core_clk`` register, but never more than 0.02 ns ahead of that aim, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
-The ``core_clk`` insertion from the pad is 2.435 ns and its skew, which counts the SRAMs' clock pins, 0.523 ns at the slow corner against the specification's 0.6 ns, and 1.038 and 0.188 ns at the fast corner (d5abaea clock report).
+The ``core_clk`` insertion from the pad is 2.408 ns and its skew, which counts the SRAMs' clock pins, 0.479 ns at the slow corner against the specification's 0.6 ns, and 1.039 and 0.211 ns at the fast corner (423e0f2 clock report).
 The layout reads the kit's SRAM views, whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
 Placement spreads the cells to a density of 0.80, and slews, loads and fanout are repaired once, after the clock tree (specification, Clock tree targets and Area).
 The layout tool's noise cures are off, and no analysis of the project or of sign-off judges crosstalk, which stands as a weakness (specification, Area).
@@ -26,9 +26,9 @@ The scan stitching keeps the two stages of each synchronizer in order on its cha
 The flow places 86 clusters of spare cells before global placement, none of them in use in this release, and repairs the routed layout on extracted parasitics.
 The GDS merge adds an own Metal1 fill of 1 um squares, 0.45 um from the wires and 1 um from transistors, and the kit's filler adds the top metals and the room left.
 The release must also keep a positive setup slack at the slow corner with every wire capacitance a tenth higher (``make margins``).
-The release run of commit d5abaea is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.4").
+The release run of commit 423e0f2 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.5").
 It gave SIGNOFF PASS with 29 checks passed and 5 not applicable.
-The project's own scripts ended CHECKS OPEN on the size report alone, because the core utilization of 52.57% lies outside the specification's window of 52.0% +- 0.5, and ``signoff/pending`` lists that miss (see What was run).
+The project's own scripts ended CHECKS OPEN on the size report alone, because the core utilization of 52.64% lies outside the specification's window of 52.0% +- 0.5, and ``signoff/pending`` lists that miss (see What was run).
 The hand-off views of that run were written from the flow's final database with ``make handoff``.
 The notes of earlier releases stand at their commits, which the release notes list.
 
@@ -75,9 +75,9 @@ The three corners are the kit's slow corner (1.08 V core, 3.0 V I/O, 125 C), typ
 Timing views
 ------------
 
-Release 3.4 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
+Release 3.5 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
 The flow's view table (``flow/views.txt``) names them by corner for synthesis, the layout, the project's own reports and the hand-off, and sign-off's configuration names the same files.
-The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit d5abaea read the files below.
+The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit 423e0f2 read the files below.
 
 .. list-table::
    :header-rows: 1
@@ -107,26 +107,26 @@ The kit's cell LEF differs from the platform's only in its bus bit characters, a
 The kit's pad LEF has another corner site and 1 um wide obstructions over the 1 um filler, where the platform's are 80 um wide.
 None of these differences would change what the flow builds or what the checks read (run record "Timing views of the kit").
 The kit's pad Liberty also adds the analog pad ``sg13g2_IOPadAnalog``, which no instance of the chip uses.
-The final DEF and the hand-off netlist of the release run of commit d5abaea hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
+The final DEF and the hand-off netlist of the release run of commit 423e0f2 hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
 
-``make liberty-probe`` times the 3.4 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
+``make liberty-probe`` times the 3.5 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
 It is an analysis only, since sign-off and the hand-off read the kit's views.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Kit's views (d5abaea sign-off)
-     - Platform's views (``make liberty-probe`` on the d5abaea build)
+     - Kit's views (423e0f2 sign-off)
+     - Platform's views (``make liberty-probe`` on the 423e0f2 build)
    * - setup, functional mode, slow corner
-     - +0.537 ns
-     - +0.674 ns
+     - +0.353 ns
+     - +0.346 ns
    * - hold, functional mode, fast corner
      - +0.074 ns
      - +0.087 ns
    * - setup, shift mode, slow corner
-     - +0.522 ns
-     - +0.571 ns
+     - +0.450 ns
+     - +0.489 ns
    * - hold, shift mode, fast corner
      - +0.074 ns
      - +0.087 ns
@@ -176,29 +176,29 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 40.03 mW
-     - d5abaea sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 40.59 mW
+     - 423e0f2 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
      - 11.06 mW
-     - d5abaea sign-off, as above
+     - 423e0f2 sign-off, as above
    * - of which the standard cells and the SRAMs, the load of the drop analysis on ``VDD``
-     - 28.97 mW
-     - d5abaea sign-off, as above, the total less the pads
+     - 29.52 mW
+     - 423e0f2 sign-off, as above, the total less the pads
    * - of which the clock network
-     - 9.97 mW
-     - d5abaea sign-off, as above
+     - 10.54 mW
+     - 423e0f2 sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - d5abaea sign-off, as above, from the SRAM's typical Liberty power tables
+     - 423e0f2 sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
      - 0.018 mW
-     - d5abaea sign-off, as above
+     - 423e0f2 sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.197% (2.37 mV), at a buffer (``sg13g2_buf_16``) of the ``core_clk`` tree, at (1277, 1666) um
-     - d5abaea sign-off, the load above, ideal sources at the 8 ``VDD`` pads
+     - 0.156% (1.88 mV), at a gate (``sg13g2_a22oi_1``) of the SPI register read logic, at (1367, 1448) um
+     - 423e0f2 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.18% (2.17 mV), at the test clock buffer (``sg13g2_buf_8``) of the lane 3 clock mux, at (1278, 1670) um
-     - d5abaea sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.172% (2.06 mV), at a buffer (``sg13g2_buf_4``) of the ``rx0_clk`` tree, at (1007, 1127) um
+     - 423e0f2 sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -247,24 +247,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.88 ns
-     - 1.15 ns
-     - d5abaea hand-off data sheet
+     - 0.89 ns
+     - 1.14 ns
+     - 423e0f2 hand-off data sheet
    * - ``core_clk``
      - fast
-     - 0.36 ns
-     - 0.50 ns
-     - d5abaea hand-off data sheet
+     - 0.37 ns
+     - 0.48 ns
+     - 423e0f2 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 1.05 to 1.18 ns
-     - d5abaea hand-off data sheet
+     - 1.06 to 1.13 ns
+     - 423e0f2 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
      - 0.44 to 0.48 ns
-     - d5abaea hand-off data sheet
+     - 423e0f2 hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -315,7 +315,7 @@ Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit d5abaea (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit 423e0f2 (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -359,11 +359,11 @@ Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
 In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` edge at its pin at the slow corner for the east lanes (specification, Modes and test).
-The clock report of the release run of commit d5abaea does not measure that arrival, since it times functional mode only.
-The data sheet's shift-mode hold paths of the same run put it at 2.26 ns on lane 2 and 2.22 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (d5abaea hand-off data sheet, late arrival with the hand-off's own parasitics).
+The clock report of the release run of commit 423e0f2 does not measure that arrival, since it times functional mode only.
+The data sheet's shift-mode hold paths of the same run put it at 1.93 ns on lane 2 and 2.10 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (423e0f2 hand-off data sheet, late arrival with the hand-off's own parasitics).
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode from the lane pins by +0.64 ns at the slow corner and +0.26 ns at the fast corner, both on lane 1 (d5abaea hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode from the lane pins by +0.63 ns at the slow corner on lane 2 and +0.26 ns at the fast corner on lane 1 (423e0f2 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 The sign-off times shift and capture together in shift mode, and found these worst slacks.
 
@@ -376,30 +376,30 @@ The sign-off times shift and capture together in shift mode, and found these wor
      - Fast
      - Run
    * - setup at the registers
-     - +4.341 ns
-     - +6.119 ns
-     - +7.060 ns
-     - d5abaea sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
+     - +4.719 ns
+     - +6.366 ns
+     - +7.242 ns
+     - 423e0f2 sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
    * - setup at the outputs
-     - +0.522 ns
-     - +3.654 ns
-     - +5.260 ns
-     - d5abaea sign-off, ``spi_miso`` at every corner
+     - +0.450 ns
+     - +3.624 ns
+     - +5.255 ns
+     - 423e0f2 sign-off, ``spi_miso`` at every corner
    * - hold at the registers and SRAMs
-     - +0.252 ns
-     - +0.144 ns
+     - +0.237 ns
+     - +0.130 ns
      - +0.074 ns
-     - d5abaea sign-off, from a register of store 5 to its SRAM's data pin ``A_DIN[22]`` at the slow and typical corners, and from a register of store 4 to its SRAM's address pin ``A_ADDR[3]`` at the fast corner
+     - 423e0f2 sign-off, from a register of store 7 to its SRAM's address pin ``A_ADDR[1]`` at the slow and typical corners, and to ``A_ADDR[4]`` at the fast corner
    * - hold at the outputs
-     - +6.160 ns
-     - +3.604 ns
-     - +2.379 ns
-     - d5abaea sign-off, ``tx_data[0]`` at every corner
+     - +6.220 ns
+     - +3.644 ns
+     - +2.406 ns
+     - 423e0f2 sign-off, ``tx_data[3]`` at the slow and typical corners and ``tx_data[2]`` at the fast corner
    * - recovery
-     - +12.133 ns
-     - +15.256 ns
-     - +17.044 ns
-     - d5abaea sign-off, ``rst_n`` to a lane 0 capture register at every corner
+     - +11.958 ns
+     - +15.111 ns
+     - +16.900 ns
+     - 423e0f2 sign-off, ``rst_n`` to a register of the pairing unit's queue 1 at every corner
 
 .. list-table::
    :header-rows: 1
@@ -412,13 +412,13 @@ The sign-off times shift and capture together in shift mode, and found these wor
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 7,257, with 7 lockup latches
-     - d5abaea, scan shift simulation of the final netlist
+     - 7,258, with 7 lockup latches
+     - 423e0f2, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 7,256
-     - d5abaea, scan shift simulation of the final netlist
+     - 7,257
+     - 423e0f2, scan shift simulation of the final netlist
 
 The 86 spare flip-flops are on no chain, and both chains shifted without a mismatch in that simulation.
 
@@ -428,7 +428,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from the final database of the release run of commit d5abaea, with the sign-off parasitics of that run.
+The figures below come from the final database of the release run of commit 423e0f2, with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -459,68 +459,68 @@ The figures below come from the final database of the release run of commit d5ab
      -
    * - 0
      - slow
-     - 0.401 ns
-     - 1.085 ns
-     - 4.599 ns
-     - 6.085 ns
-     - 1.486 ns
-     - 2.599 and 1.915 ns
+     - -0.146 ns
+     - 1.690 ns
+     - 5.146 ns
+     - 6.690 ns
+     - 1.544 ns
+     - 3.146 and 1.310 ns
    * - 1
      - slow
-     - 0.320 ns
-     - 1.170 ns
-     - 4.680 ns
-     - 6.170 ns
-     - 1.490 ns
-     - 2.680 and 1.830 ns
+     - 0.470 ns
+     - 1.022 ns
+     - 4.530 ns
+     - 6.022 ns
+     - 1.492 ns
+     - 2.530 and 1.978 ns
    * - 2
      - slow
-     - 0.427 ns
-     - 1.046 ns
-     - 4.573 ns
-     - 6.046 ns
-     - 1.473 ns
-     - 2.573 and 1.954 ns
+     - 0.350 ns
+     - 1.127 ns
+     - 4.650 ns
+     - 6.127 ns
+     - 1.477 ns
+     - 2.650 and 1.873 ns
    * - 3
      - slow
-     - 0.540 ns
-     - 0.918 ns
-     - 4.460 ns
-     - 5.918 ns
-     - 1.458 ns
-     - 2.460 and 2.082 ns
+     - 0.633 ns
+     - 0.813 ns
+     - 4.367 ns
+     - 5.813 ns
+     - 1.446 ns
+     - 2.367 and 2.187 ns
    * - 0
      - fast
-     - 0.317 ns
-     - 0.494 ns
-     - 4.683 ns
-     - 5.494 ns
-     - 0.811 ns
-     - 2.683 and 2.506 ns
+     - 0.098 ns
+     - 0.744 ns
+     - 4.902 ns
+     - 5.744 ns
+     - 0.842 ns
+     - 2.902 and 2.256 ns
    * - 1
      - fast
-     - 0.295 ns
-     - 0.517 ns
-     - 4.705 ns
-     - 5.517 ns
-     - 0.812 ns
-     - 2.705 and 2.483 ns
+     - 0.353 ns
+     - 0.462 ns
+     - 4.647 ns
+     - 5.462 ns
+     - 0.815 ns
+     - 2.647 and 2.538 ns
    * - 2
      - fast
-     - 0.325 ns
-     - 0.484 ns
-     - 4.675 ns
-     - 5.484 ns
-     - 0.809 ns
-     - 2.675 and 2.516 ns
+     - 0.314 ns
+     - 0.493 ns
+     - 4.686 ns
+     - 5.493 ns
+     - 0.807 ns
+     - 2.686 and 2.507 ns
    * - 3
      - fast
-     - 0.379 ns
-     - 0.422 ns
-     - 4.621 ns
-     - 5.422 ns
-     - 0.801 ns
-     - 2.621 and 2.578 ns
+     - 0.408 ns
+     - 0.389 ns
+     - 4.592 ns
+     - 5.389 ns
+     - 0.797 ns
+     - 2.592 and 2.611 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -535,23 +535,23 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 1.038 to 1.100 ns
-     - 0.045 to 0.062 ns
-     - 0.239 to 0.290 ns
-     - 0.037 to 0.051 ns
-     - d5abaea lane report, all four lanes
+     - 1.040 to 1.106 ns
+     - 0.044 to 0.066 ns
+     - 0.240 to 0.294 ns
+     - 0.036 to 0.054 ns
+     - 423e0f2 lane report, all four lanes
    * - fast
-     - 0.424 to 0.446 ns
-     - 0.016 to 0.021 ns
-     - 0.092 to 0.108 ns
+     - 0.425 to 0.447 ns
+     - 0.016 to 0.022 ns
+     - 0.093 to 0.109 ns
      - 0.011 to 0.016 ns
-     - d5abaea lane report, all four lanes
+     - 423e0f2 lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit d5abaea, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit 423e0f2, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -581,17 +581,17 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 8.15 ns
-     - 4.30 ns
-     - 3.15 ns (``tx_data[1]``)
-     - 2.80 ns (``tx_data[0]``)
-     - d5abaea hand-off data sheet
+     - 7.49 ns
+     - 4.85 ns
+     - 2.49 ns (``tx_data[0]``)
+     - 3.35 ns (``tx_data[3]``)
+     - 423e0f2 hand-off data sheet
    * - fast
-     - 9.72 ns
-     - 3.68 ns
-     - 4.72 ns (``tx_data[7]``)
-     - 2.18 ns (``tx_data[0]``)
-     - d5abaea hand-off data sheet
+     - 9.52 ns
+     - 3.83 ns
+     - 4.52 ns (``tx_data[0]``)
+     - 2.33 ns (``tx_data[3]``)
+     - 423e0f2 hand-off data sheet
 
 SPI
 ~~~
@@ -609,44 +609,44 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 4.61 and -1.27 ns
-     - 2.76 and -0.52 ns
-     - d5abaea hand-off data sheet
+     - 5.36 and -1.55 ns
+     - 3.09 and -0.61 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack at the rising edge
-     - 10.37 and 26.19 ns
-     - 12.23 and 25.49 ns
-     - d5abaea hand-off data sheet
+     - 9.61 and 26.47 ns
+     - 11.90 and 25.58 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 5.08 and -2.30 ns
-     - 2.85 and -0.79 ns
-     - d5abaea hand-off data sheet
+     - 3.43 and -0.96 ns
+     - 2.21 and -0.28 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_cs_n``
      - recovery and removal slack at the rising edge
-     - 9.89 and 27.19 ns
-     - 12.14 and 25.75 ns
-     - d5abaea hand-off data sheet
+     - 11.54 and 25.86 ns
+     - 12.78 and 25.24 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 3.98 and -1.66 ns
-     - 2.44 and -0.57 ns
-     - d5abaea hand-off data sheet
+     - 3.87 and -1.59 ns
+     - 2.43 and -0.57 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_cs_n``
      - recovery and removal slack at the falling edge
-     - 35.96 and 1.61 ns
-     - 37.54 and 0.55 ns
-     - d5abaea hand-off data sheet
+     - 36.07 and 1.53 ns
+     - 37.55 and 0.55 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 7.47 and 6.44 ns
-     - 3.17 and 2.50 ns
-     - d5abaea hand-off data sheet
+     - 7.25 and 6.22 ns
+     - 3.08 and 2.42 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 5.79 and 31.59 ns
-     - 10.22 and 27.53 ns
-     - d5abaea hand-off data sheet
+     - 6.00 and 31.36 ns
+     - 10.32 and 27.45 ns
+     - 423e0f2 hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -663,45 +663,45 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 19.70 and 19.22 ns
-     - -1.26 and -0.41 ns
-     - 1.18 and 0.38 ns
-     - d5abaea hand-off data sheet
+     - 19.89 and 19.30 ns
+     - -1.48 and -0.51 ns
+     - 1.40 and 0.48 ns
+     - 423e0f2 hand-off data sheet
    * - ``scan_en``
-     - 14.39 and 17.08 ns
-     - -1.39 and -0.49 ns
-     - 1.31 and 0.46 ns
-     - d5abaea hand-off data sheet
+     - 14.79 and 17.27 ns
+     - -1.50 and -0.51 ns
+     - 1.42 and 0.48 ns
+     - 423e0f2 hand-off data sheet
    * - ``rx0_frame``, ``rx0_data[3:0]``
-     - 36.36 and 37.80 ns
-     - -0.84 and -0.34 ns
-     - 0.76 and 0.31 ns
-     - d5abaea hand-off data sheet
+     - 33.87 and 36.76 ns
+     - -2.69 and -1.14 ns
+     - 2.61 and 1.11 ns
+     - 423e0f2 hand-off data sheet
    * - ``rx1_frame``, ``rx1_data[3:0]``
-     - 36.39 and 37.82 ns
-     - -0.72 and -0.29 ns
-     - 0.64 and 0.26 ns
-     - d5abaea hand-off data sheet
+     - 36.44 and 37.84 ns
+     - -0.73 and -0.29 ns
+     - 0.65 and 0.26 ns
+     - 423e0f2 hand-off data sheet
    * - ``rx2_frame``, ``rx2_data[3:0]``
-     - 35.54 and 37.49 ns
-     - -1.19 and -0.46 ns
-     - 1.11 and 0.43 ns
-     - d5abaea hand-off data sheet
+     - 36.49 and 37.84 ns
+     - -0.71 and -0.30 ns
+     - 0.63 and 0.27 ns
+     - 423e0f2 hand-off data sheet
    * - ``rx3_frame``, ``rx3_data[3:0]``
-     - 35.85 and 37.63 ns
-     - -1.11 and -0.41 ns
-     - 1.03 and 0.38 ns
-     - d5abaea hand-off data sheet
+     - 35.99 and 37.69 ns
+     - -1.10 and -0.41 ns
+     - 1.02 and 0.38 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_mosi``
-     - 36.19 and 37.76 ns
-     - -0.71 and -0.26 ns
-     - 0.63 and 0.23 ns
-     - d5abaea hand-off data sheet
+     - 35.72 and 37.54 ns
+     - -0.67 and -0.24 ns
+     - 0.59 and 0.21 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_cs_n``
-     - 35.69 and 37.63 ns
-     - -1.64 and -0.50 ns
-     - 1.56 and 0.47 ns
-     - d5abaea hand-off data sheet
+     - 36.65 and 37.92 ns
+     - -0.84 and -0.27 ns
+     - 0.76 and 0.24 ns
+     - 423e0f2 hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -713,24 +713,24 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 10.31 and 4.18 ns
-     - 7.43 and 2.86 ns
-     - d5abaea hand-off data sheet
+     - 10.79 and 4.32 ns
+     - 7.45 and 2.86 ns
+     - 423e0f2 hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 7.21 and 3.11 ns
-     - 5.99 and 2.34 ns
-     - d5abaea hand-off data sheet
+     - 7.22 and 3.08 ns
+     - 6.05 and 2.36 ns
+     - 423e0f2 hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 8.02 and 3.43 ns
-     - 6.93 and 2.73 ns
-     - d5abaea hand-off data sheet
+     - 8.10 and 3.45 ns
+     - 6.97 and 2.73 ns
+     - 423e0f2 hand-off data sheet
 
 Spare cells
 -----------
 
-The layout of release 3.4 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
+The layout of release 3.5 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
 The flow's spare stage places and fixes them before global placement, and every spare cell is FIXED in the DEF.
 The clusters stand on a grid of about 200 um centred in the core, with one row along the middle line of each store channel in place of the grid points inside it, and none in an SRAM halo or a lane's capture region.
 The specification (Spare cells) derives the grid, the count and the mix.
@@ -762,15 +762,15 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-No spare is used in release 3.4.
-The size report of the release run of commit d5abaea finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
+No spare is used in release 3.5.
+The size report of the release run of commit 423e0f2 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
-The next fix starts from the final DEF of release 3.4, whose sha256 ``eco/release_3_4.sha256`` holds (``fe9deb9e81f87b242c2df8096cff3a1486084f7e8de8c56b45462e3602499f0c``, release run of commit d5abaea).
-It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.4 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
-Release 3.4 has no such configuration, since it is a new base layout.
+The next fix starts from the final DEF of release 3.5, whose sha256 ``eco/release_3_5.sha256`` holds (``460574551ca0db3fb218f845b2fcd6964ab96542942d3e1150564cc8e922bf59``, release run of commit 423e0f2).
+It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.5 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
+Release 3.5 has no such configuration, since it is a new base layout.
 The fix is timed on the kit's views like the release, since the ECO's timing reads the flow's view table.
 
-The ECO stages in ``mk/eco.mk`` are a template, which release 3.4 does not instantiate.
+The ECO stages in ``mk/eco.mk`` are a template, which release 3.5 does not instantiate.
 A fix instantiates it with its own build folder, the folder of the release that it starts from, the file that holds that release's sum, its edit and its patches.
 A fix is two files in ``eco/``: a patch of the RTL and the edit that carries it into the released netlist.
 The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
@@ -784,14 +784,14 @@ The release's final stage extracts and checks the result, and the ECO times both
 What was run
 ------------
 
-The release run of commit d5abaea is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.4 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.4").
+The release run of commit 423e0f2 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.5 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.5").
 It ran the flow from ``rtl/`` first and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
-It took 43 min 34 s, from the clone to the end of the own scripts and ``make margins``.
-The ``frozen`` check does not apply because release 3.4 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
-Synthesis gave 46,056 cells, 14,513 of them registers (d5abaea sign-off).
+It took 46 min 22 s, from the clone to the end of the own scripts and ``make margins``.
+The ``frozen`` check does not apply because release 3.5 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+Synthesis gave 47,029 cells, 14,515 of them registers (423e0f2 sign-off).
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.
-Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (d5abaea sign-off).
+Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (423e0f2 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -806,73 +806,74 @@ Its count leaves out 1,071 markers inside the black boxes, where a bond pad meet
      - TopMetal1
      - TopMetal2
      - Run
-   * - 38.15%
-     - 18.17%
-     - 44.87%
-     - 49.73%
-     - 49.27%
-     - 51.93%
-     - 51.15%
-     - 42.52%
-     - 35.22%
-     - d5abaea sign-off
+   * - 38.14%
+     - 18.15%
+     - 44.86%
+     - 49.56%
+     - 49.10%
+     - 51.83%
+     - 50.95%
+     - 42.60%
+     - 35.15%
+     - 423e0f2 sign-off
 
-The sign-off's extraction gave 605.2 pF of wire capacitance at the slow corner, 540.3 pF at the typical corner and 475.5 pF at the fast corner (d5abaea sign-off).
+The sign-off's extraction gave 608.0 pF of wire capacitance at the slow corner, 542.8 pF at the typical corner and 477.7 pF at the fast corner (423e0f2 sign-off).
 
 The project's own scripts ran in the same run.
 The scan shift simulation of the final netlist, the four-state simulation of the control outputs after reset on the RTL, and the lane and clock reports on the routed layout passed.
-The size report failed on the core utilization alone, 52.57% (52.6% as the report rounds it) against the specification's 52.0% +- 0.5, while its placed-cell count of 60,429 lies inside its window.
-The scripts therefore ended CHECKS OPEN on the size report, and ``signoff/pending`` lists the miss, which comes from the synthesized logic and the setup resizing that the repair of release 3.4 adds to the 52.40% of release 3.3.
-``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.537 ns, and +0.178 ns with every wire capacitance a tenth higher.
-Its run without the added capacitance came within 0.001 ns of the sign-off's +0.537 ns on the same layout.
+The size report failed on the core utilization alone, 52.64% (52.6% as the report rounds it) against the specification's 52.0% +- 0.5, while its placed-cell count of 61,050 lies inside its window.
+The scripts therefore ended CHECKS OPEN on the size report, and ``signoff/pending`` lists the miss.
+It comes from a larger synthesis result of the 3.5 RTL and, by 0.02 point, from the later aim of the SRAM clocks, where release 3.4 read 52.57%.
+``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.269 ns, and +0.148 ns with every wire capacitance a tenth higher.
+In both of its runs and in the sign-off the worst of these checks is the recovery of the ``tx_clk`` forwarding register from the core reset synchronizer, and the sign-off's worst register-to-register setup slack is +0.370 ns.
+The run without the added capacitance reads that path 0.084 ns below the sign-off's +0.353 ns on the same layout, and the cause of that difference was not examined.
 ``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
-``make loop-slack`` on the same build, with the sign-off's parasitics, found the merge loops at +0.581 ns (plate 0) and +0.821 ns (plate 1) of setup at the slow corner, the cluster engine loops at +1.016 and +0.822 ns, and every loop at least +0.135 ns of hold at the fast corner.
-The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
-It wrote its report into a folder of its own and took 28 min 50 s.
-The sign-off figures in these notes were read from the recording run's report, and every figure of the two reports is the same except the time of the RTL simulation.
+``make loop-slack`` on the same build, with the sign-off's parasitics, found the merge loops at +0.839 ns (plate 0) and +0.683 ns (plate 1) of setup at the slow corner, the cluster engine loops at +0.784 and +0.658 ns, and every loop at least +0.153 ns of hold at the fast corner.
+The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``), which writes its report into a folder of its own, had not ended when these notes were written, so its result is not given here.
+The sign-off figures in these notes were read from the recording run's report.
 
-Against release 3.3, which was also signed off on the kit's views, release 3.4 compares as below.
+Against release 3.4, which was also signed off on the kit's views, release 3.5 compares as below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 3.5, release run of 423e0f2
      - Release 3.4, release run of d5abaea
-     - Release 3.3, release run of 7d1c817
    * - core utilization (sign-off; the specification's window is 52.0% +- 0.5)
+     - 52.64%, outside the window
      - 52.57%, outside the window
-     - 52.40%
    * - synthesized cells (sign-off)
+     - 47,029
      - 46,056
-     - 45,489
    * - placed cells (sign-off)
+     - 61,050
      - 60,429
-     - 59,912
    * - power at the workload (sign-off, typical corner)
+     - 40.59 mW
      - 40.03 mW
-     - 40.00 mW
    * - worst setup slack (sign-off, functional mode, slow corner)
+     - +0.353 ns
      - +0.537 ns
-     - +0.341 ns
    * - worst setup slack with a tenth more wire capacitance (``make margins``)
-     - +0.178 ns
+     - +0.148 ns
      - +0.178 ns
    * - worst hold slack (sign-off, functional mode, fast corner)
      - +0.074 ns
      - +0.074 ns
    * - ``core_clk`` skew at the slow corner (own clock report)
+     - 0.479 ns
      - 0.523 ns
-     - 0.583 ns
 
-The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit d5abaea, which hold the same 59,633 nets.
-The hand-off's gave 546.3 pF of wire capacitance where the sign-off's gave 540.3 pF, about 1.1% more, and the largest difference on one net is 9.6 fF.
+The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit 423e0f2, which hold the same 60,254 nets.
+The hand-off's gave 548.5 pF of wire capacitance where the sign-off's gave 542.8 pF, about 1.1% more, and the largest difference on one net is 9.9 fF.
 Their resistances were not compared.
 The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 1.1%.
-The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.48 ns in functional mode at the slow corner, where the sign-off found 0.537 ns on the same layout (d5abaea hand-off data sheet and sign-off).
+The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.29 ns in functional mode at the slow corner, where the sign-off found 0.353 ns on the same layout (423e0f2 hand-off data sheet and sign-off).
 
 These were not run:
 
-- an ECO, since release 3.4 uses no spare cell
+- an ECO, since release 3.5 uses no spare cell
 - a crosstalk analysis, which no check of the project or of the sign-off command makes, now that the layout tool's noise cures are off
 - the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
 - DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes
