@@ -829,7 +829,8 @@ In both of its runs and in the sign-off the worst of these checks is the recover
 The run without the added capacitance reads that path 0.084 ns below the sign-off's +0.353 ns on the same layout, and the cause of that difference was not examined.
 ``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
 ``make loop-slack`` on the same build, with the sign-off's parasitics, found the merge loops at +0.839 ns (plate 0) and +0.683 ns (plate 1) of setup at the slow corner, the cluster engine loops at +0.784 and +0.658 ns, and every loop at least +0.153 ns of hold at the fast corner.
-The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``), which writes its report into a folder of its own, had not ended when these notes were written, so its result is not given here.
+The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
+It wrote its report into a folder of its own and took 30 min 57 s.
 The sign-off figures in these notes were read from the recording run's report.
 
 Against release 3.4, which was also signed off on the kit's views, release 3.5 compares as below.

@@ -13,6 +13,11 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - Commit
      - Layout
      - Run record
+   * - 3.5
+     - 423e0f2
+     - new layout, RTL with the release time bounded against the time base and R's start after the lag check;
+       core utilization outside the window
+     - "Release 3.5"
    * - 3.4
      - d5abaea
      - new layout, RTL with the time base and release time repaired; core utilization outside the window
@@ -53,6 +58,23 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - 20e0cd8
      - first layout
      - "Release 1.0"
+
+Release 3.5
+-----------
+
+Release 3.5 repairs the release time of release 3.4 where a lane enabled alone, whose board lagged the boards that
+kept sending by more than about 450 cycles, held R so far back that the lanes enabled again moved it by more than
+half a stamp period in one cycle, and where R could start at the watermark of a lane that the lag check was about
+to take out. While the time base is confirmed, a lane more than 384 cycles behind it is now stale by lag, and R
+starts only after two cycles in which it would not hold; an assertion checks every step of R. The interface document
+names three cases within the boards' bounds that are known to go wrong, two of them found by reading this repair.
+The SRAM clock pins are aimed 0.40 ns ahead of the latest core_clk register, in place of 0.45 ns, after the first
+release run read 0.612 ns of core_clk skew. The layout stands at 52.64%, outside the specification's 52.0% +- 0.5
+after five layouts of the RTL; the miss is listed open. The run record "Release 3.5" gives the defects, the tests
+that fail on the 3.4 RTL, the layouts and both release runs.
+
+Figures: setup +0.353 ns (func) and +0.450 ns (shift) and hold +0.074 ns, margin gate +0.148 ns, 40.59 mW at the
+workload, 52.64% utilization (open), core_clk skew 0.479 ns at slow, mutants 86.7% and 85%.
 
 Release 3.4
 -----------
