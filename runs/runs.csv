@@ -180,3 +180,4 @@ layout_35_tries,9ce76da+,make finish (8 threads) of synth_35_tries (scratch clon
 signoff_35_first,a6933a7,make signoff SIGNOFF_FLAGS=--record (8 threads) from a clean clone of a6933a7,+0.365,0.000,,,0,1363692,61098,"SIGNOFF PASS (29 passed, 5 not applicable) but CHECKS FAIL: the clock report read core_clk skew 0.612 ns at slow from store 5's SRAM clock to a store 1 register (stores 5 and 6 routed 0.13 ns earlier than timed at the tree stage); final DEF 6172c3d5, equal to the working copy; margin gate +0.116 ns; 47 min"
 layout_35_sram_aim,a6933a7+,make finish (8 threads) with the SRAM clock pins aimed 0.40 ns ahead of the latest core_clk register in place of 0.45 ns,+0.292,0.000,+0.074,,0,,,"core_clk skew 0.483 ns at slow on the flow's parasitics (0.615 ns before, 0.612 ns by sign-off's); routed utilization 52.64%; worst setup the reset recovery of the tx_clk forwarding register"
 release_35,423e0f2,make signoff SIGNOFF_FLAGS=--record then make handoff and signoff run --release (8 threads) from a clean clone of 423e0f2,+0.353,0.000,+0.074,,0,1364411,61050,"SIGNOFF PASS 29 passed, CHECKS OPEN size_report (52.64%), margin gate +0.148 ns, 46 min 22 s; handoff PASS; --release SIGNOFF PASS release true, 30 passed, record 17 of 17, 30 min 57 s; final DEF 46057455, equal to the working copy; core_clk skew 0.479 ns slow"
+ci_35,5e0cc4d,.ci/run (make ci) on a fresh clone with an empty HOME (8 threads),,,,,,,,"10 passed, 0 failed, 652 s with the package step"
