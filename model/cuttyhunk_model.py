@@ -480,8 +480,9 @@ class Ingress:
         if candidates:
             # stale by lag behind the leading time, and behind T while T is confirmed
             floor = max(self.watermark(lane) for lane in candidates) - lag_limit
-            if self.time_lag_floor(cycle) is not None:
-                floor = max(floor, self.time_lag_floor(cycle))
+            base_floor = self.time_lag_floor(cycle)
+            if base_floor is not None:
+                floor = max(floor, base_floor)
             for lane in candidates:
                 if self.watermark(lane) < floor:
                     self.lanes[lane].joined = False
@@ -669,8 +670,9 @@ def run_ingress(scenario, timing):
             horizon.append(ingress.first_word_cycle + START_CYCLES)
         if ingress.following(cycle + 1):
             horizon.append(cycle + 1)
-        if ingress.lag_due(cycle) is not None:
-            horizon.append(ingress.lag_due(cycle))
+        lag_due = ingress.lag_due(cycle)
+        if lag_due is not None:
+            horizon.append(lag_due)
         cycle = max(cycle + 1, min(horizon))
     ingress.segment_ends.setdefault(ingress.segment, ("end", scenario.end))
     return ingress
