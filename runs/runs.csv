@@ -181,3 +181,6 @@ signoff_35_first,a6933a7,make signoff SIGNOFF_FLAGS=--record (8 threads) from a 
 layout_35_sram_aim,a6933a7+,make finish (8 threads) with the SRAM clock pins aimed 0.40 ns ahead of the latest core_clk register in place of 0.45 ns,+0.292,0.000,+0.074,,0,,,"core_clk skew 0.483 ns at slow on the flow's parasitics (0.615 ns before, 0.612 ns by sign-off's); routed utilization 52.64%; worst setup the reset recovery of the tx_clk forwarding register"
 release_35,423e0f2,make signoff SIGNOFF_FLAGS=--record then make handoff and signoff run --release (8 threads) from a clean clone of 423e0f2,+0.353,0.000,+0.074,,0,1364411,61050,"SIGNOFF PASS 29 passed, CHECKS OPEN size_report (52.64%), margin gate +0.148 ns, 46 min 22 s; handoff PASS; --release SIGNOFF PASS release true, 30 passed, record 17 of 17, 30 min 57 s; final DEF 46057455, equal to the working copy; core_clk skew 0.479 ns slow"
 ci_35,5e0cc4d,.ci/run (make ci) on a fresh clone with an empty HOME (8 threads),,,,,,,,"10 passed, 0 failed, 652 s with the package step"
+synth_34_repeat,a365806,make synth (4 threads) of the release 3.4 RTL again in a scratch folder,,,,,,,2905552,"46,096 cells, equal to the release 3.4 synthesis: the synthesis repeats exactly, and the 3.5 differences come from its draw on the changed text"
+signoff_wc_35_trial,a6e018f+,make signoff (8 threads) in the working copy on layout_35_pair_compare with the bench cases of release 3.4,,,,,,,,"stopped by hand during drc once the new RTL was changed; bench 18 of 20 (pairing and lag_cases on the new assertion on R's step), coverage error on pairing; every layout check that had ended passed, slack among them"
+analyses_35,423e0f2,make liberty-probe and make loop-slack on the release clone (sign-off's parasitics),+0.346,,+0.087,,,,,"platform's views +0.346/+0.087 ns; merge loops +0.839/+0.683 ns, engine loops +0.784/+0.658 ns at slow, hold at least +0.153 ns at fast"
