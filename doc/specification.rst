@@ -66,8 +66,15 @@ Time
 Time is counted in ticks of 1/64 core cycle.
 Hit stamps are 16 bits wide and wrap every 1024 core cycles.
 The lane ingress extends each lane's stamps to a 24-bit wide time, which wraps every 262,144 core cycles (1.97 ms).
-Every comparison of two times, and every maximum, minimum and difference, uses the signed modular difference of their width: a is later than b when a - b, taken modulo 2^24 (or 2^16 for stamps) as a signed number, is positive.
-This is exact while every live time lies within 512 cycles of R, which the release time keeps (see Release time) except in one case that the interface document names (Lane words), so acquisition runs indefinitely across both wraps.
+The stores, the cluster engines, the selectors and the pairing unit keep the low 18 bits of the wide time, which wrap every 4096 core cycles, and an event carries the low 16 bits of its times.
+Every comparison of two times, and every maximum, minimum and difference, uses the signed modular difference of their width: a is later than b when a - b, taken modulo 2^24 (or 2^18 after the ingress) as a signed number, is positive.
+This is exact while the two times lie less than 2048 cycles apart.
+
+The boards' bounds (interface document, Lane words) keep every two times that are compared within about 1,300 cycles of each other.
+A live lane's watermark trails the leading board's time by at most 900 cycles and an offset, so R trails it by at most about 950 cycles, and no hit lies more than 64 cycles after it.
+A step of R, by up to about 1,000 cycles (see Release time), leaves the hits already stored at most that far behind R, and the engines take them within about 150 cycles, because two lanes deliver at most one hit every 6.7 cycles to a plate.
+The delayed search moves plate 1 times by up to 127 cycles more.
+Acquisition therefore runs indefinitely across both wraps.
 
 Lane ingress
 ------------
@@ -84,7 +91,7 @@ On a recent lane, u is the earliest such time that is at or after both F and L.
 A lane's words come in time order, so its own last time settles the period of its next word, however far a lagging board steps forward when its backlog empties, and a lane placed a period early is set right by its next word.
 Every word that passes the receiver's checks moves L, so L never moves backward while a lane is recent.
 
-The offset-corrected time of a hit is c = u + offset of its module, and its store entry keeps c[15:0].
+The offset-corrected time of a hit is c = u + offset of its module, and its store entry keeps c[17:0].
 While R is valid, a hit with c below R is dropped and counted in LATE, whether the lane has joined or not.
 A lane that has not joined joins on its first word (hit or marker) whose time, c for a hit, is at or after R, or on its first word while R is invalid.
 A marker's time is u plus the smaller of the lane's two offsets; a marker is never counted.
@@ -101,10 +108,7 @@ Release time
 
 The leading time is the latest watermark of the lanes that are joined and recent.
 Such a lane is stale by lag when its watermark is more than LAG_LIMIT cycles behind the leading time, and it then leaves the joined state.
-While no restart's check of T runs (see Time base), a lane whose watermark is more than 384 cycles behind T is stale by lag as well, even when no other lane reports.
-This second bound covers a lane that lags alone, with the other boards' lanes disabled while they keep sending.
-Every live watermark then lies within 384 cycles of T, so R trails T by about 400 cycles at most, and the hits of a lane that joins in step (at most 64 cycles after T plus an offset) lie less than 512 cycles after R.
-A live lane within LAG_LIMIT of the leading lane meets this bound too unless the leading lane itself trails T by more than 128 cycles (a quiet board with a negative offset, say).
+The bound is against the other lanes alone, so every lane within LAG_LIMIT of the leading lane stays live however far every board trails T.
 A lane is live when it is joined, recent and not stale by lag, and was joined and recent in the cycle before as well, and only live lanes take part in the release time.
 The lag check judges a lane's watermark in the cycle after the lane joins, so a lane that joins while it is stale by lag is never live.
 Its JOINED bit reads 1 for up to two cycles before the lane leaves the joined state again, which is how long the check takes.
@@ -112,14 +116,16 @@ Its JOINED bit reads 1 for up to two cycles before the lane leaves the joined st
 The release time R never moves backward.
 Each cycle it becomes the later of itself and the earliest live watermark less the cluster window.
 While no lane is joined and recent, R follows the time base instead: in each such cycle in which the lanes accept words and no lane takes a word, it becomes the later of itself and T less 320 cycles.
-R therefore keeps up with the boards' time while every lane is out (disabled, in reset or silent), and the first lane back moves it by less than 400 cycles, well within half a stamp period.
+R therefore keeps up with the boards' time while every lane is out (disabled, in reset or silent), and the first lane back moves it by less than 400 cycles.
 The 320 cycles cover the largest LAG_LIMIT, an offset and the largest cluster window, so a lane that comes back no more than 256 cycles behind T joins with no loss, and one further behind joins once its words reach R.
-With both bounds on the live lanes, no lane that leaves by lag, joins or comes back moves R by half a stamp period or more, apart from the step forward that the interface document names (Lane words), and an assertion in the RTL checks every step of R.
+R can also step forward by up to about 1,000 cycles in one cycle: when a board's backlog empties while the other boards lag, when a lone lagging lane leaves by lag as lanes in step join it, and when a lagging lane leaves by lag.
+The hits that the step leaves behind R become eligible at once and leave in time order, since the stores, engines and pairing unit order 18-bit times (see Time).
+An assertion in the RTL checks that R never steps by 1024 cycles or more in one cycle.
 While R follows T, a cycle in which a lane takes a word leaves it in place, because that word's hit is checked against the R with which it joined.
 R holds in every cycle in which a lane is joined and recent but was not live in the cycle before, because the hits that join a lane are checked against R before the lane takes part in it.
 After ``rst_n`` or the end of stop, R stays invalid until every enabled lane is live or 256 cycles have passed since the first word, and then starts at the earliest live watermark less the cluster window.
 It starts only after two cycles in which R would not hold, because a lane that turns live can make a lane that is already live stale by lag, and the lag check needs those cycles to take that lane out.
-A store entry is eligible once R is valid and its time is before R[15:0].
+A store entry is eligible once R is valid and its time is before R[17:0].
 
 Time base
 ---------
@@ -133,7 +139,9 @@ T keeps running through stop, lane resets and disabled lanes, so the words of a 
 
 Because the boards may have moved their stamps during a stop, a restart starts a check of T.
 A word that lies no more than 128 cycles before T, or after it, confirms T and ends the check.
-After 192 cycles of the check in which the lanes accept words and some lane is recent, but no word confirms T, the next word becomes T and the check ends.
+The words that a disabled lane reads and discards are judged too, when they pass the receiver's checks and the lane is out of reset, because the boards of disabled lanes keep their time as well.
+Such a word confirms T in the same way, but never raises or takes it.
+After 192 cycles of the check in which the lanes accept words and some lane is recent, but no word confirms T, the next word that a lane takes becomes T and the check ends.
 Outside this check no word takes T, so a lane that trails far behind in running, even alone, is a lagging lane and leaves T at the time that the other boards set.
 
 The interface document (Lane words) gives the bounds within which the boards keep their stamps.
@@ -176,7 +184,7 @@ If both slots match, the older slot takes the hit.
 A matching hit adds its energy to the sum and is inserted among the candidates, the lowest dropping out when the list is full.
 A hit that matches neither opens a cluster in a free slot, and if both slots are open the older closes in that cycle and the hit opens in its place.
 
-In a cycle in which no store of the plate is blocking and no eligible hit is offered, the older open slot whose window has passed closes; a window has passed when R[15:0] less the first-hit time exceeds the cluster window, or during a flush.
+In a cycle in which no store of the plate is blocking and no eligible hit is offered, the older open slot whose window has passed closes; a window has passed when R[17:0] less the first-hit time exceeds the cluster window, or during a flush.
 At most one slot closes a cycle, oldest first, so singles leave in first-hit order.
 The join decision, energy add and candidate insertion take one cycle, so the engine takes one hit per cycle; the merge's select and head update are a second one-cycle loop.
 
@@ -184,7 +192,7 @@ CANDIDATES is 3, the smallest value of the accepted range of 3 to 6.
 It was set once, after the first full synthesis, because every accepted value gives far more cells than the requirements' estimate of about 32,000 placed cells and 3 gives the fewest (see Planned size).
 
 Each cycle the engine sends a progress time down its selector pipeline, in step with its closed clusters.
-It is the earliest of the first-hit times of its open slots, the time of an offered eligible hit that was not taken, and R[15:0] less the cluster window, and it never moves backward; while a store of the plate is blocking or R is invalid it holds.
+It is the earliest of the first-hit times of its open slots, the time of an offered eligible hit that was not taken, and R[17:0] less the cluster window, and it never moves backward; while a store of the plate is blocking or R is invalid it holds.
 From ``rst_n`` or the end of stop until its first progress time the engine has none, and it sends a waiting flag beside the held value, which belongs to no epoch. It takes that first progress time once R is valid and no store of the plate is blocking, or during a flush at its first take, and its end-of-stream mark also ends the wait.
 During a flush R takes no part, and the end-of-stream mark replaces the progress time once the engine and its stores are empty.
 No later single of that plate is older than its progress time.
