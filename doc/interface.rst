@@ -121,15 +121,12 @@ What a 16-bit stamp cannot settle is left to the boards, counted at the chip's p
 
 - A board's stamps trail the leading board's time by at most 900 core cycles at any time, the leading board's time being the latest stamp that any board has sent plus the core cycles since.
 - A lane's successive words lie less than 1024 core cycles apart in time, unless 192 cycles or more pass between them.
-- The first word after ``rst_n`` comes from a board within 32 core cycles of the leading board. After a stop in which every board has moved its stamps, so does the first word after the restart's check of the time base has run 192 cycles with no word within 128 cycles of it.
+- The first word after ``rst_n`` comes from a board within 32 core cycles of the leading board. After a stop, so does the first word that a lane takes once the restart's check of the time base has run 192 cycles with no word within 128 cycles of it. The words of disabled lanes count in that check, so this bound matters only where every board has moved its stamps during the stop, or where the boards of the disabled lanes send nothing.
 - The first word of a lane that is not recent (after a lane reset, an enable, a silence of 192 cycles or a restart) leads the leading board's time by less than 32 core cycles.
 
 A recent lane's step forward, and a lane that lags in running, are bounded by nothing else.
-Three cases within these bounds are known to go wrong, and no run covers them:
-
-- After a stop in which every board has moved its stamps, the words of the restart are placed against the time base kept through the stop until the check takes it again, so boards whose new stamps lie on both sides of the edge of its window (960 cycles behind it and 64 ahead) can be placed a stamp period apart.
-- After a stop in which the boards kept their stamps, a restart with only lanes enabled whose boards lag the leading board by more than 128 cycles: after 192 cycles of the restart's check the next word of such a lane takes the time base, and a lane enabled later in step with the leading board is placed a stamp period behind it and loses its hits as late.
-- When a board's backlog empties while the other boards still lag, its lane steps forward in one word. If its next hits lie more than about 400 cycles after the release time, they and the hits that the other lanes have stored lie too far apart for the stores, engines and pairing unit, which order 16-bit stamps. The lanes have no flow control by which the new hits could wait until the stored ones have left.
+One case within these bounds is known to go wrong, and no run covers it.
+After a stop in which every board has moved its stamps, the words of the restart are placed against the time base kept through the stop until the check takes it again, so boards whose new stamps lie on both sides of the edge of its window (960 cycles behind it and 64 ahead) can be placed a stamp period apart.
 
 The receiver writes a word into the lane FIFO on the rising edge of rxK_clk after the one that captures its last beat; rxK_clk may stop between words only after that edge.
 
@@ -426,9 +423,11 @@ Requests that meet
    * - a board that falls more than LAG_LIMIT behind the leading lane and later catches up, by a step of any size within the bounds of Lane words
      - while it is behind, its lane is stale by lag and its hits are counted in LATE of the lane; the lane joins on its first word at or after the release time once the board has caught up, and its hits are then taken and paired
    * - a board whose backlog empties while every other board still lags, in running or after ``rst_n``
-     - its next word is placed after its lane's last time, however far ahead of the time base, and raises the time base; the lane stays joined and live and its hits are taken and paired, and the other lanes stay live while they trail it by no more than LAG_LIMIT. A step that takes its hits more than about 400 cycles past the release time is known to go wrong (Lane words)
+     - its next word is placed after its lane's last time, however far ahead of the time base, and raises the time base; the lane stays joined and live and its hits are taken and paired. The other lanes stay live while they trail it by no more than LAG_LIMIT. Further behind they are stale by lag, the release time steps forward, the hits that they have stored leave in time order and are paired, and their later hits before the release time are counted in LATE of their lanes
    * - one lane enabled alone while its board lags the others, which keep sending, and the other lanes enabled again later
-     - the time base keeps the time of the leading board. While the lone lane trails the time base by no more than 384 cycles it stays live and holds the release time; further behind it is stale by lag, the release time follows the time base less 320 cycles, and its hits before the release time are counted in LATE of the lane. The lanes enabled again join on their first word at or after the release time, and their pairs are found
+     - the time base keeps the time of the leading board. The lone lane stays live and holds the release time. The lanes enabled again join on their first word at or after the release time, and the lone lane then stays live while it trails them by no more than LAG_LIMIT. Further behind it is stale by lag, the hits that it has stored leave in time order and are paired, and its later hits before the release time are counted in LATE of the lane. The pairs of the lanes enabled again are found
+   * - every board behind the time base together, by up to 900 cycles (boards whose stamps stand still for a while and then run on)
+     - every lane stays joined and live while it trails the leading lane by no more than LAG_LIMIT, and every hit is taken and paired
    * - every lane disabled, in reset or silent in running, then back
      - while no lane is joined and recent the release time follows the time base less 320 core cycles; a lane back no more than 256 cycles behind the time base joins on its first word, one further behind has its hits before the release time counted in LATE until it joins; every pair of the hits taken is found and counted
    * - first words of two lanes in one core cycle after ``rst_n``, across a stamp wrap
@@ -448,7 +447,9 @@ Requests that meet
    * - stop released after the end of the flush, with every board's stamps moved by the same amount during the stop (boards that restart their stamps together, say)
      - the restart acts as after ``rst_n``, except that the time base keeps running until the restart's check takes it from a word after 192 cycles with no word within 128 cycles of it: R and both plates' progress times start afresh, every prompt and delayed pair among the singles of the restart is found and counted, and none is formed with a single from before the stop. A move that places the boards' words on both sides of the edge of the time base's window can place lanes a stamp period apart (Lane words)
    * - stop released after the end of the flush, with the other boards' stamps running on and one board up to 900 cycles behind them
-     - that board's lane is stale by lag and its hits are counted in LATE of the lane, whichever board's word comes first; the other lanes restart as above
+     - that board's lane stays live while it trails the other lanes by no more than LAG_LIMIT; further behind it is stale by lag and its hits are counted in LATE of the lane, whichever board's word comes first; the other lanes restart as above
+   * - stop released after the end of the flush, with only lanes enabled whose boards lag the others by up to 900 cycles, while the boards of the disabled lanes keep sending
+     - a word that a disabled lane reads and discards within 128 cycles of the time base confirms it, so the time base keeps the leading board's time; the lagging lanes join and hold the release time, and lanes enabled later join on their first word at or after the release time and their pairs are found, the lagging lanes staying live or leaving by lag as in the row of one lane enabled alone
 
 Resets
 ------
