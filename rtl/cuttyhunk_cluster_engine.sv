@@ -23,7 +23,7 @@ module cuttyhunk_cluster_engine
   output logic cluster_valid,
   output candidate_t [CANDIDATES-1:0] cluster_candidates,
   output logic [SUM_BITS-1:0] cluster_energy,
-  output logic [STAMP_BITS-1:0] cluster_time,
+  output logic [TIME_BITS-1:0] cluster_time,
   output progress_t progress,
   output logic progress_waiting,
   output logic idle
@@ -34,7 +34,7 @@ module cuttyhunk_cluster_engine
 
   // merge the plate's stores
   logic taken_valid;
-  logic [STAMP_BITS-1:0] taken_stamp;
+  logic [TIME_BITS-1:0] taken_stamp;
   logic [ENERGY_BITS-1:0] taken_energy;
   logic [5:0] taken_row;
   logic [5:0] taken_row_below;
@@ -47,7 +47,7 @@ module cuttyhunk_cluster_engine
   logic stores_empty;
   logic release_seen;
   logic flush_seen;
-  logic [STAMP_BITS-1:0] release_floor;
+  logic [TIME_BITS-1:0] release_floor;
 
   cuttyhunk_merge u_merge (
     .clk (clk),
@@ -84,7 +84,7 @@ module cuttyhunk_cluster_engine
   logic [1:0] slot_match;
   logic [1:0] slot_expired;
   logic [1:0] slot_open;
-  logic [1:0][STAMP_BITS-1:0] slot_first;
+  logic [1:0][TIME_BITS-1:0] slot_first;
   logic [1:0][SUM_BITS-1:0] slot_sum;
   logic [1:0][CANDIDATES-1:0] slot_valid;
   logic [1:0][CANDIDATES-1:0][5:0] slot_row;
@@ -319,14 +319,14 @@ module cuttyhunk_cluster_engine
   endfunction
 
   if (CANDIDATES > 1) begin : g_photon_check
-    logic [STAMP_BITS-1:0] gap;
+    logic [TIME_BITS-1:0] gap;
 
     assign gap = slot_first[older] - cluster_time;
 
     assert property (@(posedge clk) disable iff (!rst_n)
       closing && slot_valid[older][0] && !slot_valid[older][1]
         && cluster_candidates[0].valid && !cluster_candidates[1].valid
-        && gap <= {6'd0, cluster_window}
+        && gap <= TIME_BITS'(cluster_window)
       |-> !(close_by(slot_row[older][0], plate_index(cluster_candidates[0].module_id[1], cluster_candidates[0].row))
         && close_by(slot_col[older][0], plate_index(cluster_candidates[0].module_id[0], cluster_candidates[0].col))));
   end

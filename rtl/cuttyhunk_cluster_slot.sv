@@ -9,7 +9,7 @@ module cuttyhunk_cluster_slot
   input  logic rst_n,
   input  logic scan_en,
   input  logic data_load,
-  input  logic [STAMP_BITS-1:0] hit_stamp,
+  input  logic [TIME_BITS-1:0] hit_stamp,
   input  logic [ENERGY_BITS-1:0] hit_energy,
   input  logic [5:0] hit_row,
   input  logic [5:0] hit_row_below,
@@ -18,14 +18,14 @@ module cuttyhunk_cluster_slot
   input  logic [5:0] hit_col_below,
   input  logic [5:0] hit_col_above,
   input  logic [9:0] cluster_window,
-  input  logic [STAMP_BITS-1:0] release_floor,
+  input  logic [TIME_BITS-1:0] release_floor,
   input  logic start,
   input  logic join_hit,
   input  logic close,
   output logic match,
   output logic expired,
   output logic open,
-  output logic [STAMP_BITS-1:0] first_time,
+  output logic [TIME_BITS-1:0] first_time,
   output logic [SUM_BITS-1:0] energy_sum,
   output logic [CANDIDATES-1:0] candidate_valid,
   output logic [CANDIDATES-1:0][5:0] candidate_row,
@@ -33,14 +33,14 @@ module cuttyhunk_cluster_slot
   output logic [CANDIDATES-1:0][ENERGY_BITS-1:0] candidate_energy
 );
 
-  function automatic logic earlier(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
-    logic [STAMP_BITS-1:0] difference;
+  function automatic logic earlier(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] difference;
     difference = a - b;
-    return difference[STAMP_BITS-1];
+    return difference[TIME_BITS-1];
   endfunction
 
   // last stamp that still joins, first time plus window
-  logic [STAMP_BITS-1:0] end_time;
+  logic [TIME_BITS-1:0] end_time;
 
   // match the hit against the window and the kept crystals
   logic in_window;
@@ -146,7 +146,7 @@ module cuttyhunk_cluster_slot
       candidate_energy <= '0;
     end else if (start) begin
       first_time <= hit_stamp;
-      end_time <= hit_stamp + {6'd0, cluster_window};
+      end_time <= hit_stamp + TIME_BITS'(cluster_window);
       energy_sum <= {{(SUM_BITS - ENERGY_BITS){1'b0}}, hit_energy};
       candidate_row[0] <= hit_row;
       candidate_col[0] <= hit_col;
@@ -168,7 +168,7 @@ module cuttyhunk_cluster_slot
   // check that the data hold while their clock is stopped
   assert property (@(posedge clk) disable iff (!rst_n) !data_load |->
     {start ? hit_stamp : first_time,
-     start ? hit_stamp + {6'd0, cluster_window} : end_time,
+     start ? hit_stamp + TIME_BITS'(cluster_window) : end_time,
      start ? {{(SUM_BITS - ENERGY_BITS){1'b0}}, hit_energy} : (join_hit ? sum_joined : energy_sum),
      start ? {inserted_row[CANDIDATES-1:1], hit_row} : (join_hit ? inserted_row : candidate_row),
      start ? {inserted_col[CANDIDATES-1:1], hit_col} : (join_hit ? inserted_col : candidate_col),

@@ -123,7 +123,7 @@ module cuttyhunk_core
   logic [3:0] lane_taken;
   logic [3:0][WIDE_BITS-1:0] lane_taken_time;
   logic [3:0] lane_taken_ahead;
-  logic [3:0] lane_taken_confirm;
+  logic [3:0] lane_time_confirm;
   logic [3:0] lane_live;
   logic [3:0] lane_lag_stale;
   logic [7:0] store_wr_valid;
@@ -197,7 +197,7 @@ module cuttyhunk_core
       .taken (lane_taken[lane]),
       .taken_time (lane_taken_time[lane]),
       .taken_ahead (lane_taken_ahead[lane]),
-      .taken_confirm (lane_taken_confirm[lane]),
+      .time_confirm (lane_time_confirm[lane]),
       .drop_parity (drop_parity[lane]),
       .drop_format (drop_format[lane]),
       .drop_late (drop_late[lane]),
@@ -224,7 +224,7 @@ module cuttyhunk_core
     .taken (lane_taken),
     .taken_time (lane_taken_time),
     .taken_ahead (lane_taken_ahead),
-    .taken_confirm (lane_taken_confirm),
+    .time_confirm (lane_time_confirm),
     .watermark (watermark),
     .cluster_window (cfg.cluster_window),
     .lag_limit (cfg.lag_limit),
@@ -273,7 +273,7 @@ module cuttyhunk_core
   logic [1:0] cluster_valid;
   candidate_t [1:0][CANDIDATES-1:0] cluster_candidates;
   logic [1:0][SUM_BITS-1:0] cluster_energy;
-  logic [1:0][STAMP_BITS-1:0] cluster_time;
+  logic [1:0][TIME_BITS-1:0] cluster_time;
   progress_t [1:0] engine_progress;
   logic [1:0] engine_waiting;
   logic [1:0] single_valid;

@@ -33,7 +33,7 @@ module cuttyhunk_lane_ingress
   output logic taken,
   output logic [WIDE_BITS-1:0] taken_time,
   output logic taken_ahead,
-  output logic taken_confirm,
+  output logic time_confirm,
   output logic drop_parity,
   output logic drop_format,
   output logic drop_late,
@@ -65,6 +65,7 @@ module cuttyhunk_lane_ingress
 
   // take the FIFO head
   logic word_valid;
+  logic word_heard;
   logic word_parity;
   logic word_format;
   logic word_module;
@@ -76,6 +77,7 @@ module cuttyhunk_lane_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
+      word_heard <= 1'b0;
       word_parity <= 1'b0;
       word_format <= 1'b0;
       word_module <= 1'b0;
@@ -85,6 +87,7 @@ module cuttyhunk_lane_ingress
       word_energy <= '0;
     end else begin
       word_valid <= fifo_valid && active;
+      word_heard <= fifo_valid && accept && !lane_enable && !lane_in_reset;
       word_parity <= fifo_data[40];
       word_format <= fifo_data[39];
       word_module <= fifo_data[36];
@@ -108,6 +111,7 @@ module cuttyhunk_lane_ingress
 
   // hold the checked word
   logic pass_valid;
+  logic pass_heard;
   logic pass_marker;
   logic pass_module;
   logic [4:0] pass_row;
@@ -118,6 +122,7 @@ module cuttyhunk_lane_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
+      pass_heard <= 1'b0;
       pass_marker <= 1'b0;
       pass_module <= 1'b0;
       pass_row <= '0;
@@ -126,6 +131,7 @@ module cuttyhunk_lane_ingress
       pass_energy <= '0;
     end else begin
       pass_valid <= word_valid && active && !word_parity && !word_format;
+      pass_heard <= word_heard && accept && !lane_enable && !lane_in_reset && !word_parity && !word_format;
       pass_marker <= word_row == MARKER_INDEX && word_col == MARKER_INDEX;
       pass_module <= word_module;
       pass_row <= word_row;
@@ -180,10 +186,13 @@ module cuttyhunk_lane_ingress
 
   // A word within 128 cycles of the time base, or later, confirms it, and a later one raises it.
   // A word placed after L beyond the window lies at least 64 cycles after the time base.
+  logic near_base;
   logic confirm;
+  logic heard_confirm;
   logic ahead;
 
-  assign confirm = !time_valid || after_floor || floor_step[STAMP_BITS-1:0] >= 16'hD000;
+  assign near_base = floor_step[STAMP_BITS-1:0] >= 16'hD000;
+  assign confirm = !time_valid || after_floor || near_base;
   assign ahead = time_valid && (after_floor || floor_step[STAMP_BITS-1:0] >= 16'hF000);
 
   // keep the joined state and the recent timer
@@ -287,37 +296,41 @@ module cuttyhunk_lane_ingress
     end
   end
 
+  // A disabled lane's board keeps its time too, so a word that the lane reads and discards confirms the time base
+  // in a restart's check. It never raises or takes it.
+  assign heard_confirm = pass_heard && time_valid && near_base;
+
   // report each taken word to the time base
   logic taken_state;
   logic taken_ahead_state;
-  logic taken_confirm_state;
+  logic time_confirm_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taken_state <= 1'b0;
       taken_ahead_state <= 1'b0;
-      taken_confirm_state <= 1'b0;
+      time_confirm_state <= 1'b0;
     end else begin
       taken_state <= take;
       taken_ahead_state <= take && ahead;
-      taken_confirm_state <= take && confirm;
+      time_confirm_state <= (take && confirm) || heard_confirm;
     end
   end
 
   assign taken = taken_state;
   assign taken_time = hit_time;
   assign taken_ahead = taken_ahead_state;
-  assign taken_confirm = taken_confirm_state;
+  assign time_confirm = time_confirm_state;
 
   // Check R after the state loop, so L also moves on a hit that is then dropped here. Such a hit lies below R, so the watermark it leaves cannot raise R.
   logic [OFFSET_BITS-1:0] hit_offset;
   logic [WIDE_BITS-1:0] release_margin;
-  logic [STAMP_BITS-1:0] corrected_stamp;
+  logic [TIME_BITS-1:0] corrected_stamp;
   logic below_release;
 
   assign hit_offset = hit_module ? offset_odd : offset_even;
   assign release_margin = hit_time + WIDE_BITS'(signed'(hit_offset)) - release_time;
-  assign corrected_stamp = hit_time[STAMP_BITS-1:0] + STAMP_BITS'(signed'(hit_offset));
+  assign corrected_stamp = hit_time[TIME_BITS-1:0] + TIME_BITS'(signed'(hit_offset));
   assign below_release = release_valid && release_margin[WIDE_BITS-1];
 
   // hold the store write

@@ -14,7 +14,7 @@ module cuttyhunk_merge
   input  logic flush,
   input  logic [9:0] cluster_window,
   output logic taken_valid,
-  output logic [STAMP_BITS-1:0] taken_stamp,
+  output logic [TIME_BITS-1:0] taken_stamp,
   output logic [ENERGY_BITS-1:0] taken_energy,
   output logic [5:0] taken_row,
   output logic [5:0] taken_row_below,
@@ -27,15 +27,15 @@ module cuttyhunk_merge
   output logic stores_empty,
   output logic release_seen,
   output logic flush_seen,
-  output logic [STAMP_BITS-1:0] release_floor
+  output logic [TIME_BITS-1:0] release_floor
 );
 
   localparam logic [5:0] MODULE_SIZE = 6'd23;
 
-  function automatic logic earlier(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
-    logic [STAMP_BITS-1:0] difference;
+  function automatic logic earlier(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] difference;
     difference = a - b;
-    return difference[STAMP_BITS-1];
+    return difference[TIME_BITS-1];
   endfunction
 
   // order the heads pairwise
@@ -72,7 +72,7 @@ module cuttyhunk_merge
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      eligible[i] = flush || (release_valid && earlier(head[i].stamp, release_time[STAMP_BITS-1:0]));
+      eligible[i] = flush || (release_valid && earlier(head[i].stamp, release_time[TIME_BITS-1:0]));
     end
   end
 
@@ -135,7 +135,7 @@ module cuttyhunk_merge
       stores_empty <= !(|head_valid) && !any_blocking;
       release_seen <= release_valid;
       flush_seen <= flush;
-      release_floor <= release_time[STAMP_BITS-1:0] - {6'd0, cluster_window};
+      release_floor <= release_time[TIME_BITS-1:0] - TIME_BITS'(cluster_window);
     end
   end
 

@@ -25,10 +25,10 @@ module cuttyhunk_pairing
   output logic [6:0] occupancy
 );
 
-  function automatic logic not_before(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
-    logic [STAMP_BITS-1:0] step;
+  function automatic logic not_before(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] step;
     step = a - b;
-    return !step[STAMP_BITS-1];
+    return !step[TIME_BITS-1];
   endfunction
 
   // progress, registered in step with the queue writes
@@ -47,7 +47,7 @@ module cuttyhunk_pairing
       progress_held <= progress;
       waiting_held <= progress_waiting;
       delayed_progress.final_mark <= progress[1].final_mark;
-      delayed_progress.stamp <= {progress[1].stamp[15:6] - {3'd0, delay}, progress[1].stamp[5:0]};
+      delayed_progress.stamp <= {progress[1].stamp[TIME_BITS-1:6] - (TIME_BITS-6)'(delay), progress[1].stamp[5:0]};
     end
   end
 
@@ -62,7 +62,7 @@ module cuttyhunk_pairing
   logic [1:0][5:0] payload_index;
   logic [1:0][6:0] prompt_hold;
   logic [1:0][6:0] delayed_hold;
-  logic [1:0][1:0][STAMP_BITS-1:0] pair_stamp;
+  logic [1:0][1:0][TIME_BITS-1:0] pair_stamp;
   logic [1:0][21:0] payload;
   logic [1:0][6:0] queue_occupancy;
   logic [1:0] queue_empty;
@@ -137,11 +137,11 @@ module cuttyhunk_pairing
   );
 
   // shift plate 1 of the delayed search back by DELAY cycles of 64 ticks
-  logic [1:0][1:0][STAMP_BITS-1:0] shifted_stamp;
+  logic [1:0][1:0][TIME_BITS-1:0] shifted_stamp;
 
   assign shifted_stamp[0] = pair_stamp[0];
-  assign shifted_stamp[1][0] = {pair_stamp[1][0][15:6] - {3'd0, delay}, pair_stamp[1][0][5:0]};
-  assign shifted_stamp[1][1] = {pair_stamp[1][1][15:6] - {3'd0, delay}, pair_stamp[1][1][5:0]};
+  assign shifted_stamp[1][0] = {pair_stamp[1][0][TIME_BITS-1:6] - (TIME_BITS-6)'(delay), pair_stamp[1][0][5:0]};
+  assign shifted_stamp[1][1] = {pair_stamp[1][1][TIME_BITS-1:6] - (TIME_BITS-6)'(delay), pair_stamp[1][1][5:0]};
 
   cuttyhunk_pairing_search u_delayed (
     .clk (clk),

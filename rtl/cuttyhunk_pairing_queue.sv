@@ -19,7 +19,7 @@ module cuttyhunk_pairing_queue
   output logic drop,
   output logic prompt_grant,
   output logic delayed_grant,
-  output logic [1:0][STAMP_BITS-1:0] pair_stamp,
+  output logic [1:0][TIME_BITS-1:0] pair_stamp,
   output logic [21:0] payload,
   output logic [6:0] occupancy,
   output logic empty
@@ -107,13 +107,13 @@ module cuttyhunk_pairing_queue
   // read ports
   assign pair_stamp[0] = entry[{pair_index, 1'b0}].stamp;
   assign pair_stamp[1] = entry[{pair_index, 1'b1}].stamp;
-  assign payload = entry[payload_index][37:16];
+  assign payload = entry[payload_index][$bits(single_t)-1:TIME_BITS];
 
   // check arrival order against the newest queued single
-  function automatic logic not_before(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
-    logic [STAMP_BITS-1:0] step;
+  function automatic logic not_before(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] step;
     step = a - b;
-    return !step[STAMP_BITS-1];
+    return !step[TIME_BITS-1];
   endfunction
 
   assert property (@(posedge clk) disable iff (!rst_n) write_valid && !empty |-> not_before(write_data.stamp, entry[6'(write_ptr[5:0] - 6'd1)].stamp))

@@ -8,25 +8,25 @@ module cuttyhunk_pairing_reader
   input  logic scan_en,
   input  logic [6:0] write_ptr,
   input  logic grant,
-  input  logic [1:0][STAMP_BITS-1:0] pair_stamp,
+  input  logic [1:0][TIME_BITS-1:0] pair_stamp,
   input  logic pop,
   output logic request,
   output logic [4:0] pair_index,
   output logic head_valid,
-  output logic [STAMP_BITS-1:0] head_stamp,
+  output logic [TIME_BITS-1:0] head_stamp,
   output logic next_valid,
-  output logic [STAMP_BITS-1:0] next_stamp,
+  output logic [TIME_BITS-1:0] next_stamp,
   output logic [6:0] head_ptr,
   output logic drained
 );
 
   logic [6:0] fetch_ptr;
-  logic [3:0][STAMP_BITS-1:0] slot;
+  logic [3:0][TIME_BITS-1:0] slot;
   logic [2:0] count;
   logic [2:0] remain;
   logic second_ready;
   logic [2:0] taken;
-  logic [STAMP_BITS-1:0] first_stamp;
+  logic [TIME_BITS-1:0] first_stamp;
 
   assign pair_index = fetch_ptr[5:1];
   assign drained = fetch_ptr == write_ptr;
@@ -60,7 +60,7 @@ module cuttyhunk_pairing_reader
 
   for (genvar index = 0; index < 4; index++) begin : g_slot
     logic slot_clk;
-    logic [STAMP_BITS-1:0] value;
+    logic [TIME_BITS-1:0] value;
 
     assign slot_load[index] = (pop && 3'(index) < remain) || (grant && 3'(index) == remain) || (grant && second_ready && 3'(index) == remain + 3'd1);
 

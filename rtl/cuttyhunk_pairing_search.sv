@@ -9,7 +9,7 @@ module cuttyhunk_pairing_search
   input  logic [9:0] prompt_window,
   input  logic [1:0][6:0] write_ptr,
   input  logic [1:0] grant,
-  input  logic [1:0][1:0][STAMP_BITS-1:0] pair_stamp,
+  input  logic [1:0][1:0][TIME_BITS-1:0] pair_stamp,
   input  progress_t [1:0] progress,
   input  logic [1:0] progress_waiting,
   input  logic accept,
@@ -26,16 +26,16 @@ module cuttyhunk_pairing_search
 );
 
   // a at or after b, and a strictly after b, in signed 16-bit steps
-  function automatic logic not_before(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
-    logic [STAMP_BITS-1:0] step;
+  function automatic logic not_before(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] step;
     step = a - b;
-    return !step[STAMP_BITS-1];
+    return !step[TIME_BITS-1];
   endfunction
 
-  function automatic logic after(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
-    logic [STAMP_BITS-1:0] step;
+  function automatic logic after(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] step;
     step = a - b;
-    return !step[STAMP_BITS-1] && (step != '0);
+    return !step[TIME_BITS-1] && (step != '0);
   endfunction
 
   // readers
@@ -43,8 +43,8 @@ module cuttyhunk_pairing_search
   logic [1:0] next_valid;
   logic [1:0] drained;
   logic [1:0] pop;
-  logic [1:0][STAMP_BITS-1:0] head_stamp;
-  logic [1:0][STAMP_BITS-1:0] next_stamp;
+  logic [1:0][TIME_BITS-1:0] head_stamp;
+  logic [1:0][TIME_BITS-1:0] next_stamp;
   logic [1:0][6:0] head_ptr;
 
   for (genvar plate = 0; plate < 2; plate++) begin : g_reader
@@ -68,7 +68,7 @@ module cuttyhunk_pairing_search
   end
 
   // open window, keeping the 12 low bits of the plate 1 time that the difference needs
-  logic [STAMP_BITS-1:0] end_time;
+  logic [TIME_BITS-1:0] end_time;
   logic [1:0][1:0] count;
   logic [1:0][6:0] first_ptr;
   logic [STAMP_BITS-1:0] first_time0;
@@ -76,21 +76,21 @@ module cuttyhunk_pairing_search
 
   // compare the heads with the window end and with each other
   logic [1:0] in_window;
-  logic [STAMP_BITS-1:0] order_step;
+  logic [TIME_BITS-1:0] order_step;
   logic first;
   logic near;
-  logic [1:0][STAMP_BITS-1:0] end_candidate;
+  logic [1:0][TIME_BITS-1:0] end_candidate;
 
   assign in_window[0] = not_before(end_time, head_stamp[0]);
   assign in_window[1] = not_before(end_time, head_stamp[1]);
   assign order_step = head_stamp[1] - head_stamp[0];
-  assign first = order_step[STAMP_BITS-1];
-  assign near = order_step[STAMP_BITS-1] ? ((&order_step[15:10]) && ({1'b0, order_step[9:0]} + {1'b0, prompt_window} > 11'd1023)) : (!(|order_step[15:10]) && (order_step[9:0] <= prompt_window));
-  assign end_candidate[0] = head_stamp[0] + {6'd0, prompt_window};
-  assign end_candidate[1] = head_stamp[1] + {6'd0, prompt_window};
+  assign first = order_step[TIME_BITS-1];
+  assign near = order_step[TIME_BITS-1] ? ((&order_step[TIME_BITS-1:10]) && ({1'b0, order_step[9:0]} + {1'b0, prompt_window} > 11'd1023)) : (!(|order_step[TIME_BITS-1:10]) && (order_step[9:0] <= prompt_window));
+  assign end_candidate[0] = head_stamp[0] + TIME_BITS'(prompt_window);
+  assign end_candidate[1] = head_stamp[1] + TIME_BITS'(prompt_window);
 
   // bound the rest of each plate by its next entry or its progress
-  logic [1:0][STAMP_BITS-1:0] bound;
+  logic [1:0][TIME_BITS-1:0] bound;
   logic [1:0] bound_ok;
   logic [1:0] beyond;
   logic [1:0] settled;
@@ -264,7 +264,7 @@ module cuttyhunk_pairing_search
       first_time0 <= '0;
     end else begin
       first_ptr[0] <= head_ptr[0];
-      first_time0 <= head_stamp[0];
+      first_time0 <= head_stamp[0][STAMP_BITS-1:0];
     end
   end
 
@@ -296,7 +296,7 @@ module cuttyhunk_pairing_search
     end else begin
       candidate_ptr[0] <= (count[0] == 2'd0) ? head_ptr[0] : first_ptr[0];
       candidate_ptr[1] <= (count[1] == 2'd0) ? head_ptr[1] : first_ptr[1];
-      candidate_time0 <= (count[0] == 2'd0) ? head_stamp[0] : first_time0;
+      candidate_time0 <= (count[0] == 2'd0) ? head_stamp[0][STAMP_BITS-1:0] : first_time0;
       candidate_time1 <= (count[1] == 2'd0) ? head_stamp[1][11:0] : first_time1;
     end
   end

@@ -6,6 +6,7 @@ package cuttyhunk_pkg;
   localparam int LANES = 4;
   localparam int MODULES = 8;
   localparam int STAMP_BITS = 16;
+  localparam int TIME_BITS = 18;
   localparam int WIDE_BITS = 24;
   localparam int ENERGY_BITS = 10;
   localparam int SUM_BITS = 12;
@@ -22,7 +23,7 @@ package cuttyhunk_pkg;
   typedef struct packed {
     logic [4:0] row;
     logic [4:0] col;
-    logic [15:0] stamp;
+    logic [TIME_BITS-1:0] stamp;
     logic [9:0] energy;
   } hit_t;
 
@@ -31,7 +32,7 @@ package cuttyhunk_pkg;
     logic [1:0] module_id;
     logic [4:0] row;
     logic [4:0] col;
-    logic [15:0] stamp;
+    logic [TIME_BITS-1:0] stamp;
     logic [9:0] energy;
   } plate_hit_t;
 
@@ -50,13 +51,13 @@ package cuttyhunk_pkg;
     logic [4:0] row;
     logic [4:0] col;
     logic [9:0] energy;
-    logic [15:0] stamp;
+    logic [TIME_BITS-1:0] stamp;
   } single_t;
 
   // progress time sent beside the singles; final marks the end of a flush
   typedef struct packed {
     logic final_mark;
-    logic [15:0] stamp;
+    logic [TIME_BITS-1:0] stamp;
   } progress_t;
 
   // counter numbers, in SPI address order from COUNTER_BASE

@@ -6,32 +6,32 @@ module cuttyhunk_progress
   input  logic clk,
   input  logic rst_n,
   input  logic older_open,
-  input  logic [STAMP_BITS-1:0] older_first,
+  input  logic [TIME_BITS-1:0] older_first,
   input  logic any_open,
   input  logic taken_valid,
-  input  logic [STAMP_BITS-1:0] taken_stamp,
+  input  logic [TIME_BITS-1:0] taken_stamp,
   input  logic blocked,
   input  logic stores_empty,
   input  logic release_seen,
   input  logic flush_seen,
-  input  logic [STAMP_BITS-1:0] release_floor,
+  input  logic [TIME_BITS-1:0] release_floor,
   output progress_t progress,
   output logic waiting
 );
 
-  function automatic logic earlier(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
-    logic [STAMP_BITS-1:0] difference;
+  function automatic logic earlier(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] difference;
     difference = a - b;
-    return difference[STAMP_BITS-1];
+    return difference[TIME_BITS-1];
   endfunction
 
   // bound every later cluster by the older slot, the hit in flight and the release floor
   // The older slot opened first and the merge takes hits in time order, so the older slot's first time is the
   // earliest open one and the hit in flight is never earlier.
   logic earliest_valid;
-  logic [STAMP_BITS-1:0] earliest;
+  logic [TIME_BITS-1:0] earliest;
   logic floor_first;
-  logic [STAMP_BITS-1:0] bound;
+  logic [TIME_BITS-1:0] bound;
   logic bound_ok;
   logic drained;
 
@@ -43,7 +43,7 @@ module cuttyhunk_progress
   assign drained = flush_seen && stores_empty && !taken_valid && !any_open;
 
   // register the bound
-  logic [STAMP_BITS-1:0] bound_held;
+  logic [TIME_BITS-1:0] bound_held;
   logic bound_ok_held;
   logic drained_held;
   logic flush_held;

@@ -15,7 +15,7 @@ module cuttyhunk_release
   input  logic [3:0] taken,
   input  logic [3:0][WIDE_BITS-1:0] taken_time,
   input  logic [3:0] taken_ahead,
-  input  logic [3:0] taken_confirm,
+  input  logic [3:0] time_confirm,
   input  logic [3:0][WIDE_BITS-1:0] watermark,
   input  logic [9:0] cluster_window,
   input  logic [8:0] lag_limit,
@@ -40,7 +40,6 @@ module cuttyhunk_release
   localparam logic [WIDE_BITS-1:0] CYCLE_TICKS = 24'd64;
   localparam logic [7:0] CONFIRM_CYCLES = 8'd192;
   localparam logic [WIDE_BITS-1:0] FOLLOW_SPAN = 24'd40960;
-  localparam logic [WIDE_BITS-1:0] BASE_LAG_SPAN = 24'd36864;
 
   // tell whether a is before b, modulo 2^24
   function automatic logic earlier(input logic [WIDE_BITS-1:0] a, input logic [WIDE_BITS-1:0] b);
@@ -187,24 +186,9 @@ module cuttyhunk_release
   assign pair_lag_floor[1] = pair_latest[1] - lag_ticks;
   assign lead_floor = (pair_latest_valid[0] && !(pair_latest_valid[1] && latest_order)) ? pair_lag_floor[0] : pair_lag_floor[1];
 
-  // bound the lag by the time base as well
-  // Once T is confirmed, a lane more than 384 cycles behind it is stale even when no reporting lane leads it. A lane
-  // that lags alone then never holds R so far back that the lanes joining in step lie half a stamp period after R.
-  // Each pair's latest watermark is compared with the base floor plus the lag limit, beside the pair order, because
-  // a compare after the lag subtraction and the pair select would end too late in the cycle.
-  logic confirming;
-  logic [WIDE_BITS-1:0] base_floor;
-  logic [WIDE_BITS-1:0] base_lead;
-  logic [1:0] pair_before_base;
-  logic base_later;
+  // register the lag floor
   logic [WIDE_BITS-1:0] lag_floor;
   logic lag_floor_valid;
-
-  assign base_floor = time_floor + BASE_LAG_SPAN;
-  assign base_lead = base_floor + lag_ticks;
-  assign pair_before_base[0] = !pair_latest_valid[0] || earlier(pair_latest[0], base_lead);
-  assign pair_before_base[1] = !pair_latest_valid[1] || earlier(pair_latest[1], base_lead);
-  assign base_later = time_valid && !confirming && &pair_before_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,7 +196,7 @@ module cuttyhunk_release
       lag_floor_valid <= 1'b0;
     end else begin
       lag_floor_valid <= |pair_latest_valid;
-      lag_floor <= base_later ? base_floor : lead_floor;
+      lag_floor <= lead_floor;
     end
   end
 
@@ -317,10 +301,9 @@ module cuttyhunk_release
   end
 
   // let R follow the time base while no lane reports
-  // With every lane out, R would otherwise hold while the boards' time runs on, and the first lane back would move it
-  // by more than the 16-bit comparisons after the stores can order. R trails T by 320 cycles then, the largest lag
-  // limit with an offset and a cluster window to spare, so a lane that comes back within 256 cycles of T joins with
-  // no loss and moves R by less than 400 cycles. A word taken in the pass stage holds R for that cycle, because its
+  // With every lane out, R would otherwise hold while the boards' time runs on. R trails T by 320 cycles then, the
+  // largest lag limit with an offset and a cluster window to spare, so a lane that comes back within 256 cycles of T
+  // joins with no loss and moves R by less than 400 cycles. A word taken in the pass stage holds R for that cycle, because its
   // hit stage checks the R against which it joined.
   logic [WIDE_BITS-1:0] follow_time;
   logic following;
@@ -377,17 +360,18 @@ module cuttyhunk_release
   assign anchor_floor = {8'd0, first_stamp} - LAG_SPAN;
 
   // pick a taken word that is later than the time base, or any word once nothing confirms it, lowest lane first
+  logic confirming;
   logic [3:0] taken_raise;
   logic raise;
   logic [WIDE_BITS-1:0] raise_time;
-  logic taken_confirmed;
+  logic base_confirmed;
   logic [7:0] confirm_timer;
   logic unconfirmed;
 
   assign unconfirmed = confirming && confirm_timer == 8'd0;
   assign taken_raise = taken & (taken_ahead | {4{unconfirmed}});
   assign raise = |taken_raise;
-  assign taken_confirmed = |(taken & taken_confirm);
+  assign base_confirmed = |time_confirm;
 
   always_comb begin
     raise_time = taken_time[3];
@@ -426,14 +410,15 @@ module cuttyhunk_release
 
   // confirm the time base after a restart
   // The boards may have moved their stamps during the stop. After 192 cycles of the restart with a recent lane but
-  // no word near the time base, the next word takes it. Outside this check a lane that trails far behind the time
-  // base is a lagging board and never takes it.
+  // no word near the time base, the next taken word takes it. The words that disabled lanes discard confirm it too,
+  // so a restart with only lagging lanes enabled keeps the leading board's time. Outside this check a lane that
+  // trails far behind the time base is a lagging board and never takes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       confirming <= 1'b0;
     end else if (restart) begin
       confirming <= 1'b1;
-    end else if (taken_confirmed || (raise && unconfirmed)) begin
+    end else if (base_confirmed || (raise && unconfirmed)) begin
       confirming <= 1'b0;
     end
   end
@@ -441,7 +426,7 @@ module cuttyhunk_release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       confirm_timer <= CONFIRM_CYCLES;
-    end else if (!confirming || restart || taken_confirmed) begin
+    end else if (!confirming || restart || base_confirmed) begin
       confirm_timer <= CONFIRM_CYCLES;
     end else if (accept && |recent && confirm_timer != 8'd0) begin
       confirm_timer <= confirm_timer - 8'd1;
@@ -461,9 +446,11 @@ module cuttyhunk_release
   assert property (@(posedge clk) disable iff (!rst_n) !release_load |-> (restart ? release_register : (!release_register_valid ? (release_start ? candidate : release_register) : ((candidate_valid && !hold && candidate_after_release) ? candidate : ((following && follow_after_release) ? follow_time : release_register)))) == release_register)
     else $error("release: release register would load while its clock is stopped");
 
-  // check that R never moves by half a stamp period or more in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) release_valid && $past(release_valid) |-> WIDE_BITS'(release_time - $past(release_time)) < 24'd32768)
-    else $error("release: R moved by half a stamp period or more in one cycle");
+  // check that R never steps by 1024 cycles or more in one cycle
+  // The boards' bounds keep every step below about 1,000 cycles, and the 18-bit times after the ingress order any two
+  // times less than 2048 cycles apart.
+  assert property (@(posedge clk) disable iff (!rst_n) release_valid && $past(release_valid) |-> WIDE_BITS'(release_time - $past(release_time)) < 24'd65536)
+    else $error("release: R stepped by 1024 cycles or more in one cycle");
 
   // check that R is valid only with a time base
   assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> time_valid)

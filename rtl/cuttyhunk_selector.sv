@@ -11,7 +11,7 @@ module cuttyhunk_selector
   input  logic cluster_valid,
   input  candidate_t [CANDIDATES-1:0] cluster_candidates,
   input  logic [SUM_BITS-1:0] cluster_energy,
-  input  logic [STAMP_BITS-1:0] cluster_time,
+  input  logic [TIME_BITS-1:0] cluster_time,
   input  progress_t progress_in,
   input  logic waiting_in,
   input  logic [9:0] compton_edge,
@@ -55,7 +55,7 @@ module cuttyhunk_selector
   logic [CANDIDATES-1:0][4:0] weighed_row;
   logic [CANDIDATES-1:0][4:0] weighed_col;
   logic [ENERGY_BITS-1:0] weighed_energy;
-  logic [STAMP_BITS-1:0] weighed_time;
+  logic [TIME_BITS-1:0] weighed_time;
   progress_t weighed_progress;
   logic weighed_waiting;
   logic weighed_load;
