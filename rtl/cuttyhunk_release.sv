@@ -303,8 +303,8 @@ module cuttyhunk_release
   // let R follow the time base while no lane reports
   // With every lane out, R would otherwise hold while the boards' time runs on. R trails T by 320 cycles then, the
   // largest lag limit with an offset and a cluster window to spare, so a lane that comes back within 256 cycles of T
-  // joins with no loss and moves R by less than 400 cycles. A word taken in the pass stage holds R for that cycle, because its
-  // hit stage checks the R against which it joined.
+  // joins with no loss and moves R by less than 400 cycles. A word taken in the pass stage holds R for that cycle,
+  // because its hit stage checks the R against which it joined.
   logic [WIDE_BITS-1:0] follow_time;
   logic following;
   logic follow_after_release;
