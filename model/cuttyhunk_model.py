@@ -13,7 +13,6 @@ WINDOW_BEHIND = 960 * TICKS
 CONFIRM_CYCLES = 128
 ANCHOR_CYCLES = 192
 FOLLOW_CYCLES = 320
-TIME_LAG_CYCLES = 384
 STORE_DEPTH = 256
 FRAMER_DEPTH = 8
 EVENT_CYCLES = 20
@@ -348,7 +347,7 @@ class Ingress:
             return None
         return values[index] + (cycle - cycles[index]) * TICKS
 
-    def extend(self, cycle, stamp, state, recent):
+    def extend(self, cycle, stamp, state, recent, lane):
         """Wide time of a taken word's stamp, and T's anchor, rise and confirmation.
 
         The RTL raises T two cycles after the word, to the word's time plus those two cycles; the model does it at
@@ -363,8 +362,7 @@ class Ingress:
 
         # place the stamp in the window from 960 cycles before T to 64 cycles after it
         now = self.time + (cycle - self.time_cycle) * TICKS
-        floor = now - WINDOW_BEHIND
-        wide = floor + (stamp - floor) % STAMP_MOD
+        wide = self.in_window(now, stamp)
 
         # place a recent lane's word at or after L as well
         if recent:
@@ -374,15 +372,55 @@ class Ingress:
         if self.checking and self.unconfirmed >= ANCHOR_CYCLES:
             self.set_time(cycle, wide)
             self.checking = False
+            self.events.append((cycle, "T taken by lane %d" % lane))
             return wide
 
         # confirm T, and raise it to a later word
         if wide >= now - CONFIRM_CYCLES * TICKS:
+            if self.checking:
+                self.events.append((cycle, "T confirmed by lane %d" % lane))
             self.unconfirmed = 0
             self.checking = False
         if wide > now:
             self.set_time(cycle, wide)
         return wide
+
+    @staticmethod
+    def in_window(now, stamp):
+        """Wide time of a stamp in the window from 960 cycles before T to 64 cycles after it."""
+        floor = now - WINDOW_BEHIND
+        return floor + (stamp - floor) % STAMP_MOD
+
+    def judge_discarded(self, cycle, lane, stamp):
+        """A disabled lane's word in a restart's check: it confirms T as a non-recent lane's word would, and never
+        moves T.
+
+        The model judges such words only while the lanes accept words, and a case whose outcome would hang on a
+        word discarded during stop is refused."""
+        if self.time is None or not self.checking:
+            return
+        now = self.time + (cycle - self.time_cycle) * TICKS
+        if self.in_window(now, stamp) < now - CONFIRM_CYCLES * TICKS:
+            return
+        if not self.accept:
+            raise Ambiguous("%s: a word of disabled lane %d at cycle %d during stop lies within %d cycles of T"
+                            % (self.scenario.name, lane, cycle, CONFIRM_CYCLES))
+        self.advance_count(cycle)
+        self.unconfirmed = 0
+        self.checking = False
+        self.events.append((cycle, "T confirmed by disabled lane %d" % lane))
+
+    def receiver_error(self, lane, item, fields):
+        """The receiver's check that a word fails, or None."""
+        marker = fields["row"] == 31 and fields["col"] == 31
+        if item.beats < 10:
+            return "FORMAT"
+        if not fields["parity_ok"]:
+            return "PARITY"
+        if fields["module"] not in lane_modules(lane) or (
+                not marker and (fields["row"] > 22 or fields["col"] > 22)):
+            return "FORMAT"
+        return None
 
     def enabled(self, lane):
         return bool(self.registers[CONTROL] >> lane & 1)
@@ -408,28 +446,30 @@ class Ingress:
     def word(self, cycle, lane, item):
         """One word taken from the lane FIFO by the ingress."""
         state = self.lanes[lane]
-        if self.in_reset or not self.accept or not self.enabled(lane) or self.lane_reset(lane):
+        fields = decode_word(item.word)
+        if self.in_reset or self.lane_reset(lane):
             self.decisions.append((item, "discarded"))
             return
-        fields = decode_word(item.word)
+
+        # a disabled lane's word that passes the receiver is judged against T, and discarded
+        if not self.enabled(lane):
+            if self.receiver_error(lane, item, fields) is None:
+                self.judge_discarded(cycle, lane, fields["stamp"])
+            self.decisions.append((item, "discarded"))
+            return
+        if not self.accept:
+            self.decisions.append((item, "discarded"))
+            return
+        error = self.receiver_error(lane, item, fields)
+        if error is not None:
+            self.count(cycle, "%s%d" % (error, lane))
+            self.decisions.append((item, error.lower()))
+            return
         marker = fields["row"] == 31 and fields["col"] == 31
-        if item.beats < 10:
-            self.count(cycle, "FORMAT%d" % lane)
-            self.decisions.append((item, "format"))
-            return
-        if not fields["parity_ok"]:
-            self.count(cycle, "PARITY%d" % lane)
-            self.decisions.append((item, "parity"))
-            return
-        if fields["module"] not in lane_modules(lane) or (
-                not marker and (fields["row"] > 22 or fields["col"] > 22)):
-            self.count(cycle, "FORMAT%d" % lane)
-            self.decisions.append((item, "format"))
-            return
         self.advance_count(cycle)
         recent = cycle < state.recent_until
         state.recent_until = cycle + RECENT_CYCLES
-        wide = self.extend(cycle, fields["stamp"], state, recent)
+        wide = self.extend(cycle, fields["stamp"], state, recent, lane)
         self.placed[id(item)] = wide
         self.taken_cycle = cycle
         if self.first_word_cycle is None:
@@ -478,11 +518,8 @@ class Ingress:
         candidates = [lane for lane, s in enumerate(self.lanes) if s.joined]
         live = []
         if candidates:
-            # stale by lag behind the leading time, and behind T while T is confirmed
+            # stale by lag behind the leading time
             floor = max(self.watermark(lane) for lane in candidates) - lag_limit
-            base_floor = self.time_lag_floor(cycle)
-            if base_floor is not None:
-                floor = max(floor, base_floor)
             for lane in candidates:
                 if self.watermark(lane) < floor:
                     self.lanes[lane].joined = False
@@ -510,23 +547,6 @@ class Ingress:
             if value is not None and value > self.release:
                 self.release = value
                 self.log_release(cycle)
-
-    def time_lag_floor(self, cycle):
-        """Watermark below which a joined lane is stale by lag against T, or None while T is invalid or a
-        restart's check of T runs."""
-        time = self.time_at(cycle)
-        if time is None or self.checking:
-            return None
-        return time - TIME_LAG_CYCLES * TICKS
-
-    def lag_due(self, cycle):
-        """First cycle after this one in which T alone leaves a joined lane stale by lag, or None."""
-        floor = self.time_lag_floor(cycle)
-        if floor is None:
-            return None
-        due = [cycle + max(1, (self.watermark(lane) - floor) // TICKS + 1)
-               for lane, state in enumerate(self.lanes) if state.joined]
-        return min(due) if due else None
 
     def following(self, cycle):
         """Whether R follows T, FOLLOW_CYCLES behind it, in this cycle: R valid, words accepted, no lane joined
@@ -670,9 +690,6 @@ def run_ingress(scenario, timing):
             horizon.append(ingress.first_word_cycle + START_CYCLES)
         if ingress.following(cycle + 1):
             horizon.append(cycle + 1)
-        lag_due = ingress.lag_due(cycle)
-        if lag_due is not None:
-            horizon.append(lag_due)
         cycle = max(cycle + 1, min(horizon))
     ingress.segment_ends.setdefault(ingress.segment, ("end", scenario.end))
     return ingress

@@ -2643,7 +2643,7 @@ FAR_BEHIND = 564
 FAR_FALL = 300
 FAR_HIT_SPACING = 15
 FAR_MARKERS = (30, 110)
-# STATUS is sampled this many cycles after the fall, once the lane's stamps stand more than 384 cycles behind T
+# STATUS is sampled this many cycles after the fall, with the lane's stamps about 400 cycles behind T
 FAR_STALE_SAMPLE = 460
 # Photons of lanes 0, 2 and 3 every 4 to 12 cycles, some of them pairs, a quarter of the pairs delayed and a fifth
 # of the prompt ones with a second partner
@@ -2669,7 +2669,8 @@ def far_traffic(rng, boards, start, end, writes):
         if any(abs(send - other) < SLOT_CYCLES for other in sends[lane]):
             return False
         if lane == FAR_LANE:
-            return all(abs(send - change) >= BACKLOG_CLEAR for change in changes)
+            return (all(abs(send - change) >= BACKLOG_CLEAR for change in changes)
+                    and abs(send - writes[-1]) > FAR_WRITE_CLEAR)
         return all(abs(send - write) > FAR_WRITE_CLEAR for write in writes)
 
     def hit(lane, time, note, module=None, energy=None):
@@ -2732,10 +2733,9 @@ def phase_alone_far_behind(case, rng, boards, reads):
     fall = alone + FAR_FALL
     boards.set(fall, {FAR_LANE: FAR_BEHIND})
 
-    # lane 1 joined and live alone, then out once its stamps stand far behind T
+    # lane 1 joined and live alone, also with its stamps far behind T
     case.read(M.STATUS, model=status_check(0x40FF))
     case.wait(fall + FAR_STALE_SAMPLE - SPI_READ_SAMPLE)
-    stale_sample = case.now + SPI_READ_SAMPLE
     case.read(M.STATUS, model=status_check(0x40FF))
 
     # every lane again, lane 1 still far behind
@@ -2749,13 +2749,13 @@ def phase_alone_far_behind(case, rng, boards, reads):
     early = alone - FAR_WRITE_CLEAR
     late = back + FAR_WRITE_CLEAR
 
-    # check that lane 1 keeps its hits until its board falls and loses every later one, that the other lanes
-    # keep theirs while enabled, and that R never moves by half a stamp period
+    # check that lane 1 keeps its hits until every lane is back and loses every later one, that the other lanes
+    # keep theirs while enabled, and that R never steps by 1024 cycles
     def check(model):
         far = [(item, what) for item, what in model.ingress.decisions
                if item.note in ("far lane hit", "far lane pair") and start <= item.send < end]
         for item, what in far:
-            expect = "late release" if item.send >= fall + FAR_BEHIND else "stored"
+            expect = "late release" if item.send >= back else "stored"
             if what != expect:
                 raise CaseError("lagging alone far: lane 1 hit sent at %d %s" % (item.send, what))
         others = [(item, what) for item, what in model.ingress.decisions
@@ -2765,17 +2765,23 @@ def phase_alone_far_behind(case, rng, boards, reads):
         if lost:
             raise CaseError("lagging alone far: hits of the lanes in step lost: %s" % lost[:5])
         previous = None
+        step = (0, 0)
         for cycle, value in model.ingress.release_log[model.ingress.segment]:
-            if previous is not None and start <= cycle and value - previous >= M.STAMP_MOD // 2:
-                raise CaseError("lagging alone far: R moves %d ticks at cycle %d" % (value - previous, cycle))
+            if previous is not None and start <= cycle:
+                if value - previous >= M.STAMP_MOD:
+                    raise CaseError("lagging alone far: R moves %d ticks at cycle %d" % (value - previous, cycle))
+                step = max(step, (value - previous, cycle))
             previous = value
+        inside = [cycle for cycle, status in model.ingress.status_log
+                  if alone + FAR_WRITE_CLEAR <= cycle <= back and status & (0x11 << FAR_LANE) != 0x11 << FAR_LANE]
         out = [cycle for cycle, status in model.ingress.status_log
-               if fall <= cycle <= stale_sample and not status & (0x11 << FAR_LANE)]
-        if not out or status_at(model, back) & (0x11 << FAR_LANE):
-            raise CaseError("lagging alone far: lane 1 stays joined")
+               if back <= cycle <= late + 100 and not status & (0x11 << FAR_LANE)]
+        if inside or not out or status_at(model, late + 100) & (0x11 << FAR_LANE):
+            raise CaseError("lagging alone far: lane 1 out at cycles %s, back at %d" % ((inside + out)[:3], back))
         counts = ["%s %d" % (name, len(phase_counts(model, name, start, case.model_end)))
                   for name in ("PROMPT", "DELAYED", "MULTIPLE", "LATE1")]
-        return "lane 1 out at cycle %d; %s" % (out[0], ", ".join(counts))
+        return "lane 1 out at cycle %d, R steps %.1f cycles at cycle %d; %s" % (
+            out[0], step[0] / M.TICKS, step[1], ", ".join(counts))
 
     print("  alone far: lane 1 alone from cycle %d, falls at %d, every lane back at %d, %d pairs sent"
           % (alone, fall, back, len(pairs)))
