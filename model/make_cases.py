@@ -388,11 +388,11 @@ class Case:
         self.write(M.CONTROL, control)
         return self.now
 
-    def finish(self, flush_timeout=4000, counters="auto", exact_drops=True, occupancy=None):
+    def finish(self, flush_timeout=4000, counters="auto", exact_drops=True, occupancy=None, zeros=()):
         """Stop, wait for the flush and the framer, then check counters and events.
 
         With counters="auto" the run reads the counters that the model expects
-        to move, and those that the balance of events needs."""
+        to move, those that the balance of events needs, and those named in zeros."""
         self.note("stop, flush")
         self.pin("stop", 1)
         self.poll(M.STATUS, M.STATUS_FLUSH_DONE, M.STATUS_FLUSH_DONE, flush_timeout, 700)
@@ -400,6 +400,7 @@ class Case:
         self.sync()
         self.note("counters")
         self.final_counters = counters
+        self.final_zeros = set(zeros)
         self.final_reads = []
         for number, name in enumerate(M.COUNTER_NAMES):
             record = self.read(M.COUNTER_BASE + number, model=counter_check(number))
@@ -415,7 +416,7 @@ class Case:
         if getattr(self, "final_counters", "all") != "auto":
             return
         keep = {"SINGLES0", "SINGLES1", "PROMPT", "DELAYED", "MULTIPLE", "MASKED", "EVENT_DROP",
-                "STORE_DROP", "SINGLE_DROP"}
+                "STORE_DROP", "SINGLE_DROP"} | self.final_zeros
         for name, record in self.final_reads:
             if name in keep:
                 continue
@@ -1257,6 +1258,298 @@ def marker_train(case, lane, start, end, spacing=13, note="marker train", advanc
         send += spacing
 
 
+# Boards on a slot grid: each lane sends a word every SLOT_CYCLES, RESTART_STAGGER cycles after the lane below it.
+# A word is the oldest hit that has come out of the board's backlog, or else a marker with the board's present time,
+# so every lane's watermark stays within a slot of its board's time.
+class SlotBoards:
+    """The four boards of a phase on the slot grid, from start on. A board's backlog changes at set cycles (its stamps
+    stand still while it falls behind, and it skips what it holds when it catches up), base is the stamp of cycle 0,
+    and a hit is stamped with its offset-corrected time less its module's offset."""
+
+    def __init__(self, case, start, base=0, lags=None):
+        self.case = case
+        self.start = start
+        self.base = base
+        self.behind = [[(start, (lags or {}).get(lane, 0))] for lane in range(4)]
+        self.offsets = [0] * 8
+        self.hits = [[] for _ in range(4)]
+        self.quiet = []
+        self.forbidden = [[] for _ in range(4)]
+        self.sent = [[] for _ in range(4)]
+
+    def set(self, cycle, lags):
+        for lane, cycles in lags.items():
+            self.behind[lane].append((cycle, cycles))
+
+    def lag(self, lane, cycle):
+        return Board.schedule_at(self.behind[lane], cycle)
+
+    def wide_base(self, model, after):
+        """The wide time at which a model places a planned time of 0, from the first word taken after a cycle."""
+        taken = [(item.send, model.ingress.placed[id(item)] - stamp) for lane in range(4)
+                 for item, stamp in self.sent[lane] if item.send >= after and id(item) in model.ingress.placed]
+        if not taken:
+            raise CaseError("%s: no slot word taken after cycle %d" % (self.case.name, after))
+        return min(taken)[1]
+
+    def present(self, lane, send):
+        """Stamp, less base, of the board's clock for a word sent at a cycle."""
+        return (send - BACKLOG_LATENCY - self.lag(lane, send)) * M.TICKS
+
+    def slot_after(self, lane, time):
+        """First slot of a lane whose present time is at or after a stamp."""
+        send = self.start + RESTART_STAGGER * lane
+        send += max(0, (time // M.TICKS - send) // SLOT_CYCLES) * SLOT_CYCLES
+        while self.present(lane, send) < time:
+            send += SLOT_CYCLES
+        return send
+
+    def fresh_time(self, lane, time, rng):
+        """A time just before the present time of the lane's first slot that leaves a hit at a time."""
+        return self.present(lane, self.slot_after(lane, time)) - rng.randrange(M.TICKS // 2)
+
+    def hit(self, lane, time, module, note, rng):
+        if module // 2 != lane:
+            raise CaseError("%s: module %d is not on lane %d" % (self.case.name, module, lane))
+        self.hits[lane].append((time - self.offsets[module], module, rng.randrange(23), rng.randrange(23),
+                                rng.randint(480, 540), note))
+
+    def silent(self, start, end):
+        self.quiet.append((start, end))
+
+    def forbid(self, lanes, start, end):
+        """No hit of these lanes may leave its board between two cycles."""
+        for lane in lanes:
+            self.forbidden[lane].append((start, end))
+
+    def place(self, end):
+        """Words up to end, each lane's hits checked to leave outside forbidden stretches and before end.
+
+        A hit leaves in the first slot whose present time has reached its stamp, and a marker carries a present time
+        short of the next hit's stamp, so each lane's stamps rise."""
+        for lane in range(4):
+            queue = sorted(self.hits[lane], key=lambda h: h[0])
+            last = None
+            send = self.start + RESTART_STAGGER * lane
+            while send < end:
+                if any(low <= send < high for low, high in self.quiet):
+                    send += SLOT_CYCLES
+                    continue
+                present = self.present(lane, send)
+                if last is not None:
+                    present = max(present, last)
+                if queue and queue[0][0] <= present:
+                    stamp, module, row, col, energy, note = queue.pop(0)
+                    if any(low <= send < high for low, high in self.forbidden[lane]):
+                        raise CaseError("%s: lane %d hit leaves its board at %d, in a forbidden stretch"
+                                        % (self.case.name, lane, send))
+                    word = M.encode_word(module, row, col, stamp + self.base, energy)
+                else:
+                    stamp, note = present, "marker"
+                    word = marker_word(lane, (stamp + self.base) & 0xFFFF)
+                self.case.boards[lane].word(send, word, note=note)
+                self.sent[lane].append((self.case.boards[lane].exact[-1], stamp))
+                last = stamp
+                send += SLOT_CYCLES
+            if queue:
+                raise CaseError("%s: %d hits of lane %d never leave their board" % (self.case.name, len(queue), lane))
+
+
+def slot_traffic(rng, boards, start, end, note, pair_rate, single_rate, lanes=range(4), delayed_fraction=0.25,
+                 keep=None, fresh=()):
+    """Photons from start to end cycles: pairs across the plates, a share of them in the delayed window, at
+    pair_rate a cycle, and singles at single_rate. keep(lane, time) leaves a photon out when false, and a pair with
+    it. A photon on a lane in fresh, and a pair whose plate 0 hit lies there, take the time of that lane's next
+    slot, so that the lane's watermark stays close to its board's time. Returns the pairs as (delayed, plate 0 time,
+    plate 1 time)."""
+    delay = ticks(M.register_resets()[M.DELAY])
+    plate_lanes = [[lane for lane in (0, 1) if lane in lanes], [lane for lane in (2, 3) if lane in lanes]]
+    keep = keep or (lambda _lane, _time: True)
+    pairs = []
+    time = ticks(start)
+    rate = pair_rate + single_rate
+    while time < ticks(end):
+        if rng.random() < pair_rate / rate and plate_lanes[0] and plate_lanes[1]:
+            first, second = rng.choice(plate_lanes[0]), rng.choice(plate_lanes[1])
+            early = time
+            if first in fresh:
+                early = boards.fresh_time(first, time, rng)
+            delayed = rng.random() < delayed_fraction
+            later = early + rng.randint(-18, 18) + (delay if delayed else 0)
+            if keep(first, early) and keep(second, later):
+                boards.hit(first, early, 2 * first + rng.randrange(2), note, rng)
+                boards.hit(second, later, 2 * second + rng.randrange(2), note, rng)
+                pairs.append((delayed, early, later))
+        else:
+            lane = rng.choice(list(lanes))
+            single = boards.fresh_time(lane, time, rng) if lane in fresh else time
+            if keep(lane, single):
+                boards.hit(lane, single, 2 * lane + rng.randrange(2), note, rng)
+        time += rng.randint(int(0.5 * M.TICKS / rate), int(1.5 * M.TICKS / rate))
+    return pairs
+
+
+# Slot traffic: pairs and singles a cycle, and the cycles that a hit keeps from a stop edge or from a CONTROL write
+# that changes its lane's enable, where whether the lane takes it depends on latencies that the specification leaves
+# open
+SLOT_PAIR_RATE = 0.015
+SLOT_SINGLE_RATE = 0.02
+EDGE_CLEAR = 40
+
+
+def found_pairs(model, pairs, base):
+    """Planned pairs, (delayed, plate 0 time, plate 1 time), whose two singles share a window of their kind; base is
+    the wide time of a planned time of 0."""
+    found = 0
+    for delayed, early, later in pairs:
+        for _segment, kind, _end, members, _ready in model.windows:
+            times = {(plate, single.time - base) for _t, plate, single in members}
+            if kind == delayed and (0, early) in times and (1, later) in times:
+                found += 1
+                break
+    return found
+
+
+def largest_step(model, first, last):
+    """Largest step of R between two cycles, in ticks, and its cycle."""
+    step = (0, 0)
+    for log in model.ingress.release_log.values():
+        for (_before, previous), (cycle, value) in zip(log, log[1:]):
+            if first <= cycle <= last:
+                step = max(step, (value - previous, cycle))
+    return step
+
+
+# A board whose backlog empties while every other board lags, after rst_n with a wide cluster window and module
+# offsets of 28 to 32 cycles, negative on even modules and positive on odd ones. Every board falls SKIP_BEHIND cycles
+# behind, rst_n follows SKIP_RESET cycles later, and the boards' traffic goes out SKIP_BEHIND cycles after its stamps
+# from SKIP_SETTLE cycles after the lanes are enabled. SKIP_AFTER cycles into it board 2 skips the rest of its backlog,
+# while the other boards still send theirs, and SKIP_HITS hits on its modules follow, about SKIP_SPACING cycles apart.
+# Where it can, such a hit lies one stamp period after a plate 0 hit that the lagging lanes stored before the skip,
+# within the prompt window, so that a pairing unit that compared 16-bit times would pair the two.
+SKIP_LANE = 2
+SKIP_BEHIND = 667
+SKIP_RESET = 400
+SKIP_WINDOW = 1000
+SKIP_OFFSETS = (-1920, 1984, -1792, 2047, -2048, 1856, -1984, 1792)
+SKIP_SETTLE = 400
+SKIP_TRAFFIC = 900
+SKIP_AFTER = 450
+SKIP_PAIR_RATE = 0.04
+SKIP_SINGLE_RATE = 0.03
+SKIP_HITS = 20
+SKIP_SPACING = 20
+
+
+def backlog_skip(case, rng, base):
+    """Board 2 skips its backlog SKIP_BEHIND cycles forward after rst_n, while every other board still lags; base is
+    the boards' stamp of cycle 0 before rst_n. Returns the phase's check."""
+    case.note("backlog skip")
+    start = case.now
+    slots = SlotBoards(case, start + 20, base=base)
+    fall = start + 120
+    slots.set(fall, {lane: SKIP_BEHIND for lane in range(4)})
+
+    # rst_n, the settings and every lane enabled
+    low = fall + SKIP_RESET
+    slots.silent(low - 30, low + 80)
+    case.wait(low)
+    case.pin("rst_n", 0)
+    case.wait(low + 60)
+    case.pin("rst_n", 1)
+    case.write(M.CLUSTER_WINDOW, SKIP_WINDOW)
+    for module, offset in enumerate(SKIP_OFFSETS):
+        case.write(M.OFFSET_BASE + module, offset & 0xFFF)
+        slots.offsets[module] = offset
+    case.write(M.CONTROL, ALL_LANES)
+    case.op("TALLY")
+    enabled = case.now - SPI_CYCLES + SPI_WRITE_EFFECT
+
+    # traffic sent SKIP_BEHIND cycles after its stamps; lane 2's hits from the stretch that it skips are never
+    # sent, and no hit of the other lanes leaves its board near lane 2's first word after the skip
+    sends = enabled + SKIP_SETTLE
+    skip = sends + SKIP_AFTER
+    slots.set(skip, {SKIP_LANE: 0})
+    behind = BACKLOG_LATENCY + SKIP_BEHIND
+    reach = max(abs(offset) for offset in SKIP_OFFSETS) // M.TICKS + 1
+
+    def keep(lane, time):
+        cycle = time / M.TICKS
+        if lane == SKIP_LANE:
+            return cycle + reach + behind + 2 * SLOT_CYCLES < skip
+        return not skip - EDGE_CLEAR - reach - 2 * SLOT_CYCLES <= cycle + behind <= skip + EDGE_CLEAR + reach + 30
+
+    first = sends - behind
+    pairs = slot_traffic(rng, slots, first, first + SKIP_TRAFFIC, "lagging traffic", SKIP_PAIR_RATE,
+                         SKIP_SINGLE_RATE, keep=keep)
+    slots.forbid((0, 1, 3), skip - EDGE_CLEAR, skip + EDGE_CLEAR + 30)
+
+    # lane 2's hits after the skip, each one stamp period after a stored plate 0 hit where one is near
+    stored = sorted(stamp + slots.offsets[module] for lane in (0, 1) for stamp, module, *_rest in slots.hits[lane]
+                    if stamp // M.TICKS + behind + 2 * SLOT_CYCLES < skip - EDGE_CLEAR - reach)
+    after = skip + 3 * SLOT_CYCLES + reach
+    aliases = []
+    for index in range(SKIP_HITS):
+        time = ticks(after + SKIP_SPACING * index)
+        near = [early for early in stored if abs(early + M.STAMP_MOD - time) <= ticks(SKIP_SPACING / 2)
+                and early not in [a for a, _b in aliases]]
+        if near:
+            time = near[0] + M.STAMP_MOD + rng.randint(-18, 18)
+            aliases.append((near[0], time))
+        slots.hit(SKIP_LANE, time, 4 + index % 2, "after the skip", rng)
+    end = max(after + SKIP_SPACING * SKIP_HITS, sends + SKIP_TRAFFIC) + reach + 3 * SLOT_CYCLES
+
+    # STATUS in traffic, and after the skip with lane 2 alone live
+    case.wait(sends + 200)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.wait(skip + 200)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.wait(max(case.now, end))
+    slots.place(end)
+
+    # check that lane 2 stays joined and live and takes every hit, that the other lanes take their hits until the
+    # skip and lose every later one, that R steps forward by less than 1024 cycles, and that every pair whose hits
+    # are both taken is found
+    def check(model):
+        for cycle, status in model.ingress.status_log:
+            if sends <= cycle < skip and status & 0x40FF != 0x40FF:
+                raise CaseError("resets backlog skip: STATUS at cycle %d is %x" % (cycle, status))
+            if skip + 100 <= cycle < end and status & 0x40FF != 0x4044:
+                raise CaseError("resets backlog skip: STATUS at cycle %d is %x" % (cycle, status))
+        wrong = []
+        for lane in range(4):
+            own = {id(item) for item, _stamp in slots.sent[lane]}
+            for item, what in model.ingress.decisions:
+                if id(item) not in own or item.note == "marker" or not sends <= item.send < end:
+                    continue
+                due = "stored" if lane == SKIP_LANE or item.send < skip else "late release"
+                if what != due:
+                    wrong.append((lane, item.send, item.note, what))
+        if wrong:
+            raise CaseError("resets backlog skip: %d hits taken wrongly, the first %s" % (len(wrong), wrong[0]))
+        step, cycle = largest_step(model, skip, end)
+        if not SKIP_BEHIND * M.TICKS <= step < M.STAMP_MOD:
+            raise CaseError("resets backlog skip: R steps %d ticks at cycle %d" % (step, cycle))
+        base = slots.wide_base(model, enabled)
+        segment = segment_at(model, enabled)
+        kept = {h.time - base for h in model.ingress.hits if h.segment == segment}
+        whole = [pair for pair in pairs if pair[1] in kept and pair[2] in kept]
+        found = found_pairs(model, whole, base)
+        if found != len(whole):
+            raise CaseError("resets backlog skip: %d of the %d pairs taken whole found" % (found, len(whole)))
+        late = sum(len(phase_counts(model, "LATE%d" % lane, skip, case.model_end)) for lane in (0, 1, 3))
+        apart = [(early, later) for early, later in aliases if early in kept and later in kept]
+        if len(apart) != len(aliases) or found_pairs(model, [(False, a, b) for a, b in apart], base):
+            raise CaseError("resets backlog skip: hits a stamp period apart stored or paired wrongly")
+        return ("R steps %.1f cycles at cycle %d, %d of %d pairs taken whole and found, %d hits of lanes 0, 1 and 3 "
+                "late, %d lane 2 hits a stamp period after a stored plate 0 hit"
+                % (step / M.TICKS, cycle, found, len(pairs), late, len(aliases)))
+
+    print("  backlog skip: rst_n at cycle %d, lanes enabled at %d, lane 2 skips %d cycles at %d"
+          % (low, enabled, SKIP_BEHIND, skip))
+    return check
+
+
 def case_resets():
     case = Case("resets", seed=7, watchdog=40000)
     rng = case.random
@@ -1365,8 +1658,22 @@ def case_resets():
     case.read(M.PROBE_CYCLES1, 0)
     case.read(M.STATUS, 0, 0x3000)
     phases = reset_restarts(case, rng)
-    case.finish()
+
+    # the counters of the last start, and its events against them, before the next rst_n
+    case.sync()
+    for name in ("SINGLES0", "SINGLES1", "MULTIPLE", "MASKED", "EVENT_DROP"):
+        case.read(M.COUNTER_BASE + M.COUNTER[name], model=counter_check(M.COUNTER[name]))
+    case.op("BALANCE", a=3)
+
+    # a fifth start, whose boards keep the time of the last one until they fall behind
+    last = phases[-1]
+    check = backlog_skip(case, rng, last["epoch"] - (last["start"] - BACKLOG_LATENCY) * M.TICKS)
+    case.finish(zeros=("LATE0", "LATE1", "LATE2", "LATE3"))
     check_reset_restarts(case, case.run_models(), phases)
+    for model in case.models:
+        found = check(model)
+        if model is case.models[0]:
+            print("  backlog skip: %s" % found)
     return case
 
 
@@ -2435,6 +2742,7 @@ class Backlogs:
         self.quiet = []
         self.marker_spans = []
         self.marker_sends = [[] for _ in range(4)]
+        self.slots = None
 
     def set(self, cycle, lags):
         for lane, cycles in lags.items():
@@ -2748,6 +3056,7 @@ def phase_alone_far_behind(case, rng, boards, reads):
     pairs = far_traffic(rng, boards, start, end, (alone, back))
     early = alone - FAR_WRITE_CLEAR
     late = back + FAR_WRITE_CLEAR
+    until = end + 40
 
     # check that lane 1 keeps its hits until every lane is back and loses every later one, that the other lanes
     # keep theirs while enabled, and that R never steps by 1024 cycles
@@ -2764,38 +3073,193 @@ def phase_alone_far_behind(case, rng, boards, reads):
         lost = [(item.send, what) for item, what in others if what != "stored"]
         if lost:
             raise CaseError("lagging alone far: hits of the lanes in step lost: %s" % lost[:5])
-        previous = None
-        step = (0, 0)
-        for cycle, value in model.ingress.release_log[model.ingress.segment]:
-            if previous is not None and start <= cycle:
-                if value - previous >= M.STAMP_MOD:
-                    raise CaseError("lagging alone far: R moves %d ticks at cycle %d" % (value - previous, cycle))
-                step = max(step, (value - previous, cycle))
-            previous = value
+        step = largest_step(model, start, until)
+        if step[0] >= M.STAMP_MOD:
+            raise CaseError("lagging alone far: R moves %d ticks at cycle %d" % step)
         inside = [cycle for cycle, status in model.ingress.status_log
                   if alone + FAR_WRITE_CLEAR <= cycle <= back and status & (0x11 << FAR_LANE) != 0x11 << FAR_LANE]
         out = [cycle for cycle, status in model.ingress.status_log
                if back <= cycle <= late + 100 and not status & (0x11 << FAR_LANE)]
         if inside or not out or status_at(model, late + 100) & (0x11 << FAR_LANE):
             raise CaseError("lagging alone far: lane 1 out at cycles %s, back at %d" % ((inside + out)[:3], back))
-        counts = ["%s %d" % (name, len(phase_counts(model, name, start, case.model_end)))
-                  for name in ("PROMPT", "DELAYED", "MULTIPLE", "LATE1")]
+        counts = window_counts(model, start, until)
+        counts["LATE1"] = len(phase_counts(model, "LATE1", start, until))
+        counts = ["%s %d" % item for item in counts.items()]
         return "lane 1 out at cycle %d, R steps %.1f cycles at cycle %d; %s" % (
             out[0], step[0] / M.TICKS, step[1], ", ".join(counts))
 
     print("  alone far: lane 1 alone from cycle %d, falls at %d, every lane back at %d, %d pairs sent"
           % (alone, fall, back, len(pairs)))
-    return {"name": "alone far behind", "start": start, "end": case.now, "pairs": None,
-            "late": (FAR_LANE, fall, case.now + 400), "check": check}
+    return {"name": "alone far behind", "start": start, "end": end, "pairs": None,
+            "late": (FAR_LANE, fall, until), "check": check}
+
+
+def slot_grid(case, backlogs):
+    """The slot grid that takes over the lagging run's boards from the current cycle on."""
+    if backlogs.slots is None:
+        start = case.now
+        backlogs.silent(start, 10 ** 9)
+        backlogs.slots = SlotBoards(case, start + 20, lags={lane: backlogs.lag(lane, start) for lane in range(4)})
+    return backlogs.slots
+
+
+# A restart with only a lagging lane enabled. During the stop CONTROL enables lane LONE_LANE alone and its board falls
+# LONE_BEHIND cycles behind, while the other boards keep their time and send to their disabled lanes. The stop ends
+# LONE_RESTART cycles after that board stands so far behind, every board sends LONE_EARLY cycles of traffic, and
+# CONTROL enables every lane LONE_ENABLE cycles after the restart, with pairs across the plates for LONE_TRAFFIC cycles.
+LONE_LANE = 1
+LONE_BEFORE = 300
+LONE_BEHIND = 229
+LONE_RESTART = 60
+LONE_EARLY = 200
+LONE_ENABLE = 400
+LONE_TRAFFIC = 800
+
+
+def phase_lone_restart(case, rng, backlogs, reads):
+    """A restart with lane 1 alone and behind, then every lane."""
+    case.note("lone restart")
+    start = case.now
+    boards = slot_grid(case, backlogs)
+    boards.set(start + 20, {lane: 0 for lane in range(4)})
+    before = slot_traffic(rng, boards, start + 40, start + 40 + LONE_BEFORE, "before the stop",
+                          SLOT_PAIR_RATE, SLOT_SINGLE_RATE)
+
+    # stop, lane 1 alone and behind, and the restart
+    stop = start + 40 + LONE_BEFORE + 100
+    case.wait(stop)
+    case.pin("stop", 1)
+    case.write(M.CONTROL, 1 << LONE_LANE)
+    case.read(M.STATUS, M.STATUS_FLUSH_DONE | M.STATUS_FLUSH,
+              M.STATUS_FLUSH_DONE | M.STATUS_FLUSH | M.STATUS_ACCEPT | 0xFF)
+    restart = case.now + 10
+    fall = restart - LONE_RESTART - LONE_BEHIND
+    boards.set(fall, {LONE_LANE: LONE_BEHIND})
+    boards.forbid(range(4), stop - EDGE_CLEAR, restart + EDGE_CLEAR)
+    case.wait(restart)
+    case.pin("stop", 0)
+
+    # LONE_EARLY cycles of traffic on every board, taken on lane 1 alone, at the same rate on each lane
+    first = restart + EDGE_CLEAR
+    slot_traffic(rng, boards, first - BACKLOG_LATENCY, first - BACKLOG_LATENCY + LONE_EARLY, "disabled lane", 0,
+                 SLOT_SINGLE_RATE, lanes=(0, 2, 3))
+    behind = BACKLOG_LATENCY + LONE_BEHIND
+    slot_traffic(rng, boards, first - behind, first - behind + LONE_EARLY, "lone lane", 0, SLOT_SINGLE_RATE / 3,
+                 lanes=(LONE_LANE,), fresh=(LONE_LANE,))
+
+    # every lane again, and pairs across the plates
+    case.wait(restart + LONE_ENABLE - SPI_WRITE_EFFECT)
+    case.write(M.CONTROL, ALL_LANES)
+    enabled = restart + LONE_ENABLE
+    boards.forbid((0, 2, 3), enabled - EDGE_CLEAR, enabled + EDGE_CLEAR)
+    traffic = enabled + EDGE_CLEAR
+    after = slot_traffic(rng, boards, traffic, traffic + LONE_TRAFFIC, "every lane back", SLOT_PAIR_RATE,
+                         SLOT_SINGLE_RATE, fresh=(LONE_LANE,))
+    end = traffic + LONE_TRAFFIC + behind + 2 * SLOT_CYCLES
+    case.wait(enabled + 100)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    case.read(M.COUNTER_BASE + M.COUNTER["LATE0"], model=counter_check(M.COUNTER["LATE0"]))
+    case.wait(max(case.now, end + 60))
+    case.read(M.COUNTER_BASE + M.COUNTER["PROMPT"], model=counter_check(M.COUNTER["PROMPT"]))
+
+    # check that a disabled lane's word confirms T and no word takes it, that lane 1 stays joined and live alone and
+    # with every lane back, that the lanes enabled later join at once, and that every hit is taken and every pair
+    # found
+    def check(model):
+        marks = [(cycle, what) for cycle, what in model.ingress.events if restart <= cycle < end]
+        confirms = [cycle for cycle, what in marks if what.startswith("T confirmed by disabled lane")]
+        taken = [cycle for cycle, what in marks if what.startswith("T taken")]
+        if not confirms or confirms[0] > restart + M.ANCHOR_CYCLES or taken:
+            raise CaseError("lagging lone restart: T after the restart: %s" % marks[:4])
+        lone = 0x11 << LONE_LANE
+        for cycle, status in model.ingress.status_log:
+            if (first + 40 <= cycle < end and status & (lone | M.STATUS_RELEASE_VALID) != lone | M.STATUS_RELEASE_VALID
+                    or enabled + 2 * EDGE_CLEAR <= cycle < end and status & 0xFF != 0xFF):
+                raise CaseError("lagging lone restart: STATUS at cycle %d is %x" % (cycle, status))
+        decisions = [(item.note, what) for item, what in model.ingress.decisions
+                     if isinstance(item, M.LaneWord) and start <= item.send < end and item.note != "marker"]
+        wrong = [(note, what) for note, what in decisions
+                 if what != ("discarded" if note == "disabled lane" else "stored")]
+        if wrong:
+            raise CaseError("lagging lone restart: %d hits taken wrongly, the first %s" % (len(wrong), wrong[0]))
+        found = found_pairs(model, before + after, boards.wide_base(model, start))
+        if found != len(before + after):
+            raise CaseError("lagging lone restart: %d of %d pairs found" % (found, len(before + after)))
+        step = largest_step(model, restart, end)
+        return ("T confirmed by a disabled lane at cycle %d, %d pairs found, R steps at most %.1f cycles"
+                % (confirms[0], found, step[0] / M.TICKS))
+
+    print("  lone restart: stop at cycle %d, lane 1 alone %d cycles behind from the restart at %d, every lane at %d"
+          % (stop, LONE_BEHIND, restart, enabled))
+    return {"name": "lone restart", "start": start, "end": case.now, "pairs": None, "check": check}
+
+
+# Every board behind T together: after TOGETHER_TRAFFIC cycles of pairs across the plates and TOGETHER_QUIET cycles
+# of markers, every board's stamps stand still for TOGETHER_BEHIND cycles while it keeps sending markers, and its
+# next TOGETHER_LATER cycles of traffic go out TOGETHER_BEHIND cycles after their stamps. STATUS is sampled
+# TOGETHER_SAMPLE cycles into the stand-still, once the boards trail T by over 384 cycles.
+TOGETHER_TRAFFIC = 800
+TOGETHER_QUIET = 100
+TOGETHER_BEHIND = 673
+TOGETHER_LATER = 1000
+TOGETHER_SAMPLE = 480
+
+
+def phase_behind_together(case, rng, backlogs, reads):
+    """Every board behind T together."""
+    case.note("behind alike")
+    start = case.now
+    boards = slot_grid(case, backlogs)
+    boards.set(start + 20, {LONE_LANE: 0})
+    first = start + 60
+    pairs = slot_traffic(rng, boards, first, first + TOGETHER_TRAFFIC, "in step", SLOT_PAIR_RATE, SLOT_SINGLE_RATE)
+    fall = first + TOGETHER_TRAFFIC + TOGETHER_QUIET
+    boards.set(fall, {lane: TOGETHER_BEHIND for lane in range(4)})
+    case.wait(fall + TOGETHER_SAMPLE - SPI_READ_SAMPLE)
+    case.read(M.STATUS, model=status_check(0x40FF))
+
+    # traffic TOGETHER_BEHIND cycles after its stamps
+    later = fall + 100
+    pairs += slot_traffic(rng, boards, later, later + TOGETHER_LATER, "behind alike", SLOT_PAIR_RATE,
+                          SLOT_SINGLE_RATE)
+    sent = later + BACKLOG_LATENCY + TOGETHER_BEHIND
+    case.wait(sent + 200)
+    case.read(M.STATUS, model=status_check(0x40FF))
+    end = sent + TOGETHER_LATER + 2 * SLOT_CYCLES
+    case.wait(end + 20)
+
+    # check that every lane stays joined and live, that every hit is taken and that every pair is found
+    def check(model):
+        for cycle, status in model.ingress.status_log:
+            if first <= cycle < end and status & 0x40FF != 0x40FF:
+                raise CaseError("lagging behind alike: STATUS at cycle %d is %x" % (cycle, status))
+        decisions = [(item.note, what) for item, what in model.ingress.decisions
+                     if isinstance(item, M.LaneWord) and start <= item.send < end and item.note != "marker"]
+        wrong = [(note, what) for note, what in decisions if what != "stored"]
+        if wrong:
+            raise CaseError("lagging behind alike: %d hits taken wrongly, the first %s" % (len(wrong), wrong[0]))
+        found = found_pairs(model, pairs, boards.wide_base(model, start))
+        if found != len(pairs):
+            raise CaseError("lagging behind alike: %d of %d pairs found" % (found, len(pairs)))
+        behind = (model.ingress.time_at(end) - max(model.ingress.placed[id(item)] for lane in range(4)
+                                                   for item in model.scenario.lanes[lane]
+                                                   if start <= item.send < end and id(item) in model.ingress.placed))
+        behind /= M.TICKS
+        return "%d hits and %d pairs, the boards %.1f cycles behind T at the end" % (len(decisions), found, behind)
+
+    print("  behind alike: stamps stand still from cycle %d, traffic sent %d cycles late from %d"
+          % (fall, TOGETHER_BEHIND, sent))
+    return {"name": "behind alike", "start": start, "end": case.now, "pairs": None, "live": (first, end),
+            "check": check}
 
 
 LAGGING_PHASES = [phase_lagging_four, phase_reset_lagging, phase_alone_behind, phase_alone_catching_up,
-                  phase_every_lane_out, phase_alone_far_behind]
+                  phase_every_lane_out, phase_alone_far_behind, phase_lone_restart, phase_behind_together]
 
 
 def case_lagging(phases=LAGGING_PHASES):
     """Boards that lag and catch up, a lane alone and every lane out, in running and after rst_n."""
-    case = Case("lagging", seed=37, watchdog=20000)
+    case = Case("lagging", seed=37, watchdog=28000)
     rng = case.random
     case.note("backlogs")
     case.standard_start()
@@ -2807,7 +3271,10 @@ def case_lagging(phases=LAGGING_PHASES):
     end = case.now + 20
     case.wait(end)
     boards.place(end)
-    case.finish()
+    if boards.slots is not None:
+        boards.slots.place(end)
+    # read every lane's LATE, also where it stays at zero
+    case.finish(zeros=("LATE0", "LATE1", "LATE2", "LATE3"))
 
     if reads:
         raise CaseError("lagging: no time for the reset values of %s" % [hex(a) for a, _v in reads])
@@ -2870,6 +3337,19 @@ def phase_decisions(case, model, lane, first, last):
 def phase_counts(model, name, first, last):
     return [note for cycle, number, note in model.counter_log
             if number == M.COUNTER[name] and first <= cycle < last]
+
+
+def window_counts(model, first, last):
+    """Prompt and delayed windows with singles of both plates, and the multiples among them, whose hits all reach
+    the ingress from first to last."""
+    counts = {"PROMPT": 0, "DELAYED": 0, "MULTIPLE": 0}
+    for _segment, delayed, _end, members, _ready in model.windows:
+        arrivals = [h.arrival for _time, _plate, single in members for h in single.hits]
+        if min(arrivals) < first or max(arrivals) >= last or len({m[1] for m in members}) < 2:
+            continue
+        counts["DELAYED" if delayed else "PROMPT"] += 1
+        counts["MULTIPLE"] += len(members) > 2
+    return counts
 
 
 def phase_last_read(case, address, model):
