@@ -28,6 +28,9 @@ periods aligned, since no pin shows them and the word that comes first may diffe
 A word whose outcome the specification leaves open, taken or dropped as late, is marked open: the generator
 also runs it 8 cycles earlier and later, expects the events it can take part in without requiring them, and
 reads the counters that it can move against a range.
+The model judges the words that a disabled lane discards against T in a restart's check while the lanes accept
+words. The specification does not say whether such a word read during stop counts, so the generator refuses a case
+in which one would lie within 128 cycles of T while a check runs.
 The order of events is checked within each type (prompt and delayed), and the sequence numbers run on
 without a gap.
 Where the framer may drop events (overflow, output reset), a received event must match a later expected one
@@ -73,6 +76,9 @@ Rows S10 to S12 are the defects of release 3.2 that runs cover: a lane far behin
 Rows S14 to S16 are the defects of release 3.3: a board whose backlog empties while the other boards still lag, in
 running and after ``rst_n`` (S14), a lagging lane enabled alone that took the time base (S15), and every lane out for
 longer than half a stamp period (S16).
+The defects of release 3.5 in the time base are covered by the last phases of ``lagging`` and ``resets``: every
+board more than 384 cycles behind T together, a restart with only a lagging lane enabled, and a board whose backlog
+empties while every other board lags by over 600 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -138,10 +144,29 @@ longer than half a stamp period (S16).
        after it; the probes must be idle afterwards. Then four starts after ``rst_n``, each with CONTROL
        written again, whose first stamps lie in each quarter of the stamp ring. Each start opens with a
        lone plate 0 single, a delayed pair and a prompt pair, so that plate 0's first single comes 52
-       cycles before plate 1's, and PROMPT and DELAYED are read before the next reset.
+       cycles before plate 1's, and PROMPT and DELAYED are read before the next reset. After the last start
+       SINGLES0, SINGLES1, MULTIPLE, MASKED and EVENT_DROP are read and checked against the events received.
+       A fifth start has a board whose backlog empties while every other board lags. The boards send a word
+       every 14 cycles, and every board falls 667 cycles behind (its stamps stand still for 667 cycles).
+       ``rst_n`` follows 400 cycles later, CLUSTER_WINDOW is written as 1000 ticks, the module offsets as
+       -1920, +1984, -1792, +2047, -2048, +1856, -1984 and +1792 ticks (28 to 32 cycles, negative on the even
+       modules), and CONTROL enables every lane, so T starts at the boards' time. From 300 cycles later every
+       board sends traffic 667 cycles after its stamps, 900 cycles of stamps with pairs across the plates
+       (0.04 a cycle, a quarter of them delayed) and singles (0.03 a cycle). 450 cycles into it board 2 skips
+       the rest of its backlog: its next word carries its present time, 667 cycles after its last one, while
+       the other boards still send theirs, and 20 hits on modules 4 and 5 follow. Nine of them lie one stamp
+       period after a plate 0 hit that lanes 0 and 1 stored before the skip, within the prompt window, and
+       must not pair with it. STATUS is read in traffic (every lane joined and live) and 200 cycles after the
+       skip (lane 2 alone joined and live), and the final reads take all four LATE counters. In the reference
+       model R steps 681 cycles at the skip, the 16 pairs of the 25 sent whose hits are both taken are found,
+       and lanes 0, 1 and 3 lose their 27 later hits as late. On the RTL of release 3.5 the release unit's
+       assertion that R never moves by half a stamp period or more in one cycle fails at cycle 26,056 in both
+       simulators, which stops the run in Verilator. The four-state simulator goes on: eleven plate 1 singles
+       then trip the assertion that no single is older than its plate's progress, and every event and
+       counter still matches the model, so only the assertions show this fault.
      - R6, R8, R13
      - S9
-     - EVENT_DROP of an output reset
+     - EVENT_DROP of an output reset, LATE by lane after a backlog skip
    * - ``wrap``
      - The 24-bit wide time across its wrap. After ``rst_n`` lane 0 sends the first word 4 cycles after a
        stamp wrap, and lanes 1 to 3 deliver their words 40, 80 and 120 cycles later with true stamps, so that
@@ -229,9 +254,10 @@ longer than half a stamp period (S16).
      - 
      - 
    * - ``lagging``
-     - Boards that lag and catch up, a lane enabled alone and every lane out, in six phases without a stop.
-       Each board sends its words 6 cycles after their stamps plus its backlog, and a marker every 40 cycles
-       (every 30 to 110 cycles at random in the sixth phase).
+     - Boards that lag and catch up, a lane enabled alone and every lane out, in eight phases, with a stop in
+       the seventh. Each board sends its words 6 cycles after their stamps plus its backlog, and a marker every
+       40 cycles (every 30 to 110 cycles at random in the sixth phase, and a word every 14 cycles in the last
+       two).
        Every board falls 155 to 195 cycles behind (lane 2 182 cycles) for about 690 cycles, with all four
        lanes live, and lane 2's backlog then empties: 20 hits on modules 4 and 5 follow at once, 20 cycles apart,
        each with a plate 0 partner 5 ticks later on the lagging lanes. Then ``rst_n`` while every board lags
@@ -248,16 +274,41 @@ longer than half a stamp period (S16).
        alone while every board keeps sending, 300 cycles later the board falls to 564 cycles behind (its stamps
        stand still for about 414 cycles), and it goes on with a hit every 15 cycles. About 1,050 cycles after the
        fall CONTROL enables every lane, with traffic running through the write. STATUS is read with lane 1 alone and
-       live, 460 cycles after the fall, when lane 1 is stale by lag against T and neither joined nor live, and after
-       every lane is back, with lanes 0, 2 and 3 live and lane 1 still out. LATE1 counts lane 1's hits from the fall
-       on, and the events and the final PROMPT, DELAYED and MULTIPLE check the 14 prompt windows (2 of them
-       multiple) and 6 delayed pairs that the reference model finds in the phase. The sixth phase fails on the RTL
-       of release 3.4: its second STATUS read shows lane 1 joined and live, and once every lane is enabled again R
-       moves 564 cycles in one cycle and the RTL's assertion that no single is older than its plate's progress stops
-       the run about 90 cycles later.
+       live, again 460 cycles after the fall, when lane 1 trails T by about 400 cycles and is still joined and live,
+       and after every lane is back, with lanes 0, 2 and 3 live and lane 1 stale by lag. Lane 1 keeps its hits until
+       every lane is back, R then steps 608 cycles to the lanes in step, and LATE1 counts lane 1's 40 later hits. The
+       events and the final counters check the 13 prompt windows (2 of them multiple) and 5 delayed pairs that the
+       reference model finds in the phase. The sixth phase fails on the RTL of release 3.5 at its second STATUS
+       read, at cycle 11,270, which shows lane 1 neither joined nor live (00024000). On the RTL of release 3.4 it
+       fails once every lane is enabled again: R moves 564 cycles in one cycle and the RTL's assertion that no
+       single is older than its plate's progress stops the run at cycle 11,699 in Verilator.
+       In the seventh phase the boards send pairs across the plates (0.015 a cycle, a quarter of them delayed)
+       and singles (0.02 a cycle). Lane 1's board catches up, every board sends traffic for 300 cycles, and
+       ``stop`` rises. During the stop CONTROL enables lane 1 alone and STATUS shows the flush ended, while lane
+       1's board falls 229 cycles behind and the other boards keep their time and send to their disabled lanes.
+       ``stop`` falls 60 cycles after the board stands 229 cycles behind, every board sends 200 cycles of
+       traffic, and CONTROL enables every lane 400 cycles after the restart, with 700 cycles of pairs after
+       the write. Lane 1's hits carry a time just short of its board's present time, so that its watermark
+       trails the leading lane by at most about 250 cycles. STATUS is read once every lane is back (every lane
+       joined and live), and LATE0 and PROMPT later. In the reference model a marker of a disabled lane confirms
+       T a few cycles after the restart and no word takes T, lane 1 stays joined and live throughout, every hit is
+       taken and each of the 16 pairs is found.
+       In the eighth phase lane 1's board catches up, every board sends 800 cycles of pairs across the plates
+       and then markers for 100 cycles, and every board's stamps then stand still for 673 cycles while it keeps
+       sending, so that its next 800 cycles of traffic go out 673 cycles after their stamps, all boards alike.
+       STATUS is read 480 cycles into the stand-still and in the later traffic, and the final reads take all
+       four LATE counters. In the reference model every lane stays joined and live, all 78 hits are taken and
+       each of the 22 pairs is found, with the boards 662 cycles behind T at the end.
+       On the RTL of release 3.5 the run stops in the sixth phase, so the last two phases were run there in a form of
+       the run that keeps the first five phases and one of them after, in both simulators. The seventh phase fails at
+       its STATUS read once every lane is back, at cycle 11,823 of that form (00024022: lanes 0, 2 and 3 neither
+       joined nor live), and with ``+keep_going`` 13 events are missing and LATE0, LATE2 and LATE3 end at 7, 13 and 8.
+       The eighth fails at its first STATUS read, at cycle 11,593 of its form (00024000: no lane joined), and with
+       ``+keep_going`` 16 events are missing and LATE0 to LATE3 end at 11, 13, 10 and 12.
      - 
      - S14, S15, S16
-     - LATE0, LATE2, LATE3 (none late), LATE1 (lane 1 far behind), PROMPT, DELAYED, MULTIPLE
+     - LATE0, LATE2, LATE3 (none late), LATE1 (lane 1 far behind), PROMPT, DELAYED, MULTIPLE; every lane live
+       with every board 673 cycles behind T
    * - ``lag_cases``
      - Lanes behind, in four phases that each start from an invalid R: after ``rst_n``, then after a stop whose
        flush has ended, in which CONTROL sets the next phase's lane enables. Joins of lanes stale by lag: lanes
@@ -295,8 +346,8 @@ A full store needs a board whose stamps stand still for thousands of cycles, whi
 SINGLE_DROP is never reached, since a singles queue holds a whole catch-up backlog, and neither are a
 full lane FIFO (the ingress reads a word every cycle), the wrap of a 32-bit counter or the saturation of a
 probe count at 65,535 cycles.
-T starts below 2^16 ticks after ``rst_n``, runs on one cycle a cycle and rises by at most about 150 cycles at one
-word (lane 2 catching up after ``rst_n`` in ``lagging``), so no run counts the wide time up to its wrap: the
+T starts below 2^16 ticks after ``rst_n``, runs on one cycle a cycle and rises by at most about 667 cycles at one
+word (board 2 skipping its backlog after ``rst_n`` in ``resets``), so no run counts the wide time up to its wrap: the
 ``wrap`` run reaches the wrap from below with the words of lanes that trail the first word of all, and a fault that
 went wrong only after 2^18 core cycles would not be found.
 
@@ -414,40 +465,45 @@ unconfirmed) comes from a board within 32 cycles of the leading one, and a lane 
 word less than 32 cycles ahead of the leading board. Outside these bounds the design places words in the wrong stamp
 period, so no run sends such words, and none sends a word stamped before its lane's last word. Within them,
 ``stale`` takes a recent lane 600 cycles behind and back in one step, ``lagging`` steps recent lanes forward by 150
-to 227 cycles, once to about 150 cycles ahead of T, and holds one board 564 cycles behind the others, and
-``lag_cases`` restarts with a board 640 and 860 cycles behind. No run steps a recent lane forward by more than 600
+to 564 cycles, once to about 150 cycles ahead of T, holds one board 564 cycles behind the others and every board 673
+cycles behind T, ``resets`` steps a recent lane forward by 667 cycles while every other board lags, and
+``lag_cases`` restarts with a board 640 and 860 cycles behind. No run steps a recent lane forward by more than 667
 cycles, brings a lane back from a lane reset or a silence 512 to 900 cycles behind, or restarts with a board between
 860 and 900 cycles behind.
 
-Three cases within the bounds are known to go wrong (Lane words), and no run sends them. The first is a recent lane
-that steps forward so far that its hits lie more than about 400 cycles after R while the other lanes still lag (a
-board whose backlog empties while the others lag that far). Its new hits and the hits that the other lanes have
-stored then lie too far apart for the 16-bit stores, engines and pairing unit. The steps of ``lagging``, up to 227
-cycles, stay well clear of it, and in ``stale`` the lane that steps forward is the only one behind. The second is a
-restart after a stop in which the boards kept their stamps, with only lanes enabled whose boards lag by more than 128
-cycles: the restart's check takes T from such a lane after 192 cycles, and a lane enabled later in step is placed a
-stamp period behind. The third, boards whose moved stamps straddle the edge of T's window, is described below.
+Three cases within the bounds went wrong up to release 3.5 (Lane words). From release 3.6 the stores, engines,
+selectors and pairing unit order 18-bit times, and the words that a disabled lane discards confirm T in a restart's
+check, which settles the first two, and the last phases of ``resets`` and ``lagging`` send them. The first is a board
+whose backlog empties while the others still lag, so that its new hits lie more than about 400 cycles after R. The
+second is a restart after a stop in which the boards kept their stamps, with only lanes enabled whose boards lag by
+more than 128 cycles, where the restart's check took T from such a lane after 192 cycles and a lane enabled later in
+step was placed a stamp period behind. The third, boards whose moved stamps straddle the edge of T's window, still
+goes wrong and is described below.
 
 R starts only after two cycles in which it would not hold, so that the lag check has judged every lane that turned
 live. In the restart of ``lag_cases`` with lane 3 first, lanes 0 and 2 join 7 cycles after lane 3's first word, and
 without this wait R started at lane 3's watermark in the cycle in which they turned live and moved 899 cycles two
 cycles later. No hit is sent in that stretch, so no pin or register shows it, and only the RTL's assertion that R
-never moves by half a stamp period or more in one cycle fails there. The reference model takes lane 3 out in the
-cycle in which lanes 0 and 2 join and starts R 256 cycles after the first word.
+never moves by half a stamp period or more in one cycle failed there. From release 3.6 that assertion bounds a step
+at 1024 cycles, which a step of 899 cycles does not reach, so no run would show that fault again. The reference
+model takes lane 3 out in the cycle in which lanes 0 and 2 join and starts R 256 cycles after the first word.
 
 T is taken again only by the check that starts at each restart, after 192 cycles with no word within 128 cycles of
 T. This happens in the restart of ``stop`` whose hits arrive while R waits, about 210 cycles into it, but the cycle
 shows at no pin, and no run places a word at the edge of the 128-cycle confirmation bound or of the 192-cycle count.
-In running nothing takes T: in ``lagging`` every board lags T by more than 150 cycles for about 690 cycles, lane
-0, enabled alone, by 200 and 227 cycles for 500 and 400 cycles, and lane 1, enabled alone, by up to 564 cycles.
+In running nothing takes T: in ``lagging`` every board lags T by more than 150 cycles for about 690 cycles and by
+673 cycles in the eighth phase, lane 0, enabled alone, by 200 and 227 cycles for 500 and 400 cycles, and lane 1,
+enabled alone, by up to 564 cycles.
+In the restart of the seventh phase of ``lagging``, with lane 1 enabled alone 229 cycles behind, a marker of a
+disabled lane confirms T a few cycles into the check in the reference model. No run sends, while a check runs, a
+disabled lane's word that lies more than 128 cycles behind T or after T, a word of a lane in reset, or a word that
+fails the receiver's checks, so it is not tested that such a word leaves the check running or that a disabled lane's
+word never raises T.
 
-While T is confirmed (no restart's check runs), a joined and recent lane is also stale by lag when its watermark is
-more than 384 cycles behind T. Only the sixth phase of ``lagging`` reaches this bound: lane 1, enabled alone, leaves
-the joined state about 400 cycles after its board falls behind, when its watermark passes the bound. In the
-reference model the bound takes out no lane of any other run that LAG_LIMIT leaves in, and the nearest lane, in
-``wrap``, stays 66 cycles inside it.
-During a restart's check the bound does not apply, and the restarts of ``stop`` place words up to 812 cycles behind
-T while their checks run.
+A lane is stale by lag against the leading lane alone, so lanes within LAG_LIMIT of one another stay live however
+far every board trails T. The eighth phase of ``lagging`` holds every board 673 cycles behind T, its sixth and
+seventh phases hold lane 1, enabled alone, 564 and 229 cycles behind, and the restarts of ``stop`` place words up to
+812 cycles behind T while their checks run.
 The boards of ``stop`` restart their stamps during a stop, all lanes alike. In the reference model the words of its
 restarts lie 198 to 812 cycles behind T until T is taken again (up to 6 cycles more in the timings with skewed
 lanes), so they are placed in step with one another. No run restarts with boards whose new stamps lie on both sides
@@ -457,9 +513,9 @@ While no lane is joined and recent R follows T less 320 cycles. ``errors`` holds
 and ``lagging`` disables every lane for 730 cycles, and their lanes come back in step with T, apart from the first
 hits of ``errors``, which lie about 470 cycles behind T and before R. No run brings a lane back between 256 and 320
 cycles behind T, where its first hits lie just after R.
-In the sixth phase of ``lagging`` R follows T for about 650 cycles after lane 1, alone, leaves by lag. Lane 1's hits
-then lie before R and count in LATE1, and the lanes enabled again join on their first words and move R by about 320
-cycles.
+In the sixth phase of ``lagging`` lane 1, alone, holds R until every lane is back. It then leaves by lag and R steps
+608 cycles to the lanes in step, and in the fifth start of ``resets`` R steps 681 cycles when board 2 skips its
+backlog. Both steps stay under the 1024 cycles that the RTL's assertion allows.
 
 R holds in every cycle in which a lane is joined and recent but was not live in the cycle before. Whether a hit
 that joins its lane as R moves is taken or dropped as late depends on the cycle in which R moves, which the
@@ -471,7 +527,8 @@ Timing of the runs
 
 The sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together.
 The table gives each run's length from the ``FIGURE cycles`` lines of ``make bench`` in the four-state simulator on
-the current RTL, and ``make bench-verilator`` gives the same figures.
+the RTL of the release 3.6 repair (commit b093c88), and ``make bench-verilator`` gives the same figures. On the RTL
+of release 3.5 ``resets`` and ``lagging`` fail before their end.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +542,7 @@ the current RTL, and ``make bench-verilator`` gives the same figures.
    * - ``errors``
      - 18,674
    * - ``resets``
-     - 23,416
+     - 31,601
    * - ``wrap``
      - 9,334
    * - ``stale``
@@ -499,11 +556,11 @@ the current RTL, and ``make bench-verilator`` gives the same figures.
    * - ``selection``
      - 11,556
    * - ``lagging``
-     - 16,324
+     - 22,813
    * - ``lag_cases``
      - 19,885
    * - all twelve
-     - 218,102
+     - 232,776
 
 Sign-off's bench item took 26 s in the ``make signoff-function`` named under Faults that no run can show, which ran
 the coverage and mutant checks beside it with six threads.
@@ -512,6 +569,9 @@ gated register, FIFO entry and queue entry has its own clock gate and so its own
 fifth and more from one run to the next on a shared machine. That is why the reset values of the scatter table and
 of most other registers are read in the idle stretches of other runs, and why the runs' waits for traffic are kept
 short.
-``make bench-verilator`` with four threads took 45.4 s for all twelve runs on the current RTL beside a layout run at
-eight threads, and 36.5 s at a load average of about 2 with ``lag_cases`` cut short at the assertion that the start
-of R now avoids (about 0.8 s of that run left out).
+``make bench-verilator`` with four threads took 21.3 s for all twelve runs on the RTL of commit b093c88 at a load
+average of about 1, about 11,000 core cycles a second, and ``make bench`` took 17.1 s. Before the phases for
+release 3.6 the runs were 218,102 cycles long, and ``make bench-verilator`` took 45.4 s for them on the RTL of
+release 3.5 beside a layout run at eight threads, and 36.5 s at a load average of about 2 with ``lag_cases`` cut
+short at the assertion that the start of R now avoids (about 0.8 s of that run left out). At 7,000 core cycles a
+second the current runs would take 33 s, and at 4,000 they would take 58 s, more than sign-off allows.
