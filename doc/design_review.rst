@@ -10,6 +10,7 @@ Row S9 is the restart after a stop that the test plan of release 2.1 listed as n
 Rows S10 to S13 are defects of release 3.2 in the lane ingress, the release unit and the SPI constraints; a run written for each of S10 to S12 fails on the RTL of release 3.2, and release 3.3 fixes all four in a new layout.
 Rows S14 to S16 are defects of release 3.3 in the time base and the release time; phases written for each fail on the RTL of release 3.3, and release 3.4 fixes all three in a new layout.
 Rows S17 and S18 are defects of release 3.4 in the release time: a phase written for S17 fails on the RTL of release 3.4, an assertion on the steps of R added with its fix showed S18 in an existing run, and release 3.5 fixes both in a new layout.
+Rows S19 to S21 are defects of release 3.5 in the time base, the release time and the width of the times after the lane ingress; a phase written for each fails on the RTL of release 3.5, and release 3.6 fixes all three in a new layout.
 The plan of release 2.0 was reviewed in the same way (R27 to R33), and so were the plans of release 3.0 (R34 to R41), release 3.1 (R42 to R46) and release 3.2 (R47 to R50).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
@@ -358,10 +359,25 @@ Every fix stands in the specification, the interface document or the integration
    * - S17
      - A lane enabled alone whose board fell 564 cycles behind the boards that kept sending stayed live, because the leading time was its own watermark, and R stayed with it. When the other lanes were enabled again, the first lane in step took lane 1 out by lag and R moved 564 cycles in one cycle. The engines' progress held, and the next single stopped the run on the RTL's assertion that no single is older than its plate's progress; with assertions off DELAYED and MULTIPLE were miscounted.
      - serious
-     - While no restart's check of T runs, a lane more than 384 cycles behind T is stale by lag as well, so every live watermark lies within 384 cycles of T and a lane that joins in step lies less than 512 cycles after R (Release time). An assertion in the release unit checks that R never moves by half a stamp period in one cycle. Release 3.5.
+     - The stores, engines, selectors and pairing unit keep 18-bit times, so the step of R as the lanes in step take the lone lane out by lag leaves every stored hit in order (row S21, specification, Time). An assertion in the release unit checks every step of R. Release 3.6; release 3.5 bounded every live lane against T instead, which row S19 undoes.
      - bench ``lagging``, its sixth phase (lane 1 enabled alone while its board falls 564 cycles behind, then every lane with traffic through the write), which fails on the RTL of release 3.4 at its STATUS read with lane 1 still joined and live, and then on the progress assertion
    * - S18
      - After a stop, lane 3's board 860 cycles behind sent the first word of the restart and lanes 0 and 2 joined 7 cycles later. In the cycle in which they turned live the lag check had not yet taken lane 3 out, so every enabled lane was live and R started at lane 3's watermark, then moved 899 cycles two cycles later. No hit was sent in that stretch, so no pin showed it.
      - moderate
      - R starts only after two cycles in which it would not hold, once the lag check has judged every lane that turned live (Release time). Release 3.5.
-     - bench ``lag_cases``, its restart with lane 3 first, which fails on the RTL assertion on the steps of R without this fix; no run shows it at the pins
+     - bench ``lag_cases``, its restart with lane 3 first, which reaches the case. Without the fix R would step 899 cycles, which release 3.5's assertion caught; from release 3.6 on such a step lies within the assertion's 1024-cycle bound and the 18-bit ordering (row S21), so no run fails without the fix
+   * - S19
+     - Every board's stamps stood still for 673 cycles while the boards kept sending markers, then ran on 673 cycles behind their former time, in step. T ran ahead of every lane, and the bound against T of row S17's first fix took out every lane, the leading one too, within 45 cycles once their watermarks fell 384 cycles behind T. R then followed T less 320 cycles and every later hit was counted in LATE (LATE 27, 43, 29 and 36, PROMPT 0 after 2,000 cycles of traffic).
+     - serious
+     - A lane is stale by lag only against the leading lane, so every lane within LAG_LIMIT of it stays live however far every board trails T (Release time). Release 3.6.
+     - bench ``lagging``, its eighth phase (every board 673 cycles behind T together, traffic before and after), which fails on the RTL of release 3.5 at its STATUS read 480 cycles into the stand-still with every lane out
+   * - S20
+     - After a stop in which the boards kept their stamps, lane 1 alone was enabled while its board lagged 229 cycles, and the other boards sent markers to their disabled lanes. No taken word lay within 128 cycles of T, so after 192 cycles of the restart's check lane 1's word took T back about 225 cycles, and the lanes enabled later, in step with the leading board, were placed a stamp period behind and lost every hit as LATE.
+     - serious
+     - The words that disabled lanes read and discard confirm T in the restart's check, so T keeps the leading board's time; they never raise or take it (Time base; interface document, Lane words). Release 3.6.
+     - bench ``lagging``, its seventh phase (the restart with lane 1 alone 229 cycles behind, then every lane with pairs), which fails on the RTL of release 3.5 at its STATUS read once every lane is back, with lanes 0, 2 and 3 out
+   * - S21
+     - Board 2's backlog emptied while every other board lagged 667 cycles. Its word raised T, the other lanes went stale by lag, and R stepped 716 cycles in one cycle. The stores, engines and pairing unit ordered 16-bit stamps, so the hits that the step left behind R read as after it: release 3.5's assertion on the steps of R stopped the run, and release 3.4 stopped on a single older than the previous single of its plate.
+     - serious
+     - The stores, engines, selectors and pairing unit keep the low 18 bits of the wide time, which order any two times less than 2048 cycles apart, and the boards' bounds keep compared times within about 1,300 cycles (Time). The assertion bounds a step of R at 1024 cycles. Release 3.6.
+     - bench ``resets``, its fifth start (board 2 skipping a 667-cycle backlog after ``rst_n`` with a cluster window of 1000 ticks and offsets of 28 to 32 cycles), which fails on the RTL of release 3.5 on the assertion on R's steps in both simulators
