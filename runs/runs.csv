@@ -184,3 +184,8 @@ ci_35,5e0cc4d,.ci/run (make ci) on a fresh clone with an empty HOME (8 threads),
 synth_34_repeat,a365806,make synth (4 threads) of the release 3.4 RTL again in a scratch folder,,,,,,,2905552,"46,096 cells, equal to the release 3.4 synthesis: the synthesis repeats exactly, and the 3.5 differences come from its draw on the changed text"
 signoff_wc_35_trial,a6e018f+,make signoff (8 threads) in the working copy on layout_35_pair_compare with the bench cases of release 3.4,,,,,,,,"stopped by hand during drc once the new RTL was changed; bench 18 of 20 (pairing and lag_cases on the new assertion on R's step), coverage error on pairing; every layout check that had ended passed, slack among them"
 analyses_35,423e0f2,make liberty-probe and make loop-slack on the release clone (sign-off's parasitics),+0.346,,+0.087,,,,,"platform's views +0.346/+0.087 ns; merge loops +0.839/+0.683 ns, engine loops +0.784/+0.658 ns at slow, hold at least +0.153 ns at fast"
+bench_36_rtl,b391cab,make bench-verilator (4 threads) of the repaired RTL with the release 3.5 cases,,,,,,,,"11 of 12 runs pass; lagging fails at cycle 11270 on its STATUS read (lane 1 joined and live), which the release 3.5 model's bound against the time base expected out"
+layout_36_wide_times,b391cab,make finish (8 threads) of the repaired RTL,+0.330,0.000,+0.086,,0,1411396,63463,"routed utilization 53.8% (size report fail); synthesis 48,176 cells, 15,025 registers (release 3.5: 47,069 and 14,515)"
+layout_36_text,b093c88,make finish (8 threads) of the RTL with the reflowed comment,+0.330,0.000,+0.086,,0,1411396,63463,"the same synthesis and layout as layout_36_wide_times: 53.8%, 63,463 placed cells"
+signoff_quick_36,b093c88,make signoff-quick (8 threads) on layout_36_text,+0.332,,+0.085,,,,,"slack 39 of 39 and electrical 19 of 19 passed; GDS merge and the two checks took 10 min"
+function_36,05cf8cb,make signoff-function (8 threads) with the cases of the new phases,,,,,,,,"lock, design, bench 20 of 20, coverage 100% and 99.558%, mutants 26 of 30 and 16 of 20; survivors 9 18 19 20 and 96 98 100 106, of which 106 (the delayed search's progress compare inverted) is new"
