@@ -11,7 +11,9 @@ The lane ingress and the release unit keep a time base T (specification, Lane in
 A lane that is not recent places its word in the window from 960 cycles before T to 64 cycles after it.
 A recent lane places its word at the earliest time with the word's stamp that lies at or after both the start of that window and the lane's own last time, however far after T that is.
 A word later than T raises T to its time.
-T runs on through stop, and a word takes it only in the check that a restart starts.
+T runs on through stop, and a word takes it only in the check that a restart starts, in which the words that disabled lanes discard confirm it too.
+A lane is stale by lag only when it trails the leading lane by more than LAG_LIMIT, however far every board trails T.
+The stores, engines and pairing unit keep the low 18 bits of each time, so a step of R by up to about 1,000 cycles leaves every stored hit in order.
 R holds while a lane that has joined is not yet live, and while no lane is joined and recent R follows T less 320 cycles.
 The boards must therefore keep their stamps within the bounds given under Interfaces.
 Clock gates stop the clocks of the busy register groups (specification, Clock gates), and the constraints time the SPI inputs against the falling edge of ``spi_sck`` (see Interfaces).
@@ -306,9 +308,9 @@ The acquisition board needs 5.0 ns setup and 1.5 ns hold at its pins, to the ris
 SPI has 10 ns of input delay on ``spi_mosi`` and ``spi_cs_n`` from the falling edge of ``spi_sck``, on which a mode 0 controller launches them, and 10 ns of output delay on ``spi_miso``.
 Each front-end board must also keep its time stamps within the bounds of the interface document (Lane words).
 A board's stamps trail the leading board by at most 900 core cycles, and a lane's successive words lie less than 1024 cycles apart unless 192 cycles pass between them.
-The first word after ``rst_n`` comes from a board within 32 cycles of the leading board, and so does the first word after a restart's check of T has run 192 cycles with no word within 128 cycles of T, when every board moved its stamps during the stop.
+The first word after ``rst_n`` comes from a board within 32 cycles of the leading board, and so does the first word that a lane takes once a restart's check of T has run 192 cycles with no word within 128 cycles of T. The words of disabled lanes count in that check, so the boards of disabled lanes should keep sending their markers.
 A lane's first word after a reset, an enable, a silence or a restart leads the leading board by less than 32 cycles.
-The same section names three cases within these bounds that are known to go wrong.
+The same section names one case within these bounds that is known to go wrong, a restart after every board moved its stamps across the edge of the time base's window.
 ``rst_n`` and ``stop`` are asynchronous.
 
 Pad list
