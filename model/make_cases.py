@@ -1439,6 +1439,7 @@ SKIP_PAIR_RATE = 0.04
 SKIP_SINGLE_RATE = 0.03
 SKIP_HITS = 20
 SKIP_SPACING = 20
+SKIP_PENDING = ((0, 1, 70), (1, 3, 70), (0, 1, 56), (1, 3, 56))
 
 
 def backlog_skip(case, rng, base):
@@ -1484,9 +1485,20 @@ def backlog_skip(case, rng, base):
                          SKIP_SINGLE_RATE, keep=keep)
     slots.forbid((0, 1, 3), skip - EDGE_CLEAR, skip + EDGE_CLEAR + 30)
 
-    # lane 2's hits after the skip, each one stamp period after a stored plate 0 hit where one is near
-    stored = sorted(stamp + slots.offsets[module] for lane in (0, 1) for stamp, module, *_rest in slots.hits[lane]
-                    if stamp // M.TICKS + behind + 2 * SLOT_CYCLES < skip - EDGE_CLEAR - reach)
+    # place odd-module hits of lanes 0 and 1 in their first slots 70 and 56 cycles before the skip
+    # Their offsets of +31 and +32 cycles keep them in their stores when R steps, so each is still pending there.
+    pending = []
+    for lane, module, lead in SKIP_PENDING:
+        send = slots.slot_after(lane, slots.present(lane, skip - lead))
+        time = slots.present(lane, send) - rng.randrange(M.TICKS // 2) + slots.offsets[module]
+        slots.hit(lane, time, module, "pending at the skip", rng)
+        pending.append(time)
+
+    # lane 2's hits after the skip, each one stamp period after a stored plate 0 hit where one is near, the pending
+    # hits first
+    stored = pending + sorted(stamp + slots.offsets[module] for lane in (0, 1)
+                              for stamp, module, *_rest in slots.hits[lane]
+                              if stamp // M.TICKS + behind + 2 * SLOT_CYCLES < skip - EDGE_CLEAR - reach)
     after = skip + 3 * SLOT_CYCLES + reach
     aliases = []
     for index in range(SKIP_HITS):
@@ -1537,13 +1549,19 @@ def backlog_skip(case, rng, base):
         found = found_pairs(model, whole, base)
         if found != len(whole):
             raise CaseError("resets backlog skip: %d of the %d pairs taken whole found" % (found, len(whole)))
+        held = [single for single, _kept in model.singles if single.segment == segment and single.time - base in pending
+                and model.release_pass(segment, single.time) == cycle]
+        if len(held) != len(pending):
+            raise CaseError("resets backlog skip: %d of the %d hits due to be pending at the skip are singles that "
+                            "R's step passes" % (len(held), len(pending)))
         late = sum(len(phase_counts(model, "LATE%d" % lane, skip, case.model_end)) for lane in (0, 1, 3))
         apart = [(early, later) for early, later in aliases if early in kept and later in kept]
         if len(apart) != len(aliases) or found_pairs(model, [(False, a, b) for a, b in apart], base):
             raise CaseError("resets backlog skip: hits a stamp period apart stored or paired wrongly")
         return ("R steps %.1f cycles at cycle %d, %d of %d pairs taken whole and found, %d hits of lanes 0, 1 and 3 "
-                "late, %d lane 2 hits a stamp period after a stored plate 0 hit"
-                % (step / M.TICKS, cycle, found, len(pairs), late, len(aliases)))
+                "late, %d lane 2 hits a stamp period after a stored plate 0 hit, %d of them pending at the skip"
+                % (step / M.TICKS, cycle, found, len(pairs), late, len(aliases),
+                   sum(early in pending for early, _later in aliases)))
 
     print("  backlog skip: rst_n at cycle %d, lanes enabled at %d, lane 2 skips %d cycles at %d"
           % (low, enabled, SKIP_BEHIND, skip))
