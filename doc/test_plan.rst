@@ -154,16 +154,22 @@ empties while every other board lags by over 600 cycles.
        board sends traffic 667 cycles after its stamps, 900 cycles of stamps with pairs across the plates
        (0.04 a cycle, a quarter of them delayed) and singles (0.03 a cycle). 450 cycles into it board 2 skips
        the rest of its backlog: its next word carries its present time, 667 cycles after its last one, while
-       the other boards still send theirs, and 20 hits on modules 4 and 5 follow. Nine of them lie one stamp
-       period after a plate 0 hit that lanes 0 and 1 stored before the skip, within the prompt window, and
-       must not pair with it. STATUS is read in traffic (every lane joined and live) and 200 cycles after the
-       skip (lane 2 alone joined and live), and the final reads take all four LATE counters. In the reference
-       model R steps 681 cycles at the skip, the 16 pairs of the 25 sent whose hits are both taken are found,
-       and lanes 0, 1 and 3 lose their 27 later hits as late. On the RTL of release 3.5 the release unit's
-       assertion that R never moves by half a stamp period or more in one cycle fails at cycle 26,056 in both
-       simulators, which stops the run in Verilator. The four-state simulator goes on: eleven plate 1 singles
-       then trip the assertion that no single is older than its plate's progress, and every event and
-       counter still matches the model, so only the assertions show this fault.
+       the other boards still send theirs, and 20 hits on modules 4 and 5 follow. Boards 0 and 1 each send
+       two hits on their odd module (+31 and +32 cycles) 43 to 60 cycles before the skip, which the offsets
+       keep in their stores until R steps, and the model checks that R's step is what passes them. Eleven
+       of the 20 lane 2 hits lie one stamp period after a plate 0 hit that lanes 0 and 1 stored before the
+       skip, within the prompt window, and must not pair with it. Two of those plate 0 hits are still stored
+       at the step. STATUS is read in traffic (every lane joined and live) and 200 cycles after
+       the skip (lane 2 alone joined and live), and the final reads take all four LATE counters. In the
+       reference model R steps 681 cycles at the skip, the 16 pairs of the 25 sent whose hits are both taken
+       are found, and lanes 0, 1 and 3 lose their 27 later hits as late. On the RTL of release 3.5 the
+       release unit's assertion that R never moves by half a stamp period or more in one cycle fails at cycle
+       26,056 in both simulators. In 16 bits the two stored hits then read as after R, so they wait until R
+       reaches their time plus a stamp period and are paired with the lane 2 hits that lie there. With
+       ``+keep_going`` (and ``+verilator+error+limit+1000`` in Verilator, which otherwise stops at the
+       assertion) both simulators report an unexpected prompt event at cycle 26,478 (module 1 with module
+       4) and another at cycle 26,506 (module 3 with module 5), PROMPT reads 14 in place of 12 at cycle
+       28,300, and the final balance of events and counters fails.
      - R6, R8, R13
      - S9
      - EVENT_DROP of an output reset, LATE by lane after a backlog skip
