@@ -2549,12 +2549,46 @@ def join_trials(case, rng, start):
     return end
 
 
+# Delayed windows whose plate 1 single arrives after a later plate 0 single has become the head, at the reset
+# settings. Each trial sends a plate 0 single A, a plate 0 single B past the end of A's window and well before
+# A + DELAY, and a plate 1 single C at A + DELAY plus a lead inside A's delayed window. The search must keep A's
+# window open until plate 1 progress less DELAY has passed its end, so that C pairs with A and not with B.
+# Trials: (B after A, C after A + DELAY), in ticks.
+HEAD_TRIALS = ((50, 30), (100, 20), (45, 5), (600, 1), (1500, 39), (41, 15))
+HEAD_FIRST_SLOT = 37
+
+
+def delayed_head_trials(case, at):
+    registers = M.register_resets()
+    delay = registers[M.DELAY] * M.TICKS
+    window = registers[M.PROMPT_WINDOW]
+    cluster = registers[M.CLUSTER_WINDOW]
+    for index, (gap, lead) in enumerate(HEAD_TRIALS):
+        t = at(0, HEAD_FIRST_SLOT + index)
+        hold = t + delay + 2 * cluster
+        if not window < gap < delay - window or not 0 < lead < window or hold % M.TICKS:
+            raise CaseError("pairing: delayed head trial %d outside its bounds" % index)
+        partner(case, 0, t, (4 + 6 * index, 12), note="delayed head A")
+        partner(case, 0, t + gap, (30, 4 + 6 * index), note="delayed head B")
+        partner(case, 1, t + delay + lead, (4 + 6 * index, 36), note="delayed head C")
+
+        # Hold the earliest watermark at A + DELAY + twice the cluster window for one word's time. Plate 1
+        # progress (R less the cluster window) then rests at A + DELAY while C waits in its open cluster.
+        for board in case.boards:
+            send = hold // M.TICKS + board.latency
+            if board.board_stamp(send) != hold:
+                raise CaseError("pairing: lane %d cannot hold R for delayed head trial %d" % (board.lane, index))
+            board.marker_at(send, note="delayed head hold")
+            board.marker_at(send + WORD_SPACING, note="delayed head release")
+    print("  delayed head trials: %d, (B after A, C after A + DELAY) in ticks %s" % (len(HEAD_TRIALS), HEAD_TRIALS))
+
+
 def case_pairing():
     case = Case("pairing", seed=29, watchdog=40000)
     case.note("pairing")
     case.standard_start()
     segments = Segments(case, case.now + 320, 2000, gap=2200)
-    base = [segments.add(), segments.add(1400)]
+    base = [segments.add(2240), segments.add(1400)]
     base.append(segments.add(1000 + JOIN_SETTLE + 2 * JOIN_MARKER_CYCLES * (JOIN_TRIALS + 1) + 200))
     spot = 46
 
@@ -2607,6 +2641,7 @@ def case_pairing():
     t = at(0, 36)
     partner(case, 0, t, (25, 25), note="delayed 32")
     partner(case, 1, t + 32 * M.TICKS + 10, (25, 26), note="delayed 32")
+    delayed_head_trials(case, at)
 
     # DELAY 8, masks, wide prompt window, narrow cluster window, narrow energy window
     t = at(1, 0)
