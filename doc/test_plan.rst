@@ -232,14 +232,19 @@ empties while every other board lags by over 600 cycles.
        plate (23,10), 1000.30), which must give {a1, a2} and {b}; the same with three interleaved photons;
        20 two-hit photons whose hits are each below the energy window. Prompt window edges at 40 and 41
        ticks either way, chained windows, windows of one plate, multiples, energy window and cluster
-       window edges, a delayed pair at DELAY 32. Then DELAY 8, PAIR_MASK with masked pairs, a prompt window
-       of 100, a cluster window of 10 and an energy window of 400 to 600 keV. Then DELAY 64, CLUSTER_WINDOW
-       0 and PROMPT_WINDOW 64, a catch-up burst with a true pair at the end of the longer backlog, and 12
-       trials of a hit on a lane that joins as R moves past it. Lane 1 is the slowest lane, silent for 100
-       cycles before the trials and then with its markers 90 cycles behind its board and 60 cycles apart, and
-       each trial sends a lane 1 hit p 30 cycles before the marker that takes R 20 ticks past it; the first hit
-       of lane 2 or 3 after a silence, 20 to 60 ticks after p, leaves its FIFO 2 cycles before to 2 cycles
-       after the next lane 1 marker (six of them 1 cycle after), which takes R 60 cycles on. That hit is open:
+       window edges, a delayed pair at DELAY 32. Six delayed trials follow at the same settings, each with a plate 0
+       single A, a second plate 0 single B 41 to 1500 ticks after A (past A's prompt window) and a plate 1 single C 1
+       to 39 ticks after A + DELAY. Markers on every lane stamped at A + DELAY + 64 ticks hold R for one word's time,
+       so plate 1 progress less DELAY rests at A's time while C waits in its open cluster and B is the plate 0 head.
+       Each C must pair with its A. In three trials B lies inside C's own delayed window, so a search that judged A's
+       window before that progress passed its end would send B with C, and in the other three C would be left alone.
+       Then DELAY 8, PAIR_MASK with masked pairs, a prompt window of 100, a cluster window of 10 and an energy window
+       of 400 to 600 keV. Then DELAY 64, CLUSTER_WINDOW 0 and PROMPT_WINDOW 64, a catch-up burst with a true pair at
+       the end of the longer backlog, and 12 trials of a hit on a lane that joins as R moves past it. Lane 1 is the
+       slowest lane, silent for 100 cycles before the trials and then with its markers 90 cycles behind its board and
+       60 cycles apart, and each trial sends a lane 1 hit p 30 cycles before the marker that takes R 20 ticks past
+       it; the first hit of lane 2 or 3 after a silence, 20 to 60 ticks after p, leaves its FIFO 1 cycle before to 2
+       cycles after the next lane 1 marker (six of them 1 cycle after), which takes R 60 cycles on. That hit is open:
        paired with p or counted late.
      - R1, R2, R3
      - 
@@ -364,6 +369,16 @@ while the silence after its close pair holds R.
 Both faults need a read at a chosen point. R follows T once every lane is silent, so the close pair is sent in the
 end whatever the progress, and within the bounds of Lane words a store holds only a few dozen entries, so store 6
 must fill while every other store stays nearly empty.
+Control mutant 106, the strict "after" compare of the delayed search inverted so that it reads "before", survived
+the runs of commit cfc1a94 in ``make signoff-function``. It closes and judges an open window while plate 1 progress
+less DELAY is still before its end, but only when no plate 1 single is queued and the plate 0 head lies outside the
+window. Without a pause in R, plate 1 progress less DELAY passes a window's start only a cycle or two before that
+window's plate 1 single is written, too soon for the fault to act: a first form of the delayed trials of
+``pairing`` without the held R passed with the fault, and a trace of its first trial showed the window opened only
+when C was queued. The delayed trials as they stand catch it. On a copy of the RTL with the fault in the delayed
+search alone, ``pairing`` fails in Verilator at cycle 2,644 on a delayed event of the first trial's B and C that the
+model does not expect, and with ``+keep_going`` three such events arrive, all six expected events of the trials are
+missing and DELAYED reads 6 instead of 9.
 The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 100, 96 and 98 of the control draw, which the
 first seven rows below describe in that order. Replays of mutants 96, 98 and 100 alone in ``errors`` and
 ``registers`` pass. The last two rows are survivors of the control sample on the RTL of release 3.0, which the
@@ -552,7 +567,7 @@ of release 3.5 ``resets`` and ``lagging`` fail before their end.
    * - ``overflow``
      - 8,026
    * - ``pairing``
-     - 15,826
+     - 16,066
    * - ``selection``
      - 11,556
    * - ``lagging``
@@ -560,7 +575,7 @@ of release 3.5 ``resets`` and ``lagging`` fail before their end.
    * - ``lag_cases``
      - 19,885
    * - all twelve
-     - 232,776
+     - 233,016
 
 Sign-off's bench item took 26 s in the ``make signoff-function`` named under Faults that no run can show, which ran
 the coverage and mutant checks beside it with six threads.
