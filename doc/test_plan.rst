@@ -360,9 +360,9 @@ Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of sign-off leaves a few faults that no short test can see at the pins.
-In ``make signoff-function`` on the current RTL and runs (commit 9ce76da), the check caught 26 of the 30 mutants of
-its sample (86.7%, against a bar of 85%) and 17 of the 20 control mutants that were not proved equivalent (85%,
-against a bar of 70%), with the same survivors as on the RTL of release 3.4.
+In ``make signoff-function`` on the current RTL and runs (commit f4b99db, with four threads), the check caught 26
+of the 30 mutants of its sample (86.7%, against a bar of 85%) and 16 of the 20 control mutants that were not proved
+equivalent (80%, against a bar of 70%).
 Mutant 11 of that sample, a plate maximum of OCCUPANCY that skips store 6, is caught by the store fill in the quiet
 spell of ``errors``, and mutant 14, bit 5 of plate 1's progress bound stuck at 0, by the PROMPT read of ``registers``
 while the silence after its close pair holds R.
@@ -370,17 +370,23 @@ Both faults need a read at a chosen point. R follows T once every lane is silent
 end whatever the progress, and within the bounds of Lane words a store holds only a few dozen entries, so store 6
 must fill while every other store stays nearly empty.
 Control mutant 106, the strict "after" compare of the delayed search inverted so that it reads "before", survived
-the runs of commit cfc1a94 in ``make signoff-function``. It closes and judges an open window while plate 1 progress
-less DELAY is still before its end, but only when no plate 1 single is queued and the plate 0 head lies outside the
-window. Without a pause in R, plate 1 progress less DELAY passes a window's start only a cycle or two before that
-window's plate 1 single is written, too soon for the fault to act: a first form of the delayed trials of
-``pairing`` without the held R passed with the fault, and a trace of its first trial showed the window opened only
-when C was queued. The delayed trials as they stand catch it. On a copy of the RTL with the fault in the delayed
-search alone, ``pairing`` fails in Verilator at cycle 2,644 on a delayed event of the first trial's B and C that the
-model does not expect, and with ``+keep_going`` three such events arrive, all six expected events of the trials are
-missing and DELAYED reads 6 instead of 9.
-The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 100, 96 and 98 of the control draw, which the
-first seven rows below describe in that order. Replays of mutants 96, 98 and 100 alone in ``errors`` and
+the runs of commit cfc1a94 in ``make signoff-function``. In plate 1's bound the fault closes and judges an open
+window while plate 1 progress less DELAY is still before its end, when no plate 1 single is queued and the plate 0
+head lies outside the window. Without a pause in R, plate 1 progress less DELAY passes a window's start only a cycle
+or two before that window's plate 1 single is written, too soon for the fault to act: a first form of the delayed
+trials of ``pairing`` without the held R passed with it, and a trace of its first trial showed the window opened only
+when C was queued. The delayed trials as they stand catch the fault in plate 1's bound. On a copy of the RTL with it
+there alone, ``pairing`` fails in Verilator at cycle 2,644 on a delayed event of the first trial's B and C that the
+model does not expect. A copy with the compare inverted for both plates fails at the same check, and with
+``+keep_going`` it receives three such events, misses all six expected events of the trials and reads DELAYED as 6
+instead of 9. Sign-off's mutant 106 changes plate 0's bound alone (its mutated compare takes a progress time without
+the DELAY shift), and it still survives every run in ``make signoff-function``
+on commit f4b99db, as does a copy of the RTL with the fault in plate 0's bound alone in ``pairing``. In the delayed
+search plate 0 progress trails the shifted plate 1 singles only when plate 0's engine lags its stores by more than
+DELAY, for example while it works through a catch-up backlog that plate 1 does not have, and no run builds that case
+yet. It is listed with the other survivors.
+The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 100, 96, 98 and 106 of the control draw, which
+the first eight rows below describe in that order. Replays of mutants 96, 98 and 100 alone in ``errors`` and
 ``registers`` pass. The last two rows are survivors of the control sample on the RTL of release 3.0, which the
 current samples do not draw.
 
@@ -434,6 +440,15 @@ current samples do not draw.
        twelve runs, and which of the two conditions their lane 2 words miss has not been traced
      - a recent lane 2 word more than 64 cycles ahead of T, without a stamp wrap after L, in a run whose wide
        time has bit 19 clear at that point
+   * - the delayed search's compare of plate 0 progress with the window end inverted, so that the window
+       closes while that progress is before its end (control mutant 106)
+     - the early close needs plate 0 progress before the end of an open delayed window while no plate 0
+       single waits to be read. Both plates take their progress from the same R, and a delayed window ends
+       DELAY before plate 1's own times, so plate 0 progress trails that far only when its engine lags its
+       stores by more than DELAY. A window that is due closes later with the fault, at the next opening or the
+       end-of-stream mark, and is judged alike. This reading of the RTL is not checked by a proof
+     - a catch-up backlog on plate 0 alone, longer than DELAY at one hit a cycle, with a delayed coincidence
+       whose plate 0 single comes late in it
    * - the release register's clock enable takes lane 2 as seen before the epoch, so that its clock runs in
        every cycle until the epoch is set
      - the release register sits behind a clock gate on a superset of its load condition and keeps its hold
@@ -577,8 +592,8 @@ of release 3.5 ``resets`` and ``lagging`` fail before their end.
    * - all twelve
      - 233,016
 
-Sign-off's bench item took 26 s in the ``make signoff-function`` named under Faults that no run can show, which ran
-the coverage and mutant checks beside it with six threads.
+Sign-off's bench item took 45 s in the ``make signoff-function`` named under Faults that no run can show, which ran
+the coverage and mutant checks beside it with four threads.
 Verilator simulates only about 4,000 to 7,000 core cycles a second of this RTL on the build machine, because every
 gated register, FIFO entry and queue entry has its own clock gate and so its own clock, and the figure varies by a
 fifth and more from one run to the next on a shared machine. That is why the reset values of the scatter table and
