@@ -360,7 +360,7 @@ Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of sign-off leaves a few faults that no short test can see at the pins.
-In ``make signoff-function`` on the current RTL and runs (commit f4b99db, with four threads), the check caught 26
+In ``make signoff-function`` on the current RTL and runs (commit aa540aa, with four threads), the check caught 26
 of the 30 mutants of its sample (86.7%, against a bar of 85%) and 16 of the 20 control mutants that were not proved
 equivalent (80%, against a bar of 70%).
 Mutant 11 of that sample, a plate maximum of OCCUPANCY that skips store 6, is caught by the store fill in the quiet
@@ -381,7 +381,7 @@ model does not expect. A copy with the compare inverted for both plates fails at
 ``+keep_going`` it receives three such events, misses all six expected events of the trials and reads DELAYED as 6
 instead of 9. Sign-off's mutant 106 changes plate 0's bound alone (its mutated compare takes a progress time without
 the DELAY shift), and it still survives every run in ``make signoff-function``
-on commit f4b99db, as does a copy of the RTL with the fault in plate 0's bound alone in ``pairing``. In the delayed
+on commit aa540aa, as does a copy of the RTL with the fault in plate 0's bound alone in ``pairing``. In the delayed
 search plate 0 progress trails the shifted plate 1 singles only when plate 0's engine lags its stores by more than
 DELAY, for example while it works through a catch-up backlog that plate 1 does not have, and no run builds that case
 yet. It is listed with the other survivors.
