@@ -238,14 +238,19 @@ empties while every other board lags by over 600 cycles.
        plate (23,10), 1000.30), which must give {a1, a2} and {b}; the same with three interleaved photons;
        20 two-hit photons whose hits are each below the energy window. Prompt window edges at 40 and 41
        ticks either way, chained windows, windows of one plate, multiples, energy window and cluster
-       window edges, a delayed pair at DELAY 32. Then DELAY 8, PAIR_MASK with masked pairs, a prompt window
-       of 100, a cluster window of 10 and an energy window of 400 to 600 keV. Then DELAY 64, CLUSTER_WINDOW
-       0 and PROMPT_WINDOW 64, a catch-up burst with a true pair at the end of the longer backlog, and 12
-       trials of a hit on a lane that joins as R moves past it. Lane 1 is the slowest lane, silent for 100
-       cycles before the trials and then with its markers 90 cycles behind its board and 60 cycles apart, and
-       each trial sends a lane 1 hit p 30 cycles before the marker that takes R 20 ticks past it; the first hit
-       of lane 2 or 3 after a silence, 20 to 60 ticks after p, leaves its FIFO 2 cycles before to 2 cycles
-       after the next lane 1 marker (six of them 1 cycle after), which takes R 60 cycles on. That hit is open:
+       window edges, a delayed pair at DELAY 32. Six delayed trials follow at the same settings, each with a plate 0
+       single A, a second plate 0 single B 41 to 1500 ticks after A (past A's prompt window) and a plate 1 single C 1
+       to 39 ticks after A + DELAY. Markers on every lane stamped at A + DELAY + 64 ticks hold R for one word's time,
+       so plate 1 progress less DELAY rests at A's time while C waits in its open cluster and B is the plate 0 head.
+       Each C must pair with its A. In three trials B lies inside C's own delayed window, so a search that judged A's
+       window before that progress passed its end would send B with C, and in the other three C would be left alone.
+       Then DELAY 8, PAIR_MASK with masked pairs, a prompt window of 100, a cluster window of 10 and an energy window
+       of 400 to 600 keV. Then DELAY 64, CLUSTER_WINDOW 0 and PROMPT_WINDOW 64, a catch-up burst with a true pair at
+       the end of the longer backlog, and 12 trials of a hit on a lane that joins as R moves past it. Lane 1 is the
+       slowest lane, silent for 100 cycles before the trials and then with its markers 90 cycles behind its board and
+       60 cycles apart, and each trial sends a lane 1 hit p 30 cycles before the marker that takes R 20 ticks past
+       it; the first hit of lane 2 or 3 after a silence, 20 to 60 ticks after p, leaves its FIFO 1 cycle before to 2
+       cycles after the next lane 1 marker (six of them 1 cycle after), which takes R 60 cycles on. That hit is open:
        paired with p or counted late.
      - R1, R2, R3
      - 
@@ -361,17 +366,33 @@ Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of sign-off leaves a few faults that no short test can see at the pins.
-In ``make signoff-function`` on the current RTL and runs (commit 9ce76da), the check caught 26 of the 30 mutants of
-its sample (86.7%, against a bar of 85%) and 17 of the 20 control mutants that were not proved equivalent (85%,
-against a bar of 70%), with the same survivors as on the RTL of release 3.4.
+In ``make signoff-function`` on the current RTL and runs (commit aa540aa, with four threads), the check caught 26
+of the 30 mutants of its sample (86.7%, against a bar of 85%) and 16 of the 20 control mutants that were not proved
+equivalent (80%, against a bar of 70%).
 Mutant 11 of that sample, a plate maximum of OCCUPANCY that skips store 6, is caught by the store fill in the quiet
 spell of ``errors``, and mutant 14, bit 5 of plate 1's progress bound stuck at 0, by the PROMPT read of ``registers``
 while the silence after its close pair holds R.
 Both faults need a read at a chosen point. R follows T once every lane is silent, so the close pair is sent in the
 end whatever the progress, and within the bounds of Lane words a store holds only a few dozen entries, so store 6
 must fill while every other store stays nearly empty.
-The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 100, 96 and 98 of the control draw, which the
-first seven rows below describe in that order. Replays of mutants 96, 98 and 100 alone in ``errors`` and
+Control mutant 106, the strict "after" compare of the delayed search inverted so that it reads "before", survived
+the runs of commit cfc1a94 in ``make signoff-function``. In plate 1's bound the fault closes and judges an open
+window while plate 1 progress less DELAY is still before its end, when no plate 1 single is queued and the plate 0
+head lies outside the window. Without a pause in R, plate 1 progress less DELAY passes a window's start only a cycle
+or two before that window's plate 1 single is written, too soon for the fault to act: a first form of the delayed
+trials of ``pairing`` without the held R passed with it, and a trace of its first trial showed the window opened only
+when C was queued. The delayed trials as they stand catch the fault in plate 1's bound. On a copy of the RTL with it
+there alone, ``pairing`` fails in Verilator at cycle 2,644 on a delayed event of the first trial's B and C that the
+model does not expect. A copy with the compare inverted for both plates fails at the same check, and with
+``+keep_going`` it receives three such events, misses all six expected events of the trials and reads DELAYED as 6
+instead of 9. Sign-off's mutant 106 changes plate 0's bound alone (its mutated compare takes a progress time without
+the DELAY shift), and it still survives every run in ``make signoff-function``
+on commit aa540aa, as does a copy of the RTL with the fault in plate 0's bound alone in ``pairing``. In the delayed
+search plate 0 progress trails the shifted plate 1 singles only when plate 0's engine lags its stores by more than
+DELAY, for example while it works through a catch-up backlog that plate 1 does not have, and no run builds that case
+yet. It is listed with the other survivors.
+The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 100, 96, 98 and 106 of the control draw, which
+the first eight rows below describe in that order. Replays of mutants 96, 98 and 100 alone in ``errors`` and
 ``registers`` pass. The last two rows are survivors of the control sample on the RTL of release 3.0, which the
 current samples do not draw.
 
@@ -425,6 +446,15 @@ current samples do not draw.
        twelve runs, and which of the two conditions their lane 2 words miss has not been traced
      - a recent lane 2 word more than 64 cycles ahead of T, without a stamp wrap after L, in a run whose wide
        time has bit 19 clear at that point
+   * - the delayed search's compare of plate 0 progress with the window end inverted, so that the window
+       closes while that progress is before its end (control mutant 106)
+     - the early close needs plate 0 progress before the end of an open delayed window while no plate 0
+       single waits to be read. Both plates take their progress from the same R, and a delayed window ends
+       DELAY before plate 1's own times, so plate 0 progress trails that far only when its engine lags its
+       stores by more than DELAY. A window that is due closes later with the fault, at the next opening or the
+       end-of-stream mark, and is judged alike. This reading of the RTL is not checked by a proof
+     - a catch-up backlog on plate 0 alone, longer than DELAY at one hit a cycle, with a delayed coincidence
+       whose plate 0 single comes late in it
    * - the release register's clock enable takes lane 2 as seen before the epoch, so that its clock runs in
        every cycle until the epoch is set
      - the release register sits behind a clock gate on a superset of its load condition and keeps its hold
@@ -558,7 +588,7 @@ of release 3.5 ``resets`` and ``lagging`` fail before their end.
    * - ``overflow``
      - 8,026
    * - ``pairing``
-     - 15,826
+     - 16,066
    * - ``selection``
      - 11,556
    * - ``lagging``
@@ -566,10 +596,10 @@ of release 3.5 ``resets`` and ``lagging`` fail before their end.
    * - ``lag_cases``
      - 19,885
    * - all twelve
-     - 232,776
+     - 233,016
 
-Sign-off's bench item took 26 s in the ``make signoff-function`` named under Faults that no run can show, which ran
-the coverage and mutant checks beside it with six threads.
+Sign-off's bench item took 45 s in the ``make signoff-function`` named under Faults that no run can show, which ran
+the coverage and mutant checks beside it with four threads.
 Verilator simulates only about 4,000 to 7,000 core cycles a second of this RTL on the build machine, because every
 gated register, FIFO entry and queue entry has its own clock gate and so its own clock, and the figure varies by a
 fifth and more from one run to the next on a shared machine. That is why the reset values of the scatter table and
