@@ -2601,12 +2601,52 @@ def delayed_head_trials(case, at):
     print("  delayed head trials: %d, (B after A, C after A + DELAY) in ticks %s" % (len(HEAD_TRIALS), HEAD_TRIALS))
 
 
+# Delayed windows whose plate 0 single is still open in its engine while plate 1 progress less DELAY has passed the
+# window's end, at the reset settings. Lane 3 falls silent and holds R, while lanes 0 and 1 send the eight hits of a
+# plate 0 cluster A on the four corner crystals within the cluster window and lane 2 sends a plate 1 single C at A +
+# DELAY less a lead inside the prompt window. When lane 3 comes back, R steps far past both; plate 1 takes C at once,
+# while plate 0 takes A's hits one a cycle and its progress rests at A's time until A closes. C opens the delayed
+# window, and the search must keep it open for A, whose time lies before the window's end.
+# Trials: lead of C's shifted time before A, in ticks.
+OPEN_TRIALS = (20, 39)
+OPEN_FIRST_SLOT = 44
+OPEN_SPACING = 200
+OPEN_SILENT = (30, 100)
+OPEN_MARKERS = 86
+OPEN_CLUSTER = ((22, 22, 90), (23, 23, 80), (22, 23, 70), (23, 22, 60), (22, 22, 55), (23, 23, 50), (22, 23, 50),
+                (23, 22, 45))
+
+
+def delayed_open_trials(case, at):
+    registers = M.register_resets()
+    delay = registers[M.DELAY] * M.TICKS
+    window = registers[M.PROMPT_WINDOW]
+    cluster = registers[M.CLUSTER_WINDOW]
+    spread = 4 * (len(OPEN_CLUSTER) - 1)
+    if spread > cluster:
+        raise CaseError("pairing: delayed open cluster wider than the cluster window")
+    for index, lead in enumerate(OPEN_TRIALS):
+        t = at(0, OPEN_FIRST_SLOT) + ticks(OPEN_SPACING * index)
+        if not 0 < lead < window:
+            raise CaseError("pairing: delayed open trial %d outside its bounds" % index)
+        cells = [(row, col, energy, 4 * order) for order, (row, col, energy) in enumerate(OPEN_CLUSTER)]
+        group(case, 0, t, cells, "delayed open A")
+        partner(case, 1, t + delay - lead, (10 + 6 * index, 30), note="delayed open C")
+
+        # Hold R with lane 3 silent, then take every other lane's watermark well past C before it comes back
+        cycle = t // M.TICKS
+        case.boards[3].silent(cycle + OPEN_SILENT[0], cycle + OPEN_SILENT[1])
+        for board in case.boards[:3]:
+            board.marker_at(cycle + OPEN_MARKERS, note="delayed open release")
+    print("  delayed open trials: %d, leads of C less DELAY before A in ticks %s" % (len(OPEN_TRIALS), OPEN_TRIALS))
+
+
 def case_pairing():
     case = Case("pairing", seed=29, watchdog=40000)
     case.note("pairing")
     case.standard_start()
     segments = Segments(case, case.now + 320, 2000, gap=2200)
-    base = [segments.add(2240), segments.add(1400)]
+    base = [segments.add(2480), segments.add(1400)]
     base.append(segments.add(1000 + JOIN_SETTLE + 2 * JOIN_MARKER_CYCLES * (JOIN_TRIALS + 1) + 200))
     spot = 46
 
@@ -2660,6 +2700,7 @@ def case_pairing():
     partner(case, 0, t, (25, 25), note="delayed 32")
     partner(case, 1, t + 32 * M.TICKS + 10, (25, 26), note="delayed 32")
     delayed_head_trials(case, at)
+    delayed_open_trials(case, at)
 
     # DELAY 8, masks, wide prompt window, narrow cluster window, narrow energy window
     t = at(1, 0)
