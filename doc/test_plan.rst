@@ -244,6 +244,13 @@ empties while every other board lags by over 600 cycles.
        so plate 1 progress less DELAY rests at A's time while C waits in its open cluster and B is the plate 0 head.
        Each C must pair with its A. In three trials B lies inside C's own delayed window, so a search that judged A's
        window before that progress passed its end would send B with C, and in the other three C would be left alone.
+       Two delayed open trials at these settings follow, in which lane 3 falls silent for 70 cycles and holds R.
+       Meanwhile lanes 0 and 1 send a plate 0 cluster A of eight hits on the four corner crystals within 28 ticks,
+       and lane 2 sends a plate 1 single C 20 and 39 ticks before A + DELAY. Markers of lanes 0 to 2 then take their
+       watermarks 62 cycles past A, so R steps far past both hits when lane 3 comes back. Plate 1 takes C at once,
+       while plate 0 takes A's hits one a cycle and its progress rests at A's time until A closes. C's shifted time
+       opens the delayed window and A must join it. A search that judged that window once plate 1 progress less DELAY
+       had passed its end, with plate 0 progress still before it, would leave C and A alone.
        Then DELAY 8, PAIR_MASK with masked pairs, a prompt window of 100, a cluster window of 10 and an energy window
        of 400 to 600 keV. Then DELAY 64, CLUSTER_WINDOW 0 and PROMPT_WINDOW 64, a catch-up burst with a true pair at
        the end of the longer backlog, and 12 trials of a hit on a lane that joins as R moves past it. Lane 1 is the
@@ -366,9 +373,9 @@ Faults that no run can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutation check of sign-off leaves a few faults that no short test can see at the pins.
-In ``make signoff-function`` on the current RTL and runs (commit aa540aa, with four threads), the check caught 26
-of the 30 mutants of its sample (86.7%, against a bar of 85%) and 16 of the 20 control mutants that were not proved
-equivalent (80%, against a bar of 70%).
+In ``make signoff-function`` on the current RTL and runs (the cases of commit 5162447, with four threads), the check
+caught 26 of the 30 mutants of its sample (86.7%, against a bar of 85%) and 17 of the 20 control mutants that were not
+proved equivalent (85%, against a bar of 70%).
 Mutant 11 of that sample, a plate maximum of OCCUPANCY that skips store 6, is caught by the store fill in the quiet
 spell of ``errors``, and mutant 14, bit 5 of plate 1's progress bound stuck at 0, by the PROMPT read of ``registers``
 while the silence after its close pair holds R.
@@ -381,18 +388,24 @@ window while plate 1 progress less DELAY is still before its end, when no plate 
 head lies outside the window. Without a pause in R, plate 1 progress less DELAY passes a window's start only a cycle
 or two before that window's plate 1 single is written, too soon for the fault to act: a first form of the delayed
 trials of ``pairing`` without the held R passed with it, and a trace of its first trial showed the window opened only
-when C was queued. The delayed trials as they stand catch the fault in plate 1's bound. On a copy of the RTL with it
-there alone, ``pairing`` fails in Verilator at cycle 2,644 on a delayed event of the first trial's B and C that the
-model does not expect. A copy with the compare inverted for both plates fails at the same check, and with
-``+keep_going`` it receives three such events, misses all six expected events of the trials and reads DELAYED as 6
-instead of 9. Sign-off's mutant 106 changes plate 0's bound alone (its mutated compare takes a progress time without
-the DELAY shift), and it still survives every run in ``make signoff-function``
-on commit aa540aa, as does a copy of the RTL with the fault in plate 0's bound alone in ``pairing``. In the delayed
-search plate 0 progress trails the shifted plate 1 singles only when plate 0's engine lags its stores by more than
-DELAY, for example while it works through a catch-up backlog that plate 1 does not have, and no run builds that case
-yet. It is listed with the other survivors.
-The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 100, 96, 98 and 106 of the control draw, which
-the first eight rows below describe in that order. Replays of mutants 96, 98 and 100 alone in ``errors`` and
+when C was queued. The six delayed trials catch the fault in plate 1's bound. With the cases of commit aa540aa, on a
+copy of the RTL with it there alone, ``pairing`` fails in Verilator at cycle 2,644 on a delayed event of the first
+trial's B and C that the model does not expect. A copy with the compare inverted for both plates fails at the same
+check, and with ``+keep_going`` it receives three such events, misses all six expected events of the trials and reads
+DELAYED as 6 instead of 9.
+Sign-off's mutant 106 changes plate 0's bound alone (its mutated compare takes a progress time without the DELAY
+shift), and it survived every run in ``make signoff-function`` on commit aa540aa. In the delayed search
+plate 0 progress trails the shifted plate 1 singles only while plate 0's engine lags its stores by more than DELAY,
+and the two delayed open trials of ``pairing`` build that case with a catch-up of one eight-hit plate 0 cluster A,
+whose open slot holds plate 0 progress at A's time while plate 1 progress less DELAY passes the end of the window
+that C has opened. That reading follows the specification's progress rule and was not traced in a waveform. On a
+copy of the RTL with the fault in plate 0's bound alone, ``pairing`` fails in both simulators
+at cycle 9,748, where a later delayed event arrives while the first open trial's event of A and C is due. With
+``+keep_going`` in Verilator it misses the events of both open trials and reads DELAYED as 9 instead of 11.
+Sign-off's own replay of mutant 106 (``+signoff_mutant=106`` on its mutated build) fails ``pairing`` at the same check
+and cycle, so the mutant is caught.
+The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 100, 96 and 98 of the control draw, which
+the first seven rows below describe in that order. Replays of mutants 96, 98 and 100 alone in ``errors`` and
 ``registers`` pass. The last two rows are survivors of the control sample on the RTL of release 3.0, which the
 current samples do not draw.
 
@@ -446,15 +459,6 @@ current samples do not draw.
        twelve runs, and which of the two conditions their lane 2 words miss has not been traced
      - a recent lane 2 word more than 64 cycles ahead of T, without a stamp wrap after L, in a run whose wide
        time has bit 19 clear at that point
-   * - the delayed search's compare of plate 0 progress with the window end inverted, so that the window
-       closes while that progress is before its end (control mutant 106)
-     - the early close needs plate 0 progress before the end of an open delayed window while no plate 0
-       single waits to be read. Both plates take their progress from the same R, and a delayed window ends
-       DELAY before plate 1's own times, so plate 0 progress trails that far only when its engine lags its
-       stores by more than DELAY. A window that is due closes later with the fault, at the next opening or the
-       end-of-stream mark, and is judged alike. This reading of the RTL is not checked by a proof
-     - a catch-up backlog on plate 0 alone, longer than DELAY at one hit a cycle, with a delayed coincidence
-       whose plate 0 single comes late in it
    * - the release register's clock enable takes lane 2 as seen before the epoch, so that its clock runs in
        every cycle until the epoch is set
      - the release register sits behind a clock gate on a superset of its load condition and keeps its hold
@@ -562,9 +566,10 @@ Timing of the runs
 ------------------
 
 The sign-off command allows twelve runs and 40 s of its RTL simulation for all of them together.
-The table gives each run's length from the ``FIGURE cycles`` lines of ``make bench`` in the four-state simulator on
-the RTL of the release 3.6 repair (commit b093c88), and ``make bench-verilator`` gives the same figures. On the RTL
-of release 3.5 ``resets`` and ``lagging`` fail before their end.
+The table gives each run's length from the ``FIGURE cycles`` lines of ``make bench`` in the four-state simulator with
+the cases of commit 5162447, on the RTL of the release 3.6 repair (commit b093c88, which later commits leave
+unchanged), and ``make bench-verilator`` gives the same figures. On the RTL of release 3.5 ``resets`` and
+``lagging`` fail before their end.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +593,7 @@ of release 3.5 ``resets`` and ``lagging`` fail before their end.
    * - ``overflow``
      - 8,026
    * - ``pairing``
-     - 16,066
+     - 16,306
    * - ``selection``
      - 11,556
    * - ``lagging``
@@ -596,9 +601,9 @@ of release 3.5 ``resets`` and ``lagging`` fail before their end.
    * - ``lag_cases``
      - 19,885
    * - all twelve
-     - 233,016
+     - 233,256
 
-Sign-off's bench item took 45 s in the ``make signoff-function`` named under Faults that no run can show, which ran
+Sign-off's bench item took 42 s in the ``make signoff-function`` named under Faults that no run can show, which ran
 the coverage and mutant checks beside it with four threads.
 Verilator simulates only about 4,000 to 7,000 core cycles a second of this RTL on the build machine, because every
 gated register, FIFO entry and queue entry has its own clock gate and so its own clock, and the figure varies by a
@@ -609,5 +614,7 @@ short.
 average of about 1, about 11,000 core cycles a second, and ``make bench`` took 17.1 s. Before the phases for
 release 3.6 the runs were 218,102 cycles long, and ``make bench-verilator`` took 45.4 s for them on the RTL of
 release 3.5 beside a layout run at eight threads, and 36.5 s at a load average of about 2 with ``lag_cases`` cut
-short at the assertion that the start of R now avoids (about 0.8 s of that run left out). At 7,000 core cycles a
+short at the assertion that the start of R now avoids (about 0.8 s of that run left out).
+With the cases of commit 5162447 ``make bench-verilator`` took 24.3 s at a load average of about 3, 21.6 s of it in
+the twelve runs themselves, and ``make bench`` took 15.3 s. At 7,000 core cycles a
 second the current runs would take 33 s, and at 4,000 they would take 58 s, more than sign-off allows.
