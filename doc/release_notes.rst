@@ -13,6 +13,11 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - Commit
      - Layout
      - Run record
+   * - 3.6
+     - a0670c6
+     - new layout, RTL with 18-bit times after the lane ingress, the lag bound against the leading lane alone and
+       the words of disabled lanes in the time base's check; core utilization outside the window
+     - "Release 3.6"
    * - 3.5
      - 423e0f2
      - new layout, RTL with the release time bounded against the time base and R's start after the lag check;
@@ -58,6 +63,24 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - 20e0cd8
      - first layout
      - "Release 1.0"
+
+Release 3.6
+-----------
+
+Release 3.6 repairs three ways in which release 3.5 lost or misordered data with input inside the boards' bounds.
+When every board's stamps stood still for a while, the bound against the time base took every lane out and every
+later hit was lost as late; after a stop in which the boards kept their stamps, a restart with only a lagging lane
+enabled let that lane's word take the time base, so the lanes enabled later lost their hits; and when a board's
+backlog emptied while the others lagged, R stepped by up to 900 cycles and the hits left stored behind it were
+misordered by the 16-bit comparisons after the stores. The stores, engines, selectors and pairing unit now keep
+18-bit times, a lane is stale by lag only against the leading lane, and the words that disabled lanes discard
+confirm the time base in a restart's check. The interface document names one case within the bounds that is still
+known to go wrong. The 18-bit times add 510 registers, and the layout stands at 53.81%, outside the specification's
+52.0% +- 0.5; the miss is listed open. The run record "Release 3.6" gives the defects, the tests that fail on the
+3.5 RTL, the layout and the release run.
+
+Figures: setup +0.332 ns (func) and +0.482 ns (shift) and hold +0.085 ns, margin gate +0.146 ns, 40.95 mW at the
+workload, 53.81% utilization (open), core_clk skew 0.498 ns at slow, mutants 86.7% and 85%.
 
 Release 3.5
 -----------

@@ -511,14 +511,12 @@ cycles behind T, ``resets`` steps a recent lane forward by 667 cycles while ever
 cycles, brings a lane back from a lane reset or a silence 512 to 900 cycles behind, or restarts with a board between
 860 and 900 cycles behind.
 
-Three cases within the bounds went wrong up to release 3.5 (Lane words). From release 3.6 the stores, engines,
-selectors and pairing unit order 18-bit times, and the words that a disabled lane discards confirm T in a restart's
-check, which settles the first two, and the last phases of ``resets`` and ``lagging`` send them. The first is a board
-whose backlog empties while the others still lag, so that its new hits lie more than about 400 cycles after R. The
-second is a restart after a stop in which the boards kept their stamps, with only lanes enabled whose boards lag by
-more than 128 cycles, where the restart's check took T from such a lane after 192 cycles and a lane enabled later in
-step was placed a stamp period behind. The third, boards whose moved stamps straddle the edge of T's window, still
-goes wrong and is described below.
+The stores, engines, selectors and pairing unit order 18-bit times, and the words that a disabled lane discards
+confirm T in a restart's check. The fifth start of ``resets`` sends a board whose backlog empties while the others
+still lag, so that R steps about 680 cycles with hits of the other lanes still stored, and the seventh phase of
+``lagging`` a restart after a stop in which the boards kept their stamps, with only a lane enabled whose board lags
+by 229 cycles. One case within the bounds goes wrong (Lane words): boards whose moved stamps straddle the edge of
+T's window, described below.
 
 R starts only after two cycles in which it would not hold, so that the lag check has judged every lane that turned
 live. In the restart of ``lag_cases`` with lane 3 first, lanes 0 and 2 join 7 cycles after lane 3's first word, and
