@@ -5,8 +5,8 @@ Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner, bu
 It takes hits from four front-end boards over source-synchronous lanes and sends coincidence events to the acquisition board, and an SPI port configures it and reads its counters.
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
-These notes describe release 3.5, and every figure below names the run that gave it.
-Release 3.5 repairs the release time of release 3.4, where R could step by more than half a stamp period as the lag check took a lagging lane out (design review, rows S17 and S18), and the flow lays it out anew from the RTL of commit 423e0f2.
+These notes describe release 3.6, and every figure below names the run that gave it.
+Release 3.6 repairs the time base, the release time and the width of the times after the lane ingress of release 3.5, which lost or misordered hits while the boards kept within their bounds (design review, rows S19 to S21), and the flow lays it out anew from the RTL of commit a0670c6.
 The lane ingress and the release unit keep a time base T (specification, Lane ingress, Release time and Time base).
 A lane that is not recent places its word in the window from 960 cycles before T to 64 cycles after it.
 A recent lane places its word at the earliest time with the word's stamp that lies at or after both the start of that window and the lane's own last time, however far after T that is.
