@@ -732,7 +732,7 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
 Spare cells
 -----------
 
-The layout of release 3.5 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
+The layout of release 3.6 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
 The flow's spare stage places and fixes them before global placement, and every spare cell is FIXED in the DEF.
 The clusters stand on a grid of about 200 um centred in the core, with one row along the middle line of each store channel in place of the grid points inside it, and none in an SRAM halo or a lane's capture region.
 The specification (Spare cells) derives the grid, the count and the mix.
@@ -764,15 +764,15 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-No spare is used in release 3.5.
+No spare is used in release 3.6.
 The size report of the release run of commit 423e0f2 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
-The next fix starts from the final DEF of release 3.5, whose sha256 ``eco/release_3_5.sha256`` holds (``460574551ca0db3fb218f845b2fcd6964ab96542942d3e1150564cc8e922bf59``, release run of commit 423e0f2).
-It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.5 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
-Release 3.5 has no such configuration, since it is a new base layout.
+The next fix starts from the final DEF of release 3.6, whose sha256 ``eco/release_3_6.sha256`` holds (``2e7fcc14badd37c8b0d327774e5f9ad0d185402673f0c15fa3bc2be12605f50a``, release run of commit a0670c6).
+It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.6 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
+Release 3.6 has no such configuration, since it is a new base layout.
 The fix is timed on the kit's views like the release, since the ECO's timing reads the flow's view table.
 
-The ECO stages in ``mk/eco.mk`` are a template, which release 3.5 does not instantiate.
+The ECO stages in ``mk/eco.mk`` are a template, which release 3.6 does not instantiate.
 A fix instantiates it with its own build folder, the folder of the release that it starts from, the file that holds that release's sum, its edit and its patches.
 A fix is two files in ``eco/``: a patch of the RTL and the edit that carries it into the released netlist.
 The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
@@ -876,7 +876,7 @@ The data sheet, which times the layout with the hand-off's parasitics, gives a w
 
 These were not run:
 
-- an ECO, since release 3.5 uses no spare cell
+- an ECO, since release 3.6 uses no spare cell
 - a crosstalk analysis, which no check of the project or of the sign-off command makes, now that the layout tool's noise cures are off
 - the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
 - DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes
