@@ -20,7 +20,7 @@ Clock gates stop the clocks of the busy register groups (specification, Clock ga
 The block is closed, signed off and handed off on the IHP SG13G2 kit's own timing views, where releases up to 3.1 used the OpenROAD platform's copies (see Timing views).
 The clock tree's leaves are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, sized for a slew of 120 ps at the registers, with inverter pairs or buffers above them.
 Each SRAM's clock pin is hung on the tree 0.40 ns ahead of the latest ``core_clk`` register, but never more than 0.02 ns ahead of that aim, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
-The ``core_clk`` insertion from the pad is 2.408 ns and its skew, which counts the SRAMs' clock pins, 0.479 ns at the slow corner against the specification's 0.6 ns, and 1.039 and 0.211 ns at the fast corner (423e0f2 clock report).
+The ``core_clk`` insertion from the pad is 2.534 ns and its skew, which counts the SRAMs' clock pins, 0.498 ns at the slow corner against the specification's 0.6 ns, and 1.102 and 0.213 ns at the fast corner (a0670c6 clock report).
 The layout reads the kit's SRAM views, whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
 Placement spreads the cells to a density of 0.80, and slews, loads and fanout are repaired once, after the clock tree (specification, Clock tree targets and Area).
 The layout tool's noise cures are off, and no analysis of the project or of sign-off judges crosstalk, which stands as a weakness (specification, Area).
@@ -28,9 +28,9 @@ The scan stitching keeps the two stages of each synchronizer in order on its cha
 The flow places 86 clusters of spare cells before global placement, none of them in use in this release, and repairs the routed layout on extracted parasitics.
 The GDS merge adds an own Metal1 fill of 1 um squares, 0.45 um from the wires and 1 um from transistors, and the kit's filler adds the top metals and the room left.
 The release must also keep a positive setup slack at the slow corner with every wire capacitance a tenth higher (``make margins``).
-The release run of commit 423e0f2 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.5").
+The release run of commit a0670c6 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.6").
 It gave SIGNOFF PASS with 29 checks passed and 5 not applicable.
-The project's own scripts ended CHECKS OPEN on the size report alone, because the core utilization of 52.64% lies outside the specification's window of 52.0% +- 0.5, and ``signoff/pending`` lists that miss (see What was run).
+The project's own scripts ended CHECKS OPEN on the size report alone, because the core utilization of 53.81% lies outside the specification's window of 52.0% +- 0.5, and ``signoff/pending`` lists that miss (see What was run).
 The hand-off views of that run were written from the flow's final database with ``make handoff``.
 The notes of earlier releases stand at their commits, which the release notes list.
 
