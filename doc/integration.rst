@@ -77,9 +77,9 @@ The three corners are the kit's slow corner (1.08 V core, 3.0 V I/O, 125 C), typ
 Timing views
 ------------
 
-Release 3.5 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
+Release 3.6 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
 The flow's view table (``flow/views.txt``) names them by corner for synthesis, the layout, the project's own reports and the hand-off, and sign-off's configuration names the same files.
-The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit 423e0f2 read the files below.
+The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit a0670c6 read the files below.
 
 .. list-table::
    :header-rows: 1
@@ -109,29 +109,31 @@ The kit's cell LEF differs from the platform's only in its bus bit characters, a
 The kit's pad LEF has another corner site and 1 um wide obstructions over the 1 um filler, where the platform's are 80 um wide.
 None of these differences would change what the flow builds or what the checks read (run record "Timing views of the kit").
 The kit's pad Liberty also adds the analog pad ``sg13g2_IOPadAnalog``, which no instance of the chip uses.
-The final DEF and the hand-off netlist of the release run of commit 423e0f2 hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
+The final DEF and the hand-off netlist of the release run of commit a0670c6 hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
 
-``make liberty-probe`` times the 3.5 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
+``make liberty-probe`` times the 3.6 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
 It is an analysis only, since sign-off and the hand-off read the kit's views.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Kit's views (423e0f2 sign-off)
-     - Platform's views (``make liberty-probe`` on the 423e0f2 build)
+     - Kit's views (a0670c6 sign-off)
+     - Platform's views (``make liberty-probe`` on the a0670c6 build)
    * - setup, functional mode, slow corner
-     - +0.353 ns
-     - +0.346 ns
+     - +0.332 ns
+     - +0.536 ns
    * - hold, functional mode, fast corner
-     - +0.074 ns
-     - +0.087 ns
+     - +0.085 ns
+     - +0.100 ns
    * - setup, shift mode, slow corner
-     - +0.450 ns
-     - +0.489 ns
+     - +0.482 ns
+     - +0.533 ns
    * - hold, shift mode, fast corner
-     - +0.074 ns
-     - +0.087 ns
+     - +0.085 ns
+     - +0.100 ns
+
+On the platform's views the worst functional setup check at the slow corner is the recovery of the ``tx_clk`` forwarding register from the core reset synchronizer, and the pairing unit's path that is the worst on the kit's views (see What was run) reads +0.546 ns.
 
 Supplies
 --------
