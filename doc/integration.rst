@@ -180,29 +180,29 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 40.59 mW
-     - 423e0f2 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 40.95 mW
+     - a0670c6 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
      - 11.06 mW
-     - 423e0f2 sign-off, as above
+     - a0670c6 sign-off, as above
    * - of which the standard cells and the SRAMs, the load of the drop analysis on ``VDD``
-     - 29.52 mW
-     - 423e0f2 sign-off, as above, the total less the pads
+     - 29.88 mW
+     - a0670c6 sign-off, as above, the total less the pads
    * - of which the clock network
-     - 10.54 mW
-     - 423e0f2 sign-off, as above
+     - 10.61 mW
+     - a0670c6 sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - 423e0f2 sign-off, as above, from the SRAM's typical Liberty power tables
+     - a0670c6 sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
-     - 0.018 mW
-     - 423e0f2 sign-off, as above
+     - 0.019 mW
+     - a0670c6 sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.156% (1.88 mV), at a gate (``sg13g2_a22oi_1``) of the SPI register read logic, at (1367, 1448) um
-     - 423e0f2 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
+     - 0.193% (2.32 mV), at an inverter (``sg13g2_inv_1``) of lane 0's ingress, between its hit time and its store entry, at (1223, 1070) um
+     - a0670c6 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.172% (2.06 mV), at a buffer (``sg13g2_buf_4``) of the ``rx0_clk`` tree, at (1007, 1127) um
-     - 423e0f2 sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.173% (2.08 mV), at the test clock buffer (``sg13g2_buf_8``) of the lane 1 clock mux, at (1282, 1573) um
+     - a0670c6 sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
