@@ -251,24 +251,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.89 ns
-     - 1.14 ns
-     - 423e0f2 hand-off data sheet
+     - 0.90 ns
+     - 1.16 ns
+     - a0670c6 hand-off data sheet
    * - ``core_clk``
      - fast
-     - 0.37 ns
-     - 0.48 ns
-     - 423e0f2 hand-off data sheet
+     - 0.38 ns
+     - 0.49 ns
+     - a0670c6 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 1.06 to 1.13 ns
-     - 423e0f2 hand-off data sheet
+     - 1.01 to 1.08 ns
+     - a0670c6 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
-     - 0.44 to 0.48 ns
-     - 423e0f2 hand-off data sheet
+     - 0.42 to 0.45 ns
+     - a0670c6 hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -319,7 +319,7 @@ Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit 423e0f2 (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit a0670c6 (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -363,11 +363,11 @@ Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
 In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` edge at its pin at the slow corner for the east lanes (specification, Modes and test).
-The clock report of the release run of commit 423e0f2 does not measure that arrival, since it times functional mode only.
-The data sheet's shift-mode hold paths of the same run put it at 1.93 ns on lane 2 and 2.10 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (423e0f2 hand-off data sheet, late arrival with the hand-off's own parasitics).
+The clock report of the release run of commit a0670c6 does not measure that arrival, since it times functional mode only.
+The data sheet's shift-mode hold paths of the same run put it at 2.18 ns on lane 2 and 2.03 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (a0670c6 hand-off data sheet, late arrival with the hand-off's own parasitics).
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode from the lane pins by +0.63 ns at the slow corner on lane 2 and +0.26 ns at the fast corner on lane 1 (423e0f2 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode from the lane pins by +1.01 ns at the slow corner and +0.38 ns at the fast corner, both on lane 2 (a0670c6 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 The sign-off times shift and capture together in shift mode, and found these worst slacks.
 
@@ -380,30 +380,30 @@ The sign-off times shift and capture together in shift mode, and found these wor
      - Fast
      - Run
    * - setup at the registers
-     - +4.719 ns
-     - +6.366 ns
-     - +7.242 ns
-     - 423e0f2 sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
+     - +4.089 ns
+     - +5.914 ns
+     - +6.893 ns
+     - a0670c6 sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
    * - setup at the outputs
-     - +0.450 ns
-     - +3.624 ns
-     - +5.255 ns
-     - 423e0f2 sign-off, ``spi_miso`` at every corner
+     - +0.482 ns
+     - +3.621 ns
+     - +5.235 ns
+     - a0670c6 sign-off, ``spi_miso`` at every corner
    * - hold at the registers and SRAMs
-     - +0.237 ns
-     - +0.130 ns
-     - +0.074 ns
-     - 423e0f2 sign-off, from a register of store 7 to its SRAM's address pin ``A_ADDR[1]`` at the slow and typical corners, and to ``A_ADDR[4]`` at the fast corner
+     - +0.293 ns
+     - +0.166 ns
+     - +0.085 ns
+     - a0670c6 sign-off, from a register of store 7 to its SRAM's data pin ``A_DIN[36]`` at the slow corner, along the scan chain between two registers of the pairing unit's queue 0 at the typical corner, and from a register of store 4 to its SRAM's address pin ``A_ADDR[4]`` at the fast corner
    * - hold at the outputs
-     - +6.220 ns
-     - +3.644 ns
-     - +2.406 ns
-     - 423e0f2 sign-off, ``tx_data[3]`` at the slow and typical corners and ``tx_data[2]`` at the fast corner
+     - +6.330 ns
+     - +3.703 ns
+     - +2.445 ns
+     - a0670c6 sign-off, ``tx_data[5]`` at every corner
    * - recovery
-     - +11.958 ns
-     - +15.111 ns
-     - +16.900 ns
-     - 423e0f2 sign-off, ``rst_n`` to a register of the pairing unit's queue 1 at every corner
+     - +11.601 ns
+     - +14.987 ns
+     - +16.891 ns
+     - a0670c6 sign-off, ``rst_n`` to a register of store 0's queue at every corner
 
 .. list-table::
    :header-rows: 1
@@ -416,13 +416,13 @@ The sign-off times shift and capture together in shift mode, and found these wor
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 7,258, with 7 lockup latches
-     - 423e0f2, scan shift simulation of the final netlist
+     - 7,513, with 7 lockup latches
+     - a0670c6, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 7,257
-     - 423e0f2, scan shift simulation of the final netlist
+     - 7,512
+     - a0670c6, scan shift simulation of the final netlist
 
 The 86 spare flip-flops are on no chain, and both chains shifted without a mismatch in that simulation.
 
