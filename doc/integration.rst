@@ -432,7 +432,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from the final database of the release run of commit 423e0f2, with the sign-off parasitics of that run.
+The figures below come from the final database of the release run of commit a0670c6, with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -463,68 +463,68 @@ The figures below come from the final database of the release run of commit 423e
      -
    * - 0
      - slow
-     - -0.146 ns
-     - 1.690 ns
-     - 5.146 ns
-     - 6.690 ns
-     - 1.544 ns
-     - 3.146 and 1.310 ns
+     - 0.307 ns
+     - 1.190 ns
+     - 4.693 ns
+     - 6.190 ns
+     - 1.497 ns
+     - 2.693 and 1.810 ns
    * - 1
      - slow
-     - 0.470 ns
-     - 1.022 ns
-     - 4.530 ns
-     - 6.022 ns
-     - 1.492 ns
-     - 2.530 and 1.978 ns
+     - 0.552 ns
+     - 0.938 ns
+     - 4.448 ns
+     - 5.938 ns
+     - 1.490 ns
+     - 2.448 and 2.062 ns
    * - 2
      - slow
-     - 0.350 ns
-     - 1.127 ns
-     - 4.650 ns
-     - 6.127 ns
-     - 1.477 ns
-     - 2.650 and 1.873 ns
+     - 0.548 ns
+     - 0.904 ns
+     - 4.452 ns
+     - 5.904 ns
+     - 1.452 ns
+     - 2.452 and 2.096 ns
    * - 3
      - slow
-     - 0.633 ns
-     - 0.813 ns
-     - 4.367 ns
-     - 5.813 ns
-     - 1.446 ns
-     - 2.367 and 2.187 ns
+     - 0.562 ns
+     - 0.894 ns
+     - 4.438 ns
+     - 5.894 ns
+     - 1.456 ns
+     - 2.438 and 2.106 ns
    * - 0
      - fast
-     - 0.098 ns
-     - 0.744 ns
-     - 4.902 ns
-     - 5.744 ns
-     - 0.842 ns
-     - 2.902 and 2.256 ns
+     - 0.271 ns
+     - 0.545 ns
+     - 4.729 ns
+     - 5.545 ns
+     - 0.816 ns
+     - 2.729 and 2.455 ns
    * - 1
      - fast
-     - 0.353 ns
-     - 0.462 ns
-     - 4.647 ns
-     - 5.462 ns
-     - 0.815 ns
-     - 2.647 and 2.538 ns
+     - 0.375 ns
+     - 0.437 ns
+     - 4.625 ns
+     - 5.437 ns
+     - 0.812 ns
+     - 2.625 and 2.563 ns
    * - 2
      - fast
-     - 0.314 ns
-     - 0.493 ns
-     - 4.686 ns
-     - 5.493 ns
-     - 0.807 ns
-     - 2.686 and 2.507 ns
+     - 0.370 ns
+     - 0.431 ns
+     - 4.630 ns
+     - 5.431 ns
+     - 0.801 ns
+     - 2.630 and 2.569 ns
    * - 3
      - fast
-     - 0.408 ns
-     - 0.389 ns
-     - 4.592 ns
-     - 5.389 ns
-     - 0.797 ns
-     - 2.592 and 2.611 ns
+     - 0.375 ns
+     - 0.425 ns
+     - 4.625 ns
+     - 5.425 ns
+     - 0.800 ns
+     - 2.625 and 2.575 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -539,17 +539,17 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 1.040 to 1.106 ns
-     - 0.044 to 0.066 ns
-     - 0.240 to 0.294 ns
-     - 0.036 to 0.054 ns
-     - 423e0f2 lane report, all four lanes
+     - 1.037 to 1.119 ns
+     - 0.043 to 0.078 ns
+     - 0.238 to 0.304 ns
+     - 0.036 to 0.063 ns
+     - a0670c6 lane report, all four lanes
    * - fast
-     - 0.425 to 0.447 ns
-     - 0.016 to 0.022 ns
-     - 0.093 to 0.109 ns
-     - 0.011 to 0.016 ns
-     - 423e0f2 lane report, all four lanes
+     - 0.424 to 0.452 ns
+     - 0.015 to 0.027 ns
+     - 0.092 to 0.112 ns
+     - 0.011 to 0.019 ns
+     - a0670c6 lane report, all four lanes
 
 Data-sheet timing
 -----------------
