@@ -555,7 +555,7 @@ Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit 423e0f2, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit a0670c6, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -585,17 +585,17 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 7.49 ns
-     - 4.85 ns
-     - 2.49 ns (``tx_data[0]``)
-     - 3.35 ns (``tx_data[3]``)
-     - 423e0f2 hand-off data sheet
+     - 7.23 ns
+     - 5.09 ns
+     - 2.23 ns (``tx_data[3]``)
+     - 3.59 ns (``tx_data[5]``)
+     - a0670c6 hand-off data sheet
    * - fast
-     - 9.52 ns
-     - 3.83 ns
-     - 4.52 ns (``tx_data[0]``)
-     - 2.33 ns (``tx_data[3]``)
-     - 423e0f2 hand-off data sheet
+     - 9.40 ns
+     - 3.96 ns
+     - 4.40 ns (``tx_data[3]``)
+     - 2.46 ns (``tx_data[5]``)
+     - a0670c6 hand-off data sheet
 
 SPI
 ~~~
@@ -613,44 +613,44 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 5.36 and -1.55 ns
-     - 3.09 and -0.61 ns
-     - 423e0f2 hand-off data sheet
+     - 4.84 and -1.74 ns
+     - 2.87 and -0.69 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack at the rising edge
-     - 9.61 and 26.47 ns
-     - 11.90 and 25.58 ns
-     - 423e0f2 hand-off data sheet
+     - 10.13 and 26.66 ns
+     - 12.12 and 25.66 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 3.43 and -0.96 ns
-     - 2.21 and -0.28 ns
-     - 423e0f2 hand-off data sheet
+     - 6.64 and -3.73 ns
+     - 3.54 and -1.44 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_cs_n``
      - recovery and removal slack at the rising edge
-     - 11.54 and 25.86 ns
-     - 12.78 and 25.24 ns
-     - 423e0f2 hand-off data sheet
+     - 8.33 and 28.62 ns
+     - 11.45 and 26.39 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 3.87 and -1.59 ns
-     - 2.43 and -0.57 ns
-     - 423e0f2 hand-off data sheet
+     - 5.16 and -2.78 ns
+     - 2.93 and -1.03 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_cs_n``
      - recovery and removal slack at the falling edge
-     - 36.07 and 1.53 ns
-     - 37.55 and 0.55 ns
-     - 423e0f2 hand-off data sheet
+     - 34.78 and 2.73 ns
+     - 37.05 and 1.01 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 7.25 and 6.22 ns
-     - 3.08 and 2.42 ns
-     - 423e0f2 hand-off data sheet
+     - 7.12 and 6.13 ns
+     - 3.02 and 2.36 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 6.00 and 31.36 ns
-     - 10.32 and 27.45 ns
-     - 423e0f2 hand-off data sheet
+     - 6.13 and 31.27 ns
+     - 10.38 and 27.39 ns
+     - a0670c6 hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -667,45 +667,45 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 19.89 and 19.30 ns
-     - -1.48 and -0.51 ns
-     - 1.40 and 0.48 ns
-     - 423e0f2 hand-off data sheet
+     - 19.92 and 19.32 ns
+     - -1.63 and -0.66 ns
+     - 1.55 and 0.63 ns
+     - a0670c6 hand-off data sheet
    * - ``scan_en``
-     - 14.79 and 17.27 ns
-     - -1.50 and -0.51 ns
-     - 1.42 and 0.48 ns
-     - 423e0f2 hand-off data sheet
+     - 14.17 and 16.92 ns
+     - -1.55 and -0.42 ns
+     - 1.47 and 0.39 ns
+     - a0670c6 hand-off data sheet
    * - ``rx0_frame``, ``rx0_data[3:0]``
-     - 33.87 and 36.76 ns
-     - -2.69 and -1.14 ns
-     - 2.61 and 1.11 ns
-     - 423e0f2 hand-off data sheet
+     - 35.86 and 37.63 ns
+     - -1.14 and -0.42 ns
+     - 1.06 and 0.39 ns
+     - a0670c6 hand-off data sheet
    * - ``rx1_frame``, ``rx1_data[3:0]``
-     - 36.44 and 37.84 ns
-     - -0.73 and -0.29 ns
-     - 0.65 and 0.26 ns
-     - 423e0f2 hand-off data sheet
+     - 35.87 and 37.65 ns
+     - -1.14 and -0.42 ns
+     - 1.06 and 0.39 ns
+     - a0670c6 hand-off data sheet
    * - ``rx2_frame``, ``rx2_data[3:0]``
-     - 36.49 and 37.84 ns
-     - -0.71 and -0.30 ns
-     - 0.63 and 0.27 ns
-     - 423e0f2 hand-off data sheet
+     - 35.80 and 37.61 ns
+     - -1.09 and -0.41 ns
+     - 1.01 and 0.38 ns
+     - a0670c6 hand-off data sheet
    * - ``rx3_frame``, ``rx3_data[3:0]``
-     - 35.99 and 37.69 ns
-     - -1.10 and -0.41 ns
-     - 1.02 and 0.38 ns
-     - 423e0f2 hand-off data sheet
+     - 35.93 and 37.67 ns
+     - -1.16 and -0.42 ns
+     - 1.08 and 0.39 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_mosi``
-     - 35.72 and 37.54 ns
-     - -0.67 and -0.24 ns
-     - 0.59 and 0.21 ns
-     - 423e0f2 hand-off data sheet
+     - 36.28 and 37.81 ns
+     - -0.81 and -0.25 ns
+     - 0.73 and 0.22 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_cs_n``
-     - 36.65 and 37.92 ns
-     - -0.84 and -0.27 ns
-     - 0.76 and 0.24 ns
-     - 423e0f2 hand-off data sheet
+     - 36.37 and 37.84 ns
+     - -1.02 and -0.31 ns
+     - 0.94 and 0.28 ns
+     - a0670c6 hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -717,19 +717,19 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 10.79 and 4.32 ns
-     - 7.45 and 2.86 ns
-     - 423e0f2 hand-off data sheet
+     - 10.09 and 4.10 ns
+     - 7.62 and 2.96 ns
+     - a0670c6 hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 7.22 and 3.08 ns
-     - 6.05 and 2.36 ns
-     - 423e0f2 hand-off data sheet
+     - 7.28 and 3.10 ns
+     - 6.07 and 2.38 ns
+     - a0670c6 hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 8.10 and 3.45 ns
-     - 6.97 and 2.73 ns
-     - 423e0f2 hand-off data sheet
+     - 8.06 and 3.46 ns
+     - 6.97 and 2.75 ns
+     - a0670c6 hand-off data sheet
 
 Spare cells
 -----------
