@@ -767,7 +767,7 @@ A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q
 A spare that a fix puts to use is therefore checked like any other cell.
 
 No spare is used in release 3.6.
-The size report of the release run of commit 423e0f2 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
+The size report of the release run of commit a0670c6 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
 The next fix starts from the final DEF of release 3.6, whose sha256 ``eco/release_3_6.sha256`` holds (``2e7fcc14badd37c8b0d327774e5f9ad0d185402673f0c15fa3bc2be12605f50a``, release run of commit a0670c6).
 It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.6 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
@@ -788,14 +788,14 @@ The release's final stage extracts and checks the result, and the ECO times both
 What was run
 ------------
 
-The release run of commit 423e0f2 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.5 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.5").
+The release run of commit a0670c6 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.6 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.6").
 It ran the flow from ``rtl/`` first and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
-It took 46 min 22 s, from the clone to the end of the own scripts and ``make margins``.
-The ``frozen`` check does not apply because release 3.5 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
-Synthesis gave 47,029 cells, 14,515 of them registers (423e0f2 sign-off).
+It took 52 min 1 s, from the clone to the end of the own scripts and ``make margins``.
+The ``frozen`` check does not apply because release 3.6 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+Synthesis gave 48,136 cells, 15,025 of them registers (a0670c6 sign-off).
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.
-Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (423e0f2 sign-off).
+Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (a0670c6 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -810,31 +810,30 @@ Its count leaves out 1,071 markers inside the black boxes, where a bond pad meet
      - TopMetal1
      - TopMetal2
      - Run
-   * - 38.14%
-     - 18.15%
-     - 44.86%
-     - 49.56%
-     - 49.10%
-     - 51.83%
-     - 50.95%
-     - 42.60%
-     - 35.15%
-     - 423e0f2 sign-off
+   * - 38.23%
+     - 18.02%
+     - 44.93%
+     - 49.29%
+     - 49.04%
+     - 51.70%
+     - 50.76%
+     - 42.40%
+     - 35.23%
+     - a0670c6 sign-off
 
-The sign-off's extraction gave 608.0 pF of wire capacitance at the slow corner, 542.8 pF at the typical corner and 477.7 pF at the fast corner (423e0f2 sign-off).
+The sign-off's extraction gave 643.6 pF of wire capacitance at the slow corner, 574.6 pF at the typical corner and 505.7 pF at the fast corner (a0670c6 sign-off).
 
 The project's own scripts ran in the same run.
 The scan shift simulation of the final netlist, the four-state simulation of the control outputs after reset on the RTL, and the lane and clock reports on the routed layout passed.
-The size report failed on the core utilization alone, 52.64% (52.6% as the report rounds it) against the specification's 52.0% +- 0.5, while its placed-cell count of 61,050 lies inside its window.
+The size report failed on the core utilization alone, 53.81% (53.8% as the report rounds it) against the specification's 52.0% +- 0.5, while its placed-cell count of 63,463 lies inside its window.
 The scripts therefore ended CHECKS OPEN on the size report, and ``signoff/pending`` lists the miss.
-It comes from a larger synthesis result of the 3.5 RTL and, by 0.02 point, from the later aim of the SRAM clocks, where release 3.4 read 52.57%.
-``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.269 ns, and +0.148 ns with every wire capacitance a tenth higher.
-In both of its runs and in the sign-off the worst of these checks is the recovery of the ``tx_clk`` forwarding register from the core reset synchronizer, and the sign-off's worst register-to-register setup slack is +0.370 ns.
-The run without the added capacitance reads that path 0.084 ns below the sign-off's +0.353 ns on the same layout, and the cause of that difference was not examined.
+It comes from the 18-bit times after the lane ingress, which add 510 registers (15,025 against 14,515 in release 3.5), where release 3.5 read 52.64%.
+``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.332 ns, the sign-off's figure, and +0.146 ns with every wire capacitance a tenth higher.
+Without the added capacitance the worst check, there and in the sign-off, is a path of the pairing unit from the fetch pointer of the prompt search's plate 1 reader to a slot of the delayed search's plate 1 reader.
+With it the worst is the path from the pairing unit's turn register (``turn_delayed``) to its event register, which the sign-off reads at +0.491 ns.
+The recovery of the ``tx_clk`` forwarding register from the core reset synchronizer reads +0.448 ns in the run without the added capacitance and +0.514 ns in the sign-off on the same layout, and the cause of that difference was not examined.
 ``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
-``make loop-slack`` on the same build, with the sign-off's parasitics, found the merge loops at +0.839 ns (plate 0) and +0.683 ns (plate 1) of setup at the slow corner, the cluster engine loops at +0.784 and +0.658 ns, and every loop at least +0.153 ns of hold at the fast corner.
-The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
-It wrote its report into a folder of its own and took 30 min 57 s.
+``make loop-slack`` on the same build, with the sign-off's parasitics, found the merge loops at +0.511 ns (plate 0) and +0.577 ns (plate 1) of setup at the slow corner, the cluster engine loops at +0.742 and +0.763 ns, and every loop at least +0.133 ns of hold at the fast corner.
 The sign-off figures in these notes were read from the recording run's report.
 
 Against release 3.4, which was also signed off on the kit's views, release 3.5 compares as below.
