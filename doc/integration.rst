@@ -836,44 +836,44 @@ The recovery of the ``tx_clk`` forwarding register from the core reset synchroni
 ``make loop-slack`` on the same build, with the sign-off's parasitics, found the merge loops at +0.511 ns (plate 0) and +0.577 ns (plate 1) of setup at the slow corner, the cluster engine loops at +0.742 and +0.763 ns, and every loop at least +0.133 ns of hold at the fast corner.
 The sign-off figures in these notes were read from the recording run's report.
 
-Against release 3.4, which was also signed off on the kit's views, release 3.5 compares as below.
+Against release 3.5, which was also signed off on the kit's views, release 3.6 compares as below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 3.6, release run of a0670c6
      - Release 3.5, release run of 423e0f2
-     - Release 3.4, release run of d5abaea
    * - core utilization (sign-off; the specification's window is 52.0% +- 0.5)
+     - 53.81%, outside the window
      - 52.64%, outside the window
-     - 52.57%, outside the window
    * - synthesized cells (sign-off)
+     - 48,136
      - 47,029
-     - 46,056
    * - placed cells (sign-off)
+     - 63,463
      - 61,050
-     - 60,429
    * - power at the workload (sign-off, typical corner)
+     - 40.95 mW
      - 40.59 mW
-     - 40.03 mW
    * - worst setup slack (sign-off, functional mode, slow corner)
+     - +0.332 ns
      - +0.353 ns
-     - +0.537 ns
    * - worst setup slack with a tenth more wire capacitance (``make margins``)
+     - +0.146 ns
      - +0.148 ns
-     - +0.178 ns
    * - worst hold slack (sign-off, functional mode, fast corner)
-     - +0.074 ns
+     - +0.085 ns
      - +0.074 ns
    * - ``core_clk`` skew at the slow corner (own clock report)
+     - 0.498 ns
      - 0.479 ns
-     - 0.523 ns
 
-The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit 423e0f2, which hold the same 60,254 nets.
-The hand-off's gave 548.5 pF of wire capacitance where the sign-off's gave 542.8 pF, about 1.1% more, and the largest difference on one net is 9.9 fF.
+The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit a0670c6, which hold the same 62,682 nets.
+The hand-off's gave 580.4 pF of wire capacitance where the sign-off's gave 574.6 pF, about 1.0% more, and the largest difference on one net is 9.7 fF.
 Their resistances were not compared.
-The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 1.1%.
-The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.29 ns in functional mode at the slow corner, where the sign-off found 0.353 ns on the same layout (423e0f2 hand-off data sheet and sign-off).
+The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 1.0%.
+The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.33 ns in functional mode at the slow corner, where the sign-off found 0.332 ns on the same layout (a0670c6 hand-off data sheet and sign-off).
 
 These were not run:
 
