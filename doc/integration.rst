@@ -13,7 +13,7 @@ A recent lane places its word at the earliest time with the word's stamp that li
 A word later than T raises T to its time.
 T runs on through stop, and a word takes it only in the check that a restart starts, in which the words that disabled lanes discard confirm it too.
 A lane is stale by lag only when it trails the leading lane by more than LAG_LIMIT, however far every board trails T.
-The stores, engines and pairing unit keep the low 18 bits of each time, so a step of R by up to about 1,000 cycles leaves every stored hit in order.
+The stores, engines, selectors and pairing unit keep the low 18 bits of each time, so a step of R by up to about 1,000 cycles leaves every stored hit in order.
 R holds while a lane that has joined is not yet live, and while no lane is joined and recent R follows T less 320 cycles.
 The boards must therefore keep their stamps within the bounds given under Interfaces.
 Clock gates stop the clocks of the busy register groups (specification, Clock gates), and the constraints time the SPI inputs against the falling edge of ``spi_sck`` (see Interfaces).
@@ -790,7 +790,7 @@ What was run
 
 The release run of commit a0670c6 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.6 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.6").
 It ran the flow from ``rtl/`` first and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
-It took 52 min 1 s, from the clone to the end of the own scripts and ``make margins``.
+It took 52 min 1 s, from the first stage of the flow to the end of the own scripts and ``make margins``.
 The ``frozen`` check does not apply because release 3.6 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
 Synthesis gave 48,136 cells, 15,025 of them registers (a0670c6 sign-off).
 
