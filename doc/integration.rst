@@ -792,6 +792,7 @@ The release run of commit a0670c6 is the whole sign-off (``make signoff SIGNOFF_
 It ran the flow from ``rtl/`` first and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
 It took 52 min 1 s, from the first stage of the flow to the end of the own scripts and ``make margins``.
 The ``frozen`` check does not apply because release 3.6 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17.
 Synthesis gave 48,136 cells, 15,025 of them registers (a0670c6 sign-off).
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.

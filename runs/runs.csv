@@ -192,3 +192,4 @@ function_36,05cf8cb,make signoff-function (8 threads) with the cases of the new 
 function_36_trials,aa540aa,make signoff-function (4 threads) with the six delayed trials of pairing,,,,,,,,"mutants 26 of 30 and 16 of 20; survivor 106 stays, since the sign-off command draws it in plate 0's compare and the trials catch it in plate 1's only"
 function_36_open_trials,5162447,make signoff-function (4 threads) with the two delayed open trials of pairing,,,,,,,,"mutants 26 of 30 and 17 of 20; 106 caught by pairing at cycle 9,748; survivors 9 18 19 20 and 96 98 100 as in release 3.5"
 trial_release_36,cfc1a94,make signoff (8 threads) from a clean clone without --record,+0.332,0.000,+0.085,,0,1411396,63463,"29 passed, record failed (12 of 17, since this run did not renew the record), 4 N/A; CHECKS OPEN size_report (53.81%), margin gate +0.146 ns, 46 min 54 s; final DEF 2e7fcc14 equal to the working copy; liberty-probe +0.533/+0.100 ns; loop-slack merge +0.511/+0.577 ns, engine +0.742/+0.763 ns, hold at least +0.133 ns"
+release_36,a0670c6,make signoff SIGNOFF_FLAGS=--record then make handoff and signoff run --release (8 threads) from a clean clone of a0670c6,+0.332,0.000,+0.085,,0,1411396,63463,"SIGNOFF PASS 29 passed, CHECKS OPEN size_report (53.81%), margin gate +0.146 ns, 52 min 1 s; handoff PASS; liberty-probe +0.533/+0.100 ns; loop-slack merge +0.511/+0.577 ns, engine +0.742/+0.763 ns, hold at least +0.133 ns; --release SIGNOFF PASS release true, 30 passed, record 17 of 17, 36 min 16 s; final DEF 2e7fcc14, equal to the working copy; core_clk skew 0.498 ns slow"
