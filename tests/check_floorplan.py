@@ -20,6 +20,7 @@ SETTINGS = ["utilization_target", "placed_utilization", "placed_utilization_tole
             "scan_chains", "tie_fanout", "spare_pitch", "spare_clusters", "spare_reach", "spare_mix",
             "capture_region_depth", "capture_region_height"]
 EPSILON = 0.001
+PENDING_KEY = "floorplan_check"
 
 
 def lane_pads(lane):
@@ -59,6 +60,22 @@ def read_lef(paths):
     return sizes, directions
 
 
+def pending_reason(path):
+    """Reason of the pending list's row under this check's key, or None."""
+    if not os.path.exists(path):
+        return None
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        parts = text.split(None, 1)
+        if len(parts) != 2:
+            sys.exit(f"floorplan check: {path}:{number}: a row needs a key and a reason")
+        if parts[0] == PENDING_KEY:
+            return parts[1]
+    return None
+
+
 def section(text, name):
     start = re.search(rf"^{name} \d+ ;", text, re.M)
     end = text.index(f"END {name}", start.end())
@@ -96,6 +113,7 @@ def read_def(path):
 class Checker:
     def __init__(self):
         self.failures = []
+        self.opened = []
 
     def check(self, condition, message):
         if not condition:
@@ -203,8 +221,18 @@ def check_floorplan(design, sizes, settings, checker):
     tolerance = float(settings["placed_utilization_tolerance"])
     print(f"core {x2 - x1:.1f} x {y2 - y1:.1f} um, placed utilization {utilization:.2f}%"
           f" against {placed}% +/- {tolerance} (routed target {settings['utilization_target']}%)", flush=True)
-    checker.check(abs(utilization - placed) <= tolerance,
-                  f"placed utilization {utilization:.2f}% is not within {tolerance} points of {placed}%")
+    # A miss that the pending list holds under this check's key is open, as the own scripts' misses are
+    inside = abs(utilization - placed) <= tolerance
+    message = f"placed utilization {utilization:.2f}% is not within {tolerance} points of {placed}%"
+    reason = settings.get("pending_reason")
+    if not inside and reason:
+        checker.opened.append(message)
+        print(f"open: {message}, listed in the pending list under {PENDING_KEY}: {reason}", flush=True)
+    else:
+        checker.check(inside, message)
+        checker.check(not (inside and reason),
+                      f"the pending list holds a row under {PENDING_KEY}, but the placed utilization is within its "
+                      f"window; remove the row")
 
     # SRAMs: two columns of four, the lower of each pair flipped, and a clear halo
     halo = float(settings["sram_halo"])
@@ -481,12 +509,14 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
     options = parser.parse_args()
 
     settings = read_settings(options.settings)
     absent = [name for name in SETTINGS if name not in settings]
     if absent:
         sys.exit(f"floorplan check: {options.settings} does not set {absent}")
+    settings["pending_reason"] = pending_reason(options.pending)
     sizes, directions = read_lef([f"{PLATFORM}/lef/sg13g2_stdcell.lef", f"{PLATFORM}/lef/sg13g2_io.lef",
                                   f"{PLATFORM}/lef/bondpad_70x70.lef", f"{PLATFORM}/lef/{SRAM}.lef"])
     print(f"reading {options.def_file}", flush=True)
@@ -499,6 +529,10 @@ def main():
     if checker.failures:
         print(f"floorplan check: {len(checker.failures)} failures")
         sys.exit(1)
+    if checker.opened:
+        print(f"floorplan check: OPEN, {len(checker.opened)} miss listed in the pending list; the placed design meets "
+              f"every other floorplan, spare cell and scan target")
+        return
     print("floorplan check: the placed design meets the floorplan, spare cell and scan targets")
 
 

@@ -12,8 +12,12 @@ CHECK = os.path.join(ROOT, "tests", "check_floorplan.py")
 SETTINGS = os.path.join(ROOT, "flow", "settings.tcl")
 
 
-def run_check(def_file, settings=SETTINGS):
-    result = subprocess.run([sys.executable, CHECK, def_file, "--settings", settings], capture_output=True, text=True)
+PENDING = os.path.join(ROOT, "signoff", "pending")
+
+
+def run_check(def_file, settings=SETTINGS, pending=PENDING):
+    result = subprocess.run([sys.executable, CHECK, def_file, "--settings", settings, "--pending", pending],
+                            capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -144,8 +148,12 @@ def main():
         failed += 1
         print(f"not ok: the placed design fails the check\n{output}", flush=True)
 
-    # Each planted fault must fail, with its own message
+    # Each planted fault must fail, with its own message, and with no pending row that could open it
     with tempfile.TemporaryDirectory() as folder:
+        empty = os.path.join(folder, "pending")
+        open(empty, "w").close()
+        listed = os.path.join(folder, "pending_listed")
+        open(listed, "w").write("floorplan_check  placed utilization listed for this test\n")
         for name, plant, message in CASES:
             changed = plant(text)
             if changed == text:
@@ -154,7 +162,7 @@ def main():
                 continue
             bad = os.path.join(folder, "bad.def")
             open(bad, "w").write(changed)
-            code, output = run_check(bad)
+            code, output = run_check(bad, pending=empty)
             if code != 0 and message in output:
                 passed += 1
                 print(f"ok: {name} is caught", flush=True)
@@ -171,13 +179,45 @@ def main():
                 continue
             bad = os.path.join(folder, "settings.tcl")
             open(bad, "w").write(changed)
-            code, output = run_check(def_file, bad)
+            code, output = run_check(def_file, bad, empty)
             if code != 0 and message in output:
                 passed += 1
                 print(f"ok: {name} is caught", flush=True)
             else:
                 failed += 1
                 print(f"not ok: {name} passed the check (exit {code})\n{output}", flush=True)
+
+        # A pending row opens a utilization miss and nothing else, and a row without a miss fails
+        utilization_settings = os.path.join(folder, "settings_utilization.tcl")
+        open(utilization_settings, "w").write(shift_utilization(settings_text))
+        code, output = run_check(def_file, utilization_settings, listed)
+        if code == 0 and "floorplan check: OPEN" in output and "is not within 0.5 points of 49.7%" in output:
+            passed += 1
+            print("ok: a listed utilization miss is open", flush=True)
+        else:
+            failed += 1
+            print(f"not ok: a listed utilization miss is not reported open (exit {code})\n{output}", flush=True)
+        bad = os.path.join(folder, "bad.def")
+        open(bad, "w").write(break_chain(text))
+        code, output = run_check(bad, utilization_settings, listed)
+        if code != 0 and "chain 0" in output:
+            passed += 1
+            print("ok: a pending row leaves a broken chain failing", flush=True)
+        else:
+            failed += 1
+            print(f"not ok: a broken chain passed beside a pending row (exit {code})\n{output}", flush=True)
+        measured = re.search(r"placed utilization ([\d.]+)%", output)
+        if measured:
+            fitting = os.path.join(folder, "settings_fitting.tcl")
+            open(fitting, "w").write(re.sub(r"^set placed_utilization [\d.]+", f"set placed_utilization {measured[1]}",
+                                            settings_text, flags=re.M))
+            code, output = run_check(def_file, fitting, listed)
+        if measured and code != 0 and "remove the row" in output:
+            passed += 1
+            print("ok: a pending row without a utilization miss fails", flush=True)
+        else:
+            failed += 1
+            print(f"not ok: a pending row without a utilization miss passed (exit {code})\n{output}", flush=True)
 
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
