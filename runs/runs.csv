@@ -193,3 +193,5 @@ function_36_trials,aa540aa,make signoff-function (4 threads) with the six delaye
 function_36_open_trials,5162447,make signoff-function (4 threads) with the two delayed open trials of pairing,,,,,,,,"mutants 26 of 30 and 17 of 20; 106 caught by pairing at cycle 9,748; survivors 9 18 19 20 and 96 98 100 as in release 3.5"
 trial_release_36,cfc1a94,make signoff (8 threads) from a clean clone without --record,+0.332,0.000,+0.085,,0,1411396,63463,"29 passed, record failed (12 of 17, since this run did not renew the record), 4 N/A; CHECKS OPEN size_report (53.81%), margin gate +0.146 ns, 46 min 54 s; final DEF 2e7fcc14 equal to the working copy; liberty-probe +0.533/+0.100 ns; loop-slack merge +0.511/+0.577 ns, engine +0.742/+0.763 ns, hold at least +0.133 ns"
 release_36,a0670c6,make signoff SIGNOFF_FLAGS=--record then make handoff and signoff run --release (8 threads) from a clean clone of a0670c6,+0.332,0.000,+0.085,,0,1411396,63463,"SIGNOFF PASS 29 passed, CHECKS OPEN size_report (53.81%), margin gate +0.146 ns, 52 min 1 s; handoff PASS; liberty-probe +0.533/+0.100 ns; loop-slack merge +0.511/+0.577 ns, engine +0.742/+0.763 ns, hold at least +0.133 ns; --release SIGNOFF PASS release true, 30 passed, record 17 of 17, 36 min 16 s; final DEF 2e7fcc14, equal to the working copy; core_clk skew 0.498 ns slow"
+ci_36_first,b25181a,.ci/run (make ci) on a fresh clone with an empty HOME (8 threads),,,,,,,,"7 passed, 3 failed, 405 s: the floorplan check read the placed utilization at 52.01% against 50.7% +- 0.5, which failed it, its fault test and the flow through placement"
+ci_36,d151b53,.ci/run (make ci) on a fresh clone with an empty HOME (8 threads),,,,,,,,"10 passed, 0 failed, 590 s with the package step; the floorplan check reports the placed utilization open under its pending row"
