@@ -111,9 +111,10 @@ def read_def(path):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = []
         self.opened = []
+        self.pending = pending
 
     def check(self, condition, message):
         if not condition:
@@ -224,7 +225,7 @@ def check_floorplan(design, sizes, settings, checker):
     # A miss that the pending list holds under this check's key is open, as the own scripts' misses are
     inside = abs(utilization - placed) <= tolerance
     message = f"placed utilization {utilization:.2f}% is not within {tolerance} points of {placed}%"
-    reason = settings.get("pending_reason")
+    reason = checker.pending
     if not inside and reason:
         checker.opened.append(message)
         print(f"open: {message}, listed in the pending list under {PENDING_KEY}: {reason}", flush=True)
@@ -516,13 +517,12 @@ def main():
     absent = [name for name in SETTINGS if name not in settings]
     if absent:
         sys.exit(f"floorplan check: {options.settings} does not set {absent}")
-    settings["pending_reason"] = pending_reason(options.pending)
     sizes, directions = read_lef([f"{PLATFORM}/lef/sg13g2_stdcell.lef", f"{PLATFORM}/lef/sg13g2_io.lef",
                                   f"{PLATFORM}/lef/bondpad_70x70.lef", f"{PLATFORM}/lef/{SRAM}.lef"])
     print(f"reading {options.def_file}", flush=True)
     design = read_def(options.def_file)
     netlist = Netlist(design, directions)
-    checker = Checker()
+    checker = Checker(pending_reason(options.pending))
     check_floorplan(design, sizes, settings, checker)
     check_spares(design, sizes, settings, netlist, checker)
     check_scan(design, settings, netlist, checker)

@@ -134,19 +134,28 @@ SETTINGS_CASES = [
 ]
 
 
+class Tally:
+    def __init__(self):
+        self.passed = self.failed = 0
+
+    def record(self, ok, good, bad, output=""):
+        if ok:
+            self.passed += 1
+            print(f"ok: {good}", flush=True)
+        else:
+            self.failed += 1
+            print(f"not ok: {bad}\n{output}" if output else f"not ok: {bad}", flush=True)
+
+
 def main():
     def_file = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "flow", "placed.def")
     text = open(def_file).read()
-    passed = failed = 0
+    tally = Tally()
 
     # The placed design itself must pass
     code, output = run_check(def_file)
-    if code == 0:
-        passed += 1
-        print("ok: the placed design passes", flush=True)
-    else:
-        failed += 1
-        print(f"not ok: the placed design fails the check\n{output}", flush=True)
+    tally.record(code == 0, "the placed design passes", "the placed design fails the check", output)
+    measured = re.search(r"placed utilization ([\d.]+)%", output)
 
     # Each planted fault must fail, with its own message, and with no pending row that could open it
     with tempfile.TemporaryDirectory() as folder:
@@ -157,70 +166,49 @@ def main():
         for name, plant, message in CASES:
             changed = plant(text)
             if changed == text:
-                failed += 1
-                print(f"not ok: {name}: the fault could not be planted", flush=True)
+                tally.record(False, "", f"{name}: the fault could not be planted")
                 continue
             bad = os.path.join(folder, "bad.def")
             open(bad, "w").write(changed)
             code, output = run_check(bad, pending=empty)
-            if code != 0 and message in output:
-                passed += 1
-                print(f"ok: {name} is caught", flush=True)
-            else:
-                failed += 1
-                print(f"not ok: {name} passed the check (exit {code})\n{output}", flush=True)
+            tally.record(code != 0 and message in output, f"{name} is caught",
+                         f"{name} passed the check (exit {code})", output)
 
         settings_text = open(SETTINGS).read()
         for name, plant, message in SETTINGS_CASES:
             changed = plant(settings_text)
             if changed == settings_text:
-                failed += 1
-                print(f"not ok: {name}: the fault could not be planted", flush=True)
+                tally.record(False, "", f"{name}: the fault could not be planted")
                 continue
             bad = os.path.join(folder, "settings.tcl")
             open(bad, "w").write(changed)
             code, output = run_check(def_file, bad, empty)
-            if code != 0 and message in output:
-                passed += 1
-                print(f"ok: {name} is caught", flush=True)
-            else:
-                failed += 1
-                print(f"not ok: {name} passed the check (exit {code})\n{output}", flush=True)
+            tally.record(code != 0 and message in output, f"{name} is caught",
+                         f"{name} passed the check (exit {code})", output)
 
         # A pending row opens a utilization miss and nothing else, and a row without a miss fails
         utilization_settings = os.path.join(folder, "settings_utilization.tcl")
         open(utilization_settings, "w").write(shift_utilization(settings_text))
         code, output = run_check(def_file, utilization_settings, listed)
-        if code == 0 and "floorplan check: OPEN" in output and "is not within 0.5 points of 49.7%" in output:
-            passed += 1
-            print("ok: a listed utilization miss is open", flush=True)
-        else:
-            failed += 1
-            print(f"not ok: a listed utilization miss is not reported open (exit {code})\n{output}", flush=True)
+        tally.record(code == 0 and "floorplan check: OPEN" in output and "is not within 0.5 points of 49.7%" in output,
+                     "a listed utilization miss is open",
+                     f"a listed utilization miss is not reported open (exit {code})", output)
         bad = os.path.join(folder, "bad.def")
         open(bad, "w").write(break_chain(text))
         code, output = run_check(bad, utilization_settings, listed)
-        if code != 0 and "chain 0" in output:
-            passed += 1
-            print("ok: a pending row leaves a broken chain failing", flush=True)
-        else:
-            failed += 1
-            print(f"not ok: a broken chain passed beside a pending row (exit {code})\n{output}", flush=True)
-        measured = re.search(r"placed utilization ([\d.]+)%", output)
+        tally.record(code != 0 and "chain 0" in output, "a pending row leaves a broken chain failing",
+                     f"a broken chain passed beside a pending row (exit {code})", output)
         if measured:
             fitting = os.path.join(folder, "settings_fitting.tcl")
             open(fitting, "w").write(re.sub(r"^set placed_utilization [\d.]+", f"set placed_utilization {measured[1]}",
                                             settings_text, flags=re.M))
             code, output = run_check(def_file, fitting, listed)
-        if measured and code != 0 and "remove the row" in output:
-            passed += 1
-            print("ok: a pending row without a utilization miss fails", flush=True)
-        else:
-            failed += 1
-            print(f"not ok: a pending row without a utilization miss passed (exit {code})\n{output}", flush=True)
+        tally.record(bool(measured) and code != 0 and "remove the row" in output,
+                     "a pending row without a utilization miss fails",
+                     f"a pending row without a utilization miss passed (exit {code})", output)
 
-    print(f"{passed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    print(f"{tally.passed} passed, {tally.failed} failed")
+    sys.exit(1 if tally.failed else 0)
 
 
 if __name__ == "__main__":
