@@ -195,3 +195,7 @@ trial_release_36,cfc1a94,make signoff (8 threads) from a clean clone without --r
 release_36,a0670c6,make signoff SIGNOFF_FLAGS=--record then make handoff and signoff run --release (8 threads) from a clean clone of a0670c6,+0.332,0.000,+0.085,,0,1411396,63463,"SIGNOFF PASS 29 passed, CHECKS OPEN size_report (53.81%), margin gate +0.146 ns, 52 min 1 s; handoff PASS; liberty-probe +0.533/+0.100 ns; loop-slack merge +0.511/+0.577 ns, engine +0.742/+0.763 ns, hold at least +0.133 ns; --release SIGNOFF PASS release true, 30 passed, record 17 of 17, 36 min 16 s; final DEF 2e7fcc14, equal to the working copy; core_clk skew 0.498 ns slow"
 ci_36_first,b25181a,.ci/run (make ci) on a fresh clone with an empty HOME (8 threads),,,,,,,,"7 passed, 3 failed, 405 s: the floorplan check read the placed utilization at 52.01% against 50.7% +- 0.5, which failed it, its fault test and the flow through placement"
 ci_36,d151b53,.ci/run (make ci) on a fresh clone with an empty HOME (8 threads),,,,,,,,"10 passed, 0 failed, 590 s with the package step; the floorplan check reports the placed utilization open under its pending row"
+bench_36_new_phases_on_35,423e0f2 rtl,new phases of lagging (7 and 8) and resets (fifth start) on the release 3.5 RTL in Verilator and the four-state simulator (4 threads),,,,,,,,"fail in both: lagging phase 8 STATUS 0x24000 at cycle 11,593, phase 7 STATUS 0x24022 at cycle 11,823, resets R step assertion at cycle 26,056; with +keep_going LATE and missing events as in run record Release 3.6, and in resets two extra prompt events (26,478 and 26,506) and PROMPT 14 for 12"
+bench_36_new_phases,b093c88,all twelve runs with the new phases in both simulators (4 threads),,,,,,,,"pass in both; 232,776 cycles, 21.3 s in Verilator"
+mutant_106_scratch,5162447,pairing on scratch RTL copies with the delayed search's progress compare inverted (4 threads),,,,,,,,"plate 1 compare: fails at cycle 2,644 with the six head trials; plate 0 compare (sign-off's mutant 106): passes with those, fails at cycle 9,748 with the two open trials, in both simulators and in sign-off's replay"
+bench_36_final,746e60b,all twelve runs in Verilator (4 threads) after the last delayed trials,,,,,,,,"pass; 233,256 cycles, about 24 s"
