@@ -199,3 +199,4 @@ bench_36_new_phases_on_35,423e0f2 rtl,new phases of lagging (7 and 8) and resets
 bench_36_new_phases,b093c88,all twelve runs with the new phases in both simulators (4 threads),,,,,,,,"pass in both; 232,776 cycles, 21.3 s in Verilator"
 mutant_106_scratch,5162447,pairing on scratch RTL copies with the delayed search's progress compare inverted (4 threads),,,,,,,,"plate 1 compare: fails at cycle 2,644 with the six head trials; plate 0 compare (sign-off's mutant 106): passes with those, fails at cycle 9,748 with the two open trials, in both simulators and in sign-off's replay"
 bench_36_final,746e60b,all twelve runs in Verilator (4 threads) after the last delayed trials,,,,,,,,"pass; 233,256 cycles, about 24 s"
+ci_36_tidy,2bf6986,.ci/run (make ci) on a fresh clone with an empty HOME (8 threads) after the floorplan check tidy,,,,,,,,"10 passed, 0 failed, 633 s with the package step"
