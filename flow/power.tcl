@@ -18,7 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails under TopMetal1 and TopMetal2 straps, fed by a ring from the supply pads
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER -connect_to_pads
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 8.0 -connect_to_pads
+
+# Add the ring with its two supplies 5 um apart. The kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider
+# than 5 um over a run of more than 50 um, and the ring's sides are 10 um wide and run the length of the core.
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 8.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 12.0 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 3.0 -pitch 50.4 -offset 12.0 -extend_to_core_ring
