@@ -10,6 +10,7 @@ export CHECK_THREADS
 # Inputs, the placed design until the routed one replaces it
 CHECK_NETLIST ?= $(FLOW_DIR)/placed.v
 CHECK_DATABASE ?= $(FLOW_DIR)/9_placed.odb
+CHECK_GDS ?= $(FLOW_DIR)/final.gds
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 CHECK_SPEF = $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST))
@@ -25,8 +26,9 @@ check_clock_report = $(PYTHON) scripts/clock_report.py $(CHECK_DATABASE) $(CHECK
     --out $(CHECKS_DIR)/clock_report --layout-tool '$(CHECK_LAYOUT)'
 check_size_report = $(PYTHON) scripts/size_report.py $(CHECK_DATABASE) --out $(CHECKS_DIR)/size_report \
     --layout-tool '$(CHECK_LAYOUT)'
+check_wide_spacing = $(PYTHON) scripts/wide_spacing.py $(CHECK_GDS) --out $(CHECKS_DIR)/wide_spacing
 
-.PHONY: checks scan-shift x-after-reset lane-report clock-report size-report checks-test margins
+.PHONY: checks scan-shift x-after-reset lane-report clock-report size-report wide-spacing checks-test margins
 
 # Run every script. A failure is open when signoff/pending holds a row keyed by the script's name, and fails
 # otherwise; a row under a script that passes fails too.
@@ -37,6 +39,7 @@ checks:
 	if $(check_lane_report); then passed="$$passed lane_report"; else failed="$$failed lane_report"; fi; \
 	if $(check_clock_report); then passed="$$passed clock_report"; else failed="$$failed clock_report"; fi; \
 	if $(check_size_report); then passed="$$passed size_report"; else failed="$$failed size_report"; fi; \
+	if $(check_wide_spacing); then passed="$$passed wide_spacing"; else failed="$$failed wide_spacing"; fi; \
 	$(PYTHON) scripts/checks_verdict.py --pending signoff/pending --passed $$passed --failed $$failed
 
 scan-shift:
@@ -53,6 +56,9 @@ clock-report:
 
 size-report:
 	$(check_size_report)
+
+wide-spacing:
+	$(check_wide_spacing)
 
 # Each script must pass its good inputs and fail its bad ones
 checks-test:

@@ -259,6 +259,24 @@ def planned_def(folder, logic=62476, name="planned.def"):
     return layout_def(os.path.join(folder, name), 400, 1200, components, nets)
 
 
+def metal_gds(path, lines, top="cuttyhunk", inductor=None, in_subcell=False):
+    """Write TopMetal2 lines, each (x, y, width, length) in um running east, into a GDS file."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell(top)
+    holder = layout.create_cell("lines") if in_subcell else cell
+    metal = layout.layer(134, 0)
+    for x, y, width, length in lines:
+        holder.shapes(metal).insert(db.DBox(x, y, x + length, y + width))
+    if in_subcell:
+        cell.insert(db.DCellInstArray(holder.cell_index(), db.DTrans(db.DVector(100.0, 0.0))))
+    if inductor:
+        cell.shapes(layout.layer(27, 0)).insert(db.DBox(*inductor))
+    layout.write(path)
+    return path
+
+
 class Runner:
     def __init__(self, out):
         self.out = out
@@ -413,6 +431,36 @@ def main():
     runner.expect("size_report fails without its database",
                   [size, f"{out}/absent.odb", "--out", f"{out}/size_absent"] + layout_tool, False,
                   ["missing input file"])
+
+    # TopMetal2 spacing beside wide lines
+    spacing = os.path.join(SCRIPTS, "wide_spacing.py")
+    runner.expect("wide_spacing passes wide lines 5 um apart, narrow lines 3 um apart and a short run beside a wide "
+                  "line",
+                  [spacing, metal_gds(f"{out}/metal_good.gds", [(0, 0, 10, 100), (0, 15, 10, 100), (0, 40, 3, 100),
+                                                                (0, 46, 3, 100), (0, 70, 10, 40), (0, 83, 3, 40)]),
+                   "--out", f"{out}/spacing_good"], True,
+                  ["no TopMetal2 space under 5.0 um beside a line wider than 5.0 um over 50.0 um"])
+    runner.expect("wide_spacing fails two wide lines 3 um apart inside a cell, as at a core ring",
+                  [spacing, metal_gds(f"{out}/metal_rings.gds", [(0, 0, 10, 100), (0, 13, 10, 100)],
+                                      in_subcell=True), "--out", f"{out}/spacing_rings"], False,
+                  ["150.00  11.50  3.00      100.00", "rule TM2.bR is broken at 1 place"])
+    runner.expect("wide_spacing fails a narrow line 3 um beside a wide one",
+                  [spacing, metal_gds(f"{out}/metal_narrow.gds", [(0, 0, 10, 100), (0, 13, 3, 60)]),
+                   "--out", f"{out}/spacing_narrow"], False, ["rule TM2.bR is broken at 1 place"])
+    runner.expect("wide_spacing leaves out an inductor region, as the rule does",
+                  [spacing, metal_gds(f"{out}/metal_inductor.gds", [(0, 0, 10, 100), (0, 13, 10, 100)],
+                                      inductor=(-5, -5, 105, 30)), "--out", f"{out}/spacing_inductor"], True)
+    runner.expect("wide_spacing fails a layout without TopMetal2",
+                  [spacing, metal_gds(f"{out}/metal_empty.gds", []), "--out", f"{out}/spacing_empty"], False,
+                  ["holds no TopMetal2"])
+    runner.expect("wide_spacing fails a layout without the top cell",
+                  [spacing, metal_gds(f"{out}/metal_other.gds", [(0, 0, 10, 100)], top="other"),
+                   "--out", f"{out}/spacing_other"], False, ["has no cell cuttyhunk"])
+    runner.expect("wide_spacing fails a rule table without the rule",
+                  [spacing, f"{out}/metal_good.gds", "--rules", runner.write("rules_bad.json", '{"drc_rules": {}}'),
+                   "--out", f"{out}/spacing_rules"], False, ["cannot read rule TM2.bR"])
+    runner.expect("wide_spacing fails without its layout",
+                  [spacing, f"{out}/absent.gds", "--out", f"{out}/spacing_absent"], False, ["missing input file"])
 
     # Spare removal of the equivalence check: a spare that a fix uses stays and is compared like any cell
     removal = os.path.join(ROOT, "tests", "spare_removal.py")
