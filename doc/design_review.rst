@@ -11,6 +11,7 @@ Rows S10 to S13 are defects of release 3.2 in the lane ingress, the release unit
 Rows S14 to S16 are defects of release 3.3 in the time base and the release time; phases written for each fail on the RTL of release 3.3, and release 3.4 fixes all three in a new layout.
 Rows S17 and S18 are defects of release 3.4 in the release time: a phase written for S17 fails on the RTL of release 3.4, an assertion on the steps of R added with its fix showed S18 in an existing run, and release 3.5 fixes both in a new layout.
 Rows S19 to S21 are defects of release 3.5 in the time base, the release time and the width of the times after the lane ingress; a phase written for each fails on the RTL of release 3.5, and release 3.6 fixes all three in a new layout.
+Row S22 is a layout defect of release 3.6, a spacing of the core ring that breaks a rule of the kit which sign-off's DRC cannot see, and release 3.7 fixes it in a new layout.
 The plan of release 2.0 was reviewed in the same way (R27 to R33), and so were the plans of release 3.0 (R34 to R41), release 3.1 (R42 to R46) and release 3.2 (R47 to R50).
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it.
 Bench runs are named as they are chosen with ``+test=NAME``, and their scenarios are listed in the test plan.
@@ -381,3 +382,8 @@ Every fix stands in the specification, the interface document or the integration
      - serious
      - The stores, engines, selectors and pairing unit keep the low 18 bits of the wide time, which order any two times less than 2048 cycles apart, and the boards' bounds keep compared times within about 1,300 cycles (Time). The assertion bounds a step of R at 1024 cycles. Release 3.6.
      - bench ``resets``, its fifth start (board 2 skipping a 667-cycle backlog after ``rst_n`` with a cluster window of 1000 ticks and offsets of 28 to 32 cycles), which fails on the RTL of release 3.5 on the assertion on R's steps in both simulators
+   * - S22
+     - The core ring's VDD and VSS sides on TopMetal2, each 10 um wide, stood 3 um apart along the south and north core edges, over a run of 2,048 um. The kit asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um (rule TM2.bR). The kit's DRC deck measures that rule between TopMetal2 and its own wide parts with shielding, which hides every pair of two wide lines, so sign-off's DRC passed.
+     - moderate
+     - The ring's two supplies stand 5 um apart (specification, Power), and the project's own check ``wide_spacing`` runs the rule on the GDS without shielding in every ``make signoff``. Release 3.7.
+     - own check ``wide_spacing``, which finds the two places at (1377.60, 358.50) and (1377.60, 2397.12) in the GDS of release 3.6 and none in that of release 3.7, and its fault test in ``make checks-test``

@@ -806,6 +806,9 @@ Power
 -----
 
 The standard-cell rows have Metal1 rails, which are joined to straps on TopMetal1 and TopMetal2 over the whole core.
+A ring around the core, 10 um wide on TopMetal1 and TopMetal2, joins the straps to the supply pads, with its VDD and VSS sides 5 um apart.
+That is the kit's spacing beside a TopMetal2 line wider than 5 um over a run of more than 50 um (rule TM2.bR), which the ring's sides are along the whole core.
+The kit's DRC deck does not see that rule between two wide lines, so the project's own check ``wide_spacing`` runs it on the GDS (``make checks``).
 The SRAMs' supply pins (VDD, VSS and VDDARRAY, which is joined to VDD) are vertical Metal4 stripes across the full height of the macro.
 They are crossed by horizontal Metal5 straps, which are joined to the TopMetal1 straps above them.
 The grid is fed only from the core supply pads (``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``), and the I/O supply pads feed the pad ring alone.
