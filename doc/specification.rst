@@ -924,7 +924,7 @@ The requirements estimated about 32,000 placed cells, but the registers of the q
 No logic is added or removed to move the count, and the placed count is held within 10% of 59,000.
 The placed count was planned at 62,500 from the first full layout, and release 3.1 corrected it to the layout of its own, with the cells that it took out at their causes: 1,240 buffers of the clock tree, 260 buffers on the SRAMs' read data, and repair and hold cells from a shorter wire (the run record "Area recovery in release 3.1").
 The synthesized count stays the design's size.
-Release 3.6 keeps 18-bit times after the lane ingress, and its RTL synthesizes to 48,176 cells with 15,025 registers, 510 registers more than release 3.5, most of them in the singles queues and the stores' write buffers and prefetches (run record "Release 3.6").
+Since release 3.6 the RTL keeps 18-bit times after the lane ingress, and it synthesizes to 48,176 cells with 15,025 registers, 510 registers more than release 3.5, most of them in the singles queues and the stores' write buffers and prefetches (run record "Release 3.6").
 
 The run of commit 6130ff0 synthesized 47,442 cells (47,355 standard cells, 79 pads and 8 SRAMs), of which 14,625 are registers.
 The table counts them by the RTL hierarchy in the register names of that netlist.
