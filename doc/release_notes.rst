@@ -13,6 +13,11 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - Commit
      - Layout
      - Run record
+   * - 3.7
+     - 5107df2
+     - the 3.6 RTL laid out again from the power grid on, with the core ring's supplies 5 um apart for the kit's rule
+       TM2.bR; core utilization outside the window
+     - "Release 3.7"
    * - 3.6
      - a0670c6
      - new layout, RTL with 18-bit times after the lane ingress, the lag bound against the leading lane alone and
@@ -63,6 +68,18 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - 20e0cd8
      - first layout
      - "Release 1.0"
+
+Release 3.7
+-----------
+
+Release 3.7 repairs the core ring of release 3.6, whose VDD and VSS sides on TopMetal2, each 10 um wide, stood 3 um
+apart along the south and north edges of the core. The kit asks 5 um there (rule TM2.bR), and its DRC deck does not
+see the rule between two wide lines, so sign-off's DRC passed release 3.6. The ring's supplies now stand 5 um apart,
+and the project's own check ``wide_spacing`` runs the rule on the GDS in every ``make signoff``. The RTL, constraints
+and every stage before the power grid are those of release 3.6. Every earlier release was built with the same ring, and
+only the layout of release 3.6 was checked for it. The layout stands at 53.80%, outside the specification's 52.0%
++- 0.5, and the miss is listed open. The run record "Release 3.7" gives the defect, the checks on both layouts and
+the release run.
 
 Release 3.6
 -----------
