@@ -86,14 +86,14 @@ def main():
     # Shielding stays off: with it, a wide line that is its own copy in both layers hides every pair that it forms.
     pairs = metal.separation_check(wide, int(round(space / dbu)), False, db.Metrics.Euclidian, None,
                                    int(round(run / dbu)) + 1, None, False)
+    # List each place once, since two wide lines report their pair from both sides
     places = {}
     for pair in pairs.each():
-        edges = sorted([(pair.first.p1.x, pair.first.p1.y, pair.first.p2.x, pair.first.p2.y),
-                        (pair.second.p1.x, pair.second.p1.y, pair.second.p2.x, pair.second.p2.y)])
-        edges = tuple(tuple(sorted([edge[:2], edge[2:]])) for edge in edges)
+        key = tuple(sorted(tuple(sorted([(edge.p1.x, edge.p1.y), (edge.p2.x, edge.p2.y)]))
+                           for edge in (pair.first, pair.second)))
         box = pair.bbox()
-        places[tuple(sorted(edges))] = (box.center().x * dbu, box.center().y * dbu, pair.distance() * dbu,
-                                         max(box.width(), box.height()) * dbu)
+        places[key] = (box.center().x * dbu, box.center().y * dbu, pair.distance() * dbu,
+                       max(box.width(), box.height()) * dbu)
     rows = [(f"{x:.2f}", f"{y:.2f}", f"{gap:.2f}", f"{length:.2f}")
             for x, y, gap, length in sorted(places.values(), key=lambda place: (place[1], place[0]))]
     if rows:
