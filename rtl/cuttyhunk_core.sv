@@ -124,6 +124,8 @@ module cuttyhunk_core
   logic [3:0][WIDE_BITS-1:0] lane_taken_time;
   logic [3:0] lane_taken_ahead;
   logic [3:0] lane_time_confirm;
+  logic [3:0] lane_edge_taken;
+  logic [3:0][5:0] lane_edge_count;
   logic [3:0] lane_live;
   logic [3:0] lane_lag_stale;
   logic [7:0] store_wr_valid;
@@ -134,6 +136,9 @@ module cuttyhunk_core
   logic [WIDE_BITS-1:0] time_floor;
   logic time_valid;
   logic [WIDE_BITS-1:0] anchor_floor;
+  logic time_checking;
+  logic edge_noted;
+  logic [5:0] edge_count;
   logic accept;
   logic flush;
   logic [3:0] drop_parity;
@@ -185,6 +190,11 @@ module cuttyhunk_core
       .time_floor (time_floor),
       .time_valid (time_valid),
       .anchor_floor (anchor_floor),
+      .time_checking (time_checking),
+      .edge_noted (edge_noted),
+      .edge_count (edge_count),
+      .edge_now (lane_edge_taken),
+      .edge_now_count (lane_edge_count),
       .lag_stale (lane_lag_stale[lane]),
       .store_wr_valid (store_wr_valid[2*lane +: 2]),
       .store_wr_entry (store_wr_entry[lane]),
@@ -198,6 +208,8 @@ module cuttyhunk_core
       .taken_time (lane_taken_time[lane]),
       .taken_ahead (lane_taken_ahead[lane]),
       .time_confirm (lane_time_confirm[lane]),
+      .edge_taken (lane_edge_taken[lane]),
+      .edge_taken_count (lane_edge_count[lane]),
       .drop_parity (drop_parity[lane]),
       .drop_format (drop_format[lane]),
       .drop_late (drop_late[lane]),
@@ -225,6 +237,8 @@ module cuttyhunk_core
     .taken_time (lane_taken_time),
     .taken_ahead (lane_taken_ahead),
     .time_confirm (lane_time_confirm),
+    .edge_now (lane_edge_taken),
+    .edge_now_count (lane_edge_count),
     .watermark (watermark),
     .cluster_window (cfg.cluster_window),
     .lag_limit (cfg.lag_limit),
@@ -236,6 +250,9 @@ module cuttyhunk_core
     .time_floor (time_floor),
     .time_valid (time_valid),
     .anchor_floor (anchor_floor),
+    .time_checking (time_checking),
+    .edge_noted (edge_noted),
+    .edge_count (edge_count),
     .live (lane_live),
     .lag_stale (lane_lag_stale),
     .accept (accept),

@@ -21,6 +21,11 @@ module cuttyhunk_lane_ingress
   input  logic [WIDE_BITS-1:0] time_floor,
   input  logic time_valid,
   input  logic [WIDE_BITS-1:0] anchor_floor,
+  input  logic time_checking,
+  input  logic edge_noted,
+  input  logic [5:0] edge_count,
+  input  logic [3:0] edge_now,
+  input  logic [3:0][5:0] edge_now_count,
   input  logic lag_stale,
   output logic [1:0] store_wr_valid,
   output hit_t store_wr_entry,
@@ -34,6 +39,8 @@ module cuttyhunk_lane_ingress
   output logic [WIDE_BITS-1:0] taken_time,
   output logic taken_ahead,
   output logic time_confirm,
+  output logic edge_taken,
+  output logic [5:0] edge_taken_count,
   output logic drop_parity,
   output logic drop_format,
   output logic drop_late,
@@ -182,18 +189,44 @@ module cuttyhunk_lane_ingress
   assign gap_one = high_gap == 8'd1;
   assign gap_more = !high_gap[7] && !gap_zero && !gap_one;
   assign after_floor = recent && (gap_more || (gap_one && (last_step[STAMP_BITS] || !floor_step[STAMP_BITS])) || (gap_zero && last_step[STAMP_BITS] && !floor_step[STAMP_BITS]));
-  assign word_time = !time_valid ? {anchor_high, pass_stamp} : {after_floor ? last_high : base_high, pass_stamp};
+
+  // keep a restart's words on one side of the window's edge
+  // Boards that moved their stamps together during a stop can lie on both sides of the edge, where 64 cycles after
+  // the time base meets 960 cycles before it. While the check runs, a word in the last 64 cycles of the window that
+  // lies less than 64 cycles before a word taken in the first 64 goes a stamp period earlier, next to that word.
+  logic edge_low;
+  logic edge_high;
+  logic [5:0] edge_place;
+  logic [3:0] edge_before;
+  logic edge_shift;
+  logic [7:0] before_high;
+
+  assign edge_low = floor_step[STAMP_BITS-1:12] == 4'h0;
+  assign edge_high = floor_step[STAMP_BITS-1:12] == 4'hF;
+  assign edge_place = floor_step[11:6];
+  assign edge_taken = take && time_valid && time_checking && edge_low && !after_floor;
+  assign edge_taken_count = edge_place;
+
+  for (genvar other = 0; other < LANES; other++) begin : g_edge
+    assign edge_before[other] = edge_now[other] && edge_place > edge_now_count[other];
+  end
+
+  assign edge_shift = time_valid && time_checking && edge_high && ((edge_noted && edge_place > edge_count) || |edge_before);
+  assign before_high = floor_step[STAMP_BITS] ? time_floor[WIDE_BITS-1:STAMP_BITS] : time_floor[WIDE_BITS-1:STAMP_BITS] - 8'd1;
+  assign word_time = !time_valid ? {anchor_high, pass_stamp} : {edge_shift ? before_high : (after_floor ? last_high : base_high), pass_stamp};
 
   // A word within 128 cycles of the time base, or later, confirms it, and a later one raises it.
   // A word placed after L beyond the window lies at least 64 cycles after the time base.
   logic near_base;
+  logic heard_near;
   logic confirm;
   logic heard_confirm;
   logic ahead;
 
   assign near_base = floor_step[STAMP_BITS-1:0] >= 16'hD000;
-  assign confirm = !time_valid || after_floor || near_base;
-  assign ahead = time_valid && (after_floor || floor_step[STAMP_BITS-1:0] >= 16'hF000);
+  assign heard_near = near_base && floor_step[STAMP_BITS-1:0] < 16'hF800;
+  assign confirm = !time_valid || ((after_floor || near_base) && !edge_shift);
+  assign ahead = time_valid && !edge_shift && (after_floor || floor_step[STAMP_BITS-1:0] >= 16'hF000);
 
   // keep the joined state and the recent timer
   logic joined_state;
@@ -297,8 +330,9 @@ module cuttyhunk_lane_ingress
   end
 
   // A disabled lane's board keeps its time too, so a word that the lane reads and discards confirms the time base
-  // in a restart's check. It never raises or takes it.
-  assign heard_confirm = pass_heard && time_valid && near_base;
+  // in a restart's check. It never raises or takes it, so it confirms only up to 32 cycles after the time base, to
+  // avoid ending the check while the enabled boards that moved with it may still lie across the window's edge.
+  assign heard_confirm = pass_heard && time_valid && heard_near && !edge_shift;
 
   // report each taken word to the time base
   logic taken_state;

@@ -16,6 +16,8 @@ module cuttyhunk_release
   input  logic [3:0][WIDE_BITS-1:0] taken_time,
   input  logic [3:0] taken_ahead,
   input  logic [3:0] time_confirm,
+  input  logic [3:0] edge_now,
+  input  logic [3:0][5:0] edge_now_count,
   input  logic [3:0][WIDE_BITS-1:0] watermark,
   input  logic [9:0] cluster_window,
   input  logic [8:0] lag_limit,
@@ -27,6 +29,9 @@ module cuttyhunk_release
   output logic [WIDE_BITS-1:0] time_floor,
   output logic time_valid,
   output logic [WIDE_BITS-1:0] anchor_floor,
+  output logic time_checking,
+  output logic edge_noted,
+  output logic [5:0] edge_count,
   output logic [3:0] live,
   output logic [3:0] lag_stale,
   output logic accept,
@@ -433,6 +438,38 @@ module cuttyhunk_release
     end
   end
 
+  assign time_checking = confirming;
+
+  // note the least place of the check's words at the window's lower end
+  // Every raise of T ends the check, so T only advances while a note is held, and a place counted against the
+  // window's lower end keeps its meaning for the boards that sent it.
+  logic edge_any;
+  logic [5:0] edge_least;
+
+  always_comb begin
+    edge_any = edge_noted;
+    edge_least = edge_count;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (edge_now[lane] && (!edge_any || edge_now_count[lane] < edge_least)) begin
+        edge_any = 1'b1;
+        edge_least = edge_now_count[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_noted <= 1'b0;
+      edge_count <= '0;
+    end else if (restart || !confirming) begin
+      edge_noted <= 1'b0;
+      edge_count <= '0;
+    end else begin
+      edge_noted <= edge_any;
+      edge_count <= edge_least;
+    end
+  end
+
   // check that a lane that joins without turning live leaves the joined state within two cycles
   for (genvar lane = 0; lane < LANES; lane++) begin : g_joined_check
     assert property (@(posedge clk) disable iff (!rst_n) !(joined[lane] && !live[lane] && $past(joined[lane] && !live[lane]) && $past(joined[lane] && !live[lane], 2)))
@@ -451,6 +488,10 @@ module cuttyhunk_release
   // times less than 2048 cycles apart.
   assert property (@(posedge clk) disable iff (!rst_n) release_valid && $past(release_valid) |-> WIDE_BITS'(release_time - $past(release_time)) < 24'd65536)
     else $error("release: R stepped by 1024 cycles or more in one cycle");
+
+  // check that T only advances while a note of the check is held
+  assert property (@(posedge clk) disable iff (!rst_n) confirming && edge_noted && $past(confirming && edge_noted) |-> time_floor == $past(time_floor) + CYCLE_TICKS)
+    else $error("release: time base moved while a note of the restart's check was held");
 
   // check that R is valid only with a time base
   assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> time_valid)
