@@ -317,7 +317,7 @@ Each front-end board must also keep its time stamps within the bounds of the int
 A board's stamps trail the leading board by at most 900 core cycles, and a lane's successive words lie less than 1024 cycles apart unless 192 cycles pass between them.
 The first word after ``rst_n`` comes from a board within 32 cycles of the leading board, and so does the first word that a lane takes once a restart's check of T has run 192 cycles with no word within 128 cycles of T. The words of disabled lanes count in that check, so the boards of disabled lanes should keep sending their markers.
 A lane's first word after a reset, an enable, a silence or a restart leads the leading board by less than 32 cycles.
-The same section names one case within these bounds that is known to go wrong, a restart after every board moved its stamps across the edge of the time base's window.
+Boards that move their stamps during a stop must move them by the same amount and keep them within 32 cycles of one another until the restart's check of T ends.
 ``rst_n`` and ``stop`` are asynchronous.
 
 Pad list

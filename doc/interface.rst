@@ -123,10 +123,10 @@ What a 16-bit stamp cannot settle is left to the boards, counted at the chip's p
 - A lane's successive words lie less than 1024 core cycles apart in time, unless 192 cycles or more pass between them.
 - The first word after ``rst_n`` comes from a board within 32 core cycles of the leading board. After a stop, so does the first word that a lane takes once the restart's check of the time base has run 192 cycles with no word within 128 cycles of it. The words of disabled lanes count in that check, so this bound matters only where every board has moved its stamps during the stop, or where the boards of the disabled lanes send nothing.
 - The first word of a lane that is not recent (after a lane reset, an enable, a silence of 192 cycles or a restart) leads the leading board's time by less than 32 core cycles.
+- Boards that move their stamps during a stop move them by the same amount, and their stamps then lie within 32 core cycles of one another until the restart's check of the time base ends.
 
 A recent lane's step forward, and a lane that lags in running, are bounded by nothing else.
-One case within these bounds is known to go wrong, and no run covers it.
-After a stop in which every board has moved its stamps, the words of the restart are placed against the time base kept through the stop until the check takes it again, so boards whose new stamps lie on both sides of the edge of its window (960 cycles behind it and 64 ahead) can be placed a stamp period apart.
+Boards that restart their stamps together can land at any phase of the time base, also on both sides of the edge of its window (960 cycles behind it and 64 ahead). The restart's check keeps their words in one stamp period (specification, Time base).
 
 The receiver writes a word into the lane FIFO on the rising edge of rxK_clk after the one that captures its last beat; rxK_clk may stop between words only after that edge.
 
@@ -445,7 +445,7 @@ Requests that meet
    * - stop released before the flush has ended
      - the restart waits for the end of the flush
    * - stop released after the end of the flush, with every board's stamps moved by the same amount during the stop (boards that restart their stamps together, say)
-     - the restart acts as after ``rst_n``, except that the time base keeps running until the restart's check takes it from a word after 192 cycles with no word within 128 cycles of it: R and both plates' progress times start afresh, every prompt and delayed pair among the singles of the restart is found and counted, and none is formed with a single from before the stop. A move that places the boards' words on both sides of the edge of the time base's window can place lanes a stamp period apart (Lane words)
+     - the restart acts as after ``rst_n``, except that the time base keeps running until the restart's check takes it from a word after 192 cycles with no word within 128 cycles of it: R and both plates' progress times start afresh, every prompt and delayed pair among the singles of the restart is found and counted, and none is formed with a single from before the stop. This holds at any phase of the move, also where the boards' words fall on both sides of the edge of the time base's window
    * - stop released after the end of the flush, with the other boards' stamps running on and one board up to 900 cycles behind them
      - that board's lane stays live while it trails the other lanes by no more than LAG_LIMIT; further behind it is stale by lag and its hits are counted in LATE of the lane, whichever board's word comes first; the other lanes restart as above
    * - stop released after the end of the flush, with only lanes enabled whose boards lag the others by up to 900 cycles, while the boards of the disabled lanes keep sending

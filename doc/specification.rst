@@ -140,9 +140,18 @@ T keeps running through stop, lane resets and disabled lanes, so the words of a 
 Because the boards may have moved their stamps during a stop, a restart starts a check of T.
 A word that lies no more than 128 cycles before T, or after it, confirms T and ends the check.
 The words that a disabled lane reads and discards are judged too, when they pass the receiver's checks and the lane is out of reset, because the boards of disabled lanes keep their time as well.
-Such a word confirms T in the same way, but never raises or takes it.
+Such a word confirms T when it lies no more than 128 cycles before T or less than 32 cycles after it, and it never raises or takes T.
 After 192 cycles of the check in which the lanes accept words and some lane is recent, but no word confirms T, the next word that a lane takes becomes T and the check ends.
 Outside this check no word takes T, so a lane that trails far behind in running, even alone, is a lagging lane and leaves T at the time that the other boards set.
+
+Boards that restart their stamps together land at any phase of T, so boards a few cycles apart can fall on both sides of the window's edge, where 64 cycles after T meets 960 cycles before it.
+The check therefore keeps such words in one stamp period.
+While it runs, the release unit notes every word that a lane takes in the first 64 cycles of the window, by its whole cycles after the window's lower end, and keeps the least of these counts.
+A word of the check, taken or discarded, that lies in the last 64 cycles of the window (at or after T) with more whole cycles after T than that least count lies less than 64 cycles before a noted word's stamp.
+It is placed 1,024 cycles earlier, in the noted word's stamp period, and it neither confirms nor raises T.
+This holds for a word taken in the same cycle as the noted word, and for recent lanes as well.
+The note is cleared when the check ends and at every restart.
+Within the bounds of the interface document (Lane words) no board lies less than 92 cycles across the edge from another while T is right, so the note never moves the word of a board that kept its time.
 
 The interface document (Lane words) gives the bounds within which the boards keep their stamps.
 They leave 60 cycles of the 960 and 32 of the 64 for the lanes' different transport delays and for T following a word late.
