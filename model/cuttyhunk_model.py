@@ -10,7 +10,9 @@ SUM_MAX = 4095
 RECENT_CYCLES = 192
 START_CYCLES = 256
 WINDOW_BEHIND = 960 * TICKS
+EDGE_CYCLES = 64
 CONFIRM_CYCLES = 128
+HEARD_AHEAD_CYCLES = 32
 ANCHOR_CYCLES = 192
 FOLLOW_CYCLES = 320
 STORE_DEPTH = 256
@@ -316,7 +318,7 @@ class Ingress:
         self.time = None
         self.time_cycle = cycle
         self.restart_count(cycle)
-        self.checking = False
+        self.end_check()
         self.time_log[0].append(cycle)
         self.time_log[1].append(None)
         self.epochs.append([cycle, None])
@@ -324,6 +326,15 @@ class Ingress:
     def restart_count(self, cycle):
         self.unconfirmed = 0
         self.count_cycle = cycle
+
+    def start_check(self, cycle):
+        self.restart_count(cycle)
+        self.checking = True
+        self.noted = None
+
+    def end_check(self):
+        self.checking = False
+        self.noted = None
 
     def advance_count(self, cycle):
         """Count the cycles up to this one in which the check of T runs, the lanes accept words and a lane is
@@ -356,7 +367,7 @@ class Ingress:
         if self.time is None:
             self.set_time(cycle, stamp)
             self.restart_count(cycle)
-            self.checking = False
+            self.end_check()
             self.epochs[-1][1] = cycle
             return stamp
 
@@ -364,23 +375,37 @@ class Ingress:
         now = self.time + (cycle - self.time_cycle) * TICKS
         wide = self.in_window(now, stamp)
 
-        # place a recent lane's word at or after L as well
-        if recent:
+        # move a word just below the window's upper end into a noted word's period, or place a recent lane's word at
+        # or after L
+        early = self.across_edge(now, wide)
+        if early:
+            wide -= STAMP_MOD
+        elif recent:
             wide = max(wide, state.last + (stamp - state.last) % STAMP_MOD)
 
         # take T after 192 counted cycles of a restart's check without a confirmation
         if self.checking and self.unconfirmed >= ANCHOR_CYCLES:
             self.set_time(cycle, wide)
-            self.checking = False
+            self.end_check()
             self.events.append((cycle, "T taken by lane %d" % lane))
             return wide
+        if early:
+            self.events.append((cycle, "lane %d placed a period early" % lane))
+            return wide
+
+        # note the least whole cycles after the window's lower end
+        if self.checking:
+            cycles = (wide - (now - WINDOW_BEHIND)) // TICKS
+            if cycles < EDGE_CYCLES:
+                self.noted = cycles if self.noted is None else min(self.noted, cycles)
+                self.events.append((cycle, "lane %d noted %d cycles into the window" % (lane, cycles)))
 
         # confirm T, and raise it to a later word
         if wide >= now - CONFIRM_CYCLES * TICKS:
             if self.checking:
                 self.events.append((cycle, "T confirmed by lane %d" % lane))
             self.unconfirmed = 0
-            self.checking = False
+            self.end_check()
         if wide > now:
             self.set_time(cycle, wide)
         return wide
@@ -391,23 +416,33 @@ class Ingress:
         floor = now - WINDOW_BEHIND
         return floor + (stamp - floor) % STAMP_MOD
 
+    def across_edge(self, now, place):
+        """Whether a word of the check placed in the last 64 cycles of the window has more whole cycles after T than
+        the least noted count, so that it lies less than 64 cycles before a noted word's stamp."""
+        if not self.checking or self.noted is None or not now <= place < now + EDGE_CYCLES * TICKS:
+            return False
+        return (place - now) // TICKS > self.noted
+
     def judge_discarded(self, cycle, lane, stamp):
-        """A disabled lane's word in a restart's check: it confirms T as a non-recent lane's word would, and never
-        moves T.
+        """A disabled lane's word in a restart's check: it confirms T from 128 cycles before it to 32 cycles after
+        it, unless it lies across the window's edge from a noted word, and never moves T.
 
         The model judges such words only while the lanes accept words, and a case whose outcome would hang on a
         word discarded during stop is refused."""
         if self.time is None or not self.checking:
             return
         now = self.time + (cycle - self.time_cycle) * TICKS
-        if self.in_window(now, stamp) < now - CONFIRM_CYCLES * TICKS:
+        place = self.in_window(now, stamp)
+        if not now - CONFIRM_CYCLES * TICKS <= place < now + HEARD_AHEAD_CYCLES * TICKS:
+            return
+        if self.across_edge(now, place):
             return
         if not self.accept:
             raise Ambiguous("%s: a word of disabled lane %d at cycle %d during stop lies within %d cycles of T"
                             % (self.scenario.name, lane, cycle, CONFIRM_CYCLES))
         self.advance_count(cycle)
         self.unconfirmed = 0
-        self.checking = False
+        self.end_check()
         self.events.append((cycle, "T confirmed by disabled lane %d" % lane))
 
     def receiver_error(self, lane, item, fields):
@@ -675,8 +710,7 @@ def run_ingress(scenario, timing):
             ingress.segment_starts.append(cycle)
             # T runs on through the stop, and a check of T starts
             ingress.reset_state()
-            ingress.restart_count(cycle)
-            ingress.checking = True
+            ingress.start_check(cycle)
             ingress.events.append((cycle, "restart"))
         ingress.settle(cycle)
         ingress.status_log.append((cycle, ingress.status()))

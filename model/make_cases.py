@@ -3347,13 +3347,208 @@ def phase_behind_together(case, rng, backlogs, reads):
             "check": check}
 
 
+# Restarts after which every board has moved its stamps by the same amount, so that boards a few cycles apart lie on
+# both sides of the edge of the window in which a lane places a stamp, where 64 cycles after T meets 960 cycles before
+# it. Each restart follows STRADDLE_BEFORE cycles of traffic, and the boards move STRADDLE_MOVE_AT cycles into the
+# stop. They send nothing from EDGE_CLEAR cycles before stop falls, the leading board sends the restart's first word
+# STRADDLE_FIRST cycles after it, and every board is back on the slot grid STRADDLE_QUIET cycles after it. The first
+# pair of the restart is STRADDLE_ENERGY keV on each plate, STRADDLE_PAIR_TICKS apart. PROMPT is sampled STRADDLE_READ
+# cycles after the restart, and traffic follows from STRADDLE_TRAFFIC cycles after it for STRADDLE_LENGTH cycles.
+STRADDLE_BEFORE = 200
+STRADDLE_MOVE_AT = 100
+STRADDLE_FIRST = 2
+STRADDLE_QUIET = 36
+STRADDLE_ENERGY = 500
+STRADDLE_PAIR_TICKS = 5
+STRADDLE_READ = 260
+STRADDLE_TRAFFIC = 330
+STRADDLE_LENGTH = 300
+
+# In the upper edge restart every board moves STRADDLE_MOVE cycles forward. Board 0 stamps its words BACKLOG_LATENCY
+# cycles behind its time and the others STRADDLE_BEHIND cycles, so that board 0's first hit lies beyond T + 64 under
+# every timing and its partner on lane 2 lies inside. Board 3 sends a marker STRADDLE_MARKER cycles after the restart.
+STRADDLE_MOVE = 72
+STRADDLE_BEHIND = 20
+STRADDLE_MARKER = 10
+
+# In the markers restart the boards' latencies are STRADDLE_LATENCIES cycles, they move STRADDLE_MARKERS_MOVE cycles
+# forward, and only markers go out until the traffic.
+# Every board is back on the slot grid STRADDLE_MARKERS_QUIET cycles after this restart, so that in the testbench board
+# 3's first marker lies at T + 64, just beyond the window, and a later one a cycle earlier, inside it. Where a marker
+# falls against T within a cycle also depends on the phases of the lane clocks.
+STRADDLE_LATENCIES = (6, 9, 12, 15)
+STRADDLE_MARKERS_MOVE = 73
+STRADDLE_MARKERS_QUIET = 44
+
+# In the lower edge restart every board's stamps move 952 cycles back, which in 16-bit stamps is the same as
+# STRADDLE_MOVE forward. Board 3's first hit lies 2 to 8 cycles inside the window's lower end, and the other boards
+# stamp their words STRADDLE_LOWER_BEHIND cycles behind their time, just beyond that end, so that board 1's partner
+# alone would be placed just before T + 64.
+STRADDLE_LOWER_BEHIND = 14
+
+
+def straddle_stop(case, rng, boards, lags, moved, note, quiet=STRADDLE_QUIET):
+    """Traffic with the boards' lags, then a stop in which they take the moved lags; returns the pairs and the
+    restart cycle."""
+    case.note(note)
+    start = case.now
+    boards.set(start + 20, lags)
+    first = start + 40
+    pairs = slot_traffic(rng, boards, first, first + STRADDLE_BEFORE, "before " + note, SLOT_PAIR_RATE,
+                         SLOT_SINGLE_RATE, fresh=range(4))
+
+    # stop, flush, move every board and restart
+    stop = first + STRADDLE_BEFORE + 100
+    case.wait(stop)
+    case.pin("stop", 1)
+    case.read(M.STATUS, M.STATUS_FLUSH_DONE | M.STATUS_FLUSH,
+              M.STATUS_FLUSH_DONE | M.STATUS_FLUSH | M.STATUS_ACCEPT | 0xFF)
+    restart = case.now + 10
+    boards.set(stop + STRADDLE_MOVE_AT, moved)
+    boards.forbid(range(4), stop - EDGE_CLEAR, restart + EDGE_CLEAR)
+    boards.silent(restart - EDGE_CLEAR, restart + quiet)
+    case.wait(restart)
+    case.pin("stop", 0)
+    return pairs, restart
+
+
+def straddle_pair(case, rng, boards, lead, partner, send):
+    """A hit of the leading board at send, stamped with its present time, and a partner STRADDLE_PAIR_TICKS later on
+    the other plate, sent once its board's time reaches it; returns the pair."""
+    time = boards.present(lead, send)
+    case.boards[lead].word(send, M.encode_word(2 * lead + rng.randrange(2), rng.randrange(23), rng.randrange(23),
+                                               time, STRADDLE_ENERGY), note="straddle lead")
+    later = send
+    while boards.present(partner, later) < time + STRADDLE_PAIR_TICKS:
+        later += 1
+    case.boards[partner].word(later, M.encode_word(2 * partner + rng.randrange(2), rng.randrange(23),
+                                                   rng.randrange(23), time + STRADDLE_PAIR_TICKS, STRADDLE_ENERGY),
+                              note="straddle partner")
+    if lead < 2:
+        return (False, time, time + STRADDLE_PAIR_TICKS)
+    return (False, time + STRADDLE_PAIR_TICKS, time)
+
+
+def straddle_after(case, rng, boards, restart, note):
+    """PROMPT sampled after the restart's first pair, and traffic; returns the traffic's pairs and end."""
+    case.wait(restart + STRADDLE_READ - SPI_READ_SAMPLE)
+    case.read(M.COUNTER_BASE + M.COUNTER["PROMPT"], model=counter_check(M.COUNTER["PROMPT"]))
+    first = restart + STRADDLE_TRAFFIC
+    pairs = slot_traffic(rng, boards, first, first + STRADDLE_LENGTH, note, SLOT_PAIR_RATE, SLOT_SINGLE_RATE,
+                         fresh=range(4))
+    end = first + STRADDLE_LENGTH + 4 * SLOT_CYCLES
+    case.wait(end)
+    return pairs, end
+
+
+def straddle_check(case, boards, name, start, restart, end, before, pair, after):
+    """Check that every hit from start to end is stored, that the pairs before the stop and after the restart are
+    found, the restart's first pair as an event, that no word confirms T until a word takes it and that R never steps
+    by 1024 cycles; returns the model's figures."""
+
+    def check(model):
+        decisions = [(item.note, what) for item, what in model.ingress.decisions
+                     if isinstance(item, M.LaneWord) and start <= item.send < end and item.note != "marker"]
+        wrong = [(note, what) for note, what in decisions if what != "stored"]
+        if wrong:
+            raise CaseError("lagging %s: %d hits taken wrongly, the first %s" % (name, len(wrong), wrong[0]))
+        found = found_pairs(model, before, boards.wide_base(model, start))
+        base = boards.wide_base(model, restart)
+        planned = ([pair] if pair else []) + after
+        found += found_pairs(model, planned, base)
+        if found != len(before) + len(planned):
+            raise CaseError("lagging %s: %d of %d pairs found" % (name, found, len(before) + len(planned)))
+        if pair:
+            _delayed, early, later = pair
+            events = [e for e in model.events if not e.delayed and e.single0.time - base == early
+                      and e.single1.time - base == later]
+            counted = phase_counts(model, "PROMPT", restart, restart + STRADDLE_READ)
+            if len(events) != 1 or len(counted) != 1:
+                raise CaseError("lagging %s: the first pair gives %d events and %d PROMPT counts before cycle %d"
+                                % (name, len(events), len(counted), restart + STRADDLE_READ))
+        step = largest_step(model, restart, end)
+        if step[0] >= M.STAMP_MOD:
+            raise CaseError("lagging %s: R moves %d ticks at cycle %d" % ((name,) + step))
+        marks = [(cycle, what) for cycle, what in model.ingress.events if restart <= cycle < end]
+        shifted = [what.split()[1] for _cycle, what in marks if what.endswith("period early")]
+        noted = [what.split()[1] for _cycle, what in marks if " noted " in what]
+        ended = [(cycle, what) for cycle, what in marks if what.startswith("T ")]
+        if not ended or not ended[0][1].startswith("T taken"):
+            raise CaseError("lagging %s: the check of T ends with %s" % (name, ended[:1]))
+        return ("%d words noted (lanes %s), %d placed a period early (lanes %s), %s at cycle %d, %d pairs found, "
+                "R steps at most %.1f cycles" % (len(noted), "".join(sorted(set(noted))), len(shifted),
+                                                 "".join(sorted(set(shifted))), ended[0][1], ended[0][0], found,
+                                                 step[0] / M.TICKS))
+
+    return check
+
+
+def straddle_upper(case, rng, boards, frame):
+    """Board 0's first hit beyond the window's upper end, its partner and the other boards inside it."""
+    behind = STRADDLE_BEHIND - BACKLOG_LATENCY
+    moved = {lane: frame - STRADDLE_MOVE + (0 if lane == 0 else behind) for lane in range(4)}
+    start = case.now
+    before, restart = straddle_stop(case, rng, boards, {lane: frame for lane in range(4)}, moved, "upper edge")
+    pair = straddle_pair(case, rng, boards, 0, 2, restart + STRADDLE_FIRST)
+    marker = restart + STRADDLE_MARKER
+    case.boards[3].word(marker, marker_word(3, boards.present(3, marker)), note="marker")
+    after, end = straddle_after(case, rng, boards, restart, "upper edge")
+    print("  upper edge: restart at cycle %d, the boards %d cycles forward, board 0 %d cycles ahead of the others"
+          % (restart, STRADDLE_MOVE, behind))
+    return straddle_check(case, boards, "upper edge", start, restart, end, before, pair, after), moved[0]
+
+
+def straddle_markers(case, rng, boards, frame):
+    """Markers alone around a restart after which every board's first marker lies beyond the upper end."""
+    lags = {lane: frame + STRADDLE_LATENCIES[lane] - BACKLOG_LATENCY for lane in range(4)}
+    moved = {lane: lags[lane] - STRADDLE_MARKERS_MOVE for lane in range(4)}
+    start = case.now
+    before, restart = straddle_stop(case, rng, boards, lags, moved, "marker edge", STRADDLE_MARKERS_QUIET)
+    lead = restart + STRADDLE_FIRST
+    case.boards[0].word(lead, marker_word(0, boards.present(0, lead)), note="marker")
+    after, end = straddle_after(case, rng, boards, restart, "marker edge")
+    print("  marker edge: restart at cycle %d, the boards %d cycles forward with latencies %s"
+          % (restart, STRADDLE_MARKERS_MOVE, STRADDLE_LATENCIES))
+    return straddle_check(case, boards, "marker edge", start, restart, end, before, None, after), moved[0]
+
+
+def straddle_lower(case, rng, boards, frame):
+    """Board 3's first hit just inside the window's lower end, its partner and the other boards just beyond it."""
+    behind = STRADDLE_LOWER_BEHIND - BACKLOG_LATENCY
+    moved = {lane: frame - STRADDLE_MOVE + (0 if lane == 3 else behind) for lane in range(4)}
+    start = case.now
+    before, restart = straddle_stop(case, rng, boards, {lane: frame for lane in range(4)}, moved, "lower edge")
+    pair = straddle_pair(case, rng, boards, 3, 1, restart + STRADDLE_FIRST)
+    after, end = straddle_after(case, rng, boards, restart, "lower edge")
+    print("  lower edge: restart at cycle %d, board 3 %d cycles ahead of the others" % (restart, behind))
+    return straddle_check(case, boards, "lower edge", start, restart, end, before, pair, after), moved[3]
+
+
+def phase_straddled_restarts(case, rng, backlogs, reads):
+    """Restarts after which the boards lie on both sides of the edge of T's window."""
+    start = case.now
+    boards = slot_grid(case, backlogs)
+    frame = 0
+    checks = []
+    for edge in (straddle_upper, straddle_markers, straddle_lower):
+        check, frame = edge(case, rng, boards, frame)
+        checks.append(check)
+
+    def check(model):
+        return "; ".join(part(model) for part in checks)
+
+    return {"name": "straddled restarts", "start": start, "end": case.now, "pairs": None, "check": check}
+
+
 LAGGING_PHASES = [phase_lagging_four, phase_reset_lagging, phase_alone_behind, phase_alone_catching_up,
-                  phase_every_lane_out, phase_alone_far_behind, phase_lone_restart, phase_behind_together]
+                  phase_every_lane_out, phase_alone_far_behind, phase_lone_restart, phase_behind_together,
+                  phase_straddled_restarts]
 
 
 def case_lagging(phases=LAGGING_PHASES):
-    """Boards that lag and catch up, a lane alone and every lane out, in running and after rst_n."""
-    case = Case("lagging", seed=37, watchdog=28000)
+    """Boards that lag and catch up, a lane alone and every lane out, in running and after rst_n, and restarts
+    across the edge of the time base's window."""
+    case = Case("lagging", seed=37, watchdog=32000)
     rng = case.random
     case.note("backlogs")
     case.standard_start()
