@@ -3386,6 +3386,13 @@ STRADDLE_MARKERS_QUIET = 44
 # alone would be placed just before T + 64.
 STRADDLE_LOWER_BEHIND = 14
 
+# In the inside restart every board moves STRADDLE_INSIDE_MOVE cycles forward and board 2 leads, stamping its words
+# BACKLOG_LATENCY cycles behind its time and the others STRADDLE_BEHIND. Its first hit is the restart's first word
+# and must lie at least STRADDLE_INSIDE_MARGIN cycles inside the window's last 64 cycles under every timing, where
+# with no word noted it confirms and raises T. Its partner comes from board 0.
+STRADDLE_INSIDE_MOVE = 36
+STRADDLE_INSIDE_MARGIN = 16
+
 
 def straddle_stop(case, rng, boards, lags, moved, note, quiet=STRADDLE_QUIET):
     """Traffic with the boards' lags, then a stop in which they take the moved lags; returns the pairs and the
@@ -3441,10 +3448,11 @@ def straddle_after(case, rng, boards, restart, note):
     return pairs, end
 
 
-def straddle_check(case, boards, name, start, restart, end, before, pair, after):
+def straddle_check(case, boards, name, start, restart, end, before, pair, after, confirmed=None):
     """Check that every hit from start to end is stored, that the pairs before the stop and after the restart are
-    found, the restart's first pair as an event, that no word confirms T until a word takes it and that R never steps
-    by 1024 cycles; returns the model's figures."""
+    found, the restart's first pair as an event, that no word confirms T until a word takes it, or else that the
+    confirming lane's first hit does so as the restart's first word, and that R never steps by 1024 cycles; returns
+    the model's figures."""
 
     def check(model):
         decisions = [(item.note, what) for item, what in model.ingress.decisions
@@ -3473,12 +3481,28 @@ def straddle_check(case, boards, name, start, restart, end, before, pair, after)
         shifted = [what.split()[1] for _cycle, what in marks if what.endswith("period early")]
         noted = [what.split()[1] for _cycle, what in marks if " noted " in what]
         ended = [(cycle, what) for cycle, what in marks if what.startswith("T ")]
-        if not ended or not ended[0][1].startswith("T taken"):
+        expected = "T taken" if confirmed is None else "T confirmed by lane %d" % confirmed
+        if not ended or not ended[0][1].startswith(expected):
             raise CaseError("lagging %s: the check of T ends with %s" % (name, ended[:1]))
-        return ("%d words noted (lanes %s), %d placed a period early (lanes %s), %s at cycle %d, %d pairs found, "
-                "R steps at most %.1f cycles" % (len(noted), "".join(sorted(set(noted))), len(shifted),
-                                                 "".join(sorted(set(shifted))), ended[0][1], ended[0][0], found,
-                                                 step[0] / M.TICKS))
+        figures = ("%d words noted (lanes %s), %d placed a period early (lanes %s), %s at cycle %d, %d pairs found, "
+                   "R steps at most %.1f cycles" % (len(noted), "".join(sorted(set(noted))), len(shifted),
+                                                    "".join(sorted(set(shifted))), ended[0][1], ended[0][0], found,
+                                                    step[0] / M.TICKS))
+        if confirmed is None:
+            return figures
+
+        # check that the confirming hit is the restart's first word, well inside the window's last 64 cycles
+        cycle = ended[0][0]
+        taken = {id(item) for item, what in model.ingress.decisions if what != "discarded"}
+        first = sorted((arrival, lane, item.note) for lane in range(4)
+                       for arrival, item in M.lane_arrivals(model.scenario, lane, model.timing)
+                       if restart <= arrival <= cycle and id(item) in taken)
+        if [(lane, note) for _arrival, lane, note in first] != [(confirmed, "straddle lead")]:
+            raise CaseError("lagging %s: words taken up to T's confirmation at cycle %d: %s" % (name, cycle, first))
+        after_base = model.ingress.time_at(cycle) - model.ingress.time_at(cycle - 1) - M.TICKS
+        if not STRADDLE_INSIDE_MARGIN * M.TICKS <= after_base < (M.EDGE_CYCLES - STRADDLE_INSIDE_MARGIN) * M.TICKS:
+            raise CaseError("lagging %s: lane %d's first hit lies %d ticks after T" % (name, confirmed, after_base))
+        return figures + ", lane %d's first hit %.1f cycles after T" % (confirmed, after_base / M.TICKS)
 
     return check
 
@@ -3524,13 +3548,27 @@ def straddle_lower(case, rng, boards, frame):
     return straddle_check(case, boards, "lower edge", start, restart, end, before, pair, after), moved[3]
 
 
+def straddle_inside(case, rng, boards, frame):
+    """Board 2's first hit inside the window's last 64 cycles, with nothing noted at its lower end."""
+    behind = STRADDLE_BEHIND - BACKLOG_LATENCY
+    moved = {lane: frame - STRADDLE_INSIDE_MOVE + (0 if lane == 2 else behind) for lane in range(4)}
+    start = case.now
+    before, restart = straddle_stop(case, rng, boards, {lane: frame for lane in range(4)}, moved, "inside edge")
+    pair = straddle_pair(case, rng, boards, 2, 0, restart + STRADDLE_FIRST)
+    after, end = straddle_after(case, rng, boards, restart, "inside edge")
+    print("  inside edge: restart at cycle %d, the boards %d cycles forward, board 2 %d cycles ahead of the others"
+          % (restart, STRADDLE_INSIDE_MOVE, behind))
+    return (straddle_check(case, boards, "inside edge", start, restart, end, before, pair, after, confirmed=2),
+            moved[2])
+
+
 def phase_straddled_restarts(case, rng, backlogs, reads):
     """Restarts after which the boards lie on both sides of the edge of T's window."""
     start = case.now
     boards = slot_grid(case, backlogs)
     frame = 0
     checks = []
-    for edge in (straddle_upper, straddle_markers, straddle_lower):
+    for edge in (straddle_upper, straddle_markers, straddle_lower, straddle_inside):
         check, frame = edge(case, rng, boards, frame)
         checks.append(check)
 
