@@ -1,19 +1,19 @@
 name,figure,value
 cuttyhunk,bench_catchup_hits_per_cycle,1
 cuttyhunk,bench_cycles,16736
-cuttyhunk,cell_area_um2,1.41097e+06
+cuttyhunk,cell_area_um2,1.42036e+06
 cuttyhunk,core_area_um2,4.0082e+06
 cuttyhunk,die_area_um2,7.59002e+06
-cuttyhunk,excepted_endpoints,30975
+cuttyhunk,excepted_endpoints,30989
 cuttyhunk,exceptions,21
-cuttyhunk,hold_slack_ns,0.072658
+cuttyhunk,hold_slack_ns,0.083535
 cuttyhunk,max_delays_ns,45
 cuttyhunk,period_ns,7.5
-cuttyhunk,power_mw,40.6567
-cuttyhunk,setup_slack_ns,0.368683
-cuttyhunk,synth_cells,48136
-cuttyhunk,timed_endpoints,92292
-cuttyhunk,wire_length_um,3.93472e+06
+cuttyhunk,power_mw,40.8264
+cuttyhunk,setup_slack_ns,0.426744
+cuttyhunk,synth_cells,48908
+cuttyhunk,timed_endpoints,92334
+cuttyhunk,wire_length_um,3.93073e+06
 cuttyhunk-eco,bench_catchup_hits_per_cycle,1
 cuttyhunk-eco,bench_cycles,16736
 cuttyhunk-eco,cell_area_um2,1.38955e+06
