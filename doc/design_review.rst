@@ -387,3 +387,8 @@ Every fix stands in the specification, the interface document or the integration
      - moderate
      - The ring's two supplies stand 5 um apart (specification, Power), and the project's own check ``wide_spacing`` runs the rule on the GDS without shielding in every ``make signoff``. Release 3.7.
      - own check ``wide_spacing``, which finds the two places at (1377.60, 358.50) and (1377.60, 2397.12) in the GDS of release 3.6 and none in that of release 3.7, and its fault test in ``make checks-test``
+   * - S23
+     - During a stop every board moved its stamps 69 cycles forward. Board 0 stamped its words 6 cycles behind its time and the other boards 20, so board 0's hit, the restart's first word, lay just beyond T + 64 cycles and was placed 1,024 cycles early, while a marker of a third board lay inside the window, confirmed and raised T, and placed the plate 1 partner in the right period. The prompt pair was never formed. With markers alone and a move of 73 cycles every lane joined a stamp period early, and when a later marker fell a tick inside the window R stepped 1,024 cycles in one cycle.
+     - serious
+     - While the restart's check runs, the words taken in the window's first 64 cycles are noted, and a word in its last 64 cycles that lies less than 64 cycles before a noted word is placed in that word's stamp period and neither confirms nor raises T. A discarded word confirms T only up to 32 cycles after it, and boards that move their stamps during a stop move them alike and stay within 32 cycles of one another (Time base; interface document, Lane words). Release 3.8.
+     - bench ``lagging``, its ninth phase (three restarts after every board moved its stamps alike: the leading board's hit beyond the edge first, markers alone, and the lower-edge order), which fails on the RTL of release 3.7 at the first restart's missing event and fires the assertion on R's steps in the second

@@ -5,15 +5,17 @@ Cuttyhunk-CP is the coincidence processor of a dual-plate breast PET scanner, bu
 It takes hits from four front-end boards over source-synchronous lanes and sends coincidence events to the acquisition board, and an SPI port configures it and reads its counters.
 The pins, events and registers are given in the interface document, and the behaviour, clocking and floorplan in the specification.
 
-These notes describe release 3.7, and every figure below names the run that gave it.
-Release 3.7 repairs the spacing of the core ring of release 3.6 (design review, row S22).
-It keeps the RTL of release 3.6, and the flow lays it out anew from the power grid on, from the code of commit 5107df2.
+These notes describe release 3.8, and every figure below names the run that gave it.
+Release 3.8 changes the RTL of the lane ingress and the release unit, so that the check of the time base that a restart starts keeps the words on both sides of its window's edge in one stamp period (design review, row S23).
+The flow lays it out anew from synthesis on, from the code of commit b1116e1, and the layout keeps the core ring of release 3.7, whose two supplies stand 5 um apart (design review, row S22).
 The RTL of release 3.6 repairs the time base, the release time and the width of the times after the lane ingress of release 3.5, which lost or misordered hits while the boards kept within their bounds (design review, rows S19 to S21).
 The lane ingress and the release unit keep a time base T (specification, Lane ingress, Release time and Time base).
 A lane that is not recent places its word in the window from 960 cycles before T to 64 cycles after it.
 A recent lane places its word at the earliest time with the word's stamp that lies at or after both the start of that window and the lane's own last time, however far after T that is.
 A word later than T raises T to its time.
-T runs on through stop, and a word takes it only in the check that a restart starts, in which the words that disabled lanes discard confirm it too.
+T runs on through stop, and a word takes it only in the check that a restart starts, in which the words that disabled lanes discard confirm it too, though not when they lie 32 cycles or more after T.
+While that check runs, the words taken in the first 64 cycles of the window are noted, and a word in its last 64 cycles that lies less than 64 cycles before a noted word neither confirms nor raises T.
+If a lane takes such a word, it is placed 1,024 cycles earlier, in the noted word's stamp period.
 A lane is stale by lag only when it trails the leading lane by more than LAG_LIMIT, however far every board trails T.
 The stores, engines, selectors and pairing unit keep the low 18 bits of each time, so a step of R by up to about 1,000 cycles leaves every stored hit in order.
 R holds while a lane that has joined is not yet live, and while no lane is joined and recent R follows T less 320 cycles.
@@ -22,7 +24,7 @@ Clock gates stop the clocks of the busy register groups (specification, Clock ga
 The block is closed, signed off and handed off on the IHP SG13G2 kit's own timing views, where releases up to 3.1 used the OpenROAD platform's copies (see Timing views).
 The clock tree's leaves are ``sg13g2_buf_1`` to ``sg13g2_buf_4``, sized for a slew of 120 ps at the registers, with inverter pairs or buffers above them.
 Each SRAM's clock pin is hung on the tree 0.40 ns ahead of the latest ``core_clk`` register, but never more than 0.02 ns ahead of that aim, which spares delay cells on the SRAM inputs (specification, Clock tree targets).
-The ``core_clk`` insertion from the pad is 2.472 ns and its skew, which counts the SRAMs' clock pins, 0.534 ns at the slow corner against the specification's 0.6 ns, and 1.027 and 0.215 ns at the fast corner (5107df2 clock report).
+The ``core_clk`` insertion from the pad is 2.390 ns and its skew, which counts the SRAMs' clock pins, 0.485 ns at the slow corner against the specification's 0.6 ns, and 1.002 and 0.196 ns at the fast corner (b1116e1 clock report).
 The layout reads the kit's SRAM views, whose read data pins carry the 64 fF capacitance limit that sign-off reads, and the hold repair keeps the constraints' 50 ps hold uncertainty at the SRAMs' clock pins.
 Placement spreads the cells to a density of 0.80, and slews, loads and fanout are repaired once, after the clock tree (specification, Clock tree targets and Area).
 The layout tool's noise cures are off, and no analysis of the project or of sign-off judges crosstalk, which stands as a weakness (specification, Area).
@@ -30,9 +32,9 @@ The scan stitching keeps the two stages of each synchronizer in order on its cha
 The flow places 86 clusters of spare cells before global placement, none of them in use in this release, and repairs the routed layout on extracted parasitics.
 The GDS merge adds an own Metal1 fill of 1 um squares, 0.45 um from the wires and 1 um from transistors, and the kit's filler adds the top metals and the room left.
 The release must also keep a positive setup slack at the slow corner with every wire capacitance a tenth higher (``make margins``).
-The release run of commit 5107df2 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.7").
+The release run of commit b1116e1 is the recording sign-off of that layout from a clean clone (``make signoff`` with ``--record``, run record "Release 3.8").
 It gave SIGNOFF PASS with 29 checks passed and 5 not applicable.
-The project's own scripts ended CHECKS OPEN on the size report alone, because the core utilization of 53.80% lies outside the specification's window of 52.0% +- 0.5, and ``signoff/pending`` lists that miss (see What was run).
+The project's own scripts ended CHECKS OPEN on the size report alone, because the core utilization of 54.03% lies outside the specification's window of 52.0% +- 0.5, and ``signoff/pending`` lists that miss (see What was run).
 The hand-off views of that run were written from the flow's final database with ``make handoff``.
 The notes of earlier releases stand at their commits, which the release notes list.
 
@@ -79,9 +81,9 @@ The three corners are the kit's slow corner (1.08 V core, 3.0 V I/O, 125 C), typ
 Timing views
 ------------
 
-Release 3.7 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
+Release 3.8 was closed, signed off and handed off on the IHP SG13G2 kit's own Liberty under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the cells at revision 0.1.4, the pads at revision 0.0.1 and the SRAM at 1.0.4.
 The flow's view table (``flow/views.txt``) names them by corner for synthesis, the layout, the project's own reports and the hand-off, and sign-off's configuration names the same files.
-The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit 5107df2 read the files below.
+The sign-off timing, the hand-off Liberty and the data sheet of the release run of commit b1116e1 read the files below.
 
 .. list-table::
    :header-rows: 1
@@ -111,31 +113,31 @@ The kit's cell LEF differs from the platform's only in its bus bit characters, a
 The kit's pad LEF has another corner site and 1 um wide obstructions over the 1 um filler, where the platform's are 80 um wide.
 None of these differences would change what the flow builds or what the checks read (run record "Timing views of the kit").
 The kit's pad Liberty also adds the analog pad ``sg13g2_IOPadAnalog``, which no instance of the chip uses.
-The final DEF and the hand-off netlist of the release run of commit 5107df2 hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
+The final DEF and the hand-off netlist of the release run of commit b1116e1 hold 79 pads of six kinds (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA`` and the four supply pads) and no ``sg13g2_IOPadAnalog``.
 
-``make liberty-probe`` times the 3.7 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
+``make liberty-probe`` times the 3.8 layout on the platform's older views, with the sign-off parasitics of the same final DEF.
 It is an analysis only, since sign-off and the hand-off read the kit's views.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Kit's views (5107df2 sign-off)
-     - Platform's views (``make liberty-probe`` on the 5107df2 build)
+     - Kit's views (b1116e1 sign-off)
+     - Platform's views (``make liberty-probe`` on the b1116e1 build)
    * - setup, functional mode, slow corner
-     - +0.369 ns
-     - +0.597 ns
+     - +0.427 ns
+     - +0.648 ns
    * - hold, functional mode, fast corner
-     - +0.073 ns
      - +0.084 ns
+     - +0.101 ns
    * - setup, shift mode, slow corner
-     - +0.628 ns
-     - +0.678 ns
+     - +0.630 ns
+     - +0.676 ns
    * - hold, shift mode, fast corner
-     - +0.073 ns
      - +0.084 ns
+     - +0.101 ns
 
-On the platform's views the worst functional setup check at the slow corner is the release unit's path that is also the worst on the kit's views (see What was run).
+On the platform's views the worst functional setup check at the slow corner is the path of the pairing unit's delayed search that is also the worst on the kit's views (see What was run).
 
 Supplies
 --------
@@ -185,29 +187,29 @@ The specification holds the static IR drop to 3% of the supply on each rail at t
      - Value
      - Run
    * - power at the workload, all supplies
-     - 40.66 mW
-     - 5107df2 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
+     - 40.83 mW
+     - b1116e1 sign-off, workload bench, functional mode, typical corner, 125.5 us of activity
    * - of which the pads
-     - 11.07 mW
-     - 5107df2 sign-off, as above
+     - 11.06 mW
+     - b1116e1 sign-off, as above
    * - of which the standard cells and the SRAMs, the load of the drop analysis on ``VDD``
-     - 29.59 mW
-     - 5107df2 sign-off, as above, the total less the pads
+     - 29.77 mW
+     - b1116e1 sign-off, as above, the total less the pads
    * - of which the clock network
-     - 10.31 mW
-     - 5107df2 sign-off, as above
+     - 10.29 mW
+     - b1116e1 sign-off, as above
    * - of which the eight SRAMs (estimate)
      - 0.54 mW
-     - 5107df2 sign-off, as above, from the SRAM's typical Liberty power tables
+     - b1116e1 sign-off, as above, from the SRAM's typical Liberty power tables
    * - leakage
      - 0.019 mW
-     - 5107df2 sign-off, as above
+     - b1116e1 sign-off, as above
    * - worst static IR drop on ``VDD``
-     - 0.156% (1.87 mV), at a buffer (``sg13g2_buf_8``) of the ``core_clk`` tree, at (1357, 1606) um
-     - 5107df2 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
+     - 0.160% (1.92 mV), at a buffer (``sg13g2_buf_16``) of the ``core_clk`` tree, at (1529, 812) um
+     - b1116e1 sign-off, the load above, ideal sources at the 8 ``VDD`` pads
    * - worst static IR drop on ``VSS``
-     - 0.161% (1.94 mV), at a register (``sg13g2_sdfrbpq_1``) of the throughput probe of plate 1's cluster engine, at (1349, 1602) um
-     - 5107df2 sign-off, ideal sources at the 8 ``VSS`` pads
+     - 0.164% (1.97 mV), at a leaf buffer (``sg13g2_buf_4``) of the ``core_clk`` tree, at (1510, 809) um
+     - b1116e1 sign-off, ideal sources at the 8 ``VSS`` pads
 
 The drop analysis sees each SRAM only through its abstract, as a load at its supply pins, so the drop inside the SRAMs is not analysed and the two drop figures are estimates for the SRAMs' share.
 The pads' own current is left out of the drop, and ``IOVDD`` and ``IOVSS`` were not analysed, since they feed no logic cell or macro.
@@ -256,24 +258,24 @@ The data sheet gives the shortest high and low time that each clock's pins allow
      - Run
    * - ``core_clk``
      - slow
-     - 0.86 ns
-     - 1.15 ns
-     - 5107df2 hand-off data sheet
+     - 0.88 ns
+     - 1.16 ns
+     - b1116e1 hand-off data sheet
    * - ``core_clk``
      - fast
      - 0.36 ns
      - 0.49 ns
-     - 5107df2 hand-off data sheet
+     - b1116e1 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - slow
      - no bound
-     - 1.05 to 1.12 ns
-     - 5107df2 hand-off data sheet
+     - 1.04 to 1.10 ns
+     - b1116e1 hand-off data sheet
    * - ``rx0_clk`` to ``rx3_clk``
      - fast
      - no bound
-     - 0.43 to 0.47 ns
-     - 5107df2 hand-off data sheet
+     - 0.43 to 0.46 ns
+     - b1116e1 hand-off data sheet
 
 Reset and stop
 ~~~~~~~~~~~~~~
@@ -324,7 +326,7 @@ Pad list
 --------
 
 The hand-off's ``cuttyhunk_pads.csv`` lists all 79 pads.
-The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit 5107df2 (``make handoff``).
+The south side below is an excerpt of the list that ``scripts/pad_list.py`` wrote from the final DEF of the release run of commit b1116e1 (``make handoff``).
 Coordinates are the bond pad centres in um, from the die's southwest corner.
 
 .. csv-table::
@@ -368,11 +370,11 @@ Both shift and capture are timed at 25 MHz in the shift mode constraints.
 The ``rxK_clk`` and ``spi_sck`` pins are not used in test mode.
 
 In test mode the lane capture registers take ``core_clk`` through their lane's test mux, about 3 ns after the ``core_clk`` edge at its pin at the slow corner for the east lanes (specification, Modes and test).
-The clock report of the release run of commit 5107df2 does not measure that arrival, since it times functional mode only.
-The data sheet's shift-mode hold paths of the same run put it at 2.21 ns on lane 2 and 2.34 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (5107df2 hand-off data sheet, late arrival with the hand-off's own parasitics).
+The clock report of the release run of commit b1116e1 does not measure that arrival, since it times functional mode only.
+The data sheet's shift-mode hold paths of the same run put it at 1.96 ns on lane 2 and 2.53 ns on lane 3 after the edge at the ``core_clk`` pin at the slow corner (b1116e1 hand-off data sheet, late arrival with the hand-off's own parasitics).
 Each of them takes its data through the test input of its delay mux, a branch of its own that the shift-mode hold repair fills with delay, so you may change the lane inputs at the ``core_clk`` edge at the pins.
 Functional mode never selects that branch.
-Through it the lane capture registers meet hold in shift mode from the lane pins by +0.57 ns at the slow corner and +0.25 ns at the fast corner, both on lane 0 (5107df2 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
+Through it the lane capture registers meet hold in shift mode from the lane pins by +0.62 ns at the slow corner and +0.25 ns at the fast corner, both on lane 2 (b1116e1 hand-off data sheet, with the hand-off's own parasitics), and the data sheet gives the lane inputs' times at the pins (see Data-sheet timing).
 
 The sign-off times shift and capture together in shift mode, and found these worst slacks.
 
@@ -385,30 +387,30 @@ The sign-off times shift and capture together in shift mode, and found these wor
      - Fast
      - Run
    * - setup at the registers
-     - +4.362 ns
-     - +6.038 ns
-     - +6.961 ns
-     - 5107df2 sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
+     - +4.882 ns
+     - +6.324 ns
+     - +7.143 ns
+     - b1116e1 sign-off, from the ``scan_en`` pin to the scan enable of the ``tx_clk`` forwarding register at every corner
    * - setup at the outputs
-     - +0.628 ns
-     - +3.743 ns
-     - +5.340 ns
-     - 5107df2 sign-off, ``spi_miso`` at every corner
+     - +0.630 ns
+     - +3.730 ns
+     - +5.320 ns
+     - b1116e1 sign-off, ``spi_miso`` at every corner
    * - hold at the registers and SRAMs
-     - +0.264 ns
-     - +0.138 ns
-     - +0.073 ns
-     - 5107df2 sign-off, from the SRAM read pointer of store 1 to its SRAM's address pin ``A_ADDR[4]`` at the slow and typical corners, and from the SRAM write pointer of store 1 to its SRAM's address pin ``A_ADDR[3]`` at the fast corner
+     - +0.279 ns
+     - +0.156 ns
+     - +0.084 ns
+     - b1116e1 sign-off, from bit 1 of the SPI port's request address to bit 33 of its request register at the slow and typical corners, and from the SRAM write pointer of store 5 to its SRAM's address pin ``A_ADDR[0]`` at the fast corner
    * - hold at the outputs
-     - +6.231 ns
-     - +3.622 ns
-     - +2.384 ns
-     - 5107df2 sign-off, ``tx_valid`` at every corner
+     - +6.071 ns
+     - +3.520 ns
+     - +2.312 ns
+     - b1116e1 sign-off, ``tx_data[3]`` at the slow corner and ``tx_data[4]`` at the typical and fast corners
    * - recovery
-     - +12.098 ns
-     - +15.221 ns
-     - +16.964 ns
-     - 5107df2 sign-off, ``rst_n`` to the recent timer of lane 2's ingress at every corner
+     - +12.832 ns
+     - +15.674 ns
+     - +17.217 ns
+     - b1116e1 sign-off, ``rst_n`` to a register of entry 42 of the pairing unit's queue 1 at every corner
 
 .. list-table::
    :header-rows: 1
@@ -421,13 +423,13 @@ The sign-off times shift and capture together in shift mode, and found these wor
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 7,513, with 7 lockup latches
-     - 5107df2, scan shift simulation of the final netlist
+     - 7,516, with 7 lockup latches
+     - b1116e1, scan shift simulation of the final netlist
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 7,512
-     - 5107df2, scan shift simulation of the final netlist
+     - 7,516
+     - b1116e1, scan shift simulation of the final netlist
 
 The 86 spare flip-flops are on no chain, and both chains shifted without a mismatch in that simulation.
 
@@ -437,7 +439,7 @@ Lane report
 The lane report (``make lane-report``) derives each lane's data-valid window at the pins from the functional constraints on the routed layout.
 Setup and hold are the times that ``rxK_frame`` and ``rxK_data[3:0]`` must be stable before and after the capturing rising edge of ``rxK_clk``.
 Start and end place that window after the launching falling edge, against the 2.0 to 8.0 ns that the board gives, which is the 6.0 ns between its changes.
-The figures below come from the final database of the release run of commit 5107df2, with the sign-off parasitics of that run.
+The figures below come from the final database of the release run of commit b1116e1, with the sign-off parasitics of that run.
 
 .. list-table::
    :header-rows: 1
@@ -468,68 +470,68 @@ The figures below come from the final database of the release run of commit 5107
      -
    * - 0
      - slow
-     - 0.185 ns
-     - 1.314 ns
-     - 4.815 ns
-     - 6.314 ns
-     - 1.499 ns
-     - 2.815 and 1.686 ns
+     - 0.462 ns
+     - 1.028 ns
+     - 4.538 ns
+     - 6.028 ns
+     - 1.490 ns
+     - 2.538 and 1.972 ns
    * - 1
      - slow
-     - 0.309 ns
-     - 1.201 ns
-     - 4.691 ns
-     - 6.201 ns
-     - 1.510 ns
-     - 2.691 and 1.799 ns
+     - 0.557 ns
+     - 0.919 ns
+     - 4.443 ns
+     - 5.919 ns
+     - 1.476 ns
+     - 2.443 and 2.081 ns
    * - 2
      - slow
-     - 0.482 ns
-     - 1.007 ns
-     - 4.518 ns
-     - 6.007 ns
-     - 1.489 ns
-     - 2.518 and 1.993 ns
+     - 0.406 ns
+     - 1.077 ns
+     - 4.594 ns
+     - 6.077 ns
+     - 1.483 ns
+     - 2.594 and 1.923 ns
    * - 3
      - slow
-     - 0.424 ns
-     - 1.069 ns
-     - 4.576 ns
-     - 6.069 ns
-     - 1.493 ns
-     - 2.576 and 1.931 ns
+     - 0.378 ns
+     - 1.116 ns
+     - 4.622 ns
+     - 6.116 ns
+     - 1.494 ns
+     - 2.622 and 1.884 ns
    * - 0
      - fast
-     - 0.243 ns
-     - 0.574 ns
-     - 4.757 ns
-     - 5.574 ns
-     - 0.817 ns
-     - 2.757 and 2.426 ns
+     - 0.336 ns
+     - 0.484 ns
+     - 4.664 ns
+     - 5.484 ns
+     - 0.820 ns
+     - 2.664 and 2.516 ns
    * - 1
      - fast
-     - 0.277 ns
-     - 0.545 ns
-     - 4.723 ns
-     - 5.545 ns
-     - 0.822 ns
-     - 2.723 and 2.455 ns
+     - 0.393 ns
+     - 0.412 ns
+     - 4.607 ns
+     - 5.412 ns
+     - 0.805 ns
+     - 2.607 and 2.588 ns
    * - 2
      - fast
-     - 0.335 ns
-     - 0.481 ns
-     - 4.665 ns
-     - 5.481 ns
-     - 0.816 ns
-     - 2.665 and 2.519 ns
+     - 0.324 ns
+     - 0.487 ns
+     - 4.676 ns
+     - 5.487 ns
+     - 0.811 ns
+     - 2.676 and 2.513 ns
    * - 3
      - fast
-     - 0.329 ns
-     - 0.484 ns
-     - 4.671 ns
-     - 5.484 ns
-     - 0.813 ns
-     - 2.671 and 2.516 ns
+     - 0.305 ns
+     - 0.514 ns
+     - 4.695 ns
+     - 5.514 ns
+     - 0.819 ns
+     - 2.695 and 2.486 ns
 
 The budget estimates come from the specification (Clocks), which computes them from the pad and cell Liberty without wires.
 Each lane's five pad-to-register delays, from the pin to the capture register's D, lie within 0.5 ns of one another (the specification's limit).
@@ -544,23 +546,23 @@ Each lane's five pad-to-register delays, from the pin to the capture register's 
      - Early spread
      - Run
    * - slow
-     - 1.038 to 1.122 ns
-     - 0.046 to 0.070 ns
-     - 0.239 to 0.307 ns
-     - 0.038 to 0.057 ns
-     - 5107df2 lane report, all four lanes
+     - 1.038 to 1.112 ns
+     - 0.051 to 0.070 ns
+     - 0.239 to 0.299 ns
+     - 0.042 to 0.057 ns
+     - b1116e1 lane report, all four lanes
    * - fast
-     - 0.424 to 0.452 ns
-     - 0.016 to 0.023 ns
-     - 0.092 to 0.113 ns
-     - 0.012 to 0.018 ns
-     - 5107df2 lane report, all four lanes
+     - 0.424 to 0.453 ns
+     - 0.018 to 0.029 ns
+     - 0.092 to 0.111 ns
+     - 0.013 to 0.018 ns
+     - b1116e1 lane report, all four lanes
 
 Data-sheet timing
 -----------------
 
 The hand-off data sheet gives every interface at the pins, with the board's drivers and 10 pF loads, the on-chip variation and the clock uncertainty of the constraints.
-The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit 5107df2, with the hand-off's own parasitics.
+The excerpts below were written by ``scripts/datasheet.py`` in ``make handoff`` on the release run of commit b1116e1, with the hand-off's own parasitics.
 Every interface met its constraints there, so the data sheet was written to ``build/handoff/``.
 
 Output link
@@ -590,17 +592,17 @@ Margins are at the acquisition board's pins with 10 pF on every pin and on ``tx_
      - 1.56 ns
      - specification (Clocks)
    * - slow
-     - 7.71 ns
-     - 4.81 ns
-     - 2.71 ns (``tx_data[4]``)
-     - 3.31 ns (``tx_valid``)
-     - 5107df2 hand-off data sheet
+     - 7.72 ns
+     - 4.85 ns
+     - 2.72 ns (``tx_data[0]``)
+     - 3.35 ns (``tx_data[3]``)
+     - b1116e1 hand-off data sheet
    * - fast
-     - 9.61 ns
-     - 3.82 ns
-     - 4.61 ns (``tx_data[4]``)
-     - 2.32 ns (``tx_valid``)
-     - 5107df2 hand-off data sheet
+     - 9.58 ns
+     - 3.86 ns
+     - 4.58 ns (``tx_data[0]``)
+     - 2.36 ns (``tx_data[4]``)
+     - b1116e1 hand-off data sheet
 
 SPI
 ~~~
@@ -618,44 +620,44 @@ A negative time after an edge means that the pin may change that long before it.
      - Run
    * - ``spi_mosi``
      - needed before and after the rising edge
-     - 4.84 and -1.64 ns
-     - 2.86 and -0.65 ns
-     - 5107df2 hand-off data sheet
+     - 4.78 and -1.56 ns
+     - 2.82 and -0.59 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_mosi``
      - setup and hold slack at the rising edge
-     - 10.13 and 26.56 ns
-     - 12.13 and 25.62 ns
-     - 5107df2 hand-off data sheet
+     - 10.19 and 26.48 ns
+     - 12.17 and 25.56 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the rising edge
-     - 6.43 and -3.57 ns
-     - 3.43 and -1.36 ns
-     - 5107df2 hand-off data sheet
+     - 3.73 and -1.24 ns
+     - 2.27 and -0.33 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_cs_n``
      - recovery and removal slack at the rising edge
-     - 8.55 and 28.47 ns
-     - 11.56 and 26.32 ns
-     - 5107df2 hand-off data sheet
+     - 11.24 and 26.14 ns
+     - 12.72 and 25.28 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_cs_n``
      - needed before and after the falling edge
-     - 4.98 and -2.63 ns
-     - 2.83 and -0.95 ns
-     - 5107df2 hand-off data sheet
+     - 4.00 and -1.70 ns
+     - 2.47 and -0.60 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_cs_n``
      - recovery and removal slack at the falling edge
-     - 34.97 and 2.58 ns
-     - 37.15 and 0.93 ns
-     - 5107df2 hand-off data sheet
+     - 35.94 and 1.65 ns
+     - 37.51 and 0.58 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_miso``
      - longest and shortest delay from the falling edge
-     - 7.04 and 6.07 ns
-     - 2.98 and 2.34 ns
-     - 5107df2 hand-off data sheet
+     - 7.21 and 6.21 ns
+     - 3.08 and 2.42 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_miso``
      - setup and hold slack at the pin
-     - 6.21 and 31.21 ns
-     - 10.42 and 27.37 ns
-     - 5107df2 hand-off data sheet
+     - 6.05 and 31.35 ns
+     - 10.32 and 27.45 ns
+     - b1116e1 hand-off data sheet
 
 Test mode
 ~~~~~~~~~
@@ -672,45 +674,45 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Worst slack, slow and fast
      - Run
    * - ``scan_in[1:0]``
-     - 19.80 and 19.25 ns
-     - -0.59 and -0.23 ns
-     - 0.51 and 0.20 ns
-     - 5107df2 hand-off data sheet
+     - 19.86 and 19.28 ns
+     - -1.46 and -0.50 ns
+     - 1.38 and 0.47 ns
+     - b1116e1 hand-off data sheet
    * - ``scan_en``
-     - 14.43 and 16.99 ns
-     - -1.21 and -0.41 ns
-     - 1.13 and 0.38 ns
-     - 5107df2 hand-off data sheet
+     - 14.96 and 17.17 ns
+     - -0.80 and -0.22 ns
+     - 0.72 and 0.19 ns
+     - b1116e1 hand-off data sheet
    * - ``rx0_frame``, ``rx0_data[3:0]``
-     - 36.54 and 37.86 ns
-     - -0.65 and -0.28 ns
-     - 0.57 and 0.25 ns
-     - 5107df2 hand-off data sheet
+     - 36.01 and 37.67 ns
+     - -1.03 and -0.41 ns
+     - 0.95 and 0.38 ns
+     - b1116e1 hand-off data sheet
    * - ``rx1_frame``, ``rx1_data[3:0]``
-     - 35.86 and 37.61 ns
-     - -1.21 and -0.49 ns
-     - 1.13 and 0.46 ns
-     - 5107df2 hand-off data sheet
+     - 35.96 and 37.64 ns
+     - -1.10 and -0.45 ns
+     - 1.02 and 0.42 ns
+     - b1116e1 hand-off data sheet
    * - ``rx2_frame``, ``rx2_data[3:0]``
-     - 35.83 and 37.60 ns
-     - -1.14 and -0.45 ns
-     - 1.06 and 0.42 ns
-     - 5107df2 hand-off data sheet
+     - 36.41 and 37.83 ns
+     - -0.70 and -0.28 ns
+     - 0.62 and 0.25 ns
+     - b1116e1 hand-off data sheet
    * - ``rx3_frame``, ``rx3_data[3:0]``
-     - 35.89 and 37.62 ns
-     - -1.00 and -0.40 ns
-     - 0.92 and 0.37 ns
-     - 5107df2 hand-off data sheet
+     - 35.42 and 37.44 ns
+     - -1.30 and -0.50 ns
+     - 1.22 and 0.47 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_mosi``
-     - 36.24 and 37.76 ns
-     - -0.76 and -0.28 ns
-     - 0.68 and 0.25 ns
-     - 5107df2 hand-off data sheet
+     - 36.15 and 37.74 ns
+     - -0.85 and -0.30 ns
+     - 0.77 and 0.27 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_cs_n``
-     - 36.44 and 37.85 ns
-     - -0.97 and -0.32 ns
-     - 0.89 and 0.29 ns
-     - 5107df2 hand-off data sheet
+     - 36.29 and 37.78 ns
+     - -1.13 and -0.39 ns
+     - 1.05 and 0.36 ns
+     - b1116e1 hand-off data sheet
 
 .. list-table::
    :header-rows: 1
@@ -722,24 +724,24 @@ The tester changes its inputs at the rising edge of ``core_clk`` at 40 ns.
      - Run
    * - ``scan_out[1:0]``
      - rising
-     - 10.06 and 4.07 ns
-     - 7.42 and 2.87 ns
-     - 5107df2 hand-off data sheet
+     - 10.46 and 4.18 ns
+     - 8.78 and 3.26 ns
+     - b1116e1 hand-off data sheet
    * - ``tx_clk``, ``tx_valid``, ``tx_data[7:0]``
      - rising and falling
-     - 7.42 and 3.15 ns
-     - 6.06 and 2.34 ns
-     - 5107df2 hand-off data sheet
+     - 7.09 and 3.02 ns
+     - 5.90 and 2.27 ns
+     - b1116e1 hand-off data sheet
    * - ``spi_miso``
      - falling
-     - 7.90 and 3.35 ns
-     - 6.84 and 2.66 ns
-     - 5107df2 hand-off data sheet
+     - 7.92 and 3.38 ns
+     - 6.84 and 2.68 ns
+     - b1116e1 hand-off data sheet
 
 Spare cells
 -----------
 
-The layout of release 3.7 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
+The layout of release 3.8 has 86 clusters of spare cells, so that a later logic fix can be made in the metal layers alone.
 The flow's spare stage places and fixes them before global placement, and every spare cell is FIXED in the DEF.
 The clusters stand on a grid of about 200 um centred in the core, with one row along the middle line of each store channel in place of the grid points inside it, and none in an SRAM halo or a lane's capture region.
 The specification (Spare cells) derives the grid, the count and the mix.
@@ -771,15 +773,15 @@ They find them by query and not by name.
 A spare flip-flop is a scan flop whose D comes from a tie cell and whose Q and Q_N drive nothing, and a spare gate is a cell whose outputs drive nothing and whose inputs are all on tie nets.
 A spare that a fix puts to use is therefore checked like any other cell.
 
-No spare is used in release 3.7.
-The size report of the release run of commit 5107df2 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
+No spare is used in release 3.8.
+The size report of the release run of commit b1116e1 finds 1,032 spare gates, 86 spare flip-flops and 344 tie cells of the spares by query, which is every spare of the 86 clusters, and the scan shift simulation finds the 86 spare flip-flops on no chain.
 
-The next fix starts from the final DEF of release 3.7, whose sha256 ``eco/release_3_7.sha256`` holds (``a09674edbe1c7a23f666ec33c4fc528cf313009bf770d641eb7c56577619f182``, release run of commit 5107df2).
-It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.7 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
-Release 3.7 has no such configuration, since it is a new base layout.
+The next fix starts from the final DEF of release 3.8, whose sha256 ``eco/release_3_8.sha256`` holds (``34e11809a2e8ef1d0260b8b28676c68e3048e1ad4b19130482ae547d545653c9``, release run of commit b1116e1).
+It needs a sign-off configuration of its own, written for that fix, whose ``[frozen]`` table starts from release 3.8 and keeps ``base_layers``, so that sign-off holds every cell and the fill where they were released.
+Release 3.8 has no such configuration, since it is a new base layout.
 The fix is timed on the kit's views like the release, since the ECO's timing reads the flow's view table.
 
-The ECO stages in ``mk/eco.mk`` are a template, which release 3.7 does not instantiate.
+The ECO stages in ``mk/eco.mk`` are a template, which release 3.8 does not instantiate.
 A fix instantiates it with its own build folder, the folder of the release that it starts from, the file that holds that release's sum, its edit and its patches.
 A fix is two files in ``eco/``: a patch of the RTL and the edit that carries it into the released netlist.
 The edit names each new gate by its master and its input nets, each released pin that moves to a new net, and each spare flip-flop to link into a scan chain.
@@ -793,15 +795,14 @@ The release's final stage extracts and checks the result, and the ECO times both
 What was run
 ------------
 
-The release run of commit 5107df2 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.7 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.7").
-It ran the flow from ``rtl/`` first and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
-It took 57 min 47 s, from the first stage of the flow to the end of the own scripts and ``make margins``.
-The ``frozen`` check does not apply because release 3.7 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
-The release check of the same clone (``signoff run signoff/cuttyhunk.toml --release``) then gave SIGNOFF PASS with the release bars, 30 checks passed and 4 not applicable (``frozen``, ``rebuilt``, ``levels`` and ``faults``), the ``record`` check at 17 of 17, in 41 min 58 s.
-Synthesis gave 48,136 cells, 15,025 of them registers (5107df2 sign-off).
+The release run of commit b1116e1 is the whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) of the release 3.8 layout from a clean clone at 8 threads, in both modes at the slow, typical and fast corners on the kit's timing views (run record "Release 3.8").
+It ran the flow from ``rtl/`` first, synthesis included, and gave SIGNOFF PASS, with 29 checks passed and 5 not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``.
+It took 60 min 34 s, from the first stage of the flow to the end of the own scripts and ``make margins``.
+The ``frozen`` check does not apply because release 3.8 is a new base layout and its configuration freezes nothing, and the ``record`` check does not apply because this run wrote the record.
+Synthesis gave 48,908 cells, 15,032 of them registers (b1116e1 sign-off).
 
 DRC found no marker outside the kit's black boxes, with these densities over the die.
-Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (5107df2 sign-off).
+Its count leaves out 1,071 markers inside the black boxes, where a bond pad meets its I/O cell (b1116e1 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -816,75 +817,79 @@ Its count leaves out 1,071 markers inside the black boxes, where a bond pad meet
      - TopMetal1
      - TopMetal2
      - Run
-   * - 38.23%
-     - 18.03%
-     - 44.93%
-     - 49.32%
-     - 49.03%
-     - 51.63%
-     - 50.80%
-     - 42.48%
+   * - 38.25%
+     - 18.00%
+     - 44.94%
+     - 49.26%
+     - 48.98%
+     - 51.67%
+     - 50.68%
+     - 42.39%
      - 35.06%
-     - 5107df2 sign-off
+     - b1116e1 sign-off
 
-The sign-off's extraction gave 644.2 pF of wire capacitance at the slow corner, 575.2 pF at the typical corner and 506.2 pF at the fast corner (5107df2 sign-off).
+The sign-off's extraction gave 637.3 pF of wire capacitance at the slow corner, 569.0 pF at the typical corner and 500.8 pF at the fast corner (b1116e1 sign-off).
 
 The project's own scripts ran in the same run.
 The scan shift simulation of the final netlist, the four-state simulation of the control outputs after reset on the RTL, the lane and clock reports on the routed layout, and ``wide_spacing`` on the final GDS passed.
 ``wide_spacing`` found no TopMetal2 space under 5 um beside any of the 268 parts wider than 5 um over a run of more than 50 um.
-The size report failed on the core utilization alone, 53.80% (53.8% as the report rounds it) against the specification's 52.0% +- 0.5, while its placed-cell count of 63,051 lies inside its window.
+The size report failed on the core utilization alone, 54.03% (54.0% as the report rounds it) against the specification's 52.0% +- 0.5, while its placed-cell count of 64,070 lies inside its window.
 The scripts therefore ended CHECKS OPEN on the size report, and ``signoff/pending`` lists the miss.
-It comes from the 18-bit times after the lane ingress in the RTL of release 3.6, which add 510 registers (15,025 against 14,515 in release 3.5), where release 3.5 read 52.64%.
-``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.368 ns, within 1 ps of the sign-off's +0.369 ns, and +0.201 ns with every wire capacitance a tenth higher.
-Without the added capacitance the worst check, there and in the sign-off, is a path of the release unit from the latest time of lanes 2 and 3 to the lag floor, the leading lane's time less LAG_LIMIT against which a lane is judged stale.
-With it the worst is the path of store 5 from its SRAM read pointer to its head register, which the sign-off reads at +0.530 ns.
-The recovery of the ``tx_clk`` forwarding register from the core reset synchronizer reads +0.888 ns in the run without the added capacitance and +0.951 ns in the sign-off on the same layout, and the cause of that difference was not examined.
+In the clone of commit b1116e1 the list's row for the size report still described the miss of release 3.7, and the row now gives 54.03%.
+The miss comes from the 18-bit times after the lane ingress that the RTL has kept since release 3.6, which add 510 registers (15,025 against 14,515 in release 3.5), and from the restart check's note and comparators of release 3.8, which add 772 cells at synthesis, 7 of them registers.
+Release 3.7 read 53.80% and release 3.5 52.64%.
+``make margins`` passed: in a timing run of its own on the sign-off's final DEF and slow-corner parasitics, the worst setup slack is +0.418 ns, 8.5 ps below the sign-off's +0.427 ns, and +0.175 ns with every wire capacitance a tenth higher.
+Without the added capacitance the worst check, there and in the sign-off, is a path of the pairing unit's delayed search, from slot 0 of its reader 1 to the enable of the clock gate of slot 2.
+With it the worst is the path of store 3 from its head-valid flag to its head register, which the sign-off reads at +0.539 ns.
+The worst recovery check, from the core reset synchronizer to a register of entry 42 of the pairing unit's queue 1, reads +1.106 ns in the run without the added capacitance and +1.096 ns in the sign-off on the same layout.
+The cause of these two differences of about 10 ps was not examined.
 ``make handoff`` then passed on the same build and wrote all 13 files, the data sheet included, and the GDS that it copied is the one whose sha256 the sign-off report lists.
-``make loop-slack`` on the same build, with the sign-off's parasitics, found the merge loops at +0.672 ns (plate 0) and +0.528 ns (plate 1) of setup at the slow corner, the cluster engine loops at +0.834 and +1.012 ns, and every loop at least +0.132 ns of hold at the fast corner.
+``make loop-slack`` on the same build, with the sign-off's parasitics, found the merge loops at +0.539 ns (plate 0) and +0.695 ns (plate 1) of setup at the slow corner, the cluster engine loops at +1.044 and +0.962 ns, and every loop at least +0.128 ns of hold at the fast corner.
 The sign-off figures in these notes were read from the recording run's report.
 
-Against release 3.6, which has the same RTL and was also signed off on the kit's views, release 3.7 compares as below.
+Against release 3.7, which was also signed off on the kit's views and whose RTL release 3.8 changes in the lane ingress and the release unit, release 3.8 compares as below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 3.8, release run of b1116e1
      - Release 3.7, release run of 5107df2
-     - Release 3.6, release run of a0670c6
    * - core utilization (sign-off; the specification's window is 52.0% +- 0.5)
+     - 54.03%, outside the window
      - 53.80%, outside the window
-     - 53.81%, outside the window
    * - synthesized cells (sign-off)
-     - 48,136
+     - 48,908
      - 48,136
    * - placed cells (sign-off)
+     - 64,070
      - 63,051
-     - 63,463
    * - power at the workload (sign-off, typical corner)
+     - 40.83 mW
      - 40.66 mW
-     - 40.95 mW
    * - worst setup slack (sign-off, functional mode, slow corner)
+     - +0.427 ns
      - +0.369 ns
-     - +0.332 ns
    * - worst setup slack with a tenth more wire capacitance (``make margins``)
+     - +0.175 ns
      - +0.201 ns
-     - +0.146 ns
    * - worst hold slack (sign-off, functional mode, fast corner)
+     - +0.084 ns
      - +0.073 ns
-     - +0.085 ns
    * - ``core_clk`` skew at the slow corner (own clock report)
+     - 0.485 ns
      - 0.534 ns
-     - 0.498 ns
 
-The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit 5107df2, which hold the same 62,271 nets.
-The hand-off's gave 581.3 pF of wire capacitance where the sign-off's gave 575.2 pF, about 1.1% more, and the largest difference on one net is 9.0 fF.
+The hand-off's own extraction was compared with the sign-off's on the typical-corner SPEF files of the release run of commit b1116e1, which hold the same 63,289 nets.
+The comparison is a one-off reading of the two files with a short Python script, not a make target.
+The hand-off's gave 575.2 pF of wire capacitance where the sign-off's gave 569.0 pF, about 1.1% more, and the largest difference on one net is 8.1 fF.
 Their resistances were not compared.
-The slow and fast files of both scale the same values by 1.12 and 0.88, so those corners differ by the same 1.1%.
-The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.34 ns in functional mode at the slow corner, where the sign-off found 0.369 ns on the same layout (5107df2 hand-off data sheet and sign-off).
+The slow and fast files of both scale the same values by 1.12 and 0.88, and the same reading found those corners 1.1% apart as well.
+The data sheet, which times the layout with the hand-off's parasitics, gives a worst ``core_clk`` setup slack of 0.36 ns in functional mode at the slow corner, where the sign-off found 0.427 ns on the same layout (b1116e1 hand-off data sheet and sign-off).
 
 These were not run:
 
-- an ECO, since release 3.7 uses no spare cell
+- an ECO, since release 3.8 uses no spare cell
 - a crosstalk analysis, which no check of the project or of the sign-off command makes, now that the layout tool's noise cures are off
 - the kit's extra DRC rules, which the sign-off command leaves out for a design of over 10,000 cells
 - DRC and LVS inside the pad ring's cells and the SRAMs, which the sign-off treats as black boxes

@@ -449,7 +449,7 @@ Requests that meet
    * - stop released after the end of the flush, with the other boards' stamps running on and one board up to 900 cycles behind them
      - that board's lane stays live while it trails the other lanes by no more than LAG_LIMIT; further behind it is stale by lag and its hits are counted in LATE of the lane, whichever board's word comes first; the other lanes restart as above
    * - stop released after the end of the flush, with only lanes enabled whose boards lag the others by up to 900 cycles, while the boards of the disabled lanes keep sending
-     - a word that a disabled lane reads and discards within 128 cycles of the time base confirms it, so the time base keeps the leading board's time; the lagging lanes join and hold the release time, and lanes enabled later join on their first word at or after the release time and their pairs are found, the lagging lanes staying live or leaving by lag as in the row of one lane enabled alone
+     - a word that a disabled lane reads and discards, from 128 cycles before the time base to 32 cycles after it, confirms it, so the time base keeps the leading board's time; the lagging lanes join and hold the release time, and lanes enabled later join on their first word at or after the release time and their pairs are found, the lagging lanes staying live or leaving by lag as in the row of one lane enabled alone
 
 Resets
 ------

@@ -13,6 +13,11 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - Commit
      - Layout
      - Run record
+   * - 3.8
+     - b1116e1
+     - new layout, RTL whose restart check keeps the words on both sides of the time base's window edge in one
+       stamp period; core utilization outside the window
+     - "Release 3.8"
    * - 3.7
      - 5107df2
      - the 3.6 RTL laid out again from the power grid on, with the core ring's supplies 5 um apart for the kit's rule
@@ -68,6 +73,23 @@ run, which the release's run record in ``runs/`` describes. To rebuild a release
      - 20e0cd8
      - first layout
      - "Release 1.0"
+
+Release 3.8
+-----------
+
+Release 3.8 repairs a restart after a stop in which every board moved its stamps by the same amount. Boards that
+restart their stamps together land at any phase of the time base, and boards a few cycles apart could fall on both
+sides of the edge of its window, where the words just beyond it were placed a stamp period early and their pairs
+with the words just inside were lost, or R stepped 1,024 cycles. While the restart's check of the time base runs,
+the words just below the window's upper end are now placed with the noted words just above its lower end, and a
+discarded word of a disabled lane confirms the time base only up to 32 cycles after it. The interface document asks
+boards that move their stamps during a stop to move them alike and to keep within 32 cycles of one another until the
+check ends. The block is laid out anew from synthesis and stands at 54.03%, outside the specification's 52.0% +- 0.5,
+and the miss is listed open. The run record "Release 3.8" gives the defect, the test that fails on the 3.7 RTL, the
+layout and the release run.
+
+Figures: setup +0.427 ns (func) and +0.630 ns (shift) and hold +0.084 ns, margin gate +0.175 ns, 40.83 mW at the
+workload, 54.03% utilization (open), core_clk skew 0.485 ns at slow, mutants 86.7% and 90%.
 
 Release 3.7
 -----------

@@ -273,7 +273,7 @@ empties while every other board lags by over 600 cycles.
      - 
    * - ``lagging``
      - Boards that lag and catch up, a lane enabled alone and every lane out, in eight phases, with a stop in
-       the seventh. Each board sends its words 6 cycles after their stamps plus its backlog, and a marker every
+       the seventh, and a ninth phase of four restarts after every board moved its stamps alike. Each board sends its words 6 cycles after their stamps plus its backlog, and a marker every
        40 cycles (every 30 to 110 cycles at random in the sixth phase, and a word every 14 cycles in the last
        two).
        Every board falls 155 to 195 cycles behind (lane 2 182 cycles) for about 690 cycles, with all four
@@ -323,8 +323,28 @@ empties while every other board lags by over 600 cycles.
        joined nor live), and with ``+keep_going`` 13 events are missing and LATE0, LATE2 and LATE3 end at 7, 13 and 8.
        The eighth fails at its first STATUS read, at cycle 11,593 of its form (00024000: no lane joined), and with
        ``+keep_going`` 16 events are missing and LATE0 to LATE3 end at 11, 13, 10 and 12.
+       The ninth phase restarts three times, each after 200 cycles of pairs and a stop in whose flush every board
+       moves its stamps by the same amount and is silent for the last 40 cycles. In the first restart every board
+       moves 72 cycles forward, board 0 stamps its words 6 cycles behind its time and the others 20, board 0's
+       500 keV hit is the restart's first word, 2 cycles after ``stop`` falls, just beyond T + 64 cycles, a marker
+       of lane 3 follows at cycle 10, and lane 2's partner 5 ticks later lies inside the window. In the second the
+       boards' latencies are 6, 9, 12 and 15 cycles, every board moves 73 cycles forward and only markers go out
+       for 44 cycles. In the third every board moves 952 cycles back, board 3's first hit lies 2 to 8 cycles inside
+       the window's lower end and lane 1's partner, whose board stamps 14 cycles behind, lies just before T + 64.
+       In the fourth every board moves 36 cycles forward and board 2 leads, so lane 2's hit, the restart's first
+       word, lies 30 to 36 cycles after T with no noted word and must confirm and raise T, with its plate 0 partner
+       5 ticks later.
+       PROMPT is read 260 cycles after each restart, and 300 cycles of pairs follow. In the reference model no word
+       confirms T in the first three restarts, the words across the edge are placed with the noted words, T is
+       taken about 210 cycles into each check, every hit is stored, 8, 7 and 9 pairs are found and R steps at most
+       41 cycles. In the fourth lane 2's hit confirms T and 6 pairs are found. On the RTL of
+       release 3.7 the run fails at cycle 18,863 on the first restart's missing event, and with ``+keep_going``
+       PROMPT reads one low after each of the first three restarts and the release unit's assertion on the steps
+       of R fires in the second. The fourth restart catches control mutant 95 of sign-off's sample on the RTL of
+       release 3.8 (lane 2's same-cycle term of the edge shift inverted, which places such a word a stamp period
+       early): with it ``lagging`` misses the restart's first event at cycle 23,003 in both simulators.
      - 
-     - S14, S15, S16
+     - S14, S15, S16, S23
      - LATE0, LATE2, LATE3 (none late), LATE1 (lane 1 far behind), PROMPT, DELAYED, MULTIPLE; every lane live
        with every board 673 cycles behind T
    * - ``lag_cases``
@@ -404,10 +424,13 @@ at cycle 9,748, where a later delayed event arrives while the first open trial's
 ``+keep_going`` in Verilator it misses the events of both open trials and reads DELAYED as 9 instead of 11.
 Sign-off's own replay of mutant 106 (``+signoff_mutant=106`` on its mutated build) fails ``pairing`` at the same check
 and cycle, so the mutant is caught.
-The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 100, 96 and 98 of the control draw, which
-the first seven rows below describe in that order. Replays of mutants 96, 98 and 100 alone in ``errors`` and
-``registers`` pass. The last two rows are survivors of the control sample on the RTL of release 3.0, which the
-current samples do not draw.
+The survivors are mutants 9, 18, 19 and 20 of the sample and mutants 101, 97 and 99 of the control draw, which
+the first seven rows below describe in that order (before release 3.8 the control draw numbered them 100, 96 and 98,
+and replays of those three alone in ``errors`` and ``registers`` passed). In the release run of release 3.8 the
+check caught 26 of the 30 mutants of the sample (86.7%) and 18 of the 20 control mutants that were not proved
+equivalent (90%): it proved mutant 101 equivalent, and control mutant 95, which survived the first release run of
+3.8, is caught by the fourth restart of the ninth ``lagging`` phase. The last two rows are survivors of the control
+sample on the RTL of release 3.0, which the current samples do not draw.
 
 .. list-table::
    :header-rows: 1
@@ -443,17 +466,17 @@ current samples do not draw.
        passing run can hold one
      - a core clock much slower than the rx clock, which is outside the specification
    * - the column compare of lane 3's marker decode lost, so that a word with row 31 counts as a marker
-       (control mutant 100)
+       (control mutant 101, proved equivalent in the release run of release 3.8)
      - the receiver flags every word with row 31 and another column as out of range (or as a parity
        error), and the ingress uses the marker flag only for words that pass the receiver. The
        ``errors`` run sends such words on every lane
      - nothing at the pins, since the fault changes no output
-   * - store 7's full flag raised only while a pop is held instead of only while none is (control mutant 96)
+   * - store 7's full flag raised only while a pop is held instead of only while none is (control mutant 97)
      - the flag needs the store's count to reach 256 entries, which the bounds of Lane words keep out of
        reach (see above), so it stays low with or without the fault
      - a board whose stamps stand still, which is outside the bounds of Lane words
    * - bit 19 of lane 2's last time L taken as set in the upper byte that a word placed after L gets when its
-       stamp does not wrap past L's (control mutant 98)
+       stamp does not wrap past L's (control mutant 99)
      - the upper byte is used only for a word on a recent lane that the ingress places after L rather than in
        T's window, and the fault changes it only while bit 19 of L's wide time is clear. The fault passed all
        twelve runs, and which of the two conditions their lane 2 words miss has not been traced
@@ -544,8 +567,10 @@ seventh phases hold lane 1, enabled alone, 564 and 229 cycles behind, and the re
 812 cycles behind T while their checks run.
 The boards of ``stop`` restart their stamps during a stop, all lanes alike. In the reference model the words of its
 restarts lie 198 to 812 cycles behind T until T is taken again (up to 6 cycles more in the timings with skewed
-lanes), so they are placed in step with one another. No run restarts with boards whose new stamps lie on both sides
-of the edge of T's window, which can place lanes a stamp period apart until the check takes T (Lane words).
+lanes), so they are placed in step with one another. The ninth phase of ``lagging`` restarts with the boards' new
+stamps on both sides of the edge of T's window, in both orders and with markers alone. No run places a word exactly
+64 cycles across the edge from a noted word, where the note's whole-cycle counts decide, nor sends a disabled lane's
+word between 32 and 64 cycles after T while a check runs.
 
 While no lane is joined and recent R follows T less 320 cycles. ``errors`` holds every lane in reset for 730 cycles
 and ``lagging`` disables every lane for 730 cycles, and their lanes come back in step with T, apart from the first
@@ -595,11 +620,11 @@ unchanged), and ``make bench-verilator`` gives the same figures. On the RTL of r
    * - ``selection``
      - 11,556
    * - ``lagging``
-     - 22,813
+     - 28,289
    * - ``lag_cases``
      - 19,885
    * - all twelve
-     - 233,256
+     - 238,732
 
 Sign-off's bench item took 42 s in the ``make signoff-function`` named under Faults that no run can show, which ran
 the coverage and mutant checks beside it with four threads.
