@@ -148,7 +148,7 @@ Boards that restart their stamps together land at any phase of T, so boards a fe
 The check therefore keeps such words in one stamp period.
 While it runs, the release unit notes every word that a lane takes in the first 64 cycles of the window, by its whole cycles after the window's lower end, and keeps the least of these counts.
 A word of the check, taken or discarded, that lies in the last 64 cycles of the window (at or after T) with more whole cycles after T than that least count lies less than 64 cycles before a noted word's stamp.
-A taken word of this kind is placed 1,024 cycles earlier, in the noted word's stamp period, and no word of this kind confirms or raises T.
+A taken word of this kind is placed 1,024 cycles earlier, in the noted word's stamp period, and no word of this kind confirms or raises T, though a taken one becomes T when it is the next word after the check's 192 cycles.
 This holds for a word taken in the same cycle as the noted word, and for recent lanes as well.
 The note is cleared when the check ends and at every restart.
 Within the bounds of the interface document (Lane words) two boards lie at least 92 cycles apart across the edge at the pins while T is right (at most 900 cycles behind the leading board and less than 32 ahead of it), which leaves 28 cycles for the lanes' different transport delays before the note could move the word of a board that kept its time.

@@ -143,6 +143,9 @@ DEF ``34e11809...`` (``eco/release_3_8.sha256``), which the working copy of 398b
        ``record`` check at 17 of 17 against the renewed ``runs/signoff.csv``; the kit's extra DRC rules left out, as
        the command does at a release of over 10,000 cells
      - 44 min 2 s
+   * - ``.ci/run`` on a fresh clone of 8ca2ba9 (the release 3.8 documents), empty ``HOME``
+     - 10 passed, 0 failed; the floorplan check reads 52.18% placed, open under its pending row
+     - 834 s
 
 Lines of the sign-off report of ``make signoff``:
 
