@@ -3507,19 +3507,30 @@ def straddle_check(case, boards, name, start, restart, end, before, pair, after,
     return check
 
 
+def straddle_lead(case, rng, boards, frame, name, lead, partner, move, behind, marker=False, confirmed=None):
+    """A restart after every board moved its stamps move cycles forward, the leading board's hit first and its
+    partner on the other plate from a board behind cycles later, and with marker a marker of board 3 inside the
+    window; returns the check and the leading board's lag."""
+    moved = {lane: frame - move + (0 if lane == lead else behind) for lane in range(4)}
+    start = case.now
+    before, restart = straddle_stop(case, rng, boards, {lane: frame for lane in range(4)}, moved, name)
+    pair = straddle_pair(case, rng, boards, lead, partner, restart + STRADDLE_FIRST)
+
+    # send a third board's marker inside the window after the leading hit
+    if marker:
+        send = restart + STRADDLE_MARKER
+        case.boards[3].word(send, marker_word(3, boards.present(3, send)), note="marker")
+    after, end = straddle_after(case, rng, boards, restart, name)
+    print("  %s: restart at cycle %d, the boards %d cycles forward, board %d %d cycles ahead of the others"
+          % (name, restart, move, lead, behind))
+    return (straddle_check(case, boards, name, start, restart, end, before, pair, after, confirmed=confirmed),
+            moved[lead])
+
+
 def straddle_upper(case, rng, boards, frame):
     """Board 0's first hit beyond the window's upper end, its partner and the other boards inside it."""
-    behind = STRADDLE_BEHIND - BACKLOG_LATENCY
-    moved = {lane: frame - STRADDLE_MOVE + (0 if lane == 0 else behind) for lane in range(4)}
-    start = case.now
-    before, restart = straddle_stop(case, rng, boards, {lane: frame for lane in range(4)}, moved, "upper edge")
-    pair = straddle_pair(case, rng, boards, 0, 2, restart + STRADDLE_FIRST)
-    marker = restart + STRADDLE_MARKER
-    case.boards[3].word(marker, marker_word(3, boards.present(3, marker)), note="marker")
-    after, end = straddle_after(case, rng, boards, restart, "upper edge")
-    print("  upper edge: restart at cycle %d, the boards %d cycles forward, board 0 %d cycles ahead of the others"
-          % (restart, STRADDLE_MOVE, behind))
-    return straddle_check(case, boards, "upper edge", start, restart, end, before, pair, after), moved[0]
+    return straddle_lead(case, rng, boards, frame, "upper edge", 0, 2, STRADDLE_MOVE,
+                         STRADDLE_BEHIND - BACKLOG_LATENCY, marker=True)
 
 
 def straddle_markers(case, rng, boards, frame):
@@ -3538,28 +3549,14 @@ def straddle_markers(case, rng, boards, frame):
 
 def straddle_lower(case, rng, boards, frame):
     """Board 3's first hit just inside the window's lower end, its partner and the other boards just beyond it."""
-    behind = STRADDLE_LOWER_BEHIND - BACKLOG_LATENCY
-    moved = {lane: frame - STRADDLE_MOVE + (0 if lane == 3 else behind) for lane in range(4)}
-    start = case.now
-    before, restart = straddle_stop(case, rng, boards, {lane: frame for lane in range(4)}, moved, "lower edge")
-    pair = straddle_pair(case, rng, boards, 3, 1, restart + STRADDLE_FIRST)
-    after, end = straddle_after(case, rng, boards, restart, "lower edge")
-    print("  lower edge: restart at cycle %d, board 3 %d cycles ahead of the others" % (restart, behind))
-    return straddle_check(case, boards, "lower edge", start, restart, end, before, pair, after), moved[3]
+    return straddle_lead(case, rng, boards, frame, "lower edge", 3, 1, STRADDLE_MOVE,
+                         STRADDLE_LOWER_BEHIND - BACKLOG_LATENCY)
 
 
 def straddle_inside(case, rng, boards, frame):
     """Board 2's first hit inside the window's last 64 cycles, with nothing noted at its lower end."""
-    behind = STRADDLE_BEHIND - BACKLOG_LATENCY
-    moved = {lane: frame - STRADDLE_INSIDE_MOVE + (0 if lane == 2 else behind) for lane in range(4)}
-    start = case.now
-    before, restart = straddle_stop(case, rng, boards, {lane: frame for lane in range(4)}, moved, "inside edge")
-    pair = straddle_pair(case, rng, boards, 2, 0, restart + STRADDLE_FIRST)
-    after, end = straddle_after(case, rng, boards, restart, "inside edge")
-    print("  inside edge: restart at cycle %d, the boards %d cycles forward, board 2 %d cycles ahead of the others"
-          % (restart, STRADDLE_INSIDE_MOVE, behind))
-    return (straddle_check(case, boards, "inside edge", start, restart, end, before, pair, after, confirmed=2),
-            moved[2])
+    return straddle_lead(case, rng, boards, frame, "inside edge", 2, 0, STRADDLE_INSIDE_MOVE,
+                         STRADDLE_BEHIND - BACKLOG_LATENCY, confirmed=2)
 
 
 def phase_straddled_restarts(case, rng, backlogs, reads):
